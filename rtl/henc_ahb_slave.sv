@@ -1,0 +1,177 @@
+// AHB-Lite register slave
+
+module henc_ahb_slave (
+  input  logic        hclk,
+  input  logic        rst_n,
+  input  logic        core_up,
+
+  input  logic        ahb_hsel,
+  input  logic [11:0] ahb_haddr,
+  // NONSEQ and SEQ are answered alike, and only the mode bits are written
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [1:0]  ahb_htrans,
+  input  logic        ahb_hwrite,
+  input  logic [2:0]  ahb_hsize,
+  input  logic [31:0] ahb_hwdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        ahb_hready,
+  output logic        ahb_hreadyout,
+  output logic        ahb_hresp,
+  output logic [31:0] ahb_hrdata,
+
+  output logic        req,
+  output logic [3:0]  req_index,
+  output logic        req_write,
+  output logic [2:0]  req_wdata,
+  input  logic        ack,
+  input  logic [31:0] ack_rdata
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h4845_4E43;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    WDATA,
+    WAIT,
+    ERR1,
+    ERR2
+  } state_t;
+
+  state_t      state;
+  state_t      state_next;
+  logic        ack_sync;
+  logic        ack_seen;
+  logic        answered;
+  logic        start;
+  logic [3:0]  index;
+  logic        mapped;
+  logic        read_only;
+  logic        refused;
+  logic        id_read;
+  logic        core_read;
+  logic        core_write;
+
+  // Synchronize the acknowledge toggle
+  henc_sync u_ack_sync (
+    .clk   (hclk),
+    .rst_n (rst_n),
+    .d     (ack),
+    .q     (ack_sync)
+  );
+
+  // A third stage holds the acknowledge back one cycle behind core_up, so
+  // that an acknowledge cleared by a core reset is never taken as an answer
+  // before the reset itself is seen.
+  always_ff @(posedge hclk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_seen <= 1'b0;
+    end else begin
+      ack_seen <= ack_sync;
+    end
+  end
+
+  assign answered = (ack_seen == req);
+
+  // Decode the address phase
+  assign start = ahb_hsel & ahb_hready & ahb_htrans[1] & ((state == IDLE) | (state == ERR2));
+  assign index = ahb_haddr[5:2];
+
+  always_comb begin
+    mapped = 1'b0;
+    if (ahb_haddr[11:6] == 6'd0) begin
+      mapped = (index != 4'd3) & (index < 4'd12);
+    end
+  end
+
+  assign read_only = (index == 4'd0) | (index >= 4'd4);
+  assign refused = ~mapped | (ahb_hsize != 3'b010) | (ahb_haddr[1:0] != 2'b00) | (ahb_hwrite & read_only) | ((index != 4'd0) & ~core_up);
+  assign id_read = start & ~refused & (index == 4'd0);
+  assign core_read = start & ~refused & (index != 4'd0) & ~ahb_hwrite;
+  assign core_write = start & ~refused & (index != 4'd0) & ahb_hwrite;
+
+  // Step the transfer state
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE,
+      ERR2: begin
+        state_next = IDLE;
+        if (start & refused) begin
+          state_next = ERR1;
+        end else if (core_read) begin
+          state_next = WAIT;
+        end else if (core_write) begin
+          state_next = WDATA;
+        end
+      end
+      WDATA: begin
+        state_next = core_up ? WAIT : ERR1;
+      end
+      WAIT: begin
+        if (!core_up) begin
+          state_next = ERR1;
+        end else if (answered) begin
+          state_next = IDLE;
+        end
+      end
+      ERR1: begin
+        state_next = ERR2;
+      end
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+  end
+
+  always_ff @(posedge hclk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+    end else begin
+      state <= state_next;
+    end
+  end
+
+  // Launch the request toggle
+  // A read is launched from its address phase and a write once its data
+  // phase has the write data. The toggle is cleared while the core is in
+  // reset, since the core end is then cleared too.
+  always_ff @(posedge hclk or negedge rst_n) begin
+    if (!rst_n) begin
+      req <= 1'b0;
+    end else if (!core_up) begin
+      req <= 1'b0;
+    end else if (core_read | (state == WDATA)) begin
+      req <= ~req;
+    end
+  end
+
+  // Hold the request fields
+  always_ff @(posedge hclk) begin
+    if (core_read | core_write) begin
+      req_index <= index;
+      req_write <= ahb_hwrite;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (state == WDATA) begin
+      req_wdata <= ahb_hwdata[2:0];
+    end
+  end
+
+  // Register the read data
+  always_ff @(posedge hclk or negedge rst_n) begin
+    if (!rst_n) begin
+      ahb_hrdata <= 32'd0;
+    end else if (id_read) begin
+      ahb_hrdata <= ID_VALUE;
+    end else if ((state == WAIT) & core_up & answered & ~req_write) begin
+      ahb_hrdata <= ack_rdata;
+    end
+  end
+
+  // Drive the response
+  assign ahb_hreadyout = (state == IDLE) | (state == ERR2);
+  assign ahb_hresp = (state == ERR1) | (state == ERR2);
+
+endmodule
