@@ -20,6 +20,7 @@ class DecodedBlock:
     literals: list
     header_bits: int
     words: int
+    written: object = None
 
 
 class BitReader:
@@ -158,12 +159,13 @@ class Decoder:
                 raise DecodeError("padding bit is not zero")
 
         # Update the cache mirror
+        written = None
         if method == "cached":
             self.touch(entry)
         elif method in ("patch", "full"):
-            self.store(lengths)
+            written = self.store(lengths)
         self.blocks += 1
-        return DecodedBlock(method, page, entry, lengths, literals, header_bits, len(words))
+        return DecodedBlock(method, page, entry, lengths, literals, header_bits, len(words), written)
 
 
 def split_blocks(words):
