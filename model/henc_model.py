@@ -490,7 +490,7 @@ WINDOWS = {
     "load": (0, 260),
     "cached expansion": (260, 390),
     "tree": (260, 650),
-    "lengths": (650, 720),
+    "depths and limit": (650, 720),
     "final pass": (720, 860),
     "choice": (860, 870),
 }
@@ -512,7 +512,7 @@ def schedule(build):
     levels = max(d for d in range(MAX_DEPTH + 1) if build.tree_depths[d])
     length_cycles = -(-internal // CHILD_COUNTS_PER_WORD) + levels + build.limit_steps + LENGTH_PIPELINE
     lengths_end = tree_end + length_cycles
-    steps["lengths"] = (tree_end, lengths_end)
+    steps["depths and limit"] = (tree_end, lengths_end)
 
     final_end = lengths_end + SYMBOLS // FINAL_SYMBOLS_PER_CYCLE + FINAL_PIPELINE
     steps["final pass"] = (lengths_end, final_end)
