@@ -1,0 +1,17 @@
+# Tool commands
+
+# Synthesis
+SYNTH_RUN = gatesyn tools/synth.tcl
+SYNTH_REFERENCE = gatesyn ref
+
+# Placement and routing, which takes OpenROAD's commands
+PNR_RUN = laypnr -exit -no_splash -threads $(THREADS)
+
+# Pictures, drawn by OpenROAD itself from a DEF
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
+
+# Equivalence
+EQUIV_RUN = tools/equiv.sh
+
+# Messages that stop a layout stage
+LOG_CHECK = python3 tools/check_log.py
