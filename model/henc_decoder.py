@@ -198,3 +198,18 @@ def read_words(path):
             value = int(line, 16)
             words.append((value & 0xFFFFFFFF, bool(value >> 32)))
     return words
+
+
+def main():
+    import sys
+
+    if len(sys.argv) != 2:
+        sys.exit("usage: henc_decoder.py WORDS.hex")
+    for index, block in enumerate(decode(read_words(sys.argv[1]))):
+        entry = "" if block.entry is None else f" entry {block.entry}"
+        page = " page" if block.page else ""
+        print(f"block {index}: {block.method}{entry}{page}, {len(block.literals)} literals, {block.words} words")
+
+
+if __name__ == "__main__":
+    main()

@@ -522,3 +522,29 @@ def schedule(build):
 
 def schedule_violations(steps):
     return [name for name, (_, end) in steps.items() if end > WINDOWS[name][1]]
+
+
+def read_beats(path):
+    beats = []
+    with open(path) as handle:
+        for line in handle:
+            line = line.strip()
+            if not line:
+                continue
+            value = int(line, 16)
+            beats.append(Beat(value & 0xFFFF, bool(value >> 16 & 1), bool(value >> 17 & 1), bool(value >> 19 & 1), bool(value >> 18 & 1)))
+    return beats
+
+
+def main():
+    import sys
+
+    if len(sys.argv) not in (2, 3):
+        sys.exit("usage: henc_model.py BEATS.hex [MODE] > WORDS.hex")
+    mode = int(sys.argv[2]) if len(sys.argv) == 3 else 7
+    for data, last in encode(read_beats(sys.argv[1]), mode).words:
+        print(f"{int(last) << 32 | data:09x}")
+
+
+if __name__ == "__main__":
+    main()

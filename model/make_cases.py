@@ -17,7 +17,6 @@ from henc_model import (  # noqa: E402
     STORED,
     Beat,
     announce_ends,
-    block_weights,
     build_table,
     encode,
 )
@@ -93,7 +92,7 @@ class Stream:
         self.beats = []
 
     def block(self, literals, page=False, end=True, junk=False):
-        """Append one block; junk fills unused high bytes and stray page flags."""
+        """Append one block. With junk, unused high bytes and stray page flags are random."""
         start = len(self.beats)
         for index in range(0, len(literals), 2):
             low = literals[index]

@@ -9,7 +9,7 @@ import pytest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import make_cases  # noqa: E402
-from henc_decoder import DecodeError, decode  # noqa: E402
+from henc_decoder import DecodeError, decode, read_words  # noqa: E402
 from henc_model import (  # noqa: E402
     CACHED,
     FULL,
@@ -26,6 +26,7 @@ from henc_model import (  # noqa: E402
     choose,
     encode,
     limit_depths,
+    read_beats,
     schedule,
     schedule_violations,
 )
@@ -351,6 +352,18 @@ def test_case_generates_and_decodes(name):
     beats, mode, encoding = make_cases.generate(name)
     round_trip(beats, mode)
     assert all(beat.end_next == (index + 1 < len(beats) and beats[index + 1].end) for index, beat in enumerate(beats))
+
+
+CASE_FOLDER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
+
+@pytest.mark.parametrize("name", sorted(make_cases.CASES))
+def test_committed_case_files(name):
+    beats = read_beats(os.path.join(CASE_FOLDER, f"{name}.beats.hex"))
+    words = read_words(os.path.join(CASE_FOLDER, f"{name}.words.hex"))
+    assert not beats[0].end
+    assert encode(beats, make_cases.case_mode(name)).words == words
+    assert [len(block.literals) for block in decode(words)] == [len(block.literals) for block in encode(beats).blocks]
 
 
 # Decoder checks
