@@ -1,0 +1,337 @@
+// Histogram banks
+
+module henc_hist (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        smp_valid,
+  input  logic [7:0]  smp_byte0,
+  input  logic [7:0]  smp_byte1,
+  input  logic        smp_half,
+  input  logic        smp_first,
+  input  logic        smp_page,
+  input  logic        smp_last,
+  input  logic [10:0] smp_count,
+  output logic        ready,
+  output logic        next_bank_free,
+  output logic        clearing,
+
+  // drained bank of the block being built
+  input  logic        build_bank,
+  input  logic        build_p0_cs,
+  input  logic [3:0]  build_p0_wmask,
+  input  logic [7:0]  build_p0_addr,
+  input  logic [31:0] build_p0_wdata,
+  input  logic        build_p1_cs,
+  input  logic [7:0]  build_p1_addr,
+  output logic [31:0] build_rdata,
+  input  logic [7:0]  seen_index0,
+  input  logic [7:0]  seen_index1,
+  output logic        seen0,
+  output logic        seen1,
+  output logic [10:0] build_count,
+  output logic        build_page,
+
+  // bank whose header is being read
+  input  logic        header_bank,
+  input  logic        header_p1_cs,
+  input  logic [7:0]  header_p1_addr,
+  output logic [31:0] header_rdata,
+  input  logic        clear_start
+);
+
+  // Block framing
+  logic        sample_bank;
+  logic        in_block;
+  logic [1:0]  busy;
+  logic [10:0] count_meta [2];
+  logic        page_meta [2];
+  logic        beat_bank;
+
+  assign beat_bank = sample_bank;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_bank <= 1'b0;
+      in_block    <= 1'b0;
+    end else if (smp_valid) begin
+      if (smp_last) begin
+        sample_bank <= ~sample_bank;
+        in_block    <= 1'b0;
+      end else if (smp_first) begin
+        in_block <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (smp_valid && smp_first) begin
+      page_meta[sample_bank] <= smp_page;
+    end
+    if (smp_valid && smp_last) begin
+      count_meta[sample_bank] <= smp_count;
+    end
+  end
+
+  assign build_count = count_meta[build_bank];
+  assign build_page  = page_meta[build_bank];
+
+  // Clear sequencer
+  logic       clear_active;
+  logic [1:0] clear_banks;
+  logic [6:0] clear_word;
+  logic       clear_done;
+
+  assign clear_done = clear_active && (clear_word == 7'd127);
+  assign clearing   = clear_active;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_active <= 1'b1;
+      clear_banks  <= 2'b11;
+      clear_word   <= 7'd0;
+      ready        <= 1'b0;
+    end else begin
+      if (clear_done) begin
+        clear_active <= 1'b0;
+        ready        <= 1'b1;
+      end else if (clear_start) begin
+        clear_active <= 1'b1;
+        clear_banks  <= header_bank ? 2'b10 : 2'b01;
+      end
+      if (clear_active) begin
+        clear_word <= clear_word + 7'd1;
+      end
+    end
+  end
+
+  // Track banks that hold a block
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 2'b00;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (smp_valid && smp_first && (sample_bank == b[0])) begin
+          busy[b] <= 1'b1;
+        end else if (clear_done && clear_banks[b]) begin
+          busy[b] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_bank_free <= 1'b0;
+    end else if (in_block) begin
+      next_bank_free <= ~busy[~sample_bank];
+    end else begin
+      next_bank_free <= ~busy[sample_bank];
+    end
+  end
+
+  // Presence maps
+  logic [255:0] seen_map [2];
+  logic [255:0] seen_set;
+
+  always_comb begin
+    seen_set = '0;
+    seen_set[smp_byte0] = 1'b1;
+    if (!smp_half) begin
+      seen_set[smp_byte1] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seen_map[0] <= '0;
+      seen_map[1] <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (clear_start && (header_bank == b[0])) begin
+          seen_map[b] <= '0;
+        end else if (smp_valid && (beat_bank == b[0])) begin
+          seen_map[b] <= seen_map[b] | seen_set;
+        end
+      end
+    end
+  end
+
+  // Look up presence two cycles after the index, like an SRAM read
+  logic [7:0] seen_index0_q;
+  logic [7:0] seen_index1_q;
+
+  always_ff @(posedge clk) begin
+    seen_index0_q <= seen_index0;
+    seen_index1_q <= seen_index1;
+    seen0         <= seen_map[build_bank][seen_index0_q];
+    seen1         <= seen_map[build_bank][seen_index1_q];
+  end
+
+  // Count pipeline: read, capture, increment and write
+  logic       read_valid;
+  logic       read_bank;
+  logic [6:0] read_word;
+  logic       read_high;
+  logic       capture_valid;
+  logic       capture_bank;
+  logic [6:0] capture_word;
+  logic       capture_high;
+  logic       add_valid;
+  logic       add_bank;
+  logic [6:0] add_word;
+  logic       add_high;
+  logic [31:0] add_data;
+  logic       write1_valid;
+  logic       write1_bank;
+  logic [6:0] write1_word;
+  logic [31:0] write1_data;
+  logic       write2_valid;
+  logic       write2_bank;
+  logic [6:0] write2_word;
+  logic [31:0] write2_data;
+  logic [31:0] add_base;
+  logic [31:0] add_result;
+  logic       read_blocked;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid    <= 1'b0;
+      capture_valid <= 1'b0;
+      add_valid     <= 1'b0;
+      write1_valid  <= 1'b0;
+      write2_valid  <= 1'b0;
+    end else begin
+      read_valid    <= smp_valid;
+      capture_valid <= read_valid;
+      add_valid     <= capture_valid;
+      write1_valid  <= add_valid;
+      write2_valid  <= write1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_bank    <= beat_bank;
+    read_word    <= smp_byte0[7:1];
+    read_high    <= smp_byte0[0];
+    capture_bank <= read_bank;
+    capture_word <= read_word;
+    capture_high <= read_high;
+    add_bank     <= capture_bank;
+    add_word     <= capture_word;
+    add_high     <= capture_high;
+    write1_bank  <= add_bank;
+    write1_word  <= add_word;
+    write1_data  <= add_result;
+    write2_bank  <= write1_bank;
+    write2_word  <= write1_word;
+    write2_data  <= write1_data;
+  end
+
+  // Skip a read that meets a write to the same word; forwarding covers it
+  assign read_blocked = add_valid && (add_bank == read_bank) && (add_word == read_word);
+
+  // Forward the newest pending write of the same word
+  always_comb begin
+    if (write1_valid && (write1_bank == add_bank) && (write1_word == add_word)) begin
+      add_base = write1_data;
+    end else if (write2_valid && (write2_bank == add_bank) && (write2_word == add_word)) begin
+      add_base = write2_data;
+    end else begin
+      add_base = add_data;
+    end
+    add_result = add_base;
+    if (add_high) begin
+      add_result[31:16] = add_base[31:16] + 16'd1;
+    end else begin
+      add_result[15:0] = add_base[15:0] + 16'd1;
+    end
+  end
+
+  // SRAM ports of both banks
+  logic        bank_p0_cs    [2];
+  logic [3:0]  bank_p0_wmask [2];
+  logic [7:0]  bank_p0_addr  [2];
+  logic [31:0] bank_p0_wdata [2];
+  logic        bank_p1_cs    [2];
+  logic [7:0]  bank_p1_addr  [2];
+  logic [31:0] bank_rdata0   [2];
+  logic [31:0] bank_rdata1   [2];
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      logic use_sample;
+      logic use_clear;
+      logic use_build;
+      logic use_read;
+      logic use_build_read;
+      logic use_header_read;
+      use_sample      = add_valid && (add_bank == b[0]);
+      use_clear       = clear_active && clear_banks[b];
+      use_build       = build_p0_cs && (build_bank == b[0]);
+      use_read        = read_valid && !read_blocked && (read_bank == b[0]);
+      use_build_read  = build_p1_cs && (build_bank == b[0]);
+      use_header_read = header_p1_cs && (header_bank == b[0]);
+      bank_p0_cs[b]    = use_sample || use_clear || use_build;
+      bank_p0_wmask[b] = 4'hf;
+      bank_p0_addr[b]  = 8'd0;
+      bank_p0_wdata[b] = 32'd0;
+      if (use_sample) begin
+        bank_p0_addr[b]  = {1'b0, add_word};
+        bank_p0_wdata[b] = add_result;
+      end else if (use_clear) begin
+        bank_p0_addr[b]  = {1'b0, clear_word};
+      end else if (use_build) begin
+        bank_p0_wmask[b] = build_p0_wmask;
+        bank_p0_addr[b]  = build_p0_addr;
+        bank_p0_wdata[b] = build_p0_wdata;
+      end
+      bank_p1_cs[b]   = use_read || use_build_read || use_header_read;
+      bank_p1_addr[b] = 8'd0;
+      if (use_read) begin
+        bank_p1_addr[b] = {1'b0, read_word};
+      end else if (use_build_read) begin
+        bank_p1_addr[b] = build_p1_addr;
+      end else if (use_header_read) begin
+        bank_p1_addr[b] = header_p1_addr;
+      end
+    end
+  end
+
+  henc_sram hist_bank0 (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .p0_cs    (bank_p0_cs[0]),
+    .p0_we    (bank_p0_cs[0]),
+    .p0_wmask (bank_p0_wmask[0]),
+    .p0_addr  (bank_p0_addr[0]),
+    .p0_wdata (bank_p0_wdata[0]),
+    .p0_rdata (bank_rdata0[0]),
+    .p1_cs    (bank_p1_cs[0]),
+    .p1_addr  (bank_p1_addr[0]),
+    .p1_rdata (bank_rdata1[0])
+  );
+
+  henc_sram hist_bank1 (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .p0_cs    (bank_p0_cs[1]),
+    .p0_we    (bank_p0_cs[1]),
+    .p0_wmask (bank_p0_wmask[1]),
+    .p0_addr  (bank_p0_addr[1]),
+    .p0_wdata (bank_p0_wdata[1]),
+    .p0_rdata (bank_rdata0[1]),
+    .p1_cs    (bank_p1_cs[1]),
+    .p1_addr  (bank_p1_addr[1]),
+    .p1_rdata (bank_rdata1[1])
+  );
+
+  // Capture read data at the edge after the read
+  always_ff @(posedge clk) begin
+    add_data     <= bank_rdata1[capture_bank];
+    build_rdata  <= bank_rdata1[build_bank];
+    header_rdata <= bank_rdata1[header_bank];
+  end
+
+endmodule

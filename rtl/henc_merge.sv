@@ -1,0 +1,162 @@
+// Run merge
+
+module henc_merge #(
+  parameter int WIDTH = 16
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        start,
+  input  logic [5:0]  run_length [256 / WIDTH],
+
+  output logic        read_cs,
+  output logic [7:0]  read_addr,
+  input  logic [31:0] read_data,
+
+  output logic        leaf_valid,
+  output logic [10:0] leaf_weight,
+  output logic [7:0]  leaf_symbol,
+  input  logic        leaf_pop
+);
+
+  localparam int RUNS      = 256 / WIDTH;
+  localparam int RUN_WORDS = WIDTH / 2;
+  localparam int DEPTH     = 6;
+
+  // Node signals in heap order, runs at RUNS to 2*RUNS-1
+  logic        node_valid [2*RUNS];
+  logic [19:0] node_key   [2*RUNS];
+  logic        node_pop   [2*RUNS];
+
+  // Run readers
+  logic [4:0]  fetched  [RUNS];
+  logic [4:0]  words    [RUNS];
+  logic [2:0]  count    [RUNS];
+  logic [1:0]  inflight [RUNS];
+  logic [15:0] fifo     [RUNS][DEPTH];
+  logic        request  [RUNS];
+  logic        grant_valid;
+  logic [$clog2(RUNS)-1:0] grant;
+
+  always_comb begin
+    for (int r = 0; r < RUNS; r++) begin
+      request[r] = (fetched[r] != words[r]) && ((4'(count[r]) + 4'({inflight[r], 1'b0})) <= 4'd4);
+    end
+    grant_valid = 1'b0;
+    grant       = '0;
+    for (int r = RUNS - 1; r >= 0; r--) begin
+      if (request[r]) begin
+        grant_valid = 1'b1;
+        grant       = r[$clog2(RUNS)-1:0];
+      end
+    end
+  end
+
+  assign read_cs   = grant_valid;
+  assign read_addr = 8'(grant * RUN_WORDS) + 8'(fetched[grant]);
+
+  // Track each read until its data is captured
+  logic                    return1_valid;
+  logic [$clog2(RUNS)-1:0] return1_run;
+  logic                    return1_single;
+  logic                    return2_valid;
+  logic [$clog2(RUNS)-1:0] return2_run;
+  logic                    return2_single;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      return1_valid <= 1'b0;
+      return2_valid <= 1'b0;
+    end else begin
+      return1_valid <= grant_valid && !start;
+      return2_valid <= return1_valid && !start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    return1_run    <= grant;
+    return1_single <= (fetched[grant] + 5'd1 == words[grant]) && run_length[grant][0];
+    return2_run    <= return1_run;
+    return2_single <= return1_single;
+  end
+
+  for (genvar r = 0; r < RUNS; r++) begin : g_run
+    logic       push;
+    logic       pop;
+    logic [2:0] push_count;
+    logic [2:0] base;
+
+    assign push       = return2_valid && (return2_run == r);
+    assign pop        = node_pop[RUNS + r];
+    assign push_count = push ? (return2_single ? 3'd1 : 3'd2) : 3'd0;
+    assign base       = count[r] - 3'(pop);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fetched[r]  <= 5'd0;
+        words[r]    <= 5'd0;
+        count[r]    <= 3'd0;
+        inflight[r] <= 2'd0;
+      end else if (start) begin
+        fetched[r]  <= 5'd0;
+        words[r]    <= 5'((run_length[r] + 6'd1) >> 1);
+        count[r]    <= 3'd0;
+        inflight[r] <= 2'd0;
+      end else begin
+        if (grant_valid && (grant == r)) begin
+          fetched[r] <= fetched[r] + 5'd1;
+        end
+        inflight[r] <= inflight[r] + 2'(grant_valid && (grant == r)) - 2'(push);
+        count[r]    <= base + push_count;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (pop) begin
+        for (int i = 0; i < DEPTH - 1; i++) begin
+          fifo[r][i] <= fifo[r][i+1];
+        end
+      end
+      if (push) begin
+        fifo[r][base] <= read_data[15:0];
+        if (!return2_single) begin
+          fifo[r][base + 3'd1] <= read_data[31:16];
+        end
+      end
+    end
+
+    // Present the head, or the end key once the run is used up
+    logic exhausted;
+    assign exhausted = (fetched[r] == words[r]) && (inflight[r] == 2'd0) && (count[r] == 3'd0);
+    assign node_valid[RUNS + r] = (count[r] != 3'd0) || exhausted;
+    assign node_key[RUNS + r]   = exhausted ? 20'hfffff
+                                : {1'b0, fifo[r][0][15:5], 8'(r * WIDTH) + 8'(fifo[r][0][4:0])};
+  end
+
+  // Merge tree
+  for (genvar n = 1; n < RUNS; n++) begin : g_node
+    henc_merge_node u_node (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .start     (start),
+      .a_valid   (node_valid[2*n]),
+      .a_key     (node_key[2*n]),
+      .a_pop     (node_pop[2*n]),
+      .b_valid   (node_valid[2*n+1]),
+      .b_key     (node_key[2*n+1]),
+      .b_pop     (node_pop[2*n+1]),
+      .out_valid (node_valid[n]),
+      .out_key   (node_key[n]),
+      .out_pop   (node_pop[n])
+    );
+  end
+
+  assign node_pop[0]   = 1'b0;
+  assign node_valid[0] = 1'b0;
+  assign node_key[0]   = 20'd0;
+  assign node_pop[1]   = leaf_pop;
+  assign leaf_valid    = node_valid[1] && !node_key[1][19];
+  assign leaf_weight   = node_key[1][18:8];
+  assign leaf_symbol   = node_key[1][7:0];
+
+endmodule

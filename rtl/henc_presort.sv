@@ -1,0 +1,272 @@
+// Presort network and run writer
+
+module henc_presort #(
+  parameter int WIDTH = 16
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        start,
+  input  logic        in_valid,
+  input  logic [10:0] in_weight,
+  input  logic [7:0]  in_symbol,
+
+  output logic        write_cs,
+  output logic [7:0]  write_addr,
+  output logic [31:0] write_data,
+
+  output logic [5:0]  run_length [(256 + WIDTH - 1) / WIDTH],
+  output logic [8:0]  leaf_count,
+  output logic        done
+);
+
+  localparam int RUNS       = (256 + WIDTH - 1) / WIDTH;
+  localparam int PORTS      = 1 << $clog2(WIDTH);
+  localparam int LEVELS     = $clog2(PORTS);
+  localparam int LAYERS     = LEVELS * (LEVELS + 1) / 2;
+  localparam int RUN_WORDS  = (WIDTH + 1) / 2;
+  localparam int KEY_BITS   = 17;
+  localparam logic [KEY_BITS-1:0] END_KEY = '1;
+
+  // Runs of unequal length would overlap in the writer
+  if ((WIDTH != 8) && (WIDTH != 16) && (WIDTH != 32)) begin : g_width_check
+    $error("PRESORT_WIDTH must be 8, 16 or 32");
+  end
+
+  // Layer parameters of the bitonic network
+  function automatic int layer_block(input int layer);
+    int n;
+    n = 0;
+    for (int k = 2; k <= PORTS; k = k * 2) begin
+      for (int j = k / 2; j > 0; j = j / 2) begin
+        if (n == layer) begin
+          return k;
+        end
+        n++;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic int layer_span(input int layer);
+    int n;
+    n = 0;
+    for (int k = 2; k <= PORTS; k = k * 2) begin
+      for (int j = k / 2; j > 0; j = j / 2) begin
+        if (n == layer) begin
+          return j;
+        end
+        n++;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic bit layer_registered(input int layer);
+    return (layer % 2 == 1) || (layer == LAYERS - 1);
+  endfunction
+
+  function automatic int registered_layers();
+    int n;
+    n = 0;
+    for (int s = 0; s < LAYERS; s++) begin
+      if (layer_registered(s)) begin
+        n++;
+      end
+    end
+    return n;
+  endfunction
+
+  localparam int DEPTH = registered_layers();
+
+  // Gather one run
+  logic [KEY_BITS-1:0] gather [WIDTH];
+  logic [5:0]          slot;
+  logic [5:0]          slot_leaves;
+  logic [5:0]          run;
+  logic                launch;
+  logic [5:0]          launch_run;
+  logic [5:0]          launch_leaves;
+  logic [5:0]          launch_slots;
+  logic [KEY_BITS-1:0] in_key;
+  logic                run_full;
+
+  assign run_full = (slot == 6'(WIDTH - 1)) || (in_symbol == 8'd255);
+
+  always_comb begin
+    in_key = END_KEY;
+    if (in_weight != 11'd0) begin
+      in_key = {1'b0, in_weight, 5'(slot)};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot        <= 6'd0;
+      slot_leaves <= 6'd0;
+      run         <= 6'd0;
+      launch      <= 1'b0;
+    end else begin
+      launch <= 1'b0;
+      if (start) begin
+        slot        <= 6'd0;
+        slot_leaves <= 6'd0;
+        run         <= 6'd0;
+      end else if (in_valid) begin
+        if (run_full) begin
+          slot        <= 6'd0;
+          slot_leaves <= 6'd0;
+          run         <= run + 6'd1;
+          launch      <= 1'b1;
+        end else begin
+          slot        <= slot + 6'd1;
+          slot_leaves <= slot_leaves + 6'(in_weight != 11'd0);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      gather[slot[$clog2(WIDTH)-1:0]] <= in_key;
+    end
+    if (in_valid && run_full) begin
+      launch_run    <= run;
+      launch_leaves <= slot_leaves + 6'(in_weight != 11'd0);
+      launch_slots  <= slot + 6'd1;
+    end
+  end
+
+  // Network input with unused ports at the end key
+  logic [PORTS-1:0][KEY_BITS-1:0] network_in;
+
+  always_comb begin
+    for (int i = 0; i < PORTS; i++) begin
+      network_in[i] = END_KEY;
+      if ((i < WIDTH) && (6'(i) < launch_slots)) begin
+        network_in[i] = gather[i];
+      end
+    end
+  end
+
+  // Bitonic layers, registered every second layer
+  for (genvar s = 0; s < LAYERS; s++) begin : g_layer
+    localparam int BLOCK = layer_block(s);
+    localparam int SPAN  = layer_span(s);
+    logic [PORTS-1:0][KEY_BITS-1:0] d;
+    logic [PORTS-1:0][KEY_BITS-1:0] sorted;
+    logic [PORTS-1:0][KEY_BITS-1:0] q;
+
+    if (s == 0) begin : g_first
+      assign d = network_in;
+    end else begin : g_next
+      assign d = g_layer[s-1].q;
+    end
+
+    always_comb begin
+      sorted = d;
+      for (int i = 0; i < PORTS; i++) begin
+        if ((i ^ SPAN) > i) begin
+          if (((i & BLOCK) == 0) ? (d[i] > d[i ^ SPAN]) : (d[i] < d[i ^ SPAN])) begin
+            sorted[i]        = d[i ^ SPAN];
+            sorted[i ^ SPAN] = d[i];
+          end
+        end
+      end
+    end
+
+    if (layer_registered(s)) begin : g_reg
+      always_ff @(posedge clk) begin
+        q <= sorted;
+      end
+    end else begin : g_wire
+      assign q = sorted;
+    end
+  end
+
+  // Carry the run tag beside the network
+  logic [DEPTH-1:0] tag_valid;
+  logic [5:0]       tag_run    [DEPTH];
+  logic [5:0]       tag_leaves [DEPTH];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_valid <= '0;
+    end else begin
+      tag_valid <= {tag_valid[DEPTH-2:0], launch};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_run[0]    <= launch_run;
+    tag_leaves[0] <= launch_leaves;
+    for (int i = 1; i < DEPTH; i++) begin
+      tag_run[i]    <= tag_run[i-1];
+      tag_leaves[i] <= tag_leaves[i-1];
+    end
+  end
+
+  // Write each sorted run, two leaves a word
+  logic [PORTS-1:0][KEY_BITS-1:0] out_keys;
+  logic [5:0]  out_run;
+  logic [5:0]  out_words;
+  logic [5:0]  out_word;
+  logic        out_active;
+  logic        out_last_run;
+  logic [15:0] out_low;
+  logic [15:0] out_high;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_active <= 1'b0;
+      done       <= 1'b0;
+      leaf_count <= 9'd0;
+    end else begin
+      if (start) begin
+        done       <= 1'b0;
+        leaf_count <= 9'd0;
+      end
+      if (tag_valid[DEPTH-1]) begin
+        out_active <= (tag_leaves[DEPTH-1] != 6'd0);
+        leaf_count <= leaf_count + 9'(tag_leaves[DEPTH-1]);
+        if ((tag_leaves[DEPTH-1] == 6'd0) && (tag_run[DEPTH-1] == 6'(RUNS - 1))) begin
+          done <= 1'b1;
+        end
+      end else if (out_active && (out_word + 6'd1 == out_words)) begin
+        out_active <= 1'b0;
+        if (out_last_run) begin
+          done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag_valid[DEPTH-1]) begin
+      out_keys     <= g_layer[LAYERS-1].q;
+      out_run      <= tag_run[DEPTH-1];
+      out_words    <= (tag_leaves[DEPTH-1] + 6'd1) >> 1;
+      out_word     <= 6'd0;
+      out_last_run <= (tag_run[DEPTH-1] == 6'(RUNS - 1));
+      run_length[tag_run[DEPTH-1]] <= tag_leaves[DEPTH-1];
+    end else if (out_active) begin
+      out_word <= out_word + 6'd1;
+    end
+  end
+
+  always_comb begin
+    out_low  = 16'd0;
+    out_high = 16'd0;
+    for (int i = 0; i < PORTS / 2; i++) begin
+      if (out_word == 6'(i)) begin
+        out_low  = out_keys[2*i][15:0];
+        out_high = out_keys[2*i+1][15:0];
+      end
+    end
+  end
+
+  assign write_cs   = out_active;
+  assign write_addr = 8'(out_run * RUN_WORDS) + 8'(out_word);
+  assign write_data = {out_high, out_low};
+
+endmodule

@@ -1,0 +1,435 @@
+// Huffman tree and code lengths
+
+module henc_tree (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        start,
+  input  logic [8:0]  leaf_total,
+
+  input  logic        leaf_valid,
+  input  logic [10:0] leaf_weight,
+  input  logic [7:0]  leaf_symbol,
+  output logic        leaf_pop,
+
+  output logic        node_cs,
+  output logic [3:0]  node_wmask,
+  output logic [7:0]  node_addr,
+  output logic [31:0] node_wdata,
+  output logic        fetch_cs,
+  output logic [7:0]  fetch_addr,
+  input  logic [31:0] fetch_data,
+
+  output logic        rank_cs,
+  output logic [3:0]  rank_wmask,
+  output logic [7:0]  rank_addr,
+  output logic [31:0] rank_wdata,
+
+  output logic [8:0]  length_count [1:11],
+  output logic [8:0]  rank_limit   [1:11],
+  output logic        done
+);
+
+  localparam logic [7:0] NODE_BASE = 8'd128;
+  localparam logic [7:0] RANK_BASE = 8'd160;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    BUILD,
+    SCAN,
+    LIMIT,
+    PREP,
+    FINISHED
+  } phase_t;
+
+  phase_t phase;
+
+  // Tree state
+  logic [8:0]  leaves_left;
+  logic [7:0]  created;
+  logic [7:0]  consumed;
+  logic [10:0] window [8];
+  logic [3:0]  window_count;
+  logic [7:0]  fetch_next;
+  logic [3:0]  inflight;
+  logic        pending;
+  logic [10:0] pending_weight;
+  logic [1:0]  internal_children [256];
+  logic [7:0]  rank;
+
+  logic        write_valid;
+  logic [7:0]  write_index;
+  logic [10:0] write_weight;
+
+  logic        fetch1_valid;
+  logic [1:0]  fetch1_count;
+  logic        fetch1_odd;
+  logic        fetch2_valid;
+  logic [1:0]  fetch2_count;
+  logic        fetch2_odd;
+
+  // Queue heads and the choice between leaf and internal node
+  logic [7:0]  queued;
+  logic        leaves_open;
+  logic        single;
+  logic        ready;
+  logic        leaf_le0;
+  logic        leaf_le1;
+  logic        first_leaf;
+  logic        second_leaf;
+  logic        take_leaf;
+  logic        make_node;
+  logic [10:0] node_weight;
+  logic [1:0]  node_children;
+  logic [1:0]  take_internal;
+
+  assign queued      = created - consumed;
+  assign leaves_open = (leaves_left != 9'd0);
+  assign single      = (leaf_total == 9'd1);
+  assign leaf_le0    = (leaf_weight <= window[0]);
+  assign leaf_le1    = (leaf_weight <= window[1]);
+
+  always_comb begin
+    ready = (phase == BUILD)
+         && (!leaves_open || leaf_valid)
+         && ((queued == 8'd0) || (window_count != 4'd0))
+         && ((queued < 8'd2) || (window_count > 4'd1));
+    if (single) begin
+      ready = (phase == BUILD) && leaves_open && leaf_valid;
+    end else if (created == 8'(leaf_total - 9'd1)) begin
+      ready = 1'b0;
+    end
+    first_leaf    = leaves_open && ((queued == 8'd0) || leaf_le0);
+    second_leaf   = leaves_open && ((queued == 8'd1) || leaf_le1);
+    take_leaf     = 1'b0;
+    make_node     = 1'b0;
+    node_weight   = 11'd0;
+    node_children = 2'd0;
+    take_internal = 2'd0;
+    if (ready) begin
+      if (single) begin
+        take_leaf = 1'b1;
+      end else if (pending) begin
+        make_node = 1'b1;
+        if (first_leaf) begin
+          take_leaf   = 1'b1;
+          node_weight = pending_weight + leaf_weight;
+        end else begin
+          take_internal = 2'd1;
+          node_weight   = pending_weight + window[0];
+          node_children = 2'd1;
+        end
+      end else if (first_leaf) begin
+        take_leaf = 1'b1;
+      end else begin
+        make_node = 1'b1;
+        if (second_leaf) begin
+          take_leaf     = 1'b1;
+          take_internal = 2'd1;
+          node_weight   = window[0] + leaf_weight;
+          node_children = 2'd1;
+        end else begin
+          take_internal = 2'd2;
+          node_weight   = window[0] + window[1];
+          node_children = 2'd2;
+        end
+      end
+    end
+  end
+
+  assign leaf_pop = take_leaf;
+
+  // Fetch queued nodes from memory ahead of the head
+  logic [7:0] readable;
+  logic       fetch_clash;
+  logic       fetch;
+  logic [1:0] fetch_count;
+  logic       direct;
+
+  assign readable    = created - 8'(write_valid);
+  assign fetch_clash = write_valid && (write_index[7:1] == fetch_next[7:1]);
+  assign fetch       = (phase == BUILD) && (fetch_next < readable) && !fetch_clash
+                    && ((5'(window_count) + 5'(inflight)) <= 5'd6);
+  assign fetch_count = (!fetch_next[0] && (fetch_next + 8'd1 < readable)) ? 2'd2 : 2'd1;
+  assign direct      = make_node && (fetch_next == created) && (inflight == 4'd0)
+                    && ((window_count - 4'(take_internal)) != 4'd8);
+
+  assign fetch_cs   = fetch;
+  assign fetch_addr = NODE_BASE + {1'b0, fetch_next[7:1]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch1_valid <= 1'b0;
+      fetch2_valid <= 1'b0;
+    end else begin
+      fetch1_valid <= fetch;
+      fetch2_valid <= fetch1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fetch1_count <= fetch_count;
+    fetch1_odd   <= fetch_next[0];
+    fetch2_count <= fetch1_count;
+    fetch2_odd   <= fetch1_odd;
+  end
+
+  // Shift out taken heads, then append fetched or new nodes
+  logic [10:0] window_next [8];
+  logic [3:0]  window_count_next;
+  logic [3:0]  kept;
+
+  always_comb begin
+    kept = window_count - 4'(take_internal);
+    for (int i = 0; i < 8; i++) begin
+      window_next[i] = window[i];
+      if (take_internal == 2'd1) begin
+        window_next[i] = (i < 7) ? window[i+1] : window[i];
+      end else if (take_internal == 2'd2) begin
+        window_next[i] = (i < 6) ? window[i+2] : window[i];
+      end
+    end
+    window_count_next = kept;
+    if (fetch2_valid) begin
+      if (fetch2_odd) begin
+        window_next[kept[2:0]] = fetch_data[26:16];
+      end else begin
+        window_next[kept[2:0]] = fetch_data[10:0];
+        if (fetch2_count == 2'd2) begin
+          window_next[3'(kept + 4'd1)] = fetch_data[26:16];
+        end
+      end
+      window_count_next = kept + 4'(fetch2_count);
+    end else if (direct) begin
+      window_next[kept[2:0]] = node_weight;
+      window_count_next = kept + 4'd1;
+    end
+  end
+
+  // Length scan state
+  logic [7:0]  scan_pos;
+  logic [7:0]  scan_sum_base;
+  logic [7:0]  level_start;
+  logic [3:0]  level;
+  logic [8:0]  level_nodes;
+  logic [8:0]  depth [1:14];
+  logic [3:0]  limit_index;
+  logic [3:0]  prep_index;
+
+  // Sum internal-child counts down to the group start or level start
+  logic [7:0] group_low;
+  logic [7:0] scan_low;
+  logic [4:0] scan_sum;
+  logic [7:0] scan_rest;
+  logic       boundary;
+  logic [8:0] next_nodes;
+
+  assign group_low = {scan_pos[7:3], 3'b000};
+  assign scan_low  = (level_start > group_low) ? level_start : group_low;
+  assign boundary  = (scan_low == level_start);
+
+  always_comb begin
+    scan_sum = 5'd0;
+    for (int i = 0; i < 8; i++) begin
+      if (((group_low + 8'(i)) >= scan_low) && ((group_low + 8'(i)) <= scan_pos)) begin
+        scan_sum = scan_sum + 5'(internal_children[group_low + 8'(i)]);
+      end
+    end
+  end
+
+  assign scan_rest  = scan_sum_base - 8'(scan_sum);
+  assign next_nodes = 9'(level_start) - 9'(scan_rest);
+
+  // Deepest length that still has leaves, for the limit step
+  logic [3:0] donor;
+
+  always_comb begin
+    donor = 4'd1;
+    for (int j = 1; j <= 12; j++) begin
+      if ((4'(j) <= limit_index - 4'd2) && (depth[j] != 9'd0)) begin
+        donor = 4'(j);
+      end
+    end
+  end
+
+  // Phase control
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= IDLE;
+    end else begin
+      case (phase)
+        IDLE: begin
+          if (start) begin
+            phase <= BUILD;
+          end
+        end
+        BUILD: begin
+          if (single && take_leaf) begin
+            phase <= PREP;
+          end else if (!single && make_node && (created == 8'(leaf_total - 9'd2))) begin
+            phase <= SCAN;
+          end
+        end
+        SCAN: begin
+          if (boundary && (next_nodes == 9'd0)) begin
+            phase <= LIMIT;
+          end
+        end
+        LIMIT: begin
+          if ((limit_index == 4'd12) && (depth[12] == 9'd0)) begin
+            phase <= PREP;
+          end
+        end
+        PREP: begin
+          if (prep_index == 4'd1) begin
+            phase <= FINISHED;
+          end
+        end
+        default: begin
+          if (start) begin
+            phase <= BUILD;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Pulse when the last step completes
+  phase_t phase_before;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_before <= IDLE;
+    end else begin
+      phase_before <= phase;
+    end
+  end
+
+  assign done = (phase == FINISHED) && (phase_before != FINISHED);
+
+  always_ff @(posedge clk) begin
+    case (phase)
+      IDLE, FINISHED: begin
+        if (start) begin
+          leaves_left  <= leaf_total;
+          created      <= 8'd0;
+          consumed     <= 8'd0;
+          window_count <= 4'd0;
+          fetch_next   <= 8'd0;
+          inflight     <= 4'd0;
+          pending      <= 1'b0;
+          rank         <= 8'd0;
+          write_valid  <= 1'b0;
+          for (int d = 1; d <= 14; d++) begin
+            depth[d] <= 9'd0;
+        end
+        if (leaf_total == 9'd1) begin
+          depth[1] <= 9'd1;
+        end
+        scan_pos      <= 8'(leaf_total - 9'd2);
+        scan_sum_base <= 8'(leaf_total - 9'd2);
+        level_start   <= 8'(leaf_total - 9'd2);
+        level         <= 4'd0;
+        level_nodes   <= 9'd1;
+        limit_index   <= 4'd14;
+        prep_index    <= 4'd11;
+        end
+      end
+      BUILD: begin
+        for (int i = 0; i < 8; i++) begin
+          window[i] <= window_next[i];
+        end
+        window_count <= window_count_next;
+        fetch_next   <= fetch_next + (fetch ? 8'(fetch_count) : 8'd0) + 8'(direct);
+        inflight     <= inflight + (fetch ? 4'(fetch_count) : 4'd0) - (fetch2_valid ? 4'(fetch2_count) : 4'd0);
+        consumed     <= consumed + 8'(take_internal);
+        if (take_leaf) begin
+          leaves_left <= leaves_left - 9'd1;
+          rank        <= rank + 8'd1;
+        end
+        if (take_leaf && !make_node) begin
+          pending        <= !single;
+          pending_weight <= leaf_weight;
+        end else if (make_node) begin
+          pending <= 1'b0;
+        end
+        write_valid <= make_node;
+        if (make_node) begin
+          created                      <= created + 8'd1;
+          internal_children[created]   <= node_children;
+          write_index                  <= created;
+          write_weight                 <= node_weight;
+        end
+      end
+      SCAN: begin
+        write_valid   <= 1'b0;
+        scan_pos      <= scan_low - 8'd1;
+        scan_sum_base <= scan_rest;
+        if (boundary) begin
+          level_start   <= scan_rest;
+          level_nodes   <= next_nodes;
+          level         <= level + 4'd1;
+          depth[level + 4'd1] <= {level_nodes[7:0], 1'b0} - next_nodes;
+        end
+      end
+      LIMIT: begin
+        if (depth[limit_index] != 9'd0) begin
+          for (int d = 1; d <= 14; d++) begin
+            depth[d] <= depth[d]
+                      - ((4'(d) == limit_index) ? 9'd2 : 9'd0)
+                      + ((4'(d) == limit_index - 4'd1) ? 9'd1 : 9'd0)
+                      + ((4'(d) == donor + 4'd1) ? 9'd2 : 9'd0)
+                      - ((4'(d) == donor) ? 9'd1 : 9'd0);
+          end
+        end else begin
+          limit_index <= limit_index - 4'd1;
+        end
+      end
+      PREP: begin
+        prep_index <= prep_index - 4'd1;
+        if (prep_index == 4'd11) begin
+          rank_limit[11] <= depth[11];
+        end else begin
+          rank_limit[prep_index] <= rank_limit[prep_index + 4'd1] + depth[prep_index];
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  always_comb begin
+    for (int l = 1; l <= 11; l++) begin
+      length_count[l] = depth[l];
+    end
+  end
+
+  // Node and rank writes, one cycle after the decision
+  logic       rank_valid;
+  logic [7:0] rank_value;
+  logic [7:0] rank_symbol;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rank_valid <= 1'b0;
+    end else begin
+      rank_valid <= take_leaf;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rank_value  <= rank;
+    rank_symbol <= leaf_symbol;
+  end
+
+  assign node_cs    = write_valid;
+  assign node_wmask = write_index[0] ? 4'b1100 : 4'b0011;
+  assign node_addr  = NODE_BASE + {1'b0, write_index[7:1]};
+  assign node_wdata = {5'd0, write_weight, 5'd0, write_weight};
+
+  assign rank_cs    = rank_valid;
+  assign rank_wmask = 4'b0001 << rank_symbol[1:0];
+  assign rank_addr  = RANK_BASE + {2'b00, rank_symbol[7:2]};
+  assign rank_wdata = {4{rank_value}};
+
+endmodule

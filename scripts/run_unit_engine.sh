@@ -1,0 +1,89 @@
+#!/usr/bin/env bash
+# Engine unit bench
+set -euo pipefail
+
+cd "$(dirname "$0")/.."
+out=build/engine/unit
+mkdir -p "$out"
+width=${PRESORT_WIDTH:-16}
+kit=$PDK_ROOT/sky130A/libs.ref
+
+engine=(
+  rtl/henc_sram.sv
+  rtl/henc_hist.sv
+  rtl/henc_cache.sv
+  rtl/henc_presort.sv
+  rtl/henc_merge_node.sv
+  rtl/henc_merge.sv
+  rtl/henc_tree.sv
+  rtl/henc_canon.sv
+  rtl/henc_builder.sv
+  rtl/henc_scorer.sv
+  rtl/henc_expander.sv
+  rtl/henc_header.sv
+  rtl/henc_engine.sv
+)
+
+# Lint the engine alone
+echo "run_unit_engine: lint"
+verilator --lint-only -Wall tb/unit/engine_lint.vlt "${engine[@]}" \
+  "$kit/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v" \
+  --top-module henc_engine -GPRESORT_WIDTH="$width"
+
+# Build the bench
+echo "run_unit_engine: building with PRESORT_WIDTH=$width"
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+  -DFUNCTIONAL -DUNIT_DELAY=#1 \
+  --top-module henc_engine_tb -GPRESORT_WIDTH="$width" \
+  --Mdir "$out/obj_$width" -o engine_tb \
+  "$kit/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v" \
+  "$kit/sky130_fd_sc_hd/verilog/primitives.v" \
+  "$kit/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v" \
+  "${engine[@]}" tb/unit/henc_engine_tb.sv > "$out/build_$width.log" 2>&1 || {
+    tail -30 "$out/build_$width.log"
+    echo "run_unit_engine: FAIL build"
+    exit 1
+  }
+
+# Run each stimulus and check it against the reference model
+runs=(
+  "synthetic:--seed 1:0:100"
+  "synthetic_gaps:--seed 2:30:60"
+  "flat256:--case tests/cases/flat256.beats.hex:0:100"
+  "workload:--case tests/cases/workload.beats.hex:0:100"
+  "pages:--case tests/cases/pages.beats.hex:10:100"
+  "deep_limit:--case tests/cases/deep_limit.beats.hex:0:100"
+  "cached_lengths:--case tests/cases/cached_lengths.beats.hex:0:100"
+  "lru_replace:--case tests/cases/lru_replace.beats.hex:0:100"
+  "ties:--case tests/cases/ties.beats.hex:0:100"
+  "neighbours:--case tests/cases/neighbours.beats.hex:0:100"
+  "odd_half:--case tests/cases/odd_half.beats.hex:0:50"
+  "patch_page:--case tests/cases/patch_page.beats.hex:0:100"
+  "short_after_full:--case tests/cases/short_after_full.beats.hex:0:100"
+  "mixed_mode3:--case tests/cases/mixed_mode3.beats.hex:0:100"
+  "mixed_mode5:--case tests/cases/mixed_mode5.beats.hex:0:100"
+  "stored_mode0:--case tests/cases/stored_mode0.beats.hex:0:100"
+  "random_blocks:--case tests/cases/random_blocks.beats.hex:20:80"
+)
+status=0
+for run in "${runs[@]}"; do
+  IFS=: read -r name source gap ready <<< "$run"
+  echo "run_unit_engine: $name"
+  # shellcheck disable=SC2086
+  python3 tb/unit/engine_check.py stimulus $source --stimulus "$out/$name.hex"
+  "$out/obj_$width/engine_tb" +stimulus="$out/$name.hex" +result="$out/$name.txt" \
+    +gap="$gap" +ready="$ready" > "$out/$name.log" 2>&1 || true
+  grep -E "FAIL|done" "$out/$name.log" || true
+  # shellcheck disable=SC2086
+  if ! python3 tb/unit/engine_check.py check $source --stimulus "$out/$name.hex" --result "$out/$name.txt" \
+      > "$out/$name.check" 2>&1; then
+    status=1
+  fi
+  tail -2 "$out/$name.check"
+done
+
+if [[ $status -ne 0 ]]; then
+  echo "run_unit_engine: FAIL"
+  exit 1
+fi
+echo "run_unit_engine: PASS"

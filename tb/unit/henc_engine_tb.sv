@@ -1,0 +1,252 @@
+// Engine unit testbench
+
+`timescale 1ns / 1ps
+
+module henc_engine_tb #(
+  parameter int PRESORT_WIDTH = 16
+);
+
+  localparam int MAX_BEATS  = 65536;
+  localparam int MAX_BLOCKS = 512;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+
+  logic        smp_valid = 1'b0;
+  logic [7:0]  smp_byte0 = 8'd0;
+  logic [7:0]  smp_byte1 = 8'd0;
+  logic        smp_half = 1'b0;
+  logic        smp_first = 1'b0;
+  logic        smp_page = 1'b0;
+  logic        smp_last = 1'b0;
+  logic [10:0] smp_count = 11'd0;
+  logic        eng_ready;
+  logic        eng_next_bank_free;
+  logic        load_start = 1'b0;
+  logic        eng_idle;
+  logic [2:0]  mode = 3'd7;
+  logic        choice_valid;
+  logic [1:0]  choice_method;
+  logic        choice_half;
+  logic        choice_table;
+  logic [10:0] choice_count;
+  logic        choice_page;
+  logic        ct_we;
+  logic        ct_sel;
+  logic [7:0]  ct_addr;
+  logic [31:0] ct_wdata;
+  logic        hdr_valid;
+  logic [31:0] hdr_data;
+  logic [5:0]  hdr_bits;
+  logic        hdr_last;
+  logic        hdr_ready = 1'b0;
+
+  always #5 clk = ~clk;
+
+  henc_engine #(
+    .PRESORT_WIDTH (PRESORT_WIDTH)
+  ) u_engine (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (1'b0),
+    .smp_valid          (smp_valid),
+    .smp_byte0          (smp_byte0),
+    .smp_byte1          (smp_byte1),
+    .smp_half           (smp_half),
+    .smp_first          (smp_first),
+    .smp_page           (smp_page),
+    .smp_last           (smp_last),
+    .smp_count          (smp_count),
+    .eng_ready          (eng_ready),
+    .eng_next_bank_free (eng_next_bank_free),
+    .load_start         (load_start),
+    .eng_idle           (eng_idle),
+    .mode               (mode),
+    .choice_valid       (choice_valid),
+    .choice_method      (choice_method),
+    .choice_half        (choice_half),
+    .choice_table       (choice_table),
+    .choice_count       (choice_count),
+    .choice_page        (choice_page),
+    .ct_we              (ct_we),
+    .ct_sel             (ct_sel),
+    .ct_addr            (ct_addr),
+    .ct_wdata           (ct_wdata),
+    .hdr_valid          (hdr_valid),
+    .hdr_data           (hdr_data),
+    .hdr_bits           (hdr_bits),
+    .hdr_last           (hdr_last),
+    .hdr_ready          (hdr_ready)
+  );
+
+  // Stimulus: one beat a line, flags and the block mode above the data
+  logic [35:0] beats [MAX_BEATS];
+  int          beat_total;
+  int          block_total;
+  logic [2:0]  block_mode [MAX_BLOCKS];
+  int          gap_percent;
+  int          ready_percent;
+  string       stimulus_path;
+  string       result_path;
+  int          result;
+
+  initial begin
+    int    file;
+    int    status;
+    logic [35:0] value;
+    if (!$value$plusargs("stimulus=%s", stimulus_path)) begin
+      stimulus_path = "engine_stimulus.hex";
+    end
+    if (!$value$plusargs("result=%s", result_path)) begin
+      result_path = "engine_result.txt";
+    end
+    if (!$value$plusargs("gap=%d", gap_percent)) begin
+      gap_percent = 0;
+    end
+    if (!$value$plusargs("ready=%d", ready_percent)) begin
+      ready_percent = 100;
+    end
+    file = $fopen(stimulus_path, "r");
+    if (file == 0) begin
+      $fatal(1, "engine_tb: cannot open %s", stimulus_path);
+    end
+    beat_total  = 0;
+    block_total = 0;
+    while (!$feof(file)) begin
+      status = $fscanf(file, "%h\n", value);
+      if (status != 1) begin
+        break;
+      end
+      beats[beat_total] = value;
+      if (value[17]) begin
+        block_mode[block_total] = value[35:33];
+        block_total++;
+      end
+      beat_total++;
+    end
+    $fclose(file);
+    result = $fopen(result_path, "w");
+    $display("engine_tb: %0d beats in %0d blocks from %s", beat_total, block_total, stimulus_path);
+  end
+
+  // Cycle counter
+  longint cycle = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // Sampling like the intake
+  int blocks_sampled = 0;
+
+  initial begin
+    int i;
+    i = 0;
+    repeat (5) @(posedge clk);
+    rst_n <= 1'b1;
+    @(posedge clk);
+    wait (eng_ready);
+    @(posedge clk);
+    while (i < beat_total) begin
+      if (beats[i][17]) begin
+        while (!eng_next_bank_free) begin
+          @(posedge clk);
+        end
+      end
+      if (($urandom % 100) < gap_percent) begin
+        @(posedge clk);
+      end
+      smp_valid <= 1'b1;
+      smp_byte0 <= beats[i][7:0];
+      smp_byte1 <= beats[i][15:8];
+      smp_half  <= beats[i][16];
+      smp_first <= beats[i][17];
+      smp_last  <= beats[i][18];
+      smp_page  <= beats[i][19];
+      smp_count <= beats[i][30:20];
+      @(posedge clk);
+      smp_valid <= 1'b0;
+      if (beats[i][18]) begin
+        blocks_sampled++;
+        repeat (3) @(posedge clk);
+      end
+      i++;
+    end
+  end
+
+  // Loads like the sequencer: after the block two ahead has left
+  int     blocks_loaded = 0;
+  int     headers_done = 0;
+  longint load_cycle [MAX_BLOCKS];
+
+  initial begin
+    wait (rst_n);
+    forever begin
+      @(posedge clk);
+      if ((blocks_loaded < blocks_sampled) && eng_idle && (headers_done + 1 >= blocks_loaded)) begin
+        mode       <= block_mode[blocks_loaded];
+        load_start <= 1'b1;
+        load_cycle[blocks_loaded] = cycle;
+        @(posedge clk);
+        load_start <= 1'b0;
+        blocks_loaded++;
+        @(posedge clk);
+      end
+    end
+  end
+
+  // Code table writes
+  logic [31:0] code_table [2][256];
+
+  always @(posedge clk) begin
+    if (ct_we) begin
+      code_table[ct_sel][ct_addr] <= ct_wdata;
+    end
+  end
+
+  // Choices and the code table seen at each
+  int choices = 0;
+
+  always @(posedge clk) begin
+    if (choice_valid) begin
+      $fdisplay(result, "CHOICE %0d %0d %0d %0d %0d %0d %0d", choices, choice_method, choice_half,
+                choice_table, choice_count, choice_page, cycle - load_cycle[choices]);
+      for (int a = 0; a < 256; a++) begin
+        $fdisplay(result, "CT %0d %0d %08x", choices, a,
+                  (ct_we && (ct_sel == choice_table) && (ct_addr == 8'(a))) ? ct_wdata : code_table[choice_table][a]);
+      end
+      $display("engine_tb: block %0d method %0d after %0d cycles", choices, choice_method,
+               cycle - load_cycle[choices]);
+      choices++;
+    end
+  end
+
+  // Header chunks
+  always @(posedge clk) begin
+    hdr_ready <= (($urandom % 100) < ready_percent);
+    if (hdr_valid && hdr_ready) begin
+      $fdisplay(result, "HDR %0d %0d %08x %0d", headers_done, hdr_bits, hdr_data, hdr_last);
+      if (hdr_last) begin
+        headers_done++;
+      end
+    end
+  end
+
+  // End after the last header, or give up
+  initial begin
+    wait (rst_n);
+    while ((block_total == 0) || (headers_done < block_total)) begin
+      @(posedge clk);
+      if (cycle > 64'd4000 * (block_total + 4) + 2000) begin
+        $display("engine_tb: FAIL timeout with %0d of %0d headers", headers_done, block_total);
+        $fclose(result);
+        $finish;
+      end
+    end
+    repeat (200) @(posedge clk);
+    $display("engine_tb: done, %0d blocks in %0d cycles", block_total, cycle);
+    $fclose(result);
+    $finish;
+  end
+
+endmodule
