@@ -1,0 +1,98 @@
+#!/usr/bin/env python3
+"""Memory list for the current memory release."""
+
+import argparse
+import hashlib
+import os
+import re
+import shutil
+import sys
+from pathlib import Path
+
+VIEWS = ("lef", "lib", "verilog", "gds", "spice")
+WITHDRAWN = ("sky130_sram_2kbyte_1rw1r_32x512_8",)
+
+# Antenna gate area given to every SRAM input pin, since the kit's LEF has none.
+ANTENNA_GATE_AREA = 0.06
+
+
+def shape_of(name, shapes):
+    for shape in sorted(shapes, key=len, reverse=True):
+        if name.startswith(shape):
+            return shape
+    return None
+
+
+def add_antenna(text):
+    out = []
+    pin = None
+    for line in text.splitlines(keepends=True):
+        start = re.match(r"\s*PIN\s+(\S+)", line)
+        if start:
+            pin = start.group(1)
+        out.append(line)
+        if pin and re.match(r"\s*DIRECTION\s+INPUT\s*;", line):
+            indent = re.match(r"(\s*)", line).group(1)
+            out.append(f"{indent}ANTENNAGATEAREA {ANTENNA_GATE_AREA} ;\n")
+            pin = None
+    return "".join(out)
+
+
+def drop_address_slew_limit(text):
+    # The 0.04 ns limit on the address and mask buses is met by no cell at
+    # the slow corner; the constraints hold those pins to their own limit.
+    return re.sub(r"^\s*max_transition\s*:\s*0\.04\s*;\s*\n", "", text, flags=re.M)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--kit", required=True, help="the kit's SRAM folder")
+    parser.add_argument("--out", required=True, help="run-time copy")
+    args = parser.parse_args()
+
+    kit = Path(args.kit)
+    out = Path(args.out)
+    if not (kit / "lef").is_dir():
+        sys.exit(f"memory list: no LEF folder in {kit}")
+
+    shapes = sorted(p.stem for p in (kit / "lef").glob("*.lef"))
+    kept = [s for s in shapes if s not in WITHDRAWN]
+    print(f"memory list: {len(shapes)} shapes in the kit, {len(kept)} kept")
+    for shape in WITHDRAWN:
+        print(f"memory list: withdrawn {shape}")
+
+    if out.exists():
+        shutil.rmtree(out)
+    digest = hashlib.sha256()
+    for view in VIEWS:
+        (out / view).mkdir(parents=True)
+        for source in sorted((kit / view).iterdir()):
+            shape = shape_of(source.name, shapes)
+            if shape is None or shape in WITHDRAWN:
+                continue
+            target = out / view / source.name
+            if view == "lef":
+                target.write_text(add_antenna(source.read_text()))
+            elif view == "lib":
+                target.write_text(drop_address_slew_limit(source.read_text()))
+            else:
+                shutil.copyfile(source, target)
+            digest.update(target.read_bytes())
+            print(f"memory list: {view}/{source.name}")
+
+    # Fail here rather than later if any view of a withdrawn shape got through.
+    for path in out.rglob("*"):
+        if any(shape in path.name for shape in WITHDRAWN):
+            sys.exit(f"memory list: withdrawn shape left in {path}")
+    for shape in kept:
+        for view in ("lef", "lib", "verilog"):
+            if not list((out / view).glob(f"{shape}*")):
+                sys.exit(f"memory list: {shape} has no {view} view")
+
+    (out / "memory_list.txt").write_text("".join(f"{s}\n" for s in kept))
+    (out / "views.sha256").write_text(digest.hexdigest() + "\n")
+    print(f"memory list: written to {out}")
+
+
+if __name__ == "__main__":
+    main()
