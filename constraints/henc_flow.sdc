@@ -1,0 +1,15 @@
+# Further-HENC layout constraints
+
+# Start from the functional mode and free the test inputs, so that placement
+# and repair also see the shift paths (hold above all) at the functional
+# clock. Sign-off fixes both inputs by case analysis in each mode.
+source constraints/henc_func.sdc
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+# Scan enable
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$core -max [expr {0.4 * $core_period}] $scan_enable
+set_input_delay {*}$core -min 0.0 $scan_enable
+set_input_delay {*}$bus -max [expr {0.4 * $bus_period}] -add_delay $scan_enable
+set_input_delay {*}$bus -min 0.0 -add_delay $scan_enable
