@@ -1,0 +1,93 @@
+# Floorplan
+
+source flow/setup.tcl
+read_views
+read_timing_views
+read_verilog $::env(NETLIST)
+link_design $::env(TOP)
+read_sdc $::env(FLOW_SDC)
+source $::env(FLOORPLAN_PLAN)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Outline and tracks
+# Stop the rows two sites short of the side edges, so that the met1 rails do
+# not reach the boundary and become supply pins beside the met5 straps.
+lassign $die_area die_x1 die_y1 die_x2 die_y2
+set core_area [list [expr {$die_x1 + 0.92}] $die_y1 [expr {$die_x2 - 0.92}] $die_y2]
+initialize_floorplan -die_area $die_area -core_area $core_area -site unithd
+source flow/tracks.tcl
+
+# Place the macros
+foreach place $macro_places {
+  lassign $place name x y orient
+  if {[$block findInst $name] eq "NULL"} {
+    error "floorplan: no macro $name"
+  }
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient
+  puts "floorplan: $name at ($x, $y) $orient"
+}
+source flow/check_macros.tcl
+
+# Drop the rows of the north strip
+# It is too low for taps and lies over the tied-off edge of the north row.
+foreach box $empty_strips {
+  set bottom [expr {round([lindex $box 1] * $dbu)}]
+  foreach row [$block getRows] {
+    if {[[$row getBBox] yMax] > $bottom} {
+      odb::dbRow_destroy $row
+    }
+  }
+}
+
+# Cut the rows around the macros and add the taps
+# The halo keeps cells off the macro edges, where the pins need the tracks.
+tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Keep logic out of the gaps beside the centre
+# These gaps face only light macro sides and serve as routing; a soft
+# blockage still takes the buffers of repair.
+foreach box $soft_blockages {
+  lassign [lmap value $box { expr {round($value * $dbu)} }] x1 y1 x2 y2
+  set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+  $blockage setSoft
+}
+
+# Build the supply grid
+source flow/pdn.tcl
+
+# Place the pins by side
+set sides {west left east right south bottom north top}
+set grouped {}
+foreach group $pin_groups {
+  lassign $group side from to patterns
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_name $port]
+    }
+  }
+  if {![llength $names]} {
+    error "floorplan: no port matches $patterns"
+  }
+  set_io_pin_constraint -pin_names $names -region [dict get $sides $side]:$from-$to
+  lappend grouped {*}$names
+  puts "floorplan: [llength $names] pins on the $side edge from $from to $to um"
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[$bterm getName] ni $grouped} {
+    error "floorplan: port [$bterm getName] has no side"
+  }
+}
+place_pins -hor_layers met3 -ver_layers met2 -min_distance 1 -min_distance_in_tracks
+
+# Spread the ties next to their loads
+repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
+
+# Save the floorplan
+write_db $::env(OUT_ODB)
+write_def $::env(OUT_DEF)
+report_design_area

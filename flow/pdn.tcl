@@ -1,0 +1,38 @@
+# Supply grid
+
+# Connect the supplies
+add_global_connection -net VDD -pin_pattern {^VPWR$} -power
+add_global_connection -net VDD -pin_pattern {^VPB$}
+add_global_connection -net VDD -pin_pattern {^vccd1$}
+add_global_connection -net VSS -pin_pattern {^VGND$} -ground
+add_global_connection -net VSS -pin_pattern {^VNB$}
+add_global_connection -net VSS -pin_pattern {^vssd1$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails, straps over the logic, and straps across the die
+# The met5 straps are the block's supply pins and cross every macro ring.
+define_pdn_grid -name core -voltage_domains CORE -pins met5
+add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
+add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 56.0 -offset 13.6
+add_pdn_stripe -grid core -layer met5 -width 1.6 -pitch 56.0 -offset 13.6 -extend_to_boundary
+add_pdn_connect -grid core -layers {met1 met4}
+add_pdn_connect -grid core -layers {met4 met5}
+
+# Join the macro rings
+define_pdn_grid -name sram -macro -cells sky130_sram_1kbyte_1rw1r_32x256_8 -halo {2.0 2.0} -voltage_domains CORE
+add_pdn_connect -grid sram -layers {met4 met5}
+
+pdngen
+
+# Stop on any supply pin left unconnected
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+    if {[$iterm getNet] eq "NULL"} {
+      error "pdn: [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+    }
+  }
+}
+check_power_grid -net VDD
+check_power_grid -net VSS

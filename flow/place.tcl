@@ -1,0 +1,51 @@
+# Placement
+
+source flow/setup.tcl
+read_timing_views
+read_db $::env(IN_ODB)
+read_sdc $::env(FLOW_SDC)
+source flow/rc.tcl
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal met1-met4 -clock met3-met4
+
+# Keep ties apart from their neighbours
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Place globally
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+write_db $::env(OUT_DIR)/3_1_global.odb
+
+# Stitch the scan chains by location
+source flow/scan_stitch.tcl
+
+source flow/check_setup.tcl
+
+# Buffer the ports and repair slew, load and fanout
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+write_db $::env(OUT_DIR)/3_2_repaired.odb
+
+# Repair setup ahead of the clock tree
+estimate_parasitics -placement
+report_worst_slack -max
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,clone,split"
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Report
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $::env(OUT_DIR)/3_place_paths.txt
+report_checks -path_delay min -group_path_count 5 > $::env(OUT_DIR)/3_place_hold.txt
+
+# Save
+write_db $::env(OUT_DIR)/3_place.odb
+write_def $::env(OUT_DIR)/3_place.def
+write_verilog $::env(OUT_DIR)/3_place.v

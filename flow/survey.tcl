@@ -1,0 +1,76 @@
+# Netlist survey for the floorplan
+
+source flow/setup.tcl
+read_views
+read_timing_views
+read_verilog $::env(NETLIST)
+link_design $::env(TOP)
+
+set block [ord::get_db_block]
+
+# Count the cell area as it will stand after the scan swap
+source flow/scan_cells.tcl
+set db [ord::get_db]
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+set flops 0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / 1.0e6}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+    continue
+  }
+  set twin [scan_twin [$master getName]]
+  if {$twin ne ""} {
+    set twin_master [$db findMaster $twin]
+    set area [expr {[$twin_master getWidth] * [$twin_master getHeight] / 1.0e6}]
+    incr flops
+  }
+  set cell_area [expr {$cell_area + $area}]
+  incr cells
+}
+
+# List each macro's pins that carry a signal
+# A pin counts as used when its net has another pin and is not driven by a tie cell.
+proc used_pins {inst} {
+  set used {}
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set tied 0
+    set others 0
+    foreach other [$net getITerms] {
+      if {$other eq $iterm} continue
+      incr others
+      if {[[[$other getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} { set tied 1 }
+    }
+    incr others [llength [$net getBTerms]]
+    if {$others == 0 || $tied} continue
+    lappend used [$mterm getName]
+  }
+  return $used
+}
+
+set out [open $::env(SURVEY) w]
+puts $out "\{"
+puts $out "  \"cells\": $cells,"
+puts $out "  \"flops\": $flops,"
+puts $out "  \"cell_area_um2\": [format %.3f $cell_area],"
+puts $out "  \"macro_area_um2\": [format %.3f $macro_area],"
+puts $out "  \"macros\": \{"
+set entries {}
+foreach inst $macros {
+  set pins [lmap pin [used_pins $inst] { format {"%s"} $pin }]
+  lappend entries "    \"[$inst getName]\": \{\"master\": \"[[$inst getMaster] getName]\", \"used\": \[[join $pins {, }]\]\}"
+}
+puts $out [join $entries ",\n"]
+puts $out "  \}"
+puts $out "\}"
+close $out
+puts "survey: $cells cells, $flops flops, [format %.0f $cell_area] um2 of cells after the scan swap, [llength $macros] macros"

@@ -1,0 +1,249 @@
+#!/usr/bin/env python3
+"""Floorplan of henc from the netlist survey and the SRAM pin map."""
+
+import argparse
+import json
+import math
+import re
+import sys
+import tomllib
+from pathlib import Path
+
+SITE_WIDTH = 0.46
+ROW_HEIGHT = 2.72
+
+
+def read_macro_lef(path):
+    text = Path(path).read_text()
+    macro = re.search(r"MACRO\s+(\S+)", text).group(1)
+    width, height = map(float, re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text).groups())
+    pins = {}
+    for name, body in re.findall(r"\n\s*PIN\s+(\S+)(.*?)\n\s*END\s+\1", text, re.S):
+        rect = re.search(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", body)
+        if rect:
+            pins[name] = tuple(map(float, rect.groups()))
+    return macro, width, height, pins
+
+
+def edge_of(rect, width, height):
+    x1, y1, x2, y2 = rect
+    sides = {"south": y1, "north": height - y2, "west": x1, "east": width - x2}
+    return min(sides, key=sides.get)
+
+
+FLIP = {
+    "R0": {"south": "south", "north": "north", "west": "west", "east": "east"},
+    "MX": {"south": "north", "north": "south", "west": "west", "east": "east"},
+    "MY": {"south": "south", "north": "north", "west": "east", "east": "west"},
+}
+
+
+def snap(value, grid):
+    return math.floor(value / grid + 1e-9) * grid
+
+
+def tracks_per_um(layers, usable):
+    return usable * sum(share / pitch for _, pitch, share in layers)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--survey", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--lef", required=True, nargs="+")
+    parser.add_argument("--plan", required=True, help="JSON written for the checks")
+    parser.add_argument("--tcl", required=True, help="Tcl written for the floorplan stage")
+    args = parser.parse_args()
+
+    survey = json.loads(Path(args.survey).read_text())
+    settings = tomllib.loads(Path(args.settings).read_text())
+    views = {}
+    for lef in args.lef:
+        macro, width, height, pins = read_macro_lef(lef)
+        views[macro] = (width, height, pins)
+
+    # Find each slot's instance by name
+    instances = survey["macros"]
+    slots = {}
+    for row, names in settings["rows"].items():
+        for column, short in enumerate(names):
+            if not short:
+                continue
+            found = [name for name in instances if re.search(rf"(^|\.){short}(\.|$)", name)]
+            if len(found) != 1:
+                sys.exit(f"floorplan: {short} matches {found or 'no instance'}")
+            slots[found[0]] = (row, column)
+    unplaced = sorted(set(instances) - set(slots))
+    if unplaced:
+        sys.exit(f"floorplan: no slot for {', '.join(unplaced)}")
+    masters = {instances[name]["master"] for name in instances}
+    if len(masters) != 1:
+        sys.exit(f"floorplan: the rows hold one shape only, found {sorted(masters)}")
+    master = masters.pop()
+    if master not in views:
+        sys.exit(f"floorplan: no LEF for {master}")
+    macro_width, macro_height, pin_map = views[master]
+    print(f"floorplan: {len(slots)} macros of {macro_width} x {macro_height} um")
+
+    # Derive the outline
+    outline = settings["outline"]
+    area = survey["macro_area_um2"] + survey["cell_area_um2"] / outline["utilization"]
+    height = snap(math.sqrt(area / outline["aspect"]), ROW_HEIGHT)
+    width = snap(area / height, SITE_WIDTH)
+    print(f"floorplan: cells {survey['cell_area_um2']:.0f} um2 after the scan swap, "
+          f"macros {survey['macro_area_um2']:.0f} um2")
+    print(f"floorplan: outline {width:.2f} x {height:.2f} um, {width * height / 1e6:.3f} mm2, "
+          f"macros {100 * survey['macro_area_um2'] / (width * height):.1f}%")
+
+    # Share the free height among the channels by their track counts
+    track = settings["tracks"]
+    along_channel = tracks_per_um(track["channel_layers"], track["usable"])
+    along_gap = tracks_per_um(track["gap_layers"], track["usable"])
+    channels = settings["channels"]
+    need = {name: c["tracks"] / along_channel + c["cell_rows"] * ROW_HEIGHT for name, c in channels.items()}
+    free_height = height - 3 * macro_height - outline["north_strip_um"]
+    if free_height <= 0:
+        sys.exit("floorplan: the rows do not fit the outline")
+    scale = free_height / sum(need.values())
+    channel_width = {name: need[name] * scale for name in need}
+    for name in channels:
+        print(f"floorplan: channel {name}: {channels[name]['tracks']} tracks and {channels[name]['cell_rows']} rows "
+              f"need {need[name]:.1f} um, given {channel_width[name]:.1f} um")
+
+    gaps = settings["gaps"]
+    gap_need = {name: tracks / along_gap for name, tracks in gaps.items()}
+    free_width = width - 4 * macro_width
+    if free_width <= 0:
+        sys.exit("floorplan: the columns do not fit the outline")
+    gap_scale = free_width / sum(gap_need.values())
+    gap_width = {name: gap_need[name] * gap_scale for name in gaps}
+    for name in gaps:
+        print(f"floorplan: gap {name}: {gaps[name]} tracks need {gap_need[name]:.1f} um, "
+              f"given {gap_width[name]:.1f} um")
+
+    # Place the columns and rows
+    column_x = []
+    x = gap_width["west"]
+    for name in ("g12", "g23", "g34", None):
+        column_x.append(snap(x, SITE_WIDTH))
+        if name:
+            x += macro_width + gap_width[name]
+    grid = outline["top_edge_grid_um"]
+    offset = outline["top_edge_offset_um"]
+
+    def top_on_grid(top, nearest):
+        steps = (top - offset) / grid
+        steps = round(steps) if nearest else math.floor(steps + 1e-9)
+        return steps * grid + offset
+
+    # Hang the rows from the north edge, so that the south channel takes
+    # what the snap of the top edges leaves.
+    row_bottom = {}
+    row_bottom["north"] = round(top_on_grid(height - outline["north_strip_um"], False) - macro_height, 3)
+    row_bottom["middle"] = round(top_on_grid(row_bottom["north"] - channel_width["A"], True) - macro_height, 3)
+    row_bottom["south"] = round(top_on_grid(row_bottom["middle"] - channel_width["B"], True) - macro_height, 3)
+    north_strip = height - row_bottom["north"] - macro_height
+    channel_width["A"] = row_bottom["north"] - row_bottom["middle"] - macro_height
+    channel_width["B"] = row_bottom["middle"] - row_bottom["south"] - macro_height
+    channel_width["S"] = row_bottom["south"]
+    print(f"floorplan: rows at y {row_bottom['south']}, {row_bottom['middle']}, {row_bottom['north']}; "
+          f"channels A {channel_width['A']:.2f}, B {channel_width['B']:.2f}, S {channel_width['S']:.2f} um, "
+          f"north strip {north_strip:.2f} um")
+    if row_bottom["south"] < 0:
+        sys.exit("floorplan: the south row leaves the outline")
+    if north_strip < 0:
+        sys.exit("floorplan: the north row leaves the outline")
+
+    # Orient each macro from its used pins
+    # Vertically the edge with more used pins faces the channel to the south.
+    # Sideways the heavier side faces the margins and the centre gap, so that
+    # the gaps beside the centre take only the light sides.
+    placements = []
+    for name, (row, column) in sorted(slots.items(), key=lambda item: (item[1][0], item[1][1])):
+        used = instances[name]["used"]
+        count = {"south": 0, "north": 0, "west": 0, "east": 0}
+        for pin in used:
+            if pin in pin_map:
+                count[edge_of(pin_map[pin], macro_width, macro_height)] += 1
+        want_side = "west" if column in (0, 2) else "east"
+        choices = []
+        for orient, flip in FLIP.items():
+            placed = {flip[edge]: n for edge, n in count.items()}
+            score = (placed["south"] - placed["north"], placed[want_side] - placed[{"west": "east", "east": "west"}[want_side]])
+            choices.append((score, orient == "R0", orient))
+        orient = max(choices)[2]
+        placements.append({
+            "instance": name, "row": row, "column": column + 1, "orient": orient,
+            "x": round(column_x[column], 3), "y": row_bottom[row],
+            "used_by_edge": count,
+        })
+        print(f"floorplan: {name} row {row} column {column + 1} at ({column_x[column]:.2f}, {row_bottom[row]:.2f}) "
+              f"{orient}, used pins {count}")
+
+    # Keep-outs
+    halo = outline["halo_um"]
+    blockages = []
+    blockages.append({"kind": "empty", "reason": "north strip, no rows",
+                      "box": [0, row_bottom["north"] + macro_height, width, height]})
+    # Route-only gaps beside the centre: soft, so that only repair buffers go there
+    for row in ("north", "middle"):
+        y1 = row_bottom[row]
+        y2 = y1 + macro_height
+        for left in (0, 2):
+            x1 = column_x[left] + macro_width + halo
+            x2 = column_x[left + 1] - halo
+            blockages.append({"kind": "soft", "reason": f"gap {left + 1}-{left + 2} {row}", "box": [x1, y1, x2, y2]})
+
+    # Pin sides
+    channel_a = (row_bottom["middle"] + macro_height, row_bottom["north"])
+    channel_b = (row_bottom["south"] + macro_height, row_bottom["middle"])
+    centre = (column_x[1], column_x[2] + macro_width)
+    pins = [
+        {"group": "literal", "side": "west", "from": channel_a[0], "to": channel_a[1],
+         "names": ["clk", "rst_n", "lit_*"]},
+        {"group": "output", "side": "east", "from": channel_b[0], "to": channel_b[1],
+         "names": ["out_*"]},
+        {"group": "bus", "side": "south", "from": (centre[0] + centre[1]) / 2, "to": centre[1],
+         "names": ["hclk", "hresetn", "ahb_*"]},
+        {"group": "test", "side": "south", "from": centre[0], "to": (centre[0] + centre[1]) / 2,
+         "names": ["scan_*", "test_mode"]},
+    ]
+
+    plan = {
+        "die": [0, 0, round(width, 3), round(height, 3)],
+        "utilization": outline["utilization"], "aspect": outline["aspect"],
+        "cell_area_um2": survey["cell_area_um2"], "macro_area_um2": survey["macro_area_um2"],
+        "channels": {name: round(value, 2) for name, value in channel_width.items()},
+        "gaps": {name: round(value, 2) for name, value in gap_width.items()},
+        "halo_um": halo, "north_strip_um": round(north_strip, 3),
+        "macros": placements, "blockages": blockages, "pins": pins,
+    }
+    Path(args.plan).write_text(json.dumps(plan, indent=2) + "\n")
+
+    with open(args.tcl, "w") as out:
+        out.write("# Floorplan written by scripts/floorplan.py\n\n")
+        out.write(f"set die_area {{0 0 {width:.3f} {height:.3f}}}\n")
+        out.write(f"set macro_halo {halo}\n")
+        out.write("set macro_places {\n")
+        for p in placements:
+            out.write(f"  {{{p['instance']} {p['x']:.3f} {p['y']:.3f} {p['orient']}}}\n")
+        out.write("}\n")
+        out.write("set empty_strips {\n")
+        for b in blockages:
+            if b["kind"] == "empty":
+                out.write("  {%s}\n" % " ".join(f"{v:.3f}" for v in b["box"]))
+        out.write("}\n")
+        out.write("set soft_blockages {\n")
+        for b in blockages:
+            if b["kind"] == "soft":
+                out.write("  {%s}\n" % " ".join(f"{v:.3f}" for v in b["box"]))
+        out.write("}\n")
+        out.write("set pin_groups {\n")
+        for p in pins:
+            out.write(f"  {{{p['side']} {p['from']:.3f} {p['to']:.3f} {{{' '.join(p['names'])}}}}}\n")
+        out.write("}\n")
+    print(f"floorplan: plan written to {args.tcl}")
+
+
+if __name__ == "__main__":
+    main()
