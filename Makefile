@@ -1,0 +1,138 @@
+# Further-HENC build
+
+SHELL := /bin/bash
+
+include tools/tools.mk
+
+TOP := henc
+BUILD := build/henc
+KIT := build/flow/kit
+THREADS ?= 8
+PYTHON ?= python3
+
+# Design
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+PRESORT_WIDTH ?=
+SYNTH_PARAMETERS := $(if $(PRESORT_WIDTH),PRESORT_WIDTH=$(PRESORT_WIDTH))
+
+# Kit views
+SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
+PDK_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+PDK_SRAM := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+MACRO_LEFS := $(KIT)/sram/lef/$(SRAM).lef
+MACRO_LIBS := $(KIT)/sram/lib/$(SRAM)_TT_1p8V_25C.lib
+MACRO_MODELS := $(KIT)/sram/verilog/$(SRAM).v
+SLOW_LIBS := $(PDK_CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(MACRO_LIBS)
+DONT_USE := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* \
+  sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__dlclkp*
+
+# Constraints
+FLOW_SDC := constraints/henc_flow.sdc
+SDC_FILES := $(wildcard constraints/*.sdc)
+
+# Layout settings
+PLACE_DENSITY ?= 0.55
+SCAN_CHAIN_CLOCKS := clk 8 hclk 1
+SCAN_FIRST_STAGES := *stage1*
+SCAN_BAND_UM := 40
+
+export THREADS TOP PLATFORM_DIR TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS DONT_USE FLOW_SDC
+export PLACE_DENSITY SCAN_CHAIN_CLOCKS SCAN_FIRST_STAGES SCAN_BAND_UM
+
+STAMP := $(PYTHON) scripts/stamp.py
+empty :=
+space := $(empty) $(empty)
+comma := ,
+as_text = =$(subst $(space),$(comma),$(strip $(1)))
+LOGS := $(BUILD)/logs
+
+.PHONY: all kit synth floorplan place groute check eqcheck picture early FORCE
+all: check eqcheck picture
+
+# Stage stamps, rewritten only when an input's content changes
+define stage_stamp
+$(BUILD)/stamps/$(1).sha: FORCE $(filter $(BUILD)/% $(KIT)/%,$(2))
+	@$(STAMP) $$@ $(2)
+endef
+
+# Technology set-up
+KIT_INPUTS := scripts/memory_list.py $(wildcard $(PDK_SRAM)/lef/*.lef)
+$(eval $(call stage_stamp,kit,$(KIT_INPUTS)))
+kit: $(KIT)/sram/memory_list.txt
+$(KIT)/sram/memory_list.txt: $(BUILD)/stamps/kit.sha
+	$(PYTHON) scripts/memory_list.py --kit $(PDK_SRAM) --out $(KIT)/sram
+
+# Synthesis
+SYNTH_INPUTS := tools/synth.tcl $(RTL_FILES) $(SDC_FILES) $(KIT)/sram/views.sha256 $(call as_text,$(SYNTH_PARAMETERS)) $(call as_text,$(DONT_USE))
+$(eval $(call stage_stamp,synth,$(SYNTH_INPUTS)))
+synth: $(BUILD)/1_synth.v
+$(KIT)/sram/views.sha256: $(KIT)/sram/memory_list.txt
+$(BUILD)/1_synth.v: $(BUILD)/stamps/synth.sha
+	@mkdir -p $(LOGS)
+	SYNTH_OUT=$(BUILD)/synth SDC_FILE=$(FLOW_SDC) RTL_FILES="$(RTL_FILES)" \
+	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" \
+	SYNTH_MACROS="$(SRAM)" SYNTH_MACRO_MODELS="$(MACRO_MODELS)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
+	SYNTH_DONT_USE="$(DONT_USE)" \
+	$(SYNTH_RUN) 2>&1 | tee $(LOGS)/1_synth.log; test $${PIPESTATUS[0]} -eq 0
+	cp $(BUILD)/synth/henc.v $@
+
+# Floorplan and scan swap
+FLOORPLAN_SCRIPTS := flow/setup.tcl flow/survey.tcl flow/scan_cells.tcl scripts/floorplan.py flow/floorplan.toml \
+  flow/floorplan.tcl flow/tracks.tcl flow/check_macros.tcl flow/pdn.tcl flow/scan_swap.tcl
+FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(FLOORPLAN_SCRIPTS) $(SDC_FILES) $(KIT)/sram/views.sha256
+$(eval $(call stage_stamp,floorplan,$(FLOORPLAN_INPUTS)))
+floorplan: $(BUILD)/2_scan.odb
+$(BUILD)/2_scan.odb: $(BUILD)/stamps/floorplan.sha
+	@mkdir -p $(LOGS)
+	NETLIST=$(BUILD)/1_synth.v SURVEY=$(BUILD)/survey.json $(PNR_RUN) flow/survey.tcl 2>&1 | tee $(LOGS)/2_0_survey.log; test $${PIPESTATUS[0]} -eq 0
+	$(PYTHON) scripts/floorplan.py --survey $(BUILD)/survey.json --settings flow/floorplan.toml \
+	  --lef $(MACRO_LEFS) --plan $(BUILD)/plan.json --tcl $(BUILD)/plan.tcl
+	NETLIST=$(BUILD)/1_synth.v FLOORPLAN_PLAN=$(BUILD)/plan.tcl OUT_ODB=$(BUILD)/2_floorplan.odb OUT_DEF=$(BUILD)/2_floorplan.def \
+	$(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_1_floorplan.log; test $${PIPESTATUS[0]} -eq 0
+	IN_ODB=$(BUILD)/2_floorplan.odb OUT_ODB=$@ $(PNR_RUN) flow/scan_swap.tcl 2>&1 | tee $(LOGS)/2_2_scan.log; test $${PIPESTATUS[0]} -eq 0
+	$(LOG_CHECK) $(LOGS)/2_1_floorplan.log $(LOGS)/2_2_scan.log
+
+# Global placement, scan chains, repair and detailed placement
+PLACE_INPUTS := $(BUILD)/2_scan.odb flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/rc.tcl flow/check_setup.tcl $(SDC_FILES) $(call as_text,$(PLACE_DENSITY) $(SCAN_CHAIN_CLOCKS) $(SCAN_BAND_UM))
+$(eval $(call stage_stamp,place,$(PLACE_INPUTS)))
+place: $(BUILD)/3_place.def
+$(BUILD)/3_place.def: $(BUILD)/stamps/place.sha
+	@mkdir -p $(LOGS)
+	IN_ODB=$(BUILD)/2_scan.odb OUT_DIR=$(BUILD) SCAN_REPORT=$(BUILD)/chains.tsv \
+	$(PNR_RUN) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log; test $${PIPESTATUS[0]} -eq 0
+	$(LOG_CHECK) $(LOGS)/3_place.log
+
+# Global route for the congestion map
+GROUTE_INPUTS := $(BUILD)/3_place.def flow/setup.tcl flow/groute.tcl flow/rc.tcl $(SDC_FILES)
+$(eval $(call stage_stamp,groute,$(GROUTE_INPUTS)))
+groute: $(BUILD)/4_groute.odb
+$(BUILD)/4_groute.odb: $(BUILD)/stamps/groute.sha
+	@mkdir -p $(LOGS)
+	IN_ODB=$(BUILD)/3_place.odb OUT_DIR=$(BUILD) \
+	$(PNR_RUN) flow/groute.tcl 2>&1 | tee $(LOGS)/4_groute.log; test $${PIPESTATUS[0]} -eq 0
+	$(LOG_CHECK) $(LOGS)/4_groute.log
+
+# Layout picture
+picture: $(BUILD)/henc_place.png
+$(BUILD)/henc_place.png: $(BUILD)/3_place.def flow/picture.tcl
+	IN_DEF=$(BUILD)/3_place.def OUT_PNG=$@ $(PICTURE_RUN) flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log; test $${PIPESTATUS[0]} -eq 0
+
+# Floorplan and scan targets
+check: $(BUILD)/3_place.def
+	$(PYTHON) scripts/check_floorplan.py --plan $(BUILD)/plan.json --settings flow/floorplan.toml \
+	  --def $(BUILD)/3_place.def --chains $(BUILD)/chains.tsv --limits signoff/henc.limits.toml --pdn flow/pdn.tcl \
+	  --lef $(CELL_LEF) $(MACRO_LEFS) --flow-scripts flow/place.tcl flow/groute.tcl
+
+# Equivalence of the placed netlist with the RTL
+eqcheck: $(BUILD)/3_place.def
+	$(PYTHON) scripts/drop_ports.py $(BUILD)/3_place.v $(BUILD)/equiv_netlist.v scan_out
+	EQUIV_DIR=$(BUILD)/equiv NETLIST=$(BUILD)/equiv_netlist.v RTL_FILES="$(RTL_FILES)" \
+	MACRO_MODELS="$(MACRO_MODELS)" MACROS="$(SRAM)" LIBS="$(SLOW_LIBS)" STAGES=$(BUILD)/synth/stages \
+	PARAMETERS="$(SYNTH_PARAMETERS)" $(EQUIV_RUN)
+
+# Early sign-off on the placed design
+early: $(BUILD)/3_place.def
+	signoff run signoff/henc.toml --early $(BUILD)/3_place.def
