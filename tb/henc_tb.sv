@@ -1,0 +1,1949 @@
+// Encoder top-level testbench
+
+`timescale 1ns/1ps
+
+module henc_tb;
+
+  import henc_tb_pkg::*;
+
+  // Clocks and resets
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic hresetn = 1'b1;
+  real period_ns = 12.5;
+  real hclk_ns = 20.0;
+  real hclk_phase_ns = 3.3;
+
+  // Literal input
+  logic        lit_valid = 1'b0;
+  logic [15:0] lit_data = 16'h0;
+  logic        lit_half = 1'b0;
+  logic        lit_end = 1'b0;
+  logic        lit_end_next = 1'b0;
+  logic        lit_page = 1'b0;
+  wire         lit_ready;
+
+  // Compressed output
+  wire         out_valid;
+  wire  [31:0] out_data;
+  wire         out_last;
+  logic        out_ready = 1'b0;
+
+  // Bus
+  logic        ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = 12'h0;
+  logic [1:0]  ahb_htrans = 2'b00;
+  logic        ahb_hwrite = 1'b0;
+  logic [2:0]  ahb_hsize = 3'd0;
+  logic [31:0] ahb_hwdata = 32'h0;
+  wire         ahb_hready;
+  wire         ahb_hreadyout;
+  wire         ahb_hresp;
+  wire  [31:0] ahb_hrdata;
+  logic        phase_ours = 1'b0;
+  logic        other_ready = 1'b1;
+
+  // Test
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [8:0]  scan_in = 9'h0;
+  wire  [8:0]  scan_out;
+
+  // Bus interconnect: the data phase owner drives HREADY
+  assign ahb_hready = phase_ours ? ahb_hreadyout : other_ready;
+
+  henc dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .lit_valid     (lit_valid),
+    .lit_data      (lit_data),
+    .lit_half      (lit_half),
+    .lit_end       (lit_end),
+    .lit_end_next  (lit_end_next),
+    .lit_page      (lit_page),
+    .lit_ready     (lit_ready),
+    .out_valid     (out_valid),
+    .out_data      (out_data),
+    .out_last      (out_last),
+    .out_ready     (out_ready),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // Register map
+  localparam bit [11:0] AddrId = 12'h000;
+  localparam bit [11:0] AddrMode = 12'h004;
+  localparam bit [11:0] AddrClear = 12'h008;
+  localparam bit [11:0] AddrBlocks = 12'h010;
+  localparam bit [11:0] AddrLiterals = 12'h014;
+  localparam bit [11:0] AddrWords = 12'h018;
+  localparam bit [11:0] AddrPages = 12'h01C;
+  localparam bit [11:0] AddrStored = 12'h020;
+  localparam bit [11:0] AddrCached = 12'h024;
+  localparam bit [11:0] AddrPatched = 12'h028;
+  localparam bit [11:0] AddrFull = 12'h02C;
+  localparam bit [31:0] IdValue = 32'h48454E43;
+
+  localparam int RespOkay = 0;
+  localparam int RespError = 1;
+  localparam int RespDropped = 2;
+
+  localparam int HeaderLimit = 1000;
+  localparam int BlockLimit = 1024;
+  localparam int ReadyLimit = 300;
+  localparam int WaitLimit = 12;
+  localparam int Ring = 16;
+
+  // Run state
+  string test_name = "workload";
+  int unsigned seed = 1;
+  longint cycle = 0;
+  longint hcycle = 0;
+  int errors = 0;
+  bit checks_on = 1'b0;
+  bit monitor_on = 1'b0;
+  bit junk_source = 1'b0;
+  longint max_cycles = 600000;
+
+  // Report a failure with the cycle it was seen in
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 30) begin
+      $display("ERROR %s cycle %0d: %s", test_name, cycle, message);
+    end
+  endfunction
+
+  // End the run
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // Clock generators
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    void'($value$plusargs("hclk_ns=%f", hclk_ns));
+    void'($value$plusargs("hclk_phase_ns=%f", hclk_phase_ns));
+    #(hclk_phase_ns);
+    forever begin
+      #(hclk_ns / 2.0);
+      hclk = ~hclk;
+    end
+  end
+
+  always @(posedge hclk) begin
+    hcycle <= hcycle + 1;
+  end
+
+  // ---------------------------------------------------------------------
+  // Stimulus state
+  // ---------------------------------------------------------------------
+
+  // Queued beats: bit 19 lit_end_next, 18 lit_page, 17 lit_end, 16 lit_half, 15:0 data
+  bit [19:0] beat_queue [$];
+  bit source_flush = 1'b0;
+  int source_gap_pct = 0;
+  int sink_stall_pct = 0;
+  bit sink_hold = 1'b0;
+  bit sink_toggle = 1'b0;
+
+  // Case comparison
+  bit [32:0] case_words [$];
+  bit case_active = 1'b0;
+  int case_word_index = 0;
+
+  // ---------------------------------------------------------------------
+  // Core-side monitor state
+  // ---------------------------------------------------------------------
+  literals_t ring_literal [Ring];
+  int ring_count [Ring];
+  bit ring_page [Ring];
+  bit ring_announced [Ring];
+  longint ring_first_cycle [Ring];
+  longint ring_last_cycle [Ring];
+  realtime ring_last_time [Ring];
+  longint ring_header_cycle [Ring];
+  realtime ring_header_time [Ring];
+  bit ring_clean [Ring];
+
+  longint blocks_opened = 0;
+  longint blocks_closed = 0;
+  longint blocks_out = 0;
+  longint blocks_since_reset = 0;
+  bit block_open = 1'b0;
+  int block_beats = 0;
+  bit previous_end_next = 1'b0;
+  bit first_after_reset = 1'b1;
+  longint previous_first_cycle = 0;
+
+  int out_index = 0;
+  bit header_offered = 1'b0;
+  bit hold_pending = 1'b0;
+  bit [31:0] held_data = 32'h0;
+  bit held_last = 1'b0;
+  bit ready_clean = 1'b1;
+
+  bit in_reset = 1'b0;
+  bit awaiting_ready = 1'b0;
+  int ready_wait = 0;
+  realtime core_fall_time = -1.0e9;
+  realtime core_rise_time = -1.0e9;
+  realtime bus_fall_time = -1.0e9;
+  realtime bus_rise_time = -1.0e9;
+
+  // Figures
+  longint max_header_latency = 0;
+  longint max_block_cycles = 0;
+  int latency_checked = 0;
+  int latency_short_checked = 0;
+  int method_seen [4];
+  int blocks_decoded = 0;
+  bit measure_block_cycles = 1'b0;
+
+  // Statistics since the last core reset
+  longint count_literals = 0;
+  longint count_words = 0;
+  longint count_blocks = 0;
+  longint count_headers = 0;
+  longint count_pages_header = 0;
+  longint count_pages_closed = 0;
+  longint count_method [4];
+
+  // Decoder
+  henc_tb_cache mirror = new();
+  henc_tb_bits received = new();
+  henc_tb_bits expected_bits = new();
+
+  // Mode belief: a set of possible MODE values, logged over time
+  bit [7:0] mode_mask = 8'h80;
+  realtime mode_log_time [$];
+  bit [7:0] mode_log_mask [$];
+
+  function automatic void log_mode(input bit [7:0] mask);
+    mode_mask = mask;
+    mode_log_time.push_back($realtime);
+    mode_log_mask.push_back(mask);
+  endfunction
+
+  function automatic bit [7:0] mode_candidates(input realtime from, input realtime upto);
+    bit [7:0] mask;
+    mask = 8'h00;
+    for (int i = 0; i < mode_log_time.size(); i++) begin
+      if (mode_log_time[i] <= from) begin
+        mask = mode_log_mask[i];
+      end else if (mode_log_time[i] <= upto) begin
+        mask |= mode_log_mask[i];
+      end
+    end
+    return mask;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Block check
+  // ---------------------------------------------------------------------
+  function automatic void check_block();
+    int slot;
+    int unsigned samples [256];
+    int unsigned weight [256];
+    bit seen [256];
+    table_t new_table;
+    table_t coding;
+    literals_t literal;
+    int method;
+    int entry;
+    bit page;
+    int literals;
+    string problem;
+    bit [7:0] modes;
+    bit matched;
+    int want_method;
+    int want_entry;
+    longint cost;
+    string wanted;
+
+    if (blocks_out >= blocks_closed) begin
+      fail("a block's last word left before its last beat was taken");
+      return;
+    end
+    slot = int'(blocks_out % Ring);
+
+    // weights of the block sent
+    for (int s = 0; s < 256; s++) begin
+      samples[s] = 0;
+      seen[s] = 0;
+    end
+    for (int i = 0; i < ring_count[slot]; i++) begin
+      seen[ring_literal[slot][i]] = 1;
+      if (i % 2 == 0) begin
+        samples[ring_literal[slot][i]]++;
+      end
+    end
+    for (int s = 0; s < 256; s++) begin
+      weight[s] = samples[s] != 0 ? samples[s] : int'(seen[s]);
+    end
+    build_table(weight, new_table);
+
+    // decode against the mirror
+    if (ring_page[slot]) begin
+      mirror.clear();
+    end
+    problem = decode_block(mirror, received, method, page, literals, entry, coding, literal);
+    if (problem != "") begin
+      fail($sformatf("block %0d does not decode: %s", blocks_out, problem));
+      mirror.clear();
+      return;
+    end
+    blocks_decoded++;
+    method_seen[method]++;
+    count_method[method]++;
+
+    // header fields and literals
+    if (page != ring_page[slot]) begin
+      fail($sformatf("block %0d page bit: expected %0d, seen %0d", blocks_out, ring_page[slot], page));
+    end
+    if (literals != ring_count[slot]) begin
+      fail($sformatf("block %0d literal count: expected %0d, seen %0d", blocks_out, ring_count[slot],
+                     literals));
+    end else begin
+      for (int i = 0; i < literals; i++) begin
+        if (literal[i] != ring_literal[slot][i]) begin
+          fail($sformatf("block %0d literal %0d: expected %02x, seen %02x", blocks_out, i,
+                         ring_literal[slot][i], literal[i]));
+          break;
+        end
+      end
+    end
+
+    // method and table against the choice rules
+    modes = mode_candidates(ring_last_time[slot], ring_header_time[slot]);
+    matched = 0;
+    wanted = "";
+    for (int m = 0; m < 8; m++) begin
+      if (modes[m]) begin
+        mirror.choose(samples, seen, ring_count[slot], 3'(m), new_table, want_method, want_entry, cost);
+        wanted = {wanted, $sformatf(" %s/%0d (MODE %0d)", method_name(want_method), want_entry, m)};
+        if (want_method == method && (method == MethodStored || method == MethodFull
+                                      || want_entry == entry)) begin
+          matched = 1;
+        end
+      end
+    end
+    if (!matched) begin
+      fail($sformatf("block %0d of %0d literals coded %s/%0d, expected%s", blocks_out,
+                     ring_count[slot], method_name(method), entry, wanted));
+    end
+    if ((method == MethodPatch || method == MethodFull) && coding != new_table) begin
+      for (int s = 0; s < 256; s++) begin
+        if (coding[s] != new_table[s]) begin
+          fail($sformatf("block %0d new table symbol %0d: expected length %0d, seen %0d", blocks_out,
+                         s, new_table[s], coding[s]));
+          break;
+        end
+      end
+    end
+
+    // exact stream of the method seen
+    encode_block(mirror, literal, literals, page, method, entry, coding, expected_bits);
+    if (expected_bits.words() != received.size / 32) begin
+      fail($sformatf("block %0d has %0d words, expected %0d", blocks_out, received.size / 32,
+                     expected_bits.words()));
+    end else begin
+      for (int w = 0; w < expected_bits.words(); w++) begin
+        if (expected_bits.word[w] != received.word[w]) begin
+          fail($sformatf("block %0d word %0d: expected %08x, seen %08x", blocks_out, w,
+                         expected_bits.word[w], received.word[w]));
+          break;
+        end
+      end
+    end
+
+    mirror.update(method, entry, coding);
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Core clock: source, sink and monitor
+  // ---------------------------------------------------------------------
+  always @(posedge clk) begin : core_side
+    int slot;
+    longint latency;
+    bit taken;
+
+    taken = 0;
+    cycle <= cycle + 1;
+
+    if (!rst_n) begin
+      // check and forget everything held
+      if (checks_on && lit_ready && $realtime != core_fall_time) begin
+        fail("lit_ready high during rst_n");
+      end
+      if (checks_on && out_valid && $realtime != core_fall_time) begin
+        fail("out_valid high during rst_n");
+      end
+      if (!in_reset) begin
+        mirror.clear();
+        log_mode(8'h80);
+      end
+      in_reset = 1;
+      blocks_opened = blocks_out;
+      blocks_closed = blocks_out;
+      blocks_since_reset = 0;
+      block_open = 0;
+      block_beats = 0;
+      previous_end_next = 0;
+      first_after_reset = 1;
+      out_index = 0;
+      header_offered = 0;
+      hold_pending = 0;
+      ready_clean = 1;
+      count_literals = 0;
+      count_words = 0;
+      count_blocks = 0;
+      count_headers = 0;
+      count_pages_header = 0;
+      count_pages_closed = 0;
+      for (int m = 0; m < 4; m++) begin
+        count_method[m] = 0;
+      end
+      clear_reset();
+    end else if (monitor_on) begin
+      if (in_reset) begin
+        awaiting_ready = 1;
+        ready_wait = 0;
+      end
+      in_reset = 0;
+
+      // unknown control outputs
+      if (checks_on && $isunknown({lit_ready, out_valid})) begin
+        fail("lit_ready or out_valid unknown");
+      end
+      if (checks_on && out_valid && $isunknown({out_last, out_data})) begin
+        fail("out_data or out_last unknown while out_valid");
+      end
+
+      // histogram clear after reset
+      if (awaiting_ready) begin
+        if (lit_ready) begin
+          awaiting_ready = 0;
+        end else begin
+          ready_wait++;
+          if (ready_wait == ReadyLimit + 1) begin
+            fail($sformatf("lit_ready still low %0d cycles after rst_n rose", ready_wait));
+          end
+        end
+      end
+
+      // beat taken
+      taken = lit_valid && lit_ready;
+      if (taken && beat_queue.size() == 0) begin
+        fail("a beat was taken that the bench did not offer");
+      end
+      if (taken) begin
+        if (!block_open) begin
+          if (blocks_opened - blocks_out >= Ring) begin
+            fail("more blocks held than the bench can track");
+          end
+          slot = int'(blocks_opened % Ring);
+          block_open = 1;
+          block_beats = 0;
+          ring_count[slot] = 0;
+          ring_page[slot] = lit_page || first_after_reset;
+          ring_first_cycle[slot] = cycle;
+          first_after_reset = 0;
+          if (measure_block_cycles && blocks_since_reset >= 2
+              && cycle - previous_first_cycle > max_block_cycles) begin
+            max_block_cycles = cycle - previous_first_cycle;
+          end
+          previous_first_cycle = cycle;
+          blocks_opened++;
+          blocks_since_reset++;
+        end
+        slot = int'((blocks_opened - 1) % Ring);
+        ring_literal[slot][ring_count[slot]] = lit_data[7:0];
+        ring_count[slot]++;
+        count_literals++;
+        if (!(lit_half && lit_end)) begin
+          ring_literal[slot][ring_count[slot]] = lit_data[15:8];
+          ring_count[slot]++;
+          count_literals++;
+        end
+        if (lit_half && !lit_end) begin
+          fail("bench drove lit_half without lit_end");
+        end
+        block_beats++;
+        if (lit_end || block_beats == 1024) begin
+          block_open = 0;
+          ring_last_cycle[slot] = cycle;
+          ring_last_time[slot] = $realtime;
+          ring_announced[slot] = previous_end_next || block_beats == 1024;
+          if (ring_page[slot]) begin
+            count_pages_closed++;
+          end
+          blocks_closed++;
+        end
+        previous_end_next = lit_end_next;
+        if (beat_queue.size() > 0) begin
+          void'(beat_queue.pop_front());
+        end
+      end
+
+      // output hold while stalled
+      if (hold_pending) begin
+        if (!out_valid || out_data != held_data || out_last != held_last) begin
+          fail($sformatf("out_* changed while stalled: expected %08x last %0d, seen valid %0d %08x last %0d",
+                         held_data, held_last, out_valid, out_data, out_last));
+        end
+      end
+
+      // first header word offered
+      if (out_valid && out_index == 0 && !header_offered) begin
+        header_offered = 1;
+        if (blocks_out >= blocks_closed) begin
+          fail("a word was offered before the last beat of its block was taken");
+        end else begin
+          slot = int'(blocks_out % Ring);
+          latency = cycle - ring_last_cycle[slot];
+          ring_header_cycle[slot] = cycle;
+          ring_header_time[slot] = $realtime;
+          ring_clean[slot] = ready_clean;
+          count_headers++;
+          if (ring_page[slot]) begin
+            count_pages_header++;
+          end
+          if (ring_announced[slot] && ready_clean) begin
+            latency_checked++;
+            if (ring_count[slot] < 1024) begin
+              latency_short_checked++;
+            end
+            if (latency > max_header_latency) begin
+              max_header_latency = latency;
+            end
+            if (latency > HeaderLimit) begin
+              fail($sformatf("block %0d header latency %0d, limit %0d", blocks_out, latency,
+                             HeaderLimit));
+            end
+          end
+        end
+        ready_clean = out_ready;
+      end else if (!out_ready) begin
+        ready_clean = 0;
+      end
+
+      // word taken
+      if (out_valid && out_ready) begin
+        if (out_index < MaxWords) begin
+          received.word[out_index] = out_data;
+        end else if (out_index == MaxWords) begin
+          fail("block longer than any legal block");
+        end
+        out_index++;
+        count_words++;
+        if (case_active) begin
+          if (case_word_index >= case_words.size()) begin
+            fail($sformatf("word %0d beyond the case's %0d words", case_word_index, case_words.size()));
+          end else if ({out_last, out_data} != case_words[case_word_index]) begin
+            fail($sformatf("case word %0d: expected %09x, seen %09x", case_word_index,
+                           case_words[case_word_index], {out_last, out_data}));
+          end
+          case_word_index++;
+        end
+        if (out_last) begin
+          received.size = (out_index < MaxWords ? out_index : MaxWords) * 32;
+          check_block();
+          blocks_out++;
+          count_blocks++;
+          out_index = 0;
+          header_offered = 0;
+        end
+      end
+      hold_pending = out_valid && !out_ready;
+      held_data = out_data;
+      held_last = out_last;
+    end
+
+    // drive the source
+    if (junk_source) begin
+      lit_valid <= 1'($urandom);
+      lit_data <= 16'($urandom);
+      lit_half <= 1'($urandom);
+      lit_end <= 1'($urandom);
+      lit_page <= 1'($urandom);
+      lit_end_next <= 1'($urandom);
+    end else if (lit_valid && !taken && rst_n) begin
+      // keep the offered beat
+    end else if (beat_queue.size() > 0 && (beat_queue.size() > 1 || source_flush)
+                 && $urandom_range(99) >= source_gap_pct) begin
+      lit_valid <= 1'b1;
+      lit_data <= beat_queue[0][15:0];
+      lit_half <= beat_queue[0][16];
+      lit_end <= beat_queue[0][17];
+      lit_page <= beat_queue[0][18];
+      lit_end_next <= beat_queue[0][19];
+    end else begin
+      lit_valid <= 1'b0;
+      lit_data <= 16'($urandom);
+      lit_half <= 1'($urandom);
+      lit_end <= 1'($urandom);
+      lit_page <= 1'($urandom);
+      lit_end_next <= 1'($urandom);
+    end
+
+    // drive the sink
+    if (sink_hold) begin
+      out_ready <= 1'b0;
+    end else if (sink_toggle) begin
+      out_ready <= ~out_ready;
+    end else begin
+      out_ready <= $urandom_range(99) >= sink_stall_pct;
+    end
+  end
+
+  always @(negedge rst_n) begin
+    core_fall_time = $realtime;
+  end
+
+  always @(posedge rst_n) begin
+    core_rise_time = $realtime;
+  end
+
+  always @(negedge hresetn) begin
+    bus_fall_time = $realtime;
+  end
+
+  always @(posedge hresetn) begin
+    bus_rise_time = $realtime;
+  end
+
+  // ---------------------------------------------------------------------
+  // Bus master
+  // ---------------------------------------------------------------------
+  localparam int Slots = 256;
+  bit        request_sel [Slots];
+  bit [1:0]  request_trans [Slots];
+  bit        request_write [Slots];
+  bit [2:0]  request_size [Slots];
+  bit [11:0] request_addr [Slots];
+  bit [31:0] request_wdata [Slots];
+  bit        request_done [Slots];
+  int        result_resp [Slots];
+  bit [31:0] result_data [Slots];
+  int        result_waits [Slots];
+  realtime   result_start [Slots];
+  realtime   result_end [Slots];
+  longint    result_low [Slots];
+  longint    result_high [Slots];
+  bit [7:0]  result_mode_before [Slots];
+  int request_tail = 0;
+  int request_head = 0;
+
+  bit address_active = 1'b0;
+  int address_id = 0;
+  bit data_active = 1'b0;
+  bit data_ours = 1'b0;
+  int data_id = 0;
+  int data_waits = 0;
+  bit error_first = 1'b0;
+  int other_waits = 0;
+  bit other_slave_waits = 1'b0;
+  int bus_checked = 0;
+
+  // Statistics bases after CLEAR
+  longint clear_low_base [16];
+  longint clear_high_base [16];
+
+  function automatic void clear_reset();
+    for (int c = 0; c < 16; c++) begin
+      clear_low_base[c] = 0;
+      clear_high_base[c] = 0;
+    end
+  endfunction
+
+  function automatic bit is_counter(input bit [11:0] addr);
+    return addr >= AddrBlocks && addr <= AddrFull && addr[1:0] == 2'b00;
+  endfunction
+
+  function automatic bit is_core_register(input bit [11:0] addr);
+    return addr == AddrMode || addr == AddrClear || is_counter(addr);
+  endfunction
+
+  function automatic bit is_legal(input int id);
+    bit [11:0] addr;
+    addr = request_addr[id];
+    if (request_size[id] != 3'd2 || addr[1:0] != 2'b00) begin
+      return 0;
+    end
+    if (addr == AddrId) begin
+      return !request_write[id];
+    end
+    if (addr == AddrMode || addr == AddrClear) begin
+      return 1;
+    end
+    if (is_counter(addr)) begin
+      return !request_write[id];
+    end
+    return 0;
+  endfunction
+
+  // Counter value since reset, as a lower or an upper bound
+  function automatic longint counter_now(input bit [11:0] addr, input bit upper);
+    longint ended;
+    ended = blocks_closed - blocks_out;
+    case (addr)
+      AddrBlocks: return count_blocks;
+      AddrLiterals: return count_literals;
+      AddrWords: return count_words;
+      AddrPages: return upper ? count_pages_closed : count_pages_header;
+      AddrStored: return count_method[MethodStored] + (upper ? ended : 0);
+      AddrCached: return count_method[MethodCached] + (upper ? ended : 0);
+      AddrPatched: return count_method[MethodPatch] + (upper ? ended : 0);
+      AddrFull: return count_method[MethodFull] + (upper ? ended : 0);
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic int counter_index(input bit [11:0] addr);
+    return int'(addr[5:2]);
+  endfunction
+
+  // Judge a finished transfer
+  function automatic void judge(input int id);
+    bit [11:0] addr;
+    bit core;
+    bit must_error;
+    bit must_okay;
+    bit reset_near;
+    realtime span;
+    longint low;
+    longint high;
+    int index;
+    string what;
+
+    addr = request_addr[id];
+    what = $sformatf("%s %03x size %0d trans %0d", request_write[id] ? "write" : "read", addr,
+                     request_size[id], request_trans[id]);
+    if (!request_sel[id]) begin
+      return;
+    end
+    bus_checked++;
+    if (result_resp[id] == RespDropped) begin
+      return;
+    end
+
+    // idle and busy
+    if (request_trans[id] < 2) begin
+      if (result_resp[id] != RespOkay || result_waits[id] != 0) begin
+        fail($sformatf("%s: expected zero-wait OKAY, seen resp %0d after %0d waits", what,
+                       result_resp[id], result_waits[id]));
+      end
+      return;
+    end
+
+    // error cases
+    if (!is_legal(id)) begin
+      if (result_resp[id] != RespError) begin
+        fail($sformatf("%s: expected ERROR, seen OKAY", what));
+      end
+      return;
+    end
+
+    // ID
+    if (addr == AddrId) begin
+      if (result_resp[id] != RespOkay || result_waits[id] != 0 || result_data[id] != IdValue) begin
+        fail($sformatf("%s: expected zero-wait OKAY %08x, seen resp %0d data %08x after %0d waits",
+                       what, IdValue, result_resp[id], result_data[id], result_waits[id]));
+      end
+      return;
+    end
+
+    // core registers around resets
+    span = 4.0 * hclk_ns;
+    must_error = core_fall_time > core_rise_time && core_fall_time <= result_end[id] - span;
+    reset_near = core_fall_time >= result_start[id] - 2.0 * hclk_ns
+                 || core_rise_time >= result_start[id] - 8.0 * hclk_ns
+                 || core_fall_time > core_rise_time;
+    must_okay = !reset_near;
+    if (must_error && result_resp[id] != RespError) begin
+      fail($sformatf("%s during rst_n: expected ERROR, seen OKAY", what));
+      return;
+    end
+    if (must_okay && result_resp[id] != RespOkay) begin
+      fail($sformatf("%s: expected OKAY, seen ERROR", what));
+      return;
+    end
+    if (must_okay && result_waits[id] > WaitLimit) begin
+      fail($sformatf("%s: %0d wait states, limit %0d", what, result_waits[id], WaitLimit));
+    end
+    if (result_resp[id] != RespOkay || request_write[id]) begin
+      return;
+    end
+
+    // read data
+    if (addr == AddrMode) begin
+      if (result_data[id][31:3] != 0 || !result_mode_before[id][result_data[id][2:0]]) begin
+        fail($sformatf("%s: seen %08x, expected one of MODE set %08b", what, result_data[id],
+                       result_mode_before[id]));
+      end
+    end else if (addr == AddrClear) begin
+      if (result_data[id] != 0) begin
+        fail($sformatf("%s: CLEAR reads %08x, expected 0", what, result_data[id]));
+      end
+    end else begin
+      index = counter_index(addr);
+      low = result_low[id] - clear_high_base[index];
+      high = result_high[id] - clear_low_base[index];
+      if (low < 0) begin
+        low = 0;
+      end
+      if (longint'(result_data[id]) < low || longint'(result_data[id]) > high) begin
+        fail($sformatf("%s: counter reads %0d, expected %0d to %0d", what, result_data[id], low, high));
+      end
+    end
+  endfunction
+
+  // Keep the register belief in step with a finished transfer
+  function automatic void account(input int id);
+    bit [11:0] addr;
+    bit reset_during;
+
+    addr = request_addr[id];
+    if (!request_sel[id] || request_trans[id] < 2 || !is_legal(id)) begin
+      return;
+    end
+    reset_during = core_fall_time >= result_start[id] - hclk_ns;
+    if (addr == AddrMode && request_write[id]) begin
+      case (result_resp[id])
+        RespOkay: log_mode(reset_during ? 8'h80 : 8'(1 << request_wdata[id][2:0]));
+        RespError: log_mode(reset_during ? 8'h80 : result_mode_before[id]);
+        default: ;
+      endcase
+    end
+    if (addr == AddrMode && !request_write[id] && result_resp[id] == RespOkay && !reset_during) begin
+      log_mode(8'(1 << result_data[id][2:0]));
+    end
+  endfunction
+
+  // Snapshot at the start of a transfer
+  function automatic void start_transfer(input int id);
+    bit [11:0] addr;
+    addr = request_addr[id];
+    result_start[id] = $realtime;
+    result_mode_before[id] = mode_mask;
+    if (is_counter(addr)) begin
+      result_low[id] = counter_now(addr, 0);
+    end
+    if (request_sel[id] && request_trans[id] >= 2 && addr == AddrMode && request_write[id]
+        && is_legal(id)) begin
+      log_mode(mode_mask | 8'(1 << request_wdata[id][2:0]));
+    end
+  endfunction
+
+  // A CLEAR snapshot needs every counter, so keep them apart
+  longint clear_start_value [16];
+
+  function automatic void finish_transfer(input int id, input int resp, input bit [31:0] data,
+                                          input int waits);
+    result_resp[id] = resp;
+    result_data[id] = data;
+    result_waits[id] = waits;
+    result_end[id] = $realtime;
+    if (is_counter(request_addr[id])) begin
+      result_high[id] = counter_now(request_addr[id], 1);
+    end
+    if (request_sel[id] && request_trans[id] >= 2 && request_addr[id] == AddrClear
+        && request_write[id] && request_wdata[id][0] && is_legal(id)
+        && core_fall_time < result_start[id] - hclk_ns) begin
+      for (int c = 4; c < 12; c++) begin
+        if (resp == RespOkay) begin
+          clear_high_base[c] = counter_now({4'h0, 4'(c), 2'b00}, 1);
+          clear_low_base[c] = clear_start_value[c];
+        end else if (resp == RespDropped) begin
+          // a dropped CLEAR may still land a few cycles later
+          clear_high_base[c] = 64'sh7fffffff;
+        end
+      end
+    end
+    account(id);
+    judge(id);
+    request_done[id] = 1;
+  endfunction
+
+  always @(posedge hclk) begin : bus_side
+    bit ready;
+    int id;
+
+    if (!hresetn) begin
+      if (data_active) begin
+        finish_transfer(data_id, RespDropped, 32'h0, data_waits);
+      end
+      if (address_active) begin
+        result_start[address_id] = $realtime;
+        finish_transfer(address_id, RespDropped, 32'h0, 0);
+      end
+      data_active = 0;
+      address_active = 0;
+      phase_ours <= 1'b0;
+      other_ready <= 1'b1;
+      ahb_hsel <= 1'b0;
+      ahb_htrans <= 2'b00;
+    end else begin
+      ready = ahb_hready;
+
+      // data phase
+      if (data_active) begin
+        if (data_ours) begin
+          if (checks_on && $isunknown({ahb_hreadyout, ahb_hresp})) begin
+            fail("ahb_hreadyout or ahb_hresp unknown");
+          end
+          if (!ahb_hreadyout) begin
+            if (ahb_hresp) begin
+              if (error_first) begin
+                fail("ERROR response holds ahb_hreadyout low for a second cycle");
+              end
+              error_first = 1;
+            end else if (error_first) begin
+              fail("ERROR response drops ahb_hresp in its second cycle");
+            end
+            data_waits++;
+            if (data_waits == 64) begin
+              fail($sformatf("transfer to %03x hangs", request_addr[data_id]));
+            end
+          end else begin
+            if (ahb_hresp && !error_first) begin
+              fail("ERROR response without its first cycle");
+            end
+            if (!ahb_hresp && error_first) begin
+              fail("ERROR response ends with OKAY");
+            end
+            finish_transfer(data_id, ahb_hresp ? RespError : RespOkay, ahb_hrdata, data_waits);
+            data_active = 0;
+          end
+        end else if (ready) begin
+          finish_transfer(data_id, RespOkay, 32'h0, data_waits);
+          data_active = 0;
+        end else begin
+          data_waits++;
+        end
+      end
+
+      // address phase
+      if (ready) begin
+        if (address_active) begin
+          data_active = 1;
+          data_id = address_id;
+          data_ours = request_sel[address_id];
+          data_waits = 0;
+          error_first = 0;
+          ahb_hwdata <= request_wdata[address_id];
+          address_active = 0;
+        end else begin
+          ahb_hwdata <= $urandom;
+        end
+        if (request_head != request_tail) begin
+          id = request_head % Slots;
+          request_head++;
+          address_active = 1;
+          address_id = id;
+          ahb_hsel <= request_sel[id];
+          ahb_htrans <= request_trans[id];
+          ahb_hwrite <= request_write[id];
+          ahb_hsize <= request_size[id];
+          ahb_haddr <= request_addr[id];
+          start_transfer(id);
+          if (request_addr[id] == AddrClear) begin
+            for (int c = 4; c < 12; c++) begin
+              clear_start_value[c] = counter_now({4'h0, 4'(c), 2'b00}, 0);
+            end
+          end
+        end else begin
+          ahb_hsel <= 1'($urandom_range(3) == 0);
+          ahb_htrans <= 2'b00;
+          ahb_hwrite <= 1'($urandom);
+          ahb_hsize <= 3'($urandom);
+          ahb_haddr <= 12'($urandom);
+        end
+      end
+
+      // data phase owner for the next cycle
+      if (data_active && !data_ours) begin
+        if (other_waits == 0 && request_trans[data_id] >= 2 && other_slave_waits) begin
+          other_waits = 1 + $urandom_range(3);
+        end
+        if (other_waits > 0) begin
+          other_waits--;
+        end
+        other_ready <= other_waits == 0;
+      end else begin
+        other_waits = 0;
+        other_ready <= 1'b1;
+      end
+      phase_ours <= data_active && data_ours;
+    end
+  end
+
+  // Queue a transfer and return its slot
+  function automatic int bus_queue(input bit sel, input bit [1:0] trans, input bit write,
+                                   input bit [2:0] size, input bit [11:0] addr,
+                                   input bit [31:0] wdata);
+    int id;
+    id = request_tail % Slots;
+    request_sel[id] = sel;
+    request_trans[id] = trans;
+    request_write[id] = write;
+    request_size[id] = size;
+    request_addr[id] = addr;
+    request_wdata[id] = wdata;
+    request_done[id] = 0;
+    request_tail++;
+    return id;
+  endfunction
+
+  task automatic bus_wait(input int id);
+    int guard;
+    guard = 0;
+    while (!request_done[id]) begin
+      @(posedge hclk);
+      guard++;
+      if (guard > 400) begin
+        fail("bus transfer never finished");
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic bus_idle();
+    int guard;
+    guard = 0;
+    while (request_head != request_tail || address_active || data_active) begin
+      @(posedge hclk);
+      guard++;
+      if (guard > 4000) begin
+        fail("bus queue never drained");
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic bus_read(input bit [11:0] addr, output bit [31:0] data, output int resp);
+    int id;
+    id = bus_queue(1, 2'b10, 0, 3'd2, addr, 32'($urandom));
+    bus_wait(id);
+    data = result_data[id];
+    resp = result_resp[id];
+  endtask
+
+  task automatic bus_write(input bit [11:0] addr, input bit [31:0] data, output int resp);
+    int id;
+    id = bus_queue(1, 2'b10, 1, 3'd2, addr, data);
+    bus_wait(id);
+    resp = result_resp[id];
+  endtask
+
+  // Read and require OKAY
+  task automatic read_okay(input bit [11:0] addr, output bit [31:0] data);
+    int resp;
+    bus_read(addr, data, resp);
+    if (resp != RespOkay) begin
+      fail($sformatf("read %03x: expected OKAY, seen resp %0d", addr, resp));
+    end
+  endtask
+
+  task automatic write_okay(input bit [11:0] addr, input bit [31:0] data);
+    int resp;
+    bus_write(addr, data, resp);
+    if (resp != RespOkay) begin
+      fail($sformatf("write %03x: expected OKAY, seen resp %0d", addr, resp));
+    end
+  endtask
+
+  task automatic expect_mode(input bit [2:0] value);
+    bit [31:0] data;
+    read_okay(AddrMode, data);
+    if (data != {29'h0, value}) begin
+      fail($sformatf("MODE reads %08x, expected %0d", data, value));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Literal generation
+  // ---------------------------------------------------------------------
+  localparam int KindRandom = 0;
+  localparam int KindSkew = 1;
+  localparam int KindSwap = 2;
+  localparam int KindFlat = 3;
+  localparam int KindDeep = 4;
+  localparam int KindNeighbour = 5;
+  localparam int KindSingle = 6;
+  localparam int KindText = 7;
+
+  int unsigned skew_weight [16][64];
+  int skew_symbols [16];
+  int skew_base [16];
+  int skew_stride [16];
+  literals_t block_buffer;
+
+  function automatic void make_skews();
+    for (int d = 0; d < 16; d++) begin
+      skew_symbols[d] = 12 + (d * 7) % 40;
+      skew_base[d] = (d * 37 + 5) % 256;
+      skew_stride[d] = 1 + (d % 4) * 2;
+      for (int i = 0; i < 64; i++) begin
+        skew_weight[d][i] = 1 + (20000 >> (i < 14 ? i : 14)) / (1 + d % 3);
+      end
+    end
+  endfunction
+
+  function automatic byte unsigned skew_symbol(input int d, input bit swapped);
+    int unsigned total;
+    int unsigned pick;
+    int i;
+    int k;
+    total = 0;
+    for (i = 0; i < skew_symbols[d]; i++) begin
+      total += skew_weight[d][i];
+    end
+    pick = $urandom_range(total - 1);
+    for (i = 0; i < skew_symbols[d] - 1; i++) begin
+      if (pick < skew_weight[d][i]) begin
+        break;
+      end
+      pick -= skew_weight[d][i];
+    end
+    // swap the two most frequent symbols with two rare ones
+    k = i;
+    if (swapped && i < 2) begin
+      k = skew_symbols[d] - 1 - i;
+    end else if (swapped && i >= skew_symbols[d] - 2) begin
+      k = skew_symbols[d] - 1 - i;
+    end
+    return 8'((skew_base[d] + k * skew_stride[d]) % 256);
+  endfunction
+
+  // Fill block_buffer with literals of one kind
+  function automatic void make_literals(input int kind, input int parameter_value, input int literals);
+    int fib [16];
+    int position;
+    int symbol;
+    fib[0] = 1;
+    fib[1] = 1;
+    for (int i = 2; i < 16; i++) begin
+      fib[i] = fib[i - 1] + fib[i - 2];
+    end
+    position = 0;
+    symbol = 0;
+    for (int i = 0; i < literals; i++) begin
+      case (kind)
+        KindRandom: block_buffer[i] = 8'($urandom);
+        KindSkew: block_buffer[i] = skew_symbol(parameter_value % 16, 0);
+        KindSwap: block_buffer[i] = skew_symbol(parameter_value % 16, 1);
+        KindFlat: block_buffer[i] = i % 2 == 0 ? 8'(i / 2) : 8'(i * 7 + 3);
+        KindDeep: begin
+          if (i % 2 == 0) begin
+            // low bytes follow Fibonacci counts over 14 symbols
+            while (position >= fib[symbol] && symbol < 13) begin
+              symbol++;
+              position = 0;
+            end
+            block_buffer[i] = 8'(parameter_value + symbol * 3);
+            position++;
+          end else begin
+            block_buffer[i] = 8'(128 + $urandom_range(parameter_value % 64 + 20));
+          end
+        end
+        KindNeighbour: block_buffer[i] = i % 2 == 0 ? 8'(8'h64 + (i / 2) % 2)
+                                                  : 8'(8'h64 + $urandom_range(3));
+        KindSingle: block_buffer[i] = 8'(parameter_value);
+        default: block_buffer[i] = 8'(8'h61 + $urandom_range(parameter_value % 20 + 6));
+      endcase
+    end
+    // shuffle the low bytes of deep blocks so the counts interleave
+    if (kind == KindDeep) begin
+      for (int i = literals / 2 - 1; i > 0; i--) begin
+        int j;
+        byte unsigned swap;
+        j = $urandom_range(i);
+        swap = block_buffer[2 * i];
+        block_buffer[2 * i] = block_buffer[2 * j];
+        block_buffer[2 * j] = swap;
+      end
+    end
+  endfunction
+
+  // Queue block_buffer as beats
+  function automatic void queue_block(input int literals, input bit page, input bit announce,
+                                      input bit end_flag);
+    int beats;
+    bit [19:0] beat;
+    beats = (literals + 1) / 2;
+    for (int b = 0; b < beats; b++) begin
+      beat = 20'h0;
+      beat[7:0] = block_buffer[2 * b];
+      beat[15:8] = 2 * b + 1 < literals ? block_buffer[2 * b + 1] : 8'($urandom);
+      beat[16] = 2 * b + 1 >= literals;
+      beat[17] = b == beats - 1 && (end_flag || beats < 1024 || beat[16]);
+      beat[18] = b == 0 ? page : 1'($urandom);
+      if (beat[17] && announce && beat_queue.size() > 0) begin
+        beat_queue[beat_queue.size() - 1][19] = 1'b1;
+      end
+      beat_queue.push_back(beat);
+    end
+  endfunction
+
+  function automatic void push_block(input int kind, input int parameter_value, input int literals,
+                                     input bit page, input bit announce = 1, input bit end_flag = 1);
+    make_literals(kind, parameter_value, literals);
+    queue_block(literals, page, announce, end_flag);
+  endfunction
+
+  // Random block for background traffic
+  function automatic void push_random_block(input int full_pct);
+    int literals;
+    int kind;
+    kind = $urandom_range(7);
+    if (kind == KindFlat || kind == KindDeep) begin
+      literals = 2048;
+    end else if ($urandom_range(99) < full_pct) begin
+      literals = 2048 - $urandom_range(1);
+    end else begin
+      literals = 1 + $urandom_range($urandom_range(1) ? 40 : 1500);
+    end
+    push_block(kind, $urandom_range(15), literals, $urandom_range(9) == 0, $urandom_range(9) != 0,
+               $urandom_range(1));
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Sequencing helpers
+  // ---------------------------------------------------------------------
+  task automatic wait_clk(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_hclk(input int count);
+    repeat (count) @(posedge hclk);
+  endtask
+
+  // Wait until every queued beat is taken and every block has left
+  task automatic drain(input int limit = 20000);
+    longint last_progress;
+    source_flush = 1;
+    last_progress = cycle;
+    while (beat_queue.size() > 0 || block_open || blocks_out != blocks_closed) begin
+      @(posedge clk);
+      if ((lit_valid && lit_ready) || (out_valid && out_ready)) begin
+        last_progress = cycle;
+      end
+      if (cycle - last_progress > limit) begin
+        fail($sformatf("no progress for %0d cycles: %0d beats queued, %0d blocks ended, %0d left",
+                       limit, beat_queue.size(), blocks_closed, blocks_out));
+        finish_run();
+      end
+    end
+    source_flush = 0;
+  endtask
+
+  // Assert rst_n alone for a length in ns, at any phase
+  task automatic core_reset(input realtime length);
+    #(0.1 + $urandom_range(100) / 10.0);
+    rst_n = 1'b0;
+    #(length);
+    rst_n = 1'b1;
+  endtask
+
+  // Release a bus reset in the middle of an hclk cycle
+  task automatic bus_reset(input realtime length);
+    hresetn = 1'b0;
+    #(length);
+    @(negedge hclk);
+    hresetn = 1'b1;
+  endtask
+
+  realtime min_reset_ns = 200.001;
+
+  task automatic wait_ready();
+    int guard;
+    guard = 0;
+    while (!(lit_ready && rst_n)) begin
+      @(posedge clk);
+      guard++;
+      if (guard > 2000) begin
+        fail("lit_ready never rose");
+        finish_run();
+      end
+    end
+  endtask
+
+  // Both resets at the start of a run
+  task automatic start_resets();
+    #1;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    #(5.0);
+    checks_on = 1'b1;
+    monitor_on = 1'b1;
+    junk_source = 1'b0;
+    #(min_reset_ns);
+    @(negedge hclk);
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    wait_ready();
+  endtask
+
+  task automatic set_mode(input bit [2:0] mode);
+    write_okay(AddrMode, {29'h0, mode});
+  endtask
+
+  // Exact statistics while nothing moves
+  task automatic check_statistics();
+    bit [31:0] data;
+    bit [11:0] addr;
+    for (int c = 4; c < 12; c++) begin
+      addr = {4'h0, 4'(c), 2'b00};
+      read_okay(addr, data);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Runs
+  // ---------------------------------------------------------------------
+  // Background traffic for the reset runs
+  bit traffic_on = 1'b0;
+
+  initial begin : traffic
+    forever begin
+      @(posedge clk);
+      if (traffic_on && beat_queue.size() < 1500) begin
+        push_random_block(40);
+      end
+    end
+  end
+
+  // Sustained full blocks with every method
+  task automatic run_workload();
+    measure_block_cycles = 1;
+    push_block(KindSkew, 0, 2048, 1);
+    push_block(KindSkew, 0, 2048, 0);
+    push_block(KindSwap, 0, 2048, 0);
+    push_block(KindSwap, 0, 2048, 0, 1, 0);
+    push_block(KindRandom, 0, 2048, 0);
+    push_block(KindFlat, 0, 2048, 0);
+    for (int d = 1; d < 10; d++) begin
+      push_block(KindSkew, d, 2048, 0, 1, d % 2);
+    end
+    push_block(KindSwap, 3, 2048, 0);
+    push_block(KindSwap, 5, 2048, 0);
+    push_block(KindDeep, 10, 2048, 0);
+    push_block(KindDeep, 10, 2048, 0);
+    push_block(KindText, 5, 2048, 0);
+    push_block(KindSkew, 0, 2048, 0);
+    push_block(KindSkew, 1, 2048, 1);
+    push_block(KindNeighbour, 0, 2048, 0);
+    push_block(KindRandom, 0, 2048, 0);
+    drain();
+
+    $display("FIGURE block_cycles %0d", max_block_cycles);
+    $display("FIGURE header_latency %0d", max_header_latency);
+    if (max_block_cycles > BlockLimit) begin
+      fail($sformatf("block_cycles %0d, limit %0d", max_block_cycles, BlockLimit));
+    end
+    if (latency_checked != blocks_out) begin
+      fail($sformatf("header latency held to its limit for %0d of %0d blocks", latency_checked,
+                     blocks_out));
+    end
+    for (int m = 0; m < 4; m++) begin
+      if (method_seen[m] == 0) begin
+        fail($sformatf("workload coded no block as %s", method_name(m)));
+      end
+    end
+  endtask
+
+  // Long output stalls and short blocks behind full ones
+  task automatic run_backpressure();
+    push_block(KindSkew, 2, 2048, 1);
+    push_block(KindSkew, 2, 1, 0);
+    push_block(KindText, 1, 2, 0);
+    push_block(KindSwap, 2, 2048, 0);
+    push_block(KindText, 3, 100, 0);
+    push_block(KindSkew, 4, 2048, 0);
+    fork
+      begin
+        wait (blocks_closed >= 1);
+        wait_clk(800);
+        sink_hold = 1;
+        wait_clk(2200);
+        sink_hold = 0;
+      end
+    join_none
+    drain();
+
+    // bursts of stall
+    source_gap_pct = 10;
+    for (int b = 0; b < 10; b++) begin
+      push_random_block(50);
+    end
+    fork
+      begin
+        while (beat_queue.size() > 0 || blocks_out != blocks_closed) begin
+          sink_hold = 1;
+          wait_clk($urandom_range(600));
+          sink_hold = 0;
+          wait_clk($urandom_range(300));
+        end
+      end
+    join_none
+    drain();
+
+    // ready toggling every cycle
+    sink_toggle = 1;
+    for (int b = 0; b < 3; b++) begin
+      push_random_block(60);
+    end
+    drain();
+    sink_toggle = 0;
+  endtask
+
+  // Short blocks after full ones, header latency of each
+  task automatic run_short();
+    int lengths [8] = '{1, 2, 3, 7, 64, 301, 999, 1501};
+    push_block(KindSkew, 6, 2048, 1);
+    for (int b = 0; b < 14; b++) begin
+      if (b % 3 == 0) begin
+        push_block(KindSkew, 6 + b % 2, 2048, 0);
+      end
+      push_block(b % 2 ? KindText : KindSkew, 6, lengths[b % 8], 0);
+    end
+    drain();
+    if (latency_short_checked < 10) begin
+      fail($sformatf("header latency checked on %0d short blocks only", latency_short_checked));
+    end
+  endtask
+
+  // A page start on every block, and behind a patch block
+  task automatic run_pages();
+    push_block(KindSkew, 7, 2048, 1);
+    push_block(KindSkew, 7, 2048, 0);
+    push_block(KindSwap, 7, 2048, 0);
+    push_block(KindSwap, 7, 2048, 1);
+    push_block(KindSkew, 7, 2048, 1);
+    for (int b = 0; b < 8; b++) begin
+      push_block(b % 3 == 0 ? KindSkew : KindSwap, 8, b % 2 ? 2048 : 200 + 300 * b, 1);
+    end
+    drain();
+  endtask
+
+  // Odd ends, lit_half, unannounced ends and gaps
+  task automatic run_odd();
+    source_gap_pct = 30;
+    sink_stall_pct = 10;
+    push_block(KindText, 2, 1, 1);
+    push_block(KindText, 2, 3, 0);
+    push_block(KindSkew, 9, 2047, 0);
+    push_block(KindSkew, 9, 2048, 0, 1, 0);
+    push_block(KindSkew, 9, 2048, 0, 1, 1);
+    push_block(KindSingle, 77, 2048, 0);
+    push_block(KindSingle, 77, 1001, 0);
+    push_block(KindSingle, 78, 1, 0);
+    push_block(KindSingle, 78, 2, 0);
+    push_block(KindNeighbour, 0, 2048, 0);
+    push_block(KindNeighbour, 0, 2047, 0);
+    push_block(KindDeep, 30, 2048, 0);
+    push_block(KindDeep, 30, 2048, 0);
+    push_block(KindSkew, 10, 2048, 0, 0);
+    push_block(KindText, 4, 5, 0, 0);
+    push_block(KindText, 4, 1, 0, 0);
+    push_block(KindSkew, 10, 1999, 0, 0);
+    push_block(KindRandom, 0, 999, 0);
+    drain();
+  endtask
+
+  // Every error case on the bus
+  task automatic check_errors();
+    int resp;
+    bit [31:0] data;
+    bit [11:0] unmapped [8] = '{12'h00C, 12'h030, 12'h034, 12'h03C, 12'h100, 12'h804, 12'hFFC, 12'h200};
+    int id;
+
+    for (int i = 0; i < 8; i++) begin
+      bus_read(unmapped[i], data, resp);
+      bus_write(unmapped[i], 32'h0, resp);
+    end
+    for (int size = 0; size < 8; size++) begin
+      if (size != 2) begin
+        id = bus_queue(1, 2'b10, 0, 3'(size), AddrMode, 0);
+        id = bus_queue(1, 2'b10, 1, 3'(size), AddrMode, 32'h1);
+        id = bus_queue(1, 2'b10, 0, 3'(size), AddrId, 0);
+        id = bus_queue(1, 2'b10, 1, 3'(size), AddrClear, 32'h1);
+      end
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      id = bus_queue(1, 2'b10, 0, 3'd2, AddrMode + 12'(offset), 0);
+      id = bus_queue(1, 2'b10, 1, 3'd2, AddrMode + 12'(offset), 32'h2);
+      id = bus_queue(1, 2'b11, 1, 3'd2, AddrClear + 12'(offset), 32'h1);
+    end
+    for (int a = 0; a < 12; a++) begin
+      id = bus_queue(1, 2'b10, 1, 3'd2, AddrMode ^ 12'(1 << a), 32'h1);
+      id = bus_queue(1, 2'b10, 0, 3'd2, AddrMode ^ 12'(1 << a), 32'h0);
+    end
+    id = bus_queue(1, 2'b10, 1, 3'd2, AddrId, 32'h0);
+    for (int c = 4; c < 12; c++) begin
+      id = bus_queue(1, 2'b10, 1, 3'd2, {4'h0, 4'(c), 2'b00}, 32'h0);
+    end
+    bus_idle();
+  endtask
+
+  // Bus protocol, errors and statistics
+  task automatic run_bus();
+    bit [31:0] data;
+    int resp;
+    int id;
+
+    // reset values
+    read_okay(AddrId, data);
+    expect_mode(3'd7);
+    read_okay(AddrClear, data);
+    check_statistics();
+
+    // MODE bits
+    for (int m = 0; m < 8; m++) begin
+      write_okay(AddrMode, {29'h1FFFFFFF, 3'(m)});
+      expect_mode(3'(m));
+    end
+    set_mode(3'd5);
+
+    // errors leave MODE alone
+    check_errors();
+    expect_mode(3'd5);
+
+    // idle, busy and unselected transfers
+    id = bus_queue(1, 2'b00, 1, 3'd2, AddrMode, 32'h2);
+    id = bus_queue(1, 2'b10, 1, 3'd2, AddrMode, 32'h6);
+    id = bus_queue(1, 2'b01, 1, 3'd2, AddrMode, 32'h1);
+    id = bus_queue(1, 2'b11, 0, 3'd2, AddrMode, 32'h0);
+    id = bus_queue(1, 2'b01, 0, 3'd2, AddrClear, 32'h1);
+    id = bus_queue(0, 2'b10, 1, 3'd2, AddrMode, 32'h3);
+    id = bus_queue(0, 2'b10, 1, 3'd2, AddrClear, 32'h1);
+    id = bus_queue(1, 2'b00, 1, 3'd1, 12'h00C, 32'h1);
+    bus_idle();
+    expect_mode(3'd6);
+
+    // wait states from another slave between our transfers
+    other_slave_waits = 1;
+    for (int i = 0; i < 24; i++) begin
+      case (i % 6)
+        0: id = bus_queue(0, 2'b10, 0, 3'd2, 12'($urandom), 0);
+        1: id = bus_queue(1, 2'b10, 0, 3'd2, AddrId, 0);
+        2: id = bus_queue(1, 2'b10, 1, 3'd2, AddrMode, 32'(i % 8));
+        3: id = bus_queue(0, 2'b10, 1, 3'd2, AddrMode, 32'h0);
+        4: id = bus_queue(1, 2'b10, 0, 3'd2, AddrMode, 0);
+        default: id = bus_queue(1, 2'b10, 0, 3'd2, 12'h00C, 0);
+      endcase
+    end
+    bus_idle();
+    set_mode(3'd7);
+
+    // statistics while blocks flow
+    sink_stall_pct = 20;
+    for (int b = 0; b < 5; b++) begin
+      push_random_block(50);
+    end
+    source_flush = 1;
+    while (beat_queue.size() > 0 || blocks_out != blocks_closed) begin
+      check_statistics();
+      if ($urandom_range(3) == 0) begin
+        write_okay(AddrClear, 32'h1);
+      end
+      if ($urandom_range(3) == 0) begin
+        write_okay(AddrClear, 32'hFFFFFFFE);
+      end
+      check_errors();
+    end
+    drain();
+    check_statistics();
+
+    // clear while idle
+    write_okay(AddrClear, 32'hFFFFFFFE);
+    check_statistics();
+    write_okay(AddrClear, 32'h1);
+    check_statistics();
+    other_slave_waits = 0;
+  endtask
+
+  // MODE changes while blocks flow
+  task automatic run_modes();
+    bit [31:0] data;
+    int resp;
+    bit [2:0] sequence_modes [5] = '{3'd0, 3'd1, 3'd2, 3'd4, 3'd3};
+
+    // one mode at a time
+    for (int phase = 0; phase < 5; phase++) begin
+      set_mode(sequence_modes[phase]);
+      push_block(KindSkew, 11, 2048, phase == 0);
+      push_block(KindSkew, 11, 2048, 0);
+      push_block(KindSwap, 11, 1500, 0);
+      drain();
+    end
+
+    // changes at any time
+    set_mode(3'd7);
+    for (int b = 0; b < 12; b++) begin
+      push_block(b % 3 == 2 ? KindSwap : KindSkew, 12 + b % 2, 2048 - 100 * (b % 4), b == 6);
+    end
+    source_flush = 1;
+    while (beat_queue.size() > 0 || blocks_out != blocks_closed) begin
+      wait_hclk($urandom_range(700));
+      bus_write(AddrMode, 32'($urandom), resp);
+      bus_read(AddrMode, data, resp);
+    end
+    drain();
+    expect_mode(data[2:0]);
+  endtask
+
+  // Wait for a queued transfer to reach its address phase
+  task automatic wait_address(input int id);
+    while (!(address_active && address_id == id) && !request_done[id]) begin
+      @(posedge hclk);
+    end
+  endtask
+
+  // Transfer right after a reset, queued before its release
+  task automatic first_cycle_access(input bit [11:0] addr, output int id);
+    id = bus_queue(1, 2'b10, 0, 3'd2, addr, 0);
+  endtask
+
+  // rst_n alone, in traffic and in every cycle of a bus access
+  task automatic run_core_reset();
+    int id;
+    int resp;
+    bit [31:0] data;
+    realtime length;
+
+    traffic_on = 1;
+    sink_stall_pct = 20;
+    for (int i = 0; i < 6; i++) begin
+      wait_clk(500 + $urandom_range(2500));
+      length = i % 2 ? min_reset_ns : min_reset_ns + 800.0;
+      #(0.1 + $urandom_range(120) / 10.0);
+      fork
+        begin
+          rst_n = 1'b0;
+          #(length);
+          @(negedge hclk);
+          first_cycle_access(i % 2 ? AddrId : AddrMode, id);
+          rst_n = 1'b1;
+        end
+        begin
+          if (i % 2 == 0) begin
+            // registers while the core is held
+            wait_hclk(8);
+            bus_read(AddrId, data, resp);
+            bus_read(AddrMode, data, resp);
+            bus_write(AddrMode, 32'h2, resp);
+            bus_read(AddrLiterals, data, resp);
+          end
+        end
+      join
+      bus_wait(id);
+      wait_hclk(10);
+      expect_mode(3'd7);
+      check_statistics();
+    end
+
+    // reset in each cycle of a MODE access
+    for (int k = 0; k < 18; k++) begin
+      wait_clk(100 + $urandom_range(400));
+      @(negedge hclk);
+      id = bus_queue(1, 2'b10, k % 3 != 2, 3'd2, AddrMode, 32'h3);
+      wait_address(id);
+      wait_hclk(k / 1);
+      #(hclk_ns * (k % 5) / 5.0 + 1.3);
+      rst_n = 1'b0;
+      #(min_reset_ns);
+      rst_n = 1'b1;
+      bus_wait(id);
+      wait_hclk(10);
+      expect_mode(3'd7);
+    end
+    traffic_on = 0;
+    drain();
+    wait_hclk(50);
+    expect_mode(3'd7);
+  endtask
+
+  // hresetn alone, in traffic and in every cycle of a bus access
+  task automatic run_bus_reset();
+    int id;
+    int check_id;
+    int resp;
+    bit [31:0] data;
+    bit [31:0] value;
+
+    traffic_on = 1;
+    sink_stall_pct = 20;
+    set_mode(3'd7);
+    for (int k = 0; k < 20; k++) begin
+      wait_clk(100 + $urandom_range(900));
+      @(negedge hclk);
+      value = 32'(k % 7);
+      if (k % 4 == 3) begin
+        id = bus_queue(1, 2'b10, 1, 3'd2, AddrClear, 32'h1);
+      end else if (k % 4 == 1) begin
+        id = bus_queue(1, 2'b10, 0, 3'd2, AddrLiterals, 0);
+      end else begin
+        id = bus_queue(1, 2'b10, 1, 3'd2, AddrMode, value);
+      end
+      wait_address(id);
+      wait_hclk(k / 2);
+      #(hclk_ns * (k % 5) / 5.0 + 0.7);
+      hresetn = 1'b0;
+      #(k % 3 == 0 ? min_reset_ns + 500.0 : min_reset_ns);
+      @(negedge hclk);
+      check_id = bus_queue(1, 2'b10, 0, 3'd2, k % 2 ? AddrId : AddrMode, 0);
+      hresetn = 1'b1;
+      bus_wait(check_id);
+      if (result_resp[check_id] != RespOkay) begin
+        fail($sformatf("first transfer after hresetn: expected OKAY, seen resp %0d",
+                       result_resp[check_id]));
+      end
+
+      // no write repeats later
+      read_okay(AddrMode, data);
+      wait_hclk(30);
+      expect_mode(data[2:0]);
+      read_okay(AddrLiterals, data);
+    end
+    traffic_on = 0;
+    drain();
+    check_statistics();
+  endtask
+
+  // Both resets together at the minimum length
+  task automatic run_both_reset();
+    int id;
+    int resp;
+    bit [31:0] data;
+    realtime offset;
+
+    traffic_on = 1;
+    sink_stall_pct = 10;
+    for (int k = 0; k < 16; k++) begin
+      wait_clk(300 + $urandom_range(1500));
+      set_mode(3'(k % 7));
+      @(negedge hclk);
+      id = bus_queue(1, 2'b10, k % 2, 3'd2, AddrMode, 32'h1);
+      wait_address(id);
+      wait_hclk(k / 2);
+      #(hclk_ns * (k % 4) / 4.0 + 2.1);
+      offset = (k % 3) * 3.7;
+      fork
+        begin
+          if (k % 2) begin
+            #(offset);
+          end
+          rst_n = 1'b0;
+          #(min_reset_ns);
+        end
+        begin
+          if (!(k % 2)) begin
+            #(offset);
+          end
+          hresetn = 1'b0;
+          #(min_reset_ns);
+        end
+      join
+      @(negedge hclk);
+      first_cycle_access(k % 2 ? AddrId : AddrMode, id);
+      rst_n = 1'b1;
+      hresetn = 1'b1;
+      bus_wait(id);
+      if (request_addr[id] == AddrId && result_resp[id] != RespOkay) begin
+        fail("first ID read after both resets not OKAY");
+      end
+      wait_hclk(10);
+      expect_mode(3'd7);
+      check_statistics();
+    end
+    traffic_on = 0;
+    drain();
+  endtask
+
+  // Random inputs before any reset, then both resets
+  task automatic run_random_start();
+    junk_source = 1;
+    sink_stall_pct = 50;
+    wait_clk(60 + $urandom_range(40));
+  endtask
+
+  // Model cases with their expected words
+  bit [23:0] case_beat_memory [40000];
+  bit [35:0] case_word_memory [40000];
+
+  task automatic run_cases();
+    string list;
+    string name;
+    string file;
+    int start;
+    int handle;
+    int beats;
+    int words;
+    int mode;
+    int position;
+
+    list = {"cached_lengths,deep_limit,flat256,lru_replace,mixed,mixed_mode3,mixed_mode4,",
+            "mixed_mode5,mixed_mode6,neighbours,odd_half,page_ignored,pages,patch_page,",
+            "random_blocks,short_after_full,skewed,stored_mode0,ties,workload"};
+    void'($value$plusargs("cases=%s", list));
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        name = list.substr(start, i - 1);
+        start = i + 1;
+
+        // load the case
+        for (int b = 0; b < 40000; b++) begin
+          case_beat_memory[b] = 24'hFFFFFF;
+          case_word_memory[b] = 36'hFFFFFFFFF;
+        end
+        file = {"tests/cases/", name, ".beats.hex"};
+        handle = $fopen(file, "r");
+        if (handle == 0) begin
+          fail($sformatf("case file %s missing", file));
+          continue;
+        end
+        $fclose(handle);
+        $readmemh(file, case_beat_memory);
+        file = {"tests/cases/", name, ".words.hex"};
+        handle = $fopen(file, "r");
+        if (handle == 0) begin
+          fail($sformatf("case file %s missing", file));
+          continue;
+        end
+        $fclose(handle);
+        $readmemh(file, case_word_memory);
+        beats = 0;
+        while (beats < 40000 && case_beat_memory[beats] != 24'hFFFFFF) begin
+          beats++;
+        end
+        words = 0;
+        while (words < 40000 && case_word_memory[words] != 36'hFFFFFFFFF) begin
+          words++;
+        end
+        mode = 7;
+        position = name.len() - 6;
+        if (position > 0 && name.substr(position, position + 4) == "_mode") begin
+          mode = name.substr(position + 5, position + 5).atoi();
+        end
+        $display("case %s: %0d beats, %0d words, MODE %0d", name, beats, words, mode);
+
+        // run it from reset
+        core_reset(min_reset_ns);
+        wait_ready();
+        set_mode(3'(mode));
+        case_words.delete();
+        for (int w = 0; w < words; w++) begin
+          case_words.push_back(case_word_memory[w][32:0]);
+        end
+        case_word_index = 0;
+        case_active = 1;
+        for (int b = 0; b < beats; b++) begin
+          beat_queue.push_back(case_beat_memory[b][19:0]);
+        end
+        drain();
+        case_active = 0;
+        if (case_word_index != words) begin
+          fail($sformatf("case %s: %0d of %0d words seen", name, case_word_index, words));
+        end
+        source_gap_pct = 5;
+        sink_stall_pct = 5;
+      end
+    end
+  endtask
+
+  // Run selection
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    make_skews();
+    log_mode(8'h80);
+    clear_reset();
+    for (int m = 0; m < 4; m++) begin
+      method_seen[m] = 0;
+      count_method[m] = 0;
+    end
+    $display("run %s, seed %0d, clk %0.3f ns, hclk %0.3f ns", test_name, seed, period_ns, hclk_ns);
+
+    if (test_name == "random_start") begin
+      run_random_start();
+    end
+    start_resets();
+    sink_stall_pct = 0;
+    $display("resets released at cycle %0d", cycle);
+
+    case (test_name)
+      "workload": run_workload();
+      "backpressure": run_backpressure();
+      "short": run_short();
+      "pages": run_pages();
+      "odd": run_odd();
+      "bus": run_bus();
+      "modes": run_modes();
+      "core_reset": run_core_reset();
+      "bus_reset": run_bus_reset();
+      "both_reset": run_both_reset();
+      "cases": run_cases();
+      "random_start": begin
+        for (int b = 0; b < 6; b++) begin
+          push_random_block(50);
+        end
+        check_statistics();
+        expect_mode(3'd7);
+        drain();
+        check_statistics();
+      end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    bus_idle();
+    $display("%0d blocks checked (stored %0d, cached %0d, patch %0d, full %0d), %0d bus transfers judged",
+             blocks_decoded, method_seen[0], method_seen[1], method_seen[2], method_seen[3],
+             bus_checked);
+    if (blocks_decoded == 0 && test_name != "bus_reset_only") begin
+      fail("no block was checked");
+    end
+    finish_run();
+  end
+
+  // Watchdog
+  initial begin
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    wait (cycle > max_cycles);
+    fail($sformatf("watchdog: run still going after %0d cycles", max_cycles));
+    finish_run();
+  end
+
+endmodule
