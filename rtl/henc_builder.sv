@@ -13,7 +13,6 @@ module henc_builder #(
   input  logic [10:0] load_weight,
   input  logic [7:0]  load_symbol,
   output logic        runs_done,
-  output logic [8:0]  leaf_count,
 
   // tree on the drained histogram bank
   input  logic        tree_start,
@@ -24,7 +23,8 @@ module henc_builder #(
   output logic [31:0] node_wdata,
   output logic        fetch_cs,
   output logic [7:0]  fetch_addr,
-  input  logic [31:0] fetch_data,
+  input  logic [10:0] fetch_low,
+  input  logic [10:0] fetch_high,
 
   // scratch access for the passes
   input  logic        read_cs,
@@ -53,6 +53,8 @@ module henc_builder #(
 );
 
   localparam int RUNS = 256 / PRESORT_WIDTH;
+
+  logic [8:0] leaf_count;
 
   // Presort into runs
   logic        presort_cs;
@@ -124,7 +126,8 @@ module henc_builder #(
     .node_wdata   (node_wdata),
     .fetch_cs     (fetch_cs),
     .fetch_addr   (fetch_addr),
-    .fetch_data   (fetch_data),
+    .fetch_low    (fetch_low),
+    .fetch_high   (fetch_high),
     .rank_cs      (rank_cs),
     .rank_wmask   (rank_wmask),
     .rank_addr    (rank_addr),
@@ -141,7 +144,6 @@ module henc_builder #(
   logic [31:0] p0_wdata;
   logic        p1_cs;
   logic [7:0]  p1_addr;
-  logic [31:0] sram_rdata0;
   logic [31:0] sram_rdata1;
 
   always_comb begin
@@ -169,7 +171,7 @@ module henc_builder #(
     .p0_wmask (p0_wmask),
     .p0_addr  (p0_addr),
     .p0_wdata (p0_wdata),
-    .p0_rdata (sram_rdata0),
+    .p0_rdata (),
     .p1_cs    (p1_cs),
     .p1_addr  (p1_addr),
     .p1_rdata (sram_rdata1)

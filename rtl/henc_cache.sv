@@ -20,13 +20,13 @@ module henc_cache (
   input  logic [2:0]  use_entry,
   input  logic        insert_valid,
   output logic [7:0]  valid,
-  output logic [2:0]  victim,
   output logic        update_pending,
   output logic [2:0]  update_entry
 );
 
   // Entry state and order of use
   logic [2:0] age [8];
+  logic [2:0] victim;
   logic       touch;
   logic [2:0] touch_entry;
   logic [2:0] oldest;

@@ -38,10 +38,10 @@ module henc_canon (
   end
 
   // Reverse each code into stream order
-  function automatic logic [14:0] make_field(input logic [11:0] code, input logic [3:0] length);
+  function automatic logic [14:0] make_field(input logic [10:0] code, input logic [3:0] length);
     logic [10:0] aligned;
     logic [10:0] reversed;
-    aligned = 11'(code[10:0] << (4'd11 - length));
+    aligned = code << (4'd11 - length);
     for (int b = 0; b < 11; b++) begin
       reversed[b] = aligned[10 - b];
     end
@@ -51,18 +51,18 @@ module henc_canon (
     return {length, reversed};
   endfunction
 
-  logic [11:0] code0;
-  logic [11:0] code1;
+  logic [10:0] code0;
+  logic [10:0] code1;
 
   always_comb begin
-    code0 = 12'd0;
-    code1 = 12'd0;
+    code0 = 11'd0;
+    code1 = 11'd0;
     for (int l = 1; l <= 11; l++) begin
       if (length0 == 4'(l)) begin
-        code0 = next_code[l];
+        code0 = next_code[l][10:0];
       end
       if (length1 == 4'(l)) begin
-        code1 = next_code[l] + 12'((length0 == 4'(l)) ? 1 : 0);
+        code1 = next_code[l][10:0] + 11'((length0 == 4'(l)) ? 1 : 0);
       end
     end
   end

@@ -64,11 +64,13 @@ module henc_control (
   assign link_rst_n = core_rst_n & bus_rst_core_n;
 
   // Carry the core reset into the bus clock
-  // Both edges are synchronized, not only the release, because the bus
-  // state machine uses the level to answer a waiting transfer with ERROR.
+  // Synchronize both edges, not only the release, because the bus state
+  // machine uses the level to answer a waiting transfer with ERROR. The
+  // stages have no reset, so that they still follow the core through a bus
+  // reset and the first transfer after it sees the true state.
   henc_sync u_core_state (
     .clk   (hclk),
-    .rst_n (bus_rst_n),
+    .rst_n (1'b1),
     .d     (core_rst_n),
     .q     (core_up)
   );

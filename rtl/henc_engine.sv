@@ -91,12 +91,10 @@ module henc_engine #(
   logic [31:0] cache_rdata0;
   logic [31:0] cache_rdata1;
   logic [7:0]  cache_valid;
-  logic [2:0]  victim;
   logic        update_pending;
   logic [2:0]  update_entry;
 
   logic        runs_done;
-  logic [8:0]  leaf_count;
   logic        tree_done;
   logic        node_cs;
   logic [3:0]  node_wmask;
@@ -428,7 +426,6 @@ module henc_engine #(
     .use_entry      (scorer_entry),
     .insert_valid   (insert_valid),
     .valid          (cache_valid),
-    .victim         (victim),
     .update_pending (update_pending),
     .update_entry   (update_entry)
   );
@@ -445,7 +442,6 @@ module henc_engine #(
     .load_weight  (build_weight),
     .load_symbol  (data_index),
     .runs_done    (runs_done),
-    .leaf_count   (leaf_count),
     .tree_start   (tree_start),
     .tree_done    (tree_done),
     .node_cs      (node_cs),
@@ -454,7 +450,8 @@ module henc_engine #(
     .node_wdata   (node_wdata),
     .fetch_cs     (fetch_cs),
     .fetch_addr   (fetch_addr),
-    .fetch_data   (hist_rdata),
+    .fetch_low    (hist_rdata[10:0]),
+    .fetch_high   (hist_rdata[26:16]),
     .read_cs      (scratch_cs),
     .read_addr    (scratch_addr),
     .read_data    (scratch_rdata),

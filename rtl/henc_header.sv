@@ -51,7 +51,7 @@ module henc_header (
   localparam logic [1:0] FULL        = 2'd3;
 
   // Pack lengths and change maps during the final pass
-  logic [31:0] length_word;
+  logic [23:0] length_word;
   logic [31:0] map_word [8];
   logic [31:0] map_hold [8];
   logic [7:0]  hold_pending;
@@ -99,7 +99,9 @@ module henc_header (
       end
     end
     if (final_valid) begin
-      length_word[8*final_pair[1:0] +: 8] <= {final_length1, final_length0};
+      if (final_pair[1:0] != 2'd3) begin
+        length_word[8*final_pair[1:0] +: 8] <= {final_length1, final_length0};
+      end
       for (int k = 0; k < 8; k++) begin
         map_word[k][2*final_pair[3:0] +: 2] <= {final_change1[k], final_change0[k]};
         if (final_change0[k] || final_change1[k]) begin
@@ -344,7 +346,7 @@ module henc_header (
       fifo_in   = {tag2_last, 6'd32, read_data};
     end else if (tag2_valid && (tag2_kind == GROUP) && (packed_count != 4'd0)) begin
       fifo_push = 1'b1;
-      fifo_in   = {tag2_last, packed_count[3:0] == 4'd8 ? 6'd32 : {packed_count[2:0], 2'b00}, packed_lengths};
+      fifo_in   = {tag2_last, (packed_count == 4'd8) ? 6'd32 : {1'b0, packed_count[2:0], 2'b00}, packed_lengths};
     end
   end
 

@@ -256,7 +256,6 @@ module henc_hist (
   logic [31:0] bank_p0_wdata [2];
   logic        bank_p1_cs    [2];
   logic [7:0]  bank_p1_addr  [2];
-  logic [31:0] bank_rdata0   [2];
   logic [31:0] bank_rdata1   [2];
 
   always_comb begin
@@ -307,7 +306,7 @@ module henc_hist (
     .p0_wmask (bank_p0_wmask[0]),
     .p0_addr  (bank_p0_addr[0]),
     .p0_wdata (bank_p0_wdata[0]),
-    .p0_rdata (bank_rdata0[0]),
+    .p0_rdata (),
     .p1_cs    (bank_p1_cs[0]),
     .p1_addr  (bank_p1_addr[0]),
     .p1_rdata (bank_rdata1[0])
@@ -321,7 +320,7 @@ module henc_hist (
     .p0_wmask (bank_p0_wmask[1]),
     .p0_addr  (bank_p0_addr[1]),
     .p0_wdata (bank_p0_wdata[1]),
-    .p0_rdata (bank_rdata0[1]),
+    .p0_rdata (),
     .p1_cs    (bank_p1_cs[1]),
     .p1_addr  (bank_p1_addr[1]),
     .p1_rdata (bank_rdata1[1])

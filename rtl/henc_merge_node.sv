@@ -57,7 +57,7 @@ module henc_merge_node (
     end
     if (fire) begin
       if (out_pop) begin
-        entry[count - 2'd1] <= push_key;
+        entry[0] <= push_key;
       end else begin
         entry[count[0]] <= push_key;
       end

@@ -248,7 +248,7 @@ module henc_presort #(
       out_words    <= (tag_leaves[DEPTH-1] + 6'd1) >> 1;
       out_word     <= 6'd0;
       out_last_run <= (tag_run[DEPTH-1] == 6'(RUNS - 1));
-      run_length[tag_run[DEPTH-1]] <= tag_leaves[DEPTH-1];
+      run_length[tag_run[DEPTH-1][$clog2(RUNS)-1:0]] <= tag_leaves[DEPTH-1];
     end else if (out_active) begin
       out_word <= out_word + 6'd1;
     end

@@ -18,7 +18,8 @@ module henc_tree (
   output logic [31:0] node_wdata,
   output logic        fetch_cs,
   output logic [7:0]  fetch_addr,
-  input  logic [31:0] fetch_data,
+  input  logic [10:0] fetch_low,
+  input  logic [10:0] fetch_high,
 
   output logic        rank_cs,
   output logic [3:0]  rank_wmask,
@@ -192,11 +193,11 @@ module henc_tree (
     window_count_next = kept;
     if (fetch2_valid) begin
       if (fetch2_odd) begin
-        window_next[kept[2:0]] = fetch_data[26:16];
+        window_next[kept[2:0]] = fetch_high;
       end else begin
-        window_next[kept[2:0]] = fetch_data[10:0];
+        window_next[kept[2:0]] = fetch_low;
         if (fetch2_count == 2'd2) begin
-          window_next[3'(kept + 4'd1)] = fetch_data[26:16];
+          window_next[3'(kept + 4'd1)] = fetch_high;
         end
       end
       window_count_next = kept + 4'(fetch2_count);
@@ -211,7 +212,7 @@ module henc_tree (
   logic [7:0]  scan_sum_base;
   logic [7:0]  level_start;
   logic [3:0]  level;
-  logic [8:0]  level_nodes;
+  logic [7:0]  level_nodes;
   logic [8:0]  depth [1:14];
   logic [3:0]  limit_index;
   logic [3:0]  prep_index;
@@ -330,7 +331,7 @@ module henc_tree (
         scan_sum_base <= 8'(leaf_total - 9'd2);
         level_start   <= 8'(leaf_total - 9'd2);
         level         <= 4'd0;
-        level_nodes   <= 9'd1;
+        level_nodes   <= 8'd1;
         limit_index   <= 4'd14;
         prep_index    <= 4'd11;
         end
@@ -367,9 +368,9 @@ module henc_tree (
         scan_sum_base <= scan_rest;
         if (boundary) begin
           level_start   <= scan_rest;
-          level_nodes   <= next_nodes;
+          level_nodes   <= next_nodes[7:0];
           level         <= level + 4'd1;
-          depth[level + 4'd1] <= {level_nodes[7:0], 1'b0} - next_nodes;
+          depth[level + 4'd1] <= {level_nodes, 1'b0} - next_nodes;
         end
       end
       LIMIT: begin
