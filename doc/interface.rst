@@ -176,7 +176,8 @@ Literal input
 A beat is taken in every cycle in which ``lit_valid`` and ``lit_ready`` are
 both high. The bytes of a beat are literals in the order ``lit_data[7:0]``,
 then ``lit_data[15:8]``. With ``lit_half`` only ``lit_data[7:0]`` is a
-literal, and ``lit_half`` is legal only together with ``lit_end``.
+literal, and ``lit_half`` is legal only together with ``lit_end``. On a beat
+without ``lit_end`` it is ignored and both bytes are literals.
 
 A block ends with the beat that carries ``lit_end``, or with its 1,024th
 beat, whichever comes first. A block therefore holds 1 to 2,048 literals.
@@ -190,7 +191,8 @@ one-beat block). It lets ``lit_ready`` fall before an ending beat that would
 come too early, because ``lit_ready`` comes from a flip-flop and cannot react
 to ``lit_end`` in the same cycle. A source that does not raise it still gets
 every block coded correctly, but the header latency bound below then does
-not hold for that block.
+not hold for that block. The first block after ``rst_n`` needs no
+announcement, since no block is ahead of it.
 
 ``lit_ready`` is low during ``rst_n`` and until the histogram memories have
 been cleared after it (at most 300 cycles after ``rst_n`` rises). Afterwards
@@ -305,7 +307,8 @@ for bit.
    with the sum of their weights joins the tail of I. The last node made is
    the root.
 4. ``depth[d]`` counts the leaves at depth ``d`` of that tree (the root's
-   children are at depth 1). Depths can reach 14.
+   children are at depth 1). With at most 1,280 in total weight, no depth
+   exceeds 14.
 5. Depths over 11 are removed, working on the counts alone::
 
       for i = 14 down to 12:
@@ -354,7 +357,10 @@ is coded, with ``n`` literals and the new table ``N``:
   lowest-numbered one on a tie. There is no patch while no entry is valid.
 * full: ``14 + 1024 + sum(e[s] * N[s])``.
 
-The block is coded with the cheapest method that the mode register allows.
+The costs are estimates, because the sample counts are doubled. The block is
+coded with the method of lowest estimated cost that the mode register allows,
+which can come out a few bits longer than stored on a block whose symbols
+occur mostly in the high byte.
 Among cached entries of equal cost the lowest-numbered wins. Between methods
 of equal cost the first in the order cached, patch, full, stored wins. Stored
 is always allowed.
