@@ -195,6 +195,26 @@ module henc_engine_tb #(
     end
   end
 
+  // Report the engine phases on request
+  bit trace_phases;
+  logic [2:0] phase_seen = 3'd0;
+  logic [2:0] tree_seen = 3'd0;
+
+  initial begin
+    trace_phases = $test$plusargs("phases");
+  end
+
+  always @(posedge clk) begin
+    phase_seen <= u_engine.phase;
+    tree_seen  <= u_engine.u_builder.u_tree.phase;
+    if (trace_phases && (u_engine.phase != phase_seen)) begin
+      $display("engine_tb: cycle %0d engine phase %0d", cycle, u_engine.phase);
+    end
+    if (trace_phases && (u_engine.u_builder.u_tree.phase != tree_seen)) begin
+      $display("engine_tb: cycle %0d tree phase %0d", cycle, u_engine.u_builder.u_tree.phase);
+    end
+  end
+
   // Code table writes
   logic [31:0] code_table [2][256];
 
