@@ -37,6 +37,12 @@ module henc_packer_accumulator #(
   logic [1:0]            aligned;
   logic [1:0]            block   [2];
   logic                  owner;
+  logic [1:0]            finished_block;
+
+  // Header end of a block that has not reached the accumulator yet
+  logic                  pending_valid;
+  logic [4:0]            pending_shift;
+  logic [1:0]            pending_block;
 
   logic                  emit;
   logic                  emit_last;
@@ -48,6 +54,10 @@ module henc_packer_accumulator #(
   logic [1:0]            clearing;
   logic [1:0]            realign_hit;
   logic [1:0]            chunk_hit;
+  logic [1:0]            starting;
+  logic                  start_aligned;
+  logic [4:0]            start_shift;
+  logic                  realign_taken;
 
   // Emit from the older block only
   assign emit         = active[owner] & ((count[owner] >= COUNT_BITS'(32)) | final_chunk[owner]);
@@ -58,6 +68,12 @@ module henc_packer_accumulator #(
   assign word_last    = emit_last;
   assign word_bits    = emit_last ? 6'(count[owner]) : 6'd32;
 
+  // Start a block aligned when its header has already ended
+  assign start_aligned = (pending_valid & (pending_block == chunk_block))
+                       | (realign_valid & (realign_block == chunk_block));
+  assign start_shift   = (realign_valid & (realign_block == chunk_block)) ? realign_shift : pending_shift;
+  assign realign_taken = |realign_hit | (chunk_valid & start_aligned & (realign_block == chunk_block));
+
   always_comb begin
     for (int index = 0; index < 2; index++) begin
       emitting[index]    = emit & (owner == 1'(index));
@@ -65,6 +81,7 @@ module henc_packer_accumulator #(
       realign_hit[index] = realign_valid & active[index] & ~clearing[index] & ~aligned[index]
                          & (block[index] == realign_block);
       chunk_hit[index]   = chunk_valid & (chunk_block[0] == 1'(index));
+      starting[index]    = chunk_hit[index] & (~active[index] | clearing[index]);
 
       // Drop the emitted word
       if (clearing[index] || !active[index]) begin
@@ -84,6 +101,10 @@ module henc_packer_accumulator #(
         base_count[index] = base_count[index] + COUNT_BITS'(realign_shift);
       end
 
+      if (starting[index] && start_aligned) begin
+        base_count[index] = COUNT_BITS'(start_shift);
+      end
+
       // Append the chunk
       next_data[index]  = base[index];
       next_count[index] = base_count[index];
@@ -99,12 +120,31 @@ module henc_packer_accumulator #(
       active      <= 2'b00;
       final_chunk <= 2'b00;
       aligned     <= 2'b00;
-      owner       <= 1'b0;
+      owner          <= 1'b0;
+      finished_block <= 2'd3;
+      pending_valid  <= 1'b0;
+      pending_shift  <= 5'd0;
+      pending_block  <= 2'd0;
     end else begin
       owner <= owner ^ emit_last;
+      if (emit_last) begin
+        finished_block <= block[owner];
+      end
+
+      // Hold a header end until its block starts, unless the block is done
+      if (realign_valid && !realign_taken && (finished_block == realign_block - 2'd1)
+          && !(emit_last && (block[owner] == realign_block))) begin
+        pending_valid <= 1'b1;
+        pending_shift <= realign_shift;
+        pending_block <= realign_block;
+      end else if (chunk_valid && pending_valid && (pending_block == chunk_block)) begin
+        pending_valid <= 1'b0;
+      end
+
       for (int index = 0; index < 2; index++) begin
         active[index]  <= (active[index] & ~clearing[index]) | chunk_hit[index];
-        aligned[index] <= realign_hit[index] | (aligned[index] & ~clearing[index]);
+        aligned[index] <= realign_hit[index] | (aligned[index] & ~clearing[index])
+                        | (starting[index] & start_aligned);
         if (chunk_hit[index]) begin
           final_chunk[index] <= chunk_last;
         end else if (clearing[index]) begin

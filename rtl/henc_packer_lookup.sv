@@ -210,7 +210,7 @@ module henc_packer_lookup (
       if (look_stored) begin
         code0   <= {3'b000, look_symbol0};
         length0 <= 4'd8;
-        code1   <= {3'b000, look_symbol1};
+        code1   <= look_enable1 ? {3'b000, look_symbol1} : 11'd0;
         length1 <= look_enable1 ? 4'd8 : 4'd0;
       end else begin
         code0   <= look_field0[10:0];
