@@ -10,12 +10,13 @@ module henc_builder #(
   // load pass
   input  logic        load_start,
   input  logic        load_valid,
-  input  logic [10:0] load_weight,
-  input  logic [7:0]  load_symbol,
+  input  logic [10:0] load_weight0,
+  input  logic [10:0] load_weight1,
   output logic        runs_done,
 
   // tree on the drained histogram bank
   input  logic        tree_start,
+  output logic        counts_ready,
   output logic        tree_done,
   output logic        node_cs,
   output logic [3:0]  node_wmask,
@@ -69,8 +70,8 @@ module henc_builder #(
     .rst_n      (rst_n),
     .start      (load_start),
     .in_valid   (load_valid),
-    .in_weight  (load_weight),
-    .in_symbol  (load_symbol),
+    .in_weight0 (load_weight0),
+    .in_weight1 (load_weight1),
     .write_cs   (presort_cs),
     .write_addr (presort_addr),
     .write_data (presort_data),
@@ -94,6 +95,7 @@ module henc_builder #(
     .rst_n       (rst_n),
     .start       (tree_start),
     .run_length  (run_length),
+    .read_hold   (read_cs),
     .read_cs     (merge_cs),
     .read_addr   (merge_addr),
     .read_data   (read_data),
@@ -134,6 +136,7 @@ module henc_builder #(
     .rank_wdata   (rank_wdata),
     .length_count (length_count),
     .rank_limit   (rank_limit),
+    .counts_ready (counts_ready),
     .done         (tree_done)
   );
 
@@ -160,7 +163,7 @@ module henc_builder #(
       p0_wdata = rank_wdata;
     end
     p1_cs   = merge_cs || read_cs;
-    p1_addr = merge_cs ? merge_addr : read_addr;
+    p1_addr = read_cs ? read_addr : merge_addr;
   end
 
   henc_sram build_scratch (

@@ -46,7 +46,6 @@ module henc_engine #(
     IDLE,
     LOAD,
     BUILD,
-    SETUP,
     FINAL,
     CHOOSE
   } phase_t;
@@ -58,8 +57,11 @@ module henc_engine #(
   logic [3:0]  wait_count;
   logic        tree_started;
   logic        tree_finished;
+  logic        codes_ready;
+  logic        updating;
   logic        best_started;
   logic        expand_busy;
+  logic        expand_started;
 
   // Unit connections
   logic        hist_p0_cs;
@@ -95,6 +97,7 @@ module henc_engine #(
   logic [2:0]  update_entry;
 
   logic        runs_done;
+  logic        counts_ready;
   logic        tree_done;
   logic        node_cs;
   logic [3:0]  node_wmask;
@@ -138,7 +141,6 @@ module henc_engine #(
   logic        store_cs;
   logic [7:0]  store_addr;
   logic [31:0] store_data;
-  logic        store_idle;
 
   // Pass pipeline: read in cycle 0, registered data in cycle 2
   logic        issue;
@@ -150,7 +152,13 @@ module henc_engine #(
   logic [31:0] cached0_e;
   logic [31:0] cached1_e;
 
-  assign issue = ((phase == LOAD) || (phase == FINAL)) && !index[8] && ((phase == LOAD) || !index[7]);
+  always_comb begin
+    case (phase)
+      LOAD, FINAL: issue = !index[7];
+      BUILD:       issue = updating && !index[8];
+      default:     issue = 1'b0;
+    endcase
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -169,11 +177,16 @@ module henc_engine #(
 
   // Block phases
   logic load_drained;
+  logic update_drained;
+  logic final_ready;
   logic final_drained;
 
-  assign load_drained  = index[8] && !stage1_valid && !data_valid && runs_done;
-  assign final_drained = index[7] && !stage1_valid && !data_valid && !length_valid
-                      && !final_valid_e && store_idle && (wait_count == 4'd15);
+  assign load_drained   = index[7] && !stage1_valid && !data_valid && runs_done;
+  assign update_drained = updating && index[8] && !stage1_valid && !data_valid;
+  assign final_ready    = tree_finished && codes_ready && !updating && best_started
+                       && (!best_valid || expand_started) && !expand_busy;
+  assign final_drained  = index[7] && !stage1_valid && !data_valid && !length_valid
+                       && !final_valid_e && (wait_count == 4'd3);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -184,13 +197,14 @@ module henc_engine #(
       wait_count    <= 4'd0;
       tree_started  <= 1'b0;
       tree_finished <= 1'b0;
+      codes_ready   <= 1'b0;
+      updating      <= 1'b0;
       best_started  <= 1'b0;
       expand_busy   <= 1'b0;
     end else begin
       case (phase)
         IDLE: begin
-          index      <= 9'd0;
-          wait_count <= 4'd0;
+          index <= 9'd0;
           if (load_start) begin
             phase     <= LOAD;
             bank      <= next_bank;
@@ -198,45 +212,58 @@ module henc_engine #(
           end
         end
         LOAD: begin
-          if (!index[8]) begin
+          if (!index[7]) begin
             index <= index + 9'd1;
           end
           if (load_drained) begin
             phase         <= BUILD;
+            index         <= 9'd0;
+            wait_count    <= 4'd0;
             tree_started  <= 1'b0;
             tree_finished <= 1'b0;
+            codes_ready   <= 1'b0;
+            updating      <= update_pending;
             best_started  <= 1'b0;
           end
         end
         BUILD: begin
           tree_started <= 1'b1;
+          if (updating && !index[8]) begin
+            index <= index + 9'd1;
+          end
+          if (update_drained) begin
+            updating <= 1'b0;
+          end
           if (tree_done) begin
             tree_finished <= 1'b1;
           end
+          if (counts_ready) begin
+            wait_count <= 4'd1;
+          end else if (wait_count != 4'd0) begin
+            wait_count <= wait_count + 4'd1;
+          end
+          if (wait_count == 4'd12) begin
+            codes_ready <= 1'b1;
+            wait_count  <= 4'd0;
+          end
           if (best_ready && !best_started) begin
             best_started <= 1'b1;
-            expand_busy  <= best_valid;
           end
-          if (expand_done) begin
+          if (expand_start) begin
+            expand_busy <= 1'b1;
+          end else if (expand_done) begin
             expand_busy <= 1'b0;
           end
-          if (tree_finished && best_started && !expand_busy) begin
-            phase      <= SETUP;
+          if (final_ready) begin
+            phase      <= FINAL;
             index      <= 9'd0;
             wait_count <= 4'd0;
           end
         end
-        SETUP: begin
-          wait_count <= wait_count + 4'd1;
-          if (wait_count == 4'd12) begin
-            phase <= FINAL;
-          end
-        end
         FINAL: begin
           if (!index[7]) begin
-            index      <= index + 9'd1;
-            wait_count <= 4'd0;
-          end else if (wait_count != 4'd15) begin
+            index <= index + 9'd1;
+          end else if (wait_count != 4'd3) begin
             wait_count <= wait_count + 4'd1;
           end
           if (final_drained) begin
@@ -257,15 +284,28 @@ module henc_engine #(
   logic expand_start;
   logic load_begin;
   logic load_done;
+  logic update_done;
   logic final_start;
   logic final_done;
 
+  // Expand the best cached table once the cache update has been written
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      expand_started <= 1'b0;
+    end else if (load_done) begin
+      expand_started <= 1'b0;
+    end else if (expand_start) begin
+      expand_started <= 1'b1;
+    end
+  end
+
   assign load_begin   = (phase == IDLE) && load_start;
   assign load_done    = (phase == LOAD) && load_drained;
+  assign update_done  = (phase == BUILD) && update_drained;
   assign tree_start   = (phase == BUILD) && !tree_started;
-  assign expand_start = (phase == BUILD) && best_ready && !best_started && best_valid;
-  assign codes_init   = (phase == SETUP) && (wait_count == 4'd0);
-  assign final_start  = codes_init;
+  assign expand_start = (phase == BUILD) && best_started && best_valid && !updating && !expand_started;
+  assign codes_init   = counts_ready;
+  assign final_start  = (phase == BUILD) && final_ready;
   assign final_done   = (phase == FINAL) && final_drained;
 
   assign eng_idle = (phase == IDLE) && eng_ready;
@@ -281,58 +321,84 @@ module henc_engine #(
     end
   end
 
-  // Load pass data: weights, presence and the cache word with the pending table
+  // Load pass data: weights, presence and the cache words with the pending table
+  logic [15:0] load_count0;
+  logic [15:0] load_count1;
+  logic [10:0] build_weight0;
+  logic [10:0] build_weight1;
+  logic [11:0] cost_weight0;
+  logic [11:0] cost_weight1;
+  logic [3:0]  next_length0;
+  logic [3:0]  next_length1;
+  logic [31:0] cache_word0;
+  logic [31:0] cache_word1;
   logic        load_valid;
-  logic [15:0] load_count;
-  logic        load_sampled;
-  logic [10:0] build_weight;
-  logic [11:0] cost_weight;
-  logic [3:0]  next_length;
-  logic [31:0] cache_word;
 
-  assign load_valid   = data_valid && (phase == LOAD);
-  assign load_count   = data_index[0] ? hist_rdata[31:16] : hist_rdata[15:0];
-  assign load_sampled = (load_count != 16'd0);
-  assign build_weight = load_sampled ? load_count[10:0] : 11'(seen0);
-  assign cost_weight  = load_sampled ? {load_count[10:0], 1'b0} : 12'(seen0);
-  assign next_length  = scratch_rdata[4*data_index[2:0] +: 4];
+  assign load_valid    = data_valid && (phase == LOAD);
+  assign load_count0   = hist_rdata[15:0];
+  assign load_count1   = hist_rdata[31:16];
+  assign build_weight0 = (load_count0 != 16'd0) ? load_count0[10:0] : 11'(seen0);
+  assign build_weight1 = (load_count1 != 16'd0) ? load_count1[10:0] : 11'(seen1);
+  assign cost_weight0  = (load_count0 != 16'd0) ? {load_count0[10:0], 1'b0} : 12'(seen0);
+  assign cost_weight1  = (load_count1 != 16'd0) ? {load_count1[10:0], 1'b0} : 12'(seen1);
+  assign next_length0  = scratch_rdata[8*data_index[1:0] +: 4];
+  assign next_length1  = scratch_rdata[8*data_index[1:0] + 4 +: 4];
 
   always_comb begin
-    cache_word = cache_rdata1;
+    cache_word0 = cache_rdata0;
+    cache_word1 = cache_rdata1;
     if (update_pending) begin
-      cache_word[4*update_entry +: 4] = next_length;
+      cache_word0[4*update_entry +: 4] = next_length0;
+      cache_word1[4*update_entry +: 4] = next_length1;
     end
+  end
+
+  // Cache update: one symbol a cycle while the tree is built
+  logic [31:0] update_lengths;
+  logic [31:0] update_source;
+  logic [31:0] update_word;
+
+  assign update_source = (data_index[2:0] == 3'd0) ? scratch_rdata : update_lengths;
+
+  always_ff @(posedge clk) begin
+    if (data_index[2:0] == 3'd0) begin
+      update_lengths <= scratch_rdata;
+    end
+  end
+
+  always_comb begin
+    update_word = cache_rdata1;
+    update_word[4*update_entry +: 4] = update_source[4*data_index[2:0] +: 4];
   end
 
   // Memory requests by phase
   always_comb begin
-    hist_p0_cs    = 1'b0;
-    hist_p0_wmask = 4'hf;
-    hist_p0_addr  = 8'd0;
-    hist_p0_wdata = 32'd0;
-    hist_p1_cs    = 1'b0;
-    hist_p1_addr  = 8'd0;
-    scratch_cs    = 1'b0;
-    scratch_addr  = 8'd0;
+    hist_p0_cs     = 1'b0;
+    hist_p0_wmask  = 4'hf;
+    hist_p0_addr   = 8'd0;
+    hist_p0_wdata  = 32'd0;
+    hist_p1_cs     = 1'b0;
+    hist_p1_addr   = 8'd0;
+    scratch_cs     = 1'b0;
+    scratch_addr   = 8'd0;
     cache_p0_cs    = 1'b0;
     cache_p0_we    = 1'b0;
     cache_p0_addr  = 8'd0;
-    cache_p0_wdata = cache_word;
+    cache_p0_wdata = update_word;
     cache_p1_cs    = 1'b0;
     cache_p1_addr  = 8'd0;
-    seen_index0   = index[7:0];
-    seen_index1   = index[7:0];
+    seen_index0    = {index[6:0], 1'b0};
+    seen_index1    = {index[6:0], 1'b1};
     case (phase)
       LOAD: begin
         hist_p1_cs    = issue;
-        hist_p1_addr  = {1'b0, index[7:1]};
+        hist_p1_addr  = {1'b0, index[6:0]};
         scratch_cs    = issue;
-        scratch_addr  = NEXT_BASE + {3'd0, index[7:3]};
+        scratch_addr  = NEXT_BASE + {3'd0, index[6:2]};
+        cache_p0_cs   = issue;
+        cache_p0_addr = {index[6:0], 1'b0};
         cache_p1_cs   = issue;
-        cache_p1_addr = index[7:0];
-        cache_p0_cs   = load_valid && update_pending;
-        cache_p0_we   = cache_p0_cs;
-        cache_p0_addr = data_index;
+        cache_p1_addr = {index[6:0], 1'b1};
       end
       BUILD: begin
         hist_p0_cs    = node_cs;
@@ -341,10 +407,20 @@ module henc_engine #(
         hist_p0_wdata = node_wdata;
         hist_p1_cs    = fetch_cs;
         hist_p1_addr  = fetch_addr;
-        cache_p0_cs   = expand_cs;
-        cache_p0_addr = expand_addr0;
-        cache_p1_cs   = expand_cs;
-        cache_p1_addr = expand_addr1;
+        if (updating) begin
+          scratch_cs    = issue && (index[2:0] == 3'd0);
+          scratch_addr  = NEXT_BASE + {3'd0, index[7:3]};
+          cache_p1_cs   = issue;
+          cache_p1_addr = index[7:0];
+          cache_p0_cs   = data_valid;
+          cache_p0_we   = data_valid;
+          cache_p0_addr = data_index;
+        end else begin
+          cache_p0_cs   = expand_cs;
+          cache_p0_addr = expand_addr0;
+          cache_p1_cs   = expand_cs;
+          cache_p1_addr = expand_addr1;
+        end
       end
       default: begin
         hist_p0_cs    = store_cs;
@@ -358,8 +434,6 @@ module henc_engine #(
         cache_p0_addr = {index[6:0], 1'b0};
         cache_p1_cs   = issue;
         cache_p1_addr = {index[6:0], 1'b1};
-        seen_index0   = {index[6:0], 1'b0};
-        seen_index1   = {index[6:0], 1'b1};
       end
     endcase
   end
@@ -421,7 +495,7 @@ module henc_engine #(
     .rdata0         (cache_rdata0),
     .rdata1         (cache_rdata1),
     .page_clear     (load_first && block_page),
-    .update_done    (load_done),
+    .update_done    (update_done),
     .use_valid      (use_valid),
     .use_entry      (scorer_entry),
     .insert_valid   (insert_valid),
@@ -439,10 +513,11 @@ module henc_engine #(
     .scan_en      (scan_en),
     .load_start   (load_begin),
     .load_valid   (load_valid),
-    .load_weight  (build_weight),
-    .load_symbol  (data_index),
+    .load_weight0 (build_weight0),
+    .load_weight1 (build_weight1),
     .runs_done    (runs_done),
     .tree_start   (tree_start),
+    .counts_ready (counts_ready),
     .tree_done    (tree_done),
     .node_cs      (node_cs),
     .node_wmask   (node_wmask),
@@ -495,9 +570,12 @@ module henc_engine #(
     .rst_n         (rst_n),
     .load_start    (load_begin),
     .load_valid    (load_valid),
-    .load_weight   (cost_weight),
-    .load_seen     (seen0),
-    .load_lengths  (cache_word),
+    .load_weight0  (cost_weight0),
+    .load_weight1  (cost_weight1),
+    .load_seen0    (seen0),
+    .load_seen1    (seen1),
+    .load_lengths0 (cache_word0),
+    .load_lengths1 (cache_word1),
     .load_done     (load_done),
     .cache_valid   (cache_valid),
     .best_ready    (best_ready),
@@ -554,7 +632,6 @@ module henc_engine #(
     .lengths_cs    (lengths_cs),
     .lengths_addr  (lengths_addr),
     .lengths_data  (lengths_data),
-    .store_idle    (store_idle),
     .choice_valid  (choice_valid),
     .choice_method (choice_method),
     .choice_entry  (scorer_entry),

@@ -18,7 +18,6 @@ module henc_header (
   output logic        lengths_cs,
   output logic [7:0]  lengths_addr,
   output logic [31:0] lengths_data,
-  output logic        store_idle,
 
   // choice
   input  logic        choice_valid,
@@ -62,6 +61,7 @@ module henc_header (
   logic [4:0]  last_group [8];
   logic [7:0]  changed;
   logic [2:0]  hold_next;
+  logic        store_idle;
 
   always_comb begin
     hold_next = 3'd0;
@@ -171,7 +171,7 @@ module henc_header (
       queued <= 1'b0;
     end else if (choice_valid) begin
       queued <= 1'b1;
-    end else if ((state == IDLE) && !clearing) begin
+    end else if ((state == IDLE) && !clearing && store_idle) begin
       queued <= 1'b0;
     end
   end
@@ -359,7 +359,7 @@ module henc_header (
       clear_start <= 1'b0;
       case (state)
         IDLE: begin
-          if (queued && !clearing) begin
+          if (queued && !clearing && store_idle) begin
             state <= PREFIX;
           end
         end

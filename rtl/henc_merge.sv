@@ -9,6 +9,7 @@ module henc_merge #(
   input  logic        start,
   input  logic [5:0]  run_length [256 / WIDTH],
 
+  input  logic        read_hold,
   output logic        read_cs,
   output logic [7:0]  read_addr,
   input  logic [31:0] read_data,
@@ -38,9 +39,14 @@ module henc_merge #(
   logic        grant_valid;
   logic [$clog2(RUNS)-1:0] grant;
 
+  // Serve runs with nothing buffered first, so that every run starts early
+  logic urgent [RUNS];
+
   always_comb begin
     for (int r = 0; r < RUNS; r++) begin
-      request[r] = (fetched[r] != words[r]) && ((4'(count[r]) + 4'({inflight[r], 1'b0})) <= 4'd4);
+      request[r] = !read_hold && (fetched[r] != words[r])
+                && ((4'(count[r]) + 4'({inflight[r], 1'b0})) <= 4'd4);
+      urgent[r]  = request[r] && (count[r] == 3'd0) && (inflight[r] == 2'd0);
     end
     grant_valid = 1'b0;
     grant       = '0;
@@ -48,6 +54,11 @@ module henc_merge #(
       if (request[r]) begin
         grant_valid = 1'b1;
         grant       = r[$clog2(RUNS)-1:0];
+      end
+    end
+    for (int r = RUNS - 1; r >= 0; r--) begin
+      if (urgent[r]) begin
+        grant = r[$clog2(RUNS)-1:0];
       end
     end
   end

@@ -8,27 +8,27 @@ module henc_presort #(
 
   input  logic        start,
   input  logic        in_valid,
-  input  logic [10:0] in_weight,
-  input  logic [7:0]  in_symbol,
+  input  logic [10:0] in_weight0,
+  input  logic [10:0] in_weight1,
 
   output logic        write_cs,
   output logic [7:0]  write_addr,
   output logic [31:0] write_data,
 
-  output logic [5:0]  run_length [(256 + WIDTH - 1) / WIDTH],
+  output logic [5:0]  run_length [256 / WIDTH],
   output logic [8:0]  leaf_count,
   output logic        done
 );
 
-  localparam int RUNS       = (256 + WIDTH - 1) / WIDTH;
-  localparam int PORTS      = 1 << $clog2(WIDTH);
+  localparam int RUNS       = 256 / WIDTH;
+  localparam int PORTS      = WIDTH;
   localparam int LEVELS     = $clog2(PORTS);
   localparam int LAYERS     = LEVELS * (LEVELS + 1) / 2;
-  localparam int RUN_WORDS  = (WIDTH + 1) / 2;
+  localparam int RUN_WORDS  = WIDTH / 2;
   localparam int KEY_BITS   = 17;
   localparam logic [KEY_BITS-1:0] END_KEY = '1;
 
-  // Runs of unequal length would overlap in the writer
+  // Only a power of two fills the network and the runs exactly
   if ((WIDTH != 8) && (WIDTH != 16) && (WIDTH != 32)) begin : g_width_check
     $error("PRESORT_WIDTH must be 8, 16 or 32");
   end
@@ -79,48 +79,55 @@ module henc_presort #(
 
   localparam int DEPTH = registered_layers();
 
-  // Gather one run
-  logic [KEY_BITS-1:0] gather [WIDTH];
-  logic [5:0]          slot;
-  logic [5:0]          slot_leaves;
-  logic [5:0]          run;
-  logic                launch;
-  logic [5:0]          launch_run;
-  logic [5:0]          launch_leaves;
-  logic [5:0]          launch_slots;
-  logic [KEY_BITS-1:0] in_key;
-  logic                run_full;
+  // Gather one run, two symbols a cycle
+  logic [KEY_BITS-1:0]            gather [WIDTH];
+  logic [4:0]                     slot;
+  logic [5:0]                     slot_leaves;
+  logic [5:0]                     run;
+  logic                           launch;
+  logic [5:0]                     launch_run;
+  logic [5:0]                     launch_leaves;
+  logic [KEY_BITS-1:0]            in_key0;
+  logic [KEY_BITS-1:0]            in_key1;
+  logic [1:0]                     in_leaves;
+  logic                           run_full;
+  logic [PORTS-1:0][KEY_BITS-1:0] network_in;
 
-  assign run_full = (slot == 6'(WIDTH - 1)) || (in_symbol == 8'd255);
+  assign run_full  = ({slot, 1'b0} == 6'(WIDTH - 2));
+  assign in_leaves = 2'(in_weight0 != 11'd0) + 2'(in_weight1 != 11'd0);
 
   always_comb begin
-    in_key = END_KEY;
-    if (in_weight != 11'd0) begin
-      in_key = {1'b0, in_weight, 5'(slot)};
+    in_key0 = END_KEY;
+    in_key1 = END_KEY;
+    if (in_weight0 != 11'd0) begin
+      in_key0 = {1'b0, in_weight0, slot[3:0], 1'b0};
+    end
+    if (in_weight1 != 11'd0) begin
+      in_key1 = {1'b0, in_weight1, slot[3:0], 1'b1};
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot        <= 6'd0;
+      slot        <= 5'd0;
       slot_leaves <= 6'd0;
       run         <= 6'd0;
       launch      <= 1'b0;
     end else begin
       launch <= 1'b0;
       if (start) begin
-        slot        <= 6'd0;
+        slot        <= 5'd0;
         slot_leaves <= 6'd0;
         run         <= 6'd0;
       end else if (in_valid) begin
         if (run_full) begin
-          slot        <= 6'd0;
+          slot        <= 5'd0;
           slot_leaves <= 6'd0;
           run         <= run + 6'd1;
           launch      <= 1'b1;
         end else begin
-          slot        <= slot + 6'd1;
-          slot_leaves <= slot_leaves + 6'(in_weight != 11'd0);
+          slot        <= slot + 5'd1;
+          slot_leaves <= slot_leaves + 6'(in_leaves);
         end
       end
     end
@@ -128,24 +135,18 @@ module henc_presort #(
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      gather[slot[$clog2(WIDTH)-1:0]] <= in_key;
+      gather[{slot[$clog2(WIDTH)-2:0], 1'b0}] <= in_key0;
+      gather[{slot[$clog2(WIDTH)-2:0], 1'b1}] <= in_key1;
     end
     if (in_valid && run_full) begin
       launch_run    <= run;
-      launch_leaves <= slot_leaves + 6'(in_weight != 11'd0);
-      launch_slots  <= slot + 6'd1;
+      launch_leaves <= slot_leaves + 6'(in_leaves);
     end
   end
 
-  // Network input with unused ports at the end key
-  logic [PORTS-1:0][KEY_BITS-1:0] network_in;
-
   always_comb begin
     for (int i = 0; i < PORTS; i++) begin
-      network_in[i] = END_KEY;
-      if ((i < WIDTH) && (6'(i) < launch_slots)) begin
-        network_in[i] = gather[i];
-      end
+      network_in[i] = gather[i];
     end
   end
 

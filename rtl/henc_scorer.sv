@@ -6,9 +6,12 @@ module henc_scorer (
 
   input  logic        load_start,
   input  logic        load_valid,
-  input  logic [11:0] load_weight,
-  input  logic        load_seen,
-  input  logic [31:0] load_lengths,
+  input  logic [11:0] load_weight0,
+  input  logic [11:0] load_weight1,
+  input  logic        load_seen0,
+  input  logic        load_seen1,
+  input  logic [31:0] load_lengths0,
+  input  logic [31:0] load_lengths1,
   input  logic        load_done,
   input  logic [7:0]  cache_valid,
   output logic        best_ready,
@@ -39,7 +42,8 @@ module henc_scorer (
   localparam logic [1:0] FULL   = 2'd3;
 
   // Cached costs and eligibility in the load pass
-  logic [15:0] product   [8];
+  logic [15:0] product0  [8];
+  logic [15:0] product1  [8];
   logic        product_valid;
   logic [15:0] cost      [8];
   logic [7:0]  ineligible;
@@ -54,7 +58,8 @@ module henc_scorer (
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 8; k++) begin
-      product[k] <= 16'(load_weight) * 16'(load_lengths[4*k +: 4]);
+      product0[k] <= 16'(load_weight0) * 16'(load_lengths0[4*k +: 4]);
+      product1[k] <= 16'(load_weight1) * 16'(load_lengths1[4*k +: 4]);
     end
     if (load_start) begin
       ineligible <= 8'd0;
@@ -62,16 +67,17 @@ module henc_scorer (
         cost[k] <= 16'd0;
       end
     end else begin
-      if (load_valid && load_seen) begin
+      if (load_valid) begin
         for (int k = 0; k < 8; k++) begin
-          if (load_lengths[4*k +: 4] == 4'd0) begin
+          if ((load_seen0 && (load_lengths0[4*k +: 4] == 4'd0))
+              || (load_seen1 && (load_lengths1[4*k +: 4] == 4'd0))) begin
             ineligible[k] <= 1'b1;
           end
         end
       end
       if (product_valid) begin
         for (int k = 0; k < 8; k++) begin
-          cost[k] <= cost[k] + product[k];
+          cost[k] <= cost[k] + product0[k] + product1[k];
         end
       end
     end

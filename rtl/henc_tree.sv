@@ -28,6 +28,7 @@ module henc_tree (
 
   output logic [8:0]  length_count [1:11],
   output logic [8:0]  rank_limit   [1:11],
+  output logic        counts_ready,
   output logic        done
 );
 
@@ -306,7 +307,8 @@ module henc_tree (
     end
   end
 
-  assign done = (phase == FINISHED) && (phase_before != FINISHED);
+  assign done         = (phase == FINISHED) && (phase_before != FINISHED);
+  assign counts_ready = (phase == PREP) && (phase_before != PREP);
 
   always_ff @(posedge clk) begin
     case (phase)
