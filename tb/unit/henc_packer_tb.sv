@@ -154,13 +154,17 @@ module henc_packer_tb;
     return low + int'($urandom % (high - low + 1));
   endfunction
 
-  // Drive the sequencer's job output
-  assign job_valid  = job_queue.size() > 0;
-  assign job_start  = job_valid ? 10'(blocks[job_queue[0]].start) : '0;
-  assign job_count  = job_valid ? 11'(blocks[job_queue[0]].literals - 1) : '0;
-  assign job_method = job_valid ? blocks[job_queue[0]].method : '0;
-  assign job_half   = job_valid ? blocks[job_queue[0]].half : '0;
-  assign job_table  = job_valid ? blocks[job_queue[0]].table_select : '0;
+  // Drive the sequencer's job output between clock edges
+  always @(negedge clk) begin
+    job_valid <= job_queue.size() > 0;
+    if (job_queue.size() > 0) begin
+      job_start  <= 10'(blocks[job_queue[0]].start);
+      job_count  <= 11'(blocks[job_queue[0]].literals - 1);
+      job_method <= blocks[job_queue[0]].method;
+      job_half   <= blocks[job_queue[0]].half;
+      job_table  <= blocks[job_queue[0]].table_select;
+    end
+  end
 
   always @(posedge clk) begin
     if (job_take) begin
