@@ -36,7 +36,9 @@ module henc_builder #(
   input  logic [31:0] write_data,
 
   // final pass
-  input  logic        codes_init,
+  output logic [8:0]  length_count [1:11],
+  input  logic [14:0] field0,
+  input  logic [14:0] field1,
   input  logic        final_valid,
   input  logic [6:0]  final_pair,
   input  logic [31:0] final_counts,
@@ -68,6 +70,7 @@ module henc_builder #(
   ) u_presort (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .start      (load_start),
     .in_valid   (load_valid),
     .in_weight0 (load_weight0),
@@ -93,6 +96,7 @@ module henc_builder #(
   ) u_merge (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .start       (tree_start),
     .run_length  (run_length),
     .read_hold   (read_cs),
@@ -110,7 +114,6 @@ module henc_builder #(
   logic [3:0]  rank_wmask;
   logic [7:0]  rank_addr;
   logic [31:0] rank_wdata;
-  logic [8:0]  length_count [1:11];
   logic [8:0]  rank_limit   [1:11];
 
   henc_tree u_tree (
@@ -226,22 +229,9 @@ module henc_builder #(
     weight1     <= (count1 != 16'd0) ? {count1[10:0], 1'b0} : 12'(final_seen1);
   end
 
-  // Canonical codes of the new table
-  logic [14:0] field0;
-  logic [14:0] field1;
-  logic        field_valid;
-  logic [6:0]  field_pair;
-
-  henc_canon u_canon (
-    .clk          (clk),
-    .init         (codes_init),
-    .length_count (length_count),
-    .step         (length_valid),
-    .length0      (length0),
-    .length1      (length1),
-    .field0       (field0),
-    .field1       (field1)
-  );
+  // Code-table words of the new table, one cycle behind the lengths
+  logic       field_valid;
+  logic [6:0] field_pair;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -58,6 +58,7 @@ module henc_engine #(
   logic        tree_started;
   logic        tree_finished;
   logic        codes_ready;
+  logic        codes_pending;
   logic        updating;
   logic        best_started;
   logic        expand_busy;
@@ -137,6 +138,14 @@ module henc_engine #(
   logic [7:0]  expand_ct_addr;
   logic [31:0] expand_ct_wdata;
   logic        expand_done;
+  logic        expand_code_init;
+  logic [8:0]  expand_code_count [1:11];
+  logic        expand_code_step;
+  logic [3:0]  expand_code_length0;
+  logic [3:0]  expand_code_length1;
+  logic [8:0]  length_count [1:11];
+  logic [14:0] field0;
+  logic [14:0] field1;
 
   logic        store_cs;
   logic [7:0]  store_addr;
@@ -201,7 +210,13 @@ module henc_engine #(
       updating      <= 1'b0;
       best_started  <= 1'b0;
       expand_busy   <= 1'b0;
+      codes_pending <= 1'b0;
     end else begin
+      if (counts_ready) begin
+        codes_pending <= 1'b1;
+      end else if (codes_init) begin
+        codes_pending <= 1'b0;
+      end
       case (phase)
         IDLE: begin
           index <= 9'd0;
@@ -237,7 +252,7 @@ module henc_engine #(
           if (tree_done) begin
             tree_finished <= 1'b1;
           end
-          if (counts_ready) begin
+          if (codes_init) begin
             wait_count <= 4'd1;
           end else if (wait_count != 4'd0) begin
             wait_count <= wait_count + 4'd1;
@@ -304,7 +319,8 @@ module henc_engine #(
   assign update_done  = (phase == BUILD) && update_drained;
   assign tree_start   = (phase == BUILD) && !tree_started;
   assign expand_start = (phase == BUILD) && best_started && best_valid && !updating && !expand_started;
-  assign codes_init   = counts_ready;
+  assign codes_init   = (phase == BUILD) && codes_pending && best_started
+                     && (!best_valid || expand_started) && !expand_busy;
   assign final_start  = (phase == BUILD) && final_ready;
   assign final_done   = (phase == FINAL) && final_drained;
 
@@ -533,7 +549,9 @@ module henc_engine #(
     .write_cs     (lengths_cs),
     .write_addr   (lengths_addr),
     .write_data   (lengths_data),
-    .codes_init   (codes_init),
+    .length_count (length_count),
+    .field0       (field0),
+    .field1       (field1),
     .final_valid  (data_valid && (phase == FINAL)),
     .final_pair   (data_index[6:0]),
     .final_counts (hist_rdata),
@@ -609,6 +627,13 @@ module henc_engine #(
     .read_addr1 (expand_addr1),
     .read_data0 (cache_rdata0),
     .read_data1 (cache_rdata1),
+    .code_init    (expand_code_init),
+    .code_count   (expand_code_count),
+    .code_step    (expand_code_step),
+    .code_length0 (expand_code_length0),
+    .code_length1 (expand_code_length1),
+    .field0       (field0),
+    .field1       (field1),
     .ct_we      (expand_ct_we),
     .ct_addr    (expand_ct_addr),
     .ct_wdata   (expand_ct_wdata),
@@ -649,6 +674,26 @@ module henc_engine #(
     .hdr_bits      (hdr_bits),
     .hdr_last      (hdr_last),
     .hdr_ready     (hdr_ready)
+  );
+
+  // Canonical codes for the cached expansion, then for the new table
+  logic [8:0] code_count [1:11];
+
+  always_comb begin
+    for (int l = 1; l <= 11; l++) begin
+      code_count[l] = expand_busy ? expand_code_count[l] : length_count[l];
+    end
+  end
+
+  henc_canon u_canon (
+    .clk          (clk),
+    .init         (expand_busy ? expand_code_init : codes_init),
+    .length_count (code_count),
+    .step         (expand_busy ? expand_code_step : length_valid),
+    .length0      (expand_busy ? expand_code_length0 : length0),
+    .length1      (expand_busy ? expand_code_length1 : length1),
+    .field0       (field0),
+    .field1       (field1)
   );
 
   // Choice

@@ -13,6 +13,14 @@ module henc_expander (
   input  logic [31:0] read_data0,
   input  logic [31:0] read_data1,
 
+  output logic        code_init,
+  output logic [8:0]  code_count [1:11],
+  output logic        code_step,
+  output logic [3:0]  code_length0,
+  output logic [3:0]  code_length1,
+  input  logic [14:0] field0,
+  input  logic [14:0] field1,
+
   output logic        ct_we,
   output logic [7:0]  ct_addr,
   output logic [31:0] ct_wdata,
@@ -41,8 +49,6 @@ module henc_expander (
   logic [6:0] field_pair;
   logic [3:0] length0;
   logic [3:0] length1;
-  logic [14:0] field0;
-  logic [14:0] field1;
   logic       reading;
 
   assign reading    = ((phase == COUNT) || (phase == CODE)) && !pair[7];
@@ -135,16 +141,12 @@ module henc_expander (
   assign length0 = read_data0[4*entry +: 4];
   assign length1 = read_data1[4*entry +: 4];
 
-  henc_canon u_canon (
-    .clk          (clk),
-    .init         ((phase == SETUP) && (wait_count == 4'd0)),
-    .length_count (length_count),
-    .step         (data_valid && data_code),
-    .length0      (length0),
-    .length1      (length1),
-    .field0       (field0),
-    .field1       (field1)
-  );
+  // Canonical codes from the shared code generator
+  assign code_init    = (phase == SETUP) && (wait_count == 4'd0);
+  assign code_count   = length_count;
+  assign code_step    = data_valid && data_code;
+  assign code_length0 = length0;
+  assign code_length1 = length1;
 
   assign ct_we    = field_valid;
   assign ct_addr  = {1'b1, field_pair};

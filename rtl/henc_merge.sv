@@ -5,6 +5,7 @@ module henc_merge #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        start,
   input  logic [5:0]  run_length [256 / WIDTH],
@@ -22,7 +23,7 @@ module henc_merge #(
 
   localparam int RUNS      = 256 / WIDTH;
   localparam int RUN_WORDS = WIDTH / 2;
-  localparam int DEPTH     = 6;
+  localparam int SLOTS     = 3;
 
   // Node signals in heap order, runs at RUNS to 2*RUNS-1
   logic        node_valid [2*RUNS];
@@ -34,7 +35,6 @@ module henc_merge #(
   logic [4:0]  words    [RUNS];
   logic [2:0]  count    [RUNS];
   logic [1:0]  inflight [RUNS];
-  logic [15:0] fifo     [RUNS][DEPTH];
   logic        request  [RUNS];
   logic        grant_valid;
   logic [$clog2(RUNS)-1:0] grant;
@@ -92,15 +92,18 @@ module henc_merge #(
   end
 
   for (genvar r = 0; r < RUNS; r++) begin : g_run
-    logic       push;
-    logic       pop;
-    logic [2:0] push_count;
-    logic [2:0] base;
+    logic        push;
+    logic        pop;
+    logic [2:0]  push_count;
+    logic [1:0]  write_slot;
+    logic [1:0]  read_slot;
+    logic        read_high;
+    logic [31:0] slot_word [SLOTS];
+    logic [15:0] head;
 
     assign push       = return2_valid && (return2_run == r);
     assign pop        = node_pop[RUNS + r];
     assign push_count = push ? (return2_single ? 3'd1 : 3'd2) : 3'd0;
-    assign base       = count[r] - 3'(pop);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -108,32 +111,60 @@ module henc_merge #(
         words[r]    <= 5'd0;
         count[r]    <= 3'd0;
         inflight[r] <= 2'd0;
+        write_slot  <= 2'd0;
+        read_slot   <= 2'd0;
+        read_high   <= 1'b0;
       end else if (start) begin
         fetched[r]  <= 5'd0;
         words[r]    <= 5'((run_length[r] + 6'd1) >> 1);
         count[r]    <= 3'd0;
         inflight[r] <= 2'd0;
+        write_slot  <= 2'd0;
+        read_slot   <= 2'd0;
+        read_high   <= 1'b0;
       end else begin
         if (grant_valid && (grant == r)) begin
           fetched[r] <= fetched[r] + 5'd1;
         end
         inflight[r] <= inflight[r] + 2'(grant_valid && (grant == r)) - 2'(push);
-        count[r]    <= base + push_count;
+        count[r]    <= count[r] - 3'(pop) + push_count;
+        if (push) begin
+          write_slot <= (write_slot == 2'(SLOTS - 1)) ? 2'd0 : write_slot + 2'd1;
+        end
+        if (pop) begin
+          read_high <= ~read_high;
+          if (read_high) begin
+            read_slot <= (read_slot == 2'(SLOTS - 1)) ? 2'd0 : read_slot + 2'd1;
+          end
+        end
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (pop) begin
-        for (int i = 0; i < DEPTH - 1; i++) begin
-          fifo[r][i] <= fifo[r][i+1];
-        end
+    // Word slots, each on its own gated clock
+    for (genvar w = 0; w < SLOTS; w++) begin : g_slot
+      logic        slot_clk;
+      logic [31:0] word;
+
+      henc_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (push && (write_slot == 2'(w))),
+        .scan_en (scan_en),
+        .gclk    (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        word <= read_data;
       end
-      if (push) begin
-        fifo[r][base] <= read_data[15:0];
-        if (!return2_single) begin
-          fifo[r][base + 3'd1] <= read_data[31:16];
-        end
-      end
+
+      assign slot_word[w] = word;
+    end
+
+    always_comb begin
+      case (read_slot)
+        2'd0:    head = read_high ? slot_word[0][31:16] : slot_word[0][15:0];
+        2'd1:    head = read_high ? slot_word[1][31:16] : slot_word[1][15:0];
+        default: head = read_high ? slot_word[2][31:16] : slot_word[2][15:0];
+      endcase
     end
 
     // Present the head, or the end key once the run is used up
@@ -141,7 +172,7 @@ module henc_merge #(
     assign exhausted = (fetched[r] == words[r]) && (inflight[r] == 2'd0) && (count[r] == 3'd0);
     assign node_valid[RUNS + r] = (count[r] != 3'd0) || exhausted;
     assign node_key[RUNS + r]   = exhausted ? 20'hfffff
-                                : {1'b0, fifo[r][0][15:5], 8'(r * WIDTH) + 8'(fifo[r][0][4:0])};
+                                : {1'b0, head[15:5], 8'(r * WIDTH) + 8'(head[4:0])};
   end
 
   // Merge tree

@@ -5,6 +5,7 @@ module henc_presort #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        start,
   input  logic        in_valid,
@@ -77,6 +78,17 @@ module henc_presort #(
     return n;
   endfunction
 
+  function automatic int registered_before(input int layer);
+    int n;
+    n = 0;
+    for (int s = 0; s < layer; s++) begin
+      if (layer_registered(s)) begin
+        n++;
+      end
+    end
+    return n;
+  endfunction
+
   localparam int DEPTH = registered_layers();
 
   // Gather one run, two symbols a cycle
@@ -134,14 +146,33 @@ module henc_presort #(
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      gather[{slot[$clog2(WIDTH)-2:0], 1'b0}] <= in_key0;
-      gather[{slot[$clog2(WIDTH)-2:0], 1'b1}] <= in_key1;
-    end
     if (in_valid && run_full) begin
       launch_run    <= run;
       launch_leaves <= slot_leaves + 6'(in_leaves);
     end
+  end
+
+  // Gather registers, one gated clock for each pair
+  for (genvar p = 0; p < WIDTH / 2; p++) begin : g_pair
+    logic pair_clk;
+
+    henc_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (in_valid && (slot == 5'(p))),
+      .scan_en (scan_en),
+      .gclk    (pair_clk)
+    );
+
+    logic [KEY_BITS-1:0] key0;
+    logic [KEY_BITS-1:0] key1;
+
+    always_ff @(posedge pair_clk) begin
+      key0 <= in_key0;
+      key1 <= in_key1;
+    end
+
+    assign gather[2*p]   = key0;
+    assign gather[2*p+1] = key1;
   end
 
   always_comb begin
@@ -150,7 +181,13 @@ module henc_presort #(
     end
   end
 
-  // Bitonic layers, registered every second layer
+  // Carry the run tag beside the network
+  logic [DEPTH-1:0] tag_valid;
+  logic [5:0]       tag_run    [DEPTH];
+  logic [5:0]       tag_leaves [DEPTH];
+
+  // Bitonic layers, registered every second layer on a clock gated by the
+  // run tag, so that the last stage holds a run while it is written
   for (genvar s = 0; s < LAYERS; s++) begin : g_layer
     localparam int BLOCK = layer_block(s);
     localparam int SPAN  = layer_span(s);
@@ -177,7 +214,17 @@ module henc_presort #(
     end
 
     if (layer_registered(s)) begin : g_reg
-      always_ff @(posedge clk) begin
+      localparam int STAGE = registered_before(s);
+      logic stage_clk;
+
+      henc_clock_gate u_gate (
+        .clk     (clk),
+        .enable  ((STAGE == 0) ? launch : tag_valid[(STAGE == 0) ? 0 : STAGE - 1]),
+        .scan_en (scan_en),
+        .gclk    (stage_clk)
+      );
+
+      always_ff @(posedge stage_clk) begin
         q <= sorted;
       end
     end else begin : g_wire
@@ -185,10 +232,6 @@ module henc_presort #(
     end
   end
 
-  // Carry the run tag beside the network
-  logic [DEPTH-1:0] tag_valid;
-  logic [5:0]       tag_run    [DEPTH];
-  logic [5:0]       tag_leaves [DEPTH];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -207,15 +250,19 @@ module henc_presort #(
     end
   end
 
-  // Write each sorted run, two leaves a word
-  logic [PORTS-1:0][KEY_BITS-1:0] out_keys;
+  // Write each sorted run, two leaves a word, from the last stage
   logic [5:0]  out_run;
   logic [5:0]  out_words;
   logic [5:0]  out_word;
   logic        out_active;
   logic        out_last_run;
+  logic [5:0]  write_run;
+  logic [5:0]  write_word;
   logic [15:0] out_low;
   logic [15:0] out_high;
+  logic [5:0]  new_words;
+
+  assign new_words = (tag_leaves[DEPTH-1] + 6'd1) >> 1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -228,9 +275,9 @@ module henc_presort #(
         leaf_count <= 9'd0;
       end
       if (tag_valid[DEPTH-1]) begin
-        out_active <= (tag_leaves[DEPTH-1] != 6'd0);
+        out_active <= (new_words > 6'd1);
         leaf_count <= leaf_count + 9'(tag_leaves[DEPTH-1]);
-        if ((tag_leaves[DEPTH-1] == 6'd0) && (tag_run[DEPTH-1] == 6'(RUNS - 1))) begin
+        if ((new_words <= 6'd1) && (tag_run[DEPTH-1] == 6'(RUNS - 1))) begin
           done <= 1'b1;
         end
       end else if (out_active && (out_word + 6'd1 == out_words)) begin
@@ -244,10 +291,9 @@ module henc_presort #(
 
   always_ff @(posedge clk) begin
     if (tag_valid[DEPTH-1]) begin
-      out_keys     <= g_layer[LAYERS-1].q;
       out_run      <= tag_run[DEPTH-1];
-      out_words    <= (tag_leaves[DEPTH-1] + 6'd1) >> 1;
-      out_word     <= 6'd0;
+      out_words    <= new_words;
+      out_word     <= 6'd1;
       out_last_run <= (tag_run[DEPTH-1] == 6'(RUNS - 1));
       run_length[tag_run[DEPTH-1][$clog2(RUNS)-1:0]] <= tag_leaves[DEPTH-1];
     end else if (out_active) begin
@@ -255,19 +301,22 @@ module henc_presort #(
     end
   end
 
+  assign write_run  = tag_valid[DEPTH-1] ? tag_run[DEPTH-1] : out_run;
+  assign write_word = tag_valid[DEPTH-1] ? 6'd0 : out_word;
+
   always_comb begin
     out_low  = 16'd0;
     out_high = 16'd0;
     for (int i = 0; i < PORTS / 2; i++) begin
-      if (out_word == 6'(i)) begin
-        out_low  = out_keys[2*i][15:0];
-        out_high = out_keys[2*i+1][15:0];
+      if (write_word == 6'(i)) begin
+        out_low  = g_layer[LAYERS-1].q[2*i][15:0];
+        out_high = g_layer[LAYERS-1].q[2*i+1][15:0];
       end
     end
   end
 
-  assign write_cs   = out_active;
-  assign write_addr = 8'(out_run * RUN_WORDS) + 8'(out_word);
+  assign write_cs   = (tag_valid[DEPTH-1] && (new_words != 6'd0)) || out_active;
+  assign write_addr = 8'(write_run * RUN_WORDS) + 8'(write_word);
   assign write_data = {out_high, out_low};
 
 endmodule

@@ -10,6 +10,7 @@ kit=$PDK_ROOT/sky130A/libs.ref
 
 engine=(
   rtl/henc_sram.sv
+  rtl/henc_clock_gate.sv
   rtl/henc_hist.sv
   rtl/henc_cache.sv
   rtl/henc_presort.sv
@@ -26,8 +27,9 @@ engine=(
 
 # Lint the engine alone
 echo "run_unit_engine: lint"
-verilator --lint-only -Wall tb/unit/engine_lint.vlt "${engine[@]}" \
+verilator --lint-only -Wall --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY=#1 tb/unit/engine_lint.vlt "${engine[@]}" \
   "$kit/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v" \
+  "$kit/sky130_fd_sc_hd/verilog/primitives.v" "$kit/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v" \
   --top-module henc_engine -GPRESORT_WIDTH="$width"
 
 # Build the bench
