@@ -4,22 +4,30 @@
 
 module henc_control_tb;
 
-  localparam real CLK_NS = 12.5;
-  localparam real HCLK_NS = 20.0;
   localparam logic [31:0] ID_VALUE = 32'h4845_4E43;
 
+  // Clock periods, from plusargs
+  real CLK_NS = 12.5;
+  real HCLK_NS = 20.0;
+
   // Hold each reset for the interface minimum, 16 clk and 10 hclk cycles.
-  localparam real RESET_NS = 200.0;
+  real RESET_NS;
 
-  // Take the latest end of an OKAY after a core reset falls as three hclk
-  // edges, the earliest rise of core_up after rst_n rises as one clk and one
-  // hclk edge, and the latest as three of each.
-  localparam real SEEN_NS = 3.0 * HCLK_NS + 0.5;
-  localparam real EARLY_UP_NS = CLK_NS + HCLK_NS;
-  localparam real RELEASE_NS = 3.0 * CLK_NS + 3.0 * HCLK_NS;
+  // A core reset is seen in hclk after at most two hclk edges, so an OKAY
+  // ends no later than the third edge and a waiting transfer ends its ERROR
+  // by the fifth. The release is seen between one clk and one hclk edge and
+  // three of each after rst_n rises.
+  real SEEN_NS;
+  real ERROR_END_NS;
+  real EARLY_UP_NS;
+  real RELEASE_NS;
 
-  localparam int MAX_WAITS = 11;
-  localparam int MAX_WAITS_IN_RESET = 16;
+  // The interface allows 12 hclk cycles for a core register at the
+  // functional clocks. At other clock ratios the bound is taken from seven
+  // clk cycles (release of the core end and the handshake) and six hclk
+  // cycles.
+  int MAX_WAITS;
+  int MAX_WAITS_IN_RESET;
 
   typedef struct {
     bit        sel;
@@ -76,13 +84,27 @@ module henc_control_tb;
     int seed;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("clk_ns=%f", CLK_NS));
+    void'($value$plusargs("hclk_ns=%f", HCLK_NS));
+    RESET_NS = (16.0 * CLK_NS > 10.0 * HCLK_NS) ? 16.0 * CLK_NS : 10.0 * HCLK_NS;
+    SEEN_NS = 3.0 * HCLK_NS + 0.5;
+    ERROR_END_NS = 5.0 * HCLK_NS + 0.5;
+    EARLY_UP_NS = CLK_NS + HCLK_NS;
+    RELEASE_NS = 3.0 * CLK_NS + 3.0 * HCLK_NS;
+    if ((CLK_NS == 12.5) && (HCLK_NS == 20.0)) begin
+      MAX_WAITS = 11;
+    end else begin
+      MAX_WAITS = int'($ceil(7.0 * CLK_NS / HCLK_NS)) + 5;
+    end
+    MAX_WAITS_IN_RESET = MAX_WAITS + 5;
     void'($urandom(seed));
     hclk_phase = real'($urandom_range(0, 1999)) / 100.0;
-    $display("[tb] seed %0d, hclk phase %0.2f ns", seed, hclk_phase);
+    $display("[tb] seed %0d, clk %0.2f ns, hclk %0.2f ns at phase %0.2f ns, resets %0.1f ns", seed, CLK_NS, HCLK_NS, hclk_phase, RESET_NS);
   end
 
   initial begin
     clk = 1'b0;
+    #(0.01);
     forever #(CLK_NS / 2.0) clk = ~clk;
   end
 
@@ -178,6 +200,28 @@ module henc_control_tb;
     return 1'b0;
   endfunction
 
+  // A transfer taken before the core reset was seen must end soon after it
+  function automatic bit core_error_late(input real t_addr, input real t_end);
+    foreach (core_fall[i]) begin
+      if ((t_addr < core_fall[i] + SEEN_NS) && (core_fall[i] + ERROR_END_NS < t_end)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // A transfer that starts with the core reset seen gets the bare ERROR
+  function automatic bit core_down_at(input real t_addr);
+    real rise;
+    for (int i = 0; i < core_fall.size(); i++) begin
+      rise = (i < core_rise.size()) ? core_rise[i] : 1.0e12;
+      if ((core_fall[i] + SEEN_NS < t_addr) && (t_addr < rise + EARLY_UP_NS)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   function automatic bit core_fell_between(input real t_from, input real t_to);
     foreach (core_fall[i]) begin
       if ((core_fall[i] >= t_from) && (core_fall[i] <= t_to)) begin
@@ -191,11 +235,13 @@ module henc_control_tb;
   logic [2:0] mode_model;
   bit         mode_pending;
   logic [2:0] mode_pending_value;
+  bit         clear_pending;
 
   always @(negedge rst_n) begin
     core_fall.push_back($realtime);
     mode_model = 3'b111;
     mode_pending = 1'b0;
+    clear_pending = 1'b0;
   end
 
   always @(posedge rst_n) begin
@@ -205,16 +251,23 @@ module henc_control_tb;
   end
 
   // Settle a write dropped by a bus reset on whatever the core shows
+  // The core end is cleared as the reset falls, so a dropped write has taken
+  // effect by then or never will.
+
   always @(negedge hresetn) begin
+    #(0.01);
     if (mode_pending) begin
-      repeat (2) @(posedge clk);
-      if (mode_pending) begin
-        if ((mode != mode_model) && (mode != mode_pending_value)) begin
-          fail($sformatf("mode %0d after a dropped write is neither %0d nor %0d", mode, mode_model, mode_pending_value));
-        end
-        mode_model = mode;
-        mode_pending = 1'b0;
+      if ((mode != mode_model) && (mode != mode_pending_value)) begin
+        fail($sformatf("mode %0d after a dropped write is neither %0d nor %0d", mode, mode_model, mode_pending_value));
       end
+      mode_model = mode;
+      mode_pending = 1'b0;
+    end
+    if (clear_pending) begin
+      for (int i = 0; i < 8; i++) begin
+        count_low[i] = 0;
+      end
+      clear_pending = 1'b0;
     end
   end
 
@@ -247,11 +300,12 @@ module henc_control_tb;
   end
 
   // Counter model
-  // Each counter is bounded below by a count from the latest point at which
-  // a CLEAR surely took effect, and above by one from the earliest point at
-  // which it could have.
+  // Each counter is bounded below by the count since the latest point at
+  // which a CLEAR may have acted, and above by the count since the earliest
+  // point at which the last completed CLEAR may have acted.
   longint count_low[8];
   longint count_high[8];
+  longint count_since_clear[8];
 
   function automatic int counter_step(input int index);
     case (index)
@@ -271,9 +325,11 @@ module henc_control_tb;
       if (!core_rst_n) begin
         count_low[i] = 0;
         count_high[i] = 0;
+        count_since_clear[i] = 0;
       end else begin
         count_low[i] += counter_step(i);
         count_high[i] += counter_step(i);
+        count_since_clear[i] += counter_step(i);
       end
     end
   end
@@ -371,11 +427,20 @@ module henc_control_tb;
       fail($sformatf("%s: %0d waits", name, waits));
     end
     if (resp) begin
+      if (core_error_late(t_addr, t_end)) begin
+        fail($sformatf("%s: ERROR came late after the core reset (address phase %0.2f)", name, t_addr));
+      end
+      if (core_down_at(t_addr) && (waits != 1)) begin
+        fail($sformatf("%s: %0d waits before the ERROR in a core reset", name, waits));
+      end
       if (!near) begin
         fail($sformatf("%s: ERROR with the core running (address phase %0.2f, %0d core resets)", name, t_addr, core_fall.size()));
       end
       if (x.write && (x.addr[5:2] == 4'd1)) begin
         mode_pending = 1'b0;
+      end
+      if (x.write && (x.addr[5:2] == 4'd2)) begin
+        clear_pending = 1'b0;
       end
       return;
     end
@@ -393,8 +458,10 @@ module henc_control_tb;
       end else if ((x.addr[5:2] == 4'd2) && x.wdata[0] && !core_fell_between(t_addr, t_end)) begin
         for (int i = 0; i < 8; i++) begin
           count_low[i] = 0;
+          count_high[i] = count_since_clear[i];
         end
       end
+      clear_pending = 1'b0;
       return;
     end
     if (near) begin
@@ -434,12 +501,14 @@ module henc_control_tb;
     end
     if ((x.addr[5:2] == 4'd2) && x.wdata[0]) begin
       for (int i = 0; i < 8; i++) begin
-        count_high[i] = 0;
+        count_since_clear[i] = 0;
       end
+      clear_pending = !core_reset_low_at($realtime);
     end
   endtask
 
   bit last_error_first;
+  logic [31:0] last_rdata;
 
   always @(posedge hclk or negedge master_rst_n) begin
     bit ready;
@@ -451,6 +520,7 @@ module henc_control_tb;
       data_foreign = 1'b0;
       foreign_left = 0;
       last_error_first = 1'b0;
+      last_rdata = ahb_hrdata;
       drive_address();
     end else begin
       ready = ahb_hready;
@@ -465,6 +535,14 @@ module henc_control_tb;
         fail("second ERROR cycle without the first");
       end
       last_error_first = ahb_hresp && !ahb_hreadyout;
+
+      // Check that the read data changes only for a read
+      if (checking && (rdata !== last_rdata)) begin
+        if (!(ready && data_valid && data_item.sel && data_item.trans[1] && !data_item.write && !resp)) begin
+          fail($sformatf("HRDATA changed to %08h outside a read", rdata));
+        end
+      end
+      last_rdata = rdata;
 
       if (ready) begin
         if (data_valid) begin
@@ -601,7 +679,7 @@ module henc_control_tb;
   endtask
 
   // Reset one transfer at a chosen cycle, then access in the first cycle
-  task automatic reset_in_transfer(input int kind, input bit write, input int cycle, input real offset);
+  task automatic reset_in_transfer(input int kind, input int target, input int cycle, input real offset);
     bit          core;
     bit          bus;
     logic [2:0]  value;
@@ -609,11 +687,12 @@ module henc_control_tb;
     core = (kind != 1);
     bus = (kind != 0);
     value = 3'($urandom);
-    if (write) begin
-      x = make(1'b1, 12'h004, {29'd0, value});
-    end else begin
-      x = make(1'b0, 12'h010 + 12'($urandom_range(0, 7) * 4), 32'd0);
-    end
+    case (target)
+      0: x = make(1'b1, 12'h004, {29'd0, value});
+      1: x = make(1'b0, 12'h010 + 12'($urandom_range(0, 7) * 4), 32'd0);
+      2: x = make(1'b1, 12'h008, 32'd1);
+      default: x = make(1'b0, 12'h004, 32'd0);
+    endcase
     @(posedge hclk);
     #2;
     push(x);
@@ -644,6 +723,7 @@ module henc_control_tb;
     end
     read_word(12'h004);
     read_word(12'h000);
+    read_word(12'h014);
     wait_done();
     if (mode !== value) begin
       fail($sformatf("write in the first cycle after reset kind %0d lost: mode %0d, written %0d", kind, mode, value));
@@ -661,6 +741,7 @@ module henc_control_tb;
     max_core_waits = 0;
     mode_model = 3'b111;
     mode_pending = 1'b0;
+    clear_pending = 1'b0;
     events_on = 1'b0;
     checking = 1'b0;
     random_count = 400;
@@ -734,6 +815,11 @@ module henc_control_tb;
         read_word(12'(addr));
         write_word(12'(addr), $urandom);
       end
+    end
+    for (int bit_index = 6; bit_index < 12; bit_index++) begin
+      read_word(12'(1 << bit_index));
+      read_word(12'((1 << bit_index) | 4));
+      write_word(12'((1 << bit_index) | 4), 32'd1);
     end
     for (int size = 0; size < 8; size++) begin
       if (size != 2) begin
@@ -821,11 +907,11 @@ module henc_control_tb;
     // Reset in each cycle of a transfer
     for (int kind = 0; kind < 3; kind++) begin
       $display("[tb] %s reset in each cycle of a transfer", kind == 0 ? "core" : (kind == 1 ? "bus" : "both"));
-      for (int write = 0; write < 2; write++) begin
+      for (int target = 0; target < 4; target++) begin
         for (int cycle = 0; cycle < 14; cycle++) begin
           for (int step = 0; step < 2; step++) begin
-            gap = real'($urandom_range(0, 1999)) / 100.0;
-            reset_in_transfer(kind, write[0], cycle, gap);
+            gap = real'($urandom_range(0, 99)) / 100.0 * HCLK_NS;
+            reset_in_transfer(kind, target, cycle, gap);
           end
         end
       end
@@ -837,12 +923,12 @@ module henc_control_tb;
       for (int j = 0; j < 6; j++) begin
         push(random_transfer());
       end
-      #(real'($urandom_range(0, 40000)) / 100.0);
+      #(real'($urandom_range(0, 2000)) / 100.0 * HCLK_NS);
       fork
-        pulse_resets(1'b1, 1'b0, RESET_NS + real'($urandom_range(0, 200)));
+        pulse_resets(1'b1, 1'b0, RESET_NS + real'($urandom_range(0, 10)) * CLK_NS);
       join_none
-      #(real'($urandom_range(0, 30000)) / 100.0);
-      pulse_resets(1'b0, 1'b1, RESET_NS + real'($urandom_range(0, 200)));
+      #(real'($urandom_range(0, 1500)) / 100.0 * HCLK_NS);
+      pulse_resets(1'b0, 1'b1, RESET_NS + real'($urandom_range(0, 10)) * HCLK_NS);
       while (rst_n !== 1'b1) begin
         @(posedge hclk);
       end

@@ -5,7 +5,6 @@ set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/control/tb}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-seeds=${SEEDS:-"1 2 3"}
 
 mkdir -p "$build"
 cd "$root"
@@ -21,16 +20,23 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   rtl/henc_control.sv tb/unit/henc_control_tb.sv > "$build/build.log" 2>&1 \
   || { tail -30 "$build/build.log"; exit 1; }
 
+# Functional clocks at three seeds, then a slow bus clock, a slow core clock
+# and both clocks at the scan shift rate
+runs=${RUNS:-"1 2 3 4:+hclk_ns=50 5:+clk_ns=50 6:+clk_ns=50:+hclk_ns=50"}
+
 status=0
-for seed in $seeds; do
-  echo "[run] seed $seed from a random start state"
-  if "$build/henc_control_tb" +seed=$seed +verilator+seed+$seed +verilator+rand+reset+2 > "$build/seed$seed.log" 2>&1 \
-    && grep -q "^BENCH PASS" "$build/seed$seed.log" && ! grep -q "BENCH FAIL" "$build/seed$seed.log"; then
-    grep -E "^\[tb\] [0-9]+ transfers|^FIGURE" "$build/seed$seed.log"
+for run in $runs; do
+  seed=${run%%:*}
+  args=$(echo "$run" | sed -e 's/^[0-9]*//' -e 's/:/ /g')
+  log="$build/run$seed.log"
+  echo "[run] seed $seed$args from a random start state"
+  if "$build/henc_control_tb" +seed=$seed +verilator+seed+$seed +verilator+rand+reset+2 $args > "$log" 2>&1 \
+    && grep -q "^BENCH PASS" "$log" && ! grep -q "BENCH FAIL" "$log"; then
+    grep -E "^\[tb\] [0-9]+ transfers|^FIGURE" "$log"
     echo "[run] seed $seed passed"
   else
-    grep -E "ERROR|FAIL" "$build/seed$seed.log" | head -20
-    echo "[run] seed $seed FAILED, log in $build/seed$seed.log"
+    grep -E "ERROR|FAIL" "$log" | head -20
+    echo "[run] seed $seed FAILED, log in $log"
     status=1
   fi
 done
