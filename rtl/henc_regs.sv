@@ -38,6 +38,12 @@ module henc_regs (
   logic [31:0] patched;
   logic [31:0] full;
   logic [31:0] read_value;
+  logic [1:0]  literals_step;
+  logic        word_step;
+  logic        block_step;
+  logic        choice_step;
+  logic [1:0]  method_step;
+  logic        page_step;
 
   // Synchronize the request toggle
   henc_sync u_req_sync (
@@ -69,13 +75,35 @@ module henc_regs (
 
   assign clear = access & req_write & (req_index == CLEAR_INDEX) & req_wdata[0];
 
+  // Register the events
+  // The events come from units across the die, so they are registered here
+  // before they reach the clock gates and the adders. A count then lags its
+  // event by one cycle, which a read cannot tell apart.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      literals_step <= 2'd0;
+      word_step <= 1'b0;
+      block_step <= 1'b0;
+      choice_step <= 1'b0;
+      method_step <= 2'd0;
+      page_step <= 1'b0;
+    end else begin
+      literals_step <= ev_literals;
+      word_step <= ev_word;
+      block_step <= ev_block;
+      choice_step <= ev_choice;
+      method_step <= ev_method;
+      page_step <= ev_page;
+    end
+  end
+
   // Count the events
   henc_control_counter u_blocks (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .clear   (clear),
-    .step    ({1'b0, ev_block}),
+    .step    ({1'b0, block_step}),
     .count   (blocks)
   );
 
@@ -84,7 +112,7 @@ module henc_regs (
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .clear   (clear),
-    .step    (ev_literals),
+    .step    (literals_step),
     .count   (literals)
   );
 
@@ -93,7 +121,7 @@ module henc_regs (
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .clear   (clear),
-    .step    ({1'b0, ev_word}),
+    .step    ({1'b0, word_step}),
     .count   (words)
   );
 
@@ -102,7 +130,7 @@ module henc_regs (
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .clear   (clear),
-    .step    ({1'b0, ev_choice & ev_page}),
+    .step    ({1'b0, choice_step & page_step}),
     .count   (pages)
   );
 
@@ -111,7 +139,7 @@ module henc_regs (
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .clear   (clear),
-    .step    ({1'b0, ev_choice & (ev_method == 2'd0)}),
+    .step    ({1'b0, choice_step & (method_step == 2'd0)}),
     .count   (stored)
   );
 
@@ -120,7 +148,7 @@ module henc_regs (
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .clear   (clear),
-    .step    ({1'b0, ev_choice & (ev_method == 2'd1)}),
+    .step    ({1'b0, choice_step & (method_step == 2'd1)}),
     .count   (cached)
   );
 
@@ -129,7 +157,7 @@ module henc_regs (
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .clear   (clear),
-    .step    ({1'b0, ev_choice & (ev_method == 2'd2)}),
+    .step    ({1'b0, choice_step & (method_step == 2'd2)}),
     .count   (patched)
   );
 
@@ -138,7 +166,7 @@ module henc_regs (
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .clear   (clear),
-    .step    ({1'b0, ev_choice & (ev_method == 2'd3)}),
+    .step    ({1'b0, choice_step & (method_step == 2'd3)}),
     .count   (full)
   );
 
