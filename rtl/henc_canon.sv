@@ -2,6 +2,7 @@
 
 module henc_canon (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        init,
   input  logic [8:0]  length_count [1:11],
 
@@ -17,17 +18,26 @@ module henc_canon (
   logic        init_busy;
 
   // Build the first code of each length in turn
-  always_ff @(posedge clk) begin
-    if (init) begin
-      next_code[1] <= 12'd0;
-      init_index   <= 4'd2;
-      init_busy    <= 1'b1;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_index <= 4'd2;
+      init_busy  <= 1'b0;
+    end else if (init) begin
+      init_index <= 4'd2;
+      init_busy  <= 1'b1;
     end else if (init_busy) begin
-      next_code[init_index] <= (next_code[init_index - 4'd1] + 12'(length_count[init_index - 4'd1])) << 1;
       init_index <= init_index + 4'd1;
       if (init_index == 4'd11) begin
         init_busy <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (init) begin
+      next_code[1] <= 12'd0;
+    end else if (init_busy) begin
+      next_code[init_index] <= (next_code[init_index - 4'd1] + 12'(length_count[init_index - 4'd1])) << 1;
     end else if (step) begin
       for (int l = 1; l <= 11; l++) begin
         next_code[l] <= next_code[l]

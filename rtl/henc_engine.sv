@@ -687,6 +687,7 @@ module henc_engine #(
 
   henc_canon u_canon (
     .clk          (clk),
+    .rst_n        (rst_n),
     .init         (expand_busy ? expand_code_init : codes_init),
     .length_count (code_count),
     .step         (expand_busy ? expand_code_step : length_valid),

@@ -41,7 +41,14 @@ module henc_scorer (
   localparam logic [1:0] PATCH  = 2'd2;
   localparam logic [1:0] FULL   = 2'd3;
 
-  // Cached costs and eligibility in the load pass
+  // Cached costs and eligibility in the load pass, from registered inputs
+  logic        input_valid;
+  logic [11:0] weight0;
+  logic [11:0] weight1;
+  logic        seen0;
+  logic        seen1;
+  logic [31:0] lengths0;
+  logic [31:0] lengths1;
   logic [15:0] product0  [8];
   logic [15:0] product1  [8];
   logic        product_valid;
@@ -50,16 +57,24 @@ module henc_scorer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      input_valid   <= 1'b0;
       product_valid <= 1'b0;
     end else begin
-      product_valid <= load_valid;
+      input_valid   <= load_valid;
+      product_valid <= input_valid;
     end
   end
 
   always_ff @(posedge clk) begin
+    weight0  <= load_weight0;
+    weight1  <= load_weight1;
+    seen0    <= load_seen0;
+    seen1    <= load_seen1;
+    lengths0 <= load_lengths0;
+    lengths1 <= load_lengths1;
     for (int k = 0; k < 8; k++) begin
-      product0[k] <= 16'(load_weight0) * 16'(load_lengths0[4*k +: 4]);
-      product1[k] <= 16'(load_weight1) * 16'(load_lengths1[4*k +: 4]);
+      product0[k] <= 16'(weight0) * 16'(lengths0[4*k +: 4]);
+      product1[k] <= 16'(weight1) * 16'(lengths1[4*k +: 4]);
     end
     if (load_start) begin
       ineligible <= 8'd0;
@@ -67,10 +82,9 @@ module henc_scorer (
         cost[k] <= 16'd0;
       end
     end else begin
-      if (load_valid) begin
+      if (input_valid) begin
         for (int k = 0; k < 8; k++) begin
-          if ((load_seen0 && (load_lengths0[4*k +: 4] == 4'd0))
-              || (load_seen1 && (load_lengths1[4*k +: 4] == 4'd0))) begin
+          if ((seen0 && (lengths0[4*k +: 4] == 4'd0)) || (seen1 && (lengths1[4*k +: 4] == 4'd0))) begin
             ineligible[k] <= 1'b1;
           end
         end
