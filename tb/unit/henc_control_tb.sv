@@ -236,6 +236,9 @@ module henc_control_tb;
   bit         mode_pending;
   logic [2:0] mode_pending_value;
   bit         clear_pending;
+  longint count_low[8];
+  longint count_high[8];
+  longint count_since_clear[8];
 
   always @(negedge rst_n) begin
     core_fall.push_back($realtime);
@@ -303,9 +306,6 @@ module henc_control_tb;
   // Each counter is bounded below by the count since the latest point at
   // which a CLEAR may have acted, and above by the count since the earliest
   // point at which the last completed CLEAR may have acted.
-  longint count_low[8];
-  longint count_high[8];
-  longint count_since_clear[8];
 
   function automatic int counter_step(input int index);
     case (index)
@@ -583,6 +583,13 @@ module henc_control_tb;
       end else begin
         ahb_hwdata = $urandom;
       end
+    end
+  end
+
+  // Check that no control output is unknown once the resets have acted
+  always @(posedge hclk) begin
+    if (checking && $isunknown({ahb_hreadyout, ahb_hresp, mode})) begin
+      fail("unknown control output");
     end
   end
 
