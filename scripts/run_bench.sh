@@ -52,6 +52,9 @@ failed=0
 total_start=$(date +%s.%N)
 for run in "${runs[@]}"; do
   name=$(echo "$run" | sed -e 's/^+test=//' -e 's/ .*//')
+  if [[ $# -gt 0 && " $* " != *" $name "* ]]; then
+    continue
+  fi
   log="$out/logs/$name.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
@@ -66,7 +69,7 @@ for run in "${runs[@]}"; do
     failed=$((failed + 1))
   fi
 done
-echo "$(echo "$(date +%s.%N) - $total_start" | bc) s for ${#runs[@]} runs"
+echo "$(echo "$(date +%s.%N) - $total_start" | bc) s for the runs"
 
 if [[ $failed -ne 0 ]]; then
   echo "$failed runs failed"

@@ -494,15 +494,12 @@ module henc_tb;
           ring_count[slot]++;
           count_literals++;
         end
-        if (lit_half && !lit_end) begin
-          fail("bench drove lit_half without lit_end");
-        end
         block_beats++;
         if (lit_end || block_beats == 1024) begin
           block_open = 0;
           ring_last_cycle[slot] = cycle;
           ring_last_time[slot] = $realtime;
-          ring_announced[slot] = previous_end_next || block_beats == 1024;
+          ring_announced[slot] = previous_end_next || block_beats == 1024 || blocks_since_reset == 1;
           if (ring_page[slot]) begin
             count_pages_closed++;
           end
@@ -590,6 +587,8 @@ module henc_tb;
 
     // drive the source
     if (junk_source) begin
+      scan_en <= $urandom_range(7) == 0;
+      test_mode <= 1'($urandom);
       lit_valid <= 1'($urandom);
       lit_data <= 16'($urandom);
       lit_half <= 1'($urandom);
@@ -733,9 +732,8 @@ module henc_tb;
   endfunction
 
   // Judge a finished transfer
-  function automatic void judge(input int id);
+  function automatic bit judge(input int id);
     bit [11:0] addr;
-    bit core;
     bit must_error;
     bit must_okay;
     bit reset_near;
@@ -744,42 +742,52 @@ module henc_tb;
     longint high;
     int index;
     string what;
+    bit failed_here;
 
+    failed_here = 0;
     addr = request_addr[id];
     what = $sformatf("%s %03x size %0d trans %0d", request_write[id] ? "write" : "read", addr,
                      request_size[id], request_trans[id]);
+    if (result_start[id] - bus_rise_time < 1.5 * hclk_ns) begin
+      what = {what, " in the first cycle after hresetn rose"};
+    end else if (result_start[id] - core_rise_time < 1.5 * hclk_ns) begin
+      what = {what, " in the first cycle after rst_n rose"};
+    end
     if (!request_sel[id]) begin
-      return;
+      return !failed_here;
     end
     bus_checked++;
     if (result_resp[id] == RespDropped) begin
-      return;
+      return !failed_here;
     end
 
     // idle and busy
     if (request_trans[id] < 2) begin
       if (result_resp[id] != RespOkay || result_waits[id] != 0) begin
+        failed_here = 1;
         fail($sformatf("%s: expected zero-wait OKAY, seen resp %0d after %0d waits", what,
                        result_resp[id], result_waits[id]));
       end
-      return;
+      return !failed_here;
     end
 
     // error cases
     if (!is_legal(id)) begin
       if (result_resp[id] != RespError) begin
+        failed_here = 1;
         fail($sformatf("%s: expected ERROR, seen OKAY", what));
       end
-      return;
+      return !failed_here;
     end
 
     // ID
     if (addr == AddrId) begin
       if (result_resp[id] != RespOkay || result_waits[id] != 0 || result_data[id] != IdValue) begin
+        failed_here = 1;
         fail($sformatf("%s: expected zero-wait OKAY %08x, seen resp %0d data %08x after %0d waits",
                        what, IdValue, result_resp[id], result_data[id], result_waits[id]));
       end
-      return;
+      return !failed_here;
     end
 
     // core registers around resets
@@ -790,28 +798,33 @@ module henc_tb;
                  || core_fall_time > core_rise_time;
     must_okay = !reset_near;
     if (must_error && result_resp[id] != RespError) begin
+      failed_here = 1;
       fail($sformatf("%s during rst_n: expected ERROR, seen OKAY", what));
-      return;
+      return !failed_here;
     end
     if (must_okay && result_resp[id] != RespOkay) begin
+      failed_here = 1;
       fail($sformatf("%s: expected OKAY, seen ERROR", what));
-      return;
+      return !failed_here;
     end
     if (must_okay && result_waits[id] > WaitLimit) begin
+      failed_here = 1;
       fail($sformatf("%s: %0d wait states, limit %0d", what, result_waits[id], WaitLimit));
     end
     if (result_resp[id] != RespOkay || request_write[id]) begin
-      return;
+      return !failed_here;
     end
 
     // read data
     if (addr == AddrMode) begin
       if (result_data[id][31:3] != 0 || !result_mode_before[id][result_data[id][2:0]]) begin
+        failed_here = 1;
         fail($sformatf("%s: seen %08x, expected one of MODE set %08b", what, result_data[id],
                        result_mode_before[id]));
       end
     end else if (addr == AddrClear) begin
       if (result_data[id] != 0) begin
+        failed_here = 1;
         fail($sformatf("%s: CLEAR reads %08x, expected 0", what, result_data[id]));
       end
     end else begin
@@ -822,9 +835,12 @@ module henc_tb;
         low = 0;
       end
       if (longint'(result_data[id]) < low || longint'(result_data[id]) > high) begin
+        failed_here = 1;
         fail($sformatf("%s: counter reads %0d, expected %0d to %0d", what, result_data[id], low, high));
       end
     end
+    return !failed_here;
+
   endfunction
 
   // Keep the register belief in step with a finished transfer
@@ -844,7 +860,8 @@ module henc_tb;
         default: ;
       endcase
     end
-    if (addr == AddrMode && !request_write[id] && result_resp[id] == RespOkay && !reset_during) begin
+    if (addr == AddrMode && !request_write[id] && result_resp[id] == RespOkay && !reset_during
+        && result_start[id] - bus_rise_time >= 1.5 * hclk_ns) begin
       log_mode(8'(1 << result_data[id][2:0]));
     end
   endfunction
@@ -889,8 +906,9 @@ module henc_tb;
         end
       end
     end
-    account(id);
-    judge(id);
+    if (judge(id) || request_write[id]) begin
+      account(id);
+    end
     request_done[id] = 1;
   endfunction
 
@@ -983,7 +1001,7 @@ module henc_tb;
           end
         end else begin
           ahb_hsel <= 1'($urandom_range(3) == 0);
-          ahb_htrans <= 2'b00;
+          ahb_htrans <= junk_source ? 2'($urandom) : 2'b00;
           ahb_hwrite <= 1'($urandom);
           ahb_hsize <= 3'($urandom);
           ahb_haddr <= 12'($urandom);
@@ -1208,6 +1226,10 @@ module henc_tb;
       beat[16] = 2 * b + 1 >= literals;
       beat[17] = b == beats - 1 && (end_flag || beats < 1024 || beat[16]);
       beat[18] = b == 0 ? page : 1'($urandom);
+      // lit_half without lit_end is ignored
+      if (!beat[17] && $urandom_range(7) == 0) begin
+        beat[16] = 1'b1;
+      end
       if (beat[17] && announce && beat_queue.size() > 0) begin
         beat_queue[beat_queue.size() - 1][19] = 1'b1;
       end
@@ -1301,12 +1323,15 @@ module henc_tb;
   // Both resets at the start of a run
   task automatic start_resets();
     #1;
+    junk_source = 1'b0;
+    #(2.0 * hclk_ns);
+    scan_en = 1'b0;
+    test_mode = 1'b0;
     rst_n = 1'b0;
     hresetn = 1'b0;
     #(5.0);
     checks_on = 1'b1;
     monitor_on = 1'b1;
-    junk_source = 1'b0;
     #(min_reset_ns);
     @(negedge hclk);
     rst_n = 1'b1;
@@ -1705,19 +1730,17 @@ module henc_tb;
     traffic_on = 1;
     sink_stall_pct = 20;
     set_mode(3'd7);
-    for (int k = 0; k < 20; k++) begin
-      wait_clk(100 + $urandom_range(900));
+    for (int k = 0; k < 42; k++) begin
+      wait_clk(100 + $urandom_range(600));
       @(negedge hclk);
       value = 32'(k % 7);
-      if (k % 4 == 3) begin
-        id = bus_queue(1, 2'b10, 1, 3'd2, AddrClear, 32'h1);
-      end else if (k % 4 == 1) begin
-        id = bus_queue(1, 2'b10, 0, 3'd2, AddrLiterals, 0);
-      end else begin
-        id = bus_queue(1, 2'b10, 1, 3'd2, AddrMode, value);
-      end
+      case (k % 3)
+        0: id = bus_queue(1, 2'b10, 1, 3'd2, AddrMode, value);
+        1: id = bus_queue(1, 2'b10, 0, 3'd2, AddrLiterals, 0);
+        default: id = bus_queue(1, 2'b10, 1, 3'd2, AddrClear, 32'h1);
+      endcase
       wait_address(id);
-      wait_hclk(k / 2);
+      wait_hclk(k / 3);
       #(hclk_ns * (k % 5) / 5.0 + 0.7);
       hresetn = 1'b0;
       #(k % 3 == 0 ? min_reset_ns + 500.0 : min_reset_ns);
@@ -1732,6 +1755,11 @@ module henc_tb;
 
       // no write repeats later
       read_okay(AddrMode, data);
+      if (request_addr[check_id] == AddrMode && result_resp[check_id] == RespOkay
+          && result_data[check_id] != data) begin
+        fail($sformatf("MODE read in the first cycle after hresetn gave %08x, the next read %08x",
+                       result_data[check_id], data));
+      end
       wait_hclk(30);
       expect_mode(data[2:0]);
       read_okay(AddrLiterals, data);
@@ -1750,8 +1778,8 @@ module henc_tb;
 
     traffic_on = 1;
     sink_stall_pct = 10;
-    for (int k = 0; k < 16; k++) begin
-      wait_clk(300 + $urandom_range(1500));
+    for (int k = 0; k < 28; k++) begin
+      wait_clk(200 + $urandom_range(800));
       set_mode(3'(k % 7));
       @(negedge hclk);
       id = bus_queue(1, 2'b10, k % 2, 3'd2, AddrMode, 32'h1);
