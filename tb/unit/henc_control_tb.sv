@@ -78,6 +78,8 @@ module henc_control_tb;
   int okay_count;
   int error_count;
   int max_core_waits;
+  int waiting_errors;
+  int first_accesses;
 
   // Start the clocks at a random phase
   initial begin
@@ -433,6 +435,9 @@ module henc_control_tb;
       if (core_down_at(t_addr) && (waits != 1)) begin
         fail($sformatf("%s: %0d waits before the ERROR in a core reset", name, waits));
       end
+      if (core_fell_between(t_addr, t_end)) begin
+        waiting_errors++;
+      end
       if (!near) begin
         fail($sformatf("%s: ERROR with the core running (address phase %0.2f, %0d core resets)", name, t_addr, core_fall.size()));
       end
@@ -732,6 +737,7 @@ module henc_control_tb;
     read_word(12'h000);
     read_word(12'h014);
     wait_done();
+    first_accesses++;
     if (mode !== value) begin
       fail($sformatf("write in the first cycle after reset kind %0d lost: mode %0d, written %0d", kind, mode, value));
     end
@@ -746,6 +752,8 @@ module henc_control_tb;
     okay_count = 0;
     error_count = 0;
     max_core_waits = 0;
+    waiting_errors = 0;
+    first_accesses = 0;
     mode_model = 3'b111;
     mode_pending = 1'b0;
     clear_pending = 1'b0;
@@ -947,6 +955,7 @@ module henc_control_tb;
 
     // Report
     $display("[tb] %0d transfers, %0d OKAY, %0d ERROR", transfers, okay_count, error_count);
+    $display("[tb] %0d waiting transfers ended by a core reset, %0d writes in the first cycle after a reset", waiting_errors, first_accesses);
     $display("FIGURE max_core_waits %0d", max_core_waits);
     if (errors != 0) begin
       $display("BENCH FAIL (%0d errors)", errors);
