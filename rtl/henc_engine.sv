@@ -60,6 +60,7 @@ module henc_engine #(
   logic        codes_ready;
   logic        codes_pending;
   logic        updating;
+  logic        update_counted;
   logic        best_started;
   logic        expand_busy;
   logic        expand_started;
@@ -164,7 +165,7 @@ module henc_engine #(
   always_comb begin
     case (phase)
       LOAD, FINAL: issue = !index[7];
-      BUILD:       issue = updating && !index[8];
+      BUILD:       issue = updating && best_started && !index[8];
       default:     issue = 1'b0;
     endcase
   end
@@ -208,6 +209,7 @@ module henc_engine #(
       tree_finished <= 1'b0;
       codes_ready   <= 1'b0;
       updating      <= 1'b0;
+      update_counted <= 1'b0;
       best_started  <= 1'b0;
       expand_busy   <= 1'b0;
       codes_pending <= 1'b0;
@@ -238,12 +240,13 @@ module henc_engine #(
             tree_finished <= 1'b0;
             codes_ready   <= 1'b0;
             updating      <= update_pending;
+            update_counted <= update_pending;
             best_started  <= 1'b0;
           end
         end
         BUILD: begin
           tree_started <= 1'b1;
-          if (updating && !index[8]) begin
+          if (updating && best_started && !index[8]) begin
             index <= index + 9'd1;
           end
           if (update_drained) begin
@@ -618,15 +621,19 @@ module henc_engine #(
 
   // Cached table expansion
   henc_expander u_expander (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .start      (expand_start),
-    .entry      (best_entry),
-    .read_cs    (expand_cs),
-    .read_addr0 (expand_addr0),
-    .read_addr1 (expand_addr1),
-    .read_data0 (cache_rdata0),
-    .read_data1 (cache_rdata1),
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .start        (expand_start),
+    .counted      (update_counted),
+    .entry        (best_entry),
+    .count_clear  (load_done),
+    .count_valid  (data_valid && (phase == BUILD) && best_valid),
+    .count_length (update_word[4*best_entry +: 4]),
+    .read_cs      (expand_cs),
+    .read_addr0   (expand_addr0),
+    .read_addr1   (expand_addr1),
+    .read_data0   (cache_rdata0),
+    .read_data1   (cache_rdata1),
     .code_init    (expand_code_init),
     .code_count   (expand_code_count),
     .code_step    (expand_code_step),
@@ -634,10 +641,10 @@ module henc_engine #(
     .code_length1 (expand_code_length1),
     .field0       (field0),
     .field1       (field1),
-    .ct_we      (expand_ct_we),
-    .ct_addr    (expand_ct_addr),
-    .ct_wdata   (expand_ct_wdata),
-    .done       (expand_done)
+    .ct_we        (expand_ct_we),
+    .ct_addr      (expand_ct_addr),
+    .ct_wdata     (expand_ct_wdata),
+    .done         (expand_done)
   );
 
   // Header source

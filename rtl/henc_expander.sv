@@ -5,7 +5,11 @@ module henc_expander (
   input  logic        rst_n,
 
   input  logic        start,
+  input  logic        counted,
   input  logic [2:0]  entry,
+  input  logic        count_clear,
+  input  logic        count_valid,
+  input  logic [3:0]  count_length,
 
   output logic        read_cs,
   output logic [7:0]  read_addr0,
@@ -70,7 +74,7 @@ module henc_expander (
       case (phase)
         IDLE, FINISHED: begin
           if (start) begin
-            phase <= COUNT;
+            phase <= counted ? SETUP : COUNT;
           end
         end
         COUNT: begin
@@ -115,9 +119,6 @@ module henc_expander (
       IDLE, FINISHED: begin
         pair       <= 8'd0;
         wait_count <= 4'd0;
-        for (int l = 1; l <= 11; l++) begin
-          length_count[l] <= 9'd0;
-        end
       end
       SETUP: begin
         pair       <= 8'd0;
@@ -129,11 +130,20 @@ module henc_expander (
         end
       end
     endcase
-    if (data_valid && !data_code) begin
+    // Count the lengths in the own pass, or as the cache update passes by
+    if (count_clear) begin
+      for (int l = 1; l <= 11; l++) begin
+        length_count[l] <= 9'd0;
+      end
+    end else if (data_valid && !data_code) begin
       for (int l = 1; l <= 11; l++) begin
         length_count[l] <= length_count[l]
                          + 9'((length0 == 4'(l)) ? 1 : 0)
                          + 9'((length1 == 4'(l)) ? 1 : 0);
+      end
+    end else if (count_valid) begin
+      for (int l = 1; l <= 11; l++) begin
+        length_count[l] <= length_count[l] + 9'((count_length == 4'(l)) ? 1 : 0);
       end
     end
   end

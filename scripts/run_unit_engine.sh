@@ -51,6 +51,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
 runs=(
   "synthetic:--seed 1:0:100"
   "synthetic_gaps:--seed 2:30:60"
+  "synthetic_slow_header:--seed 3:50:10"
   "flat256:--case tests/cases/flat256.beats.hex:0:100"
   "workload:--case tests/cases/workload.beats.hex:0:100"
   "pages:--case tests/cases/pages.beats.hex:10:100"
