@@ -121,13 +121,32 @@ module henc_hist (
     end
   end
 
+  // Judge the next bank on the state that this cycle's beat leaves behind
+  logic       block_open;
+  logic       bank_after;
+  logic [1:0] busy_after;
+
+  always_comb begin
+    block_open = in_block;
+    bank_after = sample_bank;
+    busy_after = busy;
+    if (smp_valid && smp_first) begin
+      block_open              = 1'b1;
+      busy_after[sample_bank] = 1'b1;
+    end
+    if (smp_valid && smp_last) begin
+      block_open = 1'b0;
+      bank_after = ~sample_bank;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_bank_free <= 1'b0;
-    end else if (in_block) begin
-      next_bank_free <= ~busy[~sample_bank];
+    end else if (block_open) begin
+      next_bank_free <= ~busy_after[~bank_after];
     end else begin
-      next_bank_free <= ~busy[sample_bank];
+      next_bank_free <= ~busy_after[bank_after];
     end
   end
 
