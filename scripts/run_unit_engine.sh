@@ -85,6 +85,27 @@ for run in "${runs[@]}"; do
   tail -2 "$out/$name.check"
 done
 
+# Show that the checker rejects a result with one header bit flipped
+echo "run_unit_engine: checker on a corrupted result"
+python3 - "$out/synthetic.txt" "$out/corrupted.txt" <<'EOT'
+import sys
+lines = open(sys.argv[1]).read().splitlines()
+for n, line in enumerate(lines):
+    parts = line.split()
+    if parts[:2] == ["HDR", "0"]:
+        parts[3] = f"{int(parts[3], 16) ^ 4:08x}"
+        lines[n] = " ".join(parts)
+        break
+open(sys.argv[2], "w").write("\n".join(lines) + "\n")
+EOT
+if python3 tb/unit/engine_check.py check --seed 1 --stimulus "$out/synthetic.hex" --result "$out/corrupted.txt" \
+    > "$out/corrupted.check" 2>&1; then
+  echo "run_unit_engine: FAIL the checker passed a corrupted header"
+  status=1
+else
+  grep -m1 "header differs" "$out/corrupted.check"
+fi
+
 if [[ $status -ne 0 ]]; then
   echo "run_unit_engine: FAIL"
   exit 1
