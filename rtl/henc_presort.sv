@@ -26,20 +26,34 @@ module henc_presort #(
   localparam int LEVELS     = $clog2(PORTS);
   localparam int LAYERS     = LEVELS * (LEVELS + 1) / 2;
   localparam int RUN_WORDS  = WIDTH / 2;
-  localparam int KEY_BITS   = 17;
-  localparam logic [KEY_BITS-1:0] END_KEY = '1;
+  localparam int OFFSET     = $clog2(WIDTH);
+  localparam int KEY_BITS   = 11 + OFFSET;
 
   // Only a power of two fills the network and the runs exactly
   if ((WIDTH != 8) && (WIDTH != 16) && (WIDTH != 32)) begin : g_width_check
     $error("PRESORT_WIDTH must be 8, 16 or 32");
   end
 
-  // Layer parameters of the bitonic network
-  function automatic int layer_block(input int layer);
+  // Layers of the odd-even merge network: merge size and compare distance
+  function automatic int layer_size(input int layer);
     int n;
     n = 0;
-    for (int k = 2; k <= PORTS; k = k * 2) begin
-      for (int j = k / 2; j > 0; j = j / 2) begin
+    for (int p = 1; p < PORTS; p = p * 2) begin
+      for (int k = p; k >= 1; k = k / 2) begin
+        if (n == layer) begin
+          return p;
+        end
+        n++;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic int layer_distance(input int layer);
+    int n;
+    n = 0;
+    for (int p = 1; p < PORTS; p = p * 2) begin
+      for (int k = p; k >= 1; k = k / 2) begin
         if (n == layer) begin
           return k;
         end
@@ -49,18 +63,12 @@ module henc_presort #(
     return 0;
   endfunction
 
-  function automatic int layer_span(input int layer);
-    int n;
-    n = 0;
-    for (int k = 2; k <= PORTS; k = k * 2) begin
-      for (int j = k / 2; j > 0; j = j / 2) begin
-        if (n == layer) begin
-          return j;
-        end
-        n++;
-      end
-    end
-    return 0;
+  // Port x meets port x + k when both lie in one merge of 2p ports
+  function automatic bit compares(input int x, input int p, input int k);
+    int first;
+    first = k % p;
+    return (x >= first) && (((x - first) % (2 * k)) < k) && (x + k < PORTS)
+        && ((x / (2 * p)) == ((x + k) / (2 * p)));
   endfunction
 
   function automatic bit layer_registered(input int layer);
@@ -108,14 +116,16 @@ module henc_presort #(
   assign run_full  = ({slot, 1'b0} == 6'(WIDTH - 2));
   assign in_leaves = 2'(in_weight0 != 11'd0) + 2'(in_weight1 != 11'd0);
 
+  // Give a symbol without weight the largest weight, which no leaf reaches,
+  // so that it sorts behind the leaves of its run
   always_comb begin
-    in_key0 = END_KEY;
-    in_key1 = END_KEY;
-    if (in_weight0 != 11'd0) begin
-      in_key0 = {1'b0, in_weight0, slot[3:0], 1'b0};
+    in_key0 = {in_weight0, slot[OFFSET-2:0], 1'b0};
+    in_key1 = {in_weight1, slot[OFFSET-2:0], 1'b1};
+    if (in_weight0 == 11'd0) begin
+      in_key0[KEY_BITS-1:OFFSET] = '1;
     end
-    if (in_weight1 != 11'd0) begin
-      in_key1 = {1'b0, in_weight1, slot[3:0], 1'b1};
+    if (in_weight1 == 11'd0) begin
+      in_key1[KEY_BITS-1:OFFSET] = '1;
     end
   end
 
@@ -186,11 +196,11 @@ module henc_presort #(
   logic [5:0]       tag_run    [DEPTH];
   logic [5:0]       tag_leaves [DEPTH];
 
-  // Bitonic layers, registered every second layer on a clock gated by the
-  // run tag, so that the last stage holds a run while it is written
+  // Odd-even merge layers, registered every second layer on a clock gated by
+  // the run tag, so that the last stage holds a run while it is written
   for (genvar s = 0; s < LAYERS; s++) begin : g_layer
-    localparam int BLOCK = layer_block(s);
-    localparam int SPAN  = layer_span(s);
+    localparam int SIZE     = layer_size(s);
+    localparam int DISTANCE = layer_distance(s);
     logic [PORTS-1:0][KEY_BITS-1:0] d;
     logic [PORTS-1:0][KEY_BITS-1:0] sorted;
     logic [PORTS-1:0][KEY_BITS-1:0] q;
@@ -203,11 +213,11 @@ module henc_presort #(
 
     always_comb begin
       sorted = d;
-      for (int i = 0; i < PORTS; i++) begin
-        if ((i ^ SPAN) > i) begin
-          if (((i & BLOCK) == 0) ? (d[i] > d[i ^ SPAN]) : (d[i] < d[i ^ SPAN])) begin
-            sorted[i]        = d[i ^ SPAN];
-            sorted[i ^ SPAN] = d[i];
+      for (int x = 0; x < PORTS; x++) begin
+        if (compares(x, SIZE, DISTANCE)) begin
+          if (d[x] > d[x + DISTANCE]) begin
+            sorted[x]            = d[x + DISTANCE];
+            sorted[x + DISTANCE] = d[x];
           end
         end
       end
@@ -309,8 +319,8 @@ module henc_presort #(
     out_high = 16'd0;
     for (int i = 0; i < PORTS / 2; i++) begin
       if (write_word == 6'(i)) begin
-        out_low  = g_layer[LAYERS-1].q[2*i][15:0];
-        out_high = g_layer[LAYERS-1].q[2*i+1][15:0];
+        out_low  = {g_layer[LAYERS-1].q[2*i][KEY_BITS-1:OFFSET], 5'(g_layer[LAYERS-1].q[2*i][OFFSET-1:0])};
+        out_high = {g_layer[LAYERS-1].q[2*i+1][KEY_BITS-1:OFFSET], 5'(g_layer[LAYERS-1].q[2*i+1][OFFSET-1:0])};
       end
     end
   end
