@@ -1,0 +1,99 @@
+#!/usr/bin/env python3
+"""Congestion map of a global route, drawn over the floorplan."""
+
+import argparse
+import json
+import re
+import struct
+import zlib
+from pathlib import Path
+
+import numpy as np
+
+
+def write_png(path, rgb):
+    height, width, _ = rgb.shape
+    raw = b"".join(b"\x00" + rgb[row].astype(np.uint8).tobytes() for row in range(height))
+
+    def chunk(kind, data):
+        body = kind + data
+        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+    png = b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0))
+    png += chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b"")
+    Path(path).write_bytes(png)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--report", required=True, help="congestion report of the global route")
+    parser.add_argument("--plan", required=True)
+    parser.add_argument("--png", required=True)
+    parser.add_argument("--summary", required=True, help="overflow by region, as JSON")
+    parser.add_argument("--scale", type=float, default=2.0, help="um a pixel")
+    args = parser.parse_args()
+
+    plan = json.loads(Path(args.plan).read_text())
+    die = plan["die"]
+    width = int(die[2] / args.scale) + 1
+    height = int(die[3] / args.scale) + 1
+    overflow = np.zeros((height, width))
+    pattern = re.compile(r"violation type: (\w+) congestion.*?congestion:(\d+).*?bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", re.S)
+    text = Path(args.report).read_text()
+    count = 0
+    by_direction = {}
+    for direction, value, x1, y1, x2, y2 in pattern.findall(text):
+        x1, y1, x2, y2 = (int(float(v) / args.scale) for v in (x1, y1, x2, y2))
+        overflow[y1:y2 + 1, x1:x2 + 1] += int(value)
+        by_direction[direction] = by_direction.get(direction, 0) + int(value)
+        count += 1
+    print(f"congestion map: {count} congested cells of the route grid")
+
+    # Overflow by region of the floorplan
+    regions = {}
+    macros = plan["macros"]
+    rows = {}
+    for m in macros:
+        rows.setdefault(m["row"], m["y"])
+    height_macro = 397.5
+    width_macro = 479.78
+    ys = sorted(rows.values())
+    xs = sorted({m["x"] for m in macros})
+    bands = {"channel S": (0, ys[0]), "channel B": (ys[0] + height_macro, ys[1]),
+             "channel A": (ys[1] + height_macro, ys[2]), "north strip": (ys[2] + height_macro, die[3])}
+    for name, (low, high) in bands.items():
+        regions[name] = float(overflow[int(low / args.scale):int(high / args.scale) + 1, :].sum())
+    gaps = {"west margin": (0, xs[0]), "gap 1-2": (xs[0] + width_macro, xs[1]),
+            "gap 2-3": (xs[1] + width_macro, xs[2]), "gap 3-4": (xs[2] + width_macro, xs[3]),
+            "east margin": (xs[3] + width_macro, die[2])}
+    for name, (low, high) in gaps.items():
+        for row, bottom in sorted(rows.items(), key=lambda item: item[1]):
+            value = overflow[int(bottom / args.scale):int((bottom + height_macro) / args.scale) + 1,
+                             int(low / args.scale):int(high / args.scale) + 1].sum()
+            regions[f"{name}, {row} row"] = float(value)
+    centre = overflow[int(ys[0] / args.scale):int((ys[0] + height_macro) / args.scale) + 1,
+                      int((xs[0] + width_macro) / args.scale):int(xs[3] / args.scale) + 1].sum()
+    regions["south centre"] = float(centre)
+    summary = {"cells": count, "overflow_by_direction": by_direction, "overflow_by_region": regions}
+    Path(args.summary).write_text(json.dumps(summary, indent=2) + "\n")
+    for name, value in sorted(regions.items(), key=lambda item: -item[1])[:12]:
+        print(f"congestion map: {name}: {value:.0f}")
+
+    # Draw: macros grey, overflow from yellow to red
+    image = np.full((height, width, 3), 255.0)
+    for m in macros:
+        x1, y1 = int(m["x"] / args.scale), int(m["y"] / args.scale)
+        x2, y2 = int((m["x"] + width_macro) / args.scale), int((m["y"] + height_macro) / args.scale)
+        image[y1:y2, x1:x2] = (200, 200, 200)
+    peak = max(overflow.max(), 1)
+    level = np.clip(overflow / min(peak, 30), 0, 1)
+    hot = overflow > 0
+    image[hot, 0] = 255
+    image[hot, 1] = 220 * (1 - level[hot])
+    image[hot, 2] = 0
+    write_png(args.png, image[::-1])
+    print(f"congestion map: written to {args.png}")
+
+
+if __name__ == "__main__":
+    main()
