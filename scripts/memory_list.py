@@ -61,6 +61,10 @@ def main():
     for shape in WITHDRAWN:
         print(f"memory list: withdrawn {shape}")
 
+    # Build the copy beside the old one and swap it in at the end, so that a
+    # run reading the old copy never sees half of a new one.
+    final = out
+    out = final.with_name(final.name + ".new")
     if out.exists():
         shutil.rmtree(out)
     digest = hashlib.sha256()
@@ -91,7 +95,10 @@ def main():
 
     (out / "memory_list.txt").write_text("".join(f"{s}\n" for s in kept))
     (out / "views.sha256").write_text(digest.hexdigest() + "\n")
-    print(f"memory list: written to {out}")
+    if final.exists():
+        shutil.rmtree(final)
+    out.rename(final)
+    print(f"memory list: written to {final}")
 
 
 if __name__ == "__main__":
