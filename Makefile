@@ -35,12 +35,13 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 
 # Layout settings
 PLACE_DENSITY ?= 0.55
+PLACE_ROUTABILITY ?= 0
 SCAN_CHAIN_CLOCKS := clk 8 hclk 1
 SCAN_FIRST_STAGES := *stage1*
 SCAN_BAND_UM := 40
 
 export THREADS TOP PLATFORM_DIR TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS DONT_USE FLOW_SDC
-export PLACE_DENSITY SCAN_CHAIN_CLOCKS SCAN_FIRST_STAGES SCAN_BAND_UM
+export PLACE_DENSITY PLACE_ROUTABILITY SCAN_CHAIN_CLOCKS SCAN_FIRST_STAGES SCAN_BAND_UM
 
 STAMP := $(PYTHON) scripts/stamp.py
 empty :=
@@ -54,20 +55,20 @@ all: check eqcheck picture
 
 # Stage stamps, rewritten only when an input's content changes
 define stage_stamp
-$(BUILD)/stamps/$(1).sha: FORCE $(filter $(BUILD)/% $(KIT)/%,$(2))
+$(3)/stamps/$(1).sha: FORCE $(filter $(BUILD)/% $(KIT)/%,$(2))
 	@$(STAMP) $$@ $(2)
 endef
 
 # Technology set-up
 KIT_INPUTS := scripts/memory_list.py $(wildcard $(PDK_SRAM)/lef/*.lef)
-$(eval $(call stage_stamp,kit,$(KIT_INPUTS)))
+$(eval $(call stage_stamp,kit,$(KIT_INPUTS),$(KIT)))
 kit: $(KIT)/sram/memory_list.txt
-$(KIT)/sram/memory_list.txt: $(BUILD)/stamps/kit.sha
+$(KIT)/sram/memory_list.txt: $(KIT)/stamps/kit.sha
 	$(PYTHON) scripts/memory_list.py --kit $(PDK_SRAM) --out $(KIT)/sram
 
 # Synthesis
 SYNTH_INPUTS := tools/synth.tcl $(RTL_FILES) $(SDC_FILES) $(KIT)/sram/views.sha256 $(call as_text,$(SYNTH_PARAMETERS)) $(call as_text,$(DONT_USE))
-$(eval $(call stage_stamp,synth,$(SYNTH_INPUTS)))
+$(eval $(call stage_stamp,synth,$(SYNTH_INPUTS),$(BUILD)))
 synth: $(BUILD)/1_synth.v
 $(KIT)/sram/views.sha256: $(KIT)/sram/memory_list.txt
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth.sha
@@ -83,7 +84,7 @@ $(BUILD)/1_synth.v: $(BUILD)/stamps/synth.sha
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/survey.tcl flow/scan_cells.tcl scripts/floorplan.py flow/floorplan.toml \
   flow/floorplan.tcl flow/tracks.tcl flow/check_macros.tcl flow/pdn.tcl flow/scan_swap.tcl
 FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(FLOORPLAN_SCRIPTS) $(SDC_FILES) $(KIT)/sram/views.sha256
-$(eval $(call stage_stamp,floorplan,$(FLOORPLAN_INPUTS)))
+$(eval $(call stage_stamp,floorplan,$(FLOORPLAN_INPUTS),$(BUILD)))
 floorplan: $(BUILD)/2_scan.odb
 $(BUILD)/2_scan.odb: $(BUILD)/stamps/floorplan.sha
 	@mkdir -p $(LOGS)
@@ -96,8 +97,8 @@ $(BUILD)/2_scan.odb: $(BUILD)/stamps/floorplan.sha
 	$(LOG_CHECK) $(LOGS)/2_1_floorplan.log $(LOGS)/2_2_scan.log
 
 # Global placement, scan chains, repair and detailed placement
-PLACE_INPUTS := $(BUILD)/2_scan.odb flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/rc.tcl flow/check_setup.tcl $(SDC_FILES) $(call as_text,$(PLACE_DENSITY) $(SCAN_CHAIN_CLOCKS) $(SCAN_BAND_UM))
-$(eval $(call stage_stamp,place,$(PLACE_INPUTS)))
+PLACE_INPUTS := $(BUILD)/2_scan.odb flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/rc.tcl flow/check_setup.tcl $(SDC_FILES) $(call as_text,$(PLACE_DENSITY) $(PLACE_ROUTABILITY) $(SCAN_CHAIN_CLOCKS) $(SCAN_BAND_UM))
+$(eval $(call stage_stamp,place,$(PLACE_INPUTS),$(BUILD)))
 place: $(BUILD)/3_place.def
 $(BUILD)/3_place.def: $(BUILD)/stamps/place.sha
 	@mkdir -p $(LOGS)
@@ -107,13 +108,19 @@ $(BUILD)/3_place.def: $(BUILD)/stamps/place.sha
 
 # Global route for the congestion map
 GROUTE_INPUTS := $(BUILD)/3_place.def flow/setup.tcl flow/groute.tcl flow/rc.tcl $(SDC_FILES)
-$(eval $(call stage_stamp,groute,$(GROUTE_INPUTS)))
+$(eval $(call stage_stamp,groute,$(GROUTE_INPUTS),$(BUILD)))
 groute: $(BUILD)/4_groute.odb
 $(BUILD)/4_groute.odb: $(BUILD)/stamps/groute.sha
 	@mkdir -p $(LOGS)
 	IN_ODB=$(BUILD)/3_place.odb OUT_DIR=$(BUILD) \
 	$(PNR_RUN) flow/groute.tcl 2>&1 | tee $(LOGS)/4_groute.log; test $${PIPESTATUS[0]} -eq 0
 	$(LOG_CHECK) $(LOGS)/4_groute.log
+
+# Congestion map
+groute: $(BUILD)/congestion.png
+$(BUILD)/congestion.png: $(BUILD)/4_groute.odb scripts/congestion_map.py
+	$(PYTHON) scripts/congestion_map.py --report $(BUILD)/4_congestion.rpt --plan $(BUILD)/plan.json \
+	  --png $@ --summary $(BUILD)/congestion.json
 
 # Layout picture
 picture: $(BUILD)/henc_place.png

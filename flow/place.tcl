@@ -12,7 +12,11 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Place globally
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+set placement_options {}
+if {$::env(PLACE_ROUTABILITY)} {
+  lappend placement_options -routability_driven
+}
+global_placement -timing_driven {*}$placement_options -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 write_db $::env(OUT_DIR)/3_1_global.odb
 
 # Stitch the scan chains by location
