@@ -705,6 +705,11 @@ module henc_control_tb;
       2: x = make(1'b1, 12'h008, 32'd1);
       default: x = make(1'b0, 12'h004, 32'd0);
     endcase
+    // Vary the toggle level at which the transfer crosses
+    if ($urandom_range(0, 1) == 1) begin
+      read_word(12'h004);
+      wait_done();
+    end
     @(posedge hclk);
     #2;
     push(x);
