@@ -394,8 +394,8 @@ wait states until the core has answered.
      - bit 0 allows cached, bit 1 patch, bit 2 full coding; the other bits read 0
    * - 0x008
      - ``CLEAR``
-     - write
-     -
+     - read, write
+     - 0
      - writing bit 0 as 1 clears every statistics counter; reads as 0
    * - 0x010
      - ``BLOCKS``
@@ -454,7 +454,8 @@ address is not in the table, when its size or alignment is not a word, when
 it writes a read-only register, or when it reaches a core register while the
 core is in reset (a transfer already waiting when ``rst_n`` falls included).
 ``ID`` answers with no wait state. A core register answers after wait states,
-at most 12 ``hclk`` cycles with both clocks running. Read data is valid in the
+at most 4 ``clk`` and 6 ``hclk`` cycles (12 ``hclk`` cycles at the functional
+clocks). Read data is valid in the
 cycle that ends the transfer.
 
 Resets
@@ -487,7 +488,27 @@ are bypassed.
      - both of the above
      -
 
-After either reset ends, a transfer in the first cycle is answered normally.
+A reset ends for the logic behind it when its synchronizer releases it, at
+the second rising edge of that logic's clock after the pin rises. The bus
+slave leaves reset at the second rising edge of ``hclk`` after ``hresetn``
+rises, like a master whose reset passes through an equal synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after
+     - first transfer answered normally
+     - earlier transfers
+   * - ``hresetn`` rises
+     - address phase at the second ``hclk`` rising edge after the rise
+     - must not be started, since the slave is still in reset
+   * - ``rst_n`` rises
+     - ``ID`` at once; core registers with an address phase at least 2 ``clk``
+       and 3 ``hclk`` rising edges after the rise
+     - core registers get ERROR
+
+The bench starts a transfer in the first cycle after each reset ends, as
+defined here.
 
 Latencies
 ---------
