@@ -79,6 +79,7 @@ module henc_engine #(
   logic        seen1;
   logic [10:0] block_count;
   logic        block_page;
+  logic        settling;
   logic        header_bank;
   logic        header_cs;
   logic [7:0]  header_addr;
@@ -164,7 +165,8 @@ module henc_engine #(
 
   always_comb begin
     case (phase)
-      LOAD, FINAL: issue = !index[7];
+      LOAD:        issue = !index[7] && !settling;
+      FINAL:       issue = !index[7];
       BUILD:       issue = updating && best_started && !index[8];
       default:     issue = 1'b0;
     endcase
@@ -229,7 +231,7 @@ module henc_engine #(
           end
         end
         LOAD: begin
-          if (!index[7]) begin
+          if (issue) begin
             index <= index + 9'd1;
           end
           if (load_drained) begin
@@ -487,6 +489,7 @@ module henc_engine #(
     .seen1          (seen1),
     .build_count    (block_count),
     .build_page     (block_page),
+    .build_settling (settling),
     .header_bank    (header_bank),
     .header_p1_cs   (header_cs),
     .header_p1_addr (header_addr),

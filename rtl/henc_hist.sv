@@ -32,6 +32,7 @@ module henc_hist (
   output logic        seen1,
   output logic [10:0] build_count,
   output logic        build_page,
+  output logic        build_settling,
 
   // bank whose header is being read
   input  logic        header_bank,
@@ -247,6 +248,11 @@ module henc_hist (
     write2_word  <= write1_word;
     write2_data  <= write1_data;
   end
+
+  // Samples of the built bank still on their way to memory
+  assign build_settling = (read_valid && (read_bank == build_bank))
+                       || (capture_valid && (capture_bank == build_bank))
+                       || (add_valid && (add_bank == build_bank));
 
   // Skip a read that meets a write to the same word; forwarding covers it
   assign read_blocked = add_valid && (add_bank == read_bank) && (add_word == read_word);

@@ -77,6 +77,12 @@ for run in "${runs[@]}"; do
   "$out/obj_$width/engine_tb" +stimulus="$out/$name.hex" +result="$out/$name.txt" \
     +gap="$gap" +ready="$ready" > "$out/$name.log" 2>&1 || true
   grep -E "FAIL|done" "$out/$name.log" || true
+  # A read and a write of one address in the same cycle is a design fault
+  if grep -q "WARNING" "$out/$name.log"; then
+    grep -m3 "WARNING" "$out/$name.log"
+    echo "run_unit_engine: FAIL memory read and write collide in $name"
+    status=1
+  fi
   # shellcheck disable=SC2086
   if ! python3 tb/unit/engine_check.py check $source --stimulus "$out/$name.hex" --result "$out/$name.txt" \
       > "$out/$name.check" 2>&1; then
