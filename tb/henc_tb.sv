@@ -236,6 +236,8 @@ module henc_tb;
   longint count_pages_header = 0;
   longint count_pages_closed = 0;
   longint count_method [4];
+  longint held_literals = 0;
+  int ready_drops = 0;
 
   // Decoder
   henc_tb_cache mirror = new();
@@ -429,6 +431,7 @@ module henc_tb;
       count_headers = 0;
       count_pages_header = 0;
       count_pages_closed = 0;
+      held_literals = 0;
       for (int m = 0; m < 4; m++) begin
         count_method[m] = 0;
       end
@@ -457,6 +460,15 @@ module henc_tb;
           if (ready_wait == ReadyLimit + 1) begin
             fail($sformatf("lit_ready still low %0d cycles after rst_n rose", ready_wait));
           end
+        end
+      end
+
+      // lit_ready low in mid-block needs a full buffer
+      if (!lit_ready && !awaiting_ready && block_open && !previous_end_next && block_beats != 1023
+          && held_literals + 4 * (blocks_opened - blocks_out) <= 4096 - 256) begin
+        ready_drops++;
+        if (ready_drops <= 3) begin
+          fail($sformatf("lit_ready low in the middle of a block with %0d literals held", held_literals));
         end
       end
 
@@ -489,10 +501,12 @@ module henc_tb;
         ring_literal[slot][ring_count[slot]] = lit_data[7:0];
         ring_count[slot]++;
         count_literals++;
+        held_literals++;
         if (!(lit_half && lit_end)) begin
           ring_literal[slot][ring_count[slot]] = lit_data[15:8];
           ring_count[slot]++;
           count_literals++;
+          held_literals++;
         end
         block_beats++;
         if (lit_end || block_beats == 1024) begin
@@ -574,6 +588,7 @@ module henc_tb;
         if (out_last) begin
           received.size = (out_index < MaxWords ? out_index : MaxWords) * 32;
           check_block();
+          held_literals -= ring_count[int'(blocks_out % Ring)];
           blocks_out++;
           count_blocks++;
           out_index = 0;
@@ -672,6 +687,8 @@ module henc_tb;
   int other_waits = 0;
   bit other_slave_waits = 1'b0;
   int bus_checked = 0;
+  int bus_responses [3];
+  int bus_reset_errors = 0;
 
   // Statistics bases after CLEAR
   longint clear_low_base [16];
@@ -757,6 +774,7 @@ module henc_tb;
       return !failed_here;
     end
     bus_checked++;
+    bus_responses[result_resp[id]]++;
     if (result_resp[id] == RespDropped) begin
       return !failed_here;
     end
@@ -797,6 +815,9 @@ module henc_tb;
                  || core_rise_time >= result_start[id] - 8.0 * hclk_ns
                  || core_fall_time > core_rise_time;
     must_okay = !reset_near;
+    if (must_error) begin
+      bus_reset_errors++;
+    end
     if (must_error && result_resp[id] != RespError) begin
       failed_here = 1;
       fail($sformatf("%s during rst_n: expected ERROR, seen OKAY", what));
@@ -1923,6 +1944,9 @@ module henc_tb;
       method_seen[m] = 0;
       count_method[m] = 0;
     end
+    for (int r = 0; r < 3; r++) begin
+      bus_responses[r] = 0;
+    end
     $display("run %s, seed %0d, clk %0.3f ns, hclk %0.3f ns", test_name, seed, period_ns, hclk_ns);
 
     if (test_name == "random_start") begin
@@ -1957,9 +1981,12 @@ module henc_tb;
     endcase
 
     bus_idle();
-    $display("%0d blocks checked (stored %0d, cached %0d, patch %0d, full %0d), %0d bus transfers judged",
-             blocks_decoded, method_seen[0], method_seen[1], method_seen[2], method_seen[3],
-             bus_checked);
+    check_statistics();
+    $display("%0d blocks checked (stored %0d, cached %0d, patch %0d, full %0d)", blocks_decoded,
+             method_seen[0], method_seen[1], method_seen[2], method_seen[3]);
+    $display("%0d bus transfers judged: %0d OKAY, %0d ERROR (%0d of them during rst_n), %0d dropped",
+             bus_checked, bus_responses[RespOkay], bus_responses[RespError], bus_reset_errors,
+             bus_responses[RespDropped]);
     if (blocks_decoded == 0 && test_name != "bus_reset_only") begin
       fail("no block was checked");
     end
