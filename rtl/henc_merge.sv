@@ -39,14 +39,17 @@ module henc_merge #(
   logic        grant_valid;
   logic [$clog2(RUNS)-1:0] grant;
 
-  // Serve runs with nothing buffered first, so that every run starts early
+  // Serve runs not yet read first, so that every run has a head early, then
+  // runs that are nearly empty, then the rest
   logic urgent [RUNS];
+  logic low    [RUNS];
 
   always_comb begin
     for (int r = 0; r < RUNS; r++) begin
       request[r] = !read_hold && (fetched[r] != words[r])
                 && ((4'(count[r]) + 4'({inflight[r], 1'b0})) <= 4'd4);
-      urgent[r]  = request[r] && (count[r] == 3'd0) && (inflight[r] == 2'd0);
+      urgent[r]  = request[r] && (fetched[r] == 5'd0);
+      low[r]     = request[r] && ((4'(count[r]) + 4'({inflight[r], 1'b0})) <= 4'd2);
     end
     grant_valid = 1'b0;
     grant       = '0;
@@ -54,6 +57,11 @@ module henc_merge #(
       if (request[r]) begin
         grant_valid = 1'b1;
         grant       = r[$clog2(RUNS)-1:0];
+      end
+    end
+    for (int r = RUNS - 1; r >= 0; r--) begin
+      if (low[r]) begin
+        grant = r[$clog2(RUNS)-1:0];
       end
     end
     for (int r = RUNS - 1; r >= 0; r--) begin

@@ -35,6 +35,9 @@ module henc_tree (
   localparam logic [7:0] NODE_BASE = 8'd128;
   localparam logic [7:0] RANK_BASE = 8'd160;
 
+  // Queue heads held in registers: two in use and three reads of two in flight
+  localparam int WINDOW = 10;
+
   typedef enum logic [2:0] {
     IDLE,
     BUILD,
@@ -50,7 +53,7 @@ module henc_tree (
   logic [8:0]  leaves_left;
   logic [7:0]  created;
   logic [7:0]  consumed;
-  logic [10:0] window [8];
+  logic [10:0] window [WINDOW];
   logic [3:0]  window_count;
   logic [7:0]  fetch_next;
   logic [3:0]  inflight;
@@ -151,10 +154,10 @@ module henc_tree (
   assign readable    = created - 8'(write_valid);
   assign fetch_clash = write_valid && (write_index[7:1] == fetch_next[7:1]);
   assign fetch       = (phase == BUILD) && (fetch_next < readable) && !fetch_clash
-                    && ((5'(window_count) + 5'(inflight)) <= 5'd6);
+                    && ((5'(window_count) + 5'(inflight)) <= 5'(WINDOW - 2));
   assign fetch_count = (!fetch_next[0] && (fetch_next + 8'd1 < readable)) ? 2'd2 : 2'd1;
   assign direct      = make_node && (fetch_next == created) && (inflight == 4'd0)
-                    && ((window_count - 4'(take_internal)) != 4'd8);
+                    && ((window_count - 4'(take_internal)) != 4'(WINDOW));
 
   assign fetch_cs   = fetch;
   assign fetch_addr = NODE_BASE + {1'b0, fetch_next[7:1]};
@@ -177,33 +180,33 @@ module henc_tree (
   end
 
   // Shift out taken heads, then append fetched or new nodes
-  logic [10:0] window_next [8];
+  logic [10:0] window_next [WINDOW];
   logic [3:0]  window_count_next;
   logic [3:0]  kept;
 
   always_comb begin
     kept = window_count - 4'(take_internal);
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < WINDOW; i++) begin
       window_next[i] = window[i];
-      if (take_internal == 2'd1) begin
-        window_next[i] = (i < 7) ? window[i+1] : window[i];
-      end else if (take_internal == 2'd2) begin
-        window_next[i] = (i < 6) ? window[i+2] : window[i];
+      if ((take_internal == 2'd1) && (i < WINDOW - 1)) begin
+        window_next[i] = window[i+1];
+      end else if ((take_internal == 2'd2) && (i < WINDOW - 2)) begin
+        window_next[i] = window[i+2];
       end
     end
     window_count_next = kept;
     if (fetch2_valid) begin
       if (fetch2_odd) begin
-        window_next[kept[2:0]] = fetch_high;
+        window_next[kept] = fetch_high;
       end else begin
-        window_next[kept[2:0]] = fetch_low;
+        window_next[kept] = fetch_low;
         if (fetch2_count == 2'd2) begin
-          window_next[3'(kept + 4'd1)] = fetch_high;
+          window_next[kept + 4'd1] = fetch_high;
         end
       end
       window_count_next = kept + 4'(fetch2_count);
     end else if (direct) begin
-      window_next[kept[2:0]] = node_weight;
+      window_next[kept] = node_weight;
       window_count_next = kept + 4'd1;
     end
   end
@@ -339,7 +342,7 @@ module henc_tree (
         end
       end
       BUILD: begin
-        for (int i = 0; i < 8; i++) begin
+        for (int i = 0; i < WINDOW; i++) begin
           window[i] <= window_next[i];
         end
         window_count <= window_count_next;
