@@ -237,6 +237,12 @@ module henc_tb;
   longint count_pages_closed = 0;
   longint count_method [4];
   longint held_literals = 0;
+  int clk_after_core = 0;
+  int hclk_after_core = 0;
+  int hclk_after_bus = 0;
+  int previous_hclk_after_core = 0;
+  int previous_clk_after_core = 0;
+  realtime previous_hclk_time = 0.0;
   int ready_drops = 0;
 
   // Decoder
@@ -399,6 +405,7 @@ module henc_tb;
     bit taken;
 
     taken = 0;
+    clk_after_core = rst_n ? clk_after_core + 1 : 0;
     cycle <= cycle + 1;
 
     if (!rst_n) begin
@@ -674,6 +681,9 @@ module henc_tb;
   longint    result_low [Slots];
   longint    result_high [Slots];
   bit [7:0]  result_mode_before [Slots];
+  realtime   result_address_time [Slots];
+  int        result_address_hclk [Slots];
+  int        result_address_clk [Slots];
   int request_tail = 0;
   int request_head = 0;
 
@@ -753,8 +763,8 @@ module henc_tb;
     bit [11:0] addr;
     bit must_error;
     bit must_okay;
-    bit reset_near;
-    realtime span;
+    bit early;
+    bit fell;
     longint low;
     longint high;
     int index;
@@ -765,10 +775,8 @@ module henc_tb;
     addr = request_addr[id];
     what = $sformatf("%s %03x size %0d trans %0d", request_write[id] ? "write" : "read", addr,
                      request_size[id], request_trans[id]);
-    if (result_start[id] - bus_rise_time < 1.5 * hclk_ns) begin
-      what = {what, " in the first cycle after hresetn rose"};
-    end else if (result_start[id] - core_rise_time < 1.5 * hclk_ns) begin
-      what = {what, " in the first cycle after rst_n rose"};
+    if (result_start[id] - bus_rise_time < 3.0 * hclk_ns) begin
+      what = {what, " first after hresetn rose"};
     end
     if (!request_sel[id]) begin
       return !failed_here;
@@ -809,23 +817,23 @@ module henc_tb;
     end
 
     // core registers around resets
-    span = 4.0 * hclk_ns;
-    must_error = core_fall_time > core_rise_time && core_fall_time <= result_end[id] - span;
-    reset_near = core_fall_time >= result_start[id] - 2.0 * hclk_ns
-                 || core_rise_time >= result_start[id] - 8.0 * hclk_ns
-                 || core_fall_time > core_rise_time;
-    must_okay = !reset_near;
+    early = result_address_hclk[id] < 3 || result_address_clk[id] < 2;
+    fell = core_fall_time >= result_address_time[id];
+    must_error = early || (fell && core_fall_time <= result_end[id] - 4.0 * hclk_ns);
+    must_okay = !early && !fell;
     if (must_error) begin
       bus_reset_errors++;
     end
     if (must_error && result_resp[id] != RespError) begin
       failed_here = 1;
-      fail($sformatf("%s during rst_n: expected ERROR, seen OKAY", what));
+      fail($sformatf("%s with the address phase %0d hclk and %0d clk edges after rst_n rose: expected ERROR, seen OKAY",
+                     what, result_address_hclk[id], result_address_clk[id]));
       return !failed_here;
     end
     if (must_okay && result_resp[id] != RespOkay) begin
       failed_here = 1;
-      fail($sformatf("%s: expected OKAY, seen ERROR", what));
+      fail($sformatf("%s with the address phase %0d hclk and %0d clk edges after rst_n rose: expected OKAY, seen ERROR",
+                     what, result_address_hclk[id], result_address_clk[id]));
       return !failed_here;
     end
     if (must_okay && result_waits[id] > WaitLimit) begin
@@ -937,6 +945,11 @@ module henc_tb;
     bit ready;
     int id;
 
+    // count edges since each reset rose
+    previous_hclk_after_core = hclk_after_core;
+    hclk_after_core = rst_n ? hclk_after_core + 1 : 0;
+    hclk_after_bus = hresetn ? hclk_after_bus + 1 : 0;
+
     if (!hresetn) begin
       if (data_active) begin
         finish_transfer(data_id, RespDropped, 32'h0, data_waits);
@@ -994,6 +1007,9 @@ module henc_tb;
       // address phase
       if (ready) begin
         if (address_active) begin
+          result_address_time[address_id] = previous_hclk_time;
+          result_address_hclk[address_id] = previous_hclk_after_core;
+          result_address_clk[address_id] = previous_clk_after_core;
           data_active = 1;
           data_id = address_id;
           data_ours = request_sel[address_id];
@@ -1044,6 +1060,8 @@ module henc_tb;
       end
       phase_ours <= data_active && data_ours;
     end
+    previous_hclk_time = $realtime;
+    previous_clk_after_core = clk_after_core;
   end
 
   // Queue a transfer and return its slot
@@ -1676,8 +1694,18 @@ module henc_tb;
     end
   endtask
 
-  // Transfer right after a reset, queued before its release
-  task automatic first_cycle_access(input bit [11:0] addr, output int id);
+  // Release resets at a falling hclk edge and start a read whose address phase begins at the
+  // given rising edge after the release
+  task automatic release_and_read(input bit core, input bit bus, input int edge_number,
+                                  input bit [11:0] addr, output int id);
+    @(negedge hclk);
+    if (core) begin
+      rst_n = 1'b1;
+    end
+    if (bus) begin
+      hresetn = 1'b1;
+    end
+    repeat (edge_number - 1) @(negedge hclk);
     id = bus_queue(1, 2'b10, 0, 3'd2, addr, 0);
   endtask
 
@@ -1690,17 +1718,21 @@ module henc_tb;
 
     traffic_on = 1;
     sink_stall_pct = 20;
-    for (int i = 0; i < 6; i++) begin
-      wait_clk(500 + $urandom_range(2500));
+    for (int i = 0; i < 8; i++) begin
+      wait_clk(500 + $urandom_range(2000));
       length = i % 2 ? min_reset_ns : min_reset_ns + 800.0;
       #(0.1 + $urandom_range(120) / 10.0);
       fork
         begin
           rst_n = 1'b0;
           #(length);
-          @(negedge hclk);
-          first_cycle_access(i % 2 ? AddrId : AddrMode, id);
-          rst_n = 1'b1;
+          // ID at once, core registers from the third edge
+          case (i % 4)
+            0: release_and_read(1, 0, 1, AddrMode, id);
+            1: release_and_read(1, 0, 1, AddrId, id);
+            2: release_and_read(1, 0, 2, AddrMode, id);
+            default: release_and_read(1, 0, 3, AddrMode, id);
+          endcase
         end
         begin
           if (i % 2 == 0) begin
@@ -1714,6 +1746,10 @@ module henc_tb;
         end
       join
       bus_wait(id);
+      if (result_resp[id] != (i % 4 == 0 || i % 4 == 2 ? RespError : RespOkay)) begin
+        fail($sformatf("read %03x started at rising edge %0d after rst_n rose: resp %0d",
+                       request_addr[id], i % 4 == 3 ? 3 : (i % 4 == 2 ? 2 : 1), result_resp[id]));
+      end
       wait_hclk(10);
       expect_mode(3'd7);
       check_statistics();
@@ -1765,12 +1801,10 @@ module henc_tb;
       #(hclk_ns * (k % 5) / 5.0 + 0.7);
       hresetn = 1'b0;
       #(k % 3 == 0 ? min_reset_ns + 500.0 : min_reset_ns);
-      @(negedge hclk);
-      check_id = bus_queue(1, 2'b10, 0, 3'd2, k % 2 ? AddrId : AddrMode, 0);
-      hresetn = 1'b1;
+      release_and_read(0, 1, 2, k % 2 ? AddrId : AddrMode, check_id);
       bus_wait(check_id);
       if (result_resp[check_id] != RespOkay) begin
-        fail($sformatf("first transfer after hresetn: expected OKAY, seen resp %0d",
+        fail($sformatf("transfer at the second edge after hresetn rose: expected OKAY, seen resp %0d",
                        result_resp[check_id]));
       end
 
@@ -1778,7 +1812,7 @@ module henc_tb;
       read_okay(AddrMode, data);
       if (request_addr[check_id] == AddrMode && result_resp[check_id] == RespOkay
           && result_data[check_id] != data) begin
-        fail($sformatf("MODE read in the first cycle after hresetn gave %08x, the next read %08x",
+        fail($sformatf("MODE read at the second edge after hresetn rose gave %08x, the next read %08x",
                        result_data[check_id], data));
       end
       wait_hclk(30);
@@ -1824,13 +1858,15 @@ module henc_tb;
           #(min_reset_ns);
         end
       join
-      @(negedge hclk);
-      first_cycle_access(k % 2 ? AddrId : AddrMode, id);
-      rst_n = 1'b1;
-      hresetn = 1'b1;
+      case (k % 3)
+        0: release_and_read(1, 1, 2, AddrId, id);
+        1: release_and_read(1, 1, 2, AddrMode, id);
+        default: release_and_read(1, 1, 3, AddrMode, id);
+      endcase
       bus_wait(id);
-      if (request_addr[id] == AddrId && result_resp[id] != RespOkay) begin
-        fail("first ID read after both resets not OKAY");
+      if (result_resp[id] != (k % 3 == 1 ? RespError : RespOkay)) begin
+        fail($sformatf("read %03x at edge %0d after both resets rose: resp %0d", request_addr[id],
+                       k % 3 == 2 ? 3 : 2, result_resp[id]));
       end
       wait_hclk(10);
       expect_mode(3'd7);
