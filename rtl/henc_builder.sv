@@ -187,7 +187,8 @@ module henc_builder #(
     read_data <= sram_rdata1;
   end
 
-  // Lengths by rank: a rank below the limit of length l is at least l long
+  // Lengths by rank: a rank below the limit of length l is at least l long,
+  // and the limits fall with l, so the comparisons form a thermometer code
   logic [15:0] count0;
   logic [15:0] count1;
   logic [7:0]  rank0;
@@ -204,13 +205,26 @@ module henc_builder #(
   assign leaf0  = (count0 != 16'd0) || final_seen0;
   assign leaf1  = (count1 != 16'd0) || final_seen1;
 
+  function automatic logic [3:0] thermometer_length(input logic [11:1] below);
+    logic [3:0] length;
+    length[3] = below[8];
+    length[2] = below[4] & ~below[8];
+    length[1] = (below[2] & ~below[4]) | (below[6] & ~below[8]) | below[10];
+    length[0] = (below[1] & ~below[2]) | (below[3] & ~below[4]) | (below[5] & ~below[6])
+              | (below[7] & ~below[8]) | (below[9] & ~below[10]) | below[11];
+    return length;
+  endfunction
+
+  logic [11:1] below0;
+  logic [11:1] below1;
+
   always_comb begin
-    rank_length0 = 4'd0;
-    rank_length1 = 4'd0;
     for (int l = 1; l <= 11; l++) begin
-      rank_length0 = rank_length0 + 4'((9'(rank0) < rank_limit[l]) ? 1 : 0);
-      rank_length1 = rank_length1 + 4'((9'(rank1) < rank_limit[l]) ? 1 : 0);
+      below0[l] = (9'(rank0) < rank_limit[l]);
+      below1[l] = (9'(rank1) < rank_limit[l]);
     end
+    rank_length0 = thermometer_length(below0);
+    rank_length1 = thermometer_length(below1);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

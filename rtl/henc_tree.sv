@@ -52,7 +52,6 @@ module henc_tree (
   // Tree state
   logic [8:0]  leaves_left;
   logic [7:0]  created;
-  logic [7:0]  consumed;
   logic [10:0] window [WINDOW];
   logic [3:0]  window_count;
   logic [7:0]  fetch_next;
@@ -75,6 +74,7 @@ module henc_tree (
 
   // Queue heads and the choice between leaf and internal node
   logic [7:0]  queued;
+  logic [7:0]  nodes_left;
   logic        leaves_open;
   logic        single;
   logic        ready;
@@ -88,9 +88,7 @@ module henc_tree (
   logic [1:0]  node_children;
   logic [1:0]  take_internal;
 
-  assign queued      = created - consumed;
   assign leaves_open = (leaves_left != 9'd0);
-  assign single      = (leaf_total == 9'd1);
   assign leaf_le0    = (leaf_weight <= window[0]);
   assign leaf_le1    = (leaf_weight <= window[1]);
 
@@ -101,7 +99,7 @@ module henc_tree (
          && ((queued < 8'd2) || (window_count > 4'd1));
     if (single) begin
       ready = (phase == BUILD) && leaves_open && leaf_valid;
-    end else if (created == 8'(leaf_total - 9'd1)) begin
+    end else if (nodes_left == 8'd0) begin
       ready = 1'b0;
     end
     first_leaf    = leaves_open && ((queued == 8'd0) || leaf_le0);
@@ -271,7 +269,7 @@ module henc_tree (
         BUILD: begin
           if (single && take_leaf) begin
             phase <= PREP;
-          end else if (!single && make_node && (created == 8'(leaf_total - 9'd2))) begin
+          end else if (!single && make_node && (nodes_left == 8'd1)) begin
             phase <= SCAN;
           end
         end
@@ -318,8 +316,10 @@ module henc_tree (
       IDLE, FINISHED: begin
         if (start) begin
           leaves_left  <= leaf_total;
+          single       <= (leaf_total == 9'd1);
+          nodes_left   <= 8'(leaf_total - 9'd1);
+          queued       <= 8'd0;
           created      <= 8'd0;
-          consumed     <= 8'd0;
           window_count <= 4'd0;
           fetch_next   <= 8'd0;
           inflight     <= 4'd0;
@@ -328,17 +328,17 @@ module henc_tree (
           write_valid  <= 1'b0;
           for (int d = 1; d <= 14; d++) begin
             depth[d] <= 9'd0;
-        end
-        if (leaf_total == 9'd1) begin
-          depth[1] <= 9'd1;
-        end
-        scan_pos      <= 8'(leaf_total - 9'd2);
-        scan_sum_base <= 8'(leaf_total - 9'd2);
-        level_start   <= 8'(leaf_total - 9'd2);
-        level         <= 4'd0;
-        level_nodes   <= 8'd1;
-        limit_index   <= 4'd14;
-        prep_index    <= 4'd11;
+          end
+          if (leaf_total == 9'd1) begin
+            depth[1] <= 9'd1;
+          end
+          scan_pos      <= 8'(leaf_total - 9'd2);
+          scan_sum_base <= 8'(leaf_total - 9'd2);
+          level_start   <= 8'(leaf_total - 9'd2);
+          level         <= 4'd0;
+          level_nodes   <= 8'd1;
+          limit_index   <= 4'd14;
+          prep_index    <= 4'd11;
         end
       end
       BUILD: begin
@@ -348,7 +348,7 @@ module henc_tree (
         window_count <= window_count_next;
         fetch_next   <= fetch_next + (fetch ? 8'(fetch_count) : 8'd0) + 8'(direct);
         inflight     <= inflight + (fetch ? 4'(fetch_count) : 4'd0) - (fetch2_valid ? 4'(fetch2_count) : 4'd0);
-        consumed     <= consumed + 8'(take_internal);
+        queued       <= queued + 8'(make_node) - 8'(take_internal);
         if (take_leaf) begin
           leaves_left <= leaves_left - 9'd1;
           rank        <= rank + 8'd1;
@@ -361,6 +361,7 @@ module henc_tree (
         end
         write_valid <= make_node;
         if (make_node) begin
+          nodes_left                   <= nodes_left - 8'd1;
           created                      <= created + 8'd1;
           internal_children[created]   <= node_children;
           write_index                  <= created;
