@@ -393,6 +393,9 @@ module henc_tb;
       end
     end
 
+    $display("block %0d: %0d literals, page %0d, %s entry %0d, %0d words, header after %0d cycles",
+             blocks_out, literals, page, method_name(method), entry, received.size / 32,
+             ring_header_cycle[slot] - ring_last_cycle[slot]);
     mirror.update(method, entry, coding);
   endfunction
 
@@ -2020,7 +2023,7 @@ module henc_tb;
     check_statistics();
     $display("%0d blocks checked (stored %0d, cached %0d, patch %0d, full %0d)", blocks_decoded,
              method_seen[0], method_seen[1], method_seen[2], method_seen[3]);
-    $display("%0d bus transfers judged: %0d OKAY, %0d ERROR (%0d of them during rst_n), %0d dropped",
+    $display("%0d bus transfers judged: %0d OKAY, %0d ERROR (%0d of them required by rst_n), %0d dropped",
              bus_checked, bus_responses[RespOkay], bus_responses[RespError], bus_reset_errors,
              bus_responses[RespDropped]);
     if (blocks_decoded == 0 && test_name != "bus_reset_only") begin
