@@ -67,6 +67,11 @@ runs=(
   "mixed_mode5:--case tests/cases/mixed_mode5.beats.hex:0:100"
   "stored_mode0:--case tests/cases/stored_mode0.beats.hex:0:100"
   "random_blocks:--case tests/cases/random_blocks.beats.hex:20:80"
+  "mixed:--case tests/cases/mixed.beats.hex:0:100"
+  "mixed_mode4:--case tests/cases/mixed_mode4.beats.hex:0:100"
+  "mixed_mode6:--case tests/cases/mixed_mode6.beats.hex:5:90"
+  "page_ignored:--case tests/cases/page_ignored.beats.hex:0:100"
+  "skewed:--case tests/cases/skewed.beats.hex:0:100"
 )
 status=0
 for run in "${runs[@]}"; do
