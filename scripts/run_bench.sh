@@ -59,8 +59,7 @@ for run in "${runs[@]}"; do
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
   "$out/obj/henc_tb" $run +period_ns=12.5 > "$log" 2>&1 || true
-  seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  last=$(tail -n 1 "$log" | tr -d '\r')
+  seconds=$(awk -v a="$start" -v b="$(date +%s.%N)" 'BEGIN { printf "%.2f", b - a }')
   if [[ "$(grep -v '^- ' "$log" | tail -n 1)" == "BENCH PASS" ]] && ! grep -qE 'BENCH FAIL|%Error' "$log"; then
     printf '%-14s PASS %6.2f s  %s\n' "$name" "$seconds" "$(grep -h '^FIGURE' "$log" | tr '\n' ' ')"
   else
@@ -69,7 +68,7 @@ for run in "${runs[@]}"; do
     failed=$((failed + 1))
   fi
 done
-echo "$(echo "$(date +%s.%N) - $total_start" | bc) s for the runs"
+echo "$(awk -v a="$total_start" -v b="$(date +%s.%N)" 'BEGIN { printf "%.1f", b - a }') s for the runs"
 
 if [[ $failed -ne 0 ]]; then
   echo "$failed runs failed"
