@@ -188,6 +188,7 @@ module henc_merge #(
     henc_merge_node u_node (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .start     (start),
       .a_valid   (node_valid[2*n]),
       .a_key     (node_key[2*n]),

@@ -3,6 +3,7 @@
 module henc_merge_node (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
 
   input  logic        a_valid,
@@ -51,17 +52,36 @@ module henc_merge_node (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_pop) begin
-      entry[0] <= entry[1];
-    end
-    if (fire) begin
-      if (out_pop) begin
-        entry[0] <= push_key;
-      end else begin
-        entry[count[0]] <= push_key;
-      end
-    end
+  // Output entries on gated clocks: the head takes the second entry or a
+  // new key, the second entry only a new key
+  logic        head_clk;
+  logic        second_clk;
+  logic [19:0] head_entry;
+  logic [19:0] second_entry;
+
+  henc_clock_gate u_head_gate (
+    .clk     (clk),
+    .enable  (out_pop || (fire && (count == 2'd0))),
+    .scan_en (scan_en),
+    .gclk    (head_clk)
+  );
+
+  henc_clock_gate u_second_gate (
+    .clk     (clk),
+    .enable  (fire && (count == 2'd1) && !out_pop),
+    .scan_en (scan_en),
+    .gclk    (second_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_entry <= (count == 2'd2) ? second_entry : push_key;
   end
+
+  always_ff @(posedge second_clk) begin
+    second_entry <= push_key;
+  end
+
+  assign entry[0] = head_entry;
+  assign entry[1] = second_entry;
 
 endmodule
