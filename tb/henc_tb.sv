@@ -137,7 +137,7 @@ module henc_tb;
       $display("%0d errors", errors);
       $display("BENCH FAIL");
     end
-    $finish;
+    $finish(0);
   endtask
 
   // Clock generators
