@@ -119,6 +119,7 @@ module henc_builder #(
   henc_tree u_tree (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .start        (tree_start),
     .leaf_total   (leaf_count),
     .leaf_valid   (leaf_valid),

@@ -654,6 +654,7 @@ module henc_engine #(
   henc_header u_header (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .final_start   (final_start),
     .final_valid   (length_valid),
     .final_pair    (length_pair),

@@ -3,6 +3,7 @@
 module henc_header (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // final pass
   input  logic        final_start,
@@ -51,7 +52,7 @@ module henc_header (
 
   // Pack lengths and change maps during the final pass
   logic [23:0] length_word;
-  logic [31:0] map_word [8];
+  logic [29:0] map_word [8];
   logic [31:0] map_hold [8];
   logic [7:0]  hold_pending;
   logic [2:0]  hold_group;
@@ -103,7 +104,6 @@ module henc_header (
         length_word[8*final_pair[1:0] +: 8] <= {final_length1, final_length0};
       end
       for (int k = 0; k < 8; k++) begin
-        map_word[k][2*final_pair[3:0] +: 2] <= {final_change1[k], final_change0[k]};
         if (final_change0[k] || final_change1[k]) begin
           changed[k]    <= 1'b1;
           last_group[k] <= final_pair[6:2];
@@ -115,10 +115,47 @@ module henc_header (
       end
       if (final_pair[3:0] == 4'd15) begin
         hold_group <= final_pair[6:4];
-        for (int k = 0; k < 8; k++) begin
-          map_hold[k] <= {final_change1[k], final_change0[k], map_word[k][29:0]};
-        end
       end
+    end
+  end
+
+  // Change bits of every table, one gated group for each pair position
+  for (genvar p = 0; p < 15; p++) begin : g_map
+    logic       map_clk;
+    logic [7:0] bits0;
+    logic [7:0] bits1;
+
+    henc_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (final_valid && (final_pair[3:0] == 4'(p))),
+      .scan_en (scan_en),
+      .gclk    (map_clk)
+    );
+
+    always_ff @(posedge map_clk) begin
+      bits0 <= final_change0;
+      bits1 <= final_change1;
+    end
+
+    for (genvar k = 0; k < 8; k++) begin : g_table
+      assign map_word[k][2*p]   = bits0[k];
+      assign map_word[k][2*p+1] = bits1[k];
+    end
+  end
+
+  // Hold the completed map words while they are written
+  logic hold_clk;
+
+  henc_clock_gate u_hold_gate (
+    .clk     (clk),
+    .enable  (final_valid && (final_pair[3:0] == 4'd15)),
+    .scan_en (scan_en),
+    .gclk    (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    for (int k = 0; k < 8; k++) begin
+      map_hold[k] <= {final_change1[k], final_change0[k], map_word[k]};
     end
   end
 
@@ -188,9 +225,11 @@ module henc_header (
     end
   end
 
-  // Output queue of chunks
+  // Output queue of chunks, a ring of gated entries
   logic [38:0] fifo [6];
   logic [2:0]  fifo_count;
+  logic [2:0]  fifo_write;
+  logic [2:0]  fifo_read;
   logic        fifo_push;
   logic [38:0] fifo_in;
   logic        fifo_pop;
@@ -202,26 +241,52 @@ module henc_header (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_count <= 3'd0;
+      fifo_write <= 3'd0;
+      fifo_read  <= 3'd0;
     end else begin
       fifo_count <= fifo_count + 3'(fifo_push) - 3'(fifo_pop);
+      if (fifo_push) begin
+        fifo_write <= (fifo_write == 3'd5) ? 3'd0 : fifo_write + 3'd1;
+      end
+      if (fifo_pop) begin
+        fifo_read <= (fifo_read == 3'd5) ? 3'd0 : fifo_read + 3'd1;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fifo_pop) begin
-      for (int i = 0; i < 5; i++) begin
-        fifo[i] <= fifo[i+1];
-      end
+  for (genvar e = 0; e < 6; e++) begin : g_entry
+    logic        chunk_clk;
+    logic [38:0] chunk;
+
+    henc_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (fifo_push && (fifo_write == 3'(e))),
+      .scan_en (scan_en),
+      .gclk    (chunk_clk)
+    );
+
+    always_ff @(posedge chunk_clk) begin
+      chunk <= fifo_in;
     end
-    if (fifo_push) begin
-      fifo[fifo_count - 3'(fifo_pop)] <= fifo_in;
+
+    assign fifo[e] = chunk;
+  end
+
+  logic [38:0] fifo_head;
+
+  always_comb begin
+    fifo_head = fifo[0];
+    for (int e = 1; e < 6; e++) begin
+      if (fifo_read == 3'(e)) begin
+        fifo_head = fifo[e];
+      end
     end
   end
 
   assign hdr_valid = (fifo_count != 3'd0);
-  assign hdr_data  = fifo[0][31:0];
-  assign hdr_bits  = fifo[0][37:32];
-  assign hdr_last  = fifo[0][38];
+  assign hdr_data  = fifo_head[31:0];
+  assign hdr_bits  = fifo_head[37:32];
+  assign hdr_last  = fifo_head[38];
 
   // Read sequence: full tables, patch maps, then patch lengths by group
   logic map_load;

@@ -3,6 +3,7 @@
 module henc_tree (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        start,
   input  logic [8:0]  leaf_total,
@@ -41,6 +42,7 @@ module henc_tree (
   typedef enum logic [2:0] {
     IDLE,
     BUILD,
+    PAD,
     SCAN,
     LIMIT,
     PREP,
@@ -58,7 +60,7 @@ module henc_tree (
   logic [3:0]  inflight;
   logic        pending;
   logic [10:0] pending_weight;
-  logic [1:0]  internal_children [256];
+  logic [15:0] child_group [32];
   logic [7:0]  rank;
 
   logic        write_valid;
@@ -209,6 +211,32 @@ module henc_tree (
     end
   end
 
+  // Internal-child counts, eight nodes a group, shifted in as nodes are made
+  // and padded after the last node, so that node 8g + i sits in lane i
+  logic       shift_valid;
+  logic [1:0] shift_value;
+
+  assign shift_valid = ((phase == BUILD) && make_node) || (phase == PAD);
+  assign shift_value = (phase == PAD) ? 2'd0 : node_children;
+
+  for (genvar g = 0; g < 32; g++) begin : g_children
+    logic        group_clk;
+    logic [15:0] group;
+
+    henc_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (shift_valid && (created[7:3] == 5'(g))),
+      .scan_en (scan_en),
+      .gclk    (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      group <= {shift_value, group[15:2]};
+    end
+
+    assign child_group[g] = group;
+  end
+
   // Length scan state
   logic [7:0]  scan_pos;
   logic [7:0]  scan_sum_base;
@@ -231,11 +259,15 @@ module henc_tree (
   assign scan_low  = (level_start > group_low) ? level_start : group_low;
   assign boundary  = (scan_low == level_start);
 
+  logic [15:0] scan_group;
+
+  assign scan_group = child_group[scan_pos[7:3]];
+
   always_comb begin
     scan_sum = 5'd0;
     for (int i = 0; i < 8; i++) begin
       if (((group_low + 8'(i)) >= scan_low) && ((group_low + 8'(i)) <= scan_pos)) begin
-        scan_sum = scan_sum + 5'(internal_children[group_low + 8'(i)]);
+        scan_sum = scan_sum + 5'(scan_group[2*i +: 2]);
       end
     end
   end
@@ -270,6 +302,11 @@ module henc_tree (
           if (single && take_leaf) begin
             phase <= PREP;
           end else if (!single && make_node && (nodes_left == 8'd1)) begin
+            phase <= (created[2:0] == 3'd7) ? SCAN : PAD;
+          end
+        end
+        PAD: begin
+          if (created[2:0] == 3'd7) begin
             phase <= SCAN;
           end
         end
@@ -363,10 +400,13 @@ module henc_tree (
         if (make_node) begin
           nodes_left                   <= nodes_left - 8'd1;
           created                      <= created + 8'd1;
-          internal_children[created]   <= node_children;
           write_index                  <= created;
           write_weight                 <= node_weight;
         end
+      end
+      PAD: begin
+        write_valid <= 1'b0;
+        created     <= created + 8'd1;
       end
       SCAN: begin
         write_valid   <= 1'b0;
