@@ -50,6 +50,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
 # Run each stimulus and check it against the reference model
 runs=(
   "synthetic:--seed 1:0:100"
+  "synthetic_reset:--seed 4:10:90:+reset_at=5200"
   "synthetic_gaps:--seed 2:30:60"
   "synthetic_slow_header:--seed 3:50:10"
   "flat256:--case tests/cases/flat256.beats.hex:0:100"
@@ -75,12 +76,12 @@ runs=(
 )
 status=0
 for run in "${runs[@]}"; do
-  IFS=: read -r name source gap ready <<< "$run"
+  IFS=: read -r name source gap ready extra <<< "$run"
   echo "run_unit_engine: $name"
   # shellcheck disable=SC2086
   python3 tb/unit/engine_check.py stimulus $source --stimulus "$out/$name.hex"
   "$out/obj_$width/engine_tb" +stimulus="$out/$name.hex" +result="$out/$name.txt" \
-    +gap="$gap" +ready="$ready" > "$out/$name.log" 2>&1 || true
+    +gap="$gap" +ready="$ready" ${extra:-} > "$out/$name.log" 2>&1 || true
   grep -E "FAIL|done" "$out/$name.log" || true
   # A read and a write of one address in the same cycle is a design fault
   if grep -q "WARNING" "$out/$name.log"; then

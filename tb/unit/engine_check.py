@@ -130,8 +130,15 @@ def check(stimulus_beats, modes, result_path):
     choices = {}
     tables = {}
     chunks = {}
+    # Keep what follows the last core reset; the stream starts again there
     with open(result_path) as handle:
-        for line in handle:
+        lines = handle.read().splitlines()
+    resets = [n for n, line in enumerate(lines) if line.strip() == "RESET"]
+    if resets:
+        print(f"engine_check: checking the {len(lines) - resets[-1] - 1} result lines after the last reset")
+        lines = lines[resets[-1] + 1:]
+    if True:
+        for line in lines:
             parts = line.split()
             if not parts:
                 continue

@@ -136,61 +136,81 @@ module henc_engine_tb #(
     cycle <= cycle + 1;
   end
 
-  // Sampling like the intake
-  int blocks_sampled = 0;
+  // Core reset at the start, and once more mid-run on request
+  int reset_at;
 
   initial begin
-    int i;
-    i = 0;
+    if (!$value$plusargs("reset_at=%d", reset_at)) begin
+      reset_at = 0;
+    end
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
-    @(posedge clk);
-    wait (eng_ready);
-    @(posedge clk);
-    while (i < beat_total) begin
-      if (beats[i][17]) begin
-        while (!eng_next_bank_free) begin
-          @(posedge clk);
+    if (reset_at > 0) begin
+      repeat (reset_at) @(posedge clk);
+      #2;
+      rst_n = 1'b0;
+      $display("engine_tb: reset at cycle %0d", cycle);
+      repeat (16) @(posedge clk);
+      rst_n <= 1'b1;
+    end
+  end
+
+  // Sampling like the intake
+  int blocks_sampled;
+  int beat_index;
+  int pause;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      blocks_sampled <= 0;
+      beat_index     <= 0;
+      pause          <= 1;
+      smp_valid      <= 1'b0;
+    end else begin
+      smp_valid <= 1'b0;
+      if (pause > 0) begin
+        pause <= pause - 1;
+      end else if (eng_ready && (beat_index < beat_total)
+                   && (!beats[beat_index][17] || eng_next_bank_free)
+                   && (($urandom % 100) >= gap_percent)) begin
+        smp_valid  <= 1'b1;
+        smp_byte0  <= beats[beat_index][7:0];
+        smp_byte1  <= beats[beat_index][15:8];
+        smp_half   <= beats[beat_index][16];
+        smp_first  <= beats[beat_index][17];
+        smp_last   <= beats[beat_index][18];
+        smp_page   <= beats[beat_index][19];
+        smp_count  <= beats[beat_index][30:20];
+        beat_index <= beat_index + 1;
+        if (beats[beat_index][18]) begin
+          blocks_sampled <= blocks_sampled + 1;
+          pause          <= 3;
         end
       end
-      if (($urandom % 100) < gap_percent) begin
-        @(posedge clk);
-      end
-      smp_valid <= 1'b1;
-      smp_byte0 <= beats[i][7:0];
-      smp_byte1 <= beats[i][15:8];
-      smp_half  <= beats[i][16];
-      smp_first <= beats[i][17];
-      smp_last  <= beats[i][18];
-      smp_page  <= beats[i][19];
-      smp_count <= beats[i][30:20];
-      @(posedge clk);
-      smp_valid <= 1'b0;
-      if (beats[i][18]) begin
-        blocks_sampled++;
-        repeat (3) @(posedge clk);
-      end
-      i++;
     end
   end
 
   // Loads like the sequencer: after the block two ahead has left
-  int     blocks_loaded = 0;
-  int     headers_done = 0;
+  int     blocks_loaded;
+  int     headers_done;
+  int     load_wait;
   longint load_cycle [MAX_BLOCKS];
 
-  initial begin
-    wait (rst_n);
-    forever begin
-      @(posedge clk);
-      if ((blocks_loaded < blocks_sampled) && eng_idle && (headers_done + 1 >= blocks_loaded)) begin
-        mode       <= block_mode[blocks_loaded];
-        load_start <= 1'b1;
-        load_cycle[blocks_loaded] = cycle;
-        @(posedge clk);
-        load_start <= 1'b0;
-        blocks_loaded++;
-        @(posedge clk);
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      blocks_loaded <= 0;
+      load_wait     <= 0;
+      load_start    <= 1'b0;
+    end else begin
+      load_start <= 1'b0;
+      if (load_wait > 0) begin
+        load_wait <= load_wait - 1;
+      end else if ((blocks_loaded < blocks_sampled) && eng_idle && (headers_done + 1 >= blocks_loaded)) begin
+        mode                      <= block_mode[blocks_loaded];
+        load_start                <= 1'b1;
+        load_cycle[blocks_loaded] <= cycle;
+        blocks_loaded             <= blocks_loaded + 1;
+        load_wait                 <= 2;
       end
     end
   end
@@ -225,10 +245,12 @@ module henc_engine_tb #(
   end
 
   // Choices and the code table seen at each
-  int choices = 0;
+  int choices;
 
-  always @(posedge clk) begin
-    if (choice_valid) begin
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      choices <= 0;
+    end else if (choice_valid) begin
       $fdisplay(result, "CHOICE %0d %0d %0d %0d %0d %0d %0d", choices, choice_method, choice_half,
                 choice_table, choice_count, choice_page, cycle - load_cycle[choices]);
       for (int a = 0; a < 256; a++) begin
@@ -237,24 +259,32 @@ module henc_engine_tb #(
       end
       $display("engine_tb: block %0d method %0d after %0d cycles", choices, choice_method,
                cycle - load_cycle[choices]);
-      choices++;
+      choices <= choices + 1;
     end
   end
 
   // Header chunks
-  always @(posedge clk) begin
-    hdr_ready <= (($urandom % 100) < ready_percent);
-    if (hdr_valid && hdr_ready) begin
-      $fdisplay(result, "HDR %0d %0d %08x %0d", headers_done, hdr_bits, hdr_data, hdr_last);
-      if (hdr_last) begin
-        headers_done++;
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      headers_done <= 0;
+      hdr_ready    <= 1'b0;
+      if (reset_at > 0) begin
+        $fdisplay(result, "RESET");
+      end
+    end else begin
+      hdr_ready <= (($urandom % 100) < ready_percent);
+      if (hdr_valid && hdr_ready) begin
+        $fdisplay(result, "HDR %0d %0d %08x %0d", headers_done, hdr_bits, hdr_data, hdr_last);
+        if (hdr_last) begin
+          headers_done <= headers_done + 1;
+        end
       end
     end
   end
 
-  // End after the last header, or give up
+  // End after the last header of the last run, or give up
   initial begin
-    wait (rst_n);
+    repeat (30 + reset_at) @(posedge clk);
     while ((block_total == 0) || (headers_done < block_total)) begin
       @(posedge clk);
       if (cycle > 64'd4000 * (block_total + 4) + 2000) begin
