@@ -153,6 +153,16 @@ module henc_engine #(
   logic [7:0]  store_addr;
   logic [31:0] store_data;
 
+  // Step pulses
+  logic tree_start;
+  logic codes_init;
+  logic expand_start;
+  logic load_begin;
+  logic load_done;
+  logic update_done;
+  logic final_start;
+  logic final_done;
+
   // Pass pipeline: read in cycle 0, registered data in cycle 2
   logic        issue;
   logic        stage1_valid;
@@ -298,15 +308,6 @@ module henc_engine #(
       endcase
     end
   end
-
-  logic tree_start;
-  logic codes_init;
-  logic expand_start;
-  logic load_begin;
-  logic load_done;
-  logic update_done;
-  logic final_start;
-  logic final_done;
 
   // Expand the best cached table once the cache update has been written
   always_ff @(posedge clk or negedge rst_n) begin

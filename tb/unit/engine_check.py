@@ -145,9 +145,14 @@ def check(stimulus_beats, modes, result_path):
             if parts[0] == "CHOICE":
                 choices[int(parts[1])] = [int(x) for x in parts[2:]]
             elif parts[0] == "CT":
-                tables.setdefault(int(parts[1]), {})[int(parts[2])] = int(parts[3], 16)
+                # An unknown word from a four-state run never equals a model word
+                word = None if any(c in "xXzZ" for c in parts[3]) else int(parts[3], 16)
+                tables.setdefault(int(parts[1]), {})[int(parts[2])] = word
             elif parts[0] == "HDR":
-                chunks.setdefault(int(parts[1]), []).append((int(parts[2]), int(parts[3], 16), int(parts[4])))
+                if any(c in "xXzZ" for c in parts[3] + parts[4]):
+                    chunks.setdefault(int(parts[1]), []).append((int(parts[2]), None, 0))
+                else:
+                    chunks.setdefault(int(parts[1]), []).append((int(parts[2]), int(parts[3], 16), int(parts[4])))
 
     failures = 0
     cycles = []
@@ -176,7 +181,7 @@ def check(stimulus_beats, modes, result_path):
         bad = [a for a in range(128) if words.get(a) != new_words[a]]
         if bad:
             a = bad[0]
-            problems.append(f"{len(bad)} new-table words differ, first {a}: {words.get(a, 0):08x} expected {new_words[a]:08x}")
+            problems.append(f"{len(bad)} new-table words differ, first {a}: {words.get(a)} expected {new_words[a]:08x}")
 
         # Best eligible cached table in the second half
         if result.costs.cached:
@@ -190,7 +195,7 @@ def check(stimulus_beats, modes, result_path):
         # Header bit string
         got = []
         for bits, data, _ in chunks.get(n, []):
-            got += [(data >> i) & 1 for i in range(bits)]
+            got += [None] * bits if data is None else [(data >> i) & 1 for i in range(bits)]
         want = header_bits(result)
         if got != want:
             first = next((i for i in range(min(len(got), len(want))) if got[i] != want[i]), min(len(got), len(want)))
