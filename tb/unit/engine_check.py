@@ -53,6 +53,7 @@ def synthetic_beats(seed):
     add(changed, mode=4)
     add(changed, mode=2)
     add([rng.randrange(16) for _ in range(rng.randrange(1, 300))])
+    add(skewed, mode=2)
     add([0x5A] * 2048)
     add([x for s in range(1024) for x in (0x33, s % 256)])
     add([x for s in range(1024) for x in (s % 7, 255 - s % 200)], page=True)
