@@ -115,7 +115,7 @@ if python3 tb/unit/engine_check.py check --seed 1 --stimulus "$out/synthetic.hex
   echo "run_unit_engine: FAIL the checker passed a corrupted header"
   status=1
 else
-  grep -m1 "header differs" "$out/corrupted.check"
+  echo "run_unit_engine: rejected as expected: $(grep -m1 -o 'header differs.*' "$out/corrupted.check")"
 fi
 
 if [[ $status -ne 0 ]]; then
