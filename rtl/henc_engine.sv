@@ -175,10 +175,10 @@ module henc_engine #(
 
   always_comb begin
     case (phase)
-      LOAD:        issue = !index[7] && !settling;
-      FINAL:       issue = !index[7];
-      BUILD:       issue = updating && best_started && !index[8];
-      default:     issue = 1'b0;
+      LOAD:    issue = !index[7] && !settling;
+      BUILD:   issue = updating && best_started && !index[8];
+      FINAL:   issue = !index[7];
+      default: issue = 1'b0;
     endcase
   end
 
@@ -212,19 +212,19 @@ module henc_engine #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase         <= IDLE;
-      bank          <= 1'b0;
-      next_bank     <= 1'b0;
-      index         <= 9'd0;
-      wait_count    <= 4'd0;
-      tree_started  <= 1'b0;
-      tree_finished <= 1'b0;
-      codes_ready   <= 1'b0;
-      updating      <= 1'b0;
+      phase          <= IDLE;
+      bank           <= 1'b0;
+      next_bank      <= 1'b0;
+      index          <= 9'd0;
+      wait_count     <= 4'd0;
+      tree_started   <= 1'b0;
+      tree_finished  <= 1'b0;
+      codes_ready    <= 1'b0;
+      updating       <= 1'b0;
       update_counted <= 1'b0;
-      best_started  <= 1'b0;
-      expand_busy   <= 1'b0;
-      codes_pending <= 1'b0;
+      best_started   <= 1'b0;
+      expand_busy    <= 1'b0;
+      codes_pending  <= 1'b0;
     end else begin
       if (counts_ready) begin
         codes_pending <= 1'b1;
@@ -245,15 +245,15 @@ module henc_engine #(
             index <= index + 9'd1;
           end
           if (load_drained) begin
-            phase         <= BUILD;
-            index         <= 9'd0;
-            wait_count    <= 4'd0;
-            tree_started  <= 1'b0;
-            tree_finished <= 1'b0;
-            codes_ready   <= 1'b0;
-            updating      <= update_pending;
+            phase          <= BUILD;
+            index          <= 9'd0;
+            wait_count     <= 4'd0;
+            tree_started   <= 1'b0;
+            tree_finished  <= 1'b0;
+            codes_ready    <= 1'b0;
+            updating       <= update_pending;
             update_counted <= update_pending;
-            best_started  <= 1'b0;
+            best_started   <= 1'b0;
           end
         end
         BUILD: begin
