@@ -39,6 +39,13 @@ module henc_engine #(
   input  logic        hdr_ready
 );
 
+  // The scratch memory holds the presort runs from word 0, the rank of each
+  // symbol (four a word) from word 160 and the new lengths (eight a word)
+  // from word 224, which the next block's load reads before they are
+  // rewritten. The drained histogram bank keeps its counts in words 0-127
+  // until the final pass, and its free half holds the internal nodes (two a
+  // word) and then the header's lengths from word 128 and change maps from
+  // word 160.
   localparam logic [7:0] NEXT_BASE = 8'd224;
   localparam logic [7:0] RANK_BASE = 8'd160;
 
