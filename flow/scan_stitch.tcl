@@ -56,7 +56,8 @@ proc serpentine {flops band} {
     set along [expr {$row % 2 ? -$x : $x}]
     lappend keyed [list $row $along $inst]
   }
-  return [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] { lindex $entry 2 }]
+  # Sort along the band first; the stable sort by band then keeps that order.
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
 }
 
 set dbu [$block getDbUnitsPerMicron]
