@@ -31,6 +31,10 @@ foreach macro $::env(SYNTH_MACROS) {
   lappend parameters -blackbox $macro
 }
 read_rtl -top $::env(TOP) {*}$parameters {*}$::env(SYNTH_MACRO_MODELS) {*}$::env(RTL_FILES)
+
+# Keep the units apart, so that every cell of the flat netlist carries its
+# unit's path and the floorplan can give each unit its region.
+set_keep_hierarchy {*}$::env(SYNTH_KEEP)
 link_design
 
 # Constrain
@@ -41,7 +45,7 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sd
 
 # Build
 synthesize -effort high -stages $out/stages
-write_netlist $out/henc.v
+write_netlist -flat -paths $out/henc.v
 
 # Report
 report_results > $out/results.txt
