@@ -54,6 +54,45 @@ foreach box $soft_blockages {
   $blockage setSoft
 }
 
+# Give the units their regions
+# A cell joins the region of the longest prefix of its name.
+set prefixes {}
+foreach region $unit_regions {
+  lassign $region name type unit_prefixes boxes
+  set unit_region [odb::dbRegion_create $block $name]
+  $unit_region setRegionType $type
+  foreach box $boxes {
+    lassign [lmap value $box { expr {round($value * $dbu)} }] x1 y1 x2 y2
+    odb::dbBox_create $unit_region $x1 $y1 $x2 $y2
+  }
+  set group [odb::dbGroup_create $unit_region $name]
+  foreach prefix $unit_prefixes {
+    lappend prefixes [list $prefix $group]
+  }
+}
+set prefixes [lsort -decreasing -command {apply {{a b} {
+  expr {[string length [lindex $a 0]] - [string length [lindex $b 0]]}
+}}} $prefixes]
+set members [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  foreach entry $prefixes {
+    lassign $entry prefix group
+    if {[string match "$prefix.*" $name]} {
+      $group addInst $inst
+      dict incr members [$group getName]
+      break
+    }
+  }
+}
+foreach region $unit_regions {
+  set name [lindex $region 0]
+  if {![dict exists $members $name]} {
+    error "floorplan: region $name has no cells"
+  }
+  puts "floorplan: region $name holds [dict get $members $name] cells"
+}
+
 # Build the supply grid
 source flow/pdn.tcl
 

@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} continue
   set twin [scan_twin [$master getName]]
   if {$twin eq ""} {
-    if {[$master isSequential]} {
+    if {[$master isSequential] && ![string match *dlclkp* [$master getName]]} {
       incr kept
       puts "scan: [$inst getName] ([$master getName]) has no scan twin"
     }
@@ -45,8 +45,12 @@ foreach {inst twin} $flops {
       lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
     }
   }
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set scan_flop [odb::dbInst_create $block [$db findMaster $twin] $name]
+  if {$group ne "NULL"} {
+    $group addInst $scan_flop
+  }
   foreach {pin net} $connections {
     [$scan_flop findITerm $pin] connect $net
   }

@@ -16,6 +16,7 @@ set macro_area 0.0
 set cells 0
 set flops 0
 set macros {}
+set units [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / 1.0e6}]
@@ -32,6 +33,17 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + $area}]
   incr cells
+
+  # Add the area to the unit and its parent, as the kept hierarchy names them
+  set path [split [$inst getName] .]
+  foreach depth {1 2} {
+    if {[llength $path] <= $depth} continue
+    set unit [join [lrange $path 0 [expr {$depth - 1}]] .]
+    if {![dict exists $units $unit]} {
+      dict set units $unit 0.0
+    }
+    dict set units $unit [expr {[dict get $units $unit] + $area}]
+  }
 }
 
 # List each macro's pins that carry a signal
@@ -63,6 +75,7 @@ puts $out "  \"cells\": $cells,"
 puts $out "  \"flops\": $flops,"
 puts $out "  \"cell_area_um2\": [format %.3f $cell_area],"
 puts $out "  \"macro_area_um2\": [format %.3f $macro_area],"
+puts $out "  \"units\": \{[join [lmap {unit area} $units { format {"%s": %.1f} $unit $area }] {, }]\},"
 puts $out "  \"macros\": \{"
 set entries {}
 foreach inst $macros {

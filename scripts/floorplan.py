@@ -100,25 +100,25 @@ def main():
     along_channel = tracks_per_um(track["channel_layers"], track["usable"])
     along_gap = tracks_per_um(track["gap_layers"], track["usable"])
     channels = settings["channels"]
-    need = {name: c["tracks"] / along_channel + c["cell_rows"] * ROW_HEIGHT for name, c in channels.items()}
+    need = {name: c["signals"] / along_channel + c["cell_rows"] * ROW_HEIGHT for name, c in channels.items()}
     free_height = height - 3 * macro_height - outline["north_strip_um"]
     if free_height <= 0:
         sys.exit("floorplan: the rows do not fit the outline")
     scale = free_height / sum(need.values())
     channel_width = {name: need[name] * scale for name in need}
     for name in channels:
-        print(f"floorplan: channel {name}: {channels[name]['tracks']} tracks and {channels[name]['cell_rows']} rows "
+        print(f"floorplan: channel {name}: {channels[name]['signals']} signals and {channels[name]['cell_rows']} rows "
               f"need {need[name]:.1f} um, given {channel_width[name]:.1f} um")
 
     gaps = settings["gaps"]
-    gap_need = {name: tracks / along_gap for name, tracks in gaps.items()}
+    gap_need = {name: signals / along_gap for name, signals in gaps.items()}
     free_width = width - 4 * macro_width
     if free_width <= 0:
         sys.exit("floorplan: the columns do not fit the outline")
     gap_scale = free_width / sum(gap_need.values())
     gap_width = {name: gap_need[name] * gap_scale for name in gaps}
     for name in gaps:
-        print(f"floorplan: gap {name}: {gaps[name]} tracks need {gap_need[name]:.1f} um, "
+        print(f"floorplan: gap {name}: {gaps[name]} signals need {gap_need[name]:.1f} um, "
               f"given {gap_width[name]:.1f} um")
 
     # Place the columns and rows
@@ -194,14 +194,56 @@ def main():
             x2 = column_x[left + 1] - halo
             blockages.append({"kind": "soft", "reason": f"gap {left + 1}-{left + 2} {row}", "box": [x1, y1, x2, y2]})
 
+    # Unit regions: the south centre filled from its ends, the rest of the south, and the north
+    centre = [column_x[0] + macro_width + halo, 0.0, column_x[3] - halo, row_bottom["middle"] - halo]
+    middle_top = row_bottom["middle"] + macro_height + halo
+    reach = {"west": centre[0], "east": centre[2]}
+    region_settings = settings.get("regions", {})
+    regions = []
+    for unit in region_settings.get("unit", []):
+        place = unit["place"]
+        area = sum(survey.get("units", {}).get(prefix, 0.0) for prefix in unit["prefixes"])
+        for other in region_settings.get("unit", []):
+            for claimed in other["prefixes"]:
+                if any(claimed.startswith(prefix + ".") for prefix in unit["prefixes"]):
+                    area -= survey.get("units", {}).get(claimed, 0.0)
+        if place.startswith("south centre"):
+            span = area / region_settings["density"] / (centre[3] - centre[1])
+            if place.endswith("west"):
+                boxes = [[reach["west"], centre[1], reach["west"] + span, centre[3]]]
+                reach["west"] += span
+            else:
+                boxes = [[reach["east"] - span, centre[1], reach["east"], centre[3]]]
+                reach["east"] -= span
+        elif place == "north":
+            boxes = [[0.0, middle_top, width, height]]
+        elif place == "south":
+            boxes = [[0.0, 0.0, centre[0], centre[3]], [centre[2], 0.0, width, centre[3]]]
+        else:
+            sys.exit(f"floorplan: unknown place {place}")
+        regions.append({"name": unit["name"], "prefixes": unit["prefixes"], "type": region_settings["type"],
+                        "boxes": [[round(v, 3) for v in box] for box in boxes], "area_um2": round(area, 1)})
+        print(f"floorplan: region {unit['name']} ({area:.0f} um2 of cells) in "
+              + ", ".join(f"({b[0]:.1f}, {b[1]:.1f})-({b[2]:.1f}, {b[3]:.1f})" for b in boxes))
+    if reach["west"] > reach["east"]:
+        sys.exit("floorplan: the regions of the south centre overlap")
+    # The strip that the builder and the packer leave between them joins the south
+    if reach["east"] - reach["west"] > 1.0:
+        strip = [round(v, 3) for v in (reach["west"], 0.0, reach["east"], centre[3])]
+        for region, unit in zip(regions, region_settings.get("unit", [])):
+            if unit["place"] == "south":
+                region["boxes"].append(strip)
+
     # Pin sides
-    channel_a = (row_bottom["middle"] + macro_height, row_bottom["north"])
-    channel_b = (row_bottom["south"] + macro_height, row_bottom["middle"])
+    bands = {"A": (row_bottom["middle"] + macro_height, row_bottom["north"]),
+             "B": (row_bottom["south"] + macro_height, row_bottom["middle"])}
+    literal = bands[settings["pins"]["literal"]]
+    output = bands[settings["pins"]["output"]]
     centre = (column_x[1], column_x[2] + macro_width)
     pins = [
-        {"group": "literal", "side": "west", "from": channel_a[0], "to": channel_a[1],
+        {"group": "literal", "side": "west", "from": literal[0], "to": literal[1],
          "names": ["clk", "rst_n", "lit_*"]},
-        {"group": "output", "side": "east", "from": channel_b[0], "to": channel_b[1],
+        {"group": "output", "side": "east", "from": output[0], "to": output[1],
          "names": ["out_*"]},
         {"group": "bus", "side": "south", "from": (centre[0] + centre[1]) / 2, "to": centre[1],
          "names": ["hclk", "hresetn", "ahb_*"]},
@@ -216,7 +258,7 @@ def main():
         "channels": {name: round(value, 2) for name, value in channel_width.items()},
         "gaps": {name: round(value, 2) for name, value in gap_width.items()},
         "halo_um": halo, "north_strip_um": round(north_strip, 3),
-        "macros": placements, "blockages": blockages, "pins": pins,
+        "macros": placements, "blockages": blockages, "pins": pins, "regions": regions,
     }
     Path(args.plan).write_text(json.dumps(plan, indent=2) + "\n")
 
@@ -237,6 +279,11 @@ def main():
         for b in blockages:
             if b["kind"] == "soft":
                 out.write("  {%s}\n" % " ".join(f"{v:.3f}" for v in b["box"]))
+        out.write("}\n")
+        out.write("set unit_regions {\n")
+        for r in regions:
+            boxes = " ".join("{" + " ".join(f"{v:.3f}" for v in box) + "}" for box in r["boxes"])
+            out.write(f"  {{{r['name']} {r['type']} {{{' '.join(r['prefixes'])}}} {{{boxes}}}}}\n")
         out.write("}\n")
         out.write("set pin_groups {\n")
         for p in pins:
