@@ -14,6 +14,8 @@ PYTHON ?= python3
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 PRESORT_WIDTH ?=
 SYNTH_PARAMETERS := $(if $(PRESORT_WIDTH),PRESORT_WIDTH=$(PRESORT_WIDTH))
+SYNTH_KEEP := henc_intake henc_buffer henc_sequencer henc_engine henc_packer henc_control \
+  henc_hist henc_cache henc_scorer henc_builder henc_expander henc_header
 
 # Kit views
 SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
@@ -34,14 +36,14 @@ FLOW_SDC := constraints/henc_flow.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 # Layout settings
+FLOORPLAN_SETTINGS ?= flow/floorplan.toml
 PLACE_DENSITY ?= 0.55
-PLACE_ROUTABILITY ?= 0
 SCAN_CHAIN_CLOCKS := clk 8 hclk 1
 SCAN_FIRST_STAGES := *stage1*
 SCAN_BAND_UM := 40
 
 export THREADS TOP PLATFORM_DIR TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS DONT_USE FLOW_SDC
-export PLACE_DENSITY PLACE_ROUTABILITY SCAN_CHAIN_CLOCKS SCAN_FIRST_STAGES SCAN_BAND_UM
+export PLACE_DENSITY SCAN_CHAIN_CLOCKS SCAN_FIRST_STAGES SCAN_BAND_UM
 
 STAMP := $(PYTHON) scripts/stamp.py
 empty :=
@@ -67,7 +69,7 @@ $(KIT)/sram/memory_list.txt: $(KIT)/stamps/kit.sha
 	$(PYTHON) scripts/memory_list.py --kit $(PDK_SRAM) --out $(KIT)/sram
 
 # Synthesis
-SYNTH_INPUTS := tools/synth.tcl $(RTL_FILES) $(SDC_FILES) $(KIT)/sram/views.sha256 $(call as_text,$(SYNTH_PARAMETERS)) $(call as_text,$(DONT_USE))
+SYNTH_INPUTS := tools/synth.tcl $(RTL_FILES) $(SDC_FILES) $(KIT)/sram/views.sha256 $(call as_text,$(SYNTH_PARAMETERS)) $(call as_text,$(DONT_USE)) $(call as_text,$(SYNTH_KEEP))
 $(eval $(call stage_stamp,synth,$(SYNTH_INPUTS),$(BUILD)))
 synth: $(BUILD)/1_synth.v
 $(KIT)/sram/views.sha256: $(KIT)/sram/memory_list.txt
@@ -76,12 +78,12 @@ $(BUILD)/1_synth.v: $(BUILD)/stamps/synth.sha
 	SYNTH_OUT=$(BUILD)/synth SDC_FILE=$(FLOW_SDC) RTL_FILES="$(RTL_FILES)" \
 	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" \
 	SYNTH_MACROS="$(SRAM)" SYNTH_MACRO_MODELS="$(MACRO_MODELS)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
-	SYNTH_DONT_USE="$(DONT_USE)" \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_KEEP="$(SYNTH_KEEP)" \
 	$(SYNTH_RUN) 2>&1 | tee $(LOGS)/1_synth.log; test $${PIPESTATUS[0]} -eq 0
 	cp $(BUILD)/synth/henc.v $@
 
 # Floorplan and scan swap
-FLOORPLAN_SCRIPTS := flow/setup.tcl flow/survey.tcl flow/scan_cells.tcl scripts/floorplan.py flow/floorplan.toml \
+FLOORPLAN_SCRIPTS := flow/setup.tcl flow/survey.tcl flow/scan_cells.tcl scripts/floorplan.py $(FLOORPLAN_SETTINGS) \
   flow/floorplan.tcl flow/tracks.tcl flow/check_macros.tcl flow/pdn.tcl flow/scan_swap.tcl
 FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(FLOORPLAN_SCRIPTS) $(SDC_FILES) $(KIT)/sram/views.sha256
 $(eval $(call stage_stamp,floorplan,$(FLOORPLAN_INPUTS),$(BUILD)))
@@ -89,7 +91,7 @@ floorplan: $(BUILD)/2_scan.odb
 $(BUILD)/2_scan.odb: $(BUILD)/stamps/floorplan.sha
 	@mkdir -p $(LOGS)
 	NETLIST=$(BUILD)/1_synth.v SURVEY=$(BUILD)/survey.json $(PNR_RUN) flow/survey.tcl 2>&1 | tee $(LOGS)/2_0_survey.log; test $${PIPESTATUS[0]} -eq 0
-	$(PYTHON) scripts/floorplan.py --survey $(BUILD)/survey.json --settings flow/floorplan.toml \
+	$(PYTHON) scripts/floorplan.py --survey $(BUILD)/survey.json --settings $(FLOORPLAN_SETTINGS) \
 	  --lef $(MACRO_LEFS) --plan $(BUILD)/plan.json --tcl $(BUILD)/plan.tcl
 	NETLIST=$(BUILD)/1_synth.v FLOORPLAN_PLAN=$(BUILD)/plan.tcl OUT_ODB=$(BUILD)/2_floorplan.odb OUT_DEF=$(BUILD)/2_floorplan.def \
 	$(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_1_floorplan.log; test $${PIPESTATUS[0]} -eq 0
@@ -97,7 +99,7 @@ $(BUILD)/2_scan.odb: $(BUILD)/stamps/floorplan.sha
 	$(LOG_CHECK) $(LOGS)/2_1_floorplan.log $(LOGS)/2_2_scan.log
 
 # Global placement, scan chains, repair and detailed placement
-PLACE_INPUTS := $(BUILD)/2_scan.odb flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/rc.tcl flow/check_setup.tcl $(SDC_FILES) $(call as_text,$(PLACE_DENSITY) $(PLACE_ROUTABILITY) $(SCAN_CHAIN_CLOCKS) $(SCAN_BAND_UM))
+PLACE_INPUTS := $(BUILD)/2_scan.odb flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/rc.tcl flow/check_setup.tcl $(SDC_FILES) $(call as_text,$(PLACE_DENSITY) $(SCAN_CHAIN_CLOCKS) $(SCAN_BAND_UM))
 $(eval $(call stage_stamp,place,$(PLACE_INPUTS),$(BUILD)))
 place: $(BUILD)/3_place.def
 $(BUILD)/3_place.def: $(BUILD)/stamps/place.sha
@@ -129,7 +131,7 @@ $(BUILD)/henc_place.png: $(BUILD)/3_place.def flow/picture.tcl
 
 # Floorplan and scan targets
 check: $(BUILD)/3_place.def
-	$(PYTHON) scripts/check_floorplan.py --plan $(BUILD)/plan.json --settings flow/floorplan.toml \
+	$(PYTHON) scripts/check_floorplan.py --plan $(BUILD)/plan.json --settings $(FLOORPLAN_SETTINGS) \
 	  --def $(BUILD)/3_place.def --chains $(BUILD)/chains.tsv --limits signoff/henc.limits.toml --pdn flow/pdn.tcl \
 	  --lef $(CELL_LEF) $(MACRO_LEFS) --flow-scripts flow/place.tcl flow/groute.tcl
 
