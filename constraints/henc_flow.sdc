@@ -8,8 +8,10 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
 # Scan enable
+# The tester changes scan_en at a clock edge and holds it for whole cycles,
+# so its tree to every flop gets the full period of each clock.
 set scan_enable [get_ports scan_en]
-set_input_delay {*}$core -max [expr {0.4 * $core_period}] $scan_enable
+set_input_delay {*}$core -max 0.0 $scan_enable
 set_input_delay {*}$core -min 0.0 $scan_enable
-set_input_delay {*}$bus -max [expr {0.4 * $bus_period}] -add_delay $scan_enable
+set_input_delay {*}$bus -max 0.0 -add_delay $scan_enable
 set_input_delay {*}$bus -min 0.0 -add_delay $scan_enable
