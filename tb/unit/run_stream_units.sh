@@ -7,7 +7,7 @@ build=${BUILD_DIR:-$root/build/stream/unit}
 seed=${SEED:-1}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
-benches=${*:-henc_intake_tb henc_packer_tb}
+benches=${*:-henc_intake_tb henc_buffer_tb henc_sequencer_tb henc_packer_tb}
 failed=0
 
 mkdir -p "$build"
