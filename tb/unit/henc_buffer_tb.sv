@@ -62,7 +62,7 @@ module henc_buffer_tb;
 
   always @(posedge clk) begin
     expect_read <= 1'b0;
-    if (rd_request) begin
+    if (rst_n && rd_request) begin
       expect_read   <= 1'b1;
       expected_data <= model[rd_addr];
       reads++;
@@ -70,7 +70,7 @@ module henc_buffer_tb;
         conflicts += (u_buffer.queue_valid[0] && u_buffer.head_addr[1:0] == rd_addr[1:0]) ? 1 : 0;
       end
     end
-    if (word_freed) begin
+    if (rst_n && word_freed) begin
       frees++;
     end
     if (u_buffer.queue_valid == 2'b11 && wr_valid && !u_buffer.queue_pop) begin

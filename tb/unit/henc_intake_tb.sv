@@ -281,7 +281,7 @@ module henc_intake_tb;
   int header_due [$];
 
   always @(posedge clk) begin
-    if (smp_valid && smp_last) begin
+    if (rst_n && smp_valid && smp_last) begin
       header_due.push_back(cycle + random_range(header_delay_low, header_delay_high));
     end
     header_offered <= 1'b0;
@@ -300,7 +300,7 @@ module henc_intake_tb;
       end
     end
     // The engine sees a block only when its first sample arrives
-    if (smp_valid && smp_first) begin
+    if (rst_n && smp_valid && smp_first) begin
       engine_busy[smp_blocks_started % 2] = 1'b1;
       smp_blocks_started++;
     end
@@ -322,7 +322,7 @@ module henc_intake_tb;
   always @(posedge clk) begin
     word_freed <= 1'b0;
     read_phase <= ~read_phase;
-    if (wr_valid) begin
+    if (rst_n && wr_valid) begin
       words_used++;
       if (words_used > max_words_used) begin
         max_words_used = words_used;
@@ -347,7 +347,7 @@ module henc_intake_tb;
 
   // Check samples and words
   always @(posedge clk) begin
-    if (smp_valid) begin
+    if (rst_n && smp_valid) begin
       sample_t sample;
       sample = expected_samples.pop_front();
       if (smp_byte0 !== sample.data[7:0] || (!sample.half && smp_byte1 !== sample.data[15:8])
@@ -360,7 +360,7 @@ module henc_intake_tb;
         errors++;
       end
     end
-    if (wr_valid) begin
+    if (rst_n && wr_valid) begin
       logic [31:0] word;
       word = expected_words.pop_front();
       if (wr_addr !== 10'(expected_addr) || wr_data[15:0] !== word[15:0]

@@ -167,17 +167,17 @@ module henc_packer_tb;
   end
 
   always @(posedge clk) begin
-    if (job_take) begin
+    if (rst_n && job_take) begin
       void'(job_queue.pop_front());
     end
   end
 
   // Count finished blocks and freed words
   always @(posedge clk) begin
-    if (hdr_valid && hdr_ready && hdr_last) begin
+    if (rst_n && hdr_valid && hdr_ready && hdr_last) begin
       headers_done <= headers_done + 1;
     end
-    if (pack_done) begin
+    if (rst_n && pack_done) begin
       packs_done <= packs_done + 1;
     end
   end
@@ -476,7 +476,7 @@ module henc_packer_tb;
   endtask
 
   always @(posedge clk) begin
-    if (word_freed) begin
+    if (rst_n && word_freed) begin
       words_used--;
     end
   end

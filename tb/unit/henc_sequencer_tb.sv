@@ -90,7 +90,7 @@ module henc_sequencer_tb;
   // Engine model: a load takes a random time, then the choice follows
   always @(posedge clk) begin
     choice_valid <= 1'b0;
-    if (load_start) begin
+    if (rst_n && load_start) begin
       if (!eng_idle) begin
         $display("ERROR: load started while the engine is busy");
         errors++;
@@ -130,7 +130,7 @@ module henc_sequencer_tb;
   always @(posedge clk) begin
     pack_done <= 1'b0;
     job_take  <= 1'b0;
-    if (job_valid && !job_take && pack_due < 0 && random_range(1, 100) <= ready_count) begin
+    if (rst_n && job_valid && !job_take && pack_due < 0 && random_range(1, 100) <= ready_count) begin
       job_take <= 1'b1;
       if (job_start !== 10'(starts[blocks_taken]) || job_count !== 11'(counts[blocks_taken])
           || job_method !== 2'(methods[blocks_taken]) || job_table !== 1'(blocks_taken % 2)

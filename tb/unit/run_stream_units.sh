@@ -14,7 +14,7 @@ mkdir -p "$build"
 for bench in $benches; do
   echo "unit: building $bench"
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-    --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
+    --x-assign unique --x-initial unique --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
     --top-module "$bench" --Mdir "$build/$bench" -o "$bench" \
     "$root/tb/unit/$bench.sv" "$root"/rtl/henc_intake.sv "$root"/rtl/henc_buffer.sv \
     "$root"/rtl/henc_sequencer.sv "$root"/rtl/henc_packer*.sv \
@@ -22,7 +22,7 @@ for bench in $benches; do
     "$sram" "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" > "$build/$bench.build.log" 2>&1 \
     || { echo "unit: $bench did not build, see $build/$bench.build.log"; failed=1; continue; }
   echo "unit: running $bench with seed $seed"
-  "$build/$bench/$bench" +seed="$seed" | tee "$build/$bench.log"
+  "$build/$bench/$bench" +seed="$seed" +verilator+seed+"$seed" +verilator+rand+reset+2 | tee "$build/$bench.log"
   if ! grep -q ": PASS" "$build/$bench.log"; then
     failed=1
   fi
