@@ -1,0 +1,10 @@
+run,rtl,floorplan,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+r01,ece7920,,synthesis,0.01,,,,,2409975,"first synthesis of the full design; 53717 cells, 11153 registers; slack is the synthesis estimate"
+r02,0d22f88,,synthesis (failed as intended),,,,,,,"a wrapper that instantiates the withdrawn 512x32 shape stops synthesis and the layout survey"
+r03,ece7920,plan budget,global route,-2.14,-257.63,0.28,395444,not run,2658786,"placed WNS +0.30; scan chains ordered across the whole die"
+r04a,ece7920,builder and packer regions,global route,-1.78,-407.49,0.27,353534,not run,2634213,"placed WNS +0.15; same chain fault"
+r04b,ece7920,engine split north and south,global route,-2.68,-385.34,0.38,518474,not run,2681352,"placed WNS +0.13; same chain fault"
+r05a,ece7920,plan budget,global route,-0.72,-23.78,0.25,55625,not run,2583837,"chains fixed; placed WNS +0.27"
+r05b,ece7920,builder and packer regions,global route,-1.12,-47.29,0.27,46676,not run,2582464,"chains fixed; placed WNS +0.26; chosen"
+r05c,ece7920,packer north and engine south,global route,-1.05,-90.75,0.31,73843,not run,2587960,"chains fixed; placed WNS +0.29"
+r06,0d22f88,channels and gaps from r05b counts,global route,-0.80,-11.87,0.35,49913,not run,2501205,"41838 cells; placed WNS +0.23, TNS 0"
