@@ -151,12 +151,14 @@ module henc_intake #(
     end
   end
 
-  // Count ended blocks whose header has not been offered
+  // Count ended blocks whose header has not been offered. Count from the
+  // registered beat to keep the pins off the counter, since the end timer
+  // already holds the next ending beat in the cycle after this one.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       headers_owed <= 3'd0;
     end else begin
-      case ({taken & ending_now, header_offered})
+      case ({take_q & last_q, header_offered})
         2'b10:   headers_owed <= headers_owed + 3'd1;
         2'b01:   headers_owed <= headers_owed - 3'd1;
         default: headers_owed <= headers_owed;
