@@ -44,6 +44,37 @@ show the same: met1 and met3, the layers that run along the channels, are 76%
 used on average and full in the channels, while met2 and met4 stand at 58%
 and 45%.
 
-The placed netlist was not yet proved equal to the RTL when this record was
-written, and neither clock tree nor detailed route was run. All timing on
-SRAM paths rests on the macro's typical-only Liberty and is an estimate.
+The placed netlist, with ``scan_out`` turned into wires and ``scan_en`` held
+at 0, was proved equal to the RTL by ``make eqcheck`` in about five minutes::
+
+   Verdict: EQUIVALENT (exit 0): ... mode replace, with registers free (not
+   paired one to one), assuming inputs held at constants: scan_en=0; ...
+   control_rule: off ...; boxes, compared at their pins alone: 10;
+   instances dropped: 0 in the golden, 13888 in the candidate
+
+The 13,888 dropped instances are the tap cells. With the control rule off,
+glitches and the clock crossing are not judged there. Neither clock tree nor
+detailed route was run, so no DRC count exists. All timing on SRAM paths
+rests on the macro's typical-only Liberty and is an estimate.
+
+The worst paths at global route are in the engine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - start
+     - end
+     - cells (logic)
+     - slack
+   * - ``u_engine.u_scorer.best_entry[2]``
+     - ``u_engine.u_canon.field1[0]``
+     - 34 (28)
+     - -0.80 ns
+   * - ``u_engine.index[1]``
+     - ``u_engine.u_builder.build_scratch.u_macro``
+     - 39 (32)
+     - -0.78 ns
+
+After placement the worst paths lie in the scorer's products and costs
+(``u_engine.u_scorer.weight0[1]`` to ``product0[6][13]``, 18 logic cells,
++0.23 ns).

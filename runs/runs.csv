@@ -8,3 +8,4 @@ r05a,ece7920,plan budget,global route,-0.72,-23.78,0.25,55625,not run,2583837,"c
 r05b,ece7920,builder and packer regions,global route,-1.12,-47.29,0.27,46676,not run,2582464,"chains fixed; placed WNS +0.26; chosen"
 r05c,ece7920,packer north and engine south,global route,-1.05,-90.75,0.31,73843,not run,2587960,"chains fixed; placed WNS +0.29"
 r06,0d22f88,channels and gaps from r05b counts,global route,-0.80,-11.87,0.35,49913,not run,2501205,"41838 cells; placed WNS +0.23, TNS 0"
+r08,0d22f88,r06,early sign-off (partial),,,,,,,"lock, placement, constrained, sdc and exceptions pass with a draft configuration"
