@@ -84,7 +84,7 @@ $(BUILD)/1_synth.v: $(BUILD)/stamps/synth.sha
 
 # Floorplan and scan swap
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/survey.tcl flow/scan_cells.tcl scripts/floorplan.py $(FLOORPLAN_SETTINGS) \
-  flow/floorplan.tcl flow/tracks.tcl flow/check_macros.tcl flow/pdn.tcl flow/scan_swap.tcl
+  flow/floorplan.tcl flow/tracks.tcl flow/check_macros.tcl flow/pdn.tcl flow/check_supply.tcl flow/scan_swap.tcl
 FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(FLOORPLAN_SCRIPTS) $(SDC_FILES) $(KIT)/sram/views.sha256
 $(eval $(call stage_stamp,floorplan,$(FLOORPLAN_INPUTS),$(BUILD)))
 floorplan: $(BUILD)/2_scan.odb
