@@ -100,8 +100,13 @@ module henc_header (
       end
     end
     if (final_valid) begin
-      if (final_pair[1:0] != 2'd3) begin
-        length_word[8*final_pair[1:0] +: 8] <= {final_length1, final_length0};
+      // Write each byte under its own compare. Yosys writes a variable
+      // part-select write out as a select at a negative offset, and Verilator
+      // reads that select as zero.
+      for (int b = 0; b < 3; b++) begin
+        if (final_pair[1:0] == 2'(b)) begin
+          length_word[8*b +: 8] <= {final_length1, final_length0};
+        end
       end
       for (int k = 0; k < 8; k++) begin
         if (final_change0[k] || final_change1[k]) begin
@@ -373,7 +378,11 @@ module henc_header (
     slot           = 4'd0;
     for (int i = 0; i < 8; i++) begin
       if (group_mask[i]) begin
-        packed_lengths[4*slot[2:0] +: 4] = read_data[4*i +: 4];
+        for (int j = 0; j < 8; j++) begin
+          if (slot[2:0] == 3'(j)) begin
+            packed_lengths[4*j +: 4] = read_data[4*i +: 4];
+          end
+        end
         slot = slot + 4'd1;
       end
     end
