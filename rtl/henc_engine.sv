@@ -377,8 +377,12 @@ module henc_engine #(
     cache_word0 = cache_rdata0;
     cache_word1 = cache_rdata1;
     if (update_pending) begin
-      cache_word0[4*update_entry +: 4] = next_length0;
-      cache_word1[4*update_entry +: 4] = next_length1;
+      for (int e = 0; e < 8; e++) begin
+        if (update_entry == 3'(e)) begin
+          cache_word0[4*e +: 4] = next_length0;
+          cache_word1[4*e +: 4] = next_length1;
+        end
+      end
     end
   end
 
@@ -397,7 +401,11 @@ module henc_engine #(
 
   always_comb begin
     update_word = cache_rdata1;
-    update_word[4*update_entry +: 4] = update_source[4*data_index[2:0] +: 4];
+    for (int e = 0; e < 8; e++) begin
+      if (update_entry == 3'(e)) begin
+        update_word[4*e +: 4] = update_source[4*data_index[2:0] +: 4];
+      end
+    end
   end
 
   // Memory requests by phase
