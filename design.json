@@ -80,7 +80,7 @@
       "+test=core_reset +seed=9",
       "+test=bus_reset +seed=10",
       "+test=both_reset +seed=11",
-      "+test=random_start +seed=12"
+      "+test=random_start +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
     ],
     "timescale": "1ns/1ps"
   },
