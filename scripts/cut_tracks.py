@@ -8,7 +8,7 @@ import tomllib
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).parent))
-from check_floorplan import read_def  # noqa: E402
+from check_floorplan import read_def, read_sizes  # noqa: E402
 
 MACRO_WIDTH = 479.78
 MACRO_HEIGHT = 397.5
@@ -23,6 +23,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--plan", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--lef", nargs="+", required=True, help="cell LEF, for the cell area in each channel")
     parser.add_argument("--out", required=True, help="table as JSON")
     args = parser.parse_args()
 
@@ -104,13 +105,19 @@ def main():
             print(f"cut tracks: middle row, {entry['gap']}: {entry['signals']} signals against {entry['tracks']} tracks")
 
     # Cell area in each channel, as rows of cells along its length
+    sizes = read_sizes(args.lef)
     for channel, (low, high) in channels.items():
         area = 0.0
+        count = 0
         for name, c in components.items():
-            if c["x"] is not None and low <= c["y"] < high and c["status"] != "FIXED":
-                area += 1
-        table.setdefault("cells", []).append({"channel": channel, "cells": int(area)})
-        print(f"cut tracks: channel {channel} holds {int(area)} cells")
+            if c["x"] is not None and low <= c["y"] < high and c["master"] in sizes and c["status"] != "FIXED":
+                width, height = sizes[c["master"]]
+                area += width * height
+                count += 1
+        rows = area / (die[2] - die[0]) / 2.72
+        table.setdefault("cells", []).append({"channel": channel, "cells": count, "area_um2": round(area),
+                                              "rows": round(rows, 1)})
+        print(f"cut tracks: channel {channel} holds {count} cells, {area:.0f} um2, {rows:.1f} rows along the die")
     Path(args.out).write_text(json.dumps(table, indent=2) + "\n")
 
 

@@ -115,8 +115,10 @@ def main():
     free_width = width - 4 * macro_width
     if free_width <= 0:
         sys.exit("floorplan: the columns do not fit the outline")
-    gap_scale = free_width / sum(gap_need.values())
-    gap_width = {name: gap_need[name] * gap_scale for name in gaps}
+    least = track["least_gap_um"]
+    narrow = {name for name in gaps if gap_need[name] < least}
+    gap_scale = (free_width - least * len(narrow)) / sum(gap_need[name] for name in gaps if name not in narrow)
+    gap_width = {name: least if name in narrow else gap_need[name] * gap_scale for name in gaps}
     for name in gaps:
         print(f"floorplan: gap {name}: {gaps[name]} signals need {gap_need[name]:.1f} um, "
               f"given {gap_width[name]:.1f} um")
@@ -131,17 +133,17 @@ def main():
     grid = outline["top_edge_grid_um"]
     offset = outline["top_edge_offset_um"]
 
-    def top_on_grid(top, nearest):
+    def top_on_grid(top, way):
         steps = (top - offset) / grid
-        steps = round(steps) if nearest else math.floor(steps + 1e-9)
+        steps = {"down": math.floor(steps + 1e-9), "nearest": round(steps), "up": math.ceil(steps - 1e-9)}[way]
         return steps * grid + offset
 
-    # Hang the rows from the north edge, so that the south channel takes
-    # what the snap of the top edges leaves.
+    # Hang the rows from the north edge
     row_bottom = {}
-    row_bottom["north"] = round(top_on_grid(height - outline["north_strip_um"], False) - macro_height, 3)
-    row_bottom["middle"] = round(top_on_grid(row_bottom["north"] - channel_width["A"], True) - macro_height, 3)
-    row_bottom["south"] = round(top_on_grid(row_bottom["middle"] - channel_width["B"], True) - macro_height, 3)
+    # Channel S takes what the snap of the top edges leaves.
+    row_bottom["north"] = round(top_on_grid(height - outline["north_strip_um"], "down") - macro_height, 3)
+    row_bottom["middle"] = round(top_on_grid(row_bottom["north"] - channel_width["A"], "nearest") - macro_height, 3)
+    row_bottom["south"] = round(top_on_grid(row_bottom["middle"] - channel_width["B"], "nearest") - macro_height, 3)
     north_strip = height - row_bottom["north"] - macro_height
     channel_width["A"] = row_bottom["north"] - row_bottom["middle"] - macro_height
     channel_width["B"] = row_bottom["middle"] - row_bottom["south"] - macro_height
