@@ -20,23 +20,23 @@ with every flop counted at the area of its scan twin. The floorplan script
 measures both from the netlist, so the outline follows the design until the
 RTL is frozen.
 
-.. list-table:: Outline of run r06
+.. list-table:: Outline of run r12
    :header-rows: 1
 
    * - quantity
      - value
    * - standard cells after the scan swap
-     - 502,034 um2
+     - 497,757 um2
    * - macros (10 x 479.78 x 397.5 um)
      - 1,907,126 um2
    * - outline area
-     - 1,907,126 + 502,034 / 0.45 = 3,022,757 um2
+     - 1,907,126 + 497,757 / 0.45 = 3,013,253 um2
    * - height, on the 2.72 um row grid
-     - 1,373.60 um
+     - 1,370.88 um
    * - width, on the 0.46 um site grid
-     - 2,200.18 um
+     - 2,197.88 um
    * - macros in the outline
-     - 63.1%
+     - 63.3%
 
 The rows stop two sites short of the west and east edges, so that the met1
 rails do not reach the boundary and become supply pins.
@@ -48,7 +48,7 @@ The macros are placed by ``flow/floorplan.tcl`` at the places that
 ``scripts/floorplan.py`` writes. The script finds each instance by the name
 of its slot (``buf_bank0`` and so on) and stops if a slot matches no instance,
 or two. The rows hang from the north edge: the north row's top edge lies
-about 8 um below the die edge (13.5 um in r06 once the top edge is snapped
+about 8 um below the die edge (10.8 um in r12 once the top edge is snapped
 0.8 um above a multiple of 6.9 um), then channel A, the middle row, channel B
 and the south row, whose bottom edge leaves channel S above the south edge.
 
@@ -109,7 +109,7 @@ channel) or the middle row (for a gap), measured on a placed design by
 The free height and width are then shared out in proportion, since the
 outline is fixed. The counts in ``flow/floorplan.toml`` come from r05b.
 
-.. list-table:: Channels in r06
+.. list-table:: Channels in r12
    :header-rows: 1
 
    * - channel
@@ -117,76 +117,79 @@ outline is fixed. The counts in ``flow/floorplan.toml`` come from r05b.
      - cell rows
      - needed
      - given
-     - signals measured in r06
+     - signals measured in r12
      - tracks given
    * - A, north of the middle row
      - 214
      - 6
      - 164.8 um
      - 64.8 um
-     - 187
+     - 231
      - 93
    * - B, north of the south row
      - 252
      - 6
      - 191.2 um
      - 78.6 um
-     - 301
+     - 209
      - 113
    * - S, along the south edge
      - 92
      - 3
      - 72.0 um
      - 24.2 um
-     - 70
+     - 58
      - 35
 
-.. list-table:: Gaps in r06 (signals through the middle row)
+.. list-table:: Gaps in r12 (signals through the middle row)
    :header-rows: 1
 
    * - gap
      - signals (r05b)
      - needed
      - given
-     - signals measured in r06
+     - signals measured in r12
      - tracks given
    * - west margin
      - 169
      - 74.0 um
-     - 55.5 um
-     - 207
-     - 126
+     - 55.0 um
+     - 150
+     - 125
    * - 1-2
      - 128
      - 56.1 um
-     - 42.0 um
-     - 111
+     - 41.7 um
+     - 91
      - 96
    * - 2-3
      - 222
      - 97.3 um
-     - 72.9 um
-     - 265
-     - 166
+     - 72.3 um
+     - 180
+     - 165
    * - 3-4
      - 240
      - 105.1 um
-     - 78.8 um
-     - 210
-     - 179
+     - 78.2 um
+     - 240
+     - 178
    * - east margin
      - 97
      - 42.5 um
-     - 31.8 um
-     - 1
-     - 74
+     - 31.6 um
+     - 85
+     - 72
 
-The outline leaves 181 um of height for the three channels and the north
-strip, against about 430 um that the counts ask for, and 280 um of width for
-the gaps and margins against about 375 um. The plan's first budget (channel A
-50 um, B 40 um, S 25 um, gaps of 30 um) had no spare height either. The
-global route of r06 shows the shortfall: an overflow of 49,913, concentrated
-in channels A and B (see the congestion map below). The layout does not route
+The outline leaves 178 um of height for the three channels and the north
+strip, against about 430 um that the counts ask for, and 279 um of width for
+the gaps and margins against about 375 um. No gap or margin is made narrower
+than 16 um, so that its rows stay long enough for taps. The plan's first
+budget (channel A 50 um, B 40 um, S 25 um, gaps of 30 um) had no spare height
+either. The global route of r12 shows the shortfall: an overflow of 56,011,
+concentrated in channels A and B (see the congestion map below). Sharing the
+height out again from later counts (r10, r11) moved the overflow from one
+channel to the other and made it larger. The layout does not route
 as it stands, and the remedies lie outside this page's settings: fewer
 signals between the rows, less logic, or more room than the locked outline
 and layers give.
@@ -203,8 +206,8 @@ Keep-outs and regions
   may still go there.
 * The builder and the packer have regions in the open south centre, filled
   from its west end (builder) and east end (packer), each sized for the
-  unit's cells at a density of 0.72. Other cells may share them. In r06 the
-  builder's box is 537 to 1,174 um and the packer's 1,457 to 1,686 um, both
+  unit's cells at a density of 0.72. Other cells may share them. In r12 the
+  builder's box is 537 to 1,170 um and the packer's 1,457 to 1,684 um, both
   from the south edge to the middle row.
 
 The regions need every cell of a unit to carry the unit's name, so synthesis
@@ -220,7 +223,7 @@ Pins
    * - group
      - ports
      - edge
-     - span in r06
+     - span in r12
    * - literal input
      - ``clk``, ``rst_n``, ``lit_*``
      - west, facing channel A
@@ -232,11 +235,11 @@ Pins
    * - AHB-Lite
      - ``hclk``, ``hresetn``, ``ahb_*``
      - south, east half of the centre
-     - 1,093.2 to 1,609.5 um
+     - 1,092.3 to 1,608.2 um
    * - test
      - ``scan_*``, ``test_mode``
      - south, west half of the centre
-     - 576.8 to 1,093.2 um
+     - 576.4 to 1,092.3 um
 
 Pins sit on met3 (west and east edges) and met2 (south edge), at least one
 track apart. The floorplan stage stops on a port that no group names.
@@ -277,7 +280,7 @@ the clock that reaches their clock pin through buffers and clock gates, then
 ordered in bands of 40 um, west to east and back, and cut into chains: eight
 of equal length on ``clk`` and one on ``hclk``. No chain mixes the clocks,
 and a chain that would end on a synchronizer's first stage ends one flop
-earlier. In r06 the ``clk`` chains hold 1,342 or 1,343 flops and the ``hclk``
+earlier. In r12 the ``clk`` chains hold 1,342 or 1,343 flops and the ``hclk``
 chain 51.
 
 Building and checking
@@ -318,21 +321,52 @@ chains, which it traces from each ``scan_in`` to its ``scan_out``.
 Results
 -------
 
-.. list-table:: Placed and routed figures of r06 (ss_100C_1v60, 5% OCV, ideal clocks)
+.. list-table:: Figures of r12 (ss_100C_1v60, 5% OCV, ideal clocks, RTL of commit 31cd64e)
    :header-rows: 1
 
    * - figure
      - value
    * - cells after synthesis
-     - 41,838
+     - 41,369 (10,788 registers)
    * - setup WNS, TNS after placement
-     - +0.23 ns, 0
+     - +0.31 ns, 0
    * - hold WNS after placement
-     - +0.35 ns
+     - +0.26 ns
    * - setup WNS, TNS at global route
-     - -0.80 ns, -11.87 ns
+     - -0.95 ns, -17.77 ns
    * - global route overflow
-     - 49,913 (62.0% of the routing resource in use)
+     - 56,011 (62.6% of the routing resource in use)
+   * - equivalence of the placed netlist with the RTL
+     - proved (``scan_en`` at 0)
+
+After placement every clock path meets its setup with room; the worst lie in
+the scorer's products and costs and in the literal input. At global route
+the longer wires around the congestion show these paths:
+
+.. list-table:: Worst setup paths at global route in r12
+   :header-rows: 1
+
+   * - start
+     - end
+     - logic cells
+     - slack
+   * - ``u_buffer.buf_bank0.u_macro/dout0`` (falling edge)
+     - ``u_packer.u_lookup.code_table1.u_macro/addr0``
+     - 7
+     - -0.95 ns
+   * - ``u_engine.u_builder.read_data[1]``
+     - ``u_engine.u_expander.length_count[4][8]``
+     - 23
+     - -0.74 ns
+   * - ``u_engine.bank``
+     - ``u_engine.u_hist.seen0``
+     - 13
+     - -0.72 ns
+
+The first is the packer path: ``buf_bank0`` in the north-west corner drives
+the address of ``code_table1`` in the east column across the macro field in
+half a cycle, and about 3.4 ns of it is buffered wire. It rests on the
+macro's typical-only Liberty and is an estimate.
 
 The layout picture is ``build/henc/henc_place.png`` and the congestion map
-``build/henc/congestion.png``, both of r06.
+``build/henc/congestion.png``, both of r12.

@@ -9,3 +9,6 @@ r05b,ece7920,builder and packer regions,global route,-1.12,-47.29,0.27,46676,not
 r05c,ece7920,packer north and engine south,global route,-1.05,-90.75,0.31,73843,not run,2587960,"chains fixed; placed WNS +0.29"
 r06,0d22f88,channels and gaps from r05b counts,global route,-0.80,-11.87,0.35,49913,not run,2501205,"41838 cells; placed WNS +0.23, TNS 0"
 r08,0d22f88,r06,early sign-off (partial),,,,,,,"lock, placement, constrained, sdc and exceptions pass with a draft configuration"
+r10,31cd64e,channels and gaps from r06 counts,global route,-0.90,-28.25,0.27,61830,not run,2499816,"placed WNS +0.29; middle row crossings 564"
+r11,31cd64e,r06 gaps and r05 channels,global route,-0.77,-12.41,0.27,68691,not run,2500067,"placed WNS -0.11"
+r12,31cd64e,r06 settings,global route,-0.95,-17.77,0.27,56011,not run,2497004,"placed WNS +0.31, TNS 0; equivalence proved; current layout"
