@@ -36,3 +36,7 @@ driver for ``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``scan_en`` and
 
 An early run judges no slack, no legal placement beyond the taps, and no
 clock latency, so these passes say nothing of the routed design.
+
+The same entries now stand in ``signoff/henc.toml``. ``make early`` on the
+DEF of r12 with that configuration gave the same five passes (lock,
+placement, constrained, sdc, exceptions) and SIGNOFF PARTIAL.
