@@ -158,22 +158,32 @@ def main():
 
     # Orient each macro from its used pins
     # Vertically the edge with more used pins faces the channel to the south.
-    # Sideways the heavier side faces the margins and the centre gap, so that
-    # the gaps beside the centre take only the light sides.
+    # Sideways a row either alternates, so that the heavier sides face the
+    # margins and the centre gap and the gaps beside the centre take only
+    # light sides, or turns every heavier side towards the centre of the die.
     placements = []
+    facing = {}
     for name, (row, column) in sorted(slots.items(), key=lambda item: (item[1][0], item[1][1])):
         used = instances[name]["used"]
         count = {"south": 0, "north": 0, "west": 0, "east": 0}
         for pin in used:
             if pin in pin_map:
                 count[edge_of(pin_map[pin], macro_width, macro_height)] += 1
-        want_side = "west" if column in (0, 2) else "east"
+        rule = settings["orientation"][row]
+        if rule == "alternate":
+            want_side = "west" if column in (0, 2) else "east"
+        elif rule == "centre":
+            want_side = "east" if column in (0, 1) else "west"
+        else:
+            sys.exit(f"floorplan: unknown orientation rule {rule}")
         choices = []
         for orient, flip in FLIP.items():
             placed = {flip[edge]: n for edge, n in count.items()}
             score = (placed["south"] - placed["north"], placed[want_side] - placed[{"west": "east", "east": "west"}[want_side]])
             choices.append((score, orient == "R0", orient))
         orient = max(choices)[2]
+        placed = {FLIP[orient][edge]: n for edge, n in count.items()}
+        facing[(row, column)] = "west" if placed["west"] > placed["east"] else "east"
         placements.append({
             "instance": name, "row": row, "column": column + 1, "orient": orient,
             "x": round(column_x[column], 3), "y": row_bottom[row],
@@ -187,11 +197,16 @@ def main():
     blockages = []
     blockages.append({"kind": "empty", "reason": "north strip, no rows",
                       "box": [0, row_bottom["north"] + macro_height, width, height]})
-    # Route-only gaps beside the centre: soft, so that only repair buffers go there
-    for row in ("north", "middle"):
+    # Gaps that only light sides face serve as routes: soft, so that only
+    # repair buffers go there
+    for row in ("north", "middle", "south"):
         y1 = row_bottom[row]
         y2 = y1 + macro_height
-        for left in (0, 2):
+        for left in range(3):
+            if (row, left) not in facing or (row, left + 1) not in facing:
+                continue
+            if facing[(row, left)] == "east" or facing[(row, left + 1)] == "west":
+                continue
             x1 = column_x[left] + macro_width + halo
             x2 = column_x[left + 1] - halo
             blockages.append({"kind": "soft", "reason": f"gap {left + 1}-{left + 2} {row}", "box": [x1, y1, x2, y2]})
