@@ -1,0 +1,28 @@
+# Router steps of its own
+
+# Route in detail within a time budget, leaving what is not closed as markers
+proc route_in_detail {minutes args} {
+  detailed_route {*}$args -droute_time_limit [expr {$minutes * 60}]
+}
+
+# Count the markers on a routed design and write them out
+proc count_route_markers {report} {
+  detailed_route -check_only -output_drc $report
+}
+
+# Mend markers left on a routed design
+proc mend_route_markers {} {
+  finish_route
+}
+
+# Count opens and dead ends by metal alone
+proc count_wiring_faults {} {
+  check_wiring
+}
+
+# Repair timing, slew and load on extracted wires, routing each round again
+proc repair_on_extracted_wires {rounds setup_margin hold_margin rules minutes} {
+  repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules] \
+    -route_args [list -droute_time_limit [expr {$minutes * 60}]]
+}
