@@ -145,3 +145,5 @@ eqcheck: $(BUILD)/3_place.def
 # Early sign-off on the placed design
 early: $(BUILD)/3_place.def
 	signoff run signoff/henc.toml --early $(BUILD)/3_place.def
+
+include flow/backend.mk

@@ -1,0 +1,75 @@
+# Clock tree, routing, ECO, final views and sign-off
+
+FAST_LIBS := $(PDK_CELLS)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(MACRO_LIBS)
+ROUTE_MINUTES ?= 60
+export FAST_LIBS ROUTE_MINUTES
+
+BACKEND_SCRIPTS := flow/setup.tcl flow/corners.tcl flow/rc.tcl $(SDC_FILES)
+
+.PHONY: cts route eco finish gds route-picture signoff
+
+# Clock trees, then setup and hold repair
+CTS_INPUTS := $(BUILD)/3_place.def $(BACKEND_SCRIPTS) flow/cts.tcl flow/sram_clock.tcl flow/clock_report.tcl scripts/clock_tree_report.py
+$(eval $(call stage_stamp,cts,$(CTS_INPUTS),$(BUILD)))
+cts: $(BUILD)/5_cts.odb
+$(BUILD)/5_cts.odb: $(BUILD)/stamps/cts.sha
+	@mkdir -p $(LOGS)
+	IN_ODB=$(BUILD)/3_place.odb OUT_DIR=$(BUILD) \
+	$(PNR_RUN) flow/cts.tcl 2>&1 | tee $(LOGS)/5_cts.log; test $${PIPESTATUS[0]} -eq 0
+	$(LOG_CHECK) $(LOGS)/5_cts.log
+	IN_ODB=$@ ARRIVALS=$(BUILD)/5_cts_arrivals.tsv $(PNR_RUN) flow/clock_report.tcl 2>&1 | tee $(LOGS)/5_cts_clocks.log; test $${PIPESTATUS[0]} -eq 0
+	$(PYTHON) scripts/clock_tree_report.py $(BUILD)/5_cts_arrivals.tsv --clocks clk hclk | tee $(BUILD)/5_cts_clocks.txt; test $${PIPESTATUS[0]} -eq 0
+
+# Global route, antenna repair, detailed route and fill
+ROUTE_INPUTS := $(BUILD)/5_cts.odb $(BACKEND_SCRIPTS) $(PNR_STEPS) flow/route.tcl $(call as_text,$(ROUTE_MINUTES))
+$(eval $(call stage_stamp,route,$(ROUTE_INPUTS),$(BUILD)))
+route: $(BUILD)/6_route.odb
+$(BUILD)/6_route.odb: $(BUILD)/stamps/route.sha
+	@mkdir -p $(LOGS)
+	IN_ODB=$(BUILD)/5_cts.odb OUT_DIR=$(BUILD) \
+	$(PNR_RUN) flow/route.tcl 2>&1 | tee $(LOGS)/6_route.log; test $${PIPESTATUS[0]} -eq 0
+	$(LOG_CHECK) $(LOGS)/6_route.log
+
+# ECO on the routed database: markers, timing on extracted wires, antennas
+RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+ECO_MINUTES ?= 20
+export RC_RULES ECO_MINUTES
+ECO_INPUTS := $(BUILD)/6_route.odb $(BACKEND_SCRIPTS) $(PNR_STEPS) flow/eco.tcl $(call as_text,$(ECO_MINUTES))
+$(eval $(call stage_stamp,eco,$(ECO_INPUTS),$(BUILD)))
+eco: $(BUILD)/6_eco.odb
+$(BUILD)/6_eco.odb: $(BUILD)/stamps/eco.sha
+	@mkdir -p $(LOGS)
+	IN_ODB=$(BUILD)/6_route.odb OUT_DIR=$(BUILD) \
+	$(PNR_RUN) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco.log; test $${PIPESTATUS[0]} -eq 0
+	$(LOG_CHECK) $(LOGS)/6_eco.log
+
+# Final database, DEF, netlist and parasitics
+FINISH_INPUTS := $(BUILD)/6_eco.odb $(BACKEND_SCRIPTS) flow/finish.tcl
+$(eval $(call stage_stamp,finish,$(FINISH_INPUTS),$(BUILD)))
+finish: $(BUILD)/7_final.def
+$(BUILD)/7_final.def: $(BUILD)/stamps/finish.sha
+	@mkdir -p $(LOGS)
+	IN_ODB=$(BUILD)/6_eco.odb OUT_DIR=$(BUILD) \
+	$(PNR_RUN) flow/finish.tcl 2>&1 | tee $(LOGS)/7_final.log; test $${PIPESTATUS[0]} -eq 0
+	$(LOG_CHECK) $(LOGS)/7_final.log
+	IN_ODB=$(BUILD)/7_final.odb IN_SPEF=$(BUILD)/7_final.spef ARRIVALS=$(BUILD)/7_final_arrivals.tsv \
+	$(PNR_RUN) flow/clock_report.tcl 2>&1 | tee $(LOGS)/7_final_clocks.log; test $${PIPESTATUS[0]} -eq 0
+	$(PYTHON) scripts/clock_tree_report.py $(BUILD)/7_final_arrivals.tsv --clocks clk hclk | tee $(BUILD)/7_final_clocks.txt; test $${PIPESTATUS[0]} -eq 0
+
+# GDS with the cells' and SRAMs' own layouts
+CELL_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
+MACRO_GDS := $(KIT)/sram/gds/$(SRAM).gds
+gds: $(BUILD)/7_final.gds
+$(BUILD)/7_final.gds: $(BUILD)/7_final.def scripts/merge_gds.py
+	$(PYTHON) scripts/merge_gds.py --def $(BUILD)/7_final.def --tech $(PLATFORM_DIR)/sky130hd.lyt \
+	  --lef $(abspath $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)) --gds $(abspath $(CELL_GDS) $(MACRO_GDS)) --top $(TOP) --out $@
+
+# Picture of the routed layout
+route-picture: $(BUILD)/henc_route.png
+$(BUILD)/henc_route.png: $(BUILD)/7_final.def flow/picture.tcl
+	IN_DEF=$(BUILD)/7_final.def OUT_PNG=$@ $(PICTURE_RUN) flow/picture.tcl 2>&1 | tee $(LOGS)/route_picture.log; test $${PIPESTATUS[0]} -eq 0
+
+# Whole sign-off on the final layout
+SIGNOFF_JOBS ?= 4
+signoff: $(BUILD)/7_final.gds
+	signoff run signoff/henc.toml -j $(SIGNOFF_JOBS)

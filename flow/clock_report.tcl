@@ -1,0 +1,60 @@
+# Clock arrivals at every sink
+
+source flow/corners.tcl
+read_db $::env(IN_ODB)
+read_sdc $::env(FLOW_SDC)
+source flow/rc.tcl
+set_propagated_clock [all_clocks]
+if {[info exists ::env(IN_SPEF)]} {
+  read_spef -corner slow $::env(IN_SPEF)
+  read_spef -corner fast $::env(IN_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+# Find the SRAM clock pins and the clock gates
+set sram_pins [get_pins -of_objects [get_cells -filter "ref_name==sky130_sram_1kbyte_1rw1r_32x256_8" *] -filter "name=~clk*"]
+set gate_pins [get_pins -of_objects [get_cells -filter "ref_name=~sky130_fd_sc_hd__sdlclkp*" *] -filter "name==CLK"]
+puts "clock report: [llength $sram_pins] SRAM clock pins, [llength $gate_pins] clock gates"
+
+# Read the rising-edge arrival of a clock at one pin, midway between early and late
+proc arrival {clock corner pin} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return none
+  }
+  format %.4f [expr {($early + $late) / 2}]
+}
+
+# Write each clock's arrival at each sink and corner
+# Every register of a clock must have an arrival; an SRAM or a gate is listed
+# under the clock that reaches it.
+set out [open $::env(ARRIVALS) w]
+puts $out "clock\tcorner\tpin\tcell\tarrival_ns"
+foreach clock {clk hclk} {
+  set count 0
+  set listed {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    dict set listed [get_full_name $pin] 1
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    foreach corner {slow fast} {
+      puts $out "$clock\t$corner\t[get_full_name $pin]\t$cell\t[arrival $clock $corner $pin]"
+    }
+    incr count
+  }
+  foreach pin [concat $sram_pins $gate_pins] {
+    if {[dict exists $listed [get_full_name $pin]]} continue
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    foreach corner {slow fast} {
+      set time [arrival $clock $corner $pin]
+      if {$time ne "none"} {
+        puts $out "$clock\t$corner\t[get_full_name $pin]\t$cell\t$time"
+        if {$corner eq "slow"} { incr count }
+      }
+    }
+  }
+  puts "clock report: $clock has $count sinks"
+}
+close $out

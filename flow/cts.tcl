@@ -1,0 +1,79 @@
+# Clock tree
+
+source flow/corners.tcl
+read_db $::env(IN_ODB)
+read_sdc $::env(FLOW_SDC)
+source flow/rc.tcl
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source flow/sram_clock.tcl
+
+# Build the trees of clk and hclk
+# The tree builder clocks the SRAMs on a tree of their own, about 2 ns ahead
+# of the flops. The buffer and code-table reads are half-cycle paths that
+# need the flops' edge, so the SRAM clock pins are taken off before the tree
+# and hung on its leaf nets after it.
+set sram_pins [detach_sram_clocks]
+clock_tree_synthesis -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+attach_sram_clocks $sram_pins
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -setup -corner slow
+report_clock_skew -hold -corner fast
+
+# Read the constraints again behind the tree
+# The port delays follow the mean arrival at the registers, which exists only
+# once the tree is built.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair slew and load on the new nets
+repair_design
+detailed_placement
+
+# Repair setup at the slow corner and hold at the fast one
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement -verbose
+
+# Check the scan enable tree
+set scan_enable_nets 0
+set scan_enable_fanout 0
+set scan_enable_depth 0
+set pending [list [list [get_nets -of_objects [get_ports scan_en]] 1]]
+while {[llength $pending]} {
+  lassign [lindex $pending 0] net depth
+  set pending [lrange $pending 1 end]
+  incr scan_enable_nets
+  set scan_enable_depth [expr {max($scan_enable_depth, $depth)}]
+  set loads [get_pins -of_objects $net -filter "direction==input"]
+  set scan_enable_fanout [expr {max($scan_enable_fanout, [llength $loads])}]
+  foreach pin $loads {
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {__(buf|clkbuf|inv|clkinv|dlygate|dlymetal)} [get_property $cell ref_name]]} {
+      lappend pending [list [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]] [expr {$depth + 1}]]
+    }
+  }
+}
+puts "scan_en tree: $scan_enable_nets nets, $scan_enable_depth levels, largest fanout $scan_enable_fanout"
+
+# Report
+estimate_parasitics -placement
+report_design_area
+report_clock_skew -setup -corner slow
+report_clock_skew -hold -corner fast
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $::env(OUT_DIR)/5_cts_paths.txt
+report_checks -path_delay min -corner fast -group_path_count 20 -format full_clock_expanded > $::env(OUT_DIR)/5_cts_hold.txt
+
+# Save
+write_db $::env(OUT_DIR)/5_cts.odb
+write_sdc $::env(OUT_DIR)/5_cts.sdc
