@@ -20,7 +20,7 @@ with every flop counted at the area of its scan twin. The floorplan script
 measures both from the netlist, so the outline follows the design until the
 RTL is frozen.
 
-.. list-table:: Outline of run r12
+.. list-table:: Outline of run r13
    :header-rows: 1
 
    * - quantity
@@ -48,7 +48,7 @@ The macros are placed by ``flow/floorplan.tcl`` at the places that
 ``scripts/floorplan.py`` writes. The script finds each instance by the name
 of its slot (``buf_bank0`` and so on) and stops if a slot matches no instance,
 or two. The rows hang from the north edge: the north row's top edge lies
-about 8 um below the die edge (10.8 um in r12 once the top edge is snapped
+about 8 um below the die edge (10.8 um in r13 once the top edge is snapped
 0.8 um above a multiple of 6.9 um), then channel A, the middle row, channel B
 and the south row, whose bottom edge leaves channel S above the south edge.
 
@@ -66,15 +66,15 @@ and the south row, whose bottom edge leaves channel S above the south edge.
      - ``buf_bank2`` R0
      - ``buf_bank3`` MY
    * - middle
-     - ``hist_bank0`` R0
+     - ``hist_bank0`` MY
      - ``hist_bank1`` MY
      - ``code_table0`` R0
-     - ``code_table1`` MY
+     - ``code_table1`` R0
    * - south
-     - ``build_scratch`` R0
+     - ``build_scratch`` MY
      - open
      - open
-     - ``table_cache`` MY
+     - ``table_cache`` R0
 
 Each orientation is taken from the macro's LEF and the pins that the netlist
 uses. A pin counts as used when its net reaches another pin and no tie cell
@@ -86,9 +86,14 @@ supply ring stay vertical under the met5 straps.
   most address bits) than on its top edge, so no macro is flipped in X. The
   north row's tied-off port 1 edge faces the die edge.
 * Sideways, the side with more used pins (port 0 address, ``csb0`` and
-  ``web0``, on the LEF's west side) faces the margins and the centre gap:
-  columns 1 and 3 stay R0, columns 2 and 4 are MY. Gaps 1-2 and 3-4 then take
-  only the lighter sides (port 1 address bits 3 to 1 and ``csb1``).
+  ``web0``, on the LEF's west side) follows a rule for each row. The north
+  row alternates as the plan asks: the banks of columns 1 and 3 stay R0 and
+  those of columns 2 and 4 are MY, so the heavier sides face the margins and
+  the centre gap, and gaps 1-2 and 3-4 take only the banks' unused port 1
+  sides. In the middle and south rows every heavier side faces the centre of
+  the die (MY in columns 1 and 2, R0 in columns 3 and 4), so that the code
+  tables' lookup addresses and the south row's ports face the logic. r13
+  compares the two rules.
 
 ``flow/check_macros.tcl`` stops the floorplan stage on a macro that is not
 fixed, is turned otherwise, leaves the die, lies off the manufacturing grid
@@ -109,7 +114,7 @@ channel) or the middle row (for a gap), measured on a placed design by
 The free height and width are then shared out in proportion, since the
 outline is fixed. The counts in ``flow/floorplan.toml`` come from r05b.
 
-.. list-table:: Channels in r12
+.. list-table:: Channels in r13
    :header-rows: 1
 
    * - channel
@@ -117,68 +122,68 @@ outline is fixed. The counts in ``flow/floorplan.toml`` come from r05b.
      - cell rows
      - needed
      - given
-     - signals measured in r12
+     - signals measured in r13
      - tracks given
    * - A, north of the middle row
      - 214
      - 6
      - 164.8 um
      - 64.8 um
-     - 231
+     - 197
      - 93
    * - B, north of the south row
      - 252
      - 6
      - 191.2 um
      - 78.6 um
-     - 209
+     - 199
      - 113
    * - S, along the south edge
      - 92
      - 3
      - 72.0 um
      - 24.2 um
-     - 58
+     - 61
      - 35
 
-.. list-table:: Gaps in r12 (signals through the middle row)
+.. list-table:: Gaps in r13 (signals through the middle row)
    :header-rows: 1
 
    * - gap
      - signals (r05b)
      - needed
      - given
-     - signals measured in r12
+     - signals measured in r13
      - tracks given
    * - west margin
      - 169
      - 74.0 um
      - 55.0 um
-     - 150
+     - 144
      - 125
    * - 1-2
      - 128
      - 56.1 um
      - 41.7 um
-     - 91
+     - 108
      - 96
    * - 2-3
      - 222
      - 97.3 um
      - 72.3 um
-     - 180
+     - 159
      - 165
    * - 3-4
      - 240
      - 105.1 um
      - 78.2 um
-     - 240
+     - 357
      - 178
    * - east margin
      - 97
      - 42.5 um
      - 31.6 um
-     - 85
+     - 1
      - 72
 
 The outline leaves 178 um of height for the three channels and the north
@@ -186,10 +191,11 @@ strip, against about 430 um that the counts ask for, and 279 um of width for
 the gaps and margins against about 375 um. No gap or margin is made narrower
 than 16 um, so that its rows stay long enough for taps. The plan's first
 budget (channel A 50 um, B 40 um, S 25 um, gaps of 30 um) had no spare height
-either. The global route of r12 shows the shortfall: an overflow of 56,011,
-concentrated in channels A and B (see the congestion map below). Sharing the
-height out again from later counts (r10, r11) moved the overflow from one
-channel to the other and made it larger. The layout does not route
+either. The global route of r13 shows the shortfall: an overflow of 52,211,
+concentrated in channels A and B and in gap 3-4 beside the code tables (see
+the congestion map below). Sharing the height out again from later counts
+(r10, r11) moved the overflow from one channel to the other and made it
+larger. The layout does not route
 as it stands, and the remedies lie outside this page's settings: fewer
 signals between the rows, less logic, or more room than the locked outline
 and layers give.
@@ -201,12 +207,12 @@ Keep-outs and regions
   free for pin access.
 * The north strip has no rows. It is too low for taps, and it lies over the
   north row's tied-off edge.
-* Soft blockages cover gaps 1-2 and 3-4 beside the north and middle rows.
-  Logic stays out of these gaps, which serve as routes; the buffers of repair
-  may still go there.
+* A soft blockage covers each gap that only light macro sides face, which
+  leaves gaps 1-2 and 3-4 of the north row. Logic stays out of them, since
+  they serve as routes; the buffers of repair may still go there.
 * The builder and the packer have regions in the open south centre, filled
   from its west end (builder) and east end (packer), each sized for the
-  unit's cells at a density of 0.72. Other cells may share them. In r12 the
+  unit's cells at a density of 0.72. Other cells may share them. In r13 the
   builder's box is 537 to 1,170 um and the packer's 1,457 to 1,684 um, both
   from the south edge to the middle row.
 
@@ -223,7 +229,7 @@ Pins
    * - group
      - ports
      - edge
-     - span in r12
+     - span in r13
    * - literal input
      - ``clk``, ``rst_n``, ``lit_*``
      - west, facing channel A
@@ -280,7 +286,7 @@ the clock that reaches their clock pin through buffers and clock gates, then
 ordered in bands of 40 um, west to east and back, and cut into chains: eight
 of equal length on ``clk`` and one on ``hclk``. No chain mixes the clocks,
 and a chain that would end on a synchronizer's first stage ends one flop
-earlier. In r12 the ``clk`` chains hold 1,342 or 1,343 flops and the ``hclk``
+earlier. In r13 the ``clk`` chains hold 1,342 or 1,343 flops and the ``hclk``
 chain 51.
 
 Building and checking
@@ -321,7 +327,7 @@ chains, which it traces from each ``scan_in`` to its ``scan_out``.
 Results
 -------
 
-.. list-table:: Figures of r12 (ss_100C_1v60, 5% OCV, ideal clocks, RTL of commit 31cd64e)
+.. list-table:: Figures of r13 (ss_100C_1v60, 5% OCV, ideal clocks, RTL of commit 31cd64e)
    :header-rows: 1
 
    * - figure
@@ -329,21 +335,24 @@ Results
    * - cells after synthesis
      - 41,369 (10,788 registers)
    * - setup WNS, TNS after placement
-     - +0.31 ns, 0
+     - +0.20 ns, 0
    * - hold WNS after placement
      - +0.26 ns
    * - setup WNS, TNS at global route
-     - -0.95 ns, -17.77 ns
+     - -0.98 ns, -12.98 ns
    * - global route overflow
-     - 56,011 (62.6% of the routing resource in use)
+     - 52,211 (60.2% of the routing resource in use)
    * - equivalence of the placed netlist with the RTL
      - proved (``scan_en`` at 0)
+   * - early sign-off on the placed DEF
+     - lock, placement, constrained, sdc and exceptions pass
 
 After placement every clock path meets its setup with room; the worst lie in
-the scorer's products and costs and in the literal input. At global route
-the longer wires around the congestion show these paths:
+the scorer's products and costs (``u_engine.u_scorer.product0[3][0]`` to
+``cost[3][15]``, 18 logic cells, +0.20 ns). At global route the longer wires
+round the congestion show these paths:
 
-.. list-table:: Worst setup paths at global route in r12
+.. list-table:: Worst setup paths at global route in r13
    :header-rows: 1
 
    * - start
@@ -352,21 +361,21 @@ the longer wires around the congestion show these paths:
      - slack
    * - ``u_buffer.buf_bank0.u_macro/dout0`` (falling edge)
      - ``u_packer.u_lookup.code_table1.u_macro/addr0``
-     - 7
-     - -0.95 ns
-   * - ``u_engine.u_builder.read_data[1]``
-     - ``u_engine.u_expander.length_count[4][8]``
-     - 23
-     - -0.74 ns
-   * - ``u_engine.bank``
-     - ``u_engine.u_hist.seen0``
-     - 13
-     - -0.72 ns
+     - 5
+     - -0.98 ns
+   * - ``u_engine.phase[0]``
+     - ``u_engine.u_builder.build_scratch.u_macro``
+     - 31
+     - -0.68 ns
+   * - ``u_engine.data_index[0]``
+     - ``u_engine.u_expander.length_count[6][8]``
+     - 24
+     - -0.59 ns
 
 The first is the packer path: ``buf_bank0`` in the north-west corner drives
 the address of ``code_table1`` in the east column across the macro field in
-half a cycle, and about 3.4 ns of it is buffered wire. It rests on the
-macro's typical-only Liberty and is an estimate.
+half a cycle, and most of it is buffered wire. It rests on the macro's
+typical-only Liberty and is an estimate.
 
 The layout picture is ``build/henc/henc_place.png`` and the congestion map
-``build/henc/congestion.png``, both of r12.
+``build/henc/congestion.png``, both of r13.
