@@ -195,21 +195,10 @@ def main():
 
     # Scan chains: trace each from scan_in to scan_out through the nets
     drivers = {}
-    loads = {}
     for net, terms in nets.items():
         for comp, pin in terms:
-            key = (comp, pin)
-            if comp == "PIN":
-                if pin.startswith("scan_in"):
-                    drivers[net] = key
-                else:
-                    loads.setdefault(net, []).append(key)
-                continue
-            master = components.get(comp, {}).get("master", "")
-            if pin in ("Q", "X", "Y", "HI", "LO", "GCLK"):
-                drivers[net] = key
-            else:
-                loads.setdefault(net, []).append(key)
+            if comp == "PIN" and pin.startswith("scan_in") or comp != "PIN" and pin in ("Q", "X", "Y", "GCLK"):
+                drivers[net] = (comp, pin)
     net_of = {}
     for net, terms in nets.items():
         for comp, pin in terms:
