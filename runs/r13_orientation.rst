@@ -44,3 +44,10 @@ kept for its lower overflow and total negative slack.
 The floorplan check passed on r13, ``make eqcheck`` proved its placed netlist
 equal to the RTL with ``scan_en`` at 0, and ``make early`` gave the same five
 passes as on r12 (SIGNOFF PARTIAL).
+
+The overflow counts depend on the room that the global route reserves for
+pin access on met1: the flow reserves half of met1, as detailed routing of
+sky130hd needs, where the platform's own setting reserves a fifth. Routed
+again with a fifth on the placed design of r13, the overflow was 34,684
+(53.7% of the resource in use, met1 49%, met3 71%), so the shortfall in the
+channels stands with either setting.
