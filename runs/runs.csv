@@ -14,4 +14,4 @@ r11,31cd64e,r06 gaps and r05 channels,global route,-0.77,-12.41,0.27,68691,not r
 r12,31cd64e,r06 settings,global route,-0.95,-17.77,0.27,56011,not run,2497004,"placed WNS +0.31, TNS 0; equivalence proved"
 r13,31cd64e,heavier sides of middle and south rows to the centre,global route,-0.98,-12.98,0.27,52211,not run,2494755,"placed WNS +0.20, TNS 0; equivalence proved, early sign-off partial pass; current layout"
 r14,31cd64e,r13 with channels A and B capped at 40% cell density,placement (failed),,,,,,,"the legality check took the 4279 taps under the partial blockages as misplaced; cap dropped"
-r15,3aa124d,r13 settings from a clean clone,placement,-0.03,-0.04,0.26,,not run,,"make place from a fresh clone of the repository; 41203 cells"
+r15,3aa124d,r13 settings from a clean clone,placement,-0.03,-0.04,0.26,,not run,2491736,"make place from a fresh clone of the repository; 41203 cells"
