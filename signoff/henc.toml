@@ -1,9 +1,11 @@
 include = "signoff/henc.limits.toml"
 design = "design.json"
+patience = 3
 
 [files]
 synth = "build/henc/1_synth.v"
-def = "build/henc/3_place.def"
+def = "build/henc/7_final.def"
+gds = "build/henc/7_final.gds"
 
 [[mode]]
 name = "func"
@@ -136,3 +138,10 @@ scheme = "reset"
 from = ["u_control.u_bus_reset.stage2"]
 modes = ["func"]
 reason = "the synchronized bus reset is synchronized again into clk as a reset, so that it clears the core end of the handshake"
+
+# test mode takes the reset pins straight to the flip-flops
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers so that the tester controls the resets; the pins are held static while the chains shift"
