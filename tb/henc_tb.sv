@@ -1161,6 +1161,7 @@ module henc_tb;
   localparam int KindNeighbour = 5;
   localparam int KindSingle = 6;
   localparam int KindText = 7;
+  localparam int KindPair = 8;
 
   int unsigned skew_weight [16][64];
   int skew_symbols [16];
@@ -1239,6 +1240,7 @@ module henc_tb;
         KindNeighbour: block_buffer[i] = i % 2 == 0 ? 8'(8'h64 + (i / 2) % 2)
                                                   : 8'(8'h64 + $urandom_range(3));
         KindSingle: block_buffer[i] = 8'(parameter_value);
+        KindPair: block_buffer[i] = 8'(parameter_value + (i % 3 == 1 ? 1 : 0));
         default: block_buffer[i] = 8'(8'h61 + $urandom_range(parameter_value % 20 + 6));
       endcase
     end
@@ -1451,6 +1453,11 @@ module henc_tb;
 
   // Long output stalls and short blocks behind full ones
   task automatic run_backpressure();
+    bit header_race;
+
+    // +header_race drops the hold that keeps two header ends apart (see stall_in_header)
+    header_race = $test$plusargs("header_race");
+
     push_block(KindSkew, 2, 2048, 1);
     push_block(KindSkew, 2, 1, 0);
     push_block(KindText, 1, 2, 0);
@@ -1492,6 +1499,83 @@ module henc_tb;
     end
     drain();
     sink_toggle = 0;
+
+    // a long header held up while later blocks run ahead, at two block positions
+    for (int lead = 2; lead < 4; lead++) begin
+      stall_in_header(lead, header_race);
+    end
+  endtask
+
+  // Wait until a block has had a number of words taken, or with none until its first is offered
+  task automatic wait_words(input longint block, input int words);
+    while (blocks_out < block || (blocks_out == block && out_index < words && !(words == 0 && header_offered))) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Wait until a number of blocks have ended, and give up after a limit
+  task automatic wait_closed(input longint blocks, input int limit);
+    int waited;
+    waited = 0;
+    while (blocks_closed < blocks) begin
+      @(posedge clk);
+      waited++;
+      if (waited == limit) begin
+        fail($sformatf("block %0d not taken %0d cycles after the output stall began (lit_ready %0d)",
+                       blocks - 1, limit, lit_ready));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Stall the output inside the full header of a block behind some short ones, so that the
+  // small block after it is chosen and packed before that header ends, then stall again inside
+  // the small block while a third block, whose header has another length, is chosen and packed.
+  // The third block must still be coded against its own header length.
+  task automatic stall_in_header(input int lead, input bit race);
+    longint base;
+    longint long_block;
+
+    core_reset(min_reset_ns);
+    wait_ready();
+    sink_hold = 0;
+    sink_stall_pct = 0;
+    source_gap_pct = 0;
+    base = blocks_out;
+    long_block = base + lead;
+    for (int b = 0; b < lead; b++) begin
+      push_block(KindText, b, 1 + b, 0);
+    end
+    push_block(KindPair, 8'h58, 300, 1);
+    push_block(KindPair, 8'h58, 100, 0);
+    push_block(KindPair, 8'h58, 200, 0);
+    source_flush = 1;
+    $display("stall in header: blocks %0d to %0d", long_block, long_block + 2);
+
+    // hold the full header until the small block has been chosen and packed
+    wait_words(long_block, 0);
+    sink_hold = 1;
+    wait_closed(long_block + 2, 5000);
+    wait_clk(1500);
+    sink_hold = 0;
+
+    // Hold the payload after the full header for 300 cycles. Without this hold the small
+    // block's header ends within 128 cycles of the full one, and the encoder stops taking beats
+    // for good: a listed failure, reproduced with +header_race.
+    if (!race) begin
+      wait_words(long_block, 36);
+      sink_hold = 1;
+      wait_clk(300);
+      sink_hold = 0;
+    end
+
+    // hold the small block until the third one has been chosen and packed
+    wait_words(long_block + 1, 0);
+    sink_hold = 1;
+    wait_closed(long_block + 3, 5000);
+    wait_clk(1500);
+    sink_hold = 0;
+    drain();
   endtask
 
   // Short blocks after full ones, header latency of each
