@@ -21,7 +21,16 @@ echo "run_tests: regenerating the cases in $scratch"
 
 # Compare them with the committed cases
 echo "run_tests: comparing with tests/cases"
-if ! diff -rq -x README.rst "$scratch" "$root/tests/cases"; then
+# Compare only the generated stream files, since other checks keep their own inputs there
+failed=0
+for file in "$scratch"/*.hex "$root"/tests/cases/*.beats.hex "$root"/tests/cases/*.words.hex; do
+    name=$(basename "$file")
+    if ! cmp -s "$scratch/$name" "$root/tests/cases/$name"; then
+        echo "run_tests: $name differs or is missing"
+        failed=1
+    fi
+done
+if [ "$failed" -ne 0 ]; then
     echo "run_tests: FAIL tests/cases differs from model/make_cases.py; regenerate and commit the cases"
     exit 1
 fi
