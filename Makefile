@@ -147,3 +147,28 @@ early: $(BUILD)/3_place.def
 	signoff run signoff/henc.toml --early $(BUILD)/3_place.def
 
 include flow/backend.mk
+
+# Function checks
+SIGNOFF_CONFIG := signoff/henc.toml
+SIGNOFF_JOBS ?= 4
+
+.PHONY: model units bench signoff-function signoff-early ci
+model:
+	bash model/run_tests.sh
+
+units:
+	bash scripts/run_unit_engine.sh
+	bash tb/unit/run_stream_units.sh
+	bash tb/unit/run_henc_control_tb.sh
+
+bench:
+	bash scripts/run_bench.sh
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+
+signoff-early: $(BUILD)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+# Landing checks, in the order of their cost
+ci: model units signoff-function check eqcheck signoff-early
