@@ -7,7 +7,19 @@ proc route_in_detail {minutes args} {
 
 # Count the markers on a routed design and write them out
 proc count_route_markers {report} {
-  detailed_route -check_only -output_drc $report
+  set count [detailed_route -check_only -output_drc $report]
+  if {[string is integer -strict $count]} {
+    return $count
+  }
+  set count 0
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr count
+    }
+  }
+  close $handle
+  return $count
 }
 
 # Mend markers left on a routed design
