@@ -1,7 +1,7 @@
 # Clock tree, routing, ECO, final views and sign-off
 
 FAST_LIBS := $(PDK_CELLS)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(MACRO_LIBS)
-ROUTE_MINUTES ?= 60
+ROUTE_MINUTES ?= 30
 export FAST_LIBS ROUTE_MINUTES
 
 BACKEND_SCRIPTS := flow/setup.tcl flow/corners.tcl flow/rc.tcl $(SDC_FILES)
@@ -32,9 +32,10 @@ $(BUILD)/6_route.odb: $(BUILD)/stamps/route.sha
 
 # ECO on the routed database: markers, timing on extracted wires, antennas
 RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
-ECO_MINUTES ?= 20
-export RC_RULES ECO_MINUTES
-ECO_INPUTS := $(BUILD)/6_route.odb $(BACKEND_SCRIPTS) $(PNR_STEPS) flow/eco.tcl $(call as_text,$(ECO_MINUTES))
+ECO_MINUTES ?= 12
+ECO_MARKER_LIMIT ?= 2000
+export RC_RULES ECO_MINUTES ECO_MARKER_LIMIT
+ECO_INPUTS := $(BUILD)/6_route.odb $(BACKEND_SCRIPTS) $(PNR_STEPS) flow/eco.tcl $(call as_text,$(ECO_MINUTES) $(ECO_MARKER_LIMIT))
 $(eval $(call stage_stamp,eco,$(ECO_INPUTS),$(BUILD)))
 eco: $(BUILD)/6_eco.odb
 $(BUILD)/6_eco.odb: $(BUILD)/stamps/eco.sha
@@ -43,16 +44,17 @@ $(BUILD)/6_eco.odb: $(BUILD)/stamps/eco.sha
 	$(PNR_RUN) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco.log; test $${PIPESTATUS[0]} -eq 0
 	$(LOG_CHECK) $(LOGS)/6_eco.log
 
-# Final database, DEF, netlist and parasitics
-FINISH_INPUTS := $(BUILD)/6_eco.odb $(BACKEND_SCRIPTS) flow/finish.tcl
+# Final database, DEF, netlist and constraints
+FINISH_FROM ?= $(BUILD)/6_eco.odb
+FINISH_INPUTS := $(FINISH_FROM) $(BACKEND_SCRIPTS) flow/finish.tcl
 $(eval $(call stage_stamp,finish,$(FINISH_INPUTS),$(BUILD)))
 finish: $(BUILD)/7_final.def
 $(BUILD)/7_final.def: $(BUILD)/stamps/finish.sha
 	@mkdir -p $(LOGS)
-	IN_ODB=$(BUILD)/6_eco.odb OUT_DIR=$(BUILD) \
+	IN_ODB=$(FINISH_FROM) OUT_DIR=$(BUILD) \
 	$(PNR_RUN) flow/finish.tcl 2>&1 | tee $(LOGS)/7_final.log; test $${PIPESTATUS[0]} -eq 0
 	$(LOG_CHECK) $(LOGS)/7_final.log
-	IN_ODB=$(BUILD)/7_final.odb IN_SPEF=$(BUILD)/7_final.spef ARRIVALS=$(BUILD)/7_final_arrivals.tsv \
+	IN_ODB=$(BUILD)/7_final.odb ARRIVALS=$(BUILD)/7_final_arrivals.tsv \
 	$(PNR_RUN) flow/clock_report.tcl 2>&1 | tee $(LOGS)/7_final_clocks.log; test $${PIPESTATUS[0]} -eq 0
 	$(PYTHON) scripts/clock_tree_report.py $(BUILD)/7_final_arrivals.tsv --clocks clk hclk | tee $(BUILD)/7_final_clocks.txt; test $${PIPESTATUS[0]} -eq 0
 

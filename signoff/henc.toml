@@ -1,6 +1,6 @@
 include = "signoff/henc.limits.toml"
 design = "design.json"
-patience = 3
+patience = 2
 
 [files]
 synth = "build/henc/1_synth.v"

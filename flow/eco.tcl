@@ -1,0 +1,54 @@
+# Routed ECO
+
+source flow/corners.tcl
+source $::env(PNR_STEPS)
+read_db $::env(IN_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source flow/rc.tcl
+set_dont_use $::env(DONT_USE)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Count the markers that the routing left
+# Mending is meant for the last few. Over the limit the route itself has not
+# closed, and mending would only spend the time that the repair needs.
+remove_fillers
+set markers [count_route_markers $::env(OUT_DIR)/6_eco_drc_before.rpt]
+puts "markers before: $markers"
+set mend [expr {$markers <= $::env(ECO_MARKER_LIMIT)}]
+if {$mend} {
+  puts "markers after mending: [mend_route_markers]"
+} else {
+  puts "markers over $::env(ECO_MARKER_LIMIT): not mended"
+}
+
+# Repair timing, slew and load on extracted wires, routing each round again
+repair_on_extracted_wires 3 0.05 0.05 $::env(RC_RULES) $::env(ECO_MINUTES)
+
+# Repair antennas that the new wires broke
+if {[check_antennas] > 0} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+  detailed_placement
+  route_in_detail $::env(ECO_MINUTES) -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+}
+if {$mend} {
+  puts "markers after mending: [mend_route_markers]"
+}
+
+# Fill the empty sites again
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+add_global_connection -net VDD -pin_pattern {^VPWR$} -power
+add_global_connection -net VDD -pin_pattern {^VPB$}
+add_global_connection -net VSS -pin_pattern {^VGND$} -ground
+add_global_connection -net VSS -pin_pattern {^VNB$}
+global_connect
+check_placement
+
+# Check
+check_antennas -report_file $::env(OUT_DIR)/6_eco_antenna.rpt
+puts "wiring faults: [count_wiring_faults]"
+puts "markers: [count_route_markers $::env(OUT_DIR)/6_eco_drc.rpt]"
+
+# Save
+write_db $::env(OUT_DIR)/6_eco.odb
