@@ -15,3 +15,5 @@ r12,31cd64e,r06 settings,global route,-0.95,-17.77,0.27,56011,not run,2497004,"p
 r13,31cd64e,heavier sides of middle and south rows to the centre,global route,-0.98,-12.98,0.27,52211,not run,2494755,"placed WNS +0.20, TNS 0; equivalence proved, early sign-off partial pass; current layout"
 r14,31cd64e,r13 with channels A and B capped at 40% cell density,placement (failed),,,,,,,"the legality check took the 4279 taps under the partial blockages as misplaced; cap dropped"
 r15,3aa124d,r13 settings from a clean clone,placement,-0.03,-0.04,0.26,,not run,2491736,"make place from a fresh clone of the repository; 41203 cells"
+r40,31cd64e,r12,clock tree,0.86,0.00,0.10,,not run,2510353,"placement estimates, propagated clocks, slow and fast corners; clk skew 1.10 ns at slow; SRAM clock pins on the register tree's leaves; 495 hold buffers"
+r41,31cd64e,r12,detailed route (does not close),0.66,0.00,0.10,61308,89180,2510637,"router rested after 7 minutes; 447 antenna nets; global routes -0.46/-4.17 setup and -0.17 hold; timing on placement estimates since the extractor refuses the shorts; overflow is the congestion report's sum"

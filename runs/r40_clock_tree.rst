@@ -1,4 +1,4 @@
-r20 Clock trees on the r12 placement
+r40 Clock trees on the r12 placement
 ====================================
 
 The clock tree stage (``make cts``) was run on the placed design of r12
