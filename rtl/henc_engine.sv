@@ -91,8 +91,8 @@ module henc_engine #(
   logic        header_cs;
   logic [7:0]  header_addr;
   logic [31:0] header_rdata;
-  logic        clearing;
   logic        clear_start;
+  logic        clear_bank;
 
   logic        cache_p0_cs;
   logic        cache_p0_we;
@@ -490,7 +490,6 @@ module henc_engine #(
     .smp_count      (smp_count),
     .ready          (eng_ready),
     .next_bank_free (eng_next_bank_free),
-    .clearing       (clearing),
     .build_bank     (bank),
     .build_p0_cs    (hist_p0_cs),
     .build_p0_wmask (hist_p0_wmask),
@@ -510,7 +509,8 @@ module henc_engine #(
     .header_p1_cs   (header_cs),
     .header_p1_addr (header_addr),
     .header_rdata   (header_rdata),
-    .clear_start    (clear_start)
+    .clear_start    (clear_start),
+    .clear_bank     (clear_bank)
   );
 
   // Table cache
@@ -694,8 +694,8 @@ module henc_engine #(
     .read_cs       (header_cs),
     .read_addr     (header_addr),
     .read_data     (header_rdata),
-    .clearing      (clearing),
     .clear_start   (clear_start),
+    .clear_bank    (clear_bank),
     .hdr_valid     (hdr_valid),
     .hdr_data      (hdr_data),
     .hdr_bits      (hdr_bits),

@@ -33,8 +33,8 @@ module henc_header (
   output logic        read_cs,
   output logic [7:0]  read_addr,
   input  logic [31:0] read_data,
-  input  logic        clearing,
   output logic        clear_start,
+  output logic        clear_bank,
 
   output logic        hdr_valid,
   output logic [31:0] hdr_data,
@@ -213,7 +213,7 @@ module henc_header (
       queued <= 1'b0;
     end else if (choice_valid) begin
       queued <= 1'b1;
-    end else if ((state == IDLE) && !clearing && store_idle) begin
+    end else if ((state == IDLE) && store_idle) begin
       queued <= 1'b0;
     end
   end
@@ -424,6 +424,12 @@ module henc_header (
     end
   end
 
+  // Send the ended block's bank with the clear request, so that the clear does
+  // not depend on when the next header loads active_bank
+  always_ff @(posedge clk) begin
+    clear_bank <= active_bank;
+  end
+
   // Header sequence
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -433,7 +439,7 @@ module henc_header (
       clear_start <= 1'b0;
       case (state)
         IDLE: begin
-          if (queued && !clearing && store_idle) begin
+          if (queued && store_idle) begin
             state <= PREFIX;
           end
         end

@@ -15,7 +15,6 @@ module henc_hist (
   input  logic [10:0] smp_count,
   output logic        ready,
   output logic        next_bank_free,
-  output logic        clearing,
 
   // drained bank of the block being built
   input  logic        build_bank,
@@ -39,7 +38,8 @@ module henc_hist (
   input  logic        header_p1_cs,
   input  logic [7:0]  header_p1_addr,
   output logic [31:0] header_rdata,
-  input  logic        clear_start
+  input  logic        clear_start,
+  input  logic        clear_bank
 );
 
   // Block framing
@@ -78,31 +78,40 @@ module henc_hist (
   assign build_count = count_meta[build_bank];
   assign build_page  = page_meta[build_bank];
 
-  // Clear sequencer
-  logic       clear_active;
-  logic [1:0] clear_banks;
-  logic [6:0] clear_word;
-  logic       clear_done;
+  // Clear sequencer of each bank
+  // Give each bank its own clear, because a header can end while the other
+  // bank is still being cleared. A shared sequencer would move to the new bank
+  // and leave the old one busy and half cleared.
+  logic [1:0] clear_active;
+  logic [6:0] clear_word [2];
+  logic [1:0] clear_done;
 
-  assign clear_done = clear_active && (clear_word == 7'd127);
-  assign clearing   = clear_active;
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      clear_done[b] = clear_active[b] && (clear_word[b] == 7'd127);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      clear_active <= 1'b1;
-      clear_banks  <= 2'b11;
-      clear_word   <= 7'd0;
-      ready        <= 1'b0;
+      clear_active  <= 2'b11;
+      clear_word[0] <= 7'd0;
+      clear_word[1] <= 7'd0;
+      ready         <= 1'b0;
     end else begin
-      if (clear_done) begin
-        clear_active <= 1'b0;
-        ready        <= 1'b1;
-      end else if (clear_start) begin
-        clear_active <= 1'b1;
-        clear_banks  <= header_bank ? 2'b10 : 2'b01;
+      // Both banks clear together after reset
+      if (clear_done[0]) begin
+        ready <= 1'b1;
       end
-      if (clear_active) begin
-        clear_word <= clear_word + 7'd1;
+      for (int b = 0; b < 2; b++) begin
+        if (clear_start && (clear_bank == b[0])) begin
+          clear_active[b] <= 1'b1;
+        end else if (clear_done[b]) begin
+          clear_active[b] <= 1'b0;
+        end
+        if (clear_active[b]) begin
+          clear_word[b] <= clear_word[b] + 7'd1;
+        end
       end
     end
   end
@@ -115,7 +124,7 @@ module henc_hist (
       for (int b = 0; b < 2; b++) begin
         if (smp_valid && smp_first && (sample_bank == b[0])) begin
           busy[b] <= 1'b1;
-        end else if (clear_done && clear_banks[b]) begin
+        end else if (clear_done[b]) begin
           busy[b] <= 1'b0;
         end
       end
@@ -169,7 +178,7 @@ module henc_hist (
       seen_map[1] <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        if (clear_start && (header_bank == b[0])) begin
+        if (clear_start && (clear_bank == b[0])) begin
           seen_map[b] <= '0;
         end else if (smp_valid && (beat_bank == b[0])) begin
           seen_map[b] <= seen_map[b] | seen_set;
@@ -292,7 +301,7 @@ module henc_hist (
       logic use_build_read;
       logic use_header_read;
       use_sample      = add_valid && (add_bank == b[0]);
-      use_clear       = clear_active && clear_banks[b];
+      use_clear       = clear_active[b];
       use_build       = build_p0_cs && (build_bank == b[0]);
       use_read        = read_valid && !read_blocked && (read_bank == b[0]);
       use_build_read  = build_p1_cs && (build_bank == b[0]);
@@ -305,7 +314,7 @@ module henc_hist (
         bank_p0_addr[b]  = {1'b0, add_word};
         bank_p0_wdata[b] = add_result;
       end else if (use_clear) begin
-        bank_p0_addr[b]  = {1'b0, clear_word};
+        bank_p0_addr[b]  = {1'b0, clear_word[b]};
       end else if (use_build) begin
         bank_p0_wmask[b] = build_p0_wmask;
         bank_p0_addr[b]  = build_p0_addr;
