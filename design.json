@@ -71,7 +71,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=cases +seed=2",
-      "+test=backpressure +seed=3",
+      "+test=backpressure +seed=3 +header_race",
       "+test=short +seed=4",
       "+test=pages +seed=5",
       "+test=odd +seed=6",
