@@ -649,6 +649,65 @@ module henc_tb;
     end
   end
 
+  // ---------------------------------------------------------------------
+  // Port watch for the back-pressure scenarios
+  // ---------------------------------------------------------------------
+  // Counts at the ports alone, apart from the monitor, from the moment a scenario sets
+  // watch_on with nothing held in the encoder.
+  bit watch_on = 1'b0;
+  bit watch_dirty = 1'b0;
+  bit watch_at_start = 1'b1;
+  bit watch_offered = 1'b0;
+  int watch_beats = 0;
+  longint watch_end_cycle [$];
+  longint watch_header_cycle [$];
+  bit watch_clean [$];
+  longint watch_left = 0;
+
+  function automatic void watch_start(input bit after_reset);
+    watch_dirty = !after_reset;
+    watch_at_start = 1;
+    watch_offered = 0;
+    watch_beats = 0;
+    watch_end_cycle.delete();
+    watch_header_cycle.delete();
+    watch_clean.delete();
+    watch_left = 0;
+    watch_on = 1;
+  endfunction
+
+  always @(posedge clk) begin : port_watch
+    if (watch_on && rst_n) begin
+      // ending beats taken
+      if (lit_valid && lit_ready) begin
+        watch_beats++;
+        if (lit_end || watch_beats == 1024) begin
+          watch_end_cycle.push_back(cycle);
+          watch_beats = 0;
+        end
+      end
+
+      // first header words offered, and out_ready since the one before
+      if (out_valid && watch_at_start && !watch_offered) begin
+        watch_offered = 1;
+        watch_header_cycle.push_back(cycle);
+        watch_clean.push_back(!watch_dirty);
+        watch_dirty = !out_ready;
+      end else if (!out_ready) begin
+        watch_dirty = 1;
+      end
+
+      // words taken
+      if (out_valid && out_ready) begin
+        watch_at_start = out_last;
+        if (out_last) begin
+          watch_offered = 0;
+          watch_left++;
+        end
+      end
+    end
+  end
+
   always @(negedge rst_n) begin
     core_fall_time = $realtime;
   end
@@ -1504,6 +1563,11 @@ module henc_tb;
     for (int lead = 2; lead < 4; lead++) begin
       stall_in_header(lead, header_race);
     end
+
+    // short blocks behind a stalled full block, then stalls of 200 and 400 cycles in full runs
+    stall_behind_full();
+    stall_in_full_run(200, 0);
+    stall_in_full_run(400, 1);
   endtask
 
   // Wait until a block has had a number of words taken, or with none until its first is offered
@@ -1576,6 +1640,178 @@ module henc_tb;
     wait_clk(1500);
     sink_hold = 0;
     drain();
+  endtask
+
+  // Hold the output in the payload of a full block while six 64-beat blocks queue behind it.
+  // Each short block has two symbols of its own, so counts that leak into another block's
+  // histogram bank change that block's table or method.
+  task automatic stall_behind_full();
+    int blocks;
+    longint base;
+    longint decoded_before;
+    longint released;
+    int ended_in_stall;
+
+    sink_hold = 0;
+    sink_toggle = 0;
+    sink_stall_pct = 0;
+    source_gap_pct = 0;
+    base = blocks_out;
+    decoded_before = blocks_decoded;
+    watch_start(0);
+    push_block(KindSkew, 11, 2048, 0);
+    for (int b = 0; b < 6; b++) begin
+      push_block(KindPair, 8'h20 + 16 * b, 128, 0);
+    end
+    blocks = 7;
+    source_flush = 1;
+
+    // stall inside the full block's payload
+    wait_words(base, 60);
+    sink_hold = 1;
+    $display("backpressure: out_ready low from word %0d of full block %0d, 6 short blocks behind it",
+             out_index, base);
+    wait_clk(4000);
+    if (watch_left != 0) begin
+      fail($sformatf("full block %0d left while out_ready was low", base));
+    end
+    ended_in_stall = watch_end_cycle.size();
+    sink_hold = 0;
+    released = cycle;
+    drain();
+    watch_on = 0;
+    $display("backpressure: %0d blocks ended during the stall, the last left %0d cycles after it",
+             ended_in_stall, cycle - released);
+
+    // every block taken, decoded and sent
+    if (watch_end_cycle.size() != blocks) begin
+      fail($sformatf("short blocks behind a stall: %0d blocks ended at the input, expected %0d",
+                     watch_end_cycle.size(), blocks));
+    end
+    if (watch_left != blocks) begin
+      fail($sformatf("short blocks behind a stall: %0d blocks left, expected %0d", watch_left, blocks));
+    end
+    if (blocks_decoded - decoded_before != blocks) begin
+      fail($sformatf("short blocks behind a stall: %0d blocks decoded, expected %0d",
+                     blocks_decoded - decoded_before, blocks));
+    end
+  endtask
+
+  // Stall the output in the payload of one flat block of a sustained run of full blocks, then
+  // keep out_ready high. Every block whose previous header was followed by out_ready high must
+  // meet the header latency limit, so the schedule has to recover by the second block after
+  // the stall. A flat block fills the output queue in about 64 cycles, so the first block after
+  // a stall of 400 cycles starts its header past the limit, which a stall of 200 cycles does
+  // not reach.
+  task automatic stall_in_full_run(input int stall_cycles, input bit past_limit);
+    int blocks;
+    int stalled;
+    longint base;
+    longint decoded_before;
+    longint latency;
+    longint largest;
+    longint largest_block;
+    longint largest_bound;
+    longint largest_bound_block;
+    longint period;
+    int bound_after;
+    string note;
+
+    core_reset(min_reset_ns);
+    wait_ready();
+    sink_hold = 0;
+    sink_toggle = 0;
+    sink_stall_pct = 0;
+    source_gap_pct = 0;
+    base = blocks_out;
+    decoded_before = blocks_decoded;
+    blocks = 12;
+    stalled = 3;
+    watch_start(1);
+    for (int b = 0; b < blocks; b++) begin
+      push_block(b % 3 == 0 ? KindFlat : KindSkew, b, 2048, b == 0);
+    end
+    source_flush = 1;
+
+    // stall halfway through one block's packing
+    wait_words(base + stalled, 0);
+    wait_clk(500);
+    if (blocks_out != base + stalled || out_index == 0) begin
+      fail($sformatf("stall in a full run: block %0d not in its payload at the stall (%0d blocks out, word %0d)",
+                     base + stalled, blocks_out, out_index));
+    end
+    sink_hold = 1;
+    $display("backpressure: out_ready low for %0d cycles from word %0d of full block %0d", stall_cycles,
+             out_index, base + stalled);
+    wait_clk(stall_cycles);
+    sink_hold = 0;
+    drain();
+    watch_on = 0;
+
+    // every block taken, decoded and sent
+    if (watch_end_cycle.size() != blocks || watch_header_cycle.size() != blocks || watch_left != blocks) begin
+      fail($sformatf("stall in a full run: %0d blocks ended, %0d headers offered, %0d left, expected %0d",
+                     watch_end_cycle.size(), watch_header_cycle.size(), watch_left, blocks));
+      return;
+    end
+    if (blocks_decoded - decoded_before != blocks) begin
+      fail($sformatf("stall in a full run: %0d blocks decoded, expected %0d", blocks_decoded - decoded_before,
+                     blocks));
+    end
+
+    // header latency of every block that the limit covers
+    largest = -1;
+    largest_block = -1;
+    largest_bound = -1;
+    largest_bound_block = -1;
+    bound_after = 0;
+    for (int m = 0; m < blocks; m++) begin
+      latency = watch_header_cycle[m] - watch_end_cycle[m];
+      if (watch_clean[m] && latency > HeaderLimit) begin
+        fail($sformatf("stall in a full run: block %0d header latency %0d, limit %0d (ending beat cycle %0d, header cycle %0d)",
+                       base + m, latency, HeaderLimit, watch_end_cycle[m], watch_header_cycle[m]));
+      end
+      if (m > stalled) begin
+        note = watch_clean[m] ? "" : " (not bound, out_ready fell after the previous header)";
+        $display("backpressure: header latency after the stall, block %0d: %0d cycles%s", base + m,
+                 latency, note);
+        if (latency > largest) begin
+          largest = latency;
+          largest_block = base + m;
+        end
+        if (watch_clean[m]) begin
+          bound_after++;
+          if (latency > largest_bound) begin
+            largest_bound = latency;
+            largest_bound_block = base + m;
+          end
+        end
+      end
+    end
+    $display("backpressure: largest header latency after the %0d-cycle stall: %0d cycles (block %0d), %0d where the limit applies (block %0d)",
+             stall_cycles, largest, largest_block, largest_bound, largest_bound_block);
+    $display("FIGURE stall_%0d_header_latency %0d", stall_cycles, largest_bound);
+    if (bound_after < 6) begin
+      fail($sformatf("stall in a full run: header latency limit applied to %0d blocks after the stall, expected 6 or more",
+                     bound_after));
+    end
+
+    // A stall that does not push the next header past the limit leaves the pacing rule untried.
+    latency = watch_header_cycle[stalled + 1] - watch_end_cycle[stalled + 1];
+    if (past_limit && latency <= HeaderLimit) begin
+      fail($sformatf("stall in a full run: block %0d header latency %0d after a %0d-cycle stall, expected over %0d",
+                     base + stalled + 1, latency, stall_cycles, HeaderLimit));
+    end
+
+    // block period back at 1,024 cycles by the end
+    for (int m = stalled + 1; m < blocks; m++) begin
+      period = watch_end_cycle[m] - watch_end_cycle[m - 1];
+      $display("backpressure: block %0d ended %0d cycles after the one before", base + m, period);
+      if (m >= blocks - 3 && period > BlockLimit) begin
+        fail($sformatf("stall in a full run: block %0d ended %0d cycles after the one before, limit %0d",
+                       base + m, period, BlockLimit));
+      end
+    end
   endtask
 
   // Short blocks after full ones, header latency of each
