@@ -70,7 +70,8 @@ state of each covering test is kept in the README's table of open items.
      - high
      - A load starts only after the packer has finished the block two
        ahead.
-     - bench back-pressure run with short blocks behind full ones
+     - bench ``backpressure``: output held inside a full header while
+       short blocks are chosen and packed
    * - DR-08
      - A one-beat block after a full block could not get its header out
        within 1,000 cycles.
@@ -110,7 +111,9 @@ state of each covering test is kept in the README's table of open items.
      - high
      - A block's first beat is taken only when its bank has been drained
        and cleared by the block two ahead.
-     - bench back-pressure run with many short blocks
+     - bench ``backpressure``: random bursts of stall and the full-block
+       runs after a stall (the scenario with six short blocks behind a
+       stalled full block does not reach this case alone)
    * - R2-2
      - A one-beat block offered right after a full block was taken before
        the intake could see ``lit_end``, so its header came about 1,883
@@ -126,4 +129,5 @@ state of each covering test is kept in the README's table of open items.
      - high
      - The ending beat waits until 64 cycles after the previous block's
        first header word, which restores the schedule after a stall.
-     - bench back-pressure run, header latency after the stall
+     - bench ``backpressure``: twelve full blocks with a 200-cycle and a
+       400-cycle stall, header latency of every block afterwards

@@ -24,12 +24,12 @@ interface document.
      - 1,000
      - at most 727
      - top-level bench ``short``, seed 4
-   * - last literal to the first header word, first block after a 200-cycle
-       output stall
+   * - last literal to the first header word, after an output stall in a
+       run of full blocks, for every block whose previous header was
+       offered with ``out_ready`` high
      - 1,000
-     - 959
-     - a stall scenario run once on the full design; no committed run
-       repeats it yet, so this row is not yet backed by the testbench
+     - 939 after a 200-cycle stall, 959 after a 400-cycle stall
+     - top-level bench ``backpressure``, seed 3
    * - buffer read to output word (packer path)
      - 7
      - 5 to 7 (7 once, on a two-word flush)
@@ -50,7 +50,9 @@ The header latency rests on the block pacing at the intake. A block's ending
 beat is taken no sooner than 1,024 cycles after the previous one and 64
 cycles after the previous block's first header word. Without the second rule
 the latency would stay near 1,024 after any output stall, since the packer
-needs as long for a full block as the intake.
+needs as long for a full block as the intake. The first block after a
+400-cycle stall, whose previous header waited behind the stall, reached
+1,140, and the block periods then came back to 1,024 within four blocks.
 
 These are cycle counts from RTL simulation. That the paths close at 80 MHz is
 shown by the timing figures in the README, which rest on the SRAM's
