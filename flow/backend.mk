@@ -67,9 +67,10 @@ $(BUILD)/7_final.gds: $(BUILD)/7_final.def scripts/merge_gds.py
 	  --lef $(abspath $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)) --gds $(abspath $(CELL_GDS) $(MACRO_GDS)) --top $(TOP) --out $@
 
 # Picture of the routed layout
-route-picture: $(BUILD)/henc_route.png
-$(BUILD)/henc_route.png: $(BUILD)/7_final.def flow/picture.tcl
-	IN_DEF=$(BUILD)/7_final.def OUT_PNG=$@ $(PICTURE_RUN) flow/picture.tcl 2>&1 | tee $(LOGS)/route_picture.log; test $${PIPESTATUS[0]} -eq 0
+route-picture: doc/images/henc_route.png
+doc/images/henc_route.png: $(BUILD)/7_final.def flow/route_picture.tcl
+	@mkdir -p doc/images
+	IN_DEF=$(BUILD)/7_final.def OUT_PNG=$@ PICTURE_WIDTH=640 $(PICTURE_RUN) flow/route_picture.tcl 2>&1 | tee $(LOGS)/route_picture.log; test $${PIPESTATUS[0]} -eq 0
 
 # Whole sign-off on the final layout
 SIGNOFF_JOBS ?= 4

@@ -17,3 +17,5 @@ r14,31cd64e,r13 with channels A and B capped at 40% cell density,placement (fail
 r15,3aa124d,r13 settings from a clean clone,placement,-0.03,-0.04,0.26,,not run,2491736,"make place from a fresh clone of the repository; 41203 cells"
 r40,31cd64e,r12,clock tree,0.86,0.00,0.10,,not run,2510353,"placement estimates, propagated clocks, slow and fast corners; clk skew 1.10 ns at slow; SRAM clock pins on the register tree's leaves; 495 hold buffers"
 r41,31cd64e,r12,detailed route (does not close),0.66,0.00,0.10,61308,89180,2510637,"router rested after 7 minutes; 447 antenna nets; global routes -0.46/-4.17 setup and -0.17 hold; timing on placement estimates since the extractor refuses the shorts; overflow is the congestion report's sum"
+r42,31cd64e,r12,sign-off (FAIL),0.03,0.00,-0.18,61308,20852,2493260,"whole sign-off on the r41 layout; fails routing, antenna, drc, lvs, hold, clock slew and port skew, electrical, record; setup met at every corner; area is cells and macros at sign-off"
+r43,31cd64e,r13,clock tree (rejected),0.10,0.00,0.15,,not run,2514574,"slew aimed at 150 ps at ss, leaf clusters of 24, hold margin 0.15: register slew 293 ps unchanged, build_scratch clock pins 0.95 ns, 1049 hold buffers; not routed"
