@@ -157,18 +157,26 @@ def main():
         sys.exit("floorplan: the north row leaves the outline")
 
     # Orient each macro from its used pins
-    # Vertically the edge with more used pins faces the channel to the south.
-    # Sideways a row either alternates, so that the heavier sides face the
-    # margins and the centre gap and the gaps beside the centre take only
-    # light sides, or turns every heavier side towards the centre of the die.
+    # Vertically the edge with more used pins faces the channel that the
+    # slot's or the row's setting names, south unless given. Sideways a row either alternates, so
+    # that the heavier sides face the margins and the centre gap and the gaps
+    # beside the centre take only light sides, or turns every heavier side
+    # towards the centre of the die. The vertical choice wins where the two
+    # would need a turn of 180 degrees.
     placements = []
     facing = {}
+    vertical = settings.get("facing", {})
     for name, (row, column) in sorted(slots.items(), key=lambda item: (item[1][0], item[1][1])):
         used = instances[name]["used"]
         count = {"south": 0, "north": 0, "west": 0, "east": 0}
         for pin in used:
             if pin in pin_map:
                 count[edge_of(pin_map[pin], macro_width, macro_height)] += 1
+        short = settings["rows"][row][column]
+        heavy_edge = vertical.get(short, vertical.get(row, "south"))
+        if heavy_edge not in ("south", "north"):
+            sys.exit(f"floorplan: unknown facing {heavy_edge}")
+        light_edge = {"south": "north", "north": "south"}[heavy_edge]
         rule = settings["orientation"][row]
         if rule == "alternate":
             want_side = "west" if column in (0, 2) else "east"
@@ -179,7 +187,8 @@ def main():
         choices = []
         for orient, flip in FLIP.items():
             placed = {flip[edge]: n for edge, n in count.items()}
-            score = (placed["south"] - placed["north"], placed[want_side] - placed[{"west": "east", "east": "west"}[want_side]])
+            score = (placed[heavy_edge] - placed[light_edge],
+                     placed[want_side] - placed[{"west": "east", "east": "west"}[want_side]])
             choices.append((score, orient == "R0", orient))
         orient = max(choices)[2]
         placed = {FLIP[orient][edge]: n for edge, n in count.items()}
@@ -211,45 +220,69 @@ def main():
             x2 = column_x[left + 1] - halo
             blockages.append({"kind": "soft", "reason": f"gap {left + 1}-{left + 2} {row}", "box": [x1, y1, x2, y2]})
 
-    # Unit regions: the south centre filled from its ends, the rest of the south, and the north
+    # Unit regions
+    # The south centre is filled from its ends, and the strip between the two
+    # fills joins the regions that ask for the south. A channel's band may be
+    # cut to a span of columns (column 1 starts at the west edge, column 4
+    # ends at the east edge).
     centre = [column_x[0] + macro_width + halo, 0.0, column_x[3] - halo, row_bottom["middle"] - halo]
     middle_top = row_bottom["middle"] + macro_height + halo
+    channel_band = {"A": (middle_top, row_bottom["north"] - halo),
+                    "B": (row_bottom["south"] + macro_height + halo, row_bottom["middle"] - halo),
+                    "S": (0.0, row_bottom["south"] - halo)}
     reach = {"west": centre[0], "east": centre[2]}
     region_settings = settings.get("regions", {})
     regions = []
+    strip_takers = []
     for unit in region_settings.get("unit", []):
-        place = unit["place"]
+        places = unit.get("places", [unit.get("place")])
         area = sum(survey.get("units", {}).get(prefix, 0.0) for prefix in unit["prefixes"])
         for other in region_settings.get("unit", []):
             for claimed in other["prefixes"]:
                 if any(claimed.startswith(prefix + ".") for prefix in unit["prefixes"]):
                     area -= survey.get("units", {}).get(claimed, 0.0)
-        if place.startswith("south centre"):
-            span = area / region_settings["density"] / (centre[3] - centre[1])
-            if place.endswith("west"):
-                boxes = [[reach["west"], centre[1], reach["west"] + span, centre[3]]]
-                reach["west"] += span
+        boxes = []
+        for place in places:
+            words = str(place).split()
+            if place in ("south centre west", "south centre east"):
+                span = area / region_settings["density"] / (centre[3] - centre[1])
+                if place.endswith("west"):
+                    boxes.append([reach["west"], centre[1], reach["west"] + span, centre[3]])
+                    reach["west"] += span
+                else:
+                    boxes.append([reach["east"] - span, centre[1], reach["east"], centre[3]])
+                    reach["east"] -= span
+            elif place == "north":
+                boxes.append([0.0, middle_top, width, height])
+            elif place == "south":
+                boxes += [[0.0, 0.0, centre[0], centre[3]], [centre[2], 0.0, width, centre[3]]]
+                strip_takers.append(len(regions))
+            elif place == "south centre":
+                strip_takers.append(len(regions))
+            elif words[0] == "channel" and len(words) in (2, 4) and words[1] in channel_band:
+                first, last = (1, 4) if len(words) == 2 else map(int, words[3].split("-"))
+                x1 = 0.0 if first == 1 else column_x[first - 1]
+                x2 = width if last == 4 else column_x[last - 1] + macro_width
+                boxes.append([x1, channel_band[words[1]][0], x2, channel_band[words[1]][1]])
+            elif words[0] == "gap" and len(words) == 2 and words[1] in ("1-2", "2-3", "3-4"):
+                left = int(words[1][0]) - 1
+                boxes.append([column_x[left] + macro_width + halo, channel_band["B"][0],
+                              column_x[left + 1] - halo, channel_band["A"][1]])
             else:
-                boxes = [[reach["east"] - span, centre[1], reach["east"], centre[3]]]
-                reach["east"] -= span
-        elif place == "north":
-            boxes = [[0.0, middle_top, width, height]]
-        elif place == "south":
-            boxes = [[0.0, 0.0, centre[0], centre[3]], [centre[2], 0.0, width, centre[3]]]
-        else:
-            sys.exit(f"floorplan: unknown place {place}")
+                sys.exit(f"floorplan: unknown place {place}")
         regions.append({"name": unit["name"], "prefixes": unit["prefixes"], "type": region_settings["type"],
                         "boxes": [[round(v, 3) for v in box] for box in boxes], "area_um2": round(area, 1)})
-        print(f"floorplan: region {unit['name']} ({area:.0f} um2 of cells) in "
-              + ", ".join(f"({b[0]:.1f}, {b[1]:.1f})-({b[2]:.1f}, {b[3]:.1f})" for b in boxes))
     if reach["west"] > reach["east"]:
         sys.exit("floorplan: the regions of the south centre overlap")
-    # The strip that the builder and the packer leave between them joins the south
     if reach["east"] - reach["west"] > 1.0:
         strip = [round(v, 3) for v in (reach["west"], 0.0, reach["east"], centre[3])]
-        for region, unit in zip(regions, region_settings.get("unit", [])):
-            if unit["place"] == "south":
-                region["boxes"].append(strip)
+        for index in strip_takers:
+            regions[index]["boxes"].append(strip)
+    for region in regions:
+        if not region["boxes"]:
+            sys.exit(f"floorplan: region {region['name']} has no box")
+        print(f"floorplan: region {region['name']} ({region['area_um2']:.0f} um2 of cells) in "
+              + ", ".join(f"({b[0]:.1f}, {b[1]:.1f})-({b[2]:.1f}, {b[3]:.1f})" for b in region["boxes"]))
 
     # Pin sides
     bands = {"A": (row_bottom["middle"] + macro_height, row_bottom["north"]),
