@@ -37,7 +37,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 
 # Layout settings
 FLOORPLAN_SETTINGS ?= flow/floorplan.toml
-PLACE_DENSITY ?= 0.55
+PLACE_DENSITY ?= 0.70
 SCAN_CHAIN_CLOCKS := clk 8 hclk 1
 SCAN_FIRST_STAGES := *stage1*
 SCAN_BAND_UM := 40
