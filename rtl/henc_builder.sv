@@ -55,7 +55,7 @@ module henc_builder #(
   output logic [31:0] ct_wdata
 );
 
-  localparam int RUNS = 256 / PRESORT_WIDTH;
+  localparam int RUNS = (256 + PRESORT_WIDTH - 1) / PRESORT_WIDTH;
 
   logic [8:0] leaf_count;
 

@@ -8,7 +8,7 @@ module henc_merge #(
   input  logic        scan_en,
 
   input  logic        start,
-  input  logic [5:0]  run_length [256 / WIDTH],
+  input  logic [5:0]  run_length [(256 + WIDTH - 1) / WIDTH],
 
   input  logic        read_hold,
   output logic        read_cs,
@@ -21,8 +21,8 @@ module henc_merge #(
   input  logic        leaf_pop
 );
 
-  localparam int RUNS      = 256 / WIDTH;
-  localparam int RUN_WORDS = WIDTH / 2;
+  localparam int RUNS      = (256 + WIDTH - 1) / WIDTH;
+  localparam int RUN_BITS  = $clog2(RUNS);
   localparam int SLOTS     = 3;
 
   // Node signals in heap order, runs at RUNS to 2*RUNS-1
@@ -37,7 +37,7 @@ module henc_merge #(
   logic [1:0]  inflight [RUNS];
   logic        request  [RUNS];
   logic        grant_valid;
-  logic [$clog2(RUNS)-1:0] grant;
+  logic [RUN_BITS-1:0] grant;
 
   // Serve runs not yet read first, so that every run has a head early, then
   // runs that are nearly empty, then the rest
@@ -56,30 +56,56 @@ module henc_merge #(
     for (int r = RUNS - 1; r >= 0; r--) begin
       if (request[r]) begin
         grant_valid = 1'b1;
-        grant       = r[$clog2(RUNS)-1:0];
+        grant       = r[RUN_BITS-1:0];
       end
     end
     for (int r = RUNS - 1; r >= 0; r--) begin
       if (low[r]) begin
-        grant = r[$clog2(RUNS)-1:0];
+        grant = r[RUN_BITS-1:0];
       end
     end
     for (int r = RUNS - 1; r >= 0; r--) begin
       if (urgent[r]) begin
-        grant = r[$clog2(RUNS)-1:0];
+        grant = r[RUN_BITS-1:0];
       end
     end
   end
 
+  // Runs lie back to back from half-word r * WIDTH, so with an odd width
+  // every second run starts in a high half and its first word holds one leaf
+  logic [4:0] grant_fetched;
+  logic [4:0] grant_words;
+  logic       grant_odd;
+  logic       grant_high;
+  logic       grant_first;
+  logic       grant_last;
+
+  always_comb begin
+    grant_fetched = 5'd0;
+    grant_words   = 5'd0;
+    grant_odd     = 1'b0;
+    for (int r = 0; r < RUNS; r++) begin
+      if (grant == RUN_BITS'(r)) begin
+        grant_fetched = fetched[r];
+        grant_words   = words[r];
+        grant_odd     = run_length[r][0];
+      end
+    end
+  end
+
+  assign grant_high  = (WIDTH % 2 == 1) && grant[0];
+  assign grant_first = grant_high && (grant_fetched == 5'd0);
+  assign grant_last  = (grant_fetched + 5'd1 == grant_words) && (grant_odd ^ grant_high);
+
   assign read_cs   = grant_valid;
-  assign read_addr = 8'(grant * RUN_WORDS) + 8'(fetched[grant]);
+  assign read_addr = 8'((9'(grant) * 9'(WIDTH)) >> 1) + 8'(grant_fetched);
 
   // Track each read until its data is captured
   logic                    return1_valid;
-  logic [$clog2(RUNS)-1:0] return1_run;
+  logic [RUN_BITS-1:0]     return1_run;
   logic                    return1_single;
   logic                    return2_valid;
-  logic [$clog2(RUNS)-1:0] return2_run;
+  logic [RUN_BITS-1:0]     return2_run;
   logic                    return2_single;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -94,12 +120,13 @@ module henc_merge #(
 
   always_ff @(posedge clk) begin
     return1_run    <= grant;
-    return1_single <= (fetched[grant] + 5'd1 == words[grant]) && run_length[grant][0];
+    return1_single <= grant_first || grant_last;
     return2_run    <= return1_run;
     return2_single <= return1_single;
   end
 
   for (genvar r = 0; r < RUNS; r++) begin : g_run
+    localparam bit HIGH = ((r * WIDTH) % 2) == 1;
     logic        push;
     logic        pop;
     logic [2:0]  push_count;
@@ -113,6 +140,15 @@ module henc_merge #(
     assign pop        = node_pop[RUNS + r];
     assign push_count = push ? (return2_single ? 3'd1 : 3'd2) : 3'd0;
 
+    // Count the words of the run, one more where it starts in a high half
+    logic [4:0] run_words;
+
+    if (HIGH) begin : g_high
+      assign run_words = (run_length[r] == 6'd0) ? 5'd0 : 5'((run_length[r] + 6'd2) >> 1);
+    end else begin : g_low
+      assign run_words = 5'((run_length[r] + 6'd1) >> 1);
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         fetched[r]  <= 5'd0;
@@ -124,12 +160,12 @@ module henc_merge #(
         read_high   <= 1'b0;
       end else if (start) begin
         fetched[r]  <= 5'd0;
-        words[r]    <= 5'((run_length[r] + 6'd1) >> 1);
+        words[r]    <= run_words;
         count[r]    <= 3'd0;
         inflight[r] <= 2'd0;
         write_slot  <= 2'd0;
         read_slot   <= 2'd0;
-        read_high   <= 1'b0;
+        read_high   <= HIGH;
       end else begin
         if (grant_valid && (grant == r)) begin
           fetched[r] <= fetched[r] + 5'd1;

@@ -16,22 +16,24 @@ module henc_presort #(
   output logic [7:0]  write_addr,
   output logic [31:0] write_data,
 
-  output logic [5:0]  run_length [256 / WIDTH],
+  output logic [5:0]  run_length [(256 + WIDTH - 1) / WIDTH],
   output logic [8:0]  leaf_count,
   output logic        done
 );
 
-  localparam int RUNS       = 256 / WIDTH;
+  localparam int RUNS       = (256 + WIDTH - 1) / WIDTH;
+  localparam int LAST       = 256 - (RUNS - 1) * WIDTH;
+  localparam int ODD        = WIDTH % 2;
   localparam int PORTS      = WIDTH;
   localparam int LEVELS     = $clog2(PORTS);
   localparam int LAYERS     = LEVELS * (LEVELS + 1) / 2;
-  localparam int RUN_WORDS  = WIDTH / 2;
+  localparam int RUN_WORDS  = (WIDTH + 1) / 2;
   localparam int OFFSET     = $clog2(WIDTH);
   localparam int KEY_BITS   = 11 + OFFSET;
+  localparam int RUN_BITS   = $clog2(RUNS);
 
-  // Only a power of two fills the network and the runs exactly
-  if ((WIDTH != 8) && (WIDTH != 16) && (WIDTH != 32)) begin : g_width_check
-    $error("PRESORT_WIDTH must be 8, 16 or 32");
+  if ((WIDTH < 8) || (WIDTH > 32)) begin : g_width_check
+    $error("PRESORT_WIDTH must lie between 8 and 32");
   end
 
   // Layers of the odd-even merge network: merge size and compare distance
@@ -63,7 +65,9 @@ module henc_presort #(
     return 0;
   endfunction
 
-  // Port x meets port x + k when both lie in one merge of 2p ports
+  // Port x meets port x + k when both lie in one merge of 2p ports. A width
+  // below the next power of two drops every compare that reaches past the
+  // last port: the full network would see end keys there, which never move.
   function automatic bit compares(input int x, input int p, input int k);
     int first;
     first = k % p;
@@ -112,19 +116,80 @@ module henc_presort #(
   logic [1:0]                     in_leaves;
   logic                           run_full;
   logic [PORTS-1:0][KEY_BITS-1:0] network_in;
+  logic                           filling;
+  logic                           take;
+  logic [10:0]                    weight0;
+  logic [10:0]                    weight1;
+  logic [OFFSET-1:0]              offset0;
+  logic [OFFSET-1:0]              offset1;
+  logic [5:0]                     full_leaves;
+  logic [5:0]                     next_leaves;
 
-  assign run_full  = ({slot, 1'b0} == 6'(WIDTH - 2));
-  assign in_leaves = 2'(in_weight0 != 11'd0) + 2'(in_weight1 != 11'd0);
+  assign take      = in_valid || filling;
+  assign weight0   = filling ? 11'd0 : in_weight0;
+  assign weight1   = filling ? 11'd0 : in_weight1;
+  assign in_leaves = 2'(weight0 != 11'd0) + 2'(weight1 != 11'd0);
+
+  // Place each pair in the run by its symbol offset. An odd width leaves the
+  // second symbol of every other run's last pair over, and it opens the next
+  // run from a carry register.
+  if (ODD == 0) begin : g_even_offsets
+    assign run_full    = ({slot, 1'b0} == 6'(WIDTH - 2));
+    assign offset0     = {slot[OFFSET-2:0], 1'b0};
+    assign offset1     = {slot[OFFSET-2:0], 1'b1};
+    assign full_leaves = slot_leaves + 6'(in_leaves);
+    assign next_leaves = 6'd0;
+  end else begin : g_odd_offsets
+    logic straddle;
+
+    assign straddle    = !run[0] && (slot == 5'(WIDTH / 2));
+    assign run_full    = straddle || (run[0] && (slot == 5'(WIDTH / 2 - 1)));
+    assign offset0     = OFFSET'({slot, 1'b0}) + OFFSET'(run[0]);
+    assign offset1     = straddle ? '0 : offset0 + 1'b1;
+    assign full_leaves = straddle ? slot_leaves + 6'(weight0 != 11'd0) : slot_leaves + 6'(in_leaves);
+    assign next_leaves = straddle ? 6'(weight1 != 11'd0) : 6'd0;
+
+    // Fill the last port with the first symbol of the straddling pair, or
+    // with the carried symbol while the run ahead is launched
+    logic                tail_clk;
+    logic                carry_clk;
+    logic [KEY_BITS-1:0] tail;
+    logic [KEY_BITS-1:0] carry;
+
+    henc_clock_gate u_tail_gate (
+      .clk     (clk),
+      .enable  ((take && straddle) || (launch && !launch_run[0])),
+      .scan_en (scan_en),
+      .gclk    (tail_clk)
+    );
+
+    henc_clock_gate u_carry_gate (
+      .clk     (clk),
+      .enable  (take && straddle),
+      .scan_en (scan_en),
+      .gclk    (carry_clk)
+    );
+
+    always_ff @(posedge tail_clk) begin
+      tail <= straddle ? in_key0 : carry;
+    end
+
+    always_ff @(posedge carry_clk) begin
+      carry <= in_key1;
+    end
+
+    assign gather[WIDTH-1] = tail;
+  end
 
   // Give a symbol without weight the largest weight, which no leaf reaches,
   // so that it sorts behind the leaves of its run
   always_comb begin
-    in_key0 = {in_weight0, slot[OFFSET-2:0], 1'b0};
-    in_key1 = {in_weight1, slot[OFFSET-2:0], 1'b1};
-    if (in_weight0 == 11'd0) begin
+    in_key0 = {weight0, offset0};
+    in_key1 = {weight1, offset1};
+    if (weight0 == 11'd0) begin
       in_key0[KEY_BITS-1:OFFSET] = '1;
     end
-    if (in_weight1 == 11'd0) begin
+    if (weight1 == 11'd0) begin
       in_key1[KEY_BITS-1:OFFSET] = '1;
     end
   end
@@ -141,10 +206,10 @@ module henc_presort #(
         slot        <= 5'd0;
         slot_leaves <= 6'd0;
         run         <= 6'd0;
-      end else if (in_valid) begin
+      end else if (take) begin
         if (run_full) begin
           slot        <= 5'd0;
-          slot_leaves <= 6'd0;
+          slot_leaves <= next_leaves;
           run         <= run + 6'd1;
           launch      <= 1'b1;
         end else begin
@@ -156,9 +221,35 @@ module henc_presort #(
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid && run_full) begin
+    if (take && run_full) begin
       launch_run    <= run;
-      launch_leaves <= slot_leaves + 6'(in_leaves);
+      launch_leaves <= full_leaves;
+    end
+  end
+
+  // Fill a short last run with end keys at one pair a cycle, so that it
+  // leaves the network no sooner after the run ahead than a full run would,
+  // while that run's words are still being written
+  if (LAST == WIDTH) begin : g_no_fill
+    assign filling = 1'b0;
+  end else begin : g_fill
+    localparam int LAST_PAIRS = LAST / 2;
+    logic fill_begin;
+
+    if (LAST == 1) begin : g_carry_only
+      assign fill_begin = in_valid && (run == 6'(RUNS - 2)) && (slot == 5'(WIDTH / 2));
+    end else begin : g_pairs
+      assign fill_begin = in_valid && (run == 6'(RUNS - 1)) && (slot == 5'(LAST_PAIRS - 1));
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        filling <= 1'b0;
+      end else if (start || (filling && run_full)) begin
+        filling <= 1'b0;
+      end else if (fill_begin) begin
+        filling <= 1'b1;
+      end
     end
   end
 
@@ -168,7 +259,7 @@ module henc_presort #(
 
     henc_clock_gate u_gate (
       .clk     (clk),
-      .enable  (in_valid && (slot == 5'(p))),
+      .enable  (take && (slot == 5'(p))),
       .scan_en (scan_en),
       .gclk    (pair_clk)
     );
@@ -260,19 +351,95 @@ module henc_presort #(
     end
   end
 
-  // Write each sorted run, two leaves a word, from the last stage
+  // Stored entries of the last stage: weight and offset in the run
+  logic [PORTS-1:0][KEY_BITS-1:0] last_stage;
+  logic [15:0]                    entry [WIDTH];
+
+  assign last_stage = g_layer[LAYERS-1].q;
+
+  always_comb begin
+    for (int i = 0; i < PORTS; i++) begin
+      entry[i] = {last_stage[i][KEY_BITS-1:OFFSET], 5'(last_stage[i][OFFSET-1:0])};
+    end
+  end
+
+  // Runs lie back to back, run r from half-word r * WIDTH, two leaves a word.
+  // With an odd width every second run begins in a high half, and its first
+  // word also takes the last leaf of the full run ahead, which waits in a
+  // hold register: a run of all leaves then needs no more words than the
+  // cycles before the next run arrives.
+  logic [15:0] run_low  [RUN_WORDS];
+  logic [15:0] run_high [RUN_WORDS];
+  logic [5:0]  new_words;
+  logic [5:0]  write_run;
+
+  if (ODD == 0) begin : g_even_words
+    assign new_words = (tag_leaves[DEPTH-1] + 6'd1) >> 1;
+
+    for (genvar i = 0; i < RUN_WORDS; i++) begin : g_word
+      assign run_low[i]  = entry[2*i];
+      assign run_high[i] = entry[2*i+1];
+    end
+  end else begin : g_odd_words
+    logic [15:0] hold;
+    logic        hold_valid;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        hold_valid <= 1'b0;
+      end else if (tag_valid[DEPTH-1] && !tag_run[DEPTH-1][0]) begin
+        hold_valid <= (tag_leaves[DEPTH-1] == 6'(WIDTH));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (tag_valid[DEPTH-1] && !tag_run[DEPTH-1][0]) begin
+        hold <= entry[WIDTH-1];
+      end
+    end
+
+    always_comb begin
+      if (!tag_run[DEPTH-1][0]) begin
+        new_words = (tag_leaves[DEPTH-1] == 6'(WIDTH)) ? 6'(WIDTH / 2) : (tag_leaves[DEPTH-1] + 6'd1) >> 1;
+      end else if ((tag_leaves[DEPTH-1] == 6'd0) && !hold_valid) begin
+        new_words = 6'd0;
+      end else begin
+        new_words = (tag_leaves[DEPTH-1] + 6'd2) >> 1;
+      end
+    end
+
+    // Select the word by where the run starts: a run that starts low never
+    // writes its last word, whose leaf waits in the hold register
+    for (genvar i = 0; i < RUN_WORDS; i++) begin : g_word
+      logic [15:0] aligned_high;
+      logic [15:0] shifted_low;
+
+      if (2 * i + 1 < WIDTH) begin : g_pair
+        assign aligned_high = entry[2*i+1];
+      end else begin : g_held
+        assign aligned_high = 16'd0;
+      end
+
+      if (i == 0) begin : g_first
+        assign shifted_low = hold;
+      end else begin : g_next
+        assign shifted_low = entry[2*i-1];
+      end
+
+      assign run_low[i]  = write_run[0] ? shifted_low : entry[2*i];
+      assign run_high[i] = write_run[0] ? entry[2*i] : aligned_high;
+    end
+  end
+
+  // Write each sorted run from the last stage
   logic [5:0]  out_run;
   logic [5:0]  out_words;
   logic [5:0]  out_word;
   logic        out_active;
   logic        out_last_run;
-  logic [5:0]  write_run;
   logic [5:0]  write_word;
   logic [15:0] out_low;
   logic [15:0] out_high;
-  logic [5:0]  new_words;
-
-  assign new_words = (tag_leaves[DEPTH-1] + 6'd1) >> 1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -305,7 +472,11 @@ module henc_presort #(
       out_words    <= new_words;
       out_word     <= 6'd1;
       out_last_run <= (tag_run[DEPTH-1] == 6'(RUNS - 1));
-      run_length[tag_run[DEPTH-1][$clog2(RUNS)-1:0]] <= tag_leaves[DEPTH-1];
+      for (int r = 0; r < RUNS; r++) begin
+        if (tag_run[DEPTH-1][RUN_BITS-1:0] == RUN_BITS'(r)) begin
+          run_length[r] <= tag_leaves[DEPTH-1];
+        end
+      end
     end else if (out_active) begin
       out_word <= out_word + 6'd1;
     end
@@ -317,16 +488,16 @@ module henc_presort #(
   always_comb begin
     out_low  = 16'd0;
     out_high = 16'd0;
-    for (int i = 0; i < PORTS / 2; i++) begin
+    for (int i = 0; i < RUN_WORDS; i++) begin
       if (write_word == 6'(i)) begin
-        out_low  = {g_layer[LAYERS-1].q[2*i][KEY_BITS-1:OFFSET], 5'(g_layer[LAYERS-1].q[2*i][OFFSET-1:0])};
-        out_high = {g_layer[LAYERS-1].q[2*i+1][KEY_BITS-1:OFFSET], 5'(g_layer[LAYERS-1].q[2*i+1][OFFSET-1:0])};
+        out_low  = run_low[i];
+        out_high = run_high[i];
       end
     end
   end
 
   assign write_cs   = (tag_valid[DEPTH-1] && (new_words != 6'd0)) || out_active;
-  assign write_addr = 8'(write_run * RUN_WORDS) + 8'(write_word);
+  assign write_addr = 8'((9'(write_run) * 9'(WIDTH)) >> 1) + 8'(write_word);
   assign write_data = {out_high, out_low};
 
 endmodule
