@@ -68,6 +68,45 @@ def synthetic_beats(seed):
     return beats, modes
 
 
+def span_beats(seed):
+    rng = random.Random(seed)
+    beats = []
+    modes = []
+
+    # Both bytes of a beat carry the symbol, so that the sampled count sets
+    # the weight
+    def add(weights, page=False):
+        literals = []
+        for symbol, weight in weights.items():
+            literals += [symbol, symbol] * weight
+        pairs = [literals[k:k + 2] for k in range(0, len(literals), 2)]
+        rng.shuffle(pairs)
+        beats.extend(literal_block([x for pair in pairs for x in pair], page))
+        modes.append(7)
+
+    # Alternate full and empty spans of every presort width, so that a full
+    # run meets an empty one on both sides at each width
+    for width in range(8, 33):
+        for phase in (0, 1):
+            present = [s for s in range(256) if (s // width) % 2 == phase]
+            add({s: rng.randint(1, 7) for s in present}, page=(phase == 0))
+
+    # Spans of random length, and the symbols of a short last run alone
+    for _ in range(6):
+        weights = {}
+        s = rng.randrange(8)
+        while s < 256:
+            span = rng.randint(1, 40)
+            if rng.random() < 0.5:
+                for t in range(s, min(s + span, 256)):
+                    weights[t] = rng.randint(1, 4)
+            s += span
+        add(weights or {0: 1})
+    for last in ([255], [254, 255], [255, 0], list(range(240, 256)), list(range(250, 256))):
+        add({s: rng.randint(1, 9) for s in last})
+    return beats, modes
+
+
 def case_beats(path):
     beats = model.read_beats(path)
     name = os.path.basename(path).split(".")[0]
@@ -123,7 +162,7 @@ def header_bits(result):
     return bits
 
 
-def check(stimulus_beats, modes, result_path):
+def check(stimulus_beats, modes, result_path, choice_limit=None):
     encoder = model.Encoder()
     blocks = model.frame_blocks(stimulus_beats)
     expected = [encoder.encode_block(block, modes[n]) for n, block in enumerate(blocks)]
@@ -175,6 +214,8 @@ def check(stimulus_beats, modes, result_path):
             problems.append(f"half {half}")
         if table != n % 2:
             problems.append(f"table {table}")
+        if choice_limit is not None and cycle > choice_limit:
+            problems.append(f"choice after {cycle} cycles, limit {choice_limit}")
 
         # New table codes in the first half
         words = tables.get(n, {})
@@ -224,12 +265,16 @@ def main():
     parser.add_argument("command", choices=["stimulus", "check"])
     parser.add_argument("--case", help="a beats file from tests/cases")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--spans", action="store_true", help="blocks of full and empty symbol spans")
+    parser.add_argument("--choice-limit", type=int, help="latest choice, in cycles from the load start")
     parser.add_argument("--stimulus", required=True)
     parser.add_argument("--result")
     args = parser.parse_args()
 
     if args.case:
         beats, modes = case_beats(args.case)
+    elif args.spans:
+        beats, modes = span_beats(args.seed)
     else:
         beats, modes = synthetic_beats(args.seed)
 
@@ -237,7 +282,7 @@ def main():
         blocks = write_stimulus(beats, modes, args.stimulus)
         print(f"engine_check: wrote {len(blocks)} blocks to {args.stimulus}")
         return 0
-    return check(beats, modes, args.result)
+    return check(beats, modes, args.result, args.choice_limit)
 
 
 if __name__ == "__main__":
