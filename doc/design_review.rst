@@ -131,3 +131,65 @@ state of each covering test is kept in the README's table of open items.
        first header word, which restores the schedule after a stall.
      - bench ``backpressure``: twelve full blocks with a 200-cycle and a
        400-cycle stall, header latency of every block afterwards
+   * - R3-1
+     - The table cache uses 70 pins on its port 0 edge and 34 on its port 1
+       edge. Turned R0 in the south row, the port 0 edge faced channel S,
+       24 um high with about 35 tracks, so the cache writes ran along the
+       die edge: 23 signals at the worst cut of channel S and 22 through
+       gap 3-4 of the south row in r30a.
+     - medium
+     - The table cache is placed MX. Port 0 faces channel B and the logic,
+       its address side still faces the centre, and only the port 1 read
+       data face channel S.
+     - r31i against r31g: overflow 40,915 against 31,415, routed WNS
+       -1.01 against -0.74 ns
+   * - R3-2
+     - The histogram banks, turned R0 or MY, face channel A with their
+       port 1 read data and channel B with their writes, so the histogram
+       logic settled in channel A beside the read data and its writes and
+       addresses crossed the middle row (137 signals through the west margin
+       and gap 1-2 in r13).
+     - medium
+     - Both banks are placed MX: the read data face channel B, towards the
+       builder and the header, and the writes and addresses face channel A
+       and the intake.
+     - r31h and r32e without the turn: overflow 39,163 and 36,089, routed
+       WNS -1.06 and -0.83 ns, against 31,415 and 35,267, -0.74 and
+       -0.59 ns with it (r31g, r32c)
+   * - R3-3
+     - The channel and gap widths came from placement counts of r05. In
+       r30a the west and east margins of the middle row carried 73 and 21
+       signals on 55 and 31 um, while gaps 2-3 and 3-4 carried 135 and 256.
+     - high
+     - Each width is set from the routed counts of ``make cuts`` (r30h).
+       The margins keep the least width of 16 um and gaps 1-2 and 3-4 take
+       83 and 106 um.
+     - r31j (r05 counts) against r31g: overflow 51,920 against 31,415
+   * - R3-4
+     - The north strip was planned at about 8 um (10.8 um after the snap)
+       for the tied-off port 1 edge. That edge still carries ``clk1``,
+       which the clock tree stage hangs on each bank's port 0 clock, so the
+       row cannot sit flush with the die edge.
+     - low
+     - The strip is cut to one step of the top-edge grid (3.9 um), enough
+       for the four ``clk1`` wires on met3, and the height goes to the
+       channels.
+     - floorplan check of r32b; detailed routing of the strip not yet run
+   * - R3-5
+     - Synthesis builds the four-way bank select of each read bit from one
+       gate for banks 1 and 2 and a second gate for banks 0 and 3. In the
+       plan's order (banks 0 to 3 from the west) bank 0's read data crossed
+       channel A to the second gate in the east half, so 44 to 63 read
+       signals crossed the centre cut of channel A (r31g, r31c) against 20
+       to 31 with the pairs side by side (r30j, r31b, r31f).
+     - medium
+     - The north row holds ``buf_bank1``, ``buf_bank2``, ``buf_bank0`` and
+       ``buf_bank3`` from the west, so each pair of the select sits side by
+       side and one 32-bit bus crosses the centre. ``make cuts`` shows the
+       select's read data at each cut, should synthesis pair the banks
+       otherwise.
+     - r32b against r32c on the RTL of c3a82a1: overflow 30,019 against
+       35,267, routed WNS -0.45 against -0.59 ns. On a working copy with
+       other builder RTL the plan's order routed better (r31g against
+       r31f), so the gain in total overflow is within the spread of
+       placement.

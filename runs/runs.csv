@@ -19,3 +19,28 @@ r40,31cd64e,r12,clock tree,0.86,0.00,0.10,,not run,2510353,"placement estimates,
 r41,31cd64e,r12,detailed route (does not close),0.66,0.00,0.10,61308,89180,2510637,"router rested after 7 minutes; 447 antenna nets; global routes -0.46/-4.17 setup and -0.17 hold; timing on placement estimates since the extractor refuses the shorts; overflow is the congestion report's sum"
 r42,31cd64e,r12,sign-off (FAIL),0.03,0.00,-0.18,61308,20852,2493260,"whole sign-off on the r41 layout; fails routing, antenna, drc, lvs, hold, clock slew and port skew, electrical, record; setup met at every corner; area is cells and macros at sign-off"
 r43,31cd64e,r13,clock tree (rejected),0.10,0.00,0.15,,not run,2514574,"slew aimed at 150 ps at ss, leaf clusters of 24, hold margin 0.15: register slew 293 ps unchanged, build_scratch clock pins 0.95 ns, 1049 hold buffers; not routed"
+r30a,3aa124d working copy,r13 settings,global route,-0.98,-15.94,0.26,54279,not run,2491736,"placed WNS -0.03; r13 settings; worst cuts read by unit"
+r30b,3aa124d working copy,r30a with banks 1 2 0 3,global route,-1.62,-79.68,0.26,62070,not run,2494234,"placed WNS +0.20; bank order alone"
+r30c,3aa124d working copy,regions for every unit,global route,-9.95,-2852.54,0.45,242034,not run,2504930,"placed WNS -6.85; engine boxed in the south; rejected"
+r30d,3aa124d working copy,scorer and cache boxed in the south,global route,-1.16,-51.17,0.27,103845,not run,2502154,"placed WNS +0.25; rejected"
+r30e,c3a82a1,banks 1 2 0 3 and table cache MX and north strip 3.9 um,global route,-1.09,-14.48,0.27,51232,not run,2495021,"placed WNS +0.29"
+r30f,c3a82a1,r30e with histogram banks MX,global route,-0.84,-9.30,0.27,51716,not run,2491929,"placed WNS +0.26"
+r30g,c3a82a1,r30f with scorer boxed in channel B east,global route,-3.69,-147.31,0.27,112687,not run,2506946,"placed WNS +0.23; rejected"
+r30h,c3a82a1,r30f at density 0.65,global route,-0.45,-2.11,0.31,48456,not run,2483015,"placed WNS +0.28; counts for the widths"
+r30i,c3a82a1,r30f at density 0.75,global route,-0.78,-14.18,0.30,45509,not run,2488916,"placed WNS +0.23"
+r30j,c3a82a1,r30h with widths from its routed counts,global route,-0.41,-3.22,0.36,32335,not run,2494500,"placed WNS +0.23"
+r31a,c3a82a1 working copy,r13 settings,global route,-2.30,-113.86,0.26,54044,not run,2494963,"placed WNS +0.31; uncommitted builder RTL; 41390 cells"
+r31b,c3a82a1 working copy,r30j settings,global route,-1.62,-55.47,0.38,41295,not run,2489144,"placed WNS +0.28; uncommitted builder RTL"
+r31c,c3a82a1 working copy,r31b with the plan bank order,global route,-1.12,-28.95,0.30,33589,not run,2492717,"placed WNS +0.25; uncommitted builder RTL"
+r31d,c3a82a1 working copy,histogram boxed in gap 1-2,placement (failed),,,,,,,"region 117% full (GPL-0301); rejected"
+r31e,c3a82a1 working copy,histogram boxed in gap 1-2 and channel B west,global route,-1.14,-71.81,0.34,75674,not run,2501912,"placed WNS +0.29; rejected"
+r31f,c3a82a1 working copy,r31b at density 0.70,global route,-0.78,-16.51,0.36,34517,not run,2489997,"placed WNS +0.22; uncommitted builder RTL"
+r31g,c3a82a1 working copy,r31f with the plan bank order,global route,-0.74,-4.26,0.37,31415,not run,2490335,"placed WNS +0.30; uncommitted builder RTL"
+r31h,c3a82a1 working copy,r31g with histogram banks MY,global route,-1.06,-32.60,0.46,39163,not run,2489303,"placed WNS +0.35; uncommitted builder RTL"
+r31i,c3a82a1 working copy,r31g with table cache R0,global route,-1.01,-13.73,0.30,40915,not run,2489751,"placed WNS +0.32; uncommitted builder RTL"
+r31j,c3a82a1 working copy,r31g with the r05 widths,global route,-1.48,-44.60,0.27,51920,not run,2489842,"placed WNS +0.27; uncommitted builder RTL"
+r32a,c3a82a1,r13 settings,global route,-1.30,-29.97,0.26,66419,not run,2493796,"placed WNS +0.24; before"
+r32b,c3a82a1,committed settings,global route,-0.45,-3.54,0.37,30019,not run,2491704,"placed WNS +0.31; floorplan check passed; current settings"
+r32c,c3a82a1,r32b with the plan bank order,global route,-0.59,-6.37,0.33,35267,not run,2490927,"placed WNS +0.26"
+r32d,c3a82a1,r32c at density 0.65,global route,-0.42,-4.30,0.36,39547,not run,2494601,"placed WNS +0.26"
+r32e,c3a82a1,r32c with histogram banks MY,global route,-0.83,-9.25,0.27,36089,not run,2490450,"placed WNS +0.26"
