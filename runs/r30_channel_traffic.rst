@@ -49,8 +49,9 @@ Trials
 
 Every trial ran floorplan, placement and global route with 4 threads on a
 fixed netlist. Three netlists were used, because the RTL changed during the
-work: a working copy after commit 3aa124d (41,193 cells), commit c3a82a1
-(41,462 cells, confirmed by synthesizing the committed RTL alone), and a
+work: commit 3aa124d (whose placement in r30a equals r15's from a clean
+clone), commit c3a82a1 (41,462 cells, confirmed by synthesizing the
+committed RTL alone), and a
 working copy of c3a82a1 with builder changes that were not committed
 (41,390 cells). Runs on one netlist with the same settings gave the same
 figures to the digit.
@@ -65,25 +66,25 @@ figures to the digit.
      - routed WNS, TNS (ns)
      - overflow
    * - r30a
-     - after 3aa124d
+     - 3aa124d
      - r13 settings
      - -0.03
      - -0.98, -15.94
      - 54,279
    * - r30b
-     - after 3aa124d
+     - 3aa124d
      - banks in the order 1, 2, 0, 3
      - +0.20
      - -1.62, -79.68
      - 62,070
    * - r30c
-     - after 3aa124d
+     - 3aa124d
      - regions for every unit, engine in the south
      - -6.85
      - -9.95, -2,852.54
      - 242,034
    * - r30d
-     - after 3aa124d
+     - 3aa124d
      - scorer and cache boxed in the south
      - +0.25
      - -1.16, -51.17

@@ -19,10 +19,10 @@ r40,31cd64e,r12,clock tree,0.86,0.00,0.10,,not run,2510353,"placement estimates,
 r41,31cd64e,r12,detailed route (does not close),0.66,0.00,0.10,61308,89180,2510637,"router rested after 7 minutes; 447 antenna nets; global routes -0.46/-4.17 setup and -0.17 hold; timing on placement estimates since the extractor refuses the shorts; overflow is the congestion report's sum"
 r42,31cd64e,r12,sign-off (FAIL),0.03,0.00,-0.18,61308,20852,2493260,"whole sign-off on the r41 layout; fails routing, antenna, drc, lvs, hold, clock slew and port skew, electrical, record; setup met at every corner; area is cells and macros at sign-off"
 r43,31cd64e,r13,clock tree (rejected),0.10,0.00,0.15,,not run,2514574,"slew aimed at 150 ps at ss, leaf clusters of 24, hold margin 0.15: register slew 293 ps unchanged, build_scratch clock pins 0.95 ns, 1049 hold buffers; not routed"
-r30a,3aa124d working copy,r13 settings,global route,-0.98,-15.94,0.26,54279,not run,2491736,"placed WNS -0.03; r13 settings; worst cuts read by unit"
-r30b,3aa124d working copy,r30a with banks 1 2 0 3,global route,-1.62,-79.68,0.26,62070,not run,2494234,"placed WNS +0.20; bank order alone"
-r30c,3aa124d working copy,regions for every unit,global route,-9.95,-2852.54,0.45,242034,not run,2504930,"placed WNS -6.85; engine boxed in the south; rejected"
-r30d,3aa124d working copy,scorer and cache boxed in the south,global route,-1.16,-51.17,0.27,103845,not run,2502154,"placed WNS +0.25; rejected"
+r30a,3aa124d,r13 settings,global route,-0.98,-15.94,0.26,54279,not run,2491736,"placed WNS -0.03; r13 settings; worst cuts read by unit"
+r30b,3aa124d,r30a with banks 1 2 0 3,global route,-1.62,-79.68,0.26,62070,not run,2494234,"placed WNS +0.20; bank order alone"
+r30c,3aa124d,regions for every unit,global route,-9.95,-2852.54,0.45,242034,not run,2504930,"placed WNS -6.85; engine boxed in the south; rejected"
+r30d,3aa124d,scorer and cache boxed in the south,global route,-1.16,-51.17,0.27,103845,not run,2502154,"placed WNS +0.25; rejected"
 r30e,c3a82a1,banks 1 2 0 3 and table cache MX and north strip 3.9 um,global route,-1.09,-14.48,0.27,51232,not run,2495021,"placed WNS +0.29"
 r30f,c3a82a1,r30e with histogram banks MX,global route,-0.84,-9.30,0.27,51716,not run,2491929,"placed WNS +0.26"
 r30g,c3a82a1,r30f with scorer boxed in channel B east,global route,-3.69,-147.31,0.27,112687,not run,2506946,"placed WNS +0.23; rejected"
