@@ -20,17 +20,17 @@ with every flop counted at the area of its scan twin. The floorplan script
 measures both from the netlist, so the outline follows the design until the
 RTL is frozen.
 
-.. list-table:: Outline of run r13
+.. list-table:: Outline of run r32b (RTL of commit c3a82a1)
    :header-rows: 1
 
    * - quantity
      - value
    * - standard cells after the scan swap
-     - 497,757 um2
+     - 497,797 um2
    * - macros (10 x 479.78 x 397.5 um)
      - 1,907,126 um2
    * - outline area
-     - 1,907,126 + 497,757 / 0.45 = 3,013,253 um2
+     - 1,907,126 + 497,797 / 0.45 = 3,013,342 um2
    * - height, on the 2.72 um row grid
      - 1,370.88 um
    * - width, on the 0.46 um site grid
@@ -47,10 +47,11 @@ Macros
 The macros are placed by ``flow/floorplan.tcl`` at the places that
 ``scripts/floorplan.py`` writes. The script finds each instance by the name
 of its slot (``buf_bank0`` and so on) and stops if a slot matches no instance,
-or two. The rows hang from the north edge: the north row's top edge lies
-about 8 um below the die edge (10.8 um in r13 once the top edge is snapped
-0.8 um above a multiple of 6.9 um), then channel A, the middle row, channel B
-and the south row, whose bottom edge leaves channel S above the south edge.
+or two. The rows hang from the north edge: the north row's top edge lies one
+step of the top-edge grid below the die edge (3.9 um once the top edge is
+snapped 0.8 um above a multiple of 6.9 um), then channel A, the middle row,
+channel B and the south row, whose bottom edge leaves channel S above the
+south edge.
 
 .. list-table:: Slots
    :header-rows: 1
@@ -61,43 +62,57 @@ and the south row, whose bottom edge leaves channel S above the south edge.
      - column 3
      - column 4 (east)
    * - north
+     - ``buf_bank1`` R0
+     - ``buf_bank2`` MY
      - ``buf_bank0`` R0
-     - ``buf_bank1`` MY
-     - ``buf_bank2`` R0
      - ``buf_bank3`` MY
    * - middle
-     - ``hist_bank0`` MY
-     - ``hist_bank1`` MY
+     - ``hist_bank0`` MX
+     - ``hist_bank1`` MX
      - ``code_table0`` R0
      - ``code_table1`` R0
    * - south
      - ``build_scratch`` MY
      - open
      - open
-     - ``table_cache`` R0
+     - ``table_cache`` MX
+
+The buffer banks stand in the order of the bank select that synthesis
+builds: each read bit joins banks 1 and 2 in one gate and banks 0 and 3 in a
+second. With each pair side by side, one 32-bit bus crosses the centre of
+channel A, where the plan's order sent bank 0's read data the whole way
+east (44 to 63 read signals at the centre cut against 20 to 31, record
+r30). ``make cuts`` shows the read data at each cut, so you can see when a
+new synthesis pairs the banks otherwise.
 
 Each orientation is taken from the macro's LEF and the pins that the netlist
 uses. A pin counts as used when its net reaches another pin and no tie cell
 drives it. Only R0, MX and MY are allowed, so that the met4 sides of the
 supply ring stay vertical under the met5 straps.
 
-* Vertically, the edge with more used pins faces the channel to the south.
-  Every macro uses more pins on its bottom edge (port 0 data, mask, clock and
-  most address bits) than on its top edge, so no macro is flipped in X. The
-  north row's tied-off port 1 edge faces the die edge.
+* Vertically, the edge with more used pins faces south unless the slot
+  names north in ``[facing]``. The buffer banks and the code tables face
+  south. The table cache faces north, so that its port 0 (70 used pins)
+  meets channel B and the logic, and only its port 1 read data meet
+  channel S. The histogram banks face north too: their port 1 read data,
+  which the builder and the header take, meet channel B, and their writes
+  and addresses meet channel A beside the intake.
 * Sideways, the side with more used pins (port 0 address, ``csb0`` and
   ``web0``, on the LEF's west side) follows a rule for each row. The north
-  row alternates as the plan asks: the banks of columns 1 and 3 stay R0 and
-  those of columns 2 and 4 are MY, so the heavier sides face the margins and
-  the centre gap, and gaps 1-2 and 3-4 take only the banks' unused port 1
-  sides. In the middle and south rows every heavier side faces the centre of
-  the die (MY in columns 1 and 2, R0 in columns 3 and 4), so that the code
-  tables' lookup addresses and the south row's ports face the logic. r13
-  compares the two rules.
+  row alternates: the banks of columns 1 and 3 stay R0 and those of columns
+  2 and 4 are MY, so gaps 1-2 and 3-4 take only the banks' unused port 1
+  sides. In the middle and south rows every heavier side faces the centre
+  of the die. Where the vertical choice and the sideways rule would need a
+  turn of 180 degrees, the vertical choice wins (the histogram banks keep
+  their address sides to the west).
 
 ``flow/check_macros.tcl`` stops the floorplan stage on a macro that is not
 fixed, is turned otherwise, leaves the die, lies off the manufacturing grid
 or overlaps another.
+
+The port 1 edge of the north row carries only ``clk1``, which the clock tree
+stage hangs on each bank's port 0 clock, so the row cannot sit flush with the
+die edge. The strip above it has no rows and room for a few met3 wires.
 
 Channels and gaps
 -----------------
@@ -109,96 +124,89 @@ met4 (0.92 um). With 70% of the free tracks usable, a channel offers 1.44
 tracks per micron of height and a gap 2.28 per micron of width.
 
 Each width is set from the signals that cross its worst column cut (for a
-channel) or the middle row (for a gap), measured on a placed design by
-``scripts/cut_tracks.py``, plus the rows of cells that live in the channel.
+channel) or the middle row (for a gap), plus the rows of cells that live in
+the channel. The counts come from a global route: ``make cuts``
+(``scripts/cut_nets.py``) reads the route guides, joins each buffer tree into
+one signal and names the units and SRAM pins at its ends, at each cut.
 The free height and width are then shared out in proportion, since the
-outline is fixed. The counts in ``flow/floorplan.toml`` come from r05b.
+outline is fixed, and no gap or margin is made narrower than 16 um. The
+counts in ``flow/floorplan.toml`` come from r30h.
 
-.. list-table:: Channels in r13
+.. list-table:: Channels in r32b
    :header-rows: 1
 
    * - channel
-     - signals (r05b)
-     - cell rows
+     - signals (r30h)
+     - cell rows (r30h)
      - needed
      - given
-     - signals measured in r13
+     - signals at the worst cut in r32b
      - tracks given
    * - A, north of the middle row
-     - 214
-     - 6
-     - 164.8 um
-     - 64.8 um
-     - 197
-     - 93
+     - 231
+     - 9.5
+     - 186.1 um
+     - 71.7 um
+     - 238
+     - 103
    * - B, north of the south row
-     - 252
-     - 6
-     - 191.2 um
-     - 78.6 um
-     - 199
-     - 113
+     - 280
+     - 16.8
+     - 240.0 um
+     - 85.5 um
+     - 284
+     - 123
    * - S, along the south edge
-     - 92
-     - 3
-     - 72.0 um
-     - 24.2 um
-     - 61
-     - 35
+     - 54
+     - 4.8
+     - 50.5 um
+     - 17.3 um
+     - 58
+     - 25
 
-.. list-table:: Gaps in r13 (signals through the middle row)
+.. list-table:: Gaps in r32b (signals through the middle row)
    :header-rows: 1
 
    * - gap
-     - signals (r05b)
-     - needed
+     - signals (r30h)
      - given
-     - signals measured in r13
+     - signals in r32b
      - tracks given
    * - west margin
-     - 169
-     - 74.0 um
-     - 55.0 um
-     - 144
-     - 125
+     - 2
+     - 15.6 um
+     - 2
+     - 36
    * - 1-2
-     - 128
-     - 56.1 um
-     - 41.7 um
-     - 108
-     - 96
+     - 145
+     - 83.3 um
+     - 147
+     - 190
    * - 2-3
-     - 222
-     - 97.3 um
-     - 72.3 um
-     - 159
-     - 165
+     - 100
+     - 57.5 um
+     - 110
+     - 131
    * - 3-4
-     - 240
-     - 105.1 um
-     - 78.2 um
-     - 357
-     - 178
+     - 185
+     - 106.3 um
+     - 211
+     - 243
    * - east margin
-     - 97
-     - 42.5 um
-     - 31.6 um
      - 1
-     - 72
+     - 16.1 um
+     - 1
+     - 37
 
-The outline leaves 178 um of height for the three channels and the north
-strip, against about 430 um that the counts ask for, and 279 um of width for
-the gaps and margins against about 375 um. No gap or margin is made narrower
-than 16 um, so that its rows stay long enough for taps. The plan's first
-budget (channel A 50 um, B 40 um, S 25 um, gaps of 30 um) had no spare height
-either. The global route of r13 shows the shortfall: an overflow of 52,211,
-concentrated in channels A and B and in gap 3-4 beside the code tables (see
-the congestion map below). Sharing the height out again from later counts
-(r10, r11) moved the overflow from one channel to the other and made it
-larger. The layout does not route
-as it stands, and the remedies lie outside this page's settings: fewer
-signals between the rows, less logic, or more room than the locked outline
-and layers give.
+The outline leaves 174.5 um of height for the three channels against about
+477 um that the counts ask for, so the channels still overflow. In r32b
+channel A's worst cut carries 113 nets of the histogram (its two 256-bit
+presence maps, with their byte decoders and read multiplexers, spread along
+the channel), bank 1's read data and the buffer's write bus. Channel B's
+worst cut, where gap 3-4 opens into it, carries the scorer, the cache and
+expander logic, ``code_table1``'s port 0 read data, the output words and the
+canonical codes. Boxing a unit into a region made the overflow worse in
+every trial (record r30), because the south centre is already full.
 
 Keep-outs and regions
 ---------------------
@@ -212,9 +220,13 @@ Keep-outs and regions
   they serve as routes; the buffers of repair may still go there.
 * The builder and the packer have regions in the open south centre, filled
   from its west end (builder) and east end (packer), each sized for the
-  unit's cells at a density of 0.72. Other cells may share them. In r13 the
-  builder's box is 537 to 1,170 um and the packer's 1,457 to 1,684 um, both
+  unit's cells at a density of 0.72. Other cells may share them. In r32b the
+  builder's box is 497 to 1,129 um and the packer's 1,472 to 1,700 um, both
   from the south edge to the middle row.
+* Global placement aims at a density of 0.70 (``PLACE_DENSITY``). At 0.55
+  the placer spread the engine's cells along the channels (10.4 rows of
+  cells in channel A against 8.3 at 0.70), and their own nets then filled
+  the channel tracks.
 
 The regions need every cell of a unit to carry the unit's name, so synthesis
 keeps the plan's units apart and writes a flat netlist in which each cell's
@@ -229,23 +241,23 @@ Pins
    * - group
      - ports
      - edge
-     - span in r13
+     - span in r32b
    * - literal input
      - ``clk``, ``rst_n``, ``lit_*``
      - west, facing channel A
-     - 897.8 to 962.6 um
+     - 897.8 to 969.5 um
    * - compressed output
      - ``out_*``
      - east, facing channel B
-     - 421.7 to 500.3 um
+     - 414.8 to 500.3 um
    * - AHB-Lite
      - ``hclk``, ``hresetn``, ``ahb_*``
      - south, east half of the centre
-     - 1,092.3 to 1,608.2 um
+     - 1,087.2 to 1,595.7 um
    * - test
      - ``scan_*``, ``test_mode``
      - south, west half of the centre
-     - 576.4 to 1,092.3 um
+     - 578.7 to 1,087.2 um
 
 Pins sit on met3 (west and east edges) and met2 (south edge), at least one
 track apart. The floorplan stage stops on a port that no group names.
@@ -286,8 +298,8 @@ the clock that reaches their clock pin through buffers and clock gates, then
 ordered in bands of 40 um, west to east and back, and cut into chains: eight
 of equal length on ``clk`` and one on ``hclk``. No chain mixes the clocks,
 and a chain that would end on a synchronizer's first stage ends one flop
-earlier. In r13 the ``clk`` chains hold 1,342 or 1,343 flops and the ``hclk``
-chain 51.
+earlier. In r32b the ``clk`` chains hold 1,343 or 1,344 flops and the
+``hclk`` chain 51.
 
 Building and checking
 ---------------------
@@ -307,6 +319,9 @@ Building and checking
      - global placement, scan chains, port buffers, repair, detailed placement
    * - ``make groute``
      - global route, congestion report and map
+   * - ``make cuts``
+     - routed signals at each channel cut and through each gap, by the units
+       and SRAM pins at their ends
    * - ``make picture``
      - picture of the placed layout
    * - ``make check``
@@ -327,55 +342,57 @@ chains, which it traces from each ``scan_in`` to its ``scan_out``.
 Results
 -------
 
-.. list-table:: Figures of r13 (ss_100C_1v60, 5% OCV, ideal clocks, RTL of commit 31cd64e)
+.. list-table:: Figures of r32b (ss_100C_1v60, 5% OCV, ideal clocks, RTL of commit c3a82a1)
    :header-rows: 1
 
    * - figure
      - value
-   * - cells after synthesis
-     - 41,369 (10,788 registers)
+   * - cells in the survey after synthesis
+     - 41,462 (10,797 registers)
    * - setup WNS, TNS after placement
-     - +0.20 ns, 0
+     - +0.31 ns, 0
    * - hold WNS after placement
-     - +0.26 ns
+     - +0.36 ns
    * - setup WNS, TNS at global route
-     - -0.98 ns, -12.98 ns
+     - -0.45 ns, -3.54 ns
    * - global route overflow
-     - 52,211 (60.2% of the routing resource in use)
-   * - equivalence of the placed netlist with the RTL
-     - proved (``scan_en`` at 0)
-   * - early sign-off on the placed DEF
-     - lock, placement, constrained, sdc and exceptions pass
+     - 30,019 (54.8% of the routing resource in use)
+   * - floorplan check
+     - passed
+   * - equivalence and early sign-off
+     - not run on this layout
 
-After placement every clock path meets its setup with room; the worst lie in
-the scorer's products and costs (``u_engine.u_scorer.product0[3][0]`` to
-``cost[3][15]``, 18 logic cells, +0.20 ns). At global route the longer wires
-round the congestion show these paths:
+The same netlist with the settings of r13 routed with an overflow of 66,419
+and a WNS of -1.30 ns (r32a). After placement every clock path meets its
+setup with room; the worst lie in the scorer's products and costs
+(``u_engine.u_scorer.product1[0][0]`` to ``cost[0][15]``, 19 logic cells,
++0.31 ns). At global route the longer wires round the congestion show these
+paths:
 
-.. list-table:: Worst setup paths at global route in r13
+.. list-table:: Worst setup paths at global route in r32b
    :header-rows: 1
 
    * - start
      - end
      - logic cells
      - slack
-   * - ``u_buffer.buf_bank0.u_macro/dout0`` (falling edge)
-     - ``u_packer.u_lookup.code_table1.u_macro/addr0``
-     - 5
-     - -0.98 ns
-   * - ``u_engine.phase[0]``
+   * - ``u_engine.index[8]``
      - ``u_engine.u_builder.build_scratch.u_macro``
-     - 31
-     - -0.68 ns
-   * - ``u_engine.data_index[0]``
-     - ``u_engine.u_expander.length_count[6][8]``
-     - 24
-     - -0.59 ns
+     - 26
+     - -0.45 ns
+   * - ``u_engine.u_hist.read_bank``
+     - ``u_engine.u_builder.build_scratch.u_macro``
+     - 30
+     - -0.44 ns
+   * - ``u_buffer.buf_bank1.u_macro/dout0`` (falling edge)
+     - ``u_packer.u_lookup.code_table0.u_macro``
+     - 5
+     - -0.43 ns
 
-The first is the packer path: ``buf_bank0`` in the north-west corner drives
-the address of ``code_table1`` in the east column across the macro field in
-half a cycle, and most of it is buffered wire. It rests on the macro's
-typical-only Liberty and is an estimate.
+The third is the packer path, from the buffer bank in the north-west corner
+to the code table's address in half a cycle, and most of it is buffered
+wire. It rests on the macro's typical-only Liberty and is an estimate.
 
 The layout picture is ``build/henc/henc_place.png`` and the congestion map
-``build/henc/congestion.png``, both of r13.
+``build/henc/congestion.png``; ``make picture groute`` draws both for the
+current settings.
