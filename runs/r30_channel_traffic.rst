@@ -1,4 +1,4 @@
-r30 to r32 Channel traffic by unit, turned macros and routed widths
+r30 to r33 Channel traffic by unit, turned macros and routed widths
 ===================================================================
 
 r13 met the clock after placement but overflowed by 52,211 at global route,
@@ -242,6 +242,14 @@ r13 settings on the same netlist:
 Further trials on the same netlist: r32c is r32b with the plan's bank order
 (-0.59 ns, 35,267), r32d the same at a density of 0.65 (-0.42 ns, 39,547),
 and r32e r32c with the histogram banks as before (-0.83 ns, 36,089).
+
+Three later trials on the same netlist did not beat r32b, and none was
+kept: r33a shared the widths out again from r32b's own counts (30,225,
+-0.48 ns; channel S fell to 10.4 um, too low for taps), r33b moved one
+step of 6.9 um from channel B to channel A (35,452, -0.98 ns), and r33c
+boxed the histogram in gap 1-2 of the north row and channel A over columns
+1 and 2, with that gap's soft blockage taken out (35,192, -0.98 ns; channel
+B improved, channel A got worse).
 
 The overflow that is left lies in channel A over columns 1 and 2 and in
 channel B where it meets gaps 1-2, 2-3 and 3-4. The worst cut of channel A

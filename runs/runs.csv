@@ -44,3 +44,6 @@ r32b,c3a82a1,committed settings,global route,-0.45,-3.54,0.37,30019,not run,2491
 r32c,c3a82a1,r32b with the plan bank order,global route,-0.59,-6.37,0.33,35267,not run,2490927,"placed WNS +0.26"
 r32d,c3a82a1,r32c at density 0.65,global route,-0.42,-4.30,0.36,39547,not run,2494601,"placed WNS +0.26"
 r32e,c3a82a1,r32c with histogram banks MY,global route,-0.83,-9.25,0.27,36089,not run,2490450,"placed WNS +0.26"
+r33a,c3a82a1,r32b with widths from its own counts,global route,-0.48,-2.22,0.45,30225,not run,2481977,"placed WNS +0.23; channel S 10.4 um; not kept"
+r33b,c3a82a1,r32b with 6.9 um moved from channel B to A,global route,-0.98,-24.15,0.27,35452,not run,2491421,"placed WNS +0.30; not kept"
+r33c,c3a82a1,r32b with the histogram boxed in north gap 1-2 and channel A west,global route,-0.98,-31.80,0.33,35192,not run,2477646,"placed WNS -0.11; not kept"
