@@ -47,3 +47,4 @@ r32e,c3a82a1,r32c with histogram banks MY,global route,-0.83,-9.25,0.27,36089,no
 r33a,c3a82a1,r32b with widths from its own counts,global route,-0.48,-2.22,0.45,30225,not run,2481977,"placed WNS +0.23; channel S 10.4 um; not kept"
 r33b,c3a82a1,r32b with 6.9 um moved from channel B to A,global route,-0.98,-24.15,0.27,35452,not run,2491421,"placed WNS +0.30; not kept"
 r33c,c3a82a1,r32b with the histogram boxed in north gap 1-2 and channel A west,global route,-0.98,-31.80,0.33,35192,not run,2477646,"placed WNS -0.11; not kept"
+r44,31cd64e,r12,sign-off (FAIL),0.03,0.00,-0.18,61308,20852,2493260,"r42 again with --record; rtl and gatesim now fail too, because the checkout's RTL and bench moved past the layout's netlist"
