@@ -1,6 +1,8 @@
 // Further-HENC top
 
-module henc (
+module henc #(
+  parameter int PRESORT_WIDTH = 16
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        hclk,
@@ -186,7 +188,9 @@ module henc (
     .ev_page       (ev_page)
   );
 
-  henc_engine u_engine (
+  henc_engine #(
+    .PRESORT_WIDTH (PRESORT_WIDTH)
+  ) u_engine (
     .clk                (clk),
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
