@@ -7,6 +7,7 @@
     "rtl/henc_reset_sync.sv",
     "rtl/henc_ahb_slave.sv",
     "rtl/henc_buffer.sv",
+    "rtl/henc_buffer_select_stage.sv",
     "rtl/henc_builder.sv",
     "rtl/henc_cache.sv",
     "rtl/henc_canon.sv",

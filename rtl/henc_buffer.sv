@@ -39,6 +39,7 @@ module henc_buffer (
   logic [31:0] idle_rdata [4];
   /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]  read_select;
+  logic [31:0] read_chain [3];
   logic        write_go;
 
   assign queue_push = wr_valid;
@@ -154,12 +155,35 @@ module henc_buffer (
     end
   end
 
-  // Select the read word with an AND-OR at the banks
-  always_comb begin
-    rd_data = 32'h0000_0000;
-    for (int bank = 0; bank < 4; bank++) begin
-      rd_data = rd_data | (bank_rdata[bank] & {32{read_select[bank]}});
-    end
-  end
+  // Chain the read select along the north row, west to east: buf_bank1,
+  // buf_bank2, buf_bank0, buf_bank3. Keep the stages in the row's order, so
+  // that one 32-bit bus runs east past the banks.
+  henc_buffer_select_stage select_bank1 (
+    .select    (read_select[1]),
+    .bank_data (bank_rdata[1]),
+    .bus_in    (32'h0000_0000),
+    .bus_out   (read_chain[0])
+  );
+
+  henc_buffer_select_stage select_bank2 (
+    .select    (read_select[2]),
+    .bank_data (bank_rdata[2]),
+    .bus_in    (read_chain[0]),
+    .bus_out   (read_chain[1])
+  );
+
+  henc_buffer_select_stage select_bank0 (
+    .select    (read_select[0]),
+    .bank_data (bank_rdata[0]),
+    .bus_in    (read_chain[1]),
+    .bus_out   (read_chain[2])
+  );
+
+  henc_buffer_select_stage select_bank3 (
+    .select    (read_select[3]),
+    .bank_data (bank_rdata[3]),
+    .bus_in    (read_chain[2]),
+    .bus_out   (rd_data)
+  );
 
 endmodule

@@ -16,7 +16,7 @@ for bench in $benches; do
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
     --x-assign unique --x-initial unique --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
     --top-module "$bench" --Mdir "$build/$bench" -o "$bench" \
-    "$root/tb/unit/$bench.sv" "$root"/rtl/henc_intake.sv "$root"/rtl/henc_buffer.sv \
+    "$root/tb/unit/$bench.sv" "$root"/rtl/henc_intake.sv "$root"/rtl/henc_buffer*.sv \
     "$root"/rtl/henc_sequencer.sv "$root"/rtl/henc_packer*.sv \
     "$root/rtl/henc_sram.sv" "$root/rtl/henc_clock_gate.sv" \
     "$sram" "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" > "$build/$bench.build.log" 2>&1 \
