@@ -26,6 +26,7 @@
     "rtl/henc_packer_output.sv",
     "rtl/henc_packer_queue.sv",
     "rtl/henc_packer_reader.sv",
+    "rtl/henc_packer_table_select.sv",
     "rtl/henc_presort.sv",
     "rtl/henc_regs.sv",
     "rtl/henc_scorer.sv",

@@ -65,12 +65,12 @@ module henc_packer_lookup (
   logic       look_enable1;
   logic       look_last;
   logic       look_stored;
-  logic       look_table;
+  logic [1:0] look_pick;
   logic [1:0] look_block;
   logic [7:0] look_symbol0;
   logic [7:0] look_symbol1;
-  logic [29:0] look_word0;
-  logic [29:0] look_word1;
+  logic [14:0] table_field0 [2];
+  logic [14:0] table_field1 [2];
   logic [14:0] look_field0;
   logic [14:0] look_field1;
 
@@ -181,18 +181,38 @@ module henc_packer_lookup (
       look_enable1 <= drive_enable1;
       look_last    <= drive_last;
       look_stored  <= drive_stored;
-      look_table   <= drive_table;
+      look_pick    <= {drive_table, ~drive_table};
       look_block   <= drive_block;
       look_symbol0 <= slot_bytes[7:0];
       look_symbol1 <= slot_bytes[15:8];
     end
   end
 
-  // Pick the table and the symbol half of each word
-  assign look_word0  = look_table ? table_rdata0[1][29:0] : table_rdata0[0][29:0];
-  assign look_word1  = look_table ? table_rdata1[1][29:0] : table_rdata1[0][29:0];
-  assign look_field0 = look_symbol0[0] ? look_word0[29:15] : look_word0[14:0];
-  assign look_field1 = look_symbol1[0] ? look_word1[29:15] : look_word1[14:0];
+  // Select the symbol halves beside each code table, so that only the
+  // 15-bit fields of both ports leave the macro
+  henc_packer_table_select code_select0 (
+    .pick   (look_pick[0]),
+    .odd0   (look_symbol0[0]),
+    .odd1   (look_symbol1[0]),
+    .word0  (table_rdata0[0][29:0]),
+    .word1  (table_rdata1[0][29:0]),
+    .field0 (table_field0[0]),
+    .field1 (table_field1[0])
+  );
+
+  henc_packer_table_select code_select1 (
+    .pick   (look_pick[1]),
+    .odd0   (look_symbol0[0]),
+    .odd1   (look_symbol1[0]),
+    .word0  (table_rdata0[1][29:0]),
+    .word1  (table_rdata1[1][29:0]),
+    .field0 (table_field0[1]),
+    .field1 (table_field1[1])
+  );
+
+  // Join the fields of the two tables
+  assign look_field0 = table_field0[0] | table_field0[1];
+  assign look_field1 = table_field1[0] | table_field1[1];
 
   // Capture the codes, or the raw bytes of a stored block
   always_ff @(posedge clk or negedge rst_n) begin
