@@ -120,3 +120,7 @@ it stops with ``merge: no layout for sky130_sram_1kbyte_1rw1r_32x256_8``.
 Its first version took the SRAM from its LEF abstract without a word,
 because the SRAM's LEF has no FOREIGN statement; it now takes every macro
 from the GDS files by name.
+
+The picture of the routed layout, ``doc/images/henc_route.png``, is drawn
+by ``make route-picture`` from the final DEF of this run. It shows the
+channels filled solid and wires laid across the SRAMs.

@@ -49,3 +49,4 @@ r33b,c3a82a1,r32b with 6.9 um moved from channel B to A,global route,-0.98,-24.1
 r33c,c3a82a1,r32b with the histogram boxed in north gap 1-2 and channel A west,global route,-0.98,-31.80,0.33,35192,not run,2477646,"placed WNS -0.11; not kept"
 r44,31cd64e,r12,sign-off (FAIL),0.03,0.00,-0.18,61308,20852,2493260,"r42 again with --record; rtl and gatesim now fail too, because the checkout's RTL and bench moved past the layout's netlist"
 r50,cbaf915,,synthesis,0.04,,,,,,"presort widths 8 to 32 synthesized; 16 is the smallest at 41400 cells"
+r45,31cd64e,r12,detailed route (does not close),,,,,102553,,"r40 tree routed without the clock nets' non-default rules: taper wires gone, but 1550 wires on SRAM met3 (880 in r41), 311 shorts, 476 antenna nets; reverted"
