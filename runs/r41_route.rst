@@ -76,8 +76,18 @@ fourth iteration with the same counts). It rested after 7 minutes:
    [INFO DRT-9905] check_wiring: 18 faults.
 
 The router no longer routes or repairs antennas on this layout until it
-changes (DRT-9976), so the routed ECO stage can do nothing for it, and was
-not run. The final views were written from this database
+changes (DRT-9976). The routed ECO stage (``make eco``) was run once on it,
+after the sign-off of r42, and changed nothing:
+
+.. code-block:: text
+
+   markers before: 89205
+   markers over 2000: not mended
+   [WARNING RCX-0943] The route is far from closing, so nothing is repaired on it.
+   [WARNING ANT-9407] Antennas stay: the route is far from closing (DRT-9976).
+   [INFO DRT-9946] The wiring that was given had fewer or lighter violations (89205) and is put back.
+
+The final views were written from this database
 (``FINISH_FROM=build/henc/6_route.odb``). The extractor refuses a layout
 with shorts (RCX-0577, 6,889 faults), so the final stage reports timing on
 placement estimates and writes no parasitics.
