@@ -16,6 +16,7 @@
     "rtl/henc_engine.sv",
     "rtl/henc_expander.sv",
     "rtl/henc_header.sv",
+    "rtl/henc_presence.sv",
     "rtl/henc_hist.sv",
     "rtl/henc_intake.sv",
     "rtl/henc_merge.sv",

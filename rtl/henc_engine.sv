@@ -80,8 +80,7 @@ module henc_engine #(
   logic        hist_p1_cs;
   logic [7:0]  hist_p1_addr;
   logic [31:0] hist_rdata;
-  logic [7:0]  seen_index0;
-  logic [7:0]  seen_index1;
+  logic [6:0]  seen_pair;
   logic        seen0;
   logic        seen1;
   logic [10:0] block_count;
@@ -424,8 +423,7 @@ module henc_engine #(
     cache_p0_wdata = update_word;
     cache_p1_cs    = 1'b0;
     cache_p1_addr  = 8'd0;
-    seen_index0    = {index[6:0], 1'b0};
-    seen_index1    = {index[6:0], 1'b1};
+    seen_pair      = index[6:0];
     case (phase)
       LOAD: begin
         hist_p1_cs    = issue;
@@ -498,8 +496,7 @@ module henc_engine #(
     .build_p1_cs    (hist_p1_cs),
     .build_p1_addr  (hist_p1_addr),
     .build_rdata    (hist_rdata),
-    .seen_index0    (seen_index0),
-    .seen_index1    (seen_index1),
+    .seen_pair      (seen_pair),
     .seen0          (seen0),
     .seen1          (seen1),
     .build_count    (block_count),

@@ -25,8 +25,7 @@ module henc_hist (
   input  logic        build_p1_cs,
   input  logic [7:0]  build_p1_addr,
   output logic [31:0] build_rdata,
-  input  logic [7:0]  seen_index0,
-  input  logic [7:0]  seen_index1,
+  input  logic [6:0]  seen_pair,
   output logic        seen0,
   output logic        seen1,
   output logic [10:0] build_count,
@@ -160,43 +159,44 @@ module henc_hist (
     end
   end
 
-  // Presence maps
-  logic [255:0] seen_map [2];
-  logic [255:0] seen_set;
+  // Presence maps, one beside each bank
+  logic [1:0] bank_seen0;
+  logic [1:0] bank_seen1;
+  logic       seen_bank;
 
-  always_comb begin
-    seen_set = '0;
-    seen_set[smp_byte0] = 1'b1;
-    if (!smp_half) begin
-      seen_set[smp_byte1] = 1'b1;
-    end
-  end
+  henc_presence u_presence0 (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .set_valid (smp_valid && !beat_bank),
+    .set_byte0 (smp_byte0),
+    .set_byte1 (smp_byte1),
+    .set_half  (smp_half),
+    .clear     (clear_start && !clear_bank),
+    .read_pair (seen_pair),
+    .seen0     (bank_seen0[0]),
+    .seen1     (bank_seen1[0])
+  );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      seen_map[0] <= '0;
-      seen_map[1] <= '0;
-    end else begin
-      for (int b = 0; b < 2; b++) begin
-        if (clear_start && (clear_bank == b[0])) begin
-          seen_map[b] <= '0;
-        end else if (smp_valid && (beat_bank == b[0])) begin
-          seen_map[b] <= seen_map[b] | seen_set;
-        end
-      end
-    end
-  end
+  henc_presence u_presence1 (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .set_valid (smp_valid && beat_bank),
+    .set_byte0 (smp_byte0),
+    .set_byte1 (smp_byte1),
+    .set_half  (smp_half),
+    .clear     (clear_start && clear_bank),
+    .read_pair (seen_pair),
+    .seen0     (bank_seen0[1]),
+    .seen1     (bank_seen1[1])
+  );
 
-  // Look up presence two cycles after the index, like an SRAM read
-  logic [7:0] seen_index0_q;
-  logic [7:0] seen_index1_q;
-
+  // Pick the bank that was built in the cycle before the presence came out
   always_ff @(posedge clk) begin
-    seen_index0_q <= seen_index0;
-    seen_index1_q <= seen_index1;
-    seen0         <= seen_map[build_bank][seen_index0_q];
-    seen1         <= seen_map[build_bank][seen_index1_q];
+    seen_bank <= build_bank;
   end
+
+  assign seen0 = bank_seen0[seen_bank];
+  assign seen1 = bank_seen1[seen_bank];
 
   // Count pipeline: read, capture, increment and write
   logic       read_valid;

@@ -15,6 +15,7 @@ read -r -a widths <<< "${PRESORT_WIDTH:-16 8 11 24 32}"
 engine=(
   rtl/henc_sram.sv
   rtl/henc_clock_gate.sv
+  rtl/henc_presence.sv
   rtl/henc_hist.sv
   rtl/henc_cache.sv
   rtl/henc_presort.sv
