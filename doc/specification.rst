@@ -233,6 +233,14 @@ Sizes
 -----
 
 The plan's estimate is 35,900 cells, of which the builder takes 14,000 at a
-presort width of 16. ``PRESORT_WIDTH`` is a parameter of the builder, legal
-from 8 to 32, and is set after the first synthesis to come nearest 37,000
-cells.
+presort width of 16. ``PRESORT_WIDTH`` is a parameter of the top and the
+builder, legal from 8 to 32. The first synthesis gave 53,717 cells. After the
+builder was reworked, width 16 gives 41,400 cells, the fewest of any width
+(45,448 at 8 and 52,027 at 32), so it is the setting. The builder takes
+18,825 of them, because the merge holds the head words of every run in
+flip-flops and the presort network registers every compare layer. The
+figures are from synthesis at the slow corner (runs r01 and r50).
+
+Each presence map is a module of its own (``henc_presence``), 16 rows of 16
+bits with registered row and pair selects, so that its decoders stay in one
+place in the layout instead of along channel A.
