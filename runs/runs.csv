@@ -51,3 +51,4 @@ r44,31cd64e,r12,sign-off (FAIL),0.03,0.00,-0.18,61308,20852,2493260,"r42 again w
 r50,cbaf915,,synthesis,0.04,,,,,,"presort widths 8 to 32 synthesized; 16 is the smallest at 41400 cells"
 r45,31cd64e,r12,detailed route (does not close),,,,,102553,,"r40 tree routed without the clock nets' non-default rules: taper wires gone, but 1550 wires on SRAM met3 (880 in r41), 311 shorts, 476 antenna nets; reverted"
 r51,a8dd5b1,r32b settings,global route,-0.86,,0.36,35858,not run,,"clean clone after the bank-select chain and the table-side lookup select; 41619 cells; overflow within the placement noise of r32b (30019 on c3a82a1); README picture"
+r52,e6e607a,r32b settings,global route,-0.98,,0.38,33257,not run,,"clean clone with the presence maps in their own module; placed WNS +0.32; overflow within the placement noise of r32b and r51"
