@@ -52,8 +52,8 @@ comma := ,
 as_text = =$(subst $(space),$(comma),$(strip $(1)))
 LOGS := $(BUILD)/logs
 
-.PHONY: all kit synth floorplan place groute cuts check eqcheck picture early FORCE
-all: check eqcheck picture
+.PHONY: all kit synth floorplan place groute cuts check equiv picture early FORCE
+all: check equiv picture
 
 # Stage stamps, rewritten only when an input's content changes
 define stage_stamp
@@ -142,7 +142,7 @@ check: $(BUILD)/3_place.def
 	  --lef $(CELL_LEF) $(MACRO_LEFS) --flow-scripts flow/place.tcl flow/groute.tcl
 
 # Equivalence of the placed netlist with the RTL
-eqcheck: $(BUILD)/3_place.def
+equiv: $(BUILD)/3_place.def
 	$(PYTHON) scripts/drop_ports.py $(BUILD)/3_place.v $(BUILD)/equiv_netlist.v scan_out
 	EQUIV_DIR=$(BUILD)/equiv NETLIST=$(BUILD)/equiv_netlist.v RTL_FILES="$(RTL_FILES)" \
 	MACRO_MODELS="$(MACRO_MODELS)" MACROS="$(SRAM)" LIBS="$(SLOW_LIBS)" STAGES=$(BUILD)/synth/stages \
@@ -177,4 +177,4 @@ signoff-early: $(BUILD)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 # Landing checks, in the order of their cost
-ci: model units signoff-function check eqcheck signoff-early
+ci: model units signoff-function check equiv signoff-early

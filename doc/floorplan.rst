@@ -326,7 +326,7 @@ Building and checking
      - picture of the placed layout
    * - ``make check``
      - the placed design against this page
-   * - ``make eqcheck``
+   * - ``make equiv``
      - the placed netlist against the RTL, with ``scan_en`` at 0
    * - ``make early``
      - early sign-off on the placed DEF

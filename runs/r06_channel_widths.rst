@@ -45,7 +45,7 @@ used on average and full in the channels, while met2 and met4 stand at 58%
 and 45%.
 
 The placed netlist, with ``scan_out`` turned into wires and ``scan_en`` held
-at 0, was proved equal to the RTL by ``make eqcheck`` in about five minutes::
+at 0, was proved equal to the RTL by ``make equiv`` in about five minutes::
 
    Verdict: EQUIVALENT (exit 0): ... mode replace, with registers free (not
    paired one to one), assuming inputs held at constants: scan_en=0; ...

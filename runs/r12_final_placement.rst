@@ -27,7 +27,7 @@ registers). This is the placed design that the floorplan guide describes.
      - 794
      - 746
 
-The floorplan check passed, and ``make eqcheck`` proved the placed netlist
+The floorplan check passed, and ``make equiv`` proved the placed netlist
 equal to the RTL with ``scan_en`` at 0 (the 13,888 dropped instances are the
 taps). The worst paths at global route:
 

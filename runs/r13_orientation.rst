@@ -41,7 +41,7 @@ stayed the worst at -0.98 ns: moving the address pins 480 um west shortened
 it less than the detour round the congested gap added. The orientation was
 kept for its lower overflow and total negative slack.
 
-The floorplan check passed on r13, ``make eqcheck`` proved its placed netlist
+The floorplan check passed on r13, ``make equiv`` proved its placed netlist
 equal to the RTL with ``scan_en`` at 0, and ``make early`` gave the same five
 passes as on r12 (SIGNOFF PARTIAL).
 

@@ -45,7 +45,7 @@ run or commit it comes from.
 | static IR drop | 3% per rail, each SRAM at 4 mW | 0.10% (estimate, typical-only SRAM model) | sign-off r44 |
 | power | | 107.6 mW on the workload (estimate) | sign-off r44 |
 | clock tree | clock-pin slew 150 ps at typical | 392.7 ps, skew 1.71 ns | sign-off r44 |
-| equivalence | netlists equal to the RTL | placed netlist proved; routed netlist proved against synthesis | `make eqcheck`, sign-off r44 |
+| equivalence | netlists equal to the RTL | placed netlist proved; routed netlist proved against synthesis | `make equiv`, sign-off r44 |
 | testbench, coverage, mutants | passes; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs pass; 99.7% and 99.3%; 27 of 30 and 19 of 20 | function sign-off of `make ci` at commit e6e607a |
 
 Open items are listed in `signoff/pending` and `tb/pending`, with their
