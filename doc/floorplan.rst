@@ -77,13 +77,12 @@ south edge.
      - open
      - ``table_cache`` MX
 
-The buffer banks stand in the order of the bank select that synthesis
-builds: each read bit joins banks 1 and 2 in one gate and banks 0 and 3 in a
-second. With each pair side by side, one 32-bit bus crosses the centre of
-channel A, where the plan's order sent bank 0's read data the whole way
-east (44 to 63 read signals at the centre cut against 20 to 31, record
-r30). ``make cuts`` shows the read data at each cut, so you can see when a
-new synthesis pairs the banks otherwise.
+The buffer banks stand in the order 1, 2, 0, 3 from west to east. The read
+select is a chain of one stage per bank in that order
+(``henc_buffer_select_stage``, kept apart in synthesis), so a single 32-bit
+bus runs east along channel A. The plan's order sent bank 0's read data the
+whole way east (44 to 63 read signals at the centre cut against 20 to 31,
+record r30). ``make cuts`` shows the read data at each cut.
 
 Each orientation is taken from the macro's LEF and the pins that the netlist
 uses. A pin counts as used when its net reaches another pin and no tie cell
