@@ -52,3 +52,4 @@ r50,cbaf915,,synthesis,0.04,,,,,,"presort widths 8 to 32 synthesized; 16 is the 
 r45,31cd64e,r12,detailed route (does not close),,,,,102553,,"r40 tree routed without the clock nets' non-default rules: taper wires gone, but 1550 wires on SRAM met3 (880 in r41), 311 shorts, 476 antenna nets; reverted"
 r51,a8dd5b1,r32b settings,global route,-0.86,,0.36,35858,not run,,"clean clone after the bank-select chain and the table-side lookup select; 41619 cells; overflow within the placement noise of r32b (30019 on c3a82a1); README picture"
 r52,e6e607a,r32b settings,global route,-0.98,,0.38,33257,not run,,"clean clone with the presence maps in their own module; placed WNS +0.32; overflow within the placement noise of r32b and r51"
+r53,e94f4fd,r32b settings,global route,-0.38,,0.49,26148,not run,,"presence maps, bank select stages and table-side selects kept apart in synthesis; placed WNS +0.45; channel A overflow 363k in r13 to 159k; best so far"
