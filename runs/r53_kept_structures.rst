@@ -31,12 +31,12 @@ and 6 threads.
    * - r51
      - a8dd5b1
      - 41,619
-     -
+     - not read
      - -0.86
      - 35,858
    * - r52
      - e6e607a
-     -
+     - not read
      - +0.32
      - -0.98
      - 33,257

@@ -25,7 +25,7 @@ equivalence, crossings, gate simulation, power, IR drop and setup at every
 corner, and fails routing, DRC, LVS, antenna, hold, clock slew and skew, and
 electrical limits. The cause of most of these is that the routing channels
 between the three SRAM rows give about half the tracks that the signals
-between the rows need, so the route does not close (runs r30 to r52 trace the
+between the rows need, so the route does not close (runs r30 to r53 trace the
 traffic at each channel cut). The RTL is not frozen. The table gives each
 target of the specification against its latest measured figure, naming the
 run or commit it comes from.
@@ -38,10 +38,10 @@ run or commit it comes from.
 | throughput | 1,024 cycles a block | 1,024 | bench `workload` |
 | header latency | at most 1,000 cycles | 790 sustained, 727 short after full, 959 after a 400-cycle stall | bench `workload`, `short`, `backpressure` |
 | packer path | at most 7 cycles | 7 (5 to 7 over seeds 1 to 3) | packer-path unit bench |
-| cells | about 37,000 | 41,359 (PRESORT_WIDTH 16, the smallest of 8 to 32) | sign-off r44 synthesis; r50 |
+| cells | about 37,000 | 41,061 (PRESORT_WIDTH 16, the smallest of 8 to 32) | r53 synthesis; r50 |
 | outline | 1.6:1, 45% starting utilization | 3.01 mm2 die; not yet frozen | r44 |
-| placement timing | within 5% of the period (WNS at least -0.63 ns) | +0.32 ns placed, -0.98 ns on global routes | r52 (commit e6e607a) |
-| routing | signals on met1 to met4, clean | does not close: global overflow 33,257 (r52), 30,019 at best (r32b); 31,803 router markers on r41 | r52, r32b, r41 |
+| placement timing | within 5% of the period (WNS at least -0.63 ns) | +0.45 ns placed, -0.38 ns on global routes | r53 (commit e94f4fd) |
+| routing | signals on met1 to met4, clean | does not close: global overflow 26,148 (r53); 31,803 router markers on the older layout r41 | r53, r41 |
 | static IR drop | 3% per rail, each SRAM at 4 mW | 0.10% (estimate, typical-only SRAM model) | sign-off r44 |
 | power | | 107.6 mW on the workload (estimate) | sign-off r44 |
 | clock tree | clock-pin slew 150 ps at typical | 392.7 ps, skew 1.71 ns | sign-off r44 |
