@@ -11,7 +11,7 @@ new table, or stored, whichever costs least. The cache is cleared at every
 
 ![Placed layout](doc/images/henc_place.png)
 
-The picture is the placed design of run r51 (commit a8dd5b1): the buffer banks
+The picture is the placed design of run r53 (commit e94f4fd): the buffer banks
 in the north row, the histogram banks and code tables in the middle row, the
 builder scratch and table cache in the south row, and the logic in the
 channels and the south centre, with the builder and packer boxed there.
