@@ -1,0 +1,66 @@
+#!/usr/bin/env bash
+# Scan shift simulation of the placed netlist
+set -euo pipefail
+
+cd "$(dirname "$0")/.."
+out=${SCAN_SIM_DIR:-build/scan}
+netlist=${SCAN_NETLIST:-build/henc/3_place.v}
+chains=${SCAN_CHAINS:-build/henc/chains.tsv}
+kit=$PDK_ROOT/sky130A/libs.ref
+mkdir -p "$out"
+
+# Copy the placed netlist and the chain report
+for file in "$netlist" "$chains"; do
+  [[ -f $file ]] || { echo "missing $file, run make place first"; exit 1; }
+done
+cp "$netlist" "$out/netlist.v"
+cp "$chains" "$out/chains.tsv"
+echo "netlist $netlist ($(sha1sum < "$out/netlist.v" | cut -c1-12)), chains $chains"
+
+# Read the chain lengths, refusing any line that does not parse
+plusargs=$(python3 - "$out/chains.tsv" <<'PY'
+import sys
+expected_clocks = ["clk"] * 8 + ["hclk"]
+lines = open(sys.argv[1]).read().splitlines()
+if not lines or lines[0].split("\t") != ["chain", "clock", "length", "first", "last"]:
+    sys.exit("chain report: unexpected header")
+rows = [line.split("\t") for line in lines[1:] if line.strip()]
+if len(rows) != len(expected_clocks):
+    sys.exit(f"chain report: {len(rows)} chains, expected {len(expected_clocks)}")
+args = []
+for index, row in enumerate(rows):
+    if len(row) != 5 or row[0] != str(index) or not row[2].isdigit() or int(row[2]) < 1:
+        sys.exit(f"chain report: cannot read row {index + 1}: {row}")
+    if row[1] != expected_clocks[index]:
+        sys.exit(f"chain report: chain {index} on {row[1]}, expected {expected_clocks[index]}")
+    args.append(f"+length{index}={row[2]}")
+print(" ".join(args))
+PY
+)
+echo "lengths: $plusargs"
+
+# Write the file list
+{
+  echo "-DFUNCTIONAL"
+  echo "-DUNIT_DELAY="
+  echo "-nospecify"
+  echo "$kit/sky130_fd_sc_hd/verilog/primitives.v"
+  echo "$kit/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v"
+  echo "$kit/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v"
+  echo "$out/netlist.v"
+  echo "tb/scan_shift_tb.sv"
+} > "$out/files.f"
+
+# Shift every chain in four states
+echo "shifting nine chains at 50 ns with test_mode and scan_en high"
+status=0
+# shellcheck disable=SC2086
+tools/simulate.sh scan_shift_tb "$out/files.f" 1 $plusargs > "$out/shift.log" 2>&1 || status=$?
+grep -vi 'warning' "$out/shift.log" || true
+
+# Pass only on a clean exit with the pass line
+if [[ $status -ne 0 ]] || ! grep -q '^SCAN SHIFT PASS' "$out/shift.log" || grep -q 'SCAN SHIFT FAIL' "$out/shift.log"; then
+  echo "scan shift simulation failed (exit $status), see $out/shift.log"
+  exit 1
+fi
+echo "scan shift simulation passed"
