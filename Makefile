@@ -179,3 +179,11 @@ signoff-early: $(BUILD)/3_place.def
 
 # Landing checks, in the order of their cost
 ci: model units signoff-function check equiv signoff-early
+
+# Four-state reset of the RTL and scan shift of the placed netlist
+.PHONY: reset-sim scan-sim
+reset-sim:
+	bash scripts/run_reset_sim.sh
+
+scan-sim:
+	bash scripts/run_scan_sim.sh
