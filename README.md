@@ -65,6 +65,8 @@ step each one runs are listed in [tools/README.rst](tools/README.rst).
 | `make place` | synthesis, floorplan, scan and placement into `build/henc` |
 | `make groute` | global route and the congestion map |
 | `make check` | the placed design against the floorplan and scan targets |
+| `make reset-sim` | four-state simulation: no control output unknown after either reset |
+| `make scan-sim` | scan shift through all nine chains of the placed netlist |
 
 The test command is `make ci`. `build/` is a scratch folder and can be a link
 to a cache; every result is rebuilt from the committed files.
