@@ -68,12 +68,28 @@ module scan_shift_tb;
   bit pattern [Chains][MaxCycles];
   bit done [Chains];
 
+  // Take plusarg names as literals, which every simulator reads
+  function automatic bit read_length(input int chain, output int value);
+    case (chain)
+      0: return $value$plusargs("length0=%d", value);
+      1: return $value$plusargs("length1=%d", value);
+      2: return $value$plusargs("length2=%d", value);
+      3: return $value$plusargs("length3=%d", value);
+      4: return $value$plusargs("length4=%d", value);
+      5: return $value$plusargs("length5=%d", value);
+      6: return $value$plusargs("length6=%d", value);
+      7: return $value$plusargs("length7=%d", value);
+      8: return $value$plusargs("length8=%d", value);
+      default: return 1'b0;
+    endcase
+  endfunction
+
   // Read the chain lengths and draw each chain's pattern
   initial begin
     int unsigned state;
     void'($value$plusargs("extra=%d", extra));
     for (int chain = 0; chain < Chains; chain++) begin
-      if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain]) || length[chain] < 1) begin
+      if (!read_length(chain, length[chain]) || length[chain] < 1) begin
         $display("SCAN SHIFT FAIL: no length for chain %0d", chain);
         $fatal(1, "missing +length%0d", chain);
       end
