@@ -89,3 +89,10 @@ reports of the shift mode. Capture with ``scan_en`` low, the reset pins
 under ``test_mode``, and the routed netlist (``7_final.v``) were not
 simulated. The placed netlist is that of RTL 31cd64e, not of the current
 RTL.
+
+A second run in Verilator, in two states from random flop values, was
+tried and did not get past the start. The built model reported
+``SCAN SHIFT FAIL: no length for chain 0`` with every ``+lengthN`` given,
+both with the plusarg names formed at run time and with literal names, so
+the testbench runs in the simulator of ``make scan-sim`` only, and the
+cause was not found.
