@@ -219,13 +219,35 @@ def main():
             x1 = column_x[left] + macro_width + halo
             x2 = column_x[left + 1] - halo
             blockages.append({"kind": "soft", "reason": f"gap {left + 1}-{left + 2} {row}", "box": [x1, y1, x2, y2]})
+    # Rows and strips that the settings keep for routing and repair buffers
+    keep = settings.get("keepouts", {})
+    if keep.get("soft_channel_s_under_macros"):
+        for name, (row, column) in slots.items():
+            if row == "south":
+                x1 = column_x[column]
+                blockages.append({"kind": "soft", "reason": f"channel S under column {column + 1}",
+                                  "box": [x1, 0.0, x1 + macro_width, row_bottom["south"]]})
 
     # Unit regions
-    # The south centre is filled from its ends, and the strip between the two
-    # fills joins the regions that ask for the south. A channel's band may be
+    # The open centre is filled from its ends, and the strip between the two
+    # fills joins the regions that ask for the centre. A channel's band may be
     # cut to a span of columns (column 1 starts at the west edge, column 4
     # ends at the east edge).
-    centre = [column_x[0] + macro_width + halo, 0.0, column_x[3] - halo, row_bottom["middle"] - halo]
+    # The open centre is the row whose two inner slots are empty. It reaches
+    # the rows above and below it, or the south edge.
+    open_rows = [row for row, names in settings["rows"].items() if not names[1] and not names[2]]
+    if len(open_rows) != 1:
+        sys.exit(f"floorplan: one row must leave its inner slots empty, found {open_rows}")
+    open_row = open_rows[0]
+    if open_row == "south":
+        centre = [column_x[0] + macro_width + halo, 0.0, column_x[3] - halo, row_bottom["middle"] - halo]
+    elif open_row == "middle":
+        centre = [column_x[0] + macro_width + halo, row_bottom["south"] + macro_height + halo,
+                  column_x[3] - halo, row_bottom["north"] - halo]
+    else:
+        sys.exit("floorplan: the north row cannot be the open centre")
+    print(f"floorplan: open centre in the {open_row} row, "
+          f"({centre[0]:.1f}, {centre[1]:.1f})-({centre[2]:.1f}, {centre[3]:.1f})")
     middle_top = row_bottom["middle"] + macro_height + halo
     channel_band = {"A": (middle_top, row_bottom["north"] - halo),
                     "B": (row_bottom["south"] + macro_height + halo, row_bottom["middle"] - halo),
@@ -244,7 +266,7 @@ def main():
         boxes = []
         for place in places:
             words = str(place).split()
-            if place in ("south centre west", "south centre east"):
+            if place in ("centre west", "centre east"):
                 span = area / region_settings["density"] / (centre[3] - centre[1])
                 if place.endswith("west"):
                     boxes.append([reach["west"], centre[1], reach["west"] + span, centre[3]])
@@ -254,10 +276,10 @@ def main():
                     reach["east"] -= span
             elif place == "north":
                 boxes.append([0.0, middle_top, width, height])
-            elif place == "south":
+            elif place == "south" and open_row == "south":
                 boxes += [[0.0, 0.0, centre[0], centre[3]], [centre[2], 0.0, width, centre[3]]]
                 strip_takers.append(len(regions))
-            elif place == "south centre":
+            elif place == "centre":
                 strip_takers.append(len(regions))
             elif words[0] == "channel" and len(words) in (2, 4) and words[1] in channel_band:
                 first, last = (1, 4) if len(words) == 2 else map(int, words[3].split("-"))
@@ -273,9 +295,9 @@ def main():
         regions.append({"name": unit["name"], "prefixes": unit["prefixes"], "type": region_settings["type"],
                         "boxes": [[round(v, 3) for v in box] for box in boxes], "area_um2": round(area, 1)})
     if reach["west"] > reach["east"]:
-        sys.exit("floorplan: the regions of the south centre overlap")
+        sys.exit("floorplan: the regions of the open centre overlap")
     if reach["east"] - reach["west"] > 1.0:
-        strip = [round(v, 3) for v in (reach["west"], 0.0, reach["east"], centre[3])]
+        strip = [round(v, 3) for v in (reach["west"], centre[1], reach["east"], centre[3])]
         for index in strip_takers:
             regions[index]["boxes"].append(strip)
     for region in regions:
@@ -289,15 +311,23 @@ def main():
              "B": (row_bottom["south"] + macro_height, row_bottom["middle"])}
     literal = bands[settings["pins"]["literal"]]
     output = bands[settings["pins"]["output"]]
-    centre = (column_x[1], column_x[2] + macro_width)
+    # The bus and test pins take the south centre when it is open, else the
+    # south row's gaps 2-3 and 1-2.
+    if open_row == "south":
+        middle_x = (column_x[1] + column_x[2] + macro_width) / 2
+        bus = (middle_x, column_x[2] + macro_width)
+        test = (column_x[1], middle_x)
+    else:
+        bus = (column_x[1] + macro_width, column_x[2])
+        test = (column_x[0] + macro_width, column_x[1])
     pins = [
         {"group": "literal", "side": "west", "from": literal[0], "to": literal[1],
          "names": ["clk", "rst_n", "lit_*"]},
         {"group": "output", "side": "east", "from": output[0], "to": output[1],
          "names": ["out_*"]},
-        {"group": "bus", "side": "south", "from": (centre[0] + centre[1]) / 2, "to": centre[1],
+        {"group": "bus", "side": "south", "from": bus[0], "to": bus[1],
          "names": ["hclk", "hresetn", "ahb_*"]},
-        {"group": "test", "side": "south", "from": centre[0], "to": (centre[0] + centre[1]) / 2,
+        {"group": "test", "side": "south", "from": test[0], "to": test[1],
          "names": ["scan_*", "test_mode"]},
     ]
 
@@ -308,6 +338,7 @@ def main():
         "channels": {name: round(value, 2) for name, value in channel_width.items()},
         "gaps": {name: round(value, 2) for name, value in gap_width.items()},
         "halo_um": halo, "north_strip_um": round(north_strip, 3),
+        "open_centre": {"row": open_row, "box": [round(v, 3) for v in centre]},
         "macros": placements, "blockages": blockages, "pins": pins, "regions": regions,
     }
     Path(args.plan).write_text(json.dumps(plan, indent=2) + "\n")
