@@ -15,7 +15,10 @@ source flow/sram_clock.tcl
 # need the flops' edge, so the SRAM clock pins are taken off before the tree
 # and hung on its leaf nets after it.
 set sram_pins [detach_sram_clocks]
-clock_tree_synthesis -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# Limit the slew at the registers to 0.2 ns at the slow corner. Left to the
+# libraries' pace, registers saw up to 385 ps there (record r62).
+clock_tree_synthesis -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+  -max_sink_slew 0.2 -max_skew 0.4
 attach_sram_clocks $sram_pins
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
