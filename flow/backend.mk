@@ -76,3 +76,41 @@ doc/images/henc_route.png: $(BUILD)/7_final.def flow/route_picture.tcl
 SIGNOFF_JOBS ?= 4
 signoff: $(BUILD)/7_final.gds
 	signoff run signoff/henc.toml -j $(SIGNOFF_JOBS)
+
+# Hand-off views: GDS, abstract, netlist, constraints, and a Liberty view and
+# SPEF for each corner, each corner in a session of its own
+VIEW_DIR := $(BUILD)/views
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+RC_RULES_ss_100C_1v60 := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+RC_RULES_tt_025C_1v80 := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+RC_RULES_ff_n40C_1v95 := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+
+.PHONY: views
+views: $(VIEW_DIR)/henc.gds $(VIEW_DIR)/henc.lef $(VIEW_DIR)/henc_func.sdc $(VIEW_DIR)/henc_shift.sdc \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/henc_$(corner).lib)
+
+$(VIEW_DIR)/henc.gds: $(BUILD)/7_final.gds
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+$(VIEW_DIR)/henc.lef: $(BUILD)/7_final.def flow/abstract.tcl
+	@mkdir -p $(VIEW_DIR)
+	IN_ODB=$(BUILD)/7_final.odb VIEW_DIR=$(VIEW_DIR) $(PNR_RUN) flow/abstract.tcl 2>&1 | tee $(LOGS)/views_abstract.log; test $${PIPESTATUS[0]} -eq 0
+	$(LOG_CHECK) $(LOGS)/views_abstract.log
+
+# Constraints for the chip top, by mode
+$(VIEW_DIR)/henc_%.sdc: constraints/henc_%.sdc
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+# The timing views are written without the port drivers, which the chip top
+# supplies, so that no arc carries a driver's delay twice.
+$(VIEW_DIR)/henc_model.sdc: constraints/henc_func.sdc
+	@mkdir -p $(VIEW_DIR)
+	sed '/set_driving_cell/d' $< > $@
+
+$(VIEW_DIR)/henc_%.lib: $(BUILD)/7_final.def $(VIEW_DIR)/henc_model.sdc flow/views.tcl
+	IN_ODB=$(BUILD)/7_final.odb VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$* VIEW_SDC=$(VIEW_DIR)/henc_model.sdc \
+	VIEW_LIBS="$(PDK_CELLS)/lib/sky130_fd_sc_hd__$*.lib $(MACRO_LIBS)" VIEW_RC_RULES=$(RC_RULES_$*) \
+	$(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log; test $${PIPESTATUS[0]} -eq 0
+	$(LOG_CHECK) $(LOGS)/views_$*.log

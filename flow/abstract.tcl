@@ -1,0 +1,8 @@
+# Hand-off abstract and netlist
+
+source flow/setup.tcl
+read_db $::env(IN_ODB)
+
+# Write the abstract with every routing layer of the block shown as taken
+write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/henc.lef
+write_verilog $::env(VIEW_DIR)/henc.v
