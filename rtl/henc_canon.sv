@@ -37,7 +37,11 @@ module henc_canon (
     if (init) begin
       next_code[1] <= 12'd0;
     end else if (init_busy) begin
-      next_code[init_index] <= (next_code[init_index - 4'd1] + 12'(length_count[init_index - 4'd1])) << 1;
+      for (int l = 2; l <= 11; l++) begin
+        if (init_index == 4'(l)) begin
+          next_code[l] <= (next_code[l - 1] + 12'(length_count[l - 1])) << 1;
+        end
+      end
     end else if (step) begin
       for (int l = 1; l <= 11; l++) begin
         next_code[l] <= next_code[l]

@@ -287,6 +287,18 @@ module henc_tree (
     end
   end
 
+  // Leaves at the length being limited
+  logic [8:0] limit_depth;
+
+  always_comb begin
+    limit_depth = 9'd0;
+    for (int d = 1; d <= 14; d++) begin
+      if (limit_index == 4'(d)) begin
+        limit_depth = depth[d];
+      end
+    end
+  end
+
   // Phase control
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -420,7 +432,7 @@ module henc_tree (
         end
       end
       LIMIT: begin
-        if (depth[limit_index] != 9'd0) begin
+        if (limit_depth != 9'd0) begin
           for (int d = 1; d <= 14; d++) begin
             depth[d] <= depth[d]
                       - ((4'(d) == limit_index) ? 9'd2 : 9'd0)
@@ -437,7 +449,11 @@ module henc_tree (
         if (prep_index == 4'd11) begin
           rank_limit[11] <= depth[11];
         end else begin
-          rank_limit[prep_index] <= rank_limit[prep_index + 4'd1] + depth[prep_index];
+          for (int r = 1; r <= 10; r++) begin
+            if (prep_index == 4'(r)) begin
+              rank_limit[r] <= rank_limit[r + 1] + depth[r];
+            end
+          end
         end
       end
       default: begin
