@@ -17,6 +17,29 @@ set sram_pins [get_pins -of_objects [get_cells -filter "ref_name==sky130_sram_1k
 set gate_pins [get_pins -of_objects [get_cells -filter "ref_name=~sky130_fd_sc_hd__sdlclkp*" *] -filter "name==CLK"]
 puts "clock report: [llength $sram_pins] SRAM clock pins, [llength $gate_pins] clock gates"
 
+# Tell a clock pin of an SRAM port whose chip select is tied off
+# Such a port reads and writes nothing (port 1 of the buffer banks), so its
+# clock pin is listed but not balanced with the registers.
+proc idle_port {pin} {
+  set cell [get_full_name [get_cells -of_objects $pin]]
+  set select [get_pins $cell/csb[string index [get_name $pin] end]]
+  foreach driver [get_pins -of_objects [get_nets -of_objects $select] -filter "direction==output"] {
+    if {[string match sky130_fd_sc_hd__conb* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Name the cell of a sink, marking the clock pins of idle SRAM ports
+proc sink_kind {pin} {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match *sram* $cell] && [idle_port $pin]} {
+    return "$cell idle"
+  }
+  return $cell
+}
+
 # Read the rising-edge arrival of a clock at one pin, midway between early and late
 proc arrival {clock corner pin} {
   with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
@@ -38,7 +61,7 @@ foreach clock {clk hclk} {
   set listed {}
   foreach pin [all_registers -clock $clock -clock_pins] {
     dict set listed [get_full_name $pin] 1
-    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    set cell [sink_kind $pin]
     foreach corner {slow fast} {
       puts $out "$clock\t$corner\t[get_full_name $pin]\t$cell\t[arrival $clock $corner $pin]"
     }
@@ -46,7 +69,7 @@ foreach clock {clk hclk} {
   }
   foreach pin [concat $sram_pins $gate_pins] {
     if {[dict exists $listed [get_full_name $pin]]} continue
-    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    set cell [sink_kind $pin]
     foreach corner {slow fast} {
       set time [arrival $clock $corner $pin]
       if {$time ne "none"} {

@@ -11,6 +11,8 @@ CORNERS = ("slow", "fast")
 
 
 def kind_of(cell):
+    if cell.endswith(" idle"):
+        return "idle"
     if "sram" in cell:
         return "sram"
     if "sdlclkp" in cell:
@@ -56,7 +58,7 @@ def main():
     arrivals, faults = read_arrivals(args.arrivals)
 
     print(f"{'clock':6} {'corner':6} {'registers':>9} {'gates':>5} {'SRAMs':>5} "
-          f"{'min ns':>7} {'mean ns':>7} {'max ns':>7} {'skew ns':>7} {'SRAM ns':>15}")
+          f"{'min ns':>7} {'mean ns':>7} {'max ns':>7} {'skew ns':>7} {'SRAM ns':>15} {'idle':>5}")
     for clock in args.clocks:
         for corner in CORNERS:
             sinks = arrivals.get((clock, corner))
@@ -70,8 +72,9 @@ def main():
             mean = sum(times) / len(times)
             skew = max(high, srams[-1][0] if srams else high) - min(low, srams[0][0] if srams else low)
             span = f"{srams[0][0]:.3f}..{srams[-1][0]:.3f}" if srams else "-"
+            idle = len(sinks["idle"])
             print(f"{clock:6} {corner:6} {len(registers):9d} {len(sinks['gate']):5d} {len(srams):5d} "
-                  f"{low:7.3f} {mean:7.3f} {high:7.3f} {skew:7.3f} {span:>15}")
+                  f"{low:7.3f} {mean:7.3f} {high:7.3f} {skew:7.3f} {span:>15} {idle:5d}")
 
             # An SRAM outside the registers' arrivals is not balanced with them.
             for time, pin in srams:
@@ -85,7 +88,8 @@ def main():
         print(f"clock tree report: {len(faults) - 40} more faults")
     if faults:
         sys.exit(1)
-    print("clock tree report: every sink clocked, SRAMs within the registers' arrivals")
+    print("clock tree report: every sink clocked, SRAMs within the registers' arrivals "
+          "(clock pins of ports with a tied chip select not judged)")
 
 
 if __name__ == "__main__":
