@@ -113,6 +113,10 @@ def main():
     target = plan["macro_area_um2"] + plan["cell_area_um2"] / outline["utilization"]
     checks.item(abs(width * height / target - 1) < 0.01, "outline area",
                 f"{width * height:.0f} um2 against {target:.0f} um2 at {outline['utilization']:.0%} of the scan netlist")
+    if "frozen_die_um" in outline:
+        frozen = outline["frozen_die_um"]
+        checks.item(abs(width - frozen[0]) < 0.005 and abs(height - frozen[1]) < 0.005, "frozen outline",
+                    f"{width:.2f} x {height:.2f} um against {frozen[0]:.2f} x {frozen[1]:.2f} um")
     checks.item(abs(width / height / outline["aspect"] - 1) < 0.01, "aspect",
                 f"{width / height:.3f} against {outline['aspect']}")
     start = (plan["cell_area_um2"] + plan["macro_area_um2"]) / (width * height)

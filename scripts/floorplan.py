@@ -85,11 +85,15 @@ def main():
     macro_width, macro_height, pin_map = views[master]
     print(f"floorplan: {len(slots)} macros of {macro_width} x {macro_height} um")
 
-    # Derive the outline
+    # Derive the outline, or take the one frozen with the RTL
     outline = settings["outline"]
     area = survey["macro_area_um2"] + survey["cell_area_um2"] / outline["utilization"]
-    height = snap(math.sqrt(area / outline["aspect"]), ROW_HEIGHT)
-    width = snap(area / height, SITE_WIDTH)
+    if "frozen_die_um" in outline:
+        width, height = outline["frozen_die_um"]
+        print(f"floorplan: outline frozen; the netlist would give {area / 1e6:.3f} mm2")
+    else:
+        height = snap(math.sqrt(area / outline["aspect"]), ROW_HEIGHT)
+        width = snap(area / height, SITE_WIDTH)
     print(f"floorplan: cells {survey['cell_area_um2']:.0f} um2 after the scan swap, "
           f"macros {survey['macro_area_um2']:.0f} um2")
     print(f"floorplan: outline {width:.2f} x {height:.2f} um, {width * height / 1e6:.3f} mm2, "
@@ -229,31 +233,44 @@ def main():
                                   "box": [x1, 0.0, x1 + macro_width, row_bottom["south"]]})
 
     # Unit regions
-    # The open centre is filled from its ends, and the strip between the two
-    # fills joins the regions that ask for the centre. A channel's band may be
-    # cut to a span of columns (column 1 starts at the west edge, column 4
-    # ends at the east edge).
-    # The open centre is the row whose two inner slots are empty. It reaches
-    # the rows above and below it, or the south edge.
-    open_rows = [row for row, names in settings["rows"].items() if not names[1] and not names[2]]
-    if len(open_rows) != 1:
-        sys.exit(f"floorplan: one row must leave its inner slots empty, found {open_rows}")
-    open_row = open_rows[0]
-    if open_row == "south":
-        centre = [column_x[0] + macro_width + halo, 0.0, column_x[3] - halo, row_bottom["middle"] - halo]
-    elif open_row == "middle":
-        centre = [column_x[0] + macro_width + halo, row_bottom["south"] + macro_height + halo,
-                  column_x[3] - halo, row_bottom["north"] - halo]
+    # Open areas: the south row's inner slots when they are empty, else each
+    # run of empty slots of the middle row, between the north and south rows.
+    # Regions fill an area from its outer end, west or east, each box sized
+    # for the unit's cells at the given density and kept clear of the area's
+    # edge by the margin. With one area, the strip left between the two fills
+    # joins the regions that ask for the centre. A channel's band may be cut
+    # to a span of columns (column 1 starts at the west edge, column 4 ends at
+    # the east edge).
+    rows = settings["rows"]
+    if not rows["south"][1] and not rows["south"][2]:
+        open_row = "south"
+        areas = [[column_x[0] + macro_width + halo, 0.0, column_x[3] - halo, row_bottom["middle"] - halo]]
     else:
-        sys.exit("floorplan: the north row cannot be the open centre")
-    print(f"floorplan: open centre in the {open_row} row, "
-          f"({centre[0]:.1f}, {centre[1]:.1f})-({centre[2]:.1f}, {centre[3]:.1f})")
+        open_row = "middle"
+        areas = []
+        column = 0
+        while column < 4:
+            if rows["middle"][column]:
+                column += 1
+                continue
+            start = column
+            while column < 4 and not rows["middle"][column]:
+                column += 1
+            x1 = 0.0 if start == 0 else column_x[start - 1] + macro_width + halo
+            x2 = width if column == 4 else column_x[column] - halo
+            areas.append([x1, row_bottom["south"] + macro_height + halo, x2, row_bottom["north"] - halo])
+    if not areas:
+        sys.exit("floorplan: no open area for the logic")
+    for area_box in areas:
+        print(f"floorplan: open area in the {open_row} row, "
+              f"({area_box[0]:.1f}, {area_box[1]:.1f})-({area_box[2]:.1f}, {area_box[3]:.1f})")
     middle_top = row_bottom["middle"] + macro_height + halo
     channel_band = {"A": (middle_top, row_bottom["north"] - halo),
                     "B": (row_bottom["south"] + macro_height + halo, row_bottom["middle"] - halo),
                     "S": (0.0, row_bottom["south"] - halo)}
-    reach = {"west": centre[0], "east": centre[2]}
     region_settings = settings.get("regions", {})
+    margin = region_settings.get("margin_um", 0.0)
+    reach = {"west": areas[0][0] + margin, "east": areas[-1][2] - margin}
     regions = []
     strip_takers = []
     for unit in region_settings.get("unit", []):
@@ -267,17 +284,23 @@ def main():
         for place in places:
             words = str(place).split()
             if place in ("centre west", "centre east"):
-                span = area / region_settings["density"] / (centre[3] - centre[1])
-                if place.endswith("west"):
-                    boxes.append([reach["west"], centre[1], reach["west"] + span, centre[3]])
+                side = words[1]
+                area_box = areas[0] if side == "west" else areas[-1]
+                span = area / region_settings["density"] / (area_box[3] - area_box[1])
+                if side == "west":
+                    boxes.append([reach["west"], area_box[1], reach["west"] + span, area_box[3]])
                     reach["west"] += span
+                    if reach["west"] > area_box[2]:
+                        sys.exit(f"floorplan: region {unit['name']} does not fit its open area")
                 else:
-                    boxes.append([reach["east"] - span, centre[1], reach["east"], centre[3]])
+                    boxes.append([reach["east"] - span, area_box[1], reach["east"], area_box[3]])
                     reach["east"] -= span
+                    if reach["east"] < area_box[0]:
+                        sys.exit(f"floorplan: region {unit['name']} does not fit its open area")
             elif place == "north":
                 boxes.append([0.0, middle_top, width, height])
             elif place == "south" and open_row == "south":
-                boxes += [[0.0, 0.0, centre[0], centre[3]], [centre[2], 0.0, width, centre[3]]]
+                boxes += [[0.0, 0.0, areas[0][0], areas[0][3]], [areas[0][2], 0.0, width, areas[0][3]]]
                 strip_takers.append(len(regions))
             elif place == "centre":
                 strip_takers.append(len(regions))
@@ -294,12 +317,13 @@ def main():
                 sys.exit(f"floorplan: unknown place {place}")
         regions.append({"name": unit["name"], "prefixes": unit["prefixes"], "type": region_settings["type"],
                         "boxes": [[round(v, 3) for v in box] for box in boxes], "area_um2": round(area, 1)})
-    if reach["west"] > reach["east"]:
-        sys.exit("floorplan: the regions of the open centre overlap")
-    if reach["east"] - reach["west"] > 1.0:
-        strip = [round(v, 3) for v in (reach["west"], centre[1], reach["east"], centre[3])]
-        for index in strip_takers:
-            regions[index]["boxes"].append(strip)
+    if len(areas) == 1:
+        if reach["west"] > reach["east"]:
+            sys.exit("floorplan: the regions of the open area overlap")
+        if reach["east"] - reach["west"] > 1.0:
+            strip = [round(v, 3) for v in (reach["west"], areas[0][1], reach["east"], areas[0][3])]
+            for index in strip_takers:
+                regions[index]["boxes"].append(strip)
     for region in regions:
         if not region["boxes"]:
             sys.exit(f"floorplan: region {region['name']} has no box")
@@ -338,7 +362,7 @@ def main():
         "channels": {name: round(value, 2) for name, value in channel_width.items()},
         "gaps": {name: round(value, 2) for name, value in gap_width.items()},
         "halo_um": halo, "north_strip_um": round(north_strip, 3),
-        "open_centre": {"row": open_row, "box": [round(v, 3) for v in centre]},
+        "open_areas": {"row": open_row, "boxes": [[round(v, 3) for v in box] for box in areas]},
         "macros": placements, "blockages": blockages, "pins": pins, "regions": regions,
     }
     Path(args.plan).write_text(json.dumps(plan, indent=2) + "\n")
