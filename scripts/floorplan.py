@@ -336,14 +336,18 @@ def main():
     literal = bands[settings["pins"]["literal"]]
     output = bands[settings["pins"]["output"]]
     # The bus and test pins take the south centre when it is open, else the
-    # south row's gaps 2-3 and 1-2.
+    # south row's gaps that the settings name
+    def gap_span(name):
+        left = int(name[0]) - 1
+        return (column_x[left] + macro_width, column_x[left + 1])
+
     if open_row == "south":
         middle_x = (column_x[1] + column_x[2] + macro_width) / 2
         bus = (middle_x, column_x[2] + macro_width)
         test = (column_x[1], middle_x)
     else:
-        bus = (column_x[1] + macro_width, column_x[2])
-        test = (column_x[0] + macro_width, column_x[1])
+        bus = gap_span(settings["pins"]["bus_gap"])
+        test = gap_span(settings["pins"]["test_gap"])
     pins = [
         {"group": "literal", "side": "west", "from": literal[0], "to": literal[1],
          "names": ["clk", "rst_n", "lit_*"]},
