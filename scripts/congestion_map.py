@@ -71,9 +71,9 @@ def main():
             value = overflow[int(bottom / args.scale):int((bottom + height_macro) / args.scale) + 1,
                              int(low / args.scale):int(high / args.scale) + 1].sum()
             regions[f"{name}, {row} row"] = float(value)
-    x1, y1, x2, y2 = plan["open_centre"]["box"]
-    centre = overflow[int(y1 / args.scale):int(y2 / args.scale) + 1, int(x1 / args.scale):int(x2 / args.scale) + 1].sum()
-    regions[f"{plan['open_centre']['row']} centre"] = float(centre)
+    for number, (x1, y1, x2, y2) in enumerate(plan["open_areas"]["boxes"], 1):
+        value = overflow[int(y1 / args.scale):int(y2 / args.scale) + 1, int(x1 / args.scale):int(x2 / args.scale) + 1].sum()
+        regions[f"open area {number}, {plan['open_areas']['row']} row"] = float(value)
     summary = {"cells": count, "overflow_by_direction": by_direction, "overflow_by_region": regions}
     Path(args.summary).write_text(json.dumps(summary, indent=2) + "\n")
     for name, value in sorted(regions.items(), key=lambda item: -item[1])[:12]:
