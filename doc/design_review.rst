@@ -2,7 +2,9 @@ Further-HENC design review
 ==========================
 
 The plan was reviewed twice on the requirements and the plan alone, by
-working concrete cases through it. Each row gives the failing case found, its
+working concrete cases through it. The open centre of the middle row (R3-6),
+which changes the plan's macro slots, was reviewed the same way on the
+requirements, the plan and the change (rows R4-1 to R4-6). Each row gives the failing case found, its
 severity, the fix now in the design and the test or run that covers it. The
 state of each covering test is kept in the README's table of open items.
 
@@ -193,3 +195,82 @@ state of each covering test is kept in the README's table of open items.
        other builder RTL the plan's order routed better (r31g against
        r31f), so the gain in total overflow is within the spread of
        placement.
+   * - R3-6
+     - With the plan's full middle row every signal between the north row
+       and the south centre turned along channel A or B to one of the
+       middle row's gaps, and the channels held most of the overflow
+       (channel A 159,324 and channel B 171,245 weighted in r53, 26,148 in
+       all).
+     - high
+     - The middle row keeps only ``hist_bank0`` and ``code_table0`` at its
+       ends, and the south row takes ``hist_bank1``, ``build_scratch``,
+       ``table_cache`` and ``code_table1``, all turned MX so that port 0
+       faces channel B. The logic has one open centre between the north
+       row's and the south row's port 0 edges.
+     - r62e against r53 on the same netlist: overflow 20,033 against
+       26,148; the overflow now sits where channels A and B of columns 1
+       and 4 open into the centre (r62, r64)
+   * - R3-7
+     - The test pins sat under the south row's gap 1-2, so the scan enable
+       tree and the scan inputs and outputs started at the mouth of
+       channel B in column 1, where about 40,000 of the router's 61,545
+       markers lay (r64).
+     - medium
+     - The test pins sit under gap 3-4 of the south row.
+     - r68: 44,103 markers against 62,290, 20,194 in the mouth's square
+       against 40,446
+   * - R4-1
+     - The read select chain ends at bank 3, east of the packer's region,
+       so the 32-bit read bus passes channel A's column 4 mouth twice: with
+       the write bus and ``code_table0``'s port 1 read data, about 141
+       signals against about 95 met3 tracks. Column 1's mouth takes about
+       120.
+     - high
+     - None in the RTL yet. The router's markers lie mostly at the column 1
+       mouths of channels A and B (r64), where the chain's direction does
+       not help. Ending both halves of the chain at the packer would halve
+       the bus at column 4 and is the first change to make if that mouth
+       stays short.
+     - ``make cuts`` and the router's markers by place (r64)
+   * - R4-2
+     - The four south-row macros read port 1 through channel S, which is
+       kept for repair buffers, so no read bit can be captured within about
+       100 um of its pin and each read crosses 540 to 740 um to the logic.
+     - high
+     - The read data are buffered in channel S by repair, which holds the
+       pins' 27.6 fF limit. Without the keep-out the bus slave settled in
+       channel S and its wires crowded the read data (110 signals at one
+       cut in r62a).
+     - sign-off electrical capacitance and slew on the ``dout1`` pins, and
+       setup of the SRAM read paths (estimates, typical-only SRAM model)
+   * - R4-3
+     - The units' regions cover only the port 0 edges of their SRAMs, so
+       address pins on the far side (``code_table1`` ``addr1[0]`` about
+       480 um from the packer's region) get no driver close by.
+     - medium
+     - The regions are inclusive and bind only the cells of their unit.
+       Repair places a buffer beside each such pin, in a soft keep-out where
+       needed.
+     - sign-off electrical slew on the SRAM address and mask pins
+   * - R4-4
+     - The builder's region fills 72% of its box, and its west side lies
+       on the column 1 mouths, where the overflow sits.
+     - medium
+     - Tried at global route: a 60 um margin between the box and the mouth
+       (21,666), a density of 0.60 (36,520) and both (33,553), against
+       20,033. None helped, so the box stays.
+     - r65 (global route of the three trials)
+   * - R4-5
+     - The buffer banks' ``clk1`` pins face the north strip, which has no
+       rows, about 430 um from any row by the gaps.
+     - low
+     - Each ``clk1`` shares the net of its bank's ``clk0``, so it needs no
+       buffer, and the clock tree report lists the clock pins of ports
+       whose chip select is tied off without judging their arrival.
+     - clock tree report of each layout
+   * - R4-6
+     - The stated margins and gap 2-3 differed from the placement (15.64,
+       16.10 and 98.90 um against 16.0, 16.0 and 98.7 um).
+     - low
+     - The floorplan page quotes the placed figures.
+     - floorplan check of each layout

@@ -3,12 +3,13 @@ Floorplan
 
 Further-HENC is laid out as one flat block on sky130hd. Ten
 ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros stand in three rows of four
-columns, and the logic lives in the channels between the rows, in the gaps
-between the columns and in the open centre of the south row. This page
-derives the outline, the macro places, the channel and gap widths, the pins,
-the supply grid and the scan chains, and tells you how to rebuild and check
-them. Figures name the run of ``runs/`` that produced them. Every figure on an
-SRAM path rests on the macro's typical-only Liberty and is an estimate.
+columns, with the middle row's two inner slots left open. The logic lives in
+that open centre, in the channels between the rows and in the gaps between
+the columns. This page derives the outline, the macro places, the channel
+and gap widths, the pins, the supply grid and the scan chains, and tells you
+how to rebuild and check them. Figures name the run of ``runs/`` that
+produced them. Every figure on an SRAM path rests on the macro's
+typical-only Liberty and is an estimate.
 
 Outline
 -------
@@ -16,25 +17,31 @@ Outline
 The outline is a rectangle of 1.6:1, wide along the data flow from west to
 east. Its area is the macro area plus the standard-cell area of the scan
 netlist at 45% utilization, where the scan netlist is the synthesized netlist
-with every flop counted at the area of its scan twin. The floorplan script
-measures both from the netlist, so the outline follows the design until the
-RTL is frozen.
+with every flop counted at the area of its scan twin. The outline was frozen
+with the RTL at commit 1a564d9 and is held in ``flow/floorplan.toml``
+(``frozen_die_um``). The floorplan script still prints the area that the
+current netlist would ask for, and the floorplan check fails on a die other
+than the frozen one.
 
-.. list-table:: Outline of run r32b (RTL of commit c3a82a1)
+.. list-table:: Frozen outline (RTL of commit 1a564d9)
    :header-rows: 1
 
    * - quantity
      - value
+   * - cells after synthesis
+     - 40,980 (10,802 registers)
    * - standard cells after the scan swap
-     - 497,797 um2
+     - 497,819 um2
    * - macros (10 x 479.78 x 397.5 um)
      - 1,907,126 um2
-   * - outline area
-     - 1,907,126 + 497,797 / 0.45 = 3,013,342 um2
+   * - outline area asked for
+     - 1,907,126 + 497,819 / 0.45 = 3,013,390 um2
    * - height, on the 2.72 um row grid
      - 1,370.88 um
    * - width, on the 0.46 um site grid
      - 2,197.88 um
+   * - die area
+     - 3,013,030 um2 (1.603:1)
    * - macros in the outline
      - 63.3%
 
@@ -53,57 +60,58 @@ snapped 0.8 um above a multiple of 6.9 um), then channel A, the middle row,
 channel B and the south row, whose bottom edge leaves channel S above the
 south edge.
 
-.. list-table:: Slots
+.. list-table:: Slots (x of the columns 15.64, 569.48, 1,148.16 and 1,702.00 um)
    :header-rows: 1
 
-   * - row
+   * - row (bottom edge)
      - column 1 (west)
      - column 2
      - column 3
      - column 4 (east)
-   * - north
+   * - north (969.50 um)
      - ``buf_bank1`` R0
      - ``buf_bank2`` MY
      - ``buf_bank0`` R0
      - ``buf_bank3`` MY
-   * - middle
-     - ``hist_bank0`` MX
-     - ``hist_bank1`` MX
+   * - middle (507.20 um)
+     - ``hist_bank0`` MY
+     - open
+     - open
      - ``code_table0`` R0
-     - ``code_table1`` R0
-   * - south
-     - ``build_scratch`` MY
-     - open
-     - open
+   * - south (31.10 um)
+     - ``hist_bank1`` MX
+     - ``build_scratch`` MX
      - ``table_cache`` MX
+     - ``code_table1`` MX
+
+The middle row keeps only its end slots (record r62). With the plan's full
+middle row every signal between the north row and the logic turned along a
+channel to one of the middle row's gaps. Now the four buffer banks' port 0
+edges and the south row's port 0 edges face one open centre. The histogram
+banks and the builder's scratch sit west, beside the intake and the builder,
+and the code tables east, beside the packer and the output pins.
 
 The buffer banks stand in the order 1, 2, 0, 3 from west to east. The read
 select is a chain of one stage per bank in that order
 (``henc_buffer_select_stage``, kept apart in synthesis), so a single 32-bit
-bus runs east along channel A. The plan's order sent bank 0's read data the
-whole way east (44 to 63 read signals at the centre cut against 20 to 31,
-record r30). ``make cuts`` shows the read data at each cut.
+bus runs east along channel A. ``make cuts`` shows the read data at each cut.
 
 Each orientation is taken from the macro's LEF and the pins that the netlist
 uses. A pin counts as used when its net reaches another pin and no tie cell
 drives it. Only R0, MX and MY are allowed, so that the met4 sides of the
 supply ring stay vertical under the met5 straps.
 
-* Vertically, the edge with more used pins faces south unless the slot
-  names north in ``[facing]``. The buffer banks and the code tables face
-  south. The table cache faces north, so that its port 0 (70 used pins)
-  meets channel B and the logic, and only its port 1 read data meet
-  channel S. The histogram banks face north too: their port 1 read data,
-  which the builder and the header take, meet channel B, and their writes
-  and addresses meet channel A beside the intake.
+* Vertically, the edge with more used pins faces south unless the slot or
+  row names north in ``[facing]``. The north and middle rows face south.
+  The south row faces north, so that every port 0 edge meets channel B and
+  the open centre, and only the port 1 read data, ``clk1`` and
+  ``addr1[0]`` meet channel S.
 * Sideways, the side with more used pins (port 0 address, ``csb0`` and
   ``web0``, on the LEF's west side) follows a rule for each row. The north
   row alternates: the banks of columns 1 and 3 stay R0 and those of columns
   2 and 4 are MY, so gaps 1-2 and 3-4 take only the banks' unused port 1
   sides. In the middle and south rows every heavier side faces the centre
-  of the die. Where the vertical choice and the sideways rule would need a
-  turn of 180 degrees, the vertical choice wins (the histogram banks keep
-  their address sides to the west).
+  of the die.
 
 ``flow/check_macros.tcl`` stops the floorplan stage on a macro that is not
 fixed, is turned otherwise, leaves the die, lies off the manufacturing grid
@@ -123,89 +131,81 @@ met4 (0.92 um). With 70% of the free tracks usable, a channel offers 1.44
 tracks per micron of height and a gap 2.28 per micron of width.
 
 Each width is set from the signals that cross its worst column cut (for a
-channel) or the middle row (for a gap), plus the rows of cells that live in
-the channel. The counts come from a global route: ``make cuts``
+channel) or a row (for a gap), plus the rows of cells that live in the
+channel. The counts come from a global route: ``make cuts``
 (``scripts/cut_nets.py``) reads the route guides, joins each buffer tree into
 one signal and names the units and SRAM pins at its ends, at each cut.
 The free height and width are then shared out in proportion, since the
-outline is fixed, and no gap or margin is made narrower than 16 um. The
-counts in ``flow/floorplan.toml`` come from r30h.
+outline is fixed, and no gap or margin is made narrower than 16 um. Channels
+A and B keep the counts that r30h measured. Channel S now carries the port 1
+read data of four macros, so its count is raised to give it about 31 um. The
+gap counts are those of the south row, where every gap lies between two
+macros: the port 1 read data that leave channel S, the bus pins in gap 2-3
+and the test pins in gap 1-2.
 
-.. list-table:: Channels in r32b
+.. list-table:: Channels in r62e
    :header-rows: 1
 
    * - channel
-     - signals (r30h)
-     - cell rows (r30h)
+     - signals (setting)
+     - cell rows (setting)
      - needed
      - given
-     - signals at the worst cut in r32b
+     - signals at the worst cut in r62e
      - tracks given
    * - A, north of the middle row
      - 231
      - 9.5
      - 186.1 um
-     - 71.7 um
-     - 238
-     - 103
+     - 64.8 um
+     - 224 (column 1, x = 469 um)
+     - 93
    * - B, north of the south row
      - 280
      - 16.8
      - 240.0 um
-     - 85.5 um
-     - 284
-     - 123
+     - 78.6 um
+     - 267 (column 4, x = 1,808 um)
+     - 113
    * - S, along the south edge
-     - 54
+     - 112
      - 4.8
-     - 50.5 um
-     - 17.3 um
-     - 58
-     - 25
+     - 90.8 um
+     - 31.1 um
+     - 38
+     - 45
 
-.. list-table:: Gaps in r32b (signals through the middle row)
+.. list-table:: Gaps in r62e
    :header-rows: 1
 
    * - gap
-     - signals (r30h)
+     - signals (setting)
      - given
-     - signals in r32b
-     - tracks given
    * - west margin
      - 2
-     - 15.6 um
-     - 2
-     - 36
+     - 15.64 um
    * - 1-2
-     - 145
-     - 83.3 um
-     - 147
-     - 190
+     - 120
+     - 74.03 um
    * - 2-3
-     - 100
-     - 57.5 um
-     - 110
-     - 131
+     - 160
+     - 98.90 um
    * - 3-4
-     - 185
-     - 106.3 um
-     - 211
-     - 243
+     - 120
+     - 74.03 um
    * - east margin
      - 1
-     - 16.1 um
-     - 1
-     - 37
+     - 16.10 um
 
 The outline leaves 174.5 um of height for the three channels against about
-477 um that the counts ask for, so the channels still overflow. In r32b
-channel A's worst cut carries 113 nets of the histogram (its two 256-bit
-presence maps, with their byte decoders and read multiplexers, spread along
-the channel), bank 1's read data and the buffer's write bus. Channel B's
-worst cut, where gap 3-4 opens into it, carries the scorer, the cache and
-expander logic, ``code_table1``'s port 0 read data, the output words and the
-canonical codes. Boxing a unit into a region made the overflow worse in
-every trial (record r30), because the south centre is already full.
+517 um that the counts ask for. In the open centre's columns that matters
+little, since the channels there are part of the centre. In columns 1 and 4
+each channel carries the pins of two macro edges to a single mouth at the
+centre's west or east side: in r62e channel A's worst cut in column 1 holds
+the buffer's write bus and its chain (63 signals), ``hist_bank0``'s port 1
+read data (22) and the intake and histogram logic, and channel B's worst cut
+in column 4 holds the packer (106) and the header words that it takes (27).
+The router's markers gather at these mouths (record r64).
 
 Keep-outs and regions
 ---------------------
@@ -217,15 +217,19 @@ Keep-outs and regions
 * A soft blockage covers each gap that only light macro sides face, which
   leaves gaps 1-2 and 3-4 of the north row. Logic stays out of them, since
   they serve as routes; the buffers of repair may still go there.
-* The builder and the packer have regions in the open south centre, filled
-  from its west end (builder) and east end (packer), each sized for the
-  unit's cells at a density of 0.72. Other cells may share them. In r32b the
-  builder's box is 497 to 1,129 um and the packer's 1,472 to 1,700 um, both
-  from the south edge to the middle row.
-* Global placement aims at a density of 0.70 (``PLACE_DENSITY``). At 0.55
-  the placer spread the engine's cells along the channels (10.4 rows of
-  cells in channel A against 8.3 at 0.70), and their own nets then filled
-  the channel tracks.
+* A soft blockage covers channel S under each macro of the south row. Without
+  it the bus slave settled there, beside the bus pins, and its wires crowded
+  the south row's port 1 read data (110 signals at one cut in r62a).
+* The builder and the packer have regions in the open centre, filled from
+  its west end (builder) and east end (packer), each sized for the unit's
+  cells at a density of 0.72. The packer's region also takes channel B in
+  column 4, between the port 0 edges of the two code tables. Other cells may
+  share the regions. In r62e the builder's box runs from 497 to 1,084 um and
+  the packer's from 1,489 to 1,700 um, both over the open centre's full
+  height (430.6 to 967.5 um).
+* Global placement aims at a density of 0.70 (``PLACE_DENSITY``). A lower
+  density, a margin between the regions and the centre's ends, and
+  routability-driven placement each raised the overflow (r62, r65).
 
 The regions need every cell of a unit to carry the unit's name, so synthesis
 keeps the plan's units apart and writes a flat netlist in which each cell's
@@ -240,26 +244,29 @@ Pins
    * - group
      - ports
      - edge
-     - span in r32b
+     - span
    * - literal input
      - ``clk``, ``rst_n``, ``lit_*``
      - west, facing channel A
-     - 897.8 to 969.5 um
+     - 904.7 to 969.5 um
    * - compressed output
      - ``out_*``
      - east, facing channel B
-     - 414.8 to 500.3 um
+     - 428.6 to 507.2 um
    * - AHB-Lite
      - ``hclk``, ``hresetn``, ``ahb_*``
-     - south, east half of the centre
-     - 1,087.2 to 1,595.7 um
+     - south, under gap 2-3 of the south row
+     - 1,049.3 to 1,148.2 um
    * - test
      - ``scan_*``, ``test_mode``
-     - south, west half of the centre
-     - 578.7 to 1,087.2 um
+     - south, under gap 3-4 of the south row
+     - 1,628.0 to 1,702.0 um
 
 Pins sit on met3 (west and east edges) and met2 (south edge), at least one
-track apart. The floorplan stage stops on a port that no group names.
+track apart. The test pins stay clear of gap 1-2, where channel B of column 1
+opens into the centre: with them there, the scan enable tree and the scan
+inputs and outputs started in the most crowded place of the route, and the
+router's markers fell from 62,290 to 44,103 when they moved (record r68). The floorplan stage stops on a port that no group names.
 
 Supply grid
 -----------
@@ -280,12 +287,63 @@ Clocks
 ------
 
 ``clk`` enters on the west edge beside the literal pins, at channel A, and
-``hclk`` on the south edge beside the AHB pins. The SRAM clock pins are on the
-``clk`` tree and are to be balanced with the flops, because the buffer and
-code-table reads are half-cycle paths. The RTL's clock gates
+``hclk`` on the south edge beside the AHB pins. The RTL's clock gates
 (``sky130_fd_sc_hd__sdlclkp``) are kept as instantiated; synthesis infers no
-more, since an inferred gate would lack the scan enable. No clock tree is
-built in this pass, and all slacks below use ideal clocks.
+more, since an inferred gate would lack the scan enable.
+
+The clock tree stage (``flow/cts.tcl``) builds one tree for each clock with
+``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16``, holding the slew at the
+registers to 0.2 ns at the slow corner (record r63). The tree builder would
+clock the SRAMs on a tree of their own about 2 ns ahead of the flops, while
+the buffer and code-table reads are half-cycle paths that need the flops'
+edge. The SRAM clock pins are therefore taken off the clock before the tree
+is built and hung on the nearest leaf net after it (``flow/sram_clock.tcl``).
+The constraints are then read again, because the port budgets follow the
+mean arrival at the registers, and setup and hold are repaired at the slow
+and fast corners.
+
+``scripts/clock_tree_report.py`` reads the arrival at every sink at both
+corners and fails when a register has none or an SRAM clock pin lies outside
+the registers' arrivals. The clock pins of ports whose chip select is tied
+off (port 1 of the buffer banks) are listed but not judged.
+
+.. list-table:: Clock trees of r64 (placement estimates)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - registers
+     - arrival (min, mean, max)
+     - skew
+     - SRAM clock pins
+   * - ``clk``
+     - ss_100C_1v60
+     - 10,751
+     - 3.353, 3.784, 4.650 ns
+     - 1.297 ns
+     - 3.386 to 4.589 ns
+   * - ``clk``
+     - ff_n40C_1v95
+     - 10,751
+     - 1.315, 1.486, 1.861 ns
+     - 0.546 ns
+     - 1.332 to 1.857 ns
+   * - ``hclk``
+     - ss_100C_1v60
+     - 51
+     - 0.776, 0.799, 0.803 ns
+     - 0.026 ns
+     - none
+   * - ``hclk``
+     - ff_n40C_1v95
+     - 51
+     - 0.306, 0.321, 0.323 ns
+     - 0.017 ns
+     - none
+
+The latest registers are the builder's presort and merge flops behind their
+clock gates. At the typical corner about 2,300 clock pins exceed the
+sign-off's 150 ps (r63, estimates), most of them behind the builder's gates.
 
 Scan
 ----
@@ -329,6 +387,19 @@ Building and checking
      - the placed netlist against the RTL, with ``scan_en`` at 0
    * - ``make early``
      - early sign-off on the placed DEF
+   * - ``make cts``
+     - clock trees, setup and hold repair, clock tree report
+   * - ``make route``
+     - global route, antenna repair, detailed route, fill
+   * - ``make eco``
+     - markers, repair on extracted wires and antennas on the routed design
+   * - ``make gds``
+     - final database, DEF, netlist and GDS
+   * - ``make views``
+     - hand-off views: GDS, abstract, netlist, constraints, and a Liberty
+       view and SPEF for each corner
+   * - ``make signoff``
+     - the whole sign-off on the final layout
 
 A stage runs again only when the content of one of its inputs changes. Each
 layout stage stops on a constraint that matches nothing, a delay without a
@@ -341,57 +412,34 @@ chains, which it traces from each ``scan_in`` to its ``scan_out``.
 Results
 -------
 
-.. list-table:: Figures of r32b (ss_100C_1v60, 5% OCV, ideal clocks, RTL of commit c3a82a1)
+.. list-table:: Figures of r64 (RTL of commit 1a564d9, ss_100C_1v60 and ff_n40C_1v95, 5% OCV)
    :header-rows: 1
 
    * - figure
      - value
-   * - cells in the survey after synthesis
-     - 41,462 (10,797 registers)
+   * - cells after synthesis
+     - 40,980 (10,802 registers)
    * - setup WNS, TNS after placement
-     - +0.31 ns, 0
+     - +0.06 ns, 0
    * - hold WNS after placement
-     - +0.36 ns
-   * - setup WNS, TNS at global route
-     - -0.45 ns, -3.54 ns
-   * - global route overflow
-     - 30,019 (54.8% of the routing resource in use)
+     - +0.28 ns
+   * - setup and hold WNS after the clock tree
+     - +0.42 ns, +0.10 ns (542 hold buffers)
+   * - setup WNS, TNS and hold WNS at global route
+     - -3.00 ns, -26.76 ns, -0.47 ns
+   * - global route overflow of the same floorplan
+     - 20,033 (r62e, RTL of commit e94f4fd)
+   * - router markers when the router rested
+     - 62,290 (61,545 after the ECO stage)
    * - floorplan check
      - passed
-   * - equivalence and early sign-off
-     - not run on this layout
 
-The same netlist with the settings of r13 routed with an overflow of 66,419
-and a WNS of -1.30 ns (r32a). After placement every clock path meets its
-setup with room; the worst lie in the scorer's products and costs
-(``u_engine.u_scorer.product1[0][0]`` to ``cost[0][15]``, 19 logic cells,
-+0.31 ns). At global route the longer wires round the congestion show these
-paths:
+The route does not close. About 38,000 of the router's markers lie in the
+150 um square where channel B of column 1 opens into the centre at the top
+of the south row's gap 1-2 (record r64), and about 7,000 at channel A's
+column 1 mouth. Timing at global route is read on wires that detour round
+that congestion, and sign-off times the routed wires (record r67).
 
-.. list-table:: Worst setup paths at global route in r32b
-   :header-rows: 1
-
-   * - start
-     - end
-     - logic cells
-     - slack
-   * - ``u_engine.index[8]``
-     - ``u_engine.u_builder.build_scratch.u_macro``
-     - 26
-     - -0.45 ns
-   * - ``u_engine.u_hist.read_bank``
-     - ``u_engine.u_builder.build_scratch.u_macro``
-     - 30
-     - -0.44 ns
-   * - ``u_buffer.buf_bank1.u_macro/dout0`` (falling edge)
-     - ``u_packer.u_lookup.code_table0.u_macro``
-     - 5
-     - -0.43 ns
-
-The third is the packer path, from the buffer bank in the north-west corner
-to the code table's address in half a cycle, and most of it is buffered
-wire. It rests on the macro's typical-only Liberty and is an estimate.
-
-The layout picture is ``build/henc/henc_place.png`` and the congestion map
-``build/henc/congestion.png``; ``make picture groute`` draws both for the
-current settings.
+The placed layout's picture is ``build/henc/henc_place.png`` and the
+congestion map ``build/henc/congestion.png``; ``make picture groute`` draws
+both for the current settings.

@@ -53,3 +53,31 @@ r45,31cd64e,r12,detailed route (does not close),,,,,102553,,"r40 tree routed wit
 r51,a8dd5b1,r32b settings,global route,-0.86,,0.36,35858,not run,,"clean clone after the bank-select chain and the table-side lookup select; 41619 cells; overflow within the placement noise of r32b (30019 on c3a82a1); README picture"
 r52,e6e607a,r32b settings,global route,-0.98,,0.38,33257,not run,,"clean clone with the presence maps in their own module; placed WNS +0.32; overflow within the placement noise of r32b and r51"
 r53,e94f4fd,r32b settings,global route,-0.38,,0.49,26148,not run,,"presence maps, bank select stages and table-side selects kept apart in synthesis; placed WNS +0.45; channel A overflow 363k in r13 to 159k; best so far"
+r62a,e94f4fd,open middle centre,global route,-0.32,,0.34,20773,not run,,"placed WNS +0.54; hist_bank0 and code_table0 at the middle row's ends"
+r62b,e94f4fd,r62a with build_scratch in the middle row,global route,-0.78,,0.35,22653,not run,,"placed WNS +0.31"
+r62c,e94f4fd,r62a with north gaps and channel S soft and a lookup region,global route,-1.18,,0.52,37224,not run,,"placed WNS +0.22; rejected"
+r62d,e94f4fd,r62c with channel A 51 um and B 92 um,global route,-1.66,,0.43,32844,not run,,"placed WNS +0.30; rejected"
+r62e,e94f4fd,r62a with channel S soft,global route,-0.53,,0.26,20033,not run,,"placed WNS +0.41; kept (commit 0a0438c)"
+r62f,e94f4fd,r62a with a lookup region,global route,-0.64,,0.33,26383,not run,,"placed WNS +0.23; rejected"
+r62g,e94f4fd,r62e with a lookup region,global route,-1.29,,0.26,24651,not run,,"placed WNS +0.23; rejected"
+r62h,e94f4fd,r62e with channel ends soft,global route,-0.49,,0.36,21822,not run,,"placed WNS +0.34; centre spilled into the north gap 2-3"
+r62i,e94f4fd,r62h without regions,global route,-1.60,,0.35,25765,not run,,"placed WNS +0.25; rejected"
+r62j,e94f4fd,r62e routability-driven,global route,-1.10,,0.50,28370,not run,,"placed WNS +0.31; rejected"
+r62k,e94f4fd,r62e at density 0.60,global route,-1.05,,0.27,28147,not run,,"placed WNS +0.26; rejected"
+r63a,e94f4fd,r62e,clock tree,,,,,not run,,"no slew limit; clk skew 0.98 ns at ss; 3996 clock pins over 150 ps at tt on estimates; buf_bank2 clk1 outside the registers' arrivals"
+r63b,e94f4fd,r62e,clock tree (rejected),,,,,not run,,"SRAM pins as sinks with insertion delays ignored; skew 1.82 ns; buf_bank1 clk0 before the first register"
+r63c,e94f4fd,r62e,clock tree,,,,,not run,,"register slew limit 0.2 ns at ss; skew 1.21 ns; 277 ps at a register at ss; 2266 clock pins over 150 ps at tt; kept"
+r63d,e94f4fd,r62e,clock tree (rejected),,,,,not run,,"limit 0.15 ns, sdlclkp_4 gates, SRAM clock buffers; skew 1.95 ns; code_table0 clock 0.67 ns after the last register"
+r63e,e94f4fd,r62e,clock tree (rejected),,,,,not run,,"r63c with sdlclkp_4 gates and SRAM clock buffers; 2679 pins over 150 ps at tt"
+r63f,e94f4fd,r62e,clock tree (rejected),,,,,not run,,"r63c with sdlclkp_4 gates; 2528 pins over 150 ps at tt; gate output slew unchanged"
+r65a,e94f4fd,r62e with a 60 um margin between the regions and the open centre's ends,global route,-1.86,,0.52,21666,not run,,"placed WNS +0.28; review finding R4-4; rejected"
+r65b,e94f4fd,r62e with region density 0.60,global route,-1.11,,0.28,36520,not run,,"placed WNS +0.17; rejected"
+r65c,e94f4fd,r62e with both,global route,-1.42,,0.39,33553,not run,,"placed WNS +0.24; rejected"
+r66a,e94f4fd,middle row hist_bank0 and code_table0 in columns 2 and 3 with open areas at both ends,global route,-0.99,,0.35,47038,not run,,"placed WNS +0.26; builder region at 0.75 to fit the west area; channels A and B of columns 2 and 3 full along their length; rejected"
+r64a,e94f4fd,r62e settings,detailed route (does not close),-2.06,,-0.38,59144,52485,,"first route of the open centre; router rested at 59144; 52485 after the ECO stage"
+r64,1a564d9,r62e settings (outline frozen at ef4de68),detailed route (does not close),-3.00,-26.76,-0.47,62290,61545,2507192,"40980 cells; placed WNS +0.06; clock tree WNS +0.42 and hold +0.10 on estimates; timing figures are global-route estimates; router rested at 62290; 38000 markers at the column 1 mouth of channel B"
+r67,1a564d9,r64 layout,sign-off (FAIL),-2.73,,-0.10,,15036,2488741,"whole sign-off in both modes; 20 pass; fail gatesim and rtl (pending rows that no longer fail), slack, clocks; open routing (21210), antenna (385), drc, lvs (168 shorts, 57 macro-edge faults), electrical; area is cells and macros at sign-off"
+r68a,e94f4fd,r62e with the test pins under gap 3-4,detailed route (does not close),-1.56,,0.37,20266,44103,,"router rested at 44103 against 59144 (r64a); 20194 markers in the column 1 mouth square of channel B against about 38000"
+r68b,e94f4fd,r68a with the middle row turned outward and build_scratch and code_table1 turned R180,detailed route (does not close),,,,,53230,,"channel B mouth square 1392 but channel A mouth 17600; rejected"
+r68c,1a564d9,r68a with channel S at 24.2 um and channel B at 85.5 um,detailed route (does not close),,,,,56943,,"rejected"
+r68d,1a564d9,r68a settings,detailed route (does not close),,,,,44103,,"same count and places as r68a; kept (commit 7efc9aa)"
