@@ -9,33 +9,43 @@ interface document.
 Views
 -----
 
-``make`` builds every view from the committed sources into ``build/henc``.
+``make views`` builds every view from the committed sources into
+``build/henc/views``, one timing session for each corner.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - made by
+     - file
      - use at the top
    * - GDS
-     - the GDS merge after routing
+     - ``henc.gds``, from the GDS merge after routing
      - stream-in of the block
    * - LEF abstract
-     - the final stage
+     - ``henc.lef``, every routing layer of the block shown as taken
      - placement and routing of the top
-   * - Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
-     - one timing session for each corner
-     - timing of the top
-   * - netlist and SPEF
-     - the final stage
+   * - netlist
+     - ``henc.v``, the final netlist
      - flat timing and gate-level simulation
    * - SDC, by mode
-     - ``constraints/``
+     - ``henc_func.sdc``, ``henc_shift.sdc`` (copies of ``constraints/``)
      - the block's budgets, for reference
+   * - Liberty and SPEF at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+     - ``henc_CORNER.lib`` and ``henc_CORNER.spef``
+     - timing of the top
    * - memory-list script
      - ``scripts/memory_list.py``
      - the technology set-up of the top, which must use the same reduced
        list
+
+The Liberty views are written from a copy of the functional constraints
+without the port drivers, which the top supplies, so that no arc carries a
+driver's delay twice. The extractor refuses a layout with opens or shorts,
+so the Liberty views and SPEF are built only from a layout whose route
+closes. The current layout does not route clean (see the README), and
+``make views`` then stops at the first corner after writing the other
+views. The constraints source the sign-off's SDC helper
+(``/opt/signoff/sdc.tcl``) for the mean clock arrival at the registers.
 
 The memory-list script makes a run-time copy of the kit's SRAM views without
 the withdrawn 512x32 shape (sky130_sram_2kbyte_1rw1r_32x512_8). The block
@@ -46,7 +56,8 @@ Pins and supplies
 -----------------
 
 Literal pins are on the west edge, compressed output pins on the east edge,
-and the AHB-Lite and test pins on the south edge. Signals use met1 to met4.
+and the AHB-Lite and test pins on the south edge (under the south row's gaps
+2-3 and 3-4). Signals use met1 to met4.
 The supply pins are the block's met5 straps (``VDD`` and ``VSS``), which
 the top's met5 grid must overlap and join. Each SRAM is fed through its own
 met3 and met4 ring from those straps. The static drop inside the block is

@@ -244,3 +244,29 @@ figures are from synthesis at the slow corner (runs r01 and r50).
 Each presence map is a module of its own (``henc_presence``), 16 rows of 16
 bits with registered row and pair selects, so that its decoders stay in one
 place in the layout instead of along channel A.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 1a564d9. Synthesis gives 40,980 cells, 10,802 of
+them registers, and 497,819 um2 of standard cells once every flop is counted
+at the area of its scan twin. With the ten macros (1,907,126 um2) at 45%
+starting utilization and 1.6:1 that fixes the outline.
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - die width
+     - 2,197.88 um
+   * - die height
+     - 1,370.88 um
+   * - die area
+     - 3,013,030 um2 (3.013 mm2)
+   * - aspect
+     - 1.603:1
+
+The outline stays fixed from here on (``frozen_die_um`` in
+``flow/floorplan.toml``). A later change to the RTL needs a reason from a
+report, a review finding or a failing test, given in its commit.

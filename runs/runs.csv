@@ -81,3 +81,5 @@ r68a,e94f4fd,r62e with the test pins under gap 3-4,detailed route (does not clos
 r68b,e94f4fd,r68a with the middle row turned outward and build_scratch and code_table1 turned R180,detailed route (does not close),,,,,53230,,"channel B mouth square 1392 but channel A mouth 17600; rejected"
 r68c,1a564d9,r68a with channel S at 24.2 um and channel B at 85.5 um,detailed route (does not close),,,,,56943,,"rejected"
 r68d,1a564d9,r68a settings,detailed route (does not close),,,,,44103,,"same count and places as r68a; kept (commit 7efc9aa)"
+r69,1a564d9,r68 settings (commit 6efcebf),sign-off (FAIL),-1.96,-21.55,0.007,,11403,2486819,"whole sign-off in both modes; 20 pass; fail slack (setup at ss) and clocks (slew 772 ps at tt), and rtl and gatesim on stale pending rows; open routing (27023), antenna (426), drc, lvs (132 shorts, 47 macro-edge faults), electrical; hold and port skew met"
+r70a,1a564d9,code tables in the middle row's columns 3 and 4 with the west half of the middle row open,detailed route (does not close),,,,,209258,,"rejected"

@@ -9,47 +9,54 @@ new table, or stored, whichever costs least. The cache is cleared at every
 16 KB flash page. The block is one flat level, `henc`, on sky130hd at an
 80 MHz core clock with ten 256x32 SRAMs (sky130_sram_1kbyte_1rw1r_32x256_8).
 
-![Placed layout](doc/images/henc_place.png)
+![Routed layout](doc/images/henc_route.png)
 
-The picture is the placed design of run r53 (commit e94f4fd): the buffer banks
-in the north row, the histogram banks and code tables in the middle row, the
-builder scratch and table cache in the south row, and the logic in the
-channels and the south centre, with the builder and packer boxed there.
+The picture is the routed design of run r68 (commit 7efc9aa): the buffer banks
+in the north row, `hist_bank0` and `code_table0` at the ends of the middle
+row, the histogram bank, builder scratch, table cache and second code table
+in the south row, and the logic in the open centre and the channels.
 
 ## Status
 
-The design is **not signed off**. It is placed at full size and meets setup
-timing at placement. A whole sign-off run (r42, repeated as r44 with
-`--record`) on a layout of commit 31cd64e passes 22 checks, among them
-equivalence, crossings, gate simulation, power, IR drop and setup at every
-corner, and fails routing, DRC, LVS, antenna, hold, clock slew and skew, and
-electrical limits. The cause of most of these is that the routing channels
-between the three SRAM rows give about half the tracks that the signals
-between the rows need, so the route does not close (runs r30 to r53 trace the
-traffic at each channel cut). The RTL is not frozen. The table gives each
-target of the specification against its latest measured figure, naming the
-run or commit it comes from.
+The design is **not signed off**. The RTL is frozen at commit 1a564d9 and
+the outline at 2,197.88 x 1,370.88 um (3.013 mm2, 1.603:1), from 497,819 um2
+of scan-swapped standard cells at 45% starting utilization (commit ef4de68).
+The whole sign-off r69 on the routed layout of r68, in both modes at every
+corner, passes 20 checks, among them equivalence, crossings, the testbench
+on RTL and netlists, coverage, mutants, power, IR drop, hold at every corner
+and setup at typical and fast. It fails setup at the slow corner and the
+clock slew, and routing, DRC, LVS, antenna and electrical limits stay open.
+The route does not close: the channels of the end columns carry more signals
+than tracks where they open into the centre, above all in column 1 (runs r62
+to r68), and the setup, slew and load misses lie on wires that detour round
+those mouths. Each open item stands in `signoff/pending` with its figure.
+The table gives each target of the specification against its latest
+measured figure, naming the run or commit it comes from.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 80 MHz at ss, 1.60 V, 100 C, 5% OCV, 375 ps uncertainty | +0.029 ns at ss_100C_1v60, met at every corner and in both modes | sign-off r44 on the r41 layout (RTL 31cd64e); routing open, so extracted wires are incomplete |
-| hold | met at every corner, 50 ps uncertainty | -0.184 ns at ss, -0.049 ns at ff | sign-off r44 |
-| bus clock | 50 MHz, 600 ps uncertainty | met in both modes | sign-off r44 |
+| core clock, setup | 80 MHz at ss, 1.60 V, 100 C, 5% OCV, 375 ps uncertainty | -1.960 ns at ss_100C_1v60 (37 ends, the half-cycle packer path); +0.041 ns at tt, +1.43 ns at ff | sign-off r69 on the r68 layout (RTL 1a564d9); route open, so the wires detour |
+| hold | met at every corner, 50 ps uncertainty | +0.007 ns, met at every corner and in both modes | sign-off r69 |
+| bus clock | 50 MHz, 600 ps uncertainty | met in both modes | sign-off r69 |
 | throughput | 1,024 cycles a block | 1,024 | bench `workload` |
 | header latency | at most 1,000 cycles | 790 sustained, 727 short after full, 959 after a 400-cycle stall | bench `workload`, `short`, `backpressure` |
 | packer path | at most 7 cycles | 7 (5 to 7 over seeds 1 to 3) | packer-path unit bench |
-| cells | about 37,000 | 41,061 (PRESORT_WIDTH 16, the smallest of 8 to 32) | r53 synthesis; r50 |
-| outline | 1.6:1, 45% starting utilization | 3.01 mm2 die; not yet frozen | r44 |
-| placement timing | within 5% of the period (WNS at least -0.63 ns) | +0.45 ns placed, -0.38 ns on global routes | r53 (commit e94f4fd) |
-| routing | signals on met1 to met4, clean | does not close: global overflow 26,148 (r53); 31,803 router markers on the older layout r41 | r53, r41 |
-| static IR drop | 3% per rail, each SRAM at 4 mW | 0.10% (estimate, typical-only SRAM model) | sign-off r44 |
-| power | | 107.6 mW on the workload (estimate) | sign-off r44 |
-| clock tree | clock-pin slew 150 ps at typical | 392.7 ps, skew 1.71 ns | sign-off r44 |
-| equivalence | netlists equal to the RTL | placed netlist proved; routed netlist proved against synthesis | `make equiv`, sign-off r44 |
-| testbench, coverage, mutants | passes; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs pass; 99.7% and 99.3%; 27 of 30 and 19 of 20 | function sign-off of `make ci` at commit e6e607a |
+| cells | about 37,000 | 40,980 (PRESORT_WIDTH 16, the smallest of 8 to 32) | synthesis of commit 1a564d9; r50 |
+| outline | 1.6:1, 45% starting utilization, fixed at RTL freeze | 2,197.88 x 1,370.88 um, 3.013 mm2, frozen | commit ef4de68 |
+| placement timing | within 5% of the period (WNS at least -0.63 ns) | +0.30 ns placed, -2.22 ns on global routes | r68 |
+| routing | signals on met1 to met4, clean | does not close: 44,103 router markers (27,023 at sign-off) | r68, sign-off r69 |
+| static IR drop | 3% per rail, each SRAM at 4 mW | 0.13% (estimate, typical-only SRAM model) | sign-off r69 |
+| power | | 108.9 mW on the workload (estimate) | sign-off r69 |
+| clock tree | clock-pin slew 150 ps at typical, port registers within 500 ps of the mean | 772.1 ps slew; port skew 0.475 ns | sign-off r69 |
+| equivalence | netlists equal to the RTL | synthesized, placed and routed netlists proved | `make equiv`, sign-off r69 |
+| testbench, coverage, mutants | passes; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs pass on RTL and netlists; 99.8% and 99.5%; 27 of 30 and 19 of 20 | sign-off r69 |
 
-Open items are listed in `signoff/pending` and `tb/pending`, with their
-figures and causes.
+Open items are listed in `signoff/pending`, with their
+figures and causes. The four mutants that survive are listed in the
+sign-off report (`runs/r69_signoff.txt`). Survivor 105 inverts the guard of
+one rank-limit write in the tree's prepare step to always true; the extra
+writes all settle to the value that the guarded write gives before the
+final pass reads the limits, so no test at the ports can tell it apart.
 
 ## Using it
 
@@ -65,6 +72,9 @@ step each one runs are listed in [tools/README.rst](tools/README.rst).
 | `make place` | synthesis, floorplan, scan and placement into `build/henc` |
 | `make groute` | global route and the congestion map |
 | `make check` | the placed design against the floorplan and scan targets |
+| `make gds` | clock trees, routing, ECO, final views and the GDS |
+| `make views` | hand-off views into `build/henc/views` (see the integration notes) |
+| `make signoff` | the whole sign-off on the final layout |
 | `make reset-sim` | four-state simulation: no control output unknown after either reset |
 | `make scan-sim` | scan shift through all nine chains of the placed netlist |
 
