@@ -269,8 +269,8 @@ def main():
                     "B": (row_bottom["south"] + macro_height + halo, row_bottom["middle"] - halo),
                     "S": (0.0, row_bottom["south"] - halo)}
     region_settings = settings.get("regions", {})
-    margin = region_settings.get("margin_um", 0.0)
-    reach = {"west": areas[0][0] + margin, "east": areas[-1][2] - margin}
+    reach = {"west": areas[0][0] + region_settings.get("margin_west_um", 0.0),
+             "east": areas[-1][2] - region_settings.get("margin_east_um", 0.0)}
     regions = []
     strip_takers = []
     for unit in region_settings.get("unit", []):
