@@ -219,6 +219,16 @@ state of each covering test is kept in the README's table of open items.
      - The test pins sit under gap 3-4 of the south row.
      - r68: 44,103 markers against 62,290, 20,194 in the mouth's square
        against 40,446
+   * - R3-8
+     - The builder's region was filled from the open centre's west end, so
+       its densest wiring sat where channels A and B of column 1 open into
+       the centre, and about 31,700 of 44,103 router markers lay at those
+       two mouths (r68).
+     - high
+     - The builder's box starts 150 um east of the centre's west end, and
+       the bus pins sit under the south row's gap 1-2, away from the
+       builder's box.
+     - r70: 14,443 markers against 44,103
    * - R4-1
      - The read select chain ends at bank 3, east of the packer's region,
        so the 32-bit read bus passes channel A's column 4 mouth twice: with
@@ -256,10 +266,12 @@ state of each covering test is kept in the README's table of open items.
      - The builder's region fills 72% of its box, and its west side lies
        on the column 1 mouths, where the overflow sits.
      - medium
-     - Tried at global route: a 60 um margin between the box and the mouth
-       (21,666), a density of 0.60 (36,520) and both (33,553), against
-       20,033. None helped, so the box stays.
-     - r65 (global route of the three trials)
+     - At global route a 60 um margin (21,666), a density of 0.60 (36,520)
+       and both (33,553) did not help against 20,033. Judged at detailed
+       route, a 150 um margin with the bus pins under gap 1-2 took the
+       markers from 44,103 to 14,443, and is kept (R3-8); a density of 0.65
+       made them 126,106.
+     - r65, r70
    * - R4-5
      - The buffer banks' ``clk1`` pins face the north strip, which has no
        rows, about 430 um from any row by the gaps.

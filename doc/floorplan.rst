@@ -220,16 +220,18 @@ Keep-outs and regions
 * A soft blockage covers channel S under each macro of the south row. Without
   it the bus slave settled there, beside the bus pins, and its wires crowded
   the south row's port 1 read data (110 signals at one cut in r62a).
-* The builder and the packer have regions in the open centre, filled from
-  its west end (builder) and east end (packer), each sized for the unit's
-  cells at a density of 0.72. The packer's region also takes channel B in
-  column 4, between the port 0 edges of the two code tables. Other cells may
-  share the regions. In r62e the builder's box runs from 497 to 1,084 um and
-  the packer's from 1,489 to 1,700 um, both over the open centre's full
-  height (430.6 to 967.5 um).
+* The builder and the packer have regions in the open centre, each sized
+  for the unit's cells at a density of 0.72. The builder's box starts 150 um
+  east of the centre's west end, so that its dense wiring stays off the
+  mouths of channels A and B in column 1 (record r70), and the packer's box
+  is filled from the centre's east end. The packer's region also takes
+  channel B in column 4, between the port 0 edges of the two code tables.
+  Other cells may share the regions. The builder's box runs from 647 to
+  1,238 um and the packer's from 1,488 to 1,700 um, both over the open
+  centre's full height (430.6 to 967.5 um).
 * Global placement aims at a density of 0.70 (``PLACE_DENSITY``). A lower
-  density, a margin between the regions and the centre's ends, and
-  routability-driven placement each raised the overflow (r62, r65).
+  density, a lower region density and routability-driven placement each
+  made the route worse (r62, r65, r70).
 
 The regions need every cell of a unit to carry the unit's name, so synthesis
 keeps the plan's units apart and writes a flat netlist in which each cell's
@@ -255,8 +257,8 @@ Pins
      - 428.6 to 507.2 um
    * - AHB-Lite
      - ``hclk``, ``hresetn``, ``ahb_*``
-     - south, under gap 2-3 of the south row
-     - 1,049.3 to 1,148.2 um
+     - south, under gap 1-2 of the south row
+     - 495.4 to 569.5 um
    * - test
      - ``scan_*``, ``test_mode``
      - south, under gap 3-4 of the south row
@@ -266,7 +268,10 @@ Pins sit on met3 (west and east edges) and met2 (south edge), at least one
 track apart. The test pins stay clear of gap 1-2, where channel B of column 1
 opens into the centre: with them there, the scan enable tree and the scan
 inputs and outputs started in the most crowded place of the route, and the
-router's markers fell from 62,290 to 44,103 when they moved (record r68). The floorplan stage stops on a port that no group names.
+router's markers fell from 62,290 to 44,103 when they moved (record r68).
+The bus pins sit under gap 1-2, clear of the builder's box, which covers the
+column of gap 2-3 (record r70). The floorplan stage stops on a port that no
+group names.
 
 Supply grid
 -----------
@@ -307,7 +312,7 @@ corners and fails when a register has none or an SRAM clock pin lies outside
 the registers' arrivals. The clock pins of ports whose chip select is tied
 off (port 1 of the buffer banks) are listed but not judged.
 
-.. list-table:: Clock trees of r64 (placement estimates)
+.. list-table:: Clock trees of r71 (placement estimates)
    :header-rows: 1
 
    * - clock
@@ -315,35 +320,37 @@ off (port 1 of the buffer banks) are listed but not judged.
      - registers
      - arrival (min, mean, max)
      - skew
-     - SRAM clock pins
+     - SRAM clock pins in use
    * - ``clk``
      - ss_100C_1v60
      - 10,751
-     - 3.353, 3.784, 4.650 ns
-     - 1.297 ns
-     - 3.386 to 4.589 ns
+     - 3.229, 3.539, 4.369 ns
+     - 1.140 ns
+     - 3.346 to 4.042 ns
    * - ``clk``
      - ff_n40C_1v95
      - 10,751
-     - 1.315, 1.486, 1.861 ns
-     - 0.546 ns
-     - 1.332 to 1.857 ns
+     - 1.281, 1.395, 1.723 ns
+     - 0.442 ns
+     - 1.346 to 1.657 ns
    * - ``hclk``
      - ss_100C_1v60
      - 51
-     - 0.776, 0.799, 0.803 ns
-     - 0.026 ns
+     - 0.454, 0.457, 0.461 ns
+     - 0.007 ns
      - none
    * - ``hclk``
      - ff_n40C_1v95
      - 51
-     - 0.306, 0.321, 0.323 ns
-     - 0.017 ns
+     - 0.178, 0.179, 0.181 ns
+     - 0.003 ns
      - none
 
 The latest registers are the builder's presort and merge flops behind their
-clock gates. At the typical corner about 2,300 clock pins exceed the
-sign-off's 150 ps (r63, estimates), most of them behind the builder's gates.
+clock gates. On the routed layout of r71 the sign-off reads 559 ps of slew
+at the typical corner, against its limit of 150 ps, and 2,145 clock pins
+over it; the packer's output registers arrive 1.14 ns after the mean of the
+port registers at the slow corner, against 0.5 ns.
 
 Scan
 ----
@@ -412,34 +419,36 @@ chains, which it traces from each ``scan_in`` to its ``scan_out``.
 Results
 -------
 
-.. list-table:: Figures of r64 (RTL of commit 1a564d9, ss_100C_1v60 and ff_n40C_1v95, 5% OCV)
+.. list-table:: Figures of r71 (RTL of commit 1a564d9, flow of commit 0d23da0, 5% OCV)
    :header-rows: 1
 
    * - figure
      - value
    * - cells after synthesis
      - 40,980 (10,802 registers)
-   * - setup WNS, TNS after placement
-     - +0.06 ns, 0
-   * - hold WNS after placement
-     - +0.28 ns
+   * - setup WNS, TNS and hold WNS after placement (ss, ff)
+     - +0.27 ns, 0, +0.33 ns
    * - setup and hold WNS after the clock tree
-     - +0.42 ns, +0.10 ns (542 hold buffers)
+     - +0.10 ns, +0.10 ns (270 hold buffers)
    * - setup WNS, TNS and hold WNS at global route
-     - -3.00 ns, -26.76 ns, -0.47 ns
-   * - global route overflow of the same floorplan
-     - 20,033 (r62e, RTL of commit e94f4fd)
+     - -0.93 ns, -5.61 ns, -0.15 ns
    * - router markers when the router rested
-     - 62,290 (61,545 after the ECO stage)
+     - 14,443 (13,965 after the ECO stage)
+   * - sign-off: routing, DRC, LVS shorts
+     - 20,893, 4,915, 156
+   * - sign-off: setup WNS at ss, tt, ff
+     - -1.061 ns (17 ends), +1.921 ns, +2.872 ns
+   * - sign-off: hold WNS
+     - +0.001 ns, met at every corner and in both modes
    * - floorplan check
      - passed
 
-The route does not close. About 38,000 of the router's markers lie in the
-150 um square where channel B of column 1 opens into the centre at the top
-of the south row's gap 1-2 (record r64), and about 7,000 at channel A's
-column 1 mouth. Timing at global route is read on wires that detour round
-that congestion, and sign-off times the routed wires (record r67).
+The route does not close. The router's markers gather round gap 2-3 of both
+rows, where the builder's box meets the gaps, and in channel B of column 4
+(records r70, r71). The setup miss at the slow corner is the half-cycle
+packer path from ``buf_bank2`` to ``code_table1``, on read wires that detour
+round those places (estimate, typical-only SRAM model).
 
-The placed layout's picture is ``build/henc/henc_place.png`` and the
-congestion map ``build/henc/congestion.png``; ``make picture groute`` draws
-both for the current settings.
+The routed layout's picture is ``doc/images/henc_route.png``; ``make
+route-picture`` draws it from the final DEF, and ``make picture groute``
+draws the placed layout and the congestion map of the current settings.

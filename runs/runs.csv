@@ -83,3 +83,12 @@ r68c,1a564d9,r68a with channel S at 24.2 um and channel B at 85.5 um,detailed ro
 r68d,1a564d9,r68a settings,detailed route (does not close),,,,,44103,,"same count and places as r68a; kept (commit 7efc9aa)"
 r69,1a564d9,r68 settings (commit 6efcebf),sign-off (FAIL),-1.96,-21.55,0.007,,11403,2486819,"whole sign-off in both modes; 20 pass; fail slack (setup at ss) and clocks (slew 772 ps at tt), and rtl and gatesim on stale pending rows; open routing (27023), antenna (426), drc, lvs (132 shorts, 47 macro-edge faults), electrical; hold and port skew met"
 r70a,1a564d9,code tables in the middle row's columns 3 and 4 with the west half of the middle row open,detailed route (does not close),,,,,209258,,"rejected"
+r70b,1a564d9,r68 with a 6 um halo round every macro,detailed route (does not close),,,,,76162,,"rejected"
+r70c,1a564d9,r68 with a clkbuf_8 at each used SRAM clock pin,clock tree (failed),,,,,not run,,"SRAM clock pins 4 to 118 ps after the last register at ff (clock tree report fails); rejected"
+r70d,1a564d9,r68 with the builder's region 150 um from the open centre's west end,detailed route (does not close),-1.08,-20.73,-0.15,,34872,,"markers leave the column 1 mouths and gather at the top of gap 2-3 of the south row under the bus pins"
+r70e,1a564d9,r68 with the header in the centre strip,detailed route (does not close),,,,,358348,,"rejected"
+r70f,1a564d9,r70d with the bus pins under gap 1-2,detailed route (does not close),-0.93,-5.61,-0.15,,14443,,"kept (commit of the margin and bus pins)"
+r70g,1a564d9,r70d at a region density of 0.65,detailed route (does not close),,,,,126106,,"rejected"
+r70h,1a564d9,r70f with gap 1-2 widened to 98.7 um and gap 2-3 narrowed to 74.0 um,detailed route (does not close),,,,,42629,,"rejected"
+r70i,1a564d9,r70f with the ECO mending every marker (limit 20000),ECO,,,,,14080,,"mending left 14465 and the repaired route 14080 against 13965 without mending; not kept"
+r71,1a564d9,r70f settings (commit 0d23da0),sign-off (FAIL),-1.06,-6.53,0.001,,4915,2486067,"whole sign-off in both modes; 22 pass; fail clocks (port skew 1.143 ns; slew 559 ps pending); open routing (20893), antenna (460), drc (4915), lvs (156 shorts, 79 macro-edge faults), slack (setup -1.061 ns at ss), electrical"
