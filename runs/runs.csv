@@ -92,3 +92,6 @@ r70g,1a564d9,r70d at a region density of 0.65,detailed route (does not close),,,
 r70h,1a564d9,r70f with gap 1-2 widened to 98.7 um and gap 2-3 narrowed to 74.0 um,detailed route (does not close),,,,,42629,,"rejected"
 r70i,1a564d9,r70f with the ECO mending every marker (limit 20000),ECO,,,,,14080,,"mending left 14465 and the repaired route 14080 against 13965 without mending; not kept"
 r71,1a564d9,r70f settings (commit 0d23da0),sign-off (FAIL),-1.06,-6.53,0.001,,4915,2486067,"whole sign-off in both modes; 22 pass; fail clocks (port skew 1.143 ns; slew 559 ps pending); open routing (20893), antenna (460), drc (4915), lvs (156 shorts, 79 macro-edge faults), slack (setup -1.061 ns at ss), electrical"
+r70j,1a564d9,r70f with -max_skew 0.04 in the clock tree stage,clock tree (rejected),,,,,not run,,"clk latency 3.96 to 5.59 ns at ss, skew 1.63 ns; the bound leaves out the skew behind clock gates; 621 hold buffers"
+r72,1a564d9,r70f settings (commit 0d23da0),scan shift simulation (PASS),,,,,,,"make scan-sim on the placed netlist (sha1 698f64061409): nine chains of 1343 to 1344 flops on clk and 51 on hclk shifted at 50 ns, 256 bits compared a chain, 0 wrong, 0 unknown"
+r73,1a564d9,,four-state reset simulation (PASS),,,,,,,"make reset-sim on the frozen RTL: 400 clk and 249 hclk cycles sampled, no control output unknown after either reset"

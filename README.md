@@ -52,8 +52,12 @@ measured figure, naming the run or commit it comes from.
 | equivalence | netlists equal to the RTL | synthesized, placed and routed netlists proved | `make equiv`, sign-off r71 |
 | testbench, coverage, mutants | passes; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs pass on RTL and netlists; 99.8% and 99.5%; 27 of 30 and 19 of 20 | sign-off r71 |
 
-Open items are listed in `signoff/pending`, with their
-figures and causes. The four mutants that survive are listed in the
+The project's own checks pass on the frozen RTL: the scan shift through
+all nine chains of the placed netlist at the 50 ns shift period (r72), the
+four-state reset simulation with no control output unknown after either
+reset (r73), the floorplan and scan check of the placed design, and the
+packer-path unit bench. Open items are listed in `signoff/pending`, with
+their figures and causes. The four mutants that survive are listed in the
 sign-off report (`runs/r71_signoff.txt`). Survivor 105 inverts the guard of
 one rank-limit write in the tree's prepare step to always true; the extra
 writes all settle to the value that the guarded write gives before the
