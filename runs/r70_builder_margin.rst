@@ -41,6 +41,9 @@ threads in the flow gave the same count (r71).
    * - r70h
      - r70f with gaps 1-2 and 2-3 swapped in width
      - 42,629
+   * - r70k
+     - r70f with soft blockages 40 um deep at the mouths of gap 2-3
+     - 17,149
 
 With the builder moved east (r70d) the column 1 mouths cleared, and the
 markers gathered at the top of the south row's gap 2-3, where the bus pins'
@@ -59,5 +62,6 @@ merge nets. The counts move far more between neighbouring settings than the
 change would explain (r70g, r70h), so a setting is kept only when its route
 was seen. r70f is kept; at global route its timing improved too (WNS -0.93
 ns against -2.22 ns in r68). A halo of 6 um and a lower region density both
-made the route worse, and the router itself names more room at the crowded
-places as the cure.
+made the route worse, and so did keeping logic out of gap 2-3's mouths
+(r70k). The router itself names more room at the crowded places as the
+cure.

@@ -95,3 +95,4 @@ r71,1a564d9,r70f settings (commit 0d23da0),sign-off (FAIL),-1.06,-6.53,0.001,,49
 r70j,1a564d9,r70f with -max_skew 0.04 in the clock tree stage,clock tree (rejected),,,,,not run,,"clk latency 3.96 to 5.59 ns at ss, skew 1.63 ns; the bound leaves out the skew behind clock gates; 621 hold buffers"
 r72,1a564d9,r70f settings (commit 0d23da0),scan shift simulation (PASS),,,,,,,"make scan-sim on the placed netlist (sha1 698f64061409): nine chains of 1343 to 1344 flops on clk and 51 on hclk shifted at 50 ns, 256 bits compared a chain, 0 wrong, 0 unknown"
 r73,1a564d9,,four-state reset simulation (PASS),,,,,,,"make reset-sim on the frozen RTL: 400 clk and 249 hclk cycles sampled, no control output unknown after either reset"
+r70k,1a564d9,r70f with soft blockages 40 um deep at the mouths of gap 2-3 in both rows,detailed route (does not close),,,,,17149,,"rejected"
