@@ -1,5 +1,12 @@
 # Router steps of its own
 
+# Build the clock trees with a limit on the slew at the registers
+# The router's tree builder also takes a bound on the skew, in ns; the skew
+# behind clock gates is left out of it.
+proc build_clock_trees {buffers sink_slew skew} {
+  clock_tree_synthesis -buf_list $buffers -max_sink_slew $sink_slew -max_skew $skew
+}
+
 # Route in detail within a time budget, leaving what is not closed as markers
 proc route_in_detail {minutes args} {
   detailed_route {*}$args -droute_time_limit [expr {$minutes * 60}]
