@@ -1,6 +1,7 @@
 # Clock tree
 
 source flow/corners.tcl
+source $::env(PNR_STEPS)
 read_db $::env(IN_ODB)
 read_sdc $::env(FLOW_SDC)
 source flow/rc.tcl
@@ -16,9 +17,8 @@ source flow/sram_clock.tcl
 # and hung on its leaf nets after it.
 set sram_pins [detach_sram_clocks]
 # Limit the slew at the registers to 0.2 ns at the slow corner. Left to the
-# libraries' pace, registers saw up to 385 ps there (record r62).
-clock_tree_synthesis -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -max_sink_slew 0.2 -max_skew 0.4
+# libraries' pace, registers saw up to 385 ps there (record r63).
+build_clock_trees {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} 0.2 0.4
 attach_sram_clocks $sram_pins
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
