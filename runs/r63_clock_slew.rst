@@ -58,13 +58,11 @@ over it. The figures are estimates: sign-off extracts the routed wires.
 
 The pins over the limit are mostly the builder's registers behind clock
 gates (``u_merge.g_run[*].g_slot[*].word`` 520, ``u_presort.g_layer[*].q``
-507 in r63f) and the inputs of the leaf buffers behind the gates:
-
-.. code-block:: text
-
-   clkbuf_leaf_1_u_engine_u_builder__00146_/A    0.15    0.53   -0.38 (VIOLATED)
-   u_engine.u_builder.u_merge.g_run[3].g_slot[2].u_gate.u_cell/GCLK    0.15    0.53   -0.38 (VIOLATED)
-   clkbuf_6_46__f_clk/X                    0.15    0.48   -0.33 (VIOLATED)
+507 in r63f) and the inputs of the leaf buffers behind the gates. The worst
+pins read 0.53 ns: the output of the clock gate of
+``u_engine.u_builder.u_merge.g_run[3].g_slot[2]`` and the three leaf buffers
+that it drives, 300 to 450 um away. A buffer of the main tree
+(``clkbuf_6_46__f_clk``) drove leaves up to 770 um away and read 0.48 ns.
 
 A stronger clock gate left the slew at its output unchanged (0.53 ns with
 ``sdlclkp_1`` and with ``sdlclkp_4``), so the slew there comes from the wire

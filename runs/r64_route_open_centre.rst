@@ -40,13 +40,10 @@ square at x 500 to 550 um and y 400 to 450 um holds 13,380 of the 61,545,
 and the 150 um square round it (x 450 to 600, y 400 to 550) about 38,000.
 That is where channel B of column 1 opens into the centre, at the top of
 the south row's gap 1-2, between ``hist_bank1``'s port 1 address corner and
-``build_scratch``'s address side. The router named it too:
-
-.. code-block:: text
-
-   1953 at ( 557.22 414.70 ) - ( 575.63 438.37 ): more nets than tracks
-   1520 at ( 487.39 414.08 ) - ( 503.63 440.83 ): more nets than tracks
-   1080 at ( 502.02 429.46 ) - ( 516.88 450.06 ): more nets than tracks
+``build_scratch``'s address side. The router's own list of places with more
+nets than tracks starts there too: 1,953 markers at x 557 to 576 um, y 415
+to 438 um, 1,520 at x 487 to 504 um, y 414 to 441 um, and 1,080 at x 502 to
+517 um, y 429 to 450 um.
 
 The global route of r62e, whose guides were read for the box x 490 to 580
 um and y 400 to 470 um, puts 865 nets through it: 437 nets of repair

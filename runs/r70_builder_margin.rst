@@ -49,13 +49,10 @@ With the builder moved east (r70d) the column 1 mouths cleared, and the
 markers gathered at the top of the south row's gap 2-3, where the bus pins'
 wires to the bus slave met the builder's box. With the bus pins under gap 1-2
 (r70f) the count fell to 14,443, spread over several places, the worst
-around gap 2-3 of both rows:
-
-.. code-block:: text
-
-   1786 x 1100 to 1150, y 400 to 450 (gap 2-3 of the south row, top)
-   1748 x 1050 to 1100, y 400 to 450
-    898 x 1050 to 1100, y 950 to 1000 (gap 2-3 of the north row, bottom)
+around gap 2-3 of both rows: 1,786 and 1,748 markers in the 50 um squares at
+x 1,100 to 1,150 um and 1,050 to 1,100 um, y 400 to 450 um (the top of the
+south row's gap 2-3), and 898 at x 1,050 to 1,100 um, y 950 to 1,000 um (the
+bottom of the north row's gap 2-3).
 
 Most of the nets there are repair buffers on the builder's own presort and
 merge nets. The counts move far more between neighbouring settings than the
