@@ -140,8 +140,9 @@ outline is fixed, and no gap or margin is made narrower than 16 um. Channels
 A and B keep the counts that r30h measured. Channel S now carries the port 1
 read data of four macros, so its count is raised to give it about 31 um. The
 gap counts are those of the south row, where every gap lies between two
-macros: the port 1 read data that leave channel S, the bus pins in gap 2-3
-and the test pins in gap 1-2.
+macros: the port 1 read data that leave channel S and the bus and test pins
+(counted when they sat in gaps 2-3 and 1-2, record r62; the pins have since
+moved to gaps 1-2 and 3-4, records r68 and r70).
 
 .. list-table:: Channels in r62e
    :header-rows: 1

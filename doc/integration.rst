@@ -57,7 +57,7 @@ Pins and supplies
 
 Literal pins are on the west edge, compressed output pins on the east edge,
 and the AHB-Lite and test pins on the south edge (under the south row's gaps
-2-3 and 3-4). Signals use met1 to met4.
+1-2 and 3-4). Signals use met1 to met4.
 The supply pins are the block's met5 straps (``VDD`` and ``VSS``), which
 the top's met5 grid must overlap and join. Each SRAM is fed through its own
 met3 and met4 ring from those straps. The static drop inside the block is
