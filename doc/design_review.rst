@@ -236,12 +236,14 @@ state of each covering test is kept in the README's table of open items.
        signals against about 95 met3 tracks. Column 1's mouth takes about
        120.
      - high
-     - None in the RTL yet. The router's markers lie mostly at the column 1
+     - None in the RTL. The router's markers lay mostly at the column 1
        mouths of channels A and B (r64), where the chain's direction does
-       not help. Ending both halves of the chain at the packer would halve
-       the bus at column 4 and is the first change to make if that mouth
-       stays short.
-     - ``make cuts`` and the router's markers by place (r64)
+       not help. A working copy with the chain in two halves that meet at
+       the packer passed the testbench with a packer path of 6 cycles, but
+       its layout routed with 38,105 markers against 14,443 and its clock
+       tree put ``code_table0``'s ``clk1`` 33 ps after the last register at
+       the fast corner (r74), so the frozen RTL keeps the single chain.
+     - ``make cuts`` and the router's markers by place (r64, r74)
    * - R4-2
      - The four south-row macros read port 1 through channel S, which is
        kept for repair buffers, so no read bit can be captured within about

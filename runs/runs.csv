@@ -96,3 +96,4 @@ r70j,1a564d9,r70f with -max_skew 0.04 in the clock tree stage,clock tree (reject
 r72,1a564d9,r70f settings (commit 0d23da0),scan shift simulation (PASS),,,,,,,"make scan-sim on the placed netlist (sha1 698f64061409): nine chains of 1343 to 1344 flops on clk and 51 on hclk shifted at 50 ns, 256 bits compared a chain, 0 wrong, 0 unknown"
 r73,1a564d9,,four-state reset simulation (PASS),,,,,,,"make reset-sim on the frozen RTL: 400 clk and 249 hclk cycles sampled, no control output unknown after either reset"
 r70k,1a564d9,r70f with soft blockages 40 um deep at the mouths of gap 2-3 in both rows,detailed route (does not close),,,,,17149,,"rejected"
+r74,1a564d9 working copy,r70f settings,detailed route (does not close),-1.00,-8.47,-0.60,,38105,,"review finding R4-1 tried on a working copy: read select in two halves meeting at the packer; bench and unit benches pass, packer path 6 cycles; the clock tree report failed (code_table0 clk1 33 ps after the last register at ff) and the route was taken on regardless; 38105 markers against 14443; not kept, RTL unchanged"
