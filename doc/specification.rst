@@ -11,7 +11,7 @@ closest cached table, with a full new table, or stored. The cache is cleared
 at every 16 KB flash page so that each page decodes on its own.
 
 The block is one flat level, ``henc``, on sky130hd at an 80 MHz core clock,
-with about 37,000 standard cells and ten 256x32 SRAMs
+with 40,980 standard cells and ten 256x32 SRAMs
 (sky130_sram_1kbyte_1rw1r_32x256_8). The ports, the coded stream, the
 registers and every rule that can be seen from outside are given in the
 Further-HENC interface document. This page describes how the block is built:
@@ -232,8 +232,9 @@ select inactive and every clock gate open. Clock gates
 Sizes
 -----
 
-The plan's estimate is 35,900 cells, of which the builder takes 14,000 at a
-presort width of 16. ``PRESORT_WIDTH`` is a parameter of the top and the
+The planned size is 40,980 cells, measured by synthesis of the frozen RTL
+(commit 1a564d9, run r64). The first estimate was 35,900 cells, of which
+the builder took 14,000 at a presort width of 16. ``PRESORT_WIDTH`` is a parameter of the top and the
 builder, legal from 8 to 32. The first synthesis gave 53,717 cells. After the
 builder was reworked, width 16 gives 41,400 cells, the fewest of any width
 (45,448 at 8 and 52,027 at 32), so it is the setting. The builder takes

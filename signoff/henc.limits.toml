@@ -89,3 +89,9 @@ max = 1024
 [[goal]]
 figure = "bench_header_latency"
 max = 1000
+
+# outline frozen with the RTL: 2,197.88 x 1,370.88 um (1.6:1, 45% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+min = 3012900
+max = 3013200

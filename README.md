@@ -42,7 +42,7 @@ measured figure, naming the run or commit it comes from.
 | throughput | 1,024 cycles a block | 1,024 | bench `workload` |
 | header latency | at most 1,000 cycles | 790 sustained, 727 short after full, 959 after a 400-cycle stall | bench `workload`, `short`, `backpressure` |
 | packer path | at most 7 cycles | 7 (5 to 7 over seeds 1 to 3) | packer-path unit bench |
-| cells | about 37,000 | 40,980 (PRESORT_WIDTH 16, the smallest of 8 to 32) | synthesis of commit 1a564d9; r50 |
+| cells | planned size 40,980 (first estimate about 37,000) | 40,980 (PRESORT_WIDTH 16, the nearest to the estimate of 8 to 32) | synthesis of commit 1a564d9; r50, r64 |
 | outline | 1.6:1, 45% starting utilization, fixed at RTL freeze | 2,197.88 x 1,370.88 um, 3.013 mm2, frozen | commit ef4de68 |
 | placement timing | within 5% of the period (WNS at least -0.63 ns) | +0.27 ns placed, -0.93 ns on global routes | r71 |
 | routing | signals on met1 to met4, clean | does not close: 14,443 router markers (20,893 at sign-off), DRC 4,915, 156 LVS shorts | r70f, sign-off r71 |
