@@ -2,9 +2,15 @@
 
 # Build the clock trees with a limit on the slew at the registers
 # The router's tree builder also takes a bound on the skew, in ns; the skew
-# behind clock gates is left out of it.
-proc build_clock_trees {buffers sink_slew skew} {
-  clock_tree_synthesis -buf_list $buffers -max_sink_slew $sink_slew -max_skew $skew
+# behind clock gates is left out of it. Given nets, it builds the trees from
+# those nets down to the clock gates and registers, and leaves the nets
+# behind the gates as they are.
+proc build_clock_trees {buffers sink_slew skew {nets {}}} {
+  if {[llength $nets]} {
+    clock_tree_synthesis -buf_list $buffers -max_sink_slew $sink_slew -max_skew $skew -clk_nets $nets
+  } else {
+    clock_tree_synthesis -buf_list $buffers -max_sink_slew $sink_slew -max_skew $skew
+  }
 }
 
 # Route in detail within a time budget, leaving what is not closed as markers
