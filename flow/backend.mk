@@ -9,7 +9,7 @@ BACKEND_SCRIPTS := flow/setup.tcl flow/corners.tcl flow/rc.tcl $(SDC_FILES)
 .PHONY: cts route eco finish gds route-picture signoff
 
 # Clock trees, then setup and hold repair
-CTS_INPUTS := $(BUILD)/3_place.def $(BACKEND_SCRIPTS) $(PNR_STEPS) flow/cts.tcl flow/sram_clock.tcl flow/clock_report.tcl scripts/clock_tree_report.py
+CTS_INPUTS := $(BUILD)/3_place.def $(BACKEND_SCRIPTS) $(PNR_STEPS) flow/cts.tcl flow/sram_clock.tcl flow/clock_gates.tcl flow/clock_report.tcl scripts/clock_tree_report.py
 $(eval $(call stage_stamp,cts,$(CTS_INPUTS),$(BUILD)))
 cts: $(BUILD)/5_cts.odb
 $(BUILD)/5_cts.odb: $(BUILD)/stamps/cts.sha
@@ -29,6 +29,14 @@ $(BUILD)/6_route.odb: $(BUILD)/stamps/route.sha
 	IN_ODB=$(BUILD)/5_cts.odb OUT_DIR=$(BUILD) \
 	$(PNR_RUN) flow/route.tcl 2>&1 | tee $(LOGS)/6_route.log; test $${PIPESTATUS[0]} -eq 0
 	$(LOG_CHECK) $(LOGS)/6_route.log
+
+# Wiring demand against tracks at the crowded places, on the global routes
+.PHONY: account
+account: $(BUILD)/6_account.txt
+$(BUILD)/6_account.txt: $(BUILD)/6_route.odb flow/guides.tcl scripts/demand_account.py flow/crowded_places.json
+	IN_ODB=$(BUILD)/6_1_groute.odb OUT=$(BUILD)/6_1_guides.tsv $(PNR_RUN) flow/guides.tcl > $(LOGS)/6_account.log 2>&1
+	$(PYTHON) scripts/demand_account.py $(BUILD)/6_1_guides.tsv --plan $(BUILD)/plan.json \
+	  --places flow/crowded_places.json --out $(BUILD)/6_account.json | tee $@; test $${PIPESTATUS[0]} -eq 0
 
 # ECO on the routed database: markers, timing on extracted wires, antennas
 RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
