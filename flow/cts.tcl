@@ -9,6 +9,7 @@ set_dont_use $::env(DONT_USE)
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 source flow/sram_clock.tcl
+source flow/clock_gates.tcl
 
 # Build the trees of clk and hclk
 # The tree builder clocks the SRAMs on a tree of their own, about 2 ns ahead
@@ -16,9 +17,18 @@ source flow/sram_clock.tcl
 # need the flops' edge, so the SRAM clock pins are taken off before the tree
 # and hung on its leaf nets after it.
 set sram_pins [detach_sram_clocks]
+
+# Give each clock gate's registers gates of their own, in clusters
+# A cluster of at most 8 registers within 60 um is what one gate drives on
+# one net within the slew limit at the slow corner (record r77).
+split_clock_gates 8 60 sky130_fd_sc_hd__sdlclkp_4
+detailed_placement
+
 # Limit the slew at the registers to 0.2 ns at the slow corner. Left to the
-# libraries' pace, registers saw up to 385 ps there (record r63).
-build_clock_trees {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} 0.2 0.4
+# libraries' pace, registers saw up to 385 ps there (record r63). The trees
+# reach the clock gates and the ungated registers, and each gate drives its
+# cluster alone, so that the time behind every gate is the same.
+build_clock_trees {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} 0.2 0.4 {clk hclk}
 attach_sram_clocks $sram_pins
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
