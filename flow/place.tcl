@@ -23,9 +23,17 @@ source flow/scan_stitch.tcl
 
 source flow/check_setup.tcl
 
-# Buffer the ports and repair slew, load and fanout
+# Buffer the ports and put the buffers at their pins
 estimate_parasitics -placement
 buffer_ports
+source flow/pin_drivers.tcl
+keep_port_buffers_at_pins
+
+# Drive each SRAM input from a buffer beside it
+drive_sram_inputs sky130_sram_1kbyte_1rw1r_32x256_8 sky130_fd_sc_hd__buf_4 3.0
+set_dont_touch [get_cells *_driver]
+
+# Repair slew, load and fanout
 repair_design
 detailed_placement
 write_db $::env(OUT_DIR)/3_2_repaired.odb

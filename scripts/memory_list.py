@@ -15,6 +15,9 @@ WITHDRAWN = ("sky130_sram_2kbyte_1rw1r_32x512_8",)
 # Antenna gate area given to every SRAM input pin, since the kit's LEF has none.
 ANTENNA_GATE_AREA = 0.06
 
+# Slew limit on the SRAM data inputs in ns (floorplan document, SRAM inputs)
+INPUT_SLEW_NS = 0.3
+
 
 def shape_of(name, shapes):
     for shape in sorted(shapes, key=len, reverse=True):
@@ -38,10 +41,24 @@ def add_antenna(text):
     return "".join(out)
 
 
-def drop_address_slew_limit(text):
+def hold_input_slew(text):
     # The 0.04 ns limit on the address and mask buses is met by no cell at
-    # the slow corner; the constraints hold those pins to their own limit.
-    return re.sub(r"^\s*max_transition\s*:\s*0\.04\s*;\s*\n", "", text, flags=re.M)
+    # the slow corner. Every data input is held to INPUT_SLEW_NS instead, which
+    # a buffer placed beside the pin meets, so that the tables, which end at
+    # 0.04 ns, are read as little past their end as the cells allow.
+    text = re.sub(r"^\s*max_transition\s*:\s*0\.04\s*;\s*\n", "", text, flags=re.M)
+    out = []
+    group = None
+    for line in text.splitlines(keepends=True):
+        start = re.match(r"\s*(?:bus|pin)\s*\(\s*([A-Za-z_0-9]+)", line)
+        if start:
+            group = start.group(1)
+        out.append(line)
+        if group and not group.startswith("clk") and re.match(r"\s*direction\s*:\s*input\s*;", line):
+            indent = re.match(r"(\s*)", line).group(1)
+            out.append(f"{indent}max_transition : {INPUT_SLEW_NS} ;\n")
+            group = None
+    return "".join(out)
 
 
 def main():
@@ -78,7 +95,7 @@ def main():
             if view == "lef":
                 target.write_text(add_antenna(source.read_text()))
             elif view == "lib":
-                target.write_text(drop_address_slew_limit(source.read_text()))
+                target.write_text(hold_input_slew(source.read_text()))
             else:
                 shutil.copyfile(source, target)
             digest.update(target.read_bytes())

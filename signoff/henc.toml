@@ -21,7 +21,7 @@ lef = "build/flow/kit/sram/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[timing.macro_pin]]
 name = ["u_buffer.buf_bank0.u_macro/addr0", "u_buffer.buf_bank0.u_macro/addr1", "u_buffer.buf_bank0.u_macro/wmask0", "u_buffer.buf_bank1.u_macro/addr0", "u_buffer.buf_bank1.u_macro/addr1", "u_buffer.buf_bank1.u_macro/wmask0", "u_buffer.buf_bank2.u_macro/addr0", "u_buffer.buf_bank2.u_macro/addr1", "u_buffer.buf_bank2.u_macro/wmask0", "u_buffer.buf_bank3.u_macro/addr0", "u_buffer.buf_bank3.u_macro/addr1", "u_buffer.buf_bank3.u_macro/wmask0", "u_engine.u_hist.hist_bank0.u_macro/addr0", "u_engine.u_hist.hist_bank0.u_macro/addr1", "u_engine.u_hist.hist_bank0.u_macro/wmask0", "u_engine.u_hist.hist_bank1.u_macro/addr0", "u_engine.u_hist.hist_bank1.u_macro/addr1", "u_engine.u_hist.hist_bank1.u_macro/wmask0", "u_engine.u_builder.build_scratch.u_macro/addr0", "u_engine.u_builder.build_scratch.u_macro/addr1", "u_engine.u_builder.build_scratch.u_macro/wmask0", "u_engine.u_cache.table_cache.u_macro/addr0", "u_engine.u_cache.table_cache.u_macro/addr1", "u_engine.u_cache.table_cache.u_macro/wmask0", "u_packer.u_lookup.code_table0.u_macro/addr0", "u_packer.u_lookup.code_table0.u_macro/addr1", "u_packer.u_lookup.code_table0.u_macro/wmask0", "u_packer.u_lookup.code_table1.u_macro/addr0", "u_packer.u_lookup.code_table1.u_macro/addr1", "u_packer.u_lookup.code_table1.u_macro/wmask0"]
-reason = "the macro asks for 0.04 ns on its address and mask pins, which no cell meets at the slow corner; the SDC holds them to the design's 0.75 ns"
+reason = "the macro asks for 0.04 ns on its address and mask pins, which no cell meets at the slow corner; a buffer is placed beside each SRAM input, the layout flow holds the inputs to 0.3 ns, and the SDC holds every pin to 0.75 ns"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,113 @@
+# Drivers beside SRAM inputs and input ports
+
+# Put a buffer between a pin and its net, at the given place in DBU
+proc drive_pin {iterm master x y name} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block $master $name]
+  set pin_net [odb::dbNet_create $block "${name}_net"]
+  $iterm disconnect
+  $iterm connect $pin_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $pin_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Find the group whose region holds a point, so that a cell put there may stay
+proc group_at {x y} {
+  foreach group [[ord::get_db_block] getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} continue
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        return $group
+      }
+    }
+  }
+  return NULL
+}
+
+# Give every used input of every SRAM a buffer of its own just outside the pin
+# The macro's Liberty tables stop at an input slew of 0.04 ns, so an edge that
+# has crossed a channel would be read from an extrapolation. A buffer beside
+# the pin keeps the edge short and the wire behind it off the macro's pin.
+proc drive_sram_inputs {cell buffer_cell clearance} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set gap [expr {int($clearance * 1000)}]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $cell} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [[$iterm getMTerm] getName]
+      if {[string match clk* $pin]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { set driver [[$other getInst] getMaster] }
+      }
+      if {$driver eq "" || [string match sky130_fd_sc_hd__conb* [$driver getName]]} continue
+      lassign [$iterm getAvgXY] found x y
+
+      # Step out of the nearest edge of the macro
+      set to_west [expr {$x - [$box xMin]}]
+      set to_east [expr {[$box xMax] - $x}]
+      set to_south [expr {$y - [$box yMin]}]
+      set to_north [expr {[$box yMax] - $y}]
+      set nearest [tcl::mathfunc::min $to_west $to_east $to_south $to_north]
+      if {$nearest == $to_south} {
+        set y [expr {[$box yMin] - $gap - $height}]
+      } elseif {$nearest == $to_north} {
+        set y [expr {[$box yMax] + $gap}]
+      } elseif {$nearest == $to_west} {
+        set x [expr {[$box xMin] - $gap - $width}]
+      } else {
+        set x [expr {[$box xMax] + $gap}]
+      }
+      set name "[$inst getName]_${pin}_driver"
+      set buffer [drive_pin $iterm $master $x $y [string map {"\[" "" "\]" ""} $name]]
+      set group [group_at $x $y]
+      if {$group ne "NULL"} {
+        $group addInst $buffer
+      }
+      incr count
+    }
+  }
+  puts "SRAM input drivers: $count"
+}
+
+# Move each input port's buffer beside its pin
+# A buffer that placement took away from its pin leaves a long wire on the
+# port net, which no repair sees, and whose antenna ratio reached 2,273 at the
+# buffer's gate (run r71).
+proc keep_port_buffers_at_pins {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} continue
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match sky130_fd_sc_hd__*buf* [[$buffer getMaster] getName]]} continue
+    lassign [$bterm getFirstPinLocation] found x y
+    set die [$block getCoreArea]
+    set width [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
+    set x [expr {max([$die xMin], min($x, [$die xMax] - $width))}]
+    set y [expr {max([$die yMin], min($y, [$die yMax] - $height))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells [$buffer getName]]
+    incr count
+  }
+  puts "input port buffers moved to their pins: $count"
+}
