@@ -19,3 +19,6 @@ LOG_CHECK = python3 tools/check_log.py
 # Router steps of its own, sourced by the routing and ECO stages
 PNR_STEPS = tools/route_steps.tcl
 export PNR_STEPS
+
+# Message of synthesis for a module that no file or library defines
+SYNTH_UNKNOWN_MODULE = there is no module, interface, program or primitive
