@@ -28,7 +28,8 @@ CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 MACRO_LEFS := $(KIT)/sram/lef/$(SRAM).lef
 MACRO_LIBS := $(KIT)/sram/lib/$(SRAM)_TT_1p8V_25C.lib
 MACRO_MODELS := $(KIT)/sram/verilog/$(SRAM).v
-SLOW_LIBS := $(PDK_CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(MACRO_LIBS)
+SLOW_CELL_LIB := $(PDK_CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SLOW_LIBS := $(SLOW_CELL_LIB) $(MACRO_LIBS)
 DONT_USE := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* \
   sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__dlclkp*
 
@@ -69,6 +70,12 @@ kit: $(KIT)/sram/memory_list.txt
 $(KIT)/sram/memory_list.txt: $(KIT)/stamps/kit.sha
 	$(PYTHON) scripts/memory_list.py --kit $(PDK_SRAM) --out $(KIT)/sram
 
+# Memories that synthesis knows, read from the list once it is written
+MEMORIES = $(shell cat $(KIT)/sram/memory_list.txt)
+MEMORY_LIBS = $(MEMORIES:%=$(KIT)/sram/lib/%_TT_1p8V_25C.lib)
+MEMORY_LEFS = $(MEMORIES:%=$(KIT)/sram/lef/%.lef)
+MEMORY_MODELS = $(MEMORIES:%=$(KIT)/sram/verilog/%.v)
+
 # Synthesis
 SYNTH_INPUTS := tools/synth.tcl $(RTL_FILES) $(SDC_FILES) $(KIT)/sram/views.sha256 $(call as_text,$(SYNTH_PARAMETERS)) $(call as_text,$(DONT_USE)) $(call as_text,$(SYNTH_KEEP))
 $(eval $(call stage_stamp,synth,$(SYNTH_INPUTS),$(BUILD)))
@@ -77,8 +84,8 @@ $(KIT)/sram/views.sha256: $(KIT)/sram/memory_list.txt
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth.sha
 	@mkdir -p $(LOGS)
 	SYNTH_OUT=$(BUILD)/synth SDC_FILE=$(FLOW_SDC) RTL_FILES="$(RTL_FILES)" \
-	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" \
-	SYNTH_MACROS="$(SRAM)" SYNTH_MACRO_MODELS="$(MACRO_MODELS)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
+	SYNTH_LIBS="$(SLOW_CELL_LIB) $(MEMORY_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(MEMORY_LEFS)" \
+	SYNTH_MACROS="$(MEMORIES)" SYNTH_MACRO_MODELS="$(MEMORY_MODELS)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
 	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_KEEP="$(SYNTH_KEEP)" \
 	$(SYNTH_RUN) 2>&1 | tee $(LOGS)/1_synth.log; test $${PIPESTATUS[0]} -eq 0
 	cp $(BUILD)/synth/henc.v $@
@@ -177,8 +184,31 @@ signoff-function:
 signoff-early: $(BUILD)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def -j $(SIGNOFF_JOBS) --out build/signoff/early
 
+# Withdrawn memory in the design
+# Synthesis must stop on the case, naming the withdrawn shape, while the
+# design itself synthesizes against the same memory list.
+WITHDRAWN_SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+MEMORY_CASE := tests/cases/withdrawn_memory.sv
+MEMORY_CASE_BUILD := build/memory_case
+
+.PHONY: memory-case
+memory-case: $(BUILD)/1_synth.v
+	@test -n "$(SYNTH_UNKNOWN_MODULE)" || { echo "memory case: no synthesis message to expect"; exit 1; }
+	@rm -rf $(MEMORY_CASE_BUILD)
+	@mkdir -p $(MEMORY_CASE_BUILD)
+	@echo "memory case: synthesis of $(MEMORY_CASE) against $(KIT)/sram/memory_list.txt"
+	@status=0; $(MAKE) --no-print-directory synth BUILD=$(MEMORY_CASE_BUILD) TOP=withdrawn_memory \
+	  RTL_FILES=$(MEMORY_CASE) SYNTH_KEEP=withdrawn_memory > $(MEMORY_CASE_BUILD)/synth.log 2>&1 || status=$$?; \
+	if [[ $$status -eq 0 ]]; then \
+	  echo "memory case: FAIL, synthesis accepted $(WITHDRAWN_SRAM)"; exit 1; \
+	fi; \
+	if ! grep -F "$(SYNTH_UNKNOWN_MODULE) '$(WITHDRAWN_SRAM)'" $(MEMORY_CASE_BUILD)/synth.log; then \
+	  echo "memory case: FAIL, synthesis stopped (exit $$status) without naming $(WITHDRAWN_SRAM), see $(MEMORY_CASE_BUILD)/synth.log"; exit 1; \
+	fi
+	@echo "memory case: PASS, the design synthesizes and the case stops on $(WITHDRAWN_SRAM)"
+
 # Landing checks, in the order of their cost
-ci: model units signoff-function check equiv signoff-early
+ci: model units signoff-function memory-case check equiv signoff-early
 
 # Four-state reset of the RTL and scan shift of the placed netlist
 .PHONY: reset-sim scan-sim
