@@ -202,9 +202,10 @@ memory-case: $(BUILD)/1_synth.v
 	if [[ $$status -eq 0 ]]; then \
 	  echo "memory case: FAIL, synthesis accepted $(WITHDRAWN_SRAM)"; exit 1; \
 	fi; \
-	if ! grep -F "$(SYNTH_UNKNOWN_MODULE) '$(WITHDRAWN_SRAM)'" $(MEMORY_CASE_BUILD)/synth.log; then \
+	if ! grep -qF "$(SYNTH_UNKNOWN_MODULE) '$(WITHDRAWN_SRAM)'" $(MEMORY_CASE_BUILD)/synth.log; then \
 	  echo "memory case: FAIL, synthesis stopped (exit $$status) without naming $(WITHDRAWN_SRAM), see $(MEMORY_CASE_BUILD)/synth.log"; exit 1; \
 	fi
+	@echo "memory case: synthesis stopped on $(WITHDRAWN_SRAM) as an unknown module"
 	@echo "memory case: PASS, the design synthesizes and the case stops on $(WITHDRAWN_SRAM)"
 
 # Landing checks, in the order of their cost

@@ -97,3 +97,4 @@ r72,1a564d9,r70f settings (commit 0d23da0),scan shift simulation (PASS),,,,,,,"m
 r73,1a564d9,,four-state reset simulation (PASS),,,,,,,"make reset-sim on the frozen RTL: 400 clk and 249 hclk cycles sampled, no control output unknown after either reset"
 r70k,1a564d9,r70f with soft blockages 40 um deep at the mouths of gap 2-3 in both rows,detailed route (does not close),,,,,17149,,"rejected"
 r74,1a564d9 working copy,r70f settings,detailed route (does not close),-1.00,-8.47,-0.60,,38105,,"review finding R4-1 tried on a working copy: read select in two halves meeting at the packer; bench and unit benches pass, packer path 6 cycles; the clock tree report failed (code_table0 clk1 33 ps after the last register at ff) and the route was taken on regardless; 38105 markers against 14443; not kept, RTL unchanged"
+r75,1a564d9,,withdrawn memory case (PASS),,,,,,,"make memory-case: the design synthesizes against the memory list (40980 cells, netlist unchanged) and a case with the withdrawn 512x32 shape stops synthesis; with the shape kept on the list by hand the case synthesized and the target failed"
