@@ -12,7 +12,10 @@ Ports
 -----
 
 All core ports are timed on the rising edge of ``clk`` and all bus ports on
-the rising edge of ``hclk``. The two clocks are asynchronous.
+the rising edge of ``hclk``. The two clocks are asynchronous. The block has
+one parameter, ``PRESORT_WIDTH`` (8 to 32), which sizes the builder's presort
+network. The hard block is built with 16, the value that every figure on this
+page was measured with.
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +114,7 @@ the rising edge of ``hclk``. The two clocks are asynchronous.
      - in
      - 2
      - ``hclk``
-     - transfer type
+     - transfer type (only bit 1 is decoded, so NONSEQ and SEQ are alike)
    * - ``ahb_hwrite``
      - in
      - 1
@@ -126,7 +129,7 @@ the rising edge of ``hclk``. The two clocks are asynchronous.
      - in
      - 32
      - ``hclk``
-     - write data
+     - write data (only bits 2:0 are stored)
    * - ``ahb_hready``
      - in
      - 1
@@ -160,15 +163,18 @@ the rising edge of ``hclk``. The two clocks are asynchronous.
    * - ``scan_in``
      - in
      - 9
-     -
+     - ``clk``, ``hclk``
      - chain inputs, chains 0 to 7 on ``clk``, chain 8 on ``hclk``
    * - ``scan_out``
      - out
      - 9
-     -
+     - ``clk``, ``hclk``
      - chain outputs
 
-``scan_en`` and ``test_mode`` are held low in functional operation.
+``scan_en`` and ``test_mode`` are held low in functional operation. The
+chains are stitched in the layout, after global placement. In the RTL and
+in the synthesized netlist ``scan_out`` is tied to 0 and ``scan_in`` is not
+read, so only the placed and later netlists shift.
 
 Literal input
 -------------
@@ -204,7 +210,9 @@ been cleared after it (at most 300 cycles after ``rst_n`` rises). Afterwards
   was taken and 64 cycles have passed since the first header word of the
   previous block was offered on ``out_valid``,
 * before the first beat of a block, while the histogram bank that the block
-  will use still holds the block two ahead of it.
+  will use still holds the block two ahead of it,
+* before the first beat of a block, until 5 cycles have passed since the
+  first beat of the block before it was taken.
 
 In sustained operation with full blocks and ``out_ready`` high, a block is
 taken every 1,024 cycles.
@@ -391,12 +399,14 @@ wait states until the core has answered.
      - ``MODE``
      - read, write
      - 0x7
-     - bit 0 allows cached, bit 1 patch, bit 2 full coding; the other bits read 0
+     - bit 0 allows cached, bit 1 patch, bit 2 full coding; the other bits
+       are ignored on a write and read 0
    * - 0x008
      - ``CLEAR``
      - read, write
      - 0
-     - writing bit 0 as 1 clears every statistics counter; reads as 0
+     - writing bit 0 as 1 clears every statistics counter, writing it as 0
+       does nothing; reads as 0
    * - 0x010
      - ``BLOCKS``
      - read
@@ -406,7 +416,8 @@ wait states until the core has answered.
      - ``LITERALS``
      - read
      - 0
-     - literals taken
+     - literals taken (two for a beat, one for a ``lit_half`` beat that ends
+       a block)
    * - 0x018
      - ``WORDS``
      - read
@@ -438,25 +449,45 @@ wait states until the core has answered.
      - 0
      - blocks chosen as full
 
-Counters wrap at 2^32. A ``MODE`` write takes effect at the next choice made
-after its transfer ends. A read gives a counter's value at some cycle between
-the start and the end of its transfer. A ``CLEAR`` write and a count in the
-same cycle leave the counter at zero.
+Addresses 0x00C and 0x030 to 0xFFF hold no register. ``MODE`` and the
+counters are reset by ``rst_n`` alone, and ``hresetn`` leaves them as they
+are.
+
+The bus side and the core can reach the same register at once. The outcome
+is then as follows:
+
+* A ``MODE`` write reaches the core at some cycle between the start and the
+  end of its transfer. A choice made in that window may use the old or the
+  new value, and every choice made after the transfer ends uses the new
+  one. A choice already made is never changed.
+* A counter takes in an event at the ports (a beat taken, a word sent)
+  within 3 ``clk`` cycles of it. A read returns the count as it stood at
+  some ``clk`` cycle between the start and the end of the transfer.
+* A ``CLEAR`` write sets every counter to 0 at some ``clk`` cycle between
+  the start and the end of its transfer. An event that a counter takes in
+  during that same cycle is lost, and every later one is counted. Events
+  close to the write may therefore fall on either side of it.
+* Counters wrap at 2^32.
 
 Transfers
 ~~~~~~~~~
 
 A transfer is started by an address phase with ``ahb_hsel``,
 ``ahb_hready`` and ``ahb_htrans`` NONSEQ or SEQ. IDLE and BUSY transfers get
-a zero-wait OKAY. A transfer gets the two-cycle ERROR response
+a zero-wait OKAY, and an address phase without ``ahb_hsel`` or
+``ahb_hready`` is ignored. A transfer gets the two-cycle ERROR response
 (``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high) when its
 address is not in the table, when its size or alignment is not a word, when
 it writes a read-only register, or when it reaches a core register while the
 core is in reset (a transfer already waiting when ``rst_n`` falls included).
 ``ID`` answers with no wait state. A core register answers after wait states,
 at most 4 ``clk`` and 6 ``hclk`` cycles (12 ``hclk`` cycles at the functional
-clocks). Read data is valid in the
-cycle that ends the transfer.
+clocks), and a write always has at least one. Read data is valid in the
+cycle that ends the transfer. ``ahb_hreadyout`` is low for the whole of a
+transfer's wait states, so the next address phase is taken only in the
+cycle that ends the transfer before it. Transfers are therefore answered
+one at a time and in order, and a read of ``MODE`` after a write returns the
+value written.
 
 Resets
 ------
