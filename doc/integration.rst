@@ -1,113 +1,280 @@
 Integration notes
 =================
 
-Further-HENC is delivered as one hard block, ``henc``, for the chip top. This
-page tells you what to connect, how to time it and which views to take. The
-ports, the coded stream and the registers are given in the Further-HENC
-interface document.
+Further-HENC is delivered as one hard block, ``henc``, of 2,197.88 x
+1,370.88 um on sky130hd, with ten ``sky130_sram_1kbyte_1rw1r_32x256_8``
+macros inside. This page tells you how to place, connect, supply and time it
+at the chip top. The ports, the coded stream and the registers are given in
+the Further-HENC interface document. Figures from the layout are those of
+the whole sign-off r71 (RTL of commit 1a564d9, flow of commit 0d23da0). The
+block is not signed off, and the open items are listed at the end.
+
+Pins
+----
+
+Every pin lies on the die edge. The spans are those of the floorplan of
+r71.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+     - edge
+     - layer
+     - span
+   * - literal input
+     - ``clk``, ``rst_n``, ``lit_*``
+     - west
+     - met3
+     - y 904.7 to 969.5 um
+   * - compressed output
+     - ``out_*``
+     - east
+     - met3
+     - y 428.6 to 507.2 um
+   * - AHB-Lite
+     - ``hclk``, ``hresetn``, ``ahb_*``
+     - south
+     - met2
+     - x 495.4 to 569.5 um
+   * - test
+     - ``scan_*``, ``test_mode``
+     - south
+     - met2
+     - x 1,628.0 to 1,702.0 um
+
+Pins are at least one track apart. Reach each pin from outside the block on
+its own layer.
+
+Supply
+------
+
+The block's supply pins are its met5 straps, ``VDD`` and ``VSS``, 1.6 um
+wide at a 56 um pitch (offset 13.6 um) across the whole die, over the macros
+too. Your met5 grid must overlap and join them. Inside the block the straps
+feed met4 straps over the logic, the met1 rails of the rows, and a met3 and
+met4 ring round each SRAM. The block has a single supply domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - static IR drop inside the block, from the straps to the cells
+     - 0.18% per rail (estimate, typical-only SRAM model)
+     - sign-off r71
+   * - limit for that drop
+     - 3% per rail, each SRAM counted at 4 mW
+     - specification
+   * - power on the workload
+     - 108.5 mW (estimate)
+     - sign-off r71
+
+Budget your grid so that its drop to the straps and the block's own share
+stay within the chip's allowance together. The block's share is 0.18% as
+measured in r71, and at most 3% under its limit.
+
+Keep-outs and routing layers
+----------------------------
+
+The block routes its signals on met1 to met4 and its supply on met4 and
+met5. The abstract shows every layer that the block uses as taken over the
+whole outline, so you route nothing across the block and connect only at
+its pins and straps. The rows stop two sites short of the west and east
+edges, so no met1 rail reaches those edges.
+
+Clocks
+------
+
+Each clock has one tree inside the block, and the SRAM clock pins hang on
+the leaves of the ``clk`` tree. The port budgets below are counted from the
+mean arrival of the clock at the block's registers, so add the insertion
+delay when you time the ports at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional
+     - scan shift
+     - insertion delay, mean at the registers (min to max)
+     - run
+   * - ``clk``
+     - 80 MHz, 375 ps setup uncertainty
+     - 20 MHz
+     - 3.539 ns (3.229 to 4.369 ns) at ss_100C_1v60, 1.395 ns (1.281 to
+       1.723 ns) at ff_n40C_1v95; port registers 4.069 ns at ss_100C_1v60
+       and 2.217 ns at tt_025C_1v80 on the routed layout
+     - clock tree stage of r71 (placement estimates); sign-off r71
+   * - ``hclk``
+     - 50 MHz, 600 ps setup uncertainty
+     - 20 MHz
+     - 0.457 ns (0.454 to 0.461 ns) at ss_100C_1v60, 0.179 ns (0.178 to
+       0.181 ns) at ff_n40C_1v95
+     - clock tree stage of r71 (placement estimates)
+
+``clk`` and ``hclk`` are asynchronous. The only crossings inside the block
+are the register handshake and the resets, which the block's own
+constraints cover. Every port is timed against one of the two clocks.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - assertion
+     - release
+     - minimum length
+   * - ``rst_n``
+     - asynchronous, active low
+     - through a two-flop synchronizer in each clock
+     - 16 ``clk`` and 10 ``hclk`` cycles
+   * - ``hresetn``
+     - asynchronous, active low
+     - through a two-flop synchronizer in each clock
+     - 16 ``clk`` and 10 ``hclk`` cycles
+
+The two resets are independent, and the interface document gives what each
+does alone.
+
+Test
+----
+
+Scan is full and mux-D, with chains 0 to 7 on ``clk`` and chain 8 on
+``hclk``. In the placed netlist of r72 the ``clk`` chains hold 1,343 or
+1,344 flip-flops and the ``hclk`` chain 51, and all nine shifted without
+error at the 50 ns shift period. Hold ``scan_en`` and ``test_mode`` low in
+functional operation. ``scan_en`` forces every SRAM chip select inactive
+and every clock gate open. With ``test_mode`` high both reset pins reach the
+flip-flops directly, so hold them steady while the chains shift.
+
+Port budgets
+------------
+
+Each figure is the time that the block's constraints give to the top,
+outside the block, on that port. The reset row is the block's own path from
+the pin to its synchronizers instead. The block was built with a
+``sky130_fd_sc_hd__buf_4`` driving every input and 20 fF on every output,
+and every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - functional
+     - scan shift (50 ns)
+   * - ``lit_*`` in and ``lit_ready`` out
+     - 8.125 ns of 12.5 ns (65%) each way
+     - 20 ns (40%) each way
+   * - ``out_*`` in and out
+     - 5.0 ns of 12.5 ns each way
+     - 20 ns each way
+   * - ``ahb_*`` in and out
+     - 9.0 ns of 20 ns each way
+     - 20 ns each way
+   * - ``scan_in`` and ``scan_out``, chains 0 to 7
+     - 5.0 ns of 12.5 ns (40%)
+     - 20 ns
+   * - ``scan_in[8]`` and ``scan_out[8]``
+     - 8.0 ns of 20 ns (40%)
+     - 20 ns
+   * - ``rst_n`` and ``hresetn`` to the synchronizers
+     - at most 12.5 ns, no hold
+     - at most 20 ns, no hold
+   * - ``scan_en``, ``test_mode``
+     - held low
+     - held high
+
+The literal ports give the top 65% of the cycle, because the match stage
+drives the literals from an unregistered select and samples ``lit_ready``
+late. The block keeps about 4.4 ns for its side, and ``lit_ready`` comes
+straight from a flip-flop. The match stage must raise ``lit_end_next`` on
+the beat before every ending beat, or the header latency bound is lost for
+that block.
+
+Memory list
+-----------
+
+The chip's technology set-up must use the same memory list as the block.
+``scripts/memory_list.py`` makes a run-time copy of the kit's SRAM views
+without the withdrawn ``sky130_sram_2kbyte_1rw1r_32x512_8``, gives every
+SRAM input pin an antenna gate area of 0.06 um2 in the LEF, and drops the
+0.04 ns slew limit on the address and mask pins from the Liberty view.
+Synthesis knows only the memories on that list, so any instance of the
+withdrawn shape stops it. ``make memory-case``, which ``make ci`` runs,
+shows this (run r75). The block holds only 256x32 instances.
 
 Views
 -----
 
-``make views`` builds every view from the committed sources into
-``build/henc/views``, one timing session for each corner.
+``make views`` builds every view from the final layout into
+``build/henc/views``.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
-     - use at the top
+     - how it is built
    * - GDS
-     - ``henc.gds``, from the GDS merge after routing
-     - stream-in of the block
+     - ``henc.gds``
+     - the final DEF merged with the cells' and the SRAMs' own layouts
+       (``make gds``)
    * - LEF abstract
-     - ``henc.lef``, every routing layer of the block shown as taken
-     - placement and routing of the top
+     - ``henc.lef``
+     - written by the router from the final database, with every used layer
+       shown as taken
    * - netlist
-     - ``henc.v``, the final netlist
-     - flat timing and gate-level simulation
-   * - SDC, by mode
-     - ``henc_func.sdc``, ``henc_shift.sdc`` (copies of ``constraints/``)
-     - the block's budgets, for reference
+     - ``henc.v``
+     - written by the router from the final database, with the scan chains
+   * - SDC by mode
+     - ``henc_func.sdc``, ``henc_shift.sdc``
+     - copies of ``constraints/``, which source the sign-off's SDC helper
+       (``/opt/signoff/sdc.tcl``) for the mean clock arrival
    * - Liberty and SPEF at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
-     - ``henc_CORNER.lib`` and ``henc_CORNER.spef``
-     - timing of the top
-   * - memory-list script
-     - ``scripts/memory_list.py``
-     - the technology set-up of the top, which must use the same reduced
-       list
+     - ``henc_CORNER.lib``, ``henc_CORNER.spef``
+     - extraction with the corner's RC rules (max, nom and min), then the
+       timing model, one corner to a session, from the functional
+       constraints without the port drivers, which your top supplies
 
-The Liberty views are written from a copy of the functional constraints
-without the port drivers, which the top supplies, so that no arc carries a
-driver's delay twice. The extractor refuses a layout with opens or shorts,
-so the Liberty views and SPEF are built only from a layout whose route
-closes. The current layout does not route clean (see the README), and
-``make views`` then stops at the first corner after writing the other
-views. The constraints source the sign-off's SDC helper
-(``/opt/signoff/sdc.tcl``) for the mean clock arrival at the registers.
+The views were last built on the layout of r64. The GDS, abstract, netlist
+and constraints were written there, and the Liberty views and SPEF were not,
+because the extractor refuses a layout with shorts. The layout of r71 has
+shorts too, so ``make views`` is expected to stop at its first corner there
+as well. It has not been run on that layout.
 
-The memory-list script makes a run-time copy of the kit's SRAM views without
-the withdrawn 512x32 shape (sky130_sram_2kbyte_1rw1r_32x512_8). The block
-holds only 256x32 instances, and any instance of the withdrawn shape stops
-synthesis.
+Open items
+----------
 
-Pins and supplies
------------------
-
-Literal pins are on the west edge, compressed output pins on the east edge,
-and the AHB-Lite and test pins on the south edge (under the south row's gaps
-1-2 and 3-4). Signals use met1 to met4.
-The supply pins are the block's met5 straps (``VDD`` and ``VSS``), which
-the top's met5 grid must overlap and join. Each SRAM is fed through its own
-met3 and met4 ring from those straps. The static drop inside the block is
-budgeted at part of the 3% per rail, with each SRAM counted at 4 mW, so the
-top must keep its own drop within the rest.
-
-Clocks and resets
------------------
+The route of the frozen outline does not close, and most open items follow
+from it. Each stands in ``signoff/pending`` with its figure.
 
 .. list-table::
    :header-rows: 1
 
-   * - port
-     - functional
-     - scan shift
-     - notes
-   * - ``clk``
-     - 80 MHz
-     - 20 MHz
-     - core clock, one tree inside the block, SRAM clock pins balanced with
-       the flip-flops
-   * - ``hclk``
-     - 50 MHz
-     - 20 MHz
-     - bus clock, asynchronous to ``clk``
-   * - ``rst_n``
-     - active low
-     -
-     - asserted asynchronously, synchronized inside, at least 16 ``clk`` and
-       10 ``hclk`` cycles long
-   * - ``hresetn``
-     - active low
-     -
-     - as ``rst_n``; the slave leaves reset at the second ``hclk`` edge after
-       the release
-
-The literal interface leaves the block about 4 ns of the 12.5 ns cycle for
-its first flip-flop, because the match stage drives the literals from an
-unregistered select and samples ``lit_ready`` late (input and output delay of
-8.1 ns). ``lit_ready`` comes straight from a flip-flop. The compressed output
-and the AHB-Lite ports are budgeted at 5.0 ns and 9.0 ns each way. The match
-stage must raise ``lit_end_next`` on the beat before every ending beat, or
-the header latency bound is lost for that block.
-
-Test
-----
-
-Scan is full and mux-D, with chains 0 to 7 on ``clk`` and chain 8 on
-``hclk``. Hold ``scan_en`` and ``test_mode`` low in functional operation.
-``test_mode`` bypasses the reset synchronizers so that the reset pins control
-the flip-flops during test. ``scan_en`` forces every SRAM chip select
-inactive and every clock gate open. Shift both clocks at 20 MHz. The scan
-ports are budgeted at 40% of the shift period each way.
+   * - item
+     - state in sign-off r71
+   * - routing, DRC, LVS, antenna
+     - 20,893 routing faults, 4,915 DRC faults, 156 LVS shorts and 79
+       macro-edge faults, 460 antenna nets
+   * - setup at ss_100C_1v60
+     - -1.061 ns on the half-cycle packer path (estimate, typical-only SRAM
+       model)
+   * - clock-pin slew at tt_025C_1v80
+     - 559.3 ps against 150 ps
+   * - port skew
+     - 1.143 ns at ss_100C_1v60 against 0.5 ns, at the packer's output
+       registers
+   * - electrical
+     - 352 pins over the 0.75 ns slew limit and 36 over their load limit
+   * - Liberty views and SPEF
+     - not built, since the route does not close
+   * - SRAM timing
+     - every SRAM path rests on the macro's typical-only Liberty view and is
+       an estimate
+   * - latency runs on the final netlist
+     - not run, only on the synthesized netlist (see the latency page)
