@@ -184,6 +184,14 @@ signoff-function:
 signoff-early: $(BUILD)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def -j $(SIGNOFF_JOBS) --out build/signoff/early
 
+# Latency runs of the testbench on the RTL and a gate-level netlist, each
+# with the kit's cell and SRAM models
+LATENCY_NETLIST ?= $(BUILD)/7_final.v
+
+.PHONY: latency-netlist
+latency-netlist:
+	bash scripts/run_latency.sh $(LATENCY_NETLIST) build/latency/$(basename $(notdir $(LATENCY_NETLIST)))
+
 # Withdrawn memory in the design
 # Synthesis must stop on the case, naming the withdrawn shape, while the
 # design itself synthesizes against the same memory list.
