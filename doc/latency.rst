@@ -1,59 +1,124 @@
 Latencies after the memory release
 ==================================
 
-The memory release withdrew the 512x32 SRAM that the plan used, two to a
-block buffer. The buffer now runs on four 256x32 macros, with the word address
-interleaved over the banks and an AND-OR read select at each bank. The two
-latencies that held before the release are measured again on the rebanked
-design. Both are counted in ``clk`` cycles and defined in the Further-HENC
-interface document.
+The memory release withdrew the 512x32 SRAM of the plan, two of which were
+to hold the block buffer. The buffer now runs on four 256x32 macros. Word
+``w`` lies in bank ``w mod 4`` at row ``w / 4``, and the banks' read data
+meet in an AND-OR select, one stage for each bank, so a single 32-bit read
+bus runs to the packer. This page holds the two latencies that the design
+kept before the release against what the rebanked design gives. Both are
+counted in ``clk`` cycles and defined in the Further-HENC interface
+document.
+
+Figures
+-------
+
+The RTL was measured with ``make bench`` and with the packer-path unit bench
+of ``make units`` (seed 1) and of ``tb/unit/run_stream_units.sh
+henc_packer_tb`` with ``SEED`` at 2 and 3, on the RTL and benches of commit
+3bf4cae (RTL frozen at 1a564d9). The netlist was measured with ``make
+latency-netlist LATENCY_NETLIST=build/henc/1_synth.v`` at commit 7a2454a, on
+the synthesized netlist of the frozen RTL (40,980 cells, SHA-1 78d308dd407b,
+built by ``make synth`` at 3bf4cae and the same byte for byte at 7fc97cf).
+That target runs the same testbench runs on the RTL and on the netlist in
+the simulator, with the kit's cell and SRAM models, and fails unless both
+give the same blocks in the same cycles. Its simulator draws other random
+blocks from a seed than ``make bench`` does, so its RTL column differs a
+little from the first one.
 
 .. list-table::
    :header-rows: 1
 
    * - latency
-     - before the release (limit)
-     - measured
-     - run
+     - limit
+     - RTL, ``make bench``
+     - RTL and netlist, ``make latency-netlist``
+     - testbench run
    * - last literal to the first header word, sustained full blocks
      - 1,000
      - 790
-     - top-level bench ``workload``, sign-off bench figure
-       ``bench_header_latency``
-   * - last literal to the first header word, a short block after a full one
+     - 791
+     - ``workload``, seed 1 (``FIGURE header_latency``)
+   * - last literal to the first header word, short blocks behind full ones
      - 1,000
-     - at most 727
-     - top-level bench ``short``, seed 4
-   * - last literal to the first header word, after an output stall in a
-       run of full blocks, for every block whose previous header was
-       offered with ``out_ready`` high
+     - 727
+     - 726
+     - ``short``, seed 4, largest over its 14 blocks under 2,048 literals,
+       read from the bench's block lines by ``scripts/block_latency.py``
+   * - last literal to the first header word after an output stall of 200
+       cycles, for every block that the limit covers
      - 1,000
-     - 939 after a 200-cycle stall, 959 after a 400-cycle stall
-     - top-level bench ``backpressure``, seed 3
+     - 939
+     - 939
+     - ``backpressure``, seed 3 (``FIGURE stall_200_header_latency``)
+   * - the same after a stall of 400 cycles
+     - 1,000
+     - 959
+     - 959
+     - ``backpressure``, seed 3 (``FIGURE stall_400_header_latency``)
    * - buffer read to output word (packer path)
      - 7
-     - 5 to 7 (7 once, on a two-word flush)
-     - packer-path unit bench, seeds 1, 2 and 3
-   * - cycles between the first beats of consecutive blocks
+     - 7 (one word at seed 2), 6 at seeds 1 and 3
+     - not run
+     - packer-path unit bench (``FIGURE packer_path_latency``)
+   * - largest number of cycles between the first beats of two full blocks
      - 1,024
      - 1,024
-     - top-level bench ``workload``, figure ``bench_block_cycles``
+     - 1,024
+     - ``workload``, seed 1 (``FIGURE block_cycles``)
 
-The rebanking adds no cycle to the packer path. The buffer read data still
-leaves the SRAM after the falling edge and reaches the code-table address pins
-at the next rising edge, now through a four-way AND-OR select in place of a
-two-way one. The packer-path bench counts from the cycle in which the bank
-reads (the plan's cycle 0). Counted from the cycle that drives the chip
-select, every figure is one higher.
+The limit covers a block whose ending beat was announced and whose previous
+header was offered with ``out_ready`` high. After the 400-cycle stall the
+first block behind it, whose previous header waited out the stall, reached
+1,140 cycles in ``make bench``, which the limit does not cover. The block
+periods then came back to 1,024 cycles within four blocks.
 
-The header latency rests on the block pacing at the intake. A block's ending
-beat is taken no sooner than 1,024 cycles after the previous one and 64
-cycles after the previous block's first header word. Without the second rule
-the latency would stay near 1,024 after any output stall, since the packer
-needs as long for a full block as the intake. The first block after a
-400-cycle stall, whose previous header waited behind the stall, reached
-1,140, and the block periods then came back to 1,024 within four blocks.
+The netlist runs use the cells' functional models without delays, so they
+give cycle counts and no timing. The final netlist (``build/henc/7_final.v``,
+the default of ``make latency-netlist``) has not been run, since the route
+does not close and no final netlist was built for this page. The packer
+path has not been measured on a netlist. Its bench counts from the buffer's
+read strobe, which it reaches only in the RTL of the buffer and packer
+units, and the netlist is flat.
 
-These are cycle counts from RTL simulation. That the paths close at 80 MHz is
-shown by the timing figures in the README, which rest on the SRAM's
-typical-only Liberty view and are therefore estimates on every SRAM path.
+What changed with the rebanked buffer
+-------------------------------------
+
+The plan read a buffer word from one of two 512x32 banks. Its read data left
+the SRAM after the falling edge, passed a two-way select and the byte
+select, and reached both address ports of the current code table at the
+next rising edge. The packer path was read (cycle 0), lookup (1), code
+capture (2), code merge (3), accumulator (4) and output word (5).
+
+With four banks the intake still writes one word every second cycle and the
+packer still reads one every second cycle, so each bank sees at most one
+write and one read every eight cycles, and port 0 serves both. The read data
+now pass a four-way AND-OR select in place of the two-way one, within the
+same half cycle. The schedule therefore keeps the read in cycle 0 and the
+lookup in cycle 1, so no cycle is added to the packer path or to the header
+latency.
+
+The cost is in timing, not in cycles. The half-cycle path from a buffer
+bank through the select to a code table's address pins is the one that
+misses setup at the slow corner in sign-off r71, by 1.061 ns from
+``buf_bank2`` to ``code_table1`` (estimate, typical-only SRAM model), on
+wires that detour round the crowded places of the route. A read select in
+two halves that meet at the packer (r74) passed the testbench with a packer
+path of 6 cycles but routed worse, so the frozen RTL keeps the single chain.
+
+The packer-path bench counts from the cycle in which the bank reads, which
+is the plan's cycle 0. Counted from the cycle that drives the chip select,
+every figure is one higher. Most words take 5 or 6 cycles. At seed 2, 190
+words took 5, 130 took 6 and one word of a skewed block took 7.
+
+Header latency
+--------------
+
+The header latency rests on the block pacing at the intake. A block's
+ending beat is taken no sooner than 1,024 cycles after the previous one and
+64 cycles after the previous block's first header word. The header of a
+block starts at the later of its choice, about 870 cycles after its ending
+beat, and the last payload word of the block before, so the bound is about
+1,024 + 7 - 64 = 967 cycles. Without the second pacing rule the latency
+would stay near 1,024 after any output stall, since the packer needs as
+long for a full block as the intake.
