@@ -198,7 +198,10 @@ come too early, because ``lit_ready`` comes from a flip-flop and cannot react
 to ``lit_end`` in the same cycle. A source that does not raise it still gets
 every block coded correctly, but the header latency bound below then does
 not hold for that block. The first block after ``rst_n`` needs no
-announcement, since no block is ahead of it.
+announcement, since no block is ahead of it. A beat announced by
+``lit_end_next`` that then comes without ``lit_end`` is taken as usual. The
+announcement has then only held ``lit_ready`` low until an ending beat
+would have been allowed.
 
 ``lit_ready`` is low during ``rst_n`` and until the histogram memories have
 been cleared after it (at most 300 cycles after ``rst_n`` rises). Afterwards
