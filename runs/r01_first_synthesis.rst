@@ -3,11 +3,9 @@ r01 First synthesis of the full design
 
 The first synthesis of the full design (commit ece7920, ``PRESORT_WIDTH`` at
 its default of 16) was run with ``make synth``. It gave 53,717 cells, 11,153 of
-them registers, and 2,409,975 um2 with the ten SRAMs (502,850 um2 of standard
-cells). The synthesis estimate met the 12.5 ns clock by 0.01 ns::
-
-   Note: [FLOW-040] 53717 cells, 11153 of them registers, area 2409975.2;
-   the clock of 12.50 ns is met with 0.01 ns to spare
+them registers, and 2,409,975.2 um2 with the ten SRAMs (502,850 um2 of
+standard cells). The synthesis estimate met the 12.50 ns clock with 0.01 ns
+to spare.
 
 To see where the size lies, the same RTL was built once more with every unit
 kept apart, and with ``PRESORT_WIDTH`` set to 8 and to 32 in a copy of the

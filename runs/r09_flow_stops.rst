@@ -14,13 +14,13 @@ repository.
      - what stopped it
    * - ``set_false_path -to [get_ports no_such_port]`` added to the layout constraints
      - constraints read on the placed design
-     - log check: ``a constraint matches nothing: [WARNING STA-0366] port 'no_such_port' not found.``
+     - log check, on a constraint that matches nothing (port ``no_such_port`` not found)
    * - ``hclk`` not created
      - constraints read on the placed design
-     - log check: ``There are 51 unclocked register/latch pins`` and ``There are 137 unconstrained endpoints``
+     - log check, on 51 unclocked register or latch pins and 137 unconstrained endpoints
    * - ``hist_bank1`` placed over ``hist_bank0``
      - floorplan stage
-     - ``[ERROR MPL-0041] Couldn't place u_engine.u_hist.hist_bank1.u_macro. Found overlap with other macros``
+     - macro placer, on ``u_engine.u_hist.hist_bank1.u_macro`` overlapping other macros
    * - ``hist_bank1`` turned R180
      - floorplan stage
      - ``macro: u_engine.u_hist.hist_bank1.u_macro is turned R180``

@@ -147,7 +147,7 @@ figures to the digit.
      - working copy
      - histogram boxed in gap 1-2
      - failed
-     - placement stopped, region 117% full (``GPL-0301``)
+     - placement stopped, region 117% full
      -
    * - r31e
      - working copy

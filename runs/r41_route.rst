@@ -10,15 +10,12 @@ Global route
 ------------
 
 The global route overflows as in r12, a little more with the clock tree,
-the hold buffers and the antenna cells:
-
-.. code-block:: text
-
-   [WARNING GRT-9012] 19% of the die asks for more than detailed routing can fill, up to 1500% near (496.8, 27.6) um.
-   With 39256 tracks over 115% and 16655 gcell edges short of free tracks (3.3 tracks a crowded gcell), it is unlikely to close
-   [INFO GRT-0012] Found 259 antenna violations.
-   [INFO GRT-0015] Inserted 62 diodes.
-   [INFO ANT-9403] In place of many diodes: 13 repeaters, 18 gates with an open output.
+the hold buffers and the antenna cells. Global routing found 19% of the die
+over what detailed routing can fill, up to 15 times at (496.8, 27.6) um. With
+39,256 tracks over 115% and 16,655 gcell edges short of free tracks (3.3
+tracks at a crowded gcell), it judged the route unlikely to close. It found
+259 antenna violations and inserted 62 diodes, and in place of many diodes
+used 13 repeaters and 18 gates with an open output.
 
 The congestion report holds 16,662 gcell edges with a summed overflow of
 61,308 tracks. The worst place, near (497, 28) um, is channel S under the
@@ -29,15 +26,14 @@ Repair on the global routes
 
 The first version of the stage repaired slew, setup and hold on the global
 routes. Its estimates swung far from those of the placed tree, and the
-repair made things worse at each step:
-
-.. code-block:: text
-
-   [INFO LPN-0116] The worst path runs from u_engine.data_index\[0\]$_DFF_P_/CLK to
-     u_engine.u_expander.length_count\[7\]\[8\]$_SDFFE_PP0P_/D, with slack -5.247.
-   [INFO RSZ-9930] The repair is taken back (WNS -5.004, TNS -448.1, area +2.5%): it cost hold slack.
-   [INFO RSZ-0046] Found 2676 endpoints with hold violations.
-           0 |       0 |       0 |            0 |    +0.0% |  -7.541 | -1596.452 | u_engine.u_builder.u_merge.g_run\[6\].g_slot\[1\].word\[25\]$_DFF_P_/D
+repair made things worse at each step. The worst path ran from
+``u_engine.data_index[0]`` to ``u_engine.u_expander.length_count[7][8]``
+with a slack of -5.247 ns. A setup repair that reached a WNS of -5.004 ns, a
+TNS of -448.1 ns and 2.5% more area was taken back, because it cost hold
+slack. Hold repair then found 2,676 endpoints with hold violations, at a
+worst slack of -7.541 ns and a TNS of -1,596.452 ns before its first change,
+the worst at the merge register
+``u_engine.u_builder.u_merge.g_run[6].g_slot[1].word[25]``.
 
 That run was stopped during hold repair. A global route of the same
 database without repair gave a hold skew of 0.94 ns at the fast corner and a
@@ -60,36 +56,41 @@ Detailed route
 --------------
 
 The router was given 30 minutes (a first try with 60 was stopped at the
-fourth iteration with the same counts). It rested after 7 minutes:
+fourth iteration with the same counts). It rested after 7 minutes. Its
+first two counts of violations were 74,075 and 198,152, and 89,180 were left
+after 7 rounds, when the router judged that the layout does not close. The antenna check then found 447 nets and 484 pins in
+violation, and the wiring check found 18 faults.
 
-.. code-block:: text
+.. list-table:: Violations left after detailed routing
+   :header-rows: 1
 
-   [INFO DRT-0199]   Number of violations = 74075.
-   [INFO DRT-0199]   Number of violations = 198152.
-   ...
-   [INFO DRT-0199]   Number of violations = 89180.
-   [WARNING DRT-9910] 89180 violations are left after 7 rounds; this layout does not close.
-   Violations left: 23736 Short on met2, 19942 Short on met4, 17948 Short on met3, 13235 Metal Spacing on met3,
-     6307 Short on met1, 3914 Metal Spacing on met2, 2148 Metal Spacing on met1, 1251 Metal Spacing on met4.
-   [INFO ANT-0002] Found 447 net violations.
-   [INFO ANT-0001] Found 484 pin violations.
-   [INFO DRT-9905] check_wiring: 18 faults.
+   * - layer
+     - shorts
+     - metal spacing
+   * - met1
+     - 6,307
+     - 2,148
+   * - met2
+     - 23,736
+     - 3,914
+   * - met3
+     - 17,948
+     - 13,235
+   * - met4
+     - 19,942
+     - 1,251
 
 The router no longer routes or repairs antennas on this layout until it
-changes (DRT-9976). The routed ECO stage (``make eco``) was run once on it,
-after the sign-off of r42, and changed nothing:
-
-.. code-block:: text
-
-   markers before: 89205
-   markers over 2000: not mended
-   [WARNING RCX-0943] The route is far from closing, so nothing is repaired on it.
-   [WARNING ANT-9407] Antennas stay: the route is far from closing (DRT-9976).
-   [INFO DRT-9946] The wiring that was given had fewer or lighter violations (89205) and is put back.
+changes. The routed ECO stage (``make eco``) was run once on it, after the
+sign-off of r42, and changed nothing. It counted 89,205 markers, over the
+limit of 2,000 up to which markers are mended. Timing repair and antenna
+repair both left the route alone because it is far from closing, and the
+router put back the wiring it was given, since that had fewer or lighter
+violations (89,205).
 
 The final views were written from this database
 (``FINISH_FROM=build/henc/6_route.odb``). The extractor refuses a layout
-with shorts (RCX-0577, 6,889 faults), so the final stage reports timing on
+with shorts (6,889 faults), so the final stage reports timing on
 placement estimates and writes no parasitics.
 
 .. list-table::
