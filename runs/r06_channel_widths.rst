@@ -45,12 +45,10 @@ used on average and full in the channels, while met2 and met4 stand at 58%
 and 45%.
 
 The placed netlist, with ``scan_out`` turned into wires and ``scan_en`` held
-at 0, was proved equal to the RTL by ``make equiv`` in about five minutes::
-
-   Verdict: EQUIVALENT (exit 0): ... mode replace, with registers free (not
-   paired one to one), assuming inputs held at constants: scan_en=0; ...
-   control_rule: off ...; boxes, compared at their pins alone: 10;
-   instances dropped: 0 in the golden, 13888 in the candidate
+at 0, was proved equal to the RTL by ``make equiv`` in about five minutes,
+with registers matched freely, ``scan_en`` held at 0, the control rule off,
+the ten SRAMs compared at their pins, and 13,888 instances of the placed
+netlist left out.
 
 The 13,888 dropped instances are the tap cells. With the control rule off,
 glitches and the clock crossing are not judged there. Neither clock tree nor

@@ -24,14 +24,14 @@ over it. The figures are estimates: sign-off extracts the routed wires.
      - 3,996
      - no: ``buf_bank2`` ``clk1`` 29 ps after the last register
    * - r63b
-     - SRAM pins as sinks, insertion delays ignored, ``-max_sink_slew
-       0.2``
+     - SRAM pins as sinks, insertion delays ignored, register clock slew
+       limited to 0.2 ns
      - 1.82
      - 276
      - not read
      - no: ``buf_bank1`` ``clk0`` 22 ps before the first register
    * - r63c
-     - as r63a with ``-max_sink_slew 0.2``
+     - as r63a with the register clock slew limited to 0.2 ns
      - 1.21
      - 277
      - 2,266

@@ -32,7 +32,7 @@ r30j,c3a82a1,r30h with widths from its routed counts,global route,-0.41,-3.22,0.
 r31a,c3a82a1 working copy,r13 settings,global route,-2.30,-113.86,0.26,54044,not run,2494963,"placed WNS +0.31; uncommitted builder RTL; 41390 cells"
 r31b,c3a82a1 working copy,r30j settings,global route,-1.62,-55.47,0.38,41295,not run,2489144,"placed WNS +0.28; uncommitted builder RTL"
 r31c,c3a82a1 working copy,r31b with the plan bank order,global route,-1.12,-28.95,0.30,33589,not run,2492717,"placed WNS +0.25; uncommitted builder RTL"
-r31d,c3a82a1 working copy,histogram boxed in gap 1-2,placement (failed),,,,,,,"region 117% full (GPL-0301); rejected"
+r31d,c3a82a1 working copy,histogram boxed in gap 1-2,placement (failed),,,,,,,"the placer stopped with the region 117% full; rejected"
 r31e,c3a82a1 working copy,histogram boxed in gap 1-2 and channel B west,global route,-1.14,-71.81,0.34,75674,not run,2501912,"placed WNS +0.29; rejected"
 r31f,c3a82a1 working copy,r31b at density 0.70,global route,-0.78,-16.51,0.36,34517,not run,2489997,"placed WNS +0.22; uncommitted builder RTL"
 r31g,c3a82a1 working copy,r31f with the plan bank order,global route,-0.74,-4.26,0.37,31415,not run,2490335,"placed WNS +0.30; uncommitted builder RTL"
