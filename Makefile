@@ -64,11 +64,14 @@ $(3)/stamps/$(1).sha: FORCE $(filter $(BUILD)/% $(KIT)/%,$(2))
 endef
 
 # Technology set-up
-KIT_INPUTS := scripts/memory_list.py $(wildcard $(PDK_SRAM)/lef/*.lef)
+# The SRAM inputs are held to SRAM_INPUT_SLEW ns in the layout's Liberty copy
+# (floorplan document, SRAM inputs).
+SRAM_INPUT_SLEW := 0.3
+KIT_INPUTS := scripts/memory_list.py $(wildcard $(PDK_SRAM)/lef/*.lef) $(call as_text,$(SRAM_INPUT_SLEW))
 $(eval $(call stage_stamp,kit,$(KIT_INPUTS),$(KIT)))
 kit: $(KIT)/sram/memory_list.txt
 $(KIT)/sram/memory_list.txt: $(KIT)/stamps/kit.sha
-	$(PYTHON) scripts/memory_list.py --kit $(PDK_SRAM) --out $(KIT)/sram
+	$(PYTHON) scripts/memory_list.py --kit $(PDK_SRAM) --out $(KIT)/sram --input-slew $(SRAM_INPUT_SLEW)
 
 # Memories that synthesis knows, read from the list once it is written
 MEMORIES = $(shell cat $(KIT)/sram/memory_list.txt)

@@ -85,6 +85,14 @@ SIGNOFF_JOBS ?= 4
 signoff: $(BUILD)/7_final.gds
 	signoff run signoff/henc.toml -j $(SIGNOFF_JOBS)
 
+# Slew at the SRAM inputs on the sign-off's extracted wires
+SIGNOFF_DIR := build/signoff/henc
+.PHONY: sram-inputs
+sram-inputs:
+	IN_ODB=$(BUILD)/7_final.odb SPEF_slow=$(SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef \
+	SPEF_fast=$(SIGNOFF_DIR)/parasitics/ff_n40C_1v95.spef SRAM_INPUT_SLEW=$(SRAM_INPUT_SLEW) \
+	REPORT=$(BUILD)/7_sram_inputs.tsv $(PNR_RUN) flow/sram_inputs.tcl 2>&1 | tee $(LOGS)/7_sram_inputs.log; test $${PIPESTATUS[0]} -eq 0
+
 # Hand-off views: GDS, abstract, netlist, constraints, and a Liberty view and
 # SPEF for each corner, each corner in a session of its own
 VIEW_DIR := $(BUILD)/views

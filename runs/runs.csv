@@ -100,3 +100,4 @@ r74,1a564d9 working copy,r70f settings,detailed route (does not close),-1.00,-8.
 r75,1a564d9,,withdrawn memory case (PASS),,,,,,,"make memory-case: the design synthesizes against the memory list (40980 cells, netlist unchanged) and a case with the withdrawn 512x32 shape stops synthesis; with the shape kept on the list by hand the case synthesized and the target failed"
 r76,1a564d9,r70f settings (flow a2bfc85),global route account,-0.93,-5.61,-0.15,,14443,,"wire against tracks at the crowded places: builder region 81% (met3 95%), mouths of gap 2-3 108% and 123% (met4 164% and 191%), channel B of column 4 105% (met1 182%); half the wire on repair-buffered nets; rebuilt layout gives the same 14443 markers as r70f"
 r77,1a564d9,r70f settings with clock gate clusters (commit 5e1c244),detailed route (does not close),-0.957,,0.046,,12898,,"1303 gates (185 + 1118 copies in clusters of 8 within 60 um), 432 tree buffers, clock wire 146 mm against 268; skew 0.715 ns at ss (placement estimate); sign-off --only clocks,slack,electrical: port skew 0.726 ns (1 of 133 over), clock slew 361 ps at tt (285 pins), setup -0.957 ns at ss (estimate)"
+r78,1a564d9,r77 with drivers beside SRAM inputs and input ports (commit ac9849d),ECO (does not close),-1.322,-18.4,0.040,,8945,,"9619 router markers (8945 after ECO), 429 antenna nets; sign-off --only clocks,slack,electrical: port skew passes, clock slew 360 ps at tt (191 pins), recovery -0.379 ns at ss (core reset tree); SRAM inputs worst 0.530 ns at ss, 23 of 482 over 0.3 ns (estimates)"

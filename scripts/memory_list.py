@@ -15,9 +15,6 @@ WITHDRAWN = ("sky130_sram_2kbyte_1rw1r_32x512_8",)
 # Antenna gate area given to every SRAM input pin, since the kit's LEF has none.
 ANTENNA_GATE_AREA = 0.06
 
-# Slew limit on the SRAM data inputs in ns (floorplan document, SRAM inputs)
-INPUT_SLEW_NS = 0.3
-
 
 def shape_of(name, shapes):
     for shape in sorted(shapes, key=len, reverse=True):
@@ -41,11 +38,11 @@ def add_antenna(text):
     return "".join(out)
 
 
-def hold_input_slew(text):
+def hold_input_slew(text, limit):
     # The 0.04 ns limit on the address and mask buses is met by no cell at
-    # the slow corner. Every data input is held to INPUT_SLEW_NS instead, which
-    # a buffer placed beside the pin meets, so that the tables, which end at
-    # 0.04 ns, are read as little past their end as the cells allow.
+    # the slow corner. Every data input is held to the given limit instead,
+    # which a buffer placed beside the pin meets, so that the tables, which
+    # end at 0.04 ns, are read as little past their end as the cells allow.
     text = re.sub(r"^\s*max_transition\s*:\s*0\.04\s*;\s*\n", "", text, flags=re.M)
     out = []
     group = None
@@ -56,7 +53,7 @@ def hold_input_slew(text):
         out.append(line)
         if group and not group.startswith("clk") and re.match(r"\s*direction\s*:\s*input\s*;", line):
             indent = re.match(r"(\s*)", line).group(1)
-            out.append(f"{indent}max_transition : {INPUT_SLEW_NS} ;\n")
+            out.append(f"{indent}max_transition : {limit} ;\n")
             group = None
     return "".join(out)
 
@@ -65,6 +62,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--kit", required=True, help="the kit's SRAM folder")
     parser.add_argument("--out", required=True, help="run-time copy")
+    parser.add_argument("--input-slew", type=float, required=True,
+                        help="slew limit in ns on the SRAM inputs in the Liberty copy")
     args = parser.parse_args()
 
     kit = Path(args.kit)
@@ -95,7 +94,7 @@ def main():
             if view == "lef":
                 target.write_text(add_antenna(source.read_text()))
             elif view == "lib":
-                target.write_text(hold_input_slew(source.read_text()))
+                target.write_text(hold_input_slew(source.read_text(), args.input_slew))
             else:
                 shutil.copyfile(source, target)
             digest.update(target.read_bytes())
