@@ -1,8 +1,7 @@
 # Macro legality
 
 # Stop the flow on any macro that is unplaced, out of the die, off the
-# grid, overlapping another, or turned so that its ring sides leave met4
-# vertical.
+# grid, overlapping another, or turned otherwise than the plan allows.
 set die [$block getDieArea]
 set grid [expr {[[ord::get_db_tech] getManufacturingGrid]}]
 set boxes {}
@@ -12,7 +11,7 @@ foreach inst [$block getInsts] {
   if {![$inst isFixed]} {
     error "macro: $name is not placed and fixed"
   }
-  if {[$inst getOrient] ni {R0 MX MY}} {
+  if {[$inst getOrient] ni $macro_orients} {
     error "macro: $name is turned [$inst getOrient]"
   }
   set box [$inst getBBox]

@@ -19,40 +19,34 @@ initialize_floorplan -die_area $die_area -core_area $core_area -site unithd
 source flow/tracks.tcl
 
 # Place the macros
+# The placer cannot snap a turned macro to the tracks, so each goes exactly
+# where the plan puts its side pins on met3 tracks.
 foreach place $macro_places {
   lassign $place name x y orient
   if {[$block findInst $name] eq "NULL"} {
     error "floorplan: no macro $name"
   }
-  place_macro -macro_name $name -location [list $x $y] -orientation $orient
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
   puts "floorplan: $name at ($x, $y) $orient"
 }
 source flow/check_macros.tcl
 
-# Drop the rows of the north strip
-# It is too low for taps and lies over the tied-off edge of the north row.
-foreach box $empty_strips {
-  set bottom [expr {round([lindex $box 1] * $dbu)}]
+# Cut the rows around the macros and drop those of the strips and gaps
+# The halo keeps cells off the macro edges, where the pins need the tracks.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+foreach box $rowless_areas {
+  lassign [lmap value $box { expr {round($value * $dbu)} }] x1 y1 x2 y2
   foreach row [$block getRows] {
-    if {[[$row getBBox] yMax] > $bottom} {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] >= $x1 && [$row_box xMax] <= $x2 && [$row_box yMin] >= $y1 && [$row_box yMax] <= $y2} {
       odb::dbRow_destroy $row
     }
   }
 }
 
-# Cut the rows around the macros and add the taps
-# The halo keeps cells off the macro edges, where the pins need the tracks.
+# Add the taps
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
-
-# Keep logic out of the gaps beside the centre
-# These gaps face only light macro sides and serve as routing; a soft
-# blockage still takes the buffers of repair.
-foreach box $soft_blockages {
-  lassign [lmap value $box { expr {round($value * $dbu)} }] x1 y1 x2 y2
-  set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
-  $blockage setSoft
-}
 
 # Give the units their regions
 # A cell joins the region of the longest prefix of its name.

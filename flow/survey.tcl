@@ -46,7 +46,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# List each macro's pins that carry a signal
+# List each macro's pins that carry a signal, with their nets
 # A pin counts as used when its net has another pin and is not driven by a tie cell.
 proc used_pins {inst} {
   set used {}
@@ -64,9 +64,13 @@ proc used_pins {inst} {
     }
     incr others [llength [$net getBTerms]]
     if {$others == 0 || $tied} continue
-    lappend used [$mterm getName]
+    lappend used [$mterm getName] [$net getName]
   }
   return $used
+}
+
+proc json_string {text} {
+  return "\"[string map {\\ \\\\ \" \\\"} $text]\""
 }
 
 set out [open $::env(SURVEY) w]
@@ -79,8 +83,10 @@ puts $out "  \"units\": \{[join [lmap {unit area} $units { format {"%s": %.1f} $
 puts $out "  \"macros\": \{"
 set entries {}
 foreach inst $macros {
-  set pins [lmap pin [used_pins $inst] { format {"%s"} $pin }]
-  lappend entries "    \"[$inst getName]\": \{\"master\": \"[[$inst getMaster] getName]\", \"used\": \[[join $pins {, }]\]\}"
+  set used [used_pins $inst]
+  set pins [lmap {pin net} $used { json_string $pin }]
+  set nets [lmap {pin net} $used { format {%s: %s} [json_string $pin] [json_string $net] }]
+  lappend entries "    \"[$inst getName]\": \{\"master\": \"[[$inst getMaster] getName]\", \"used\": \[[join $pins {, }]\], \"nets\": \{[join $nets {, }]\}\}"
 }
 puts $out [join $entries ",\n"]
 puts $out "  \}"

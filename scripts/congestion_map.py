@@ -49,31 +49,11 @@ def main():
         count += 1
     print(f"congestion map: {count} congested cells of the route grid")
 
-    # Overflow by region of the floorplan
+    # Overflow by area of the floorplan
     regions = {}
-    macros = plan["macros"]
-    rows = {}
-    for m in macros:
-        rows.setdefault(m["row"], m["y"])
-    height_macro = 397.5
-    width_macro = 479.78
-    ys = sorted(rows.values())
-    xs = sorted({m["x"] for m in macros})
-    bands = {"channel S": (0, ys[0]), "channel B": (ys[0] + height_macro, ys[1]),
-             "channel A": (ys[1] + height_macro, ys[2]), "north strip": (ys[2] + height_macro, die[3])}
-    for name, (low, high) in bands.items():
-        regions[name] = float(overflow[int(low / args.scale):int(high / args.scale) + 1, :].sum())
-    gaps = {"west margin": (0, xs[0]), "gap 1-2": (xs[0] + width_macro, xs[1]),
-            "gap 2-3": (xs[1] + width_macro, xs[2]), "gap 3-4": (xs[2] + width_macro, xs[3]),
-            "east margin": (xs[3] + width_macro, die[2])}
-    for name, (low, high) in gaps.items():
-        for row, bottom in sorted(rows.items(), key=lambda item: item[1]):
-            value = overflow[int(bottom / args.scale):int((bottom + height_macro) / args.scale) + 1,
-                             int(low / args.scale):int(high / args.scale) + 1].sum()
-            regions[f"{name}, {row} row"] = float(value)
-    for number, (x1, y1, x2, y2) in enumerate(plan["open_areas"]["boxes"], 1):
+    for name, (x1, y1, x2, y2) in plan["areas"].items():
         value = overflow[int(y1 / args.scale):int(y2 / args.scale) + 1, int(x1 / args.scale):int(x2 / args.scale) + 1].sum()
-        regions[f"open area {number}, {plan['open_areas']['row']} row"] = float(value)
+        regions[name] = float(value)
     summary = {"cells": count, "overflow_by_direction": by_direction, "overflow_by_region": regions}
     Path(args.summary).write_text(json.dumps(summary, indent=2) + "\n")
     for name, value in sorted(regions.items(), key=lambda item: -item[1])[:12]:
@@ -81,7 +61,8 @@ def main():
 
     # Draw: macros grey, overflow from yellow to red
     image = np.full((height, width, 3), 255.0)
-    for m in macros:
+    width_macro, height_macro = plan["macro_size"]
+    for m in plan["macros"]:
         x1, y1 = int(m["x"] / args.scale), int(m["y"] / args.scale)
         x2, y2 = int((m["x"] + width_macro) / args.scale), int((m["y"] + height_macro) / args.scale)
         image[y1:y2, x1:x2] = (200, 200, 200)

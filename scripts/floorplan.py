@@ -7,10 +7,23 @@ import math
 import re
 import sys
 import tomllib
+from collections import Counter
 from pathlib import Path
 
 SITE_WIDTH = 0.46
 ROW_HEIGHT = 2.72
+MANUFACTURING_GRID = 0.005
+SIDES = ("west", "east")
+GAPS = ("west margin", "1-2", "2-3", "3-4", "4-5", "east margin")
+
+# Turned orientations, as a map from the LEF's macro coordinates to the
+# placed ones, with the LEF width w and height h
+TURNED = {
+    "R90": lambda x, y, w, h: (h - y, x),
+    "R270": lambda x, y, w, h: (y, w - x),
+    "MXR90": lambda x, y, w, h: (y, x),
+    "MYR90": lambda x, y, w, h: (h - y, w - x),
+}
 
 
 def read_macro_lef(path):
@@ -18,24 +31,34 @@ def read_macro_lef(path):
     macro = re.search(r"MACRO\s+(\S+)", text).group(1)
     width, height = map(float, re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text).groups())
     pins = {}
+    rings = {}
     for name, body in re.findall(r"\n\s*PIN\s+(\S+)(.*?)\n\s*END\s+\1", text, re.S):
-        rect = re.search(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", body)
-        if rect:
-            pins[name] = tuple(map(float, rect.groups()))
-    return macro, width, height, pins
+        shapes = [(layer, tuple(map(float, rect))) for layer, *rect in
+                  re.findall(r"LAYER\s+(\S+)\s*;\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", body)]
+        if not shapes:
+            continue
+        use = re.search(r"USE\s+(POWER|GROUND)", body)
+        if use:
+            rings[name] = (use.group(1), shapes)
+        else:
+            pins[name] = shapes[0][1]
+    return macro, width, height, pins, rings
 
 
-def edge_of(rect, width, height):
+def turn(orient, rect, width, height):
+    x1, y1 = TURNED[orient](rect[0], rect[1], width, height)
+    x2, y2 = TURNED[orient](rect[2], rect[3], width, height)
+    return min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)
+
+
+def side_of(rect, width, height):
     x1, y1, x2, y2 = rect
     sides = {"south": y1, "north": height - y2, "west": x1, "east": width - x2}
     return min(sides, key=sides.get)
 
 
-FLIP = {
-    "R0": {"south": "south", "north": "north", "west": "west", "east": "east"},
-    "MX": {"south": "north", "north": "south", "west": "west", "east": "east"},
-    "MY": {"south": "south", "north": "north", "west": "east", "east": "west"},
-}
+def on_grid(value, grid):
+    return abs(value / grid - round(value / grid)) < 1e-6
 
 
 def snap(value, grid):
@@ -59,21 +82,25 @@ def main():
     settings = tomllib.loads(Path(args.settings).read_text())
     views = {}
     for lef in args.lef:
-        macro, width, height, pins = read_macro_lef(lef)
-        views[macro] = (width, height, pins)
+        macro, width, height, pins, rings = read_macro_lef(lef)
+        views[macro] = (width, height, pins, rings)
 
     # Find each slot's instance by name
     instances = survey["macros"]
+    rows = settings["rows"]
+    if sorted(rows) != ["north", "south"]:
+        sys.exit(f"floorplan: the rows are north and south, found {sorted(rows)}")
+    columns = len(rows["north"])
+    if len(rows["south"]) != columns or columns != len(GAPS) - 1:
+        sys.exit(f"floorplan: each row holds {len(GAPS) - 1} slots")
     slots = {}
-    for row, names in settings["rows"].items():
+    for row, names in rows.items():
         for column, short in enumerate(names):
-            if not short:
-                continue
             found = [name for name in instances if re.search(rf"(^|\.){short}(\.|$)", name)]
             if len(found) != 1:
                 sys.exit(f"floorplan: {short} matches {found or 'no instance'}")
-            slots[found[0]] = (row, column)
-    unplaced = sorted(set(instances) - set(slots))
+            slots[(row, column)] = found[0]
+    unplaced = sorted(set(instances) - set(slots.values()))
     if unplaced:
         sys.exit(f"floorplan: no slot for {', '.join(unplaced)}")
     masters = {instances[name]["master"] for name in instances}
@@ -82,10 +109,13 @@ def main():
     master = masters.pop()
     if master not in views:
         sys.exit(f"floorplan: no LEF for {master}")
-    macro_width, macro_height, pin_map = views[master]
-    print(f"floorplan: {len(slots)} macros of {macro_width} x {macro_height} um")
+    lef_width, lef_height, pin_map, rings = views[master]
+    # Turned, the macro stands as wide as the LEF's height
+    macro_width, macro_height = lef_height, lef_width
+    print(f"floorplan: {len(slots)} macros of {lef_width} x {lef_height} um, "
+          f"turned to {macro_width} x {macro_height} um")
 
-    # Derive the outline, or take the one frozen with the RTL
+    # Take the outline frozen with the RTL, or derive it
     outline = settings["outline"]
     area = survey["macro_area_um2"] + survey["cell_area_um2"] / outline["utilization"]
     if "frozen_die_um" in outline:
@@ -99,275 +129,263 @@ def main():
     print(f"floorplan: outline {width:.2f} x {height:.2f} um, {width * height / 1e6:.3f} mm2, "
           f"macros {100 * survey['macro_area_um2'] / (width * height):.1f}%")
 
-    # Share the free height among the channels by their track counts
-    track = settings["tracks"]
-    along_channel = tracks_per_um(track["channel_layers"], track["usable"])
-    along_gap = tracks_per_um(track["gap_layers"], track["usable"])
-    channels = settings["channels"]
-    need = {name: c["signals"] / along_channel + c["cell_rows"] * ROW_HEIGHT for name, c in channels.items()}
-    free_height = height - 3 * macro_height - outline["north_strip_um"]
-    if free_height <= 0:
-        sys.exit("floorplan: the rows do not fit the outline")
-    scale = free_height / sum(need.values())
-    channel_width = {name: need[name] * scale for name in need}
-    for name in channels:
-        print(f"floorplan: channel {name}: {channels[name]['signals']} signals and {channels[name]['cell_rows']} rows "
-              f"need {need[name]:.1f} um, given {channel_width[name]:.1f} um")
-
-    gaps = settings["gaps"]
-    gap_need = {name: signals / along_gap for name, signals in gaps.items()}
-    free_width = width - 4 * macro_width
-    if free_width <= 0:
-        sys.exit("floorplan: the columns do not fit the outline")
-    least = track["least_gap_um"]
-    narrow = {name for name in gaps if gap_need[name] < least}
-    gap_scale = (free_width - least * len(narrow)) / sum(gap_need[name] for name in gaps if name not in narrow)
-    gap_width = {name: least if name in narrow else gap_need[name] * gap_scale for name in gaps}
-    for name in gaps:
-        print(f"floorplan: gap {name}: {gaps[name]} signals need {gap_need[name]:.1f} um, "
-              f"given {gap_width[name]:.1f} um")
-
-    # Place the columns and rows
-    column_x = []
-    x = gap_width["west"]
-    for name in ("g12", "g23", "g34", None):
-        column_x.append(snap(x, SITE_WIDTH))
-        if name:
-            x += macro_width + gap_width[name]
-    grid = outline["top_edge_grid_um"]
-    offset = outline["top_edge_offset_um"]
-
-    def top_on_grid(top, way):
-        steps = (top - offset) / grid
-        steps = {"down": math.floor(steps + 1e-9), "nearest": round(steps), "up": math.ceil(steps - 1e-9)}[way]
-        return steps * grid + offset
-
-    # Hang the rows from the north edge
-    row_bottom = {}
-    # Channel S takes what the snap of the top edges leaves.
-    row_bottom["north"] = round(top_on_grid(height - outline["north_strip_um"], "down") - macro_height, 3)
-    row_bottom["middle"] = round(top_on_grid(row_bottom["north"] - channel_width["A"], "nearest") - macro_height, 3)
-    row_bottom["south"] = round(top_on_grid(row_bottom["middle"] - channel_width["B"], "nearest") - macro_height, 3)
-    north_strip = height - row_bottom["north"] - macro_height
-    channel_width["A"] = row_bottom["north"] - row_bottom["middle"] - macro_height
-    channel_width["B"] = row_bottom["middle"] - row_bottom["south"] - macro_height
-    channel_width["S"] = row_bottom["south"]
-    print(f"floorplan: rows at y {row_bottom['south']}, {row_bottom['middle']}, {row_bottom['north']}; "
-          f"channels A {channel_width['A']:.2f}, B {channel_width['B']:.2f}, S {channel_width['S']:.2f} um, "
-          f"north strip {north_strip:.2f} um")
-    if row_bottom["south"] < 0:
-        sys.exit("floorplan: the south row leaves the outline")
-    if north_strip < 0:
-        sys.exit("floorplan: the north row leaves the outline")
-
-    # Orient each macro from its used pins
-    # Vertically the edge with more used pins faces the channel that the
-    # slot's or the row's setting names, south unless given. Sideways a row either alternates, so
-    # that the heavier sides face the margins and the centre gap and the gaps
-    # beside the centre take only light sides, or turns every heavier side
-    # towards the centre of the die. The vertical choice wins where the two
-    # would need a turn of 180 degrees.
-    placements = []
-    facing = {}
-    vertical = settings.get("facing", {})
-    for name, (row, column) in sorted(slots.items(), key=lambda item: (item[1][0], item[1][1])):
-        used = instances[name]["used"]
-        count = {"south": 0, "north": 0, "west": 0, "east": 0}
-        for pin in used:
-            if pin in pin_map:
-                count[edge_of(pin_map[pin], macro_width, macro_height)] += 1
-        short = settings["rows"][row][column]
-        heavy_edge = vertical.get(short, vertical.get(row, "south"))
-        if heavy_edge not in ("south", "north"):
-            sys.exit(f"floorplan: unknown facing {heavy_edge}")
-        light_edge = {"south": "north", "north": "south"}[heavy_edge]
-        rule = settings["orientation"][row]
-        if rule == "alternate":
-            want_side = "west" if column in (0, 2) else "east"
-        elif rule == "centre":
-            want_side = "east" if column in (0, 1) else "west"
-        else:
-            sys.exit(f"floorplan: unknown orientation rule {rule}")
+    # Turn each macro from its used pins
+    # The edge with the most used pins faces the slot's data side. Of the two
+    # turns that do so, the one that brings the used address and control pins
+    # of the slot's port (0 unless named) to the centre strip wins. The north
+    # row looks south to the strip, the south row north.
+    centre_side = {"north": "south", "south": "north"}
+    centre_port = settings.get("centre_port", {})
+    placed = {}
+    for (row, column), name in sorted(slots.items()):
+        used = [pin for pin in instances[name]["used"] if pin in pin_map]
+        lef_count = Counter(side_of(pin_map[pin], lef_width, lef_height) for pin in used)
+        data_side = settings["data_side"][row][column]
+        if data_side not in SIDES:
+            sys.exit(f"floorplan: unknown data side {data_side}")
+        port = centre_port.get(rows[row][column], 0)
+        address = [pin for pin in used if re.match(rf"(addr|csb|web){port}\b", pin)]
         choices = []
-        for orient, flip in FLIP.items():
-            placed = {flip[edge]: n for edge, n in count.items()}
-            score = (placed[heavy_edge] - placed[light_edge],
-                     placed[want_side] - placed[{"west": "east", "east": "west"}[want_side]])
-            choices.append((score, orient == "R0", orient))
-        orient = max(choices)[2]
-        placed = {FLIP[orient][edge]: n for edge, n in count.items()}
-        facing[(row, column)] = "west" if placed["west"] > placed["east"] else "east"
-        placements.append({
-            "instance": name, "row": row, "column": column + 1, "orient": orient,
-            "x": round(column_x[column], 3), "y": row_bottom[row],
-            "used_by_edge": count,
-        })
-        print(f"floorplan: {name} row {row} column {column + 1} at ({column_x[column]:.2f}, {row_bottom[row]:.2f}) "
-              f"{orient}, used pins {count}")
+        for orient in TURNED:
+            side = {pin: side_of(turn(orient, pin_map[pin], lef_width, lef_height), macro_width, macro_height)
+                    for pin in used}
+            count = Counter(side.values())
+            near = sum(side[pin] == centre_side[row] for pin in address)
+            score = (count[data_side] == max(lef_count.values()), near, count[centre_side[row]], orient)
+            choices.append((score, orient, count))
+        _, orient, count = max(choices)
+        nets = {}
+        for pin in used:
+            side = side_of(turn(orient, pin_map[pin], lef_width, lef_height), macro_width, macro_height)
+            nets.setdefault(side, set()).add(instances[name]["nets"][pin])
+        if count[data_side] != max(lef_count.values()):
+            sys.exit(f"floorplan: no turn of {name} brings its heaviest edge to the {data_side}")
+        placed[(row, column)] = {"instance": name, "orient": orient, "count": dict(count), "nets": nets}
+        print(f"floorplan: {name} {row} row column {column + 1} {orient}, port {port} address to the centre, "
+              f"used pins by side {dict(count)}")
 
-    # Keep-outs
+    # Set the rows on the pin grid
+    # The side pins of a turned macro lie on one grid along the side; a row
+    # stands where that grid meets the met3 tracks.
+    track_offset, track_pitch = settings["tracks"]["side_pin_track_um"]
+
+    def pin_residue(orient):
+        residues = Counter()
+        for pin, rect in pin_map.items():
+            box = turn(orient, rect, lef_width, lef_height)
+            if side_of(box, macro_width, macro_height) in SIDES:
+                residues[round(((box[1] + box[3]) / 2) % track_pitch, 3)] += 1
+        return residues
+
+    row_grid = {}
+    for row in rows:
+        residues = Counter()
+        for column in range(columns):
+            residues.update(pin_residue(placed[(row, column)]["orient"]))
+        residue, aligned = residues.most_common(1)[0]
+        row_grid[row] = round((track_offset - residue) % track_pitch, 3)
+        print(f"floorplan: {row} row on y = {row_grid[row]} + k * {track_pitch} um, "
+              f"{aligned} of {sum(residues.values())} side pins on met3 tracks")
+
+    def grid_step(y, row, way):
+        steps = (y - row_grid[row]) / track_pitch
+        steps = math.ceil(steps - 1e-9) if way == "up" else math.floor(steps + 1e-9)
+        return round(steps * track_pitch + row_grid[row], 3)
+
+    strip = outline["edge_strip_um"]
+    row_bottom = {"south": grid_step(strip, "south", "up"),
+                  "north": grid_step(height - strip - macro_height, "north", "down")}
+
+    # Lay the met5 pairs over the ring sides
+    # The met4 sides of the turned ring run east to west. Each pair of them
+    # (outer VSS and inner VDD) gets a pair of met5 straps at the same pitch
+    # in both rows, so the rows move apart by whole pitches.
+    supply = settings["supply"]
+    strap_width = supply["strap_width_um"]
+    ring_sides = set()
+    for entry in placed.values():
+        bars = []
+        for use, shapes in rings.values():
+            for layer, rect in shapes:
+                box = turn(entry["orient"], rect, lef_width, lef_height)
+                if layer == "met4" and box[2] - box[0] > box[3] - box[1]:
+                    bars.append((round((box[1] + box[3]) / 2, 3), round(box[3] - box[1], 3), use))
+        ring_sides.add(tuple(sorted(bars)))
+    if len(ring_sides) != 1:
+        sys.exit("floorplan: the turns put the met4 ring sides at different heights")
+    bars = ring_sides.pop()
+    if len(bars) != 4 or min(bar[1] for bar in bars) < strap_width:
+        sys.exit(f"floorplan: expected two pairs of met4 ring sides wider than the straps, found {bars}")
+    for _ in range(20):
+        distance = round(row_bottom["north"] - row_bottom["south"], 3)
+        count = round(distance / supply["strap_pitch_um"])
+        pitch = distance / count
+        if on_grid(pitch, MANUFACTURING_GRID):
+            break
+        row_bottom["north"] = round(row_bottom["north"] - track_pitch, 3)
+    else:
+        sys.exit("floorplan: no row distance gives a strap pitch on the manufacturing grid")
+    strap_sets = []
+    for low, high in ((bars[0], bars[1]), (bars[2], bars[3])):
+        first = low[2]
+        spacing = round(high[0] - low[0] - strap_width, 3)
+        offset = round((row_bottom["south"] + low[0]) % pitch, 3)
+        strap_sets.append({"starts_with": first, "offset": offset, "spacing": spacing})
+    edges = sorted((s["offset"] + step * (strap_width + s["spacing"]) - strap_width / 2) % pitch
+                   for s in strap_sets for step in (0, 1))
+    gaps_between = [(edges[(i + 1) % len(edges)] - edges[i]) % pitch - strap_width for i in range(len(edges))]
+    if min(gaps_between) < strap_width:
+        sys.exit(f"floorplan: the met5 pairs crowd each other ({min(gaps_between):.2f} um apart)")
+    print(f"floorplan: met5 pairs at a pitch of {pitch:.3f} um ({count} between the rows), "
+          + ", ".join(f"{s['starts_with'].lower()} first at {s['offset']} um" for s in strap_sets))
+
+    north_strip = round(height - row_bottom["north"] - macro_height, 3)
+    south_strip = row_bottom["south"]
+    strip_bottom = row_bottom["south"] + macro_height
+    print(f"floorplan: rows at y {row_bottom['south']} and {row_bottom['north']}; centre strip "
+          f"{row_bottom['north'] - strip_bottom:.2f} um, edge strips {south_strip:.2f} and {north_strip:.2f} um")
+    if south_strip < 0 or north_strip < 0:
+        sys.exit("floorplan: a row leaves the outline")
+
+    # Size the gaps of each row by the signals that leave the facing edges
+    # A net that reaches both edges of a gap counts once.
+    track = settings["tracks"]
+    along_gap = tracks_per_um(track["gap_layers"], track["usable"])
+    least = track["least_gap_um"]
+    pins = settings["pins"]
+    extra = {("south", pins["bus_gap"]): pins["bus_signals"], ("south", pins["test_gap"]): pins["test_signals"]}
+    column_x = {}
+    gap_widths = {}
+    gap_signals = {}
+    for row in rows:
+        signals = []
+        for index, gap in enumerate(GAPS):
+            nets = set()
+            if index > 0:
+                nets |= placed[(row, index - 1)]["nets"].get("east", set())
+            if index < columns:
+                nets |= placed[(row, index)]["nets"].get("west", set())
+            signals.append(len(nets) + extra.get((row, gap), 0))
+        need = [total / along_gap for total in signals]
+        narrow = [value < least for value in need]
+        free_width = width - columns * macro_width
+        scale = (free_width - least * sum(narrow)) / sum(v for v, small in zip(need, narrow) if not small)
+        widths = [least if small else value * scale for value, small in zip(need, narrow)]
+        x = widths[0]
+        column_x[row] = []
+        for column in range(columns):
+            column_x[row].append(round(snap(x, SITE_WIDTH), 3))
+            x += macro_width + widths[column + 1]
+        gap_widths[row] = {}
+        gap_signals[row] = {}
+        for index, gap in enumerate(GAPS):
+            left = 0.0 if index == 0 else column_x[row][index - 1] + macro_width
+            right = width if index == columns else column_x[row][index]
+            gap_widths[row][gap] = round(right - left, 3)
+            gap_signals[row][gap] = signals[index]
+            print(f"floorplan: {row} row, gap {gap}: {signals[index]} signals need {need[index]:.1f} um, "
+                  f"given {right - left:.1f} um")
+
+    for (row, column), entry in placed.items():
+        entry.update({"row": row, "column": column + 1, "x": column_x[row][column], "y": row_bottom[row]})
+
+    # Areas of the floorplan, for the regions, checks and congestion map
     halo = outline["halo_um"]
-    blockages = []
-    blockages.append({"kind": "empty", "reason": "north strip, no rows",
-                      "box": [0, row_bottom["north"] + macro_height, width, height]})
-    # Gaps that only light sides face serve as routes: soft, so that only
-    # repair buffers go there
-    for row in ("north", "middle", "south"):
-        y1 = row_bottom[row]
-        y2 = y1 + macro_height
-        for left in range(3):
-            if (row, left) not in facing or (row, left + 1) not in facing:
-                continue
-            if facing[(row, left)] == "east" or facing[(row, left + 1)] == "west":
-                continue
-            x1 = column_x[left] + macro_width + halo
-            x2 = column_x[left + 1] - halo
-            blockages.append({"kind": "soft", "reason": f"gap {left + 1}-{left + 2} {row}", "box": [x1, y1, x2, y2]})
-    # Rows and strips that the settings keep for routing and repair buffers
-    keep = settings.get("keepouts", {})
-    if keep.get("soft_channel_s_under_macros"):
-        for name, (row, column) in slots.items():
-            if row == "south":
-                x1 = column_x[column]
-                blockages.append({"kind": "soft", "reason": f"channel S under column {column + 1}",
-                                  "box": [x1, 0.0, x1 + macro_width, row_bottom["south"]]})
+    centre = [0.0, round(strip_bottom + halo, 3), width, round(row_bottom["north"] - halo, 3)]
+    areas = {"centre strip": centre}
+    strips = []
+    for row in rows:
+        low, high = (0.0, south_strip) if row == "south" else (row_bottom["north"] + macro_height, height)
+        for column in range(columns):
+            x1 = column_x[row][column]
+            strips.append([x1, round(low, 3), round(x1 + macro_width, 3), round(high, 3)])
+        areas[f"{row} edge strip"] = [0.0, round(low, 3), width, round(high, 3)]
+        for index, gap in enumerate(GAPS):
+            left = 0.0 if index == 0 else column_x[row][index - 1] + macro_width
+            right = width if index == columns else column_x[row][index]
+            areas[f"{row} row, gap {gap}"] = [round(left, 3), row_bottom[row], round(right, 3),
+                                              round(row_bottom[row] + macro_height, 3)]
+
+    # Drop the rows of the edge strips and of the gaps beyond their mouths
+    # The strips are too low for taps. Cells deep in a gap tie the pins on
+    # the two sides of a macro together, and the router then crosses the
+    # macro, so the gaps are left to the pins' wires.
+    rowless = []
+    for row in rows:
+        low, high = areas[f"{row} edge strip"][1], areas[f"{row} edge strip"][3]
+        rowless.append({"reason": f"{row} edge strip", "box": [0.0, low, width, high]})
+    mouth = settings.get("keepouts", {}).get("gap_mouth_um")
+    if mouth is not None:
+        for row in rows:
+            for gap in GAPS:
+                x1, _, x2, _ = areas[f"{row} row, gap {gap}"]
+                if row == "north":
+                    box = [x1, round(row_bottom[row] + mouth, 3), x2, height]
+                else:
+                    box = [x1, 0.0, x2, round(strip_bottom - mouth, 3)]
+                rowless.append({"reason": f"{row} row, gap {gap}", "box": box})
 
     # Unit regions
-    # Open areas: the south row's inner slots when they are empty, else each
-    # run of empty slots of the middle row, between the north and south rows.
-    # Regions fill an area from its outer end, west or east, each box sized
-    # for the unit's cells at the given density and kept clear of the area's
-    # edge by the margin. With one area, the strip left between the two fills
-    # joins the regions that ask for the centre. A channel's band may be cut
-    # to a span of columns (column 1 starts at the west edge, column 4 ends at
-    # the east edge).
-    rows = settings["rows"]
-    if not rows["south"][1] and not rows["south"][2]:
-        open_row = "south"
-        areas = [[column_x[0] + macro_width + halo, 0.0, column_x[3] - halo, row_bottom["middle"] - halo]]
-    else:
-        open_row = "middle"
-        areas = []
-        column = 0
-        while column < 4:
-            if rows["middle"][column]:
-                column += 1
-                continue
-            start = column
-            while column < 4 and not rows["middle"][column]:
-                column += 1
-            x1 = 0.0 if start == 0 else column_x[start - 1] + macro_width + halo
-            x2 = width if column == 4 else column_x[column] - halo
-            areas.append([x1, row_bottom["south"] + macro_height + halo, x2, row_bottom["north"] - halo])
-    if not areas:
-        sys.exit("floorplan: no open area for the logic")
-    for area_box in areas:
-        print(f"floorplan: open area in the {open_row} row, "
-              f"({area_box[0]:.1f}, {area_box[1]:.1f})-({area_box[2]:.1f}, {area_box[3]:.1f})")
-    middle_top = row_bottom["middle"] + macro_height + halo
-    channel_band = {"A": (middle_top, row_bottom["north"] - halo),
-                    "B": (row_bottom["south"] + macro_height + halo, row_bottom["middle"] - halo),
-                    "S": (0.0, row_bottom["south"] - halo)}
+    # A region fills the centre strip from its west or east end, each box
+    # sized for the unit's cells at the given density.
     region_settings = settings.get("regions", {})
-    reach = {"west": areas[0][0] + region_settings.get("margin_west_um", 0.0),
-             "east": areas[-1][2] - region_settings.get("margin_east_um", 0.0)}
+    reach = {"west": 0.0, "east": width}
     regions = []
-    strip_takers = []
     for unit in region_settings.get("unit", []):
-        places = unit.get("places", [unit.get("place")])
         area = sum(survey.get("units", {}).get(prefix, 0.0) for prefix in unit["prefixes"])
-        for other in region_settings.get("unit", []):
-            for claimed in other["prefixes"]:
-                if any(claimed.startswith(prefix + ".") for prefix in unit["prefixes"]):
-                    area -= survey.get("units", {}).get(claimed, 0.0)
-        boxes = []
-        for place in places:
-            words = str(place).split()
-            if place in ("centre west", "centre east"):
-                side = words[1]
-                area_box = areas[0] if side == "west" else areas[-1]
-                span = area / region_settings["density"] / (area_box[3] - area_box[1])
-                if side == "west":
-                    boxes.append([reach["west"], area_box[1], reach["west"] + span, area_box[3]])
-                    reach["west"] += span
-                    if reach["west"] > area_box[2]:
-                        sys.exit(f"floorplan: region {unit['name']} does not fit its open area")
-                else:
-                    boxes.append([reach["east"] - span, area_box[1], reach["east"], area_box[3]])
-                    reach["east"] -= span
-                    if reach["east"] < area_box[0]:
-                        sys.exit(f"floorplan: region {unit['name']} does not fit its open area")
-            elif place == "north":
-                boxes.append([0.0, middle_top, width, height])
-            elif place == "south" and open_row == "south":
-                boxes += [[0.0, 0.0, areas[0][0], areas[0][3]], [areas[0][2], 0.0, width, areas[0][3]]]
-                strip_takers.append(len(regions))
-            elif place == "centre":
-                strip_takers.append(len(regions))
-            elif words[0] == "channel" and len(words) in (2, 4) and words[1] in channel_band:
-                first, last = (1, 4) if len(words) == 2 else map(int, words[3].split("-"))
-                x1 = 0.0 if first == 1 else column_x[first - 1]
-                x2 = width if last == 4 else column_x[last - 1] + macro_width
-                boxes.append([x1, channel_band[words[1]][0], x2, channel_band[words[1]][1]])
-            elif words[0] == "gap" and len(words) == 2 and words[1] in ("1-2", "2-3", "3-4"):
-                left = int(words[1][0]) - 1
-                boxes.append([column_x[left] + macro_width + halo, channel_band["B"][0],
-                              column_x[left + 1] - halo, channel_band["A"][1]])
-            else:
-                sys.exit(f"floorplan: unknown place {place}")
-        regions.append({"name": unit["name"], "prefixes": unit["prefixes"], "type": region_settings["type"],
-                        "boxes": [[round(v, 3) for v in box] for box in boxes], "area_um2": round(area, 1)})
-    if len(areas) == 1:
+        side = {"centre west": "west", "centre east": "east"}.get(unit["place"])
+        if side is None:
+            sys.exit(f"floorplan: unknown place {unit['place']}")
+        span = area / region_settings["density"] / (centre[3] - centre[1])
+        if side == "west":
+            box = [reach["west"], centre[1], reach["west"] + span, centre[3]]
+            reach["west"] += span
+        else:
+            box = [reach["east"] - span, centre[1], reach["east"], centre[3]]
+            reach["east"] -= span
         if reach["west"] > reach["east"]:
-            sys.exit("floorplan: the regions of the open area overlap")
-        if reach["east"] - reach["west"] > 1.0:
-            strip = [round(v, 3) for v in (reach["west"], areas[0][1], reach["east"], areas[0][3])]
-            for index in strip_takers:
-                regions[index]["boxes"].append(strip)
-    for region in regions:
-        if not region["boxes"]:
-            sys.exit(f"floorplan: region {region['name']} has no box")
-        print(f"floorplan: region {region['name']} ({region['area_um2']:.0f} um2 of cells) in "
-              + ", ".join(f"({b[0]:.1f}, {b[1]:.1f})-({b[2]:.1f}, {b[3]:.1f})" for b in region["boxes"]))
+            sys.exit(f"floorplan: region {unit['name']} does not fit the centre strip")
+        regions.append({"name": unit["name"], "prefixes": unit["prefixes"], "type": region_settings["type"],
+                        "boxes": [[round(v, 3) for v in box]], "area_um2": round(area, 1)})
+        print(f"floorplan: region {unit['name']} ({area:.0f} um2 of cells) in "
+              f"({box[0]:.1f}, {box[1]:.1f})-({box[2]:.1f}, {box[3]:.1f})")
 
     # Pin sides
-    bands = {"A": (row_bottom["middle"] + macro_height, row_bottom["north"]),
-             "B": (row_bottom["south"] + macro_height, row_bottom["middle"])}
-    literal = bands[settings["pins"]["literal"]]
-    output = bands[settings["pins"]["output"]]
-    # The bus and test pins take the south centre when it is open, else the
-    # south row's gaps that the settings name
-    def gap_span(name):
-        left = int(name[0]) - 1
-        return (column_x[left] + macro_width, column_x[left + 1])
+    # The bus and test pins take the span of their south-row gap.
+    middle = (strip_bottom + row_bottom["north"]) / 2
 
-    if open_row == "south":
-        middle_x = (column_x[1] + column_x[2] + macro_width) / 2
-        bus = (middle_x, column_x[2] + macro_width)
-        test = (column_x[1], middle_x)
-    else:
-        bus = gap_span(settings["pins"]["bus_gap"])
-        test = gap_span(settings["pins"]["test_gap"])
-    pins = [
-        {"group": "literal", "side": "west", "from": literal[0], "to": literal[1],
-         "names": ["clk", "rst_n", "lit_*"]},
-        {"group": "output", "side": "east", "from": output[0], "to": output[1],
-         "names": ["out_*"]},
-        {"group": "bus", "side": "south", "from": bus[0], "to": bus[1],
+    def gap_span(gap):
+        index = GAPS.index(gap)
+        return column_x["south"][index - 1] + macro_width, column_x["south"][index]
+
+    pin_groups = [
+        {"group": "literal", "side": "west", "from": middle - pins["literal_span_um"] / 2,
+         "to": middle + pins["literal_span_um"] / 2, "names": ["clk", "rst_n", "lit_*"]},
+        {"group": "output", "side": "east", "from": middle - pins["output_span_um"] / 2,
+         "to": middle + pins["output_span_um"] / 2, "names": ["out_*"]},
+        {"group": "bus", "side": "south", "from": gap_span(pins["bus_gap"])[0], "to": gap_span(pins["bus_gap"])[1],
          "names": ["hclk", "hresetn", "ahb_*"]},
-        {"group": "test", "side": "south", "from": test[0], "to": test[1],
+        {"group": "test", "side": "south", "from": gap_span(pins["test_gap"])[0], "to": gap_span(pins["test_gap"])[1],
          "names": ["scan_*", "test_mode"]},
     ]
+    for group in pin_groups:
+        group["from"], group["to"] = round(group["from"], 3), round(group["to"], 3)
 
+    macros = []
+    for _, entry in sorted(placed.items()):
+        entry.pop("nets")
+        macros.append(dict(entry, used_by_side=entry.pop("count")))
     plan = {
         "die": [0, 0, round(width, 3), round(height, 3)],
         "utilization": outline["utilization"], "aspect": outline["aspect"],
         "cell_area_um2": survey["cell_area_um2"], "macro_area_um2": survey["macro_area_um2"],
-        "channels": {name: round(value, 2) for name, value in channel_width.items()},
-        "gaps": {name: round(value, 2) for name, value in gap_width.items()},
-        "halo_um": halo, "north_strip_um": round(north_strip, 3),
-        "open_areas": {"row": open_row, "boxes": [[round(v, 3) for v in box] for box in areas]},
-        "macros": placements, "blockages": blockages, "pins": pins, "regions": regions,
+        "macro_size": [macro_width, macro_height],
+        "orientations": sorted(TURNED),
+        "halo_um": halo, "edge_strips": strips,
+        "side_pin_grid": {row: [row_grid[row], track_pitch] for row in rows},
+        "gaps": gap_widths, "gap_signals": gap_signals,
+        "supply": {"pitch": round(pitch, 3), "width": strap_width, "sets": strap_sets},
+        "areas": areas, "rowless": rowless, "macros": macros, "pins": pin_groups, "regions": regions,
     }
     Path(args.plan).write_text(json.dumps(plan, indent=2) + "\n")
 
@@ -375,28 +393,29 @@ def main():
         out.write("# Floorplan written by scripts/floorplan.py\n\n")
         out.write(f"set die_area {{0 0 {width:.3f} {height:.3f}}}\n")
         out.write(f"set macro_halo {halo}\n")
+        out.write(f"set macro_orients {{{' '.join(sorted(TURNED))}}}\n")
         out.write("set macro_places {\n")
-        for p in placements:
-            out.write(f"  {{{p['instance']} {p['x']:.3f} {p['y']:.3f} {p['orient']}}}\n")
+        for entry in macros:
+            out.write(f"  {{{entry['instance']} {entry['x']:.3f} {entry['y']:.3f} {entry['orient']}}}\n")
         out.write("}\n")
-        out.write("set empty_strips {\n")
-        for b in blockages:
-            if b["kind"] == "empty":
-                out.write("  {%s}\n" % " ".join(f"{v:.3f}" for v in b["box"]))
+        out.write(f"set ring_strap_width {strap_width}\n")
+        out.write(f"set ring_strap_pitch {pitch:.3f}\n")
+        out.write("set ring_strap_sets {\n")
+        for entry in strap_sets:
+            out.write(f"  {{{entry['starts_with']} {entry['offset']:.3f} {entry['spacing']:.3f}}}\n")
         out.write("}\n")
-        out.write("set soft_blockages {\n")
-        for b in blockages:
-            if b["kind"] == "soft":
-                out.write("  {%s}\n" % " ".join(f"{v:.3f}" for v in b["box"]))
+        out.write("set rowless_areas {\n")
+        for entry in rowless:
+            out.write("  {%s}\n" % " ".join(f"{v:.3f}" for v in entry["box"]))
         out.write("}\n")
         out.write("set unit_regions {\n")
-        for r in regions:
-            boxes = " ".join("{" + " ".join(f"{v:.3f}" for v in box) + "}" for box in r["boxes"])
-            out.write(f"  {{{r['name']} {r['type']} {{{' '.join(r['prefixes'])}}} {{{boxes}}}}}\n")
+        for region in regions:
+            boxes = " ".join("{" + " ".join(f"{v:.3f}" for v in box) + "}" for box in region["boxes"])
+            out.write(f"  {{{region['name']} {region['type']} {{{' '.join(region['prefixes'])}}} {{{boxes}}}}}\n")
         out.write("}\n")
         out.write("set pin_groups {\n")
-        for p in pins:
-            out.write(f"  {{{p['side']} {p['from']:.3f} {p['to']:.3f} {{{' '.join(p['names'])}}}}}\n")
+        for group in pin_groups:
+            out.write(f"  {{{group['side']} {group['from']:.3f} {group['to']:.3f} {{{' '.join(group['names'])}}}}}\n")
         out.write("}\n")
     print(f"floorplan: plan written to {args.tcl}")
 
