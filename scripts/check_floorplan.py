@@ -10,7 +10,20 @@ import sys
 import tomllib
 from pathlib import Path
 
-ORIENT = {"R0": "N", "MX": "FS", "MY": "FN"}
+ORIENT = {"R0": "N", "MX": "FS", "MY": "FN", "R90": "W", "R270": "E", "MXR90": "FW", "MYR90": "FE"}
+
+# DEF orientations as a map from a LEF's macro coordinates to the placed
+# ones, with the LEF width w and height h
+PLACE = {
+    "N": lambda x, y, w, h: (x, y),
+    "FS": lambda x, y, w, h: (x, h - y),
+    "FN": lambda x, y, w, h: (w - x, y),
+    "S": lambda x, y, w, h: (w - x, h - y),
+    "W": lambda x, y, w, h: (h - y, x),
+    "E": lambda x, y, w, h: (y, w - x),
+    "FW": lambda x, y, w, h: (y, x),
+    "FE": lambda x, y, w, h: (h - y, w - x),
+}
 SIDE_PORTS = {
     "west": ["clk", "rst_n", "lit_*"],
     "east": ["out_*"],
@@ -68,7 +81,23 @@ def read_def(path):
     for entry in section("NETS"):
         name = entry.split()[1]
         nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)
-    return die, components, pins, nets
+
+    # Supply vias between met4 and met5, with the length of their cut rows
+    vias = {}
+    for entry in section("VIAS"):
+        if not re.search(r"LAYERS met4 via4 met5", entry):
+            continue
+        cut = int(re.search(r"CUTSIZE (\d+)", entry).group(1))
+        spacing = re.search(r"CUTSPACING (\d+)", entry)
+        columns = re.search(r"ROWCOL \d+ (\d+)", entry)
+        count = int(columns.group(1)) if columns else 1
+        vias[entry.split()[1]] = (count * cut + (count - 1) * (int(spacing.group(1)) if spacing else 0)) / units
+    supply_vias = {}
+    for entry in section("SPECIALNETS"):
+        name = entry.split()[1]
+        supply_vias[name] = [(int(x) / units, int(y) / units, vias[via])
+                             for x, y, via in re.findall(r"\( (-?\d+) (-?\d+) \) (\S+)", entry) if via in vias]
+    return die, components, pins, nets, supply_vias
 
 
 def read_sizes(lefs):
@@ -78,6 +107,32 @@ def read_sizes(lefs):
         for name, width, height in re.findall(r"MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S):
             sizes[name] = (float(width), float(height))
     return sizes
+
+
+def read_macro_pins(lefs):
+    """Signal pin shapes and met4 supply shapes of each block macro, by layer."""
+    macros = {}
+    for lef in lefs:
+        text = Path(lef).read_text()
+        for macro, body in re.findall(r"\nMACRO\s+(\S+)(.*?)\nEND\s+\1", text, re.S):
+            if not re.search(r"CLASS\s+BLOCK", body):
+                continue
+            pins = {}
+            for name, pin in re.findall(r"\n\s*PIN\s+(\S+)(.*?)\n\s*END\s+\1", body, re.S):
+                use = re.search(r"USE\s+(POWER|GROUND)", pin)
+                shapes = [(layer, tuple(map(float, rect))) for layer, *rect in
+                          re.findall(r"LAYER\s+(\S+)\s*;\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin)]
+                pins[name] = (use.group(1) if use else "SIGNAL", shapes)
+            macros[macro] = pins
+    return macros
+
+
+def placed_rect(component, rect, size):
+    width, height = size
+    x1, y1 = PLACE[component["orient"]](rect[0], rect[1], width, height)
+    x2, y2 = PLACE[component["orient"]](rect[2], rect[3], width, height)
+    return (component["x"] + min(x1, x2), component["y"] + min(y1, y2),
+            component["x"] + max(x1, x2), component["y"] + max(y1, y2))
 
 
 def box_of(component, sizes):
@@ -103,8 +158,9 @@ def main():
     settings = tomllib.loads(Path(args.settings).read_text())
     limits = tomllib.loads(Path(args.limits).read_text())
     print(f"check: reading {args.def_file}")
-    die, components, pins, nets = read_def(args.def_file)
+    die, components, pins, nets, supply_vias = read_def(args.def_file)
     sizes = read_sizes(args.lef)
+    macro_pins = read_macro_pins(args.lef)
     checks = Checks()
 
     # Outline from the scan netlist's area at the starting utilization
@@ -123,7 +179,7 @@ def main():
     print(f"check: utilization at the floorplan {start:.1%} with the macros, "
           f"{plan['cell_area_um2'] / (width * height - plan['macro_area_um2']):.1%} of the free area")
 
-    # Macros where the plan puts them, turned only by R0, MX or MY
+    # Macros where the plan puts them, turned as the plan allows
     macros = {name: c for name, c in components.items() if c["master"] in sizes and sizes[c["master"]][0] > 100}
     checks.item(len(macros) == len(plan["macros"]), "macro count", f"{len(macros)} placed, {len(plan['macros'])} planned")
     for entry in plan["macros"]:
@@ -132,6 +188,7 @@ def main():
             checks.item(False, f"macro {entry['instance']}", "missing")
             continue
         ok = (placed["status"] == "FIXED" and placed["orient"] == ORIENT[entry["orient"]]
+              and entry["orient"] in plan["orientations"]
               and abs(placed["x"] - entry["x"]) < 1.0 and abs(placed["y"] - entry["y"]) < 1.0)
         checks.item(ok, f"macro {entry['instance']}",
                     f"{placed['status']} {placed['orient']} at ({placed['x']:.2f}, {placed['y']:.2f}), "
@@ -140,11 +197,53 @@ def main():
     inside = all(b[0] >= die[0] and b[1] >= die[1] and b[2] <= die[2] and b[3] <= die[3] for b in boxes.values())
     checks.item(inside, "macros inside the die", f"{len(boxes)} macros")
 
-    # Keep-outs: the halo round each macro and the empty north strip
+    # Side pins on met3 tracks
+    # The met4 pins on a turned macro's west and east sides are reached by
+    # met3, so each centre must lie on a met3 track.
+    offset, pitch = settings["tracks"]["side_pin_track_um"]
+    for name, c in sorted(macros.items()):
+        size = sizes[c["master"]]
+        placed = box_of(c, sizes)
+        off_track = []
+        side_pins = 0
+        for pin, (use, shapes) in macro_pins[c["master"]].items():
+            if use != "SIGNAL" or shapes[0][0] != "met4":
+                continue
+            x1, y1, x2, y2 = placed_rect(c, shapes[0][1], size)
+            if min(x1 - placed[0], placed[2] - x2) > 1.0:
+                continue
+            side_pins += 1
+            steps = ((y1 + y2) / 2 - offset) / pitch
+            if abs(steps - round(steps)) > 0.001:
+                off_track.append(pin)
+        checks.item(side_pins > 0 and not off_track, f"side pins of {name}",
+                    f"{side_pins - len(off_track)} of {side_pins} on met3 tracks {off_track[:3]}")
+
+    # Supply: a met4 to met5 via on every met4 side of each ring that runs
+    # along the row, over at least half its length
+    for name, c in sorted(macros.items()):
+        size = sizes[c["master"]]
+        missing = []
+        sides = 0
+        for pin, (use, shapes) in macro_pins[c["master"]].items():
+            if use == "SIGNAL":
+                continue
+            net = "VDD" if use == "POWER" else "VSS"
+            for layer, rect in shapes:
+                x1, y1, x2, y2 = placed_rect(c, rect, size)
+                if layer != "met4" or x2 - x1 < y2 - y1:
+                    continue
+                sides += 1
+                covered = sum(length for x, y, length in supply_vias.get(net, [])
+                              if x1 <= x <= x2 and y1 <= y <= y2)
+                if covered < (x2 - x1) / 2:
+                    missing.append(f"{net} at y {y1:.2f}")
+        checks.item(sides > 0 and not missing, f"ring straps of {name}",
+                    f"{sides - len(missing)} of {sides} met4 ring sides joined to met5 {missing[:2]}")
+
+    # Keep-outs: the halo round each macro, the edge strips and the gaps
     halo = plan["halo_um"]
-    north_top = max(b[3] for b in boxes.values())
     in_halo = []
-    in_strip = []
     for name, c in components.items():
         if name in macros or c["x"] is None or c["master"] not in sizes:
             continue
@@ -153,18 +252,12 @@ def main():
             if x1 < box[2] + halo - 0.01 and box[0] - halo + 0.01 < x2 and y1 < box[3] + halo - 0.01 and box[1] - halo + 0.01 < y2:
                 in_halo.append(name)
                 break
-        if y2 > north_top + 0.01:
-            in_strip.append(name)
     checks.item(not in_halo, "macro halos", f"{len(in_halo)} cells within {halo} um of a macro {in_halo[:3]}")
-    checks.item(not in_strip, "north strip", f"{len(in_strip)} cells above the north row {in_strip[:3]}")
-    for entry in plan["blockages"]:
-        if entry["kind"] != "soft":
-            continue
+    for entry in plan["rowless"]:
         x1, y1, x2, y2 = entry["box"]
         found = [n for n, c in components.items() if n not in macros and c["x"] is not None
-                 and x1 <= c["x"] < x2 and y1 <= c["y"] < y2]
-        logic = [n for n in found if not components[n]["master"].startswith(BUFFERS + ("sky130_fd_sc_hd__tap",))]
-        print(f"check: soft blockage {entry['reason']}: {len(found)} cells, {len(logic)} of them not buffers")
+                 and x1 - 0.01 < c["x"] < x2 - 0.01 and y1 - 0.01 < c["y"] < y2 - 0.01]
+        checks.item(not found, f"no cells in the {entry['reason']}", f"{len(found)} cells {found[:3]}")
 
     # Pin sides
     edge_of = {"west": lambda p: abs(p["x"] - die[0]) < 1.0, "east": lambda p: abs(p["x"] - die[2]) < 1.0,

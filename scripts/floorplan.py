@@ -320,9 +320,10 @@ def main():
             for gap in GAPS:
                 x1, _, x2, _ = areas[f"{row} row, gap {gap}"]
                 if row == "north":
-                    box = [x1, round(row_bottom[row] + mouth, 3), x2, height]
+                    bottom = math.ceil((row_bottom[row] + mouth) / ROW_HEIGHT - 1e-9) * ROW_HEIGHT
+                    box = [x1, round(bottom, 3), x2, height]
                 else:
-                    box = [x1, 0.0, x2, round(strip_bottom - mouth, 3)]
+                    box = [x1, 0.0, x2, round(snap(strip_bottom - mouth, ROW_HEIGHT), 3)]
                 rowless.append({"reason": f"{row} row, gap {gap}", "box": box})
 
     # Unit regions
