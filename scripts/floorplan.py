@@ -314,10 +314,11 @@ def main():
     for row in rows:
         low, high = areas[f"{row} edge strip"][1], areas[f"{row} edge strip"][3]
         rowless.append({"reason": f"{row} edge strip", "box": [0.0, low, width, high]})
-    mouth = settings.get("keepouts", {}).get("gap_mouth_um")
-    if mouth is not None:
+    keepouts = settings.get("keepouts", {})
+    if "gap_mouth_um" in keepouts:
         for row in rows:
             for gap in GAPS:
+                mouth = keepouts["margin_mouth_um" if "margin" in gap else "gap_mouth_um"]
                 x1, _, x2, _ = areas[f"{row} row, gap {gap}"]
                 if row == "north":
                     bottom = math.ceil((row_bottom[row] + mouth) / ROW_HEIGHT - 1e-9) * ROW_HEIGHT
