@@ -152,14 +152,13 @@ def main():
             count = Counter(side.values())
             near = sum(side[pin] == centre_side[row] for pin in address)
             score = (count[data_side] == max(lef_count.values()), near, count[centre_side[row]], orient)
-            choices.append((score, orient, count))
-        _, orient, count = max(choices)
+            choices.append((score, orient, side, count))
+        score, orient, side, count = max(choices)
+        if not score[0]:
+            sys.exit(f"floorplan: no turn of {name} brings its heaviest edge to the {data_side}")
         nets = {}
         for pin in used:
-            side = side_of(turn(orient, pin_map[pin], lef_width, lef_height), macro_width, macro_height)
-            nets.setdefault(side, set()).add(instances[name]["nets"][pin])
-        if count[data_side] != max(lef_count.values()):
-            sys.exit(f"floorplan: no turn of {name} brings its heaviest edge to the {data_side}")
+            nets.setdefault(side[pin], set()).add(instances[name]["nets"][pin])
         placed[(row, column)] = {"instance": name, "orient": orient, "count": dict(count), "nets": nets}
         print(f"floorplan: {name} {row} row column {column + 1} {orient}, port {port} address to the centre, "
               f"used pins by side {dict(count)}")
@@ -293,12 +292,8 @@ def main():
     halo = outline["halo_um"]
     centre = [0.0, round(strip_bottom + halo, 3), width, round(row_bottom["north"] - halo, 3)]
     areas = {"centre strip": centre}
-    strips = []
     for row in rows:
         low, high = (0.0, south_strip) if row == "south" else (row_bottom["north"] + macro_height, height)
-        for column in range(columns):
-            x1 = column_x[row][column]
-            strips.append([x1, round(low, 3), round(x1 + macro_width, 3), round(high, 3)])
         areas[f"{row} edge strip"] = [0.0, round(low, 3), width, round(high, 3)]
         for index, gap in enumerate(GAPS):
             left = 0.0 if index == 0 else column_x[row][index - 1] + macro_width
@@ -383,7 +378,7 @@ def main():
         "cell_area_um2": survey["cell_area_um2"], "macro_area_um2": survey["macro_area_um2"],
         "macro_size": [macro_width, macro_height],
         "orientations": sorted(TURNED),
-        "halo_um": halo, "edge_strips": strips,
+        "halo_um": halo,
         "side_pin_grid": {row: [row_grid[row], track_pitch] for row in rows},
         "gaps": gap_widths, "gap_signals": gap_signals,
         "supply": {"pitch": round(pitch, 3), "width": strap_width, "sets": strap_sets},
