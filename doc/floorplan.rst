@@ -1,27 +1,36 @@
 Floorplan
 =========
 
-Further-HENC is laid out as one flat block on sky130hd. Ten
-``sky130_sram_1kbyte_1rw1r_32x256_8`` macros stand in three rows of four
-columns, with the middle row's two inner slots left open. The logic lives in
-that open centre, in the channels between the rows and in the gaps between
-the columns. This page derives the outline, the macro places, the channel
-and gap widths, the pins, the supply grid and the scan chains, and tells you
-how to rebuild and check them. Figures name the run of ``runs/`` that
-produced them. Every figure on an SRAM path rests on the macro's
-typical-only Liberty and is an estimate.
+Further-HENC is laid out as one flat block on sky130hd. Its ten
+``sky130_sram_1kbyte_1rw1r_32x256_8`` macros are turned a quarter and stand
+in two rows of five, one along the north edge and one along the south edge.
+The logic lives in the centre strip between the rows, which runs the whole
+width of the die along the data flow from the literal pins in the west to
+the output pins in the east, and in the mouths of the gaps between the
+macros. This page derives the outline, the macro places, the gap widths, the
+pins, the supply grid and the scan chains, and tells you how to rebuild and
+check them. Figures name the run record of ``runs/`` that produced them.
+Every figure on an SRAM path rests on the macro's typical-only Liberty and is
+an estimate.
+
+.. figure:: images/henc_floorplan.png
+
+   Placed layout of the current flow. The picture is drawn by
+   ``flow/route_picture.tcl`` (OpenROAD's ``save_image``) at a width of 640
+   pixels from the placed DEF, ``build/henc/3_place.def``. ``make picture``
+   draws the same view at full size into the build folder.
 
 Outline
 -------
 
-The outline is a rectangle of 1.6:1, wide along the data flow from west to
-east. Its area is the macro area plus the standard-cell area of the scan
-netlist at 45% utilization, where the scan netlist is the synthesized netlist
-with every flop counted at the area of its scan twin. The outline was frozen
-with the RTL at commit 1a564d9 and is held in ``flow/floorplan.toml``
-(``frozen_die_um``). The floorplan script still prints the area that the
-current netlist would ask for, and the floorplan check fails on a die other
-than the frozen one.
+The outline is a rectangle of 1.6:1, wide along the data flow. Its area is
+the macro area plus the standard-cell area of the scan netlist at 45%
+utilization, where the scan netlist is the synthesized netlist with each
+flop counted at the area of its scan twin. The outline was frozen with the
+RTL at commit 1a564d9 (Further-HENC specification, RTL freeze) and is held
+in ``flow/floorplan.toml`` as ``frozen_die_um``. The floorplan script still
+prints the area that the current netlist would ask for, and the floorplan
+check fails on a die other than the frozen one.
 
 .. list-table:: Frozen outline (RTL of commit 1a564d9)
    :header-rows: 1
@@ -45,313 +54,435 @@ than the frozen one.
    * - macros in the outline
      - 63.3%
 
-The rows stop two sites short of the west and east edges, so that the met1
-rails do not reach the boundary and become supply pins.
+The standard-cell rows stop two sites (0.92 um) short of the west and east
+edges, so that the met1 rails do not reach the boundary and become supply
+pins.
 
 Macros
 ------
 
-The macros are placed by ``flow/floorplan.tcl`` at the places that
-``scripts/floorplan.py`` writes. The script finds each instance by the name
-of its slot (``buf_bank0`` and so on) and stops if a slot matches no instance,
-or two. The rows hang from the north edge: the north row's top edge lies one
-step of the top-edge grid below the die edge (3.9 um once the top edge is
-snapped 0.8 um above a multiple of 6.9 um), then channel A, the middle row,
-channel B and the south row, whose bottom edge leaves channel S above the
-south edge.
+The macro is 479.78 um wide and 397.5 um tall in its LEF. Five of them side
+by side would need 2,398.9 um against the die's 2,197.88 um. Turned a
+quarter, the macro is 397.5 um wide and 479.78 um tall, and a row of five
+takes 1,987.5 um. That leaves 210.38 um of each row for the four gaps and
+the two margins. The LEF declares ``SYMMETRY X Y R90``, which allows the
+turned orientations R90, R270, MXR90 and MYR90. Only these four are used.
 
-.. list-table:: Slots (x of the columns 15.64, 569.48, 1,148.16 and 1,702.00 um)
+Vertically, the two rows take 2 x 479.78 = 959.56 um of the 1,370.88 um
+height. Each row keeps an edge strip of at least 4.0 um from its die edge,
+which the row grid below rounds up to 4.23 um, so the centre strip is
+1,370.88 - 959.56 - 2 x 4.23 = 402.86 um high.
+
+.. list-table:: Macro places (lower-left corners, r80)
    :header-rows: 1
 
-   * - row (bottom edge)
-     - column 1 (west)
-     - column 2
-     - column 3
-     - column 4 (east)
-   * - north (969.50 um)
-     - ``buf_bank1`` R0
-     - ``buf_bank2`` MY
-     - ``buf_bank0`` R0
-     - ``buf_bank3`` MY
-   * - middle (507.20 um)
-     - ``hist_bank0`` MY
-     - open
-     - open
-     - ``code_table0`` R0
-   * - south (31.10 um)
-     - ``hist_bank1`` MX
-     - ``build_scratch`` MX
-     - ``table_cache`` MX
-     - ``code_table1`` MX
+   * - row
+     - column
+     - instance
+     - x
+     - y
+     - orientation
+     - port 0 data side
+   * - north
+     - 1
+     - ``buf_bank1``
+     - 15.64 um
+     - 886.87 um
+     - R90
+     - east
+   * - north
+     - 2
+     - ``buf_bank0``
+     - 464.60 um
+     - 886.87 um
+     - MXR90
+     - west
+   * - north
+     - 3
+     - ``hist_bank0``
+     - 884.12 um
+     - 886.87 um
+     - MXR90
+     - west
+   * - north
+     - 4
+     - ``table_cache``
+     - 1,335.38 um
+     - 886.87 um
+     - MXR90
+     - west
+   * - north
+     - 5
+     - ``code_table0``
+     - 1,784.34 um
+     - 886.87 um
+     - MXR90
+     - west
+   * - south
+     - 1
+     - ``buf_bank2``
+     - 15.64 um
+     - 4.23 um
+     - MYR90
+     - east
+   * - south
+     - 2
+     - ``buf_bank3``
+     - 454.94 um
+     - 4.23 um
+     - R270
+     - west
+   * - south
+     - 3
+     - ``hist_bank1``
+     - 907.12 um
+     - 4.23 um
+     - R270
+     - west
+   * - south
+     - 4
+     - ``build_scratch``
+     - 1,345.04 um
+     - 4.23 um
+     - MXR90
+     - west
+   * - south
+     - 5
+     - ``code_table1``
+     - 1,784.34 um
+     - 4.23 um
+     - R270
+     - west
 
-The middle row keeps only its end slots (record r62). With the plan's full
-middle row every signal between the north row and the logic turned along a
-channel to one of the middle row's gaps. Now the four buffer banks' port 0
-edges and the south row's port 0 edges face one open centre. The histogram
-banks and the builder's scratch sit west, beside the intake and the builder,
-and the code tables east, beside the packer and the output pins.
+The places are written by ``scripts/floorplan.py`` into the build's
+``plan.json`` and ``plan.tcl``, from the slots in ``flow/floorplan.toml``.
+The script finds each instance by the name of its slot and stops if a slot
+matches no instance, or two, or if a macro has no slot.
 
-The buffer banks stand in the order 1, 2, 0, 3 from west to east. The read
-select is a chain of one stage per bank in that order
-(``henc_buffer_select_stage``, kept apart in synthesis), so a single 32-bit
-bus runs east along channel A. ``make cuts`` shows the read data at each cut.
+The buffer banks stand at the west end, next to the literal pins and the
+intake. The read select is a chain of one stage per bank in the order 1, 2,
+0, 3 (``henc_buffer_select_stage``, kept apart in synthesis), and the banks
+are placed so that the chain crosses the centre strip at gap 1-2, where both
+rows turn their banks' port 0 data edges. The histogram banks, the builder's
+scratch and the table cache stand in the middle, beside the builder and the
+scorer, and the code tables at the east end, beside the packer and the output
+pins. The table cache stands in the north row because its edges carry the
+most signals (70 and 34), and the south row's gaps 2-3 and 3-4 already take
+the bus and test pins.
 
-Each orientation is taken from the macro's LEF and the pins that the netlist
-uses. A pin counts as used when its net reaches another pin and no tie cell
-drives it. Only R0, MX and MY are allowed, so that the met4 sides of the
-supply ring stay vertical under the met5 straps.
+Each orientation is chosen from the LEF and the pins that the netlist uses.
+A pin counts as used when its net reaches another pin and no tie cell drives
+it. Turned, the macro's port 0 data edge (``din0``, ``dout0``, ``wmask0``,
+``clk0``) and its port 1 data edge (``dout1``, ``clk1``) become its west and
+east sides, and its two address edges face the centre strip and the die
+edge. The side of the port 0 data edge is set for each slot in
+``[data_side]``. Of the two turns that put it there, the script takes the
+one that brings the used address pins (``addr``, ``csb``, ``web``) of the
+slot's port to the centre strip. That port is 0, except for
+``build_scratch``, which turns its port 1 address to the centre because the
+builder's merge loop reads it on port 1, on the tightest path to any macro
+pin after placement. The scratch's port 0 address then faces the south edge
+strip.
 
-* Vertically, the edge with more used pins faces south unless the slot or
-  row names north in ``[facing]``. The north and middle rows face south.
-  The south row faces north, so that every port 0 edge meets channel B and
-  the open centre, and only the port 1 read data, ``clk1`` and
-  ``addr1[0]`` meet channel S.
-* Sideways, the side with more used pins (port 0 address, ``csb0`` and
-  ``web0``, on the LEF's west side) follows a rule for each row. The north
-  row alternates: the banks of columns 1 and 3 stay R0 and those of columns
-  2 and 4 are MY, so gaps 1-2 and 3-4 take only the banks' unused port 1
-  sides. In the middle and south rows every heavier side faces the centre
-  of the die.
+The data sides follow two rules. The banks of column 1 face east and those
+of column 2 face west, which brings the read data of all four banks to the
+two gaps 1-2. All other macros face west, so that no other gap takes two
+port 0 edges and the margins take only light edges. The code tables turn
+their port 0 edges away from the east margin. With those edges in the
+margin, the margin filled and the router took the tables' read data round
+the south row (record r80).
 
-``flow/check_macros.tcl`` stops the floorplan stage on a macro that is not
-fixed, is turned otherwise, leaves the die, lies off the manufacturing grid
-or overlaps another.
+The side pins of a turned macro are met4 shapes on a 0.68 um grid along the
+side. With a row's lower edge at y = 0.15 + k x 0.68 um their centres lie on
+the met3 tracks (offset 0.34 um, pitch 0.68 um), and the router reaches each
+side pin straight along met3. The south row takes the first such place at or
+above 4.0 um, 4.23 um (k = 6). The north row takes the last place that keeps
+4.0 um above it, 1,370.88 - 4.0 - 479.78 = 887.10 um rounded down to
+886.87 um (k = 1,304). The rows then lie 882.64 um apart, which is 16 pitches
+of the met5 straps (see the supply grid).
 
-The port 1 edge of the north row carries only ``clk1``, which the clock tree
-stage hangs on each bank's port 0 clock, so the row cannot sit flush with the
-die edge. The strip above it has no rows and room for a few met3 wires.
+``flow/floorplan.tcl`` places each macro at its planned place with
+``place_macro -exact``, because the placer cannot snap a turned macro to the
+tracks. ``flow/check_macros.tcl`` stops the floorplan stage on a macro that
+is not fixed, is turned otherwise than the plan allows, leaves the die, lies
+off the manufacturing grid or overlaps another.
 
-Channels and gaps
------------------
+Gaps and margins
+----------------
 
-Macros block met1 to met4, so every signal runs in the channels and gaps.
-Along a channel, met3 (0.68 um pitch) and a fifth of met1 (0.34 um pitch,
-the rest taken by the cells) carry the wires; along a gap, met2 (0.46 um) and
-met4 (0.92 um). With 70% of the free tracks usable, a channel offers 1.44
-tracks per micron of height and a gap 2.28 per micron of width.
+The macros block met1 to met4, and the signals of their side pins run in
+the gaps and margins. Along a gap, met2 (0.46 um pitch) and met4 (0.92 um pitch)
+carry the wires. With 70% of their tracks usable, a gap offers
+0.7 x (1 / 0.46 + 1 / 0.92) = 2.28 tracks per micron of width.
 
-Each width is set from the signals that cross its worst column cut (for a
-channel) or a row (for a gap), plus the rows of cells that live in the
-channel. The counts come from a global route: ``make cuts``
-(``scripts/cut_nets.py``) reads the route guides, joins each buffer tree into
-one signal and names the units and SRAM pins at its ends, at each cut.
-The free height and width are then shared out in proportion, since the
-outline is fixed, and no gap or margin is made narrower than 16 um. Channels
-A and B keep the counts that r30h measured. Channel S now carries the port 1
-read data of four macros, so its count is raised to give it about 31 um. The
-gap counts are those of the south row, where every gap lies between two
-macros: the port 1 read data that leave channel S and the bus and test pins
-(counted when they sat in gaps 2-3 and 1-2, record r62; the pins have since
-moved to gaps 1-2 and 3-4, records r68 and r70).
+A gap's signals are the distinct nets on its two facing edges, where a net
+that reaches both edges counts once. The 88 bus pins count with the south
+row's gap 2-3 and the 20 test pins with its gap 3-4, because their wires run
+up through those gaps. A margin would need at most 14.0 um and is given the
+least width of 16 um. The 178.38 um left in each row is shared among the four
+gaps in proportion to their signals. The north row's gaps ask for 150.3 um,
+so each gets about 0.52 um a signal. The south row's ask for 185.3 um and get
+0.96 of that, about 0.42 um a signal. The columns are then snapped to the
+0.46 um site grid, which moves each width by up to 0.4 um and leaves the west
+margins at 15.64 um. The two rows are sized separately, and their gaps do
+not line up.
 
-.. list-table:: Channels in r62e
-   :header-rows: 1
-
-   * - channel
-     - signals (setting)
-     - cell rows (setting)
-     - needed
-     - given
-     - signals at the worst cut in r62e
-     - tracks given
-   * - A, north of the middle row
-     - 231
-     - 9.5
-     - 186.1 um
-     - 64.8 um
-     - 224 (column 1, x = 469 um)
-     - 93
-   * - B, north of the south row
-     - 280
-     - 16.8
-     - 240.0 um
-     - 78.6 um
-     - 267 (column 4, x = 1,808 um)
-     - 113
-   * - S, along the south edge
-     - 112
-     - 4.8
-     - 90.8 um
-     - 31.1 um
-     - 38
-     - 45
-
-.. list-table:: Gaps in r62e
+.. list-table:: Gaps of the north row (r80)
    :header-rows: 1
 
    * - gap
-     - signals (setting)
-     - given
+     - west edge
+     - east edge
+     - signals
+     - width
    * - west margin
-     - 2
+     - die edge
+     - ``buf_bank1`` port 1 (``clk1``)
+     - 1
      - 15.64 um
    * - 1-2
-     - 120
-     - 74.03 um
+     - ``buf_bank1`` port 0 data
+     - ``buf_bank0`` port 0 data
+     - 99
+     - 51.46 um
    * - 2-3
-     - 160
-     - 98.90 um
+     - ``buf_bank0`` port 1 (``clk1``)
+     - ``hist_bank0`` port 0 data
+     - 42
+     - 22.02 um
    * - 3-4
-     - 120
-     - 74.03 um
+     - ``hist_bank0`` port 1 data
+     - ``table_cache`` port 0 data
+     - 103
+     - 53.76 um
+   * - 4-5
+     - ``table_cache`` port 1 data
+     - ``code_table0`` port 0 data
+     - 99
+     - 51.46 um
    * - east margin
-     - 1
-     - 16.10 um
+     - ``code_table0`` port 1 data
+     - die edge
+     - 32
+     - 16.04 um
 
-The outline leaves 174.5 um of height for the three channels against about
-517 um that the counts ask for. In the open centre's columns that matters
-little, since the channels there are part of the centre. In columns 1 and 4
-each channel carries the pins of two macro edges to a single mouth at the
-centre's west or east side: in r62e channel A's worst cut in column 1 holds
-the buffer's write bus and its chain (63 signals), ``hist_bank0``'s port 1
-read data (22) and the intake and histogram logic, and channel B's worst cut
-in column 4 holds the packer (106) and the header words that it takes (27).
-The router's markers gather at these mouths (record r64).
+.. list-table:: Gaps of the south row (r80)
+   :header-rows: 1
+
+   * - gap
+     - west edge
+     - east edge
+     - signals
+     - width
+   * - west margin
+     - die edge
+     - ``buf_bank2`` port 1 (``clk1``)
+     - 1
+     - 15.64 um
+   * - 1-2
+     - ``buf_bank2`` port 0 data
+     - ``buf_bank3`` port 0 data
+     - 99
+     - 41.80 um
+   * - 2-3
+     - ``buf_bank3`` port 1 (``clk1``)
+     - ``hist_bank1`` port 0 data, and the bus pins below
+     - 130 (42 + 88)
+     - 54.68 um
+   * - 3-4
+     - ``hist_bank1`` port 1 data
+     - ``build_scratch`` port 0 data, and the test pins below
+     - 95 (75 + 20)
+     - 40.42 um
+   * - 4-5
+     - ``build_scratch`` port 1 data
+     - ``code_table1`` port 0 data
+     - 99
+     - 41.80 um
+   * - east margin
+     - ``code_table1`` port 1 data
+     - die edge
+     - 32
+     - 16.04 um
+
+The buffer banks' port 1 is tied off apart from its clock pin, and their
+outer edges carry no used pins. The 4.23 um edge strips take the few wires of
+the other macros' outer edges: ``addr1[1]`` to ``addr1[3]`` and ``csb1`` of
+the histogram banks, the table cache and the code tables, and the port 0
+address of ``build_scratch``.
 
 Keep-outs and regions
 ---------------------
 
-* A halo of 2 um round every macro has no rows, which keeps the pin edges
-  free for pin access.
-* The north strip has no rows. It is too low for taps, and it lies over the
-  north row's tied-off edge.
-* A soft blockage covers each gap that only light macro sides face, which
-  leaves gaps 1-2 and 3-4 of the north row. Logic stays out of them, since
-  they serve as routes; the buffers of repair may still go there.
-* A soft blockage covers channel S under each macro of the south row. Without
-  it the bus slave settled there, beside the bus pins, and its wires crowded
-  the south row's port 1 read data (110 signals at one cut in r62a).
-* The builder and the packer have regions in the open centre, each sized
-  for the unit's cells at a density of 0.72. The builder's box starts 150 um
-  east of the centre's west end, so that its dense wiring stays off the
-  mouths of channels A and B in column 1 (record r70), and the packer's box
-  is filled from the centre's east end. The packer's region also takes
-  channel B in column 4, between the port 0 edges of the two code tables.
-  Other cells may share the regions. The builder's box runs from 647 to
-  1,238 um and the packer's from 1,488 to 1,700 um, both over the open
-  centre's full height (430.6 to 967.5 um).
-* Global placement aims at a density of 0.70 (``PLACE_DENSITY``). A lower
-  density, a lower region density and routability-driven placement each
-  made the route worse (r62, r65, r70).
+Rows are laid only where cells help the route:
 
-The regions need every cell of a unit to carry the unit's name, so synthesis
-keeps the plan's units apart and writes a flat netlist in which each cell's
-name begins with its unit's path.
+* A halo of 2 um round each macro has no rows, which keeps the pin edges
+  free for pin access.
+* The edge strips have no rows. They are too low for taps.
+* Each gap has rows only within 40 um of its mouth at the centre strip. The
+  limit is snapped to the row grid, so the north row's gaps have rows from
+  886.87 to 927.52 um and the south row's from 443.36 to 484.01 um.
+* The margins have no rows at all.
+
+Soft blockages over the gaps still let repair fill them with buffers and
+logic. Cells deep in a gap then tied the pins on the two sides of a macro
+together, and the router crossed the macros. Without
+rows the gaps carry only the pins' wires. With rows at its mouth, the east
+margin took output and queue buffers and the router led their wires round
+the south row. Taking the margins' rows away as well cut the global route's
+overflow from 1,314 to 532 tracks and raised its worst setup slack from
+-0.13 to +0.21 ns (record r80, estimate on SRAM paths).
+
+The packer has the only region. It is an inclusive region filled from the
+east end of the centre strip, sized for the packer's 82,124 um2 of cells at a
+density of 0.72 over the strip's 398.86 um between the halos, which gives a
+box 286.0 um wide (x from 1,911.91 to 2,197.88 um, y from 486.01 to
+884.87 um). Other cells may share it. The builder has no region. Its box in
+the centre strip put the engine's other units west of it, and their wires to
+the expander and the packer crossed the box. At a density of 0.72 and of 0.6
+alike the box only concentrated the congestion (record r80).
+
+A region needs the cells of its unit to carry the unit's name. Synthesis
+therefore keeps the units apart and writes a flat netlist in which each cell
+name begins with the path of its unit.
+
+Global placement aims at a density of 0.70 (``PLACE_DENSITY``).
 
 Pins
 ----
 
-.. list-table::
+.. list-table:: Pin groups (r80)
    :header-rows: 1
 
    * - group
      - ports
      - edge
+     - layer
      - span
    * - literal input
      - ``clk``, ``rst_n``, ``lit_*``
-     - west, facing channel A
-     - 904.7 to 969.5 um
+     - west, at the middle of the centre strip
+     - met3
+     - y 625.44 to 745.44 um
    * - compressed output
      - ``out_*``
-     - east, facing channel B
-     - 428.6 to 507.2 um
+     - east, at the middle of the centre strip
+     - met3
+     - y 625.44 to 745.44 um
    * - AHB-Lite
      - ``hclk``, ``hresetn``, ``ahb_*``
-     - south, under gap 1-2 of the south row
-     - 495.4 to 569.5 um
+     - south, under gap 2-3 of the south row
+     - met2
+     - x 852.44 to 907.12 um
    * - test
      - ``scan_*``, ``test_mode``
      - south, under gap 3-4 of the south row
-     - 1,628.0 to 1,702.0 um
+     - met2
+     - x 1,304.62 to 1,345.04 um
 
-Pins sit on met3 (west and east edges) and met2 (south edge), at least one
-track apart. The test pins stay clear of gap 1-2, where channel B of column 1
-opens into the centre: with them there, the scan enable tree and the scan
-inputs and outputs started in the most crowded place of the route, and the
-router's markers fell from 62,290 to 44,103 when they moved (record r68).
-The bus pins sit under gap 1-2, clear of the builder's box, which covers the
-column of gap 2-3 (record r70). The floorplan stage stops on a port that no
-group names.
+The literal and output spans are 120 um long, centred on the centre strip at
+y = 685.44 um. The bus and test pins take the whole width of their gap, and
+their wires run up the gap to the centre strip. Pins are placed at least one
+track apart. The floorplan stage stops on a port that no group names.
 
 Supply grid
 -----------
 
 ``flow/pdn.tcl`` builds one grid for ``VDD`` and ``VSS``:
 
-* met1 rails of 0.48 um along every row;
-* met4 straps of 1.6 um at a 56 um pitch over the logic, cut at each macro's
-  halo;
-* met5 straps of 1.6 um at a 56 um pitch across the whole die, over the
-  macros too, which are the block's supply pins;
-* met4 to met5 vias onto the vertical met4 sides of every macro's ring.
+* met1 rails of 0.48 um along the rows
+* met4 straps of 1.6 um at a 56 um pitch (offset 13.6 um) over the logic,
+  stopped at the macro halos
+* met5 straps of 1.6 um in pairs across the whole die, over the macros too,
+  which are the block's supply pins
+* met4 to met5 vias onto the met4 sides of each macro ring
+
+A turned ring's met4 sides run east to west along the row, parallel to met5,
+so a met5 strap only meets a ring side that it lies on. Each ring has two
+pairs of met4 sides, an outer ``VSS`` and an inner ``VDD`` at its south and
+at its north end. The met5 straps are therefore laid in pairs 3.4 um apart
+(1.8 um of space), one ``VSS``-first set at an offset of 6.46 um and one
+``VDD``-first set at 37.06 um, each at a pitch of 55.165 um. The pitch comes
+from the rows' distance, 882.64 um, divided into the whole number of pitches
+nearest the 56 um of the logic straps (16), and it lies on the 5 nm
+manufacturing grid. The same straps then fall on the ring sides of both rows,
+with one via row on each ring side, and between the rows they feed the
+logic.
 
 The stage stops on any supply pin without a net, and checks both nets for
-unconnected shapes. Static drop has not been analysed yet.
+unconnected shapes. The static drop is left to the sign-off.
 
 Clocks
 ------
 
-``clk`` enters on the west edge beside the literal pins, at channel A, and
-``hclk`` on the south edge beside the AHB pins. The RTL's clock gates
-(``sky130_fd_sc_hd__sdlclkp``) are kept as instantiated; synthesis infers no
-more, since an inferred gate would lack the scan enable.
+``clk`` enters on the west edge among the literal pins, at the middle of the
+centre strip, and ``hclk`` on the south edge among the bus pins. The RTL's
+clock gates (``sky130_fd_sc_hd__sdlclkp``) are kept as instantiated, and
+synthesis infers no more, since an inferred gate would lack the scan enable.
 
-The clock tree stage (``flow/cts.tcl``) builds one tree for each clock with
-``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16``, holding the slew at the
-registers to 0.2 ns at the slow corner (record r63). The tree builder would
-clock the SRAMs on a tree of their own about 2 ns ahead of the flops, while
-the buffer and code-table reads are half-cycle paths that need the flops'
-edge. The SRAM clock pins are therefore taken off the clock before the tree
-is built and hung on the nearest leaf net after it (``flow/sram_clock.tcl``).
-The constraints are then read again, because the port budgets follow the
-mean arrival at the registers, and setup and hold are repaired at the slow
-and fast corners.
+The clock tree stage (``flow/cts.tcl``) takes these steps:
 
-``scripts/clock_tree_report.py`` reads the arrival at every sink at both
-corners and fails when a register has none or an SRAM clock pin lies outside
-the registers' arrivals. The clock pins of ports whose chip select is tied
-off (port 1 of the buffer banks) are listed but not judged.
+1. It takes the 20 SRAM clock pins off the clock.
+2. It cuts each clock gate's registers into clusters of at most 8 within
+   60 um, gives each cluster a copy of the gate placed among its registers,
+   and sizes every gate to ``sdlclkp_4``. One gate then drives its cluster on
+   one net within the slew limit (record r77).
+3. It builds the trees of ``clk`` and ``hclk`` with ``clkbuf_4``, ``clkbuf_8``
+   and ``clkbuf_16`` down to the gates and the ungated registers only,
+   holding the slew at the registers to 0.2 ns at the slow corner
+   (record r63) within a skew bound of 0.4 ns.
+4. It gives each SRAM clock pin a ``clkbuf_8`` of its own, placed 3 um out
+   from the pin's edge and moved to the nearest row by legalization, and feeds
+   it from the net above the nearest leaf buffer.
+5. It reads the constraints again, because the port budgets follow the mean
+   arrival at the registers, and repairs setup at the slow corner and hold at
+   the fast one.
+6. It chooses the feed and size of each SRAM clock buffer by arrival
+   (``tune_sram_clocks`` in ``flow/sram_clock.tcl``) and repairs hold again.
 
-.. list-table:: Clock trees of r71 (placement estimates)
-   :header-rows: 1
+The SRAM clock pins need the registers' edge, because the buffer and
+code-table reads are half-cycle paths (Further-HENC specification, Packer
+path). The tree builder would clock them on a separate tree about 2 ns ahead
+of the flops, and they are therefore kept off the clock while the tree is
+built. In step 6 each buffer tries its feed and the three nets above it, each
+with ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16``, and reads the arrival at
+its SRAM pins at both corners. It keeps the feed and size that leave the pins
+nearest the registers' range of arrivals, narrowed by 0.03 ns at each end
+against later repair, and then nearest the registers' mean. A slew over
+0.25 ns at the pin at the slow corner counts as time outside the range, since
+the wire from a row to a pin deep in a gap can be long. An SRAM clocked
+earlier launches its read data earlier, which is why hold is repaired once
+more after the choice.
 
-   * - clock
-     - corner
-     - registers
-     - arrival (min, mean, max)
-     - skew
-     - SRAM clock pins in use
-   * - ``clk``
-     - ss_100C_1v60
-     - 10,751
-     - 3.229, 3.539, 4.369 ns
-     - 1.140 ns
-     - 3.346 to 4.042 ns
-   * - ``clk``
-     - ff_n40C_1v95
-     - 10,751
-     - 1.281, 1.395, 1.723 ns
-     - 0.442 ns
-     - 1.346 to 1.657 ns
-   * - ``hclk``
-     - ss_100C_1v60
-     - 51
-     - 0.454, 0.457, 0.461 ns
-     - 0.007 ns
-     - none
-   * - ``hclk``
-     - ff_n40C_1v95
-     - 51
-     - 0.178, 0.179, 0.181 ns
-     - 0.003 ns
-     - none
+``scripts/clock_tree_report.py`` reads the arrival at each sink at both
+corners. It fails when a register has none or when an SRAM clock pin in use
+lies outside the registers' arrivals. The clock pins of ports whose chip
+select is tied off (port 1 of the buffer banks) are listed but not judged.
 
-The latest registers are the builder's presort and merge flops behind their
-clock gates. On the routed layout of r71 the sign-off reads 559 ps of slew
-at the typical corner, against its limit of 150 ps, and 2,145 clock pins
-over it; the packer's output registers arrive 1.14 ns after the mean of the
-port registers at the slow corner, against 0.5 ns.
+SRAM inputs
+-----------
+
+The SRAM's Liberty tables stop at an input slew of 0.04 ns, and its address
+and mask pins ask for that limit, which no cell meets at the slow corner. The
+layout's Liberty copy therefore holds every SRAM data input to 0.3 ns
+(``SRAM_INPUT_SLEW`` in the Makefile) in place of 0.04 ns, so that the
+tables are read as little past their end as a nearby driver allows
+(record r78).
+
+The placement stage puts a ``buf_4`` beside every used SRAM input (482 of
+them, the clock pins and the tied pins aside) and keeps it from later
+repair. The driver stands 3 um out from the pin's edge. For a pin deep in a
+gap, beyond the rows, legalization moves it to the nearest row. A driver
+joins the region that holds its place, if any, so that the legalizer leaves
+it there. The input and output ports' buffers are moved to their pins and
+kept there. A port buffer left where placement put it leaves a long wire on
+the port net, which no repair sees.
+
+``make sram-inputs`` reads the slew at each used SRAM input on the
+sign-off's extracted wires at the slow and fast corners, writes them to
+``build/henc/7_sram_inputs.tsv``, and fails on any pin over
+``SRAM_INPUT_SLEW``. It needs the parasitics of a sign-off run of the final
+layout.
 
 Scan
 ----
@@ -360,11 +491,12 @@ After the floorplan, every flop is replaced by its scan twin of the same
 drive (``dfxtp`` to ``sdfxtp``, ``dfrtp`` to ``sdfrtp`` and so on), with its
 scan enable on ``scan_en``. After global placement the flops are sorted by
 the clock that reaches their clock pin through buffers and clock gates, then
-ordered in bands of 40 um, west to east and back, and cut into chains: eight
-of equal length on ``clk`` and one on ``hclk``. No chain mixes the clocks,
-and a chain that would end on a synchronizer's first stage ends one flop
-earlier. In r32b the ``clk`` chains hold 1,343 or 1,344 flops and the
-``hclk`` chain 51.
+ordered in bands of 40 um, west to east and back, and cut into eight chains
+of equal length on ``clk`` and one on ``hclk`` (Further-HENC specification,
+Clocks, resets and test). No chain mixes the clocks, and a chain that would
+end on a synchronizer's first stage ends one flop earlier.
+The 10,751 ``clk`` flops give seven chains of 1,344 and one of 1,343, and the
+``hclk`` chain holds 51.
 
 Building and checking
 ---------------------
@@ -375,18 +507,18 @@ Building and checking
    * - target
      - what it does
    * - ``make kit``
-     - run-time copy of the SRAM views without the withdrawn 512x32 shape
+     - run-time copy of the SRAM views without the withdrawn 512x32 shape,
+       with the SRAM inputs held to ``SRAM_INPUT_SLEW``
    * - ``make synth``
      - synthesis
    * - ``make floorplan``
-     - survey, outline, macros, taps, regions, supply grid, pins, scan swap
+     - survey, plan, outline, macros, rows, taps, region, supply grid, pins,
+       scan swap
    * - ``make place``
-     - global placement, scan chains, port buffers, repair, detailed placement
+     - global placement, scan chains, port buffers, SRAM input drivers,
+       repair, detailed placement
    * - ``make groute``
      - global route, congestion report and map
-   * - ``make cuts``
-     - routed signals at each channel cut and through each gap, by the units
-       and SRAM pins at their ends
    * - ``make picture``
      - picture of the placed layout
    * - ``make check``
@@ -396,13 +528,16 @@ Building and checking
    * - ``make early``
      - early sign-off on the placed DEF
    * - ``make cts``
-     - clock trees, setup and hold repair, clock tree report
+     - clock gate clusters, clock trees, SRAM clock buffers, setup and hold
+       repair, clock tree report
    * - ``make route``
      - global route, antenna repair, detailed route, fill
    * - ``make eco``
      - markers, repair on extracted wires and antennas on the routed design
    * - ``make gds``
      - final database, DEF, netlist and GDS
+   * - ``make sram-inputs``
+     - slew at the SRAM inputs on the sign-off's extracted wires
    * - ``make views``
      - hand-off views: GDS, abstract, netlist, constraints, and a Liberty
        view and SPEF for each corner
@@ -412,44 +547,105 @@ Building and checking
 A stage runs again only when the content of one of its inputs changes. Each
 layout stage stops on a constraint that matches nothing, a delay without a
 clock, an unconstrained endpoint, an unclocked register, an illegal macro or
-an unconnected supply. ``scripts/check_floorplan.py`` holds the placed DEF to
-the outline and aspect, the macro places and orientations, the halos and the
-empty north strip, the pin sides, the routing and supply layers, and the
-chains, which it traces from each ``scan_in`` to its ``scan_out``.
+an unconnected supply.
+
+``scripts/check_floorplan.py`` (``make check``) holds the placed DEF to the
+following:
+
+* the outline area, the frozen die and the aspect
+* the place, orientation and fixed status of each macro, inside the die
+* the side pins of each macro on met3 tracks
+* a met4 to met5 via along at least half of each met4 ring side
+* no cells in the halos, the edge strips, the margins or the gaps beyond
+  their mouths
+* the pin edges and layers, and the routing and supply layers
+* the scan chains, which it traces from each ``scan_in`` to its
+  ``scan_out``
+
+``make cuts`` and ``make account`` have not been brought to the two rows.
+``scripts/cut_nets.py`` still expects the three rows of the earlier plan and
+stops with an error on the two-row plan, and ``make account`` sums the wire
+over the crowded places of the three-row plan in
+``flow/crowded_places.json``, so its figures do not name places of this
+floorplan.
 
 Results
 -------
 
-.. list-table:: Figures of r71 (RTL of commit 1a564d9, flow of commit 0d23da0, 5% OCV)
+Both columns below are global routes of the placed design of the frozen
+RTL. The two-row figures come from the runs of the change itself, at four
+threads (record r80).
+
+.. list-table:: Global route of the placed design (r80, frozen RTL)
    :header-rows: 1
 
    * - figure
-     - value
-   * - cells after synthesis
-     - 40,980 (10,802 registers)
-   * - setup WNS, TNS and hold WNS after placement (ss, ff)
-     - +0.27 ns, 0, +0.33 ns
-   * - setup and hold WNS after the clock tree
-     - +0.10 ns, +0.10 ns (270 hold buffers)
-   * - setup WNS, TNS and hold WNS at global route
-     - -0.93 ns, -5.61 ns, -0.15 ns
-   * - router markers when the router rested
-     - 14,443 (13,965 after the ECO stage)
-   * - sign-off: routing, DRC, LVS shorts
-     - 20,893, 4,915, 156
-   * - sign-off: setup WNS at ss, tt, ff
-     - -1.061 ns (17 ends), +1.921 ns, +2.872 ns
-   * - sign-off: hold WNS
-     - +0.001 ns, met at every corner and in both modes
-   * - floorplan check
-     - passed
+     - three rows
+     - two rows, turned
+   * - overflow
+     - 18,095 tracks
+     - 532 tracks
+   * - overflow on met1
+     - 9,420
+     - 121
+   * - overflow on met2
+     - 2,182
+     - 169
+   * - overflow on met3
+     - 4,588
+     - 127
+   * - overflow on met4
+     - 1,905
+     - 115
+   * - fullest place of the congestion map
+     - 217%
+     - 122%
+   * - die area over 100%
+     - 5.5%
+     - 1.0%
+   * - wire length
+     - 3.86 m
+     - 3.57 m
+   * - worst setup slack (estimate)
+     - -0.57 ns
+     - +0.21 ns
 
-The route does not close. The router's markers gather round gap 2-3 of both
-rows, where the builder's box meets the gaps, and in channel B of column 4
-(records r70, r71). The setup miss at the slow corner is the half-cycle
-packer path from ``buf_bank2`` to ``code_table1``, on read wires that detour
-round those places (estimate, typical-only SRAM model).
+.. list-table:: Clock trees at placement estimates of the current flow
+   :header-rows: 1
 
-The routed layout's picture is ``doc/images/henc_route.png``; ``make
-route-picture`` draws it from the final DEF, and ``make picture groute``
-draws the placed layout and the congestion map of the current settings.
+   * - clock
+     - corner
+     - registers (gates)
+     - arrival (min, mean, max)
+     - skew
+     - SRAM clock pins in use (estimate)
+   * - ``clk``
+     - ss_100C_1v60
+     - 10,751 (1,281)
+     - 3.098, 3.285, 3.674 ns
+     - 0.577 ns
+     - 3.118 to 3.428 ns
+   * - ``clk``
+     - ff_n40C_1v95
+     - 10,751 (1,281)
+     - 1.240, 1.305, 1.450 ns
+     - 0.209 ns
+     - 1.265 to 1.374 ns
+   * - ``hclk``
+     - ss_100C_1v60
+     - 51 (0)
+     - 1.051, 1.055, 1.060 ns
+     - 0.009 ns
+     - none
+   * - ``hclk``
+     - ff_n40C_1v95
+     - 51 (0)
+     - 0.405, 0.407, 0.409 ns
+     - 0.005 ns
+     - none
+
+The clock figures are those of ``build/henc/5_cts_clocks.txt``. Sixteen SRAM
+clock pins are judged and lie within the registers' arrivals at both
+corners. The four clock pins of the buffer banks' tied-off port 1 are not
+judged. The routed and signed-off figures are in the README and in the run
+records of ``runs/``.
