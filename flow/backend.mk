@@ -9,7 +9,7 @@ BACKEND_SCRIPTS := flow/setup.tcl flow/corners.tcl flow/rc.tcl $(SDC_FILES)
 .PHONY: cts route eco finish gds route-picture signoff
 
 # Clock trees, then setup and hold repair
-CTS_INPUTS := $(BUILD)/3_place.def $(BACKEND_SCRIPTS) $(PNR_STEPS) flow/cts.tcl flow/sram_clock.tcl flow/clock_gates.tcl flow/clock_report.tcl scripts/clock_tree_report.py
+CTS_INPUTS := $(BUILD)/3_place.def $(BACKEND_SCRIPTS) $(PNR_STEPS) flow/cts.tcl flow/sram_clock.tcl flow/clock_gates.tcl flow/pin_drivers.tcl flow/clock_report.tcl scripts/clock_tree_report.py
 $(eval $(call stage_stamp,cts,$(CTS_INPUTS),$(BUILD)))
 cts: $(BUILD)/5_cts.odb
 $(BUILD)/5_cts.odb: $(BUILD)/stamps/cts.sha

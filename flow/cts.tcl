@@ -10,12 +10,13 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 source flow/sram_clock.tcl
 source flow/clock_gates.tcl
+source flow/pin_drivers.tcl
 
 # Build the trees of clk and hclk
 # The tree builder clocks the SRAMs on a tree of their own, about 2 ns ahead
 # of the flops. The buffer and code-table reads are half-cycle paths that
 # need the flops' edge, so the SRAM clock pins are taken off before the tree
-# and hung on its leaf nets after it.
+# and given clock buffers of their own after it, as leaves of the tree.
 set sram_pins [detach_sram_clocks]
 
 # Give each clock gate's registers gates of their own, in clusters
@@ -29,7 +30,8 @@ detailed_placement
 # reach the clock gates and the ungated registers, and each gate drives its
 # cluster alone, so that the time behind every gate is the same.
 build_clock_trees {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} 0.2 0.4 {clk hclk}
-attach_sram_clocks $sram_pins
+buffer_sram_clocks $sram_pins sky130_fd_sc_hd__clkbuf_8 3.0
+detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -setup -corner slow
@@ -50,6 +52,14 @@ detailed_placement
 # Repair setup at the slow corner and hold at the fast one
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+
+# Feed each SRAM clock buffer from the net that puts its SRAM with the
+# registers. An SRAM clocked earlier launches its read data earlier, so hold
+# is repaired again behind it.
+tune_sram_clocks clk {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} 0.03 0.25
+estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement -verbose
