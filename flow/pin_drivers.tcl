@@ -83,20 +83,20 @@ proc drive_sram_inputs {cell buffer_cell clearance} {
   puts "SRAM input drivers: $count"
 }
 
-# Move each input port's buffer beside its pin
+# Move each port's buffer beside its pin
 # A buffer that placement took away from its pin leaves a long wire on the
-# port net, which no repair sees, and whose antenna ratio reached 2,273 at the
-# buffer's gate (run r71).
+# port net, which no repair sees: an input's antenna ratio reached 2,273 at
+# the buffer's gate (run r71), and an output's wire was repaired with a chain
+# of small buffers (run r80).
 proc keep_port_buffers_at_pins {} {
   set block [ord::get_db_block]
   set count 0
   foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT"} continue
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-    set loads [$net getITerms]
-    if {[llength $loads] != 1} continue
-    set buffer [[lindex $loads 0] getInst]
+    set cells [$net getITerms]
+    if {[llength $cells] != 1} continue
+    set buffer [[lindex $cells 0] getInst]
     if {![string match sky130_fd_sc_hd__*buf* [[$buffer getMaster] getName]]} continue
     lassign [$bterm getFirstPinLocation] found x y
     set die [$block getCoreArea]
@@ -109,5 +109,5 @@ proc keep_port_buffers_at_pins {} {
     set_dont_touch [get_cells [$buffer getName]]
     incr count
   }
-  puts "input port buffers moved to their pins: $count"
+  puts "port buffers moved to their pins: $count"
 }

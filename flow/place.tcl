@@ -13,8 +13,8 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Place globally
 # Leave the netlist alone while placing: buffers that the placer adds join
-# no region and drift into the empty north, so that their nets cross the
-# middle row. Repair comes after, with each buffer placed beside its net.
+# no region and drift into empty rows far from their nets. Repair comes
+# after, with each buffer placed beside its net.
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 write_db $::env(OUT_DIR)/3_1_global.odb
 
