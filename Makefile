@@ -54,7 +54,7 @@ comma := ,
 as_text = =$(subst $(space),$(comma),$(strip $(1)))
 LOGS := $(BUILD)/logs
 
-.PHONY: all kit synth floorplan place groute cuts check equiv picture early FORCE
+.PHONY: all kit synth floorplan place groute check equiv picture early FORCE
 all: check equiv picture
 
 # Stage stamps, rewritten only when an input's content changes
@@ -134,12 +134,6 @@ groute: $(BUILD)/congestion.png
 $(BUILD)/congestion.png: $(BUILD)/4_groute.odb scripts/congestion_map.py
 	$(PYTHON) scripts/congestion_map.py --report $(BUILD)/4_congestion.rpt --plan $(BUILD)/plan.json \
 	  --png $@ --summary $(BUILD)/congestion.json
-
-# Routed signals at each cut, by the units and macro pins at their ends
-cuts: $(BUILD)/cut_nets.json
-$(BUILD)/cut_nets.json: $(BUILD)/4_groute.odb scripts/cut_nets.py
-	$(PYTHON) scripts/cut_nets.py --def $(BUILD)/3_place.def --guide $(BUILD)/4_groute.guide --plan $(BUILD)/plan.json \
-	  --out $@ | tee $(BUILD)/cut_nets.txt; test $${PIPESTATUS[0]} -eq 0
 
 # Layout picture
 picture: $(BUILD)/henc_place.png

@@ -562,12 +562,11 @@ following:
 * the scan chains, which it traces from each ``scan_in`` to its
   ``scan_out``
 
-``make cuts`` and ``make account`` have not been brought to the two rows.
-``scripts/cut_nets.py`` still expects the three rows of the earlier plan and
-stops with an error on the two-row plan, and ``make account`` sums the wire
-over the crowded places of the three-row plan in
-``flow/crowded_places.json``, so its figures do not name places of this
-floorplan.
+``make account`` sums the global routes' wire against the tracks offered
+in the centre strip, at the mouth of every gap (60 um each way from the
+row's edge) and over the whole die, by unit and by kind of net. The
+channel cut counts of the three-row plan (``make cuts``) were dropped with
+it.
 
 Results
 -------

@@ -33,10 +33,10 @@ $(BUILD)/6_route.odb: $(BUILD)/stamps/route.sha
 # Wiring demand against tracks at the crowded places, on the global routes
 .PHONY: account
 account: $(BUILD)/6_account.txt
-$(BUILD)/6_account.txt: $(BUILD)/6_route.odb flow/guides.tcl scripts/demand_account.py flow/crowded_places.json
+$(BUILD)/6_account.txt: $(BUILD)/6_route.odb flow/guides.tcl scripts/demand_account.py
 	IN_ODB=$(BUILD)/6_1_groute.odb OUT=$(BUILD)/6_1_guides.tsv $(PNR_RUN) flow/guides.tcl > $(LOGS)/6_account.log 2>&1
 	$(PYTHON) scripts/demand_account.py $(BUILD)/6_1_guides.tsv --plan $(BUILD)/plan.json \
-	  --places flow/crowded_places.json --out $(BUILD)/6_account.json | tee $@; test $${PIPESTATUS[0]} -eq 0
+	  --out $(BUILD)/6_account.json | tee $@; test $${PIPESTATUS[0]} -eq 0
 
 # ECO on the routed database: markers, timing on extracted wires, antennas
 RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre

@@ -8,7 +8,8 @@ global routing gives each crowded place against the tracks that the place
 offers, split by unit and by kind of net. The figures come from the global
 routes of the routing stage (``6_1_groute.odb``, after the clock tree and its
 repair), written by ``flow/guides.tcl`` and added up by
-``scripts/demand_account.py`` (``make account``).
+``scripts/demand_account.py`` (``make account``, with the places of
+``runs/r76_crowded_places.json``).
 
 The wire of a net in a place is the length of its guides inside the place on
 each layer, less one gcell (6.9 um) at the ends of each guide, so that it

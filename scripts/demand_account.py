@@ -12,6 +12,7 @@ PITCH = {"met1": 0.34, "met2": 0.46, "met3": 0.68, "met4": 0.92}
 HORIZONTAL = {"met1": True, "met2": False, "met3": True, "met4": False}
 GCELL_UM = 6.9
 DBU = 1000.0
+MOUTH_UM = 60.0
 SRAM_UM = {"R0": (479.78, 397.5), "MX": (479.78, 397.5), "MY": (479.78, 397.5),
            "R180": (479.78, 397.5), "R90": (397.5, 479.78), "R270": (397.5, 479.78),
            "MXR90": (397.5, 479.78), "MYR90": (397.5, 479.78)}
@@ -65,6 +66,23 @@ def macro_boxes(plan):
         width, height = SRAM_UM[macro["orient"]]
         boxes.append((macro["x"], macro["y"], macro["x"] + width, macro["y"] + height))
     return boxes
+
+
+def places_of_plan(plan):
+    """The centre strip between the rows, the mouth of every gap, the die"""
+    north = min(m["y"] for m in plan["macros"] if m["row"] == "north")
+    south = max(m["y"] + SRAM_UM[m["orient"]][1] for m in plan["macros"] if m["row"] == "south")
+    width = plan["die"][2]
+    places = {"centre strip": [0.0, south, width, north]}
+    for entry in plan["rowless"]:
+        reason = entry["reason"]
+        if ", gap " not in reason or "margin" in reason:
+            continue
+        x0, _, x1, _ = entry["box"]
+        edge = north if reason.startswith("north") else south
+        places[f"mouth of {reason}"] = [x0, edge - MOUTH_UM, x1, edge + MOUTH_UM]
+    places["die"] = list(plan["die"])
+    return places
 
 
 def account(name, box, nets, supply, macros, adjust):
@@ -125,7 +143,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("guides", help="global routes written by flow/guides.tcl")
     parser.add_argument("--plan", required=True, help="plan.json of the floorplan")
-    parser.add_argument("--places", required=True, help="JSON of named boxes in um")
+    parser.add_argument("--places", default="plan",
+                        help="JSON of named boxes in um, or 'plan' for the strip, the gap mouths and the die")
     parser.add_argument("--adjust", default="met1=0.5,met2=0.2,met3=0.2,met4=0.2",
                         help="share of each layer's tracks that global routing holds back")
     parser.add_argument("--out", help="JSON summary")
@@ -136,8 +155,9 @@ def main():
         layer, value = item.split("=")
         adjust[layer] = float(value)
     nets, supply = read_guides(args.guides)
-    macros = macro_boxes(json.load(open(args.plan)))
-    places = json.load(open(args.places))
+    plan = json.load(open(args.plan))
+    macros = macro_boxes(plan)
+    places = places_of_plan(plan) if args.places == "plan" else json.load(open(args.places))
     print(f"demand account: {len(nets)} routed nets, {len(supply)} supply wires, {len(places)} places")
 
     results = []
