@@ -57,11 +57,14 @@ detailed_placement
 
 # Feed each SRAM clock buffer from the net that puts its SRAM with the
 # registers. An SRAM clocked earlier launches its read data earlier, so hold
-# is repaired again behind it.
-tune_sram_clocks clk {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} 0.03 0.25
+# is repaired again behind it, and the feeds are chosen once more on the
+# registers' final arrivals, which the hold repair moves by a few ps.
+set sram_clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+tune_sram_clocks clk $sram_clock_buffers 0.05 0.25
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.1
 detailed_placement
+tune_sram_clocks clk $sram_clock_buffers 0.02 0.25
 check_placement -verbose
 
 # Check the scan enable tree

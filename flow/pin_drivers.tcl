@@ -111,3 +111,27 @@ proc keep_port_buffers_at_pins {} {
   }
   puts "port buffers moved to their pins: $count"
 }
+
+# Give a strong cell to each SRAM input driver that legalizing left far from
+# its pin
+# Pins deep in a gap without rows have their drivers at the gap's mouth, up to
+# 480 um away, where a buf_4 gives over 0.3 ns at the slow corner.
+proc size_far_drivers {reach far_cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $far_cell]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match *_driver [$inst getName]]} continue
+    set output [$inst findITerm X]
+    lassign [$output getAvgXY] found x y
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      if {(abs($pin_x - $x) + abs($pin_y - $y)) / 1000.0 > $reach} {
+        $inst swapMaster $master
+        incr count
+      }
+    }
+  }
+  puts "SRAM input drivers far from their pins, now $far_cell: $count"
+}
