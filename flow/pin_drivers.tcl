@@ -128,7 +128,9 @@ proc size_far_drivers {reach far_cell} {
       if {![$iterm isInputSignal]} continue
       lassign [$iterm getAvgXY] found pin_x pin_y
       if {(abs($pin_x - $x) + abs($pin_y - $y)) / 1000.0 > $reach} {
+        $inst setDoNotTouch 0
         $inst swapMaster $master
+        $inst setDoNotTouch 1
         incr count
       }
     }
