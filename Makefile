@@ -135,6 +135,8 @@ $(BUILD)/congestion.png: $(BUILD)/4_groute.odb scripts/congestion_map.py
 	$(PYTHON) scripts/congestion_map.py --report $(BUILD)/4_congestion.rpt --plan $(BUILD)/plan.json \
 	  --png $@ --summary $(BUILD)/congestion.json
 
+SCAN_NETLIST ?= $(BUILD)/3_place.v
+
 # Layout picture
 picture: $(BUILD)/henc_place.png
 $(BUILD)/henc_place.png: $(BUILD)/3_place.def flow/picture.tcl
@@ -222,4 +224,4 @@ reset-sim:
 	bash scripts/run_reset_sim.sh
 
 scan-sim:
-	bash scripts/run_scan_sim.sh
+	SCAN_NETLIST=$(SCAN_NETLIST) bash scripts/run_scan_sim.sh

@@ -4,9 +4,13 @@ Further-HENC design review
 The plan was reviewed twice on the requirements and the plan alone, by
 working concrete cases through it. The open centre of the middle row (R3-6),
 which changes the plan's macro slots, was reviewed the same way on the
-requirements, the plan and the change (rows R4-1 to R4-6). Each row gives the failing case found, its
-severity, the fix now in the design and the test or run that covers it. The
-state of each covering test is kept in the README's table of open items.
+requirements, the plan and the change (rows R4-1 to R4-6). A review of the
+routed sign-off r71 gave rows R5-1 to R5-5, and the two rows of turned macros
+(r80), which replace the plan's three rows, were reviewed on the
+requirements, the plan and the change (rows R6-1 to R6-9). Each row gives the
+failing case found, its severity, the fix now in the design and the test or
+run that covers it. The state of each covering test is kept in the README's
+table of open items.
 
 .. list-table::
    :header-rows: 1
@@ -288,3 +292,118 @@ state of each covering test is kept in the README's table of open items.
      - low
      - The floorplan page quotes the placed figures.
      - floorplan check of each layout
+   * - R5-1
+     - The route of r71 does not close (14,443 router markers, 20,893
+       routing faults at sign-off), because the wiring demand exceeds the
+       tracks at the builder's box (81% of the tracks on average, met3 95%)
+       and the mouths of gap 2-3 (108% and 123%, met4 164% and 191%).
+     - high
+     - Three attempts at the cause, from the account of r76. Clock gates in
+       clusters halved the clock wire (r77, 12,898 markers). A builder with
+       less wiring cut the global route's overflow by a third but left the
+       box as full (r79, not merged). The macros turned in two rows give one
+       centre strip along the data flow (r80), and the router ends with no
+       markers.
+     - r76, r77, r79, r80, sign-off r81
+   * - R5-2
+     - The clock tree is not balanced through the clock gates: gated
+       registers arrive up to 1.1 ns after the rest (skew 1.14 ns at ss),
+       the port registers spread over 1.14 ns, and 2,145 clock pins exceed
+       150 ps of slew at tt (r71).
+     - high
+     - Each gate's registers are cut into clusters of at most 8 within
+       60 um, each with its own copy of the gate placed among them, and the
+       trees are built down to the gates only (r77). Each SRAM clock pin has
+       its own buffer, fed from the tree level that puts it with the
+       registers.
+     - clock tree report of each layout; sign-off clocks (r77, r78, r81)
+   * - R5-3
+     - The SRAM inputs are held to the design's 0.75 ns while the macro's
+       tables stop at 0.04 ns; r71 read 5.04 ns at ``table_cache``
+       ``addr1[1]``.
+     - high
+     - A buffer stands beside every SRAM input in use, those left far from
+       their pins are ``buf_16``, and the layout's Liberty copy holds the
+       inputs to 0.3 ns, which such a driver gives at ss (r78). Figures on
+       these pins are estimates.
+     - ``make sram-inputs`` on the sign-off's extracted wires (r78, r81)
+   * - R5-4
+     - The half-cycle packer path (``buf_bank2`` to ``code_table1``) misses
+       setup at ss by 1.061 ns on a detoured route (r71).
+     - high
+     - Decided on the closed route of r81 (see R6-1).
+     - sign-off slack at ss (r81)
+   * - R5-5
+     - Mutants 11 (``fetch2_valid`` never reset), 12 (a constant bit of the
+       scorer's ``BASE`` compare) and 24 (the clock inverted at a merge
+       slot's gate) survive every run.
+     - medium
+     - None can be caught at the ports. 11 differs only between the fall of
+       ``rst_n`` and the next edge, while the tree is idle. 12 lets
+       ``choice_method`` load during ``BASE``, but every reader waits for
+       ``choice_ready`` after a pick that recomputes it. 24 loads the slot
+       half a cycle early from a register that is steady all cycle, and a
+       proof on a copy of the merge showed that no slot is written while
+       its word is still the head. The reasoning stands in the README.
+     - mutant runs of r81; by-hand runs of each mutant on all 12 bench runs
+   * - R6-1
+     - Turned, the code tables' port 1 address spans from the north to the
+       south edge strip, so the half-cycle read path from the banks at the
+       west end to the code tables at the east end runs about 3 mm; on
+       placement estimates it had -0.09 ns.
+     - high
+     - None in the floorplan yet; the routed figure decides (R5-4).
+     - sign-off slack at ss (r81)
+   * - R6-2
+     - 317 of 408 read-data pins in use lie over 150 um from any row, so
+       277 exceed their 27.6 fF load limit (worst ``code_table1``
+       ``dout1[1]`` 100.4 fF on placement estimates).
+     - high
+     - None yet. Rows along the read edges for a fixed buffer within 100 um
+       of every read bit are the proposed fix.
+     - sign-off electrical capacitance (r81)
+   * - R6-3
+     - Drivers of SRAM inputs deep in the gaps are legalized at the gap
+       mouths, up to 545 um from their pins, and 14 inputs exceed 0.3 ns.
+     - high
+     - Every driver left over 100 um from its pin is a ``buf_16``.
+     - ``make sram-inputs`` (r81)
+   * - R6-4
+     - Drivers split the shared write-bus nets, so gap 1-2 carries 130
+       wires where 99 were counted, and the met4 straps in the gaps were not
+       deducted.
+     - high
+     - The router closes the route with the gaps as they are (r80); the
+       widths stay.
+     - router markers and sign-off routing (r80, r81)
+   * - R6-5
+     - The pins on the die-edge strips (12 north, 17 south) are in no gap's
+       count.
+     - medium
+     - As R6-4.
+     - router markers and sign-off routing (r80, r81)
+   * - R6-6
+     - The far clock pins of the dual-port macros lie 412 to 451 um from any
+       row, and their buffers drive up to 0.16 pF.
+     - medium
+     - Each buffer's size and feed are chosen by arrival and by its slew at
+       the pin.
+     - sign-off clock-pin slew (r81)
+   * - R6-7
+     - The overflow of 532 and the clean route of the arrangement alone did
+       not include the drivers and clock buffers.
+     - medium
+     - r80 gives the merged flow's route separately, and r81 its sign-off.
+     - r80, r81
+   * - R6-8
+     - The integration notes gave the old met5 strap pitch.
+     - low
+     - The notes give the strap pairs of the turned rings.
+     - integration notes
+   * - R6-9
+     - The buffer banks' idle ``clk1`` pins take clock buffers fed from
+       leaf nets up to 731 um away, through the tightest gaps.
+     - low
+     - Kept, so that the idle pins do not load the pins in use; their wires
+       are in the routed count.
+     - router markers (r80, r81)

@@ -13,7 +13,7 @@ Pins
 ----
 
 Every pin lies on the die edge. The spans are those of the floorplan of
-r71.
+the two rows of turned macros (record r80).
 
 .. list-table::
    :header-rows: 1
@@ -25,36 +25,43 @@ r71.
      - span
    * - literal input
      - ``clk``, ``rst_n``, ``lit_*``
-     - west
+     - west, facing the centre strip
      - met3
-     - y 904.7 to 969.5 um
+     - y 625.4 to 745.4 um
    * - compressed output
      - ``out_*``
-     - east
+     - east, facing the centre strip
      - met3
-     - y 428.6 to 507.2 um
+     - y 625.4 to 745.4 um
    * - AHB-Lite
      - ``hclk``, ``hresetn``, ``ahb_*``
-     - south
+     - south, under gap 2-3 of the south row
      - met2
-     - x 495.4 to 569.5 um
+     - x 852.4 to 907.1 um
    * - test
      - ``scan_*``, ``test_mode``
-     - south
+     - south, under gap 3-4 of the south row
      - met2
-     - x 1,628.0 to 1,702.0 um
+     - x 1,304.6 to 1,345.0 um
 
 Pins are at least one track apart. Reach each pin from outside the block on
-its own layer.
+its own layer. Every input pin and every output pin has its buffer beside
+it.
 
 Supply
 ------
 
 The block's supply pins are its met5 straps, ``VDD`` and ``VSS``, 1.6 um
-wide at a 56 um pitch (offset 13.6 um) across the whole die, over the macros
-too. Your met5 grid must overlap and join them. Inside the block the straps
-feed met4 straps over the logic, the met1 rails of the rows, and a met3 and
-met4 ring round each SRAM. The block has a single supply domain.
+wide, across the whole die and over the macros. They come in two pairs a
+pitch of 55.165 um, each pair 3.4 um from centre to centre: ``VSS`` at
+6.46 um and ``VDD`` at 9.86 um, then ``VDD`` at 37.06 um and ``VSS`` at
+40.46 um, counted from the die's south edge to the strap's centre, and again
+every 55.165 um. Each pair lies on the met4 sides of the turned SRAM rings of
+both rows, which run along the rows. Your met5 grid runs the same way over
+the block, so it must copy this pattern exactly and join the straps along
+their length. Inside the block the straps feed met4 straps over the logic,
+the met1 rails of the rows and the SRAM rings. The block has a single supply
+domain.
 
 .. list-table::
    :header-rows: 1

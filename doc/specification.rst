@@ -244,7 +244,7 @@ figures are from synthesis at the slow corner (runs r01 and r50).
 
 Each presence map is a module of its own (``henc_presence``), 16 rows of 16
 bits with registered row and pair selects, so that its decoders stay in one
-place in the layout instead of along channel A.
+place in the layout instead of spreading along the histogram's pins.
 
 RTL freeze
 ----------

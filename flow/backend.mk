@@ -82,8 +82,18 @@ doc/images/henc_route.png: $(BUILD)/7_final.def flow/route_picture.tcl
 
 # Whole sign-off on the final layout
 SIGNOFF_JOBS ?= 4
+# The project's own checks follow on the same layout: the floorplan and scan
+# check, the scan shift through every chain of the final netlist, the
+# four-state reset simulation and the slew at the SRAM inputs. All of them
+# run whatever the sign-off says, and any failure fails the target.
 signoff: $(BUILD)/7_final.gds
-	signoff run signoff/henc.toml -j $(SIGNOFF_JOBS)
+	status=0; \
+	signoff run signoff/henc.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) check || status=1; \
+	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/7_final.v || status=1; \
+	$(MAKE) reset-sim || status=1; \
+	$(MAKE) sram-inputs || status=1; \
+	exit $$status
 
 # Slew at the SRAM inputs on the sign-off's extracted wires
 SIGNOFF_DIR := build/signoff/henc
