@@ -87,7 +87,8 @@ proc drive_sram_inputs {cell buffer_cell clearance} {
 # A buffer that placement took away from its pin leaves a long wire on the
 # port net, which no repair sees: an input's antenna ratio reached 2,273 at
 # the buffer's gate (run r71), and an output's wire was repaired with a chain
-# of small buffers (run r80).
+# of small buffers (run r80). A buffer at a pin inside a unit's region joins
+# that region, or the legalizer pushes it out again (r81).
 proc keep_port_buffers_at_pins {} {
   set block [ord::get_db_block]
   set count 0
@@ -106,6 +107,10 @@ proc keep_port_buffers_at_pins {} {
     set y [expr {max([$die yMin], min($y, [$die yMax] - $height))}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    set group [group_at $x $y]
+    if {$group ne "NULL"} {
+      $group addInst $buffer
+    }
     set_dont_touch [get_cells [$buffer getName]]
     incr count
   }
