@@ -142,3 +142,27 @@ proc size_far_drivers {reach far_cell} {
   }
   puts "SRAM input drivers far from their pins, now $far_cell: $count"
 }
+
+# Give a strong cell to each port buffer that legalizing left far from its pin
+# The bus pins sit on the die edge under a gap whose rows stop 40 um from its
+# mouth, so their buffers stand at the mouth, up to 440 um from the pins.
+proc size_far_port_buffers {reach far_cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $far_cell]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getITerms]] != 1} continue
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {![string match sky130_fd_sc_hd__*buf* [[$buffer getMaster] getName]]} continue
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    lassign [$buffer getLocation] x y
+    if {(abs($pin_x - $x) + abs($pin_y - $y)) / 1000.0 > $reach} {
+      $buffer setDoNotTouch 0
+      $buffer swapMaster $master
+      $buffer setDoNotTouch 1
+      incr count
+    }
+  }
+  puts "port buffers far from their pins, now $far_cell: $count"
+}

@@ -37,8 +37,10 @@ set_dont_touch [get_cells *_driver]
 repair_design
 detailed_placement
 
-# Strengthen the SRAM input drivers that stand far from their pins
+# Strengthen the SRAM input drivers and port buffers that stand far from
+# their pins
 size_far_drivers 100.0 sky130_fd_sc_hd__buf_16
+size_far_port_buffers 100.0 sky130_fd_sc_hd__buf_16
 detailed_placement
 write_db $::env(OUT_DIR)/3_2_repaired.odb
 
