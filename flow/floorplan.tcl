@@ -31,11 +31,23 @@ foreach place $macro_places {
 }
 source flow/check_macros.tcl
 
-# Cut the rows around the macros and drop those of the strips and gaps
-# The halo keeps cells off the macro edges, where the pins need the tracks.
+# Cut the rows around the macros, drop those of the edge strips, and keep
+# those deep in the gaps and margins for the cells beside the SRAM pins alone
+# The read data pins allow 27.6 fF, so each needs a buffer within about
+# 100 um, and the inputs want their drivers beside them. Other cells deep in
+# a gap tie the pins on the two sides of a macro together, and the router
+# then crosses the macro, so the region is exclusive.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+set pin_region [odb::dbRegion_create $block pin_cells]
+$pin_region setRegionType EXCLUSIVE
+set pin_boxes {}
 foreach box $rowless_areas {
   lassign [lmap value $box { expr {round($value * $dbu)} }] x1 y1 x2 y2
+  if {$y2 - $y1 > 10 * $dbu} {
+    odb::dbBox_create $pin_region $x1 $y1 $x2 $y2
+    lappend pin_boxes [list $x1 $y1 $x2 $y2]
+    continue
+  }
   foreach row [$block getRows] {
     set row_box [$row getBBox]
     if {[$row_box xMin] >= $x1 && [$row_box xMax] <= $x2 && [$row_box yMin] >= $y1 && [$row_box yMax] <= $y2} {
@@ -43,10 +55,24 @@ foreach box $rowless_areas {
     }
   }
 }
+set pin_group [odb::dbGroup_create $pin_region pin_cells]
 
 # Add the taps
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Let the taps in the pin cells' areas belong there
+foreach inst [$block getInsts] {
+  if {![string match sky130_fd_sc_hd__tap* [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  foreach box $pin_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+      $pin_group addInst $inst
+      break
+    }
+  }
+}
 
 # Give the units their regions
 # A cell joins the region of the longest prefix of its name.

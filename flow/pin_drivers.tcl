@@ -166,3 +166,55 @@ proc size_far_port_buffers {reach far_cell} {
   }
   puts "port buffers far from their pins, now $far_cell: $count"
 }
+
+# Give every SRAM read data pin in use a buffer of its own just outside it
+# The read data pins allow 27.6 fF, which about 150 um of wire takes, so the
+# wire to the logic hangs on a buffer beside the pin.
+proc drive_sram_outputs {cell buffer_cell clearance} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set gap [expr {int($clearance * 1000)}]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $cell} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      if {[llength [$net getITerms]] < 2 && [llength [$net getBTerms]] == 0} continue
+      set pin [[$iterm getMTerm] getName]
+      lassign [$iterm getAvgXY] found x y
+
+      # Step out of the nearest edge of the macro
+      set to_west [expr {$x - [$box xMin]}]
+      set to_east [expr {[$box xMax] - $x}]
+      set to_south [expr {$y - [$box yMin]}]
+      set to_north [expr {[$box yMax] - $y}]
+      set nearest [tcl::mathfunc::min $to_west $to_east $to_south $to_north]
+      if {$nearest == $to_south} {
+        set y [expr {[$box yMin] - $gap - [$master getHeight]}]
+      } elseif {$nearest == $to_north} {
+        set y [expr {[$box yMax] + $gap}]
+      } elseif {$nearest == $to_west} {
+        set x [expr {[$box xMin] - $gap - [$master getWidth]}]
+      } else {
+        set x [expr {[$box xMax] + $gap}]
+      }
+      set name [string map {"\[" "" "\]" ""} "[$inst getName]_${pin}_reader"]
+      set buffer [odb::dbInst_create $block $master $name]
+      set pin_net [odb::dbNet_create $block "${name}_net"]
+      $iterm disconnect
+      $iterm connect $pin_net
+      [$buffer findITerm A] connect $pin_net
+      [$buffer findITerm X] connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set group [group_at $x $y]
+      if {$group ne "NULL"} {
+        $group addInst $buffer
+      }
+      incr count
+    }
+  }
+  puts "SRAM read data buffers: $count"
+}

@@ -33,6 +33,10 @@ keep_port_buffers_at_pins
 drive_sram_inputs sky130_sram_1kbyte_1rw1r_32x256_8 sky130_fd_sc_hd__buf_4 3.0
 set_dont_touch [get_cells *_driver]
 
+# Hang each SRAM read data pin on a buffer beside it
+drive_sram_outputs sky130_sram_1kbyte_1rw1r_32x256_8 sky130_fd_sc_hd__buf_4 3.0
+set_dont_touch [get_cells *_reader]
+
 # Repair slew, load and fanout
 repair_design
 detailed_placement

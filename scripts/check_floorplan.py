@@ -97,7 +97,16 @@ def read_def(path):
         name = entry.split()[1]
         supply_vias[name] = [(int(x) / units, int(y) / units, vias[via])
                              for x, y, via in re.findall(r"\( (-?\d+) (-?\d+) \) (\S+)", entry) if via in vias]
-    return die, components, pins, nets, supply_vias
+    # Groups of cells held to a region
+    groups = {}
+    match = re.search(r"^GROUPS \d+ ;(.*?)^END GROUPS", text, re.S | re.M)
+    if match:
+        for entry in match.group(1).split(";"):
+            words = entry.split()
+            if words and words[0] == "-":
+                members = words[2:words.index("+")] if "+" in words else words[2:]
+                groups[words[1]] = set(members)
+    return die, components, pins, nets, supply_vias, groups
 
 
 def read_sizes(lefs):
@@ -158,7 +167,7 @@ def main():
     settings = tomllib.loads(Path(args.settings).read_text())
     limits = tomllib.loads(Path(args.limits).read_text())
     print(f"check: reading {args.def_file}")
-    die, components, pins, nets, supply_vias = read_def(args.def_file)
+    die, components, pins, nets, supply_vias, groups = read_def(args.def_file)
     sizes = read_sizes(args.lef)
     macro_pins = read_macro_pins(args.lef)
     checks = Checks()
@@ -253,11 +262,14 @@ def main():
                 in_halo.append(name)
                 break
     checks.item(not in_halo, "macro halos", f"{len(in_halo)} cells within {halo} um of a macro {in_halo[:3]}")
+    # The gaps beyond their mouths, the margins and the edge strips hold the
+    # cells beside the SRAM pins alone, the members of the pin cells' region.
+    pin_cells = groups.get("pin_cells", set())
     for entry in plan["rowless"]:
         x1, y1, x2, y2 = entry["box"]
-        found = [n for n, c in components.items() if n not in macros and c["x"] is not None
+        found = [n for n, c in components.items() if n not in macros and n not in pin_cells and c["x"] is not None
                  and x1 - 0.01 < c["x"] < x2 - 0.01 and y1 - 0.01 < c["y"] < y2 - 0.01]
-        checks.item(not found, f"no cells in the {entry['reason']}", f"{len(found)} cells {found[:3]}")
+        checks.item(not found, f"no cells other than pin cells in the {entry['reason']}", f"{len(found)} cells {found[:3]}")
 
     # Pin sides
     edge_of = {"west": lambda p: abs(p["x"] - die[0]) < 1.0, "east": lambda p: abs(p["x"] - die[2]) < 1.0,

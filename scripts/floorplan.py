@@ -301,10 +301,11 @@ def main():
             areas[f"{row} row, gap {gap}"] = [round(left, 3), row_bottom[row], round(right, 3),
                                               round(row_bottom[row] + macro_height, 3)]
 
-    # Drop the rows of the edge strips and of the gaps beyond their mouths
-    # The strips are too low for taps. Cells deep in a gap tie the pins on
-    # the two sides of a macro together, and the router then crosses the
-    # macro, so the gaps are left to the pins' wires.
+    # Keep the edge strips and the gaps beyond their mouths from the logic
+    # The strips are too low for taps, and lose their rows. Cells deep in a
+    # gap tie the pins on the two sides of a macro together, and the router
+    # then crosses the macro, so the rows there serve the cells beside the
+    # SRAM pins alone.
     rowless = []
     for row in rows:
         low, high = areas[f"{row} edge strip"][1], areas[f"{row} edge strip"][3]
