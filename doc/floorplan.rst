@@ -314,24 +314,32 @@ address of ``build_scratch``.
 Keep-outs and regions
 ---------------------
 
-Rows are laid only where cells help the route:
+Rows are laid where cells help the route, and deep in the gaps only for the
+cells that serve the SRAM pins:
 
 * A halo of 2 um round each macro has no rows, which keeps the pin edges
   free for pin access.
 * The edge strips have no rows. They are too low for taps.
-* Each gap has rows only within 40 um of its mouth at the centre strip. The
-  limit is snapped to the row grid, so the north row's gaps have rows from
-  886.87 to 927.52 um and the south row's from 443.36 to 484.01 um.
-* The margins have no rows at all.
+* Each gap is open to all cells within 40 um of its mouth at the centre
+  strip. The limit is snapped to the row grid, so the north row's gaps are
+  open from 886.87 to 927.52 um and the south row's from 443.36 to
+  484.01 um.
+* Beyond that, and in the margins, the rows form the exclusive region
+  ``pin_cells``. Its members are the buffer beside each SRAM read data pin,
+  the driver beside each SRAM input, the clock buffer of each SRAM clock
+  pin, the port buffers whose pins lie there, and the taps.
 
 Soft blockages over the gaps still let repair fill them with buffers and
 logic. Cells deep in a gap then tied the pins on the two sides of a macro
-together, and the router crossed the macros. Without
-rows the gaps carry only the pins' wires. With rows at its mouth, the east
-margin took output and queue buffers and the router led their wires round
-the south row. Taking the margins' rows away as well cut the global route's
-overflow from 1,314 to 532 tracks and raised its worst setup slack from
--0.13 to +0.21 ns (record r80, estimate on SRAM paths).
+together, and the router crossed the macros. With the gaps closed to the
+logic they carry the pins' wires, and with free rows at its mouth the east
+margin took output and queue buffers whose wires the router led round the
+south row. Closing the margins as well cut the global route's overflow from
+1,314 to 532 tracks and raised its worst setup slack from -0.13 to +0.21 ns
+(record r80, estimate on SRAM paths). Without any rows there, though, the
+read data pins deep in a gap drove up to 500 um of wire to the first cell,
+far over their 27.6 fF, and the SRAM inputs were driven from the mouths. The
+region gives those pins their cells and keeps the logic out (record r82).
 
 The packer has the only region. It is an inclusive region filled from the
 east end of the centre strip, sized for the packer's 82,124 um2 of cells at a
@@ -471,12 +479,15 @@ tables are read as little past their end as a nearby driver allows
 
 The placement stage puts a ``buf_4`` beside every used SRAM input (482 of
 them, the clock pins and the tied pins aside) and keeps it from later
-repair. The driver stands 3 um out from the pin's edge. For a pin deep in a
-gap, beyond the rows, legalization moves it to the nearest row. A driver
-joins the region that holds its place, if any, so that the legalizer leaves
-it there. The input and output ports' buffers are moved to their pins and
-kept there. A port buffer left where placement put it leaves a long wire on
-the port net, which no repair sees.
+repair. The driver stands 3 um out from the pin's edge and joins the region
+that holds its place (``pin_cells`` in a gap or margin), so that the
+legalizer leaves it there. A driver that legalizing still leaves over 100 um
+from its pin, such as one for a pin on the rowless edge strips, becomes a
+``buf_16``. Each read data pin in use (408) hangs on a ``buf_4`` beside it
+in the same way, which keeps the pin's load within its 27.6 fF. The input
+and output ports' buffers are moved to their pins and kept there, and those
+left over 100 um away become ``buf_16``. A port buffer left where placement
+put it leaves a long wire on the port net, which no repair sees.
 
 ``make sram-inputs`` reads the slew at each used SRAM input on the
 sign-off's extracted wires at the slow and fast corners, writes them to
@@ -556,8 +567,8 @@ following:
 * the place, orientation and fixed status of each macro, inside the die
 * the side pins of each macro on met3 tracks
 * a met4 to met5 via along at least half of each met4 ring side
-* no cells in the halos, the edge strips, the margins or the gaps beyond
-  their mouths
+* no cells in the halos, and none but the members of ``pin_cells`` in the
+  edge strips, the margins or the gaps beyond their mouths
 * the pin edges and layers, and the routing and supply layers
 * the scan chains, which it traces from each ``scan_in`` to its
   ``scan_out``

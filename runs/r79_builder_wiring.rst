@@ -7,7 +7,7 @@ the builder itself, and the builder took 18,933 cells against the plan's
 the merge held three head words of every run in flip-flops, each slot behind
 a clock gate of its own. This run tried an RTL change after the freeze that
 cuts that wiring while keeping the block's behaviour at the ports, on a
-working copy of the frozen RTL (branch ``builder-wiring``).
+working copy of the frozen RTL.
 
 Registering fewer compare layers could not meet the clock: two layers a
 stage already missed by 2.54 ns before repair at ss, so a third would not
@@ -58,8 +58,9 @@ a third, but leaves the builder's own box as crowded as before (the region
 shrinks with the cells), and on the three-row floorplan the route would
 still not close. The macro arrangement of r80 closes the route with the
 frozen RTL, so this RTL change, which would reopen the freeze, coverage and
-the mutant draw, is not merged. It stays on its branch as the next step if
-the builder's area or power has to come down.
+the mutant draw, is not merged. The change is kept as
+``runs/r79_builder_wiring.patch`` (``git apply`` on the frozen RTL), the next
+step if the builder's area or power has to come down.
 
 A possible fault was noticed while reading the engine: a sampled count is
 kept in 11 bits, so a count of 2,048 would read as 0. It was checked and is
