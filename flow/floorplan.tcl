@@ -74,6 +74,43 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Tap every row of the pin cells' areas that the tapping step left without one
+# The rows of the margins are narrower than the tap distance, and got none.
+set tap_master [[ord::get_db] findMaster sky130_fd_sc_hd__tapvpwrvgnd_1]
+set tapped [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $tap_master} {
+    dict lappend tapped [lindex [$inst getLocation] 1] [lindex [$inst getLocation] 0]
+  }
+}
+set added 0
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  set inside 0
+  foreach box $pin_boxes {
+    lassign $box x1 y1 x2 y2
+    if {[$row_box xMin] >= $x1 && [$row_box xMax] <= $x2 && [$row_box yMin] >= $y1 && [$row_box yMax] <= $y2} {
+      set inside 1
+      break
+    }
+  }
+  if {!$inside} continue
+  set has_tap 0
+  if {[dict exists $tapped [$row_box yMin]]} {
+    foreach x [dict get $tapped [$row_box yMin]] {
+      if {$x >= [$row_box xMin] && $x < [$row_box xMax]} { set has_tap 1 }
+    }
+  }
+  if {$has_tap} continue
+  set tap [odb::dbInst_create $block $tap_master "PIN_CELL_TAP_$added"]
+  $tap setOrient [$row getOrient]
+  $tap setLocation [$row_box xMin] [$row_box yMin]
+  $tap setPlacementStatus FIXED
+  $pin_group addInst $tap
+  incr added
+}
+puts "floorplan: taps added in the pin cells' rows: $added"
+
 # Give the units their regions
 # A cell joins the region of the longest prefix of its name.
 set prefixes {}

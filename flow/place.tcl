@@ -32,10 +32,12 @@ keep_port_buffers_at_pins
 # Drive each SRAM input from a buffer beside it
 drive_sram_inputs sky130_sram_1kbyte_1rw1r_32x256_8 sky130_fd_sc_hd__buf_4 3.0
 set_dont_touch [get_cells *_driver]
+set_dont_touch [get_nets *_driver_net]
 
 # Hang each SRAM read data pin on a buffer beside it
 drive_sram_outputs sky130_sram_1kbyte_1rw1r_32x256_8 sky130_fd_sc_hd__buf_4 3.0
 set_dont_touch [get_cells *_reader]
+set_dont_touch [get_nets *_reader_net]
 
 # Repair slew, load and fanout
 repair_design
