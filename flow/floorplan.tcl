@@ -105,7 +105,7 @@ foreach row [$block getRows] {
   set tap [odb::dbInst_create $block $tap_master "PIN_CELL_TAP_$added"]
   $tap setOrient [$row getOrient]
   $tap setLocation [$row_box xMin] [$row_box yMin]
-  $tap setPlacementStatus FIXED
+  $tap setPlacementStatus FIRM
   $pin_group addInst $tap
   incr added
 }
