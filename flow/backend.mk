@@ -140,3 +140,18 @@ $(VIEW_DIR)/henc_%.lib: $(BUILD)/7_final.def $(VIEW_DIR)/henc_model.sdc flow/vie
 	VIEW_LIBS="$(PDK_CELLS)/lib/sky130_fd_sc_hd__$*.lib $(MACRO_LIBS)" VIEW_RC_RULES=$(RC_RULES_$*) \
 	$(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log; test $${PIPESTATUS[0]} -eq 0
 	$(LOG_CHECK) $(LOGS)/views_$*.log
+
+# Read each view back in a clean session of the timer: the abstract with the
+# kit's technology LEF and the block's Liberty view, then the netlist with
+# the cells' Liberty and the block's SPEF, at each corner
+.PHONY: views-check
+views-check: views
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner TECH_LEF=$(TECH_LEF) \
+	  openroad -exit -no_splash -threads 1 flow/read_views.tcl 2>&1 | tee $(VIEW_DIR)/readback_$$corner.txt; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	  VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner VIEW_LIBS="$(PDK_CELLS)/lib/sky130_fd_sc_hd__$$corner.lib $(MACRO_LIBS)" \
+	  sta -exit -no_splash flow/time_views.tcl 2>&1 | tee -a $(VIEW_DIR)/readback_$$corner.txt; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
+
