@@ -60,11 +60,11 @@ detailed_placement
 # is repaired again behind it, and the feeds are chosen once more on the
 # registers' final arrivals, which the hold repair moves by a few ps.
 set sram_clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-tune_sram_clocks clk $sram_clock_buffers 0.05 0.25
+tune_sram_clocks clk $sram_clock_buffers 0.05 0.25 0.55
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.1
 detailed_placement
-tune_sram_clocks clk $sram_clock_buffers 0.02 0.25
+tune_sram_clocks clk $sram_clock_buffers 0.02 0.25 0.55
 check_placement -verbose
 
 # Check the scan enable tree

@@ -61,8 +61,10 @@ proc clock_arrival {corner pin} {
 # leave them nearest the registers' range, narrowed by the guard in ns
 # against later repair, then nearest their mean. A slew at the pin over the
 # limit at the slow corner counts a tenth as much as time outside the range,
-# since the clock pins of the far port lie up to 860 um from any row.
-proc tune_sram_clocks {clock sizes guard max_slew} {
+# since the clock pins of the far port lie up to 860 um from any row. A slew
+# over its own limit at any load of the feed counts in full: a far buffer
+# hung on a net of the tree slowed the leaf buffers beside it (record r84).
+proc tune_sram_clocks {clock sizes guard max_slew max_feed_slew} {
   set block [ord::get_db_block]
   estimate_parasitics -placement
   set registers {}
@@ -108,6 +110,9 @@ proc tune_sram_clocks {clock sizes guard max_slew} {
         estimate_parasitics -placement
         set outside 0.0
         set off 0.0
+        foreach load [get_pins -of_objects [get_nets [$feed getName]] -filter "direction==input"] {
+          set outside [expr {$outside + max(0.0, [get_property $load slew_max_rise] - $max_feed_slew)}]
+        }
         foreach pin $sram_pins {
           set outside [expr {$outside + 0.1 * max(0.0, [get_property $pin slew_max_rise] - $max_slew)}]
           foreach corner {slow fast} {
