@@ -30,7 +30,7 @@ detailed_placement
 # reach the clock gates and the ungated registers, and each gate drives its
 # cluster alone, so that the time behind every gate is the same.
 build_clock_trees {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} 0.2 0.4 {clk hclk}
-buffer_sram_clocks $sram_pins sky130_fd_sc_hd__clkbuf_8 3.0
+buffer_sram_clocks $sram_pins sky130_fd_sc_hd__clkbuf_8 3.0 sky130_fd_sc_hd__clkbuf_16 200.0
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

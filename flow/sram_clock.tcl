@@ -43,6 +43,16 @@ proc ungated_leaf_nets {root} {
   return $leaves
 }
 
+# Find the instance that drives a net, or NULL
+proc net_driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
 # Read the rising arrival of a clock at a pin for one corner, midway between
 # early and late as the clock tree report reads it
 proc clock_arrival {corner pin} {
@@ -79,12 +89,25 @@ proc tune_sram_clocks {clock sizes guard max_slew max_feed_slew} {
     set mean($corner) [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   }
   foreach buffer [$block getInsts] {
-    if {![string match *_buffer [$buffer getName]]} continue
+    set name [$buffer getName]
+    if {![string match *_buffer $name] && ![string match *_relay $name]} continue
     set input [$buffer findITerm A]
+    set driver [net_driver_inst [$input getNet]]
+    if {$driver ne "NULL" && [string match *_relay [$driver getName]]} continue
+
+    # Find the SRAM clock pins behind it, through the pin's own buffer
     set sram_pins {}
+    set stages [list [[$buffer findITerm X] getNet]]
     foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
-      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
-        lappend sram_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {[$iterm isInputSignal] && [string match *_buffer [[$iterm getInst] getName]]} {
+        lappend stages [[[$iterm getInst] findITerm X] getNet]
+      }
+    }
+    foreach stage $stages {
+      foreach iterm [$stage getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+          lappend sram_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
       }
     }
 
@@ -132,7 +155,7 @@ proc tune_sram_clocks {clock sizes guard max_slew max_feed_slew} {
     $buffer swapMaster [[ord::get_db] findMaster $best_size]
     $input disconnect
     $input connect $best
-    puts [format "%s as %s fed from %s, %.3f ns outside the registers' range" [$buffer getName] $best_size [$best getName] $best_outside]
+    puts [format "%s as %s fed from %s, %.3f ns outside the registers' range" $name $best_size [$best getName] $best_outside]
   }
   estimate_parasitics -placement
 }
@@ -144,8 +167,9 @@ proc tune_sram_clocks {clock sizes guard max_slew max_feed_slew} {
 # the length of the wire to the tree. The clock pin of a port whose chip
 # select is tied off gets a buffer of its own as well, so that its wire round
 # the macro loads no pin in use. Where the pin lies deep in a gap without
-# rows, the buffer is legalized at the nearest row.
-proc buffer_sram_clocks {pins buffer_cell clearance} {
+# rows, the buffer is legalized at the nearest row. A pin farther than the
+# relay reach from the tree is fed through a relay buffer beside the tree.
+proc buffer_sram_clocks {pins buffer_cell clearance relay_cell relay_reach} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_cell]
   set gap [expr {int($clearance * 1000)}]
@@ -190,6 +214,25 @@ proc buffer_sram_clocks {pins buffer_cell clearance} {
     }
     set feed [[[$best getInst] findITerm A] getNet]
     set name [string map {"\[" "" "\]" ""} "[$inst getName]_${pin_name}_buffer"]
+
+    # Relay a far pin's clock from a buffer beside the tree
+    # Hung straight on a tree net, the long wire to a far pin slows the leaf
+    # buffers on that net.
+    if {$best_distance / 1000.0 > $relay_reach} {
+      set relay [odb::dbInst_create $block [[ord::get_db] findMaster $relay_cell] "${name}_relay"]
+      set relay_net [odb::dbNet_create $block "${name}_relay_net"]
+      $relay_net setSigType CLOCK
+      [$relay findITerm A] connect $feed
+      [$relay findITerm X] connect $relay_net
+      lassign [[$best getInst] getLocation] relay_x relay_y
+      $relay setLocation $relay_x $relay_y
+      $relay setPlacementStatus PLACED
+      set group [group_at $relay_x $relay_y]
+      if {$group ne "NULL"} {
+        $group addInst $relay
+      }
+      set feed $relay_net
+    }
     set buffer [odb::dbInst_create $block $master $name]
     set net [odb::dbNet_create $block "${name}_net"]
     $net setSigType CLOCK
