@@ -40,9 +40,10 @@ $(BUILD)/6_account.txt: $(BUILD)/6_route.odb flow/guides.tcl scripts/demand_acco
 
 # ECO on the routed database: markers, timing on extracted wires, antennas
 RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+RC_RULES_SLOW := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 ECO_MINUTES ?= 12
 ECO_MARKER_LIMIT ?= 2000
-export RC_RULES ECO_MINUTES ECO_MARKER_LIMIT
+export RC_RULES RC_RULES_SLOW ECO_MINUTES ECO_MARKER_LIMIT
 ECO_INPUTS := $(BUILD)/6_route.odb $(BACKEND_SCRIPTS) $(PNR_STEPS) flow/eco.tcl $(call as_text,$(ECO_MINUTES) $(ECO_MARKER_LIMIT))
 $(eval $(call stage_stamp,eco,$(ECO_INPUTS),$(BUILD)))
 eco: $(BUILD)/6_eco.odb

@@ -26,6 +26,12 @@ if {$mend} {
 # Repair timing, slew and load on extracted wires, routing each round again
 repair_on_extracted_wires 3 0.05 0.05 $::env(RC_RULES) $::env(ECO_MINUTES)
 
+# Repair once more on the slow corner's wires
+# The sign-off reads the slow corner on the maximum RC rules, which put four
+# pins 0.005 to 0.04 ns over the 0.75 ns slew limit that the nominal rules
+# had kept under 0.65 ns (record r85).
+repair_on_extracted_wires 1 0.05 0.05 $::env(RC_RULES_SLOW) $::env(ECO_MINUTES)
+
 # Repair antennas that the new wires broke
 if {[check_antennas] > 0} {
   repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
