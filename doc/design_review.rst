@@ -331,8 +331,9 @@ table of open items.
      - The half-cycle packer path (``buf_bank2`` to ``code_table1``) misses
        setup at ss by 1.061 ns on a detoured route (r71).
      - high
-     - Decided on the closed route of r81 (see R6-1).
-     - sign-off slack at ss (r81)
+     - Decided on the closed route: the path meets setup at ss in sign-off
+       r86 (estimate, typical-only SRAM model), so the RTL keeps it.
+     - sign-off slack at ss (r81, r86)
    * - R5-5
      - Mutants 11 (``fetch2_valid`` never reset), 12 (a constant bit of the
        scorer's ``BASE`` compare) and 24 (the clock inverted at a merge
@@ -352,29 +353,35 @@ table of open items.
        west end to the code tables at the east end runs about 3 mm; on
        placement estimates it had -0.09 ns.
      - high
-     - None in the floorplan yet; the routed figure decides (R5-4).
-     - sign-off slack at ss (r81)
+     - None needed. On the closed route of r81 it missed by 1.27 ns, when
+       the read data pins drove long wires; with a buffer beside every read
+       pin (r82) the path meets setup at ss (sign-off r86, estimate).
+     - sign-off slack at ss (r81, r82, r86)
    * - R6-2
      - 317 of 408 read-data pins in use lie over 150 um from any row, so
        277 exceed their 27.6 fF load limit (worst ``code_table1``
        ``dout1[1]`` 100.4 fF on placement estimates).
      - high
-     - None yet. Rows along the read edges for a fixed buffer within 100 um
-       of every read bit are the proposed fix.
-     - sign-off electrical capacitance (r81)
+     - The rows deep in the gaps and in the margins form an exclusive region
+       for the cells beside the SRAM pins, and every read data pin in use
+       hangs on a ``buf_4`` beside it (r82).
+     - sign-off electrical capacitance (r81, r82, r86)
    * - R6-3
      - Drivers of SRAM inputs deep in the gaps are legalized at the gap
        mouths, up to 545 um from their pins, and 14 inputs exceed 0.3 ns.
      - high
-     - Every driver left over 100 um from its pin is a ``buf_16``.
-     - ``make sram-inputs`` (r81)
+     - The drivers stand beside their pins in the pin cells' region (r82);
+       the 29 left over 100 um away, on the rowless edge strips, are
+       ``buf_16``. Two port 1 chip selects of the code tables stay over
+       0.3 ns (0.41 and 0.32 ns at ss), listed as pending.
+     - ``make sram-inputs`` (r81, r82, r86)
    * - R6-4
      - Drivers split the shared write-bus nets, so gap 1-2 carries 130
        wires where 99 were counted, and the met4 straps in the gaps were not
        deducted.
      - high
-     - The router closes the route with the gaps as they are (r80); the
-       widths stay.
+     - The router closes the route with the gaps as they are (r80, and with
+       the pin cells of r82); the widths stay.
      - router markers and sign-off routing (r80, r81)
    * - R6-5
      - The pins on the die-edge strips (12 north, 17 south) are in no gap's
@@ -386,9 +393,11 @@ table of open items.
      - The far clock pins of the dual-port macros lie 412 to 451 um from any
        row, and their buffers drive up to 0.16 pF.
      - medium
-     - Each buffer's size and feed are chosen by arrival and by its slew at
-       the pin.
-     - sign-off clock-pin slew (r81)
+     - Each clock pin has a buffer beside it, a pin over 200 um from the
+       tree is fed through a relay beside the tree, and each feed and size
+       is chosen by the arrivals at both corners and by the slews at the pin
+       and on the feed.
+     - sign-off clock-pin slew (r81, r86)
    * - R6-7
      - The overflow of 532 and the clean route of the arrangement alone did
        not include the drivers and clock buffers.

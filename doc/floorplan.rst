@@ -440,13 +440,16 @@ The clock tree stage (``flow/cts.tcl``) takes these steps:
    holding the slew at the registers to 0.2 ns at the slow corner
    (record r63) within a skew bound of 0.4 ns.
 4. It gives each SRAM clock pin a ``clkbuf_8`` of its own, placed 3 um out
-   from the pin's edge and moved to the nearest row by legalization, and feeds
-   it from the net above the nearest leaf buffer.
+   from the pin's edge in the pin cells' region, and feeds it from the net
+   above the nearest leaf buffer. A pin over 200 um from that leaf buffer is
+   fed through a ``clkbuf_16`` relay beside it, so that the long wire hangs
+   on the relay and not on a net of the tree (record r84).
 5. It reads the constraints again, because the port budgets follow the mean
    arrival at the registers, and repairs setup at the slow corner and hold at
    the fast one.
-6. It chooses the feed and size of each SRAM clock buffer by arrival
-   (``tune_sram_clocks`` in ``flow/sram_clock.tcl``) and repairs hold again.
+6. It chooses the feed and size of each SRAM clock buffer or relay by
+   arrival (``tune_sram_clocks`` in ``flow/sram_clock.tcl``), repairs hold
+   again, and chooses once more on the registers' final arrivals.
 
 The SRAM clock pins need the registers' edge, because the buffer and
 code-table reads are half-cycle paths (Further-HENC specification, Packer
@@ -455,10 +458,12 @@ of the flops, and they are therefore kept off the clock while the tree is
 built. In step 6 each buffer tries its feed and the three nets above it, each
 with ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16``, and reads the arrival at
 its SRAM pins at both corners. It keeps the feed and size that leave the pins
-nearest the registers' range of arrivals, narrowed by 0.03 ns at each end
-against later repair, and then nearest the registers' mean. A slew over
-0.25 ns at the pin at the slow corner counts as time outside the range, since
-the wire from a row to a pin deep in a gap can be long. An SRAM clocked
+nearest the registers' range of arrivals, narrowed by 0.05 ns and then
+0.02 ns at each end against later repair, and then nearest the registers'
+mean. A slew over 0.25 ns at the pin at the slow corner counts a tenth as
+much as time outside the range, and a slew over 0.55 ns at any load of the
+feed counts in full, since a far pin's wire slowed the leaf buffers on its
+feed (record r84). An SRAM clocked
 earlier launches its read data earlier, which is why hold is repaired once
 more after the choice.
 

@@ -6,8 +6,9 @@ Further-HENC is delivered as one hard block, ``henc``, of 2,197.88 x
 macros inside. This page tells you how to place, connect, supply and time it
 at the chip top. The ports, the coded stream and the registers are given in
 the Further-HENC interface document. Figures from the layout are those of
-the whole sign-off r71 (RTL of commit 1a564d9, flow of commit 0d23da0). The
-block is not signed off, and the open items are listed at the end.
+the whole sign-off r86 (RTL of commit 1a564d9, layout of commit e2f7ed1),
+which the sign-off command passes. One of the project's own checks is open,
+and it is listed at the end.
 
 Pins
 ----
@@ -70,18 +71,20 @@ domain.
      - value
      - run
    * - static IR drop inside the block, from the straps to the cells
-     - 0.18% per rail (estimate, typical-only SRAM model)
-     - sign-off r71
+     - 0.025% per rail with the straps as ideal supplies (estimate,
+       typical-only SRAM model)
+     - sign-off r86
    * - limit for that drop
      - 3% per rail, each SRAM counted at 4 mW
      - specification
    * - power on the workload
-     - 108.5 mW (estimate)
-     - sign-off r71
+     - 110.9 mW (estimate)
+     - sign-off r86
 
 Budget your grid so that its drop to the straps and the block's own share
-stay within the chip's allowance together. The block's share is 0.18% as
-measured in r71, and at most 3% under its limit.
+stay within the chip's allowance together. The block's share is 0.025% as
+measured in r86 from ideal straps, and at most 3% under its limit. Your
+grid's drop to the straps adds to it.
 
 Keep-outs and routing layers
 ----------------------------
@@ -95,10 +98,12 @@ edges, so no met1 rail reaches those edges.
 Clocks
 ------
 
-Each clock has one tree inside the block, and the SRAM clock pins hang on
-the leaves of the ``clk`` tree. The port budgets below are counted from the
-mean arrival of the clock at the block's registers, so add the insertion
-delay when you time the ports at the top.
+Each clock has one tree inside the block. The clock gates of each register
+group are copied so that every copy drives one cluster of at most 8
+registers, and each SRAM clock pin has a clock buffer of its own, fed from
+the level of the tree that puts the SRAM with the registers. The port
+budgets below are counted from the mean arrival of the clock at the block's
+registers, so add the insertion delay when you time the ports at the top.
 
 .. list-table::
    :header-rows: 1
@@ -111,16 +116,16 @@ delay when you time the ports at the top.
    * - ``clk``
      - 80 MHz, 375 ps setup uncertainty
      - 20 MHz
-     - 3.539 ns (3.229 to 4.369 ns) at ss_100C_1v60, 1.395 ns (1.281 to
-       1.723 ns) at ff_n40C_1v95; port registers 4.069 ns at ss_100C_1v60
-       and 2.217 ns at tt_025C_1v80 on the routed layout
-     - clock tree stage of r71 (placement estimates); sign-off r71
+     - 3.118 ns (2.884 to 3.394 ns) at ss_100C_1v60, 1.242 ns (1.135 to
+       1.345 ns) at ff_n40C_1v95; the SRAM clock pins 2.990 to 3.188 ns
+       and 1.183 to 1.273 ns
+     - clock tree report of the final layout of r85 (placement estimates)
    * - ``hclk``
      - 50 MHz, 600 ps setup uncertainty
      - 20 MHz
-     - 0.457 ns (0.454 to 0.461 ns) at ss_100C_1v60, 0.179 ns (0.178 to
-       0.181 ns) at ff_n40C_1v95
-     - clock tree stage of r71 (placement estimates)
+     - 0.866 ns (0.863 to 0.868 ns) at ss_100C_1v60, 0.339 ns (0.337 to
+       0.340 ns) at ff_n40C_1v95
+     - clock tree report of the final layout of r85 (placement estimates)
 
 ``clk`` and ``hclk`` are asynchronous. The only crossings inside the block
 are the register handshake and the resets, which the block's own
@@ -248,40 +253,35 @@ Views
        timing model, one corner to a session, from the functional
        constraints without the port drivers, which your top supplies
 
-The views were last built on the layout of r64. The GDS, abstract, netlist
-and constraints were written there, and the Liberty views and SPEF were not,
-because the extractor refuses a layout with shorts. The layout of r71 has
-shorts too, so ``make views`` is expected to stop at its first corner there
-as well. It has not been run on that layout.
+``make views-check`` reads each view back in a clean session of the timer.
+On the layout of r86 the abstract reads with the kit's technology LEF as a
+macro of 2,197.88 x 1,370.88 um with 167 signal pins and 2 supply pins, each
+Liberty view reads as cell ``henc`` with 176 pins, and the netlist on its
+own SPEF, with the functional constraints, gives at ss_100C_1v60 +0.09 ns
+of setup and +0.49 ns of hold, at tt_025C_1v80 +2.19 and +0.19 ns, and at
+ff_n40C_1v95 +2.84 and +0.10 ns (estimates on SRAM paths). The SPEF leaves
+594 drivers without parasitics, ties and nets without wire among them. The
+netlist view holds the supply connections of no cell, and a netlist with
+them is not built.
 
 Open items
 ----------
 
-The route of the frozen outline does not close, and most open items follow
-from it. Each stands in ``signoff/pending`` with its figure.
+The sign-off command passes on the layout of r86. One of the project's own
+checks is open and stands in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - state in sign-off r71
-   * - routing, DRC, LVS, antenna
-     - 20,893 routing faults, 4,915 DRC faults, 156 LVS shorts and 79
-       macro-edge faults, 460 antenna nets
-   * - setup at ss_100C_1v60
-     - -1.061 ns on the half-cycle packer path (estimate, typical-only SRAM
-       model)
-   * - clock-pin slew at tt_025C_1v80
-     - 559.3 ps against 150 ps
-   * - port skew
-     - 1.143 ns at ss_100C_1v60 against 0.5 ns, at the packer's output
-       registers
-   * - electrical
-     - 352 pins over the 0.75 ns slew limit and 36 over their load limit
-   * - Liberty views and SPEF
-     - not built, since the route does not close
+     - state in r86
+   * - slew at the SRAM inputs against the layout's 0.3 ns
+     - 2 of 482 over at ss_100C_1v60: the port 1 chip selects of the code
+       tables, 0.41 and 0.32 ns, whose pins lie on the rowless die-edge
+       strip (estimates)
    * - SRAM timing
      - every SRAM path rests on the macro's typical-only Liberty view and is
        an estimate
-   * - latency runs on the final netlist
-     - not run, only on the synthesized netlist (see the latency page)
+   * - packer path on a netlist
+     - not run; the latency runs on the final netlist give the RTL's
+       figures (see the latency page)

@@ -74,10 +74,13 @@ first block behind it, whose previous header waited out the stall, reached
 periods then came back to 1,024 cycles within four blocks.
 
 The netlist runs use the cells' functional models without delays, so they
-give cycle counts and no timing. The final netlist (``build/henc/7_final.v``,
-the default of ``make latency-netlist``) has not been run, since the route
-does not close and no final netlist was built for this page. The packer
-path has not been measured on a netlist. Its bench counts from the buffer's
+give cycle counts and no timing. The final netlist of the routed layout of
+sign-off r86 (``build/henc/7_final.v``, SHA-1 99a519998713, the default of
+``make latency-netlist``, run at commit e2f7ed1) gives the same figures as
+the RTL in every run: 791 sustained, 726 for short blocks (728 for the full
+ones among them), 939 and 959 after the stalls, 1,024 cycles a block, and
+the same blocks in the same cycles. The packer path has not been measured on
+a netlist. Its bench counts from the buffer's
 read strobe, which it reaches only in the RTL of the buffer and packer
 units, and the netlist is flat.
 
@@ -99,12 +102,13 @@ lookup in cycle 1, so no cycle is added to the packer path or to the header
 latency.
 
 The cost is in timing, not in cycles. The half-cycle path from a buffer
-bank through the select to a code table's address pins is the one that
-misses setup at the slow corner in sign-off r71, by 1.061 ns from
-``buf_bank2`` to ``code_table1`` (estimate, typical-only SRAM model), on
-wires that detour round the crowded places of the route. A read select in
-two halves that meet at the packer (r74) passed the testbench with a packer
-path of 6 cycles but routed worse, so the frozen RTL keeps the single chain.
+bank through the select to a code table's address pins is the tightest
+macro-to-macro path. It missed setup at the slow corner by 1.061 ns in
+sign-off r71, on wires that detoured round the crowded places of the
+three-row route, and meets it on the closed route of the turned arrangement
+(sign-off r86, estimate on the typical-only SRAM model). A read select in two
+halves that meet at the packer (r74) passed the testbench with a packer path
+of 6 cycles but routed worse, so the frozen RTL keeps the single chain.
 
 The packer-path bench counts from the cycle in which the bank reads, which
 is the plan's cycle 0. Counted from the cycle that drives the chip select,

@@ -101,3 +101,10 @@ r75,1a564d9,,withdrawn memory case (PASS),,,,,,,"make memory-case: the design sy
 r76,1a564d9,r70f settings (flow a2bfc85),global route account,-0.93,-5.61,-0.15,,14443,,"wire against tracks at the crowded places: builder region 81% (met3 95%), mouths of gap 2-3 108% and 123% (met4 164% and 191%), channel B of column 4 105% (met1 182%); half the wire on repair-buffered nets; rebuilt layout gives the same 14443 markers as r70f"
 r77,1a564d9,r70f settings with clock gate clusters (commit 5e1c244),detailed route (does not close),-0.957,,0.046,,12898,,"1303 gates (185 + 1118 copies in clusters of 8 within 60 um), 432 tree buffers, clock wire 146 mm against 268; skew 0.715 ns at ss (placement estimate); sign-off --only clocks,slack,electrical: port skew 0.726 ns (1 of 133 over), clock slew 361 ps at tt (285 pins), setup -0.957 ns at ss (estimate)"
 r78,1a564d9,r77 with drivers beside SRAM inputs and input ports (commit ac9849d),ECO (does not close),-1.322,-18.4,0.040,,8945,,"9619 router markers (8945 after ECO), 429 antenna nets; sign-off --only clocks,slack,electrical: port skew passes, clock slew 360 ps at tt (191 pins), recovery -0.379 ns at ss (core reset tree); SRAM inputs worst 0.530 ns at ss, 23 of 482 over 0.3 ns (estimates)"
+r79,1a564d9 working copy,r76 settings with a builder of less wiring,global route,-0.05,-0.06,,12646,,,"presort sorting each run as its pairs arrive and two head words a run in the merge: 35884 cells (builder 14257) against 40980 (18933); overflow 12646 against 18095; benches pass; not merged, kept as runs/r79_builder_wiring.patch"
+r80,1a564d9,two rows of five turned macros (commit 579da75 and before),detailed route (closes),,,,532,0,,"overflow of the placed design 532 tracks against 18095; with the clock clusters and SRAM input drivers the router ends with no markers and 9 antenna nets"
+r81,1a564d9,r80 with SRAM clock buffers and far drivers (commit 0ad18bb),whole sign-off,-1.270,,0.069,,0,,"routing, DRC, LVS, antenna and port skew pass; setup -1.27 ns at ss (half-cycle read), 427 read pins over 27.6 fF, 370 pins over 0.75 ns, clock slew 228 ps at 19 pins"
+r82,1a564d9,r81 with pin cells in the gaps and read data buffers (rows variant of c5069e6),sign-off slack clocks electrical,0.230,,0.050,,0,,"capacitance passes, 6 pins over 0.75 ns (worst 0.79), setup +0.23 ns at ss, clock slew 137 ps, port skew 0.451 ns"
+r83,1a564d9,r82 with a layout slew margin of 0.65 ns (commit c5069e6),whole sign-off (stopped),,,,,0,,"67 cells on untapped wells in the margins and LVS opens through them; 2 pins over 0.75 ns, 1 read pin at 42 fF"
+r84,1a564d9,r83 with taps in the pin cells' rows (commit e2e6d08),whole sign-off (stopped),,,,,0,,"placement and LVS pass; 14 pins over 0.75 ns on one tree net that fed a far SRAM clock buffer"
+r85,1a564d9,r84 with relay buffers for far SRAM clock pins (commit b546b10),whole sign-off (stopped),,,,,0,,"4 pins 0.005 to 0.04 ns over 0.75 ns at ss"

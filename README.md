@@ -11,60 +11,69 @@ new table, or stored, whichever costs least. The cache is cleared at every
 
 ![Routed layout](doc/images/henc_route.png)
 
-The picture is the routed design of run r71 (commit 0d23da0): the buffer banks
-in the north row, `hist_bank0` and `code_table0` at the ends of the middle
-row, the histogram bank, builder scratch, table cache and second code table
-in the south row, and the logic in the open centre and the channels.
+The picture is the routed design of sign-off r86 (commit e2f7ed1): the ten
+SRAMs turned a quarter in two rows of five along the north and south edges,
+the logic in the centre strip between them along the data flow, and the
+cells that serve the SRAM pins in the gaps between the macros.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 1a564d9 and
-the outline at 2,197.88 x 1,370.88 um (3.013 mm2, 1.603:1), from 497,819 um2
-of scan-swapped standard cells at 45% starting utilization (commit ef4de68).
-The whole sign-off r71 on the routed layout, in both modes at every corner,
-passes 22 checks, among them equivalence, crossings, the testbench on RTL
-and netlists, coverage, mutants, power, IR drop, hold at every corner and
-setup at typical and fast. It fails the clock-pin slew and the port skew,
-and routing, DRC, LVS, antenna, setup at the slow corner and electrical
-limits stay open. The route does not close: the channels and gaps carry
-more signals than tracks at a few places of the frozen outline (runs r62
-to r70 moved the worst of them and cut the router's markers from 62,290 to
-14,443), and the setup, slew and load misses lie on wires that detour round
-those places. Each open item stands in `signoff/pending` with its figure.
-The table gives each target of the specification against its latest
-measured figure, naming the run or commit it comes from.
+The route closes and the whole sign-off **passes** on the layout of
+commit e2f7ed1 (sign-off r86, RTL frozen at commit 1a564d9, outline at
+2,197.88 x 1,370.88 um, 3.013 mm2, 1.603:1): every check of the `signoff`
+command passes in both modes at every corner, among them routing, DRC, LVS,
+antenna, setup and hold, clocks, electrical limits, equivalence, crossings,
+the testbench on RTL and netlists, coverage, mutants, power and IR drop.
+The command's verdict is SIGNOFF PASS (29 checks passed). One of the project's own checks still fails, and the block is
+therefore not signed off: `make sram-inputs` finds 2 of 482 SRAM inputs
+over the layout's own 0.3 ns (the port 1 chip selects of the two code
+tables, 0.41 and 0.32 ns at ss, whose pins sit on the rowless die-edge
+strip). It stands in `signoff/pending`.
+
+The ten SRAMs stand turned a quarter in two rows of five (run r80), which
+gives the logic one centre strip along the data flow. That change closed
+the route after the three-row plan of the specification had stayed at
+14,443 router markers (runs r62 to r76). The clock gates are copied into
+clusters of at most 8 registers (r77), every SRAM input, read data and clock
+pin has a cell of its own beside it (r78, r82), and the rows deep in the
+gaps serve those cells alone. The table gives each target of the
+specification against the measured figure and the run that gave it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 80 MHz at ss, 1.60 V, 100 C, 5% OCV, 375 ps uncertainty | -1.061 ns at ss_100C_1v60 (17 ends, the half-cycle packer path); +1.92 ns at tt, +2.87 ns at ff | sign-off r71 (RTL 1a564d9, flow 0d23da0); route open, so the wires detour |
-| hold | met at every corner, 50 ps uncertainty | +0.001 ns, met at every corner and in both modes | sign-off r71 |
-| bus clock | 50 MHz, 600 ps uncertainty | met in both modes | sign-off r71 |
-| throughput | 1,024 cycles a block | 1,024 | bench `workload` |
-| header latency | at most 1,000 cycles | 790 sustained, 727 short after full, 959 after a 400-cycle stall | bench `workload`, `short`, `backpressure` |
+| core clock, setup | 80 MHz at ss, 1.60 V, 100 C, 5% OCV, 375 ps uncertainty | +0.370 ns at ss_100C_1v60, +2.19 ns at tt, +2.84 ns at ff (estimates on SRAM paths, typical-only SRAM model) | sign-off r86 |
+| hold | met at every corner, 50 ps uncertainty | +0.090 ns at ff_n40C_1v95, met in both modes at every corner | sign-off r86 |
+| bus clock | 50 MHz, 600 ps uncertainty | met in both modes | sign-off r86 |
+| throughput | 1,024 cycles a block | 1,024 on the RTL and on the final netlist | bench `workload`; `make latency-netlist` on the netlist of r86 |
+| header latency | at most 1,000 cycles | 790 sustained, 727 short after full, 959 after a 400-cycle stall (791, 726, 959 on the final netlist) | bench `workload`, `short`, `backpressure`; latency page |
 | packer path | at most 7 cycles | 7 (5 to 7 over seeds 1 to 3) | packer-path unit bench |
 | cells | planned size 40,980 (first estimate about 37,000) | 40,980 (PRESORT_WIDTH 16, the nearest to the estimate of 8 to 32) | synthesis of commit 1a564d9; r50, r64 |
 | outline | 1.6:1, 45% starting utilization, fixed at RTL freeze | 2,197.88 x 1,370.88 um, 3.013 mm2, frozen | commit ef4de68 |
-| placement timing | within 5% of the period (WNS at least -0.63 ns) | +0.27 ns placed, -0.93 ns on global routes | r71 |
-| routing | signals on met1 to met4, clean | does not close: 14,443 router markers (20,893 at sign-off), DRC 4,915, 156 LVS shorts | r70f, sign-off r71 |
-| static IR drop | 3% per rail, each SRAM at 4 mW | 0.18% (estimate, typical-only SRAM model) | sign-off r71 |
-| power | | 108.5 mW on the workload (estimate) | sign-off r71 |
-| clock tree | clock-pin slew 150 ps at typical, port registers within 500 ps of the mean | 559.3 ps slew; port skew 1.143 ns | sign-off r71 |
-| equivalence | netlists equal to the RTL | synthesized, placed and routed netlists proved | `make equiv`, sign-off r71 |
-| testbench, coverage, mutants | passes; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs pass on RTL and netlists; 99.8% and 99.5%; 27 of 30 and 19 of 20 | sign-off r71 |
+| routing | signals on met1 to met4, clean | no router markers; routing, DRC, LVS and antenna pass | r80, sign-off r86 |
+| clock tree | clock-pin slew 150 ps at typical, port registers within 500 ps of the mean | 129.6 ps slew; port skew 0.239 ns at ss; skew 0.51 ns at ss (placement estimate) | sign-off r86; clock tree report |
+| electrical | Liberty and SDC slew, load and fanout | met at every corner; worst slew 0.28 ns, worst read pin load 24.1 fF of 27.6 | sign-off r86 |
+| SRAM inputs | held to 0.3 ns in the layout (the tables stop at 0.04 ns) | 480 of 482 within 0.3 ns at ss, median 0.10 ns; worst 0.41 ns (estimate) | `make sram-inputs`, r86 |
+| static IR drop | 3% per rail, each SRAM at 4 mW | 0.025% per rail with the straps as ideal supplies (estimate, typical-only SRAM model) | sign-off r86 |
+| power |  | 110.9 mW on the workload (estimate) | sign-off r86 |
+| equivalence | netlists equal to the RTL | synthesized, placed and routed netlists proved | `make equiv`, sign-off r86 |
+| testbench, coverage, mutants | passes; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs pass on RTL and netlists; 99.8% and 99.5%; 27 of 30 and 19 of 20 | sign-off r86 |
 
-The project's own checks pass on the frozen RTL: the scan shift through
-all nine chains of the placed netlist at the 50 ns shift period (r72), the
+The project's own checks pass on the same layout: the scan shift through
+all nine chains of the final netlist at the 50 ns shift period, the
 four-state reset simulation with no control output unknown after either
-reset (r73), the floorplan and scan check of the placed design, and the
-packer-path unit bench. Open items are listed in `signoff/pending`, with
-their figures and causes. The four mutants that survive are listed in the
-sign-off report (`runs/r71_signoff.txt`). Survivor 105 inverts the guard of
-one rank-limit write in the tree's prepare step to always true; the extra
-writes all settle to the value that the guarded write gives before the
-final pass reads the limits, so no test at the ports can tell it apart.
-The hand-off views are built by `make views`; the Liberty views and SPEF
-need a layout whose route closes, because the extractor refuses one with
-shorts (see the integration notes).
+reset, the floorplan and scan check, the clock tree report, and every
+hand-off view read back in a clean session of the timer (`make
+views-check`). `make signoff` runs them after the sign-off command. The
+mutants that survive (11, 12, 24 and 105) change nothing at the ports, as
+the design review's row R5-5 and run r81's notes explain: 11 differs only
+between the fall of `rst_n` and the next edge, while the tree is idle; 12
+lets the scorer's choice load during its base step, but every reader waits
+for the pick that recomputes it; 24 clocks one slot of the merge half a
+cycle early from a register that is steady all cycle, and a proof on a copy
+of the merge showed that no slot is written while its word is still the
+head; 105 makes extra rank-limit writes that settle to the guarded value
+before the final pass reads it. The figures in this page come from sign-off
+r86 on the layout of commit e2f7ed1.
 
 ## Using it
 
@@ -75,16 +84,21 @@ step each one runs are listed in [tools/README.rst](tools/README.rst).
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks: model tests, unit benches, sign-off of the function group, the flow through placement with its checks, equivalence of the placed netlist, the early sign-off |
+| `make ci` | the landing checks: model tests, unit benches, sign-off of the function group, the withdrawn memory case, the flow through placement with its checks, equivalence of the placed netlist, the early sign-off |
 | `make bench` | the top-level testbench, every run |
 | `make place` | synthesis, floorplan, scan and placement into `build/henc` |
 | `make groute` | global route and the congestion map |
 | `make check` | the placed design against the floorplan and scan targets |
 | `make gds` | clock trees, routing, ECO, final views and the GDS |
+| `make signoff` | the whole sign-off on the final layout, then the project's own checks on it |
 | `make views` | hand-off views into `build/henc/views` (see the integration notes) |
-| `make signoff` | the whole sign-off on the final layout |
+| `make views-check` | every view read back in a clean session of the timer |
+| `make account` | the global routes' wire against the tracks offered, by place, unit and kind of net |
+| `make sram-inputs` | the slew at every SRAM input on the sign-off's extracted wires |
 | `make reset-sim` | four-state simulation: no control output unknown after either reset |
-| `make scan-sim` | scan shift through all nine chains of the placed netlist |
+| `make scan-sim` | scan shift through all nine chains of a netlist (`SCAN_NETLIST`) |
+| `make latency-netlist` | the latency runs of the testbench on the RTL and on a gate-level netlist |
+| `make memory-case` | synthesis must stop on an instance of the withdrawn 512x32 shape |
 
 The test command is `make ci`. `build/` is a scratch folder and can be a link
 to a cache; every result is rebuilt from the committed files.
@@ -93,7 +107,7 @@ to a cache; every result is rebuilt from the committed files.
 
 - [doc/specification.rst](doc/specification.rst): units, memories, schedule, clocks, resets and test
 - [doc/interface.rst](doc/interface.rst): ports, stream format, registers, resets and latencies
-- [doc/floorplan.rst](doc/floorplan.rst): outline, macros, channels, pins, grid and scan
+- [doc/floorplan.rst](doc/floorplan.rst): outline, macros, gaps, pins, grid, clocks and scan
 - [doc/latency.rst](doc/latency.rst): the latencies against the pre-release figures
 - [doc/integration.rst](doc/integration.rst): views and notes for the chip top
 - [doc/design_review.rst](doc/design_review.rst): review findings and their fixes
