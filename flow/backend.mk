@@ -83,13 +83,15 @@ doc/images/henc_route.png: $(BUILD)/7_final.def flow/route_picture.tcl
 
 # Whole sign-off on the final layout
 SIGNOFF_JOBS ?= 4
+# --record renews runs/signoff.csv from this run
+SIGNOFF_FLAGS ?=
 # The project's own checks follow on the same layout: the floorplan and scan
 # check, the scan shift through every chain of the final netlist, the
 # four-state reset simulation and the slew at the SRAM inputs. All of them
 # run whatever the sign-off says, and any failure fails the target.
 signoff: $(BUILD)/7_final.gds
 	status=0; \
-	signoff run signoff/henc.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/henc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check || status=1; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/7_final.v || status=1; \
 	$(MAKE) reset-sim || status=1; \

@@ -29,6 +29,38 @@ proc group_at {x y} {
   return NULL
 }
 
+# Tell whether a row starts under a cell of the given width at a point in DBU
+proc row_at {x y width} {
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {$x >= [$box xMin] && $x + $width <= [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Find a place just outside a macro's edge beside a pin
+# The pin's nearest edge comes first. An edge with no row beyond it, such as
+# one on a die-edge strip, gives way to the next nearest, since legalizing
+# would move the cell to any row, up to 780 um away (run r86).
+proc beside_pin {box x y gap width height} {
+  set along_y [expr {min(max($y, [$box yMin]), [$box yMax] - $height)}]
+  set along_x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+  set candidates [lsort -real -index 0 [list \
+    [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap - $width}] $along_y] \
+    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $along_y] \
+    [list [expr {$y - [$box yMin]}] $along_x [expr {[$box yMin] - $gap - $height}]] \
+    [list [expr {[$box yMax] - $y}] $along_x [expr {[$box yMax] + $gap}]]]]
+  foreach candidate $candidates {
+    lassign $candidate distance place_x place_y
+    if {[row_at $place_x $place_y $width]} {
+      return [list $place_x $place_y]
+    }
+  }
+  return [lrange [lindex $candidates 0] 1 2]
+}
+
 # Give every used input of every SRAM a buffer of its own just outside the pin
 # The macro's Liberty tables stop at an input slew of 0.04 ns, so an edge that
 # has crossed a channel would be read from an extrapolation. A buffer beside
@@ -56,21 +88,8 @@ proc drive_sram_inputs {cell buffer_cell clearance} {
       if {$driver eq "" || [string match sky130_fd_sc_hd__conb* [$driver getName]]} continue
       lassign [$iterm getAvgXY] found x y
 
-      # Step out of the nearest edge of the macro
-      set to_west [expr {$x - [$box xMin]}]
-      set to_east [expr {[$box xMax] - $x}]
-      set to_south [expr {$y - [$box yMin]}]
-      set to_north [expr {[$box yMax] - $y}]
-      set nearest [tcl::mathfunc::min $to_west $to_east $to_south $to_north]
-      if {$nearest == $to_south} {
-        set y [expr {[$box yMin] - $gap - $height}]
-      } elseif {$nearest == $to_north} {
-        set y [expr {[$box yMax] + $gap}]
-      } elseif {$nearest == $to_west} {
-        set x [expr {[$box xMin] - $gap - $width}]
-      } else {
-        set x [expr {[$box xMax] + $gap}]
-      }
+      # Step out beside the pin
+      lassign [beside_pin $box $x $y $gap $width $height] x y
       set name "[$inst getName]_${pin}_driver"
       set buffer [drive_pin $iterm $master $x $y [string map {"\[" "" "\]" ""} $name]]
       set group [group_at $x $y]
@@ -173,6 +192,8 @@ proc size_far_port_buffers {reach far_cell} {
 proc drive_sram_outputs {cell buffer_cell clearance} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_cell]
+  set width [$master getWidth]
+  set height [$master getHeight]
   set gap [expr {int($clearance * 1000)}]
   set count 0
   foreach inst [$block getInsts] {
@@ -185,21 +206,8 @@ proc drive_sram_outputs {cell buffer_cell clearance} {
       set pin [[$iterm getMTerm] getName]
       lassign [$iterm getAvgXY] found x y
 
-      # Step out of the nearest edge of the macro
-      set to_west [expr {$x - [$box xMin]}]
-      set to_east [expr {[$box xMax] - $x}]
-      set to_south [expr {$y - [$box yMin]}]
-      set to_north [expr {[$box yMax] - $y}]
-      set nearest [tcl::mathfunc::min $to_west $to_east $to_south $to_north]
-      if {$nearest == $to_south} {
-        set y [expr {[$box yMin] - $gap - [$master getHeight]}]
-      } elseif {$nearest == $to_north} {
-        set y [expr {[$box yMax] + $gap}]
-      } elseif {$nearest == $to_west} {
-        set x [expr {[$box xMin] - $gap - [$master getWidth]}]
-      } else {
-        set x [expr {[$box xMax] + $gap}]
-      }
+      # Step out beside the pin
+      lassign [beside_pin $box $x $y $gap $width $height] x y
       set name [string map {"\[" "" "\]" ""} "[$inst getName]_${pin}_reader"]
       set buffer [odb::dbInst_create $block $master $name]
       set pin_net [odb::dbNet_create $block "${name}_net"]

@@ -180,20 +180,7 @@ proc buffer_sram_clocks {pins buffer_cell clearance relay_cell relay_reach} {
     # Place the buffer just outside the pin's edge
     set box [$inst getBBox]
     lassign [$iterm getAvgXY] found x y
-    set to_west [expr {$x - [$box xMin]}]
-    set to_east [expr {[$box xMax] - $x}]
-    set to_south [expr {$y - [$box yMin]}]
-    set to_north [expr {[$box yMax] - $y}]
-    set nearest [tcl::mathfunc::min $to_west $to_east $to_south $to_north]
-    if {$nearest == $to_south} {
-      set y [expr {[$box yMin] - $gap - [$master getHeight]}]
-    } elseif {$nearest == $to_north} {
-      set y [expr {[$box yMax] + $gap}]
-    } elseif {$nearest == $to_west} {
-      set x [expr {[$box xMin] - $gap - [$master getWidth]}]
-    } else {
-      set x [expr {[$box xMax] + $gap}]
-    }
+    lassign [beside_pin $box $x $y $gap [$master getWidth] [$master getHeight]] x y
 
     # Feed it from the net above the nearest leaf buffer
     set best ""
