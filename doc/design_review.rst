@@ -370,11 +370,11 @@ table of open items.
      - Drivers of SRAM inputs deep in the gaps are legalized at the gap
        mouths, up to 545 um from their pins, and 14 inputs exceed 0.3 ns.
      - high
-     - The drivers stand beside their pins in the pin cells' region (r82);
-       the 29 left over 100 um away, on the rowless edge strips, are
-       ``buf_16``. Two port 1 chip selects of the code tables stay over
-       0.3 ns (0.41 and 0.32 ns at ss), listed as pending.
-     - ``make sram-inputs`` (r81, r82, r86)
+     - The drivers stand beside their pins in the pin cells' region (r82),
+       on the nearest macro edge that has a row beyond it, which keeps the
+       pins on the rowless die-edge strips close too (r87); the 7 left over
+       100 um away are ``buf_16``. Every input is within 0.3 ns at ss.
+     - ``make sram-inputs`` (r81, r82, r86, r87)
    * - R6-4
      - Drivers split the shared write-bus nets, so gap 1-2 carries 130
        wires where 99 were counted, and the met4 straps in the gaps were not

@@ -484,11 +484,14 @@ tables are read as little past their end as a nearby driver allows
 
 The placement stage puts a ``buf_4`` beside every used SRAM input (482 of
 them, the clock pins and the tied pins aside) and keeps it from later
-repair. The driver stands 3 um out from the pin's edge and joins the region
-that holds its place (``pin_cells`` in a gap or margin), so that the
-legalizer leaves it there. A driver that legalizing still leaves over 100 um
-from its pin, such as one for a pin on the rowless edge strips, becomes a
-``buf_16``. Each read data pin in use (408) hangs on a ``buf_4`` beside it
+repair. The driver stands 3 um out from the pin's nearest macro edge that
+has a row beyond it, and joins the region that holds its place
+(``pin_cells`` in a gap or margin), so that the legalizer leaves it there. A
+pin on a rowless die-edge strip therefore gets its driver in the gap or
+margin beside the macro's corner; placed beyond the strip, the code tables'
+port 1 chip selects had their drivers legalized 780 um away (0.41 ns at ss,
+run r86). A driver that legalizing still leaves over 100 um from its pin
+becomes a ``buf_16``. Each read data pin in use (408) hangs on a ``buf_4`` beside it
 in the same way, which keeps the pin's load within its 27.6 fF. The input
 and output ports' buffers are moved to their pins and kept there, and those
 left over 100 um away become ``buf_16``. A port buffer left where placement

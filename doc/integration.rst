@@ -241,7 +241,8 @@ Views
      - written by the router from the final database, with every used layer
        shown as taken
    * - netlist
-     - ``henc.v``
+     - ``henc.v``, and ``henc_pg.v`` with the supply connections of every
+       cell
      - written by the router from the final database, with the scan chains
    * - SDC by mode
      - ``henc_func.sdc``, ``henc_shift.sdc``
@@ -260,9 +261,7 @@ Liberty view reads as cell ``henc`` with 176 pins, and the netlist on its
 own SPEF, with the functional constraints, gives at ss_100C_1v60 +0.09 ns
 of setup and +0.49 ns of hold, at tt_025C_1v80 +2.19 and +0.19 ns, and at
 ff_n40C_1v95 +2.84 and +0.10 ns (estimates on SRAM paths). The SPEF leaves
-594 drivers without parasitics, ties and nets without wire among them. The
-netlist view holds the supply connections of no cell, and a netlist with
-them is not built.
+594 drivers without parasitics, ties and nets without wire among them.
 
 Open items
 ----------
