@@ -6,9 +6,8 @@ Further-HENC is delivered as one hard block, ``henc``, of 2,197.88 x
 macros inside. This page tells you how to place, connect, supply and time it
 at the chip top. The ports, the coded stream and the registers are given in
 the Further-HENC interface document. Figures from the layout are those of
-the whole sign-off r86 (RTL of commit 1a564d9, layout of commit e2f7ed1),
-which the sign-off command passes. One of the project's own checks is open,
-and it is listed at the end.
+the release run r87 (RTL of commit 1a564d9, layout of commit c002b18),
+which the sign-off command and the project's own checks pass.
 
 Pins
 ----
@@ -71,19 +70,19 @@ domain.
      - value
      - run
    * - static IR drop inside the block, from the straps to the cells
-     - 0.025% per rail with the straps as ideal supplies (estimate,
+     - 0.034% per rail with the straps as ideal supplies (estimate,
        typical-only SRAM model)
-     - sign-off r86
+     - release run r87
    * - limit for that drop
      - 3% per rail, each SRAM counted at 4 mW
      - specification
    * - power on the workload
-     - 110.9 mW (estimate)
-     - sign-off r86
+     - 111.8 mW (estimate)
+     - release run r87
 
 Budget your grid so that its drop to the straps and the block's own share
-stay within the chip's allowance together. The block's share is 0.025% as
-measured in r86 from ideal straps, and at most 3% under its limit. Your
+stay within the chip's allowance together. The block's share is 0.034% as
+measured in r87 from ideal straps, and at most 3% under its limit. Your
 grid's drop to the straps adds to it.
 
 Keep-outs and routing layers
@@ -255,32 +254,33 @@ Views
        constraints without the port drivers, which your top supplies
 
 ``make views-check`` reads each view back in a clean session of the timer.
-On the layout of r86 the abstract reads with the kit's technology LEF as a
-macro of 2,197.88 x 1,370.88 um with 167 signal pins and 2 supply pins, each
-Liberty view reads as cell ``henc`` with 176 pins, and the netlist on its
-own SPEF, with the functional constraints, gives at ss_100C_1v60 +0.09 ns
-of setup and +0.49 ns of hold, at tt_025C_1v80 +2.19 and +0.19 ns, and at
-ff_n40C_1v95 +2.84 and +0.10 ns (estimates on SRAM paths). The SPEF leaves
-594 drivers without parasitics, ties and nets without wire among them.
+On the layout of the release run r87 the abstract reads with the kit's
+technology LEF as a macro of 2,197.88 x 1,370.88 um with 167 signal pins and
+2 supply pins, each Liberty view reads as cell ``henc`` with 176 pins, and
+the netlist on its own SPEF, with the functional constraints, gives at
+ss_100C_1v60 +0.07 ns of setup and +0.48 ns of hold, at tt_025C_1v80 +2.21
+and +0.20 ns, and at ff_n40C_1v95 +2.88 and +0.10 ns (estimates on SRAM
+paths). The SPEF leaves 484 drivers without parasitics, ties and nets
+without wire among them.
 
 Open items
 ----------
 
-The sign-off command passes on the layout of r86. One of the project's own
-checks is open and stands in ``signoff/pending``.
+The sign-off command and the project's own checks pass on the layout of
+r87, and ``signoff/pending`` is empty. What remains is stated here.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - state in r86
-   * - slew at the SRAM inputs against the layout's 0.3 ns
-     - 2 of 482 over at ss_100C_1v60: the port 1 chip selects of the code
-       tables, 0.41 and 0.32 ns, whose pins lie on the rowless die-edge
-       strip (estimates)
+     - state in r87
    * - SRAM timing
      - every SRAM path rests on the macro's typical-only Liberty view and is
        an estimate
+   * - margins
+     - the clock-pin slew at the typical corner (148.9 ps against 150 ps)
+       and the read pin load (26.3 fF against 27.6 fF) pass with little
+       room
    * - packer path on a netlist
      - not run; the latency runs on the final netlist give the RTL's
        figures (see the latency page)

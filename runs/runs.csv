@@ -108,3 +108,5 @@ r82,1a564d9,r81 with pin cells in the gaps and read data buffers (rows variant o
 r83,1a564d9,r82 with a layout slew margin of 0.65 ns (commit c5069e6),whole sign-off (stopped),,,,,0,,"67 cells on untapped wells in the margins and LVS opens through them; 2 pins over 0.75 ns, 1 read pin at 42 fF"
 r84,1a564d9,r83 with taps in the pin cells' rows (commit e2e6d08),whole sign-off (stopped),,,,,0,,"placement and LVS pass; 14 pins over 0.75 ns on one tree net that fed a far SRAM clock buffer"
 r85,1a564d9,r84 with relay buffers for far SRAM clock pins (commit b546b10),whole sign-off (stopped),,,,,0,,"4 pins 0.005 to 0.04 ns over 0.75 ns at ss"
+r86,1a564d9,r85 with a slow-corner ECO round (commit e2f7ed1),whole sign-off (SIGNOFF PASS),0.370,0.0,0.090,,0,,"29 checks pass; own check make sram-inputs fails on 2 of 482 inputs (code table csb1 0.41 and 0.32 ns at ss), whose drivers stood 780 um away"
+r87,1a564d9,r86 with pin cells beside the nearest macro edge with rows (commit c002b18),release run: make signoff from a clean clone (SIGNOFF PASS),0.275,0.0,0.098,,0,608021,"29 checks pass and every own check passes (floorplan and scan check, scan shift of the final netlist, four-state reset, clock tree report, SRAM inputs worst 0.19 ns); clock slew 148.9 ps at tt; power 111.8 mW (estimate)"

@@ -11,69 +11,66 @@ new table, or stored, whichever costs least. The cache is cleared at every
 
 ![Routed layout](doc/images/henc_route.png)
 
-The picture is the routed design of sign-off r86 (commit e2f7ed1): the ten
-SRAMs turned a quarter in two rows of five along the north and south edges,
-the logic in the centre strip between them along the data flow, and the
-cells that serve the SRAM pins in the gaps between the macros.
+The picture is the routed design of the release run r87 (commit c002b18):
+the ten SRAMs turned a quarter in two rows of five along the north and
+south edges, the logic in the centre strip between them along the data
+flow, and the cells that serve the SRAM pins in the gaps between the macros.
 
 ## Status
 
-The route closes and the whole sign-off **passes** on the layout of
-commit e2f7ed1 (sign-off r86, RTL frozen at commit 1a564d9, outline at
-2,197.88 x 1,370.88 um, 3.013 mm2, 1.603:1): every check of the `signoff`
-command passes in both modes at every corner, among them routing, DRC, LVS,
-antenna, setup and hold, clocks, electrical limits, equivalence, crossings,
-the testbench on RTL and netlists, coverage, mutants, power and IR drop.
-The command's verdict is SIGNOFF PASS (29 checks passed). One of the project's own checks still fails, and the block is
-therefore not signed off: `make sram-inputs` finds 2 of 482 SRAM inputs
-over the layout's own 0.3 ns (the port 1 chip selects of the two code
-tables, 0.41 and 0.32 ns at ss, whose pins sit on the rowless die-edge
-strip). It stands in `signoff/pending`.
+**Release 1.0 is signed off.** The release run r87 rebuilt every stage from
+a clean checkout of commit c002b18 and ran `make signoff` on the result: the
+`signoff` command gives `SIGNOFF PASS henc: 29 passed` in both modes at
+every corner, and the project's own checks pass on the same layout (the
+floorplan and scan check, the scan shift through all nine chains of the
+final netlist, the four-state reset simulation, the clock tree report and
+the slew at every SRAM input). `signoff/pending` is empty. The RTL is frozen
+at commit 1a564d9 and the outline at 2,197.88 x 1,370.88 um (3.013 mm2,
+1.603:1). Later commits change documents, records and the views script
+only.
 
 The ten SRAMs stand turned a quarter in two rows of five (run r80), which
 gives the logic one centre strip along the data flow. That change closed
 the route after the three-row plan of the specification had stayed at
 14,443 router markers (runs r62 to r76). The clock gates are copied into
 clusters of at most 8 registers (r77), every SRAM input, read data and clock
-pin has a cell of its own beside it (r78, r82), and the rows deep in the
+pin has a cell of its own beside it (r78, r82, r84), and the rows deep in the
 gaps serve those cells alone. The table gives each target of the
-specification against the measured figure and the run that gave it.
+specification against the measured figure of the release run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 80 MHz at ss, 1.60 V, 100 C, 5% OCV, 375 ps uncertainty | +0.370 ns at ss_100C_1v60, +2.19 ns at tt, +2.84 ns at ff (estimates on SRAM paths, typical-only SRAM model) | sign-off r86 |
-| hold | met at every corner, 50 ps uncertainty | +0.090 ns at ff_n40C_1v95, met in both modes at every corner | sign-off r86 |
-| bus clock | 50 MHz, 600 ps uncertainty | met in both modes | sign-off r86 |
-| throughput | 1,024 cycles a block | 1,024 on the RTL and on the final netlist | bench `workload`; `make latency-netlist` on the netlist of r86 |
+| core clock, setup | 80 MHz at ss, 1.60 V, 100 C, 5% OCV, 375 ps uncertainty | +0.275 ns at ss_100C_1v60, +2.21 ns at tt, +2.88 ns at ff (estimates on SRAM paths, typical-only SRAM model) | r87 |
+| hold | met at every corner, 50 ps uncertainty | +0.098 ns at ff_n40C_1v95, met in both modes at every corner | r87 |
+| bus clock | 50 MHz, 600 ps uncertainty | met in both modes | r87 |
+| throughput | 1,024 cycles a block | 1,024 on the RTL and on the final netlist | bench `workload`; `make latency-netlist` (latency page) |
 | header latency | at most 1,000 cycles | 790 sustained, 727 short after full, 959 after a 400-cycle stall (791, 726, 959 on the final netlist) | bench `workload`, `short`, `backpressure`; latency page |
 | packer path | at most 7 cycles | 7 (5 to 7 over seeds 1 to 3) | packer-path unit bench |
-| cells | planned size 40,980 (first estimate about 37,000) | 40,980 (PRESORT_WIDTH 16, the nearest to the estimate of 8 to 32) | synthesis of commit 1a564d9; r50, r64 |
+| cells | planned size 40,980 (first estimate about 37,000) | 40,980 at the freeze; 41,503 in the release flow, whose slew margin reaches synthesis | synthesis of commit 1a564d9 (r50, r64); r87 |
 | outline | 1.6:1, 45% starting utilization, fixed at RTL freeze | 2,197.88 x 1,370.88 um, 3.013 mm2, frozen | commit ef4de68 |
-| routing | signals on met1 to met4, clean | no router markers; routing, DRC, LVS and antenna pass | r80, sign-off r86 |
-| clock tree | clock-pin slew 150 ps at typical, port registers within 500 ps of the mean | 129.6 ps slew; port skew 0.239 ns at ss; skew 0.51 ns at ss (placement estimate) | sign-off r86; clock tree report |
-| electrical | Liberty and SDC slew, load and fanout | met at every corner; worst slew 0.28 ns, worst read pin load 24.1 fF of 27.6 | sign-off r86 |
-| SRAM inputs | held to 0.3 ns in the layout (the tables stop at 0.04 ns) | 480 of 482 within 0.3 ns at ss, median 0.10 ns; worst 0.41 ns (estimate) | `make sram-inputs`, r86 |
-| static IR drop | 3% per rail, each SRAM at 4 mW | 0.025% per rail with the straps as ideal supplies (estimate, typical-only SRAM model) | sign-off r86 |
-| power |  | 110.9 mW on the workload (estimate) | sign-off r86 |
-| equivalence | netlists equal to the RTL | synthesized, placed and routed netlists proved | `make equiv`, sign-off r86 |
-| testbench, coverage, mutants | passes; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs pass on RTL and netlists; 99.8% and 99.5%; 27 of 30 and 19 of 20 | sign-off r86 |
+| routing | signals on met1 to met4, clean | no router markers; routing, DRC, LVS and antenna pass | r87 |
+| clock tree | clock-pin slew 150 ps at typical, port registers within 500 ps of the mean | 148.9 ps slew; port skew 0.244 ns at ss | r87 |
+| electrical | Liberty and SDC slew, load and fanout | met at every corner; worst slew 0.16 ns, worst read pin load 26.3 fF of 27.6 | r87 |
+| SRAM inputs | held to 0.3 ns in the layout (the tables stop at 0.04 ns) | all 482 within 0.3 ns at ss, worst 0.19 ns (estimate) | `make sram-inputs`, r87 |
+| static IR drop | 3% per rail, each SRAM at 4 mW | 0.034% with the straps as ideal supplies (estimate) | r87 |
+| power | | 111.8 mW on the workload (estimate) | r87 |
+| equivalence | netlists equal to the RTL | synthesized, placed and routed netlists proved | `make equiv`, r87 |
+| testbench, coverage, mutants | passes; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs pass on RTL and netlists; 99.8% and 99.5%; 27 of 30 and 19 of 20 | r87 |
 
-The project's own checks pass on the same layout: the scan shift through
-all nine chains of the final netlist at the 50 ns shift period, the
-four-state reset simulation with no control output unknown after either
-reset, the floorplan and scan check, the clock tree report, and every
-hand-off view read back in a clean session of the timer (`make
-views-check`). `make signoff` runs them after the sign-off command. The
-mutants that survive (11, 12, 24 and 105) change nothing at the ports, as
-the design review's row R5-5 and run r81's notes explain: 11 differs only
-between the fall of `rst_n` and the next edge, while the tree is idle; 12
-lets the scorer's choice load during its base step, but every reader waits
-for the pick that recomputes it; 24 clocks one slot of the merge half a
-cycle early from a register that is steady all cycle, and a proof on a copy
-of the merge showed that no slot is written while its word is still the
-head; 105 makes extra rank-limit writes that settle to the guarded value
-before the final pass reads it. The figures in this page come from sign-off
-r86 on the layout of commit e2f7ed1.
+The clock-pin slew and the read pin load pass with little room. The
+hand-off views (GDS, abstract LEF, netlist with and without supply
+connections, SDC by mode, and a Liberty view and SPEF for each corner) are
+built by `make views` and read back by `make views-check` (integration
+notes). The mutants that survive (11, 12, 24 and 105) change nothing at the
+ports, as the design review's row R5-5 explains: 11 differs only between the
+fall of `rst_n` and the next edge, while the tree is idle; 12 lets the
+scorer's choice load during its base step, but every reader waits for the
+pick that recomputes it; 24 clocks one slot of the merge half a cycle early
+from a register that is steady all cycle, and a proof on a copy of the merge
+showed that no slot is written while its word is still the head; 105 makes
+extra rank-limit writes that settle to the guarded value before the final
+pass reads it. Every figure on this page comes from the release run r87 on
+commit c002b18 unless the row names another run.
 
 ## Using it
 
