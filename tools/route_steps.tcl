@@ -4,13 +4,17 @@
 # The router's tree builder also takes a bound on the skew, in ns; the skew
 # behind clock gates is left out of it. Given nets, it builds the trees from
 # those nets down to the clock gates and registers, and leaves the nets
-# behind the gates as they are.
-proc build_clock_trees {buffers sink_slew skew {nets {}}} {
+# behind the gates as they are. A diameter, in um, bounds the span of the
+# sinks that one cell drives.
+proc build_clock_trees {buffers sink_slew skew {nets {}} {diameter {}}} {
+  set options [list -buf_list $buffers -max_sink_slew $sink_slew -max_skew $skew]
   if {[llength $nets]} {
-    clock_tree_synthesis -buf_list $buffers -max_sink_slew $sink_slew -max_skew $skew -clk_nets $nets
-  } else {
-    clock_tree_synthesis -buf_list $buffers -max_sink_slew $sink_slew -max_skew $skew
+    lappend options -clk_nets $nets
   }
+  if {$diameter ne ""} {
+    lappend options -sink_clustering_max_diameter $diameter
+  }
+  clock_tree_synthesis {*}$options
 }
 
 # Route in detail within a time budget, leaving what is not closed as markers
