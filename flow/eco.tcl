@@ -1,6 +1,7 @@
 # Routed ECO
 
 source flow/corners.tcl
+source flow/fill.tcl
 source $::env(PNR_STEPS)
 read_db $::env(IN_ODB)
 set ::clock_tree_built 1
@@ -13,7 +14,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Count the markers that the routing left
 # Mending is meant for the last few. Over the limit the route itself has not
 # closed, and mending would only spend the time that the repair needs.
-remove_fillers
+remove_decaps
 set markers [count_route_markers $::env(OUT_DIR)/6_eco_drc_before.rpt]
 puts "markers before: $markers"
 set mend [expr {$markers <= $::env(ECO_MARKER_LIMIT)}]
@@ -43,13 +44,7 @@ if {$mend} {
 }
 
 # Fill the empty sites again
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-add_global_connection -net VDD -pin_pattern {^VPWR$} -power
-add_global_connection -net VDD -pin_pattern {^VPB$}
-add_global_connection -net VSS -pin_pattern {^VGND$} -ground
-add_global_connection -net VSS -pin_pattern {^VNB$}
-global_connect
-check_placement
+fill_rows
 
 # Check
 check_antennas -report_file $::env(OUT_DIR)/6_eco_antenna.rpt

@@ -1,6 +1,7 @@
 # Routing
 
 source flow/corners.tcl
+source flow/fill.tcl
 source $::env(PNR_STEPS)
 read_db $::env(IN_ODB)
 set ::clock_tree_built 1
@@ -44,13 +45,7 @@ route_in_detail $::env(ROUTE_MINUTES) -bottom_routing_layer met1 -top_routing_la
 write_db $::env(OUT_DIR)/6_2_droute.odb
 
 # Fill the empty sites
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-add_global_connection -net VDD -pin_pattern {^VPWR$} -power
-add_global_connection -net VDD -pin_pattern {^VPB$}
-add_global_connection -net VSS -pin_pattern {^VGND$} -ground
-add_global_connection -net VSS -pin_pattern {^VNB$}
-global_connect
-check_placement
+fill_rows
 
 # Check the wiring and antennas
 check_antennas -report_file $::env(OUT_DIR)/6_route_antenna.rpt
