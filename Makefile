@@ -40,12 +40,13 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 # Layout settings
 FLOORPLAN_SETTINGS ?= flow/floorplan.toml
 PLACE_DENSITY ?= 0.70
+PLACE_PAD_SITES := 1
 SCAN_CHAIN_CLOCKS := clk 8 hclk 1
 SCAN_FIRST_STAGES := *stage1*
 SCAN_BAND_UM := 40
 
 export THREADS TOP PLATFORM_DIR TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS DONT_USE FLOW_SDC
-export PLACE_DENSITY SCAN_CHAIN_CLOCKS SCAN_FIRST_STAGES SCAN_BAND_UM
+export PLACE_DENSITY PLACE_PAD_SITES SCAN_CHAIN_CLOCKS SCAN_FIRST_STAGES SCAN_BAND_UM
 
 STAMP := $(PYTHON) scripts/stamp.py
 empty :=
@@ -96,21 +97,22 @@ $(BUILD)/1_synth.v: $(BUILD)/stamps/synth.sha
 # Floorplan and scan swap
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/survey.tcl flow/scan_cells.tcl scripts/floorplan.py $(FLOORPLAN_SETTINGS) \
   flow/floorplan.tcl flow/tracks.tcl flow/check_macros.tcl flow/pdn.tcl flow/check_supply.tcl flow/scan_swap.tcl
-FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(FLOORPLAN_SCRIPTS) $(SDC_FILES) $(KIT)/sram/views.sha256
+FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(FLOORPLAN_SCRIPTS) $(SDC_FILES) $(KIT)/sram/views.sha256 $(call as_text,$(PLACE_DENSITY) $(PLACE_PAD_SITES))
 $(eval $(call stage_stamp,floorplan,$(FLOORPLAN_INPUTS),$(BUILD)))
 floorplan: $(BUILD)/2_scan.odb
 $(BUILD)/2_scan.odb: $(BUILD)/stamps/floorplan.sha
 	@mkdir -p $(LOGS)
 	NETLIST=$(BUILD)/1_synth.v SURVEY=$(BUILD)/survey.json $(PNR_RUN) flow/survey.tcl 2>&1 | tee $(LOGS)/2_0_survey.log; test $${PIPESTATUS[0]} -eq 0
 	$(PYTHON) scripts/floorplan.py --survey $(BUILD)/survey.json --settings $(FLOORPLAN_SETTINGS) \
-	  --lef $(MACRO_LEFS) --plan $(BUILD)/plan.json --tcl $(BUILD)/plan.tcl
+	  --lef $(MACRO_LEFS) --plan $(BUILD)/plan.json --tcl $(BUILD)/plan.tcl \
+	  --place-density $(PLACE_DENSITY) --pad-sites $(PLACE_PAD_SITES)
 	NETLIST=$(BUILD)/1_synth.v FLOORPLAN_PLAN=$(BUILD)/plan.tcl OUT_ODB=$(BUILD)/2_floorplan.odb OUT_DEF=$(BUILD)/2_floorplan.def \
 	$(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_1_floorplan.log; test $${PIPESTATUS[0]} -eq 0
 	IN_ODB=$(BUILD)/2_floorplan.odb OUT_ODB=$@ $(PNR_RUN) flow/scan_swap.tcl 2>&1 | tee $(LOGS)/2_2_scan.log; test $${PIPESTATUS[0]} -eq 0
 	$(LOG_CHECK) $(LOGS)/2_1_floorplan.log $(LOGS)/2_2_scan.log
 
 # Global placement, scan chains, repair and detailed placement
-PLACE_INPUTS := $(BUILD)/2_scan.odb flow/setup.tcl flow/place.tcl flow/pin_drivers.tcl flow/scan_stitch.tcl flow/rc.tcl flow/check_setup.tcl $(SDC_FILES) $(call as_text,$(PLACE_DENSITY) $(SCAN_CHAIN_CLOCKS) $(SCAN_BAND_UM))
+PLACE_INPUTS := $(BUILD)/2_scan.odb flow/setup.tcl flow/place.tcl flow/pin_drivers.tcl flow/scan_stitch.tcl flow/rc.tcl flow/check_setup.tcl $(SDC_FILES) $(call as_text,$(PLACE_DENSITY) $(PLACE_PAD_SITES) $(SCAN_CHAIN_CLOCKS) $(SCAN_BAND_UM))
 $(eval $(call stage_stamp,place,$(PLACE_INPUTS),$(BUILD)))
 place: $(BUILD)/3_place.def
 $(BUILD)/3_place.def: $(BUILD)/stamps/place.sha

@@ -15,7 +15,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Leave the netlist alone while placing: buffers that the placer adds join
 # no region and drift into empty rows far from their nets. Repair comes
 # after, with each buffer placed beside its net.
-global_placement -timing_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY) -pad_left $::env(PLACE_PAD_SITES) -pad_right $::env(PLACE_PAD_SITES)
 write_db $::env(OUT_DIR)/3_1_global.odb
 
 # Stitch the scan chains by location

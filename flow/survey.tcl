@@ -17,6 +17,7 @@ set cells 0
 set flops 0
 set macros {}
 set units [dict create]
+set unit_cells [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / 1.0e6}]
@@ -43,6 +44,7 @@ foreach inst [$block getInsts] {
       dict set units $unit 0.0
     }
     dict set units $unit [expr {[dict get $units $unit] + $area}]
+    dict incr unit_cells $unit
   }
 }
 
@@ -80,6 +82,7 @@ puts $out "  \"flops\": $flops,"
 puts $out "  \"cell_area_um2\": [format %.3f $cell_area],"
 puts $out "  \"macro_area_um2\": [format %.3f $macro_area],"
 puts $out "  \"units\": \{[join [lmap {unit area} $units { format {"%s": %.1f} $unit $area }] {, }]\},"
+puts $out "  \"unit_cells\": \{[join [lmap {unit count} $unit_cells { format {"%s": %d} $unit $count }] {, }]\},"
 puts $out "  \"macros\": \{"
 set entries {}
 foreach inst $macros {

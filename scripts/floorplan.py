@@ -76,6 +76,8 @@ def main():
     parser.add_argument("--lef", required=True, nargs="+")
     parser.add_argument("--plan", required=True, help="JSON written for the checks")
     parser.add_argument("--tcl", required=True, help="Tcl written for the floorplan stage")
+    parser.add_argument("--place-density", type=float, required=True, help="global placement's target density")
+    parser.add_argument("--pad-sites", type=int, required=True, help="sites that global placement adds on each side of a cell")
     args = parser.parse_args()
 
     survey = json.loads(Path(args.survey).read_text())
@@ -325,12 +327,23 @@ def main():
 
     # Unit regions
     # A region fills the centre strip from its west or east end, each box
-    # sized for the unit's cells at the given density.
+    # sized at the given density for the unit's cells as global placement sees
+    # them, each with its padding. The padding is free again once the cells
+    # are legalized, and it takes the cells that join the region later (port
+    # buffers, SRAM pin cells, clock gate copies and repair buffers).
     region_settings = settings.get("regions", {})
+    if region_settings and region_settings["density"] >= args.place_density:
+        sys.exit(f"floorplan: region density {region_settings['density']} is not below "
+                 f"the placement's target of {args.place_density}")
+    pad_area = 2 * args.pad_sites * SITE_WIDTH * ROW_HEIGHT
     reach = {"west": 0.0, "east": width}
     regions = []
     for unit in region_settings.get("unit", []):
-        area = sum(survey.get("units", {}).get(prefix, 0.0) for prefix in unit["prefixes"])
+        cell_area = sum(survey["units"].get(prefix, 0.0) for prefix in unit["prefixes"])
+        cells = sum(survey["unit_cells"].get(prefix, 0) for prefix in unit["prefixes"])
+        if cells == 0:
+            sys.exit(f"floorplan: region {unit['name']} has no cells in the survey")
+        area = cell_area + cells * pad_area
         side = {"centre west": "west", "centre east": "east"}.get(unit["place"])
         if side is None:
             sys.exit(f"floorplan: unknown place {unit['place']}")
@@ -344,8 +357,10 @@ def main():
         if reach["west"] > reach["east"]:
             sys.exit(f"floorplan: region {unit['name']} does not fit the centre strip")
         regions.append({"name": unit["name"], "prefixes": unit["prefixes"], "type": region_settings["type"],
-                        "boxes": [[round(v, 3) for v in box]], "area_um2": round(area, 1)})
-        print(f"floorplan: region {unit['name']} ({area:.0f} um2 of cells) in "
+                        "boxes": [[round(v, 3) for v in box]], "cell_area_um2": round(cell_area, 1),
+                        "cells": cells, "padded_area_um2": round(area, 1)})
+        print(f"floorplan: region {unit['name']} ({cells} cells, {cell_area:.0f} um2, {area:.0f} um2 with "
+              f"their padding) at density {region_settings['density']} in "
               f"({box[0]:.1f}, {box[1]:.1f})-({box[2]:.1f}, {box[3]:.1f})")
 
     # Pin sides
@@ -390,6 +405,7 @@ def main():
     with open(args.tcl, "w") as out:
         out.write("# Floorplan written by scripts/floorplan.py\n\n")
         out.write(f"set die_area {{0 0 {width:.3f} {height:.3f}}}\n")
+        out.write(f"set centre_strip {{{' '.join(f'{v:.3f}' for v in centre)}}}\n")
         out.write(f"set macro_halo {halo}\n")
         out.write(f"set macro_orients {{{' '.join(sorted(TURNED))}}}\n")
         out.write("set macro_places {\n")
