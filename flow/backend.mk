@@ -8,8 +8,13 @@ BACKEND_SCRIPTS := flow/setup.tcl flow/corners.tcl flow/rc.tcl $(SDC_FILES)
 
 .PHONY: cts route eco finish gds route-picture signoff
 
+# Row use of the unit regions, the pin cells' region and the rest of the
+# centre strip, after a stage
+region_report = IN_ODB=$(BUILD)/$(1).odb PLAN=$(BUILD)/plan.tcl STAGE=$(1) REPORT=$(BUILD)/$(1)_regions.tsv \
+  $(PNR_RUN) flow/region_report.tcl 2>&1 | tee $(LOGS)/$(1)_regions.log; test $${PIPESTATUS[0]} -eq 0
+
 # Clock trees, then setup and hold repair
-CTS_INPUTS := $(BUILD)/3_place.def $(BACKEND_SCRIPTS) $(PNR_STEPS) flow/cts.tcl flow/sram_clock.tcl flow/clock_gates.tcl flow/pin_drivers.tcl flow/clock_report.tcl scripts/clock_tree_report.py
+CTS_INPUTS := $(BUILD)/3_place.def $(BACKEND_SCRIPTS) $(PNR_STEPS) flow/cts.tcl flow/sram_clock.tcl flow/clock_gates.tcl flow/pin_drivers.tcl flow/clock_report.tcl scripts/clock_tree_report.py flow/region_report.tcl
 $(eval $(call stage_stamp,cts,$(CTS_INPUTS),$(BUILD)))
 cts: $(BUILD)/5_cts.odb
 $(BUILD)/5_cts.odb: $(BUILD)/stamps/cts.sha
@@ -19,9 +24,10 @@ $(BUILD)/5_cts.odb: $(BUILD)/stamps/cts.sha
 	$(LOG_CHECK) $(LOGS)/5_cts.log
 	IN_ODB=$@ ARRIVALS=$(BUILD)/5_cts_arrivals.tsv $(PNR_RUN) flow/clock_report.tcl 2>&1 | tee $(LOGS)/5_cts_clocks.log; test $${PIPESTATUS[0]} -eq 0
 	$(PYTHON) scripts/clock_tree_report.py $(BUILD)/5_cts_arrivals.tsv --clocks clk hclk | tee $(BUILD)/5_cts_clocks.txt; test $${PIPESTATUS[0]} -eq 0
+	$(call region_report,5_cts)
 
 # Global route, antenna repair, detailed route and fill
-ROUTE_INPUTS := $(BUILD)/5_cts.odb $(BACKEND_SCRIPTS) $(PNR_STEPS) flow/route.tcl $(call as_text,$(ROUTE_MINUTES))
+ROUTE_INPUTS := $(BUILD)/5_cts.odb $(BACKEND_SCRIPTS) $(PNR_STEPS) flow/route.tcl flow/fill.tcl $(call as_text,$(ROUTE_MINUTES))
 $(eval $(call stage_stamp,route,$(ROUTE_INPUTS),$(BUILD)))
 route: $(BUILD)/6_route.odb
 $(BUILD)/6_route.odb: $(BUILD)/stamps/route.sha
@@ -44,7 +50,7 @@ RC_RULES_SLOW := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.ma
 ECO_MINUTES ?= 12
 ECO_MARKER_LIMIT ?= 2000
 export RC_RULES RC_RULES_SLOW ECO_MINUTES ECO_MARKER_LIMIT
-ECO_INPUTS := $(BUILD)/6_route.odb $(BACKEND_SCRIPTS) $(PNR_STEPS) flow/eco.tcl $(call as_text,$(ECO_MINUTES) $(ECO_MARKER_LIMIT))
+ECO_INPUTS := $(BUILD)/6_route.odb $(BACKEND_SCRIPTS) $(PNR_STEPS) flow/eco.tcl flow/fill.tcl flow/region_report.tcl $(call as_text,$(ECO_MINUTES) $(ECO_MARKER_LIMIT))
 $(eval $(call stage_stamp,eco,$(ECO_INPUTS),$(BUILD)))
 eco: $(BUILD)/6_eco.odb
 $(BUILD)/6_eco.odb: $(BUILD)/stamps/eco.sha
@@ -52,6 +58,7 @@ $(BUILD)/6_eco.odb: $(BUILD)/stamps/eco.sha
 	IN_ODB=$(BUILD)/6_route.odb OUT_DIR=$(BUILD) \
 	$(PNR_RUN) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco.log; test $${PIPESTATUS[0]} -eq 0
 	$(LOG_CHECK) $(LOGS)/6_eco.log
+	$(call region_report,6_eco)
 
 # Final database, DEF, netlist and constraints
 FINISH_FROM ?= $(BUILD)/6_eco.odb
@@ -87,24 +94,44 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 # The project's own checks follow on the same layout: the floorplan and scan
 # check, the scan shift through every chain of the final netlist, the
-# four-state reset simulation and the slew at the SRAM inputs. All of them
-# run whatever the sign-off says, and any failure fails the target.
+# four-state reset simulation, the slew on the clock trees, and the slew at
+# the SRAM inputs and load on their read pins. All of them run whatever the
+# sign-off says, and any failure fails the target.
 signoff: $(BUILD)/7_final.gds
 	status=0; \
 	signoff run signoff/henc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check || status=1; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/7_final.v || status=1; \
 	$(MAKE) reset-sim || status=1; \
-	$(MAKE) sram-inputs || status=1; \
+	$(MAKE) clock-slew || status=1; \
+	$(MAKE) sram-pins || status=1; \
 	exit $$status
 
-# Slew at the SRAM inputs on the sign-off's extracted wires
+# The layout's own margins under the sign-off's limits (floorplan document,
+# clocks and SRAM pins): 135 ps at the clock pins at the typical corner
+# against 150, and 24.8 fF on a read data pin against 27.6
 SIGNOFF_DIR := build/signoff/henc
-.PHONY: sram-inputs
-sram-inputs:
+CLOCK_SLEW_LIMIT := 0.135
+READ_PIN_LOAD := 24.8
+CORNER_LIBS = $(PDK_CELLS)/lib/sky130_fd_sc_hd__$(1).lib $(MACRO_LIBS)
+
+# Slew at every pin of the clock trees on the sign-off's extracted wires
+.PHONY: clock-slew
+clock-slew:
+	IN_ODB=$(BUILD)/7_final.odb SDC=constraints/henc_func.sdc \
+	LIBS_ss="$(call CORNER_LIBS,ss_100C_1v60)" LIBS_tt="$(call CORNER_LIBS,tt_025C_1v80)" LIBS_ff="$(call CORNER_LIBS,ff_n40C_1v95)" \
+	SPEF_ss=$(SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef SPEF_tt=$(SIGNOFF_DIR)/parasitics/tt_025C_1v80.spef \
+	SPEF_ff=$(SIGNOFF_DIR)/parasitics/ff_n40C_1v95.spef CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) CLOCK_SLEW_CORNER=tt \
+	REPORT=$(BUILD)/7_clock_slew.tsv $(PNR_RUN) flow/clock_slew.tcl 2>&1 | tee $(LOGS)/7_clock_slew.log; test $${PIPESTATUS[0]} -eq 0
+
+# Slew at the SRAM inputs and load on the read pins on the sign-off's
+# extracted wires
+.PHONY: sram-pins
+sram-pins:
 	IN_ODB=$(BUILD)/7_final.odb SPEF_slow=$(SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef \
 	SPEF_fast=$(SIGNOFF_DIR)/parasitics/ff_n40C_1v95.spef SRAM_INPUT_SLEW=$(SRAM_INPUT_SLEW) \
-	REPORT=$(BUILD)/7_sram_inputs.tsv $(PNR_RUN) flow/sram_inputs.tcl 2>&1 | tee $(LOGS)/7_sram_inputs.log; test $${PIPESTATUS[0]} -eq 0
+	READ_PIN_LOAD=$(READ_PIN_LOAD) REPORT=$(BUILD)/7_sram_inputs.tsv LOAD_REPORT=$(BUILD)/7_sram_read_pins.tsv \
+	$(PNR_RUN) flow/sram_pins.tcl 2>&1 | tee $(LOGS)/7_sram_pins.log; test $${PIPESTATUS[0]} -eq 0
 
 # Hand-off views: GDS, abstract, netlist, constraints, and a Liberty view and
 # SPEF for each corner, each corner in a session of its own

@@ -12,6 +12,16 @@ source flow/sram_clock.tcl
 source flow/clock_gates.tcl
 source flow/pin_drivers.tcl
 
+# Hold the cells beside the SRAM pins where placement put them
+# Left movable, the legalizer pulled read data buffers up to 100 um away from
+# their pins, towards their loads, when the gate copies below went in, and a
+# read pin then drove 135 um of wire (26.3 fF of its 27.6 fF, release 1.0).
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match *_driver [$inst getName]] || [string match *_reader [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 # Build the trees of clk and hclk
 # The tree builder clocks the SRAMs on a tree of their own, about 2 ns ahead
 # of the flops. The buffer and code-table reads are half-cycle paths that
@@ -25,11 +35,14 @@ set sram_pins [detach_sram_clocks]
 split_clock_gates 8 60 sky130_fd_sc_hd__sdlclkp_4
 detailed_placement
 
-# Limit the slew at the registers to 0.2 ns at the slow corner. Left to the
-# libraries' pace, registers saw up to 385 ps there (record r63). The trees
-# reach the clock gates and the ungated registers, and each gate drives its
-# cluster alone, so that the time behind every gate is the same.
-build_clock_trees {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} 0.2 0.4 {clk hclk}
+# Limit the slew at the registers to 0.18 ns at the slow corner, and the span
+# of the sinks of one tree cell to 60 um. Left to the libraries' pace,
+# registers saw up to 385 ps there (record r63). The trees reach the clock
+# gates and the ungated registers, and each gate drives its cluster alone, so
+# that the time behind every gate is the same. With 0.2 ns and no bound on
+# the span, leaf buffers drove sinks across the whole packer region (285 um),
+# and registers saw 149 ps at the typical corner (floorplan document, clocks).
+build_clock_trees {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} 0.18 0.4 {clk hclk} 60
 buffer_sram_clocks $sram_pins sky130_fd_sc_hd__clkbuf_8 3.0 sky130_fd_sc_hd__clkbuf_16 200.0
 detailed_placement
 set_propagated_clock [all_clocks]

@@ -1,4 +1,4 @@
-# Slew at the SRAM inputs
+# Slew at the SRAM inputs and load on the read data pins
 
 source flow/corners.tcl
 read_db $::env(IN_ODB)
@@ -10,7 +10,7 @@ source flow/rc.tcl
 # Read the extracted wires of each corner
 foreach corner {slow fast} {
   if {![file exists $::env(SPEF_$corner)]} {
-    error "sram inputs: no parasitics for the $corner corner at $::env(SPEF_$corner)"
+    error "sram pins: no parasitics for the $corner corner at $::env(SPEF_$corner)"
   }
   read_spef -corner $corner $::env(SPEF_$corner)
 }
@@ -33,7 +33,7 @@ foreach corner {slow fast} {
     if {[string match sky130_fd_sc_hd__conb* [get_property [get_cells -of_objects $driver] ref_name]]} continue
     with_output_to_variable text {report_slews -corner $corner $pin}
     if {![regexp {\^ [\d.]+:([\d.]+) v [\d.]+:([\d.]+)} $text -> rise fall]} {
-      error "sram inputs: no slew read at [get_full_name $pin]"
+      error "sram pins: no slew read at [get_full_name $pin]"
     }
     set slew [expr {max($rise, $fall)}]
     incr counted
@@ -49,7 +49,52 @@ foreach corner {slow fast} {
 }
 close $out
 
-# Fail on any pin over the limit at either corner
+# List the load on each read data pin in use at the slow corner
+set load_limit $::env(READ_PIN_LOAD)
+set outputs [get_pins -of_objects [get_cells -filter "ref_name==sky130_sram_1kbyte_1rw1r_32x256_8" *] -filter "direction==output"]
+set load_report [open $::env(LOAD_REPORT) w]
+puts $load_report "pin\tload_ff\twire_ff"
+set worst 0.0
+set worst_pin none
+set loads_over 0
+set counted 0
+set net_report [file join [file dirname $::env(LOAD_REPORT)] sram_read_net.txt]
+foreach pin $outputs {
+  set net [get_nets -of_objects $pin]
+  if {$net eq ""} continue
+  if {![llength [get_pins -of_objects $net -filter "direction==input"]]} continue
+
+  # Read the net's capacitances, in pF, the larger of a range
+  report_net -corner slow -digits 5 [get_full_name $net] > $net_report
+  set handle [open $net_report]
+  set text [read $handle]
+  close $handle
+  if {![regexp {Pin capacitance: (?:[\d.]+-)?([\d.]+)} $text -> pin_load]
+      || ![regexp {Total capacitance: (?:[\d.]+-)?([\d.]+)} $text -> load]} {
+    error "sram pins: no load read at [get_full_name $pin]"
+  }
+  set load [expr {1000.0 * $load}]
+  set pin_load [expr {1000.0 * $pin_load}]
+  incr counted
+  if {$load > $load_limit} { incr loads_over }
+  if {$load > $worst} {
+    set worst $load
+    set worst_pin [get_full_name $pin]
+  }
+  puts $load_report [format "%s\t%.2f\t%.2f" [get_full_name $pin] $load [expr {$load - $pin_load}]]
+}
+file delete $net_report
+close $load_report
+if {$counted == 0} {
+  error "sram pins: no read data pin in use"
+}
+puts [format "sram read pins slow: %d pins, worst %.2f fF at %s, %d over %.1f fF" $counted $worst $worst_pin $loads_over $load_limit]
+
+# Fail on any input over the slew limit at either corner, or any read pin
+# over the load limit
 if {[dict get $over_by_corner slow] + [dict get $over_by_corner fast] > 0} {
-  error "sram inputs: pins over $limit ns"
+  error "sram pins: inputs over $limit ns"
+}
+if {$loads_over > 0} {
+  error "sram pins: read pins over $load_limit fF"
 }

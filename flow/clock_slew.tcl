@@ -1,0 +1,93 @@
+# Slew on the clock trees
+
+source flow/setup.tcl
+set corners {ss tt ff}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $::env(LIBS_$corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(IN_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# Read the sign-off's extracted wires of each corner
+foreach corner $corners {
+  if {![file exists $::env(SPEF_$corner)]} {
+    error "clock slew: no parasitics for the $corner corner at $::env(SPEF_$corner)"
+  }
+  read_spef -corner $corner $::env(SPEF_$corner)
+}
+
+# Collect every pin of the trees from the clock ports
+# A buffer, an inverter or a clock gate passes the clock on; every other
+# load ends the tree, such as a register's or an SRAM's clock pin.
+set tree_pins {}
+set sink_pins {}
+set pending {}
+foreach port {clk hclk} {
+  lappend pending [get_nets -of_objects [get_ports $port]]
+}
+set seen [dict create]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[dict exists $seen [get_full_name $net]]} continue
+  dict set seen [get_full_name $net] 1
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[regexp {__(buf|clkbuf|inv|clkinv|dlygate|dlymetal|sdlclkp|dlclkp)} $master]} {
+      lappend tree_pins $pin
+      lappend pending [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+    } else {
+      lappend sink_pins $pin
+    }
+  }
+}
+if {[llength $sink_pins] < 1000} {
+  error "clock slew: only [llength $sink_pins] clock pins found"
+}
+puts "clock slew: [llength $tree_pins] tree cell inputs, [llength $sink_pins] clock pins"
+
+# Read the worst edge at every pin and corner
+proc pin_slew {pin corner} {
+  with_output_to_variable text {report_slews -digits 4 -corner $corner $pin}
+  if {![regexp {\^ [\d.]+:([\d.]+) v [\d.]+:([\d.]+)} $text -> rise fall]} {
+    error "clock slew: no slew read at [get_full_name $pin]"
+  }
+  return [expr {max($rise, $fall)}]
+}
+
+set limit $::env(CLOCK_SLEW_LIMIT)
+set limit_corner $::env(CLOCK_SLEW_CORNER)
+set out [open $::env(REPORT) w]
+puts $out "corner\tkind\tpin\tslew_ns"
+set over 0
+foreach corner $corners {
+  foreach kind {tree sink} pins [list $tree_pins $sink_pins] {
+    set worst 0.0
+    set worst_pin none
+    foreach pin $pins {
+      set slew [pin_slew $pin $corner]
+      puts $out "$corner\t$kind\t[get_full_name $pin]\t$slew"
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+      if {$corner eq $limit_corner && $slew > $limit} {
+        incr over
+      }
+    }
+    puts [format "clock slew %s %s: worst %.1f ps at %s" $corner $kind [expr {1000 * $worst}] $worst_pin]
+  }
+}
+close $out
+
+# Fail on any pin of the trees over the limit
+puts [format "clock slew: %d pins over %.0f ps at %s" $over [expr {1000 * $limit}] $limit_corner]
+if {$over > 0} {
+  error "clock slew: pins over the limit"
+}
