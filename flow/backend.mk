@@ -103,7 +103,7 @@ signoff: $(BUILD)/7_final.gds
 	$(MAKE) check || status=1; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/7_final.v || status=1; \
 	$(MAKE) reset-sim || status=1; \
-	$(MAKE) clock-slew || status=1; \
+	$(MAKE) clock-tree || status=1; \
 	$(MAKE) sram-pins || status=1; \
 	exit $$status
 
@@ -115,9 +115,15 @@ CLOCK_SLEW_LIMIT := 0.135
 READ_PIN_LOAD := 24.8
 CORNER_LIBS = $(PDK_CELLS)/lib/sky130_fd_sc_hd__$(1).lib $(MACRO_LIBS)
 
-# Slew at every pin of the clock trees on the sign-off's extracted wires
-.PHONY: clock-slew
-clock-slew:
+# Clock tree report on the sign-off's extracted wires: arrivals and skew of
+# each clock at ss and ff, and the slew at every pin of the trees at each
+# corner
+.PHONY: clock-tree
+clock-tree:
+	IN_ODB=$(BUILD)/7_final.odb ARRIVALS=$(BUILD)/7_signoff_arrivals.tsv \
+	SPEF_slow=$(SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef SPEF_fast=$(SIGNOFF_DIR)/parasitics/ff_n40C_1v95.spef \
+	$(PNR_RUN) flow/clock_report.tcl 2>&1 | tee $(LOGS)/7_signoff_clocks.log; test $${PIPESTATUS[0]} -eq 0
+	$(PYTHON) scripts/clock_tree_report.py $(BUILD)/7_signoff_arrivals.tsv --clocks clk hclk | tee $(BUILD)/7_signoff_clocks.txt; test $${PIPESTATUS[0]} -eq 0
 	IN_ODB=$(BUILD)/7_final.odb SDC=constraints/henc_func.sdc \
 	LIBS_ss="$(call CORNER_LIBS,ss_100C_1v60)" LIBS_tt="$(call CORNER_LIBS,tt_025C_1v80)" LIBS_ff="$(call CORNER_LIBS,ff_n40C_1v95)" \
 	SPEF_ss=$(SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef SPEF_tt=$(SIGNOFF_DIR)/parasitics/tt_025C_1v80.spef \

@@ -5,9 +5,13 @@ read_db $::env(IN_ODB)
 read_sdc $::env(FLOW_SDC)
 source flow/rc.tcl
 set_propagated_clock [all_clocks]
-if {[info exists ::env(IN_SPEF)]} {
-  read_spef -corner slow $::env(IN_SPEF)
-  read_spef -corner fast $::env(IN_SPEF)
+if {[info exists ::env(SPEF_slow)]} {
+  foreach corner {slow fast} {
+    if {![file exists $::env(SPEF_$corner)]} {
+      error "clock report: no parasitics for the $corner corner at $::env(SPEF_$corner)"
+    }
+    read_spef -corner $corner $::env(SPEF_$corner)
+  }
 } else {
   estimate_parasitics -placement
 }

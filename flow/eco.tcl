@@ -27,11 +27,13 @@ if {$mend} {
 # Repair timing, slew and load on extracted wires, routing each round again
 repair_on_extracted_wires 3 0.05 0.05 $::env(RC_RULES) $::env(ECO_MINUTES)
 
-# Repair once more on the slow corner's wires
+# Repair twice more on the slow corner's wires
 # The sign-off reads the slow corner on the maximum RC rules, which put four
 # pins 0.005 to 0.04 ns over the 0.75 ns slew limit that the nominal rules
-# had kept under 0.65 ns (record r85).
-repair_on_extracted_wires 1 0.05 0.05 $::env(RC_RULES_SLOW) $::env(ECO_MINUTES)
+# had kept under 0.65 ns (record r85). A round's new wires are checked only
+# by the next round: a repeater that legalizing put 400 um from its net left
+# 1,354 um of wire and 0.90 ns of slew at two SRAM input drivers (record r90).
+repair_on_extracted_wires 2 0.05 0.05 $::env(RC_RULES_SLOW) $::env(ECO_MINUTES)
 
 # Repair antennas that the new wires broke
 if {[check_antennas] > 0} {

@@ -18,6 +18,19 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY) -pad_left $::env(PLACE_PAD_SITES) -pad_right $::env(PLACE_PAD_SITES)
 write_db $::env(OUT_DIR)/3_1_global.odb
 
+# Dissolve the unit regions now that their cells are placed
+# The placer keeps every other cell out of a unit's box, so the repair and
+# clock tree cells of the packer's own nets stood outside it, a clock leaf
+# buffer 250 um from its registers (record r90). The pin cells' region stays.
+foreach region [[ord::get_db_block] getRegions] {
+  if {[$region getName] eq "pin_cells"} continue
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  puts "placement: region [$region getName] dissolved"
+  odb::dbRegion_destroy $region
+}
+
 # Stitch the scan chains by location
 source flow/scan_stitch.tcl
 
@@ -35,7 +48,9 @@ set_dont_touch [get_cells *_driver]
 set_dont_touch [get_nets *_driver_net]
 
 # Hang each SRAM read data pin on a buffer beside it
-drive_sram_outputs sky130_sram_1kbyte_1rw1r_32x256_8 sky130_fd_sc_hd__buf_4 3.0
+# A buf_8 takes the read bus out of the gap. Its 6.9 fF input leaves the pin
+# well within its 27.6 fF.
+drive_sram_outputs sky130_sram_1kbyte_1rw1r_32x256_8 sky130_fd_sc_hd__buf_8 3.0
 set_dont_touch [get_cells *_reader]
 set_dont_touch [get_nets *_reader_net]
 

@@ -19,27 +19,29 @@ proc scaled {boxes} {
 }
 set areas {}
 set region_boxes {}
-foreach region [$block getRegions] {
-  set boxes {}
-  foreach box [$region getBoundaries] {
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  if {![llength $boxes]} {
-    error "region report: region [$region getName] has no boxes"
-  }
-  lappend areas [list [$region getName] $boxes {}]
-  if {[$region getName] ne "pin_cells"} {
-    lappend region_boxes {*}$boxes
-  }
+set region [$block findRegion pin_cells]
+if {$region eq "NULL"} {
+  error "region report: no region pin_cells"
+}
+set boxes {}
+foreach box [$region getBoundaries] {
+  lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+lappend areas [list pin_cells $boxes {}]
+
+# The unit regions are dissolved after global placement, so their boxes come
+# from the plan
+foreach unit $unit_regions {
+  lassign $unit name type prefixes boxes
+  lappend areas [list $name [scaled $boxes] {}]
+  lappend region_boxes {*}[scaled $boxes]
 }
 if {![info exists centre_strip]} {
   error "region report: the plan gives no centre strip"
 }
 lappend areas [list "centre strip, rest" [scaled [list $centre_strip]] $region_boxes]
-foreach name {pin_cells packer} {
-  if {[lsearch -index 0 $areas $name] < 0} {
-    error "region report: no region $name"
-  }
+if {[lsearch -index 0 $areas packer] < 0} {
+  error "region report: the plan gives no region packer"
 }
 
 proc overlap {a b} {
