@@ -75,6 +75,16 @@ $(BUILD)/7_final.gds: $(BUILD)/7_final.def scripts/merge_gds.py
 	$(PYTHON) scripts/merge_gds.py --def $(BUILD)/7_final.def --tech $(PLATFORM_DIR)/sky130hd.lyt \
 	  --lef $(abspath $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)) --gds $(abspath $(CELL_GDS) $(MACRO_GDS)) --top $(TOP) --out $@
 
+# Reset trees of the final layout on extracted wires at ss and ff, with the
+# ECO stage's slow rules and the kit's minimum rules
+RESET_SYNCHRONIZERS := u_core_reset u_control.u_bus_reset u_control.u_bus_reset_core
+.PHONY: reset-trees
+gds: reset-trees
+reset-trees: $(BUILD)/7_final.def
+	IN_ODB=$(BUILD)/7_final.odb RC_RULES_slow=$(RC_RULES_SLOW) RC_RULES_fast=$(RC_RULES_ff_n40C_1v95) \
+	SYNCHRONIZERS="$(RESET_SYNCHRONIZERS)" SPEF_DIR=$(BUILD)/resets TABLE=$(BUILD)/7_final_resets.tsv \
+	REPORT=$(BUILD)/7_final_resets.txt $(PNR_RUN) flow/reset_report.tcl 2>&1 | tee $(LOGS)/7_final_resets.log; test $${PIPESTATUS[0]} -eq 0
+
 # Picture of the routed layout
 route-picture: doc/images/henc_route.png
 doc/images/henc_route.png: $(BUILD)/7_final.def flow/route_picture.tcl
