@@ -34,6 +34,15 @@ proc edge_arrival {corner pin edge} {
   expr {$edge eq "rise" ? $rise : $fall}
 }
 
+# Read the worst slew at a pin
+proc worst_slew {corner pin} {
+  with_output_to_variable text {report_slews -corner $corner $pin}
+  if {![regexp {\^ [\d.]+:([\d.]+) v [\d.]+:([\d.]+)} $text -> rise fall]} {
+    error "reset trees: no slew at [get_full_name $pin] at the $corner corner"
+  }
+  expr {max($rise, $fall)}
+}
+
 # Find the output mux of a synchronizer from its second stage
 # Repair may have put buffers between the two, which are followed.
 proc synchronizer_output {synchronizer} {
@@ -62,19 +71,25 @@ proc synchronizer_output {synchronizer} {
 }
 
 # Walk a tree through its buffers and inverters down to its loads {pin depth edge}
+# The count of those cells is left in ::tree_cells, and every input pin that
+# the tree's nets reach in ::tree_pins.
 proc tree_loads {root} {
   set pending [list [list $root 0 rise]]
   set loads {}
+  set ::tree_cells 0
+  set ::tree_pins {}
   while {[llength $pending]} {
     lassign [lindex $pending 0] driver depth edge
     set pending [lrange $pending 1 end]
     foreach pin [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"] {
+      lappend ::tree_pins $pin
       set cell [get_cells -of_objects $pin]
       set library_cell [lindex [get_lib_cells -of_objects $cell] 0]
       set inverter [get_property $library_cell is_inverter]
       if {[get_property $library_cell is_buffer] || $inverter} {
         set next [expr {$inverter ? ($edge eq "rise" ? "fall" : "rise") : $edge}]
         lappend pending [list [get_pins -of_objects $cell -filter "direction==output"] [expr {$depth + 1}] $next]
+        incr ::tree_cells
       } else {
         lappend loads [list $pin $depth $edge]
       }
@@ -89,7 +104,7 @@ proc tree_loads {root} {
 set table [open $::env(TABLE) w]
 puts $table "tree\tcorner\tpin\tdepth\tinsertion_ns"
 set lines {}
-lappend lines [format "%-28s %-13s %6s %6s %5s %8s %8s %8s %9s" tree corner loads resets depth "min ns" "mean ns" "max ns" "spread ns"]
+lappend lines [format "%-28s %-13s %6s %6s %6s %5s %8s %8s %8s %9s %8s" tree corner loads resets cells depth "min ns" "mean ns" "max ns" "spread ns" "slew ns"]
 foreach synchronizer $::env(SYNCHRONIZERS) {
   set root [synchronizer_output $synchronizer]
   set loads [tree_loads $root]
@@ -108,6 +123,7 @@ foreach synchronizer $::env(SYNCHRONIZERS) {
       lappend delays $delay
       puts $table [format "%s\t%s\t%s\t%d\t%.4f" $synchronizer $name [get_full_name $pin] $depth $delay]
     }
+    set slew [tcl::mathfunc::max {*}[lmap pin $::tree_pins {worst_slew $corner $pin}]]
     set low [tcl::mathfunc::min {*}$delays]
     set high [tcl::mathfunc::max {*}$delays]
     set mean [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
@@ -115,8 +131,8 @@ foreach synchronizer $::env(SYNCHRONIZERS) {
     if {[tcl::mathfunc::max {*}$depths] != $depth_text} {
       append depth_text "-[tcl::mathfunc::max {*}$depths]"
     }
-    lappend lines [format "%-28s %-13s %6d %6d %5s %8.3f %8.3f %8.3f %9.3f" \
-      $synchronizer $name [llength $loads] $resets $depth_text $low $mean $high [expr {$high - $low}]]
+    lappend lines [format "%-28s %-13s %6d %6d %6d %5s %8.3f %8.3f %8.3f %9.3f %8.3f" \
+      $synchronizer $name [llength $loads] $resets $::tree_cells $depth_text $low $mean $high [expr {$high - $low}] $slew]
   }
 }
 close $table
