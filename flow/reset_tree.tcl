@@ -168,6 +168,9 @@ proc build_reset_tree {synchronizer levels cells slew} {
       incr index
     }
     puts "reset tree: $synchronizer level $level has [llength $parents] buffers for [llength $nodes] nodes (fanout $fanout, reach $reach um)"
+    if {[llength $parents] == [llength $nodes] && $level >= [llength $levels]} {
+      error "reset tree: $synchronizer has nodes further apart than the last level's reach of $reach um"
+    }
     set nodes $parents
   }
 
