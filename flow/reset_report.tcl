@@ -1,5 +1,8 @@
 # Reset tree report
 
+# Drop the last report, so that a failed run leaves none
+file delete -force $::env(REPORT)
+
 source flow/corners.tcl
 read_db $::env(IN_ODB)
 set ::clock_tree_built 1
