@@ -472,6 +472,236 @@ corners. It fails when a register has none or when an SRAM clock pin in use
 lies outside the registers' arrivals. The clock pins of ports whose chip
 select is tied off (port 1 of the buffer banks) are listed but not judged.
 
+Reset distribution
+------------------
+
+The core reset ``rst_n`` and the bus reset ``hresetn`` are asserted
+asynchronously and released through three synchronizers (Further-HENC
+specification, Clocks, resets and test). The output mux of each synchronizer
+drives one reset net, which carries the synchronized reset in functional
+mode and the pin's reset in shift mode. The placement stage builds a planned
+tree on each of these nets before repair (``build_reset_tree`` in
+``flow/reset_tree.tcl``), and every buffer and net of the tree is marked do
+not touch, so that later repair leaves it as built. The short nets from the
+pins to the synchronizers and muxes are left to repair.
+
+.. list-table:: Reset nets (r89)
+   :header-rows: 1
+
+   * - synchronizer
+     - clock
+     - loads
+     - reset pins
+     - other loads
+   * - ``u_core_reset``
+     - ``clk``
+     - 1,523
+     - 1,521
+     - the gate that joins the core reset with the bus reset for the core
+       end of the register handshake, and the first stage of the core
+       reset's synchronizer into ``hclk``
+   * - ``u_control.u_bus_reset``
+     - ``hclk``
+     - 41
+     - 41
+     -
+   * - ``u_control.u_bus_reset_core``
+     - ``clk``
+     - 1
+     - 0
+     - the same gate, whose output resets three flops of the handshake on a
+       net of its own
+
+Synthesis drives 1,335 of the core reset's loads through two inverter pairs.
+The procedure takes these off first and moves their loads onto the reset
+net, so that the tree sees every load. It stops on a load behind an odd
+number of inverters.
+
+Structure
+~~~~~~~~~
+
+The tree is built from the loads up. Each level groups the nodes below it
+by place, halving a group along the longer side of its box until it holds no
+more than the level's fanout within the level's reach (width plus height of
+the box), and puts a buffer at the centre of each group. Levels are added
+until the remaining nodes, together with the synchronizer's mux, fit one
+group of the next level. A root buffer beside the mux then drives them, so
+that the mux itself drives a few microns only. This matters on the bus side,
+whose muxes are ``mux2_1`` cells with 1.4 ns of slew at 0.1 pF at ss. Every
+leaf therefore sits at the same depth.
+
+Each buffer takes the smallest of ``buf_4``, ``buf_8``, ``buf_12`` and
+``buf_16`` that keeps the slew at its loads within 0.4 ns at ss on placement
+estimates. The buffers are sized from the root down, so that no buffer later
+sees a slower input edge than it was sized for. The stage's detailed
+placement legalizes them with the other cells. The stage log lists each
+level and every buffer that misses the target with the largest cell.
+
+Fanout and levels
+~~~~~~~~~~~~~~~~~
+
+The target of 0.4 ns at ss leaves room under the layout's 0.65 ns and the
+sign-off's 0.75 ns for the routed wires, which the slow corner's maximum RC
+rules put above the estimates. The fanout and reach of each level follow
+from the load that a buffer drives within that slew. The figures used are a
+reset pin of 3.3 fF, 0.18 fF/um of wire (the mean of met2 and met3, which
+carry the estimates) and these loads at 0.4 ns of output slew with a 0.3 ns
+input edge at ss:
+
+.. list-table:: Buffer loads at 0.4 ns of slew at ss_100C_1v60
+   :header-rows: 1
+
+   * - cell
+     - input
+     - load
+     - delay
+   * - ``buf_4``
+     - 2.4 fF
+     - 0.091 pF
+     - 0.56 ns
+   * - ``buf_8``
+     - 6.9 fF
+     - 0.159 pF
+     - 0.51 ns
+   * - ``buf_12``
+     - 9.0 fF
+     - 0.224 pF
+     - 0.52 ns
+   * - ``buf_16``
+     - 13.3 fF
+     - 0.253 pF
+     - 0.52 ns
+
+The wire of a group is taken as about twice its reach for many loads spread
+over a box, and about the reach for two or four.
+
+.. list-table:: Levels of a reset tree
+   :header-rows: 1
+
+   * - level
+     - fanout
+     - reach
+     - load at full fanout and reach
+     - cell
+   * - 1 (leaves)
+     - 16 reset pins
+     - 200 um
+     - 53 fF of pins and 400 um of wire (70 fF), 123 fF
+     - ``buf_8``
+   * - 2
+     - 8 buffers
+     - 400 um
+     - 55 fF of ``buf_8`` inputs and 600 um (106 fF), 161 fF
+     - ``buf_12``
+   * - 3
+     - 4 buffers
+     - 800 um
+     - 36 fF of ``buf_12`` inputs and 800 um (141 fF), 177 fF
+     - ``buf_12``
+   * - 4 and above
+     - 2 buffers
+     - 1,400 um
+     - 27 fF of ``buf_16`` inputs and 1,400 um (246 fF), 273 fF
+     - ``buf_16``
+
+The core reset's loads span the whole width of the centre strip, x = 4.6 to
+2,163.8 um, and its mux stands at x = 565 um. Its two top nodes lie at
+x = 299 and 1,401 um, 1,100 um apart on either side of the mux, and a reach
+of 1,400 um is what joins them to the root. With a reach of 1,000 um the two
+halves of the strip are never joined, and the build stops when a level joins
+no nodes. Two nodes at the
+full reach load a ``buf_16`` a little beyond its 0.253 pF, so the top nets
+are the slowest of the tree. Most groups hold fewer loads than the fanout
+(the core reset's leaves average 10 pins), and most buffers take a smaller
+cell than the table gives.
+
+.. list-table:: Trees as built (r89)
+   :header-rows: 1
+
+   * - synchronizer
+     - nodes by level, leaves first
+     - depth
+     - buffers
+   * - ``u_core_reset``
+     - 1,523 loads, 151, 32, 8, 4, 2, root
+     - 6
+     - 198 (163 ``buf_4``, 33 ``buf_8``, one ``buf_12``, one ``buf_16``)
+   * - ``u_control.u_bus_reset``
+     - 41 loads, 6, 3, root
+     - 3
+     - 10 (8 ``buf_4``, 2 ``buf_8``)
+   * - ``u_control.u_bus_reset_core``
+     - 1 load, root
+     - 1
+     - 1 ``buf_4``
+
+The core tree's root is the one buffer over the target, at 0.44 ns on
+estimates and 0.58 ns on the extracted wires at ss.
+
+Results
+~~~~~~~
+
+``make reset-trees`` extracts the final layout with the slow corner's
+maximum RC rules for ss and the minimum rules for ff, and measures each tree
+from the output of its synchronizer's mux to every load, on the rising edge
+of the reset net (the release) and without the constraints' on-chip
+variation. ``make gds`` runs it after the final stage. It writes
+``build/henc/7_final_resets.txt`` and the delay of every load to
+``build/henc/7_final_resets.tsv``, and it fails when a synchronizer, its
+mux, a load, an RC rule file or an arrival is missing.
+
+.. list-table:: Reset trees on extracted wires (r89)
+   :header-rows: 1
+
+   * - synchronizer
+     - corner
+     - depth
+     - insertion delay (min, mean, max)
+     - spread
+     - worst slew
+   * - ``u_core_reset``
+     - ss_100C_1v60
+     - 6
+     - 2.359, 2.612, 2.964 ns
+     - 0.606 ns
+     - 0.580 ns
+   * - ``u_core_reset``
+     - ff_n40C_1v95
+     - 6
+     - 0.782, 0.884, 1.016 ns
+     - 0.233 ns
+     - 0.260 ns
+   * - ``u_control.u_bus_reset``
+     - ss_100C_1v60
+     - 3
+     - 0.660, 0.818, 0.849 ns
+     - 0.189 ns
+     - 0.250 ns
+   * - ``u_control.u_bus_reset``
+     - ff_n40C_1v95
+     - 3
+     - 0.227, 0.291, 0.305 ns
+     - 0.079 ns
+     - 0.120 ns
+   * - ``u_control.u_bus_reset_core``
+     - ss_100C_1v60
+     - 1
+     - 0.269 ns
+     - 0
+     - 0.140 ns
+   * - ``u_control.u_bus_reset_core``
+     - ff_n40C_1v95
+     - 1
+     - 0.091 ns
+     - 0
+     - 0.050 ns
+
+Release 1.0 reached the same loads through 1 to 15 cells, 0.38 to 5.40 ns
+after the core reset's mux at ss (record r89). The earliest loads now see
+the reset 2.36 ns after the mux at ss and 0.78 ns at ff, which is what the
+removal checks gain, and the latest 2.96 ns, which is what the recovery
+checks gain.
+
 SRAM inputs
 -----------
 
@@ -535,7 +765,7 @@ Building and checking
        scan swap
    * - ``make place``
      - global placement, scan chains, port buffers, SRAM input drivers,
-       repair, detailed placement
+       reset trees, repair, detailed placement
    * - ``make groute``
      - global route, congestion report and map
    * - ``make picture``
@@ -555,6 +785,9 @@ Building and checking
      - markers, repair on extracted wires and antennas on the routed design
    * - ``make gds``
      - final database, DEF, netlist and GDS
+   * - ``make reset-trees``
+     - depth, insertion delay and spread of each reset tree on the final
+       layout's extracted wires at ss and ff
    * - ``make sram-inputs``
      - slew at the SRAM inputs on the sign-off's extracted wires
    * - ``make views``
