@@ -482,7 +482,7 @@ drives one reset net, which carries the synchronized reset in functional
 mode and the pin's reset in shift mode. The placement stage builds a planned
 tree on each of these nets before repair (``build_reset_tree`` in
 ``flow/reset_tree.tcl``), and every buffer and net of the tree is marked do
-not touch, so that later repair leaves it as built. The short nets from the
+not touch, so that later repair leaves it as built. The nets from the reset
 pins to the synchronizers and muxes are left to repair.
 
 .. list-table:: Reset nets (r89)
@@ -525,15 +525,16 @@ by place, halving a group along the longer side of its box until it holds no
 more than the level's fanout within the level's reach (width plus height of
 the box), and puts a buffer at the centre of each group. Levels are added
 until the remaining nodes, together with the synchronizer's mux, fit one
-group of the next level. A root buffer beside the mux then drives them, so
-that the mux itself drives a few microns only. This matters on the bus side,
-whose muxes are ``mux2_1`` cells with 1.4 ns of slew at 0.1 pF at ss. Every
-leaf therefore sits at the same depth.
+group of the next level, so every load sits at the same depth. A root buffer
+beside the mux then drives the top level, and the mux itself drives a few
+microns only. This matters on the bus side, whose muxes are ``mux2_1`` cells
+with 1.4 ns of slew at 0.1 pF at ss.
 
 Each buffer takes the smallest of ``buf_4``, ``buf_8``, ``buf_12`` and
 ``buf_16`` that keeps the slew at its loads within 0.4 ns at ss on placement
-estimates. The buffers are sized from the root down, so that no buffer later
-sees a slower input edge than it was sized for. The stage's detailed
+estimates. The buffers are sized from the root down, each while the buffers
+below it still have the largest cell, so that a buffer's load can only fall
+after it is sized. The stage's detailed
 placement legalizes them with the other cells. The stage log lists each
 level and every buffer that misses the target with the largest cell.
 
