@@ -131,8 +131,9 @@ proc place_tree_buffer {master name x y pins} {
 # level's group. A root buffer beside the mux then drives them, so that the
 # mux, a mux2_1 on the bus side, drives a few microns only. Every buffer
 # takes the smallest of the given cells that keeps the slew at its loads
-# within the target at the slow corner, sized from the root down so that a
-# buffer never sees a stronger input edge than it was sized for.
+# within the target at the slow corner. Every buffer starts as the largest
+# cell and they are sized from the root down, so that a buffer's load can
+# only fall after it is sized.
 proc build_reset_tree {synchronizer levels cells slew} {
   set block [ord::get_db_block]
   set mux [reset_mux $synchronizer]
