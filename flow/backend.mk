@@ -113,6 +113,7 @@ signoff: $(BUILD)/7_final.gds
 	$(MAKE) check || status=1; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/7_final.v || status=1; \
 	$(MAKE) reset-sim || status=1; \
+	$(MAKE) reset-trees || status=1; \
 	$(MAKE) clock-tree || status=1; \
 	$(MAKE) sram-pins || status=1; \
 	exit $$status
