@@ -106,17 +106,38 @@ sram-inputs:
 	SPEF_fast=$(SIGNOFF_DIR)/parasitics/ff_n40C_1v95.spef SRAM_INPUT_SLEW=$(SRAM_INPUT_SLEW) \
 	REPORT=$(BUILD)/7_sram_inputs.tsv $(PNR_RUN) flow/sram_inputs.tcl 2>&1 | tee $(LOGS)/7_sram_inputs.log; test $${PIPESTATUS[0]} -eq 0
 
-# Hand-off views: GDS, abstract, netlist, constraints, and a Liberty view and
-# SPEF for each corner, each corner in a session of its own
+# Hand-off views: GDS, abstract, netlist, constraints by mode and corner, and
+# a Liberty view and SPEF for each corner, each corner in a session of its own
 VIEW_DIR := $(BUILD)/views
+VIEW_WORK := $(BUILD)/views_work
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_MODES := func shift
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/henc_$(mode)_$(corner).sdc))
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/henc_$(corner).lib)
+VIEW_MODEL_SDCS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/henc_model_$(corner).sdc)
+.SECONDARY: $(VIEW_MODEL_SDCS)
+
+# Extraction and timing as in the sign-off
+# The router's own extraction gave 0.2 ns less setup at ss than the sign-off
+# on the same layout, so the timer that the sign-off uses extracts the views
+# from the final DEF, with the sign-off's rules, cut resistances in ohms,
+# merge resistance and coupling threshold, and times them with the kit's own
+# SRAM Liberty view.
+VIEW_TIMER := openroad -exit -no_splash -threads $(THREADS)
 RC_RULES_ss_100C_1v60 := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 RC_RULES_tt_025C_1v80 := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
 RC_RULES_ff_n40C_1v95 := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+VIEW_CUT_OHMS := mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
+VIEW_MERGE_OHMS := 50
+VIEW_COUPLING_FF := 0.1
+VIEW_MACRO_LIBS := $(PDK_SRAM)/lib/$(SRAM)_TT_1p8V_25C.lib
+view_cell_lib = $(PDK_CELLS)/lib/sky130_fd_sc_hd__$(1).lib
 
+# Remove the mode constraints of earlier builds, which sourced the sign-off's
+# procedures and must not be handed off
 .PHONY: views
-views: $(VIEW_DIR)/henc.gds $(VIEW_DIR)/henc.lef $(VIEW_DIR)/henc_func.sdc $(VIEW_DIR)/henc_shift.sdc \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/henc_$(corner).lib)
+views: $(VIEW_DIR)/henc.gds $(VIEW_DIR)/henc.lef $(VIEW_SDCS) $(VIEW_LIBS)
+	rm -f $(VIEW_DIR)/henc_func.sdc $(VIEW_DIR)/henc_shift.sdc $(VIEW_DIR)/henc_model.sdc
 
 $(VIEW_DIR)/henc.gds: $(BUILD)/7_final.gds
 	@mkdir -p $(VIEW_DIR)
@@ -127,34 +148,59 @@ $(VIEW_DIR)/henc.lef: $(BUILD)/7_final.def flow/abstract.tcl
 	IN_ODB=$(BUILD)/7_final.odb VIEW_DIR=$(VIEW_DIR) $(PNR_RUN) flow/abstract.tcl 2>&1 | tee $(LOGS)/views_abstract.log; test $${PIPESTATUS[0]} -eq 0
 	$(LOG_CHECK) $(LOGS)/views_abstract.log
 
-# Constraints for the chip top, by mode
-$(VIEW_DIR)/henc_%.sdc: constraints/henc_%.sdc
+# Parasitics of each corner
+$(VIEW_DIR)/henc_%.spef: $(BUILD)/7_final.def flow/views_extract.tcl
 	@mkdir -p $(VIEW_DIR)
-	cp $< $@
+	IN_DEF=$(BUILD)/7_final.def VIEW_CORNER=$* VIEW_SPEF=$@ VIEW_RC_RULES=$(RC_RULES_$*) \
+	VIEW_CUT_OHMS="$(VIEW_CUT_OHMS)" VIEW_MERGE_OHMS=$(VIEW_MERGE_OHMS) VIEW_COUPLING_FF=$(VIEW_COUPLING_FF) \
+	$(VIEW_TIMER) flow/views_extract.tcl 2>&1 | tee $(LOGS)/views_extract_$*.log; test $${PIPESTATUS[0]} -eq 0
+	$(LOG_CHECK) $(LOGS)/views_extract_$*.log
+
+# Constraints for the chip top, by mode and corner
+# The clock arrivals that constraints/ takes from the sign-off's SDC
+# procedures are printed in a timer session on the final layout and its
+# parasitics, and written into each SDC as numbers.
+define view_constraints
+$(VIEW_WORK)/henc_$(1)_$(2).arrivals: $(BUILD)/7_final.def $(VIEW_DIR)/henc_$(2).spef constraints/henc_$(1).sdc flow/view_arrivals.tcl
+	@mkdir -p $(VIEW_WORK)
+	IN_DEF=$(BUILD)/7_final.def VIEW_CORNER=$(2) VIEW_SPEF=$(VIEW_DIR)/henc_$(2).spef VIEW_SDC=constraints/henc_$(1).sdc \
+	VIEW_LIBS="$(call view_cell_lib,$(2)) $(VIEW_MACRO_LIBS)" VIEW_ARRIVALS=$$@ \
+	$(VIEW_TIMER) flow/view_arrivals.tcl 2>&1 | tee $(LOGS)/views_arrivals_$(1)_$(2).log; test $$$${PIPESTATUS[0]} -eq 0
+	$(LOG_CHECK) $(LOGS)/views_arrivals_$(1)_$(2).log
+
+$(VIEW_DIR)/henc_$(1)_$(2).sdc: $(VIEW_WORK)/henc_$(1)_$(2).arrivals constraints/henc_$(1).sdc scripts/view_sdc.py
+	$(PYTHON) scripts/view_sdc.py constraints/henc_$(1).sdc $$< $(2) $$@
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_constraints,$(mode),$(corner)))))
 
 # The timing views are written without the port drivers, which the chip top
 # supplies, so that no arc carries a driver's delay twice.
-$(VIEW_DIR)/henc_model.sdc: constraints/henc_func.sdc
-	@mkdir -p $(VIEW_DIR)
+$(VIEW_WORK)/henc_model_%.sdc: $(VIEW_DIR)/henc_func_%.sdc
+	@mkdir -p $(VIEW_WORK)
 	sed '/set_driving_cell/d' $< > $@
 
-$(VIEW_DIR)/henc_%.lib: $(BUILD)/7_final.def $(VIEW_DIR)/henc_model.sdc flow/views.tcl
-	IN_ODB=$(BUILD)/7_final.odb VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$* VIEW_SDC=$(VIEW_DIR)/henc_model.sdc \
-	VIEW_LIBS="$(PDK_CELLS)/lib/sky130_fd_sc_hd__$*.lib $(MACRO_LIBS)" VIEW_RC_RULES=$(RC_RULES_$*) \
+$(VIEW_DIR)/henc_%.lib: $(BUILD)/7_final.def $(VIEW_DIR)/henc_%.spef $(VIEW_WORK)/henc_model_%.sdc flow/views.tcl
+	IN_ODB=$(BUILD)/7_final.odb VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$* VIEW_SPEF=$(VIEW_DIR)/henc_$*.spef \
+	VIEW_SDC=$(VIEW_WORK)/henc_model_$*.sdc VIEW_LIBS="$(call view_cell_lib,$*) $(VIEW_MACRO_LIBS)" \
 	$(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log; test $${PIPESTATUS[0]} -eq 0
 	$(LOG_CHECK) $(LOGS)/views_$*.log
 
-# Read each view back in a clean session of the timer: the abstract with the
-# kit's technology LEF and the block's Liberty view, then the netlist with
-# the cells' Liberty and the block's SPEF, at each corner
+# Read each view back in a clean session of the timer: the constraints as
+# text and the Liberty views side by side, the abstract with the kit's
+# technology LEF and the block's Liberty view, then the netlist with the
+# cells' Liberty, the block's SPEF and each mode's SDC, at each corner
 .PHONY: views-check
 views-check: views
+	$(PYTHON) scripts/check_views.py --sdc $(VIEW_SDCS) --libs $(VIEW_LIBS) 2>&1 | tee $(VIEW_DIR)/readback.txt; \
+	test $${PIPESTATUS[0]} -eq 0
 	for corner in $(VIEW_CORNERS); do \
 	  VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner TECH_LEF=$(TECH_LEF) \
 	  openroad -exit -no_splash -threads 1 flow/read_views.tcl 2>&1 | tee $(VIEW_DIR)/readback_$$corner.txt; \
 	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
-	  VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner VIEW_LIBS="$(PDK_CELLS)/lib/sky130_fd_sc_hd__$$corner.lib $(MACRO_LIBS)" \
-	  sta -exit -no_splash flow/time_views.tcl 2>&1 | tee -a $(VIEW_DIR)/readback_$$corner.txt; \
-	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	  for mode in $(VIEW_MODES); do \
+	    VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner VIEW_MODE=$$mode \
+	    VIEW_LIBS="$(PDK_CELLS)/lib/sky130_fd_sc_hd__$$corner.lib $(VIEW_MACRO_LIBS)" \
+	    sta -exit -no_splash flow/time_views.tcl 2>&1 | tee -a $(VIEW_DIR)/readback_$$corner.txt; \
+	    test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	  done; \
 	done
-

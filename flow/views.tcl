@@ -1,17 +1,17 @@
-# Hand-off timing views of one corner
+# Hand-off timing view of one corner
 
 source flow/setup.tcl
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
 read_db $::env(IN_ODB)
-set ::clock_tree_built 1
+
+# Read the corner's hand-off parasitics and constraints
+read_spef $::env(VIEW_SPEF)
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-
-# Extract the routed wires with the corner's rules
-extract_parasitics -ext_model_file $::env(VIEW_RC_RULES)
-write_spef $::env(VIEW_DIR)/henc_$::env(VIEW_CORNER).spef
+report_worst_slack -max -digits 4
+report_worst_slack -min -digits 4
 
 # Write the timing model of the block
 # One corner a session, since a session with several corners gives the fast
