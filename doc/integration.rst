@@ -223,7 +223,9 @@ Views
 -----
 
 ``make views`` builds every view from the final layout into
-``build/henc/views``.
+``build/henc/views``, and ``make views-check`` reads each one back in a
+clean session. The figures in this section come from those two targets on
+the layout of the release run r87.
 
 .. list-table::
    :header-rows: 1
@@ -243,25 +245,223 @@ Views
      - ``henc.v``, and ``henc_pg.v`` with the supply connections of every
        cell
      - written by the router from the final database, with the scan chains
-   * - SDC by mode
-     - ``henc_func.sdc``, ``henc_shift.sdc``
-     - copies of ``constraints/``, which source the sign-off's SDC helper
-       (``/opt/signoff/sdc.tcl``) for the mean clock arrival
-   * - Liberty and SPEF at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
-     - ``henc_CORNER.lib``, ``henc_CORNER.spef``
-     - extraction with the corner's RC rules (max, nom and min), then the
-       timing model, one corner to a session, from the functional
-       constraints without the port drivers, which your top supplies
+   * - SPEF at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+     - ``henc_CORNER.spef``
+     - extracted from the final DEF by the sign-off's extractor (OpenROAD),
+       with the sign-off's settings: the corner's RC rules (max, nom and
+       min), cut resistances of 9.3, 4.5, 3.41, 3.41 and 0.38 ohm for
+       ``mcon`` and ``via`` to ``via4``, a merge resistance of 50 ohm and a
+       coupling threshold of 0.1 fF
+   * - SDC by mode and corner
+     - ``henc_func_CORNER.sdc``, ``henc_shift_CORNER.sdc``
+     - the block's constraints with every port delay written out as a
+       number for that corner (see below)
+   * - Liberty view at each corner
+     - ``henc_CORNER.lib``
+     - the timing model, written by the router from the corner's SPEF and
+       functional SDC without the port drivers, which your top supplies,
+       one corner to a session
 
-``make views-check`` reads each view back in a clean session of the timer.
-On the layout of the release run r87 the abstract reads with the kit's
-technology LEF as a macro of 2,197.88 x 1,370.88 um with 167 signal pins and
-2 supply pins, each Liberty view reads as cell ``henc`` with 176 pins, and
-the netlist on its own SPEF, with the functional constraints, gives at
-ss_100C_1v60 +0.07 ns of setup and +0.48 ns of hold, at tt_025C_1v80 +2.21
-and +0.20 ns, and at ff_n40C_1v95 +2.88 and +0.10 ns (estimates on SRAM
-paths). The SPEF leaves 484 drivers without parasitics, ties and nets
-without wire among them.
+The timing views read the SRAM's Liberty view of the kit, as the sign-off
+does. It has typical figures only, so every figure on an SRAM path is an
+estimate.
+
+Constraints by mode
+~~~~~~~~~~~~~~~~~~~
+
+Each SDC file reads on its own and sources nothing. The block's constraints
+count every port budget from the mean arrival of the clock at the block's
+registers, which the sign-off's SDC procedures measure on the layout. The
+views write that arrival into each port delay, so you need one file for
+each mode and corner. The arrival at ss is almost three times the arrival
+at ff.
+
+The sign-off measures from the register nearest the mean, and the timer
+takes that register's late arrival for a maximum delay and its early
+arrival for a minimum delay. The views add the same two numbers to the
+budgets, so that an input delay is the budget plus the arrival and an
+output delay is the budget less the arrival. A comment above the delays of
+each clock names the mean, the register and both arrivals. The figures are
+the same in both modes.
+
+.. list-table:: Clock arrivals at the registers written into the SDC files (ns)
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` mean
+     - ``clk`` early, late
+     - ``hclk`` mean
+     - ``hclk`` early, late
+   * - ss_100C_1v60
+     - 3.1658
+     - 3.0076, 3.3241
+     - 1.0903
+     - 1.0357, 1.1448
+   * - tt_025C_1v80
+     - 1.7544
+     - 1.6667, 1.8421
+     - 0.6176
+     - 0.5867, 0.6484
+   * - ff_n40C_1v95
+     - 1.1582
+     - 1.1003, 1.2161
+     - 0.4065
+     - 0.3862, 0.4268
+
+``make views-check`` fails on an SDC file that holds a ``source`` line, a
+call of the sign-off's procedures or a port delay that is not a number. It
+then reads each file in a timer session in which ``source`` stops the read,
+so a file that needs anything outside itself fails there too.
+
+Timing of the views
+~~~~~~~~~~~~~~~~~~~
+
+``make views-check`` times the netlist on its own SPEF with each mode's SDC
+at each corner. The views give the sign-off's figures at every corner and
+in both modes, within 0.0001 ns. The worst setup path at ss ends on an SRAM
+input, so that figure is an estimate.
+
+.. list-table:: Worst slack of the views against the sign-off of r87 (ns)
+   :header-rows: 1
+
+   * - corner
+     - mode
+     - setup, views
+     - setup, sign-off
+     - hold, views
+     - hold, sign-off
+   * - ss_100C_1v60
+     - func
+     - +0.275
+     - +0.275
+     - +0.481
+     - +0.481
+   * - ss_100C_1v60
+     - shift
+     - +12.126
+     - +12.126
+     - +0.481
+     - +0.481
+   * - tt_025C_1v80
+     - func
+     - +2.209
+     - +2.209
+     - +0.192
+     - +0.192
+   * - tt_025C_1v80
+     - shift
+     - +16.091
+     - +16.091
+     - +0.192
+     - +0.192
+   * - ff_n40C_1v95
+     - func
+     - +2.883
+     - +2.883
+     - +0.098
+     - +0.098
+   * - ff_n40C_1v95
+     - shift
+     - +17.540
+     - +17.540
+     - +0.098
+     - +0.098
+
+The views of release 1.0 were extracted by the router's own extractor and
+gave +0.075 ns of setup at ss where the sign-off gives +0.275 ns (tt +2.206
+and ff +2.882 ns, hold +0.483, +0.196 and +0.100 ns). That extractor gives
+this layout 7.7% more capacitance and 4.7% less resistance than the
+sign-off's, and the difference varies from net to net. On the worst path
+at ss, from the read data of buffer bank 1 to the port 1 address of code
+table 1, it made the data path slower and the capturing clock faster.
+
+.. list-table:: Worst path at ss, release 1.0 views against the sign-off (ns)
+   :header-rows: 1
+
+   * - stage
+     - sign-off
+     - views of release 1.0
+     - difference
+   * - launch clock to ``clk0`` of buffer bank 1 (falling edge)
+     - 9.292
+     - 9.261
+     - -0.031
+   * - ``clk0`` to ``addr1[3]`` of code table 1
+     - 5.600
+     - 5.734
+     - +0.134
+   * - capture clock to ``clk1`` of code table 1
+     - 15.551
+     - 15.455
+     - -0.096
+   * - slack
+     - +0.275
+     - +0.075
+     - -0.200
+
+The data path lost 0.176 ns on the three buffers after the select of buffer
+bank 3 and the gate that they feed, and won some back elsewhere. About half
+of the clock's 0.096 ns lies on the last two buffers before the code table's
+clock pin. The same netlist and SDC on the
+sign-off's SPEF gave +0.275 ns, and the router's extractor with the
+sign-off's cut resistances, merge resistance and coupling threshold still
+gave +0.075 ns. The extractor alone made the difference, and the netlist,
+the SRAM's timing arcs, the derates and the clock arrivals played no part.
+
+Use the sign-off's figures for the block's inside, which the views now
+reproduce: +0.275 ns of setup at ss and +0.098 ns of hold at ff. At the top,
+time the block from its Liberty views, which hold the port arcs and carry
+no path inside the block. The inside figures assume a
+``sky130_fd_sc_hd__buf_4`` driving ``clk``, as the block's constraints do.
+The worst path is a half-cycle path from an SRAM read on the falling edge
+to an SRAM input on the rising edge, so it depends on the clock's duty
+cycle at the pin. With an ideal edge at ``clk`` and no driver, the netlist
+on its SPEF gives +0.210 ns at ss in place of +0.275 ns. If your clock at
+the pin differs from that of a ``buf_4``, time the block with the netlist,
+SPEF and SDC at your clock's slew.
+
+Each Liberty view was written in a session of its own corner. The check
+compares the 320 delay arcs of the three files, and every arc is slowest at
+ss_100C_1v60 and fastest at ff_n40C_1v95, so no view carries another
+corner's delays.
+
+Drivers without parasitics
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timer finds 514 drivers without parasitics in each SPEF, where the
+views of release 1.0 had 484. Each one drives nothing, and none carries a
+signal, so no net lacks the parasitics that its timing needs.
+``make views-check`` sorts them by kind at every corner and fails if one of
+them drives a load.
+
+.. list-table:: Drivers without parasitics, by kind
+   :header-rows: 1
+
+   * - kind
+     - release 1.0
+     - views now
+   * - tie cells: the unused output of each ``conb_1``, which has no net
+     - 155
+     - 155
+   * - other outputs without a net: 86 load cells (``antload*``) and 9
+       buffers on tie cells, whose outputs drive nothing
+     - 95
+     - 95
+   * - nets without wire or load: SRAM read data that nothing reads (100
+       on port 0, 132 on port 1) and 2 adder carries
+     - 234
+     - 234
+   * - nets without wire or load: the 30 bus inputs that the block does not
+       read (``ahb_htrans[0]``, ``ahb_hwdata[31:3]``)
+     - 0
+     - 30
+   * - nets that carry a signal
+     - 0
+     - 0
+
+The router's extractor wrote the 30 unread bus inputs with their pin
+capacitance alone, and the sign-off's extractor leaves out a net without
+wire.
 
 Open items
 ----------
