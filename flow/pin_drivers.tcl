@@ -102,6 +102,43 @@ proc drive_sram_inputs {cell buffer_cell clearance} {
   puts "SRAM input drivers: $count"
 }
 
+# Feed each SRAM input driver deep in a gap through a relay at the gap's mouth
+# Repair cannot put its buffers in the pin cells' region, so the wire from the
+# logic to a driver 270 um deep in a gap hung on one repair buffer, which
+# legalizing had put at the next gap's mouth, 1,170 um of wire at 0.98 ns at
+# the slow corner (record r90). The relay stands in the region's row nearest
+# the centre strip and takes the wire down the gap.
+proc relay_deep_drivers {relay_cell depth} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $relay_cell]
+  set height [$master getHeight]
+  set region [$block findRegion pin_cells]
+  set group [lindex [$region getGroups] 0]
+  set die [$block getDieArea]
+  set reach [expr {int($depth * 1000)}]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match *_driver [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set mouth ""
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        if {[$box yMin] == [$die yMin]} {
+          set mouth [expr {[$box yMax] - $height}]
+        } else {
+          set mouth [$box yMin]
+        }
+        break
+      }
+    }
+    if {$mouth eq "" || abs($y - $mouth) <= $reach} continue
+    set relay [drive_pin [$inst findITerm A] $master $x $mouth "[$inst getName]_relay"]
+    $group addInst $relay
+    incr count
+  }
+  puts "SRAM input drivers fed through a relay at the gap's mouth: $count"
+}
+
 # Move each port's buffer beside its pin
 # A buffer that placement took away from its pin leaves a long wire on the
 # port net, which no repair sees: an input's antenna ratio reached 2,273 at
