@@ -44,13 +44,11 @@ keep_port_buffers_at_pins
 
 # Drive each SRAM input from a buffer beside it
 drive_sram_inputs sky130_sram_1kbyte_1rw1r_32x256_8 sky130_fd_sc_hd__buf_4 3.0
-set_dont_touch [get_cells *_driver]
-set_dont_touch [get_nets *_driver_net]
 
 # Feed the drivers more than 150 um deep in a gap through relays at its mouth
 relay_deep_drivers sky130_fd_sc_hd__buf_8 150.0
-set_dont_touch [get_cells *_relay]
-set_dont_touch [get_nets *_relay_net]
+set_dont_touch [get_cells {*_driver *_relay}]
+set_dont_touch [get_nets {*_driver_net *_relay_net}]
 
 # Hang each SRAM read data pin on a buffer beside it
 # A buf_8 takes the read bus out of the gap. Its 6.9 fF input leaves the pin
