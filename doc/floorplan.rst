@@ -341,14 +341,27 @@ read data pins deep in a gap drove up to 500 um of wire to the first cell,
 far over their 27.6 fF, and the SRAM inputs were driven from the mouths. The
 region gives those pins their cells and keeps the logic out (record r82).
 
-The packer has the only region. It is an inclusive region filled from the
-east end of the centre strip, sized for the packer's 82,124 um2 of cells at a
-density of 0.72 over the strip's 398.86 um between the halos, which gives a
-box 286.0 um wide (x from 1,911.91 to 2,197.88 um, y from 486.01 to
-884.87 um). Other cells may share it. The builder has no region. Its box in
-the centre strip put the engine's other units west of it, and their wires to
-the expander and the packer crossed the box. At a density of 0.72 and of 0.6
-alike the box only concentrated the congestion (record r80).
+The packer has the only unit region. It fills the centre strip from its
+east end and is sized for the packer's cells as global placement sees them.
+The survey of the scan netlist gives the packer 6,874 cells and 83,080 um2,
+and the placer pads each cell by one site on either side
+(``PLACE_PAD_SITES``), 2.50 um2 a cell or 17,201 um2 in all. The 100,281 um2
+together, at a density of 0.68, need 147,472 um2, which over the strip's
+398.86 um between the halos gives a box 369.7 um wide (x from 1,828.15 to
+2,197.88 um, y from 486.01 to 884.87 um). The density stays under the
+placer's target of 0.70, so that the placer keeps that target in the box.
+Release 1.0 sized the box from the bare 82,124 um2 at 0.72, the padded cells
+filled 89% of it, and the placer raised its target there to 0.90.
+
+The region is dissolved once global placement has placed the packer. The
+placer keeps every cell that is not a member out of a unit's box, so the
+repair and clock tree cells of the packer's own nets stood outside it: in
+release 1.0 a leaf buffer of the tree drove eight accumulator registers
+from 250 um away, and the worst clock pin saw 149 ps at the typical corner
+(record r90). The builder has no region. Its box in the centre strip put the
+engine's other units west of it, and their wires to the expander and the
+packer crossed the box. At a density of 0.72 and of 0.6 alike the box only
+concentrated the congestion (record r80).
 
 A region needs the cells of its unit to carry the unit's name. Synthesis
 therefore keeps the units apart and writes a flat netlist in which each cell
@@ -789,8 +802,12 @@ Building and checking
    * - ``make reset-trees``
      - depth, insertion delay and spread of each reset tree on the final
        layout's extracted wires at ss and ff
-   * - ``make sram-inputs``
-     - slew at the SRAM inputs on the sign-off's extracted wires
+   * - ``make sram-pins``
+     - slew at the SRAM inputs and load on the read data pins on the
+       sign-off's extracted wires
+   * - ``make clock-tree``
+     - arrivals and skew of each clock, and the slew at every pin of the
+       trees, on the sign-off's extracted wires
    * - ``make views``
      - hand-off views: GDS, abstract, netlist, constraints, and a Liberty
        view and SPEF for each corner

@@ -18,7 +18,7 @@ source flow/pin_drivers.tcl
 # read pin then drove 135 um of wire (26.3 fF of its 27.6 fF, release 1.0).
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match *_driver [$inst getName]] || [string match *_reader [$inst getName]]
-      || [string match *_driver_relay [$inst getName]]} {
+      || [string match *_driver_feed [$inst getName]]} {
     $inst setPlacementStatus FIRM
   }
 }

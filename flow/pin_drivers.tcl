@@ -132,7 +132,7 @@ proc relay_deep_drivers {relay_cell depth} {
       }
     }
     if {$mouth eq "" || abs($y - $mouth) <= $reach} continue
-    set relay [drive_pin [$inst findITerm A] $master $x $mouth "[$inst getName]_relay"]
+    set relay [drive_pin [$inst findITerm A] $master $x $mouth "[$inst getName]_feed"]
     $group addInst $relay
     incr count
   }

@@ -47,8 +47,8 @@ drive_sram_inputs sky130_sram_1kbyte_1rw1r_32x256_8 sky130_fd_sc_hd__buf_4 3.0
 
 # Feed the drivers more than 150 um deep in a gap through relays at its mouth
 relay_deep_drivers sky130_fd_sc_hd__buf_8 150.0
-set_dont_touch [get_cells {*_driver *_relay}]
-set_dont_touch [get_nets {*_driver_net *_relay_net}]
+set_dont_touch [get_cells {*_driver *_driver_feed}]
+set_dont_touch [get_nets {*_driver_net *_driver_feed_net}]
 
 # Hang each SRAM read data pin on a buffer beside it
 # A buf_8 takes the read bus out of the gap. Its 6.9 fF input leaves the pin

@@ -91,7 +91,9 @@ step each one runs are listed in [tools/README.rst](tools/README.rst).
 | `make views` | hand-off views into `build/henc/views` (see the integration notes) |
 | `make views-check` | every view read back in a clean session of the timer |
 | `make account` | the global routes' wire against the tracks offered, by place, unit and kind of net |
-| `make sram-inputs` | the slew at every SRAM input on the sign-off's extracted wires |
+| `make sram-pins` | the slew at every SRAM input and the load on every read data pin on the sign-off's extracted wires |
+| `make clock-tree` | arrivals, skew and the slew at every pin of the clock trees on the sign-off's extracted wires |
+| `make reset-trees` | depth, insertion delay and arrival spread of each reset tree at ss and ff |
 | `make reset-sim` | four-state simulation: no control output unknown after either reset |
 | `make scan-sim` | scan shift through all nine chains of a netlist (`SCAN_NETLIST`) |
 | `make latency-netlist` | the latency runs of the testbench on the RTL and on a gate-level netlist |
