@@ -225,3 +225,15 @@ reset-sim:
 
 scan-sim:
 	SCAN_NETLIST=$(SCAN_NETLIST) bash scripts/run_scan_sim.sh
+
+# Proof that one merge slot's gate, clocked on the inverted core clock,
+# changes no output of the merge (formal/), kept out of make ci
+MERGE_CHANGE ?= slot-clock
+MERGE_RUN ?= 2
+MERGE_SLOT ?= 1
+MERGE_PROOF_DIR ?= build/formal/merge
+
+.PHONY: merge-proof
+merge-proof:
+	MERGE_CHANGE=$(MERGE_CHANGE) MERGE_RUN=$(MERGE_RUN) MERGE_SLOT=$(MERGE_SLOT) \
+	MERGE_PROOF_DIR=$(MERGE_PROOF_DIR) bash formal/merge_proof.sh
