@@ -29,7 +29,7 @@ module merge_slots #(
     .leaf_valid (leaf_valid)
   );
 
-  // The slot check is bound into the merge
+  // Check the slots through the bind in merge_slot_check.sv
   henc_merge merge (
     .clk         (clk),
     .rst_n       (rst_n),
