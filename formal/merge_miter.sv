@@ -76,6 +76,7 @@ module merge_miter #(
     end
   end
 
+`ifndef MITER_OUTPUTS_ONLY
   // Strengthen the induction: equal control, and equal data wherever it
   // is still to be read
   always_comb begin
@@ -134,5 +135,6 @@ module merge_miter #(
       end
     end
   end
+`endif
 
 endmodule

@@ -24,6 +24,8 @@ python3 formal/merge_change.py rtl/henc_merge.sv "$out/henc_merge_changed.sv" \
   --change "$change" --run "$run" --slot "$slot"
 python3 formal/merge_change.py rtl/henc_merge.sv "$out/henc_merge_wrong.sv" \
   --module henc_merge --change slot-enable --run 2 --slot 0
+python3 formal/merge_change.py rtl/henc_merge.sv "$out/henc_merge_wrong_changed.sv" \
+  --change slot-enable --run 2 --slot 0
 
 # Run one task and compare its result with the expected one
 failed=0
@@ -51,6 +53,7 @@ run_task slots PASS
 run_task miter PASS
 run_task cover PASS
 run_task wrong_slots FAIL
+run_task wrong_miter FAIL
 
 if [[ $failed -ne 0 ]]; then
   echo "merge proof: FAIL, $failed tasks not as expected"

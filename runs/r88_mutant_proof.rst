@@ -14,10 +14,11 @@ The clock gate cell is a behavioural model written from its function (the
 enable is latched while CLK is low, and GCLK is CLK and the latched enable).
 Each solver step is half a core clock period (``multiclock on``), so both
 edges exist. A script applies the change to a copy of the merge at run time.
-The proof has four tasks, each run with SymbiYosys 0.68, Yosys 0.69 and
-Yices 2.7.0.
+The target runs five tasks, each with SymbiYosys 0.68, Yosys 0.69 and Yices
+2.7.0, in 3 minutes 40 seconds, and fails unless each gives the result
+listed.
 
-.. list-table:: ``make merge-proof`` on commit 9deccc9
+.. list-table:: ``make merge-proof``
    :header-rows: 1
 
    * - task
@@ -31,7 +32,7 @@ Yices 2.7.0.
        invariants a run (return pipeline, count bound, slot distance)
      - k-induction, smtbmc with Yices, 6 steps (3 cycles)
      - PASS
-     - 5 s
+     - 6 s
    * - miter
      - the merge and its changed copy, from the same inputs and reset, give
        equal ``read_cs``, ``read_addr`` and ``leaf_valid`` at every step,
@@ -41,7 +42,7 @@ Yices 2.7.0.
        entries
      - k-induction, smtbmc with Yices, 6 steps (3 cycles)
      - PASS
-     - 169 s
+     - 190 s
    * - cover
      - the changed slot is written while its run holds data (step 9), a
        run holds 6 halves (step 15), a leaf is valid (step 17)
@@ -54,6 +55,13 @@ Yices 2.7.0.
      - as slots, 16 steps
      - FAIL at step 9, as it must
      - 5 s
+   * - wrong_miter
+     - the output comparison alone on the same wrong copy, with leaves in
+       runs 2 and 3 only to keep the search short
+     - BMC, smtbmc with Yices, 24 steps
+     - FAIL at step 15 (``read_cs`` and ``read_addr``: the wrong copy pops
+       a different run and asks for word 3 of run 2 first), as it must
+     - 10 s
 
 The proof is unbounded: k-induction holds for every cycle after the reset.
 The leaf key is compared only while it is valid, because the slot words and
@@ -90,19 +98,17 @@ Before these tasks, direct searches at the same size did not decide:
    * - slots, no supporting invariants
      - ABC ``pdr``
      - frame 15 after 17 minutes
-   * - miter on a copy whose slot 0 of run 2 takes every push, outputs
-       only
+   * - outputs only, on the wrong copy, every run free
      - smtbmc with Yices, BMC
-     - step 14 of 30 after 4 minutes
+     - step 15 of 26 after 7 minutes
 
 The first miter induction failed on a node count of 3, which no reachable
 state holds; the invariant that no node count is 3 closed it.
 
-``make merge-proof MERGE_CHANGE=slot-enable MERGE_SLOT=0`` runs the miter
-on the wrong copy and fails: the induction breaks on the equality of a live
-slot word (UNKNOWN), and the target reports it as not proved. The wrong copy
-was not seen to change an output in a trace, since the bounded search above
-did not reach the depth where the corrupted key arrives at the root.
+``make merge-proof MERGE_CHANGE=slot-enable MERGE_SLOT=0`` puts the wrong
+copy in place of the changed one and fails: the miter's induction breaks on
+the equality of a live slot word (UNKNOWN), and the target reports the task
+as not proved.
 
 Survivors 11, 12 and 105 were run by hand, each on a copy of the RTL outside
 the repository with the mutation applied and the RTL's own version of the
