@@ -29,8 +29,8 @@ module merge_env #(
   // Start in reset
   initial assume (!rst_n);
 
-  // Hold the inputs between rising edges, as the builder's registers do,
-  // except around a reset, which is asserted at any time
+  // Hold the inputs between rising edges, as the core clock's registers
+  // that drive them do, except around a reset, which comes at any time
   always @($global_clock) begin
     if (running && !clk && rst_n && $past(rst_n)) begin
       assume ($stable(start));
