@@ -38,7 +38,10 @@ source flow/check_setup.tcl
 
 # Buffer the ports and put the buffers at their pins
 estimate_parasitics -placement
-buffer_ports
+buffer_ports -inputs
+# A buf_1 at an output drives the pin's 20 fF load and the wire to the pin,
+# which left a scan output at 0.7503 ns at the slow corner (record r90).
+buffer_ports -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 source flow/pin_drivers.tcl
 keep_port_buffers_at_pins
 
