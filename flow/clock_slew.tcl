@@ -28,8 +28,13 @@ set tree_pins {}
 set sink_pins {}
 set pending {}
 foreach port {clk hclk} {
-  lappend pending [get_nets -of_objects [get_ports $port]]
+  set net [get_nets -of_objects [get_ports $port]]
+  if {$net eq "" || $net eq "NULL"} {
+    error "clock slew: no net on the clock port $port"
+  }
+  lappend pending $net
 }
+set diodes 0
 set seen [dict create]
 while {[llength $pending]} {
   set net [lindex $pending 0]
@@ -39,9 +44,18 @@ while {[llength $pending]} {
   foreach pin [get_pins -of_objects $net -filter "direction==input"] {
     set cell [get_cells -of_objects $pin]
     set master [get_property $cell ref_name]
+    if {[string match *__diode* $master]} {
+      incr diodes
+      continue
+    }
     if {[regexp {__(buf|clkbuf|inv|clkinv|dlygate|dlymetal|sdlclkp|dlclkp)} $master]} {
       lappend tree_pins $pin
-      lappend pending [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+      foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+        set output_net [get_nets -of_objects $output]
+        if {$output_net ne "" && $output_net ne "NULL"} {
+          lappend pending $output_net
+        }
+      }
     } else {
       lappend sink_pins $pin
     }
@@ -50,7 +64,7 @@ while {[llength $pending]} {
 if {[llength $sink_pins] < 1000} {
   error "clock slew: only [llength $sink_pins] clock pins found"
 }
-puts "clock slew: [llength $tree_pins] tree cell inputs, [llength $sink_pins] clock pins"
+puts "clock slew: [llength $tree_pins] tree cell inputs, [llength $sink_pins] clock pins, $diodes antenna diodes left out"
 
 # Read the worst edge at every pin and corner
 proc pin_slew {pin corner} {
