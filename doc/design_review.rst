@@ -7,7 +7,8 @@ which changes the plan's macro slots, was reviewed the same way on the
 requirements, the plan and the change (rows R4-1 to R4-6). A review of the
 routed sign-off r71 gave rows R5-1 to R5-5, and the two rows of turned macros
 (r80), which replace the plan's three rows, were reviewed on the
-requirements, the plan and the change (rows R6-1 to R6-9). Each row gives the
+requirements, the plan and the change (rows R6-1 to R6-9). A review of the
+hand-off of release 1.0 gave rows R7-1 to R7-7. Each row gives the
 failing case found, its severity, the fix now in the design and the test or
 run that covers it. The state of each covering test is kept in the README's
 table of open items.
@@ -326,7 +327,7 @@ table of open items.
        their pins are ``buf_16``, and the layout's Liberty copy holds the
        inputs to 0.3 ns, which such a driver gives at ss (r78). Figures on
        these pins are estimates.
-     - ``make sram-inputs`` on the sign-off's extracted wires (r78, r81)
+     - ``make sram-pins`` (then ``make sram-inputs``) on the sign-off's extracted wires (r78, r81)
    * - R5-4
      - The half-cycle packer path (``buf_bank2`` to ``code_table1``) misses
        setup at ss by 1.061 ns on a detoured route (r71).
@@ -336,17 +337,19 @@ table of open items.
      - sign-off slack at ss (r81, r86)
    * - R5-5
      - Mutants 11 (``fetch2_valid`` never reset), 12 (a constant bit of the
-       scorer's ``BASE`` compare) and 24 (the clock inverted at a merge
-       slot's gate) survive every run.
+       scorer's ``BASE`` compare), 24 (the clock inverted at a merge slot's
+       gate) and 105 (a rank-limit index compare stuck at 1) survive every
+       run.
      - medium
-     - None can be caught at the ports. 11 differs only between the fall of
-       ``rst_n`` and the next edge, while the tree is idle. 12 lets
-       ``choice_method`` load during ``BASE``, but every reader waits for
-       ``choice_ready`` after a pick that recomputes it. 24 loads the slot
-       half a cycle early from a register that is steady all cycle, and a
-       proof on a copy of the merge showed that no slot is written while
-       its word is still the head. The reasoning stands in the README.
-     - mutant runs of r81; by-hand runs of each mutant on all 12 bench runs
+     - None is caught by a bench run. 24 changes no output of the merge in
+       the functional mode: ``make merge-proof`` proves it by k-induction on
+       the merge at the design's 16 runs of 3 slots, under the input
+       assumptions that record r88 lists. 11, 12 and 105 have no proof. In
+       by-hand runs against a copy of the RTL's register, 11 differs only
+       from the fall of the core reset to the next edge, 12 only from
+       ``BASE`` through ``PICK`` with ``choice_ready`` low, and 105 only
+       during ``PREP``.
+     - ``make merge-proof`` and the by-hand runs on all 12 bench runs (r88)
    * - R6-1
      - Turned, the code tables' port 1 address spans from the north to the
        south edge strip, so the half-cycle read path from the banks at the
@@ -374,7 +377,7 @@ table of open items.
        on the nearest macro edge that has a row beyond it, which keeps the
        pins on the rowless die-edge strips close too (r87); the 7 left over
        100 um away are ``buf_16``. Every input is within 0.3 ns at ss.
-     - ``make sram-inputs`` (r81, r82, r86, r87)
+     - ``make sram-pins`` (then ``make sram-inputs``; r81, r82, r86, r87)
    * - R6-4
      - Drivers split the shared write-bus nets, so gap 1-2 carries 130
        wires where 99 were counted, and the met4 straps in the gaps were not
@@ -416,3 +419,86 @@ table of open items.
      - Kept, so that the idle pins do not load the pins in use; their wires
        are in the routed count.
      - router markers (r80, r81)
+   * - R7-1
+     - The hand-off SDCs were copies of ``constraints/``, which source the
+       sign-off's own helper by its install path and call its procedure for
+       the clock arrival. In a timer session without that helper the read
+       stops at the ``source`` line.
+     - high
+     - ``make views`` writes an SDC for each mode and corner with every port
+       delay as a number (the budget plus the reference register's late or
+       early arrival at that layout, named in a comment), and
+       ``make views-check`` fails on a ``source`` line, a call of the
+       helper or a delay that is not a number.
+     - ``make views-check``, seen to fail on a copy of the functional
+       constraints; release run
+   * - R7-2
+     - The views' netlist on its own SPEF gave +0.07 ns of setup at ss
+       where the sign-off gave +0.275 ns, and 484 drivers had no
+       parasitics. The views were extracted by the router's own extractor,
+       which gave 7.7% more capacitance and 4.7% less resistance than the
+       sign-off's, also with the sign-off's settings.
+     - medium
+     - The views are extracted from the final DEF by the sign-off's
+       extractor with its rules and settings, and give the sign-off's
+       figures at every corner and in both modes. ``make views-check``
+       sorts the drivers without parasitics by kind and fails on a net that
+       carries a signal among them.
+     - ``make views-check``, seen to fail on a SPEF without one signal
+       net; release run
+   * - R7-3
+     - The README and R5-5 cited a proof that no merge slot is written
+       while its word is the head. It covered 2 runs of the merge, stayed
+       undecided at 4 and 16, and was not kept. The reason given for 11
+       claimed an idle tree, but in the one run where it differs the tree
+       was building when the reset fell.
+     - medium
+     - ``make merge-proof`` proves the slot property and the mutant 24
+       miter at 16 runs, with a cover and two wrong copies that must fail.
+       The survivors' reasoning keeps only what r88 shows.
+     - ``make merge-proof`` (r88)
+   * - R7-4
+     - The layout had no decoupling capacitance: the last fill step placed
+       only plain fill, 77,436 cells and not one ``decap``.
+     - medium
+     - The rows are filled with ``decap_12`` down to ``decap_3`` first and
+       plain fill only in the last one or two sites of a gap, after routing
+       and after the ECO stage. The floorplan page gives the decoupling
+       area by region.
+     - sign-off placement, DRC and LVS on the filled layout (r90), region
+       report, release run
+   * - R7-5
+     - The packer's region was sized for 82,124 um2 at 0.72, but the placer
+       counts each cell with its padding, 100,281 um2, and raised its target
+       in the region from 0.70 to 0.90. The placer also kept every other
+       cell out of the box, so the clock tree and repair cells of the
+       packer's nets stood outside it.
+     - medium
+     - The box is sized for the padded cells at 0.68, under the placer's
+       target, and the placer keeps 0.70. The region is dissolved once
+       global placement is done. The region report gives the row use after
+       the clock tree and the ECO stage.
+     - placement log and region report (r90 to r93), release run
+   * - R7-6
+     - The clock-pin slew (148.9 ps at tt of 150) and the worst read pin
+       load (26.3 fF of 27.6) passed with almost no room.
+     - medium
+     - The read buffers are fixed beside their pins (23.8 fF of the 26.3
+       was wire after legalizing had moved them up to 100 um), the tree is
+       built to 0.18 ns at ss with sink clusters of at most 60 um, and the
+       packer's box no longer keeps tree cells away. ``make clock-tree``
+       fails above 135 ps at tt and ``make sram-pins`` above 24.8 fF.
+     - ``make clock-tree`` and ``make sram-pins`` (r93: 106 ps, 9.1 fF),
+       release run
+   * - R7-7
+     - The synchronized reset nets were buffered by slew repair alone. The
+       core reset reached its 1,521 reset pins through 1 to 15 cells, 0.38
+       to 5.40 ns after its mux at ss, so its depth and spread were
+       unknown and any change could move them.
+     - medium
+     - A planned tree for each synchronizer, built before repair and kept
+       from it (``flow/reset_tree.tcl``), with levels of 16, 8, 4 and 2
+       within 200, 400, 800 and 1,400 um and buffers sized for 0.4 ns at
+       ss. ``make reset-trees`` gives depth, insertion delay and spread at
+       ss and ff.
+     - ``make reset-trees`` and sign-off slack (r89, r93), release run

@@ -433,6 +433,59 @@ logic.
 The stage stops on any supply pin without a net, and checks both nets for
 unconnected shapes. The static drop is left to the sign-off.
 
+Decoupling and fill
+-------------------
+
+After routing, and again after the ECO stage, every empty site is filled
+(``fill_rows`` in ``flow/fill.tcl``). The decoupling cells go first, widest
+first (``decap_12`` down to ``decap_3``), and plain fill (``fill_2``,
+``fill_1``) takes only the last one or two sites of a gap, so every row
+beside the clock tree, the SRAM clock buffers and the SRAM pin cells carries
+decoupling capacitance. The taps stay as the floorplan placed them. The ties'
+placement padding is dropped for the fill, since the placement check counts
+a decoupling cell as a neighbour, where it does not count plain fill. The
+placer treats a decoupling cell as an ordinary cell, so the ECO stage takes
+them out with the plain fill before it repairs (``remove_decaps``).
+
+``flow/region_report.tcl`` gives the row use of the pin cells' region, the
+packer's box and the rest of the centre strip after the clock tree stage and
+after the ECO stage, and the decoupling area in each
+(``build/henc/5_cts_regions.tsv``, ``build/henc/6_eco_regions.tsv``). Row
+use counts the logic and the taps against the rows. The figures below are
+from run r93.
+
+.. list-table:: Row use and decoupling by area (r93)
+   :header-rows: 1
+
+   * - area
+     - rows um2
+     - use after the clock tree
+     - use after the ECO stage
+     - decoupling um2
+     - plain fill um2
+   * - pin cells' region
+     - 165,704
+     - 10.2%
+     - 10.2%
+     - 144,826
+     - 4,033
+   * - packer's box
+     - 146,486
+     - 73.1%
+     - 73.3%
+     - 34,015
+     - 5,016
+   * - rest of the centre strip
+     - 725,929
+     - 69.3%
+     - 69.3%
+     - 197,715
+     - 24,823
+
+The packer's box holds more than its own cells once the region is
+dissolved (Keep-outs and regions), because the clock tree, repair and ECO
+cells of its nets now stand among them.
+
 Clocks
 ------
 
@@ -443,15 +496,18 @@ synthesis infers no more, since an inferred gate would lack the scan enable.
 
 The clock tree stage (``flow/cts.tcl``) takes these steps:
 
-1. It takes the 20 SRAM clock pins off the clock.
+1. It fixes the cells beside the SRAM pins where placement put them, so
+   that later legalizing does not pull them towards their loads, and it
+   takes the 20 SRAM clock pins off the clock.
 2. It cuts each clock gate's registers into clusters of at most 8 within
    60 um, gives each cluster a copy of the gate placed among its registers,
    and sizes every gate to ``sdlclkp_4``. One gate then drives its cluster on
    one net within the slew limit (record r77).
 3. It builds the trees of ``clk`` and ``hclk`` with ``clkbuf_4``, ``clkbuf_8``
    and ``clkbuf_16`` down to the gates and the ungated registers only,
-   holding the slew at the registers to 0.2 ns at the slow corner
-   (record r63) within a skew bound of 0.4 ns.
+   holding the slew at the registers to 0.18 ns at the slow corner and the
+   span of the sinks of one tree cell to 60 um, within a skew bound of
+   0.4 ns.
 4. It gives each SRAM clock pin a ``clkbuf_8`` of its own, placed 3 um out
    from the pin's edge in the pin cells' region, and feeds it from the net
    above the nearest leaf buffer. A pin over 200 um from that leaf buffer is
@@ -479,6 +535,27 @@ feed counts in full, since a far pin's wire slowed the leaf buffers on its
 feed (record r84). An SRAM clocked
 earlier launches its read data earlier, which is why hold is repaired once
 more after the choice.
+
+The sign-off allows 150 ps at the clock pins at the typical corner, and the
+layout keeps its own margin of 135 ps there. Over the clock pins of run r92
+the slow corner's slew was 1.70 times the typical corner's (median, 1.84 at
+most), so 135 ps at tt stands for about 230 ps at ss, or 248 ps at the
+largest ratio. The tree builder aims at four fifths of its limit on its own
+wire estimate, and its limit of 0.18 ns gave 179 ps at ss and 106 ps at tt on
+the sign-off's extraction (run r93). Release 1.0 built the tree to 0.2 ns with
+no bound on the span, and the packer's region kept the tree's cells out of
+the packer's box, so a leaf buffer drove eight registers from 250 um away and
+the worst clock pin saw 149 ps at tt (record r90).
+
+``make clock-tree`` reads the final layout on the sign-off's extracted wires
+of each corner. It writes the arrival at each sink at ss and ff
+(``build/henc/7_signoff_clocks.txt``) and the slew at every pin of the trees
+(buffers, gates and clock pins) at ss, tt and ff
+(``build/henc/7_clock_slew.tsv``), and fails when a clock pin is over 135 ps
+at tt. Antenna diodes on the clock nets are left out. The slews inside the
+trees are reported but not held to the margin. The worst of them, 0.39 ns
+at ss in run r93, is the input of an antenna load cell that the router's
+antenna repair hung on a clock net, within the sign-off's 0.75 ns.
 
 ``scripts/clock_tree_report.py`` reads the arrival at each sink at both
 corners. It fails when a register has none or when an SRAM clock pin in use
@@ -735,16 +812,33 @@ pin on a rowless die-edge strip therefore gets its driver in the gap or
 margin beside the macro's corner; placed beyond the strip, the code tables'
 port 1 chip selects had their drivers legalized 780 um away (0.41 ns at ss,
 run r86). A driver that legalizing still leaves over 100 um from its pin
-becomes a ``buf_16``. Each read data pin in use (408) hangs on a ``buf_4`` beside it
-in the same way, which keeps the pin's load within its 27.6 fF. The input
-and output ports' buffers are moved to their pins and kept there, and those
-left over 100 um away become ``buf_16``. A port buffer left where placement
-put it leaves a long wire on the port net, which no repair sees.
+becomes a ``buf_16``. A driver more than 150 um deep in a gap is fed through
+a ``buf_8`` relay in the region's row nearest the centre strip (239 of them
+in run r93). Repair cannot put its buffers in the pin cells' region, and one
+repair buffer that legalizing had put at the next gap's mouth left 1,170 um
+of wire and 0.98 ns at ss on a driver's input (record r90).
 
-``make sram-inputs`` reads the slew at each used SRAM input on the
-sign-off's extracted wires at the slow and fast corners, writes them to
-``build/henc/7_sram_inputs.tsv``, and fails on any pin over
-``SRAM_INPUT_SLEW``. It needs the parasitics of a sign-off run of the final
+Each read data pin in use (408) hangs on a ``buf_8`` beside it in the same
+way. The clock tree stage fixes the drivers, relays and read buffers in
+place. In release 1.0 the read buffers were left movable, and legalizing
+pulled them up to 100 um away towards their loads, so the worst read pin
+carried 26.3 fF of its 27.6 fF, of which 23.8 fF was wire and 2.5 fF the
+``buf_4``'s input. Held beside its pin, a ``buf_8`` (6.9 fF) leaves the
+worst read pin at 9.1 fF (run r93). The layout keeps its own margin of
+24.8 fF on every read pin.
+
+The input ports get a ``buf_1`` and the output ports a ``buf_4``. A
+``buf_1`` at a scan output gave 0.7503 ns at ss against the 0.75 ns limit
+(record r90). The port buffers are moved to their pins and kept there, and
+those left over 100 um away become ``buf_16``. A port buffer left where
+placement put it leaves a long wire on the port net, which no repair sees.
+
+``make sram-pins`` reads the slew at each used SRAM input at the slow and
+fast corners and the load on each read data pin at the slow corner, on the
+sign-off's extracted wires. It writes them to
+``build/henc/7_sram_inputs.tsv`` and ``build/henc/7_sram_read_pins.tsv``, and
+fails on any input over ``SRAM_INPUT_SLEW`` or any read pin over 24.8 fF
+(``READ_PIN_LOAD``). It needs the parasitics of a sign-off run of the final
 layout.
 
 Scan
