@@ -741,57 +741,68 @@ variation. ``make gds`` runs it after the final stage. It writes
 ``build/henc/7_final_resets.tsv``, and it fails when a synchronizer, its
 mux, a load, an RC rule file or an arrival is missing.
 
-.. list-table:: Reset trees on extracted wires (r89)
+.. list-table:: Reset trees on extracted wires (release run r94)
    :header-rows: 1
 
    * - synchronizer
      - corner
      - depth
+     - cells
      - insertion delay (min, mean, max)
      - spread
      - worst slew
    * - ``u_core_reset``
      - ss_100C_1v60
      - 6
-     - 2.359, 2.612, 2.964 ns
-     - 0.606 ns
-     - 0.580 ns
+     - 197
+     - 2.161, 2.451, 2.758 ns
+     - 0.597 ns
+     - 0.550 ns
    * - ``u_core_reset``
      - ff_n40C_1v95
      - 6
-     - 0.782, 0.884, 1.016 ns
-     - 0.233 ns
-     - 0.260 ns
+     - 197
+     - 0.719, 0.842, 0.944 ns
+     - 0.225 ns
+     - 0.250 ns
    * - ``u_control.u_bus_reset``
      - ss_100C_1v60
-     - 3
-     - 0.660, 0.818, 0.849 ns
-     - 0.189 ns
+     - 2
+     - 5
+     - 0.665, 0.675, 0.683 ns
+     - 0.019 ns
      - 0.250 ns
    * - ``u_control.u_bus_reset``
      - ff_n40C_1v95
-     - 3
-     - 0.227, 0.291, 0.305 ns
-     - 0.079 ns
+     - 2
+     - 5
+     - 0.237, 0.241, 0.246 ns
+     - 0.009 ns
      - 0.120 ns
    * - ``u_control.u_bus_reset_core``
      - ss_100C_1v60
      - 1
-     - 0.269 ns
+     - 1
+     - 0.189 ns
      - 0
-     - 0.140 ns
+     - 0.130 ns
    * - ``u_control.u_bus_reset_core``
      - ff_n40C_1v95
      - 1
-     - 0.091 ns
+     - 1
+     - 0.061 ns
      - 0
-     - 0.050 ns
+     - 0.040 ns
+
+The trees of r94 differ from those of r89 in their details (the bus tree
+has 2 levels and 5 cells there), because the floorplan and placement that
+they were built on changed in between (record r90).
 
 Release 1.0 reached the same loads through 1 to 15 cells, 0.38 to 5.40 ns
 after the core reset's mux at ss (record r89). The earliest loads now see
-the reset 2.36 ns after the mux at ss and 0.78 ns at ff, which is what the
-removal checks gain, and the latest 2.96 ns, which is what the recovery
-checks gain.
+the reset 2.16 ns after the mux at ss and 0.72 ns at ff, which is what the
+removal checks gain, and the latest 2.76 ns, which is what the recovery
+checks gain (r94).
 
 SRAM inputs
 -----------
@@ -852,8 +863,8 @@ ordered in bands of 40 um, west to east and back, and cut into eight chains
 of equal length on ``clk`` and one on ``hclk`` (Further-HENC specification,
 Clocks, resets and test). No chain mixes the clocks, and a chain that would
 end on a synchronizer's first stage ends one flop earlier.
-The 10,751 ``clk`` flops give seven chains of 1,344 and one of 1,343, and the
-``hclk`` chain holds 51.
+The 10,756 ``clk`` flops give four chains of 1,344 and four of 1,345 (run
+r94), and the ``hclk`` chain holds 51.
 
 Building and checking
 ---------------------

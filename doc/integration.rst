@@ -6,8 +6,9 @@ Further-HENC is delivered as one hard block, ``henc``, of 2,197.88 x
 macros inside. This page tells you how to place, connect, supply and time it
 at the chip top. The ports, the coded stream and the registers are given in
 the Further-HENC interface document. Figures from the layout are those of
-the release run r87 (RTL of commit 1a564d9, layout of commit c002b18),
-which the sign-off command and the project's own checks pass.
+the release run r94 of release 1.0.1 (RTL of commit 1a564d9, layout of
+commit 65a6730), which the sign-off command and the project's own checks
+pass.
 
 Pins
 ----
@@ -70,19 +71,19 @@ domain.
      - value
      - run
    * - static IR drop inside the block, from the straps to the cells
-     - 0.034% per rail with the straps as ideal supplies (estimate,
+     - 0.027% per rail with the straps as ideal supplies (estimate,
        typical-only SRAM model)
-     - release run r87
+     - release run r94
    * - limit for that drop
      - 3% per rail, each SRAM counted at 4 mW
      - specification
    * - power on the workload
-     - 111.8 mW (estimate)
-     - release run r87
+     - 111.7 mW (estimate)
+     - release run r94
 
 Budget your grid so that its drop to the straps and the block's own share
-stay within the chip's allowance together. The block's share is 0.034% as
-measured in r87 from ideal straps, and at most 3% under its limit. Your
+stay within the chip's allowance together. The block's share is 0.027% as
+measured in r94 from ideal straps, and at most 3% under its limit. Your
 grid's drop to the straps adds to it.
 
 Keep-outs and routing layers
@@ -115,16 +116,21 @@ registers, so add the insertion delay when you time the ports at the top.
    * - ``clk``
      - 80 MHz, 375 ps setup uncertainty
      - 20 MHz
-     - 3.118 ns (2.884 to 3.394 ns) at ss_100C_1v60, 1.242 ns (1.135 to
-       1.345 ns) at ff_n40C_1v95; the SRAM clock pins 2.990 to 3.188 ns
-       and 1.183 to 1.273 ns
-     - clock tree report of the final layout of r85 (placement estimates)
+     - 3.301 ns (3.170 to 3.492 ns) at ss_100C_1v60, 1.212 ns (1.157 to
+       1.270 ns) at ff_n40C_1v95; the SRAM clock pins 3.188 to 3.440 ns
+       and 1.192 to 1.266 ns
+     - ``make clock-tree`` on the sign-off's extracted wires, r94
    * - ``hclk``
      - 50 MHz, 600 ps setup uncertainty
      - 20 MHz
-     - 0.866 ns (0.863 to 0.868 ns) at ss_100C_1v60, 0.339 ns (0.337 to
-       0.340 ns) at ff_n40C_1v95
-     - clock tree report of the final layout of r85 (placement estimates)
+     - 1.121 ns (1.116 to 1.126 ns) at ss_100C_1v60, 0.406 ns (0.403 to
+       0.408 ns) at ff_n40C_1v95
+     - ``make clock-tree`` on the sign-off's extracted wires, r94
+
+The slew at every clock pin is at most 106.3 ps at tt_025C_1v80 (r94),
+under the block's own margin of 135 ps and the sign-off's 150 ps. The rows
+beside the trees are filled with decoupling cells (floorplan document,
+Decoupling and fill).
 
 ``clk`` and ``hclk`` are asynchronous. The only crossings inside the block
 are the register handshake and the resets, which the block's own
@@ -150,14 +156,38 @@ Resets
      - 16 ``clk`` and 10 ``hclk`` cycles
 
 The two resets are independent, and the interface document gives what each
-does alone.
+does alone. Inside the block each synchronized reset reaches its
+flip-flops through a planned tree, whose figures on the release layout are
+these (``make reset-trees``, extracted wires, release edge):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - reset pins
+     - depth
+     - insertion delay at ss, min to max
+     - at ff
+   * - core (``u_core_reset``)
+     - 1,521
+     - 6
+     - 2.161 to 2.758 ns
+     - 0.719 to 0.944 ns
+   * - bus (``u_control.u_bus_reset``)
+     - 41
+     - 2
+     - 0.665 to 0.683 ns
+     - 0.237 to 0.246 ns
+
+Removal has +0.179 ns at ff and recovery +8.32 ns at ss in the functional
+mode (r94).
 
 Test
 ----
 
 Scan is full and mux-D, with chains 0 to 7 on ``clk`` and chain 8 on
-``hclk``. In the placed netlist of r72 the ``clk`` chains hold 1,343 or
-1,344 flip-flops and the ``hclk`` chain 51, and all nine shifted without
+``hclk``. In the final netlist of r94 the ``clk`` chains hold 1,344 or
+1,345 flip-flops and the ``hclk`` chain 51, and all nine shifted without
 error at the 50 ns shift period. Hold ``scan_en`` and ``test_mode`` low in
 functional operation. ``scan_en`` forces every SRAM chip select inactive
 and every clock gate open. With ``test_mode`` high both reset pins reach the
@@ -225,7 +255,7 @@ Views
 ``make views`` builds every view from the final layout into
 ``build/henc/views``, and ``make views-check`` reads each one back in a
 clean session. The figures in this section come from those two targets on
-the layout of the release run r87.
+the layout of the release run r94, unless they name release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -293,20 +323,20 @@ the same in both modes.
      - ``hclk`` mean
      - ``hclk`` early, late
    * - ss_100C_1v60
-     - 3.1658
-     - 3.0076, 3.3241
-     - 1.0903
-     - 1.0357, 1.1448
+     - 3.3001
+     - 3.1351, 3.4651
+     - 1.1209
+     - 1.0650, 1.1771
    * - tt_025C_1v80
-     - 1.7544
-     - 1.6667, 1.8421
-     - 0.6176
-     - 0.5867, 0.6484
+     - 1.8246
+     - 1.7334, 1.9159
+     - 0.6164
+     - 0.5855, 0.6472
    * - ff_n40C_1v95
-     - 1.1582
-     - 1.1003, 1.2161
-     - 0.4065
-     - 0.3862, 0.4268
+     - 1.2116
+     - 1.1510, 1.2721
+     - 0.4056
+     - 0.3853, 0.4259
 
 ``make views-check`` fails on an SDC file that holds a ``source`` line, a
 call of the sign-off's procedures or a port delay that is not a number. It
@@ -321,7 +351,7 @@ at each corner. The views give the sign-off's figures at every corner and
 in both modes, within 0.0001 ns. The worst setup path at ss ends on an SRAM
 input, so that figure is an estimate.
 
-.. list-table:: Worst slack of the views against the sign-off of r87 (ns)
+.. list-table:: Worst slack of the views against the sign-off of r94 (ns)
    :header-rows: 1
 
    * - corner
@@ -332,40 +362,40 @@ input, so that figure is an estimate.
      - hold, sign-off
    * - ss_100C_1v60
      - func
-     - +0.275
-     - +0.275
-     - +0.481
-     - +0.481
+     - +0.352
+     - +0.352
+     - +0.505
+     - +0.505
    * - ss_100C_1v60
      - shift
-     - +12.126
-     - +12.126
-     - +0.481
-     - +0.481
+     - +12.476
+     - +12.476
+     - +0.505
+     - +0.505
    * - tt_025C_1v80
      - func
-     - +2.209
-     - +2.209
-     - +0.192
-     - +0.192
+     - +2.365
+     - +2.365
+     - +0.220
+     - +0.220
    * - tt_025C_1v80
      - shift
-     - +16.091
-     - +16.091
-     - +0.192
-     - +0.192
+     - +16.318
+     - +16.318
+     - +0.220
+     - +0.220
    * - ff_n40C_1v95
      - func
-     - +2.883
-     - +2.883
-     - +0.098
-     - +0.098
+     - +2.991
+     - +2.991
+     - +0.108
+     - +0.108
    * - ff_n40C_1v95
      - shift
-     - +17.540
-     - +17.540
-     - +0.098
-     - +0.098
+     - +17.726
+     - +17.726
+     - +0.108
+     - +0.108
 
 The views of release 1.0 were extracted by the router's own extractor and
 gave +0.075 ns of setup at ss where the sign-off gives +0.275 ns (tt +2.206
@@ -409,14 +439,15 @@ gave +0.075 ns. The extractor alone made the difference, and the netlist,
 the SRAM's timing arcs, the derates and the clock arrivals played no part.
 
 Use the sign-off's figures for the block's inside, which the views now
-reproduce: +0.275 ns of setup at ss and +0.098 ns of hold at ff. At the top,
+reproduce: +0.352 ns of setup at ss and +0.108 ns of hold at ff (r94). At the top,
 time the block from its Liberty views, which hold the port arcs and carry
 no path inside the block. The inside figures assume a
 ``sky130_fd_sc_hd__buf_4`` driving ``clk``, as the block's constraints do.
 The worst path is a half-cycle path from an SRAM read on the falling edge
 to an SRAM input on the rising edge, so it depends on the clock's duty
 cycle at the pin. With an ideal edge at ``clk`` and no driver, the netlist
-on its SPEF gives +0.210 ns at ss in place of +0.275 ns. If your clock at
+on its SPEF gave +0.210 ns at ss in place of +0.275 ns on the layout of
+release 1.0. If your clock at
 the pin differs from that of a ``buf_4``, time the block with the netlist,
 SPEF and SDC at your clock's slew.
 
@@ -428,34 +459,37 @@ corner's delays.
 Drivers without parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The timer finds 514 drivers without parasitics in each SPEF, where the
-views of release 1.0 had 484. Each one drives nothing, and none carries a
-signal, so no net lacks the parasitics that its timing needs.
-``make views-check`` sorts them by kind at every corner and fails if one of
-them drives a load.
+The timer finds 512 drivers without parasitics in each SPEF of r94. Each
+one drives nothing, and none carries a signal, so no net lacks the
+parasitics that its timing needs. ``make views-check`` sorts them by kind
+at every corner and fails if one of them drives a load. The views of
+release 1.0 had 484, and the same views extracted as now on the layout of
+release 1.0 had 514.
 
 .. list-table:: Drivers without parasitics, by kind
    :header-rows: 1
 
    * - kind
-     - release 1.0
-     - views now
+     - release 1.0, router's extractor
+     - release 1.0, sign-off's extractor
+     - release 1.0.1 (r94)
    * - tie cells: the unused output of each ``conb_1``, which has no net
      - 155
      - 155
-   * - other outputs without a net: 86 load cells (``antload*``) and 9
-       buffers on tie cells, whose outputs drive nothing
+     - 129
+   * - other outputs without a net: load cells (``antload*``) and buffers
+       on tie cells, whose outputs drive nothing
      - 95
      - 95
-   * - nets without wire or load: SRAM read data that nothing reads (100
-       on port 0, 132 on port 1) and 2 adder carries
+     - 119
+   * - nets without wire or load: SRAM read data that nothing reads,
+       adder carries, and the 30 bus inputs that the block does not read
+       (``ahb_htrans[0]``, ``ahb_hwdata[31:3]``)
      - 234
-     - 234
-   * - nets without wire or load: the 30 bus inputs that the block does not
-       read (``ahb_htrans[0]``, ``ahb_hwdata[31:3]``)
-     - 0
-     - 30
+     - 264
+     - 264
    * - nets that carry a signal
+     - 0
      - 0
      - 0
 
@@ -467,20 +501,20 @@ Open items
 ----------
 
 The sign-off command and the project's own checks pass on the layout of
-r87, and ``signoff/pending`` is empty. What remains is stated here.
+r94, and ``signoff/pending`` is empty. What remains is stated here.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - state in r87
+     - state in r94
    * - SRAM timing
      - every SRAM path rests on the macro's typical-only Liberty view and is
        an estimate
-   * - margins
-     - the clock-pin slew at the typical corner (148.9 ps against 150 ps)
-       and the read pin load (26.3 fF against 27.6 fF) pass with little
-       room
+   * - inside the clock trees
+     - the clock pins meet the block's margin of 135 ps at tt (106.3 ps);
+       pins inside the trees are reported but not held to it, the worst
+       0.39 ns at ss at an antenna load cell on a clock net
    * - packer path on a netlist
      - not run; the latency runs on the final netlist give the RTL's
        figures (see the latency page)

@@ -74,10 +74,10 @@ first block behind it, whose previous header waited out the stall, reached
 periods then came back to 1,024 cycles within four blocks.
 
 The netlist runs use the cells' functional models without delays, so they
-give cycle counts and no timing. The final netlist of the release run r87
-(``build/henc/7_final.v``, SHA-1 45a016d02b09, the default of ``make
-latency-netlist``, layout of commit c002b18) gives the same figures as the
-RTL in every run: 791 sustained, 726 for short blocks (728 for the full
+give cycle counts and no timing. The final netlist of the release run r94
+(``build/henc/7_final.v``, SHA-1 5581708eebc5, the default of ``make
+latency-netlist``, layout of commit 65a6730) gives the same figures as the
+RTL in every run, as the final netlist of release 1.0 (r87) did: 791 sustained, 726 for short blocks (728 for the full
 ones among them), 939 and 959 after the stalls, 1,024 cycles a block, and
 the same blocks in the same cycles. The packer path has not been measured on
 a netlist. Its bench counts from the buffer's
@@ -106,8 +106,8 @@ bank through the select to a code table's address pins is the tightest
 macro-to-macro path. It missed setup at the slow corner by 1.061 ns in
 sign-off r71, on wires that detoured round the crowded places of the
 three-row route, and meets it on the closed route of the turned arrangement
-(+0.275 ns at ss in the release run r87, where it is the worst path;
-estimate on the typical-only SRAM model). A read select in two
+(+0.352 ns at ss in the release run r94, where it is the worst path, and
++0.275 ns in r87; estimate on the typical-only SRAM model). A read select in two
 halves that meet at the packer (r74) passed the testbench with a packer path
 of 6 cycles but routed worse, so the frozen RTL keeps the single chain.
 

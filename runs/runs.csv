@@ -110,3 +110,10 @@ r84,1a564d9,r83 with taps in the pin cells' rows (commit e2e6d08),whole sign-off
 r85,1a564d9,r84 with relay buffers for far SRAM clock pins (commit b546b10),whole sign-off (stopped),,,,,0,,"4 pins 0.005 to 0.04 ns over 0.75 ns at ss"
 r86,1a564d9,r85 with a slow-corner ECO round (commit e2f7ed1),whole sign-off (SIGNOFF PASS),0.370,0.0,0.090,,0,,"29 checks pass; own check make sram-inputs fails on 2 of 482 inputs (code table csb1 0.41 and 0.32 ns at ss), whose drivers stood 780 um away"
 r87,1a564d9,r86 with pin cells beside the nearest macro edge with rows (commit c002b18),release run: make signoff from a clean clone (SIGNOFF PASS),0.275,0.0,0.098,,0,608021,"29 checks pass and every own check passes (floorplan and scan check, scan shift of the final netlist, four-state reset, clock tree report, SRAM inputs worst 0.19 ns); clock slew 148.9 ps at tt; power 111.8 mW (estimate)"
+r88,1a564d9,,merge proof (make merge-proof),,,,,,,"mutant 24 proved to change no merge output in functional mode by k-induction at 16 runs of 3 slots (3 min 40 s); survivors 11, 12 and 105 run by hand on all 12 bench runs"
+r89,1a564d9,r87 with planned reset trees (commit c958bc4),sign-off timing (slack; electrical; clocks),0.559,0.0,0.109,,0,,"core reset tree depth 6 in place of 1 to 15 buffers, spread 0.606 ns at ss in place of 5.022; removal at ff +0.267 ns"
+r90,1a564d9,decoupling fill; packer box from padded cells at 0.68; sink clusters of 60 um at 0.18 ns; SRAM pin cells fixed (commit e94879d),sign-off timing (slack; electrical; clocks),0.063,0.0,0.091,,0,,"placer holds 0.70 in the packer box; read pins about 4 fF; clock pins 142.2 ps at tt (leaf buffers kept out of the packer box); 5 pins over 0.75 ns at ss (worst 0.901 ns; a repair buffer 400 um from its net)"
+r91,1a564d9,r90 with the packer region dissolved after global placement; buf_8 read buffers; two slow ECO rounds (commit 97b518c),sign-off timing (slack; electrical; clocks),0.293,0.0,0.104,,0,,"clock pins 104.9 ps at tt; 8 pins over 0.75 ns at ss (worst 0.978 ns at a driver 270 um deep in a gap)"
+r92,1a564d9,r91 with relays for deep SRAM input drivers and the reset trees (commit 51baee0),sign-off timing (slack; electrical; clocks),0.167,0.0,0.120,,0,,"clock pins 108.0 ps at tt; 2 pins over 0.75 ns at ss (scan_out[1] at 0.7503 ns behind a buf_1)"
+r93,1a564d9,r92 with buf_4 output port buffers (commit 1345fbb),whole sign-off (record check fails on release 1.0's figures),0.352,0.0,0.108,,0,620982,"29 checks pass; every own check passes: clock pins 106.3 ps at tt; read pins 9.1 fF; SRAM inputs 0.18 ns; 38537 decoupling cells; power 111.7 mW (estimate)"
+r94,1a564d9,r93 layout (commit 65a6730),release run: make signoff from a clean clone (SIGNOFF PASS),0.352,0.0,0.108,,0,620982,"29 checks pass and every own check passes (floorplan and scan check, scan shift, four-state reset, reset trees, clock pins 106.3 ps at tt, SRAM inputs 0.18 ns, read pins 9.08 fF); views agree with the sign-off at every corner; power 111.7 mW (estimate)"

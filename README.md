@@ -11,66 +11,102 @@ new table, or stored, whichever costs least. The cache is cleared at every
 
 ![Routed layout](doc/images/henc_route.png)
 
-The picture is the routed design of the release run r87 (commit c002b18):
+The picture is the routed design of the release run r94 (commit 65a6730):
 the ten SRAMs turned a quarter in two rows of five along the north and
 south edges, the logic in the centre strip between them along the data
 flow, and the cells that serve the SRAM pins in the gaps between the macros.
 
 ## Status
 
-**Release 1.0 is signed off.** The release run r87 rebuilt every stage from
-a clean checkout of commit c002b18 and ran `make signoff` on the result: the
-`signoff` command gives `SIGNOFF PASS henc: 29 passed` in both modes at
-every corner, and the project's own checks pass on the same layout (the
-floorplan and scan check, the scan shift through all nine chains of the
-final netlist, the four-state reset simulation, the clock tree report and
-the slew at every SRAM input). `signoff/pending` is empty. The RTL is frozen
-at commit 1a564d9 and the outline at 2,197.88 x 1,370.88 um (3.013 mm2,
-1.603:1). Later commits change documents, records and the views script
-only.
+**Release 1.0.1 is signed off.** The release run r94 rebuilt every stage
+from a clean checkout of commit 65a6730 and ran `make signoff` on the
+result: the `signoff` command gives `SIGNOFF PASS henc: 29 passed` in both
+modes at every corner, and the project's own checks pass on the same layout
+(the floorplan and scan check, the scan shift through all nine chains of the
+final netlist, the four-state reset simulation, the reset trees, the clock
+tree report with its margin of 135 ps at tt, and the SRAM pin report with
+its margins of 0.3 ns at the inputs and 24.8 fF at the read pins).
+`make views` and `make views-check` pass on it. `signoff/pending` is empty.
+The RTL is frozen at commit 1a564d9 and the outline at 2,197.88 x
+1,370.88 um (3.013 mm2, 1.603:1).
+
+| release | commit | release run | verdict |
+|---|---|---|---|
+| 1.0 | c002b18 | r87 | `SIGNOFF PASS henc: 29 passed` |
+| 1.0.1 | 65a6730 | r94 | `SIGNOFF PASS henc: 29 passed` |
+
+Release 1.0.1 corrects the hand-off and the layout of release 1.0 on the
+same RTL and outline (design review rows R7-1 to R7-7): hand-off SDCs that
+stand alone, timing views extracted as the sign-off extracts, decoupling
+fill, a packer region sized from what the placer places in it, the clock
+and read-pin margins, planned reset trees and the proof behind mutant 24.
+Release 1.0 stays rebuildable from its commit: `make signoff` in a checkout
+of c002b18 rebuilds it.
 
 The ten SRAMs stand turned a quarter in two rows of five (run r80), which
 gives the logic one centre strip along the data flow. That change closed
 the route after the three-row plan of the specification had stayed at
 14,443 router markers (runs r62 to r76). The clock gates are copied into
 clusters of at most 8 registers (r77), every SRAM input, read data and clock
-pin has a cell of its own beside it (r78, r82, r84), and the rows deep in the
-gaps serve those cells alone. The table gives each target of the
+pin has a cell of its own beside it (r78, r82, r84, r90), and the rows deep
+in the gaps serve those cells alone. The table gives each target of the
 specification against the measured figure of the release run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 80 MHz at ss, 1.60 V, 100 C, 5% OCV, 375 ps uncertainty | +0.275 ns at ss_100C_1v60, +2.21 ns at tt, +2.88 ns at ff (estimates on SRAM paths, typical-only SRAM model) | r87 |
-| hold | met at every corner, 50 ps uncertainty | +0.098 ns at ff_n40C_1v95, met in both modes at every corner | r87 |
-| bus clock | 50 MHz, 600 ps uncertainty | met in both modes | r87 |
+| core clock, setup | 80 MHz at ss, 1.60 V, 100 C, 5% OCV, 375 ps uncertainty | +0.352 ns at ss_100C_1v60, +2.37 ns at tt, +2.99 ns at ff (estimates on SRAM paths, typical-only SRAM model) | r94 |
+| hold | met at every corner, 50 ps uncertainty | +0.108 ns at ff_n40C_1v95, met in both modes at every corner | r94 |
+| recovery and removal | met in both modes at every corner | removal +0.179 ns at ff, recovery +8.32 ns at ss; reset trees of depth 6 (core) and 2 (bus) | r94, `make reset-trees` |
+| bus clock | 50 MHz, 600 ps uncertainty | met in both modes | r94 |
 | throughput | 1,024 cycles a block | 1,024 on the RTL and on the final netlist | bench `workload`; `make latency-netlist` (latency page) |
 | header latency | at most 1,000 cycles | 790 sustained, 727 short after full, 959 after a 400-cycle stall (791, 726, 959 on the final netlist) | bench `workload`, `short`, `backpressure`; latency page |
 | packer path | at most 7 cycles | 7 (5 to 7 over seeds 1 to 3) | packer-path unit bench |
-| cells | planned size 40,980 (first estimate about 37,000) | 40,980 at the freeze; 41,503 in the release flow, whose slew margin reaches synthesis | synthesis of commit 1a564d9 (r50, r64); r87 |
+| cells | planned size 40,980 (first estimate about 37,000) | 41,493 standard cells in the synthesized netlist, macros not counted (40,980 at the freeze; the layout's slew margin reaches synthesis) | r94; synthesis of commit 1a564d9 (r50, r64) |
 | outline | 1.6:1, 45% starting utilization, fixed at RTL freeze | 2,197.88 x 1,370.88 um, 3.013 mm2, frozen | commit ef4de68 |
-| routing | signals on met1 to met4, clean | no router markers; routing, DRC, LVS and antenna pass | r87 |
-| clock tree | clock-pin slew 150 ps at typical, port registers within 500 ps of the mean | 148.9 ps slew; port skew 0.244 ns at ss | r87 |
-| electrical | Liberty and SDC slew, load and fanout | met at every corner; worst slew 0.16 ns, worst read pin load 26.3 fF of 27.6 | r87 |
-| SRAM inputs | held to 0.3 ns in the layout (the tables stop at 0.04 ns) | all 482 within 0.3 ns at ss, worst 0.19 ns (estimate) | `make sram-inputs`, r87 |
-| static IR drop | 3% per rail, each SRAM at 4 mW | 0.034% with the straps as ideal supplies (estimate) | r87 |
-| power | | 111.8 mW on the workload (estimate) | r87 |
-| equivalence | netlists equal to the RTL | synthesized, placed and routed netlists proved | `make equiv`, r87 |
-| testbench, coverage, mutants | passes; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs pass on RTL and netlists; 99.8% and 99.5%; 27 of 30 and 19 of 20 | r87 |
+| routing | signals on met1 to met4, clean | no router markers; routing, DRC, LVS and antenna pass | r94 |
+| clock tree | clock-pin slew 150 ps at typical, port registers within 500 ps of the mean | 106.3 ps slew (layout margin 135 ps); port skew 0.109 ns at ss | r94, `make clock-tree` |
+| electrical | Liberty and SDC slew, load and fanout | met at every corner; worst slew 0.18 ns; worst read pin load 9.1 fF of 27.6 (layout margin 24.8 fF) | r94, `make sram-pins` |
+| SRAM inputs | held to 0.3 ns in the layout (the tables stop at 0.04 ns) | all 482 within 0.3 ns at ss, worst 0.18 ns (estimate) | r94, `make sram-pins` |
+| static IR drop | 3% per rail, each SRAM at 4 mW | 0.027% with the straps as ideal supplies (estimate) | r94 |
+| power | | 111.7 mW on the workload (estimate) | r94 |
+| equivalence | netlists equal to the RTL | synthesized, placed and routed netlists proved | `make equiv`, r94 |
+| testbench, coverage, mutants | passes; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs pass on RTL and netlists; 99.8% and 99.5%; 27 of 30 and 19 of 20 | r94 |
 
-The clock-pin slew and the read pin load pass with little room. The
-hand-off views (GDS, abstract LEF, netlist with and without supply
-connections, SDC by mode, and a Liberty view and SPEF for each corner) are
-built by `make views` and read back by `make views-check` (integration
-notes). The mutants that survive (11, 12, 24 and 105) change nothing at the
-ports, as the design review's row R5-5 explains: 11 differs only between the
-fall of `rst_n` and the next edge, while the tree is idle; 12 lets the
-scorer's choice load during its base step, but every reader waits for the
-pick that recomputes it; 24 clocks one slot of the merge half a cycle early
-from a register that is steady all cycle, and a proof on a copy of the merge
-showed that no slot is written while its word is still the head; 105 makes
-extra rank-limit writes that settle to the guarded value before the final
-pass reads it. Every figure on this page comes from the release run r87 on
-commit c002b18 unless the row names another run.
+The hand-off views (GDS, abstract LEF, netlist with and without supply
+connections, an SDC for each mode and corner that sources nothing, and a
+Liberty view and SPEF for each corner) are built by `make views` and read
+back by `make views-check`, which gives the sign-off's figures at every
+corner (integration notes). Every figure on this page comes from the release
+run r94 on commit 65a6730 unless the row names another run.
+
+The mutants that survive (11, 12, 24 and 105) are caught by no bench run
+(design review row R5-5). Mutant 24 changes no output of the merge in the
+functional mode: `make merge-proof` proves by k-induction, on the merge at
+the design's 16 runs of 3 slots, that no slot is written while it holds the
+head of a run, and that the merge with the gate of slot 1 of run 2 on the
+inverted core clock gives the same `read_cs`, `read_addr` and `leaf_valid`,
+and the same leaf key while it is valid, at every clock phase, under the
+input assumptions listed in record r88. Scan shift is not covered. 11, 12
+and 105 have no proof. By-hand runs of all 12 bench runs on a mutated copy,
+with the RTL's register kept beside it, show that 11 leaves `fetch2_valid`
+set from the fall of the core reset to the next rising edge (once, for
+6 ns, while the reset holds the tree in its idle state), that 12 loads
+`choice_method` in every `BASE` cycle, so that it differs from `BASE`
+through `PICK` but never while `choice_ready` is high, and that 105 changes
+the rank limit only during `PREP`, so every final-pass cycle reads the
+RTL's value (r88).
+
+Open items, none of them a sign-off limit:
+
+- Every SRAM path, the power and the IR drop rest on the SRAM's typical-only
+  Liberty view and are estimates; the IR drop takes the met5 straps as ideal
+  supplies.
+- The packer-path latency is measured on the RTL only; its bench needs the
+  buffer's read strobe, which the flat netlist does not keep.
+- Mutant 24's proof assumes the merge's input environment (record r88) and
+  does not cover scan shift.
+- Pins inside the clock trees are reported but not held to the 135 ps
+  margin; the worst, 0.39 ns at ss, is an antenna load cell on a clock net.
 
 ## Using it
 
@@ -98,6 +134,7 @@ step each one runs are listed in [tools/README.rst](tools/README.rst).
 | `make scan-sim` | scan shift through all nine chains of a netlist (`SCAN_NETLIST`) |
 | `make latency-netlist` | the latency runs of the testbench on the RTL and on a gate-level netlist |
 | `make memory-case` | synthesis must stop on an instance of the withdrawn 512x32 shape |
+| `make merge-proof` | the proof on the run merge behind mutant 24 (outside CI, about 4 minutes) |
 
 The test command is `make ci`. `build/` is a scratch folder and can be a link
 to a cache; every result is rebuilt from the committed files.
