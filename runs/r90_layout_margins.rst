@@ -118,3 +118,12 @@ Not checked on r90 to r92: routing, DRC, LVS, power, IR, gate-level
 simulation and the project's own checks, which ran on r93 only. The reset
 trees of r92 and r93 are those of record r89, built by the same procedure;
 their figures on the release layout are in the floorplan page.
+
+Each new check of these runs was seen to fail on a bad input. The clock
+slew report of ``make clock-tree`` on the release 1.0 layout and its
+sign-off parasitics stops with 8 clock pins over 135 ps at tt (worst
+149.1 ps). The SRAM pin report of ``make sram-pins`` on the same layout
+stops on one read pin over 24.8 fF (26.26 fF, ``buf_bank2`` ``dout0[7]``).
+The region report stops on a plan that gives no centre strip (the plan of
+release 1.0), and ``scripts/path_summary.py`` on a timing folder without
+its reports.
