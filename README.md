@@ -42,7 +42,7 @@ fill, a packer region sized from what the placer places in it, the clock
 and read-pin margins, planned reset trees and the proof behind mutant 24.
 Release 1.0 stays rebuildable from its commit: every input of its build is
 committed, and `make signoff` in a checkout of c002b18 rebuilds it (last
-done in r87 and in a second clean build of bf9b5fe, not since).
+done in the release run r87).
 
 The ten SRAMs stand turned a quarter in two rows of five (run r80), which
 gives the logic one centre strip along the data flow. That change closed
