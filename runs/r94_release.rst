@@ -9,7 +9,10 @@ command, the project's own checks and the hand-off views ran on that layout.
 It took 23 minutes. The layout is the same, byte for byte in its final DEF
 and netlist, as that of r93 (record r90), which was built from the same
 flow. ``runs/r94_release.txt`` has the report's lines, and
-``runs/signoff.csv`` the figures it recorded.
+``runs/signoff.csv`` the figures it recorded. A second whole sign-off of the
+same build from the checkout that holds those figures, without
+``--record`` (r95), gives ``SIGNOFF PASS henc: 30 passed``, the record check
+passing against them.
 
 The sign-off command's verdict is ``SIGNOFF PASS henc: 29 passed``, with the
 record check writing the figures rather than comparing them. The project's

@@ -26,7 +26,9 @@ modes at every corner, and the project's own checks pass on the same layout
 final netlist, the four-state reset simulation, the reset trees, the clock
 tree report with its margin of 135 ps at tt, and the SRAM pin report with
 its margins of 0.3 ns at the inputs and 24.8 fF at the read pins).
-`make views` and `make views-check` pass on it. `signoff/pending` is empty.
+`make views` and `make views-check` pass on it, and a second sign-off of
+the same layout against the recorded figures gives `SIGNOFF PASS henc: 30
+passed` (r95). `signoff/pending` is empty.
 The RTL is frozen at commit 1a564d9 and the outline at 2,197.88 x
 1,370.88 um (3.013 mm2, 1.603:1).
 
