@@ -117,4 +117,4 @@ r91,1a564d9,r90 with the packer region dissolved after global placement; buf_8 r
 r92,1a564d9,r91 with relays for deep SRAM input drivers and the reset trees (commit 51baee0),sign-off timing (slack; electrical; clocks),0.167,0.0,0.120,,0,,"clock pins 108.0 ps at tt; 2 pins over 0.75 ns at ss (scan_out[1] at 0.7503 ns behind a buf_1)"
 r93,1a564d9,r92 with buf_4 output port buffers (commit 1345fbb),whole sign-off (record check fails on release 1.0's figures),0.352,0.0,0.108,,0,620982,"29 checks pass; every own check passes: clock pins 106.3 ps at tt; read pins 9.1 fF; SRAM inputs 0.18 ns; 38537 decoupling cells; power 111.7 mW (estimate)"
 r94,1a564d9,r93 layout (commit 65a6730),release run: make signoff from a clean clone (SIGNOFF PASS),0.352,0.0,0.108,,0,620982,"29 checks pass and every own check passes (floorplan and scan check, scan shift, four-state reset, reset trees, clock pins 106.3 ps at tt, SRAM inputs 0.18 ns, read pins 9.08 fF); views agree with the sign-off at every corner; power 111.7 mW (estimate)"
-r95,1a564d9,r94 layout (commit caa04cf checkout; same build),whole sign-off without --record (SIGNOFF PASS),0.352,0.0,0.108,,0,620982,"30 checks pass; the record check passes against runs/signoff.csv of r94"
+r95,1a564d9,r94 layout (same build; checkout with the r94 figures),whole sign-off without --record (SIGNOFF PASS),0.352,0.0,0.108,,0,620982,"30 checks pass; the record check passes against runs/signoff.csv of r94"
