@@ -421,15 +421,15 @@ table of open items.
      - router markers (r80, r81)
    * - R7-1
      - The hand-off SDCs were copies of ``constraints/``, which source the
-       sign-off's own helper by its install path and call its procedure for
-       the clock arrival. In a timer session without that helper the read
+       sign-off's SDC procedures by their install path and call one of them
+       for the clock arrival. In a timer session without that file the read
        stops at the ``source`` line.
      - high
      - ``make views`` writes an SDC for each mode and corner with every port
        delay as a number (the budget plus the reference register's late or
        early arrival at that layout, named in a comment), and
-       ``make views-check`` fails on a ``source`` line, a call of the
-       helper or a delay that is not a number.
+       ``make views-check`` fails on a ``source`` line, a call of those
+       procedures or a delay that is not a number.
      - ``make views-check``, seen to fail on a copy of the functional
        constraints; release run
    * - R7-2
