@@ -23,7 +23,7 @@ module henc_merge #(
 
   localparam int RUNS      = (256 + WIDTH - 1) / WIDTH;
   localparam int RUN_BITS  = $clog2(RUNS);
-  localparam int SLOTS     = 3;
+  localparam int SLOTS     = 2;
 
   // Node signals in heap order, runs at RUNS to 2*RUNS-1
   logic        node_valid [2*RUNS];
@@ -40,16 +40,19 @@ module henc_merge #(
   logic [RUN_BITS-1:0] grant;
 
   // Serve runs not yet read first, so that every run has a head early, then
-  // runs that are nearly empty, then the rest
+  // runs with one entry or none, then the rest. A run asks for a word while
+  // it holds two entries or fewer, counting words on their way, so a run
+  // drained every cycle sees its next word arrive as it runs dry, and the two
+  // slots always have room for it.
   logic urgent [RUNS];
   logic low    [RUNS];
 
   always_comb begin
     for (int r = 0; r < RUNS; r++) begin
       request[r] = !read_hold && (fetched[r] != words[r])
-                && ((4'(count[r]) + 4'({inflight[r], 1'b0})) <= 4'd4);
+                && ((4'(count[r]) + 4'({inflight[r], 1'b0})) <= 4'd2);
       urgent[r]  = request[r] && (fetched[r] == 5'd0);
-      low[r]     = request[r] && ((4'(count[r]) + 4'({inflight[r], 1'b0})) <= 4'd2);
+      low[r]     = request[r] && (count[r] <= 3'd1);
     end
     grant_valid = 1'b0;
     grant       = '0;
@@ -130,11 +133,11 @@ module henc_merge #(
     logic        push;
     logic        pop;
     logic [2:0]  push_count;
-    logic [1:0]  write_slot;
-    logic [1:0]  read_slot;
+    logic        write_slot;
+    logic        read_slot;
     logic        read_high;
     logic [31:0] slot_word [SLOTS];
-    logic [15:0] head;
+    logic [15:0] stored_head;
 
     assign push       = return2_valid && (return2_run == r);
     assign pop        = node_pop[RUNS + r];
@@ -155,16 +158,16 @@ module henc_merge #(
         words[r]    <= 5'd0;
         count[r]    <= 3'd0;
         inflight[r] <= 2'd0;
-        write_slot  <= 2'd0;
-        read_slot   <= 2'd0;
+        write_slot  <= 1'b0;
+        read_slot   <= 1'b0;
         read_high   <= 1'b0;
       end else if (start) begin
         fetched[r]  <= 5'd0;
         words[r]    <= run_words;
         count[r]    <= 3'd0;
         inflight[r] <= 2'd0;
-        write_slot  <= 2'd0;
-        read_slot   <= 2'd0;
+        write_slot  <= 1'b0;
+        read_slot   <= 1'b0;
         read_high   <= HIGH;
       end else begin
         if (grant_valid && (grant == r)) begin
@@ -173,12 +176,12 @@ module henc_merge #(
         inflight[r] <= inflight[r] + 2'(grant_valid && (grant == r)) - 2'(push);
         count[r]    <= count[r] - 3'(pop) + push_count;
         if (push) begin
-          write_slot <= (write_slot == 2'(SLOTS - 1)) ? 2'd0 : write_slot + 2'd1;
+          write_slot <= ~write_slot;
         end
         if (pop) begin
           read_high <= ~read_high;
           if (read_high) begin
-            read_slot <= (read_slot == 2'(SLOTS - 1)) ? 2'd0 : read_slot + 2'd1;
+            read_slot <= ~read_slot;
           end
         end
       end
@@ -191,7 +194,7 @@ module henc_merge #(
 
       henc_clock_gate u_gate (
         .clk     (clk),
-        .enable  (push && (write_slot == 2'(w))),
+        .enable  (push && (write_slot == 1'(w))),
         .scan_en (scan_en),
         .gclk    (slot_clk)
       );
@@ -204,17 +207,27 @@ module henc_merge #(
     end
 
     always_comb begin
-      case (read_slot)
-        2'd0:    head = read_high ? slot_word[0][31:16] : slot_word[0][15:0];
-        2'd1:    head = read_high ? slot_word[1][31:16] : slot_word[1][15:0];
-        default: head = read_high ? slot_word[2][31:16] : slot_word[2][15:0];
-      endcase
+      if (read_slot) begin
+        stored_head = read_high ? slot_word[1][31:16] : slot_word[1][15:0];
+      end else begin
+        stored_head = read_high ? slot_word[0][31:16] : slot_word[0][15:0];
+      end
     end
 
-    // Present the head, or the end key once the run is used up
-    logic exhausted;
+    // Present the head, straight from the read data while the run is empty,
+    // or the end key once the run is used up
+    logic        exhausted;
+    logic [15:0] head;
+
+    always_comb begin
+      head = stored_head;
+      if (count[r] == 3'd0) begin
+        head = read_high ? read_data[31:16] : read_data[15:0];
+      end
+    end
+
     assign exhausted = (fetched[r] == words[r]) && (inflight[r] == 2'd0) && (count[r] == 3'd0);
-    assign node_valid[RUNS + r] = (count[r] != 3'd0) || exhausted;
+    assign node_valid[RUNS + r] = (count[r] != 3'd0) || push || exhausted;
     assign node_key[RUNS + r]   = exhausted ? 20'hfffff
                                 : {1'b0, head[15:5], 8'(r * WIDTH) + 8'(head[4:0])};
   end

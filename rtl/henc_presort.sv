@@ -21,109 +21,39 @@ module henc_presort #(
   output logic        done
 );
 
-  localparam int RUNS       = (256 + WIDTH - 1) / WIDTH;
-  localparam int LAST       = 256 - (RUNS - 1) * WIDTH;
-  localparam int ODD        = WIDTH % 2;
-  localparam int PORTS      = WIDTH;
-  localparam int LEVELS     = $clog2(PORTS);
-  localparam int LAYERS     = LEVELS * (LEVELS + 1) / 2;
-  localparam int RUN_WORDS  = (WIDTH + 1) / 2;
-  localparam int OFFSET     = $clog2(WIDTH);
-  localparam int KEY_BITS   = 11 + OFFSET;
-  localparam int RUN_BITS   = $clog2(RUNS);
+  localparam int RUNS      = (256 + WIDTH - 1) / WIDTH;
+  localparam int LAST      = 256 - (RUNS - 1) * WIDTH;
+  localparam int ODD       = WIDTH % 2;
+  localparam int RUN_WORDS = (WIDTH + 1) / 2;
+  localparam int OFFSET    = $clog2(WIDTH);
+  localparam int KEY_BITS  = 11 + OFFSET;
+  localparam int RUN_BITS  = $clog2(RUNS);
 
   if ((WIDTH < 8) || (WIDTH > 32)) begin : g_width_check
     $error("PRESORT_WIDTH must lie between 8 and 32");
   end
 
-  // Layers of the odd-even merge network: merge size and compare distance
-  function automatic int layer_size(input int layer);
-    int n;
-    n = 0;
-    for (int p = 1; p < PORTS; p = p * 2) begin
-      for (int k = p; k >= 1; k = k / 2) begin
-        if (n == layer) begin
-          return p;
-        end
-        n++;
-      end
-    end
-    return 0;
-  endfunction
-
-  function automatic int layer_distance(input int layer);
-    int n;
-    n = 0;
-    for (int p = 1; p < PORTS; p = p * 2) begin
-      for (int k = p; k >= 1; k = k / 2) begin
-        if (n == layer) begin
-          return k;
-        end
-        n++;
-      end
-    end
-    return 0;
-  endfunction
-
-  // Port x meets port x + k when both lie in one merge of 2p ports. A width
-  // below the next power of two drops every compare that reaches past the
-  // last port: the full network would see end keys there, which never move.
-  function automatic bit compares(input int x, input int p, input int k);
-    int first;
-    first = k % p;
-    return (x >= first) && (((x - first) % (2 * k)) < k) && (x + k < PORTS)
-        && ((x / (2 * p)) == ((x + k) / (2 * p)));
-  endfunction
-
-  function automatic bit layer_registered(input int layer);
-    return (layer % 2 == 1) || (layer == LAYERS - 1);
-  endfunction
-
-  function automatic int registered_layers();
-    int n;
-    n = 0;
-    for (int s = 0; s < LAYERS; s++) begin
-      if (layer_registered(s)) begin
-        n++;
-      end
-    end
-    return n;
-  endfunction
-
-  function automatic int registered_before(input int layer);
-    int n;
-    n = 0;
-    for (int s = 0; s < layer; s++) begin
-      if (layer_registered(s)) begin
-        n++;
-      end
-    end
-    return n;
-  endfunction
-
-  localparam int DEPTH = registered_layers();
-
   // Gather one run, two symbols a cycle
-  logic [KEY_BITS-1:0]            gather [WIDTH];
-  logic [4:0]                     slot;
-  logic [5:0]                     slot_leaves;
-  logic [5:0]                     run;
-  logic                           launch;
-  logic [5:0]                     launch_run;
-  logic [5:0]                     launch_leaves;
-  logic [KEY_BITS-1:0]            in_key0;
-  logic [KEY_BITS-1:0]            in_key1;
-  logic [1:0]                     in_leaves;
-  logic                           run_full;
-  logic [PORTS-1:0][KEY_BITS-1:0] network_in;
-  logic                           filling;
-  logic                           take;
-  logic [10:0]                    weight0;
-  logic [10:0]                    weight1;
-  logic [OFFSET-1:0]              offset0;
-  logic [OFFSET-1:0]              offset1;
-  logic [5:0]                     full_leaves;
-  logic [5:0]                     next_leaves;
+  logic [4:0]          slot;
+  logic [5:0]          slot_leaves;
+  logic [5:0]          run;
+  logic                launch;
+  logic [5:0]          launch_run;
+  logic [5:0]          launch_leaves;
+  logic [KEY_BITS-1:0] in_key0;
+  logic [KEY_BITS-1:0] in_key1;
+  logic [KEY_BITS-1:0] insert_key1;
+  logic [KEY_BITS-1:0] next_first;
+  logic [1:0]          in_leaves;
+  logic                run_full;
+  logic                filling;
+  logic                take;
+  logic [10:0]         weight0;
+  logic [10:0]         weight1;
+  logic [OFFSET-1:0]   offset0;
+  logic [OFFSET-1:0]   offset1;
+  logic [5:0]          full_leaves;
+  logic [5:0]          next_leaves;
 
   assign take      = in_valid || filling;
   assign weight0   = filling ? 11'd0 : in_weight0;
@@ -132,13 +62,15 @@ module henc_presort #(
 
   // Place each pair in the run by its symbol offset. An odd width leaves the
   // second symbol of every other run's last pair over, and it opens the next
-  // run from a carry register.
+  // run's list instead of joining this one.
   if (ODD == 0) begin : g_even_offsets
     assign run_full    = ({slot, 1'b0} == 6'(WIDTH - 2));
     assign offset0     = {slot[OFFSET-2:0], 1'b0};
     assign offset1     = {slot[OFFSET-2:0], 1'b1};
     assign full_leaves = slot_leaves + 6'(in_leaves);
     assign next_leaves = 6'd0;
+    assign insert_key1 = in_key1;
+    assign next_first  = '1;
   end else begin : g_odd_offsets
     logic straddle;
 
@@ -148,37 +80,8 @@ module henc_presort #(
     assign offset1     = straddle ? '0 : offset0 + 1'b1;
     assign full_leaves = straddle ? slot_leaves + 6'(weight0 != 11'd0) : slot_leaves + 6'(in_leaves);
     assign next_leaves = straddle ? 6'(weight1 != 11'd0) : 6'd0;
-
-    // Fill the last port with the first symbol of the straddling pair, or
-    // with the carried symbol while the run ahead is launched
-    logic                tail_clk;
-    logic                carry_clk;
-    logic [KEY_BITS-1:0] tail;
-    logic [KEY_BITS-1:0] carry;
-
-    henc_clock_gate u_tail_gate (
-      .clk     (clk),
-      .enable  ((take && straddle) || (launch && !launch_run[0])),
-      .scan_en (scan_en),
-      .gclk    (tail_clk)
-    );
-
-    henc_clock_gate u_carry_gate (
-      .clk     (clk),
-      .enable  (take && straddle),
-      .scan_en (scan_en),
-      .gclk    (carry_clk)
-    );
-
-    always_ff @(posedge tail_clk) begin
-      tail <= straddle ? in_key0 : carry;
-    end
-
-    always_ff @(posedge carry_clk) begin
-      carry <= in_key1;
-    end
-
-    assign gather[WIDTH-1] = tail;
+    assign insert_key1 = straddle ? '1 : in_key1;
+    assign next_first  = straddle ? in_key1 : '1;
   end
 
   // Give a symbol without weight the largest weight, which no leaf reaches,
@@ -227,9 +130,9 @@ module henc_presort #(
     end
   end
 
-  // Fill a short last run with end keys at one pair a cycle, so that it
-  // leaves the network no sooner after the run ahead than a full run would,
-  // while that run's words are still being written
+  // Fill a short last run with end keys at one pair a cycle, so that it is
+  // finished no sooner after the run ahead than a full run would be, while
+  // that run's words are still being written
   if (LAST == WIDTH) begin : g_no_fill
     assign filling = 1'b0;
   end else begin : g_fill
@@ -253,113 +156,102 @@ module henc_presort #(
     end
   end
 
-  // Gather registers, one gated clock for each pair
-  for (genvar p = 0; p < WIDTH / 2; p++) begin : g_pair
-    logic pair_clk;
+  // Sort the run as it arrives: each pair goes into a list kept in order,
+  // which starts full of end keys, so a run of WIDTH keys pushes them all out
+  logic [KEY_BITS-1:0] list      [WIDTH];
+  logic [KEY_BITS-1:0] list_next [WIDTH];
+  logic [KEY_BITS-1:0] low_key;
+  logic [KEY_BITS-1:0] high_key;
+  logic                swap;
+  logic [WIDTH-1:0]    low_ahead;
+  logic [WIDTH-2:0]    high_ahead;
+  logic [WIDTH-1:0]    low_ahead_one;
+  logic [WIDTH-1:0]    high_ahead_one;
+  logic [WIDTH-1:0]    high_ahead_two;
 
-    henc_clock_gate u_gate (
-      .clk     (clk),
-      .enable  (take && (slot == 5'(p))),
-      .scan_en (scan_en),
-      .gclk    (pair_clk)
-    );
+  assign swap     = (insert_key1 < in_key0);
+  assign low_key  = swap ? insert_key1 : in_key0;
+  assign high_key = swap ? in_key0 : insert_key1;
 
-    logic [KEY_BITS-1:0] key0;
-    logic [KEY_BITS-1:0] key1;
-
-    always_ff @(posedge pair_clk) begin
-      key0 <= in_key0;
-      key1 <= in_key1;
-    end
-
-    assign gather[2*p]   = key0;
-    assign gather[2*p+1] = key1;
-  end
-
+  // Compare both keys with every entry at once, then order the results. A
+  // high key behind the last entry falls out of the list unseen.
   always_comb begin
-    for (int i = 0; i < PORTS; i++) begin
-      network_in[i] = gather[i];
+    for (int i = 0; i < WIDTH; i++) begin
+      low_ahead[i] = swap ? (insert_key1 < list[i]) : (in_key0 < list[i]);
+    end
+    for (int i = 0; i < WIDTH - 1; i++) begin
+      high_ahead[i] = swap ? (in_key0 < list[i]) : (insert_key1 < list[i]);
     end
   end
 
-  // Carry the run tag beside the network
-  logic [DEPTH-1:0] tag_valid;
-  logic [5:0]       tag_run    [DEPTH];
-  logic [5:0]       tag_leaves [DEPTH];
+  assign low_ahead_one  = {low_ahead[WIDTH-2:0], 1'b0};
+  assign high_ahead_one = {high_ahead[WIDTH-2:0], 1'b0};
+  assign high_ahead_two = {high_ahead[WIDTH-3:0], 2'b00};
 
-  // Odd-even merge layers, registered every second layer on a clock gated by
-  // the run tag, so that the last stage holds a run while it is written
-  for (genvar s = 0; s < LAYERS; s++) begin : g_layer
-    localparam int SIZE     = layer_size(s);
-    localparam int DISTANCE = layer_distance(s);
-    logic [PORTS-1:0][KEY_BITS-1:0] d;
-    logic [PORTS-1:0][KEY_BITS-1:0] sorted;
-    logic [PORTS-1:0][KEY_BITS-1:0] q;
-
-    if (s == 0) begin : g_first
-      assign d = network_in;
-    end else begin : g_next
-      assign d = g_layer[s-1].q;
-    end
+  // Keep each entry ahead of the low key, move the entries between the new
+  // keys on by one and those behind the high key on by two
+  for (genvar i = 0; i < WIDTH; i++) begin : g_entry
+    localparam int ONE_BACK = (i > 0) ? i - 1 : 0;
+    localparam int TWO_BACK = (i > 1) ? i - 2 : 0;
 
     always_comb begin
-      sorted = d;
-      for (int x = 0; x < PORTS; x++) begin
-        if (compares(x, SIZE, DISTANCE)) begin
-          if (d[x] > d[x + DISTANCE]) begin
-            sorted[x]            = d[x + DISTANCE];
-            sorted[x + DISTANCE] = d[x];
-          end
-        end
+      if (!low_ahead[i]) begin
+        list_next[i] = list[i];
+      end else if (!low_ahead_one[i]) begin
+        list_next[i] = low_key;
+      end else if (!high_ahead_one[i]) begin
+        list_next[i] = list[ONE_BACK];
+      end else if (!high_ahead_two[i]) begin
+        list_next[i] = high_key;
+      end else begin
+        list_next[i] = list[TWO_BACK];
       end
     end
+  end
 
-    if (layer_registered(s)) begin : g_reg
-      localparam int STAGE = registered_before(s);
-      logic stage_clk;
+  // Hand the finished run to the writer and open the next one
+  logic                list_clk;
+  logic                finished_clk;
+  logic [KEY_BITS-1:0] finished [WIDTH];
 
-      henc_clock_gate u_gate (
-        .clk     (clk),
-        .enable  ((STAGE == 0) ? launch : tag_valid[(STAGE == 0) ? 0 : STAGE - 1]),
-        .scan_en (scan_en),
-        .gclk    (stage_clk)
-      );
+  henc_clock_gate u_list_gate (
+    .clk     (clk),
+    .enable  (start || take),
+    .scan_en (scan_en),
+    .gclk    (list_clk)
+  );
 
-      always_ff @(posedge stage_clk) begin
-        q <= sorted;
+  henc_clock_gate u_finished_gate (
+    .clk     (clk),
+    .enable  (take && run_full),
+    .scan_en (scan_en),
+    .gclk    (finished_clk)
+  );
+
+  always_ff @(posedge list_clk) begin
+    for (int i = 0; i < WIDTH; i++) begin
+      if (start) begin
+        list[i] <= '1;
+      end else if (run_full) begin
+        list[i] <= (i == 0) ? next_first : '1;
+      end else begin
+        list[i] <= list_next[i];
       end
-    end else begin : g_wire
-      assign q = sorted;
     end
   end
 
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tag_valid <= '0;
-    end else begin
-      tag_valid <= {tag_valid[DEPTH-2:0], launch};
+  always_ff @(posedge finished_clk) begin
+    for (int i = 0; i < WIDTH; i++) begin
+      finished[i] <= list_next[i];
     end
   end
 
-  always_ff @(posedge clk) begin
-    tag_run[0]    <= launch_run;
-    tag_leaves[0] <= launch_leaves;
-    for (int i = 1; i < DEPTH; i++) begin
-      tag_run[i]    <= tag_run[i-1];
-      tag_leaves[i] <= tag_leaves[i-1];
-    end
-  end
-
-  // Stored entries of the last stage: weight and offset in the run
-  logic [PORTS-1:0][KEY_BITS-1:0] last_stage;
-  logic [15:0]                    entry [WIDTH];
-
-  assign last_stage = g_layer[LAYERS-1].q;
+  // Stored entries: weight and offset in the run
+  logic [15:0] entry [WIDTH];
 
   always_comb begin
-    for (int i = 0; i < PORTS; i++) begin
-      entry[i] = {last_stage[i][KEY_BITS-1:OFFSET], 5'(last_stage[i][OFFSET-1:0])};
+    for (int i = 0; i < WIDTH; i++) begin
+      entry[i] = {finished[i][KEY_BITS-1:OFFSET], 5'(finished[i][OFFSET-1:0])};
     end
   end
 
@@ -374,7 +266,7 @@ module henc_presort #(
   logic [5:0]  write_run;
 
   if (ODD == 0) begin : g_even_words
-    assign new_words = (tag_leaves[DEPTH-1] + 6'd1) >> 1;
+    assign new_words = (launch_leaves + 6'd1) >> 1;
 
     for (genvar i = 0; i < RUN_WORDS; i++) begin : g_word
       assign run_low[i]  = entry[2*i];
@@ -387,24 +279,24 @@ module henc_presort #(
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         hold_valid <= 1'b0;
-      end else if (tag_valid[DEPTH-1] && !tag_run[DEPTH-1][0]) begin
-        hold_valid <= (tag_leaves[DEPTH-1] == 6'(WIDTH));
+      end else if (launch && !launch_run[0]) begin
+        hold_valid <= (launch_leaves == 6'(WIDTH));
       end
     end
 
     always_ff @(posedge clk) begin
-      if (tag_valid[DEPTH-1] && !tag_run[DEPTH-1][0]) begin
+      if (launch && !launch_run[0]) begin
         hold <= entry[WIDTH-1];
       end
     end
 
     always_comb begin
-      if (!tag_run[DEPTH-1][0]) begin
-        new_words = (tag_leaves[DEPTH-1] == 6'(WIDTH)) ? 6'(WIDTH / 2) : (tag_leaves[DEPTH-1] + 6'd1) >> 1;
-      end else if ((tag_leaves[DEPTH-1] == 6'd0) && !hold_valid) begin
+      if (!launch_run[0]) begin
+        new_words = (launch_leaves == 6'(WIDTH)) ? 6'(WIDTH / 2) : (launch_leaves + 6'd1) >> 1;
+      end else if ((launch_leaves == 6'd0) && !hold_valid) begin
         new_words = 6'd0;
       end else begin
-        new_words = (tag_leaves[DEPTH-1] + 6'd2) >> 1;
+        new_words = (launch_leaves + 6'd2) >> 1;
       end
     end
 
@@ -431,7 +323,7 @@ module henc_presort #(
     end
   end
 
-  // Write each sorted run from the last stage
+  // Write each finished run from the cycle after its last pair
   logic [5:0]  out_run;
   logic [5:0]  out_words;
   logic [5:0]  out_word;
@@ -451,10 +343,10 @@ module henc_presort #(
         done       <= 1'b0;
         leaf_count <= 9'd0;
       end
-      if (tag_valid[DEPTH-1]) begin
+      if (launch) begin
         out_active <= (new_words > 6'd1);
-        leaf_count <= leaf_count + 9'(tag_leaves[DEPTH-1]);
-        if ((new_words <= 6'd1) && (tag_run[DEPTH-1] == 6'(RUNS - 1))) begin
+        leaf_count <= leaf_count + 9'(launch_leaves);
+        if ((new_words <= 6'd1) && (launch_run == 6'(RUNS - 1))) begin
           done <= 1'b1;
         end
       end else if (out_active && (out_word + 6'd1 == out_words)) begin
@@ -467,14 +359,14 @@ module henc_presort #(
   end
 
   always_ff @(posedge clk) begin
-    if (tag_valid[DEPTH-1]) begin
-      out_run      <= tag_run[DEPTH-1];
+    if (launch) begin
+      out_run      <= launch_run;
       out_words    <= new_words;
       out_word     <= 6'd1;
-      out_last_run <= (tag_run[DEPTH-1] == 6'(RUNS - 1));
+      out_last_run <= (launch_run == 6'(RUNS - 1));
       for (int r = 0; r < RUNS; r++) begin
-        if (tag_run[DEPTH-1][RUN_BITS-1:0] == RUN_BITS'(r)) begin
-          run_length[r] <= tag_leaves[DEPTH-1];
+        if (launch_run[RUN_BITS-1:0] == RUN_BITS'(r)) begin
+          run_length[r] <= launch_leaves;
         end
       end
     end else if (out_active) begin
@@ -482,8 +374,8 @@ module henc_presort #(
     end
   end
 
-  assign write_run  = tag_valid[DEPTH-1] ? tag_run[DEPTH-1] : out_run;
-  assign write_word = tag_valid[DEPTH-1] ? 6'd0 : out_word;
+  assign write_run  = launch ? launch_run : out_run;
+  assign write_word = launch ? 6'd0 : out_word;
 
   always_comb begin
     out_low  = 16'd0;
@@ -496,7 +388,7 @@ module henc_presort #(
     end
   end
 
-  assign write_cs   = (tag_valid[DEPTH-1] && (new_words != 6'd0)) || out_active;
+  assign write_cs   = (launch && (new_words != 6'd0)) || out_active;
   assign write_addr = 8'((9'(write_run) * 9'(WIDTH)) >> 1) + 8'(write_word);
   assign write_data = {out_high, out_low};
 
