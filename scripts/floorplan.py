@@ -315,8 +315,13 @@ def main():
     keepouts = settings.get("keepouts", {})
     if "gap_mouth_um" in keepouts:
         for row in rows:
-            for gap in GAPS:
+            for index, gap in enumerate(GAPS):
                 mouth = keepouts["margin_mouth_um" if "margin" in gap else "gap_mouth_um"]
+
+                # Close the mouth of a gap between two port 0 data edges
+                sides = settings["data_side"][row]
+                if 0 < index < columns and sides[index - 1] == "east" and sides[index] == "west":
+                    mouth = keepouts.get("shared_gap_mouth_um", mouth)
                 x1, _, x2, _ = areas[f"{row} row, gap {gap}"]
                 if row == "north":
                     bottom = math.ceil((row_bottom[row] + mouth) / ROW_HEIGHT - 1e-9) * ROW_HEIGHT
