@@ -167,6 +167,7 @@ module henc_hist (
   henc_presence u_presence0 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .set_valid (smp_valid && !beat_bank),
     .set_byte0 (smp_byte0),
     .set_byte1 (smp_byte1),
@@ -180,6 +181,7 @@ module henc_hist (
   henc_presence u_presence1 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .set_valid (smp_valid && beat_bank),
     .set_byte0 (smp_byte0),
     .set_byte1 (smp_byte1),

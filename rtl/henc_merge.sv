@@ -152,29 +152,43 @@ module henc_merge #(
       assign run_words = 5'((run_length[r] + 6'd1) >> 1);
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Run state on a clock gated by the run's own requests and leaves
+    logic       run_clk;
+    logic [4:0] run_fetched;
+    logic [4:0] run_total;
+    logic [2:0] run_count;
+    logic [1:0] run_inflight;
+
+    henc_clock_gate u_run_gate (
+      .clk     (clk),
+      .enable  (start || (grant_valid && (grant == r)) || push || pop),
+      .scan_en (scan_en),
+      .gclk    (run_clk)
+    );
+
+    always_ff @(posedge run_clk or negedge rst_n) begin
       if (!rst_n) begin
-        fetched[r]  <= 5'd0;
-        words[r]    <= 5'd0;
-        count[r]    <= 3'd0;
-        inflight[r] <= 2'd0;
-        write_slot  <= 1'b0;
-        read_slot   <= 1'b0;
-        read_high   <= 1'b0;
+        run_fetched  <= 5'd0;
+        run_total    <= 5'd0;
+        run_count    <= 3'd0;
+        run_inflight <= 2'd0;
+        write_slot   <= 1'b0;
+        read_slot    <= 1'b0;
+        read_high    <= 1'b0;
       end else if (start) begin
-        fetched[r]  <= 5'd0;
-        words[r]    <= run_words;
-        count[r]    <= 3'd0;
-        inflight[r] <= 2'd0;
-        write_slot  <= 1'b0;
-        read_slot   <= 1'b0;
-        read_high   <= HIGH;
+        run_fetched  <= 5'd0;
+        run_total    <= run_words;
+        run_count    <= 3'd0;
+        run_inflight <= 2'd0;
+        write_slot   <= 1'b0;
+        read_slot    <= 1'b0;
+        read_high    <= HIGH;
       end else begin
         if (grant_valid && (grant == r)) begin
-          fetched[r] <= fetched[r] + 5'd1;
+          run_fetched <= run_fetched + 5'd1;
         end
-        inflight[r] <= inflight[r] + 2'(grant_valid && (grant == r)) - 2'(push);
-        count[r]    <= count[r] - 3'(pop) + push_count;
+        run_inflight <= run_inflight + 2'(grant_valid && (grant == r)) - 2'(push);
+        run_count    <= run_count - 3'(pop) + push_count;
         if (push) begin
           write_slot <= ~write_slot;
         end
@@ -186,6 +200,11 @@ module henc_merge #(
         end
       end
     end
+
+    assign fetched[r]  = run_fetched;
+    assign words[r]    = run_total;
+    assign count[r]    = run_count;
+    assign inflight[r] = run_inflight;
 
     // Word slots, each on its own gated clock
     for (genvar w = 0; w < SLOTS; w++) begin : g_slot

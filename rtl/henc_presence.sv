@@ -3,6 +3,7 @@
 module henc_presence (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
 
   input  logic       set_valid,
   input  logic [7:0] set_byte0,
@@ -52,27 +53,35 @@ module henc_presence (
     end
   end
 
-  // Set and clear the bits, 16 rows of 16
+  // Set and clear the bits, 16 rows of 16, each row on its own gated clock
   logic [15:0] row_bits [16];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int r = 0; r < 16; r++) begin
-        row_bits[r] <= '0;
-      end
-    end else if (clear) begin
-      for (int r = 0; r < 16; r++) begin
-        row_bits[r] <= '0;
-      end
-    end else begin
-      for (int r = 0; r < 16; r++) begin
+  for (genvar r = 0; r < 16; r++) begin : g_row
+    logic        row_clk;
+    logic [15:0] bits;
+
+    henc_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (clear || row_hit0[r] || row_hit1[r]),
+      .scan_en (scan_en),
+      .gclk    (row_clk)
+    );
+
+    always_ff @(posedge row_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bits <= '0;
+      end else if (clear) begin
+        bits <= '0;
+      end else begin
         for (int c = 0; c < 16; c++) begin
           if ((row_hit0[r] && column_hit0[c]) || (row_hit1[r] && column_hit1[c])) begin
-            row_bits[r][c] <= 1'b1;
+            bits[c] <= 1'b1;
           end
         end
       end
     end
+
+    assign row_bits[r] = bits;
   end
 
   // Select the row and the pair one cycle after the request

@@ -1,4 +1,4 @@
-// Presort network and run writer
+// Presort of runs and run writer
 
 module henc_presort #(
   parameter int WIDTH = 16
@@ -358,7 +358,16 @@ module henc_presort #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic out_clk;
+
+  henc_clock_gate u_out_gate (
+    .clk     (clk),
+    .enable  (launch || out_active),
+    .scan_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
     if (launch) begin
       out_run      <= launch_run;
       out_words    <= new_words;

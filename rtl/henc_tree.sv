@@ -360,7 +360,17 @@ module henc_tree (
   assign done         = (phase == FINISHED) && (phase_before != FINISHED);
   assign counts_ready = (phase == PREP) && (phase_before != PREP);
 
-  always_ff @(posedge clk) begin
+  // Step registers on a clock that runs from the start to the last step
+  logic work_clk;
+
+  henc_clock_gate u_work_gate (
+    .clk     (clk),
+    .enable  (start || ((phase != IDLE) && (phase != FINISHED))),
+    .scan_en (scan_en),
+    .gclk    (work_clk)
+  );
+
+  always_ff @(posedge work_clk) begin
     case (phase)
       IDLE, FINISHED: begin
         if (start) begin
