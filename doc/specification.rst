@@ -11,7 +11,7 @@ closest cached table, with a full new table, or stored. The cache is cleared
 at every 16 KB flash page so that each page decodes on its own.
 
 The block is one flat level, ``henc``, on sky130hd at an 80 MHz core clock,
-with 40,980 standard cells and ten 256x32 SRAMs
+with a planned 36,290 standard cells and ten 256x32 SRAMs
 (sky130_sram_1kbyte_1rw1r_32x256_8). The ports, the coded stream, the
 registers and every rule that can be seen from outside are given in the
 Further-HENC interface document. This page describes how the block is built:
@@ -108,12 +108,30 @@ free while the block is built. It takes the queue of internal tree nodes, and
 then the new lengths packed eight to a word and the change map against each
 cached table, which the header reads after the choice.
 
+The builder sorts the leaves in runs of ``PRESORT_WIDTH`` symbols, which
+gives 16 runs of 16 in the hard block. The presort takes the drained
+histogram two symbols a cycle and places each pair into an ordered list of
+its run in the cycle the pair arrives. Both keys are compared with every entry
+at once, and the entries behind them move on by one or two places. A symbol
+without weight sorts behind the leaves of its run. In the cycle after a run's
+last pair, the list is held in one register, from which the run writer puts
+the run into ``build_scratch`` at one word of two entries a cycle while the
+next run is gathered.
+
+The merge reads the runs back on port 1 of ``build_scratch`` and passes the
+smallest head through a tree of two-way merge nodes, one leaf a cycle. Each
+run keeps two words in flip-flops, each word behind a clock gate of its own,
+and asks for its next word while it holds two entries or fewer, counting the
+words already requested. While a run is empty, its head is taken straight
+from the registered read data, so a run that is drained every cycle does not
+hold up the merge.
+
 Block schedule
 --------------
 
 Time ``t`` counts core cycles from the load start of a block, which comes a
-few cycles after its last beat is taken. The windows are budgets for the worst
-case, a flat histogram with all 256 symbols present.
+few cycles after its last beat is taken. The windows are budgets, planned for
+a flat histogram with all 256 symbols present.
 
 .. list-table::
    :header-rows: 1
@@ -145,6 +163,31 @@ case, a flat histogram with all 256 symbols present.
    * - bank clear
      - after the header
      - counts and presence map of the drained bank cleared
+
+The RTL of commit aaf6a77 ends every step well before its window closes. On
+a flat block the load ends when the last run is written, 11 cycles after the
+last histogram read, and the merge gives its first leaf 22 cycles after the
+tree starts, once every run has a head. The engine unit bench at width 16
+gives the step ends below for case ``flat256``, with its phase trace
+(``+phases``). Its latest choice over all its cases is t = 767, for a block
+of 2,048 random literals over all 256 symbols, whose tree takes a few cycles
+longer than a flat one.
+
+.. list-table:: Step ends on a flat block, RTL of commit aaf6a77
+   :header-rows: 1
+
+   * - step
+     - last cycle (t)
+   * - load
+     - 142
+   * - tree
+     - 559
+   * - depths and limit
+     - 612
+   * - final pass
+     - 744
+   * - choice
+     - 755
 
 The packer needs 1,024 cycles for a full block (two lookups a cycle), and a
 full block arrives every 1,024 cycles, so the packer cannot catch up after a
@@ -232,15 +275,61 @@ select inactive and every clock gate open. Clock gates
 Sizes
 -----
 
-The planned size is 40,980 cells, measured by synthesis of the frozen RTL
-(commit 1a564d9, run r64). The first estimate was 35,900 cells, of which
-the builder took 14,000 at a presort width of 16. ``PRESORT_WIDTH`` is a parameter of the top and the
-builder, legal from 8 to 32. The first synthesis gave 53,717 cells. After the
-builder was reworked, width 16 gives 41,400 cells, the fewest of any width
-(45,448 at 8 and 52,027 at 32), so it is the setting. The builder takes
-18,825 of them, because the merge holds the head words of every run in
-flip-flops and the presort network registers every compare layer. The
-figures are from synthesis at the slow corner (runs r01 and r50).
+The planned size is 36,290 cells, 9,232 of them registers, measured by
+synthesis at the slow corner of commit aaf6a77. The builder takes 14,451 of
+them.
+
+The first estimate was 35,900 cells, of which the builder took 14,000 at a
+presort width of 16. The first synthesis gave 53,717 cells (run r01).
+Release 1.0 was planned at 40,980 cells, measured on its frozen RTL (commit
+1a564d9, run r64). Its builder took 18,933 of them, because the presort
+registered every compare layer of an odd-even merge network and the merge
+held three head words of every run in flip-flops. Record r79 gives that
+figure and showed that sorting each run as its pairs arrive and keeping two
+head words a run cut the builder by about a quarter, with the same words in
+``build_scratch`` and the same leaf rate. Release 1.1 takes that change.
+With the flow of commit aaf6a77, the RTL of release 1.0.1 (commit 6e0243c)
+synthesizes to 41,503 cells, 10,807 of them registers, with 19,003 in the
+builder.
+
+``PRESORT_WIDTH`` is a parameter of the top and the builder, legal from 8 to
+32, and stays at 16. On the network of release 1.0, width 16 gave the fewest
+cells of any width (run r50). With the new presort, synthesis of commit
+aaf6a77 at other widths gives the cells below, so width 24 is now 327 cells
+(0.9%) smaller. The layouts, the merge proof and the mutant draws so far were
+all run at width 16.
+
+.. list-table:: Cells by presort width, synthesis of commit aaf6a77
+   :header-rows: 1
+
+   * - width
+     - cells
+     - registers
+     - builder cells
+   * - 8
+     - 42,940
+     - 11,090
+     - 20,431
+   * - 12
+     - 39,437
+     - 9,899
+     - 17,015
+   * - 16
+     - 36,290
+     - 9,232
+     - 14,451
+   * - 20
+     - 36,397
+     - 9,010
+     - 14,279
+   * - 24
+     - 35,963
+     - 8,877
+     - 13,904
+   * - 32
+     - 36,585
+     - 8,718
+     - 14,148
 
 Each presence map is a module of its own (``henc_presence``), 16 rows of 16
 bits with registered row and pair selects, so that its decoders stay in one
@@ -249,10 +338,10 @@ place in the layout instead of spreading along the histogram's pins.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 1a564d9. Synthesis gives 40,980 cells, 10,802 of
-them registers, and 497,819 um2 of standard cells once every flop is counted
-at the area of its scan twin. With the ten macros (1,907,126 um2) at 45%
-starting utilization and 1.6:1 that fixes the outline.
+The RTL of release 1.0 was frozen at commit 1a564d9. Synthesis gives 40,980
+cells, 10,802 of them registers, and 497,819 um2 of standard cells once every
+flop is counted at the area of its scan twin. With the ten macros
+(1,907,126 um2) at 45% starting utilization and 1.6:1 that fixes the outline.
 
 .. list-table:: Frozen outline
    :header-rows: 1
@@ -270,4 +359,6 @@ starting utilization and 1.6:1 that fixes the outline.
 
 The outline stays fixed from here on (``frozen_die_um`` in
 ``flow/floorplan.toml``). A later change to the RTL needs a reason from a
-report, a review finding or a failing test, given in its commit.
+report, a review finding or a failing test, given in its commit. Release
+1.1 changes the presort and the merge inside this outline (commit aaf6a77),
+and its RTL is not frozen yet.
