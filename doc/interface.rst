@@ -13,9 +13,9 @@ Ports
 
 All core ports are timed on the rising edge of ``clk`` and all bus ports on
 the rising edge of ``hclk``. The two clocks are asynchronous. The block has
-one parameter, ``PRESORT_WIDTH`` (8 to 32), which sizes the builder's presort
-network. The hard block is built with 16, the value that every figure on this
-page was measured with.
+one parameter, ``PRESORT_WIDTH`` (8 to 32), which sets the length of the runs
+that the builder's presort sorts. The hard block is built with 16, the value
+that every figure on this page was measured with.
 
 .. list-table::
    :header-rows: 1

@@ -13,34 +13,46 @@ document.
 Figures
 -------
 
-The RTL was measured with ``make bench`` and with the packer-path unit bench
+The RTL figures of release 1.1 come from the RTL run of commit aaf6a77 with
+``make bench``, in the testbench run that the last column names. The short
+blocks' figure is read from the bench's block lines by
+``scripts/block_latency.py``. The same testbench was run on the RTL of
+release 1.0.1 (commit 6e0243c, RTL frozen at 1a564d9) for comparison. The
+packer path was measured at commit aaf6a77 with the packer-path unit bench
 of ``make units`` (seed 1) and of ``tb/unit/run_stream_units.sh
-henc_packer_tb`` with ``SEED`` at 2 and 3, on the RTL and benches of commit
-3bf4cae (RTL frozen at 1a564d9). The netlist was measured with ``make
-latency-netlist LATENCY_NETLIST=build/henc/1_synth.v`` at commit 7a2454a, on
-the synthesized netlist of the frozen RTL (40,980 cells, SHA-1 78d308dd407b,
-built by ``make synth`` at 3bf4cae and the same byte for byte at 7fc97cf).
-That target runs the same testbench runs on the RTL and on the netlist in
-the simulator, with the kit's cell and SRAM models, and fails unless both
-give the same blocks in the same cycles. Its simulator draws other random
-blocks from a seed than ``make bench`` does, so its RTL column differs a
-little from the first one.
+henc_packer_tb`` with ``SEED`` at 2 and 3. That bench holds the intake,
+buffer, sequencer and packer, whose RTL is the same in both releases, and it
+gives the figures that release 1.0.1 gave.
+
+The netlist figures are those of release 1.0.1. They were measured with
+``make latency-netlist LATENCY_NETLIST=build/henc/1_synth.v`` at commit
+7a2454a, on the synthesized netlist of the frozen RTL (40,980 cells, SHA-1
+78d308dd407b, built by ``make synth`` at 3bf4cae and the same byte for byte
+at 7fc97cf). That target runs the same testbench runs on the RTL and on the
+netlist in the simulator, with the kit's cell and SRAM models, and fails
+unless both give the same blocks in the same cycles. Its simulator draws
+other random blocks from a seed than ``make bench`` does, so its figures
+differ a little from those of ``make bench``. No netlist of release 1.1 has
+been run yet.
 
 .. list-table::
    :header-rows: 1
 
    * - latency
      - limit
-     - RTL, ``make bench``
-     - RTL and netlist, ``make latency-netlist``
+     - RTL of commit aaf6a77, ``make bench``
+     - RTL of release 1.0.1, ``make bench``
+     - release 1.0.1, RTL and netlist, ``make latency-netlist``
      - testbench run
    * - last literal to the first header word, sustained full blocks
      - 1,000
+     - 781
      - 790
      - 791
      - ``workload``, seed 1 (``FIGURE header_latency``)
    * - last literal to the first header word, short blocks behind full ones
      - 1,000
+     - 722
      - 727
      - 726
      - ``short``, seed 4, largest over its 14 blocks under 2,048 literals,
@@ -48,6 +60,7 @@ little from the first one.
    * - last literal to the first header word after an output stall of 200
        cycles, for every block that the limit covers
      - 1,000
+     - 930
      - 939
      - 939
      - ``backpressure``, seed 3 (``FIGURE stall_200_header_latency``)
@@ -55,9 +68,11 @@ little from the first one.
      - 1,000
      - 959
      - 959
+     - 959
      - ``backpressure``, seed 3 (``FIGURE stall_400_header_latency``)
    * - buffer read to output word (packer path)
      - 7
+     - 7 (one word at seed 2), 6 at seeds 1 and 3
      - 7 (one word at seed 2), 6 at seeds 1 and 3
      - not run
      - packer-path unit bench (``FIGURE packer_path_latency``)
@@ -65,24 +80,38 @@ little from the first one.
      - 1,024
      - 1,024
      - 1,024
+     - 1,024
      - ``workload``, seed 1 (``FIGURE block_cycles``)
+
+The header comes sooner on the RTL of commit aaf6a77 because the choice
+does. The presort writes a run from the cycle after its last pair, 5 cycles
+sooner than the compare network of release 1.0.1, and the merge gives its
+first leaf one cycle sooner and holds up the tree less often. A flat block
+chooses 755 cycles after its load start, against 762 (engine unit bench,
+case ``flat256``). In the ``workload`` run, whose blocks are the same on both
+RTLs, every block's header comes 5 to 13 cycles sooner. The
+``backpressure`` run draws its literals cycle by cycle, so once the timing
+differs the two RTLs see different blocks, and its figures compare
+different blocks. After the stall of 400 cycles both give 959, because there
+the header waits for the packer and not for the choice.
 
 The limit covers a block whose ending beat was announced and whose previous
 header was offered with ``out_ready`` high. After the 400-cycle stall the
 first block behind it, whose previous header waited out the stall, reached
-1,140 cycles in ``make bench``, which the limit does not cover. The block
-periods then came back to 1,024 cycles within four blocks.
+1,131 cycles on the RTL of commit aaf6a77 (1,140 on release 1.0.1) in
+``make bench``, which the limit does not cover. The block periods then came
+back to 1,024 cycles within four blocks.
 
 The netlist runs use the cells' functional models without delays, so they
-give cycle counts and no timing. The final netlist of the release run r94
-(``build/henc/7_final.v``, SHA-1 5581708eebc5, the default of ``make
+give cycle counts and no timing. The final netlist of release 1.0.1 (release
+run r94, ``build/henc/7_final.v``, SHA-1 5581708eebc5, the default of ``make
 latency-netlist``, layout of commit 65a6730) gives the same figures as the
-RTL in every run, as the final netlist of release 1.0 (r87) did: 791 sustained, 726 for short blocks (728 for the full
-ones among them), 939 and 959 after the stalls, 1,024 cycles a block, and
-the same blocks in the same cycles. The packer path has not been measured on
-a netlist. Its bench counts from the buffer's
-read strobe, which it reaches only in the RTL of the buffer and packer
-units, and the netlist is flat.
+RTL of release 1.0.1 in every run, as the final netlist of release 1.0 (r87)
+did: 791 sustained, 726 for short blocks (728 for the full ones among them),
+939 and 959 after the stalls, 1,024 cycles a block, and the same blocks in
+the same cycles. The packer path has not been measured on a netlist. Its
+bench counts from the buffer's read strobe, which it reaches only in the RTL
+of the buffer and packer units, and the netlist is flat.
 
 What changed with the rebanked buffer
 -------------------------------------
