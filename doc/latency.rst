@@ -14,8 +14,8 @@ Figures
 -------
 
 The RTL figures of release 1.1 come from the RTL run of commit aaf6a77 with
-``make bench``, in the testbench run that the last column names. The short
-blocks' figure is read from the bench's block lines by
+``make bench``, in the testbench run that the last column names. You can
+read the short blocks' figure from the bench's block lines with
 ``scripts/block_latency.py``. The same testbench was run on the RTL of
 release 1.0.1 (commit 6e0243c, RTL frozen at 1a564d9) for comparison. The
 packer path was measured at commit aaf6a77 with the packer-path unit bench
