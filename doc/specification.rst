@@ -164,14 +164,14 @@ a flat histogram with all 256 symbols present.
      - after the header
      - counts and presence map of the drained bank cleared
 
-The RTL of commit aaf6a77 ends every step well before its window closes. On
-a flat block the load ends when the last run is written, 11 cycles after the
-last histogram read, and the merge gives its first leaf 22 cycles after the
-tree starts, once every run has a head. The step ends below come from the
-engine unit bench at width 16 on case ``flat256``, and you can print them
-with the bench's phase trace (``+phases``). The bench's latest choice over
-all its cases is t = 767, for a block of 2,048 random literals over all 256
-symbols, whose tree takes a few cycles longer than a flat one.
+On a flat block the RTL of commit aaf6a77 ends each step of the table below
+well before its window closes. The load ends when the last run is written,
+11 cycles after the last histogram read, and the merge gives its first leaf
+22 cycles after the tree starts, once every run has a head. The step ends
+come from the engine unit bench at width 16 on case ``flat256``, and you can
+print them with the bench's phase trace (``+phases``). The bench's latest
+choice over all its cases is t = 767, for a block of 2,048 random literals
+over all 256 symbols, whose tree takes a few cycles longer than a flat one.
 
 .. list-table:: Step ends on a flat block, RTL of commit aaf6a77
    :header-rows: 1
