@@ -175,6 +175,7 @@ units:
 	bash scripts/run_unit_engine.sh
 	bash tb/unit/run_stream_units.sh
 	bash tb/unit/run_henc_control_tb.sh
+	bash tb/unit/run_presort_compare.sh
 
 bench:
 	bash scripts/run_bench.sh
