@@ -6,7 +6,7 @@ import sys
 
 SLOT_GATE = re.compile(
     r"(henc_clock_gate u_gate \(\n\s*\.clk\s*\()clk(\),\n\s*\.enable\s*\()"
-    r"(push && \(write_slot == 2'\(w\)\))(\),)")
+    r"(push && \(write_slot == 1'\(w\)\))(\),)")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("source")

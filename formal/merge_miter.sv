@@ -2,7 +2,7 @@
 
 module merge_miter #(
   parameter int RUNS  = 16,
-  parameter int SLOTS = 3
+  parameter int SLOTS = 2
 ) (
   input  logic              rst_n,
   input  logic              start,

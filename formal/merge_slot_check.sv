@@ -2,7 +2,7 @@
 
 module merge_slot_check #(
   parameter int RUNS     = 16,
-  parameter int SLOTS    = 3,
+  parameter int SLOTS    = 2,
   parameter int RUN_BITS = 4
 ) (
   input logic                start,
@@ -51,13 +51,13 @@ module merge_slot_check #(
     always_comb begin
       assert (inflight[r] == 2'(return1_valid && (return1_run == RUN_BITS'(r)))
                            + 2'(return2_valid && (return2_run == RUN_BITS'(r))));
-      assert ((4'(count[r]) + 4'({inflight[r], 1'b0})) <= 4'd6);
+      assert ((4'(count[r]) + 4'({inflight[r], 1'b0})) <= 4'(2 * SLOTS));
       assert (write_slot < 2'(SLOTS) && read_slot < 2'(SLOTS));
       assert (fetched[r] <= words[r]);
       if (!start) begin
         assert ((words[r] == 5'd0) || (words[r] == 5'((run_length[r] + 6'd1) >> 1)));
         assert (!halves[0]);
-        assert (halves <= 4'd6);
+        assert (halves <= 4'(2 * SLOTS));
         assert (3'(write_slot) == ((slot_sum >= 3'(SLOTS)) ? slot_sum - 3'(SLOTS) : slot_sum));
       end
     end
