@@ -118,3 +118,4 @@ r92,1a564d9,r91 with relays for deep SRAM input drivers and the reset trees (com
 r93,1a564d9,r92 with buf_4 output port buffers (commit 1345fbb),whole sign-off (record check fails on release 1.0's figures),0.352,0.0,0.108,,0,620982,"29 checks pass; every own check passes: clock pins 106.3 ps at tt; read pins 9.1 fF; SRAM inputs 0.18 ns; 38537 decoupling cells; power 111.7 mW (estimate)"
 r94,1a564d9,r93 layout (commit 65a6730),release run: make signoff from a clean clone (SIGNOFF PASS),0.352,0.0,0.108,,0,620982,"29 checks pass and every own check passes (floorplan and scan check, scan shift, four-state reset, reset trees, clock pins 106.3 ps at tt, SRAM inputs 0.18 ns, read pins 9.08 fF); views agree with the sign-off at every corner; power 111.7 mW (estimate)"
 r95,1a564d9,r94 layout (same build; checkout with the r94 figures),whole sign-off without --record (SIGNOFF PASS),0.352,0.0,0.108,,0,620982,"30 checks pass; the record check passes against runs/signoff.csv of r94"
+r97,aaf6a77,,coverage and mutants (signoff --only coverage;mutants); merge proof (make merge-proof),,,,,,,"100% lines and 99.88% branches; mutants 27 of 30 and 19 of 20, survivors 10, 11, 24 and 105; mutant 24 proved to change no merge output in functional mode at 16 runs of 2 slots (2 min 33 s); all four run by hand on all 12 bench runs and the engine unit bench with no port change"
