@@ -8,7 +8,8 @@ requirements, the plan and the change (rows R4-1 to R4-6). A review of the
 routed sign-off r71 gave rows R5-1 to R5-5, and the two rows of turned macros
 (r80), which replace the plan's three rows, were reviewed on the
 requirements, the plan and the change (rows R6-1 to R6-9). A review of the
-hand-off of release 1.0 gave rows R7-1 to R7-7. Each row gives the
+hand-off of release 1.0 gave rows R7-1 to R7-7, and the mutant draw of the
+release 1.1 RTL gave row R8-1. Each row gives the
 failing case found, its severity, the fix now in the design and the test or
 run that covers it. The state of each covering test is kept in the README's
 table of open items.
@@ -348,7 +349,8 @@ table of open items.
        by-hand runs against a copy of the RTL's register, 11 differs only
        from the fall of the core reset to the next edge, 12 only from
        ``BASE`` through ``PICK`` with ``choice_ready`` low, and 105 only
-       during ``PREP``.
+       during ``PREP``. This row is the record of release 1.0. Release 1.1
+       has its own draw, row R8-1.
      - ``make merge-proof`` and the by-hand runs on all 12 bench runs (r88)
    * - R6-1
      - Turned, the code tables' port 1 address spans from the north to the
@@ -502,3 +504,24 @@ table of open items.
        ss. ``make reset-trees`` gives depth, insertion delay and spread at
        ss and ff.
      - ``make reset-trees`` and sign-off slack (r89, r93), release run
+   * - R8-1
+     - In the draw of the release 1.1 RTL, with the new presort and the
+       two-slot merge, mutants 10 (``fetch2_valid`` never reset), 11 (a
+       constant bit of the scorer's ``BASE`` compare), 24 (the clock
+       inverted at the gate of slot 1 of run 2 in the merge) and 105 (a
+       rank-limit index compare stuck at 1) survive every run. They are
+       the changes that survived as 11, 12, 24 and 105 in release 1.0.1.
+     - medium
+     - None is caught by a bench run, and no run or reasoning finds an
+       output port that one of them changes. ``make merge-proof`` now
+       proves, on the merge at 16 runs of 2 slots and under the input
+       assumptions of record r88, that no slot is written while it holds
+       the head of a run with data and that 24 changes no output of the
+       merge in the functional mode. Its cover is reached and its two
+       wrong copies fail. 10, 11 and 105 have no proof. By-hand runs with
+       port traces show no output change in all 12 bench runs and the
+       engine unit bench. 10 differs in no bench run and only from the
+       fall of a core reset to the next edge in directed resets of the
+       engine unit bench, 11 only from ``BASE`` through ``PICK``, and 105
+       only during ``PREP``.
+     - ``make merge-proof`` and the by-hand runs (r97)

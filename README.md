@@ -82,22 +82,31 @@ back by `make views-check`, which gives the sign-off's figures at every
 corner (integration notes). Every figure on this page comes from the release
 run r94 on commit 65a6730 unless the row names another run.
 
-The mutants that survive (11, 12, 24 and 105) are caught by no bench run
-(design review row R5-5). Mutant 24 changes no output of the merge in the
-functional mode: `make merge-proof` proves by k-induction, on the merge at
-the design's 16 runs of 3 slots, that no slot is written while it holds the
-head of a run, and that the merge with the gate of slot 1 of run 2 on the
-inverted core clock gives the same `read_cs`, `read_addr` and `leaf_valid`,
-and the same leaf key while it is valid, at every clock phase, under the
-input assumptions listed in record r88. Scan shift is not covered. 11, 12
-and 105 have no proof. By-hand runs of all 12 bench runs on a mutated copy,
-with the RTL's register kept beside it, show that 11 leaves `fetch2_valid`
-set from the fall of the core reset to the next rising edge (once, for
-6 ns, while the reset holds the tree in its idle state), that 12 loads
+On the release 1.1 RTL (commit aaf6a77), with its new presort and two-slot
+merge, the coverage check gives 100% of lines and 99.88% of branches, and
+the mutant check catches 27 of 30 and 19 of 20 (record r97). The one branch
+not reached is a bus write whose data phase finds the core down. The four
+survivors, 10, 11, 24 and 105, are the changes that survived as 11, 12, 24
+and 105 in release 1.0.1 (design review rows R8-1 and R5-5, record r88).
+No bench run catches them, and none was seen to change an output port.
+
+Mutant 24 clocks the gate of slot 1 of run 2 in the merge on the inverted
+core clock, so the slot takes its word at the falling edge of the cycle in
+which it is written. `make merge-proof` proves by k-induction, on the merge
+at the design's 16 runs of 2 slots, that no slot is written while it holds
+the head of a run with data, and that the changed merge gives the same
+`read_cs`, `read_addr` and `leaf_valid`, and the same leaf key while it is
+valid, at every clock phase, under the input assumptions listed in record
+r88. Scan shift is not covered. 10, 11 and 105 have no proof. By-hand runs
+of all 12 bench runs and the engine unit bench on a changed copy, with the
+RTL's register kept beside the changed one and every output port traced,
+show no port change for any of the four (r97). In them, 11 loads
 `choice_method` in every `BASE` cycle, so that it differs from `BASE`
-through `PICK` but never while `choice_ready` is high, and that 105 changes
-the rank limit only during `PREP`, so every final-pass cycle reads the
-RTL's value (r88).
+through `PICK` but never while `choice_ready` is high, and 105 changes the
+rank limits only during `PREP`, which ends before the final pass reads
+them. 10 differs in no bench run. Directed core resets in the engine unit
+bench show that it leaves `fetch2_valid` set from the fall of the reset to
+the next rising edge, while the reset holds the tree in its idle phase.
 
 Open items, none of them a sign-off limit:
 
@@ -107,7 +116,9 @@ Open items, none of them a sign-off limit:
 - The packer-path latency is measured on the RTL only; its bench needs the
   buffer's read strobe, which the flat netlist does not keep.
 - Mutant 24's proof assumes the merge's input environment (record r88) and
-  does not cover scan shift.
+  does not cover scan shift. Mutants 10, 11 and 105 rest on by-hand runs
+  and reasoning alone (r97), and no bench run of release 1.1 resets the core
+  while `fetch2_valid` is set, the one state that mutant 10 changes.
 - Pins inside the clock trees are reported but not held to the 135 ps
   margin; the worst, 0.39 ns at ss, is an antenna load cell on a clock net.
 
@@ -137,7 +148,7 @@ step each one runs are listed in [tools/README.rst](tools/README.rst).
 | `make scan-sim` | scan shift through all nine chains of a netlist (`SCAN_NETLIST`) |
 | `make latency-netlist` | the latency runs of the testbench on the RTL and on a gate-level netlist |
 | `make memory-case` | synthesis must stop on an instance of the withdrawn 512x32 shape |
-| `make merge-proof` | the proof on the run merge behind mutant 24 (outside CI, about 4 minutes) |
+| `make merge-proof` | the proof on the run merge behind mutant 24 (outside CI, about 3 minutes) |
 
 The test command is `make ci`. `build/` is a scratch folder and can be a link
 to a cache; every result is rebuilt from the committed files.
