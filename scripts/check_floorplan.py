@@ -173,11 +173,16 @@ def main():
     checks = Checks()
 
     # Outline from the scan netlist's area at the starting utilization
+    # Once the outline is frozen, the netlist of the freeze sets it, and later
+    # netlists are placed in the same die.
     outline = settings["outline"]
     width, height = die[2] - die[0], die[3] - die[1]
-    target = plan["macro_area_um2"] + plan["cell_area_um2"] / outline["utilization"]
+    cell_area = outline.get("frozen_cell_area_um2", plan["cell_area_um2"])
+    netlist = "the frozen outline's" if "frozen_cell_area_um2" in outline else "the"
+    target = plan["macro_area_um2"] + cell_area / outline["utilization"]
     checks.item(abs(width * height / target - 1) < 0.01, "outline area",
-                f"{width * height:.0f} um2 against {target:.0f} um2 at {outline['utilization']:.0%} of the scan netlist")
+                f"{width * height:.0f} um2 against {target:.0f} um2 at {outline['utilization']:.0%} "
+                f"of {netlist} scan netlist")
     if "frozen_die_um" in outline:
         frozen = outline["frozen_die_um"]
         checks.item(abs(width - frozen[0]) < 0.005 and abs(height - frozen[1]) < 0.005, "frozen outline",
