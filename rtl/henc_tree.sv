@@ -384,7 +384,6 @@ module henc_tree (
           inflight     <= 4'd0;
           pending      <= 1'b0;
           rank         <= 8'd0;
-          write_valid  <= 1'b0;
           for (int d = 1; d <= 14; d++) begin
             depth[d] <= 9'd0;
           end
@@ -418,7 +417,6 @@ module henc_tree (
         end else if (make_node) begin
           pending <= 1'b0;
         end
-        write_valid <= make_node;
         if (make_node) begin
           nodes_left                   <= nodes_left - 8'd1;
           created                      <= created + 8'd1;
@@ -427,11 +425,9 @@ module henc_tree (
         end
       end
       PAD: begin
-        write_valid <= 1'b0;
-        created     <= created + 8'd1;
+        created <= created + 8'd1;
       end
       SCAN: begin
-        write_valid   <= 1'b0;
         scan_pos      <= scan_low - 8'd1;
         scan_sum_base <= scan_rest;
         if (boundary) begin
@@ -478,6 +474,16 @@ module henc_tree (
   end
 
   // Node and rank writes, one cycle after the decision
+  // The node write flag has a reset of its own, so that a core reset in the
+  // middle of the tree leaves no write pending for the next block.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= (phase == BUILD) && make_node;
+    end
+  end
+
   logic       rank_valid;
   logic [7:0] rank_value;
   logic [7:0] rank_symbol;
