@@ -176,6 +176,7 @@ units:
 	bash tb/unit/run_stream_units.sh
 	bash tb/unit/run_henc_control_tb.sh
 	bash tb/unit/run_presort_compare.sh
+	bash tb/unit/run_henc_tree_reset.sh
 
 bench:
 	bash scripts/run_bench.sh
