@@ -8,8 +8,13 @@ requirements, the plan and the change (rows R4-1 to R4-6). A review of the
 routed sign-off r71 gave rows R5-1 to R5-5, and the two rows of turned macros
 (r80), which replace the plan's three rows, were reviewed on the
 requirements, the plan and the change (rows R6-1 to R6-9). A review of the
-hand-off of release 1.0 gave rows R7-1 to R7-7, and the mutant draw of the
-release 1.1 RTL gave row R8-1. Each row gives the
+hand-off of release 1.0 gave rows R7-1 to R7-7. Release 1.1 changes the
+builder's presort and merge and gates the clocks of registers that held
+their value through an enable. Each change was reviewed on the requirements,
+the specification and the change alone, working the cases of a block of one
+symbol, 256 distinct symbols, the deepest length limit, back-pressure in the
+merge and each reset during a build through it, and its mutant draw was read
+(rows R8-1 to R8-7). Each row gives the
 failing case found, its severity, the fix now in the design and the test or
 run that covers it. The state of each covering test is kept in the README's
 table of open items.
@@ -525,3 +530,66 @@ table of open items.
        engine unit bench, 11 only from ``BASE`` through ``PICK``, and 105
        only during ``PREP``.
      - ``make merge-proof`` and the by-hand runs (r97)
+   * - R8-2
+     - The presort's ordered list is emptied by its start pulse and at the
+       end of each run, not by the core reset. Fed after a core reset in
+       the middle of a build without a start pulse, the stale keys would
+       take the place of the largest keys of the first run.
+     - low
+     - None needed. The engine feeds the presort only in its load step,
+       which it enters from idle with the start pulse, and the core reset
+       returns it to idle. With the start pulse the module passes at every
+       reset point of a run being gathered, written or merged.
+     - bench runs ``core_reset`` and ``both_reset``, engine unit bench
+   * - R8-3
+     - The insert puts 2 x ``PRESORT_WIDTH`` compares and a five-way select
+       on the path from the engine's weight registers into the list. The
+       presort placed alone at ss gave -0.02 ns on that path at width 16 and
+       -0.49 ns at width 32, where the old presort had 5.7 ns to spare.
+     - medium
+     - None at width 16. The whole layout meets setup at ss, and the path is
+       not among the 20 worst of the sign-off. Only width 16 is laid out and
+       signed off. Another width needs its own layout, and at width 32 a
+       register at the presort's input (one cycle more in the load step).
+     - sign-off slack at ss (r98, release run)
+   * - R8-4
+     - With two slots a run that is drained every cycle cannot ride out a
+       hold of the read port of two cycles or more. With the port held 4
+       cycles in 8, the last leaf came 420 cycles after the merge start at
+       width 16, against 351 with three slots.
+     - low
+     - None needed. The port is held only by the engine's own reads of
+       ``build_scratch`` in the cache update, at most one cycle in eight,
+       and single-cycle holds stall the two-slot merge less than the
+       three-slot one.
+     - bench ``workload`` (1,024 cycles a block), tree end on the flat
+       block in the engine unit bench (t = 559 against 650)
+   * - R8-5
+     - The specification's size section and the presort's title still
+       described the registered compare network.
+     - low
+     - Specification and title rewritten for the new presort and merge.
+     - the specification of release 1.1
+   * - R8-6
+     - The tree's node write flag had no reset and was kept through the
+       steps after the build. A core reset in the build step with a node
+       write pending left the flag set, so the tree asked for a node write
+       at one address in every cycle until the next start, and after
+       power-up the flag was unknown. The clock gate of the tree's step
+       registers did not cause it, but the review of the gates found it.
+     - low
+     - The flag has an asynchronous reset of its own and follows the node
+       decision in the build step alone (commit 136ed18), with the same
+       writes in every block.
+     - tree reset unit bench (``make units``), which fails on the tree of
+       commit 2129df2
+   * - R8-7
+     - The enable of each merge run's clock gate holds the leaf pop, which
+       runs from the tree's leaf choice through the merge nodes, and it
+       now meets the setup time of the gate's own enable pin. A late
+       enable gives a missing or an extra clock edge on the run's counters.
+     - medium
+     - None needed. The sign-off times the enable pins of the gates, and
+       the whole layout meets setup at ss. If it ever fails, the enable
+       can take the run's registered count in place of the pop.
+     - sign-off slack at ss (r98, release run)

@@ -11,7 +11,7 @@ closest cached table, with a full new table, or stored. The cache is cleared
 at every 16 KB flash page so that each page decodes on its own.
 
 The block is one flat level, ``henc``, on sky130hd at an 80 MHz core clock,
-with a planned 36,290 standard cells and ten 256x32 SRAMs
+with a planned 36,824 standard cells and ten 256x32 SRAMs
 (sky130_sram_1kbyte_1rw1r_32x256_8). The ports, the coded stream, the
 registers and every rule that can be seen from outside are given in the
 Further-HENC interface document. This page describes how the block is built:
@@ -272,12 +272,23 @@ bypasses the reset synchronizers, and ``scan_en`` forces every SRAM chip
 select inactive and every clock gate open. Clock gates
 (``sky130_fd_sc_hd__sdlclkp``) cover each unit's register groups.
 
+Release 1.1 also gates registers that hold their value through an enable and
+were clocked in every cycle. The tree's step registers run from the start to
+the last step, each merge run's counters only on that run's reads, pushes
+and leaves, the presort's run writer only while it writes, and each row of a
+presence map only when a sample or the clear reaches it. Each register keeps
+its enable, so it takes the values of the ungated clock in every cycle. On
+the workload these gates take the power from 110.7 to 104.4 mW (record r98,
+estimates).
+
 Sizes
 -----
 
-The planned size is 36,290 cells, 9,232 of them registers, measured by
-synthesis at the slow corner of commit aaf6a77. The builder takes 14,451 of
-them.
+The planned size is 36,824 standard cells, 9,235 of them registers,
+measured by synthesis at the slow corner of the frozen RTL of release 1.1
+(commit 136ed18, macros not counted). The builder takes 14,594 of them. The
+new presort and merge alone gave 36,280 cells (commit aaf6a77), and the
+clock gates of release 1.1 added the rest (record r98).
 
 The first estimate was 35,900 cells, of which the builder took 14,000 at a
 presort width of 16. The first synthesis gave 53,717 cells (run r01).
@@ -338,10 +349,13 @@ place in the layout instead of spreading along the histogram's pins.
 RTL freeze
 ----------
 
-The RTL of release 1.0 was frozen at commit 1a564d9. Synthesis gives 40,980
+The RTL of release 1.1 is frozen at commit 136ed18. It keeps the outline of
+release 1.0, whose RTL was frozen at commit 1a564d9. That RTL gave 40,980
 cells, 10,802 of them registers, and 497,819 um2 of standard cells once every
 flop is counted at the area of its scan twin. With the ten macros
-(1,907,126 um2) at 45% starting utilization and 1.6:1 that fixes the outline.
+(1,907,126 um2) at 45% starting utilization and 1.6:1 that fixed the outline.
+The netlist of release 1.1 has 440,723 um2 of scan cells, which starts at
+39.9% of the area clear of macros in the same die.
 
 .. list-table:: Frozen outline
    :header-rows: 1
@@ -360,5 +374,6 @@ flop is counted at the area of its scan twin. With the ten macros
 The outline stays fixed from here on (``frozen_die_um`` in
 ``flow/floorplan.toml``). A later change to the RTL needs a reason from a
 report, a review finding or a failing test, given in its commit. Release
-1.1 changes the presort and the merge inside this outline (commit aaf6a77),
-and its RTL is not frozen yet.
+1.1 changes the presort and the merge (commit aaf6a77, records r79 and r96),
+gates the clocks of registers that held their value (record r98) and resets
+the tree's node write flag (design review row R8-6) inside this outline.
