@@ -11,6 +11,12 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 # Keep ties apart from their neighbours
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# Spread the presort's list
+# Its insert compares both keys with every entry in one cycle, and at the
+# placer's density the list gathered into one column of the centre strip
+# that the global route overflowed (record r96).
+set_placement_padding -instances [get_cells -hierarchical u_engine.u_builder.u_presort.*] -left 4 -right 4
+
 # Place globally
 # Leave the netlist alone while placing: buffers that the placer adds join
 # no region and drift into empty rows far from their nets. Repair comes
