@@ -11,7 +11,7 @@ closest cached table, with a full new table, or stored. The cache is cleared
 at every 16 KB flash page so that each page decodes on its own.
 
 The block is one flat level, ``henc``, on sky130hd at an 80 MHz core clock,
-with a planned 36,824 standard cells and ten 256x32 SRAMs
+with a planned 36,397 standard cells and ten 256x32 SRAMs
 (sky130_sram_1kbyte_1rw1r_32x256_8). The ports, the coded stream, the
 registers and every rule that can be seen from outside are given in the
 Further-HENC interface document. This page describes how the block is built:
@@ -284,11 +284,13 @@ estimates).
 Sizes
 -----
 
-The planned size is 36,824 standard cells, 9,235 of them registers,
+The planned size is 36,397 standard cells, 9,229 of them registers,
 measured by synthesis at the slow corner of the frozen RTL of release 1.1
-(commit 136ed18, macros not counted). The builder takes 14,594 of them. The
-new presort and merge alone gave 36,280 cells (commit aaf6a77), and the
-clock gates of release 1.1 added the rest (record r98).
+with the flow of its release (macros not counted, record r99). Synthesis
+keeps the presort apart from the rest of the builder, so that placement can
+spread the presort's cells. The builder then takes 14,346 cells, 3,274 of
+them in the presort, which is 248 fewer than the same RTL gave without the
+presort kept apart (36,824 cells in all, record r98).
 
 The first estimate was 35,900 cells, of which the builder took 14,000 at a
 presort width of 16. The first synthesis gave 53,717 cells (run r01).

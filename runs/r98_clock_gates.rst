@@ -92,8 +92,10 @@ aims at. Leaving out groups of gates did not bring it back.
 The last two were synthesized only, since their count already misses the
 target. Without the presence rows the power would fall by about 2.6 mW less
 (their flip-flops and their share of the leaf buffers), which misses 5%.
-Release 1.1 keeps all the gates, meets the power target and misses the cell
-target by about 1%. The README lists that.
+So the gates stay, and this RTL met the power target while it missed the
+cell target by about 1%. The release layout then kept the presort apart in
+synthesis so that placement could pad its cells (record r99), and that
+synthesis gives 36,397 standard cells, under the target.
 
 Not run here: the layout of the two partial variants, and a synthesis that
 optimizes the cell count rather than area, which no setting of the flow
