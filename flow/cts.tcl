@@ -79,6 +79,9 @@ estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 tune_sram_clocks clk $sram_clock_buffers 0.02 0.25 0.55
+
+# Legalize the SRAM clock buffers that the second choice made wider
+detailed_placement
 check_placement -verbose
 
 # Check the scan enable tree
