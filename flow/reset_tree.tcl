@@ -134,7 +134,7 @@ proc place_tree_buffer {master name x y pins} {
 # within the target at the slow corner. Every buffer starts as the largest
 # cell and they are sized from the root down, so that a buffer's load can
 # only fall after it is sized.
-proc build_reset_tree {synchronizer levels cells slew} {
+proc build_reset_tree {synchronizer levels cells slew max_wire} {
   set block [ord::get_db_block]
   set mux [reset_mux $synchronizer]
   set root_net [[$mux findITerm X] getNet]
@@ -185,12 +185,45 @@ proc build_reset_tree {synchronizer levels cells slew} {
   dict lappend buffers [incr level] $root
   puts "reset tree: $synchronizer root drives [llength $nodes] nodes, depth $level"
 
-  # Size the buffers from the root down
+  # Relay each load that stands more than max_wire um from its driver
+  # A group of the top levels can span 1,400 um, and the root then drove
+  # 1,420 um of routed wire to a node at the far end of the strip, 0.758 ns
+  # at ss against the sign-off's 0.75 ns (record r99). A relay halfway
+  # splits such a wire, and again until every wire of the tree is short.
+  set relays {}
+  set relay_index 0
+  for {set depth $level} {$depth >= 1} {incr depth -1} {
+    set drivers [dict get $buffers $depth]
+    while {[llength $drivers]} {
+      set driver [lindex $drivers 0]
+      set drivers [lrange $drivers 1 end]
+      lassign [[$driver findITerm X] getAvgXY] found driver_x driver_y
+      foreach iterm [[[$driver findITerm X] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0 <= $max_wire} continue
+        set relay_x [expr {($x + $driver_x) / 2}]
+        set relay_y [expr {($y + $driver_y) / 2}]
+        set relay [place_tree_buffer $largest "${synchronizer}.reset_tree_relay_$relay_index" $relay_x $relay_y [list $iterm]]
+        [$relay findITerm A] connect [[$driver findITerm X] getNet]
+        dict lappend relays $depth $relay
+        lappend drivers $relay
+        incr relay_index
+      }
+    }
+  }
+  puts "reset tree: $synchronizer has $relay_index relays on wires over $max_wire um"
+
+  # Size the buffers from the root down, each level's relays after it
   estimate_parasitics -placement
   set masters [lmap cell $cells {[ord::get_db] findMaster $cell}]
   set over 0
   for {set depth $level} {$depth >= 1} {incr depth -1} {
-    foreach buffer [dict get $buffers $depth] {
+    set stage [dict get $buffers $depth]
+    if {[dict exists $relays $depth]} {
+      lappend stage {*}[dict get $relays $depth]
+    }
+    foreach buffer $stage {
       set output [get_pins [$buffer getName]/X]
       foreach master $masters {
         $buffer swapMaster $master
@@ -208,7 +241,7 @@ proc build_reset_tree {synchronizer levels cells slew} {
   }
 
   # Keep the tree from later repair
-  set tree_cells [concat {*}[dict values $buffers]]
+  set tree_cells [concat {*}[dict values $buffers] {*}[dict values $relays]]
   foreach buffer $tree_cells {
     $buffer setDoNotTouch 1
     [[$buffer findITerm X] getNet] setDoNotTouch 1
