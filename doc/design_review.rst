@@ -510,12 +510,14 @@ table of open items.
        ss and ff.
      - ``make reset-trees`` and sign-off slack (r89, r93), release run
    * - R8-1
-     - In the draw of the release 1.1 RTL, with the new presort and the
+     - In the draw of commit aaf6a77, with the new presort and the
        two-slot merge, mutants 10 (``fetch2_valid`` never reset), 11 (a
        constant bit of the scorer's ``BASE`` compare), 24 (the clock
        inverted at the gate of slot 1 of run 2 in the merge) and 105 (a
        rank-limit index compare stuck at 1) survive every run. They are
        the changes that survived as 11, 12, 24 and 105 in release 1.0.1.
+       The frozen RTL of release 1.1 (commit 136ed18), with its clock
+       gates, draws the same four changes as 9, 10, 24 and 105.
      - medium
      - None is caught by a bench run, and no run or reasoning finds an
        output port that one of them changes. ``make merge-proof`` now
@@ -529,7 +531,8 @@ table of open items.
        fall of a core reset to the next edge in directed resets of the
        engine unit bench, 11 only from ``BASE`` through ``PICK``, and 105
        only during ``PREP``.
-     - ``make merge-proof`` and the by-hand runs (r97)
+     - ``make merge-proof`` (rerun on commit 136ed18) and the by-hand runs
+       (r97)
    * - R8-2
      - The presort's ordered list is emptied by its start pulse and at the
        end of each run, not by the core reset. Fed after a core reset in
