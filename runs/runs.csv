@@ -121,3 +121,5 @@ r95,1a564d9,r94 layout (same build; checkout with the r94 figures),whole sign-of
 r97,aaf6a77,,coverage and mutants (signoff --only coverage;mutants); merge proof (make merge-proof),,,,,,,"100% lines and 99.88% branches; mutants 27 of 30 and 19 of 20, survivors 10, 11, 24 and 105; mutant 24 proved to change no merge output in functional mode at 16 runs of 2 slots (2 min 33 s); all four run by hand on all 12 bench runs and the engine unit bench with no port change"
 r96,aaf6a77,release 1.0.1 flow (commit 6e0243c),whole sign-off without --record (electrical and record fail),0.314,0.0,0.098,1037,0,552297,"new presort and two-slot merge; 36280 cells, 9232 registers; global route 1037 tracks over against 760 for 1.0.1 at the same flow; 6 SRAM driver inputs at 0.918 ns at ss on nets led round the south row; power 110.7 mW (estimate)"
 r98,2129df2,r96 with the mouths of the two buffer-bank gaps closed (commit 751ec7a),whole sign-off without --record (record fails),0.231,0.0,0.116,,0,553353,"clock gates on the tree, merge runs, presort writer and presence rows; power 104.4 mW (estimate, 6.5% under release 1.0.1); 36848 cells, 9229 registers; electrical met; floorplan check failed on the outline area until commit a25339e"
+r99,136ed18,r98 with the presort kept apart and padded (commit e99e5c1); SRAM clock buffers legalized (commit 04460d1),release candidates: e99e5c1 stopped at the clock tree placement check; 04460d1 whole sign-off (electrical fails),,,,1028,0,,"global route after placement 2098 tracks over without the padding, 1028 with it (4 threads); 36397 cells with the presort kept apart; 04460d1: 28 checks pass, core reset root net 0.758 ns at ss on 1420 um of wire; every project check and the views pass"
+r100,136ed18,r99 with reset tree wires over 600 um relayed (commit 1f7ea08; release commit e5a0820),release run: make signoff from a clean clone (SIGNOFF PASS),0.227,0.0,0.100,1060,0,552077,"29 checks pass and every own check passes (floorplan and scan check, scan shift, four-state reset, reset trees, clock pins 118.7 ps at tt, SRAM inputs 0.150 ns, read pins 9.24 fF); views pass; 36397 cells, 9229 registers; power 104.6 mW (estimate, 6.3% under release 1.0.1)"

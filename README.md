@@ -11,40 +11,54 @@ new table, or stored, whichever costs least. The cache is cleared at every
 
 ![Routed layout](doc/images/henc_route.png)
 
-The picture is the routed design of the release run r94 (commit 65a6730):
+The picture is the routed design of the release run r100 (commit e5a0820):
 the ten SRAMs turned a quarter in two rows of five along the north and
 south edges, the logic in the centre strip between them along the data
 flow, and the cells that serve the SRAM pins in the gaps between the macros.
 
 ## Status
 
-**Release 1.0.1 is signed off.** The release run r94 rebuilt every stage
-from a clean checkout of commit 65a6730 and ran `make signoff` on the
+**Release 1.1 is signed off.** The release run r100 rebuilt every stage
+from a clean checkout of commit e5a0820 and ran `make signoff` on the
 result: the `signoff` command gives `SIGNOFF PASS henc: 29 passed` in both
 modes at every corner, and the project's own checks pass on the same layout
 (the floorplan and scan check, the scan shift through all nine chains of the
 final netlist, the four-state reset simulation, the reset trees, the clock
 tree report with its margin of 135 ps at tt, and the SRAM pin report with
 its margins of 0.3 ns at the inputs and 24.8 fF at the read pins).
-`make views` and `make views-check` pass on it, and a second sign-off of
-the same layout against the recorded figures gives `SIGNOFF PASS henc: 30
-passed` (r95). `signoff/pending` is empty.
-The RTL is frozen at commit 1a564d9 and the outline at 2,197.88 x
-1,370.88 um (3.013 mm2, 1.603:1).
+`make views` and `make views-check` pass on it. `signoff/pending` is empty.
+The RTL of release 1.1 is frozen at commit 136ed18, and the outline stays
+frozen from release 1.0 at 2,197.88 x 1,370.88 um (3.013 mm2, 1.603:1).
 
 | release | commit | release run | verdict |
 |---|---|---|---|
 | 1.0 | c002b18 | r87 | `SIGNOFF PASS henc: 29 passed` |
 | 1.0.1 | 65a6730 | r94 | `SIGNOFF PASS henc: 29 passed` |
+| 1.1 | e5a0820 | r100 | `SIGNOFF PASS henc: 29 passed` |
 
-Release 1.0.1 corrects the hand-off and the layout of release 1.0 on the
-same RTL and outline (design review rows R7-1 to R7-7): hand-off SDCs that
-stand alone, timing views extracted as the sign-off extracts, decoupling
-fill, a packer region sized from what the placer places in it, the clock
-and read-pin margins, planned reset trees and the proof behind mutant 24.
-Release 1.0 stays rebuildable from its commit: every input of its build is
-committed, and `make signoff` in a checkout of c002b18 rebuilds it (last
-done in the release run r87).
+Release 1.1 recovers power and area in the builder. Its presort sorts each
+run as its pairs arrive instead of registering every layer of a compare
+network, and its merge keeps two head words a run instead of three, with the
+same words in `build_scratch` and the same coded stream (records r79 and
+r96, a comparison bench against the presort of release 1.0.1 at widths 8 to
+32). Registers that held their value through an enable and were clocked in
+every cycle now sit behind clock gates (record r98). Two reviews of the
+change gave design review rows R8-1 to R8-7, one fix (the tree's node write
+flag has a reset of its own) and a unit bench for it. The layout keeps the
+die, the macro arrangement and the flow of release 1.0.1, with the mouths
+of the two buffer-bank gaps closed to logic (r96), the presort's cells
+padded at placement (r99) and the long wires of the reset trees relayed
+(r99). Releases 1.0 and 1.0.1 stay rebuildable from their commits: every
+input of their builds is committed, and `make signoff` in a checkout of
+c002b18 or 65a6730 rebuilds them (last done in the release runs r87 and
+r94).
+
+| target of release 1.1, against release 1.0.1 | aim | release 1.0.1 (r94) | release 1.1 (r100) |
+|---|---|---|---|
+| synthesized standard cells | at most 36,500 | 41,493 | 36,397 |
+| registers | at most 9,300 | 10,807 | 9,229 |
+| power on the workload (estimate) | at least 5% lower | 111.7 mW | 104.6 mW, 6.3% lower |
+| every target and margin of release 1.0.1 | still met | met | met (table below) |
 
 The ten SRAMs stand turned a quarter in two rows of five (run r80), which
 gives the logic one centre strip along the data flow. That change closed
@@ -57,38 +71,35 @@ specification against the measured figure of the release run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 80 MHz at ss, 1.60 V, 100 C, 5% OCV, 375 ps uncertainty | +0.352 ns at ss_100C_1v60, +2.37 ns at tt, +2.99 ns at ff (estimates on SRAM paths, typical-only SRAM model) | r94 |
-| hold | met at every corner, 50 ps uncertainty | +0.108 ns at ff_n40C_1v95, met in both modes at every corner | r94 |
-| recovery and removal | met in both modes at every corner | removal +0.179 ns at ff, recovery +8.32 ns at ss; reset trees of depth 6 (core) and 2 (bus) | r94, `make reset-trees` |
-| bus clock | 50 MHz, 600 ps uncertainty | met in both modes | r94 |
-| throughput | 1,024 cycles a block | 1,024 on the RTL and on the final netlist | bench `workload`; `make latency-netlist` (latency page) |
-| header latency | at most 1,000 cycles | 790 sustained, 727 short after full, 959 after a 400-cycle stall (791, 726, 959 on the final netlist) | bench `workload`, `short`, `backpressure`; latency page |
-| packer path | at most 7 cycles | 7 (5 to 7 over seeds 1 to 3) | packer-path unit bench |
-| cells | planned size 40,980 (first estimate about 37,000) | 41,493 standard cells in the synthesized netlist, macros not counted (40,980 at the freeze; the layout's slew margin reaches synthesis) | r94; synthesis of commit 1a564d9 (r50, r64) |
-| outline | 1.6:1, 45% starting utilization, fixed at RTL freeze | 2,197.88 x 1,370.88 um, 3.013 mm2, frozen | commit ef4de68 |
-| routing | signals on met1 to met4, clean | no router markers; routing, DRC, LVS and antenna pass | r94 |
-| clock tree | clock-pin slew 150 ps at typical, port registers within 500 ps of the mean | 106.3 ps slew (layout margin 135 ps); port skew 0.109 ns at ss | r94, `make clock-tree` |
-| electrical | Liberty and SDC slew, load and fanout | met at every corner; worst slew 0.18 ns; worst read pin load 9.1 fF of 27.6 (layout margin 24.8 fF) | r94, `make sram-pins` |
-| SRAM inputs | held to 0.3 ns in the layout (the tables stop at 0.04 ns) | all 482 within 0.3 ns at ss, worst 0.18 ns (estimate) | r94, `make sram-pins` |
-| static IR drop | 3% per rail, each SRAM at 4 mW | 0.027% with the straps as ideal supplies (estimate) | r94 |
-| power | | 111.7 mW on the workload (estimate) | r94 |
-| equivalence | netlists equal to the RTL | synthesized, placed and routed netlists proved | `make equiv`, r94 |
-| testbench, coverage, mutants | passes; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs pass on RTL and netlists; 99.8% and 99.5%; 27 of 30 and 19 of 20 | r94 |
+| core clock, setup | 80 MHz at ss, 1.60 V, 100 C, 5% OCV, 375 ps uncertainty | +0.227 ns at ss_100C_1v60, +2.19 ns at tt, +2.87 ns at ff (estimates on SRAM paths, typical-only SRAM model) | r100 |
+| hold | met at every corner, 50 ps uncertainty | +0.100 ns at ff_n40C_1v95, met in both modes at every corner | r100 |
+| recovery and removal | met in both modes at every corner | removal +0.214 ns at ff, recovery +6.91 ns at ss; reset trees of depth 7 to 9 (core) and 2 (bus) | r100, `make reset-trees` |
+| bus clock | 50 MHz, 600 ps uncertainty | met in both modes | r100 |
+| throughput | 1,024 cycles a block | 1,024 on the RTL | bench `workload`; latency page |
+| header latency | at most 1,000 cycles | 781 sustained, 722 short after full, 959 after a 400-cycle stall on the RTL | bench `workload`, `short`, `backpressure`; latency page |
+| packer path | at most 7 cycles | 7 (6 to 7 over seeds 1 to 3) | packer-path unit bench |
+| cells | planned size 36,397 (first estimate about 37,000) | 36,397 standard cells in the synthesized netlist, macros not counted | r100 |
+| outline | 1.6:1, 45% starting utilization, fixed at RTL freeze | 2,197.88 x 1,370.88 um, 3.013 mm2, frozen with the RTL of release 1.0 (45% of its netlist); the netlist of release 1.1 starts at 39.9% in it | commit ef4de68 |
+| routing | signals on met1 to met4, clean | no router markers; routing, DRC, LVS and antenna pass | r100 |
+| clock tree | clock-pin slew 150 ps at typical, port registers within 500 ps of the mean | 118.7 ps slew (layout margin 135 ps); port skew 0.107 ns at ss | r100, `make clock-tree` |
+| electrical | Liberty and SDC slew, load and fanout | met at every corner; worst read pin load 9.2 fF of 27.6 (layout margin 24.8 fF) | r100, `make sram-pins` |
+| SRAM inputs | held to 0.3 ns in the layout (the tables stop at 0.04 ns) | all 482 within 0.3 ns at ss, worst 0.15 ns (estimate) | r100, `make sram-pins` |
+| static IR drop | 3% per rail, each SRAM at 4 mW | 0.021% with the straps as ideal supplies (estimate) | r100 |
+| power | | 104.6 mW on the workload (estimate) | r100 |
+| equivalence | netlists equal to the RTL | synthesized, placed and routed netlists proved | `make equiv`, r100 |
+| testbench, coverage, mutants | passes; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs pass on RTL and netlists; 100% and 99.6%; 27 of 30 and 19 of 20 | r100 |
 
 The hand-off views (GDS, abstract LEF, netlist with and without supply
 connections, an SDC for each mode and corner that sources nothing, and a
 Liberty view and SPEF for each corner) are built by `make views` and read
 back by `make views-check`, which gives the sign-off's figures at every
 corner (integration notes). Every figure on this page comes from the release
-run r94 on commit 65a6730 unless the row names another run.
+run r100 on commit e5a0820 unless the row names another run.
 
-On the release 1.1 RTL (commit aaf6a77), with its new presort and two-slot
-merge, the coverage check gives 100% of lines and 99.88% of branches, and
-the mutant check catches 27 of 30 and 19 of 20 (record r97). The one branch
-not reached is a bus write whose data phase finds the core down. The four
-survivors, 10, 11, 24 and 105, are the changes that survived as 11, 12, 24
-and 105 in release 1.0.1 (design review rows R8-1 and R5-5, record r88).
-No bench run catches them, and none was seen to change an output port.
+The mutant check draws the same four survivors from the RTL of release 1.1
+as from release 1.0.1, now numbered 9, 10, 24 and 105 (design review rows
+R8-1 and R5-5, records r88 and r97). No bench run catches them, and none
+was seen to change an output port.
 
 Mutant 24 clocks the gate of slot 1 of run 2 in the merge on the inverted
 core clock, so the slot takes its word at the falling edge of the cycle in
@@ -97,16 +108,17 @@ at the design's 16 runs of 2 slots, that no slot is written while it holds
 the head of a run with data, and that the changed merge gives the same
 `read_cs`, `read_addr` and `leaf_valid`, and the same leaf key while it is
 valid, at every clock phase, under the input assumptions listed in record
-r88. Scan shift is not covered. 10, 11 and 105 have no proof. By-hand runs
-of all 12 bench runs and the engine unit bench on a changed copy, with the
-RTL's register kept beside the changed one and every output port traced,
-show no port change for any of the four (r97). In them, 11 loads
-`choice_method` in every `BASE` cycle, so that it differs from `BASE`
-through `PICK` but never while `choice_ready` is high, and 105 changes the
-rank limits only during `PREP`, which ends before the final pass reads
-them. 10 differs in no bench run. Directed core resets in the engine unit
-bench show that it leaves `fetch2_valid` set from the fall of the reset to
-the next rising edge, while the reset holds the tree in its idle phase.
+r88. Scan shift is not covered. 9, 10 and 105 have no proof. By-hand runs
+of all 12 bench runs and the engine unit bench on a changed copy of the RTL
+of commit aaf6a77, with the RTL's register kept beside the changed one and
+every output port traced, show no port change for any of the four (r97).
+In them, 10 loads `choice_method` in every `BASE` cycle, so that it differs
+from `BASE` through `PICK` but never while `choice_ready` is high, and 105
+changes the rank limits only during `PREP`, which ends before the final
+pass reads them. 9 differs in no bench run. Directed core resets in the
+engine unit bench show that it leaves `fetch2_valid` set from the fall of
+the reset to the next rising edge, while the reset holds the tree in its
+idle phase.
 
 Open items, none of them a sign-off limit:
 
@@ -116,11 +128,23 @@ Open items, none of them a sign-off limit:
 - The packer-path latency is measured on the RTL only; its bench needs the
   buffer's read strobe, which the flat netlist does not keep.
 - Mutant 24's proof assumes the merge's input environment (record r88) and
-  does not cover scan shift. Mutants 10, 11 and 105 rest on by-hand runs
+  does not cover scan shift. Mutants 9, 10 and 105 rest on by-hand runs
   and reasoning alone (r97), and no bench run of release 1.1 resets the core
-  while `fetch2_valid` is set, the one state that mutant 10 changes.
+  while `fetch2_valid` is set, the one state that mutant 9 changes.
 - Pins inside the clock trees are reported but not held to the 135 ps
-  margin; the worst, 0.39 ns at ss, is an antenna load cell on a clock net.
+  margin. The worst, 0.45 ns at ss, is the input of the clock buffer of
+  `buf_bank0`'s tied-off port 1.
+- The outline stays the one fixed at the freeze of release 1.0, as release
+  1.1 asks. The specification's 45% starting utilization held for that
+  netlist. The netlist of release 1.1 starts at 39.9% in the same die.
+- Release 1.1 is laid out and signed off at `PRESORT_WIDTH` 16 only. At
+  width 32 the presort's insert misses setup on placement estimates (design
+  review row R8-3).
+- Against release 1.0.1, setup at ss fell from +0.352 to +0.227 ns, the
+  global route after placement overflows by 1,060 tracks against 760 (the
+  detailed route ends clean), and the core reset tree's arrivals spread over
+  1.903 ns at ss against 0.597 ns, since the relays of its long wires deepen
+  the east half (record r100).
 
 ## Using it
 
