@@ -15,7 +15,7 @@ an estimate.
 
 .. figure:: images/henc_floorplan.png
 
-   Placed layout of the current flow. The picture is drawn by
+   Placed layout of release 1.1 (release run r99). The picture is drawn by
    ``flow/route_picture.tcl`` (OpenROAD's ``save_image``) at a width of 640
    pixels from the placed DEF, ``build/henc/3_place.def``. ``make picture``
    draws the same view at full size into the build folder.
@@ -28,9 +28,11 @@ the macro area plus the standard-cell area of the scan netlist at 45%
 utilization, where the scan netlist is the synthesized netlist with each
 flop counted at the area of its scan twin. The outline was frozen with the
 RTL at commit 1a564d9 (Further-HENC specification, RTL freeze) and is held
-in ``flow/floorplan.toml`` as ``frozen_die_um``. The floorplan script still
+in ``flow/floorplan.toml`` as ``frozen_die_um``, together with the cell
+area that fixed it (``frozen_cell_area_um2``). The floorplan script still
 prints the area that the current netlist would ask for, and the floorplan
-check fails on a die other than the frozen one.
+check holds the die to the cell area of the freeze and fails on a die other
+than the frozen one.
 
 .. list-table:: Frozen outline (RTL of commit 1a564d9)
    :header-rows: 1
@@ -53,6 +55,25 @@ check fails on a die other than the frozen one.
      - 3,013,030 um2 (1.603:1)
    * - macros in the outline
      - 63.3%
+
+Release 1.1 keeps this outline. Its netlist is smaller, so it starts below
+the 45% that sized the die.
+
+.. list-table:: Netlist of release 1.1 in the frozen outline (RTL of commit 136ed18, release run r99)
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - cells after synthesis
+     - 36,397 (9,229 registers)
+   * - standard cells after the scan swap
+     - 439,109 um2
+   * - outline area that this netlist would ask for
+     - 1,907,126 + 439,109 / 0.45 = 2,882,924 um2
+   * - starting utilization of the area clear of the macros
+     - 439,109 / (3,013,030 - 1,907,126) = 39.7%
+   * - starting utilization of the die, macros included
+     - 77.9%
 
 The standard-cell rows stop two sites (0.92 um) short of the west and east
 edges, so that the met1 rails do not reach the boundary and become supply
@@ -321,13 +342,17 @@ cells that serve the SRAM pins:
   free for pin access.
 * The edge strips have no rows. They are too low for taps.
 * Each gap is open to all cells within 40 um of its mouth at the centre
-  strip. The limit is snapped to the row grid, so the north row's gaps are
-  open from 886.87 to 927.52 um and the south row's from 443.36 to
-  484.01 um.
-* Beyond that, and in the margins, the rows form the exclusive region
-  ``pin_cells``. Its members are the buffer beside each SRAM read data pin,
-  the driver beside each SRAM input, the clock buffer of each SRAM clock
-  pin, the port buffers whose pins lie there, and the taps.
+  strip (``gap_mouth_um``). The limit is snapped to the row grid, so the
+  north row's gaps are open from 886.87 to 927.52 um and the south row's
+  from 443.36 to 484.01 um.
+* The two gaps 1-2, which lie between the port 0 data edges of two buffer
+  banks, are closed to the logic right up to their mouths
+  (``shared_gap_mouth_um = 0``).
+* Beyond the open mouths, in the whole of both gaps 1-2 and in the margins,
+  the rows form the exclusive region ``pin_cells``. Its members are the
+  buffer beside each SRAM read data pin, the driver beside each SRAM input,
+  the clock buffer of each SRAM clock pin, the port buffers whose pins lie
+  there, and the taps.
 
 Soft blockages over the gaps still let repair fill them with buffers and
 logic. Cells deep in a gap then tied the pins on the two sides of a macro
@@ -341,15 +366,43 @@ read data pins deep in a gap drove up to 500 um of wire to the first cell,
 far over their 27.6 fF, and the SRAM inputs were driven from the mouths. The
 region gives those pins their cells and keeps the logic out (record r82).
 
+A gap 1-2 takes about 128 nets of its two port 0 data edges through its
+mouth, against about 95 usable vertical tracks of met4, so its mouth has no
+room for other wires. In the first layout of release 1.1 (record r96) the
+placer put the bus slave's cells into the open 40 um of the south row's gap
+1-2 and just above it, where they took 40% of the wire at the mouth. The
+router then led read data of buffer banks 2 and 3 from the centre strip
+round the west margin and the south edge and up the gap from below, up to
+2,383 um of wire for about 270 um of distance, and six driver inputs on
+``din04`` and ``din06`` of those banks saw up to 0.918 ns of slew at ss
+against the sign-off's 0.75 ns. With both mouths closed, the electrical
+check passes at every corner (record r98).
+
+The presort of release 1.1 compares both keys of a new pair with every entry
+of its ordered list in one cycle, so its wiring is denser than that of any
+other unit. At the placer's density the list and its holding register (480
+flip-flops) stood between x = 610 and 850 um beside the tree, and the
+overflow of the global route gathered in one column of the centre strip
+from x = 640 to 820 um (record r96). Synthesis therefore keeps the presort
+apart, so that its cells carry its name, and placement pads each of them by
+four sites on either side, in place of the one site of the other cells
+(``flow/place.tcl``). On the RTL of release 1.1 with the closed mouths, this
+took the global route's overflow from 2,098 to 1,028 tracks, removed the
+column, and raised the worst setup slack on global routes from -0.02 to
++0.32 ns (record r99, estimate on SRAM paths). Release 1.0.1 gave 760 tracks
+on the same flow (record r96).
+
 The packer has the only unit region. It fills the centre strip from its
 east end and is sized for the packer's cells as global placement sees them.
-The survey of the scan netlist gives the packer 6,874 cells and 83,080 um2,
-and the placer pads each cell by one site on either side
-(``PLACE_PAD_SITES``), 2.50 um2 a cell or 17,201 um2 in all. The 100,281 um2
-together, at a density of 0.68, need 147,472 um2, which over the strip's
-398.86 um between the halos gives a box 369.7 um wide (x from 1,828.15 to
-2,197.88 um, y from 486.01 to 884.87 um). The density stays under the
-placer's target of 0.70, so that the placer keeps that target in the box.
+In release run r99 the survey of the scan netlist gives the packer 6,798
+cells and 81,502 um2, and the placer pads each cell by one site on either
+side (``PLACE_PAD_SITES``), 2.50 um2 a cell or 17,011 um2 in all. The
+98,513 um2 together, at a density of 0.68, need 144,872 um2, which over the
+strip's 398.86 um between the halos gives a box 363.2 um wide (x from
+1,834.66 to 2,197.88 um, y from 486.01 to 884.87 um). The density stays
+under the placer's target of 0.70, so that the placer keeps that target in
+the box. Release 1.0.1 had 6,874 cells and 83,080 um2 there, and a box
+369.7 um wide (release run r94).
 Release 1.0 sized the box from the bare 82,124 um2 at 0.72, the padded cells
 filled 89% of it, and the placer raised its target there to 0.90.
 
@@ -452,9 +505,9 @@ packer's box and the rest of the centre strip after the clock tree stage and
 after the ECO stage, and the decoupling area in each
 (``build/henc/5_cts_regions.tsv``, ``build/henc/6_eco_regions.tsv``). Row
 use counts the logic and the taps against the rows. The figures below are
-from run r93.
+from release run r99.
 
-.. list-table:: Row use and decoupling by area (r93)
+.. list-table:: Row use and decoupling by area (release run r99)
    :header-rows: 1
 
    * - area
@@ -464,23 +517,27 @@ from run r93.
      - decoupling um2
      - plain fill um2
    * - pin cells' region
-     - 165,704
-     - 10.2%
-     - 10.2%
-     - 144,826
-     - 4,033
+     - 168,909
+     - 10.3%
+     - 10.3%
+     - 147,381
+     - 4,153
    * - packer's box
-     - 146,486
-     - 73.1%
-     - 73.3%
-     - 34,015
-     - 5,016
+     - 143,897
+     - 73.7%
+     - 73.8%
+     - 32,825
+     - 4,885
    * - rest of the centre strip
-     - 725,929
-     - 69.3%
-     - 69.3%
-     - 197,715
-     - 24,823
+     - 728,517
+     - 60.6%
+     - 60.8%
+     - 262,452
+     - 22,706
+
+Release 1.0.1 used 69.3% of the rest of the centre strip after the ECO stage
+and left 197,715 um2 of it to decoupling (run r93). The smaller netlist of
+release 1.1 leaves more room there.
 
 The packer's box holds more than its own cells once the region is
 dissolved (Keep-outs and regions), because the clock tree, repair and ECO
@@ -541,8 +598,9 @@ layout keeps its own margin of 135 ps there. Over the clock pins of run r92
 the slow corner's slew was 1.70 times the typical corner's (median, 1.84 at
 most), so 135 ps at tt stands for about 230 ps at ss, or 248 ps at the
 largest ratio. The tree builder aims at four fifths of its limit on its own
-wire estimate, and its limit of 0.18 ns gave 179 ps at ss and 106 ps at tt on
-the sign-off's extraction (run r93). Release 1.0 built the tree to 0.2 ns with
+wire estimate, and its limit of 0.18 ns gave 197 ps at ss and 117 ps at tt on
+the sign-off's extraction in release run r99 (179 and 106 ps in release
+1.0.1, run r93). Release 1.0 built the tree to 0.2 ns with
 no bound on the span, and the packer's region kept the tree's cells out of
 the packer's box, so a leaf buffer drove eight registers from 250 um away and
 the worst clock pin saw 149 ps at tt (record r90).
@@ -553,14 +611,22 @@ of each corner. It writes the arrival at each sink at ss and ff
 (buffers, gates and clock pins) at ss, tt and ff
 (``build/henc/7_clock_slew.tsv``), and fails when a clock pin is over 135 ps
 at tt. Antenna diodes on the clock nets are left out. The slews inside the
-trees are reported but not held to the margin. The worst of them, 0.39 ns
-at ss in run r93, is the input of an antenna load cell that the router's
-antenna repair hung on a clock net, within the sign-off's 0.75 ns.
+trees are reported but not held to the margin. The worst of them in release
+run r99, 0.498 ns at ss, is the input of the clock buffer of buffer bank 2's
+port 1, whose chip select is tied off, within the sign-off's 0.75 ns. In
+release 1.0.1 it was 0.39 ns at the input of an antenna load cell that the
+router's antenna repair hung on a clock net (run r93).
 
 ``scripts/clock_tree_report.py`` reads the arrival at each sink at both
 corners. It fails when a register has none or when an SRAM clock pin in use
 lies outside the registers' arrivals. The clock pins of ports whose chip
 select is tied off (port 1 of the buffer banks) are listed but not judged.
+
+On the sign-off's extracted wires of release run r99 (``make clock-tree``)
+``clk`` arrives at its registers between 3.101 and 3.464 ns at ss (mean
+3.245 ns, skew 0.363 ns) and between 1.144 and 1.253 ns at ff, and at the
+SRAM clock pins in use between 3.186 and 3.362 ns and between 1.182 and
+1.238 ns (estimates).
 
 Reset distribution
 ------------------
@@ -575,7 +641,7 @@ tree on each of these nets before repair (``build_reset_tree`` in
 not touch, so that later repair leaves it as built. The nets from the reset
 pins to the synchronizers and muxes are left to repair.
 
-.. list-table:: Reset nets (r89)
+.. list-table:: Reset nets (release run r99)
    :header-rows: 1
 
    * - synchronizer
@@ -585,8 +651,8 @@ pins to the synchronizers and muxes are left to repair.
      - other loads
    * - ``u_core_reset``
      - ``clk``
-     - 1,523
-     - 1,521
+     - 1,487
+     - 1,485
      - the gate that joins the core reset with the bus reset for the core
        end of the register handshake, and the first stage of the core
        reset's synchronizer into ``hclk``
@@ -602,10 +668,11 @@ pins to the synchronizers and muxes are left to repair.
      - the same gate, whose output resets three flops of the handshake on a
        net of its own
 
-Synthesis drives 1,335 of the core reset's loads through two inverter pairs.
-The procedure takes these off first and moves their loads onto the reset
-net, so that the tree sees every load. It stops on a load behind an odd
-number of inverters.
+Synthesis drives the core reset's loads through inverter pairs. In release
+run r99 all 1,487 loads hang behind one pair and 1,030 of them behind a
+second pair after it. The procedure takes these off first and moves their
+loads onto the reset net, so that the tree sees every load. It stops on a
+load behind an odd number of inverters.
 
 Structure
 ~~~~~~~~~
@@ -706,7 +773,7 @@ are the slowest of the tree. Most groups hold fewer loads than the fanout
 (the core reset's leaves average 10 pins), and most buffers take a smaller
 cell than the table gives.
 
-.. list-table:: Trees as built (r89)
+.. list-table:: Trees as built (release run r99)
    :header-rows: 1
 
    * - synchronizer
@@ -714,20 +781,24 @@ cell than the table gives.
      - depth
      - buffers
    * - ``u_core_reset``
-     - 1,523 loads, 151, 32, 8, 4, 2, root
-     - 6
-     - 198 (163 ``buf_4``, 33 ``buf_8``, one ``buf_12``, one ``buf_16``)
+     - 1,487 loads, 154, 33, 9, 5, 3, 2, root
+     - 7
+     - 207 (166 ``buf_4``, 40 ``buf_8``, one ``buf_16``)
    * - ``u_control.u_bus_reset``
-     - 41 loads, 6, 3, root
-     - 3
-     - 10 (8 ``buf_4``, 2 ``buf_8``)
+     - 41 loads, 4, root
+     - 2
+     - 5 ``buf_4``
    * - ``u_control.u_bus_reset_core``
      - 1 load, root
      - 1
      - 1 ``buf_4``
 
-The core tree's root is the one buffer over the target, at 0.44 ns on
-estimates and 0.58 ns on the extracted wires at ss.
+The core tree of release 1.1 is one level deeper than that of release 1.0.1
+(6 in r89 and r94). Its third level has 9 nodes in place of 8, and the
+levels of two then need three steps to join them in place of two.
+
+The core tree's root is the one buffer over the target, at 0.473 ns on
+estimates in release run r99 (0.44 ns in r89).
 
 Results
 ~~~~~~~
@@ -741,7 +812,7 @@ variation. ``make gds`` runs it after the final stage. It writes
 ``build/henc/7_final_resets.tsv``, and it fails when a synchronizer, its
 mux, a load, an RC rule file or an arrival is missing.
 
-.. list-table:: Reset trees on extracted wires (release run r94)
+.. list-table:: Reset trees on extracted wires (release run r99)
    :header-rows: 1
 
    * - synchronizer
@@ -753,56 +824,65 @@ mux, a load, an RC rule file or an arrival is missing.
      - worst slew
    * - ``u_core_reset``
      - ss_100C_1v60
-     - 6
-     - 197
-     - 2.161, 2.451, 2.758 ns
-     - 0.597 ns
-     - 0.550 ns
+     - 7
+     - 207
+     - 2.282, 2.804, 3.420 ns
+     - 1.138 ns
+     - 0.850 ns
    * - ``u_core_reset``
      - ff_n40C_1v95
-     - 6
-     - 197
-     - 0.719, 0.842, 0.944 ns
-     - 0.225 ns
-     - 0.250 ns
+     - 7
+     - 207
+     - 0.784, 0.953, 1.154 ns
+     - 0.370 ns
+     - 0.400 ns
    * - ``u_control.u_bus_reset``
      - ss_100C_1v60
      - 2
      - 5
-     - 0.665, 0.675, 0.683 ns
-     - 0.019 ns
-     - 0.250 ns
+     - 0.636, 0.653, 0.679 ns
+     - 0.043 ns
+     - 0.270 ns
    * - ``u_control.u_bus_reset``
      - ff_n40C_1v95
      - 2
      - 5
-     - 0.237, 0.241, 0.246 ns
-     - 0.009 ns
+     - 0.230, 0.236, 0.246 ns
+     - 0.016 ns
      - 0.120 ns
    * - ``u_control.u_bus_reset_core``
      - ss_100C_1v60
      - 1
      - 1
-     - 0.189 ns
+     - 0.178 ns
      - 0
-     - 0.130 ns
+     - 0.110 ns
    * - ``u_control.u_bus_reset_core``
      - ff_n40C_1v95
      - 1
      - 1
-     - 0.061 ns
+     - 0.059 ns
      - 0
      - 0.040 ns
 
-The trees of r94 differ from those of r89 in their details (the bus tree
-has 2 levels and 5 cells there), because the floorplan and placement that
-they were built on changed in between (record r90).
+The core tree of release 1.1 is slower and wider than that of release 1.0.1,
+which gave 2.161 to 2.758 ns at ss with a spread of 0.597 ns and a worst
+slew of 0.550 ns (run r94). There the root stood at x = 528 um and drove
+its two top nodes at x = 234 and 1,259 um. In release run r99 the core
+reset's mux and the root stand at the west end of the strip, at x = 184 and
+204 um, and the top nodes at x = 236 and 1,293 um, so the top net runs about
+1,090 um east from the root, against about 730 um in r94. The worst slew of
+the core tree at ss is 0.850 ns on this report's extraction. On the
+sign-off's extraction the input of the far top node
+(``u_core_reset.reset_tree6_1``) sees 0.758 ns, over the sign-off's 0.75 ns,
+and the sign-off's electrical check fails on that pin in both modes (release
+run r99). Repair cannot mend it, since the tree is marked do not touch.
 
 Release 1.0 reached the same loads through 1 to 15 cells, 0.38 to 5.40 ns
 after the core reset's mux at ss (record r89). The earliest loads now see
-the reset 2.16 ns after the mux at ss and 0.72 ns at ff, which is what the
-removal checks gain, and the latest 2.76 ns, which is what the recovery
-checks gain (r94).
+the reset 2.28 ns after the mux at ss and 0.78 ns at ff, which is what the
+removal checks gain, and the latest 3.42 ns, which is what the recovery
+checks gain (release run r99).
 
 SRAM inputs
 -----------
@@ -824,8 +904,10 @@ margin beside the macro's corner; placed beyond the strip, the code tables'
 port 1 chip selects had their drivers legalized 780 um away (0.41 ns at ss,
 run r86). A driver that legalizing still leaves over 100 um from its pin
 becomes a ``buf_16``. A driver more than 150 um deep in a gap is fed through
-a ``buf_8`` relay in the region's row nearest the centre strip (239 of them
-in run r93). Repair cannot put its buffers in the pin cells' region, and one
+a ``buf_8`` relay in the region's row nearest the centre strip (265 of them
+in release run r99, against 239 in release 1.0.1, run r93). The depth is
+counted from the region's edge, which in the gaps 1-2 now lies at the centre
+strip, 40 um further out than before. Repair cannot put its buffers in the pin cells' region, and one
 repair buffer that legalizing had put at the next gap's mouth left 1,170 um
 of wire and 0.98 ns at ss on a driver's input (record r90).
 
@@ -835,7 +917,8 @@ place. In release 1.0 the read buffers were left movable, and legalizing
 pulled them up to 100 um away towards their loads, so the worst read pin
 carried 26.3 fF of its 27.6 fF, of which 23.8 fF was wire and 2.5 fF the
 ``buf_4``'s input. Held beside its pin, a ``buf_8`` (6.9 fF) leaves the
-worst read pin at 9.1 fF (run r93). The layout keeps its own margin of
+worst read pin at 9.09 fF in release run r99 (9.1 fF in run r93), and the
+worst SRAM input sees 0.150 ns at ss. The layout keeps its own margin of
 24.8 fF on every read pin.
 
 The input ports get a ``buf_1`` and the output ports a ``buf_4``. A
@@ -863,8 +946,9 @@ ordered in bands of 40 um, west to east and back, and cut into eight chains
 of equal length on ``clk`` and one on ``hclk`` (Further-HENC specification,
 Clocks, resets and test). No chain mixes the clocks, and a chain that would
 end on a synchronizer's first stage ends one flop earlier.
-The 10,756 ``clk`` flops give four chains of 1,344 and four of 1,345 (run
-r94), and the ``hclk`` chain holds 51.
+The 9,178 ``clk`` flops of release 1.1 give six chains of 1,147 and two of
+1,148 (release run r99), and the ``hclk`` chain holds 51. Release 1.0.1 had
+10,756 ``clk`` flops in chains of 1,344 and 1,345 (run r94).
 
 Building and checking
 ---------------------
@@ -927,7 +1011,8 @@ an unconnected supply.
 ``scripts/check_floorplan.py`` (``make check``) holds the placed DEF to the
 following:
 
-* the outline area, the frozen die and the aspect
+* the outline area against the cell area of the freeze, the frozen die and
+  the aspect, and it prints the starting utilization of the current netlist
 * the place, orientation and fixed status of each macro, inside the die
 * the side pins of each macro on met3 tracks
 * a met4 to met5 via along at least half of each met4 ring side
@@ -984,7 +1069,7 @@ threads (record r80).
      - -0.57 ns
      - +0.21 ns
 
-.. list-table:: Clock trees at placement estimates of the current flow
+.. list-table:: Clock trees at placement estimates (release run r99)
    :header-rows: 1
 
    * - clock
@@ -995,30 +1080,32 @@ threads (record r80).
      - SRAM clock pins in use (estimate)
    * - ``clk``
      - ss_100C_1v60
-     - 10,751 (1,281)
-     - 3.098, 3.285, 3.674 ns
-     - 0.577 ns
-     - 3.118 to 3.428 ns
+     - 9,178 (1,504)
+     - 2.980, 3.095, 3.238 ns
+     - 0.258 ns
+     - 3.020 to 3.095 ns
    * - ``clk``
      - ff_n40C_1v95
-     - 10,751 (1,281)
-     - 1.240, 1.305, 1.450 ns
-     - 0.209 ns
-     - 1.265 to 1.374 ns
+     - 9,178 (1,504)
+     - 1.180, 1.229, 1.281 ns
+     - 0.100 ns
+     - 1.209 to 1.247 ns
    * - ``hclk``
      - ss_100C_1v60
      - 51 (0)
-     - 1.051, 1.055, 1.060 ns
-     - 0.009 ns
+     - 0.992, 0.994, 0.999 ns
+     - 0.007 ns
      - none
    * - ``hclk``
      - ff_n40C_1v95
      - 51 (0)
-     - 0.405, 0.407, 0.409 ns
-     - 0.005 ns
+     - 0.382, 0.384, 0.386 ns
+     - 0.004 ns
      - none
 
-The clock figures are those of ``build/henc/5_cts_clocks.txt``. Sixteen SRAM
+The clock figures are those of ``build/henc/5_cts_clocks.txt``. The 1,504
+gates are the 208 clock gates of synthesis and the 1,296 copies that the
+clock tree stage adds for its clusters. Sixteen SRAM
 clock pins are judged and lie within the registers' arrivals at both
 corners. The four clock pins of the buffer banks' tied-off port 1 are not
 judged. The routed and signed-off figures are in the README and in the run
