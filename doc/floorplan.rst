@@ -56,10 +56,10 @@ than the frozen one.
    * - macros in the outline
      - 63.3%
 
-Release 1.1 keeps this outline. Its netlist is smaller, so it starts below
-the 45% that sized the die.
+Release 1.1 keeps this outline. Its netlist, synthesized from the RTL of
+commit 136ed18, is smaller, so it starts below the 45% that sized the die.
 
-.. list-table:: Netlist of release 1.1 in the frozen outline (RTL of commit 136ed18, release run r99)
+.. list-table:: Netlist of release 1.1 in the frozen outline (release run r99)
    :header-rows: 1
 
    * - quantity
@@ -907,9 +907,10 @@ becomes a ``buf_16``. A driver more than 150 um deep in a gap is fed through
 a ``buf_8`` relay in the region's row nearest the centre strip (265 of them
 in release run r99, against 239 in release 1.0.1, run r93). The depth is
 counted from the region's edge, which in the gaps 1-2 now lies at the centre
-strip, 40 um further out than before. Repair cannot put its buffers in the pin cells' region, and one
-repair buffer that legalizing had put at the next gap's mouth left 1,170 um
-of wire and 0.98 ns at ss on a driver's input (record r90).
+strip, 40 um further out than before. Repair cannot put its buffers in the
+pin cells' region, and one repair buffer that legalizing had put at the next
+gap's mouth left 1,170 um of wire and 0.98 ns at ss on a driver's input
+(record r90).
 
 Each read data pin in use (408) hangs on a ``buf_8`` beside it in the same
 way. The clock tree stage fixes the drivers, relays and read buffers in
