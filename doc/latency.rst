@@ -22,18 +22,23 @@ packer path was measured at commit aaf6a77 with the packer-path unit bench
 of ``make units`` (seed 1) and of ``tb/unit/run_stream_units.sh
 henc_packer_tb`` with ``SEED`` at 2 and 3. That bench holds the intake,
 buffer, sequencer and packer, whose RTL is the same in both releases, and it
-gives the figures that release 1.0.1 gave.
+gives the figures that release 1.0.1 gave. The sign-off's testbench runs of
+release run r99, on the frozen RTL of release 1.1 (commit 136ed18), give the
+same 781, 930, 959 and 1,024 cycles as commit aaf6a77.
 
-The netlist figures are those of release 1.0.1. They were measured with
-``make latency-netlist LATENCY_NETLIST=build/henc/1_synth.v`` at commit
-7a2454a, on the synthesized netlist of the frozen RTL (40,980 cells, SHA-1
-78d308dd407b, built by ``make synth`` at 3bf4cae and the same byte for byte
-at 7fc97cf). That target runs the same testbench runs on the RTL and on the
+The netlist figures of release 1.1 come from the final netlist of release
+run r99 (``build/henc/7_final.v``, SHA-1 2c18d60afb88, layout of commit
+04460d1 on the RTL of commit 136ed18). They were measured with ``make
+latency-netlist LATENCY_NETLIST=`` set to that file, at commit 04460d1. That
+target runs the same testbench runs on the RTL of the checkout and on the
 netlist in the simulator, with the kit's cell and SRAM models, and fails
-unless both give the same blocks in the same cycles. Its simulator draws
+unless both give the same blocks in the same cycles, so its column holds the
+figures of the frozen RTL and of the netlist at once. Its simulator draws
 other random blocks from a seed than ``make bench`` does, so its figures
-differ a little from those of ``make bench``. No netlist of release 1.1 has
-been run yet.
+differ a little from those of ``make bench``. The synthesized and placed
+netlists of the same run (SHA-1 00d2fc2b00a8 and 1409d082e72b) give the same
+figures. Release 1.0.1 was measured in the same way on its final netlist
+(release run r94).
 
 .. list-table::
    :header-rows: 1
@@ -42,19 +47,19 @@ been run yet.
      - limit
      - RTL of commit aaf6a77, ``make bench``
      - RTL of release 1.0.1, ``make bench``
-     - release 1.0.1, RTL and netlist, ``make latency-netlist``
+     - release 1.1, RTL and final netlist of r99, ``make latency-netlist``
      - testbench run
    * - last literal to the first header word, sustained full blocks
      - 1,000
      - 781
      - 790
-     - 791
+     - 781
      - ``workload``, seed 1 (``FIGURE header_latency``)
    * - last literal to the first header word, short blocks behind full ones
      - 1,000
      - 722
      - 727
-     - 726
+     - 721
      - ``short``, seed 4, largest over its 14 blocks under 2,048 literals,
        read from the bench's block lines by ``scripts/block_latency.py``
    * - last literal to the first header word after an output stall of 200
@@ -62,7 +67,7 @@ been run yet.
      - 1,000
      - 930
      - 939
-     - 939
+     - 930
      - ``backpressure``, seed 3 (``FIGURE stall_200_header_latency``)
    * - the same after a stall of 400 cycles
      - 1,000
@@ -103,15 +108,17 @@ first block behind it, whose previous header waited out the stall, reached
 back to 1,024 cycles within four blocks.
 
 The netlist runs use the cells' functional models without delays, so they
-give cycle counts and no timing. The final netlist of release 1.0.1 (release
-run r94, ``build/henc/7_final.v``, SHA-1 5581708eebc5, the default of ``make
-latency-netlist``, layout of commit 65a6730) gives the same figures as the
-RTL of release 1.0.1 in every run, as the final netlist of release 1.0 (r87)
-did: 791 sustained, 726 for short blocks (728 for the full ones among them),
-939 and 959 after the stalls, 1,024 cycles a block, and the same blocks in
-the same cycles. The packer path has not been measured on a netlist. Its
-bench counts from the buffer's read strobe, which it reaches only in the RTL
-of the buffer and packer units, and the netlist is flat.
+give cycle counts and no timing. The final netlist of release 1.1 (release
+run r99, ``build/henc/7_final.v`` being the default of ``make
+latency-netlist``) gives the same figures as the RTL of release 1.1 in every
+run: 781 sustained, 721 for short blocks (723 for the full ones among them),
+930 and 959 after the stalls, 1,024 cycles a block, and the same blocks in
+the same cycles. The final netlists of release 1.0.1 (release run r94, SHA-1
+5581708eebc5) and release 1.0 (r87) matched their RTL in the same way, with
+791, 726 (728), 939 and 959 cycles. The packer path has not been measured
+on a netlist. Its bench counts from the buffer's read strobe, which it
+reaches only in the RTL of the buffer and packer units, and the netlist is
+flat.
 
 What changed with the rebanked buffer
 -------------------------------------
@@ -135,10 +142,11 @@ bank through the select to a code table's address pins is the tightest
 macro-to-macro path. It missed setup at the slow corner by 1.061 ns in
 sign-off r71, on wires that detoured round the crowded places of the
 three-row route, and meets it on the closed route of the turned arrangement
-(+0.352 ns at ss in the release run r94, where it is the worst path, and
-+0.275 ns in r87; estimate on the typical-only SRAM model). A read select in two
-halves that meet at the packer (r74) passed the testbench with a packer path
-of 6 cycles but routed worse, so the frozen RTL keeps the single chain.
+(+0.442 ns at ss in release run r99, +0.352 ns in the release run r94, where
+it was the worst path, and +0.275 ns in r87; estimate on the typical-only
+SRAM model). A read select in two halves that meet at the packer (r74)
+passed the testbench with a packer path of 6 cycles but routed worse, so the
+frozen RTL keeps the single chain.
 
 The packer-path bench counts from the cycle in which the bank reads, which
 is the plan's cycle 0. Counted from the cycle that drives the chip select,
