@@ -15,7 +15,7 @@ an estimate.
 
 .. figure:: images/henc_floorplan.png
 
-   Placed layout of release 1.1 (release run r99). The picture is drawn by
+   Placed layout of release 1.1 (release run r100). The picture is drawn by
    ``flow/route_picture.tcl`` (OpenROAD's ``save_image``) at a width of 640
    pixels from the placed DEF, ``build/henc/3_place.def``. ``make picture``
    draws the same view at full size into the build folder.
@@ -59,7 +59,7 @@ than the frozen one.
 Release 1.1 keeps this outline. Its netlist, synthesized from the RTL of
 commit 136ed18, is smaller, so it starts below the 45% that sized the die.
 
-.. list-table:: Netlist of release 1.1 in the frozen outline (release run r99)
+.. list-table:: Netlist of release 1.1 in the frozen outline (release run r100)
    :header-rows: 1
 
    * - quantity
@@ -394,7 +394,7 @@ on the same flow (record r96).
 
 The packer has the only unit region. It fills the centre strip from its
 east end and is sized for the packer's cells as global placement sees them.
-In release run r99 the survey of the scan netlist gives the packer 6,798
+In release run r100 the survey of the scan netlist gives the packer 6,798
 cells and 81,502 um2, and the placer pads each cell by one site on either
 side (``PLACE_PAD_SITES``), 2.50 um2 a cell or 17,011 um2 in all. The
 98,513 um2 together, at a density of 0.68, need 144,872 um2, which over the
@@ -505,9 +505,9 @@ packer's box and the rest of the centre strip after the clock tree stage and
 after the ECO stage, and the decoupling area in each
 (``build/henc/5_cts_regions.tsv``, ``build/henc/6_eco_regions.tsv``). Row
 use counts the logic and the taps against the rows. The figures below are
-from release run r99.
+from release run r100.
 
-.. list-table:: Row use and decoupling by area (release run r99)
+.. list-table:: Row use and decoupling by area (release run r100)
    :header-rows: 1
 
    * - area
@@ -520,20 +520,20 @@ from release run r99.
      - 168,909
      - 10.3%
      - 10.3%
-     - 147,381
-     - 4,153
+     - 147,406
+     - 4,138
    * - packer's box
      - 143,897
-     - 73.7%
-     - 73.8%
-     - 32,825
-     - 4,885
+     - 73.2%
+     - 73.3%
+     - 33,715
+     - 4,762
    * - rest of the centre strip
      - 728,517
+     - 60.5%
      - 60.6%
-     - 60.8%
-     - 262,452
-     - 22,706
+     - 264,197
+     - 22,350
 
 Release 1.0.1 used 69.3% of the rest of the centre strip after the ECO stage
 and left 197,715 um2 of it to decoupling (run r93). The smaller netlist of
@@ -598,8 +598,8 @@ layout keeps its own margin of 135 ps there. Over the clock pins of run r92
 the slow corner's slew was 1.70 times the typical corner's (median, 1.84 at
 most), so 135 ps at tt stands for about 230 ps at ss, or 248 ps at the
 largest ratio. The tree builder aims at four fifths of its limit on its own
-wire estimate, and its limit of 0.18 ns gave 197 ps at ss and 117 ps at tt on
-the sign-off's extraction in release run r99 (179 and 106 ps in release
+wire estimate, and its limit of 0.18 ns gave 201 ps at ss and 119 ps at tt on
+the sign-off's extraction in release run r100 (179 and 106 ps in release
 1.0.1, run r93). Release 1.0 built the tree to 0.2 ns with
 no bound on the span, and the packer's region kept the tree's cells out of
 the packer's box, so a leaf buffer drove eight registers from 250 um away and
@@ -612,7 +612,7 @@ of each corner. It writes the arrival at each sink at ss and ff
 (``build/henc/7_clock_slew.tsv``), and fails when a clock pin is over 135 ps
 at tt. Antenna diodes on the clock nets are left out. The slews inside the
 trees are reported but not held to the margin. The worst of them in release
-run r99, 0.498 ns at ss, is the input of the clock buffer of buffer bank 2's
+run r100, 0.446 ns at ss, is the input of the clock buffer of buffer bank 0's
 port 1, whose chip select is tied off, within the sign-off's 0.75 ns. In
 release 1.0.1 it was 0.39 ns at the input of an antenna load cell that the
 router's antenna repair hung on a clock net (run r93).
@@ -622,11 +622,11 @@ corners. It fails when a register has none or when an SRAM clock pin in use
 lies outside the registers' arrivals. The clock pins of ports whose chip
 select is tied off (port 1 of the buffer banks) are listed but not judged.
 
-On the sign-off's extracted wires of release run r99 (``make clock-tree``)
-``clk`` arrives at its registers between 3.101 and 3.464 ns at ss (mean
-3.245 ns, skew 0.363 ns) and between 1.144 and 1.253 ns at ff, and at the
-SRAM clock pins in use between 3.186 and 3.362 ns and between 1.182 and
-1.238 ns (estimates).
+On the sign-off's extracted wires of release run r100 (``make clock-tree``)
+``clk`` arrives at its registers between 3.321 and 3.637 ns at ss (mean
+3.463 ns, skew 0.316 ns) and between 1.196 and 1.298 ns at ff, and at the
+SRAM clock pins in use between 3.378 and 3.630 ns and between 1.228 and
+1.293 ns (estimates).
 
 Reset distribution
 ------------------
@@ -641,7 +641,7 @@ tree on each of these nets before repair (``build_reset_tree`` in
 not touch, so that later repair leaves it as built. The nets from the reset
 pins to the synchronizers and muxes are left to repair.
 
-.. list-table:: Reset nets (release run r99)
+.. list-table:: Reset nets (release run r100)
    :header-rows: 1
 
    * - synchronizer
@@ -669,7 +669,7 @@ pins to the synchronizers and muxes are left to repair.
        net of its own
 
 Synthesis drives the core reset's loads through inverter pairs. In release
-run r99 all 1,487 loads hang behind one pair and 1,030 of them behind a
+run r100 all 1,487 loads hang behind one pair and 1,030 of them behind a
 second pair after it. The procedure takes these off first and moves their
 loads onto the reset net, so that the tree sees every load. It stops on a
 load behind an odd number of inverters.
@@ -682,18 +682,29 @@ by place, halving a group along the longer side of its box until it holds no
 more than the level's fanout within the level's reach (width plus height of
 the box), and puts a buffer at the centre of each group. Levels are added
 until the remaining nodes, together with the synchronizer's mux, fit one
-group of the next level, so every load sits at the same depth. A root buffer
-beside the mux then drives the top level, and the mux itself drives a few
-microns only. This matters on the bus side, whose muxes are ``mux2_1`` cells
-with 1.4 ns of slew at 0.1 pF at ss.
+group of the next level, so every load sits below the same number of
+levels. A root buffer beside the mux then drives the top level, and the mux
+itself drives a few microns only. This matters on the bus side, whose muxes
+are ``mux2_1`` cells with 1.4 ns of slew at 0.1 pF at ss.
 
-Each buffer takes the smallest of ``buf_4``, ``buf_8``, ``buf_12`` and
-``buf_16`` that keeps the slew at its loads within 0.4 ns at ss on placement
-estimates. The buffers are sized from the root down, each while the buffers
-below it still have the largest cell, so that a buffer's load can only fall
-after it is sized. The stage's detailed
-placement legalizes them with the other cells. The stage log lists each
-level and every buffer that misses the target with the largest cell.
+A wire of the tree that runs more than 600 um from its driver to a load then
+gets a relay buffer halfway along it, again until no wire of the tree is
+longer (the last argument of ``build_reset_tree`` in ``flow/place.tcl``).
+The top levels group nodes up to 1,400 um apart, and a synchronizer can
+stand at one end of the strip. In the release candidate r99, built without
+relays, the core reset's root at the west end drove 1,420 um of routed wire
+to the far top node, whose input saw 0.758 ns at ss against the sign-off's
+0.75 ns (record r99). The loads behind a relay sit one level deeper for each
+relay.
+
+Each buffer and relay takes the smallest of ``buf_4``, ``buf_8``, ``buf_12``
+and ``buf_16`` that keeps the slew at its loads within 0.4 ns at ss on
+placement estimates. The buffers are sized from the root down, each level's
+relays after it, each while the buffers below it still have the largest
+cell, so that a buffer's load can only fall after it is sized. The stage's
+detailed placement legalizes them with the other cells. The stage log lists
+each level, the relays and every buffer that misses the target with the
+largest cell.
 
 Fanout and levels
 ~~~~~~~~~~~~~~~~~
@@ -773,7 +784,7 @@ are the slowest of the tree. Most groups hold fewer loads than the fanout
 (the core reset's leaves average 10 pins), and most buffers take a smaller
 cell than the table gives.
 
-.. list-table:: Trees as built (release run r99)
+.. list-table:: Trees as built (release run r100)
    :header-rows: 1
 
    * - synchronizer
@@ -781,9 +792,9 @@ cell than the table gives.
      - depth
      - buffers
    * - ``u_core_reset``
-     - 1,487 loads, 154, 33, 9, 5, 3, 2, root
-     - 7
-     - 207 (166 ``buf_4``, 40 ``buf_8``, one ``buf_16``)
+     - 1,487 loads, 154, 33, 9, 5, 3, 2, root, and 2 relays
+     - 7, and 9 behind the relays
+     - 209 (168 ``buf_4``, 40 ``buf_8``, one ``buf_12``)
    * - ``u_control.u_bus_reset``
      - 41 loads, 4, root
      - 2
@@ -797,8 +808,12 @@ The core tree of release 1.1 is one level deeper than that of release 1.0.1
 (6 in r89 and r94). Its third level has 9 nodes in place of 8, and the
 levels of two then need three steps to join them in place of two.
 
-The core tree's root is the one buffer over the target, at 0.473 ns on
-estimates in release run r99 (0.44 ns in r89).
+In release run r100 the root, a ``buf_12`` at x = 224 um beside the mux,
+drives the west top node at x = 235 um and a chain of two relays at
+x = 771 and 1,041 um to the east top node at x = 1,310 um. Every buffer of
+the trees meets the 0.4 ns target on estimates. Without the relays the root
+was the one buffer over it (0.473 ns in the release candidate r99, 0.44 ns
+in r89).
 
 Results
 ~~~~~~~
@@ -812,7 +827,7 @@ variation. ``make gds`` runs it after the final stage. It writes
 ``build/henc/7_final_resets.tsv``, and it fails when a synchronizer, its
 mux, a load, an RC rule file or an arrival is missing.
 
-.. list-table:: Reset trees on extracted wires (release run r99)
+.. list-table:: Reset trees on extracted wires (release run r100)
    :header-rows: 1
 
    * - synchronizer
@@ -824,39 +839,39 @@ mux, a load, an RC rule file or an arrival is missing.
      - worst slew
    * - ``u_core_reset``
      - ss_100C_1v60
-     - 7
-     - 207
-     - 2.282, 2.804, 3.420 ns
-     - 1.138 ns
-     - 0.850 ns
+     - 7 to 9
+     - 209
+     - 2.175, 3.078, 4.079 ns
+     - 1.903 ns
+     - 0.410 ns
    * - ``u_core_reset``
      - ff_n40C_1v95
-     - 7
-     - 207
-     - 0.784, 0.953, 1.154 ns
-     - 0.370 ns
-     - 0.400 ns
+     - 7 to 9
+     - 209
+     - 0.751, 1.032, 1.347 ns
+     - 0.596 ns
+     - 0.180 ns
    * - ``u_control.u_bus_reset``
      - ss_100C_1v60
      - 2
      - 5
-     - 0.636, 0.653, 0.679 ns
-     - 0.043 ns
-     - 0.270 ns
+     - 0.646, 0.662, 0.682 ns
+     - 0.037 ns
+     - 0.260 ns
    * - ``u_control.u_bus_reset``
      - ff_n40C_1v95
      - 2
      - 5
-     - 0.230, 0.236, 0.246 ns
-     - 0.016 ns
+     - 0.232, 0.238, 0.246 ns
+     - 0.014 ns
      - 0.120 ns
    * - ``u_control.u_bus_reset_core``
      - ss_100C_1v60
      - 1
      - 1
-     - 0.178 ns
+     - 0.180 ns
      - 0
-     - 0.110 ns
+     - 0.120 ns
    * - ``u_control.u_bus_reset_core``
      - ff_n40C_1v95
      - 1
@@ -865,24 +880,19 @@ mux, a load, an RC rule file or an arrival is missing.
      - 0
      - 0.040 ns
 
-The core tree of release 1.1 is slower and wider than that of release 1.0.1,
-which gave 2.161 to 2.758 ns at ss with a spread of 0.597 ns and a worst
-slew of 0.550 ns (run r94). There the root stood at x = 528 um and drove
-its two top nodes at x = 234 and 1,259 um. In release run r99 the core
-reset's mux and the root stand at the west end of the strip, at x = 184 and
-204 um, and the top nodes at x = 236 and 1,293 um, so the top net runs about
-1,090 um east from the root, against about 730 um in r94. The worst slew of
-the core tree at ss is 0.850 ns on this report's extraction. On the
-sign-off's extraction the input of the far top node
-(``u_core_reset.reset_tree6_1``) sees 0.758 ns, over the sign-off's 0.75 ns,
-and the sign-off's electrical check fails on that pin in both modes (release
-run r99). Repair cannot mend it, since the tree is marked do not touch.
+The relays hold the core tree's worst slew to 0.410 ns at ss, where the
+release candidate r99 gave 0.850 ns on this report's extraction and failed
+the sign-off's electrical check at the far top node. They also add two
+buffers to the path of every load in the east half, so the core tree is
+slower and wider than in the release candidate (2.282 to 3.420 ns at ss,
+spread 1.138 ns) and in release 1.0.1 (2.161 to 2.758 ns, spread 0.597 ns,
+run r94).
 
 Release 1.0 reached the same loads through 1 to 15 cells, 0.38 to 5.40 ns
 after the core reset's mux at ss (record r89). The earliest loads now see
-the reset 2.28 ns after the mux at ss and 0.78 ns at ff, which is what the
-removal checks gain, and the latest 3.42 ns, which is what the recovery
-checks gain (release run r99).
+the reset 2.18 ns after the mux at ss and 0.75 ns at ff, which is what the
+removal checks gain, and the latest 4.08 ns, which is what the recovery
+checks gain (release run r100).
 
 SRAM inputs
 -----------
@@ -905,7 +915,7 @@ port 1 chip selects had their drivers legalized 780 um away (0.41 ns at ss,
 run r86). A driver that legalizing still leaves over 100 um from its pin
 becomes a ``buf_16``. A driver more than 150 um deep in a gap is fed through
 a ``buf_8`` relay in the region's row nearest the centre strip (265 of them
-in release run r99, against 239 in release 1.0.1, run r93). The depth is
+in release run r100, against 239 in release 1.0.1, run r93). The depth is
 counted from the region's edge, which in the gaps 1-2 now lies at the centre
 strip, 40 um further out than before. Repair cannot put its buffers in the
 pin cells' region, and one repair buffer that legalizing had put at the next
@@ -918,7 +928,7 @@ place. In release 1.0 the read buffers were left movable, and legalizing
 pulled them up to 100 um away towards their loads, so the worst read pin
 carried 26.3 fF of its 27.6 fF, of which 23.8 fF was wire and 2.5 fF the
 ``buf_4``'s input. Held beside its pin, a ``buf_8`` (6.9 fF) leaves the
-worst read pin at 9.09 fF in release run r99 (9.1 fF in run r93), and the
+worst read pin at 9.24 fF in release run r100 (9.1 fF in run r93), and the
 worst SRAM input sees 0.150 ns at ss. The layout keeps its own margin of
 24.8 fF on every read pin.
 
@@ -948,7 +958,7 @@ of equal length on ``clk`` and one on ``hclk`` (Further-HENC specification,
 Clocks, resets and test). No chain mixes the clocks, and a chain that would
 end on a synchronizer's first stage ends one flop earlier.
 The 9,178 ``clk`` flops of release 1.1 give six chains of 1,147 and two of
-1,148 (release run r99), and the ``hclk`` chain holds 51. Release 1.0.1 had
+1,148 (release run r100), and the ``hclk`` chain holds 51. Release 1.0.1 had
 10,756 ``clk`` flops in chains of 1,344 and 1,345 (run r94).
 
 Building and checking
@@ -1070,7 +1080,7 @@ threads (record r80).
      - -0.57 ns
      - +0.21 ns
 
-.. list-table:: Clock trees at placement estimates (release run r99)
+.. list-table:: Clock trees at placement estimates (release run r100)
    :header-rows: 1
 
    * - clock
@@ -1082,26 +1092,26 @@ threads (record r80).
    * - ``clk``
      - ss_100C_1v60
      - 9,178 (1,504)
-     - 2.980, 3.095, 3.238 ns
-     - 0.258 ns
-     - 3.020 to 3.095 ns
+     - 3.136, 3.252, 3.357 ns
+     - 0.221 ns
+     - 3.144 to 3.317 ns
    * - ``clk``
      - ff_n40C_1v95
      - 9,178 (1,504)
-     - 1.180, 1.229, 1.281 ns
-     - 0.100 ns
-     - 1.209 to 1.247 ns
+     - 1.245, 1.292, 1.333 ns
+     - 0.088 ns
+     - 1.252 to 1.318 ns
    * - ``hclk``
      - ss_100C_1v60
      - 51 (0)
-     - 0.992, 0.994, 0.999 ns
-     - 0.007 ns
+     - 1.005, 1.008, 1.011 ns
+     - 0.005 ns
      - none
    * - ``hclk``
      - ff_n40C_1v95
      - 51 (0)
-     - 0.382, 0.384, 0.386 ns
-     - 0.004 ns
+     - 0.388, 0.389, 0.391 ns
+     - 0.003 ns
      - none
 
 The clock figures are those of ``build/henc/5_cts_clocks.txt``. The 1,504
