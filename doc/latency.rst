@@ -23,22 +23,23 @@ of ``make units`` (seed 1) and of ``tb/unit/run_stream_units.sh
 henc_packer_tb`` with ``SEED`` at 2 and 3. That bench holds the intake,
 buffer, sequencer and packer, whose RTL is the same in both releases, and it
 gives the figures that release 1.0.1 gave. The sign-off's testbench runs of
-release run r99, on the frozen RTL of release 1.1 (commit 136ed18), give the
-same 781, 930, 959 and 1,024 cycles as commit aaf6a77.
+release run r100, on the frozen RTL of release 1.1 (commit 136ed18), give
+the same 781, 930, 959 and 1,024 cycles as commit aaf6a77.
 
 The netlist figures of release 1.1 come from the final netlist of release
-run r99 (``build/henc/7_final.v``, SHA-1 2c18d60afb88, layout of commit
-04460d1 on the RTL of commit 136ed18). They were measured with ``make
-latency-netlist LATENCY_NETLIST=`` set to that file, at commit 04460d1. That
+run r100 (``build/henc/7_final.v``, SHA-1 2ddb60645692, layout of commit
+e5a0820 on the RTL of commit 136ed18). They were measured with ``make
+latency-netlist LATENCY_NETLIST=`` set to that file, at commit e5a0820. That
 target runs the same testbench runs on the RTL of the checkout and on the
 netlist in the simulator, with the kit's cell and SRAM models, and fails
 unless both give the same blocks in the same cycles, so its column holds the
 figures of the frozen RTL and of the netlist at once. Its simulator draws
 other random blocks from a seed than ``make bench`` does, so its figures
 differ a little from those of ``make bench``. The synthesized and placed
-netlists of the same run (SHA-1 00d2fc2b00a8 and 1409d082e72b) give the same
-figures. Release 1.0.1 was measured in the same way on its final netlist
-(release run r94).
+netlists of the same run (SHA-1 00d2fc2b00a8 and 4cb0c06e4209) give the same
+figures, and so does the final netlist of the release candidate r99.
+Release 1.0.1 was measured in the same way on its final netlist (release
+run r94).
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +48,7 @@ figures. Release 1.0.1 was measured in the same way on its final netlist
      - limit
      - RTL of commit aaf6a77, ``make bench``
      - RTL of release 1.0.1, ``make bench``
-     - release 1.1, RTL and final netlist of r99, ``make latency-netlist``
+     - release 1.1, RTL and final netlist of r100, ``make latency-netlist``
      - testbench run
    * - last literal to the first header word, sustained full blocks
      - 1,000
@@ -109,7 +110,7 @@ back to 1,024 cycles within four blocks.
 
 The netlist runs use the cells' functional models without delays, so they
 give cycle counts and no timing. The final netlist of release 1.1 (release
-run r99, ``build/henc/7_final.v`` being the default of ``make
+run r100, ``build/henc/7_final.v`` being the default of ``make
 latency-netlist``) gives the same figures as the RTL of release 1.1 in every
 run: 781 sustained, 721 for short blocks (723 for the full ones among them),
 930 and 959 after the stalls, 1,024 cycles a block, and the same blocks in
@@ -142,9 +143,9 @@ bank through the select to a code table's address pins is the tightest
 macro-to-macro path. It missed setup at the slow corner by 1.061 ns in
 sign-off r71, on wires that detoured round the crowded places of the
 three-row route, and meets it on the closed route of the turned arrangement
-(+0.442 ns at ss in release run r99, +0.352 ns in the release run r94, where
-it was the worst path, and +0.275 ns in r87; estimate on the typical-only
-SRAM model). A read select in two halves that meet at the packer (r74)
+(+0.331 ns at ss in release run r100, +0.352 ns in the release run r94,
+where it was the worst path, and +0.275 ns in r87; estimate on the
+typical-only SRAM model). A read select in two halves that meet at the packer (r74)
 passed the testbench with a packer path of 6 cycles but routed worse, so the
 frozen RTL keeps the single chain.
 
