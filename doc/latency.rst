@@ -145,9 +145,9 @@ sign-off r71, on wires that detoured round the crowded places of the
 three-row route, and meets it on the closed route of the turned arrangement
 (+0.331 ns at ss in release run r100, +0.352 ns in the release run r94,
 where it was the worst path, and +0.275 ns in r87; estimate on the
-typical-only SRAM model). A read select in two halves that meet at the packer (r74)
-passed the testbench with a packer path of 6 cycles but routed worse, so the
-frozen RTL keeps the single chain.
+typical-only SRAM model). A read select in two halves that meet at the
+packer (r74) passed the testbench with a packer path of 6 cycles but routed
+worse, so the frozen RTL keeps the single chain.
 
 The packer-path bench counts from the cycle in which the bank reads, which
 is the plan's cycle 0. Counted from the cycle that drives the chip select,
