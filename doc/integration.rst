@@ -6,8 +6,8 @@ Further-HENC is delivered as one hard block, ``henc``, of 2,197.88 x
 macros inside. This page tells you how to place, connect, supply and time it
 at the chip top. The ports, the coded stream and the registers are given in
 the Further-HENC interface document. Figures from the layout are those of
-the release run r94 of release 1.0.1 (RTL of commit 1a564d9, layout of
-commit 65a6730), which the sign-off command and the project's own checks
+the release run r100 of release 1.1 (RTL of commit 136ed18, layout of
+commit e5a0820), which the sign-off command and the project's own checks
 pass.
 
 Pins
@@ -71,19 +71,19 @@ domain.
      - value
      - run
    * - static IR drop inside the block, from the straps to the cells
-     - 0.027% per rail with the straps as ideal supplies (estimate,
+     - 0.021% per rail with the straps as ideal supplies (estimate,
        typical-only SRAM model)
-     - release run r94
+     - release run r100
    * - limit for that drop
      - 3% per rail, each SRAM counted at 4 mW
      - specification
    * - power on the workload
-     - 111.7 mW (estimate)
-     - release run r94
+     - 104.6 mW (estimate)
+     - release run r100
 
 Budget your grid so that its drop to the straps and the block's own share
-stay within the chip's allowance together. The block's share is 0.027% as
-measured in r94 from ideal straps, and at most 3% under its limit. Your
+stay within the chip's allowance together. The block's share is 0.021% as
+measured in r100 from ideal straps, and at most 3% under its limit. Your
 grid's drop to the straps adds to it.
 
 Keep-outs and routing layers
@@ -116,18 +116,18 @@ registers, so add the insertion delay when you time the ports at the top.
    * - ``clk``
      - 80 MHz, 375 ps setup uncertainty
      - 20 MHz
-     - 3.301 ns (3.170 to 3.492 ns) at ss_100C_1v60, 1.212 ns (1.157 to
-       1.270 ns) at ff_n40C_1v95; the SRAM clock pins 3.188 to 3.440 ns
-       and 1.192 to 1.266 ns
-     - ``make clock-tree`` on the sign-off's extracted wires, r94
+     - 3.463 ns (3.321 to 3.637 ns) at ss_100C_1v60, 1.249 ns (1.196 to
+       1.298 ns) at ff_n40C_1v95; the SRAM clock pins 3.378 to 3.630 ns
+       and 1.228 to 1.293 ns
+     - ``make clock-tree`` on the sign-off's extracted wires, r100
    * - ``hclk``
      - 50 MHz, 600 ps setup uncertainty
      - 20 MHz
-     - 1.121 ns (1.116 to 1.126 ns) at ss_100C_1v60, 0.406 ns (0.403 to
-       0.408 ns) at ff_n40C_1v95
-     - ``make clock-tree`` on the sign-off's extracted wires, r94
+     - 1.177 ns (1.174 to 1.183 ns) at ss_100C_1v60, 0.425 ns (0.423 to
+       0.427 ns) at ff_n40C_1v95
+     - ``make clock-tree`` on the sign-off's extracted wires, r100
 
-The slew at every clock pin is at most 106.3 ps at tt_025C_1v80 (r94),
+The slew at every clock pin is at most 118.8 ps at tt_025C_1v80 (r100),
 under the block's own margin of 135 ps and the sign-off's 150 ps. The rows
 beside the trees are filled with decoupling cells (floorplan document,
 Decoupling and fill).
@@ -169,25 +169,25 @@ these (``make reset-trees``, extracted wires, release edge):
      - insertion delay at ss, min to max
      - at ff
    * - core (``u_core_reset``)
-     - 1,521
-     - 6
-     - 2.161 to 2.758 ns
-     - 0.719 to 0.944 ns
+     - 1,485
+     - 7 to 9
+     - 2.175 to 4.079 ns
+     - 0.751 to 1.347 ns
    * - bus (``u_control.u_bus_reset``)
      - 41
      - 2
-     - 0.665 to 0.683 ns
-     - 0.237 to 0.246 ns
+     - 0.646 to 0.682 ns
+     - 0.232 to 0.246 ns
 
-Removal has +0.179 ns at ff and recovery +8.32 ns at ss in the functional
-mode (r94).
+Removal has +0.214 ns at ff and recovery +6.91 ns at ss in the functional
+mode (r100).
 
 Test
 ----
 
 Scan is full and mux-D, with chains 0 to 7 on ``clk`` and chain 8 on
-``hclk``. In the final netlist of r94 the ``clk`` chains hold 1,344 or
-1,345 flip-flops and the ``hclk`` chain 51, and all nine shifted without
+``hclk``. In the final netlist of r100 the ``clk`` chains hold 1,147 or
+1,148 flip-flops and the ``hclk`` chain 51, and all nine shifted without
 error at the 50 ns shift period. Hold ``scan_en`` and ``test_mode`` low in
 functional operation. ``scan_en`` forces every SRAM chip select inactive
 and every clock gate open. With ``test_mode`` high both reset pins reach the
@@ -255,7 +255,7 @@ Views
 ``make views`` builds every view from the final layout into
 ``build/henc/views``, and ``make views-check`` reads each one back in a
 clean session. The figures in this section come from those two targets on
-the layout of the release run r94, unless they name release 1.0.
+the layout of the release run r100, unless they name release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -323,20 +323,20 @@ the same in both modes.
      - ``hclk`` mean
      - ``hclk`` early, late
    * - ss_100C_1v60
-     - 3.3001
-     - 3.1351, 3.4651
-     - 1.1209
-     - 1.0650, 1.1771
+     - 3.4609
+     - 3.2879, 3.6340
+     - 1.1763
+     - 1.1176, 1.2352
    * - tt_025C_1v80
-     - 1.8246
-     - 1.7334, 1.9159
-     - 0.6164
-     - 0.5855, 0.6472
+     - 1.9036
+     - 1.8085, 1.9988
+     - 0.6476
+     - 0.6152, 0.6800
    * - ff_n40C_1v95
-     - 1.2116
-     - 1.1510, 1.2721
-     - 0.4056
-     - 0.3853, 0.4259
+     - 1.2494
+     - 1.1870, 1.3119
+     - 0.4246
+     - 0.4034, 0.4459
 
 ``make views-check`` fails on an SDC file that holds a ``source`` line, a
 call of the sign-off's procedures or a port delay that is not a number. It
@@ -348,10 +348,12 @@ Timing of the views
 
 ``make views-check`` times the netlist on its own SPEF with each mode's SDC
 at each corner. The views give the sign-off's figures at every corner and
-in both modes, within 0.0001 ns. The worst setup path at ss ends on an SRAM
-input, so that figure is an estimate.
+in both modes, within 0.0001 ns. The worst setup path at ss runs inside the
+builder, from a merge node's head entry to the tree's leaf queue, and
+touches no SRAM. The worst path with an SRAM on it, +0.331 ns at ss, is an
+estimate.
 
-.. list-table:: Worst slack of the views against the sign-off of r94 (ns)
+.. list-table:: Worst slack of the views against the sign-off of r100 (ns)
    :header-rows: 1
 
    * - corner
@@ -362,48 +364,49 @@ input, so that figure is an estimate.
      - hold, sign-off
    * - ss_100C_1v60
      - func
-     - +0.352
-     - +0.352
-     - +0.505
-     - +0.505
+     - +0.227
+     - +0.227
+     - +0.518
+     - +0.518
    * - ss_100C_1v60
      - shift
-     - +12.476
-     - +12.476
-     - +0.505
-     - +0.505
+     - +13.693
+     - +13.693
+     - +0.518
+     - +0.518
    * - tt_025C_1v80
      - func
-     - +2.365
-     - +2.365
-     - +0.220
-     - +0.220
+     - +2.189
+     - +2.189
+     - +0.209
+     - +0.209
    * - tt_025C_1v80
      - shift
-     - +16.318
-     - +16.318
-     - +0.220
-     - +0.220
+     - +16.753
+     - +16.753
+     - +0.209
+     - +0.209
    * - ff_n40C_1v95
      - func
-     - +2.991
-     - +2.991
-     - +0.108
-     - +0.108
+     - +2.868
+     - +2.868
+     - +0.100
+     - +0.100
    * - ff_n40C_1v95
      - shift
-     - +17.726
-     - +17.726
-     - +0.108
-     - +0.108
+     - +17.992
+     - +17.992
+     - +0.100
+     - +0.100
 
 The views of release 1.0 were extracted by the router's own extractor and
 gave +0.075 ns of setup at ss where the sign-off gives +0.275 ns (tt +2.206
-and ff +2.882 ns, hold +0.483, +0.196 and +0.100 ns). That extractor gives
-this layout 7.7% more capacitance and 4.7% less resistance than the
-sign-off's, and the difference varies from net to net. On the worst path
-at ss, from the read data of buffer bank 1 to the port 1 address of code
-table 1, it made the data path slower and the capturing clock faster.
+and ff +2.882 ns, hold +0.483, +0.196 and +0.100 ns). On the layout of
+release 1.0 that extractor gives 7.7% more capacitance and 4.7% less
+resistance than the sign-off's, and the difference varies from net to net.
+On the worst path at ss, from the read data of buffer bank 1 to the port 1
+address of code table 1, it made the data path slower and the capturing
+clock faster.
 
 .. list-table:: Worst path at ss, release 1.0 views against the sign-off (ns)
    :header-rows: 1
@@ -439,17 +442,19 @@ gave +0.075 ns. The extractor alone made the difference, and the netlist,
 the SRAM's timing arcs, the derates and the clock arrivals played no part.
 
 Use the sign-off's figures for the block's inside, which the views now
-reproduce: +0.352 ns of setup at ss and +0.108 ns of hold at ff (r94). At the top,
-time the block from its Liberty views, which hold the port arcs and carry
-no path inside the block. The inside figures assume a
+reproduce: +0.227 ns of setup at ss and +0.100 ns of hold at ff (r100). At
+the top, time the block from its Liberty views, which hold the port arcs
+and carry no path inside the block. The inside figures assume a
 ``sky130_fd_sc_hd__buf_4`` driving ``clk``, as the block's constraints do.
-The worst path is a half-cycle path from an SRAM read on the falling edge
-to an SRAM input on the rising edge, so it depends on the clock's duty
-cycle at the pin. With an ideal edge at ``clk`` and no driver, the netlist
-on its SPEF gave +0.210 ns at ss in place of +0.275 ns on the layout of
-release 1.0. If your clock at
-the pin differs from that of a ``buf_4``, time the block with the netlist,
-SPEF and SDC at your clock's slew.
+The worst path with an SRAM on it, from the read data of buffer bank 1 to
+the port 1 address of code table 1 (+0.331 ns at ss in r100), is a
+half-cycle path from an SRAM read on the falling edge to an SRAM input on
+the rising edge, so it depends on the clock's duty cycle at the pin. With
+an ideal edge at ``clk`` and no driver, the netlist on its SPEF gave
++0.210 ns at ss in place of +0.275 ns on the layout of release 1.0. This
+was not measured on release 1.1. If your clock at the pin differs from that
+of a ``buf_4``, time the block with the netlist, SPEF and SDC at your
+clock's slew.
 
 Each Liberty view was written in a session of its own corner. The check
 compares the 320 delay arcs of the three files, and every arc is slowest at
@@ -459,7 +464,7 @@ corner's delays.
 Drivers without parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The timer finds 512 drivers without parasitics in each SPEF of r94. Each
+The timer finds 504 drivers without parasitics in each SPEF of r100. Each
 one drives nothing, and none carries a signal, so no net lacks the
 parasitics that its timing needs. ``make views-check`` sorts them by kind
 at every corner and fails if one of them drives a load. The views of
@@ -472,22 +477,22 @@ release 1.0 had 514.
    * - kind
      - release 1.0, router's extractor
      - release 1.0, sign-off's extractor
-     - release 1.0.1 (r94)
+     - release 1.1 (r100)
    * - tie cells: the unused output of each ``conb_1``, which has no net
      - 155
      - 155
-     - 129
+     - 143
    * - other outputs without a net: load cells (``antload*``) and buffers
        on tie cells, whose outputs drive nothing
      - 95
      - 95
-     - 119
+     - 93
    * - nets without wire or load: SRAM read data that nothing reads,
        adder carries, and the 30 bus inputs that the block does not read
        (``ahb_htrans[0]``, ``ahb_hwdata[31:3]``)
      - 234
      - 264
-     - 264
+     - 268
    * - nets that carry a signal
      - 0
      - 0
@@ -501,20 +506,26 @@ Open items
 ----------
 
 The sign-off command and the project's own checks pass on the layout of
-r94, and ``signoff/pending`` is empty. What remains is stated here.
+r100, and ``signoff/pending`` is empty. What remains is stated here.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - state in r94
+     - state in r100
    * - SRAM timing
      - every SRAM path rests on the macro's typical-only Liberty view and is
        an estimate
    * - inside the clock trees
-     - the clock pins meet the block's margin of 135 ps at tt (106.3 ps);
+     - the clock pins meet the block's margin of 135 ps at tt (118.8 ps);
        pins inside the trees are reported but not held to it, the worst
-       0.39 ns at ss at an antenna load cell on a clock net
+       0.446 ns at ss at the clock buffer of buffer bank 0's port 1, whose
+       chip select is tied off
+   * - core reset tree
+     - two relays on its longest wire keep its slew at 0.410 ns at ss; its
+       loads see the reset 2.175 to 4.079 ns after the mux at ss, a spread
+       of 1.903 ns against 0.597 ns in release 1.0.1 (floorplan document,
+       Reset distribution)
    * - packer path on a netlist
      - not run; the latency runs on the final netlist give the RTL's
        figures (see the latency page)
