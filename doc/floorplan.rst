@@ -367,8 +367,8 @@ far over their 27.6 fF, and the SRAM inputs were driven from the mouths. The
 region gives those pins their cells and keeps the logic out (record r82).
 
 A gap 1-2 takes about 128 nets of its two port 0 data edges through its
-mouth, against about 95 usable vertical tracks of met4, so its mouth has no
-room for other wires. In the first layout of release 1.1 (record r96) the
+mouth, against about 95 usable vertical tracks, so its mouth has no room
+for other wires. In the first layout of release 1.1 (record r96) the
 placer put the bus slave's cells into the open 40 um of the south row's gap
 1-2 and just above it, where they took 40% of the wire at the mouth. The
 router then led read data of buffer banks 2 and 3 from the centre strip
