@@ -380,17 +380,22 @@ check passes at every corner (record r98).
 
 The presort of release 1.1 compares both keys of a new pair with every entry
 of its ordered list in one cycle, so its wiring is denser than that of any
-other unit. At the placer's density the list and its holding register (480
-flip-flops) stood between x = 610 and 850 um beside the tree, and the
-overflow of the global route gathered in one column of the centre strip
-from x = 640 to 820 um (record r96). Synthesis therefore keeps the presort
-apart, so that its cells carry its name, and placement pads each of them by
-four sites on either side, in place of the one site of the other cells
-(``flow/place.tcl``). On the RTL of release 1.1 with the closed mouths, this
-took the global route's overflow from 2,098 to 1,028 tracks, removed the
-column, and raised the worst setup slack on global routes from -0.02 to
-+0.32 ns (record r99, estimate on SRAM paths). Release 1.0.1 gave 760 tracks
-on the same flow (record r96).
+other unit. At the placer's density of 0.70 the list stood as close as any
+other cells, and the overflow of the global route after placement gathered
+in one column of the centre strip beside it: from x = 640 to 820 um on the
+RTL of commit aaf6a77 (record r96), and from x = 860 to 1,000 um, among 564
+repair buffers, on the frozen RTL (record r99). Synthesis therefore keeps
+the presort apart, so that its 3,274 cells carry its name, and placement
+pads each of them by four sites on either side, in place of the one site of
+the other cells (``flow/place.tcl``). On the frozen RTL this took the
+global route's overflow from 2,098 to 1,028 tracks, removed the column, and
+raised the worst setup slack on global routes from -0.02 to +0.32 ns
+(record r99, the padded run at 4 threads and the other at 8, estimates on
+SRAM paths). ``make groute`` on the placed design of release run r100
+gives 1,060 tracks at 8 threads, most of them deep in gap 1-2 of the south
+row, where the buffer banks' pin cells now stand up to the mouth, against
+760 tracks for release 1.0.1 (record r100). The detailed route of r100 ends
+with no markers.
 
 The packer has the only unit region. It fills the centre strip from its
 east end and is sized for the packer's cells as global placement sees them.
