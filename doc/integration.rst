@@ -349,8 +349,8 @@ Timing of the views
 ``make views-check`` times the netlist on its own SPEF with each mode's SDC
 at each corner. The views give the sign-off's figures at every corner and
 in both modes, within 0.0001 ns. The worst setup path at ss runs inside the
-builder, from a merge node's head entry to the tree's leaf queue, and
-touches no SRAM. The worst path with an SRAM on it, +0.331 ns at ss, is an
+builder, from a head entry of merge node 1 to the tree's ``queued``
+register, and touches no SRAM. The worst path with an SRAM on it, +0.331 ns at ss, is an
 estimate.
 
 .. list-table:: Worst slack of the views against the sign-off of r100 (ns)
