@@ -288,8 +288,8 @@ The planned size is 36,397 standard cells, 9,229 of them registers,
 measured by synthesis at the slow corner of the frozen RTL of release 1.1
 with the flow of its release (macros not counted, record r99). Synthesis
 keeps the presort apart from the rest of the builder, so that placement can
-spread the presort's cells. The builder then takes 14,346 cells, 3,274 of
-them in the presort, which is 248 fewer than the same RTL gave without the
+spread the presort's cells. The builder then takes 14,345 standard cells,
+3,274 of them in the presort, which is 248 fewer than the same RTL gave without the
 presort kept apart (36,824 cells in all, record r98).
 
 The first estimate was 35,900 cells, of which the builder took 14,000 at a
@@ -356,8 +356,8 @@ release 1.0, whose RTL was frozen at commit 1a564d9. That RTL gave 40,980
 cells, 10,802 of them registers, and 497,819 um2 of standard cells once every
 flop is counted at the area of its scan twin. With the ten macros
 (1,907,126 um2) at 45% starting utilization and 1.6:1 that fixed the outline.
-The netlist of release 1.1 has 440,723 um2 of scan cells, which starts at
-39.9% of the area clear of macros in the same die.
+The netlist of release 1.1 has 439,109 um2 of scan cells, which starts at
+39.7% of the area clear of macros in the same die (release run r100).
 
 .. list-table:: Frozen outline
    :header-rows: 1

@@ -97,8 +97,11 @@ estimates.
 Every target of release 1.1 is met, and so is every margin of release
 1.0.1. Three figures moved the wrong way and stay within their margins:
 
-- Setup at ss fell from +0.352 to +0.227 ns. The worst path is still the
-  half-cycle read from ``buf_bank1`` to the packer's lookup (estimate).
+- Setup at ss fell from +0.352 to +0.227 ns. The worst path now runs
+  between registers, from merge node 1's ``head_entry[10]`` to the tree's
+  ``queued[6]``, through the leaf choice. The half-cycle read from the
+  buffer banks to the packer's lookup, the worst path of release 1.0.1,
+  keeps +0.331 ns (estimate).
 - The global route after placement overflows by 1,060 tracks against 760,
   most of it deep in gap 1-2 of the south row, where the buffer banks' pin
   cells now stand up to the mouth. The detailed route ends with no markers.

@@ -58,7 +58,7 @@ moved as expected. The power is 6.5% under release 1.0.1's 111.7 mW. The
 survivors are the same four changes as in record r97 under new numbers.
 Among the project's checks, only the floorplan check failed, on the outline
 area, because it derived the outline from the current netlist, whose scan
-cells fill 39.9% of the area clear of macros in the frozen die. Commit
+cells fill about 40% of the area clear of macros in the frozen die. Commit
 a25339e holds the outline to the netlist of its freeze instead.
 
 The gates cost cells. Synthesis gave 568 more, of which 50 are the gates,

@@ -75,13 +75,13 @@ specification against the measured figure of the release run.
 | hold | met at every corner, 50 ps uncertainty | +0.100 ns at ff_n40C_1v95, met in both modes at every corner | r100 |
 | recovery and removal | met in both modes at every corner | removal +0.214 ns at ff, recovery +6.91 ns at ss; reset trees of depth 7 to 9 (core) and 2 (bus) | r100, `make reset-trees` |
 | bus clock | 50 MHz, 600 ps uncertainty | met in both modes | r100 |
-| throughput | 1,024 cycles a block | 1,024 on the RTL | bench `workload`; latency page |
-| header latency | at most 1,000 cycles | 781 sustained, 722 short after full, 959 after a 400-cycle stall on the RTL | bench `workload`, `short`, `backpressure`; latency page |
+| throughput | 1,024 cycles a block | 1,024 on the RTL and on the final netlist | bench `workload`; `make latency-netlist` (latency page) |
+| header latency | at most 1,000 cycles | 781 sustained, 721 short after full, 959 after a 400-cycle stall, on the RTL and on the final netlist | bench `workload`, `short`, `backpressure`; latency page |
 | packer path | at most 7 cycles | 7 (6 to 7 over seeds 1 to 3) | packer-path unit bench |
 | cells | planned size 36,397 (first estimate about 37,000) | 36,397 standard cells in the synthesized netlist, macros not counted | r100 |
-| outline | 1.6:1, 45% starting utilization, fixed at RTL freeze | 2,197.88 x 1,370.88 um, 3.013 mm2, frozen with the RTL of release 1.0 (45% of its netlist); the netlist of release 1.1 starts at 39.9% in it | commit ef4de68 |
+| outline | 1.6:1, 45% starting utilization, fixed at RTL freeze | 2,197.88 x 1,370.88 um, 3.013 mm2, frozen with the RTL of release 1.0 (45% of its netlist); the netlist of release 1.1 starts at 39.7% in it | commit ef4de68 |
 | routing | signals on met1 to met4, clean | no router markers; routing, DRC, LVS and antenna pass | r100 |
-| clock tree | clock-pin slew 150 ps at typical, port registers within 500 ps of the mean | 118.7 ps slew (layout margin 135 ps); port skew 0.107 ns at ss | r100, `make clock-tree` |
+| clock tree | clock-pin slew 150 ps at typical, port registers within 500 ps of the mean | 118.7 ps slew in the sign-off, 118.8 ps in `make clock-tree` (layout margin 135 ps); port skew 0.107 ns at ss | r100, `make clock-tree` |
 | electrical | Liberty and SDC slew, load and fanout | met at every corner; worst read pin load 9.2 fF of 27.6 (layout margin 24.8 fF) | r100, `make sram-pins` |
 | SRAM inputs | held to 0.3 ns in the layout (the tables stop at 0.04 ns) | all 482 within 0.3 ns at ss, worst 0.15 ns (estimate) | r100, `make sram-pins` |
 | static IR drop | 3% per rail, each SRAM at 4 mW | 0.021% with the straps as ideal supplies (estimate) | r100 |
@@ -136,7 +136,7 @@ Open items, none of them a sign-off limit:
   `buf_bank0`'s tied-off port 1.
 - The outline stays the one fixed at the freeze of release 1.0, as release
   1.1 asks. The specification's 45% starting utilization held for that
-  netlist. The netlist of release 1.1 starts at 39.9% in the same die.
+  netlist. The netlist of release 1.1 starts at 39.7% in the same die.
 - Release 1.1 is laid out and signed off at `PRESORT_WIDTH` 16 only. At
   width 32 the presort's insert misses setup on placement estimates (design
   review row R8-3).
