@@ -6,6 +6,7 @@ include tools/tools.mk
 
 TOP := henc
 BUILD := build/henc
+ECO_BUILD := build/henc_eco
 KIT := build/flow/kit
 THREADS ?= 8
 PYTHON ?= python3
@@ -162,6 +163,7 @@ early: $(BUILD)/3_place.def
 	signoff run signoff/henc.toml --early $(BUILD)/3_place.def
 
 include flow/backend.mk
+include eco/eco.mk
 
 # Function checks
 SIGNOFF_CONFIG := signoff/henc.toml

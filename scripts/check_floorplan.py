@@ -31,6 +31,7 @@ SIDE_PORTS = {
 }
 BUFFERS = ("sky130_fd_sc_hd__buf_", "sky130_fd_sc_hd__clkbuf_", "sky130_fd_sc_hd__bufbuf_",
            "sky130_fd_sc_hd__dlygate", "sky130_fd_sc_hd__dlymetal", "sky130_fd_sc_hd__dlybuf")
+FILL_CELLS = ("sky130_fd_sc_hd__fill_", "sky130_fd_sc_hd__decap_")
 INVERTERS = ("sky130_fd_sc_hd__inv_", "sky130_fd_sc_hd__clkinv_", "sky130_fd_sc_hd__bufinv_")
 
 
@@ -161,6 +162,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--flow-scripts", nargs="+", required=True)
     parser.add_argument("--pdn", required=True)
+    parser.add_argument("--final", action="store_true", help="the DEF is a filled final layout")
     args = parser.parse_args()
 
     plan = json.loads(Path(args.plan).read_text())
@@ -269,10 +271,13 @@ def main():
     checks.item(not in_halo, "macro halos", f"{len(in_halo)} cells within {halo} um of a macro {in_halo[:3]}")
     # The gaps beyond their mouths, the margins and the edge strips hold the
     # cells beside the SRAM pins alone, the members of the pin cells' region.
+    # On a final layout the fill and decoupling cells in every empty site are
+    # left out.
     pin_cells = groups.get("pin_cells", set())
     for entry in plan["rowless"]:
         x1, y1, x2, y2 = entry["box"]
         found = [n for n, c in components.items() if n not in macros and n not in pin_cells and c["x"] is not None
+                 and not (args.final and c["master"].startswith(FILL_CELLS))
                  and x1 - 0.01 < c["x"] < x2 - 0.01 and y1 - 0.01 < c["y"] < y2 - 0.01]
         checks.item(not found, f"no cells other than pin cells in the {entry['reason']}", f"{len(found)} cells {found[:3]}")
 

@@ -36,6 +36,11 @@ def read_arrivals(path):
             if corner not in CORNERS:
                 faults.append(f"line {number}: unknown corner {corner}")
                 continue
+
+            # A tied-off port's clock pin may itself be tied off
+            if text == "none" and kind_of(cell) == "idle":
+                arrivals[(clock, corner)]["unclocked"].append((None, pin))
+                continue
             try:
                 time = float(text)
             except ValueError:
@@ -72,7 +77,7 @@ def main():
             mean = sum(times) / len(times)
             skew = max(high, srams[-1][0] if srams else high) - min(low, srams[0][0] if srams else low)
             span = f"{srams[0][0]:.3f}..{srams[-1][0]:.3f}" if srams else "-"
-            idle = len(sinks["idle"])
+            idle = len(sinks["idle"]) + len(sinks["unclocked"])
             print(f"{clock:6} {corner:6} {len(registers):9d} {len(sinks['gate']):5d} {len(srams):5d} "
                   f"{low:7.3f} {mean:7.3f} {high:7.3f} {skew:7.3f} {span:>15} {idle:5d}")
 
@@ -81,6 +86,10 @@ def main():
                 if time < low or time > high:
                     faults.append(f"{clock} at {corner}: {pin} at {time:.3f} ns lies outside "
                                   f"the registers' {low:.3f} to {high:.3f} ns")
+
+    unclocked = sorted({pin for sinks in arrivals.values() for _, pin in sinks["unclocked"]})
+    if unclocked:
+        print(f"clock tree report: {len(unclocked)} clock pins of idle ports take no clock: {', '.join(unclocked)}")
 
     for fault in faults[:40]:
         print(f"clock tree report: FAIL {fault}")

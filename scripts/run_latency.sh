@@ -33,7 +33,9 @@ write_list() {
   echo "tb/henc_tb_pkg.sv"
   echo "tb/henc_tb.sv"
 }
-read -r -a rtl <<< "$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')"
+# Take the RTL from DESIGN_JSON, the patched copy's description for an ECO
+design=${DESIGN_JSON:-design.json}
+read -r -a rtl <<< "$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")"
 write_list "${rtl[@]}" > "$out/rtl.f"
 write_list "$netlist" > "$out/netlist.f"
 
