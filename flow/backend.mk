@@ -84,13 +84,17 @@ $(BUILD)/7_final.gds: $(BUILD)/7_final.def scripts/merge_gds.py
 
 # Reset trees of the final layout on extracted wires at ss and ff, with the
 # ECO stage's slow rules and the kit's minimum rules
+# The reset, clock tree and SRAM pin reports read the layout in CHECK_BUILD
+# and the parasitics of its sign-off in CHECK_SIGNOFF_DIR.
+CHECK_BUILD ?= $(BUILD)
 RESET_SYNCHRONIZERS := u_core_reset u_control.u_bus_reset u_control.u_bus_reset_core
 .PHONY: reset-trees
 gds: reset-trees
-reset-trees: $(BUILD)/7_final.def
-	IN_ODB=$(BUILD)/7_final.odb RC_RULES_slow=$(RC_RULES_SLOW) RC_RULES_fast=$(RC_RULES_ff_n40C_1v95) \
-	SYNCHRONIZERS="$(RESET_SYNCHRONIZERS)" SPEF_DIR=$(BUILD)/resets TABLE=$(BUILD)/7_final_resets.tsv \
-	REPORT=$(BUILD)/7_final_resets.txt $(PNR_RUN) flow/reset_report.tcl 2>&1 | tee $(LOGS)/7_final_resets.log; test $${PIPESTATUS[0]} -eq 0
+reset-trees: $(CHECK_BUILD)/7_final.def
+	@mkdir -p $(CHECK_BUILD)/logs
+	IN_ODB=$(CHECK_BUILD)/7_final.odb RC_RULES_slow=$(RC_RULES_SLOW) RC_RULES_fast=$(RC_RULES_ff_n40C_1v95) \
+	SYNCHRONIZERS="$(RESET_SYNCHRONIZERS)" SPEF_DIR=$(CHECK_BUILD)/resets TABLE=$(CHECK_BUILD)/7_final_resets.tsv \
+	REPORT=$(CHECK_BUILD)/7_final_resets.txt $(PNR_RUN) flow/reset_report.tcl 2>&1 | tee $(CHECK_BUILD)/logs/7_final_resets.log; test $${PIPESTATUS[0]} -eq 0
 
 # Picture of the routed layout
 route-picture: doc/images/henc_route.png
@@ -98,30 +102,36 @@ doc/images/henc_route.png: $(BUILD)/7_final.def flow/route_picture.tcl
 	@mkdir -p doc/images
 	IN_DEF=$(BUILD)/7_final.def OUT_PNG=$@ PICTURE_WIDTH=640 $(PICTURE_RUN) flow/route_picture.tcl 2>&1 | tee $(LOGS)/route_picture.log; test $${PIPESTATUS[0]} -eq 0
 
-# Whole sign-off on the final layout
+# Whole sign-off of release 1.1 on the rebuilt layout and of release 1.1.1
+# on the ECO's layout
 SIGNOFF_JOBS ?= 4
 # --record renews runs/signoff.csv from this run
 SIGNOFF_FLAGS ?=
-# The project's own checks follow on the same layout: the floorplan and scan
-# check, the scan shift through every chain of the final netlist, the
-# four-state reset simulation, the slew on the clock trees, and the slew at
-# the SRAM inputs and load on their read pins. All of them run whatever the
-# sign-off says, and any failure fails the target.
-signoff: $(BUILD)/7_final.gds
+# The project's own checks follow on the ECO's layout: the floorplan and scan
+# check, the scan shift through every chain of its netlist, the four-state
+# reset simulation of the patched RTL, the reset trees, the slew on the clock
+# trees, the slew at the SRAM inputs and load on their read pins, and the
+# equivalence of its netlist with the patched RTL. All of them run whatever
+# the sign-off says, and any failure fails the target.
+ECO_CHECKS = CHECK_BUILD=$(ECO_BUILD) CHECK_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR)
+signoff: $(BUILD)/7_final.gds $(ECO_BUILD)/7_final.gds
 	status=0; \
 	signoff run signoff/henc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) check || status=1; \
-	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/7_final.v || status=1; \
-	$(MAKE) reset-sim || status=1; \
-	$(MAKE) reset-trees || status=1; \
-	$(MAKE) clock-tree || status=1; \
-	$(MAKE) sram-pins || status=1; \
+	$(MAKE) eco-synth || status=1; \
+	signoff run signoff/henc_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco-check || status=1; \
+	$(MAKE) scan-sim SCAN_NETLIST=$(ECO_BUILD)/7_final.v || status=1; \
+	$(MAKE) reset-sim RTL_FILES="$(ECO_RTL_FILES)" || status=1; \
+	$(MAKE) reset-trees $(ECO_CHECKS) || status=1; \
+	$(MAKE) clock-tree $(ECO_CHECKS) || status=1; \
+	$(MAKE) sram-pins $(ECO_CHECKS) || status=1; \
+	$(MAKE) eco-equiv || status=1; \
 	exit $$status
 
 # The layout's own margins under the sign-off's limits (floorplan document,
 # clocks and SRAM pins): 135 ps at the clock pins at the typical corner
 # against 150, and 24.8 fF on a read data pin against 27.6
-SIGNOFF_DIR := build/signoff/henc
+CHECK_SIGNOFF_DIR ?= build/signoff/henc
 CLOCK_SLEW_LIMIT := 0.135
 READ_PIN_LOAD := 24.8
 CORNER_LIBS = $(PDK_CELLS)/lib/sky130_fd_sc_hd__$(1).lib $(MACRO_LIBS)
@@ -131,29 +141,30 @@ CORNER_LIBS = $(PDK_CELLS)/lib/sky130_fd_sc_hd__$(1).lib $(MACRO_LIBS)
 # corner
 .PHONY: clock-tree
 clock-tree:
-	IN_ODB=$(BUILD)/7_final.odb ARRIVALS=$(BUILD)/7_signoff_arrivals.tsv \
-	SPEF_slow=$(SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef SPEF_fast=$(SIGNOFF_DIR)/parasitics/ff_n40C_1v95.spef \
-	$(PNR_RUN) flow/clock_report.tcl 2>&1 | tee $(LOGS)/7_signoff_clocks.log; test $${PIPESTATUS[0]} -eq 0
-	$(PYTHON) scripts/clock_tree_report.py $(BUILD)/7_signoff_arrivals.tsv --clocks clk hclk | tee $(BUILD)/7_signoff_clocks.txt; test $${PIPESTATUS[0]} -eq 0
-	IN_ODB=$(BUILD)/7_final.odb SDC=constraints/henc_func.sdc \
+	IN_ODB=$(CHECK_BUILD)/7_final.odb ARRIVALS=$(CHECK_BUILD)/7_signoff_arrivals.tsv \
+	SPEF_slow=$(CHECK_SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef SPEF_fast=$(CHECK_SIGNOFF_DIR)/parasitics/ff_n40C_1v95.spef \
+	$(PNR_RUN) flow/clock_report.tcl 2>&1 | tee $(CHECK_BUILD)/logs/7_signoff_clocks.log; test $${PIPESTATUS[0]} -eq 0
+	$(PYTHON) scripts/clock_tree_report.py $(CHECK_BUILD)/7_signoff_arrivals.tsv --clocks clk hclk | tee $(CHECK_BUILD)/7_signoff_clocks.txt; test $${PIPESTATUS[0]} -eq 0
+	IN_ODB=$(CHECK_BUILD)/7_final.odb SDC=constraints/henc_func.sdc \
 	LIBS_ss="$(call CORNER_LIBS,ss_100C_1v60)" LIBS_tt="$(call CORNER_LIBS,tt_025C_1v80)" LIBS_ff="$(call CORNER_LIBS,ff_n40C_1v95)" \
-	SPEF_ss=$(SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef SPEF_tt=$(SIGNOFF_DIR)/parasitics/tt_025C_1v80.spef \
-	SPEF_ff=$(SIGNOFF_DIR)/parasitics/ff_n40C_1v95.spef CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) CLOCK_SLEW_CORNER=tt \
-	REPORT=$(BUILD)/7_clock_slew.tsv $(PNR_RUN) flow/clock_slew.tcl 2>&1 | tee $(LOGS)/7_clock_slew.log; test $${PIPESTATUS[0]} -eq 0
+	SPEF_ss=$(CHECK_SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef SPEF_tt=$(CHECK_SIGNOFF_DIR)/parasitics/tt_025C_1v80.spef \
+	SPEF_ff=$(CHECK_SIGNOFF_DIR)/parasitics/ff_n40C_1v95.spef CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) CLOCK_SLEW_CORNER=tt \
+	REPORT=$(CHECK_BUILD)/7_clock_slew.tsv $(PNR_RUN) flow/clock_slew.tcl 2>&1 | tee $(CHECK_BUILD)/logs/7_clock_slew.log; test $${PIPESTATUS[0]} -eq 0
 
 # Slew at the SRAM inputs and load on the read pins on the sign-off's
 # extracted wires
 .PHONY: sram-pins
 sram-pins:
-	IN_ODB=$(BUILD)/7_final.odb SPEF_slow=$(SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef \
-	SPEF_fast=$(SIGNOFF_DIR)/parasitics/ff_n40C_1v95.spef SRAM_INPUT_SLEW=$(SRAM_INPUT_SLEW) \
-	READ_PIN_LOAD=$(READ_PIN_LOAD) REPORT=$(BUILD)/7_sram_inputs.tsv LOAD_REPORT=$(BUILD)/7_sram_read_pins.tsv \
-	$(PNR_RUN) flow/sram_pins.tcl 2>&1 | tee $(LOGS)/7_sram_pins.log; test $${PIPESTATUS[0]} -eq 0
+	IN_ODB=$(CHECK_BUILD)/7_final.odb SPEF_slow=$(CHECK_SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef \
+	SPEF_fast=$(CHECK_SIGNOFF_DIR)/parasitics/ff_n40C_1v95.spef SRAM_INPUT_SLEW=$(SRAM_INPUT_SLEW) \
+	READ_PIN_LOAD=$(READ_PIN_LOAD) REPORT=$(CHECK_BUILD)/7_sram_inputs.tsv LOAD_REPORT=$(CHECK_BUILD)/7_sram_read_pins.tsv \
+	$(PNR_RUN) flow/sram_pins.tcl 2>&1 | tee $(CHECK_BUILD)/logs/7_sram_pins.log; test $${PIPESTATUS[0]} -eq 0
 
 # Hand-off views: GDS, abstract, netlist, constraints by mode and corner, and
 # a Liberty view and SPEF for each corner, each corner in a session of its own
-VIEW_DIR := $(BUILD)/views
-VIEW_WORK := $(BUILD)/views_work
+VIEW_BUILD ?= $(ECO_BUILD)
+VIEW_DIR := $(VIEW_BUILD)/views
+VIEW_WORK := $(VIEW_BUILD)/views_work
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES := func shift
 VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/henc_$(mode)_$(corner).sdc))
@@ -183,34 +194,34 @@ view_cell_lib = $(PDK_CELLS)/lib/sky130_fd_sc_hd__$(1).lib
 views: $(VIEW_DIR)/henc.gds $(VIEW_DIR)/henc.lef $(VIEW_SDCS) $(VIEW_LIBS)
 	rm -f $(VIEW_DIR)/henc_func.sdc $(VIEW_DIR)/henc_shift.sdc $(VIEW_DIR)/henc_model.sdc
 
-$(VIEW_DIR)/henc.gds: $(BUILD)/7_final.gds
+$(VIEW_DIR)/henc.gds: $(VIEW_BUILD)/7_final.gds
 	@mkdir -p $(VIEW_DIR)
 	cp $< $@
 
-$(VIEW_DIR)/henc.lef: $(BUILD)/7_final.def flow/abstract.tcl
+$(VIEW_DIR)/henc.lef: $(VIEW_BUILD)/7_final.def flow/abstract.tcl
 	@mkdir -p $(VIEW_DIR)
-	IN_ODB=$(BUILD)/7_final.odb VIEW_DIR=$(VIEW_DIR) $(PNR_RUN) flow/abstract.tcl 2>&1 | tee $(LOGS)/views_abstract.log; test $${PIPESTATUS[0]} -eq 0
-	$(LOG_CHECK) $(LOGS)/views_abstract.log
+	IN_ODB=$(VIEW_BUILD)/7_final.odb VIEW_DIR=$(VIEW_DIR) $(PNR_RUN) flow/abstract.tcl 2>&1 | tee $(VIEW_BUILD)/logs/views_abstract.log; test $${PIPESTATUS[0]} -eq 0
+	$(LOG_CHECK) $(VIEW_BUILD)/logs/views_abstract.log
 
 # Parasitics of each corner
-$(VIEW_DIR)/henc_%.spef: $(BUILD)/7_final.def flow/views_extract.tcl
+$(VIEW_DIR)/henc_%.spef: $(VIEW_BUILD)/7_final.def flow/views_extract.tcl
 	@mkdir -p $(VIEW_DIR)
-	IN_DEF=$(BUILD)/7_final.def VIEW_CORNER=$* VIEW_SPEF=$@ VIEW_RC_RULES=$(RC_RULES_$*) \
+	IN_DEF=$(VIEW_BUILD)/7_final.def VIEW_CORNER=$* VIEW_SPEF=$@ VIEW_RC_RULES=$(RC_RULES_$*) \
 	VIEW_CUT_OHMS="$(VIEW_CUT_OHMS)" VIEW_MERGE_OHMS=$(VIEW_MERGE_OHMS) VIEW_COUPLING_FF=$(VIEW_COUPLING_FF) \
-	$(VIEW_TIMER) flow/views_extract.tcl 2>&1 | tee $(LOGS)/views_extract_$*.log; test $${PIPESTATUS[0]} -eq 0
-	$(LOG_CHECK) $(LOGS)/views_extract_$*.log
+	$(VIEW_TIMER) flow/views_extract.tcl 2>&1 | tee $(VIEW_BUILD)/logs/views_extract_$*.log; test $${PIPESTATUS[0]} -eq 0
+	$(LOG_CHECK) $(VIEW_BUILD)/logs/views_extract_$*.log
 
 # Constraints for the chip top, by mode and corner
 # The clock arrivals that constraints/ takes from the sign-off's SDC
 # procedures are printed in a timer session on the final layout and its
 # parasitics, and written into each SDC as numbers.
 define view_constraints
-$(VIEW_WORK)/henc_$(1)_$(2).arrivals: $(BUILD)/7_final.def $(VIEW_DIR)/henc_$(2).spef constraints/henc_$(1).sdc flow/view_arrivals.tcl
+$(VIEW_WORK)/henc_$(1)_$(2).arrivals: $(VIEW_BUILD)/7_final.def $(VIEW_DIR)/henc_$(2).spef constraints/henc_$(1).sdc flow/view_arrivals.tcl
 	@mkdir -p $(VIEW_WORK)
-	IN_DEF=$(BUILD)/7_final.def VIEW_CORNER=$(2) VIEW_SPEF=$(VIEW_DIR)/henc_$(2).spef VIEW_SDC=constraints/henc_$(1).sdc \
+	IN_DEF=$(VIEW_BUILD)/7_final.def VIEW_CORNER=$(2) VIEW_SPEF=$(VIEW_DIR)/henc_$(2).spef VIEW_SDC=constraints/henc_$(1).sdc \
 	VIEW_LIBS="$(call view_cell_lib,$(2)) $(VIEW_MACRO_LIBS)" VIEW_ARRIVALS=$$@ \
-	$(VIEW_TIMER) flow/view_arrivals.tcl 2>&1 | tee $(LOGS)/views_arrivals_$(1)_$(2).log; test $$$${PIPESTATUS[0]} -eq 0
-	$(LOG_CHECK) $(LOGS)/views_arrivals_$(1)_$(2).log
+	$(VIEW_TIMER) flow/view_arrivals.tcl 2>&1 | tee $(VIEW_BUILD)/logs/views_arrivals_$(1)_$(2).log; test $$$${PIPESTATUS[0]} -eq 0
+	$(LOG_CHECK) $(VIEW_BUILD)/logs/views_arrivals_$(1)_$(2).log
 
 $(VIEW_DIR)/henc_$(1)_$(2).sdc: $(VIEW_WORK)/henc_$(1)_$(2).arrivals constraints/henc_$(1).sdc scripts/view_sdc.py
 	$(PYTHON) scripts/view_sdc.py constraints/henc_$(1).sdc $$< $(2) $$@
@@ -223,11 +234,11 @@ $(VIEW_WORK)/henc_model_%.sdc: $(VIEW_DIR)/henc_func_%.sdc
 	@mkdir -p $(VIEW_WORK)
 	sed '/set_driving_cell/d' $< > $@
 
-$(VIEW_DIR)/henc_%.lib: $(BUILD)/7_final.def $(VIEW_DIR)/henc_%.spef $(VIEW_WORK)/henc_model_%.sdc flow/views.tcl
-	IN_ODB=$(BUILD)/7_final.odb VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$* VIEW_SPEF=$(VIEW_DIR)/henc_$*.spef \
+$(VIEW_DIR)/henc_%.lib: $(VIEW_BUILD)/7_final.def $(VIEW_DIR)/henc_%.spef $(VIEW_WORK)/henc_model_%.sdc flow/views.tcl
+	IN_ODB=$(VIEW_BUILD)/7_final.odb VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$* VIEW_SPEF=$(VIEW_DIR)/henc_$*.spef \
 	VIEW_SDC=$(VIEW_WORK)/henc_model_$*.sdc VIEW_LIBS="$(call view_cell_lib,$*) $(VIEW_MACRO_LIBS)" \
-	$(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log; test $${PIPESTATUS[0]} -eq 0
-	$(LOG_CHECK) $(LOGS)/views_$*.log
+	$(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEW_BUILD)/logs/views_$*.log; test $${PIPESTATUS[0]} -eq 0
+	$(LOG_CHECK) $(VIEW_BUILD)/logs/views_$*.log
 
 # Read each view back in a clean session of the timer: the constraints as
 # text and the Liberty views side by side, the abstract with the kit's
