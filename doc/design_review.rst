@@ -14,7 +14,9 @@ their value through an enable. Each change was reviewed on the requirements,
 the specification and the change alone, working the cases of a block of one
 symbol, 256 distinct symbols, the deepest length limit, back-pressure in the
 merge and each reset during a build through it, and its mutant draw was read
-(rows R8-1 to R8-7). Each row gives the
+(rows R8-1 to R8-7). A review of release 1.1's reports and records gave rows
+R9-1 to R9-4, of which release 1.1.1 fixes the first by a metal-only ECO and
+the second in its release record. Each row gives the
 failing case found, its severity, the fix now in the design and the test or
 run that covers it. The state of each covering test is kept in the README's
 table of open items.
@@ -596,3 +598,52 @@ table of open items.
        the whole layout meets setup at ss. If it ever fails, the enable
        can take the run's registered count in place of the pop.
      - sign-off slack at ss (r98, release run)
+   * - R9-1
+     - The four buffer banks use port 0 alone (``henc_buffer`` ties
+       ``p1_cs`` low on ``buf_bank0`` to ``buf_bank3``), but the SRAM
+       wrapper takes ``clk1`` from the core clock, so the tree drives four
+       clock pins that never take an access. The SRAM's Liberty view charges
+       9.59 pJ on each edge of ``clk1`` whether ``csb1`` is high or low,
+       1.53 mW a pin at 80 MHz and about 6.1 mW for the four, 5.9% of the
+       workload's 104.6 mW in r100. The worst pin inside the clock trees in
+       r100, 0.45 ns of slew at ss, is the input of the clock buffer of
+       ``buf_bank0``'s port 1.
+     - medium
+     - Release 1.1.1: the wrapper's ``READ_PORT`` parameter holds ``clk1``
+       low on the four banks (patch in ``eco/``), and a metal-only ECO on
+       the routed database of release 1.1 ties each ``clk1`` pin and the
+       inputs of the two clock buffers that fed it to the free low output
+       of the tie cell that holds ``csb1`` high.
+     - release run of release 1.1.1 (both sign-off configurations, frozen
+       check, power goal)
+   * - R9-2
+     - The release record of 1.1 (r100) has less than those of releases
+       1.0 and 1.0.1. It gives no five worst setup paths at ss and hold
+       paths at ff in each mode, no insertion delay and skew of each clock
+       at ss and ff, and no excerpt of the sign-off report, which r87 and
+       r94 kept.
+     - low
+     - The release record of 1.1.1 gives them for the rebuilt layout of
+       release 1.1 and for the ECO's layout, with excerpts of both sign-off
+       reports in ``runs/``.
+     - release record of release 1.1.1
+   * - R9-3
+     - The core reset tree is no longer balanced. The relays of r99 deepen
+       its east half, and the arrivals spread over 1.903 ns at ss against
+       0.597 ns in release 1.0.1. Recovery and removal pass, but the tree's
+       plan in the floorplan document no longer states what the flow
+       builds.
+     - low
+     - None in release 1.1.1, since a metal-only ECO can't add relays. The
+       next layout release puts the relays into the tree's plan on both
+       halves and derives depth and spread in the floorplan document.
+       Listed in the README's open items.
+     - ``make reset-trees`` on the next layout release
+   * - R9-4
+     - The layout carries no spare cells, so a functional ECO that needs a
+       gate can't be metal-only on this database.
+     - low
+     - None in release 1.1.1. The next layout release adds spare cell
+       clusters by region, sized from the floorplan, with tied inputs and
+       fill round them. Listed in the README's open items.
+     - frozen check of the next functional ECO
