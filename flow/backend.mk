@@ -107,16 +107,19 @@ doc/images/henc_route.png: $(BUILD)/7_final.def flow/route_picture.tcl
 SIGNOFF_JOBS ?= 4
 # --record renews runs/signoff.csv from this run
 SIGNOFF_FLAGS ?=
-# The project's own checks follow on the ECO's layout: the floorplan and scan
-# check, the scan shift through every chain of its netlist, the four-state
-# reset simulation of the patched RTL, the reset trees, the slew on the clock
-# trees, the slew at the SRAM inputs and load on their read pins, and the
-# equivalence of its netlist with the patched RTL. All of them run whatever
-# the sign-off says, and any failure fails the target.
+# The clock tree report of release 1.1's layout gives the figures that the
+# ECO's are compared with. The project's own checks follow on the ECO's
+# layout: the floorplan and scan check, the scan shift through every chain
+# of its netlist, the four-state reset simulation of the patched RTL, the
+# reset trees, the slew on the clock trees, the slew at the SRAM inputs and
+# load on their read pins, and the equivalence of its netlist with the
+# patched RTL. All of them run whatever the sign-off says, and any failure
+# fails the target.
 ECO_CHECKS = CHECK_BUILD=$(ECO_BUILD) CHECK_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR)
 signoff: $(BUILD)/7_final.gds $(ECO_BUILD)/7_final.gds
 	status=0; \
 	signoff run signoff/henc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) clock-tree || status=1; \
 	$(MAKE) eco-synth || status=1; \
 	signoff run signoff/henc_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-check || status=1; \
