@@ -6,6 +6,9 @@ export FAST_LIBS ROUTE_MINUTES
 
 BACKEND_SCRIPTS := flow/setup.tcl flow/corners.tcl flow/rc.tcl $(SDC_FILES)
 
+# Layout that is handed off: the ECO's of release 1.1.1
+VIEW_BUILD ?= $(ECO_BUILD)
+
 .PHONY: cts route eco finish gds route-picture signoff
 
 # Row use of the unit regions, the pin cells' region and the rest of the
@@ -96,11 +99,11 @@ reset-trees: $(CHECK_BUILD)/7_final.def
 	SYNCHRONIZERS="$(RESET_SYNCHRONIZERS)" SPEF_DIR=$(CHECK_BUILD)/resets TABLE=$(CHECK_BUILD)/7_final_resets.tsv \
 	REPORT=$(CHECK_BUILD)/7_final_resets.txt $(PNR_RUN) flow/reset_report.tcl 2>&1 | tee $(CHECK_BUILD)/logs/7_final_resets.log; test $${PIPESTATUS[0]} -eq 0
 
-# Picture of the routed layout
+# Picture of the routed layout that is handed off
 route-picture: doc/images/henc_route.png
-doc/images/henc_route.png: $(BUILD)/7_final.def flow/route_picture.tcl
-	@mkdir -p doc/images
-	IN_DEF=$(BUILD)/7_final.def OUT_PNG=$@ PICTURE_WIDTH=640 $(PICTURE_RUN) flow/route_picture.tcl 2>&1 | tee $(LOGS)/route_picture.log; test $${PIPESTATUS[0]} -eq 0
+doc/images/henc_route.png: $(VIEW_BUILD)/7_final.def flow/route_picture.tcl
+	@mkdir -p doc/images $(VIEW_BUILD)/logs
+	IN_DEF=$(VIEW_BUILD)/7_final.def OUT_PNG=$@ PICTURE_WIDTH=640 $(PICTURE_RUN) flow/route_picture.tcl 2>&1 | tee $(VIEW_BUILD)/logs/route_picture.log; test $${PIPESTATUS[0]} -eq 0
 
 # Whole sign-off of release 1.1 on the rebuilt layout and of release 1.1.1
 # on the ECO's layout
@@ -165,7 +168,6 @@ sram-pins:
 
 # Hand-off views: GDS, abstract, netlist, constraints by mode and corner, and
 # a Liberty view and SPEF for each corner, each corner in a session of its own
-VIEW_BUILD ?= $(ECO_BUILD)
 VIEW_DIR := $(VIEW_BUILD)/views
 VIEW_WORK := $(VIEW_BUILD)/views_work
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95

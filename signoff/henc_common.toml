@@ -1,4 +1,4 @@
-# Further-HENC sign-off settings of both releases
+# Further-HENC sign-off settings shared by both configurations
 
 [[mode]]
 name = "func"
