@@ -123,3 +123,6 @@ r96,aaf6a77,release 1.0.1 flow (commit 6e0243c),whole sign-off without --record 
 r98,2129df2,r96 with the mouths of the two buffer-bank gaps closed (commit 751ec7a),whole sign-off without --record (record fails),0.231,0.0,0.116,,0,553353,"clock gates on the tree, merge runs, presort writer and presence rows; power 104.4 mW (estimate, 6.5% under release 1.0.1); 36848 cells, 9229 registers; electrical met; floorplan check failed on the outline area until commit a25339e"
 r99,136ed18,r98 with the presort kept apart and padded (commit e99e5c1); SRAM clock buffers legalized (commit 04460d1),release candidates: e99e5c1 stopped at the clock tree placement check; 04460d1 whole sign-off (electrical fails),,,,1028,0,,"global route after placement 2098 tracks over without the padding, 1028 with it (4 threads); 36397 cells with the presort kept apart; 04460d1: 28 checks pass, core reset root net 0.758 ns at ss on 1420 um of wire; every project check and the views pass"
 r100,136ed18,r99 with reset tree wires over 600 um relayed (commit 1f7ea08; release commit e5a0820),release run: make signoff from a clean clone (SIGNOFF PASS),0.227,0.0,0.100,1060,0,552077,"29 checks pass and every own check passes (floorplan and scan check, scan shift, four-state reset, reset trees, clock pins 118.7 ps at tt, SRAM inputs 0.150 ns, read pins 9.24 fF); views pass; 36397 cells, 9229 registers; power 104.6 mW (estimate, 6.3% under release 1.0.1)"
+r101a,136ed18 with eco/unused_read_clock.patch,layout of r100 with the read-port clock ECO (commit b5594c3 before the rule spacing),whole sign-off of the ECO's layout without --record (record fails),0.228,0.0,0.104,,0,552077,"metal-only ECO: 4 clk1 pins and 8 clock buffer inputs tied to the csb1 tie cells' low outputs; 0 cells added, removed, moved or resized; 16 nets rerouted; power 98.27 mW (estimate); the tie net of buf_bank3 ran 0.81 um beside the hclk root net against its rule's 1.24 um, hclk root slew 0.445 ns at ss"
+r101b,136ed18 with eco/unused_read_clock.patch,r101a with blockages keeping the clock rule's spacing (commit b5594c3),whole sign-off of the ECO's layout without --record (record fails); own checks,0.228,0.0,0.104,,0,552077,"30 checks pass but the record; hclk root slew back to 0.433 ns at ss; equivalence of the routed netlist gave no answer in three settings, proved with the clock gate copies folded"
+r102,136ed18 with eco/unused_read_clock.patch,release 1.1 rebuilt (byte for byte r100) and its ECO (release commit 676f1c1),release run: make signoff from a clean clone (SIGNOFF PASS for both configurations),0.228,0.0,0.104,,0,552077,"release 1.1.1: henc_eco 30 passed, henc 29 passed on the rebuilt 1.1 layout; every own check passes on the ECO's layout; views pass; power 98.27 mW against 104.59 mW (estimate, 6.0% lower); worst pin inside the clock trees 0.433 ns at ss"
