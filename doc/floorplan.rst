@@ -326,8 +326,8 @@ not line up.
      - 32
      - 16.04 um
 
-The buffer banks' port 1 is tied off apart from its clock pin, and their
-outer edges carry no used pins. The 4.23 um edge strips take the few wires of
+The buffer banks' port 1 is tied off apart from its clock pin, which
+release 1.1.1 ties low as well, and their outer edges carry no used pins. The 4.23 um edge strips take the few wires of
 the other macros' outer edges: ``addr1[1]`` to ``addr1[3]`` and ``csb1`` of
 the histogram banks, the table cache and the code tables, and the port 0
 address of ``build_scratch``.
@@ -617,21 +617,63 @@ of each corner. It writes the arrival at each sink at ss and ff
 (``build/henc/7_clock_slew.tsv``), and fails when a clock pin is over 135 ps
 at tt. Antenna diodes on the clock nets are left out. The slews inside the
 trees are reported but not held to the margin. The worst of them in release
-run r100, 0.446 ns at ss, is the input of the clock buffer of buffer bank 0's
-port 1, whose chip select is tied off, within the sign-off's 0.75 ns. In
-release 1.0.1 it was 0.39 ns at the input of an antenna load cell that the
-router's antenna repair hung on a clock net (run r93).
+run r100, 0.446 ns at ss, was the input of the clock buffer of buffer bank
+0's port 1, whose chip select is tied off, within the sign-off's 0.75 ns.
+Release 1.1.1 ties that buffer's input low (next section). In release 1.0.1
+the worst was 0.39 ns at the input of an antenna load cell that the router's
+antenna repair hung on a clock net (run r93).
 
 ``scripts/clock_tree_report.py`` reads the arrival at each sink at both
 corners. It fails when a register has none or when an SRAM clock pin in use
 lies outside the registers' arrivals. The clock pins of ports whose chip
-select is tied off (port 1 of the buffer banks) are listed but not judged.
+select is tied off (port 1 of the buffer banks) are listed but not judged,
+and in release 1.1.1 they take no clock at all.
 
 On the sign-off's extracted wires of release run r100 (``make clock-tree``)
 ``clk`` arrives at its registers between 3.321 and 3.637 ns at ss (mean
 3.463 ns, skew 0.316 ns) and between 1.196 and 1.298 ns at ff, and at the
 SRAM clock pins in use between 3.378 and 3.630 ns and between 1.228 and
 1.293 ns (estimates).
+
+Read-port clocks of the buffer banks
+------------------------------------
+
+Release 1.1.1 ties the buffer banks' ``clk1`` pins low by a metal-only ECO on
+the routed database of release 1.1 (``make eco-layout``, Further-HENC
+specification, Release 1.1.1). The tree of release 1.1 fed each of those
+pins through a relay and a ``clkbuf_8`` placed beside the pin, 8 clock
+buffers with nothing to do but drive an idle pin. The ECO takes these
+steps:
+
+1. ``flow/eco_read_clock.tcl`` finds each bank's tie cell by its high output
+   on ``csb1``, checks that the cell's low output is free and within 500 um
+   of ``clk1`` (``TIE_REACH_UM``), and follows ``clk1`` back through the
+   buffers that drive nothing else. It moves ``clk1`` and those buffers'
+   inputs to a new net on the low output, removes the nets between the
+   buffers, and clears the wires of the leaf net that fed the relay.
+2. ``flow/eco_route.tcl`` reads that layout in a session of its own, turns
+   the wires of every other net into special wires that the router keeps,
+   and routes the eight changed nets on met1 to met4. ``clk1`` has no shape
+   below met4, so met4 changes. A blockage round each wire of a net with the
+   clock rule (``CTS_NDR_0``), grown by the rule's spacing less the layer's,
+   keeps the new wires at the rule's distance. Antenna violations on the long
+   tie nets are bridged with metal jumpers alone.
+3. ``scripts/splice_routes.py`` puts the routed nets into the edited DEF and
+   checks that every other net, the cells and the supply nets are unchanged.
+4. ``flow/eco_finish.tcl`` checks the SRAM clock pins, antennas and router
+   markers on the result and writes the final views.
+
+Each tie cell lies beside its bank's port 0 edge, 413 to 455 um from
+``clk1``. The router had already led ``csb1`` over the same distance from
+the same output, and no other tie cell had a free low output nearer, so no
+bank needed a new tie cell. The tie nets carry no transitions, so their
+length costs only routing and antenna area.
+
+After the ECO, ``clk`` reaches 9,178 registers, 1,504 gate pins and 16 SRAM
+clock pins. The worst pin inside the trees is the root of ``hclk`` at 0.433
+ns at ss (the input of its first buffer, ``clkbuf_0_hclk``, and of an
+antenna load cell on the same net), against 0.446 ns at the clock buffer of
+``buf_bank0``'s ``clk1`` before (release run r102, ``make clock-tree``).
 
 Reset distribution
 ------------------

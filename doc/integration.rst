@@ -5,10 +5,12 @@ Further-HENC is delivered as one hard block, ``henc``, of 2,197.88 x
 1,370.88 um on sky130hd, with ten ``sky130_sram_1kbyte_1rw1r_32x256_8``
 macros inside. This page tells you how to place, connect, supply and time it
 at the chip top. The ports, the coded stream and the registers are given in
-the Further-HENC interface document. Figures from the layout are those of
-the release run r100 of release 1.1 (RTL of commit 136ed18, layout of
-commit e5a0820), which the sign-off command and the project's own checks
-pass.
+the Further-HENC interface document. The block handed off is release 1.1.1: the
+layout of release 1.1 with the metal-only ECO that holds the buffer banks'
+read-port clocks low (Further-HENC specification, Release 1.1.1). Figures
+from the layout are those of its release run r102 (RTL of commit 136ed18
+with the patch in ``eco/``, commit 676f1c1), which the sign-off command and
+the project's own checks pass.
 
 Pins
 ----
@@ -71,19 +73,19 @@ domain.
      - value
      - run
    * - static IR drop inside the block, from the straps to the cells
-     - 0.021% per rail with the straps as ideal supplies (estimate,
+     - 0.019% per rail with the straps as ideal supplies (estimate,
        typical-only SRAM model)
-     - release run r100
+     - release run r102
    * - limit for that drop
      - 3% per rail, each SRAM counted at 4 mW
      - specification
    * - power on the workload
-     - 104.6 mW (estimate)
-     - release run r100
+     - 98.3 mW (estimate; 104.6 mW in release 1.1)
+     - release run r102
 
 Budget your grid so that its drop to the straps and the block's own share
-stay within the chip's allowance together. The block's share is 0.021% as
-measured in r100 from ideal straps, and at most 3% under its limit. Your
+stay within the chip's allowance together. The block's share is 0.019% as
+measured in r102 from ideal straps, and at most 3% under its limit. Your
 grid's drop to the straps adds to it.
 
 Keep-outs and routing layers
@@ -100,8 +102,9 @@ Clocks
 
 Each clock has one tree inside the block. The clock gates of each register
 group are copied so that every copy drives one cluster of at most 8
-registers, and each SRAM clock pin has a clock buffer of its own, fed from
-the level of the tree that puts the SRAM with the registers. The port
+registers, and each SRAM clock pin in use has a clock buffer of its own, fed
+from the level of the tree that puts the SRAM with the registers. The four
+buffer banks' ``clk1`` pins, whose ports take no access, are tied low. The port
 budgets below are counted from the mean arrival of the clock at the block's
 registers, so add the insertion delay when you time the ports at the top.
 
@@ -116,18 +119,18 @@ registers, so add the insertion delay when you time the ports at the top.
    * - ``clk``
      - 80 MHz, 375 ps setup uncertainty
      - 20 MHz
-     - 3.463 ns (3.321 to 3.637 ns) at ss_100C_1v60, 1.249 ns (1.196 to
-       1.298 ns) at ff_n40C_1v95; the SRAM clock pins 3.378 to 3.630 ns
-       and 1.228 to 1.293 ns
-     - ``make clock-tree`` on the sign-off's extracted wires, r100
+     - 3.460 ns (3.322 to 3.637 ns) at ss_100C_1v60, 1.248 ns (1.196 to
+       1.298 ns) at ff_n40C_1v95; the SRAM clock pins in use 3.378 to
+       3.630 ns and 1.228 to 1.293 ns
+     - ``make clock-tree`` on the sign-off's extracted wires, r102
    * - ``hclk``
      - 50 MHz, 600 ps setup uncertainty
      - 20 MHz
      - 1.177 ns (1.174 to 1.183 ns) at ss_100C_1v60, 0.425 ns (0.423 to
        0.427 ns) at ff_n40C_1v95
-     - ``make clock-tree`` on the sign-off's extracted wires, r100
+     - ``make clock-tree`` on the sign-off's extracted wires, r102
 
-The slew at every clock pin is at most 118.8 ps at tt_025C_1v80 (r100),
+The slew at every clock pin is at most 118.8 ps at tt_025C_1v80 (r102),
 under the block's own margin of 135 ps and the sign-off's 150 ps. The rows
 beside the trees are filled with decoupling cells (floorplan document,
 Decoupling and fill).
@@ -171,22 +174,22 @@ these (``make reset-trees``, extracted wires, release edge):
    * - core (``u_core_reset``)
      - 1,485
      - 7 to 9
-     - 2.175 to 4.079 ns
-     - 0.751 to 1.347 ns
+     - 2.173 to 4.074 ns
+     - 0.750 to 1.344 ns
    * - bus (``u_control.u_bus_reset``)
      - 41
      - 2
-     - 0.646 to 0.682 ns
+     - 0.647 to 0.683 ns
      - 0.232 to 0.246 ns
 
 Removal has +0.214 ns at ff and recovery +6.91 ns at ss in the functional
-mode (r100).
+mode (r102).
 
 Test
 ----
 
 Scan is full and mux-D, with chains 0 to 7 on ``clk`` and chain 8 on
-``hclk``. In the final netlist of r100 the ``clk`` chains hold 1,147 or
+``hclk``. In the final netlist of r102 the ``clk`` chains hold 1,147 or
 1,148 flip-flops and the ``hclk`` chain 51, and all nine shifted without
 error at the 50 ns shift period. Hold ``scan_en`` and ``test_mode`` low in
 functional operation. ``scan_en`` forces every SRAM chip select inactive
@@ -252,10 +255,11 @@ shows this (run r75). The block holds only 256x32 instances.
 Views
 -----
 
-``make views`` builds every view from the final layout into
-``build/henc/views``, and ``make views-check`` reads each one back in a
-clean session. The figures in this section come from those two targets on
-the layout of the release run r100, unless they name release 1.0.
+``make views`` builds every view from the final layout of release 1.1.1
+into ``build/henc_eco/views``, and ``make views-check`` reads each one back
+in a clean session. The figures in this section come from those two
+targets on the layout of the release run r102, unless they name an earlier
+release.
 
 .. list-table::
    :header-rows: 1
@@ -266,7 +270,6 @@ the layout of the release run r100, unless they name release 1.0.
    * - GDS
      - ``henc.gds``
      - the final DEF merged with the cells' and the SRAMs' own layouts
-       (``make gds``)
    * - LEF abstract
      - ``henc.lef``
      - written by the router from the final database, with every used layer
@@ -323,18 +326,18 @@ the same in both modes.
      - ``hclk`` mean
      - ``hclk`` early, late
    * - ss_100C_1v60
-     - 3.4609
-     - 3.2879, 3.6340
+     - 3.4579
+     - 3.2850, 3.6308
      - 1.1763
-     - 1.1176, 1.2352
+     - 1.1175, 1.2352
    * - tt_025C_1v80
-     - 1.9036
-     - 1.8085, 1.9988
-     - 0.6476
-     - 0.6152, 0.6800
+     - 1.9020
+     - 1.8069, 1.9971
+     - 0.6475
+     - 0.6152, 0.6799
    * - ff_n40C_1v95
-     - 1.2494
-     - 1.1870, 1.3119
+     - 1.2483
+     - 1.1859, 1.3107
      - 0.4246
      - 0.4034, 0.4459
 
@@ -353,7 +356,7 @@ builder, from a head entry of merge node 1 to the tree's ``queued``
 register, and touches no SRAM. The worst path with an SRAM on it, +0.331 ns at ss, is an
 estimate.
 
-.. list-table:: Worst slack of the views against the sign-off of r100 (ns)
+.. list-table:: Worst slack of the views against the sign-off of r102 (ns)
    :header-rows: 1
 
    * - corner
@@ -364,40 +367,40 @@ estimate.
      - hold, sign-off
    * - ss_100C_1v60
      - func
-     - +0.227
-     - +0.227
-     - +0.518
-     - +0.518
+     - +0.228
+     - +0.228
+     - +0.528
+     - +0.528
    * - ss_100C_1v60
      - shift
      - +13.693
      - +13.693
-     - +0.518
-     - +0.518
+     - +0.528
+     - +0.528
    * - tt_025C_1v80
      - func
-     - +2.189
-     - +2.189
-     - +0.209
-     - +0.209
+     - +2.191
+     - +2.191
+     - +0.215
+     - +0.215
    * - tt_025C_1v80
      - shift
      - +16.753
      - +16.753
-     - +0.209
-     - +0.209
+     - +0.215
+     - +0.215
    * - ff_n40C_1v95
      - func
-     - +2.868
-     - +2.868
-     - +0.100
-     - +0.100
+     - +2.869
+     - +2.869
+     - +0.104
+     - +0.104
    * - ff_n40C_1v95
      - shift
      - +17.992
      - +17.992
-     - +0.100
-     - +0.100
+     - +0.104
+     - +0.104
 
 The views of release 1.0 were extracted by the router's own extractor and
 gave +0.075 ns of setup at ss where the sign-off gives +0.275 ns (tt +2.206
@@ -442,17 +445,17 @@ gave +0.075 ns. The extractor alone made the difference, and the netlist,
 the SRAM's timing arcs, the derates and the clock arrivals played no part.
 
 Use the sign-off's figures for the block's inside, which the views now
-reproduce: +0.227 ns of setup at ss and +0.100 ns of hold at ff (r100). At
+reproduce: +0.228 ns of setup at ss and +0.104 ns of hold at ff (r102). At
 the top, time the block from its Liberty views, which hold the port arcs
 and carry no path inside the block. The inside figures assume a
 ``sky130_fd_sc_hd__buf_4`` driving ``clk``, as the block's constraints do.
 The worst path with an SRAM on it, from the read data of buffer bank 1 to
-the port 1 address of code table 1 (+0.331 ns at ss in r100), is a
+the port 1 address of code table 1 (+0.331 ns at ss in r102), is a
 half-cycle path from an SRAM read on the falling edge to an SRAM input on
 the rising edge, so it depends on the clock's duty cycle at the pin. With
 an ideal edge at ``clk`` and no driver, the netlist on its SPEF gave
 +0.210 ns at ss in place of +0.275 ns on the layout of release 1.0. This
-was not measured on release 1.1. If your clock at the pin differs from that
+was not measured on releases 1.1 and 1.1.1. If your clock at the pin differs from that
 of a ``buf_4``, time the block with the netlist, SPEF and SDC at your
 clock's slew.
 
@@ -464,12 +467,14 @@ corner's delays.
 Drivers without parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The timer finds 504 drivers without parasitics in each SPEF of r100. Each
+The timer finds 508 drivers without parasitics in each SPEF of r102. Each
 one drives nothing, and none carries a signal, so no net lacks the
 parasitics that its timing needs. ``make views-check`` sorts them by kind
 at every corner and fails if one of them drives a load. The views of
-release 1.0 had 484, and the same views extracted as now on the layout of
-release 1.0 had 514.
+release 1.0 had 484, the same views extracted as now on the layout of
+release 1.0 had 514, and those of release 1.1 had 504. Release 1.1.1 uses
+four more tie outputs, which now drive ``clk1``, and leaves the outputs of
+the eight clock buffers that fed those pins without a net.
 
 .. list-table:: Drivers without parasitics, by kind
    :header-rows: 1
@@ -478,22 +483,27 @@ release 1.0 had 514.
      - release 1.0, router's extractor
      - release 1.0, sign-off's extractor
      - release 1.1 (r100)
+     - release 1.1.1 (r102)
    * - tie cells: the unused output of each ``conb_1``, which has no net
      - 155
      - 155
      - 143
+     - 139
    * - other outputs without a net: load cells (``antload*``) and buffers
        on tie cells, whose outputs drive nothing
      - 95
      - 95
      - 93
+     - 101
    * - nets without wire or load: SRAM read data that nothing reads,
        adder carries, and the 30 bus inputs that the block does not read
        (``ahb_htrans[0]``, ``ahb_hwdata[31:3]``)
      - 234
      - 264
      - 268
+     - 268
    * - nets that carry a signal
+     - 0
      - 0
      - 0
      - 0
@@ -506,26 +516,30 @@ Open items
 ----------
 
 The sign-off command and the project's own checks pass on the layout of
-r100, and ``signoff/pending`` is empty. What remains is stated here.
+r102, and ``signoff/pending`` is empty. What remains is stated here.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - state in r100
+     - state in r102
    * - SRAM timing
      - every SRAM path rests on the macro's typical-only Liberty view and is
        an estimate
    * - inside the clock trees
      - the clock pins meet the block's margin of 135 ps at tt (118.8 ps);
        pins inside the trees are reported but not held to it, the worst
-       0.446 ns at ss at the clock buffer of buffer bank 0's port 1, whose
-       chip select is tied off
+       0.433 ns at ss at the root of ``hclk`` (0.446 ns in release 1.1, at
+       the clock buffer of buffer bank 0's port 1, which the ECO ties)
    * - core reset tree
      - two relays on its longest wire keep its slew at 0.410 ns at ss; its
-       loads see the reset 2.175 to 4.079 ns after the mux at ss, a spread
-       of 1.903 ns against 0.597 ns in release 1.0.1 (floorplan document,
-       Reset distribution)
+       loads see the reset 2.173 to 4.074 ns after the mux at ss, a spread
+       of 1.901 ns against 0.597 ns in release 1.0.1 (floorplan document,
+       Reset distribution); the next layout release plans the relays on
+       both halves (design review row R9-3)
    * - packer path on a netlist
      - not run; the latency runs on the final netlist give the RTL's
        figures (see the latency page)
+   * - spare cells
+     - none; a functional change that needs a gate can't be made in metal
+       alone on this layout (design review row R9-4)

@@ -249,7 +249,8 @@ Clocks, resets and test
    * - ``clk``
      - 80 MHz (12.5 ns)
      - 20 MHz (50 ns)
-     - every core register and the clock pins of all ten SRAMs
+     - every core register and 16 SRAM clock pins: both ports of six SRAMs
+       and port 0 of the four buffer banks
    * - ``hclk``
      - 50 MHz (20 ns)
      - 20 MHz (50 ns)
@@ -260,7 +261,9 @@ Clocks, resets and test
      - crossing only through the register handshake and the resets
 
 The SRAM clock pins hang on the ``clk`` tree and are balanced with the
-flip-flops, because the buffer and code-table reads are half-cycle paths. The
+flip-flops, because the buffer and code-table reads are half-cycle paths.
+The buffer banks read and write on port 0 alone, and from release 1.1.1 on
+their ``clk1`` pins are held low (Release 1.1.1 below). The
 only crossing is the register access of the bus slave: a toggle request and
 acknowledge through two-flop synchronizers, with the address and data held
 while the toggle crosses. Each reset is synchronized into the other clock,
@@ -379,3 +382,32 @@ report, a review finding or a failing test, given in its commit. Release
 1.1 changes the presort and the merge (commit aaf6a77, records r79 and r96),
 gates the clocks of registers that held their value (record r98) and resets
 the tree's node write flag (design review row R8-6) inside this outline.
+
+Release 1.1.1
+-------------
+
+Release 1.1.1 stops the clock of the buffer banks' read ports, which take no
+access. The SRAM's Liberty view charges 9.59 pJ on each edge of ``clk1``
+whether ``csb1`` is high or low, about 1.5 mW a pin at 80 MHz (design review
+row R9-1). The change is made as an ECO on the routed database of release
+1.1, so the RTL and scripts of release 1.1 stay as they are and ``make``
+still rebuilds that database.
+
+The RTL change is the patch ``eco/unused_read_clock.patch``. The SRAM
+wrapper ``henc_sram`` takes a parameter ``READ_PORT``, 1 by default, and
+drives the macro's ``clk1`` from ``clk`` when it is 1 and low when it is 0.
+``henc_buffer`` sets it to 0 on ``buf_bank0`` to ``buf_bank3``, whose
+``p1_cs`` is tied low. make applies the patch to a copy of ``rtl/`` in
+``build/eco/rtl``, and ``build/eco/design.json`` names that copy for the
+testbench and the sign-off. Nothing else in the block's behaviour changes:
+a read port whose chip select is never asserted returns no data in either
+release.
+
+The layout change is metal only (``eco/eco.mk``). Each ``clk1`` pin of the
+four banks, and the inputs of the relay and clock buffer that fed it, are
+tied to the free low output of the tie cell that holds the bank's ``csb1``
+high. No cell is added, removed, moved or resized, fill and decoupling cells
+stay, and only the four tie nets and the four leaf nets of the tree that
+lost a load are routed again. The floorplan document gives the steps, and
+the release record of 1.1.1 (r102) the figures. On the workload the power
+falls from 104.6 to 98.3 mW (estimates on the SRAM's typical-only model).
