@@ -13,6 +13,12 @@ minutes, and the views, the latency runs and the refusals together 6.
 reports' lines, and ``runs/signoff.csv`` the figures that the run recorded
 for both configurations (the rows of ``henc`` are unchanged).
 
+In the ECO's stage of this run the splice found 8 nets routed (4 of them
+rerouted), 8 removed and 46,903 unchanged, and ``flow/eco_finish.tcl`` found
+the four ``clk1`` pins of the buffer banks on tie-low outputs with no clock,
+the other 16 SRAM clock pins on ``clk``, and no antenna violation or router
+marker.
+
 The rebuilt layout of release 1.1 is the same, byte for byte in its final
 DEF and netlist, as that of release run r100 (SHA-1 3203eb9a9b92 and
 2ddb60645692), with r100's figures: 36,397 synthesized cells, +0.227 ns of
