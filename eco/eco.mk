@@ -42,7 +42,7 @@ $(ECO_BUILD)/7_final.def: $(ECO_BUILD)/stamps/eco_layout.sha
 	$(PYTHON) scripts/splice_routes.py --base $(BUILD)/7_final.def --edited $(ECO_BUILD)/eco_edit.def \
 	  --routed $(ECO_BUILD)/eco_route.def --nets $(ECO_BUILD)/eco_route_nets.txt --removed $(ECO_BUILD)/eco_removed_nets.txt \
 	  --out $(ECO_BUILD)/eco_spliced.def | tee $(ECO_BUILD)/logs/8_3_splice.log; test $${PIPESTATUS[0]} -eq 0
-	IN_DEF=$(ECO_BUILD)/eco_spliced.def OUT_DIR=$(ECO_BUILD) \
+	IN_DEF=$(ECO_BUILD)/eco_spliced.def ROUTE_NETS=$(ECO_BUILD)/eco_route_nets.txt OUT_DIR=$(ECO_BUILD) \
 	$(PNR_RUN) flow/eco_finish.tcl 2>&1 | tee $(ECO_BUILD)/logs/8_4_finish.log; test $${PIPESTATUS[0]} -eq 0
 	$(LOG_CHECK) $(ECO_BUILD)/logs/8_1_edit.log $(ECO_BUILD)/logs/8_2_route.log $(ECO_BUILD)/logs/8_4_finish.log
 	cp $(ECO_BUILD)/eco_spliced.def $@

@@ -116,8 +116,8 @@ SIGNOFF_FLAGS ?=
 # of its netlist, the four-state reset simulation of the patched RTL, the
 # reset trees, the slew on the clock trees, the slew at the SRAM inputs and
 # load on their read pins, and the equivalence of its netlist with the
-# patched RTL. All of them run whatever the sign-off says, and any failure
-# fails the target.
+# patched RTL. The ECO's edit must then stop on its three bad inputs. All
+# of them run whatever the sign-off says, and any failure fails the target.
 ECO_CHECKS = CHECK_BUILD=$(ECO_BUILD) CHECK_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR)
 signoff: $(BUILD)/7_final.gds $(ECO_BUILD)/7_final.gds
 	status=0; \
@@ -132,6 +132,7 @@ signoff: $(BUILD)/7_final.gds $(ECO_BUILD)/7_final.gds
 	$(MAKE) clock-tree $(ECO_CHECKS) || status=1; \
 	$(MAKE) sram-pins $(ECO_CHECKS) || status=1; \
 	$(MAKE) eco-equiv || status=1; \
+	$(MAKE) eco-refusals || status=1; \
 	exit $$status
 
 # The layout's own margins under the sign-off's limits (floorplan document,
