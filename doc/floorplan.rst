@@ -660,8 +660,11 @@ steps:
    tie nets are bridged with metal jumpers alone.
 3. ``scripts/splice_routes.py`` puts the routed nets into the edited DEF and
    checks that every other net, the cells and the supply nets are unchanged.
-4. ``flow/eco_finish.tcl`` checks the SRAM clock pins, antennas and router
-   markers on the result and writes the final views.
+4. ``flow/eco_finish.tcl`` checks the SRAM clock pins, the spacing of the
+   routed nets' wires to the wires of the rule nets, antennas and router
+   markers on the result and writes the final views. The router and the
+   sign-off hold a rule net to the layer's spacing alone, so the rule's
+   spacing is measured here.
 
 Each tie cell lies beside its bank's port 0 edge, 413 to 455 um from
 ``clk1``. The router had already led ``csb1`` over the same distance from
@@ -673,7 +676,7 @@ After the ECO, ``clk`` reaches 9,178 registers, 1,504 gate pins and 16 SRAM
 clock pins. The worst pin inside the trees is the root of ``hclk`` at 0.433
 ns at ss (the input of its first buffer, ``clkbuf_0_hclk``, and of an
 antenna load cell on the same net), against 0.446 ns at the clock buffer of
-``buf_bank0``'s ``clk1`` before (release run r102, ``make clock-tree``).
+``buf_bank0``'s ``clk1`` before (release run r103, ``make clock-tree``).
 
 Reset distribution
 ------------------

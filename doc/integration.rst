@@ -8,8 +8,8 @@ at the chip top. The ports, the coded stream and the registers are given in
 the Further-HENC interface document. The block handed off is release 1.1.1: the
 layout of release 1.1 with the metal-only ECO that holds the buffer banks'
 read-port clocks low (Further-HENC specification, Release 1.1.1). Figures
-from the layout are those of its release run r102 (RTL of commit 136ed18
-with the patch in ``eco/``, commit 676f1c1), which the sign-off command and
+from the layout are those of its release run r103 (RTL of commit 136ed18
+with the patch in ``eco/``, commit 91c0316), which the sign-off command and
 the project's own checks pass.
 
 Pins
@@ -75,17 +75,17 @@ domain.
    * - static IR drop inside the block, from the straps to the cells
      - 0.019% per rail with the straps as ideal supplies (estimate,
        typical-only SRAM model)
-     - release run r102
+     - release run r103
    * - limit for that drop
      - 3% per rail, each SRAM counted at 4 mW
      - specification
    * - power on the workload
      - 98.3 mW (estimate; 104.6 mW in release 1.1)
-     - release run r102
+     - release run r103
 
 Budget your grid so that its drop to the straps and the block's own share
 stay within the chip's allowance together. The block's share is 0.019% as
-measured in r102 from ideal straps, and at most 3% under its limit. Your
+measured in r103 from ideal straps, and at most 3% under its limit. Your
 grid's drop to the straps adds to it.
 
 Keep-outs and routing layers
@@ -122,15 +122,15 @@ registers, so add the insertion delay when you time the ports at the top.
      - 3.460 ns (3.322 to 3.637 ns) at ss_100C_1v60, 1.248 ns (1.196 to
        1.298 ns) at ff_n40C_1v95; the SRAM clock pins in use 3.378 to
        3.630 ns and 1.228 to 1.293 ns
-     - ``make clock-tree`` on the sign-off's extracted wires, r102
+     - ``make clock-tree`` on the sign-off's extracted wires, r103
    * - ``hclk``
      - 50 MHz, 600 ps setup uncertainty
      - 20 MHz
      - 1.177 ns (1.174 to 1.183 ns) at ss_100C_1v60, 0.425 ns (0.423 to
        0.427 ns) at ff_n40C_1v95
-     - ``make clock-tree`` on the sign-off's extracted wires, r102
+     - ``make clock-tree`` on the sign-off's extracted wires, r103
 
-The slew at every clock pin is at most 118.8 ps at tt_025C_1v80 (r102),
+The slew at every clock pin is at most 118.8 ps at tt_025C_1v80 (r103),
 under the block's own margin of 135 ps and the sign-off's 150 ps. The rows
 beside the trees are filled with decoupling cells (floorplan document,
 Decoupling and fill).
@@ -183,13 +183,13 @@ these (``make reset-trees``, extracted wires, release edge):
      - 0.232 to 0.246 ns
 
 Removal has +0.214 ns at ff and recovery +6.91 ns at ss in the functional
-mode (r102).
+mode (r103).
 
 Test
 ----
 
 Scan is full and mux-D, with chains 0 to 7 on ``clk`` and chain 8 on
-``hclk``. In the final netlist of r102 the ``clk`` chains hold 1,147 or
+``hclk``. In the final netlist of r103 the ``clk`` chains hold 1,147 or
 1,148 flip-flops and the ``hclk`` chain 51, and all nine shifted without
 error at the 50 ns shift period. Hold ``scan_en`` and ``test_mode`` low in
 functional operation. ``scan_en`` forces every SRAM chip select inactive
@@ -258,7 +258,7 @@ Views
 ``make views`` builds every view from the final layout of release 1.1.1
 into ``build/henc_eco/views``, and ``make views-check`` reads each one back
 in a clean session. The figures in this section come from those two
-targets on the layout of the release run r102, unless they name an earlier
+targets on the layout of the release run r103, unless they name an earlier
 release.
 
 .. list-table::
@@ -356,7 +356,7 @@ builder, from a head entry of merge node 1 to the tree's ``queued``
 register, and touches no SRAM. The worst path with an SRAM on it, +0.331 ns at ss, is an
 estimate.
 
-.. list-table:: Worst slack of the views against the sign-off of r102 (ns)
+.. list-table:: Worst slack of the views against the sign-off of r103 (ns)
    :header-rows: 1
 
    * - corner
@@ -445,12 +445,12 @@ gave +0.075 ns. The extractor alone made the difference, and the netlist,
 the SRAM's timing arcs, the derates and the clock arrivals played no part.
 
 Use the sign-off's figures for the block's inside, which the views now
-reproduce: +0.228 ns of setup at ss and +0.104 ns of hold at ff (r102). At
+reproduce: +0.228 ns of setup at ss and +0.104 ns of hold at ff (r103). At
 the top, time the block from its Liberty views, which hold the port arcs
 and carry no path inside the block. The inside figures assume a
 ``sky130_fd_sc_hd__buf_4`` driving ``clk``, as the block's constraints do.
 The worst path with an SRAM on it, from the read data of buffer bank 1 to
-the port 1 address of code table 1 (+0.331 ns at ss in r102), is a
+the port 1 address of code table 1 (+0.331 ns at ss in r103), is a
 half-cycle path from an SRAM read on the falling edge to an SRAM input on
 the rising edge, so it depends on the clock's duty cycle at the pin. With
 an ideal edge at ``clk`` and no driver, the netlist on its SPEF gave
@@ -467,7 +467,7 @@ corner's delays.
 Drivers without parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The timer finds 508 drivers without parasitics in each SPEF of r102. Each
+The timer finds 508 drivers without parasitics in each SPEF of r103. Each
 one drives nothing, and none carries a signal, so no net lacks the
 parasitics that its timing needs. ``make views-check`` sorts them by kind
 at every corner and fails if one of them drives a load. The views of
@@ -483,7 +483,7 @@ the eight clock buffers that fed those pins without a net.
      - release 1.0, router's extractor
      - release 1.0, sign-off's extractor
      - release 1.1 (r100)
-     - release 1.1.1 (r102)
+     - release 1.1.1 (r103)
    * - tie cells: the unused output of each ``conb_1``, which has no net
      - 155
      - 155
@@ -516,13 +516,13 @@ Open items
 ----------
 
 The sign-off command and the project's own checks pass on the layout of
-r102, and ``signoff/pending`` is empty. What remains is stated here.
+r103, and ``signoff/pending`` is empty. What remains is stated here.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - state in r102
+     - state in r103
    * - SRAM timing
      - every SRAM path rests on the macro's typical-only Liberty view and is
        an estimate

@@ -42,8 +42,8 @@ Release 1.0.1 was measured in the same way on its final netlist (release
 run r94).
 
 Release 1.1.1 changes only the clocks of the buffer banks' idle read ports.
-Its figures come from ``make eco-latency`` in the release run r102 (commit
-676f1c1), which runs the same testbench runs on the patched RTL
+Its figures come from ``make eco-latency`` in the release run r103 (commit
+91c0316), which runs the same testbench runs on the patched RTL
 (``build/eco/rtl``) and on the final netlist of the ECO's layout
 (``build/henc_eco/7_final.v``, SHA-1 55dde879f3b4), and fails unless both
 give the same blocks in the same cycles.
@@ -56,7 +56,7 @@ give the same blocks in the same cycles.
      - RTL of commit aaf6a77, ``make bench``
      - RTL of release 1.0.1, ``make bench``
      - release 1.1, RTL and final netlist of r100, ``make latency-netlist``
-     - release 1.1.1, patched RTL and final netlist of r102, ``make eco-latency``
+     - release 1.1.1, patched RTL and final netlist of r103, ``make eco-latency``
      - testbench run
    * - last literal to the first header word, sustained full blocks
      - 1,000

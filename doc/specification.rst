@@ -409,5 +409,5 @@ tied to the free low output of the tie cell that holds the bank's ``csb1``
 high. No cell is added, removed, moved or resized, fill and decoupling cells
 stay, and only the four tie nets and the four leaf nets of the tree that
 lost a load are routed again. The floorplan document gives the steps, and
-the release record of 1.1.1 (r102) the figures. On the workload the power
+the release records of 1.1.1 (r102 and r103) the figures. On the workload the power
 falls from 104.6 to 98.3 mW (estimates on the SRAM's typical-only model).

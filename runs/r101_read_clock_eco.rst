@@ -102,7 +102,10 @@ with a non-default rule, grown by the rule's spacing less the layer's (120
 blockages), and drops them before it counts markers. A script that measured
 the spacing of the eight routed nets to the seven rule nets found five
 segments under the rule before and none after, and the slew at the root of
-``hclk`` returned to 0.433 ns (r101b).
+``hclk`` returned to 0.433 ns (r101b). The same measurement now runs in
+``flow/eco_finish.tcl`` on the exact wire shapes (commit 91c0316). It stops
+on five wires of the first route's layout, 0.810 um from ``hclk`` on met4,
+and finds none on the ECO's layout.
 
 The project's equivalence step gave no answer on the routed netlist. The
 clock tree stage gives each cluster of a gate's registers a copy of the gate
@@ -162,4 +165,4 @@ Figures
 Every sign-off check passed on r101b but the record, which needs a run with
 ``--record``. The frozen check kept ports, placement, base layers, pins,
 pin order, outline, met5 and via4 unchanged. The release run of release
-1.1.1 (record r102) repeats all of it from a clean checkout.
+1.1.1 (records r102 and r103) repeat all of it from a clean checkout.

@@ -1,5 +1,10 @@
-r102 Release 1.1.1
-==================
+r102 Release run of commit 676f1c1
+==================================
+
+This run signed off release 1.1.1 at commit 676f1c1. The release itself is
+record r103, which repeats it at commit 91c0316, with the clock rule's
+spacing checked in the ECO and the refusals in ``make signoff``, on the same
+layouts and with the same figures. The tables below hold for both.
 
 The release run took a clean clone of commit 676f1c1 and ran ``make signoff
 THREADS=8 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record`` in it, then ``make views

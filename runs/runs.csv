@@ -125,4 +125,5 @@ r99,136ed18,r98 with the presort kept apart and padded (commit e99e5c1); SRAM cl
 r100,136ed18,r99 with reset tree wires over 600 um relayed (commit 1f7ea08; release commit e5a0820),release run: make signoff from a clean clone (SIGNOFF PASS),0.227,0.0,0.100,1060,0,552077,"29 checks pass and every own check passes (floorplan and scan check, scan shift, four-state reset, reset trees, clock pins 118.7 ps at tt, SRAM inputs 0.150 ns, read pins 9.24 fF); views pass; 36397 cells, 9229 registers; power 104.6 mW (estimate, 6.3% under release 1.0.1)"
 r101a,136ed18 with eco/unused_read_clock.patch,layout of r100 with the read-port clock ECO (commit b5594c3 before the rule spacing),whole sign-off of the ECO's layout without --record (record fails),0.228,0.0,0.104,,0,552077,"metal-only ECO: 4 clk1 pins and 8 clock buffer inputs tied to the csb1 tie cells' low outputs; 0 cells added, removed, moved or resized; 16 nets rerouted; power 98.27 mW (estimate); the tie net of buf_bank3 ran 0.81 um beside the hclk root net against its rule's 1.24 um, hclk root slew 0.445 ns at ss"
 r101b,136ed18 with eco/unused_read_clock.patch,r101a with blockages keeping the clock rule's spacing (commit b5594c3),whole sign-off of the ECO's layout without --record (record fails); own checks,0.228,0.0,0.104,,0,552077,"30 checks pass but the record; hclk root slew back to 0.433 ns at ss; equivalence of the routed netlist gave no answer in three settings, proved with the clock gate copies folded"
-r102,136ed18 with eco/unused_read_clock.patch,release 1.1 rebuilt (byte for byte r100) and its ECO (release commit 676f1c1),release run: make signoff from a clean clone (SIGNOFF PASS for both configurations),0.228,0.0,0.104,,0,552077,"release 1.1.1: henc_eco 30 passed, henc 29 passed on the rebuilt 1.1 layout; every own check passes on the ECO's layout; views pass; power 98.27 mW against 104.59 mW (estimate, 6.0% lower); worst pin inside the clock trees 0.433 ns at ss"
+r102,136ed18 with eco/unused_read_clock.patch,release 1.1 rebuilt (byte for byte r100) and its ECO (release commit 676f1c1),first release run of 1.1.1 at commit 676f1c1: make signoff from a clean clone (SIGNOFF PASS for both configurations),0.228,0.0,0.104,,0,552077,"release 1.1.1: henc_eco 30 passed, henc 29 passed on the rebuilt 1.1 layout; every own check passes on the ECO's layout; views pass; power 98.27 mW against 104.59 mW (estimate, 6.0% lower); worst pin inside the clock trees 0.433 ns at ss"
+r103,136ed18 with eco/unused_read_clock.patch,r102 with the clock rule's spacing checked in the ECO and the refusals in make signoff (release commit 91c0316),release run: make signoff from a clean clone (SIGNOFF PASS for both configurations),0.228,0.0,0.104,,0,552077,"release 1.1.1: the same layouts and figures as r102; henc_eco 30 passed, henc 29 passed; no wire of the routed nets under the clock rule's spacing; every own check, the refusals and the views pass"

@@ -11,8 +11,8 @@ new table, or stored, whichever costs least. The cache is cleared at every
 
 ![Routed layout](doc/images/henc_route.png)
 
-The picture is the routed design of release 1.1.1 (release run r102,
-commit 676f1c1): the ten SRAMs turned a quarter in two rows of five along
+The picture is the routed design of release 1.1.1 (release run r103,
+commit 91c0316): the ten SRAMs turned a quarter in two rows of five along
 the north and south edges, the logic in the centre strip between them along
 the data flow, and the cells that serve the SRAM pins in the gaps between
 the macros.
@@ -20,8 +20,8 @@ the macros.
 ## Status
 
 **Release 1.1.1 is signed off, and it is the block handed off.** The
-release run r102 rebuilt every stage from a clean checkout of commit
-676f1c1: the layout of release 1.1, byte for byte that of r100, and on it
+release run r103 rebuilt every stage from a clean checkout of commit
+91c0316: the layout of release 1.1, byte for byte that of r100, and on it
 the metal-only ECO of release 1.1.1. The `signoff` command passes both
 configurations: `SIGNOFF PASS henc_eco: 30 passed` for release 1.1.1 and
 `SIGNOFF PASS henc: 29 passed` for release 1.1 on the rebuilt layout (the
@@ -31,8 +31,11 @@ shift through all nine chains of its netlist, the four-state reset
 simulation of the patched RTL, the reset trees, the clock tree report with
 its margin of 135 ps at tt, the SRAM pin report with its margins of 0.3 ns
 at the inputs and 24.8 fF at the read pins, and the equivalence of its
-netlist with the patched RTL). `make views` and `make views-check` pass on
-it. `signoff/pending` is empty. The RTL of release 1.1 is frozen at commit
+netlist with the patched RTL), and the ECO's edit stops on each of its three
+bad inputs. `make views` and `make views-check` pass on it.
+`signoff/pending` is empty. The release run r102 at commit 676f1c1, one
+check of the ECO earlier, gave the same layouts and figures, and its record
+holds the worst paths, clock insertion delays and skews of both layouts. The RTL of release 1.1 is frozen at commit
 136ed18, and the outline stays frozen from release 1.0 at 2,197.88 x
 1,370.88 um (3.013 mm2, 1.603:1).
 
@@ -41,7 +44,7 @@ it. `signoff/pending` is empty. The RTL of release 1.1 is frozen at commit
 | 1.0 | c002b18 | r87 | `SIGNOFF PASS henc: 29 passed` |
 | 1.0.1 | 65a6730 | r94 | `SIGNOFF PASS henc: 29 passed` |
 | 1.1 | e5a0820 | r100 | `SIGNOFF PASS henc: 29 passed` |
-| 1.1.1 | 676f1c1 | r102 | `SIGNOFF PASS henc_eco: 30 passed` (1.1 rebuilt: `SIGNOFF PASS henc: 29 passed`) |
+| 1.1.1 | 91c0316 | r103 | `SIGNOFF PASS henc_eco: 30 passed` (1.1 rebuilt: `SIGNOFF PASS henc: 29 passed`) |
 
 Release 1.1.1 stops the clocks of the four buffer banks' read ports, which
 take no access but drew about 6 mW from the tree (design review row R9-1).
@@ -55,7 +58,7 @@ table on the layout of release 1.1 and the goals below. The RTL, the
 constraints and the stages of release 1.1 are unchanged, so `make` still
 rebuilds that database, and `make signoff` signs off both.
 
-| target of release 1.1.1, against release 1.1 | aim | release 1.1 (r102, rebuilt) | release 1.1.1 (r102) |
+| target of release 1.1.1, against release 1.1 | aim | release 1.1 (r103, rebuilt) | release 1.1.1 (r103) |
 |---|---|---|---|
 | power on the workload (estimate) | at most 99.3 mW, 5% below r100 | 104.6 mW | 98.3 mW, 6.0% lower |
 | SRAMs, clock tree (estimates) | | 70.9, 15.0 mW | 64.8, 14.8 mW |
@@ -77,30 +80,30 @@ handed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 80 MHz at ss, 1.60 V, 100 C, 5% OCV, 375 ps uncertainty | +0.228 ns at ss_100C_1v60, +2.19 ns at tt, +2.87 ns at ff (estimates on SRAM paths, typical-only SRAM model) | r102 |
-| hold | met at every corner, 50 ps uncertainty | +0.104 ns at ff_n40C_1v95, met in both modes at every corner | r102 |
-| recovery and removal | met in both modes at every corner | removal +0.214 ns at ff, recovery +6.91 ns at ss; reset trees of depth 7 to 9 (core) and 2 (bus) | r102, `make reset-trees` |
-| bus clock | 50 MHz, 600 ps uncertainty | met in both modes | r102 |
+| core clock, setup | 80 MHz at ss, 1.60 V, 100 C, 5% OCV, 375 ps uncertainty | +0.228 ns at ss_100C_1v60, +2.19 ns at tt, +2.87 ns at ff (estimates on SRAM paths, typical-only SRAM model) | r103 |
+| hold | met at every corner, 50 ps uncertainty | +0.104 ns at ff_n40C_1v95, met in both modes at every corner | r103 |
+| recovery and removal | met in both modes at every corner | removal +0.214 ns at ff, recovery +6.91 ns at ss; reset trees of depth 7 to 9 (core) and 2 (bus) | r103, `make reset-trees` |
+| bus clock | 50 MHz, 600 ps uncertainty | met in both modes | r103 |
 | throughput | 1,024 cycles a block | 1,024 on the patched RTL and on the final netlist | bench `workload`; `make eco-latency` (latency page) |
 | header latency | at most 1,000 cycles | 781 sustained, 721 short after full, 959 after a 400-cycle stall, on the patched RTL and on the final netlist | bench `workload`, `short`, `backpressure`; latency page |
 | packer path | at most 7 cycles | 7 (6 to 7 over seeds 1 to 3) | packer-path unit bench |
-| cells | planned size 36,397 (first estimate about 37,000) | 36,397 standard cells in the synthesized netlist of release 1.1, which the layout keeps, macros not counted | r102 |
+| cells | planned size 36,397 (first estimate about 37,000) | 36,397 standard cells in the synthesized netlist of release 1.1, which the layout keeps, macros not counted | r103 |
 | outline | 1.6:1, 45% starting utilization, fixed at RTL freeze | 2,197.88 x 1,370.88 um, 3.013 mm2, frozen with the RTL of release 1.0 (45% of its netlist); the netlist of release 1.1 starts at 39.7% in it | commit ef4de68 |
-| routing | signals on met1 to met4, clean | no router markers; routing, DRC, LVS and antenna pass | r102 |
-| clock tree | clock-pin slew 150 ps at typical, port registers within 500 ps of the mean | 118.7 ps slew in the sign-off, 118.8 ps in `make clock-tree` (layout margin 135 ps); port skew 0.109 ns at ss | r102, `make clock-tree` |
-| electrical | Liberty and SDC slew, load and fanout | met at every corner; worst read pin load 9.2 fF of 27.6 (layout margin 24.8 fF) | r102, `make sram-pins` |
-| SRAM inputs | held to 0.3 ns in the layout (the tables stop at 0.04 ns) | all 482 within 0.3 ns at ss, worst 0.15 ns (estimate) | r102, `make sram-pins` |
-| static IR drop | 3% per rail, each SRAM at 4 mW | 0.019% with the straps as ideal supplies (estimate) | r102 |
-| power | | 98.3 mW on the workload (estimate) | r102 |
-| equivalence | netlists equal to the RTL | the sign-off proves the final netlist against the patched RTL and its synthesis; `make eco-equiv` proves it, with the clock gate copies folded into their gates | r102 |
-| testbench, coverage, mutants | passes; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs pass on the patched RTL and netlists; 100% and 99.6%; 27 of 30 and 19 of 20 | r102 |
+| routing | signals on met1 to met4, clean | no router markers; routing, DRC, LVS and antenna pass | r103 |
+| clock tree | clock-pin slew 150 ps at typical, port registers within 500 ps of the mean | 118.7 ps slew in the sign-off, 118.8 ps in `make clock-tree` (layout margin 135 ps); port skew 0.109 ns at ss | r103, `make clock-tree` |
+| electrical | Liberty and SDC slew, load and fanout | met at every corner; worst read pin load 9.2 fF of 27.6 (layout margin 24.8 fF) | r103, `make sram-pins` |
+| SRAM inputs | held to 0.3 ns in the layout (the tables stop at 0.04 ns) | all 482 within 0.3 ns at ss, worst 0.15 ns (estimate) | r103, `make sram-pins` |
+| static IR drop | 3% per rail, each SRAM at 4 mW | 0.019% with the straps as ideal supplies (estimate) | r103 |
+| power | | 98.3 mW on the workload (estimate) | r103 |
+| equivalence | netlists equal to the RTL | the sign-off proves the final netlist against the patched RTL and its synthesis; `make eco-equiv` proves it, with the clock gate copies folded into their gates | r103 |
+| testbench, coverage, mutants | passes; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs pass on the patched RTL and netlists; 100% and 99.6%; 27 of 30 and 19 of 20 | r103 |
 
 The hand-off views (GDS, abstract LEF, netlist with and without supply
 connections, an SDC for each mode and corner that sources nothing, and a
 Liberty view and SPEF for each corner) are built from the ECO's layout by
 `make views` and read back by `make views-check`, which gives the
 sign-off's figures at every corner (integration notes). Every figure on
-this page comes from the release run r102 on commit 676f1c1 unless the row
+this page comes from the release run r103 on commit 91c0316 unless the row
 names another run.
 
 The mutant check draws the same four survivors from the patched RTL as from
