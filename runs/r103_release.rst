@@ -44,3 +44,8 @@ with the patched RTL, and the three refusals of the ECO's edit. The views
 pass and give the sign-off's slack at every corner in both modes, and
 ``make eco-latency`` gives 781, 721, 930 and 959 cycles and 1,024 a block on
 the patched RTL and the ECO's netlist.
+
+A second whole sign-off of the ECO's layout of this run, without
+``--record`` and against the recorded figures (r104, 15 minutes), gives
+``SIGNOFF PASS henc_eco: 31 passed``, the record check passing all 20 of its
+figures.

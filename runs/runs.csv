@@ -127,3 +127,4 @@ r101a,136ed18 with eco/unused_read_clock.patch,layout of r100 with the read-port
 r101b,136ed18 with eco/unused_read_clock.patch,r101a with blockages keeping the clock rule's spacing (commit b5594c3),whole sign-off of the ECO's layout without --record (record fails); own checks,0.228,0.0,0.104,,0,552077,"30 checks pass but the record; hclk root slew back to 0.433 ns at ss; equivalence of the routed netlist gave no answer in three settings, proved with the clock gate copies folded"
 r102,136ed18 with eco/unused_read_clock.patch,release 1.1 rebuilt (byte for byte r100) and its ECO (release commit 676f1c1),first release run of 1.1.1 at commit 676f1c1: make signoff from a clean clone (SIGNOFF PASS for both configurations),0.228,0.0,0.104,,0,552077,"release 1.1.1: henc_eco 30 passed, henc 29 passed on the rebuilt 1.1 layout; every own check passes on the ECO's layout; views pass; power 98.27 mW against 104.59 mW (estimate, 6.0% lower); worst pin inside the clock trees 0.433 ns at ss"
 r103,136ed18 with eco/unused_read_clock.patch,r102 with the clock rule's spacing checked in the ECO and the refusals in make signoff (release commit 91c0316),release run: make signoff from a clean clone (SIGNOFF PASS for both configurations),0.228,0.0,0.104,,0,552077,"release 1.1.1: the same layouts and figures as r102; henc_eco 30 passed, henc 29 passed; no wire of the routed nets under the clock rule's spacing; every own check, the refusals and the views pass"
+r104,136ed18 with eco/unused_read_clock.patch,the layout of r103 (commit 91c0316),whole sign-off of the ECO's layout without --record against the recorded figures,0.228,0.0,0.104,,0,552077,"SIGNOFF PASS henc_eco: 31 passed; the record check passes 20 of 20 figures within 2% of runs/signoff.csv"

@@ -25,7 +25,8 @@ release run r103 rebuilt every stage from a clean checkout of commit
 the metal-only ECO of release 1.1.1. The `signoff` command passes both
 configurations: `SIGNOFF PASS henc_eco: 30 passed` for release 1.1.1 and
 `SIGNOFF PASS henc: 29 passed` for release 1.1 on the rebuilt layout (the
-record check writes the figures in a recording run). The project's own
+record check writes the figures in a recording run; a second sign-off of the
+ECO's layout against them, r104, gives `SIGNOFF PASS henc_eco: 31 passed`). The project's own
 checks pass on the ECO's layout (the floorplan and scan check, the scan
 shift through all nine chains of its netlist, the four-state reset
 simulation of the patched RTL, the reset trees, the clock tree report with
