@@ -179,9 +179,19 @@ units:
 	bash tb/unit/run_henc_control_tb.sh
 	bash tb/unit/run_presort_compare.sh
 	bash tb/unit/run_henc_tree_reset.sh
+	bash tb/unit/run_henc_sram_tb.sh
 
 bench:
 	bash scripts/run_bench.sh
+
+# Read data of every SRAM port taken only in the cycle after its access, on
+# every run of the testbench, and the accesses of each port in the workload
+.PHONY: sram-reads sram-access
+sram-reads:
+	bash tb/unit/run_sram_read_check.sh
+
+sram-access:
+	bash tb/unit/run_sram_access_count.sh
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function

@@ -126,6 +126,116 @@ words already requested. While a run is empty, its head is taken straight
 from the registered read data, so a run that is drained every cycle does not
 hold up the merge.
 
+SRAM port clocks
+~~~~~~~~~~~~~~~~
+
+From release 1.2 on, each SRAM port is clocked only in the cycles that
+access it. The wrapper ``henc_sram`` passes the clock of each used port
+through a separate clock gate. The gate's enable is the port's select as
+it reaches the macro, which is the unit's chip select with ``scan_en`` low.
+A gated clock therefore rises at the edges where the macro samples an
+asserted select and stays low in the other cycles.
+
+.. list-table:: Clocks of the SRAM ports
+   :header-rows: 1
+
+   * - port
+     - gate
+     - enable
+     - macro pins
+   * - port 0
+     - ``u_gate0``
+     - ``p0_cs`` and not ``scan_en``
+     - ``clk0`` gated, ``csb0`` low when enabled
+   * - port 1, ``READ_PORT`` 1
+     - ``g_read.u_gate1``
+     - ``p1_cs`` and not ``scan_en``
+     - ``clk1`` gated, ``csb1`` low when enabled
+   * - port 1, ``READ_PORT`` 0
+     - none
+     -
+     - ``clk1`` held low, ``csb1`` held high
+
+The parameter ``READ_PORT`` of the wrapper is 1 by default. The block
+buffer sets it to 0 on its four banks, which read and write on port 0
+alone. Their port 1 then has no gate, its clock is held low and its select
+inactive, as in release 1.1.1.
+
+The macro works with a gated clock as it does with a free-running one. As
+the kit's model describes it, the macro samples its select, write enable,
+mask, address and data at the rising edge of the port clock, and reads or
+writes at the falling edge only when the sampled select was asserted. The
+gated clock rises and falls with ``clk`` in every selected cycle, so every
+access is sampled and carried out at the same edges as before. An edge
+with the select inactive does nothing but make the read data unknown
+shortly after it. Without edges the read data hold the last word read (or
+stay unknown after a write on port 0). The only change that a unit can see
+is that the read data keep their word in the cycles without an access,
+where they used to be unknown.
+
+That change is harmless because no unit takes read data except in the
+cycle after its access. A read whose select is asserted in cycle t returns
+its word after the falling edge of cycle t + 1. Each unit either uses the
+word in cycle t + 1, or registers it at the edge that ends cycle t + 1 and
+uses the register only under a valid flag that follows the read by two
+cycles. The registers that take read data from the histogram, the scratch
+and the cache load on each edge, so in the other cycles they take a held
+word that nothing uses. The table names, for each unit, the register or
+signal that takes the read data and the one that qualifies it.
+
+.. list-table:: Read data and their qualifiers
+   :header-rows: 1
+
+   * - unit
+     - SRAM and port
+     - read data taken by
+     - used only under
+   * - block buffer and packer lookup
+     - ``buf_bank0`` to ``buf_bank3``, port 0
+     - bank select ``read_select`` (the registered bank hit), then the
+       code-table addresses, ``held_bytes`` and ``look_symbol0/1`` in the
+       lookup, in cycle t + 1
+     - ``drive_valid`` without ``drive_second``
+   * - packer code lookup
+     - ``code_table0`` and ``code_table1``, both ports
+     - ``code0``, ``length0``, ``code1`` and ``length1``, in cycle t + 1
+     - ``look_valid`` without ``look_stored``, the idle table masked by
+       ``look_pick``, port 1 only with ``look_enable1``
+   * - histogram increment
+     - ``hist_bank0`` and ``hist_bank1``, port 1
+     - ``add_data``
+     - ``add_valid``, unless a pending write of the same word is forwarded
+   * - engine load and final passes, tree and header
+     - drained histogram bank, port 1
+     - ``build_rdata`` and ``header_rdata``
+     - ``data_valid`` in the load and final passes, ``fetch2_valid`` in the
+       tree, ``tag2_valid`` in the header
+   * - builder
+     - ``build_scratch``, port 1
+     - ``read_data``
+     - ``data_valid`` in the load, cache update (first symbol of each word)
+       and final passes, ``return2_valid`` (the run's push) in the merge
+   * - table cache
+     - ``table_cache``, both ports
+     - ``rdata0`` and ``rdata1``
+     - ``data_valid`` in the load, cache update and final passes, and the
+       expander's ``data_valid``
+
+Checks bound into these units hold each qualifier to its read in the
+testbench. In a cycle in which a qualifier is asserted, the port's select
+must have been asserted one cycle earlier (buffer and code tables) or two
+cycles earlier (the registered paths). On the RTL of release 1.2
+the twelve runs of the testbench take read data 1,102,323 times under
+these qualifiers, none of them without its read. Takes within two cycles
+of ``scan_en`` high are not judged, because ``scan_en`` blocks the selects
+by design. In the testbench that happens only in the random-start run,
+before its resets (68 takes).
+
+In scan shift the SRAM port gates stay shut, unlike the gates of the
+register groups. ``scan_en`` blocks every select, so no enable is
+asserted, and the gates' test enables are tied low because the macros are
+on no scan chain and need no clock while the chains shift.
+
 Block schedule
 --------------
 
@@ -272,7 +382,8 @@ and either reset clears both ends of the handshake.
 Scan is full and mux-D, with eight chains on ``clk`` and one on ``hclk``. No
 chain mixes clocks or ends on a synchronizer's first stage. ``test_mode``
 bypasses the reset synchronizers, and ``scan_en`` forces every SRAM chip
-select inactive and every clock gate open. Clock gates
+select inactive and every clock gate of the registers open (the SRAM port
+gates stay shut, see SRAM port clocks). Clock gates
 (``sky130_fd_sc_hd__sdlclkp``) cover each unit's register groups.
 
 Release 1.1 also gates registers that hold their value through an enable and

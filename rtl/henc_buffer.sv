@@ -88,7 +88,9 @@ module henc_buffer (
   end
 
   // Bank macros
-  henc_sram buf_bank0 (
+  henc_sram #(
+    .READ_PORT (1'b0)
+  ) buf_bank0 (
     .clk      (clk),
     .scan_en  (scan_en),
     .p0_cs    (bank_cs[0]),
@@ -102,7 +104,9 @@ module henc_buffer (
     .p1_rdata (idle_rdata[0])
   );
 
-  henc_sram buf_bank1 (
+  henc_sram #(
+    .READ_PORT (1'b0)
+  ) buf_bank1 (
     .clk      (clk),
     .scan_en  (scan_en),
     .p0_cs    (bank_cs[1]),
@@ -116,7 +120,9 @@ module henc_buffer (
     .p1_rdata (idle_rdata[1])
   );
 
-  henc_sram buf_bank2 (
+  henc_sram #(
+    .READ_PORT (1'b0)
+  ) buf_bank2 (
     .clk      (clk),
     .scan_en  (scan_en),
     .p0_cs    (bank_cs[2]),
@@ -130,7 +136,9 @@ module henc_buffer (
     .p1_rdata (idle_rdata[2])
   );
 
-  henc_sram buf_bank3 (
+  henc_sram #(
+    .READ_PORT (1'b0)
+  ) buf_bank3 (
     .clk      (clk),
     .scan_en  (scan_en),
     .p0_cs    (bank_cs[3]),
