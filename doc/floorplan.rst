@@ -686,12 +686,12 @@ asynchronously and released through three synchronizers (Further-HENC
 specification, Clocks, resets and test). The output mux of each synchronizer
 drives one reset net, which carries the synchronized reset in functional
 mode and the pin's reset in shift mode. The placement stage builds a planned
-tree on each of these nets before repair (``build_reset_tree`` in
-``flow/reset_tree.tcl``), and every buffer and net of the tree is marked do
-not touch, so that later repair leaves it as built. The nets from the reset
-pins to the synchronizers and muxes are left to repair.
+tree on each of these nets before repair (``build_reset_tree``), and every
+buffer and net of the tree is marked do not touch, so that later repair
+leaves it as built. The nets from the reset pins to the synchronizers and
+muxes are left to repair.
 
-.. list-table:: Reset nets (release run r100)
+.. list-table:: Reset nets (record r100)
    :header-rows: 1
 
    * - synchronizer
@@ -718,8 +718,8 @@ pins to the synchronizers and muxes are left to repair.
      - the same gate, whose output resets three flops of the handshake on a
        net of its own
 
-Synthesis drives the core reset's loads through inverter pairs. In release
-run r100 all 1,487 loads hang behind one pair and 1,030 of them behind a
+Synthesis drives the core reset's loads through inverter pairs. In record
+r100 all 1,487 loads hang behind one pair and 1,030 of them behind a
 second pair after it. The procedure takes these off first and moves their
 loads onto the reset net, so that the tree sees every load. It stops on a
 load behind an odd number of inverters.
@@ -728,46 +728,71 @@ Structure
 ~~~~~~~~~
 
 The tree is built from the loads up. Each level groups the nodes below it
-by place, halving a group along the longer side of its box until it holds no
-more than the level's fanout within the level's reach (width plus height of
-the box), and puts a buffer at the centre of each group. Levels are added
-until the remaining nodes, together with the synchronizer's mux, fit one
-group of the next level, so every load sits below the same number of
-levels. A root buffer beside the mux then drives the top level, and the mux
-itself drives a few microns only. This matters on the bus side, whose muxes
-are ``mux2_1`` cells with 1.4 ns of slew at 0.1 pF at ss.
+by place and puts a buffer at the centre of each group. A set of nodes is
+halved at its median node along the longer side of its box until each part
+holds no more than the level's fanout within the level's reach (width plus
+height of the box). At the leaves only the parts that do not fit yet are
+halved, because the reset pins are spread unevenly and one sparse part would
+otherwise split every leaf group with it. Every level above the leaves
+halves all of its parts in the same round, so it makes a power of two groups
+whose counts differ by at most one. The last level repeats until one node
+is left, the top of the tree, and its pairs never leave a node over.
 
-A wire of the tree that runs more than 600 um from its driver to a load then
-gets a relay buffer halfway along it, again until no wire of the tree is
-longer (the last argument of ``build_reset_tree`` in ``flow/place.tcl``).
-The top levels group nodes up to 1,400 um apart, and a synchronizer can
-stand at one end of the strip. In the release candidate r99, built without
-relays, the core reset's root at the west end drove 1,420 um of routed wire
-to the far top node, whose input saw 0.758 ns at ss against the sign-off's
-0.75 ns (record r99). The loads behind a relay sit one level deeper for each
-relay.
+A root buffer beside the synchronizer's mux drives a trunk to the top.
+Relays at equal steps on the straight line between the two cut the trunk
+into wires of at most 600 um, and the mux itself drives a few microns only.
+This matters on the bus side, whose muxes are ``mux2_1`` cells with 1.4 ns
+of slew at 0.1 pF at ss. When a wire from the top to one of its nodes is
+longer than 300 um, half that limit, every wire of the top gets a relay at
+its midpoint.
+
+Every load therefore lies behind the root, each relay of the trunk, the top,
+one relay of the top where it has them, and one buffer of each level below
+the top. The depth is the same for every load of a tree, and no buffer
+stands on some branches only. The trunk and the top are shared by all
+loads, so they add the same delay to each. In release 1.1 a relay went on
+every wire longer than 600 um after the levels were built. Only the branches
+to the far half of the strip had such wires, so the loads of the east half
+sat two buffers deeper than those of the west half (depth 7 and 9) and the
+core reset's arrivals spread over 1.903 ns at ss on the final layout
+(record r100).
+
+The build stops with an error when the last level joins no nodes and when
+a wire of the finished tree, from a buffer to one of its loads, is longer
+than 600 um. The levels of the next section are chosen so that neither
+happens on this die.
 
 Each buffer and relay takes the smallest of ``buf_4``, ``buf_8``, ``buf_12``
-and ``buf_16`` that keeps the slew at its loads within 0.4 ns at ss on
-placement estimates. The buffers are sized from the root down, each level's
-relays after it, each while the buffers below it still have the largest
-cell, so that a buffer's load can only fall after it is sized. The stage's
-detailed placement legalizes them with the other cells. The stage log lists
-each level, the relays and every buffer that misses the target with the
-largest cell.
+and ``buf_16`` that keeps the slew at its loads within 0.3 ns at ss on
+placement estimates. The buffers are sized from the root down, each while
+the buffers below it still have the largest cell, so that a buffer's load
+can only fall after it is sized. The stage's detailed placement legalizes
+them with the other cells. The stage log lists each level, the trunk, the
+top's relays and every buffer that misses the target with the largest cell.
 
 Fanout and levels
 ~~~~~~~~~~~~~~~~~
 
-The target of 0.4 ns at ss leaves room under the layout's 0.65 ns and the
-sign-off's 0.75 ns for the routed wires, which the slow corner's maximum RC
-rules put above the estimates. The fanout and reach of each level follow
-from the load that a buffer drives within that slew. The figures used are a
-reset pin of 3.3 fF, 0.18 fF/um of wire (the mean of met2 and met3, which
-carry the estimates) and these loads at 0.4 ns of output slew with a 0.3 ns
-input edge at ss:
+The arrivals of a tree's loads must lie within 0.8 ns of each other at ss
+on the final layout. The trunk and the top add nothing to that spread. It
+grows in the levels below the top, where the buffers of one level drive
+different loads and so take different delays. At ss a buffer takes about
+0.24 to 0.30 ns into a light load of 10 fF, 0.42 to 0.46 ns into the load
+that brings its output slew to 0.3 ns, and 0.51 to 0.55 ns into the load for
+0.4 ns. The slew target is therefore 0.3 ns, which narrows the range of one
+level's delays by about 30% against 0.4 ns. It also leaves more room
+under the layout's 0.65 ns and the sign-off's 0.75 ns for the routed wires,
+which the slow corner's maximum RC rules put above the estimates. On the
+placement of release 1.2, the same tree sized for 0.4 ns spread its
+arrivals over 0.646 ns at ss on estimates, and sized for 0.3 ns over
+0.383 ns, with 29 ``buf_4`` cells grown to ``buf_8`` or ``buf_12``.
 
-.. list-table:: Buffer loads at 0.4 ns of slew at ss_100C_1v60
+The fanout and reach of each level follow from the load that a buffer
+drives within the target. The figures used are a reset pin of 3.3 fF,
+0.18 fF/um of wire (the mean of met2 and met3, which carry the estimates)
+and these loads at 0.3 ns of output slew with a 0.25 ns input edge at ss:
+
+.. list-table:: Buffer loads at 0.3 ns of slew at ss_100C_1v60
    :header-rows: 1
 
    * - cell
@@ -776,20 +801,20 @@ input edge at ss:
      - delay
    * - ``buf_4``
      - 2.4 fF
-     - 0.091 pF
-     - 0.56 ns
+     - 0.066 pF
+     - 0.46 ns
    * - ``buf_8``
      - 6.9 fF
-     - 0.159 pF
-     - 0.51 ns
+     - 0.116 pF
+     - 0.42 ns
    * - ``buf_12``
      - 9.0 fF
-     - 0.224 pF
-     - 0.52 ns
+     - 0.163 pF
+     - 0.43 ns
    * - ``buf_16``
      - 13.3 fF
-     - 0.253 pF
-     - 0.52 ns
+     - 0.183 pF
+     - 0.43 ns
 
 The wire of a group is taken as about twice its reach for many loads spread
 over a box, and about the reach for two or four.
@@ -806,35 +831,44 @@ over a box, and about the reach for two or four.
      - 16 reset pins
      - 200 um
      - 53 fF of pins and 400 um of wire (70 fF), 123 fF
-     - ``buf_8``
+     - ``buf_12``
    * - 2
      - 8 buffers
      - 400 um
-     - 55 fF of ``buf_8`` inputs and 600 um (106 fF), 161 fF
-     - ``buf_12``
+     - 72 fF of ``buf_12`` inputs and 600 um (106 fF), 178 fF
+     - ``buf_16``
    * - 3
      - 4 buffers
      - 800 um
-     - 36 fF of ``buf_12`` inputs and 800 um (141 fF), 177 fF
-     - ``buf_12``
+     - 53 fF of ``buf_16`` inputs and 800 um (141 fF), 194 fF
+     - ``buf_16``, a little over
    * - 4 and above
      - 2 buffers
      - 1,400 um
      - 27 fF of ``buf_16`` inputs and 1,400 um (246 fF), 273 fF
-     - ``buf_16``
+     - over ``buf_16``, relays at the top
 
-The core reset's loads span the whole width of the centre strip, x = 4.6 to
-2,163.8 um, and its mux stands at x = 565 um. Its two top nodes lie at
-x = 299 and 1,401 um, 1,100 um apart on either side of the mux, and a reach
-of 1,400 um is what joins them to the root. With a reach of 1,000 um the two
-halves of the strip are never joined, and the build stops when a level joins
-no nodes. Two nodes at the
-full reach load a ``buf_16`` a little beyond its 0.253 pF, so the top nets
-are the slowest of the tree. Most groups hold fewer loads than the fanout
-(the core reset's leaves average 10 pins), and most buffers take a smaller
-cell than the table gives.
+Most groups hold fewer loads than the fanout and lie closer together than
+the reach (the core reset's leaves average 10 pins), so most buffers take a
+smaller cell than the table gives.
 
-.. list-table:: Trees as built (release run r100)
+The core reset's loads fill the centre strip, 402.86 um high, over its
+whole width, from x = 4.6 to 2,163.8 um. The first three levels gather them
+into groups no larger than the strip's height. On the placement of release
+1.2 the core tree has 145 leaves, 64 nodes at level 2 and 16 at level 3,
+each of the last about a sixteenth of the strip. The pairs above join
+sixteenths, eighths, quarters and halves of the strip, whose centres lie
+roughly 135, 270, 540 and 1,080 um apart, and a pair's buffer stands
+halfway between them. The centres of the two halves lie at x = 277 and
+1,350 um, 1,130 um apart with the height difference, and the reach of
+1,400 um joins them with room for a less even spread of loads along the
+strip. The top, at x = 815 um, then drives two wires of about 540 um, which
+held even a ``buf_16`` at 0.41 ns, over the target. Its two relays, at
+x = 548 and 1,086 um, cut them to about 280 um. The longest wire of the
+pair levels below is 346 um. The mux stands at x = 196 um near the west end
+of the strip, 777 um from the top, so the trunk has one relay halfway.
+
+.. list-table:: Trees as built (placement of release 1.2)
    :header-rows: 1
 
    * - synchronizer
@@ -842,28 +876,21 @@ cell than the table gives.
      - depth
      - buffers
    * - ``u_core_reset``
-     - 1,487 loads, 154, 33, 9, 5, 3, 2, root, and 2 relays
-     - 7, and 9 behind the relays
-     - 209 (168 ``buf_4``, 40 ``buf_8``, one ``buf_12``)
+     - 1,487 loads, 145, 64, 16, 8, 4, 2, top, 2 relays of the top, a trunk
+       of one relay, root
+     - 10
+     - 244 (194 ``buf_4``, 43 ``buf_8``, 7 ``buf_12``)
    * - ``u_control.u_bus_reset``
-     - 41 loads, 4, root
-     - 2
-     - 5 ``buf_4``
+     - 41 loads, 7, top, root
+     - 3
+     - 9 (8 ``buf_4``, one ``buf_12``)
    * - ``u_control.u_bus_reset_core``
      - 1 load, root
      - 1
      - 1 ``buf_4``
 
-The core tree of release 1.1 is one level deeper than that of release 1.0.1
-(6 in r89 and r94). Its third level has 9 nodes in place of 8, and the
-levels of two then need three steps to join them in place of two.
-
-In release run r100 the root, a ``buf_12`` at x = 224 um beside the mux,
-drives the west top node at x = 235 um and a chain of two relays at
-x = 771 and 1,041 um to the east top node at x = 1,310 um. Every buffer of
-the trees meets the 0.4 ns target on estimates. Without the relays the root
-was the one buffer over it (0.473 ns in the release candidate r99, 0.44 ns
-in r89).
+The bus trees keep the structure of release 1.1's build on the same
+placement. Their tops lie within 60 um of their nodes and get no relays.
 
 Results
 ~~~~~~~
@@ -872,77 +899,75 @@ Results
 maximum RC rules for ss and the minimum rules for ff, and measures each tree
 from the output of its synchronizer's mux to every load, on the rising edge
 of the reset net (the release) and without the constraints' on-chip
-variation. ``make gds`` runs it after the final stage. It writes
-``build/henc/7_final_resets.txt`` and the delay of every load to
-``build/henc/7_final_resets.tsv``, and it fails when a synchronizer, its
-mux, a load, an RC rule file or an arrival is missing.
+variation. ``make gds`` runs it after the final stage. It writes a summary
+and the delay of every load to the build folder, and it fails when a
+synchronizer, its mux, a load, an RC rule file or an arrival is missing.
+With ``WIRES=placement`` the same report reads a placed database instead,
+on the placement stage's wire estimates with ideal clocks. The estimates
+then take the same wire values at both corners.
 
-.. list-table:: Reset trees on extracted wires (release run r100)
+.. list-table:: Core reset tree on placement estimates (placement of release 1.2)
    :header-rows: 1
 
-   * - synchronizer
+   * - build
      - corner
      - depth
      - cells
      - insertion delay (min, mean, max)
      - spread
      - worst slew
-   * - ``u_core_reset``
+   * - release 1.1's tree
      - ss_100C_1v60
      - 7 to 9
-     - 209
-     - 2.175, 3.078, 4.079 ns
-     - 1.903 ns
-     - 0.410 ns
-   * - ``u_core_reset``
+     - 200
+     - 2.211, 2.956, 3.788 ns
+     - 1.578 ns
+     - 0.390 ns
+   * - release 1.1's tree
      - ff_n40C_1v95
      - 7 to 9
-     - 209
-     - 0.751, 1.032, 1.347 ns
-     - 0.596 ns
-     - 0.180 ns
-   * - ``u_control.u_bus_reset``
+     - 200
+     - 0.842, 1.114, 1.428 ns
+     - 0.587 ns
+     - 0.190 ns
+   * - planned depth
      - ss_100C_1v60
-     - 2
-     - 5
-     - 0.646, 0.662, 0.682 ns
-     - 0.037 ns
-     - 0.260 ns
-   * - ``u_control.u_bus_reset``
+     - 10
+     - 244
+     - 3.173, 3.343, 3.556 ns
+     - 0.383 ns
+     - 0.300 ns
+   * - planned depth
      - ff_n40C_1v95
-     - 2
-     - 5
-     - 0.232, 0.238, 0.246 ns
-     - 0.014 ns
-     - 0.120 ns
-   * - ``u_control.u_bus_reset_core``
-     - ss_100C_1v60
-     - 1
-     - 1
-     - 0.180 ns
-     - 0
-     - 0.120 ns
-   * - ``u_control.u_bus_reset_core``
-     - ff_n40C_1v95
-     - 1
-     - 1
-     - 0.059 ns
-     - 0
-     - 0.040 ns
+     - 10
+     - 244
+     - 1.194, 1.264, 1.344 ns
+     - 0.150 ns
+     - 0.150 ns
 
-The relays hold the core tree's worst slew to 0.410 ns at ss, where the
-release candidate r99 gave 0.850 ns on this report's extraction and failed
-the sign-off's electrical check at the far top node. They also add two
-buffers to the path of every load in the east half, so the core tree is
-slower and wider than in the release candidate (2.282 to 3.420 ns at ss,
-spread 1.138 ns) and in release 1.0.1 (2.161 to 2.758 ns, spread 0.597 ns,
-run r94).
+Both builds start from the same global placement. On the same estimates the
+bus reset's tree spreads over 0.143 ns at ss and 0.070 ns at ff
+(0.630 to 0.773 ns and 0.228 to 0.298 ns), and the bus reset's copy in
+``clk`` reaches its one load after 0.178 ns at ss and 0.059 ns at ff.
 
-Release 1.0 reached the same loads through 1 to 15 cells, 0.38 to 5.40 ns
-after the core reset's mux at ss (record r89). The earliest loads now see
-the reset 2.18 ns after the mux at ss and 0.75 ns at ff, which is what the
-removal checks gain, and the latest 4.08 ns, which is what the recovery
-checks gain (release run r100).
+Placement estimates understate the final layout at ss. On release 1.1's
+placed database the report gave the core tree a spread of 1.692 ns at ss
+and 0.626 ns at ff, against 1.901 and 0.594 ns on the final layout of
+release 1.1.1 (record r103), a ratio of 1.12 at ss. Most of the difference
+lay on the relayed wires of the east half, whose loads arrived 0.24 ns later
+on the final layout, while the mean of the west half moved by 0.01 ns. The
+planned tree has no long wire on some branches only, so its ratio is not
+expected to be larger, and its spread at ss on the final layout is
+expected near 1.12 x 0.383 = 0.43 ns, about half the 0.8 ns limit. The
+figure holds as an estimate until the final layout of release 1.2 is
+measured.
+
+The deeper tree delays every load. The earliest core reset pins see the
+release 3.17 ns after the mux at ss and 1.19 ns at ff on estimates, against
+2.21 and 0.84 ns for release 1.1's tree, which is what the removal checks
+gain, and the latest 3.56 ns against 3.79 ns, which is what the recovery
+checks gain. Release 1.0 reached the same loads through 1 to 15 cells,
+0.38 to 5.40 ns after the mux at ss (record r89).
 
 SRAM inputs
 -----------

@@ -99,6 +99,13 @@ reset-trees: $(CHECK_BUILD)/7_final.def
 	SYNCHRONIZERS="$(RESET_SYNCHRONIZERS)" SPEF_DIR=$(CHECK_BUILD)/resets TABLE=$(CHECK_BUILD)/7_final_resets.tsv \
 	REPORT=$(CHECK_BUILD)/7_final_resets.txt $(PNR_RUN) flow/reset_report.tcl 2>&1 | tee $(CHECK_BUILD)/logs/7_final_resets.log; test $${PIPESTATUS[0]} -eq 0
 
+# Reset trees of the placed design on the placement stage's estimates
+.PHONY: reset-trees-placed
+reset-trees-placed: $(BUILD)/3_place.def
+	@mkdir -p $(LOGS)
+	IN_ODB=$(BUILD)/3_place.odb WIRES=placement SYNCHRONIZERS="$(RESET_SYNCHRONIZERS)" TABLE=$(BUILD)/3_place_resets.tsv \
+	REPORT=$(BUILD)/3_place_resets.txt $(PNR_RUN) flow/reset_report.tcl 2>&1 | tee $(LOGS)/3_place_resets.log; test $${PIPESTATUS[0]} -eq 0
+
 # Picture of the routed layout that is handed off
 route-picture: doc/images/henc_route.png
 doc/images/henc_route.png: $(VIEW_BUILD)/7_final.def flow/route_picture.tcl

@@ -74,7 +74,7 @@ set_dont_touch [get_nets *_reader_net]
 source flow/reset_tree.tcl
 foreach synchronizer {u_core_reset u_control.u_bus_reset u_control.u_bus_reset_core} {
   build_reset_tree $synchronizer {{16 200} {8 400} {4 800} {2 1400}} \
-    {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16} 0.4 600.0
+    {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16} 0.3 600.0
 }
 
 # Repair slew, load and fanout

@@ -3,29 +3,50 @@
 # Drop the last report, so that a failed run leaves none
 file delete -force $::env(REPORT)
 
+# Routed layouts are measured on extracted wires, placed ones on estimates
+# (WIRES=placement)
+set wires extracted
+if {[info exists ::env(WIRES)]} {
+  set wires $::env(WIRES)
+}
+if {$wires ni {extracted placement}} {
+  error "reset trees: WIRES is $wires, not extracted or placement"
+}
+
 source flow/corners.tcl
 read_db $::env(IN_ODB)
-set ::clock_tree_built 1
+if {$wires eq "extracted"} {
+  set ::clock_tree_built 1
+}
 read_sdc constraints/henc_func.sdc
-set_propagated_clock [all_clocks]
+if {$wires eq "extracted"} {
+  set_propagated_clock [all_clocks]
+}
 
 # Time the trees without the constraints' on-chip variation
 unset_timing_derate
 
-# Extract the routed wires of each corner with its own rules
-file mkdir $::env(SPEF_DIR)
 set corner_names {slow ss_100C_1v60 fast ff_n40C_1v95}
-dict for {corner name} $corner_names {
-  set rules $::env(RC_RULES_$corner)
-  if {![file exists $rules]} {
-    error "reset trees: no RC rules for $name at $rules"
+if {$wires eq "placement"} {
+  # Estimate the placed wires
+  # The estimates take the same wire values at both corners.
+  source flow/rc.tcl
+  estimate_parasitics -placement
+} else {
+  # Extract the routed wires of each corner with its own rules
+  file mkdir $::env(SPEF_DIR)
+  dict for {corner name} $corner_names {
+    set rules $::env(RC_RULES_$corner)
+    if {![file exists $rules]} {
+      error "reset trees: no RC rules for $name at $rules"
+    }
+    puts "reset trees: extracting $name with [file tail $rules]"
+    extract_parasitics -ext_model_file $rules
+    write_spef $::env(SPEF_DIR)/$name.spef
   }
-  puts "reset trees: extracting $name with [file tail $rules]"
-  extract_parasitics -ext_model_file $rules
-  write_spef $::env(SPEF_DIR)/$name.spef
-}
-dict for {corner name} $corner_names {
-  read_spef -corner $corner $::env(SPEF_DIR)/$name.spef
+  dict for {corner name} $corner_names {
+    read_spef -corner $corner $::env(SPEF_DIR)/$name.spef
+  }
 }
 
 # Read the late arrival of one edge at a pin
@@ -142,7 +163,7 @@ close $table
 
 # Write the summary
 set out [open $::env(REPORT).part w]
-puts $out "Reset trees of $::env(IN_ODB), release edge, no derating, extracted wires"
+puts $out "Reset trees of $::env(IN_ODB), release edge, no derating, [expr {$wires eq "extracted" ? "extracted wires" : "placement estimates"}]"
 foreach line $lines {
   puts $out $line
   puts $line

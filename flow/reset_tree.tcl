@@ -95,9 +95,9 @@ proc node_span {nodes} {
   expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}
 }
 
-# Cut a set of nodes in halves along the longer side until each part fits
-proc group_nodes {nodes fanout reach} {
-  if {[llength $nodes] <= $fanout && [node_span $nodes] <= $reach} {
+# Cut a set of nodes in two halves along the longer side of its box
+proc halve_nodes {nodes} {
+  if {[llength $nodes] < 2} {
     return [list $nodes]
   }
   set xs [lmap node $nodes {lindex $node 1}]
@@ -105,8 +105,30 @@ proc group_nodes {nodes fanout reach} {
   set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $nodes]
   set half [expr {[llength $sorted] / 2}]
-  concat [group_nodes [lrange $sorted 0 [expr {$half - 1}]] $fanout $reach] \
-    [group_nodes [lrange $sorted $half end] $fanout $reach]
+  list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+}
+
+# Group a set of nodes by halving its parts until each part fits
+# A part is halved only while it does not fit, unless even is set. Then
+# every part is halved in the same round, so that the groups come in a power
+# of two with counts that differ by at most one.
+proc group_nodes {nodes fanout reach even} {
+  set parts [list $nodes]
+  while 1 {
+    set over [lmap part $parts {expr {[llength $part] > $fanout || [node_span $part] > $reach}}]
+    if {1 ni $over} {
+      return $parts
+    }
+    set halves {}
+    foreach part $parts misfit $over {
+      if {$even || $misfit} {
+        lappend halves {*}[halve_nodes $part]
+      } else {
+        lappend halves $part
+      }
+    }
+    set parts $halves
+  }
 }
 
 # Put a buffer at a place and connect its output to the given input pins
@@ -124,18 +146,31 @@ proc place_tree_buffer {master name x y pins} {
   return $buffer
 }
 
+# Longest wire from a buffer's output to one of its loads, in um
+proc longest_wire {buffer} {
+  lassign [[$buffer findITerm X] getAvgXY] found driver_x driver_y
+  set longest 0.0
+  foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    set longest [expr {max($longest, (abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0)}]
+  }
+  return $longest
+}
+
 # Build the tree of one synchronized reset from its loads up to the synchronizer
 # Each level groups the nodes below it by place, within the level's fanout
 # and reach {fanout reach_um}, and puts a buffer at each group's centre. The
-# levels go on until the nodes, with the synchronizer's mux, fit the next
-# level's group. A root buffer beside the mux then drives them, so that the
-# mux, a mux2_1 on the bus side, drives a few microns only. Every buffer
-# takes the smallest of the given cells that keeps the slew at its loads
-# within the target at the slow corner. Every buffer starts as the largest
-# cell and they are sized from the root down, so that a buffer's load can
-# only fall after it is sized.
+# levels above the leaves halve their nodes evenly, and the last level
+# repeats until one node, the top, is left. A root buffer beside the
+# synchronizer's mux drives a trunk to the top in wires of at most max_wire
+# um, so that the mux, a mux2_1 on the bus side, drives a few microns only.
+# Every load lies behind the root, the trunk, the top with its relays and
+# one buffer of each level below it. Every buffer takes the smallest of the
+# given cells that keeps the slew at its loads within the target at the slow
+# corner. Every buffer starts as the largest cell and they are sized from
+# the root down, so that a buffer's load can only fall after it is sized.
 proc build_reset_tree {synchronizer levels cells slew max_wire} {
-  set block [ord::get_db_block]
   set mux [reset_mux $synchronizer]
   set root_net [[$mux findITerm X] getNet]
   set loads [flatten_reset_net $root_net]
@@ -145,84 +180,98 @@ proc build_reset_tree {synchronizer levels cells slew max_wire} {
   lassign [$mux getLocation] mux_x mux_y
   set largest [[ord::get_db] findMaster [lindex $cells end]]
 
-  # Group the loads level by level
+  # Group the loads level by level up to the top
   set nodes [lmap iterm $loads {
     lassign [$iterm getAvgXY] found x y
     list $iterm $x $y
   }]
-  set buffers {}
+  set stages {}
   set level 0
-  while 1 {
+  while {[llength $nodes] > 1} {
     lassign [lindex $levels [expr {min($level, [llength $levels] - 1)}]] fanout reach
-    set with_mux [concat $nodes [list [list $mux $mux_x $mux_y]]]
-    if {[llength $nodes] <= $fanout && [node_span $with_mux] <= $reach} break
     incr level
     set index 0
     set parents {}
-    foreach group [group_nodes $nodes $fanout $reach] {
+    set stage {}
+    foreach group [group_nodes $nodes $fanout $reach [expr {$level > 1}]] {
       set x [expr {round([tcl::mathop::+ {*}[lmap node $group {lindex $node 1}]] / double([llength $group]))}]
       set y [expr {round([tcl::mathop::+ {*}[lmap node $group {lindex $node 2}]] / double([llength $group]))}]
       set pins [lmap node $group {lindex $node 0}]
       set buffer [place_tree_buffer $largest "${synchronizer}.reset_tree${level}_$index" $x $y $pins]
       lappend parents [list [$buffer findITerm A] $x $y]
-      dict lappend buffers $level $buffer
+      lappend stage $buffer
       incr index
     }
     puts "reset tree: $synchronizer level $level has [llength $parents] buffers for [llength $nodes] nodes (fanout $fanout, reach $reach um)"
     if {[llength $parents] == [llength $nodes] && $level >= [llength $levels]} {
       error "reset tree: $synchronizer has nodes further apart than the last level's reach of $reach um"
     }
+    set stages [linsert $stages 0 $stage]
     set nodes $parents
   }
 
-  # Drive the top level from a root buffer beside the mux
-  set pins [lmap node $nodes {lindex $node 0}]
+  # Relay the top's wires at their midpoints when they are long
+  # The top of the core tree joins the two halves of the centre strip, and
+  # its two wires of about 540 um kept even a buf_16 over the target. Each
+  # wire of the top then gets a relay, so every load still sees the same
+  # number of buffers.
+  if {[llength $stages]} {
+    set top_buffer [lindex $stages 0 0]
+    set top_wire [longest_wire $top_buffer]
+    if {$top_wire > $max_wire / 2} {
+      set top_net [[$top_buffer findITerm X] getNet]
+      lassign [[$top_buffer findITerm X] getAvgXY] found driver_x driver_y
+      set stage {}
+      foreach iterm [$top_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        set relay [place_tree_buffer $largest "${synchronizer}.reset_tree_split_[llength $stage]" \
+          [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}] [list $iterm]]
+        [$relay findITerm A] connect $top_net
+        lappend stage $relay
+      }
+      set stages [linsert $stages 1 $stage]
+      puts [format "reset tree: %s top wires of up to %.0f um split by %d relays" $synchronizer $top_wire [llength $stage]]
+    }
+  }
+
+  # Run the trunk from a root beside the mux to the top
+  # The mux can stand at either end of the strip, and a root wire of 1,420 um
+  # reached 0.758 ns at ss against the sign-off's 0.75 ns (record r99).
+  # Relays at equal steps on the line between the two keep each wire within
+  # max_wire.
+  lassign [lindex $nodes 0] top top_x top_y
+  set trunk [expr {(abs($top_x - $mux_x) + abs($top_y - $mux_y)) / 1000.0}]
+  set steps [expr {max(1, int(ceil($trunk / $max_wire)))}]
+  set pins [list $top]
+  for {set step [expr {$steps - 1}]} {$step >= 1} {incr step -1} {
+    set x [expr {$mux_x + round(($top_x - $mux_x) * $step / double($steps))}]
+    set y [expr {$mux_y + round(($top_y - $mux_y) * $step / double($steps))}]
+    set relay [place_tree_buffer $largest "${synchronizer}.reset_tree_trunk_$step" $x $y $pins]
+    set stages [linsert $stages 0 [list $relay]]
+    set pins [list [$relay findITerm A]]
+  }
   set root [place_tree_buffer $largest "${synchronizer}.reset_tree_root" $mux_x $mux_y $pins]
   [$root findITerm A] connect $root_net
   if {[$mux getGroup] ne "NULL"} {
     [$mux getGroup] addInst $root
   }
-  dict lappend buffers [incr level] $root
-  puts "reset tree: $synchronizer root drives [llength $nodes] nodes, depth $level"
+  set stages [linsert $stages 0 [list $root]]
+  puts [format "reset tree: %s trunk runs %.0f um in %d wires to the top, depth %d" $synchronizer $trunk $steps [llength $stages]]
 
-  # Relay each load that stands more than max_wire um from its driver
-  # A group of the top levels can span 1,400 um, and the root then drove
-  # 1,420 um of routed wire to a node at the far end of the strip, 0.758 ns
-  # at ss against the sign-off's 0.75 ns (record r99). A relay halfway
-  # splits such a wire, and again until every wire of the tree is short.
-  set relays {}
-  set relay_index 0
-  for {set depth $level} {$depth >= 1} {incr depth -1} {
-    set drivers [dict get $buffers $depth]
-    while {[llength $drivers]} {
-      set driver [lindex $drivers 0]
-      set drivers [lrange $drivers 1 end]
-      lassign [[$driver findITerm X] getAvgXY] found driver_x driver_y
-      foreach iterm [[[$driver findITerm X] getNet] getITerms] {
-        if {![$iterm isInputSignal]} continue
-        lassign [$iterm getAvgXY] found x y
-        if {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0 <= $max_wire} continue
-        set relay_x [expr {($x + $driver_x) / 2}]
-        set relay_y [expr {($y + $driver_y) / 2}]
-        set relay [place_tree_buffer $largest "${synchronizer}.reset_tree_relay_$relay_index" $relay_x $relay_y [list $iterm]]
-        [$relay findITerm A] connect [[$driver findITerm X] getNet]
-        dict lappend relays $depth $relay
-        lappend drivers $relay
-        incr relay_index
-      }
-    }
+  # Check the wires against the limit
+  # The levels' reach and the top's relays keep every wire within max_wire
+  # on this die, so a longer wire means levels that do not suit the layout.
+  set longest [tcl::mathfunc::max {*}[lmap buffer [concat {*}$stages] {longest_wire $buffer}]]
+  if {$longest > $max_wire} {
+    error [format "reset tree: %s has a wire of %.0f um, over %.0f um" $synchronizer $longest $max_wire]
   }
-  puts "reset tree: $synchronizer has $relay_index relays on wires over $max_wire um"
 
-  # Size the buffers from the root down, each level's relays after it
+  # Size the buffers from the root down
   estimate_parasitics -placement
   set masters [lmap cell $cells {[ord::get_db] findMaster $cell}]
   set over 0
-  for {set depth $level} {$depth >= 1} {incr depth -1} {
-    set stage [dict get $buffers $depth]
-    if {[dict exists $relays $depth]} {
-      lappend stage {*}[dict get $relays $depth]
-    }
+  foreach stage $stages {
     foreach buffer $stage {
       set output [get_pins [$buffer getName]/X]
       foreach master $masters {
@@ -241,7 +290,7 @@ proc build_reset_tree {synchronizer levels cells slew max_wire} {
   }
 
   # Keep the tree from later repair
-  set tree_cells [concat {*}[dict values $buffers] {*}[dict values $relays]]
+  set tree_cells [concat {*}$stages]
   foreach buffer $tree_cells {
     $buffer setDoNotTouch 1
     [[$buffer findITerm X] getNet] setDoNotTouch 1
@@ -251,5 +300,6 @@ proc build_reset_tree {synchronizer levels cells slew max_wire} {
   foreach buffer $tree_cells {
     dict incr sizes [[$buffer getMaster] getName]
   }
-  puts "reset tree: $synchronizer has [llength $tree_cells] buffers in $level levels for [llength $loads] loads, $over over the slew target ($sizes)"
+  puts [format "reset tree: %s has %d buffers, depth %d, for %d loads, longest wire %.0f um, %d over the slew target (%s)" \
+    $synchronizer [llength $tree_cells] [llength $stages] [llength $loads] $longest $over $sizes]
 }
