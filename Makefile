@@ -113,7 +113,7 @@ $(BUILD)/2_scan.odb: $(BUILD)/stamps/floorplan.sha
 	$(LOG_CHECK) $(LOGS)/2_1_floorplan.log $(LOGS)/2_2_scan.log
 
 # Global placement, scan chains, repair and detailed placement
-PLACE_INPUTS := $(BUILD)/2_scan.odb flow/setup.tcl flow/place.tcl flow/pin_drivers.tcl flow/reset_tree.tcl flow/scan_stitch.tcl flow/rc.tcl flow/check_setup.tcl $(SDC_FILES) $(call as_text,$(PLACE_DENSITY) $(PLACE_PAD_SITES) $(SCAN_CHAIN_CLOCKS) $(SCAN_BAND_UM))
+PLACE_INPUTS := $(BUILD)/2_scan.odb flow/setup.tcl flow/place.tcl flow/spare_cells.tcl flow/pin_drivers.tcl flow/reset_tree.tcl flow/scan_stitch.tcl flow/rc.tcl flow/check_setup.tcl $(SDC_FILES) $(call as_text,$(PLACE_DENSITY) $(PLACE_PAD_SITES) $(SCAN_CHAIN_CLOCKS) $(SCAN_BAND_UM))
 $(eval $(call stage_stamp,place,$(PLACE_INPUTS),$(BUILD)))
 place: $(BUILD)/3_place.def
 $(BUILD)/3_place.def: $(BUILD)/stamps/place.sha

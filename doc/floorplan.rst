@@ -1036,6 +1036,384 @@ The 9,178 ``clk`` flops of release 1.1 give six chains of 1,147 and two of
 1,148 (release run r100), and the ``hclk`` chain holds 51. Release 1.0.1 had
 10,756 ``clk`` flops in chains of 1,344 and 1,345 (run r94).
 
+Spare cells
+-----------
+
+Release 1.2 carries clusters of spare cells, so that a later functional
+change can be made in metal alone. Every spare cell and every tie cell that
+holds its inputs has a name that begins with ``spare_``, and the project's
+checks find them by that prefix. The cells come in sets. A set holds eleven
+gates and the tie cell that holds all their inputs low:
+
+.. list-table:: One spare set
+   :header-rows: 1
+
+   * - cell
+     - count
+     - inputs held low
+   * - ``sky130_fd_sc_hd__nand2_2``
+     - 2
+     - ``A``, ``B``
+   * - ``sky130_fd_sc_hd__nor2_2``
+     - 2
+     - ``A``, ``B``
+   * - ``sky130_fd_sc_hd__inv_2``
+     - 2
+     - ``A``
+   * - ``sky130_fd_sc_hd__mux2_2``
+     - 1
+     - ``A0``, ``A1``, ``S``
+   * - ``sky130_fd_sc_hd__a21oi_2`` (AND-OR)
+     - 1
+     - ``A1``, ``A2``, ``B1``
+   * - ``sky130_fd_sc_hd__o21ai_2`` (OR-AND)
+     - 1
+     - ``A1``, ``A2``, ``B1``
+   * - ``sky130_fd_sc_hd__buf_2``
+     - 1
+     - ``A``
+   * - ``sky130_fd_sc_hd__sdfxtp_1``, the scan twin of the design's
+       ``dfxtp_1``
+     - 1
+     - ``CLK``, ``D``, ``SCD``, ``SCE``
+   * - ``sky130_fd_sc_hd__conb_1``, the set's tie
+     - 1
+     - none, its ``LO`` drives the 24 inputs above and ``HI`` is open
+
+Every gate output is left open. A spare flop therefore takes no clock, sits
+on no scan chain and is no sink of either clock tree.
+
+Placement
+~~~~~~~~~
+
+The placement stage places the clusters right after global placement and
+before the packer's region is dissolved (``place_spare_clusters`` in
+``flow/spare_cells.tcl``, called from ``flow/place.tcl``). Each unit that
+synthesis keeps apart gets 1% of its cells as spare gates, in whole sets and
+at least one set. The presort counts as a unit of its own, and the canonical
+code unit and the engine's own cells count as the engine. A unit that needs
+more than four sets is cut from west to east into slices of equal cell
+count, with one cluster for each slice, so that no cluster stands far from
+the logic it serves. A cluster is centred on the median of its slice's cells
+as global placement left them. The packer's cells are the members of the
+floorplan's only unit region, and the stage reads the region's box from the
+database and keeps the packer's clusters inside it.
+
+The clusters take rows of the centre strip only, clear of every macro's
+height. The gaps are left to the SRAM pins. Beyond their mouths only the
+members of ``pin_cells`` may stand, and the open mouths carry the pins'
+wires. Each cell is put on the free site nearest its cluster's centre, where
+only fixed cells (the taps) count as taken, and each tie keeps one free site
+on either side. The cells are then fixed as ``FIRM`` and marked do not touch
+together with their tie nets. Detailed placement moves the other cells round
+them, the repair and clock tree steps leave them as placed, and the fill and
+decoupling cells of the routing stage take the sites around them. The DEF
+writes ``FIRM`` as ``FIXED``. The stage writes each spare cell with its
+cluster and unit to ``spares.tsv`` in the build folder, beside the scan
+chain report.
+
+.. list-table:: Spare clusters of release 1.2 (placement in ``build/spares``)
+   :header-rows: 1
+
+   * - cluster
+     - unit
+     - centre x, y (um)
+     - sets
+     - ``nand2``
+     - ``nor2``
+     - ``inv``
+     - ``mux2``
+     - ``a21oi``
+     - ``o21ai``
+     - ``buf``
+     - ``sdfxtp``
+     - ``conb``
+   * - ``intake1``
+     - ``u_intake``
+     - 238.8, 749.5
+     - 1
+     - 2
+     - 2
+     - 2
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+   * - ``buffer1``
+     - ``u_buffer``
+     - 384.1, 748.9
+     - 1
+     - 2
+     - 2
+     - 2
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+   * - ``sequencer1``
+     - ``u_sequencer``
+     - 559.7, 746.7
+     - 1
+     - 2
+     - 2
+     - 2
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+   * - ``control1``
+     - ``u_control``
+     - 888.7, 535.4
+     - 1
+     - 2
+     - 2
+     - 2
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+   * - ``hist1``
+     - ``u_engine.u_hist``
+     - 131.8, 678.7
+     - 3
+     - 6
+     - 6
+     - 6
+     - 3
+     - 3
+     - 3
+     - 3
+     - 3
+     - 3
+   * - ``cache1``
+     - ``u_engine.u_cache``
+     - 1,113.2, 854.4
+     - 1
+     - 2
+     - 2
+     - 2
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+   * - ``scorer1``
+     - ``u_engine.u_scorer``
+     - 861.4, 784.3
+     - 4
+     - 8
+     - 8
+     - 8
+     - 4
+     - 4
+     - 4
+     - 4
+     - 4
+     - 4
+   * - ``presort1``
+     - ``u_engine.u_builder.u_presort``
+     - 373.1, 588.9
+     - 3
+     - 6
+     - 6
+     - 6
+     - 3
+     - 3
+     - 3
+     - 3
+     - 3
+     - 3
+   * - ``builder1``
+     - ``u_engine.u_builder``
+     - 601.9, 747.3
+     - 4
+     - 8
+     - 8
+     - 8
+     - 4
+     - 4
+     - 4
+     - 4
+     - 4
+     - 4
+   * - ``builder2``
+     - ``u_engine.u_builder``
+     - 1,433.3, 659.3
+     - 3
+     - 6
+     - 6
+     - 6
+     - 3
+     - 3
+     - 3
+     - 3
+     - 3
+     - 3
+   * - ``builder3``
+     - ``u_engine.u_builder``
+     - 1,636.1, 644.6
+     - 3
+     - 6
+     - 6
+     - 6
+     - 3
+     - 3
+     - 3
+     - 3
+     - 3
+     - 3
+   * - ``expander1``
+     - ``u_engine.u_expander``
+     - 1,689.0, 828.9
+     - 1
+     - 2
+     - 2
+     - 2
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+   * - ``header1``
+     - ``u_engine.u_header``
+     - 1,054.4, 613.7
+     - 2
+     - 4
+     - 4
+     - 4
+     - 2
+     - 2
+     - 2
+     - 2
+     - 2
+     - 2
+   * - ``engine1``
+     - ``u_engine``
+     - 1,722.2, 798.4
+     - 2
+     - 4
+     - 4
+     - 4
+     - 2
+     - 2
+     - 2
+     - 2
+     - 2
+     - 2
+   * - ``packer1``
+     - ``u_packer``
+     - 1,921.3, 715.3
+     - 3
+     - 6
+     - 6
+     - 6
+     - 3
+     - 3
+     - 3
+     - 3
+     - 3
+     - 3
+   * - ``packer2``
+     - ``u_packer``
+     - 2,090.7, 726.0
+     - 3
+     - 6
+     - 6
+     - 6
+     - 3
+     - 3
+     - 3
+     - 3
+     - 3
+     - 3
+   * - all
+     -
+     -
+     - 36
+     - 72
+     - 72
+     - 72
+     - 36
+     - 36
+     - 36
+     - 36
+     - 36
+     - 36
+
+The 396 gates are 1.1% of the 36,802 cells of the synthesized netlist, and
+with the 36 ties they take 3,468 um2, 0.3% of the area clear of the
+macros. Each cluster fills a block of rows 10.6 to 25.3 um wide and 13.6
+to 29.9 um tall.
+The placement of the same netlist with and without the spare cells compares
+as follows (estimates on SRAM paths):
+
+.. list-table:: Placement with and without spare cells (release 1.2 netlist)
+   :header-rows: 1
+
+   * - figure
+     - without
+     - with
+   * - fixed cell area in the core (macros, taps, spares)
+     - 1,933,484 um2
+     - 1,936,953 um2
+   * - core utilization after the last detailed placement, macros included
+     - 81.6%
+     - 81.7%
+   * - half-perimeter wire length after legalizing
+     - 2.165 m
+     - 2.167 m
+   * - worst setup and hold slack
+     - +0.13 ns, +0.39 ns
+     - +0.13 ns, +0.39 ns
+
+Checks
+~~~~~~
+
+Each check finds the spare cells by their prefix:
+
+* ``make check`` reads ``spares.tsv`` beside the chain report and fails when
+  the DEF and the plan differ in a spare cell or its master, when a cluster
+  lacks a kind of the set or its tie, when a spare cell is not fixed, lies
+  outside the centre strip, in ``pin_cells`` or outside its unit's area, when
+  an input of a spare cell is not on the low output of a tie of its own
+  cluster, when a spare output or a tie's low net reaches any other cell or
+  pin, and when a spare flop lies on a traced scan chain. A unit with a
+  region of the plan owns the region's box, and any other unit's area is the
+  box of the middle 80% of its own cells in the centre strip along each
+  axis. It prints the counts by cluster and kind. The spare flops are left
+  out of its count of scan flops that must lie on a chain.
+* Scan stitching leaves every spare flop off the chains and prints their
+  count. The placement stage's setup check lists the spare flops' clock
+  pins as tied low, where any other register pin without a clock stops the
+  stage.
+* ``make scan-sim`` checks, before the shift, that every spare flop of the
+  netlist has its four inputs on a spare tie and its output open.
+* The clock tree report (``flow/clock_report.tcl``) lists only the registers
+  that a clock reaches, prints the count of spare flops left out, and fails
+  when a spare flop takes a clock or any other register takes none. The
+  slew report walks the trees from the clock ports, so it never reaches a
+  spare cell. The clock tree stage leaves the spare cells' masters, places
+  and connections unchanged.
+* ``make equiv`` proves the placed netlist with the spare cells equal to the
+  RTL. The spare cells feed no output or register, so they lie outside every
+  point that the equivalence checker compares.
+* The sign-off's early run counts a register whose clock pin is held by a
+  constant as tied, not as unclocked, so the spare flops pass its
+  constrained check (``0 register clock pins have no clock``, ``0 registers
+  are clocked in no mode``). Its tap rule judges every placed cell, the
+  spare cells included. The sign-off's cell figures of the layout count the
+  spare cells.
+
 Building and checking
 ---------------------
 
@@ -1053,8 +1431,8 @@ Building and checking
      - survey, plan, outline, macros, rows, taps, region, supply grid, pins,
        scan swap
    * - ``make place``
-     - global placement, scan chains, port buffers, SRAM input drivers,
-       reset trees, repair, detailed placement
+     - global placement, spare cells, scan chains, port buffers, SRAM input
+       drivers, reset trees, repair, detailed placement
    * - ``make groute``
      - global route, congestion report and map
    * - ``make picture``
@@ -1107,6 +1485,7 @@ following:
 * the pin edges and layers, and the routing and supply layers
 * the scan chains, which it traces from each ``scan_in`` to its
   ``scan_out``
+* the spare cells, their kinds, places, ties and open outputs (Spare cells)
 
 ``make account`` sums the global routes' wire against the tracks offered
 in the centre strip, at the mouth of every gap (60 um each way from the

@@ -196,6 +196,32 @@ functional operation. ``scan_en`` forces every SRAM chip select inactive
 and every clock gate open. With ``test_mode`` high both reset pins reach the
 flip-flops directly, so hold them steady while the chains shift.
 
+Spare cells
+-----------
+
+The layout of release 1.2 carries 432 spare cells, so that a later
+functional change can be made in metal alone. They form 36 sets in 16
+clusters in the centre strip, with at least one cluster in the area of
+every unit and none in the gaps between the macros. Each set holds two
+``nand2_2``, two ``nor2_2``, two ``inv_2``, one ``mux2_2``, one
+``a21oi_2``, one ``o21ai_2``, one ``buf_2`` and one scan flop ``sdfxtp_1``,
+all of the ``sky130_fd_sc_hd`` library. Every input of a set is held low by
+the set's own ``conb_1``, the spare flop's clock included, and every output
+is open. Each name begins with ``spare_`` and the cluster, for example
+``spare_builder2_nand2_3`` and its tie ``spare_builder2_tie_1``. The
+Further-HENC floorplan document lists the clusters by unit, place and kind
+(Spare cells). The cells are fixed in place and marked do not touch in the
+database, and the block's cell counts include them.
+
+To use a spare gate in a metal-only ECO, you take it from the cluster
+nearest the logic that changes, clear the do-not-touch mark on the gate and
+on its set's tie net, move the inputs that you need from the tie net to
+their new nets, and connect the output. Unused inputs stay on the tie. No
+cell is added or moved, so the base layers stay as they are. A spare flop
+also needs its ``CLK`` moved from the tie to a leaf net of its clock tree.
+It is on no scan chain, so it stays outside scan test unless the change
+also puts it on a chain.
+
 Port budgets
 ------------
 

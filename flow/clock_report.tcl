@@ -60,11 +60,13 @@ proc arrival {clock corner pin} {
 # under the clock that reaches it.
 set out [open $::env(ARRIVALS) w]
 puts $out "clock\tcorner\tpin\tcell\tarrival_ns"
+set clocked {}
 foreach clock {clk hclk} {
   set count 0
   set listed {}
   foreach pin [all_registers -clock $clock -clock_pins] {
     dict set listed [get_full_name $pin] 1
+    dict set clocked [get_full_name $pin] 1
     set cell [sink_kind $pin]
     foreach corner {slow fast} {
       puts $out "$clock\t$corner\t[get_full_name $pin]\t$cell\t[arrival $clock $corner $pin]"
@@ -85,3 +87,25 @@ foreach clock {clk hclk} {
   puts "clock report: $clock has $count sinks"
 }
 close $out
+
+# Leave out the spare flops, whose clock pins are tied low
+# A spare flop on a clock, or any other register without one, stops the report.
+set spare_flops 0
+set faults {}
+foreach pin [all_registers -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  set spare [string match spare_* [get_full_name $cell]]
+  if {[dict exists $clocked [get_full_name $pin]]} {
+    if {$spare} { lappend faults "spare flop [get_full_name $pin] takes a clock" }
+    continue
+  }
+  if {$spare} {
+    incr spare_flops
+  } elseif {![string match *sram* [get_property $cell ref_name]]} {
+    lappend faults "register [get_full_name $pin] takes no clock"
+  }
+}
+puts "clock report: $spare_flops spare flops with the clock pin tied low left out"
+if {[llength $faults]} {
+  error "clock report: [llength $faults] clock pins wrong: [lrange $faults 0 9]"
+}

@@ -24,6 +24,12 @@ set_placement_padding -instances [get_cells -hierarchical u_engine.u_builder.u_p
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY) -pad_left $::env(PLACE_PAD_SITES) -pad_right $::env(PLACE_PAD_SITES)
 write_db $::env(OUT_DIR)/3_1_global.odb
 
+# Place the spare cells by unit while the packer's region still stands
+source flow/spare_cells.tcl
+place_spare_clusters {u_intake u_buffer u_sequencer u_control u_engine.u_hist u_engine.u_cache u_engine.u_scorer
+  u_engine.u_builder.u_presort u_engine.u_builder u_engine.u_expander u_engine.u_header u_engine u_packer} \
+  0.01 4 $::env(OUT_DIR)/spares.tsv
+
 # Dissolve the unit regions now that their cells are placed
 # The placer keeps every other cell out of a unit's box, so the repair and
 # clock tree cells of the packer's own nets stood outside it, a clock leaf

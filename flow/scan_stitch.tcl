@@ -27,12 +27,18 @@ proc clock_source {iterm} {
 }
 
 # Sort the scan flops by clock
+# Spare flops have their clock tied low and join no chain.
 set chain_clocks $::env(SCAN_CHAIN_CLOCKS)
 set first_stage_pattern $::env(SCAN_FIRST_STAGES)
 set domains [dict create]
+set spare_flops 0
 foreach inst [$block getInsts] {
   set scan_data [$inst findITerm SCD]
   if {$scan_data eq "NULL"} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+    continue
+  }
   set clock_pin [$inst findITerm CLK]
   if {$clock_pin eq "NULL"} {
     error "scan: [$inst getName] has no rising-edge clock pin"
@@ -46,6 +52,7 @@ foreach inst [$block getInsts] {
 dict for {clock flops} $domains {
   puts "scan: [llength $flops] flops on $clock"
 }
+puts "scan: $spare_flops spare flops left off the chains"
 
 # Order a domain's flops along rows of bands, west to east and back
 proc serpentine {flops band} {

@@ -33,6 +33,13 @@ BUFFERS = ("sky130_fd_sc_hd__buf_", "sky130_fd_sc_hd__clkbuf_", "sky130_fd_sc_hd
            "sky130_fd_sc_hd__dlygate", "sky130_fd_sc_hd__dlymetal", "sky130_fd_sc_hd__dlybuf")
 FILL_CELLS = ("sky130_fd_sc_hd__fill_", "sky130_fd_sc_hd__decap_")
 INVERTERS = ("sky130_fd_sc_hd__inv_", "sky130_fd_sc_hd__clkinv_", "sky130_fd_sc_hd__bufinv_")
+SPARE_PREFIX = "spare_"
+SPARE_TIE = "sky130_fd_sc_hd__conb_1"
+# Kinds that every spare cluster must hold, each as one of its cells
+SPARE_KINDS = {
+    "nand2": ("nand2",), "nor2": ("nor2",), "inv": ("inv",), "mux2": ("mux2",),
+    "and-or": ("a21oi", "a21o"), "or-and": ("o21ai", "o21a"), "buf": ("buf",), "scan flop": ("sdfxtp",),
+}
 
 
 class Checks:
@@ -81,7 +88,9 @@ def read_def(path):
     nets = {}
     for entry in section("NETS"):
         name = entry.split()[1]
-        nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)
+        # Connections come before the first option; a routed net's wires follow
+        connections = re.split(r"\s\+\s", entry, maxsplit=1)[0]
+        nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)
 
     # Supply vias between met4 and met5, with the length of their cut rows
     vias = {}
@@ -137,6 +146,28 @@ def read_macro_pins(lefs):
     return macros
 
 
+def read_directions(lefs, masters):
+    """Signal pin directions of the given cell masters."""
+    directions = {}
+    for lef in lefs:
+        text = Path(lef).read_text()
+        for macro, body in re.findall(r"\nMACRO\s+(\S+)(.*?)\nEND\s+\1", text, re.S):
+            if macro not in masters:
+                continue
+            pins = {}
+            for name, pin in re.findall(r"\n\s*PIN\s+(\S+)(.*?)\n\s*END\s+\1", body, re.S):
+                if re.search(r"USE\s+(POWER|GROUND)", pin):
+                    continue
+                direction = re.search(r"DIRECTION\s+(\w+)", pin)
+                pins[name] = direction.group(1) if direction else None
+            directions[macro] = pins
+    return directions
+
+
+def kind_of_spare(master):
+    return re.sub(r"_\d+$", "", master.replace("sky130_fd_sc_hd__", ""))
+
+
 def placed_rect(component, rect, size):
     width, height = size
     x1, y1 = PLACE[component["orient"]](rect[0], rect[1], width, height)
@@ -152,6 +183,140 @@ def box_of(component, sizes):
     return component["x"], component["y"], component["x"] + width, component["y"] + height
 
 
+def check_spares(checks, spare_plan, plan, components, nets, sizes, pin_cells, lefs):
+    """Spare clusters against the placement stage's plan: kinds, places, ties and open outputs."""
+    if not spare_plan.is_file():
+        checks.item(False, "spare plan", f"{spare_plan} is missing")
+        return
+    with open(spare_plan) as handle:
+        rows = list(csv.DictReader(handle, delimiter="\t"))
+    if not rows or list(rows[0]) != ["cell", "cluster", "unit", "master"] or any(None in row.values() for row in rows):
+        checks.item(False, "spare plan", f"{spare_plan} does not parse")
+        return
+    planned = {row["cell"]: row for row in rows}
+    placed = {name: c for name, c in components.items() if name.startswith(SPARE_PREFIX)}
+    missing = sorted(set(planned) - set(placed))
+    unplanned = sorted(set(placed) - set(planned))
+    changed = sorted(n for n in set(planned) & set(placed) if placed[n]["master"] != planned[n]["master"])
+    checks.item(not missing and not unplanned and not changed, "spare cells as planned",
+                f"{len(placed)} placed, {len(planned)} planned, {len(missing)} missing {missing[:3]}, "
+                f"{len(unplanned)} unplanned {unplanned[:3]}, {len(changed)} of another cell {changed[:3]}")
+
+    # Counts by cluster and kind
+    clusters = {}
+    for name, row in planned.items():
+        clusters.setdefault(row["cluster"], {"unit": row["unit"], "cells": []})["cells"].append(name)
+    kinds = sorted({kind_of_spare(row["master"]) for row in rows})
+    print("check: spare cells by cluster and kind")
+    print(f"  {'cluster':12} {'unit':30} " + " ".join(f"{kind:>6}" for kind in kinds) + f" {'gates':>6}")
+    gates = 0
+    for cluster, entry in clusters.items():
+        count = {kind: 0 for kind in kinds}
+        for name in entry["cells"]:
+            count[kind_of_spare(planned[name]["master"])] += 1
+        cluster_gates = sum(n for kind, n in count.items() if kind != kind_of_spare(SPARE_TIE))
+        gates += cluster_gates
+        print(f"  {cluster:12} {entry['unit']:30} " + " ".join(f"{count[kind]:6d}" for kind in kinds) + f" {cluster_gates:6d}")
+        lacking = [label for label, choices in SPARE_KINDS.items() if not any(count.get(k) for k in choices)]
+        if not count.get(kind_of_spare(SPARE_TIE)):
+            lacking.append("tie")
+        checks.item(not lacking, f"spare kinds of {cluster}", f"{cluster_gates} gates, lacking {lacking}")
+    logic = sum(1 for name, c in components.items() if not name.startswith(SPARE_PREFIX) and c["master"] in sizes
+                and sizes[c["master"]][0] < 100 and not c["master"].startswith(FILL_CELLS)
+                and "tapvpwrvgnd" not in c["master"])
+    print(f"check: {gates} spare gates and {len(planned) - gates} ties in {len(clusters)} clusters, "
+          f"{gates / max(logic, 1):.2%} of the {logic} other cells")
+
+    # Fixed in place, as FIRM in the database, which the DEF writes as FIXED
+    loose = sorted(n for n, c in placed.items() if c["status"] not in ("FIRM", "FIXED"))
+    checks.item(not loose, "spare cells fixed", f"{len(placed) - len(loose)} of {len(placed)} {loose[:3]}")
+
+    # Places: the centre strip, outside the pin cells' region, inside the unit's area
+    # A unit with a region of the plan owns its box. Any other unit's area is
+    # the box of the middle 80% of its own cells in the centre strip along
+    # each axis, each cell counted with the longest unit name that begins its
+    # name.
+    strip = plan["areas"]["centre strip"]
+    units = sorted({entry["unit"] for entry in clusters.values()}, key=len, reverse=True)
+    centres = {}
+    for name, c in components.items():
+        if name.startswith(SPARE_PREFIX) or name in pin_cells or c["x"] is None or c["master"] not in sizes:
+            continue
+        width, height = sizes[c["master"]]
+        x, y = c["x"] + width / 2, c["y"] + height / 2
+        if not (strip[0] <= x <= strip[2] and strip[1] <= y <= strip[3]):
+            continue
+        for unit in units:
+            if name.startswith(unit + "."):
+                centres.setdefault(unit, []).append((x, y))
+                break
+    areas = {}
+    for unit in units:
+        region = [r for r in plan.get("regions", []) if unit in r["prefixes"]]
+        if region:
+            areas[unit] = (f"region {region[0]['name']}", region[0]["boxes"][0])
+            continue
+        points = centres.get(unit, [])
+        if len(points) < 10:
+            checks.item(False, f"area of {unit}", f"{len(points)} cells")
+            continue
+        xs = sorted(x for x, _ in points)
+        ys = sorted(y for _, y in points)
+        low, high = len(points) // 10, len(points) - 1 - len(points) // 10
+        areas[unit] = ("middle 80% of its cells", [xs[low], ys[low], xs[high], ys[high]])
+    for cluster, entry in clusters.items():
+        label, box = areas.get(entry["unit"], ("no area", None))
+        outside = []
+        for name in entry["cells"]:
+            c = placed.get(name)
+            if c is None or c["x"] is None or c["master"] not in sizes:
+                outside.append(name)
+                continue
+            width, height = sizes[c["master"]]
+            x, y = c["x"] + width / 2, c["y"] + height / 2
+            if (box is None or not (box[0] <= x <= box[2] and box[1] <= y <= box[3])
+                    or not (strip[0] <= x <= strip[2] and strip[1] <= y <= strip[3]) or name in pin_cells):
+                outside.append(name)
+        where = f"({box[0]:.1f}, {box[1]:.1f}) to ({box[2]:.1f}, {box[3]:.1f}) um" if box else ""
+        checks.item(not outside, f"spare cluster {cluster} in {entry['unit']}",
+                    f"{len(entry['cells']) - len(outside)} of {len(entry['cells'])} cells in the {label} {where} "
+                    f"{outside[:3]}")
+
+    # Ties and open outputs
+    directions = read_directions(lefs, {c["master"] for c in placed.values()})
+    net_of = {}
+    for net, terms in nets.items():
+        for comp, pin in terms:
+            net_of[(comp, pin)] = net
+    untied, connected = [], []
+    for name, c in placed.items():
+        pins = directions.get(c["master"])
+        if pins is None:
+            checks.item(False, f"pins of {c['master']}", "not in the LEF")
+            continue
+        cluster = planned.get(name, {}).get("cluster")
+        for pin, direction in pins.items():
+            net = net_of.get((name, pin))
+            others = [(comp, other) for comp, other in nets.get(net, []) if (comp, other) != (name, pin)]
+            if direction == "INPUT":
+                drivers = [(comp, other) for comp, other in nets.get(net, []) if other == "LO"
+                           and comp.startswith(SPARE_PREFIX) and components[comp]["master"] == SPARE_TIE]
+                strangers = [comp for comp, _ in others
+                             if comp == "PIN" or planned.get(comp, {}).get("cluster") != cluster]
+                if len(drivers) != 1 or strangers:
+                    untied.append(f"{name}/{pin}")
+            elif c["master"] == SPARE_TIE and pin == "LO":
+                strangers = [comp for comp, _ in others
+                             if comp == "PIN" or planned.get(comp, {}).get("cluster") != cluster]
+                if strangers:
+                    connected.append(f"{name}/{pin}")
+            elif others:
+                connected.append(f"{name}/{pin}")
+    checks.item(not untied, "spare inputs tied low",
+                f"{len(untied)} inputs not on a low tie of their own cluster {untied[:3]}")
+    checks.item(not connected, "spare outputs open", f"{len(connected)} outputs connected {connected[:3]}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--plan", required=True)
@@ -163,7 +328,9 @@ def main():
     parser.add_argument("--flow-scripts", nargs="+", required=True)
     parser.add_argument("--pdn", required=True)
     parser.add_argument("--final", action="store_true", help="the DEF is a filled final layout")
+    parser.add_argument("--spares", help="spare cell plan of the placement stage (default: spares.tsv beside the chains)")
     args = parser.parse_args()
+    spare_plan = Path(args.spares) if args.spares else Path(args.chains).with_name("spares.tsv")
 
     plan = json.loads(Path(args.plan).read_text())
     settings = tomllib.loads(Path(args.settings).read_text())
@@ -379,7 +546,10 @@ def main():
 
     with open(args.chains) as handle:
         planned = list(csv.DictReader(handle, delimiter="\t"))
-    scan_flops = {name for name, c in components.items() if re.match(r"sky130_fd_sc_hd__s(e)?df", c["master"])}
+    spare_flops = {name for name, c in components.items()
+                   if name.startswith(SPARE_PREFIX) and re.match(r"sky130_fd_sc_hd__s(e)?df", c["master"])}
+    scan_flops = {name for name, c in components.items()
+                  if re.match(r"sky130_fd_sc_hd__s(e)?df", c["master"])} - spare_flops
     visited = set()
     lengths = {}
     mixed = []
@@ -420,7 +590,11 @@ def main():
         checks.item(max(counts["clk"]) - min(counts["clk"]) <= 1, "chain balance",
                     f"clk chains of {min(counts['clk'])} to {max(counts['clk'])} flops")
     checks.item(visited == scan_flops, "every scan flop on a chain",
-                f"{len(visited)} of {len(scan_flops)}")
+                f"{len(visited)} of {len(scan_flops)}, spare flops left out")
+    chained = sorted(visited & spare_flops)
+    checks.item(not chained, "no spare flop on a chain", f"{len(chained)} of {len(spare_flops)} traced on a chain {chained[:3]}")
+
+    check_spares(checks, spare_plan, plan, components, nets, sizes, pin_cells, args.lef)
 
     print(f"check: {'PASS' if not checks.failed else 'FAIL'}, {checks.failed} failed")
     sys.exit(1 if checks.failed else 0)

@@ -39,6 +39,32 @@ PY
 )
 echo "lengths: $plusargs"
 
+# Check that the spare flops sit on no chain
+# Each has its clock, data, scan data and scan enable on a spare tie's low
+# output and its output open, so the shift below cannot pass through one.
+python3 - "$out/netlist.v" <<'PY'
+import re
+import sys
+text = open(sys.argv[1]).read()
+ties = set(re.findall(r"sky130_fd_sc_hd__conb_1\s+(spare_\S+)\s*\(\s*\.LO\((\S+?)\s*\)", text))
+low = {net for _, net in ties}
+flops = re.findall(r"(sky130_fd_sc_hd__s\w*df\w*)\s+(spare_\S+)\s*\((.*?)\);", text, re.S)
+faults = []
+for master, name, body in flops:
+    pins = dict(re.findall(r"\.(\w+)\(\s*([^()]*?)\s*\)", body))
+    if pins.get("Q") or pins.get("Q_N"):
+        faults.append(f"{name} drives {pins.get('Q') or pins.get('Q_N')}")
+    for pin in ("CLK", "D", "SCD", "SCE"):
+        if pins.get(pin) not in low:
+            faults.append(f"{name}/{pin} on {pins.get(pin)}, not on a spare tie")
+if faults:
+    sys.exit("spare flops: " + "; ".join(faults[:10]))
+if flops:
+    print(f"spare flops: {len(flops)} with every input on a spare tie and the output open, on no chain")
+else:
+    print("spare flops: none in this netlist")
+PY
+
 # Write the file list
 {
   echo "-DFUNCTIONAL"
