@@ -5,14 +5,18 @@
 # behind clock gates is left out of it. Given nets, it builds the trees from
 # those nets down to the clock gates and registers, and leaves the nets
 # behind the gates as they are. A diameter, in um, bounds the span of the
-# sinks that one cell drives.
-proc build_clock_trees {buffers sink_slew skew {nets {}} {diameter {}}} {
+# sinks that one cell drives, and a distance, in um, the way between two
+# cells of the tree.
+proc build_clock_trees {buffers sink_slew skew {nets {}} {diameter {}} {distance {}}} {
   set options [list -buf_list $buffers -max_sink_slew $sink_slew -max_skew $skew]
   if {[llength $nets]} {
     lappend options -clk_nets $nets
   }
   if {$diameter ne ""} {
     lappend options -sink_clustering_max_diameter $diameter
+  }
+  if {$distance ne ""} {
+    lappend options -distance_between_buffers $distance
   }
   clock_tree_synthesis {*}$options
 }
