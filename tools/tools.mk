@@ -16,7 +16,7 @@ EQUIV_RUN = tools/equiv.sh
 # Messages that stop a layout stage
 LOG_CHECK = python3 tools/check_log.py
 
-# Router steps of its own, sourced by the routing and ECO stages
+# Router steps of its own, sourced by the clock tree, routing and ECO stages
 PNR_STEPS = tools/route_steps.tcl
 export PNR_STEPS
 
