@@ -98,7 +98,8 @@ $(BUILD)/1_synth.v: $(BUILD)/stamps/synth.sha
 # Floorplan and scan swap
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/survey.tcl flow/scan_cells.tcl scripts/floorplan.py $(FLOORPLAN_SETTINGS) \
   flow/floorplan.tcl flow/tracks.tcl flow/check_macros.tcl flow/pdn.tcl flow/check_supply.tcl flow/scan_swap.tcl
-FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(FLOORPLAN_SCRIPTS) $(SDC_FILES) $(KIT)/sram/views.sha256 $(call as_text,$(PLACE_DENSITY) $(PLACE_PAD_SITES))
+PIN_TABLE := flow/abstract_reference.txt
+FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(FLOORPLAN_SCRIPTS) $(PIN_TABLE) $(SDC_FILES) $(KIT)/sram/views.sha256 $(call as_text,$(PLACE_DENSITY) $(PLACE_PAD_SITES))
 $(eval $(call stage_stamp,floorplan,$(FLOORPLAN_INPUTS),$(BUILD)))
 floorplan: $(BUILD)/2_scan.odb
 $(BUILD)/2_scan.odb: $(BUILD)/stamps/floorplan.sha
@@ -107,7 +108,7 @@ $(BUILD)/2_scan.odb: $(BUILD)/stamps/floorplan.sha
 	$(PYTHON) scripts/floorplan.py --survey $(BUILD)/survey.json --settings $(FLOORPLAN_SETTINGS) \
 	  --lef $(MACRO_LEFS) --plan $(BUILD)/plan.json --tcl $(BUILD)/plan.tcl \
 	  --place-density $(PLACE_DENSITY) --pad-sites $(PLACE_PAD_SITES)
-	NETLIST=$(BUILD)/1_synth.v FLOORPLAN_PLAN=$(BUILD)/plan.tcl OUT_ODB=$(BUILD)/2_floorplan.odb OUT_DEF=$(BUILD)/2_floorplan.def \
+	NETLIST=$(BUILD)/1_synth.v FLOORPLAN_PLAN=$(BUILD)/plan.tcl PIN_TABLE=$(PIN_TABLE) OUT_ODB=$(BUILD)/2_floorplan.odb OUT_DEF=$(BUILD)/2_floorplan.def \
 	$(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_1_floorplan.log; test $${PIPESTATUS[0]} -eq 0
 	IN_ODB=$(BUILD)/2_floorplan.odb OUT_ODB=$@ $(PNR_RUN) flow/scan_swap.tcl 2>&1 | tee $(LOGS)/2_2_scan.log; test $${PIPESTATUS[0]} -eq 0
 	$(LOG_CHECK) $(LOGS)/2_1_floorplan.log $(LOGS)/2_2_scan.log

@@ -153,31 +153,55 @@ foreach region $unit_regions {
 # Build the supply grid
 source flow/pdn.tcl
 
-# Place the pins by side
-set sides {west left east right south bottom north top}
+# Place the pins where the chip top's abstract has them
+# The chip top holds the abstract of release 1.1.1, so every signal pin takes
+# its layer and rectangle from that abstract's summary. Placed by side, the
+# pins of a new netlist moved by up to 25 um along their edges. Every port
+# must have exactly one rectangle there, and every rectangle a port.
+set pin_shapes [dict create]
+set handle [open $::env(PIN_TABLE)]
+foreach line [split [read $handle] "\n"] {
+  if {[lindex $line 0] ne "rect"} continue
+  lassign $line - name port layer x1 y1 x2 y2
+  if {$layer eq "met5"} continue
+  dict lappend pin_shapes $name [list $layer $x1 $y1 $x2 $y2]
+}
+close $handle
 set grouped {}
 foreach group $pin_groups {
   lassign $group side from to patterns
-  set names {}
   foreach pattern $patterns {
     foreach port [get_ports $pattern] {
-      lappend names [get_name $port]
+      lappend grouped [get_name $port]
     }
   }
-  if {![llength $names]} {
-    error "floorplan: no port matches $patterns"
-  }
-  set_io_pin_constraint -pin_names $names -region [dict get $sides $side]:$from-$to
-  lappend grouped {*}$names
-  puts "floorplan: [llength $names] pins on the $side edge from $from to $to um"
 }
+set placed 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
-  if {[$bterm getName] ni $grouped} {
-    error "floorplan: port [$bterm getName] has no side"
+  set name [$bterm getName]
+  if {$name ni $grouped} {
+    error "floorplan: port $name has no side"
   }
+  if {![dict exists $pin_shapes $name] || [llength [dict get $pin_shapes $name]] != 1} {
+    error "floorplan: port $name has no single rectangle in $::env(PIN_TABLE)"
+  }
+  lassign [lindex [dict get $pin_shapes $name] 0] layer x1 y1 x2 y2
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  set units [$block getDbUnitsPerMicron]
+  odb::dbBox_create $bpin [[[ord::get_db] getTech] findLayer $layer] [expr {round($x1 * $units)}] [expr {round($y1 * $units)}] \
+    [expr {round($x2 * $units)}] [expr {round($y2 * $units)}]
+  $bpin setPlacementStatus PLACED
+  dict unset pin_shapes $name
+  incr placed
 }
-place_pins -hor_layers met3 -ver_layers met2 -min_distance 1 -min_distance_in_tracks
+if {[dict size $pin_shapes]} {
+  error "floorplan: no port for [dict keys $pin_shapes] of $::env(PIN_TABLE)"
+}
+puts "floorplan: $placed pins placed from $::env(PIN_TABLE)"
 
 # Spread the ties next to their loads
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO

@@ -287,6 +287,16 @@ def main():
             print(f"floorplan: {row} row, gap {gap}: {signals[index]} signals need {need[index]:.1f} um, "
                   f"given {right - left:.1f} um")
 
+    # Keep the columns that the chip top's abstract was made with
+    frozen = settings.get("frozen_columns", {})
+    for row in frozen:
+        if row not in column_x or len(frozen[row]) != columns:
+            sys.exit(f"floorplan: frozen columns of the {row} row do not match its {columns} slots")
+        for column, (planned, kept) in enumerate(zip(column_x[row], frozen[row])):
+            if abs(planned - kept) > 1e-6:
+                print(f"floorplan: {row} row, column {column + 1} kept at x {kept} um (the gaps ask for {planned} um)")
+        column_x[row] = [round(value, 3) for value in frozen[row]]
+
     for (row, column), entry in placed.items():
         entry.update({"row": row, "column": column + 1, "x": column_x[row][column], "y": row_bottom[row]})
 
