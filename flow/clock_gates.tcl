@@ -36,6 +36,9 @@ proc split_clock_gates {max_sinks max_span gate_cell} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![string match sky130_fd_sc_hd__sdlclkp* [$master getName]]} continue
+
+    # Leave the SRAM port gates, taken off the clock, to the SRAM clock steps
+    if {[[$inst findITerm CLK] getNet] eq "NULL"} continue
     incr gates
     $inst swapMaster $gate_master
     set master $gate_master
@@ -82,4 +85,80 @@ proc split_clock_gates {max_sinks max_span gate_cell} {
     }
   }
   puts "clock gates: $gates, copies added: $copies"
+}
+
+# Move a load to another net, also where the load is kept from change
+proc move_clock_load {iterm net} {
+  set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  if {$kept} {
+    $inst setDoNotTouch 0
+  }
+  $iterm disconnect
+  $iterm connect $net
+  if {$kept} {
+    $inst setDoNotTouch 1
+  }
+}
+
+# Split the clock nets whose loads see slow edges
+# The tree builder holds the slew at the registers alone. Inside the trees,
+# leaf buffers that drive 20 to 30 gate copies and trunk buffers that drive
+# 8 to 10 loads across the strip gave up to 0.29 ns at ss, about 190 ps at
+# tt, on release 1.2's first placement. Each tree buffer whose loads see more
+# than the target at the slow corner takes a copy of itself beside it, fed
+# from the same net, and the two share its loads by halves of their box.
+# Loads kept from change, such as the SRAM port relays, move as the others.
+# Passes repeat, since a copy loads the net above, until no buffer is over or
+# the passes run out. Long trunk wires are left to the tree builder's bound
+# on the distance between its cells, since relays on some branches alone
+# spread the arrivals: 1.07 ns of skew at ss against 0.38 ns.
+proc split_slow_clock_nets {target passes} {
+  set block [ord::get_db_block]
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    estimate_parasitics -placement
+    set slow {}
+    foreach inst [$block getInsts] {
+      if {![string match sky130_fd_sc_hd__clkbuf* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+      set net [[$inst findITerm X] getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+      set worst 0.0
+      foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction==input"] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+      if {$worst <= $target} continue
+      set sinks {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+      }
+      if {[llength $sinks] > 0} {
+        lappend slow [list $inst $net $sinks]
+      }
+    }
+    puts "clock nets: pass $pass, [llength $slow] tree buffers with loads over $target ns"
+    if {![llength $slow]} break
+
+    foreach entry $slow {
+      lassign $entry inst net sinks
+
+      # Copy the buffer and give the copy the second half of the loads
+      set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split$pass"]
+      set copy_net [odb::dbNet_create $block "[$net getName]_split$pass"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect [[$inst findITerm A] getNet]
+      [$copy findITerm X] connect $copy_net
+      foreach sink [lindex [halve_sinks $sinks] 1] {
+        move_clock_load [lindex $sink 0] $copy_net
+      }
+      lassign [$inst getLocation] x y
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      if {[$inst getGroup] ne "NULL"} {
+        [$inst getGroup] addInst $copy
+      }
+    }
+    detailed_placement
+  }
 }

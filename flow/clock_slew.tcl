@@ -48,7 +48,7 @@ while {[llength $pending]} {
       incr diodes
       continue
     }
-    if {[regexp {__(buf|clkbuf|inv|clkinv|dlygate|dlymetal|sdlclkp|dlclkp)} $master]} {
+    if {[regexp {__(buf|clkbuf|clkdlybuf4s[0-9]+|inv|clkinv|dlygate|dlymetal|sdlclkp|dlclkp)_} $master]} {
       lappend tree_pins $pin
       foreach output [get_pins -of_objects $cell -filter "direction==output"] {
         set output_net [get_nets -of_objects $output]
@@ -75,12 +75,22 @@ proc pin_slew {pin corner} {
   return [expr {max($rise, $fall)}]
 }
 
-set limit $::env(CLOCK_SLEW_LIMIT)
+# The clock pins are held to CLOCK_SLEW_LIMIT and every other pin of the
+# trees, roots, relays and gates included, to CLOCK_TREE_SLEW_LIMIT, at
+# CLOCK_SLEW_CORNER. The ports themselves are listed but not judged, since
+# their transition is the one that the constraints give the driver outside.
+set limits [dict create sink $::env(CLOCK_SLEW_LIMIT) tree $::env(CLOCK_TREE_SLEW_LIMIT)]
 set limit_corner $::env(CLOCK_SLEW_CORNER)
+set port_pins [get_ports {clk hclk}]
 set out [open $::env(REPORT) w]
 puts $out "corner\tkind\tpin\tslew_ns"
-set over 0
+set over [dict create sink 0 tree 0]
 foreach corner $corners {
+  foreach pin $port_pins {
+    set slew [pin_slew $pin $corner]
+    puts $out "$corner\tport\t[get_full_name $pin]\t$slew"
+    puts [format "clock slew %s port %s: %.1f ps, set by the driver that the constraints give, not judged" $corner [get_full_name $pin] [expr {1000 * $slew}]]
+  }
   foreach kind {tree sink} pins [list $tree_pins $sink_pins] {
     set worst 0.0
     set worst_pin none
@@ -91,8 +101,8 @@ foreach corner $corners {
         set worst $slew
         set worst_pin [get_full_name $pin]
       }
-      if {$kind eq "sink" && $corner eq $limit_corner && $slew > $limit} {
-        incr over
+      if {$corner eq $limit_corner && $slew > [dict get $limits $kind]} {
+        dict incr over $kind
       }
     }
     puts [format "clock slew %s %s: worst %.1f ps at %s" $corner $kind [expr {1000 * $worst}] $worst_pin]
@@ -100,8 +110,10 @@ foreach corner $corners {
 }
 close $out
 
-# Fail on any clock pin over the limit
-puts [format "clock slew: %d clock pins over %.0f ps at %s" $over [expr {1000 * $limit}] $limit_corner]
-if {$over > 0} {
+# Fail on any pin over its limit
+foreach kind {sink tree} name {"clock pins" "pins inside the trees"} {
+  puts [format "clock slew: %d %s over %.0f ps at %s" [dict get $over $kind] $name [expr {1000 * [dict get $limits $kind]}] $limit_corner]
+}
+if {[dict get $over sink] + [dict get $over tree] > 0} {
   error "clock slew: pins over the limit"
 }

@@ -23,11 +23,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# Build the trees of clk and hclk
+# Take the SRAM port gates off the clock before the tree
 # The tree builder clocks the SRAMs on a tree of their own, about 2 ns ahead
 # of the flops. The buffer and code-table reads are half-cycle paths that
-# need the flops' edge, so the SRAM clock pins are taken off before the tree
-# and given clock buffers of their own after it, as leaves of the tree.
+# need the flops' edge, so each port's gate is taken off before the tree and
+# fed after it, beside its pin, as a leaf of the tree.
 set sram_pins [detach_sram_clocks]
 
 # Give each clock gate's registers gates of their own, in clusters
@@ -43,8 +43,72 @@ detailed_placement
 # that the time behind every gate is the same. With 0.2 ns and no bound on
 # the span, leaf buffers drove sinks across the whole packer region (285 um),
 # and registers saw 149 ps at the typical corner (floorplan document, clocks).
-build_clock_trees {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} 0.18 0.4 {clk hclk} 60
-buffer_sram_clocks $sram_pins sky130_fd_sc_hd__clkbuf_8 3.0 sky130_fd_sc_hd__clkbuf_16 200.0
+# No two cells of the trees stand more than 300 um apart. Unbounded, the root
+# and trunk wires reached 182 ps at tt on release 1.2's placement; at 150 um
+# the trees grew to 18 levels and 6 ns of insertion delay at ss.
+build_clock_trees {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} 0.18 0.4 {clk hclk} 60 300
+
+# Split the tree nets whose loads see edges over CTS_MAX_SLEW at ss
+# The tree builder holds the registers alone to its slew limit. Inside the
+# trees, the clock gates' inputs saw up to 166 ps at the typical corner in
+# release 1.1.1 and 190 ps on release 1.2's first tree, over the
+# specification's 150 ps.
+split_slow_clock_nets $::env(CTS_MAX_SLEW) 4
+
+# Feed every port gate through a relay and a buffer that drives its wire.
+# Hung straight on leaf nets, the gates near the tree arrived 20 to 40 ps
+# after the latest register at ss, and a net one level up came 0.45 ns
+# early. The relay, a clock buffer or a clock delay buffer, sets the time,
+# and the buffer behind it carries the long wire, so that the tree net sees
+# one pin more.
+buffer_sram_clocks $sram_pins sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__sdlclkp_2 3.0 sky130_fd_sc_hd__clkbuf_16 0.0 0.0
+
+# Put the first buffer of each clock beside its pin
+# The tree's root buffer of hclk stood 479 um from the pin, and the net to
+# it, with an antenna diode, reached 0.433 ns at ss and 262 ps at tt in
+# release 1.1.1, the worst pin inside the trees. The port's own driver now
+# sees a few microns of wire, and a clkbuf_16 drives the long one.
+set block [ord::get_db_block]
+foreach port {clk hclk} {
+  set bterm [$block findBTerm $port]
+  set port_net [$bterm getNet]
+  set pin_box [$bterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set loads {}
+  set reach 0
+  foreach iterm [$port_net getITerms] {
+    if {[string match *__diode* [[[$iterm getInst] getMaster] getName]]} continue
+    lappend loads $iterm
+    lassign [$iterm getAvgXY] found x y
+    set reach [expr {max($reach, abs($x - $pin_x) + abs($y - $pin_y))}]
+  }
+  if {$reach <= 20000} {
+    puts [format "clock pins: %s drives cells within %.1f um" $port [expr {$reach / 1000.0}]]
+    continue
+  }
+  set core [$block getCoreArea]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] "${port}_pin_buffer"]
+  set buffer_net [odb::dbNet_create $block "${port}_pin_buffer_net"]
+  $buffer_net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffer_net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $buffer_net
+  set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set group [group_at $x $y]
+  if {$group ne "NULL"} {
+    $group addInst $buffer
+  }
+  set_dont_touch [get_cells "${port}_pin_buffer"]
+  puts [format "clock pins: %s drives a buffer beside its pin, in front of %d cells up to %.1f um away" $port [llength $loads] [expr {$reach / 1000.0}]]
+}
+
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -69,16 +133,29 @@ repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 
-# Feed each SRAM clock buffer from the net that puts its SRAM with the
-# registers. An SRAM clocked earlier launches its read data earlier, so hold
-# is repaired again behind it, and the feeds are chosen once more on the
-# registers' final arrivals, which the hold repair moves by a few ps.
-set sram_clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-tune_sram_clocks clk $sram_clock_buffers 0.05 0.25 0.55
+# Feed each SRAM port gate from the net, and size it, its relay and the
+# pin's buffer, so that its SRAM pin arrives with the registers. A net one
+# level up the tree comes about 0.45 ns earlier, more than the sizes of the
+# gate and buffer move it, so the relay may also be a clock delay buffer: the
+# far read port of code_table1, 726 um from the tree, arrived 48 ps after
+# the latest register from one net and 0.13 ns before the earliest from the
+# next. An SRAM clocked earlier launches its read data earlier, so hold is
+# repaired again behind it, the tree nets that the relays slowed are split,
+# and the feeds are chosen once more on the registers' final arrivals.
+set sram_clock_stages {
+  {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__clkbuf_1} {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__clkbuf_2}
+  {sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__clkbuf_4} {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__clkbuf_8}
+}
+set sram_clock_relays {
+  sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkdlybuf4s15_2
+  sky130_fd_sc_hd__clkdlybuf4s25_2
+}
+tune_sram_clocks clk $sram_clock_stages $sram_clock_relays 0.05 0.2 0.24
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.1
 detailed_placement
-tune_sram_clocks clk $sram_clock_buffers 0.02 0.25 0.55
+split_slow_clock_nets $::env(CTS_MAX_SLEW) 2
+tune_sram_clocks clk $sram_clock_stages $sram_clock_relays 0.05 0.2 0.24
 
 # Legalize the SRAM clock buffers that the second choice made wider
 detailed_placement

@@ -35,6 +35,38 @@ repair_on_extracted_wires 3 0.05 0.05 $::env(RC_RULES) $::env(ECO_MINUTES)
 # 1,354 um of wire and 0.90 ns of slew at two SRAM input drivers (record r90).
 repair_on_extracted_wires 2 0.05 0.05 $::env(RC_RULES_SLOW) $::env(ECO_MINUTES)
 
+# Strengthen the cells beside the SRAM pins that drive detoured wires
+# Repair leaves these cells alone. The relay of buf_bank3's din012 driver
+# drove 0.226 pF of wire round the crowded gap, 0.77 ns at the driver's input
+# at ss against the sign-off's 0.75 ns (record r105). Any such cell whose
+# loads see more than 0.65 ns on the slow corner's wires takes a buf_16, and
+# one more round routes it again.
+set strong [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
+set strengthened {}
+foreach cell [get_cells {*_driver *_driver_feed}] {
+  set output [get_pins -of_objects $cell -filter "direction==output"]
+  set worst [get_property $output slew_max]
+  foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"] {
+    set worst [expr {max($worst, [get_property $load slew_max])}]
+  }
+  if {$worst <= 0.65 || [get_property $cell ref_name] eq "sky130_fd_sc_hd__buf_16"} continue
+  set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+  unset_dont_touch $cell
+  $inst swapMaster $strong
+  $inst setPlacementStatus PLACED
+  set_dont_touch $cell
+  lappend strengthened $inst
+  puts [format "pin cells: %s takes a buf_16, %.3f ns at its loads" [get_full_name $cell] $worst]
+}
+puts "pin cells strengthened: [llength $strengthened]"
+if {[llength $strengthened]} {
+  detailed_placement
+  foreach inst $strengthened {
+    $inst setPlacementStatus FIRM
+  }
+  repair_on_extracted_wires 1 0.05 0.05 $::env(RC_RULES_SLOW) $::env(ECO_MINUTES)
+}
+
 # Repair antennas that the new wires broke
 if {[check_antennas] > 0} {
   repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30

@@ -1,20 +1,47 @@
 # SRAM clock pins on the register tree
 
-# Take the SRAM clock pins off clk before the tree is built
+# Take the SRAM port gates off the clock before the tree is built
+# Each used SRAM port is clocked through a gate of its own, which drives the
+# macro's clock pin. The gates' clock inputs come off the clock here and are
+# fed as leaves of the tree after it is built. A clock pin tied low (a port
+# that is never used) is left alone, and any other driver stops the stage.
 proc detach_sram_clocks {} {
-  set pins {}
+  set ports {}
+  set idle {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getType] ne "BLOCK"} continue
     foreach iterm [$inst getITerms] {
-      if {![string match clk* [[$iterm getMTerm] getName]]} continue
+      set pin_name [[$iterm getMTerm] getName]
+      if {![string match clk* $pin_name]} continue
       set net [$iterm getNet]
-      if {$net eq "NULL"} continue
-      lappend pins [list $iterm [$net getName] [[$iterm getMTerm] getName]]
-      $iterm disconnect
+      if {$net eq "NULL"} {
+        error "SRAM clocks: [$inst getName]/$pin_name is not connected"
+      }
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { set driver $other }
+      }
+      if {$driver eq ""} {
+        error "SRAM clocks: [$inst getName]/$pin_name has no driver on [$net getName]"
+      }
+      set master [[[$driver getInst] getMaster] getName]
+      if {[string match sky130_fd_sc_hd__conb* $master] && [[$driver getMTerm] getName] eq "LO"} {
+        lappend idle "[$inst getName]/$pin_name"
+        continue
+      }
+      if {![string match sky130_fd_sc_hd__sdlclkp* $master]} {
+        error "SRAM clocks: [$inst getName]/$pin_name is driven by $master, not by a port gate"
+      }
+      set gate [$driver getInst]
+      set clock_input [$gate findITerm CLK]
+      set root [[$clock_input getNet] getName]
+      $clock_input disconnect
+      $net setSigType CLOCK
+      lappend ports [list $clock_input $root $pin_name $iterm $gate]
     }
   }
-  puts "SRAM clock pins taken off the clock: [llength $pins]"
-  return [lsort -index 2 $pins]
+  puts "SRAM clocks: [llength $ports] port gates taken off the clock, [llength $idle] clock pins tied low ([join $idle {, }])"
+  return [lsort -index 2 $ports]
 }
 
 # Nets of the tree of one clock that drive registers, behind buffers alone
@@ -63,18 +90,34 @@ proc clock_arrival {corner pin} {
   expr {($early + $late) / 2}
 }
 
-# Choose the feed of each SRAM clock buffer by the arrivals it gives
-# A buffer fed from far away arrives after the registers, and the net one
-# level up is about a buffer's delay earlier. Each buffer tries its feed and
-# the three nets above it, each with every given size of buffer, reads the
-# arrival at its SRAM pins at both corners, and keeps the feed and size that
-# leave them nearest the registers' range, narrowed by the guard in ns
-# against later repair, then nearest their mean. A slew at the pin over the
-# limit at the slow corner counts a tenth as much as time outside the range,
-# since the clock pins of the far port lie up to 860 um from any row. A slew
-# over its own limit at any load of the feed counts in full: a far buffer
-# hung on a net of the tree slowed the leaf buffers beside it (record r84).
-proc tune_sram_clocks {clock sizes guard max_slew max_feed_slew} {
+# Put a relay, and the buffer that it feeds, beside the driver of its feed
+# The relay's input then adds a pin and a few microns to the tree net, and
+# the long wire to the gate hangs on the relay's own buffer.
+proc place_relay {relay drive feed} {
+  if {$relay eq "NULL" || $drive eq "NULL"} return
+  set driver [net_driver_inst $feed]
+  if {$driver eq "NULL"} return
+  lassign [$driver getLocation] x y
+  $relay setLocation [expr {$x + [[$driver getMaster] getWidth]}] $y
+  $drive setLocation [expr {$x + [[$driver getMaster] getWidth] + [[$relay getMaster] getWidth]}] $y
+}
+
+# Choose the feed of each SRAM clock pin by the arrivals it gives
+# A gate fed from far away arrives after the registers, and the net one level
+# up is about a buffer's delay earlier. Each pin's gate, or the relay in
+# front of it, tries its feed, the output of the nearest tree buffer on it
+# and the three nets above it, with every given cell of the relay and pair
+# of sizes {gate buffer} of the pin's gate and buffer. It reads the arrival
+# at the pin at both corners and keeps the choice that leaves it nearest the
+# registers' range, narrowed by the guard in ns against later repair, then
+# nearest their mean. A slew at the pin over the limit at the slow corner
+# counts a tenth as much as time outside the range, since the clock pins of
+# the far port lie up to 860 um from any row. A slew over the limit at the
+# gate's clock input, or over its own limit at any load of the feed, counts
+# in full: a far buffer hung on a net of the tree slowed the leaf buffers
+# beside it (record r84).
+proc tune_sram_clocks {clock stages relays guard max_slew max_feed_slew} {
+  lassign [list [lmap stage $stages {lindex $stage 0}] [lmap stage $stages {lindex $stage 1}]] gate_sizes sizes
   set block [ord::get_db_block]
   estimate_parasitics -placement
   set registers {}
@@ -90,91 +133,150 @@ proc tune_sram_clocks {clock sizes guard max_slew max_feed_slew} {
   }
   foreach buffer [$block getInsts] {
     set name [$buffer getName]
-    if {![string match *_buffer $name] && ![string match *_relay $name]} continue
-    set input [$buffer findITerm A]
-    set driver [net_driver_inst [$input getNet]]
-    if {$driver ne "NULL" && [string match *_relay [$driver getName]]} continue
+    if {![string match *_buffer $name]} continue
 
-    # Find the SRAM clock pins behind it, through the pin's own buffer
+    # Find the SRAM clock pins that the buffer drives
     set sram_pins {}
-    set stages [list [[$buffer findITerm X] getNet]]
     foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
-      if {[$iterm isInputSignal] && [string match *_buffer [[$iterm getInst] getName]]} {
-        lappend stages [[[$iterm getInst] findITerm X] getNet]
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+        lappend sram_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
       }
     }
-    foreach stage $stages {
-      foreach iterm [$stage getITerms] {
-        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
-          lappend sram_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        }
-      }
-    }
+    if {[llength $sram_pins] == 0} continue
 
-    # List the feed and up to three nets above it
+    # Walk up through the port gate, and its relay if any, to the tree
+    set gate [net_driver_inst [[$buffer findITerm A] getNet]]
+    if {$gate eq "NULL" || ![string match sky130_fd_sc_hd__sdlclkp* [[$gate getMaster] getName]]} {
+      error "SRAM clocks: $name is not fed by a port gate"
+    }
+    set gate_clock [get_pins [$gate getName]/CLK]
+    set input [$gate findITerm CLK]
+    set driver [net_driver_inst [$input getNet]]
+    set drive NULL
+    if {$driver ne "NULL" && [string match *_relay_drive [$driver getName]]} {
+      set drive $driver
+      set driver [net_driver_inst [[$driver findITerm A] getNet]]
+    }
+    set relay NULL
+    set relay_sizes {{}}
+    if {$driver ne "NULL" && [string match *_relay [$driver getName]]} {
+      set relay $driver
+      set relay_sizes $relays
+      set input [$driver findITerm A]
+    }
+    set tuned_names [list $name [$gate getName] [[$input getInst] getName]]
+    if {$drive ne "NULL"} {
+      lappend tuned_names [$drive getName]
+    }
+    set tuned [get_cells [lsort -unique $tuned_names]]
+    unset_dont_touch $tuned
+
+    # List the feed, the output of the nearest tree buffer that it drives,
+    # and up to three nets above it
     set feeds [list [$input getNet]]
+    lassign [[$input getInst] getLocation] input_x input_y
+    set below ""
+    set below_distance 1e30
+    foreach other [[$input getNet] getITerms] {
+      if {![$other isInputSignal]} continue
+      set cell [$other getInst]
+      if {$cell eq [$input getInst] || [$cell isDoNotTouch]} continue
+      if {![string match sky130_fd_sc_hd__clkbuf* [[$cell getMaster] getName]]} continue
+      lassign [$cell getLocation] x y
+      set distance [expr {abs($x - $input_x) + abs($y - $input_y)}]
+      if {$distance < $below_distance} {
+        set below [[$cell findITerm X] getNet]
+        set below_distance $distance
+      }
+    }
+    if {$below ne ""} {
+      lappend feeds $below
+    }
+    set upper [$input getNet]
     for {set level 0} {$level < 3} {incr level} {
       set driver ""
-      foreach other [[lindex $feeds end] getITerms] {
+      foreach other [$upper getITerms] {
         if {[$other isOutputSignal]} { set driver [$other getInst] }
       }
       if {$driver eq "" || ![string match sky130_fd_sc_hd__clkbuf* [[$driver getMaster] getName]]} break
-      lappend feeds [[$driver findITerm A] getNet]
+      set upper [[$driver findITerm A] getNet]
+      lappend feeds $upper
     }
 
     # Score each feed and size: time outside the range first, distance from
     # the mean next
     set best ""
     foreach feed $feeds {
-      foreach size $sizes {
-        $buffer swapMaster [[ord::get_db] findMaster $size]
-        $input disconnect
-        $input connect $feed
-        estimate_parasitics -placement
-        set outside 0.0
-        set off 0.0
-        foreach load [get_pins -of_objects [get_nets [$feed getName]] -filter "direction==input"] {
-          set outside [expr {$outside + max(0.0, [get_property $load slew_max_rise] - $max_feed_slew)}]
+      place_relay $relay $drive $feed
+      foreach relay_size $relay_sizes {
+        if {$relay ne "NULL"} {
+          $relay swapMaster [[ord::get_db] findMaster $relay_size]
         }
-        foreach pin $sram_pins {
-          set outside [expr {$outside + 0.1 * max(0.0, [get_property $pin slew_max_rise] - $max_slew)}]
-          foreach corner {slow fast} {
-            set time [clock_arrival $corner $pin]
-            set outside [expr {$outside + max(0.0, $time - $high($corner) + $guard, $low($corner) + $guard - $time)}]
-            set off [expr {$off + abs($time - $mean($corner))}]
+        foreach gate_size $gate_sizes size $sizes {
+          $gate swapMaster [[ord::get_db] findMaster $gate_size]
+          $buffer swapMaster [[ord::get_db] findMaster $size]
+          $input disconnect
+          $input connect $feed
+          estimate_parasitics -placement
+          set outside 0.0
+          set off 0.0
+          foreach load [get_pins -of_objects [get_nets [$feed getName]] -filter "direction==input"] {
+            set outside [expr {$outside + max(0.0, [get_property $load slew_max_rise] - $max_feed_slew)}]
           }
-        }
-        if {$best eq "" || $outside < $best_outside - 1e-4 || (abs($outside - $best_outside) <= 1e-4 && $off < $best_off)} {
-          set best $feed
-          set best_size $size
-          set best_outside $outside
-          set best_off $off
+          set outside [expr {$outside + max(0.0, [get_property $gate_clock slew_max_rise] - $max_slew)}]
+          foreach pin $sram_pins {
+            set outside [expr {$outside + 0.1 * max(0.0, [get_property $pin slew_max_rise] - $max_slew)}]
+            foreach corner {slow fast} {
+              set time [clock_arrival $corner $pin]
+              set outside [expr {$outside + max(0.0, $time - $high($corner) + $guard, $low($corner) + $guard - $time)}]
+              set off [expr {$off + abs($time - $mean($corner))}]
+            }
+          }
+          if {$best eq "" || $outside < $best_outside - 1e-4 || (abs($outside - $best_outside) <= 1e-4 && $off < $best_off)} {
+            set best $feed
+            set best_relay_size $relay_size
+            set best_gate_size $gate_size
+            set best_size $size
+            set best_outside $outside
+            set best_off $off
+          }
         }
       }
     }
+    if {$relay ne "NULL"} {
+      $relay swapMaster [[ord::get_db] findMaster $best_relay_size]
+    }
+    place_relay $relay $drive $best
+    $gate swapMaster [[ord::get_db] findMaster $best_gate_size]
     $buffer swapMaster [[ord::get_db] findMaster $best_size]
     $input disconnect
     $input connect $best
-    puts [format "%s as %s fed from %s, %.3f ns outside the registers' range" $name $best_size [$best getName] $best_outside]
+    set_dont_touch $tuned
+    puts [format "%s as %s behind %s%s, fed from %s, %.3f ns outside the registers' range" $name $best_size $best_gate_size \
+      [expr {$relay ne "NULL" ? " and a $best_relay_size relay" : ""}] [$best getName] $best_outside]
   }
   estimate_parasitics -placement
 }
 
-# Give each SRAM clock pin a buffer of its own beside it, as a leaf
-# The buffer takes its input from the net that drives the nearest leaf
-# buffer of the clock, so that it stands at the level of the leaf buffers and
-# the pin arrives with the registers, and the pin's edge stays short whatever
-# the length of the wire to the tree. The clock pin of a port whose chip
-# select is tied off gets a buffer of its own as well, so that its wire round
-# the macro loads no pin in use. Where the pin lies deep in a gap without
-# rows, the buffer is legalized at the nearest row. A pin farther than the
-# relay reach from the tree is fed through a relay buffer beside the tree.
-proc buffer_sram_clocks {pins buffer_cell clearance relay_cell relay_reach} {
+# Give each SRAM clock pin a buffer of its own beside it, behind its gate
+# The port's gate stands beside the buffer and takes its clock from the net
+# that drives the nearest leaf buffer of the clock, so that it stands at the
+# level of the leaf buffers and the pin arrives with the registers, and the
+# pin's edge stays short whatever the length of the wire to the tree. Where
+# the pin lies deep in a gap without rows, both are legalized at the nearest
+# row. A gate farther than the relay reach from the tree is fed through a
+# relay buffer beside the tree, and one farther than the drive reach through
+# a relay and a second buffer that drives the long wire. The choice of feeds
+# below moves both beside the driver of the feed. The gate, the buffer and the relay are kept
+# from later repair, which shrank a relay to a clkbuf_4 behind a 506 um wire
+# in release 1.1.
+proc buffer_sram_clocks {ports buffer_cell gate_cell clearance relay_cell relay_reach drive_reach} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_cell]
+  set gate_master [[ord::get_db] findMaster $gate_cell]
   set gap [expr {int($clearance * 1000)}]
-  foreach entry $pins {
-    lassign $entry iterm root pin_name
+  foreach entry $ports {
+    lassign $entry clock_input root pin_name iterm gate
     set inst [$iterm getInst]
 
     # Place the buffer just outside the pin's edge
@@ -182,7 +284,7 @@ proc buffer_sram_clocks {pins buffer_cell clearance relay_cell relay_reach} {
     lassign [$iterm getAvgXY] found x y
     lassign [beside_pin $box $x $y $gap [$master getWidth] [$master getHeight]] x y
 
-    # Feed it from the net above the nearest leaf buffer
+    # Feed the gate from the net above the nearest leaf buffer
     set best ""
     set best_distance 1e30
     foreach net [ungated_leaf_nets $root] {
@@ -201,6 +303,7 @@ proc buffer_sram_clocks {pins buffer_cell clearance relay_cell relay_reach} {
     }
     set feed [[[$best getInst] findITerm A] getNet]
     set name [string map {"\[" "" "\]" ""} "[$inst getName]_${pin_name}_buffer"]
+    set kept {}
 
     # Relay a far pin's clock from a buffer beside the tree
     # Hung straight on a tree net, the long wire to a far pin slows the leaf
@@ -218,12 +321,34 @@ proc buffer_sram_clocks {pins buffer_cell clearance relay_cell relay_reach} {
       if {$group ne "NULL"} {
         $group addInst $relay
       }
+      lappend kept $relay
       set feed $relay_net
+
+      # Drive a very long wire from a second cell beside the relay, so that
+      # the relay may be a clock delay buffer
+      if {$best_distance / 1000.0 > $drive_reach} {
+        set drive [odb::dbInst_create $block [[ord::get_db] findMaster $relay_cell] "${name}_relay_drive"]
+        set drive_net [odb::dbNet_create $block "${name}_relay_drive_net"]
+        $drive_net setSigType CLOCK
+        [$drive findITerm A] connect $relay_net
+        [$drive findITerm X] connect $drive_net
+        $drive setLocation $relay_x $relay_y
+        $drive setPlacementStatus PLACED
+        if {$group ne "NULL"} {
+          $group addInst $drive
+        }
+        lappend kept $drive
+        set feed $drive_net
+      }
     }
+
+    # Put the buffer between the gate and the pin
+    set gate_net [$iterm getNet]
     set buffer [odb::dbInst_create $block $master $name]
     set net [odb::dbNet_create $block "${name}_net"]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
+    $iterm disconnect
+    [$buffer findITerm A] connect $gate_net
     [$buffer findITerm X] connect $net
     $iterm connect $net
     $buffer setLocation $x $y
@@ -232,6 +357,25 @@ proc buffer_sram_clocks {pins buffer_cell clearance relay_cell relay_reach} {
     if {$group ne "NULL"} {
       $group addInst $buffer
     }
-    puts [format "%s/%s on its own buffer, fed from %s, %.1f um from the leaf buffer" [$inst getName] $pin_name [$feed getName] [expr {$best_distance / 1000.0}]]
+
+    # Place the gate beside the buffer and feed it
+    $gate swapMaster $gate_master
+    $clock_input connect $feed
+    set gate_x [expr {$x + [$master getWidth]}]
+    $gate setLocation $gate_x $y
+    $gate setPlacementStatus PLACED
+    set group [group_at $gate_x $y]
+    if {$group ne "NULL" && [$gate getGroup] ne $group} {
+      if {[$gate getGroup] ne "NULL"} {
+        [$gate getGroup] removeInst $gate
+      }
+      $group addInst $gate
+    }
+    lappend kept $gate $buffer
+    foreach cell $kept {
+      set_dont_touch [get_cells [$cell getName]]
+    }
+    puts [format "%s/%s on its own buffer behind %s, fed from %s, %.1f um from the leaf buffer" \
+      [$inst getName] $pin_name [$gate getName] [$feed getName] [expr {$best_distance / 1000.0}]]
   }
 }

@@ -7,6 +7,16 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 source flow/rc.tcl
 
+# Find the cell that drives a net, or NULL
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
 # Read the extracted wires of each corner
 foreach corner {slow fast} {
   if {![file exists $::env(SPEF_$corner)]} {
@@ -89,6 +99,39 @@ if {$counted == 0} {
   error "sram pins: no read data pin in use"
 }
 puts [format "sram read pins slow: %d pins, worst %.2f fF at %s, %d over %.1f fF" $counted $worst $worst_pin $loads_over $load_limit]
+
+# List the slack at the enable of each SRAM port's clock gate
+# The gate takes its enable before the clock reaches it, which is earlier
+# than at the macro's pin, so this is the chip select's tightest check.
+set gate_report [open $::env(GATE_REPORT) w]
+puts $gate_report "gate\tsram_pin\tsetup_slack_ns\thold_slack_ns"
+set gates 0
+set worst_setup 1e30
+set worst_hold 1e30
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name==sky130_sram_1kbyte_1rw1r_32x256_8" *] -filter "name=~clk*"] {
+  set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+  set buffer [net_driver [$iterm getNet]]
+  if {$buffer eq "NULL" || [string match sky130_fd_sc_hd__conb* [[$buffer getMaster] getName]]} continue
+  set gate [net_driver [[$buffer findITerm A] getNet]]
+  if {$gate eq "NULL" || ![string match sky130_fd_sc_hd__sdlclkp* [[$gate getMaster] getName]]} {
+    error "sram pins: [get_full_name $pin] is not behind a port gate"
+  }
+  set enable [get_pins [$gate getName]/GATE]
+  set setup [get_property $enable slack_max]
+  set hold [get_property $enable slack_min]
+  if {![string is double -strict $setup] || ![string is double -strict $hold]} {
+    error "sram pins: no slack read at [get_full_name $enable]"
+  }
+  puts $gate_report [format "%s\t%s\t%.3f\t%.3f" [$gate getName] [get_full_name $pin] $setup $hold]
+  set worst_setup [expr {min($worst_setup, $setup)}]
+  set worst_hold [expr {min($worst_hold, $hold)}]
+  incr gates
+}
+close $gate_report
+if {$gates == 0} {
+  error "sram pins: no SRAM port gate found"
+}
+puts [format "sram gates: %d port gates, worst enable slack %.3f ns setup, %.3f ns hold" $gates $worst_setup $worst_hold]
 
 # Fail on any input over the slew limit at either corner, or any read pin
 # over the load limit
