@@ -6,7 +6,6 @@ include tools/tools.mk
 
 TOP := henc
 BUILD := build/henc
-ECO_BUILD := build/henc_eco
 KIT := build/flow/kit
 THREADS ?= 8
 PYTHON ?= python3
@@ -164,13 +163,12 @@ early: $(BUILD)/3_place.def
 	signoff run signoff/henc.toml --early $(BUILD)/3_place.def
 
 include flow/backend.mk
-include eco/eco.mk
 
 # Function checks
 SIGNOFF_CONFIG := signoff/henc.toml
 SIGNOFF_JOBS ?= 4
 
-.PHONY: model units bench signoff-function signoff-function-eco signoff-early ci
+.PHONY: model units bench signoff-function signoff-early ci
 model:
 	bash model/run_tests.sh
 
@@ -196,10 +194,6 @@ sram-access:
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
-
-# The testbench on the patched RTL of release 1.1.1, which is handed off
-signoff-function-eco: eco-rtl
-	signoff run signoff/henc_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/function_eco
 
 signoff-early: $(BUILD)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def -j $(SIGNOFF_JOBS) --out build/signoff/early
@@ -237,7 +231,7 @@ memory-case: $(BUILD)/1_synth.v
 	@echo "memory case: PASS, the design synthesizes and the case stops on $(WITHDRAWN_SRAM)"
 
 # Landing checks, in the order of their cost
-ci: model units signoff-function signoff-function-eco memory-case check equiv signoff-early
+ci: model units signoff-function memory-case check equiv signoff-early
 
 # Four-state reset of the RTL and scan shift of the placed netlist
 .PHONY: reset-sim scan-sim

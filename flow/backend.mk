@@ -6,8 +6,12 @@ export FAST_LIBS ROUTE_MINUTES
 
 BACKEND_SCRIPTS := flow/setup.tcl flow/corners.tcl flow/rc.tcl $(SDC_FILES)
 
-# Layout that is handed off: the ECO's of release 1.1.1
-VIEW_BUILD ?= $(ECO_BUILD)
+# Slew inside the clock trees at the slow corner (floorplan document, clocks)
+CTS_MAX_SLEW ?= 0.2
+export CTS_MAX_SLEW
+
+# Layout that is handed off
+VIEW_BUILD ?= $(BUILD)
 
 .PHONY: cts route eco finish gds route-picture signoff
 
@@ -17,7 +21,7 @@ region_report = IN_ODB=$(BUILD)/$(1).odb PLAN=$(BUILD)/plan.tcl STAGE=$(1) REPOR
   $(PNR_RUN) flow/region_report.tcl 2>&1 | tee $(LOGS)/$(1)_regions.log; test $${PIPESTATUS[0]} -eq 0
 
 # Clock trees, then setup and hold repair
-CTS_INPUTS := $(BUILD)/3_place.def $(BACKEND_SCRIPTS) $(PNR_STEPS) flow/cts.tcl flow/sram_clock.tcl flow/clock_gates.tcl flow/pin_drivers.tcl flow/clock_report.tcl scripts/clock_tree_report.py flow/region_report.tcl
+CTS_INPUTS := $(BUILD)/3_place.def $(BACKEND_SCRIPTS) $(PNR_STEPS) $(call as_text,$(CTS_MAX_SLEW)) flow/cts.tcl flow/sram_clock.tcl flow/clock_gates.tcl flow/pin_drivers.tcl flow/clock_report.tcl scripts/clock_tree_report.py flow/region_report.tcl
 $(eval $(call stage_stamp,cts,$(CTS_INPUTS),$(BUILD)))
 cts: $(BUILD)/5_cts.odb
 $(BUILD)/5_cts.odb: $(BUILD)/stamps/cts.sha
@@ -106,47 +110,77 @@ reset-trees-placed: $(BUILD)/3_place.def
 	IN_ODB=$(BUILD)/3_place.odb WIRES=placement SYNCHRONIZERS="$(RESET_SYNCHRONIZERS)" TABLE=$(BUILD)/3_place_resets.tsv \
 	REPORT=$(BUILD)/3_place_resets.txt $(PNR_RUN) flow/reset_report.tcl 2>&1 | tee $(LOGS)/3_place_resets.log; test $${PIPESTATUS[0]} -eq 0
 
-# Picture of the routed layout that is handed off
-route-picture: doc/images/henc_route.png
-doc/images/henc_route.png: $(VIEW_BUILD)/7_final.def flow/route_picture.tcl
-	@mkdir -p doc/images $(VIEW_BUILD)/logs
-	IN_DEF=$(VIEW_BUILD)/7_final.def OUT_PNG=$@ PICTURE_WIDTH=640 $(PICTURE_RUN) flow/route_picture.tcl 2>&1 | tee $(VIEW_BUILD)/logs/route_picture.log; test $${PIPESTATUS[0]} -eq 0
+# Pictures of the routed layout that is handed off: the whole die, and a
+# close-up of the gap east of buf_bank2 in the south row
+# The whole die is written in a palette of 128 colours, because the viewer's
+# smoothed lines and text leave it near 2.5 MB.
+PICTURE_RESOLUTION ?= 0.55
+PICTURE_COLOURS ?= 128
+GAP_MACRO ?= *.buf_bank2.u_macro
+GAP_SIDE ?= east
+PICTURE_INPUTS := $(VIEW_BUILD)/7_final.def flow/picture_marks.tcl
+route-picture: doc/images/henc_route.png doc/images/henc_gap.png
+doc/images/henc_route.png: $(PICTURE_INPUTS) flow/route_picture.tcl scripts/picture_palette.py
+	@mkdir -p doc/images $(VIEW_BUILD)/logs $(VIEW_BUILD)/pictures
+	IN_DEF=$(VIEW_BUILD)/7_final.def OUT_PNG=$(VIEW_BUILD)/pictures/henc_route_full.png \
+	PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) LABEL_SIZE=64 \
+	$(PICTURE_RUN) flow/route_picture.tcl 2>&1 | tee $(VIEW_BUILD)/logs/route_picture.log; test $${PIPESTATUS[0]} -eq 0
+	$(PYTHON) scripts/picture_palette.py $(VIEW_BUILD)/pictures/henc_route_full.png $@ --colours $(PICTURE_COLOURS)
 
-# Whole sign-off of release 1.1 on the rebuilt layout and of release 1.1.1
-# on the ECO's layout
+doc/images/henc_gap.png: $(PICTURE_INPUTS) flow/gap_picture.tcl
+	@mkdir -p doc/images $(VIEW_BUILD)/logs
+	IN_DEF=$(VIEW_BUILD)/7_final.def OUT_PNG=$@ GAP_MACRO='$(GAP_MACRO)' GAP_SIDE=$(GAP_SIDE) \
+	GAP_HEIGHT=80 GAP_MARGIN=16 GAP_RESOLUTION=0.06 LABEL_SIZE=14 \
+	$(PICTURE_RUN) flow/gap_picture.tcl 2>&1 | tee $(VIEW_BUILD)/logs/gap_picture.log; test $${PIPESTATUS[0]} -eq 0
+
+# Floorplan and scan targets on the final layout, its fill and decoupling
+# cells aside
+.PHONY: final-check final-equiv
+final-check: $(BUILD)/7_final.def $(BUILD)/3_place.def
+	$(PYTHON) scripts/check_floorplan.py --final --plan $(BUILD)/plan.json --settings $(FLOORPLAN_SETTINGS) \
+	  --def $(BUILD)/7_final.def --chains $(BUILD)/chains.tsv --limits signoff/henc.limits.toml --pdn flow/pdn.tcl \
+	  --lef $(CELL_LEF) $(MACRO_LEFS) --flow-scripts flow/place.tcl flow/groute.tcl
+
+# Equivalence of the final netlist with the RTL, with the clock gate copies
+# of the clock tree stage folded into their gates
+final-equiv: $(BUILD)/7_final.def
+	IN_ODB=$(BUILD)/7_final.odb OUT_NETLIST=$(BUILD)/7_final_folded.v \
+	$(PNR_RUN) flow/fold_gate_copies.tcl 2>&1 | tee $(LOGS)/7_fold.log; test $${PIPESTATUS[0]} -eq 0
+	$(PYTHON) scripts/drop_ports.py $(BUILD)/7_final_folded.v $(BUILD)/equiv_final_netlist.v scan_out
+	EQUIV_DIR=$(BUILD)/equiv_final NETLIST=$(BUILD)/equiv_final_netlist.v RTL_FILES="$(RTL_FILES)" \
+	MACRO_MODELS="$(MACRO_MODELS)" MACROS="$(SRAM)" LIBS="$(SLOW_LIBS)" STAGES=$(BUILD)/synth/stages \
+	PARAMETERS="$(SYNTH_PARAMETERS)" $(EQUIV_RUN)
+
+# Whole sign-off of the final layout, then the project's own checks on it:
+# the floorplan and scan check, the scan shift through every chain of the
+# final netlist, the four-state reset simulation of the RTL, the reset trees,
+# the slew on the clock trees, the slew at the SRAM inputs and load on their
+# read pins, the equivalence of the final netlist with the RTL, and the
+# abstract against that of release 1.1.1. All of them run whatever the
+# sign-off says, and any failure fails the target.
 SIGNOFF_JOBS ?= 4
 # --record renews runs/signoff.csv from this run
 SIGNOFF_FLAGS ?=
-# The clock tree report of release 1.1's layout gives the figures that the
-# ECO's are compared with. The project's own checks follow on the ECO's
-# layout: the floorplan and scan check, the scan shift through every chain
-# of its netlist, the four-state reset simulation of the patched RTL, the
-# reset trees, the slew on the clock trees, the slew at the SRAM inputs and
-# load on their read pins, and the equivalence of its netlist with the
-# patched RTL. The ECO's edit must then stop on its three bad inputs. All
-# of them run whatever the sign-off says, and any failure fails the target.
-ECO_CHECKS = CHECK_BUILD=$(ECO_BUILD) CHECK_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR)
-signoff: $(BUILD)/7_final.gds $(ECO_BUILD)/7_final.gds
+signoff: $(BUILD)/7_final.gds
 	status=0; \
 	signoff run signoff/henc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) final-check || status=1; \
+	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/7_final.v || status=1; \
+	$(MAKE) reset-sim || status=1; \
+	$(MAKE) reset-trees || status=1; \
 	$(MAKE) clock-tree || status=1; \
-	$(MAKE) eco-synth || status=1; \
-	signoff run signoff/henc_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) eco-check || status=1; \
-	$(MAKE) scan-sim SCAN_NETLIST=$(ECO_BUILD)/7_final.v || status=1; \
-	$(MAKE) reset-sim RTL_FILES="$(ECO_RTL_FILES)" || status=1; \
-	$(MAKE) reset-trees $(ECO_CHECKS) || status=1; \
-	$(MAKE) clock-tree $(ECO_CHECKS) || status=1; \
-	$(MAKE) sram-pins $(ECO_CHECKS) || status=1; \
-	$(MAKE) eco-equiv || status=1; \
-	$(MAKE) eco-refusals || status=1; \
+	$(MAKE) sram-pins || status=1; \
+	$(MAKE) final-equiv || status=1; \
+	$(MAKE) abstract-check || status=1; \
 	exit $$status
 
 # The layout's own margins under the sign-off's limits (floorplan document,
 # clocks and SRAM pins): 135 ps at the clock pins at the typical corner
-# against 150, and 24.8 fF on a read data pin against 27.6
+# against 150, and 24.8 fF on a read data pin against 27.6. Every other pin
+# of the clock trees is held to the specification's 150 ps.
 CHECK_SIGNOFF_DIR ?= build/signoff/henc
 CLOCK_SLEW_LIMIT := 0.135
+CLOCK_TREE_SLEW_LIMIT := 0.150
 READ_PIN_LOAD := 24.8
 CORNER_LIBS = $(PDK_CELLS)/lib/sky130_fd_sc_hd__$(1).lib $(MACRO_LIBS)
 
@@ -162,16 +196,16 @@ clock-tree:
 	IN_ODB=$(CHECK_BUILD)/7_final.odb SDC=constraints/henc_func.sdc \
 	LIBS_ss="$(call CORNER_LIBS,ss_100C_1v60)" LIBS_tt="$(call CORNER_LIBS,tt_025C_1v80)" LIBS_ff="$(call CORNER_LIBS,ff_n40C_1v95)" \
 	SPEF_ss=$(CHECK_SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef SPEF_tt=$(CHECK_SIGNOFF_DIR)/parasitics/tt_025C_1v80.spef \
-	SPEF_ff=$(CHECK_SIGNOFF_DIR)/parasitics/ff_n40C_1v95.spef CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) CLOCK_SLEW_CORNER=tt \
+	SPEF_ff=$(CHECK_SIGNOFF_DIR)/parasitics/ff_n40C_1v95.spef CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) CLOCK_TREE_SLEW_LIMIT=$(CLOCK_TREE_SLEW_LIMIT) CLOCK_SLEW_CORNER=tt \
 	REPORT=$(CHECK_BUILD)/7_clock_slew.tsv $(PNR_RUN) flow/clock_slew.tcl 2>&1 | tee $(CHECK_BUILD)/logs/7_clock_slew.log; test $${PIPESTATUS[0]} -eq 0
 
-# Slew at the SRAM inputs and load on the read pins on the sign-off's
-# extracted wires
+# Slew at the SRAM inputs, load on the read pins and slack at the port gates'
+# enables on the sign-off's extracted wires
 .PHONY: sram-pins
 sram-pins:
 	IN_ODB=$(CHECK_BUILD)/7_final.odb SPEF_slow=$(CHECK_SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef \
 	SPEF_fast=$(CHECK_SIGNOFF_DIR)/parasitics/ff_n40C_1v95.spef SRAM_INPUT_SLEW=$(SRAM_INPUT_SLEW) \
-	READ_PIN_LOAD=$(READ_PIN_LOAD) REPORT=$(CHECK_BUILD)/7_sram_inputs.tsv LOAD_REPORT=$(CHECK_BUILD)/7_sram_read_pins.tsv \
+	READ_PIN_LOAD=$(READ_PIN_LOAD) REPORT=$(CHECK_BUILD)/7_sram_inputs.tsv LOAD_REPORT=$(CHECK_BUILD)/7_sram_read_pins.tsv GATE_REPORT=$(CHECK_BUILD)/7_sram_gates.tsv \
 	$(PNR_RUN) flow/sram_pins.tcl 2>&1 | tee $(CHECK_BUILD)/logs/7_sram_pins.log; test $${PIPESTATUS[0]} -eq 0
 
 # Hand-off views: GDS, abstract, netlist, constraints by mode and corner, and
@@ -215,6 +249,13 @@ $(VIEW_DIR)/henc.lef: $(VIEW_BUILD)/7_final.def flow/abstract.tcl
 	@mkdir -p $(VIEW_DIR)
 	IN_ODB=$(VIEW_BUILD)/7_final.odb VIEW_DIR=$(VIEW_DIR) $(PNR_RUN) flow/abstract.tcl 2>&1 | tee $(VIEW_BUILD)/logs/views_abstract.log; test $${PIPESTATUS[0]} -eq 0
 	$(LOG_CHECK) $(VIEW_BUILD)/logs/views_abstract.log
+
+# Abstract against that of release 1.1.1 (release run r103): outline, pins
+# and their shapes, and obstructions
+.PHONY: abstract-check
+abstract-check: $(VIEW_DIR)/henc.lef scripts/compare_abstracts.py flow/abstract_reference.txt
+	$(PYTHON) scripts/compare_abstracts.py $(VIEW_DIR)/henc.lef --reference flow/abstract_reference.txt \
+	  | tee $(VIEW_DIR)/abstract_check.txt; test $${PIPESTATUS[0]} -eq 0
 
 # Parasitics of each corner
 $(VIEW_DIR)/henc_%.spef: $(VIEW_BUILD)/7_final.def flow/views_extract.tcl

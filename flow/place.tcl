@@ -75,8 +75,9 @@ set_dont_touch [get_nets *_reader_net]
 # Build the trees of the synchronized resets
 # Repair would otherwise buffer the reset nets for slew alone, which left a
 # chain of 17 buffers behind the core synchronizer in release 1.0. The levels
-# {fanout reach_um} are derived in the floorplan document (Reset
-# distribution), and the trees are kept from later repair.
+# {fanout reach_um}, the slew target and the wire limit are derived in the
+# floorplan document (Reset distribution), and the trees are kept from later
+# repair.
 source flow/reset_tree.tcl
 foreach synchronizer {u_core_reset u_control.u_bus_reset u_control.u_bus_reset_core} {
   build_reset_tree $synchronizer {{16 200} {8 400} {4 800} {2 1400}} \
