@@ -40,7 +40,9 @@ repair_on_extracted_wires 2 0.05 0.05 $::env(RC_RULES_SLOW) $::env(ECO_MINUTES)
 # drove 0.226 pF of wire round the crowded gap, 0.77 ns at the driver's input
 # at ss against the sign-off's 0.75 ns (record r105). Any such cell whose
 # loads see more than 0.65 ns on the slow corner's wires takes a buf_16, and
-# one more round routes it again.
+# the nets of the cells that it and legalizing moved are routed again. Left
+# to the repair's own round, two such nets stayed open.
+set block [ord::get_db_block]
 set strong [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
 set strengthened {}
 foreach cell [get_cells {*_driver *_driver_feed}] {
@@ -50,21 +52,48 @@ foreach cell [get_cells {*_driver *_driver_feed}] {
     set worst [expr {max($worst, [get_property $load slew_max])}]
   }
   if {$worst <= 0.65 || [get_property $cell ref_name] eq "sky130_fd_sc_hd__buf_16"} continue
-  set inst [[ord::get_db_block] findInst [get_full_name $cell]]
-  unset_dont_touch $cell
-  $inst swapMaster $strong
-  $inst setPlacementStatus PLACED
-  set_dont_touch $cell
-  lappend strengthened $inst
-  puts [format "pin cells: %s takes a buf_16, %.3f ns at its loads" [get_full_name $cell] $worst]
+  lappend strengthened [list [$block findInst [get_full_name $cell]] $worst]
 }
 puts "pin cells strengthened: [llength $strengthened]"
 if {[llength $strengthened]} {
-  detailed_placement
-  foreach inst $strengthened {
-    $inst setPlacementStatus FIRM
+  # Note where every cell stands, so that the nets of the cells that
+  # legalizing moves can be routed again
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
   }
-  repair_on_extracted_wires 1 0.05 0.05 $::env(RC_RULES_SLOW) $::env(ECO_MINUTES)
+  global_route -start_incremental
+  foreach entry $strengthened {
+    lassign $entry inst worst
+    $inst setDoNotTouch 0
+    $inst swapMaster $strong
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
+    puts [format "pin cells: %s takes a buf_16, %.3f ns at its loads" [$inst getName] $worst]
+  }
+  detailed_placement
+  foreach entry $strengthened {
+    [lindex $entry 0] setPlacementStatus FIRM
+  }
+  global_route -end_incremental
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    if {[dict exists $places [$inst getName]] && [dict get $places [$inst getName]] eq [$inst getLocation]
+        && [lsearch -exact -index 0 $strengthened $inst] < 0} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "pin cells: [dict size $touched] nets routed again"
+  route_in_detail $::env(ECO_MINUTES) -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 }
 
 # Repair antennas that the new wires broke
