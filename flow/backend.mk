@@ -7,7 +7,7 @@ export FAST_LIBS ROUTE_MINUTES
 BACKEND_SCRIPTS := flow/setup.tcl flow/corners.tcl flow/rc.tcl $(SDC_FILES)
 
 # Slew inside the clock trees at the slow corner (floorplan document, clocks)
-CTS_MAX_SLEW ?= 0.2
+CTS_MAX_SLEW ?= 0.18
 export CTS_MAX_SLEW
 
 # Layout that is handed off

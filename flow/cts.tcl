@@ -60,8 +60,10 @@ split_slow_clock_nets $::env(CTS_MAX_SLEW) 4
 # after the latest register at ss, and a net one level up came 0.45 ns
 # early. The relay, a clock buffer or a clock delay buffer, sets the time,
 # and the buffer behind it carries the long wire, so that the tree net sees
-# one pin more.
-buffer_sram_clocks $sram_pins sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__sdlclkp_2 3.0 sky130_fd_sc_hd__clkbuf_16 0.0 0.0
+# one pin more. A wire over 400 um to the gate is repeated twice: the far
+# read ports of the code tables, 700 to 1,100 um from their drive buffers,
+# saw 185 ps at tt on one buffer's wire and 153 to 165 ps with one repeater.
+buffer_sram_clocks $sram_pins sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__sdlclkp_2 3.0 sky130_fd_sc_hd__clkbuf_16 0.0 0.0 400.0
 
 # Put the first buffer of each clock beside its pin
 # The tree's root buffer of hclk stood 479 um from the pin, and the net to
@@ -150,12 +152,12 @@ set sram_clock_relays {
   sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkdlybuf4s15_2
   sky130_fd_sc_hd__clkdlybuf4s25_2
 }
-tune_sram_clocks clk $sram_clock_stages $sram_clock_relays 0.05 0.2 0.24
+tune_sram_clocks clk $sram_clock_stages $sram_clock_relays 0.05 0.17 0.24
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 split_slow_clock_nets $::env(CTS_MAX_SLEW) 2
-tune_sram_clocks clk $sram_clock_stages $sram_clock_relays 0.05 0.2 0.24
+tune_sram_clocks clk $sram_clock_stages $sram_clock_relays 0.05 0.17 0.24
 
 # Legalize the SRAM clock buffers that the second choice made wider
 detailed_placement

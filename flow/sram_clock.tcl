@@ -92,14 +92,48 @@ proc clock_arrival {corner pin} {
 
 # Put a relay, and the buffer that it feeds, beside the driver of its feed
 # The relay's input then adds a pin and a few microns to the tree net, and
-# the long wire to the gate hangs on the relay's own buffer.
-proc place_relay {relay drive feed} {
+# the long wire to the gate hangs on the relay's own buffer. The repeaters
+# of that wire share its way to the gate evenly.
+proc place_relay {relay drive repeats gate feed} {
   if {$relay eq "NULL" || $drive eq "NULL"} return
   set driver [net_driver_inst $feed]
   if {$driver eq "NULL"} return
   lassign [$driver getLocation] x y
   $relay setLocation [expr {$x + [[$driver getMaster] getWidth]}] $y
-  $drive setLocation [expr {$x + [[$driver getMaster] getWidth] + [[$relay getMaster] getWidth]}] $y
+  set drive_x [expr {$x + [[$driver getMaster] getWidth] + [[$relay getMaster] getWidth]}]
+  $drive setLocation $drive_x $y
+  lassign [$gate getLocation] gate_x gate_y
+  set step 0
+  foreach repeat $repeats {
+    incr step
+    $repeat setLocation {*}[along_path $drive_x $y $gate_x $gate_y [expr {$step / double([llength $repeats] + 1)}]]
+  }
+
+  # Let each cell join the region where it now stands, or leave its own
+  foreach cell [concat [list $relay $drive] $repeats] {
+    set group [group_at {*}[$cell getLocation]]
+    if {[$cell getGroup] ne $group} {
+      if {[$cell getGroup] ne "NULL"} {
+        [$cell getGroup] removeInst $cell
+      }
+      if {$group ne "NULL"} {
+        $group addInst $cell
+      }
+    }
+  }
+}
+
+# Point at a share of the way from one place to another, along the row
+# first and then across the rows, as the wire to a far port's gate runs
+# along the strip and then down a gap or margin
+proc along_path {from_x from_y to_x to_y share} {
+  set along [expr {abs($to_x - $from_x)}]
+  set across [expr {abs($to_y - $from_y)}]
+  set way [expr {$share * ($along + $across)}]
+  if {$way <= $along} {
+    return [list [expr {round($from_x + ($to_x > $from_x ? 1 : -1) * $way)}] $from_y]
+  }
+  return [list $to_x [expr {round($from_y + ($to_y > $from_y ? 1 : -1) * ($way - $along))}]]
 }
 
 # Choose the feed of each SRAM clock pin by the arrivals it gives
@@ -113,9 +147,9 @@ proc place_relay {relay drive feed} {
 # nearest their mean. A slew at the pin over the limit at the slow corner
 # counts a tenth as much as time outside the range, since the clock pins of
 # the far port lie up to 860 um from any row. A slew over the limit at the
-# gate's clock input, or over its own limit at any load of the feed, counts
-# in full: a far buffer hung on a net of the tree slowed the leaf buffers
-# beside it (record r84).
+# gate's clock input or at its repeater's, or over its own limit at any load
+# of the feed, counts in full: a far buffer hung on a net of the tree slowed
+# the leaf buffers beside it (record r84).
 proc tune_sram_clocks {clock stages relays guard max_slew max_feed_slew} {
   lassign [list [lmap stage $stages {lindex $stage 0}] [lmap stage $stages {lindex $stage 1}]] gate_sizes sizes
   set block [ord::get_db_block]
@@ -152,6 +186,13 @@ proc tune_sram_clocks {clock stages relays guard max_slew max_feed_slew} {
     set gate_clock [get_pins [$gate getName]/CLK]
     set input [$gate findITerm CLK]
     set driver [net_driver_inst [$input getNet]]
+    set repeats {}
+    set watched [list $gate_clock]
+    while {$driver ne "NULL" && [string match *_relay_repeat* [$driver getName]]} {
+      set repeats [linsert $repeats 0 $driver]
+      lappend watched [get_pins [$driver getName]/A]
+      set driver [net_driver_inst [[$driver findITerm A] getNet]]
+    }
     set drive NULL
     if {$driver ne "NULL" && [string match *_relay_drive [$driver getName]]} {
       set drive $driver
@@ -207,7 +248,7 @@ proc tune_sram_clocks {clock stages relays guard max_slew max_feed_slew} {
     # the mean next
     set best ""
     foreach feed $feeds {
-      place_relay $relay $drive $feed
+      place_relay $relay $drive $repeats $gate $feed
       foreach relay_size $relay_sizes {
         if {$relay ne "NULL"} {
           $relay swapMaster [[ord::get_db] findMaster $relay_size]
@@ -223,7 +264,9 @@ proc tune_sram_clocks {clock stages relays guard max_slew max_feed_slew} {
           foreach load [get_pins -of_objects [get_nets [$feed getName]] -filter "direction==input"] {
             set outside [expr {$outside + max(0.0, [get_property $load slew_max_rise] - $max_feed_slew)}]
           }
-          set outside [expr {$outside + max(0.0, [get_property $gate_clock slew_max_rise] - $max_slew)}]
+          foreach pin $watched {
+            set outside [expr {$outside + max(0.0, [get_property $pin slew_max_rise] - $max_slew)}]
+          }
           foreach pin $sram_pins {
             set outside [expr {$outside + 0.1 * max(0.0, [get_property $pin slew_max_rise] - $max_slew)}]
             foreach corner {slow fast} {
@@ -246,7 +289,7 @@ proc tune_sram_clocks {clock stages relays guard max_slew max_feed_slew} {
     if {$relay ne "NULL"} {
       $relay swapMaster [[ord::get_db] findMaster $best_relay_size]
     }
-    place_relay $relay $drive $best
+    place_relay $relay $drive $repeats $gate $best
     $gate swapMaster [[ord::get_db] findMaster $best_gate_size]
     $buffer swapMaster [[ord::get_db] findMaster $best_size]
     $input disconnect
@@ -266,11 +309,12 @@ proc tune_sram_clocks {clock stages relays guard max_slew max_feed_slew} {
 # the pin lies deep in a gap without rows, both are legalized at the nearest
 # row. A gate farther than the relay reach from the tree is fed through a
 # relay buffer beside the tree, and one farther than the drive reach through
-# a relay and a second buffer that drives the long wire. The choice of feeds
-# below moves both beside the driver of the feed. The gate, the buffer and the relay are kept
+# a relay and a second buffer that drives the long wire, and that wire is
+# repeated twice where it is longer than the repeat reach. The choice of
+# feeds below moves relay and drive buffer beside the driver of the feed. The gate, the buffer and the relay are kept
 # from later repair, which shrank a relay to a clkbuf_4 behind a 506 um wire
 # in release 1.1.
-proc buffer_sram_clocks {ports buffer_cell gate_cell clearance relay_cell relay_reach drive_reach} {
+proc buffer_sram_clocks {ports buffer_cell gate_cell clearance relay_cell relay_reach drive_reach repeat_reach} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_cell]
   set gate_master [[ord::get_db] findMaster $gate_cell]
@@ -339,6 +383,28 @@ proc buffer_sram_clocks {ports buffer_cell gate_cell clearance relay_cell relay_
         }
         lappend kept $drive
         set feed $drive_net
+
+        # Repeat the clock twice along a wire longer than the repeat reach
+        set length [expr {(abs($x - $relay_x) + abs($y - $relay_y)) / 1000.0}]
+        if {$length > $repeat_reach} {
+          foreach step {1 2} {
+            set repeat [odb::dbInst_create $block [[ord::get_db] findMaster $relay_cell] "${name}_relay_repeat$step"]
+            set repeat_net [odb::dbNet_create $block "${name}_relay_repeat${step}_net"]
+            $repeat_net setSigType CLOCK
+            [$repeat findITerm A] connect $feed
+            [$repeat findITerm X] connect $repeat_net
+            lassign [along_path $relay_x $relay_y $x $y [expr {$step / 3.0}]] repeat_x repeat_y
+            $repeat setLocation $repeat_x $repeat_y
+            $repeat setPlacementStatus PLACED
+            set repeat_group [group_at $repeat_x $repeat_y]
+            if {$repeat_group ne "NULL"} {
+              $repeat_group addInst $repeat
+            }
+            lappend kept $repeat
+            set feed $repeat_net
+          }
+          puts [format "%s: %.1f um from the relay, repeated twice" $name $length]
+        }
       }
     }
 
