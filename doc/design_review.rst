@@ -16,7 +16,12 @@ symbol, 256 distinct symbols, the deepest length limit, back-pressure in the
 merge and each reset during a build through it, and its mutant draw was read
 (rows R8-1 to R8-7). A review of release 1.1's reports and records gave rows
 R9-1 to R9-4, of which release 1.1.1 fixes the first by a metal-only ECO and
-the second in its release record. Each row gives the
+the second in its release record. A review of release 1.1.1's reports and
+picture gave rows R10-1 to R10-3. Release 1.2 fixes them with R9-3 and R9-4
+in a new layout, and its clock gates at the SRAM ports were reviewed on the
+specification and the change, working an access in each cycle, a select
+that arrives late, scan shift and capture, and a read whose data is taken
+one cycle late (row R10-4). Each row gives the
 failing case found, its severity, the fix now in the design and the test or
 run that covers it. The state of each covering test is kept in the README's
 table of open items.
@@ -634,16 +639,75 @@ table of open items.
        plan in the floorplan document no longer states what the flow
        builds.
      - low
-     - None in release 1.1.1, since a metal-only ECO can't add relays. The
-       next layout release puts the relays into the tree's plan on both
-       halves and derives depth and spread in the floorplan document.
-       Listed in the README's open items.
-     - ``make reset-trees`` on the next layout release
+     - Release 1.2: every level above the leaves halves its nodes evenly,
+       the relays of the top wires are part of the plan on both halves, and
+       a trunk of equal wires joins the root to the top, so every load lies
+       behind the same number of buffers. Depth and spread are derived in
+       the floorplan document, and the tree's slew target is 0.3 ns at ss.
+     - ``make reset-trees`` in the release run of release 1.2 (spread at ss
+       at most 0.8 ns)
    * - R9-4
      - The layout carries no spare cells, so a functional ECO that needs a
        gate can't be metal-only on this database.
      - low
-     - None in release 1.1.1. The next layout release adds spare cell
-       clusters by region, sized from the floorplan, with tied inputs and
-       fill round them. Listed in the README's open items.
-     - frozen check of the next functional ECO
+     - Release 1.2: a cluster of spare gates and a spare scan flop in each
+       unit's area of the centre strip, about 1% of the design's cells,
+       inputs tied low through a tie cell of the cluster, outputs open,
+       placed before detailed placement and kept from repair. The floorplan
+       and scan check counts them and fails on a spare on a chain or with a
+       connected output.
+     - floorplan and scan check in the release run of release 1.2; frozen
+       check of the next functional ECO
+   * - R10-1
+     - The README's picture of release 1.1.1 is 640 px wide and the
+       macros' instance names cover it, so no cell row, route or gap of
+       the picture of r103 can be read.
+     - low
+     - The picture is drawn at 0.55 um a pixel with short macro labels, and
+       a close-up of one gap shows its pin cells, port gates and spares.
+     - ``make route-picture`` on the release layout
+   * - R10-2
+     - The root of ``hclk``, the net from the pin to the tree's first
+       buffer 479 um away, with an antenna diode on it, reaches 0.433 ns at
+       ss and 262 ps at tt (r103), the worst pin inside the clock trees,
+       and no check holds a pin inside the trees to a limit.
+     - medium
+     - A clkbuf_16 stands beside each clock pin in front of the tree. The
+       tree builder keeps its cells at most 300 um apart, every tree buffer
+       whose loads see more than 0.2 ns at ss is split after it, and long
+       wires to the SRAM port gates are driven and repeated (record r105).
+       ``make clock-tree`` holds every pin inside both trees to the
+       specification's 150 ps at tt and the clock pins to 135 ps. The
+       ports' own transition, which the constraints give, is listed and
+       not judged.
+     - ``make clock-tree`` in the release run of release 1.2
+   * - R10-3
+     - Sixteen SRAM clock pins take an edge in every cycle, and 37% of
+       those edges access the macro (158,302 of 426,176 port-cycles of the
+       workload run on the RTL of release 1.1.1). The Liberty view charges
+       9.59 pJ on each edge, selected or not, about 24.5 mW of the
+       workload's 98.27 mW in r103.
+     - medium
+     - Release 1.2: each used port's clock passes a gate of the SRAM
+       wrapper that opens only in the cycles in which its select reaches
+       the macro, and the unused read ports of the buffer banks are held
+       low by a wrapper parameter. The gates are leaves of the core clock
+       tree beside their pin cells, balanced with the registers.
+     - power and per-pin activity in the release run of release 1.2 (goal
+       at most 88.4 mW)
+   * - R10-4
+     - A port gate samples its enable before the clock reaches it, and the
+       clock reaches the gate up to 0.5 ns before the macro's pin. A select
+       that arrives late at the gate but in time at the macro would give a
+       missing edge, and a lost read or write, with no failing check at the
+       macro's pins. A unit that took read data a cycle after the one that
+       follows its access would see the data held rather than the unknown
+       value that the SRAM model drove after an idle edge, so the bench on
+       release 1.1.1 would no longer catch it.
+     - medium
+     - The sign-off times each gate's enable as a clock gating check, and
+       ``make sram-pins`` lists the enable slack of all sixteen gates. The
+       specification states, unit by unit, the register that takes each
+       read in the cycle after its access.
+     - ``make sram-pins`` and the sign-off in the release run; bench runs
+       on the RTL and the final netlist

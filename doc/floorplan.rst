@@ -326,9 +326,9 @@ not line up.
      - 32
      - 16.04 um
 
-The buffer banks' port 1 is tied off apart from its clock pin, which
-release 1.1.1 ties low as well, and their outer edges carry no used pins. The 4.23 um edge strips take the few wires of
-the other macros' outer edges: ``addr1[1]`` to ``addr1[3]`` and ``csb1`` of
+The buffer banks' port 1 is tied off, its clock pin included, and their
+outer edges carry no used pins. The 4.23 um edge strips take the few wires
+of the other macros' outer edges: ``addr1[1]`` to ``addr1[3]`` and ``csb1`` of
 the histogram banks, the table cache and the code tables, and the port 0
 address of ``build_scratch``.
 
@@ -351,8 +351,8 @@ cells that serve the SRAM pins:
 * Beyond the open mouths, in the whole of both gaps 1-2 and in the margins,
   the rows form the exclusive region ``pin_cells``. Its members are the
   buffer beside each SRAM read data pin, the driver beside each SRAM input,
-  the clock buffer of each SRAM clock pin, the port buffers whose pins lie
-  there, and the taps.
+  the clock buffer and port gate of each SRAM clock pin, the port buffers
+  and clock pin buffers whose pins lie there, and the taps.
 
 Soft blockages over the gaps still let repair fill them with buffers and
 logic. Cells deep in a gap then tied the pins on the two sides of a macro
@@ -464,6 +464,25 @@ y = 685.44 um. The bus and test pins take the whole width of their gap, and
 their wires run up the gap to the centre strip. Pins are placed at least one
 track apart. The floorplan stage stops on a port that no group names.
 
+Up to release 1.1.1 the router's pin placer spread each group over its span.
+The chip top holds the abstract of release 1.1.1, so release 1.2 keeps its
+pins where that abstract has them. ``flow/abstract_reference.txt`` summarizes
+the abstract LEF of release run r103 and is written by
+``scripts/compare_abstracts.py``. The floorplan stage reads the rectangle of
+each signal pin from it and places the pin exactly there, on the same layer.
+The met5 supply shapes in the summary are left to the supply grid. The stage
+stops on a port that has no rectangle or more than one, and on a rectangle
+that names no port. Placed by side instead, the pins of the new netlist
+moved by up to 25 um along their edges.
+
+The met3 pins on the west and east edges are 0.8 um deep and 0.3 um wide,
+and the met2 pins on the south edge 0.485 um deep and 0.14 um wide.
+``make abstract-check`` compares the abstract LEF that ``make views`` writes
+with the summary: the outline, every pin with its order along each edge and
+its shapes, and the obstructions by layer. It reads the antenna statements
+of the pins but does not compare them, and it fails on any difference and
+on a statement that it cannot read.
+
 Supply grid
 -----------
 
@@ -555,48 +574,148 @@ Clocks
 centre strip, and ``hclk`` on the south edge among the bus pins. The RTL's
 clock gates (``sky130_fd_sc_hd__sdlclkp``) are kept as instantiated, and
 synthesis infers no more, since an inferred gate would lack the scan enable.
+The gates are of two kinds. The gates of the register groups open in shift
+through their scan enable. From release 1.2 on, each used SRAM port is
+clocked through a gate of the SRAM wrapper that opens only in the cycles
+that access the port (Further-HENC specification, SRAM port clocks). These
+16 port gates stay shut in shift. The four ``clk1`` pins of the buffer banks
+are tied low in the RTL and take no clock.
 
 The clock tree stage (``flow/cts.tcl``) takes these steps:
 
 1. It fixes the cells beside the SRAM pins where placement put them, so
    that later legalizing does not pull them towards their loads, and it
-   takes the 20 SRAM clock pins off the clock.
-2. It cuts each clock gate's registers into clusters of at most 8 within
-   60 um, gives each cluster a copy of the gate placed among its registers,
-   and sizes every gate to ``sdlclkp_4``. One gate then drives its cluster on
-   one net within the slew limit (record r77).
+   takes the 16 SRAM port gates off the clock. A macro clock pin that is
+   driven by anything other than a port gate or the low output of a tie
+   cell stops the stage.
+2. It cuts the registers behind each register group's gate into clusters
+   of at most 8 within 60 um, gives each cluster a copy of the gate placed
+   among its registers, and sizes every such gate to ``sdlclkp_4``. One gate then
+   drives its cluster on one net within the slew limit (record r77).
 3. It builds the trees of ``clk`` and ``hclk`` with ``clkbuf_4``, ``clkbuf_8``
-   and ``clkbuf_16`` down to the gates and the ungated registers only,
-   holding the slew at the registers to 0.18 ns at the slow corner and the
-   span of the sinks of one tree cell to 60 um, within a skew bound of
-   0.4 ns.
-4. It gives each SRAM clock pin a ``clkbuf_8`` of its own, placed 3 um out
-   from the pin's edge in the pin cells' region, and feeds it from the net
-   above the nearest leaf buffer. A pin over 200 um from that leaf buffer is
-   fed through a ``clkbuf_16`` relay beside it, so that the long wire hangs
-   on the relay and not on a net of the tree (record r84).
-5. It reads the constraints again, because the port budgets follow the mean
-   arrival at the registers, and repairs setup at the slow corner and hold at
-   the fast one.
-6. It chooses the feed and size of each SRAM clock buffer or relay by
-   arrival (``tune_sram_clocks`` in ``flow/sram_clock.tcl``), repairs hold
-   again, and chooses once more on the registers' final arrivals.
+   and ``clkbuf_16`` down to the gates and the ungated registers only. The
+   slew at the registers is held to 0.18 ns at the slow corner, the span of
+   the sinks of one tree cell to 60 um and the distance between two cells of
+   a tree to 300 um, within a skew bound of 0.4 ns.
+4. It splits every tree net whose loads see more than 0.18 ns at the slow
+   corner (``CTS_MAX_SLEW``).
+5. It puts each SRAM port gate beside a clock buffer of its own at the
+   macro's clock pin, and feeds the gate through a relay and a drive buffer
+   from the net above the nearest leaf buffer of the registers, with two
+   repeaters on the way to a gate more than 400 um from the relay.
+6. It puts a ``clkbuf_16`` beside each clock pin, in front of the tree.
+7. It reads the constraints again, because the port budgets follow the mean
+   arrival at the registers, repairs slew and load on the new nets, and
+   repairs setup at the slow corner and hold at the fast one.
+8. It chooses the feed and the cells of each port gate's chain by arrival
+   (``tune_sram_clocks`` in ``flow/sram_clock.tcl``), repairs hold again,
+   splits the tree nets that the relays slowed, and chooses once more on the
+   registers' final arrivals.
+
+Tree
+~~~~
+
+The bound of 300 um between two cells of a tree keeps the long root and
+trunk wires within the slew limit. On the placement of release 1.2 those
+wires reached 182 ps at the typical corner without a bound, and with a
+bound of 150 um the trees grew to 18 levels and 6 ns of insertion delay at
+the slow corner.
+
+The tree builder holds only the registers to its slew limit. Inside the
+trees the inputs of the clock gates saw up to 166 ps at the typical corner
+in release 1.1.1 and up to 190 ps on the first tree of release 1.2. After
+the tree is built, each tree buffer whose loads see more than 0.18 ns at
+the slow corner on the placement estimates takes a copy beside it, fed from the
+same net, and the copy takes the loads of one half of their box. A copy adds a
+load to the net above, so the passes repeat until no buffer is over the
+limit (at most four passes after the tree and two after the tune). Relays on
+the long trunk wires were tried in place of the bound, but they stood on
+some branches only and spread the arrivals to 1.07 ns of skew at the slow
+corner against 0.38 ns, so they are not used. At 0.2 ns, eight leaf buffer
+inputs came out at 151.5 to 151.8 ps at the typical corner on the
+sign-off's extraction (record r105).
+
+SRAM port gates
+~~~~~~~~~~~~~~~
 
 The SRAM clock pins need the registers' edge, because the buffer and
 code-table reads are half-cycle paths (Further-HENC specification, Packer
-path). The tree builder would clock them on a separate tree about 2 ns ahead
-of the flops, and they are therefore kept off the clock while the tree is
-built. In step 6 each buffer tries its feed and the three nets above it, each
-with ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16``, and reads the arrival at
-its SRAM pins at both corners. It keeps the feed and size that leave the pins
-nearest the registers' range of arrivals, narrowed by 0.05 ns and then
-0.02 ns at each end against later repair, and then nearest the registers'
-mean. A slew over 0.25 ns at the pin at the slow corner counts a tenth as
-much as time outside the range, and a slew over 0.55 ns at any load of the
-feed counts in full, since a far pin's wire slowed the leaf buffers on its
-feed (record r84). An SRAM clocked
-earlier launches its read data earlier, which is why hold is repaired once
-more after the choice.
+path). The tree builder would clock the port gates on a separate tree about
+2 ns ahead of the flops, so they are kept off the clock while the tree is
+built and are fed afterwards as leaves of the ``clk`` tree.
+
+Each port gate drives its macro's clock pin through a clock buffer, the pin
+cell, which stands 3 um out from the pin's edge in the pin cells' region.
+The gate stands beside the pin cell, so that the pin's edge stays short
+whatever the length of the wire to the tree. The gate takes its clock
+through two cells beside the driver of its feed: a relay, which sets the
+time, and a ``clkbuf_16``, which drives the long wire to the gate. The tree
+net then sees one input more and a few microns of wire. Hung straight on
+leaf nets, the gates near the tree arrived 20 to 40 ps after the latest
+register at the slow corner. A gate more than 400 um from its relay, as the
+far read ports of the histogram banks, the cache, the scratch and the code
+tables are, takes two repeaters (``clkbuf_16``) spread evenly along the way
+that its wire runs, first along the strip and then down the gap or margin.
+With one buffer driving the whole wire the code tables' far gates saw 185 ps
+at the typical corner, and 153 to 165 ps with one repeater (record r105).
+The gate, its pin cell, its relay, drive buffer and repeaters are kept from
+later repair, which shrank a relay behind a 506 um wire to a ``clkbuf_4`` in
+release 1.1.
+
+The tune chooses, for each port gate, the feed, the relay and the sizes of
+the gate and its pin cell:
+
+.. list-table:: Choices of the tune
+   :header-rows: 1
+
+   * - choice
+     - candidates
+   * - feed
+     - the present feed, the output of the nearest tree buffer on it, and up
+       to three nets above it
+   * - relay
+     - ``clkbuf_4``, ``clkbuf_8``, ``clkbuf_16``, and the clock delay
+       buffers ``clkdlybuf4s15_2`` and ``clkdlybuf4s25_2``
+   * - gate and pin cell
+     - ``sdlclkp_1`` with ``clkbuf_1``, ``sdlclkp_1`` with ``clkbuf_2``,
+       ``sdlclkp_2`` with ``clkbuf_4``, ``sdlclkp_4`` with ``clkbuf_8``
+
+For each feed the relay and the drive buffer are moved beside the feed's
+driver, and the repeaters along the way to the gate. The tune reads the
+arrival at the SRAM pin at both corners and keeps the choice that leaves it
+nearest the registers' range of arrivals, narrowed by 0.05 ns at each end
+against later repair, and then nearest the registers' mean. A slew over 0.17
+ns at the SRAM pin at the slow corner counts a tenth as much as time outside
+the range. A slew over 0.17 ns at the gate's clock input or a repeater's, or
+over 0.24 ns at any load of the feed, counts in full, since a far pin's wire
+slowed the leaf buffers on its feed (record r84). A net one level up the
+tree comes about 0.45 ns earlier, more than the sizes of the gate and pin
+cell move the pin, and the delay buffers fill the step between two nets. On
+the placement of release 1.2 the far read port of ``code_table1``, 726 um
+from the tree, arrived 48 ps after the latest register from one net and 0.13
+ns before the earliest from the next. An SRAM clocked earlier launches its
+read data earlier, which is why hold is repaired once more after the choice.
+
+A port gate samples its enable when the clock reaches the gate, before it
+reaches the macro's pin, so the check at the gate's enable is tighter than
+that of the chip select at the macro. ``make sram-pins`` lists its slack
+(SRAM inputs).
+
+Clock pins
+~~~~~~~~~~
+
+In release 1.1.1 the tree's root buffer of ``hclk`` stood 479 um from its
+pin, and the net to it, with an antenna diode, reached 0.433 ns at the slow
+corner and 262 ps at the typical one, the worst pin inside the trees
+(release run r103). From release 1.2 on, a ``clkbuf_16`` stands beside each
+clock pin in front of the tree whenever the port would drive a cell more
+than 20 um away. The port then drives a few microns of wire, and the buffer
+drives the long one. Where the pin lies under the pin cells' region, as
+``hclk`` does under gap 2-3 of the south row, the buffer joins the region,
+so that legalizing leaves it beside the pin.
+
+Slew margins
+~~~~~~~~~~~~
 
 The sign-off allows 150 ps at the clock pins at the typical corner, and the
 layout keeps its own margin of 135 ps there. Over the clock pins of run r92
@@ -605,78 +724,45 @@ most), so 135 ps at tt stands for about 230 ps at ss, or 248 ps at the
 largest ratio. The tree builder aims at four fifths of its limit on its own
 wire estimate, and its limit of 0.18 ns gave 201 ps at ss and 119 ps at tt on
 the sign-off's extraction in release run r100 (179 and 106 ps in release
-1.0.1, run r93). Release 1.0 built the tree to 0.2 ns with
-no bound on the span, and the packer's region kept the tree's cells out of
-the packer's box, so a leaf buffer drove eight registers from 250 um away and
-the worst clock pin saw 149 ps at tt (record r90).
+1.0.1, run r93). Release 1.0 built the tree to 0.2 ns with no bound on the
+span, and the packer's region kept the tree's cells out of the packer's box,
+so a leaf buffer drove eight registers from 250 um away and the worst clock
+pin saw 149 ps at tt (record r90).
+
+Every other pin of the trees, the roots, relays, drive buffers, port gates
+and clock pin buffers included, is held to 150 ps at the typical corner. Up
+to release 1.1.1 those pins were reported but not held to a limit. The
+worst of them was 0.446 ns at ss in release run r100, at the clock buffer of
+buffer bank 0's idle port 1, and 0.433 ns at ss at the root of ``hclk`` in
+release run r103. The clock ports themselves are not judged, because their
+transition is set by the driver that the constraints assume outside the
+block.
 
 ``make clock-tree`` reads the final layout on the sign-off's extracted wires
 of each corner. It writes the arrival at each sink at ss and ff
 (``build/henc/7_signoff_clocks.txt``) and the slew at every pin of the trees
-(buffers, gates and clock pins) at ss, tt and ff
-(``build/henc/7_clock_slew.tsv``), and fails when a clock pin is over 135 ps
-at tt. Antenna diodes on the clock nets are left out. The slews inside the
-trees are reported but not held to the margin. The worst of them in release
-run r100, 0.446 ns at ss, was the input of the clock buffer of buffer bank
-0's port 1, whose chip select is tied off, within the sign-off's 0.75 ns.
-Release 1.1.1 ties that buffer's input low (next section). In release 1.0.1
-the worst was 0.39 ns at the input of an antenna load cell that the router's
-antenna repair hung on a clock net (run r93).
+(the ports, buffers, relays, gates and clock pins) at ss, tt and ff
+(``build/henc/7_clock_slew.tsv``). It fails when a clock pin is over 135 ps
+or any other pin of the trees is over 150 ps at tt. Antenna diodes on the
+clock nets are left out, and the ports are listed without a verdict. In the
+release run of release 1.2 (r106) the worst pin inside the trees sees 141.0
+ps at tt, at the trunk of ``clk``, and the worst clock pin 111.5 ps.
 
 ``scripts/clock_tree_report.py`` reads the arrival at each sink at both
 corners. It fails when a register has none or when an SRAM clock pin in use
-lies outside the registers' arrivals. The clock pins of ports whose chip
-select is tied off (port 1 of the buffer banks) are listed but not judged,
-and in release 1.1.1 they take no clock at all.
+lies outside the registers' arrivals. The four ``clk1`` pins of the buffer
+banks take no clock and are listed but not judged.
 
 On the sign-off's extracted wires of release run r100 (``make clock-tree``)
 ``clk`` arrives at its registers between 3.321 and 3.637 ns at ss (mean
 3.463 ns, skew 0.316 ns) and between 1.196 and 1.298 ns at ff, and at the
 SRAM clock pins in use between 3.378 and 3.630 ns and between 1.228 and
-1.293 ns (estimates).
+1.293 ns (estimates). The figures of the release layout are in the
+Further-HENC integration notes (Clocks).
 
-Read-port clocks of the buffer banks
-------------------------------------
-
-Release 1.1.1 ties the buffer banks' ``clk1`` pins low by a metal-only ECO on
-the routed database of release 1.1 (``make eco-layout``, Further-HENC
-specification, Release 1.1.1). The tree of release 1.1 fed each of those
-pins through a relay and a ``clkbuf_8`` placed beside the pin, 8 clock
-buffers with nothing to do but drive an idle pin. The ECO takes these
-steps:
-
-1. ``flow/eco_read_clock.tcl`` finds each bank's tie cell by its high output
-   on ``csb1``, checks that the cell's low output is free and within 500 um
-   of ``clk1`` (``TIE_REACH_UM``), and follows ``clk1`` back through the
-   buffers that drive nothing else. It moves ``clk1`` and those buffers'
-   inputs to a new net on the low output, removes the nets between the
-   buffers, and clears the wires of the leaf net that fed the relay.
-2. ``flow/eco_route.tcl`` reads that layout in a session of its own, turns
-   the wires of every other net into special wires that the router keeps,
-   and routes the eight changed nets on met1 to met4. ``clk1`` has no shape
-   below met4, so met4 changes. A blockage round each wire of a net with the
-   clock rule (``CTS_NDR_0``), grown by the rule's spacing less the layer's,
-   keeps the new wires at the rule's distance. Antenna violations on the long
-   tie nets are bridged with metal jumpers alone.
-3. ``scripts/splice_routes.py`` puts the routed nets into the edited DEF and
-   checks that every other net, the cells and the supply nets are unchanged.
-4. ``flow/eco_finish.tcl`` checks the SRAM clock pins, the spacing of the
-   routed nets' wires to the wires of the rule nets, antennas and router
-   markers on the result and writes the final views. The router and the
-   sign-off hold a rule net to the layer's spacing alone, so the rule's
-   spacing is measured here.
-
-Each tie cell lies beside its bank's port 0 edge, 413 to 455 um from
-``clk1``. The router had already led ``csb1`` over the same distance from
-the same output, and no other tie cell had a free low output nearer, so no
-bank needed a new tie cell. The tie nets carry no transitions, so their
-length costs only routing and antenna area.
-
-After the ECO, ``clk`` reaches 9,178 registers, 1,504 gate pins and 16 SRAM
-clock pins. The worst pin inside the trees is the root of ``hclk`` at 0.433
-ns at ss (the input of its first buffer, ``clkbuf_0_hclk``, and of an
-antenna load cell on the same net), against 0.446 ns at the clock buffer of
-``buf_bank0``'s ``clk1`` before (release run r103, ``make clock-tree``).
+Release 1.1.1 held the buffer banks' ``clk1`` pins low by a metal-only ECO
+on the routed database of release 1.1, whose scripts stay in commit 91c0316.
+Release 1.2 holds them low in the RTL, so no tree reaches them.
 
 Reset distribution
 ------------------
@@ -782,10 +868,11 @@ that brings its output slew to 0.3 ns, and 0.51 to 0.55 ns into the load for
 0.4 ns. The slew target is therefore 0.3 ns, which narrows the range of one
 level's delays by about 30% against 0.4 ns. It also leaves more room
 under the layout's 0.65 ns and the sign-off's 0.75 ns for the routed wires,
-which the slow corner's maximum RC rules put above the estimates. On the
+which the slow corner's maximum RC rules put above the estimates. On one
 placement of release 1.2, the same tree sized for 0.4 ns spread its
 arrivals over 0.646 ns at ss on estimates, and sized for 0.3 ns over
-0.383 ns, with 29 ``buf_4`` cells grown to ``buf_8`` or ``buf_12``.
+0.383 ns, with 29 ``buf_4`` cells grown to ``buf_8`` or ``buf_12`` (record
+r105).
 
 The fanout and reach of each level follow from the load that a buffer
 drives within the target. The figures used are a reset pin of 3.3 fF,
@@ -854,21 +941,18 @@ smaller cell than the table gives.
 
 The core reset's loads fill the centre strip, 402.86 um high, over its
 whole width, from x = 4.6 to 2,163.8 um. The first three levels gather them
-into groups no larger than the strip's height. On the placement of release
-1.2 the core tree has 145 leaves, 64 nodes at level 2 and 16 at level 3,
-each of the last about a sixteenth of the strip. The pairs above join
-sixteenths, eighths, quarters and halves of the strip, whose centres lie
-roughly 135, 270, 540 and 1,080 um apart, and a pair's buffer stands
-halfway between them. The centres of the two halves lie at x = 277 and
-1,350 um, 1,130 um apart with the height difference, and the reach of
-1,400 um joins them with room for a less even spread of loads along the
-strip. The top, at x = 815 um, then drives two wires of about 540 um, which
-held even a ``buf_16`` at 0.41 ns, over the target. Its two relays, at
-x = 548 and 1,086 um, cut them to about 280 um. The longest wire of the
-pair levels below is 346 um. The mux stands at x = 196 um near the west end
-of the strip, 777 um from the top, so the trunk has one relay halfway.
+into groups no larger than the strip's height. In the layout of release 1.2
+the core tree has 145 leaves, 32 nodes at level 2 and 8 at level 3, each of
+the last about an eighth of the strip. The pairs above join eighths,
+quarters and halves of the strip, whose centres lie roughly 270, 540 and
+1,080 um apart, and a pair's buffer stands halfway between them. The reach
+of 1,400 um joins the two halves with room for a less even spread of loads
+along the strip. The top then drives two wires of up to 560 um, over what a
+``buf_16`` holds to the target, so each takes a relay halfway. The mux
+stands near the west end of the strip, 756 um from the top, so the trunk
+has one relay halfway. The longest wire of the tree is 373 um.
 
-.. list-table:: Trees as built (placement of release 1.2)
+.. list-table:: Trees as built (release run r106)
    :header-rows: 1
 
    * - synchronizer
@@ -876,14 +960,14 @@ of the strip, 777 um from the top, so the trunk has one relay halfway.
      - depth
      - buffers
    * - ``u_core_reset``
-     - 1,487 loads, 145, 64, 16, 8, 4, 2, top, 2 relays of the top, a trunk
+     - 1,487 loads, 145, 32, 8, 4, 2, top, 2 relays of the top, a trunk
        of one relay, root
-     - 10
-     - 244 (194 ``buf_4``, 43 ``buf_8``, 7 ``buf_12``)
+     - 9
+     - 196 (133 ``buf_4``, 52 ``buf_8``, 11 ``buf_12``)
    * - ``u_control.u_bus_reset``
      - 41 loads, 7, top, root
      - 3
-     - 9 (8 ``buf_4``, one ``buf_12``)
+     - 8
    * - ``u_control.u_bus_reset_core``
      - 1 load, root
      - 1
@@ -906,68 +990,56 @@ With ``WIRES=placement`` the same report reads a placed database instead,
 on the placement stage's wire estimates with ideal clocks. The estimates
 then take the same wire values at both corners.
 
-.. list-table:: Core reset tree on placement estimates (placement of release 1.2)
+.. list-table:: Core reset tree on the final layout, extracted wires (release run r106)
    :header-rows: 1
 
-   * - build
+   * - release
      - corner
      - depth
      - cells
      - insertion delay (min, mean, max)
      - spread
      - worst slew
-   * - release 1.1's tree
+   * - 1.1.1 (r103)
      - ss_100C_1v60
      - 7 to 9
-     - 200
-     - 2.211, 2.956, 3.788 ns
-     - 1.578 ns
-     - 0.390 ns
-   * - release 1.1's tree
+     - 209
+     - 2.173, 3.075, 4.074 ns
+     - 1.901 ns
+     - 0.410 ns
+   * - 1.1.1 (r103)
      - ff_n40C_1v95
      - 7 to 9
-     - 200
-     - 0.842, 1.114, 1.428 ns
-     - 0.587 ns
-     - 0.190 ns
-   * - planned depth
+     - 209
+     - 0.750, 1.030, 1.344 ns
+     - 0.594 ns
+     - 0.180 ns
+   * - 1.2 (r106)
      - ss_100C_1v60
-     - 10
-     - 244
-     - 3.173, 3.343, 3.556 ns
-     - 0.383 ns
-     - 0.300 ns
-   * - planned depth
+     - 9
+     - 196
+     - 2.944, 3.195, 3.418 ns
+     - 0.473 ns
+     - 0.330 ns
+   * - 1.2 (r106)
      - ff_n40C_1v95
-     - 10
-     - 244
-     - 1.194, 1.264, 1.344 ns
-     - 0.150 ns
+     - 9
+     - 196
+     - 0.988, 1.093, 1.169 ns
+     - 0.181 ns
      - 0.150 ns
 
-Both builds start from the same global placement. On the same estimates the
-bus reset's tree spreads over 0.143 ns at ss and 0.070 ns at ff
-(0.630 to 0.773 ns and 0.228 to 0.298 ns), and the bus reset's copy in
-``clk`` reaches its one load after 0.178 ns at ss and 0.059 ns at ff.
-
-Placement estimates understate the final layout at ss. On release 1.1's
-placed database the report gave the core tree a spread of 1.692 ns at ss
-and 0.626 ns at ff, against 1.901 and 0.594 ns on the final layout of
-release 1.1.1 (record r103), a ratio of 1.12 at ss. Most of the difference
-lay on the relayed wires of the east half, whose loads arrived 0.24 ns later
-on the final layout, while the mean of the west half moved by 0.01 ns. The
-planned tree has no long wire on some branches only, so its ratio is not
-expected to be larger, and its spread at ss on the final layout is
-expected near 1.12 x 0.383 = 0.43 ns, about half the 0.8 ns limit. The
-figure holds as an estimate until the final layout of release 1.2 is
-measured.
+On one placement of release 1.2, the placement estimates gave the planned
+tree a spread of 0.383 ns at ss against 1.578 ns for release 1.1's tree on
+the same global placement, and 0.646 ns with a slew target of 0.4 ns
+(record r105). The estimates understate the final layout at ss, by about
+12% on release 1.1's tree.
 
 The deeper tree delays every load. The earliest core reset pins see the
-release 3.17 ns after the mux at ss and 1.19 ns at ff on estimates, against
-2.21 and 0.84 ns for release 1.1's tree, which is what the removal checks
-gain, and the latest 3.56 ns against 3.79 ns, which is what the recovery
-checks gain. Release 1.0 reached the same loads through 1 to 15 cells,
-0.38 to 5.40 ns after the mux at ss (record r89).
+release later than with release 1.1's tree, which is what the removal checks
+gain, and the latest earlier, which is what the recovery checks gain.
+Release 1.0 reached the same loads through 1 to 15 cells, 0.38 to 5.40 ns
+after the mux at ss (record r89).
 
 SRAM inputs
 -----------
@@ -997,6 +1069,14 @@ pin cells' region, and one repair buffer that legalizing had put at the next
 gap's mouth left 1,170 um of wire and 0.98 ns at ss on a driver's input
 (record r90).
 
+Repair leaves the drivers and their relays alone on the routed design too,
+so the routed ECO stage (``flow/eco.tcl``) gives a ``buf_16`` to any of them
+whose loads see more than 0.65 ns on the slow corner's extracted wires, and
+repairs once more on those wires. In the first routed layout of release 1.2
+the relay of ``buf_bank3``'s ``din0[12]`` driver drove 0.226 pF of wire that
+the router had led round the crowded gap, 0.77 ns at ss against the
+sign-off's 0.75 ns (record r105).
+
 Each read data pin in use (408) hangs on a ``buf_8`` beside it in the same
 way. The clock tree stage fixes the drivers, relays and read buffers in
 place. In release 1.0 the read buffers were left movable, and legalizing
@@ -1018,7 +1098,10 @@ fast corners and the load on each read data pin at the slow corner, on the
 sign-off's extracted wires. It writes them to
 ``build/henc/7_sram_inputs.tsv`` and ``build/henc/7_sram_read_pins.tsv``, and
 fails on any input over ``SRAM_INPUT_SLEW`` or any read pin over 24.8 fF
-(``READ_PIN_LOAD``). It needs the parasitics of a sign-off run of the final
+(``READ_PIN_LOAD``). It also lists the setup slack at ss and the hold slack
+at ff at the enable of each SRAM port gate (``build/henc/7_sram_gates.tsv``),
+and fails when a used SRAM clock pin is not behind a port gate or a slack
+cannot be read. It needs the parasitics of a sign-off run of the final
 layout.
 
 Scan
@@ -1428,11 +1511,13 @@ Building and checking
    * - ``make synth``
      - synthesis
    * - ``make floorplan``
-     - survey, plan, outline, macros, rows, taps, region, supply grid, pins,
-       scan swap
+     - survey, plan, outline, macros, rows, taps, region, supply grid, pins
+       from the reference abstract, scan swap
    * - ``make place``
      - global placement, spare cells, scan chains, port buffers, SRAM input
        drivers, reset trees, repair, detailed placement
+   * - ``make reset-trees-placed``
+     - the reset trees on the placement's wire estimates
    * - ``make groute``
      - global route, congestion report and map
    * - ``make picture``
@@ -1444,28 +1529,45 @@ Building and checking
    * - ``make early``
      - early sign-off on the placed DEF
    * - ``make cts``
-     - clock gate clusters, clock trees, SRAM clock buffers, setup and hold
-       repair, clock tree report
+     - SRAM port gates off the clock, clock gate clusters, clock trees, split
+       of slow tree nets, SRAM port gates with their pin cells, relays and
+       drive buffers, clock pin buffers, setup and hold repair, tune of the
+       port gates, clock tree report
    * - ``make route``
      - global route, antenna repair, detailed route, fill
    * - ``make eco``
-     - markers, repair on extracted wires and antennas on the routed design
+     - markers, repair on extracted wires, stronger SRAM pin drivers and
+       relays where needed, and antennas on the routed design
    * - ``make gds``
      - final database, DEF, netlist and GDS
+   * - ``make route-picture``
+     - pictures of the routed layout, the whole die and a close-up of the
+       gap east of ``buf_bank2``
+   * - ``make final-check``
+     - the final layout against this page, its fill and decoupling cells
+       aside
+   * - ``make final-equiv``
+     - the final netlist against the RTL, with the clock gate copies folded
+       into their gates
    * - ``make reset-trees``
      - depth, insertion delay and spread of each reset tree on the final
        layout's extracted wires at ss and ff
    * - ``make sram-pins``
-     - slew at the SRAM inputs and load on the read data pins on the
-       sign-off's extracted wires
+     - slew at the SRAM inputs, load on the read data pins and slack at the
+       port gates' enables on the sign-off's extracted wires
    * - ``make clock-tree``
      - arrivals and skew of each clock, and the slew at every pin of the
        trees, on the sign-off's extracted wires
    * - ``make views``
-     - hand-off views: GDS, abstract, netlist, constraints, and a Liberty
-       view and SPEF for each corner
+     - hand-off views of the final layout in ``build/henc``: GDS, abstract,
+       netlist, constraints, and a Liberty view and SPEF for each corner
+   * - ``make abstract-check``
+     - the abstract against that of release 1.1.1 (Pins)
    * - ``make signoff``
-     - the whole sign-off on the final layout
+     - the whole sign-off on the final layout, then ``final-check``, the
+       scan shift of the final netlist, the four-state reset simulation,
+       ``reset-trees``, ``clock-tree``, ``sram-pins``, ``final-equiv`` and
+       ``abstract-check``
 
 A stage runs again only when the content of one of its inputs changes. Each
 layout stage stops on a constraint that matches nothing, a delay without a

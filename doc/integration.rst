@@ -5,18 +5,24 @@ Further-HENC is delivered as one hard block, ``henc``, of 2,197.88 x
 1,370.88 um on sky130hd, with ten ``sky130_sram_1kbyte_1rw1r_32x256_8``
 macros inside. This page tells you how to place, connect, supply and time it
 at the chip top. The ports, the coded stream and the registers are given in
-the Further-HENC interface document. The block handed off is release 1.1.1: the
-layout of release 1.1 with the metal-only ECO that holds the buffer banks'
-read-port clocks low (Further-HENC specification, Release 1.1.1). Figures
-from the layout are those of its release run r103 (RTL of commit 136ed18
-with the patch in ``eco/``, commit 91c0316), which the sign-off command and
-the project's own checks pass.
+the Further-HENC interface document. The block handed off is release 1.2,
+and figures from its layout are those of its release run r106.
+
+Release 1.2 is a new layout of the RTL in which each SRAM port is clocked
+only in the cycles that access it (Further-HENC specification, SRAM port
+clocks). For the chip top nothing changes at the ports: the block keeps the
+outline, the pins, the supply straps, the clocks and the port budgets of
+release 1.1.1, and its abstract matches that of release 1.1.1. The SRAMs draw
+less power. Release 1.1.1 was a metal-only ECO on the layout of release 1.1.
+Its scripts, RTL patch and sign-off configuration are no longer part of the
+project and stay in commit 91c0316.
 
 Pins
 ----
 
-Every pin lies on the die edge. The spans are those of the floorplan of
-the two rows of turned macros (record r80).
+Every pin lies on the die edge, on exactly the layer and rectangle that it
+has in the abstract of release 1.1.1 (release run r103). The spans are those
+of the floorplan of the two rows of turned macros (record r80).
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +55,14 @@ the two rows of turned macros (record r80).
 
 Pins are at least one track apart. Reach each pin from outside the block on
 its own layer. Every input pin and every output pin has its buffer beside
-it.
+it, and each clock pin a ``clkbuf_16``.
+
+``make abstract-check`` compares the abstract LEF of ``make views`` with a
+summary of the abstract of release 1.1.1: the outline, every pin with its
+order along each edge and its shapes, and the obstructions by layer. It
+reads the pins' antenna statements without comparing them. It fails on any
+difference, so an abstract that passes it can replace that of release 1.1.1
+at the top without other change.
 
 Supply
 ------
@@ -73,20 +86,24 @@ domain.
      - value
      - run
    * - static IR drop inside the block, from the straps to the cells
-     - 0.019% per rail with the straps as ideal supplies (estimate,
+     - 0.028% per rail with the straps as ideal supplies (estimate,
        typical-only SRAM model)
-     - release run r103
+     - release run of release 1.2
    * - limit for that drop
      - 3% per rail, each SRAM counted at 4 mW
      - specification
    * - power on the workload
-     - 98.3 mW (estimate; 104.6 mW in release 1.1)
+     - 86.99 mW (estimate; the goal is at most 88.4 mW, 10% below release
+       1.1.1)
+     - release run of release 1.2
+   * - power on the workload, earlier releases
+     - 98.3 mW in release 1.1.1 and 104.6 mW in release 1.1 (estimates)
      - release run r103
 
 Budget your grid so that its drop to the straps and the block's own share
-stay within the chip's allowance together. The block's share is 0.019% as
-measured in r103 from ideal straps, and at most 3% under its limit. Your
-grid's drop to the straps adds to it.
+stay within the chip's allowance together. The block's share, measured from
+ideal straps, is at most 3% under its limit. Your grid's drop to the straps
+adds to it.
 
 Keep-outs and routing layers
 ----------------------------
@@ -100,13 +117,16 @@ edges, so no met1 rail reaches those edges.
 Clocks
 ------
 
-Each clock has one tree inside the block. The clock gates of each register
-group are copied so that every copy drives one cluster of at most 8
-registers, and each SRAM clock pin in use has a clock buffer of its own, fed
-from the level of the tree that puts the SRAM with the registers. The four
-buffer banks' ``clk1`` pins, whose ports take no access, are tied low. The port
-budgets below are counted from the mean arrival of the clock at the block's
-registers, so add the insertion delay when you time the ports at the top.
+Each clock has one tree inside the block, driven by a ``clkbuf_16`` beside
+its pin. The clock gates of each register group are copied so that every
+copy drives one cluster of at most 8 registers. Each SRAM port in use is
+clocked through a clock gate of its own, which opens only in the cycles that
+access the port. The gate is a leaf of the ``clk`` tree beside the macro and
+is fed from the level of the tree that puts the SRAM with the registers. The
+four buffer banks' ``clk1`` pins, whose ports take no access, are tied low.
+The port budgets below are counted from the mean arrival of the clock at the
+block's registers, so add the insertion delay when you time the ports at
+the top.
 
 .. list-table::
    :header-rows: 1
@@ -114,26 +134,34 @@ registers, so add the insertion delay when you time the ports at the top.
    * - clock
      - functional
      - scan shift
-     - insertion delay, mean at the registers (min to max)
+     - insertion delay, mean at the registers
      - run
    * - ``clk``
      - 80 MHz, 375 ps setup uncertainty
      - 20 MHz
-     - 3.460 ns (3.322 to 3.637 ns) at ss_100C_1v60, 1.248 ns (1.196 to
-       1.298 ns) at ff_n40C_1v95; the SRAM clock pins in use 3.378 to
-       3.630 ns and 1.228 to 1.293 ns
-     - ``make clock-tree`` on the sign-off's extracted wires, r103
+     - 4.256 ns at ss_100C_1v60 (4.066 to 4.456), 1.560 ns at
+       ff_n40C_1v95 (1.492 to 1.625), with the SRAM clock pins in use
+       within the registers' range at both corners
+     - ``make clock-tree`` on the sign-off's extracted wires, release run
    * - ``hclk``
      - 50 MHz, 600 ps setup uncertainty
      - 20 MHz
-     - 1.177 ns (1.174 to 1.183 ns) at ss_100C_1v60, 0.425 ns (0.423 to
-       0.427 ns) at ff_n40C_1v95
-     - ``make clock-tree`` on the sign-off's extracted wires, r103
+     - 0.938 ns at ss_100C_1v60 (0.931 to 0.946), 0.357 ns at
+       ff_n40C_1v95 (0.354 to 0.360)
+     - ``make clock-tree`` on the sign-off's extracted wires, release run
 
-The slew at every clock pin is at most 118.8 ps at tt_025C_1v80 (r103),
-under the block's own margin of 135 ps and the sign-off's 150 ps. The rows
-beside the trees are filled with decoupling cells (floorplan document,
-Decoupling and fill).
+The slew at every clock pin is at most 111.5 ps at tt_025C_1v80, under the
+block's own margin of 135 ps and the sign-off's 150 ps, and every other pin
+of the trees is held to 150 ps at tt. The transition at the clock ports
+comes from the ``sky130_fd_sc_hd__buf_4`` that the constraints assume as
+their driver, so it is listed but not judged inside the block. The rows beside the trees are filled
+with decoupling cells (Further-HENC floorplan document, Decoupling and
+fill).
+
+The SRAM port gates change no clock and no budget at the ports. They remove
+the SRAMs' clock edges in the cycles without an access. The SRAM's Liberty
+view charges 9.59 pJ on every edge of a port clock, selected or not, so the
+SRAMs' power falls with the share of idle cycles.
 
 ``clk`` and ``hclk`` are asynchronous. The only crossings inside the block
 are the register handshake and the resets, which the block's own
@@ -160,41 +188,25 @@ Resets
 
 The two resets are independent, and the interface document gives what each
 does alone. Inside the block each synchronized reset reaches its
-flip-flops through a planned tree, whose figures on the release layout are
-these (``make reset-trees``, extracted wires, release edge):
-
-.. list-table::
-   :header-rows: 1
-
-   * - tree
-     - reset pins
-     - depth
-     - insertion delay at ss, min to max
-     - at ff
-   * - core (``u_core_reset``)
-     - 1,485
-     - 7 to 9
-     - 2.173 to 4.074 ns
-     - 0.750 to 1.344 ns
-   * - bus (``u_control.u_bus_reset``)
-     - 41
-     - 2
-     - 0.647 to 0.683 ns
-     - 0.232 to 0.246 ns
-
-Removal has +0.214 ns at ff and recovery +6.91 ns at ss in the functional
-mode (r103).
+flip-flops through a planned tree in which every load lies at the same
+depth (Further-HENC floorplan document, Reset distribution). On the release
+layout the core reset reaches its 1,485 reset pins within 0.473 ns of each
+other at ss (``make reset-trees``, extracted wires, release edge). The
+limit is 0.8 ns, and the tree of release 1.1.1 spread over 1.901 ns (r103).
+Removal and recovery inside the block are timed by the sign-off.
 
 Test
 ----
 
 Scan is full and mux-D, with chains 0 to 7 on ``clk`` and chain 8 on
-``hclk``. In the final netlist of r103 the ``clk`` chains hold 1,147 or
-1,148 flip-flops and the ``hclk`` chain 51, and all nine shifted without
-error at the 50 ns shift period. Hold ``scan_en`` and ``test_mode`` low in
-functional operation. ``scan_en`` forces every SRAM chip select inactive
-and every clock gate open. With ``test_mode`` high both reset pins reach the
-flip-flops directly, so hold them steady while the chains shift.
+``hclk``. In the final netlist of the release run the ``clk`` chains hold
+1,147 or 1,148 flip-flops each and the ``hclk`` chain 51. ``make scan-sim`` shifts all
+nine chains of that netlist at the 50 ns shift period. Hold ``scan_en`` and
+``test_mode`` low in functional operation. ``scan_en`` forces every SRAM chip select inactive
+and every clock gate of the register groups open. The SRAM port gates stay
+shut in shift, so the SRAMs take no clock edge while the chains shift. With
+``test_mode`` high both reset pins reach the flip-flops directly, so hold
+them steady while the chains shift.
 
 Spare cells
 -----------
@@ -281,11 +293,10 @@ shows this (run r75). The block holds only 256x32 instances.
 Views
 -----
 
-``make views`` builds every view from the final layout of release 1.1.1
-into ``build/henc_eco/views``, and ``make views-check`` reads each one back
-in a clean session. The figures in this section come from those two
-targets on the layout of the release run r103, unless they name an earlier
-release.
+``make views`` builds every view from the final layout in ``build/henc``
+into ``build/henc/views``, and ``make views-check`` reads each one back in a
+clean session. The figures in this section come from those two targets on
+the layout of the release run, unless they name an earlier release.
 
 .. list-table::
    :header-rows: 1
@@ -299,7 +310,8 @@ release.
    * - LEF abstract
      - ``henc.lef``
      - written by the router from the final database, with every used layer
-       shown as taken
+       shown as taken, and compared with that of release 1.1.1 by ``make
+       abstract-check`` (Pins)
    * - netlist
      - ``henc.v``, and ``henc_pg.v`` with the supply connections of every
        cell
@@ -332,8 +344,8 @@ Each SDC file reads on its own and sources nothing. The block's constraints
 count every port budget from the mean arrival of the clock at the block's
 registers, which the sign-off's SDC procedures measure on the layout. The
 views write that arrival into each port delay, so you need one file for
-each mode and corner. The arrival at ss is almost three times the arrival
-at ff.
+each mode and corner. The arrival at ss is well over twice the arrival at
+ff.
 
 The sign-off measures from the register nearest the mean, and the timer
 takes that register's late arrival for a maximum delay and its early
@@ -342,30 +354,6 @@ budgets, so that an input delay is the budget plus the arrival and an
 output delay is the budget less the arrival. A comment above the delays of
 each clock names the mean, the register and both arrivals. The figures are
 the same in both modes.
-
-.. list-table:: Clock arrivals at the registers written into the SDC files (ns)
-   :header-rows: 1
-
-   * - corner
-     - ``clk`` mean
-     - ``clk`` early, late
-     - ``hclk`` mean
-     - ``hclk`` early, late
-   * - ss_100C_1v60
-     - 3.4579
-     - 3.2850, 3.6308
-     - 1.1763
-     - 1.1175, 1.2352
-   * - tt_025C_1v80
-     - 1.9020
-     - 1.8069, 1.9971
-     - 0.6475
-     - 0.6152, 0.6799
-   * - ff_n40C_1v95
-     - 1.2483
-     - 1.1859, 1.3107
-     - 0.4246
-     - 0.4034, 0.4459
 
 ``make views-check`` fails on an SDC file that holds a ``source`` line, a
 call of the sign-off's procedures or a port delay that is not a number. It
@@ -376,57 +364,9 @@ Timing of the views
 ~~~~~~~~~~~~~~~~~~~
 
 ``make views-check`` times the netlist on its own SPEF with each mode's SDC
-at each corner. The views give the sign-off's figures at every corner and
-in both modes, within 0.0001 ns. The worst setup path at ss runs inside the
-builder, from a head entry of merge node 1 to the tree's ``queued``
-register, and touches no SRAM. The worst path with an SRAM on it, +0.331 ns at ss, is an
-estimate.
-
-.. list-table:: Worst slack of the views against the sign-off of r103 (ns)
-   :header-rows: 1
-
-   * - corner
-     - mode
-     - setup, views
-     - setup, sign-off
-     - hold, views
-     - hold, sign-off
-   * - ss_100C_1v60
-     - func
-     - +0.228
-     - +0.228
-     - +0.528
-     - +0.528
-   * - ss_100C_1v60
-     - shift
-     - +13.693
-     - +13.693
-     - +0.528
-     - +0.528
-   * - tt_025C_1v80
-     - func
-     - +2.191
-     - +2.191
-     - +0.215
-     - +0.215
-   * - tt_025C_1v80
-     - shift
-     - +16.753
-     - +16.753
-     - +0.215
-     - +0.215
-   * - ff_n40C_1v95
-     - func
-     - +2.869
-     - +2.869
-     - +0.104
-     - +0.104
-   * - ff_n40C_1v95
-     - shift
-     - +17.992
-     - +17.992
-     - +0.104
-     - +0.104
+at each corner, and the views give the sign-off's worst setup and hold
+slack at every corner and in both modes within 0.0001 ns. Every figure on a
+path with an SRAM on it is an estimate.
 
 The views of release 1.0 were extracted by the router's own extractor and
 gave +0.075 ns of setup at ss where the sign-off gives +0.275 ns (tt +2.206
@@ -470,20 +410,19 @@ sign-off's cut resistances, merge resistance and coupling threshold still
 gave +0.075 ns. The extractor alone made the difference, and the netlist,
 the SRAM's timing arcs, the derates and the clock arrivals played no part.
 
-Use the sign-off's figures for the block's inside, which the views now
-reproduce: +0.228 ns of setup at ss and +0.104 ns of hold at ff (r103). At
-the top, time the block from its Liberty views, which hold the port arcs
-and carry no path inside the block. The inside figures assume a
-``sky130_fd_sc_hd__buf_4`` driving ``clk``, as the block's constraints do.
-The worst path with an SRAM on it, from the read data of buffer bank 1 to
-the port 1 address of code table 1 (+0.331 ns at ss in r103), is a
-half-cycle path from an SRAM read on the falling edge to an SRAM input on
-the rising edge, so it depends on the clock's duty cycle at the pin. With
-an ideal edge at ``clk`` and no driver, the netlist on its SPEF gave
-+0.210 ns at ss in place of +0.275 ns on the layout of release 1.0. This
-was not measured on releases 1.1 and 1.1.1. If your clock at the pin differs from that
-of a ``buf_4``, time the block with the netlist, SPEF and SDC at your
-clock's slew.
+Use the sign-off's figures of the release run for the block's inside,
+which the views reproduce. At the top, time the block from its Liberty
+views, which hold the port arcs and carry no path inside the block. The
+inside figures assume a ``sky130_fd_sc_hd__buf_4`` driving ``clk``, as the
+block's constraints do. The paths from a buffer bank's read data to a code
+table's address, such as from buffer bank 1 to the port 1 address of code
+table 1 (+0.331 ns at ss in release 1.1.1, r103), are half-cycle paths from
+an SRAM read on the falling edge to an SRAM input on the rising edge, so
+they depend on the clock's duty cycle at the pin. With an ideal edge at
+``clk`` and no driver, the netlist on its SPEF gave +0.210 ns at ss in place
+of +0.275 ns on the layout of release 1.0. This was not measured on later
+releases. If your clock at the pin differs from that of a ``buf_4``, time
+the block with the netlist, SPEF and SDC at your clock's slew.
 
 Each Liberty view was written in a session of its own corner. The check
 compares the 320 delay arcs of the three files, and every arc is slowest at
@@ -493,14 +432,17 @@ corner's delays.
 Drivers without parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The timer finds 508 drivers without parasitics in each SPEF of r103. Each
-one drives nothing, and none carries a signal, so no net lacks the
-parasitics that its timing needs. ``make views-check`` sorts them by kind
-at every corner and fails if one of them drives a load. The views of
-release 1.0 had 484, the same views extracted as now on the layout of
-release 1.0 had 514, and those of release 1.1 had 504. Release 1.1.1 uses
-four more tie outputs, which now drive ``clk1``, and leaves the outputs of
-the eight clock buffers that fed those pins without a net.
+The timer finds 1,073 drivers without parasitics in each SPEF of the
+release run r106. Each one drives nothing, and none carries a signal, so no net lacks
+the parasitics that its timing needs. ``make views-check`` sorts them by
+kind at every corner and fails if one of them drives a load. The spare
+cells of release 1.2 add to them, because every spare gate's output and the
+high output of every spare tie have no net. The table gives the counts of
+earlier releases. The views of release 1.0 had 484, the same views
+extracted as now on the layout of release 1.0 had 514, and those of release
+1.1 had 504. Release 1.1.1 used four more tie outputs, which drove
+``clk1``, and left the outputs of the eight clock buffers that had fed those
+pins without a net.
 
 .. list-table:: Drivers without parasitics, by kind
    :header-rows: 1
@@ -510,17 +452,20 @@ the eight clock buffers that fed those pins without a net.
      - release 1.0, sign-off's extractor
      - release 1.1 (r100)
      - release 1.1.1 (r103)
+     - release 1.2 (r106)
    * - tie cells: the unused output of each ``conb_1``, which has no net
      - 155
      - 155
      - 143
      - 139
-   * - other outputs without a net: load cells (``antload*``) and buffers
-       on tie cells, whose outputs drive nothing
+     - 171
+   * - other outputs without a net: load cells (``antload*``), buffers
+       on tie cells and the spare gates, whose outputs drive nothing
      - 95
      - 95
      - 93
      - 101
+     - 613
    * - nets without wire or load: SRAM read data that nothing reads,
        adder carries, and the 30 bus inputs that the block does not read
        (``ahb_htrans[0]``, ``ahb_hwdata[31:3]``)
@@ -528,7 +473,9 @@ the eight clock buffers that fed those pins without a net.
      - 264
      - 268
      - 268
+     - 289
    * - nets that carry a signal
+     - 0
      - 0
      - 0
      - 0
@@ -541,31 +488,25 @@ wire.
 Open items
 ----------
 
-The sign-off command and the project's own checks pass on the layout of
-r103, and ``signoff/pending`` is empty. What remains is stated here.
+What remains open on the release layout is stated here. The README gives
+the verdicts of the sign-off and of the project's own checks in the
+release run.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - state in r103
+     - state
    * - SRAM timing
      - every SRAM path rests on the macro's typical-only Liberty view and is
-       an estimate
-   * - inside the clock trees
-     - the clock pins meet the block's margin of 135 ps at tt (118.8 ps);
-       pins inside the trees are reported but not held to it, the worst
-       0.433 ns at ss at the root of ``hclk`` (0.446 ns in release 1.1, at
-       the clock buffer of buffer bank 0's port 1, which the ECO ties)
-   * - core reset tree
-     - two relays on its longest wire keep its slew at 0.410 ns at ss; its
-       loads see the reset 2.173 to 4.074 ns after the mux at ss, a spread
-       of 1.901 ns against 0.597 ns in release 1.0.1 (floorplan document,
-       Reset distribution); the next layout release plans the relays on
-       both halves (design review row R9-3)
+       an estimate, and so is the power of the SRAMs
+   * - SRAM port gates
+     - ``make sram-pins`` lists the setup and hold slack at each gate's
+       enable without a limit of its own; the sign-off times the enables
+       with the other paths
+   * - clock ports
+     - the transition at ``clk`` and ``hclk`` comes from the driver that the
+       constraints assume and is listed but not judged
    * - packer path on a netlist
      - not run; the latency runs on the final netlist give the RTL's
        figures (see the latency page)
-   * - spare cells
-     - none; a functional change that needs a gate can't be made in metal
-       alone on this layout (design review row R9-4)

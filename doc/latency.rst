@@ -41,12 +41,16 @@ figures, and so does the final netlist of the release candidate r99.
 Release 1.0.1 was measured in the same way on its final netlist (release
 run r94).
 
-Release 1.1.1 changes only the clocks of the buffer banks' idle read ports.
-Its figures come from ``make eco-latency`` in the release run r103 (commit
-91c0316), which runs the same testbench runs on the patched RTL
-(``build/eco/rtl``) and on the final netlist of the ECO's layout
-(``build/henc_eco/7_final.v``, SHA-1 55dde879f3b4), and fails unless both
-give the same blocks in the same cycles.
+Release 1.1.1 changed only the clocks of the buffer banks' idle read ports,
+and its patched RTL and the final netlist of its layout gave the figures of
+release 1.1 again in release run r103 (commit 91c0316).
+
+Release 1.2 clocks each SRAM port only in the cycles that access it
+(Further-HENC specification, SRAM port clocks). The same testbench runs on
+its RTL (commit 8f8c2fe) give the figures of release 1.1 again. The final
+netlist of its release run r106 (``build/henc/7_final.v``, SHA-1
+0e0cc42852cf), measured with ``make latency-netlist``, gives the same
+blocks in the same cycles as the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +60,9 @@ give the same blocks in the same cycles.
      - RTL of commit aaf6a77, ``make bench``
      - RTL of release 1.0.1, ``make bench``
      - release 1.1, RTL and final netlist of r100, ``make latency-netlist``
-     - release 1.1.1, patched RTL and final netlist of r103, ``make eco-latency``
+     - release 1.2, RTL
+     - release 1.2, final netlist of the release run, ``make
+       latency-netlist``
      - testbench run
    * - last literal to the first header word, sustained full blocks
      - 1,000
@@ -64,11 +70,13 @@ give the same blocks in the same cycles.
      - 790
      - 781
      - 781
+     - 781
      - ``workload``, seed 1 (``FIGURE header_latency``)
    * - last literal to the first header word, short blocks behind full ones
      - 1,000
      - 722
      - 727
+     - 721
      - 721
      - 721
      - ``short``, seed 4, largest over its 14 blocks under 2,048 literals,
@@ -80,9 +88,11 @@ give the same blocks in the same cycles.
      - 939
      - 930
      - 930
+     - 930
      - ``backpressure``, seed 3 (``FIGURE stall_200_header_latency``)
    * - the same after a stall of 400 cycles
      - 1,000
+     - 959
      - 959
      - 959
      - 959
@@ -94,8 +104,10 @@ give the same blocks in the same cycles.
      - 7 (one word at seed 2), 6 at seeds 1 and 3
      - not run
      - not run
+     - not run
      - packer-path unit bench (``FIGURE packer_path_latency``)
    * - largest number of cycles between the first beats of two full blocks
+     - 1,024
      - 1,024
      - 1,024
      - 1,024
@@ -124,17 +136,15 @@ back to 1,024 cycles within four blocks.
 
 The netlist runs use the cells' functional models without delays, so they
 give cycle counts and no timing. The final netlist of release 1.1 (release
-run r100, ``build/henc/7_final.v`` being the default of ``make
-latency-netlist``) gives the same figures as the RTL of release 1.1 in every
+run r100) gives the same figures as the RTL of release 1.1 in every
 run: 781 sustained, 721 for short blocks (723 for the full ones among them),
 930 and 959 after the stalls, 1,024 cycles a block, and the same blocks in
-the same cycles. The final netlist of release 1.1.1 gives the same figures
-again on the patched RTL. The final netlists of release 1.0.1 (release run r94, SHA-1
-5581708eebc5) and release 1.0 (r87) matched their RTL in the same way, with
-791, 726 (728), 939 and 959 cycles. The packer path has not been measured
-on a netlist. Its bench counts from the buffer's read strobe, which it
-reaches only in the RTL of the buffer and packer units, and the netlist is
-flat.
+the same cycles. The final netlists of release 1.0.1 (release run r94,
+SHA-1 5581708eebc5) and release 1.0 (r87) matched their RTL in the same
+way, with 791, 726 (728), 939 and 959 cycles. The packer path has not been
+measured on a netlist. Its bench counts from the buffer's read strobe, which
+it reaches only in the RTL of the buffer and packer units, and the netlist
+is flat.
 
 What changed with the rebanked buffer
 -------------------------------------

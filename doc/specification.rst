@@ -398,9 +398,11 @@ estimates).
 Sizes
 -----
 
-The planned size is 36,397 standard cells, 9,229 of them registers,
-measured by synthesis at the slow corner of the frozen RTL of release 1.1
-with the flow of its release (macros not counted, record r99). Synthesis
+The planned size of release 1.2 is 36,802 standard cells, 9,229 of them
+registers, measured by synthesis at the slow corner of its RTL (macros not
+counted, Release 1.2). Release 1.1 was planned at 36,397 standard cells,
+measured by synthesis of its frozen RTL with the flow of its release (record
+r99). Synthesis
 keeps the presort apart from the rest of the builder, so that placement can
 spread the presort's cells. The builder then takes 14,345 standard cells,
 3,274 of them in the presort, which is 248 fewer than the same RTL gave without the
@@ -497,28 +499,41 @@ the tree's node write flag (design review row R8-6) inside this outline.
 Release 1.1.1
 -------------
 
-Release 1.1.1 stops the clock of the buffer banks' read ports, which take no
-access. The SRAM's Liberty view charges 9.59 pJ on each edge of ``clk1``
-whether ``csb1`` is high or low, about 1.5 mW a pin at 80 MHz (design review
-row R9-1). The change is made as an ECO on the routed database of release
-1.1, so the RTL and scripts of release 1.1 stay as they are and ``make``
-still rebuilds that database.
+Release 1.1.1 stopped the clock of the buffer banks' read ports, which take
+no access. The SRAM's Liberty view charges 9.59 pJ on each edge of
+``clk1`` whether ``csb1`` is high or low, about 1.5 mW a pin at 80 MHz
+(design review row R9-1). The change was an ECO on the routed database of
+release 1.1: a patch to a copy of the RTL gave the SRAM wrapper the
+parameter ``READ_PORT``, and a metal-only edit tied each bank's ``clk1``
+and the two clock buffers that had fed it to the free low output of the
+tie cell that holds ``csb1`` high. On the workload the power fell from
+104.6 to 98.3 mW (estimates on the SRAM's typical-only model, release
+records r102 and r103). The patch, the ECO's scripts and its sign-off
+configuration stay in the release commit 91c0316.
 
-The RTL change is the patch ``eco/unused_read_clock.patch``. The SRAM
-wrapper ``henc_sram`` takes a parameter ``READ_PORT``, 1 by default, and
-drives the macro's ``clk1`` from ``clk`` when it is 1 and low when it is 0.
-``henc_buffer`` sets it to 0 on ``buf_bank0`` to ``buf_bank3``, whose
-``p1_cs`` is tied low. make applies the patch to a copy of ``rtl/`` in
-``build/eco/rtl``, and ``build/eco/design.json`` names that copy for the
-testbench and the sign-off. Nothing else in the block's behaviour changes:
-a read port whose chip select is never asserted returns no data in either
-release.
+Release 1.2
+-----------
 
-The layout change is metal only (``eco/eco.mk``). Each ``clk1`` pin of the
-four banks, and the inputs of the relay and clock buffer that fed it, are
-tied to the free low output of the tie cell that holds the bank's ``csb1``
-high. No cell is added, removed, moved or resized, fill and decoupling cells
-stay, and only the four tie nets and the four leaf nets of the tree that
-lost a load are routed again. The floorplan document gives the steps, and
-the release records of 1.1.1 (r102 and r103) the figures. On the workload the power
-falls from 104.6 to 98.3 mW (estimates on the SRAM's typical-only model).
+Release 1.2 clocks every SRAM port only in the cycles that access it (SRAM
+port clocks). Sixteen port clocks took an edge in every cycle although only
+37% of those edges accessed the macro on the workload (158,302 of 426,176
+port-cycles), and the Liberty view charges each edge alike (design review
+row R10-3). The ``READ_PORT`` parameter of release 1.1.1 is now part of the
+RTL, so the buffer banks' read ports have neither gate nor clock. Nothing
+changes at the ports: the latencies, the registers, the bus and the stream
+formats are those of release 1.1.1.
+
+Release 1.2 is a new layout of the whole block. It keeps the outline, the
+pins and their order, the macro columns and the supply grid of release
+1.1.1, so that the abstract that the chip top holds does not change (the
+floorplan document gives the checks). It adds spare cells for a later
+metal-only change and plans the core reset tree with one depth on both
+halves (design review rows R9-3 and R9-4).
+
+Synthesis of the RTL of release 1.2 gives 36,802 standard cells, 9,229 of
+them registers (macros not counted, release record r106). That is 405 more
+than release 1.1. Sixteen are the port gates, and the rest comes from
+synthesis taking other choices in units whose RTL did not change (the
+builder alone takes 241 more). The planned size of release 1.2 is this
+figure, and the layout adds 432 spare cells to it (floorplan document,
+Spare cells).

@@ -128,3 +128,7 @@ r101b,136ed18 with eco/unused_read_clock.patch,r101a with blockages keeping the 
 r102,136ed18 with eco/unused_read_clock.patch,release 1.1 rebuilt (byte for byte r100) and its ECO (release commit 676f1c1),first release run of 1.1.1 at commit 676f1c1: make signoff from a clean clone (SIGNOFF PASS for both configurations),0.228,0.0,0.104,,0,552077,"release 1.1.1: henc_eco 30 passed, henc 29 passed on the rebuilt 1.1 layout; every own check passes on the ECO's layout; views pass; power 98.27 mW against 104.59 mW (estimate, 6.0% lower); worst pin inside the clock trees 0.433 ns at ss"
 r103,136ed18 with eco/unused_read_clock.patch,r102 with the clock rule's spacing checked in the ECO and the refusals in make signoff (release commit 91c0316),release run: make signoff from a clean clone (SIGNOFF PASS for both configurations),0.228,0.0,0.104,,0,552077,"release 1.1.1: the same layouts and figures as r102; henc_eco 30 passed, henc 29 passed; no wire of the routed nets under the clock rule's spacing; every own check, the refusals and the views pass"
 r104,136ed18 with eco/unused_read_clock.patch,the layout of r103 (commit 91c0316),whole sign-off of the ECO's layout without --record against the recorded figures,0.228,0.0,0.104,,0,552077,"SIGNOFF PASS henc_eco: 31 passed; the record check passes 20 of 20 figures within 2% of runs/signoff.csv"
+r105a,8f8c2fe,release 1.1.1's outline; macro columns from the gaps; pins placed by side; first SRAM port gate tree (working tree),whole sign-off without --record (electrical and record fail); own checks,0.499,0.0,,988,0,567700,"release 1.2's first layout: one SRAM input driver at 0.7703 ns at ss (detoured relay wire); power 82.90 mW (estimate); 1,270 pins inside the clock trees over 150 ps at tt; abstract 293 differences (pins moved by up to 25 um); core reset spread 0.473 ns at ss"
+r105b,8f8c2fe,pins from release 1.1.1's abstract by the pin placer's centre (working tree),detailed route (278 markers),,,,,278,,"every south pin half a database unit off the grid: 278 off-grid markers; pins now written as rectangles"
+r105c,8f8c2fe,pins from release 1.1.1's abstract; macro columns from the gaps (working tree),whole sign-off without --record (record fails alone),0.583,0.0,0.110,1145,0,569880,"release candidate before the columns were frozen: table_cache and build_scratch one site west of release 1.1.1; power 84.50 mW (estimate); split tree nets, SRAM relays and drive buffers beside their feeds"
+r106,815837d,release 1.1.1's outline pins and macro columns; spare cells; planned reset tree; SRAM port gates as tree leaves (release commit 815837d),release run: make signoff from a clean clone (SIGNOFF PASS),0.417,0.0,0.110,1007,0,575383,"release 1.2: SIGNOFF PASS henc 29 passed; every own check passes; views pass; power 86.99 mW against 98.27 (estimate; goal 88.4); worst pin inside the clock trees 141.0 ps at tt; core reset spread 0.473 ns at ss; abstract equal to release 1.1.1's"

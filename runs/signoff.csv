@@ -4,34 +4,16 @@ henc,bench_cycles,26636
 henc,bench_header_latency,781
 henc,bench_stall_200_header_latency,930
 henc,bench_stall_400_header_latency,959
-henc,cell_area_um2,552077
+henc,cell_area_um2,575383
 henc,core_area_um2,2.99856e+06
 henc,die_area_um2,3.01303e+06
-henc,excepted_endpoints,4588
+henc,excepted_endpoints,4660
 henc,exceptions,16
-henc,hold_slack_ns,0.100485
+henc,hold_slack_ns,0.110135
 henc,max_delays_ns,32.5
 henc,period_ns,12.5
-henc,power_mw,104.586
-henc,setup_slack_ns,0.227303
-henc,synth_cells,36397
-henc,timed_endpoints,44081
-henc,wire_length_um,2.60147e+06
-henc_eco,bench_block_cycles,1024
-henc_eco,bench_cycles,26636
-henc_eco,bench_header_latency,781
-henc_eco,bench_stall_200_header_latency,930
-henc_eco,bench_stall_400_header_latency,959
-henc_eco,cell_area_um2,552077
-henc_eco,core_area_um2,2.99856e+06
-henc_eco,die_area_um2,3.01303e+06
-henc_eco,excepted_endpoints,4588
-henc_eco,exceptions,16
-henc_eco,hold_slack_ns,0.104436
-henc_eco,max_delays_ns,32.5
-henc_eco,period_ns,12.5
-henc_eco,power_mw,98.2703
-henc_eco,setup_slack_ns,0.227734
-henc_eco,synth_cells,36429
-henc_eco,timed_endpoints,44081
-henc_eco,wire_length_um,2.60129e+06
+henc,power_mw,86.9938
+henc,setup_slack_ns,0.417362
+henc,synth_cells,36802
+henc,timed_endpoints,43867
+henc,wire_length_um,2.56468e+06
