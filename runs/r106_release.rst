@@ -409,6 +409,11 @@ Route
      - 100%, 99.64%; 27 of 30, 19 of 20
      - 100%, 99.64%; 27 of 30, 19 of 20 (survivors 9, 10, 25, 106)
 
+A second whole sign-off of the same layout in the release clone, without
+``--record`` and against the recorded figures (r107, 15 minutes), gives
+``SIGNOFF PASS henc: 30 passed``, the record check passing all 20 of its
+figures.
+
 Not run
 -------
 

@@ -29,7 +29,10 @@ with its routes (met1 red, met2 green, met3 olive, met4 crimson).
 
 **Release 1.2 is signed off, and it is the block handed off.** The release
 run r106 rebuilt every stage from a clean checkout of commit 815837d and
-gives `SIGNOFF PASS henc: 29 passed`. The project's own checks pass on the same layout: the
+gives `SIGNOFF PASS henc: 29 passed` (the record check writes the figures in
+a recording run; a second sign-off of the same layout against them, r107,
+gives `SIGNOFF PASS henc: 30 passed`). The project's own checks pass on the
+same layout: the
 floorplan and scan check, the scan shift through all nine chains of the
 final netlist, the four-state reset simulation, the reset trees, the clock
 tree report (every clock pin within the 135 ps margin and every other pin
