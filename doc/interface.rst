@@ -381,9 +381,9 @@ Registers
 
 The slave answers ``ahb_haddr[11:0]`` as below. Every register is 32 bits
 wide and is reached only by word transfers (``ahb_hsize`` of 2, address bits
-1:0 zero). ``ID`` lies in the bus clock domain. The other registers lie in the
-core domain and are reached through a clock crossing, so such a transfer gets
-wait states until the core has answered.
+1:0 zero). ``ID`` and ``REVISION`` lie in the bus clock domain. The other
+registers lie in the core domain and are reached through a clock crossing,
+so such a transfer gets wait states until the core has answered.
 
 .. list-table::
    :header-rows: 1
@@ -410,6 +410,12 @@ wait states until the core has answered.
      - 0
      - writing bit 0 as 1 clears every statistics counter, writing it as 0
        does nothing; reads as 0
+   * - 0x00C
+     - ``REVISION``
+     - read
+     - 0x00010201
+     - release of the block: bits 23:16 major, 15:8 minor, 7:0 patch, bits
+       31:24 read 0
    * - 0x010
      - ``BLOCKS``
      - read
@@ -452,7 +458,7 @@ wait states until the core has answered.
      - 0
      - blocks chosen as full
 
-Addresses 0x00C and 0x030 to 0xFFF hold no register. ``MODE`` and the
+Addresses 0x030 to 0xFFF hold no register. ``MODE`` and the
 counters are reset by ``rst_n`` alone, and ``hresetn`` leaves them as they
 are.
 
@@ -483,9 +489,10 @@ a zero-wait OKAY, and an address phase without ``ahb_hsel`` or
 address is not in the table, when its size or alignment is not a word, when
 it writes a read-only register, or when it reaches a core register while the
 core is in reset (a transfer already waiting when ``rst_n`` falls included).
-``ID`` answers with no wait state. A core register answers after wait states,
-at most 4 ``clk`` and 6 ``hclk`` cycles (12 ``hclk`` cycles at the functional
-clocks), and a write always has at least one. Read data is valid in the
+``ID`` and ``REVISION`` answer with no wait state, also while the core is in
+reset. A core register answers after wait states, at most 4 ``clk`` and 6
+``hclk`` cycles (12 ``hclk`` cycles at the functional clocks), and a write
+always has at least one. Read data is valid in the
 cycle that ends the transfer. ``ahb_hreadyout`` is low for the whole of a
 transfer's wait states, so the next address phase is taken only in the
 cycle that ends the transfer before it. Transfers are therefore answered
@@ -513,7 +520,7 @@ are bypassed.
        ``out_valid`` fall
      - core register transfers get ERROR from the cycle after the reset is
        seen in ``hclk`` until it has been released there, a waiting one
-       included; ``ID`` still answers
+       included; ``ID`` and ``REVISION`` still answer
    * - ``hresetn`` alone
      - the bus slave returns to idle and a waiting transfer is dropped;
        a write that was waiting may or may not have taken effect
@@ -537,8 +544,8 @@ rises, like a master whose reset passes through an equal synchronizer.
      - address phase at the second ``hclk`` rising edge after the rise
      - must not be started, since the slave is still in reset
    * - ``rst_n`` rises
-     - ``ID`` at once; core registers with an address phase at least 2 ``clk``
-       and 3 ``hclk`` rising edges after the rise
+     - ``ID`` and ``REVISION`` at once; core registers with an address phase
+       at least 2 ``clk`` and 3 ``hclk`` rising edges after the rise
      - core registers get ERROR
 
 The bench starts a transfer in the first cycle after each reset ends, as

@@ -28,6 +28,10 @@ module henc_ahb_slave (
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4845_4E43;
+  localparam logic [7:0]  REVISION_MAJOR = 8'd1;
+  localparam logic [7:0]  REVISION_MINOR = 8'd2;
+  localparam logic [7:0]  REVISION_PATCH = 8'd1;
+  localparam logic [31:0] REVISION_VALUE = {8'h00, REVISION_MAJOR, REVISION_MINOR, REVISION_PATCH};
 
   typedef enum logic [2:0] {
     IDLE,
@@ -46,8 +50,9 @@ module henc_ahb_slave (
   logic [3:0]  index;
   logic        mapped;
   logic        read_only;
+  logic        local_register;
   logic        refused;
-  logic        id_read;
+  logic        local_read;
   logic        core_read;
   logic        core_write;
 
@@ -79,15 +84,16 @@ module henc_ahb_slave (
   always_comb begin
     mapped = 1'b0;
     if (ahb_haddr[11:6] == 6'd0) begin
-      mapped = (index != 4'd3) & (index < 4'd12);
+      mapped = (index < 4'd12);
     end
   end
 
-  assign read_only = (index == 4'd0) | (index >= 4'd4);
-  assign refused = ~mapped | (ahb_hsize != 3'b010) | (ahb_haddr[1:0] != 2'b00) | (ahb_hwrite & read_only) | ((index != 4'd0) & ~core_up);
-  assign id_read = start & ~refused & (index == 4'd0);
-  assign core_read = start & ~refused & (index != 4'd0) & ~ahb_hwrite;
-  assign core_write = start & ~refused & (index != 4'd0) & ahb_hwrite;
+  assign local_register = (index == 4'd0) | (index == 4'd3);
+  assign read_only = local_register | (index >= 4'd4);
+  assign refused = ~mapped | (ahb_hsize != 3'b010) | (ahb_haddr[1:0] != 2'b00) | (ahb_hwrite & read_only) | (~local_register & ~core_up);
+  assign local_read = start & ~refused & local_register;
+  assign core_read = start & ~refused & ~local_register & ~ahb_hwrite;
+  assign core_write = start & ~refused & ~local_register & ahb_hwrite;
 
   // Step the transfer state
   always_comb begin
@@ -163,8 +169,8 @@ module henc_ahb_slave (
   always_ff @(posedge hclk or negedge rst_n) begin
     if (!rst_n) begin
       ahb_hrdata <= 32'd0;
-    end else if (id_read) begin
-      ahb_hrdata <= ID_VALUE;
+    end else if (local_read) begin
+      ahb_hrdata <= (index == 4'd3) ? REVISION_VALUE : ID_VALUE;
     end else if ((state == WAIT) & core_up & answered & ~req_write) begin
       ahb_hrdata <= ack_rdata;
     end
