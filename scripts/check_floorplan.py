@@ -35,6 +35,7 @@ FILL_CELLS = ("sky130_fd_sc_hd__fill_", "sky130_fd_sc_hd__decap_")
 INVERTERS = ("sky130_fd_sc_hd__inv_", "sky130_fd_sc_hd__clkinv_", "sky130_fd_sc_hd__bufinv_")
 SPARE_PREFIX = "spare_"
 SPARE_TIE = "sky130_fd_sc_hd__conb_1"
+USED_HEADER = ["cell", "cluster", "master", "function"]
 # Kinds that every spare cluster must hold, each as one of its cells
 SPARE_KINDS = {
     "nand2": ("nand2",), "nor2": ("nor2",), "inv": ("inv",), "mux2": ("mux2",),
@@ -80,10 +81,12 @@ def read_def(path):
         place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
         layers = re.findall(r"\+ LAYER (\S+)", entry)
         use = re.search(r"\+ USE (\S+)", entry)
+        direction = re.search(r"\+ DIRECTION (\S+)", entry)
         pins[words[1]] = {
             "x": int(place.group(2)) / units if place else None,
             "y": int(place.group(3)) / units if place else None,
             "layers": layers, "use": use.group(1) if use else "SIGNAL",
+            "direction": direction.group(1) if direction else None,
         }
     nets = {}
     for entry in section("NETS"):
@@ -183,8 +186,40 @@ def box_of(component, sizes):
     return component["x"], component["y"], component["x"] + width, component["y"] + height
 
 
-def check_spares(checks, spare_plan, plan, components, nets, sizes, pin_cells, lefs):
-    """Spare clusters against the placement stage's plan: kinds, places, ties and open outputs."""
+def read_used_spares(checks, path, planned, placed):
+    """Rows of the ECO's table of used spares, each naming a spare cell as planned and placed."""
+    if not path.is_file():
+        checks.item(False, "used spares", f"{path} is missing")
+        return {}
+    lines = path.read_text().splitlines()
+    if not lines or lines[0].split("\t") != USED_HEADER:
+        checks.item(False, "used spares", f"{path} does not begin with the header {' '.join(USED_HEADER)}")
+        return {}
+    used = {}
+    faults = []
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(USED_HEADER) or not all(field.strip() for field in fields):
+            faults.append(f"line {number} does not parse")
+            continue
+        cell, cluster, master, function = fields
+        if cell in used:
+            faults.append(f"{cell} listed twice")
+        elif cell not in planned or cell not in placed:
+            faults.append(f"{cell} is not a spare cell of the layout")
+        elif planned[cell]["cluster"] != cluster:
+            faults.append(f"{cell} is in cluster {planned[cell]['cluster']}, not {cluster}")
+        elif master != planned[cell]["master"] or placed[cell]["master"] != master:
+            faults.append(f"{cell} is a {placed[cell]['master']}, not {master}")
+        else:
+            used[cell] = {"cluster": cluster, "master": planned[cell]["master"], "function": function.strip()}
+    checks.item(not faults, "used spares table",
+                f"{len(used)} rows of {path} name spare cells of the layout, {len(faults)} do not {faults[:3]}")
+    return used
+
+
+def check_spares(checks, spare_plan, plan, components, pins, nets, sizes, pin_cells, lefs, used_path=None):
+    """Spare clusters against the placement stage's plan: kinds, places, ties, open outputs and used spares."""
     if not spare_plan.is_file():
         checks.item(False, "spare plan", f"{spare_plan} is missing")
         return
@@ -201,31 +236,44 @@ def check_spares(checks, spare_plan, plan, components, nets, sizes, pin_cells, l
     checks.item(not missing and not unplanned and not changed, "spare cells as planned",
                 f"{len(placed)} placed, {len(planned)} planned, {len(missing)} missing {missing[:3]}, "
                 f"{len(unplanned)} unplanned {unplanned[:3]}, {len(changed)} of another cell {changed[:3]}")
+    used = read_used_spares(checks, used_path, planned, placed) if used_path is not None else {}
 
-    # Counts by cluster and kind
+    # Counts by cluster and kind of the spares left, the used ones apart
+    # A kind that a cluster has used up is reported, not counted as lacking.
     clusters = {}
     for name, row in planned.items():
         clusters.setdefault(row["cluster"], {"unit": row["unit"], "cells": []})["cells"].append(name)
     kinds = sorted({kind_of_spare(row["master"]) for row in rows})
-    print("check: spare cells by cluster and kind")
-    print(f"  {'cluster':12} {'unit':30} " + " ".join(f"{kind:>6}" for kind in kinds) + f" {'gates':>6}")
-    gates = 0
+    tie_kind = kind_of_spare(SPARE_TIE)
+    print("check: spare cells left by cluster and kind")
+    print(f"  {'cluster':12} {'unit':30} " + " ".join(f"{kind:>6}" for kind in kinds) + f" {'gates':>6} {'used':>6}")
+    gates = used_gates = 0
     for cluster, entry in clusters.items():
         count = {kind: 0 for kind in kinds}
+        taken = {kind: 0 for kind in kinds}
         for name in entry["cells"]:
-            count[kind_of_spare(planned[name]["master"])] += 1
-        cluster_gates = sum(n for kind, n in count.items() if kind != kind_of_spare(SPARE_TIE))
+            (taken if name in used else count)[kind_of_spare(planned[name]["master"])] += 1
+        cluster_gates = sum(n for kind, n in count.items() if kind != tie_kind)
         gates += cluster_gates
-        print(f"  {cluster:12} {entry['unit']:30} " + " ".join(f"{count[kind]:6d}" for kind in kinds) + f" {cluster_gates:6d}")
-        lacking = [label for label, choices in SPARE_KINDS.items() if not any(count.get(k) for k in choices)]
-        if not count.get(kind_of_spare(SPARE_TIE)):
-            lacking.append("tie")
-        checks.item(not lacking, f"spare kinds of {cluster}", f"{cluster_gates} gates, lacking {lacking}")
-    logic = sum(1 for name, c in components.items() if not name.startswith(SPARE_PREFIX) and c["master"] in sizes
-                and sizes[c["master"]][0] < 100 and not c["master"].startswith(FILL_CELLS)
+        used_gates += sum(n for kind, n in taken.items() if kind != tie_kind)
+        print(f"  {cluster:12} {entry['unit']:30} " + " ".join(f"{count[kind]:6d}" for kind in kinds)
+              + f" {cluster_gates:6d} {sum(taken.values()):6d}")
+        groups = dict(SPARE_KINDS, tie=(tie_kind,))
+        empty = [label for label, choices in groups.items() if not any(count.get(k) for k in choices)]
+        used_up = [label for label in empty if any(taken.get(k) for k in groups[label])]
+        lacking = [label for label in empty if label not in used_up]
+        checks.item(not lacking, f"spare kinds of {cluster}", f"{cluster_gates} gates left, lacking {lacking}"
+                    + (f", used up {used_up}" if used_up else ""))
+    for name in sorted(used, key=lambda n: (used[n]["cluster"], n)):
+        print(f"check: used spare {name} ({kind_of_spare(used[name]['master'])} of {used[name]['cluster']}): "
+              f"{used[name]['function']}")
+    logic = sum(1 for name, c in components.items() if (not name.startswith(SPARE_PREFIX) or name in used)
+                and c["master"] in sizes and sizes[c["master"]][0] < 100 and not c["master"].startswith(FILL_CELLS)
                 and "tapvpwrvgnd" not in c["master"])
-    print(f"check: {gates} spare gates and {len(planned) - gates} ties in {len(clusters)} clusters, "
-          f"{gates / max(logic, 1):.2%} of the {logic} other cells")
+    ties_left = sum(1 for name in planned if name not in used and planned[name]["master"] == SPARE_TIE)
+    print(f"check: {gates} spare gates and {ties_left} ties left in {len(clusters)} clusters, "
+          f"{gates / max(logic, 1):.2%} of the {logic} other cells, "
+          f"{used_gates} gates and {len(used) - used_gates} ties used")
 
     # Fixed in place, as FIRM in the database, which the DEF writes as FIXED
     loose = sorted(n for n, c in placed.items() if c["status"] not in ("FIRM", "FIXED"))
@@ -282,39 +330,87 @@ def check_spares(checks, spare_plan, plan, components, nets, sizes, pin_cells, l
                     f"{len(entry['cells']) - len(outside)} of {len(entry['cells'])} cells in the {label} {where} "
                     f"{outside[:3]}")
 
-    # Ties and open outputs
-    directions = read_directions(lefs, {c["master"] for c in placed.values()})
+    # Ties and open outputs of the spares left
+    # A spare left may share its tie's low net with the used spares of any
+    # cluster, and a used tie's nets may reach any cell.
+    spare_nets = {net for net, terms in nets.items() if any(comp in placed for comp, _ in terms)}
+    masters = {components[comp]["master"] for net in spare_nets for comp, _ in nets[net] if comp in components}
+    directions = read_directions(lefs, masters)
+    unknown = sorted(masters - set(directions))
+    if unknown:
+        checks.item(False, "pins of the cells on spare nets", f"{len(unknown)} masters not in the LEF {unknown[:3]}")
+        return
     net_of = {}
     for net, terms in nets.items():
         for comp, pin in terms:
             net_of[(comp, pin)] = net
+
+    def drivers(net):
+        return [(comp, pin) for comp, pin in nets.get(net, [])
+                if (pins.get(pin, {}).get("direction") == "INPUT" if comp == "PIN"
+                    else directions[components[comp]["master"]].get(pin) in ("OUTPUT", "INOUT"))]
+
+    def stranger(comp, cluster):
+        return comp == "PIN" or comp not in used and planned.get(comp, {}).get("cluster") != cluster
+
     untied, connected = [], []
     for name, c in placed.items():
-        pins = directions.get(c["master"])
-        if pins is None:
-            checks.item(False, f"pins of {c['master']}", "not in the LEF")
+        if name in used:
             continue
         cluster = planned.get(name, {}).get("cluster")
-        for pin, direction in pins.items():
+        for pin, direction in directions[c["master"]].items():
             net = net_of.get((name, pin))
             others = [(comp, other) for comp, other in nets.get(net, []) if (comp, other) != (name, pin)]
             if direction == "INPUT":
-                drivers = [(comp, other) for comp, other in nets.get(net, []) if other == "LO"
-                           and comp.startswith(SPARE_PREFIX) and components[comp]["master"] == SPARE_TIE]
-                strangers = [comp for comp, _ in others
-                             if comp == "PIN" or planned.get(comp, {}).get("cluster") != cluster]
-                if len(drivers) != 1 or strangers:
+                ties = [comp for comp, other in drivers(net) if other == "LO" and comp in placed
+                        and components[comp]["master"] == SPARE_TIE]
+                tie_used = len(ties) == 1 and ties[0] in used
+                strangers = [comp for comp, _ in others if stranger(comp, cluster) and not tie_used]
+                if len(ties) != 1 or len(drivers(net)) != 1 or planned.get(ties[0], {}).get("cluster") != cluster \
+                        or strangers:
                     untied.append(f"{name}/{pin}")
             elif c["master"] == SPARE_TIE and pin == "LO":
-                strangers = [comp for comp, _ in others
-                             if comp == "PIN" or planned.get(comp, {}).get("cluster") != cluster]
-                if strangers:
+                if any(stranger(comp, cluster) for comp, _ in others):
+                    connected.append(f"{name}/{pin}")
+            elif c["master"] == SPARE_TIE and pin == "HI":
+                if any(comp not in used or planned[comp]["master"] == SPARE_TIE for comp, _ in others):
                     connected.append(f"{name}/{pin}")
             elif others:
                 connected.append(f"{name}/{pin}")
+    left = len(placed) - len(used)
     checks.item(not untied, "spare inputs tied low",
-                f"{len(untied)} inputs not on a low tie of their own cluster {untied[:3]}")
-    checks.item(not connected, "spare outputs open", f"{len(connected)} outputs connected {connected[:3]}")
+                f"{len(untied)} inputs of the {left} spares left not on a low tie of their own cluster {untied[:3]}")
+    checks.item(not connected, "spare outputs open",
+                f"{len(connected)} outputs of the {left} spares left connected {connected[:3]}")
+
+    # Used spares: every output driving its net alone, every input on a
+    # driven net (a design net or a spare tie's output), a used tie reaching
+    # beyond the spares left of its own cluster
+    faults = []
+    for name in sorted(used):
+        c = placed[name]
+        cluster = used[name]["cluster"]
+        outputs = [pin for pin, direction in directions[c["master"]].items() if direction in ("OUTPUT", "INOUT")]
+        inputs = [pin for pin, direction in directions[c["master"]].items() if direction == "INPUT"]
+        reaching = []
+        for pin in outputs:
+            net = net_of.get((name, pin))
+            others = [comp for comp, other in nets.get(net, []) if (comp, other) != (name, pin)]
+            if c["master"] == SPARE_TIE:
+                others = [comp for comp in others
+                          if comp == "PIN" or comp in used or planned.get(comp, {}).get("cluster") != cluster]
+            if others:
+                reaching.append(pin)
+                if len(drivers(net)) != 1:
+                    faults.append(f"{name}/{pin} shares net {net} with {len(drivers(net)) - 1} other drivers")
+        if not reaching:
+            faults.append(f"{name} has no output connected")
+        for pin in inputs:
+            net = net_of.get((name, pin))
+            if net is None or len(drivers(net)) != 1:
+                faults.append(f"{name}/{pin} on {net or 'no net'} with {len(drivers(net)) if net else 0} drivers")
+    checks.item(not faults, "used spares connected",
+                f"{len(used)} used, {len(faults)} faults {faults[:3]}")
 
 
 def main():
@@ -329,6 +425,7 @@ def main():
     parser.add_argument("--pdn", required=True)
     parser.add_argument("--final", action="store_true", help="the DEF is a filled final layout")
     parser.add_argument("--spares", help="spare cell plan of the placement stage (default: spares.tsv beside the chains)")
+    parser.add_argument("--used-spares", help="table of the spares that an ECO wired into the design")
     args = parser.parse_args()
     spare_plan = Path(args.spares) if args.spares else Path(args.chains).with_name("spares.tsv")
 
@@ -594,7 +691,8 @@ def main():
     chained = sorted(visited & spare_flops)
     checks.item(not chained, "no spare flop on a chain", f"{len(chained)} of {len(spare_flops)} traced on a chain {chained[:3]}")
 
-    check_spares(checks, spare_plan, plan, components, nets, sizes, pin_cells, args.lef)
+    check_spares(checks, spare_plan, plan, components, pins, nets, sizes, pin_cells, args.lef,
+                 Path(args.used_spares) if args.used_spares else None)
 
     print(f"check: {'PASS' if not checks.failed else 'FAIL'}, {checks.failed} failed")
     sys.exit(1 if checks.failed else 0)
