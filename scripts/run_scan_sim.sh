@@ -41,17 +41,43 @@ echo "lengths: $plusargs"
 
 # Check that the spare flops sit on no chain
 # Each has its clock, data, scan data and scan enable on a spare tie's low
-# output and its output open, so the shift below cannot pass through one.
-python3 - "$out/netlist.v" <<'PY'
+# output and its output open, so the shift below cannot pass through one. A
+# spare flop that an ECO used, listed in the table that USED_SPARES names,
+# must drive its output instead and may take any input.
+used=${USED_SPARES:-}
+if [[ -n $used && ! -f $used ]]; then
+  echo "missing used spares table $used"
+  exit 1
+fi
+python3 - "$out/netlist.v" "$used" <<'PY'
 import re
 import sys
 text = open(sys.argv[1]).read()
-ties = set(re.findall(r"sky130_fd_sc_hd__conb_1\s+(spare_\S+)\s*\(\s*\.LO\((\S+?)\s*\)", text))
-low = {net for _, net in ties}
+used = {}
+if sys.argv[2]:
+    lines = open(sys.argv[2]).read().splitlines()
+    if not lines or lines[0].split("\t") != ["cell", "cluster", "master", "function"]:
+        sys.exit(f"used spares: {sys.argv[2]} does not begin with the header cell, cluster, master, function")
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != 4 or not all(field.strip() for field in fields):
+            sys.exit(f"used spares: line {number} of {sys.argv[2]} does not parse")
+        used[fields[0]] = fields[3].strip()
+    print(f"used spares: {len(used)} rows in {sys.argv[2]}")
+ties = re.findall(r"sky130_fd_sc_hd__conb_1\s+(spare_\S+)\s*\((.*?)\);", text, re.S)
+low = {re.search(r"\.LO\(\s*(\S+?)\s*\)", body).group(1) for _, body in ties if ".LO(" in body}
 flops = re.findall(r"(sky130_fd_sc_hd__s\w*df\w*)\s+(spare_\S+)\s*\((.*?)\);", text, re.S)
 faults = []
+taken = 0
 for master, name, body in flops:
     pins = dict(re.findall(r"\.(\w+)\(\s*([^()]*?)\s*\)", body))
+    if name in used:
+        if not (pins.get("Q") or pins.get("Q_N")):
+            faults.append(f"{name} is listed as used but drives nothing")
+        else:
+            print(f"spare flops: {name} used, {used[name]}")
+            taken += 1
+        continue
     if pins.get("Q") or pins.get("Q_N"):
         faults.append(f"{name} drives {pins.get('Q') or pins.get('Q_N')}")
     for pin in ("CLK", "D", "SCD", "SCE"):
@@ -60,7 +86,8 @@ for master, name, body in flops:
 if faults:
     sys.exit("spare flops: " + "; ".join(faults[:10]))
 if flops:
-    print(f"spare flops: {len(flops)} with every input on a spare tie and the output open, on no chain")
+    print(f"spare flops: {len(flops) - taken} with every input on a spare tie and the output open, on no chain, "
+          f"{taken} used")
 else:
     print("spare flops: none in this netlist")
 PY
