@@ -239,7 +239,7 @@ reset-sim:
 	bash scripts/run_reset_sim.sh
 
 scan-sim:
-	SCAN_NETLIST=$(SCAN_NETLIST) bash scripts/run_scan_sim.sh
+	SCAN_NETLIST=$(SCAN_NETLIST) $(if $(wildcard $(USED_SPARES)),USED_SPARES=$(USED_SPARES)) bash scripts/run_scan_sim.sh
 
 # Proof that one merge slot's gate, clocked on the inverted core clock,
 # changes no output of the merge (formal/), kept out of make ci

@@ -133,13 +133,37 @@ doc/images/henc_gap.png: $(PICTURE_INPUTS) flow/gap_picture.tcl
 	GAP_HEIGHT=80 GAP_MARGIN=16 GAP_RESOLUTION=0.06 LABEL_SIZE=14 \
 	$(PICTURE_RUN) flow/gap_picture.tcl 2>&1 | tee $(VIEW_BUILD)/logs/gap_picture.log; test $${PIPESTATUS[0]} -eq 0
 
+# Table of the spares that an ECO wired into the design, read by the spare
+# checks when it exists
+USED_SPARES ?= $(CHECK_BUILD)/spares_used.tsv
+used_spares_option = $(if $(wildcard $(USED_SPARES)),--used-spares $(USED_SPARES))
+
 # Floorplan and scan targets on the final layout, its fill and decoupling
 # cells aside
 .PHONY: final-check final-equiv
 final-check: $(BUILD)/7_final.def $(BUILD)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --final --plan $(BUILD)/plan.json --settings $(FLOORPLAN_SETTINGS) \
 	  --def $(BUILD)/7_final.def --chains $(BUILD)/chains.tsv --limits signoff/henc.limits.toml --pdn flow/pdn.tcl \
-	  --lef $(CELL_LEF) $(MACRO_LEFS) --flow-scripts flow/place.tcl flow/groute.tcl
+	  --lef $(CELL_LEF) $(MACRO_LEFS) --flow-scripts flow/place.tcl flow/groute.tcl $(used_spares_option)
+
+# Spare cells used and left in the layout in CHECK_BUILD, against the plan
+# of the placement stage
+SPARE_PLAN ?= $(BUILD)/spares.tsv
+.PHONY: spare-report
+spare-report: $(CHECK_BUILD)/7_final.def
+	@mkdir -p $(CHECK_BUILD)/logs
+	$(PYTHON) scripts/spare_report.py --def $(CHECK_BUILD)/7_final.def --spares $(SPARE_PLAN) $(used_spares_option) \
+	  --lef $(CELL_LEF) --out $(CHECK_BUILD)/7_spares.tsv | tee $(CHECK_BUILD)/logs/7_spares.log; test $${PIPESTATUS[0]} -eq 0
+
+# Spacing of every net's wires and vias to the wires of the nets with a
+# non-default rule, in the layout in CHECK_BUILD
+# The router and the sign-off hold those nets to the layer's own spacing
+# alone, so the clock rule's wider spacing is measured here.
+.PHONY: rule-spacing
+rule-spacing: $(CHECK_BUILD)/7_final.def
+	@mkdir -p $(CHECK_BUILD)/logs
+	$(PYTHON) scripts/rule_spacing.py --def $(CHECK_BUILD)/7_final.def --tech-lef $(TECH_LEF) \
+	  --out $(CHECK_BUILD)/7_rule_spacing.tsv | tee $(CHECK_BUILD)/logs/7_rule_spacing.log; test $${PIPESTATUS[0]} -eq 0
 
 # Equivalence of the final netlist with the RTL, with the clock gate copies
 # of the clock tree stage folded into their gates
