@@ -635,6 +635,77 @@ corner against 0.38 ns, so they are not used. At 0.2 ns, eight leaf buffer
 inputs came out at 151.5 to 151.8 ps at the typical corner on the
 sign-off's extraction (record r105).
 
+Clock wire rule
+~~~~~~~~~~~~~~~
+
+The clock tree stage gives the nets nearest the roots of the trees a
+non-default rule (``CTS_NDR_0`` in the DEF), which holds their wires wider
+apart from other wires than the layer's own spacing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - met1
+     - met2
+     - met3
+     - met4
+   * - rule spacing (um)
+     - 0.40
+     - 0.64
+     - 0.705
+     - 1.24
+
+The router and the sign-off hold these nets to the layer's own spacing
+alone, so ``make rule-spacing`` (``scripts/rule_spacing.py``) measures the
+rule on the final DEF. For each wire of a rule net it takes every wire and
+via shape of every other net on the same layer and reports each pair closer
+than the rule's spacing on that layer, as the Euclidean distance between the
+two rectangles. It prints the nearest shape on each layer and the worst
+pairs, writes every pair to ``7_rule_spacing.tsv`` in ``CHECK_BUILD``, and
+fails on any pair. It takes about 6 s on release 1.2's layout.
+
+Three kinds of shape are left out, and you should know them when you read
+a pass:
+
+* the supply nets' special wiring (rails, straps, via stacks and their
+  fill patches), which carries no signal. A special net other than supply
+  stops the check.
+* the tapered wires of a rule net, which the router draws at the layer's own
+  width where the net meets a pin, and the rule net's own vias and patches.
+  The rule names no vias, so its nets take the default ones. Every shape of
+  the other nets is still measured against every rule wire.
+* the pins and obstructions inside the cells and the SRAM macros.
+
+On release 1.2's layout nine nets carry the rule, and two of them
+(``clknet_1_0_0_clk`` and ``clknet_2_0_0_clk``) have no wires. The check
+measured 73 rule wires, left out 24 tapered ones, and found no pair under
+the rule's spacing:
+
+.. list-table:: Clock wire rule on release 1.2's layout
+   :header-rows: 1
+
+   * - layer
+     - rule wires
+     - pairs under the rule
+     - nearest shape (um)
+   * - met1
+     - 5
+     - 0
+     - 0.480
+   * - met2
+     - 16
+     - 0
+     - 0.710
+   * - met3
+     - 31
+     - 0
+     - 0.755
+   * - met4
+     - 21
+     - 0
+     - 1.315
+
 SRAM port gates
 ~~~~~~~~~~~~~~~
 
@@ -1497,6 +1568,45 @@ Each check finds the spare cells by their prefix:
   spare cells included. The sign-off's cell figures of the layout count the
   spare cells.
 
+Used spares
+~~~~~~~~~~~
+
+A metal-only ECO that wires spares into the design lists them in a table,
+``spares_used.tsv`` in its build folder. The table has one tab-separated
+row for each used cell under the header ``cell``, ``cluster``, ``master``,
+``function``, where the function is a short text such as ``REVISION read,
+hrdata[1] select``. You give the table to make as ``USED_SPARES``, which
+defaults to ``spares_used.tsv`` in ``CHECK_BUILD``. When the file exists,
+``make final-check``, ``make spare-report`` and ``make scan-sim`` pass it
+to their checks, and without it every spare must still be unused.
+
+The checks treat a listed cell as logic, not as a spare:
+
+* The floorplan and scan check (``--used-spares``) counts only the spares
+  left by cluster and kind and prints the used ones apart with their
+  function. A kind that a cluster has used up is reported as used and does
+  not fail as lacking. A used spare must drive its output net alone, and
+  each of its inputs must be on a driven net, which can be a design net or
+  either output of a spare tie. The spares left keep the rules above, except
+  that a tie's nets may also reach used spares of any cluster and a used
+  tie may drive any cell. The check fails on a spare whose connections
+  changed without a row, on a row that names no spare of the layout or the
+  wrong cluster or master, and on a listed spare whose outputs are open.
+* ``make scan-sim`` (``USED_SPARES``) leaves a listed spare flop out of its
+  tie rule and reports it as used, and it fails when that flop's output is
+  open.
+* ``make spare-report`` prints the spares left by cluster and kind, with
+  the used ones in parentheses beside them, lists each used spare with its
+  function, and writes one row for each spare cell to ``7_spares.tsv`` in
+  ``CHECK_BUILD``. It reads the plan from ``SPARE_PLAN``, which defaults to
+  ``spares.tsv`` in the build folder. It fails on a row that does not match
+  the layout and on a spare gate that drives a cell without a row.
+
+A used spare flop still counts as a spare flop for the chain trace, so it
+must not lie on a chain. The clock tree report still fails when any spare
+flop takes a clock, so an ECO that clocks a spare flop needs that report
+changed as well.
+
 Building and checking
 ---------------------
 
@@ -1546,6 +1656,12 @@ Building and checking
    * - ``make final-check``
      - the final layout against this page, its fill and decoupling cells
        aside
+   * - ``make spare-report``
+     - the spare cells used and left in the layout in ``CHECK_BUILD``, by
+       cluster and kind (Used spares)
+   * - ``make rule-spacing``
+     - the spacing of every net's wires and vias to the clock rule's wires
+       in the layout in ``CHECK_BUILD`` (Clock wire rule)
    * - ``make final-equiv``
      - the final netlist against the RTL, with the clock gate copies folded
        into their gates

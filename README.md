@@ -212,6 +212,8 @@ step each one runs are listed in [tools/README.rst](tools/README.rst).
 | `make gds` | clock trees, routing, ECO, final views and the GDS |
 | `make signoff` | the whole sign-off of release 1.2 on its layout, then the project's own checks on the same layout |
 | `make final-check` | the final layout against the floorplan and scan targets, fill and decap cells aside |
+| `make spare-report` | the spare cells used and left in the layout in `CHECK_BUILD`, by cluster and kind, with each used cell's function |
+| `make rule-spacing` | every net's wires and vias against the spacing of the clock wire rule in the layout in `CHECK_BUILD` |
 | `make final-equiv` | equivalence of the final netlist, its clock gate copies folded, with the RTL |
 | `make abstract-check` | the abstract LEF against release 1.1.1's (outline, pins and their order, shapes, obstructions) |
 | `make views` | hand-off views of the layout into `build/henc/views` (see the integration notes) |
