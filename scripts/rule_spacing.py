@@ -334,7 +334,9 @@ def main():
                     index.setdefault((layer, gx, gy), []).append(number)
     by_layer = {}
     for _, spacing, shape in measured:
-        by_layer.setdefault(shape[0], [0, spacing])[0] += 1
+        entry = by_layer.setdefault(shape[0], [0, set()])
+        entry[0] += 1
+        entry[1].add(spacing)
     print(f"rule spacing: {len(ruled_nets)} rule nets, {len(measured)} rule wires measured "
           f"({', '.join(f'{n} on {layer}' for layer, (n, _) in sorted(by_layer.items()))}), "
           f"{tapered} tapered wires at the layer's own width left out")
@@ -381,13 +383,14 @@ def main():
     found = sorted(pairs.values(), key=lambda p: -p[0])
     print(f"rule spacing: {shapes_seen} wire and via shapes of {len(entries)} nets measured "
           f"in {time.monotonic() - started:.0f} s")
-    for layer, (count, spacing) in sorted(by_layer.items()):
+    for layer, (count, spacings) in sorted(by_layer.items()):
+        spacing = " or ".join(f"{s / units:g}" for s in sorted(spacings))
         on_layer = sum(1 for p in found if p[2] == layer)
         closest = ""
         if layer in nearest:
             gap, rule_net, other, kind = nearest[layer]
             closest = f", nearest {gap / units:.3f} um ({rule_net} to {other} {kind})"
-        print(f"rule spacing: {layer}: {on_layer} pairs under {spacing / units:g} um{closest}")
+        print(f"rule spacing: {layer}: {on_layer} pairs under {spacing} um{closest}")
 
     def where(shape):
         return f"({shape[1] / units:.3f}, {shape[2] / units:.3f})-({shape[3] / units:.3f}, {shape[4] / units:.3f})"
