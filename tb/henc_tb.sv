@@ -89,6 +89,7 @@ module henc_tb;
   localparam bit [11:0] AddrId = 12'h000;
   localparam bit [11:0] AddrMode = 12'h004;
   localparam bit [11:0] AddrClear = 12'h008;
+  localparam bit [11:0] AddrRevision = 12'h00C;
   localparam bit [11:0] AddrBlocks = 12'h010;
   localparam bit [11:0] AddrLiterals = 12'h014;
   localparam bit [11:0] AddrWords = 12'h018;
@@ -98,6 +99,7 @@ module henc_tb;
   localparam bit [11:0] AddrPatched = 12'h028;
   localparam bit [11:0] AddrFull = 12'h02C;
   localparam bit [31:0] IdValue = 32'h48454E43;
+  localparam bit [31:0] RevisionValue = 32'h00010201;
 
   localparam int RespOkay = 0;
   localparam int RespError = 1;
@@ -761,6 +763,8 @@ module henc_tb;
   int bus_checked = 0;
   int bus_responses [3];
   int bus_reset_errors = 0;
+  int revision_reads = 0;
+  int revision_in_reset = 0;
 
   // Statistics bases after CLEAR
   longint clear_low_base [16];
@@ -787,7 +791,7 @@ module henc_tb;
     if (request_size[id] != 3'd2 || addr[1:0] != 2'b00) begin
       return 0;
     end
-    if (addr == AddrId) begin
+    if (addr == AddrId || addr == AddrRevision) begin
       return !request_write[id];
     end
     if (addr == AddrMode || addr == AddrClear) begin
@@ -826,6 +830,7 @@ module henc_tb;
     bit must_error;
     bit must_okay;
     bit early;
+    bit [31:0] value;
     bit fell;
     longint low;
     longint high;
@@ -864,22 +869,35 @@ module henc_tb;
       if (result_resp[id] != RespError) begin
         failed_here = 1;
         fail($sformatf("%s: expected ERROR, seen OKAY", what));
+      end else if (result_waits[id] != 1) begin
+        failed_here = 1;
+        fail($sformatf("%s: expected the two-cycle ERROR, seen it after %0d waits", what, result_waits[id]));
       end
       return !failed_here;
     end
 
-    // ID
-    if (addr == AddrId) begin
-      if (result_resp[id] != RespOkay || result_waits[id] != 0 || result_data[id] != IdValue) begin
+    // core reset at the address phase, or just released
+    early = result_address_hclk[id] < 3 || result_address_clk[id] < 2;
+
+    // ID and REVISION
+    if (addr == AddrId || addr == AddrRevision) begin
+      value = addr == AddrId ? IdValue : RevisionValue;
+      if (addr == AddrRevision) begin
+        revision_reads++;
+        revision_in_reset += int'(early);
+      end
+      if (early) begin
+        what = {what, " in a core reset"};
+      end
+      if (result_resp[id] != RespOkay || result_waits[id] != 0 || result_data[id] != value) begin
         failed_here = 1;
         fail($sformatf("%s: expected zero-wait OKAY %08x, seen resp %0d data %08x after %0d waits",
-                       what, IdValue, result_resp[id], result_data[id], result_waits[id]));
+                       what, value, result_resp[id], result_data[id], result_waits[id]));
       end
       return !failed_here;
     end
 
     // core registers around resets
-    early = result_address_hclk[id] < 3 || result_address_clk[id] < 2;
     fell = core_fall_time >= result_address_time[id];
     must_error = early || (fell && core_fall_time <= result_end[id] - 4.0 * hclk_ns);
     must_okay = !early && !fell;
@@ -1872,7 +1890,7 @@ module henc_tb;
   task automatic check_errors();
     int resp;
     bit [31:0] data;
-    bit [11:0] unmapped [8] = '{12'h00C, 12'h030, 12'h034, 12'h03C, 12'h100, 12'h804, 12'hFFC, 12'h200};
+    bit [11:0] unmapped [8] = '{12'h040, 12'h030, 12'h034, 12'h03C, 12'h100, 12'h804, 12'hFFC, 12'h200};
     int id;
 
     for (int i = 0; i < 8; i++) begin
@@ -1885,18 +1903,22 @@ module henc_tb;
         id = bus_queue(1, 2'b10, 1, 3'(size), AddrMode, 32'h1);
         id = bus_queue(1, 2'b10, 0, 3'(size), AddrId, 0);
         id = bus_queue(1, 2'b10, 1, 3'(size), AddrClear, 32'h1);
+        id = bus_queue(1, 2'b10, 0, 3'(size), AddrRevision, 0);
       end
     end
     for (int offset = 1; offset < 4; offset++) begin
       id = bus_queue(1, 2'b10, 0, 3'd2, AddrMode + 12'(offset), 0);
       id = bus_queue(1, 2'b10, 1, 3'd2, AddrMode + 12'(offset), 32'h2);
       id = bus_queue(1, 2'b11, 1, 3'd2, AddrClear + 12'(offset), 32'h1);
+      id = bus_queue(1, 2'b10, 0, 3'd2, AddrRevision + 12'(offset), 0);
+      id = bus_queue(1, 2'b10, 0, offset == 2 ? 3'd1 : 3'd0, AddrRevision + 12'(offset), 0);
     end
     for (int a = 0; a < 12; a++) begin
       id = bus_queue(1, 2'b10, 1, 3'd2, AddrMode ^ 12'(1 << a), 32'h1);
       id = bus_queue(1, 2'b10, 0, 3'd2, AddrMode ^ 12'(1 << a), 32'h0);
     end
     id = bus_queue(1, 2'b10, 1, 3'd2, AddrId, 32'h0);
+    id = bus_queue(1, 2'b10, 1, 3'd2, AddrRevision, 32'h2);
     for (int c = 4; c < 12; c++) begin
       id = bus_queue(1, 2'b10, 1, 3'd2, {4'h0, 4'(c), 2'b00}, 32'h0);
     end
@@ -1908,9 +1930,11 @@ module henc_tb;
     bit [31:0] data;
     int resp;
     int id;
+    bit [31:0] revision_writes [4] = '{32'h00000002, 32'h00010202, 32'h0, 32'hFFFFFFFF};
 
     // reset values
     read_okay(AddrId, data);
+    read_okay(AddrRevision, data);
     expect_mode(3'd7);
     read_okay(AddrClear, data);
     check_statistics();
@@ -1926,6 +1950,26 @@ module henc_tb;
     check_errors();
     expect_mode(3'd5);
 
+    // REVISION is read only
+    $display("bus: writes to REVISION, each followed by a read expecting %08x", RevisionValue);
+    for (int w = 0; w < 4; w++) begin
+      bus_write(AddrRevision, revision_writes[w], resp);
+      read_okay(AddrRevision, data);
+      expect_mode(3'd5);
+    end
+
+    // REVISION back to back with ID and MODE
+    id = bus_queue(1, 2'b10, 0, 3'd2, AddrRevision, 0);
+    id = bus_queue(1, 2'b10, 0, 3'd2, AddrId, 0);
+    id = bus_queue(1, 2'b10, 0, 3'd2, AddrRevision, 0);
+    id = bus_queue(1, 2'b10, 1, 3'd2, AddrMode, 32'h3);
+    id = bus_queue(1, 2'b10, 0, 3'd2, AddrRevision, 0);
+    id = bus_queue(1, 2'b10, 1, 3'd2, AddrRevision, 32'h5);
+    id = bus_queue(1, 2'b10, 0, 3'd2, AddrMode, 0);
+    bus_idle();
+    expect_mode(3'd3);
+    set_mode(3'd5);
+
     // idle, busy and unselected transfers
     id = bus_queue(1, 2'b00, 1, 3'd2, AddrMode, 32'h2);
     id = bus_queue(1, 2'b10, 1, 3'd2, AddrMode, 32'h6);
@@ -1934,20 +1978,21 @@ module henc_tb;
     id = bus_queue(1, 2'b01, 0, 3'd2, AddrClear, 32'h1);
     id = bus_queue(0, 2'b10, 1, 3'd2, AddrMode, 32'h3);
     id = bus_queue(0, 2'b10, 1, 3'd2, AddrClear, 32'h1);
-    id = bus_queue(1, 2'b00, 1, 3'd1, 12'h00C, 32'h1);
+    id = bus_queue(1, 2'b00, 1, 3'd1, 12'h0FC, 32'h1);
     bus_idle();
     expect_mode(3'd6);
 
     // wait states from another slave between our transfers
     other_slave_waits = 1;
-    for (int i = 0; i < 24; i++) begin
-      case (i % 6)
+    for (int i = 0; i < 28; i++) begin
+      case (i % 7)
         0: id = bus_queue(0, 2'b10, 0, 3'd2, 12'($urandom), 0);
         1: id = bus_queue(1, 2'b10, 0, 3'd2, AddrId, 0);
         2: id = bus_queue(1, 2'b10, 1, 3'd2, AddrMode, 32'(i % 8));
         3: id = bus_queue(0, 2'b10, 1, 3'd2, AddrMode, 32'h0);
         4: id = bus_queue(1, 2'b10, 0, 3'd2, AddrMode, 0);
-        default: id = bus_queue(1, 2'b10, 0, 3'd2, 12'h00C, 0);
+        5: id = bus_queue(1, 2'b10, 0, 3'd2, AddrRevision, 0);
+        default: id = bus_queue(1, 2'b10, 0, 3'd2, 12'h0FC, 0);
       endcase
     end
     bus_idle();
@@ -2038,6 +2083,12 @@ module henc_tb;
     int resp;
     bit [31:0] data;
     realtime length;
+    int core_id;
+    int revision_id;
+    int revision_early_id;
+    int behind_refusal;
+
+    behind_refusal = 0;
 
     traffic_on = 1;
     sink_stall_pct = 20;
@@ -2056,19 +2107,34 @@ module henc_tb;
             2: release_and_read(1, 0, 2, AddrMode, id);
             default: release_and_read(1, 0, 3, AddrMode, id);
           endcase
+          revision_early_id = bus_queue(1, 2'b10, 0, 3'd2, AddrRevision, 0);
         end
         begin
           if (i % 2 == 0) begin
             // registers while the core is held
             wait_hclk(8);
             bus_read(AddrId, data, resp);
+            bus_read(AddrRevision, data, resp);
             bus_read(AddrMode, data, resp);
             bus_write(AddrMode, 32'h2, resp);
+
+            // REVISION in the cycle that ends a refused transfer
+            core_id = bus_queue(1, 2'b10, i % 4 == 0, 3'd2, AddrMode, 32'h1);
+            revision_id = bus_queue(1, 2'b10, 0, 3'd2, AddrRevision, 0);
+            bus_wait(revision_id);
+            if (result_resp[core_id] == RespError) begin
+              behind_refusal++;
+            end
             bus_read(AddrLiterals, data, resp);
+          end else begin
+            // REVISION before the bus side has seen the core reset
+            bus_read(AddrRevision, data, resp);
+            bus_read(AddrRevision, data, resp);
           end
         end
       join
       bus_wait(id);
+      bus_wait(revision_early_id);
       if (result_resp[id] != (i % 4 == 0 || i % 4 == 2 ? RespError : RespOkay)) begin
         fail($sformatf("read %03x started at rising edge %0d after rst_n rose: resp %0d",
                        request_addr[id], i % 4 == 3 ? 3 : (i % 4 == 2 ? 2 : 1), result_resp[id]));
@@ -2083,13 +2149,19 @@ module henc_tb;
       wait_clk(100 + $urandom_range(400));
       @(negedge hclk);
       id = bus_queue(1, 2'b10, k % 3 != 2, 3'd2, AddrMode, 32'h3);
+      revision_id = bus_queue(1, 2'b10, 0, 3'd2, AddrRevision, 0);
       wait_address(id);
       wait_hclk(k / 1);
       #(hclk_ns * (k % 5) / 5.0 + 1.3);
       rst_n = 1'b0;
+      revision_early_id = bus_queue(1, 2'b10, 0, 3'd2, AddrRevision, 0);
       #(min_reset_ns);
       rst_n = 1'b1;
       bus_wait(id);
+      if (result_resp[id] == RespError) begin
+        behind_refusal++;
+      end
+      bus_wait(revision_early_id);
       wait_hclk(10);
       expect_mode(3'd7);
     end
@@ -2097,6 +2169,14 @@ module henc_tb;
     drain();
     wait_hclk(50);
     expect_mode(3'd7);
+
+    // REVISION must have been read in a core reset and behind a refused transfer
+    $display("core_reset: %0d REVISION reads, %0d of them in a core reset, %0d behind a refused MODE transfer",
+             revision_reads, revision_in_reset, behind_refusal);
+    if (revision_in_reset < 8 || behind_refusal < 4) begin
+      fail($sformatf("REVISION read %0d times in a core reset and %0d times behind a refused transfer, expected 8 and 4 or more",
+                     revision_in_reset, behind_refusal));
+    end
   endtask
 
   // hresetn alone, in traffic and in every cycle of a bus access
@@ -2346,6 +2426,9 @@ module henc_tb;
     $display("%0d bus transfers judged: %0d OKAY, %0d ERROR (%0d of them required by rst_n), %0d dropped",
              bus_checked, bus_responses[RespOkay], bus_responses[RespError], bus_reset_errors,
              bus_responses[RespDropped]);
+    if (revision_reads > 0) begin
+      $display("%0d REVISION reads judged, %0d of them in a core reset", revision_reads, revision_in_reset);
+    end
     if (blocks_decoded == 0 && test_name != "bus_reset_only") begin
       fail("no block was checked");
     end
