@@ -5,6 +5,7 @@
 module henc_control_tb;
 
   localparam logic [31:0] ID_VALUE = 32'h4845_4E43;
+  localparam logic [31:0] REVISION_VALUE = 32'h0001_0201;
 
   // Clock periods, from plusargs
   real CLK_NS = 12.5;
@@ -80,6 +81,7 @@ module henc_control_tb;
   int max_core_waits;
   int waiting_errors;
   int first_accesses;
+  int revision_reads;
 
   // Start the clocks at a random phase
   initial begin
@@ -345,11 +347,11 @@ module henc_control_tb;
     if (addr[11:6] != 6'd0) begin
       return 1'b0;
     end
-    return (addr[5:2] != 4'd3) && (addr[5:2] < 4'd12);
+    return addr[5:2] < 4'd12;
   endfunction
 
   function automatic bit read_only(input bit [11:0] addr);
-    return (addr[5:2] == 4'd0) || (addr[5:2] >= 4'd4);
+    return (addr[5:2] == 4'd0) || (addr[5:2] == 4'd3) || (addr[5:2] >= 4'd4);
   endfunction
 
   // AHB-Lite master
@@ -415,6 +417,13 @@ module henc_control_tb;
     if (x.addr[5:2] == 4'd0) begin
       if (resp || (waits != 0) || (rdata !== ID_VALUE)) begin
         fail($sformatf("%s: ID gave resp %0d, %0d waits, data %08h", name, resp, waits, rdata));
+      end
+      return;
+    end
+    if (x.addr[5:2] == 4'd3) begin
+      revision_reads++;
+      if (resp || (waits != 0) || (rdata !== REVISION_VALUE)) begin
+        fail($sformatf("%s: REVISION gave resp %0d, %0d waits, data %08h", name, resp, waits, rdata));
       end
       return;
     end
@@ -740,6 +749,7 @@ module henc_control_tb;
     end
     read_word(12'h004);
     read_word(12'h000);
+    read_word(12'h00C);
     read_word(12'h014);
     wait_done();
     first_accesses++;
@@ -759,6 +769,7 @@ module henc_control_tb;
     max_core_waits = 0;
     waiting_errors = 0;
     first_accesses = 0;
+    revision_reads = 0;
     mode_model = 3'b111;
     mode_pending = 1'b0;
     clear_pending = 1'b0;
@@ -794,6 +805,7 @@ module henc_control_tb;
     read_word(12'h000);
     read_word(12'h004);
     read_word(12'h008);
+    read_word(12'h00C);
     for (int i = 0; i < 8; i++) begin
       read_word(12'h010 + 12'(i * 4));
     end
@@ -830,8 +842,8 @@ module henc_control_tb;
 
     // Answer every error case
     $display("[tb] error cases");
-    for (int addr = 'h00C; addr < 'h1000; addr += 4) begin
-      if ((addr == 'h00C) || (addr >= 'h030 && addr < 'h080) || (addr % 'h100 == 'h40) || (addr >= 'hFF0)) begin
+    for (int addr = 'h030; addr < 'h1000; addr += 4) begin
+      if ((addr < 'h080) || (addr % 'h100 == 'h40) || (addr >= 'hFF0)) begin
         read_word(12'(addr));
         write_word(12'(addr), $urandom);
       end
@@ -853,14 +865,25 @@ module henc_control_tb;
         x = make(1'b1, 12'h004, 32'd1);
         x.size = 3'(size);
         push(x);
+        x = make(1'b0, 12'h00C, 32'd0);
+        x.size = 3'(size);
+        push(x);
       end
     end
     for (int offset = 1; offset < 4; offset++) begin
+      xfer_t x;
       read_word(12'h004 + 12'(offset));
       write_word(12'h004 + 12'(offset), 32'd3);
       read_word(12'h000 + 12'(offset));
+      read_word(12'h00C + 12'(offset));
+      x = make(1'b0, 12'h00C + 12'(offset), 32'd0);
+      x.size = (offset == 2) ? 3'd1 : 3'd0;
+      push(x);
     end
     write_word(12'h000, 32'd0);
+    write_word(12'h00C, 32'd2);
+    write_word(12'h00C, 32'h0001_0202);
+    read_word(12'h00C);
     for (int i = 0; i < 8; i++) begin
       write_word(12'h010 + 12'(i * 4), 32'd0);
     end
@@ -912,11 +935,15 @@ module henc_control_tb;
     join_none
     repeat (6) @(posedge hclk);
     read_word(12'h000);
+    read_word(12'h00C);
     read_word(12'h004);
+    read_word(12'h00C);
     write_word(12'h004, 32'd2);
+    read_word(12'h00C);
     write_word(12'h008, 32'd1);
     read_word(12'h014);
     read_word(12'h000);
+    read_word(12'h00C);
     wait_done();
     repeat (30) @(posedge hclk);
     for (int i = 0; i < 12; i++) begin
@@ -959,7 +986,7 @@ module henc_control_tb;
     end
 
     // Report
-    $display("[tb] %0d transfers, %0d OKAY, %0d ERROR", transfers, okay_count, error_count);
+    $display("[tb] %0d transfers (%0d REVISION reads), %0d OKAY, %0d ERROR", transfers, revision_reads, okay_count, error_count);
     $display("[tb] %0d waiting transfers ended by a core reset, %0d writes in the first cycle after a reset", waiting_errors, first_accesses);
     $display("FIGURE max_core_waits %0d", max_core_waits);
     if (errors != 0) begin
