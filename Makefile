@@ -139,6 +139,7 @@ $(BUILD)/congestion.png: $(BUILD)/4_groute.odb scripts/congestion_map.py
 	  --png $@ --summary $(BUILD)/congestion.json
 
 SCAN_NETLIST ?= $(BUILD)/3_place.v
+SCAN_CHAINS ?= $(BUILD)/chains.tsv
 
 # Layout picture
 picture: $(BUILD)/henc_place.png
@@ -162,6 +163,7 @@ equiv: $(BUILD)/3_place.def
 early: $(BUILD)/3_place.def
 	signoff run signoff/henc.toml --early $(BUILD)/3_place.def
 
+include eco/eco.mk
 include flow/backend.mk
 
 # Function checks
@@ -239,7 +241,7 @@ reset-sim:
 	bash scripts/run_reset_sim.sh
 
 scan-sim:
-	SCAN_NETLIST=$(SCAN_NETLIST) $(if $(wildcard $(USED_SPARES)),USED_SPARES=$(USED_SPARES)) bash scripts/run_scan_sim.sh
+	SCAN_NETLIST=$(SCAN_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) $(if $(wildcard $(USED_SPARES)),USED_SPARES=$(USED_SPARES)) bash scripts/run_scan_sim.sh
 
 # Proof that one merge slot's gate, clocked on the inverted core clock,
 # changes no output of the merge (formal/), kept out of make ci

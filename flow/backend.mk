@@ -93,10 +93,13 @@ $(BUILD)/7_final.gds: $(BUILD)/7_final.def scripts/merge_gds.py
 # ECO stage's slow rules and the kit's minimum rules
 # The reset, clock tree and SRAM pin reports read the layout in CHECK_BUILD
 # and the parasitics of its sign-off in CHECK_SIGNOFF_DIR.
+# The floorplan and scan check and the spare report also read the placement
+# stage's plan, scan chains and spare plan in PLAN_BUILD.
 CHECK_BUILD ?= $(BUILD)
+PLAN_BUILD ?= $(BUILD)
+SPARE_PLAN ?= $(PLAN_BUILD)/spares.tsv
 RESET_SYNCHRONIZERS := u_core_reset u_control.u_bus_reset u_control.u_bus_reset_core
 .PHONY: reset-trees
-gds: reset-trees
 reset-trees: $(CHECK_BUILD)/7_final.def
 	@mkdir -p $(CHECK_BUILD)/logs
 	IN_ODB=$(CHECK_BUILD)/7_final.odb RC_RULES_slow=$(RC_RULES_SLOW) RC_RULES_fast=$(RC_RULES_ff_n40C_1v95) \
@@ -141,14 +144,14 @@ used_spares_option = $(if $(wildcard $(USED_SPARES)),--used-spares $(USED_SPARES
 # Floorplan and scan targets on the final layout, its fill and decoupling
 # cells aside
 .PHONY: final-check final-equiv
-final-check: $(BUILD)/7_final.def $(BUILD)/3_place.def
-	$(PYTHON) scripts/check_floorplan.py --final --plan $(BUILD)/plan.json --settings $(FLOORPLAN_SETTINGS) \
-	  --def $(BUILD)/7_final.def --chains $(BUILD)/chains.tsv --limits signoff/henc.limits.toml --pdn flow/pdn.tcl \
+final-check: $(CHECK_BUILD)/7_final.def $(PLAN_BUILD)/3_place.def
+	$(PYTHON) scripts/check_floorplan.py --final --plan $(PLAN_BUILD)/plan.json --settings $(FLOORPLAN_SETTINGS) \
+	  --def $(CHECK_BUILD)/7_final.def --chains $(PLAN_BUILD)/chains.tsv --spares $(SPARE_PLAN) \
+	  --limits signoff/henc.limits.toml --pdn flow/pdn.tcl \
 	  --lef $(CELL_LEF) $(MACRO_LEFS) --flow-scripts flow/place.tcl flow/groute.tcl $(used_spares_option)
 
 # Spare cells used and left in the layout in CHECK_BUILD, against the plan
 # of the placement stage
-SPARE_PLAN ?= $(BUILD)/spares.tsv
 .PHONY: spare-report
 spare-report: $(CHECK_BUILD)/7_final.def
 	@mkdir -p $(CHECK_BUILD)/logs
@@ -167,34 +170,39 @@ rule-spacing: $(CHECK_BUILD)/7_final.def
 
 # Equivalence of the final netlist with the RTL, with the clock gate copies
 # of the clock tree stage folded into their gates
-final-equiv: $(BUILD)/7_final.def
-	IN_ODB=$(BUILD)/7_final.odb OUT_NETLIST=$(BUILD)/7_final_folded.v \
-	$(PNR_RUN) flow/fold_gate_copies.tcl 2>&1 | tee $(LOGS)/7_fold.log; test $${PIPESTATUS[0]} -eq 0
-	$(PYTHON) scripts/drop_ports.py $(BUILD)/7_final_folded.v $(BUILD)/equiv_final_netlist.v scan_out
-	EQUIV_DIR=$(BUILD)/equiv_final NETLIST=$(BUILD)/equiv_final_netlist.v RTL_FILES="$(RTL_FILES)" \
+final-equiv: $(CHECK_BUILD)/7_final.def $(BUILD)/1_synth.v
+	IN_ODB=$(CHECK_BUILD)/7_final.odb OUT_NETLIST=$(CHECK_BUILD)/7_final_folded.v \
+	$(PNR_RUN) flow/fold_gate_copies.tcl 2>&1 | tee $(CHECK_BUILD)/logs/7_fold.log; test $${PIPESTATUS[0]} -eq 0
+	$(PYTHON) scripts/drop_ports.py $(CHECK_BUILD)/7_final_folded.v $(CHECK_BUILD)/equiv_final_netlist.v scan_out
+	EQUIV_DIR=$(CHECK_BUILD)/equiv_final NETLIST=$(CHECK_BUILD)/equiv_final_netlist.v RTL_FILES="$(RTL_FILES)" \
 	MACRO_MODELS="$(MACRO_MODELS)" MACROS="$(SRAM)" LIBS="$(SLOW_LIBS)" STAGES=$(BUILD)/synth/stages \
 	PARAMETERS="$(SYNTH_PARAMETERS)" $(EQUIV_RUN)
 
-# Whole sign-off of the final layout, then the project's own checks on it:
-# the floorplan and scan check, the scan shift through every chain of the
-# final netlist, the four-state reset simulation of the RTL, the reset trees,
-# the slew on the clock trees, the slew at the SRAM inputs and load on their
-# read pins, the equivalence of the final netlist with the RTL, and the
-# abstract against that of release 1.1.1. All of them run whatever the
-# sign-off says, and any failure fails the target.
+# Whole sign-off of the layout that is handed off, release 1.2.1 (the ECO
+# on release 1.2), then the project's own checks on it: the floorplan and
+# scan check, the scan shift through every chain of the final netlist, the
+# four-state reset simulation of the RTL, the reset trees, the slew on the
+# clock trees, the slew at the SRAM inputs and load on their read pins, the
+# equivalence of the final netlist with the RTL, the spares used and left,
+# the clock rule's spacing, the refusals of the ECO's edit and of the base's
+# identity check, and the abstract against release 1.2's. All of them run
+# whatever the sign-off says, and any failure fails the target.
 SIGNOFF_JOBS ?= 4
 # --record renews runs/signoff.csv from this run
 SIGNOFF_FLAGS ?=
-signoff: $(BUILD)/7_final.gds
+signoff: $(CHECK_BUILD)/7_final.gds $(BUILD)/1_synth.v
 	status=0; \
-	signoff run signoff/henc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(RELEASE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) final-check || status=1; \
-	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/7_final.v || status=1; \
+	$(MAKE) scan-sim SCAN_NETLIST=$(CHECK_BUILD)/7_final.v SCAN_CHAINS=$(PLAN_BUILD)/chains.tsv || status=1; \
 	$(MAKE) reset-sim || status=1; \
 	$(MAKE) reset-trees || status=1; \
 	$(MAKE) clock-tree || status=1; \
 	$(MAKE) sram-pins || status=1; \
 	$(MAKE) final-equiv || status=1; \
+	$(MAKE) spare-report || status=1; \
+	$(MAKE) rule-spacing || status=1; \
+	$(MAKE) eco-refusals || status=1; \
 	$(MAKE) abstract-check || status=1; \
 	exit $$status
 
