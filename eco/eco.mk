@@ -58,6 +58,20 @@ base-identity: base
 	fi; \
 	echo "base: the rebuilt final DEF is release 1.2's (SHA-1 $(BASE_DEF_SHA1))"
 
+# Registers of the bus slave and its outputs whose logic differs between the
+# synthesized netlists of release 1.2 and of the RTL with the change, on the
+# same random values of ports and register outputs, with addresses, sizes and
+# transfers drawn so that most address phases are legal
+CHANGE_BIASES := 'ahb_haddr\[([6-9]|1[01])\]=0.1' 'ahb_haddr\[[01]\]=0.1' 'ahb_hsize\[[02]\]=0.1' \
+  'ahb_hsize\[1\]=0.9' 'ahb_(hsel|hready|htrans\[1\])=0.9' '.*state\[[0-2]\].*=0.3'
+.PHONY: eco-changes
+eco-changes: base $(BUILD)/1_synth.v
+	@mkdir -p $(ECO_BUILD)
+	$(PYTHON) scripts/changed_registers.py --old $(BASE_BUILD)/1_synth.v --new $(BUILD)/1_synth.v \
+	  --liberty $(PDK_CELLS)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib --scope u_control.u_slave. \
+	  --outputs ahb_hreadyout ahb_hresp --bias $(CHANGE_BIASES) | tee $(ECO_BUILD)/changed_registers.txt; \
+	test $${PIPESTATUS[0]} -eq 0
+
 # Edit, route the changed nets alone, splice them in and write the final
 # database, netlist and constraints
 ECO_INPUTS := $(BASE_BUILD)/7_final.def $(ECO_PATCH) eco/edit.tcl eco/route.tcl eco/splice_routes.py eco/finish.tcl \
