@@ -21,8 +21,10 @@ picture gave rows R10-1 to R10-3. Release 1.2 fixes them with R9-3 and R9-4
 in a new layout, and its clock gates at the SRAM ports were reviewed on the
 specification and the change, working an access in each cycle, a select
 that arrives late, scan shift and capture, and a read whose data is taken
-one cycle late (row R10-4). Each row gives the
-failing case found, its severity, the fix now in the design and the test or
+one cycle late (row R10-4). A review of release 1.2's reports, records and
+README gave rows R11-1 to R11-4, which release 1.2.1, a metal-only ECO that
+adds the ``REVISION`` register, answers where metal alone can. Each row
+gives the failing case found, its severity, the fix now in the design and the test or
 run that covers it. The state of each covering test is kept in the README's
 table of open items.
 
@@ -711,3 +713,47 @@ table of open items.
        read in the cycle after its access.
      - ``make sram-pins`` and the sign-off in the release run; bench runs
        on the RTL and the final netlist
+   * - R11-1
+     - The clock tree group of release 1.2 draws 19.26 mW on the workload
+       against 14.81 mW in release 1.1.1 (r106 against r103). The insertion
+       delay of ``clk`` at ss grew from 3.46 to 4.26 ns, a third of the
+       period, and its skew from 0.315 to 0.391 ns, with 1,670 gates and
+       gate copies in the trees. The split nets, relays and repeaters that
+       hold the pins inside the trees to 150 ps cost about 4.5 mW of the
+       15.4 mW that the SRAM port gates save.
+     - medium
+     - Open. A metal-only release cannot change the tree. A later layout
+       release should try fewer gate copies where a gate's registers sit
+       together, stronger trunk drivers in place of split nets, and a tree
+       built from the floorplan's regions.
+     - power and clock report of the next layout release
+   * - R11-2
+     - A second mutant draw (seed 2) passes its bars but leaves seven
+       survivors outside the SRAM wrapper (7, 12, 26, 32, 108, 110 and 111
+       of that draw) that no test, proof or argument answers.
+     - medium
+     - Each survivor gets a test that kills it, a proof, or an argument
+       with a bench run that it changes no output port (record r108). The
+       design and the draw are not changed.
+     - ``signoff run ... --only mutants --seed 2`` (record r108)
+   * - R11-3
+     - No check measures the clock rule's spacing on release 1.2's layout,
+       and the sign-off holds the rule's nets to the layer's spacing alone.
+       A metal-only ECO reroutes nets beside the clock nets.
+     - medium
+     - ``make rule-spacing`` measures every wire and via of every other net
+       against each wire of a net that carries the rule, and fails on a
+       pair under the rule's spacing. The ECO's route keeps blockages round
+       the rule nets' wires.
+     - ``make rule-spacing`` on release 1.2's layout and in the release run
+       of release 1.2.1
+   * - R11-4
+     - The spare plan is untried: no change has used a spare, and the
+       spare check holds a widely spread unit's cluster only to the middle
+       80% of its cells' box.
+     - low
+     - Release 1.2.1 builds its change from spares alone and records, for
+       each used spare, its cluster, kind, function, distance and slack.
+       The floorplan document states what the next layout release's plan
+       should change.
+     - release record of release 1.2.1 (r108), ``make spare-report``

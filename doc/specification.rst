@@ -537,3 +537,42 @@ synthesis taking other choices in units whose RTL did not change (the
 builder alone takes 241 more). The planned size of release 1.2 is this
 figure, and the layout adds 432 spare cells to it (floorplan document,
 Spare cells).
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 adds the read-only register ``REVISION`` at address 0x00C,
+which reads ``{8'h00, major, minor, patch}``, 0x00010201 in this release
+(Further-HENC interface document, Registers). Before it, every release read
+the same ``ID``, so software could not tell them apart. ``REVISION`` lies in
+the bus clock domain and answers like ``ID``: with no wait state, also while
+the core is in reset, and with the two-cycle ERROR on a write or on a
+transfer that is not an aligned word. Only ``henc_ahb_slave`` changes. The
+patch field counts the metal-only releases.
+
+The change is made the way a taped-out block is changed. The RTL changes,
+and the layout of release 1.2 changes in metal alone by wiring its spare
+cells. Synthesis of the new RTL gives 36,784 cells, but that netlist is not
+laid out. It serves as the reference of the equivalence checks, and the
+layout keeps release 1.2's cells. Compared register by register with
+release 1.2's netlist, the new RTL changes the next state of the 32 read data
+registers and of state bits 0 and 1 of the slave, and nothing else. The
+patch (``eco/revision.tcl``) keeps release 1.2's decode, moves 17 of its
+pins and adds 23 spare gates:
+
+* Index 3 leaves the unmapped decode and joins the read-only and bus-domain
+  decodes (one ``a21oi``, one ``inv`` and one ``nand2``). One input of the
+  unmapped decode is held low by a spare tie.
+* A REVISION read loads ``ID`` into the read data register as an ``ID``
+  read does (one ``nand2`` and one ``nor2`` make the select).
+* Bits 0, 1, 2 and 6 take their value through a ``mux2`` whose other input
+  is a spare tie's output. The seven other bits that ``ID`` sets and
+  ``REVISION`` does not (10, 11, 14, 18, 22, 27 and 30) are cleared by an
+  ``inv`` and a ``nor2`` each.
+
+A later metal-only release can change bits 0, 1, 2 and 6 of the patch field
+by moving its mux's input to the other output of the same tie cell, with no
+spare gate. That reaches the patch values 0x00 to 0x07 and 0x40 to 0x47.
+Bits 3, 4, 5 and 7 of the patch field, and the major and minor fields, take
+the bits of ``ID`` and need spare gates to change.
+
