@@ -557,22 +557,22 @@ laid out. It serves as the reference of the equivalence checks, and the
 layout keeps release 1.2's cells. Compared register by register with
 release 1.2's netlist, the new RTL changes the next state of the 32 read data
 registers and of state bits 0 and 1 of the slave, and nothing else. The
-patch (``eco/revision.tcl``) keeps release 1.2's decode, moves 17 of its
-pins and adds 23 spare gates:
+patch (``eco/revision.tcl``) keeps release 1.2's decode, moves 15 of its
+pins, holds one pin low on a spare tie and adds 23 spare gates:
 
 * Index 3 leaves the unmapped decode and joins the read-only and bus-domain
   decodes (one ``a21oi``, one ``inv`` and one ``nand2``). One input of the
-  unmapped decode is held low by a spare tie.
+  unmapped decode is held low by the spare tie.
 * A REVISION read loads ``ID`` into the read data register as an ``ID``
-  read does (one ``nand2`` and one ``nor2`` make the select).
-* Bits 0, 1, 2 and 6 take their value through a ``mux2`` whose other input
-  is a spare tie's output. The seven other bits that ``ID`` sets and
-  ``REVISION`` does not (10, 11, 14, 18, 22, 27 and 30) are cleared by an
-  ``inv`` and a ``nor2`` each.
+  read does (one ``nand2`` and one ``nor2`` make the select), and the nine
+  bits that ``ID`` sets and ``REVISION`` does not are cleared bit by bit.
+* Bits 1 and 6 are cleared by a ``mux2`` whose other input is a spare tie's
+  low output. Bits 11 and 27 take a ``mux2`` too, bit 10 an ``inv`` and a
+  ``nor2``, and bits 14, 18, 22 and 30 a ``nand2`` and an ``inv``.
+* Two ``buf`` and two ``inv`` carry the select to the two far clusters.
 
-A later metal-only release can change bits 0, 1, 2 and 6 of the patch field
-by moving its mux's input to the other output of the same tie cell, with no
-spare gate. That reaches the patch values 0x00 to 0x07 and 0x40 to 0x47.
-Bits 3, 4, 5 and 7 of the patch field, and the major and minor fields, take
-the bits of ``ID`` and need spare gates to change.
+A later metal-only release can change bit 1 or bit 6 of the patch field by
+moving its mux's input to the high output of the same tie cell, with no
+spare gate. The other patch bits, and the major and minor fields, take the
+bits of ``ID`` and need spare gates to change.
 

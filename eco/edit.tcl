@@ -48,8 +48,8 @@ proc cell_snapshot {block} {
 # Read the patch
 set gates {}
 set moves {}
-proc gate {name kind pins function} {
-  lappend ::gates [list $name $kind $pins $function]
+proc gate {name kind pins function {cluster ""}} {
+  lappend ::gates [list $name $kind $pins $function $cluster]
 }
 proc move {pin source} {
   lappend ::moves [list $pin $source]
@@ -167,7 +167,7 @@ set chosen {}
 set placed {}
 set missing {}
 foreach entry $gates {
-  lassign $entry name kind pins function
+  lassign $entry name kind pins function cluster
   set points {}
   foreach {pin source} $pins {
     switch [lindex $source 0] {
@@ -186,7 +186,17 @@ foreach entry $gates {
       if {[llength $point]} { lappend points $point }
     }
   }
+  foreach later $gates {
+    lassign $later later_name later_kind later_pins
+    if {[dict exists $placed $later_name] && "new $name" in [dict values $later_pins]} {
+      lappend points [dict get $placed $later_name]
+    }
+  }
   if {![llength $points]} {
+    if {[dict size $missing]} {
+      dict incr missing $kind
+      continue
+    }
     stop "gate $name joins no pin with a place"
   }
   set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
@@ -215,16 +225,17 @@ foreach entry $gates {
     set inst ""
     set best 1e30
     foreach candidate [dict get $free $kind] {
+      if {$cluster ne "" && ![string match "spare_${cluster}_*" [$candidate getName]]} continue
       if {[lindex [spare_state $candidate] 0] ne "free"} continue
       lassign [center $candidate] cx cy
       set distance [expr {abs($cx - $x) + $::env(SPARE_VERTICAL_WEIGHT) * abs($cy - $y)}]
-      if {$distance < $best && $distance <= $reach} {
+      if {$distance < $best && abs($cx - $x) + abs($cy - $y) <= $reach} {
         set best $distance
         set inst $candidate
       }
     }
     if {$inst eq ""} {
-      dict incr missing $kind
+      dict incr missing "$kind[expr {$cluster ne "" ? " in $cluster" : ""}]"
       continue
     }
   }
@@ -353,6 +364,7 @@ foreach entry $gates {
 }
 
 # Move the pins of the base netlist
+set tie_uses {}
 foreach entry $moves {
   lassign $entry path source
   set iterm [find_iterm $path]
@@ -360,11 +372,22 @@ foreach entry $moves {
   switch [lindex $source 0] {
     pin { set net [dict get $resolved move,$path] }
     new { set net [dict get $outputs [lindex $source 1]] }
-    tie { set net [tie_net [nearest_tie $iterm] [lindex $source 1]] }
+    tie {
+      set tie [nearest_tie $iterm]
+      set net [tie_net $tie [lindex $source 1]]
+      regexp {^spare_([a-z]+[0-9]+)_} [$tie getName] -> cluster
+      dict lappend tie_uses [$tie getName] [list $cluster [[$tie getMaster] getName] "[lindex $source 1] constant at $path"]
+    }
   }
   $iterm disconnect
   $iterm connect $net
   dict set touched [$net getName] $net
+}
+
+# List a tie that holds a design pin as used too
+dict for {name uses} $tie_uses {
+  lassign [lindex $uses 0] cluster master
+  lappend used_table [list $name $cluster $master [join [lmap use $uses {lindex $use 2}] {, }] tie]
 }
 
 dict for {name pick} $chosen {
@@ -395,7 +418,7 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [llength $used_table] spares used, [llength $moves] pins moved, [dict size $touched] nets to route"
+puts "eco: [llength $used_table] spares used, [dict size $tie_uses] of them ties, [llength $moves] pins moved, [dict size $touched] nets to route"
 
 # Write the edited layout and the tables
 set handle [open $::env(ROUTE_NETS) w]
@@ -410,7 +433,9 @@ close $handle
 set handle [open $::env(SPARE_MAP) w]
 puts $handle "gate\tcell"
 foreach row $used_table {
-  puts $handle "[lindex $row 4]\t[lindex $row 0]"
+  if {[lindex $row 4] ne "tie"} {
+    puts $handle "[lindex $row 4]\t[lindex $row 0]"
+  }
 }
 close $handle
 write_def $::env(OUT_DEF)

@@ -30,41 +30,44 @@ move {u_control._2123_/A3} {new read_only}
 move {u_control._1225_/B2} {pin u_control._1226_/Y}
 
 # Select REVISION
-gate not_index3_access nand2 {A {pin u_control._1120_/Y} B {pin u_control._1100_/Y}} "transfer taken, not at index 0"
+gate not_index3_access nand2 {A {pin u_control._1121_/A} B {pin u_control._1100_/Y}} "transfer taken, not at index 0"
 gate revision_read nor2 {A {new not_local} B {new not_index3_access}} "REVISION read"
 
-# Patch field bits 0 to 2 and 6 on tie outputs
+# Carry the select to the far clusters
+# Each wire to a far cluster starts at a buffer and ends on gates of that
+# cluster: control1 drives header1, and header1 repeats it for sequencer1.
+gate revision_read_far buf {A {new revision_read}} "REVISION read, to header1" control1
+gate revision_read_far_low inv {A {new revision_read_far}} "REVISION read, low, in header1" header1
+gate revision_read_next buf {A {new revision_read_far}} "REVISION read, to sequencer1" header1
+gate revision_read_next_low inv {A {new revision_read_next}} "REVISION read, low, in sequencer1" sequencer1
+
+# Patch field bits 1 and 6 on tie outputs
 # A later metal-only release changes one of these bits by moving its mux
-# input to the other output of the same tie cell. Bits 3 to 5 and 7 take
-# ID's zero bits and need spare gates to change.
-gate hrdata_0 mux2 {A0 {pin u_control.u_slave.ahb_hrdata[0]$_DFFE_PP0P_/D} A1 {tie high} S {new revision_read}} "REVISION bit 0, patch field"
-move {u_control.u_slave.ahb_hrdata[0]$_DFFE_PP0P_/D} {new hrdata_0}
-gate hrdata_1 mux2 {A0 {pin u_control.u_slave.ahb_hrdata[1]$_DFFE_PP0P_/D} A1 {tie low} S {new revision_read}} "REVISION bit 1, patch field"
+# input to the other output of the same tie cell.
+gate hrdata_1 mux2 {A0 {pin u_control.u_slave.ahb_hrdata[1]$_DFFE_PP0P_/D} A1 {tie low} S {new revision_read}} "REVISION bit 1, patch field" control1
 move {u_control.u_slave.ahb_hrdata[1]$_DFFE_PP0P_/D} {new hrdata_1}
-gate hrdata_2 mux2 {A0 {pin u_control.u_slave.ahb_hrdata[2]$_DFFE_PP0P_/D} A1 {tie low} S {new revision_read}} "REVISION bit 2, patch field"
-move {u_control.u_slave.ahb_hrdata[2]$_DFFE_PP0P_/D} {new hrdata_2}
-gate hrdata_6 mux2 {A0 {pin u_control.u_slave.ahb_hrdata[6]$_DFFE_PP0P_/D} A1 {tie low} S {new revision_read}} "REVISION bit 6, patch field"
+gate hrdata_6 mux2 {A0 {pin u_control.u_slave.ahb_hrdata[6]$_DFFE_PP0P_/D} A1 {tie low} S {new revision_read_next}} "REVISION bit 6, patch field" sequencer1
 move {u_control.u_slave.ahb_hrdata[6]$_DFFE_PP0P_/D} {new hrdata_6}
 
 # Clear the other bits that ID sets and REVISION does not
-gate hrdata_10_low inv {A {pin u_control.u_slave.ahb_hrdata[10]$_DFFE_PP0P_/D}} "REVISION bit 10, ID data inverted"
-gate hrdata_10 nor2 {A {new hrdata_10_low} B {new revision_read}} "REVISION bit 10, cleared"
+# A far bit returns through a mux or an inverter, whose drive carries the
+# long wire back to its register.
+gate hrdata_10_low inv {A {pin u_control.u_slave.ahb_hrdata[10]$_DFFE_PP0P_/D}} "REVISION bit 10, ID data inverted" control1
+gate hrdata_10 nor2 {A {new hrdata_10_low} B {new revision_read}} "REVISION bit 10, cleared" control1
 move {u_control.u_slave.ahb_hrdata[10]$_DFFE_PP0P_/D} {new hrdata_10}
-gate hrdata_11_low inv {A {pin u_control.u_slave.ahb_hrdata[11]$_DFFE_PP0P_/D}} "REVISION bit 11, ID data inverted"
-gate hrdata_11 nor2 {A {new hrdata_11_low} B {new revision_read}} "REVISION bit 11, cleared"
+gate hrdata_11 mux2 {A0 {pin u_control.u_slave.ahb_hrdata[11]$_DFFE_PP0P_/D} A1 {tie low} S {new revision_read_far}} "REVISION bit 11, cleared" header1
 move {u_control.u_slave.ahb_hrdata[11]$_DFFE_PP0P_/D} {new hrdata_11}
-gate hrdata_14_low inv {A {pin u_control.u_slave.ahb_hrdata[14]$_DFFE_PP0P_/D}} "REVISION bit 14, ID data inverted"
-gate hrdata_14 nor2 {A {new hrdata_14_low} B {new revision_read}} "REVISION bit 14, cleared"
-move {u_control.u_slave.ahb_hrdata[14]$_DFFE_PP0P_/D} {new hrdata_14}
-gate hrdata_18_low inv {A {pin u_control.u_slave.ahb_hrdata[18]$_DFFE_PP0P_/D}} "REVISION bit 18, ID data inverted"
-gate hrdata_18 nor2 {A {new hrdata_18_low} B {new revision_read}} "REVISION bit 18, cleared"
-move {u_control.u_slave.ahb_hrdata[18]$_DFFE_PP0P_/D} {new hrdata_18}
-gate hrdata_22_low inv {A {pin u_control.u_slave.ahb_hrdata[22]$_DFFE_PP0P_/D}} "REVISION bit 22, ID data inverted"
-gate hrdata_22 nor2 {A {new hrdata_22_low} B {new revision_read}} "REVISION bit 22, cleared"
-move {u_control.u_slave.ahb_hrdata[22]$_DFFE_PP0P_/D} {new hrdata_22}
-gate hrdata_27_low inv {A {pin u_control.u_slave.ahb_hrdata[27]$_DFFE_PP0P_/D}} "REVISION bit 27, ID data inverted"
-gate hrdata_27 nor2 {A {new hrdata_27_low} B {new revision_read}} "REVISION bit 27, cleared"
+gate hrdata_27 mux2 {A0 {pin u_control.u_slave.ahb_hrdata[27]$_DFFE_PP0P_/D} A1 {tie low} S {new revision_read_far}} "REVISION bit 27, cleared" header1
 move {u_control.u_slave.ahb_hrdata[27]$_DFFE_PP0P_/D} {new hrdata_27}
-gate hrdata_30_low inv {A {pin u_control.u_slave.ahb_hrdata[30]$_DFFE_PP0P_/D}} "REVISION bit 30, ID data inverted"
-gate hrdata_30 nor2 {A {new hrdata_30_low} B {new revision_read}} "REVISION bit 30, cleared"
+gate hrdata_22_low nand2 {A {pin u_control.u_slave.ahb_hrdata[22]$_DFFE_PP0P_/D} B {new revision_read_far_low}} "REVISION bit 22, cleared, low" header1
+gate hrdata_22 inv {A {new hrdata_22_low}} "REVISION bit 22, cleared" header1
+move {u_control.u_slave.ahb_hrdata[22]$_DFFE_PP0P_/D} {new hrdata_22}
+gate hrdata_30_low nand2 {A {pin u_control.u_slave.ahb_hrdata[30]$_DFFE_PP0P_/D} B {new revision_read_far_low}} "REVISION bit 30, cleared, low" header1
+gate hrdata_30 inv {A {new hrdata_30_low}} "REVISION bit 30, cleared" header1
 move {u_control.u_slave.ahb_hrdata[30]$_DFFE_PP0P_/D} {new hrdata_30}
+gate hrdata_14_low nand2 {A {pin u_control.u_slave.ahb_hrdata[14]$_DFFE_PP0P_/D} B {new revision_read_next_low}} "REVISION bit 14, cleared, low" sequencer1
+gate hrdata_14 inv {A {new hrdata_14_low}} "REVISION bit 14, cleared" sequencer1
+move {u_control.u_slave.ahb_hrdata[14]$_DFFE_PP0P_/D} {new hrdata_14}
+gate hrdata_18_low nand2 {A {pin u_control.u_slave.ahb_hrdata[18]$_DFFE_PP0P_/D} B {new revision_read_far_low}} "REVISION bit 18, cleared, low" header1
+gate hrdata_18 inv {A {new hrdata_18_low}} "REVISION bit 18, cleared" header1
+move {u_control.u_slave.ahb_hrdata[18]$_DFFE_PP0P_/D} {new hrdata_18}

@@ -12,8 +12,8 @@ def = "build/henc_eco/7_final.def"
 gds = "build/henc_eco/7_final.gds"
 
 # The netlist and logic change by design: 23 spare gates take logic, their
-# inputs leave the spare ties for design nets, and 17 pins of the base
-# netlist move to the new nets. No cell is added, moved or resized, so the
+# inputs leave the spare ties for design nets, one spare tie holds a design
+# pin low, and 15 pins of the base netlist move to the new nets. No cell is added, moved or resized, so the
 # ports, the clock trees, the placement, the cells under the metal, the pins
 # and the outline stay as release 1.2 left them.
 [frozen]
