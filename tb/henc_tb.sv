@@ -2008,6 +2008,135 @@ module henc_tb;
     end
     drain();
     expect_mode(data[2:0]);
+    run_shapes();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Table shapes that random blocks seldom give
+  // ---------------------------------------------------------------------
+  // Fill block_buffer with each symbol's count at the even positions, shuffled, and the rare
+  // symbols in turn at the odd ones, so that each rare symbol has a build weight of 1.
+  function automatic int make_counted(input int unsigned samples [256], input byte unsigned rare [$]);
+    int beats;
+    beats = 0;
+    for (int s = 0; s < 256; s++) begin
+      for (int k = 0; k < int'(samples[s]); k++) begin
+        block_buffer[2 * beats] = 8'(s);
+        block_buffer[2 * beats + 1] = rare[beats % rare.size()];
+        beats++;
+      end
+    end
+    for (int i = beats - 1; i > 0; i--) begin
+      int j;
+      byte unsigned swap;
+      j = $urandom_range(i);
+      swap = block_buffer[2 * i];
+      block_buffer[2 * i] = block_buffer[2 * j];
+      block_buffer[2 * j] = swap;
+    end
+    return 2 * beats;
+  endfunction
+
+  // Reference table of a counted block
+  function automatic void counted_table(input int unsigned samples [256], input byte unsigned rare [$],
+                                        output table_t lengths);
+    int unsigned weight [256];
+    for (int s = 0; s < 256; s++) begin
+      weight[s] = samples[s];
+    end
+    foreach (rare[i]) begin
+      if (weight[rare[i]] == 0) begin
+        weight[rare[i]] = 1;
+      end
+    end
+    build_table(weight, lengths);
+  endfunction
+
+  task automatic expect_methods(input string what, input int earlier [4], input int method, input int count);
+    if (blocks_decoded == 0 || method_seen[method] - earlier[method] != count) begin
+      fail($sformatf("%s: %0d blocks coded %s, expected %0d", what, method_seen[method] - earlier[method],
+                     method_name(method), count));
+    end
+  endtask
+
+  task automatic run_shapes();
+    int unsigned samples [256];
+    byte unsigned rare [$];
+    table_t lengths;
+    int earlier [4];
+    int literals;
+    int at_seven;
+    int at_eleven;
+    int unsigned chain [7] = '{17, 33, 50, 83, 133, 216, 350};
+
+    // Seven leaves on a chain of depths 1 to 7 and 32 of weight 1 at depth 12. The length
+    // limit takes its first leaf from depth 7, the deepest with leaves above depth 11, and its
+    // last from depth 6, which leaves two at length 7 and 32 at length 11.
+    set_mode(3'd4);
+    earlier = method_seen;
+    for (int s = 0; s < 256; s++) begin
+      samples[s] = 0;
+    end
+    rare.delete();
+    for (int c = 0; c < 7; c++) begin
+      samples[8'h30 + 5 * c] = chain[c];
+    end
+    for (int r = 0; r < 32; r++) begin
+      rare.push_back(8'(8'hC0 + r));
+    end
+    counted_table(samples, rare, lengths);
+    at_seven = 0;
+    at_eleven = 0;
+    for (int s = 0; s < 256; s++) begin
+      at_seven += lengths[s] == 7;
+      at_eleven += lengths[s] == 11;
+    end
+    if (at_seven != 2 || at_eleven != 32) begin
+      fail($sformatf("shapes: limited chain table has %0d lengths of 7 and %0d of 11, expected 2 and 32",
+                     at_seven, at_eleven));
+    end
+    literals = make_counted(samples, rare);
+    $display("shapes: chain over a 12-deep subtree, %0d literals", literals);
+    queue_block(literals, 0, 1, 1);
+    drain();
+    expect_methods("shapes: limited chain", earlier, MethodFull, 1);
+
+    // One symbol of merge run 10 (symbols A0 to AF) heavier than 255, as the run's fourth
+    // entry, so that its weight is read from the high half of the run's second word slot
+    earlier = method_seen;
+    for (int s = 0; s < 256; s++) begin
+      samples[s] = 0;
+    end
+    samples[8'h41] = 150;
+    samples[8'h42] = 100;
+    samples[8'h43] = 50;
+    samples[8'hA3] = 300;
+    rare.delete();
+    for (int r = 0; r < 3; r++) begin
+      rare.push_back(8'(8'hA0 + r));
+    end
+    counted_table(samples, rare, lengths);
+    if (lengths[8'hA3] != 1) begin
+      fail($sformatf("shapes: heavy run symbol has reference length %0d, expected 1", lengths[8'hA3]));
+    end
+    literals = make_counted(samples, rare);
+    $display("shapes: symbol A3 of weight 300 in merge run 10, %0d literals", literals);
+    queue_block(literals, 0, 1, 1);
+    drain();
+    expect_methods("shapes: heavy run symbol", earlier, MethodFull, 1);
+
+    // The same block twice with patches allowed and cached tables not, so that the second is
+    // a patch of the first's table with no length changed, whose header ends after its map
+    set_mode(3'd6);
+    make_literals(KindText, 9, 700);
+    $display("shapes: one block twice under MODE 6");
+    queue_block(700, 0, 1, 1);
+    drain();
+    earlier = method_seen;
+    queue_block(700, 0, 1, 1);
+    drain();
+    expect_methods("shapes: repeated block", earlier, MethodPatch, 1);
+    set_mode(3'd7);
   endtask
 
   // Wait for a queued transfer to reach its address phase
