@@ -252,3 +252,11 @@ MERGE_PROOF_DIR ?= build/formal/merge
 merge-proof:
 	MERGE_CHANGE=$(MERGE_CHANGE) MERGE_RUN=$(MERGE_RUN) MERGE_SLOT=$(MERGE_SLOT) \
 	MERGE_PROOF_DIR=$(MERGE_PROOF_DIR) bash formal/merge_proof.sh
+
+# Proof that merge node 15, firing on after its end key, changes no output of
+# the merge (formal/), kept out of make ci
+MERGE_NODE_PROOF_DIR ?= build/formal/merge_node
+
+.PHONY: merge-node-proof
+merge-node-proof:
+	MERGE_NODE_PROOF_DIR=$(MERGE_NODE_PROOF_DIR) bash formal/merge_node_proof.sh

@@ -1,8 +1,9 @@
 // Run merge miter
 
 module merge_miter #(
-  parameter int RUNS  = 16,
-  parameter int SLOTS = 2
+  parameter int RUNS         = 16,
+  parameter int SLOTS        = 2,
+  parameter int CHANGED_NODE = 0
 ) (
   input  logic              rst_n,
   input  logic              start,
@@ -123,15 +124,55 @@ module merge_miter #(
   end
 
   for (genvar n = 1; n < RUNS; n++) begin : g_node
-    always_comb begin
-      assert (reference.g_node[n].u_node.count != 2'd3);
-      assert (changed.g_node[n].u_node.count == reference.g_node[n].u_node.count);
-      assert (changed.g_node[n].u_node.finished == reference.g_node[n].u_node.finished);
-      if (reference.g_node[n].u_node.count != 2'd0) begin
-        assert (changed.g_node[n].u_node.head_entry == reference.g_node[n].u_node.head_entry);
+    if (n != CHANGED_NODE) begin : g_same
+      always_comb begin
+        assert (reference.g_node[n].u_node.count != 2'd3);
+        assert (changed.g_node[n].u_node.count == reference.g_node[n].u_node.count);
+        assert (changed.g_node[n].u_node.finished == reference.g_node[n].u_node.finished);
+        if (reference.g_node[n].u_node.count != 2'd0) begin
+          assert (changed.g_node[n].u_node.head_entry == reference.g_node[n].u_node.head_entry);
+        end
+        if (reference.g_node[n].u_node.count == 2'd2) begin
+          assert (changed.g_node[n].u_node.second_entry == reference.g_node[n].u_node.second_entry);
+        end
       end
-      if (reference.g_node[n].u_node.count == 2'd2) begin
-        assert (changed.g_node[n].u_node.second_entry == reference.g_node[n].u_node.second_entry);
+    end else begin : g_changed
+      // The changed node fires on after its end key. It matches the reference until that
+      // key, and then may hold a second end key, which no parent pops. Its two runs stay
+      // used up until the next start.
+      logic        finished;
+      logic [1:0]  count;
+      logic [1:0]  changed_count;
+      logic [19:0] head;
+      logic [19:0] second;
+
+      assign finished      = reference.g_node[n].u_node.finished;
+      assign count         = reference.g_node[n].u_node.count;
+      assign changed_count = changed.g_node[n].u_node.count;
+      assign head          = reference.g_node[n].u_node.head_entry;
+      assign second        = reference.g_node[n].u_node.second_entry;
+
+      always_comb begin
+        assert (count != 2'd3);
+        assert (changed_count != 2'd3);
+        assert (changed.g_node[n].u_node.finished == finished);
+        if (!finished) begin
+          assert (changed_count == count);
+        end else begin
+          assert (count != 2'd0);
+          assert ((changed_count == count) || ((changed_count == 2'd2) && (count == 2'd1)));
+          assert ((count != 2'd1) || (head == 20'hfffff));
+          assert ((count != 2'd2) || (second == 20'hfffff));
+          assert ((changed_count != 2'd2) || (changed.g_node[n].u_node.second_entry == 20'hfffff));
+          assert (reference.g_run[2*n - RUNS].exhausted);
+          assert (reference.g_run[2*n + 1 - RUNS].exhausted);
+        end
+        if (count != 2'd0) begin
+          assert (changed.g_node[n].u_node.head_entry == head);
+        end
+        if (count == 2'd2) begin
+          assert (changed.g_node[n].u_node.second_entry == second);
+        end
       end
     end
   end
