@@ -173,9 +173,12 @@ Open items, none of them a sign-off limit:
   state that mutant 9 changes. The SRAM wrapper's two mutants are caught
   only by the `random_start` run, the one run with `scan_en` high; the
   wrapper's unit bench catches the same faults.
-- The mutant draw of another seed (26 of 30, 17 of 20, above the bars)
-  leaves seven survivors in other units (7, 12, 26, 32, 108, 110 and 111 of
-  that draw) that no test has been written for.
+- The mutant draw of seed 2 (27 of 30, 19 of 20) leaves four survivors,
+  8, 13, 26 and 108 of that draw (record r108). `make merge-node-proof`
+  proves that 8 changes no output of the merge, under the same input
+  assumptions as mutant 25's proof. 13, 26 and 108 rest on reasoning and
+  by-hand runs, and 108 changes the ports under a core reset shorter than a
+  clock period in test mode, which the interface does not allow.
 - The outline stays the one fixed at the freeze of release 1.0. The
   specification's 45% starting utilization held for that netlist. The
   netlist of release 1.2 starts at 39.9% in the same die.
@@ -226,6 +229,7 @@ step each one runs are listed in [tools/README.rst](tools/README.rst).
 | `make latency-netlist` | the latency runs of the testbench on the RTL and on a gate-level netlist |
 | `make memory-case` | synthesis must stop on an instance of the withdrawn 512x32 shape |
 | `make merge-proof` | the proof on the run merge behind mutant 25 (outside CI, about 3 minutes) |
+| `make merge-node-proof` | the proof on the run merge behind mutant 8 of the seed-2 draw (outside CI, about 4 minutes) |
 
 The test command is `make ci`. `build/` is a scratch folder and can be a link
 to a cache; every result is rebuilt from the committed files.
