@@ -1607,6 +1607,221 @@ must not lie on a chain. The clock tree report still fails when any spare
 flop takes a clock, so an ECO that clocks a spare flop needs that report
 changed as well.
 
+Spares used by release 1.2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2.1 builds its ``REVISION`` register from 23 spare gates and one
+spare tie (Further-HENC specification, Release 1.2.1). The ECO's edit takes
+each patch gate's spare from the nearest free set, with the vertical
+distance counted twice, because a long vertical run on met4 could not be
+cured of an antenna fault without a layer above it (record r109). The gates
+that carry the select to the far clusters are named to their cluster in
+the patch. The table gives each used gate with the Manhattan distance from
+its centre to the farthest pin of its nets and the slack of the worst path
+through its output, in the functional mode on the sign-off's extracted
+wires (``make eco-report``, record r109). Every path through a used gate
+meets setup and hold. The tie ``spare_control1_tie_0`` holds one input of
+the unmapped decode low.
+
+.. list-table:: Used spare gates
+   :header-rows: 1
+
+   * - gate
+     - cluster
+     - kind
+     - function
+     - farthest pin (um)
+     - setup at ss (ns)
+     - hold at ff (ns)
+   * - ``control1_a21oi_0``
+     - control1
+     - a21oi_2
+     - read only, index 3 added, low
+     - 366
+     - 0.758
+     - 0.787
+   * - ``control1_inv_1``
+     - control1
+     - inv_2
+     - read only, index 3 added
+     - 109
+     - 0.758
+     - 0.787
+   * - ``control1_nand2_0``
+     - control1
+     - nand2_2
+     - neither ID nor REVISION
+     - 120
+     - 0.758
+     - 0.573
+   * - ``control1_nand2_1``
+     - control1
+     - nand2_2
+     - transfer taken, not at index 0
+     - 126
+     - 0.758
+     - 0.709
+   * - ``control1_nor2_0``
+     - control1
+     - nor2_2
+     - REVISION read
+     - 120
+     - 0.758
+     - 0.573
+   * - ``control1_buf_0``
+     - control1
+     - buf_2
+     - REVISION read, to header1
+     - 313
+     - 0.758
+     - 0.935
+   * - ``header1_inv_2``
+     - header1
+     - inv_2
+     - REVISION read, low, in header1
+     - 295
+     - 1.657
+     - 0.935
+   * - ``header1_buf_1``
+     - header1
+     - buf_2
+     - REVISION read, to sequencer1
+     - 294
+     - 0.758
+     - 1.045
+   * - ``sequencer1_inv_1``
+     - sequencer1
+     - inv_2
+     - REVISION read, low, in sequencer1
+     - 137
+     - 1.248
+     - 1.045
+   * - ``control1_mux2_0``
+     - control1
+     - mux2_2
+     - REVISION bit 1, patch field
+     - 113
+     - 2.685
+     - 0.521
+   * - ``sequencer1_mux2_0``
+     - sequencer1
+     - mux2_2
+     - REVISION bit 6, patch field
+     - 330
+     - 0.758
+     - 0.965
+   * - ``control1_inv_0``
+     - control1
+     - inv_2
+     - REVISION bit 10, ID data inverted
+     - 63
+     - 3.096
+     - 0.550
+   * - ``control1_nor2_1``
+     - control1
+     - nor2_2
+     - REVISION bit 10, cleared
+     - 81
+     - 3.096
+     - 0.550
+   * - ``header1_mux2_0``
+     - header1
+     - mux2_2
+     - REVISION bit 11, cleared
+     - 331
+     - 1.319
+     - 0.954
+   * - ``header1_mux2_1``
+     - header1
+     - mux2_2
+     - REVISION bit 27, cleared
+     - 351
+     - 1.203
+     - 0.990
+   * - ``header1_nand2_3``
+     - header1
+     - nand2_2
+     - REVISION bit 22, cleared, low
+     - 317
+     - 1.657
+     - 0.822
+   * - ``header1_inv_3``
+     - header1
+     - inv_2
+     - REVISION bit 22, cleared
+     - 326
+     - 1.657
+     - 0.822
+   * - ``header1_nand2_0``
+     - header1
+     - nand2_2
+     - REVISION bit 30, cleared, low
+     - 320
+     - 1.707
+     - 0.821
+   * - ``header1_inv_0``
+     - header1
+     - inv_2
+     - REVISION bit 30, cleared
+     - 329
+     - 1.707
+     - 0.821
+   * - ``sequencer1_nand2_1``
+     - sequencer1
+     - nand2_2
+     - REVISION bit 14, cleared, low
+     - 344
+     - 1.248
+     - 0.884
+   * - ``sequencer1_inv_0``
+     - sequencer1
+     - inv_2
+     - REVISION bit 14, cleared
+     - 350
+     - 1.248
+     - 0.884
+   * - ``header1_nand2_1``
+     - header1
+     - nand2_2
+     - REVISION bit 18, cleared, low
+     - 314
+     - 1.697
+     - 0.821
+   * - ``header1_inv_1``
+     - header1
+     - inv_2
+     - REVISION bit 18, cleared
+     - 324
+     - 1.697
+     - 0.821
+
+Control1, the bus slave's own cluster, took the decode, the select and two
+bits, and kept only its ``o21ai`` and its flop. Header1 gave 10 gates and
+sequencer1 4, 220 to 350 um from the read data registers. 373 gates and 35
+ties are left in the 16 clusters (``make spare-report``).
+
+The plan of 1% of each unit's cells served the decode but not the read data
+path. Nine read data bits, those that ``ID`` sets and ``REVISION`` clears,
+each need a gate of their own at their register's input, and the slave's
+cluster had room for two. The other seven reach a far cluster through the
+output of their register's own ``o22a_1`` or ``a22o_1``, which drives about
+49 fF within the 0.75 ns slew limit at ss, while the routed wire to header1
+or sequencer1 carries 80 to 117 fF. The sign-off's electrical check fails on
+those wires (record r109): a spare within reach of such a driver must stand
+within about 150 um of the register.
+
+The next layout release's plan should change in three ways:
+
+* Spares go where a metal-only change is likely, at the registers that the
+  bus or the ports can see, and within 150 um of them. This change needed
+  nine gates beside the slave's read data register, which one set for the
+  unit's 1% does not give.
+* Each set holds more ``mux2``, the one gate that can both hold a register's
+  data and put a tie's constant in its place, and fewer flops, which no
+  change has used.
+* Each cluster holds a strong buffer (``buf_8``) to drive a wire to a far
+  cluster, so that a far spare's long wires meet the slew limit.
+
 Building and checking
 ---------------------
 

@@ -5,15 +5,24 @@ Further-HENC is delivered as one hard block, ``henc``, of 2,197.88 x
 1,370.88 um on sky130hd, with ten ``sky130_sram_1kbyte_1rw1r_32x256_8``
 macros inside. This page tells you how to place, connect, supply and time it
 at the chip top. The ports, the coded stream and the registers are given in
-the Further-HENC interface document. The block handed off is release 1.2,
-and figures from its layout are those of its release run r106.
+the Further-HENC interface document. The block handed off is release 1.2.1,
+a metal-only ECO on the routed layout of release 1.2, and figures from its
+layout are those of its release run r110. Release 1.2.1 is not signed off:
+the sign-off's electrical check fails on the long wires of the change (Open
+items). Release 1.2 (release run r106) is the last signed-off layout.
+
+Release 1.2.1 adds the read-only register ``REVISION`` at 0x00C (0x00010201)
+so that software can tell the releases apart. Only the bus slave's RTL
+changes, and the layout of release 1.2 changes in metal alone: 23 of its
+spare gates take the new logic and one spare tie holds a pin low. No cell
+is added, removed, moved or resized, the base layers are those of release
+1.2, and the outline, the pins and their order, the supply straps, the
+clock trees and the port budgets stay as they are. The abstract is equal to
+that of release 1.2, which is equal to that of release 1.1.1.
 
 Release 1.2 is a new layout of the RTL in which each SRAM port is clocked
 only in the cycles that access it (Further-HENC specification, SRAM port
-clocks). For the chip top nothing changes at the ports: the block keeps the
-outline, the pins, the supply straps, the clocks and the port budgets of
-release 1.1.1, and its abstract matches that of release 1.1.1. The SRAMs draw
-less power. Release 1.1.1 was a metal-only ECO on the layout of release 1.1.
+clocks). Release 1.1.1 was a metal-only ECO on the layout of release 1.1.
 Its scripts, RTL patch and sign-off configuration are no longer part of the
 project and stay in commit 91c0316.
 
@@ -212,7 +221,9 @@ Spare cells
 -----------
 
 The layout of release 1.2 carries 432 spare cells, so that a later
-functional change can be made in metal alone. They form 36 sets in 16
+functional change can be made in metal alone. Release 1.2.1 uses 23 of the
+gates and one tie (floorplan document, Used spares), and 373 gates and 35
+ties are left. They form 36 sets in 16
 clusters in the centre strip, with at least one cluster in the area of
 every unit and none in the gaps between the macros. Each set holds two
 ``nand2_2``, two ``nor2_2``, two ``inv_2``, one ``mux2_2``, one

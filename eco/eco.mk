@@ -156,3 +156,17 @@ doc/images/henc_eco.png: $(ECO_BUILD)/7_final.def flow/eco_picture.tcl flow/pict
 	ECO_MARGIN=8 ECO_RESOLUTION=0.2 ECO_WIDTH_PX=1800 LABEL_SIZE=14 OUT_PNG=$(ECO_BUILD)/pictures/henc_eco_full.png \
 	$(PICTURE_RUN) flow/eco_picture.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_picture.log; test $${PIPESTATUS[0]} -eq 0
 	$(PYTHON) scripts/picture_palette.py $(ECO_BUILD)/pictures/henc_eco_full.png $@ --colours 64
+
+# Timing of each used spare, of the changed paths of the bus slave and the
+# five worst paths of each check, on the sign-off's extracted wires, in each
+# mode
+.PHONY: eco-report
+eco-report: $(ECO_BUILD)/7_final.def
+	@mkdir -p $(ECO_BUILD)/logs
+	for mode in func shift; do \
+	  IN_ODB=$(ECO_BUILD)/7_final.odb SDC=constraints/henc_$$mode.sdc MODE=$$mode USED_SPARES=$(ECO_BUILD)/spares_used.tsv \
+	  LIBS_ss="$(call CORNER_LIBS,ss_100C_1v60)" LIBS_ff="$(call CORNER_LIBS,ff_n40C_1v95)" \
+	  SPEF_ss=$(ECO_SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef SPEF_ff=$(ECO_SIGNOFF_DIR)/parasitics/ff_n40C_1v95.spef \
+	  REPORT=$(ECO_BUILD)/eco_report_$$mode.txt $(PNR_RUN) flow/eco_report.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_report_$$mode.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
