@@ -231,6 +231,16 @@ off the manufacturing grid or overlaps another.
 Gaps and margins
 ----------------
 
+.. figure:: images/henc_gap.png
+
+   An 80 um stretch of the south row's gap between ``buf_bank2`` and
+   ``buf_bank3`` in release 1.2.1, which the ECO did not touch, at 0.06 um a
+   pixel, the stretch with the most
+   kinds of pin cells, with its routes (met1 red, met2 green, met3 olive,
+   met4 crimson): input drivers and their relays cyan, read buffers yellow,
+   SRAM clock buffers magenta, SRAM port gates green, spare cells red
+   (``make route-picture``).
+
 The macros block met1 to met4, and the signals of their side pins run in
 the gaps and margins. Along a gap, met2 (0.46 um pitch) and met4 (0.92 um pitch)
 carry the wires. With 70% of their tracks usable, a gap offers
@@ -1794,6 +1804,13 @@ the unmapped decode low.
      - 324
      - 1.697
      - 0.821
+
+.. figure:: images/henc_eco.png
+
+   The area that release 1.2.1 changed at 0.2 um a pixel: used spares red,
+   new nets yellow and the nets routed again cyan, over the cells, with the
+   other routes left out (``make eco-picture``). Control1 stands left of
+   centre, header1 at the top and sequencer1 on the right.
 
 Control1, the bus slave's own cluster, took the decode, the select and two
 bits, and kept only its ``o21ai`` and its flop. Header1 gave 10 gates and

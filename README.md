@@ -11,37 +11,46 @@ new table, or stored, whichever costs least. The cache is cleared at every
 
 ![Routed layout](doc/images/henc_route.png)
 
-The picture is the routed design of release 1.2 (release run r106,
-commit 815837d) at 0.55 um a pixel, without its routes: the ten SRAMs
-turned a quarter in two rows of five along the north and south edges, the
-logic in the centre strip between them along the data flow, and the cells
-that serve the SRAM pins in the gaps between the macros (input drivers and
-their relays cyan, read buffers yellow, SRAM clock buffers magenta, SRAM
-port gates green, spare cells red, in clusters in the centre strip). Open
-it at full size to read the rows of the centre strip and of each gap. The
-close-up below is an 80 um stretch of the south row's gap between buf2 and
-buf3 at 0.06 um a pixel, the stretch with the most kinds of these cells,
-with its routes (met1 red, met2 green, met3 olive, met4 crimson).
-
-![One gap](doc/images/henc_gap.png)
+The picture is the routed design of release 1.2.1 (release run r110) at
+0.55 um a pixel, without its routes: the ten SRAMs turned a quarter in two
+rows of five along the north and south edges, the logic in the centre strip
+between them along the data flow, and the cells that serve the SRAM pins in
+the gaps between the macros (input drivers and their relays cyan, read
+buffers yellow, SRAM clock buffers magenta, SRAM port gates green, spare
+cells red, in clusters in the centre strip). Open it at full size to read
+the rows of the centre strip and of each gap.
 
 ## Status
 
-**Release 1.2 is signed off, and it is the block handed off.** The release
-run r106 rebuilt every stage from a clean checkout of commit 815837d and
-gives `SIGNOFF PASS henc: 29 passed` (the record check writes the figures in
-a recording run; a second sign-off of the same layout against them, r107,
-gives `SIGNOFF PASS henc: 30 passed`). The project's own checks pass on the
-same layout: the
-floorplan and scan check, the scan shift through all nine chains of the
-final netlist, the four-state reset simulation, the reset trees, the clock
-tree report (every clock pin within the 135 ps margin and every other pin
-of the trees within 150 ps at tt), the SRAM pin report (0.3 ns at the
-inputs, 24.8 fF at the read pins, and the port gates' enable slack), the
-equivalence of the final netlist with the RTL, and the abstract against
-that of release 1.1.1. `make views` and `make views-check` pass on it.
-`signoff/pending` is empty. The outline stays frozen from release 1.0 at
-2,197.88 x 1,370.88 um (3.013 mm2, 1.603:1).
+**Release 1.2.1 is built and handed off, but it is not signed off. Release
+1.2 stays the last signed-off release.** Release 1.2.1 adds the read-only
+register `REVISION` at 0x00C (0x00010201), so that software can tell the
+releases apart, by a metal-only ECO on release 1.2's routed layout: 23
+spare gates and one spare tie take the change, and no cell is added,
+removed, moved or resized. The release run r110 rebuilt release 1.2's
+layout from a clean checkout, found its final DEF equal to release 1.2's
+byte for byte, applied the ECO and gives `SIGNOFF OPEN henc_eco`: every
+check passes but `electrical`, whose misses stand in `signoff/pending`. Nine
+read data bits need a gate at their register's input, the bus slave's own
+spare cluster has room for two, and the wires from the other seven bits'
+own `o22a_1` and `a22o_1` cells to spares 220 to 350 um away break the
+0.75 ns slew limit at ss on 31 pins (worst 1.699 ns) and one load limit
+(113.7 fF against 99.8). The change lacks 7 `mux2` (or 7 `nand2` and 7
+`inv`) within 150 um of those registers (record r109). Setup and hold pass
+at every corner, and every project check passes on the changed layout:
+the floorplan and scan check, the scan shift of the final netlist, the
+four-state reset simulation, the reset trees, the clock tree, the SRAM pins,
+the equivalence of the final netlist with the RTL, the spares used and
+left, the clock rule's spacing on every net that carries it, the refusals
+of the ECO's edit and of the base's identity check, and the abstract, equal
+to release 1.2's. `make views` and `make views-check` pass on it.
+
+![Changed area](doc/images/henc_eco.png)
+
+The close-up shows the area that the ECO changed at 0.2 um a pixel: the
+used spares red, in control1 beside the bus slave (left), header1 (top) and
+sequencer1 (right), the new nets yellow and the nets routed again cyan,
+over the cells, with every other route left out.
 
 | release | commit | release run | verdict |
 |---|---|---|---|
@@ -50,31 +59,26 @@ that of release 1.1.1. `make views` and `make views-check` pass on it.
 | 1.1 | e5a0820 | r100 | `SIGNOFF PASS henc: 29 passed` |
 | 1.1.1 | 91c0316 | r103 | `SIGNOFF PASS henc_eco: 30 passed` (1.1 rebuilt: `SIGNOFF PASS henc: 29 passed`) |
 | 1.2 | 815837d | r106 | `SIGNOFF PASS henc: 29 passed` |
+| 1.2.1 | RELEASE_COMMIT | r110 | `SIGNOFF OPEN henc_eco` (electrical pending; 1.2 rebuilt byte for byte) |
 
-Release 1.2 clocks each SRAM port only in the cycles that access it. On the
-workload only 37% of the sixteen used port clocks' edges accessed the
-macro, and the SRAM's Liberty view charges every edge alike (design review
-row R10-3). Each used port's clock now passes a gate of the SRAM wrapper
-that opens with the port's select, and the buffer banks' unused read ports,
-which release 1.1.1 stopped by an ECO, have neither gate nor clock in the
-RTL. The gates are leaves of the core clock tree beside their macros' pin
-cells, and every SRAM pin arrives within the registers' range. It is a new
-layout on release 1.1.1's outline, pins, macro columns and supply grid, so
-the chip top's abstract does not change, with 432 spare cells and a core
-reset tree planned with one depth (rows R9-3 and R9-4). Releases 1.1 and
-1.1.1 are rebuilt from their commits; the ECO of release 1.1.1 (patch,
-scripts and sign-off configuration) is not part of release 1.2.
-
-| target of release 1.2, against release 1.1.1 | aim | release 1.1.1 (r103) | release 1.2 (r106) |
+| target of release 1.2.1, against release 1.2 | aim | release 1.2 (r106) | release 1.2.1 (r110) |
 |---|---|---|---|
-| power on the workload (estimate) | at most 88.4 mW, 10% below r103 | 98.27 mW | 86.99 mW, 11.5% lower |
-| SRAMs, clock tree, flip-flops, other logic (estimates) | | 64.78, 14.81, 10.89, 7.78 mW | 49.35, 19.26, 10.79, 7.59 mW |
-| SRAM clock edges that access the macro | | 37% of 426,176 port-cycles on the workload | every edge: each pin's share of the clock's edges equals its port's access count |
-| core reset tree spread at ss (R9-3) | at most 0.8 ns | 1.901 ns, depth 7 to 9 | 0.473 ns, depth 9 |
-| spare cells (R9-4) | clusters by region, about 1% of the cells | none | 396 gates and 36 ties in 16 clusters |
-| worst pin inside the clock trees at tt (R10-2) | 150 ps (the specification's clock slew) | 262 ps, root of `hclk` | 141.0 ps, trunk of `clk` |
-| abstract against release 1.1.1's | same pins, shapes, layers, obstructions | | equal (`make abstract-check`) |
-| every sign-off limit and target of release 1.1.1 | met | met | met (table below) |
+| `REVISION` at 0x00C | reads 0x00010201 with no wait state, also in a core reset; ERROR on a write or a transfer that is not an aligned word | ERROR | as specified, on the RTL and on the final netlist (bench `bus` and `core_reset`) |
+| metal only | no cell added, removed, moved or resized; ports, clock trees, placement, base layers, pins and outline frozen | | 0, 0, 0, 0; the frozen check passes; 69 nets routed again |
+| electrical | Liberty and SDC slew, load and fanout | met | 31 pins over 0.75 ns at ss, 1 over its load (pending) |
+| setup and hold | met | +0.417 ns at ss, +0.110 ns at ff | +0.419 ns at ss, +0.110 ns at ff |
+| power on the workload (estimate) | at most 88.4 mW | 86.99 mW | 87.02 mW |
+| latencies | those of release 1.2 | 781, 721, 930, 959 cycles; 1,024 a block | the same, on the RTL and the final netlist |
+| clock rule's spacing (R11-3) | every net with the rule | not measured | 0 pairs under the rule on 9 rule nets |
+| abstract | equal to release 1.2's | | equal (`make abstract-check`) |
+| mutants of seed 2 (R11-2) | every survivor answered | 7 survivors without a test | 3 caught by new bench blocks, 1 proved, 3 argued (record r108) |
+
+Release 1.2 clocks each SRAM port only in the cycles that access it, which
+took the workload's power from 98.27 to 86.99 mW (estimates), and is a new
+layout on release 1.1.1's outline, pins, macro columns and supply grid, with
+432 spare cells and a core reset tree planned with one depth (records r105
+and r106). Releases 1.1 and 1.1.1 are rebuilt from their commits, and
+release 1.2 is rebuilt by `make` from its own (eco/eco.mk).
 
 The ten SRAMs stand turned a quarter in two rows of five (run r80), which
 gives the logic one centre strip along the data flow. That change closed
@@ -90,32 +94,32 @@ handed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 80 MHz at ss, 1.60 V, 100 C, 5% OCV, 375 ps uncertainty | +0.417 ns at ss_100C_1v60, +2.46 ns at tt, +3.03 ns at ff (estimates on SRAM paths, typical-only SRAM model); the half-cycle buffer read to the code tables +0.518 ns at ss | r106 |
-| hold | met at every corner, 50 ps uncertainty | +0.110 ns at ff_n40C_1v95, met in both modes at every corner | r106 |
-| SRAM port gates | enable before the clock at the gate | setup slack +2.915 ns at ss, hold +0.648 ns at ff (worst of 16) | r106, `make sram-pins` |
-| recovery and removal | met in both modes at every corner | removal +0.242 ns at ff, recovery +7.31 ns at ss; reset trees of depth 9 (core) and 3 (bus) | r106, `make reset-trees` |
-| bus clock | 50 MHz, 600 ps uncertainty | met in both modes | r106 |
+| core clock, setup | 80 MHz at ss, 1.60 V, 100 C, 5% OCV, 375 ps uncertainty | +0.419 ns at ss_100C_1v60, +2.46 ns at tt, +3.03 ns at ff (estimates on SRAM paths, typical-only SRAM model); the REVISION paths from the bus inputs to the read data registers +0.758 ns at ss | r110, `make eco-report` |
+| hold | met at every corner, 50 ps uncertainty | +0.110 ns at ff_n40C_1v95, met in both modes at every corner | r110 |
+| SRAM port gates | enable before the clock at the gate | setup slack +2.926 ns at ss, hold +0.648 ns at ff (worst of 16) | r110, `make sram-pins` |
+| recovery and removal | met in both modes at every corner | removal +0.243 ns at ff, recovery +7.25 ns at ss; reset trees of depth 9 (core) and 3 (bus), core spread 0.490 ns at ss (0.473 in release 1.2: one of its nets lay over a spare's output and was routed again) | r110, `make reset-trees`, `make eco-report` |
+| bus clock | 50 MHz, 600 ps uncertainty | met in both modes | r110 |
 | throughput | 1,024 cycles a block | 1,024 on the RTL and on the final netlist | bench `workload`; `make latency-netlist` (latency page) |
 | header latency | at most 1,000 cycles | 781 sustained, 721 short after full, 959 after a 400-cycle stall, on the RTL and on the final netlist | bench `workload`, `short`, `backpressure`; latency page |
 | packer path | at most 7 cycles | 7 (6 to 7 over seeds 1 to 3) | packer-path unit bench |
-| cells | planned size 36,802 (first estimate about 37,000) | 36,802 standard cells in the synthesized netlist of release 1.2, 9,229 registers, macros not counted; the layout adds 432 spare cells | r106 |
+| cells | planned size 36,802 (first estimate about 37,000) | the layout keeps release 1.2's 36,802 cells and 432 spare cells, 23 spare gates and one tie now in use; synthesis of the RTL of release 1.2.1 gives 36,784, the reference of the equivalence checks | r110 |
 | outline | 1.6:1, 45% starting utilization, fixed at RTL freeze | 2,197.88 x 1,370.88 um, 3.013 mm2, frozen with the RTL of release 1.0 (45% of its netlist); the netlist of release 1.2 starts at 39.9% in it | commit ef4de68 |
-| routing | signals on met1 to met4, clean | no router markers; routing, DRC, LVS and antenna pass | r106 |
-| clock tree | clock-pin slew 150 ps at typical, port registers within 500 ps of the mean | 111.5 ps at the clock pins in the sign-off and in `make clock-tree` (layout margin 135 ps), 141.0 ps at worst inside the trees (150 ps); port skew 0.144 ns at ss | r106, `make clock-tree` |
-| electrical | Liberty and SDC slew, load and fanout | met at every corner; worst read pin load 9.2 fF of 27.6 (layout margin 24.8 fF) | r106, `make sram-pins` |
-| SRAM inputs | held to 0.3 ns in the layout (the tables stop at 0.04 ns) | all 482 within 0.3 ns at ss, worst 0.15 ns (estimate) | r106, `make sram-pins` |
-| static IR drop | 3% per rail, each SRAM at 4 mW | 0.028% with the straps as ideal supplies (estimate) | r106 |
-| power | | 86.99 mW on the workload (estimate) | r106 |
-| equivalence | netlists equal to the RTL | the sign-off proves the final netlist against the RTL and its synthesis; `make final-equiv` proves it, with the clock gate copies folded into their gates | r106 |
-| testbench, coverage, mutants | passes; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs pass on the RTL and netlists; 100% and 99.6%; 27 of 30 and 19 of 20 | r106 |
+| routing | signals on met1 to met4, clean | no router markers; routing, DRC, LVS and antenna pass; met5 and via4 as release 1.2 left them | r110 |
+| clock tree | clock-pin slew 150 ps at typical, port registers within 500 ps of the mean | 111.5 ps at the clock pins in the sign-off and in `make clock-tree` (layout margin 135 ps), 141.0 ps at worst inside the trees (150 ps); port skew 0.144 ns at ss | r110, `make clock-tree` |
+| electrical | Liberty and SDC slew, load and fanout | **not met**: 31 pins over 0.75 ns at ss (worst 1.699 ns) and 14 at tt, one pin over its load limit (113.7 fF against 99.8), all on the REVISION change's wires to far spares (pending); worst read pin load 9.2 fF of 27.6 (layout margin 24.8 fF) | r110, `make sram-pins` |
+| SRAM inputs | held to 0.3 ns in the layout (the tables stop at 0.04 ns) | all 482 within 0.3 ns at ss, worst 0.15 ns (estimate) | r110, `make sram-pins` |
+| static IR drop | 3% per rail, each SRAM at 4 mW | 0.028% with the straps as ideal supplies (estimate) | r110 |
+| power | | 87.02 mW on the workload (estimate; 86.99 mW in release 1.2) | r110 |
+| equivalence | netlists equal to the RTL | the sign-off proves the final netlist against the RTL of release 1.2.1 and its synthesis; `make final-equiv` proves it, with the clock gate copies folded into their gates | r110 |
+| testbench, coverage, mutants | passes; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs pass on the RTL and netlists; 100% and 99.6%; 27 of 30 and 19 of 20 | r110 |
 
 The hand-off views (GDS, abstract LEF, netlist with and without supply
 connections, an SDC for each mode and corner that sources nothing, and a
 Liberty view and SPEF for each corner) are built from the layout by `make
 views` and read back by `make views-check`, which gives the sign-off's
 figures at every corner (integration notes). Every figure on this page
-comes from the release run r106 on commit 815837d unless the row names
-another run.
+comes from the release run r110 on commit RELEASE_COMMIT unless the row
+names another run.
 
 The mutant check draws the same four survivors from the RTL of release 1.2
 as from that of release 1.1, numbered 9, 10, 25 and 106 in this draw (24
@@ -143,8 +147,17 @@ engine unit bench show that it leaves `fetch2_valid` set from the fall of
 the reset to the next rising edge, while the reset holds the tree in its
 idle phase.
 
-Open items, none of them a sign-off limit:
+Open items:
 
+- **Release 1.2.1's electrical check** (`signoff/pending`): 31 pins over the
+  0.75 ns slew limit at ss and 14 at tt, and one over its load limit, on the
+  wires from seven read data bits to their spare gates 220 to 350 um away.
+  Three mappings were tried (record r109). A metal-only change can't move a
+  spare nearer, so the fix is a layout release with spares beside the
+  registers that a change may reach. Release 1.2 stays the last signed-off
+  layout.
+- The clock tree of release 1.2 and 1.2.1 (design review row R11-1) is
+  listed below; a metal-only release can't change it.
 - Every SRAM path, the power and the IR drop rest on the SRAM's typical-only
   Liberty view and are estimates; the IR drop takes the met5 straps as ideal
   supplies.
@@ -187,12 +200,11 @@ Open items, none of them a sign-off limit:
   review row R8-3).
 - The global route after placement overflows by 1,007 tracks on 731 gcell
   edges against 882 on 611 in release 1.1; the detailed route ends clean.
-- The sign-off holds the nets with the clock rule to the layer's spacing
-  alone. The router routes them under the rule, and no check of the
-  project's measures the rule's spacing on the layout of release 1.2.
 - The spare clusters' check holds a unit without a region to the middle 80%
   of its cells' box, which for the widely spread histogram, sequencer and
-  builder only catches a cluster placed far from its unit.
+  builder only catches a cluster placed far from its unit. The spare plan
+  of 1% of each unit's cells did not serve release 1.2.1's change (design
+  review row R11-4; floorplan document, Spares used by release 1.2.1).
 
 ## Using it
 
@@ -208,18 +220,24 @@ step each one runs are listed in [tools/README.rst](tools/README.rst).
 | `make units` | the unit benches, the SRAM wrapper's among them |
 | `make sram-reads` | checks bound into the units that every SRAM read is taken only in the cycle after its access, on every testbench run |
 | `make sram-access` | the accesses of each SRAM port over the workload run |
-| `make place` | synthesis, floorplan, scan, spare cells and placement into `build/henc` |
+| `make place` | synthesis, floorplan, scan, spare cells and placement of the RTL in `rtl/` into `build/henc` (a new layout, not the one handed off) |
 | `make groute` | global route and the congestion map |
 | `make check` | the placed design against the floorplan and scan targets |
 | `make reset-trees-placed` | the reset trees of the placed design on the placement estimates |
-| `make gds` | clock trees, routing, ECO, final views and the GDS |
-| `make signoff` | the whole sign-off of release 1.2 on its layout, then the project's own checks on the same layout |
+| `make gds` | clock trees, routing, routed ECO, final views and the GDS of that new layout |
+| `make base` | release 1.2's layout rebuilt from its commit into `build/base` (`make base-identity` stops unless its final DEF is release 1.2's) |
+| `make eco-layout` | release 1.2.1: the REVISION patch wired into release 1.2's spares and routed, into `build/henc_eco` |
+| `make eco-changes` | the bus slave's registers whose next state differs between release 1.2's synthesized netlist and the new one |
+| `make eco-refusals` | the inputs on which the ECO's edit and the base's identity check must stop |
+| `make eco-report` | each used spare's reach and slack, the changed paths and the five worst paths of each check, in both modes |
+| `make eco-picture` | the close-up of the changed area in `doc/images` |
+| `make signoff` | the whole sign-off of release 1.2.1 on its layout, then the project's own checks on the same layout |
 | `make final-check` | the final layout against the floorplan and scan targets, fill and decap cells aside |
 | `make spare-report` | the spare cells used and left in the layout in `CHECK_BUILD`, by cluster and kind, with each used cell's function |
 | `make rule-spacing` | every net's wires and vias against the spacing of the clock wire rule in the layout in `CHECK_BUILD` |
 | `make final-equiv` | equivalence of the final netlist, its clock gate copies folded, with the RTL |
-| `make abstract-check` | the abstract LEF against release 1.1.1's (outline, pins and their order, shapes, obstructions) |
-| `make views` | hand-off views of the layout into `build/henc/views` (see the integration notes) |
+| `make abstract-check` | the abstract LEF against release 1.2's, which equals 1.1.1's (outline, pins and their order, shapes, obstructions) |
+| `make views` | hand-off views of release 1.2.1 into `build/henc_eco/views` (see the integration notes) |
 | `make views-check` | every view read back in a clean session of the timer |
 | `make route-picture` | the pictures of the routed layout in `doc/images` |
 | `make account` | the global routes' wire against the tracks offered, by place, unit and kind of net |
