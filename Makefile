@@ -202,7 +202,7 @@ signoff-early: $(BUILD)/3_place.def
 
 # Latency runs of the testbench on the RTL and a gate-level netlist, each
 # with the kit's cell and SRAM models
-LATENCY_NETLIST ?= $(BUILD)/7_final.v
+LATENCY_NETLIST ?= $(CHECK_BUILD)/7_final.v
 
 .PHONY: latency-netlist
 latency-netlist:

@@ -52,6 +52,12 @@ netlist of its release run r106 (``build/henc/7_final.v``, SHA-1
 0e0cc42852cf), measured with ``make latency-netlist``, gives the same
 blocks in the same cycles as the RTL.
 
+Release 1.2.1 adds the ``REVISION`` register in the bus slave by a
+metal-only ECO on release 1.2's layout and changes nothing on the coded
+path. Its RTL and the final netlist of its release run r110
+(``build/henc_eco/7_final.v``) give the figures of release 1.2 again, the
+same blocks in the same cycles, with ``make latency-netlist``.
+
 .. list-table::
    :header-rows: 1
 

@@ -59,7 +59,7 @@ over the cells, with every other route left out.
 | 1.1 | e5a0820 | r100 | `SIGNOFF PASS henc: 29 passed` |
 | 1.1.1 | 91c0316 | r103 | `SIGNOFF PASS henc_eco: 30 passed` (1.1 rebuilt: `SIGNOFF PASS henc: 29 passed`) |
 | 1.2 | 815837d | r106 | `SIGNOFF PASS henc: 29 passed` |
-| 1.2.1 | RELEASE_COMMIT | r110 | `SIGNOFF OPEN henc_eco` (electrical pending; 1.2 rebuilt byte for byte) |
+| 1.2.1 | see r110 | r110 | `SIGNOFF OPEN henc_eco` (electrical pending; 1.2 rebuilt byte for byte) |
 
 | target of release 1.2.1, against release 1.2 | aim | release 1.2 (r106) | release 1.2.1 (r110) |
 |---|---|---|---|
@@ -118,7 +118,7 @@ connections, an SDC for each mode and corner that sources nothing, and a
 Liberty view and SPEF for each corner) are built from the layout by `make
 views` and read back by `make views-check`, which gives the sign-off's
 figures at every corner (integration notes). Every figure on this page
-comes from the release run r110 on commit RELEASE_COMMIT unless the row
+comes from the release run r110 unless the row
 names another run.
 
 The mutant check draws the same four survivors from the RTL of release 1.2
