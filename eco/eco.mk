@@ -75,7 +75,7 @@ eco-changes: base $(BUILD)/1_synth.v
 # Edit, route the changed nets alone, splice them in and write the final
 # database, netlist and constraints
 ECO_INPUTS := $(BASE_BUILD)/7_final.def $(ECO_PATCH) eco/edit.tcl eco/route.tcl eco/splice_routes.py eco/finish.tcl \
-  flow/setup.tcl $(PNR_STEPS) $(FLOW_SDC) \
+  flow/setup.tcl $(PNR_STEPS) $(FLOW_SDC) $(KIT)/sram/views.sha256 \
   $(call as_text,$(SPARE_REACH_UM) $(SPARE_VERTICAL_WEIGHT) $(PIN_MARGIN_UM) $(ANTENNA_ROUNDS))
 $(eval $(call stage_stamp,eco_layout,$(ECO_INPUTS),$(ECO_BUILD)))
 $(ECO_BUILD)/stamps/eco_layout.sha: | base-identity
