@@ -97,17 +97,18 @@ domain.
    * - static IR drop inside the block, from the straps to the cells
      - 0.028% per rail with the straps as ideal supplies (estimate,
        typical-only SRAM model)
-     - release run of release 1.2
+     - release run r110 of release 1.2.1
    * - limit for that drop
      - 3% per rail, each SRAM counted at 4 mW
      - specification
    * - power on the workload
-     - 86.99 mW (estimate; the goal is at most 88.4 mW, 10% below release
+     - 87.02 mW (estimate; the goal is at most 88.4 mW, 10% below release
        1.1.1)
-     - release run of release 1.2
+     - release run r110 of release 1.2.1
    * - power on the workload, earlier releases
-     - 98.3 mW in release 1.1.1 and 104.6 mW in release 1.1 (estimates)
-     - release run r103
+     - 86.99 mW in release 1.2 (r106), 98.3 mW in release 1.1.1 and
+       104.6 mW in release 1.1 (estimates)
+     - release runs r106 and r103
 
 Budget your grid so that its drop to the straps and the block's own share
 stay within the chip's allowance together. The block's share, measured from
@@ -508,6 +509,13 @@ release run.
 
    * - item
      - state
+   * - slew and load of release 1.2.1
+     - not met: 31 pins over the 0.75 ns slew limit at ss and 14 at tt, and
+       one pin over its load limit (113.7 fF against 99.8), all on the wires
+       of the ``REVISION`` change from seven read data bits to spare gates
+       220 to 350 um away (record r109). Setup and hold pass at every corner
+       with these slews. Time the block's bus outputs from its views, which
+       carry the slow edges of these paths inside the block.
    * - SRAM timing
      - every SRAM path rests on the macro's typical-only Liberty view and is
        an estimate, and so is the power of the SRAMs
