@@ -514,8 +514,8 @@ release run.
        one pin over its load limit (113.7 fF against 99.8), all on the wires
        of the ``REVISION`` change from seven read data bits to spare gates
        220 to 350 um away (record r109). Setup and hold pass at every corner
-       with these slews. Time the block's bus outputs from its views, which
-       carry the slow edges of these paths inside the block.
+       with these slews, and the views' setup arcs of the bus inputs carry
+       these paths.
    * - SRAM timing
      - every SRAM path rests on the macro's typical-only Liberty view and is
        an estimate, and so is the power of the SRAMs
