@@ -253,3 +253,17 @@ shift. Mutants 13, 26 and 108 rest on the reasoning and runs above, and
 mode. The copy, the probe and their scripts stayed in the build folder and
 are not committed. No whole sign-off and no gate-level run were made, and
 the new blocks were not run on a netlist.
+
+On the committed bench
+----------------------
+
+Once the bench's own ``REVISION`` tests were merged with these blocks
+(commit 7754bf0), the seed-2 draw ran again on the committed bench, with
+no change of its own::
+
+   signoff run signoff/henc.toml --only mutants --seed 2 -j 3 --out build/signoff/mutants_seed2_merged
+   PASS  mutants      2 of 2 items passed, 409 s
+
+The survivors are 8, 13, 26 and 108 as above. The release run r110 runs
+the new blocks on the RTL and on both netlists of release 1.2.1 in the
+sign-off's bench and gate-level checks.
