@@ -756,4 +756,4 @@ table of open items.
        each used spare, its cluster, kind, function, distance and slack.
        The floorplan document states what the next layout release's plan
        should change.
-     - release record of release 1.2.1 (r108), ``make spare-report``
+     - release record of release 1.2.1 (r110), ``make spare-report``

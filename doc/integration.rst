@@ -444,8 +444,9 @@ corner's delays.
 Drivers without parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The timer finds 1,073 drivers without parasitics in each SPEF of the
-release run r106. Each one drives nothing, and none carries a signal, so no net lacks
+The timer finds 1,050 drivers without parasitics in each SPEF of the
+release run r110 (1,073 in release 1.2, whose 23 spare gates now used by
+release 1.2.1 had open outputs). Each one drives nothing, and none carries a signal, so no net lacks
 the parasitics that its timing needs. ``make views-check`` sorts them by
 kind at every corner and fails if one of them drives a load. The spare
 cells of release 1.2 add to them, because every spare gate's output and the
@@ -465,11 +466,13 @@ pins without a net.
      - release 1.1 (r100)
      - release 1.1.1 (r103)
      - release 1.2 (r106)
+     - release 1.2.1 (r110)
    * - tie cells: the unused output of each ``conb_1``, which has no net
      - 155
      - 155
      - 143
      - 139
+     - 171
      - 171
    * - other outputs without a net: load cells (``antload*``), buffers
        on tie cells and the spare gates, whose outputs drive nothing
@@ -478,6 +481,7 @@ pins without a net.
      - 93
      - 101
      - 613
+     - 590
    * - nets without wire or load: SRAM read data that nothing reads,
        adder carries, and the 30 bus inputs that the block does not read
        (``ahb_htrans[0]``, ``ahb_hwdata[31:3]``)
@@ -486,7 +490,9 @@ pins without a net.
      - 268
      - 268
      - 289
+     - 289
    * - nets that carry a signal
+     - 0
      - 0
      - 0
      - 0

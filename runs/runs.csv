@@ -136,3 +136,4 @@ r107,815837d,the layout of r106 (commit 815837d),whole sign-off without --record
 r108,98a4338,,"mutants, seed 2 and default (signoff --only mutants --seed 2; --only bench,mutants); merge node proof (make merge-node-proof)",,,,,,,"bench with an uncommitted REVISION reading; seed 2: 27 of 30 and 19 of 20 (26 and 17 before), survivors 8, 13, 26 and 108; three blocks added to the modes run catch 32, 110 and 111; mutant 8 proved to change no merge output by k-induction (215 s); 13, 26 and 108 run by hand on all 12 bench runs with no port change; default draw 27 of 30 and 19 of 20"
 r109a,4e56969,release 1.2's layout rebuilt from 815837d (final DEF equal to r106's); REVISION patch on 23 spares by nearest weighted distance,whole sign-off of the ECO without --record (FAIL),-0.497,,0.110,,0,575380,"release 1.2.1 first mapping: setup missed into read data bit 14; 51 pins over the slew limit and 9 over their load at ss (one nor2_2 drove the select to 15 gates); final-check failed on an unlisted tie; every other own check passes"
 r109b,dd2ce8c,the same base; select carried through buffers to each far cluster; far bits return through mux2 or inv,whole sign-off of the ECO without --record (FAIL),0.419,0.0,0.110,,0,575380,"release 1.2.1 third mapping: 31 pins over 0.75 ns at ss and 1 over its load, all on wires from read data o22a_1/a22o_1 cells to spares 220 to 350 um away; record fails until a recording run; power 87.02 mW (estimate); every own check passes"
+r110,662b1e8,release 1.2's layout rebuilt from 815837d (final DEF equal to r106's); ECO of dd2ce8c,release run: make signoff from a clean clone (SIGNOFF OPEN),0.419,0.0,0.110,,0,575383,"release 1.2.1: SIGNOFF OPEN henc_eco 29 passed, electrical open (31 pins over the slew limit at ss, 1 over its load, pending); every own check passes; views pass; cells added, removed, moved, resized 0; 69 nets routed again; power 87.02 mW (estimate)"

@@ -11,14 +11,14 @@ new table, or stored, whichever costs least. The cache is cleared at every
 
 ![Routed layout](doc/images/henc_route.png)
 
-The picture is the routed design of release 1.2.1 (release run r110) at
-0.55 um a pixel, without its routes: the ten SRAMs turned a quarter in two
-rows of five along the north and south edges, the logic in the centre strip
-between them along the data flow, and the cells that serve the SRAM pins in
-the gaps between the macros (input drivers and their relays cyan, read
-buffers yellow, SRAM clock buffers magenta, SRAM port gates green, spare
-cells red, in clusters in the centre strip). Open it at full size to read
-the rows of the centre strip and of each gap.
+The picture is the routed design of release 1.2.1 (release run r110,
+commit 662b1e8) at 0.55 um a pixel, without its routes: the ten SRAMs
+turned a quarter in two rows of five along the north and south edges, the
+logic in the centre strip between them along the data flow, and the cells
+that serve the SRAM pins in the gaps between the macros (input drivers and
+their relays cyan, read buffers yellow, SRAM clock buffers magenta, SRAM
+port gates green, spare cells red, in clusters in the centre strip). Open
+it at full size to read the rows of the centre strip and of each gap.
 
 ## Status
 
@@ -59,7 +59,7 @@ over the cells, with every other route left out.
 | 1.1 | e5a0820 | r100 | `SIGNOFF PASS henc: 29 passed` |
 | 1.1.1 | 91c0316 | r103 | `SIGNOFF PASS henc_eco: 30 passed` (1.1 rebuilt: `SIGNOFF PASS henc: 29 passed`) |
 | 1.2 | 815837d | r106 | `SIGNOFF PASS henc: 29 passed` |
-| 1.2.1 | see r110 | r110 | `SIGNOFF OPEN henc_eco` (electrical pending; 1.2 rebuilt byte for byte) |
+| 1.2.1 | 662b1e8 | r110 | `SIGNOFF OPEN henc_eco` (electrical pending; 1.2 rebuilt byte for byte) |
 
 | target of release 1.2.1, against release 1.2 | aim | release 1.2 (r106) | release 1.2.1 (r110) |
 |---|---|---|---|
@@ -118,7 +118,7 @@ connections, an SDC for each mode and corner that sources nothing, and a
 Liberty view and SPEF for each corner) are built from the layout by `make
 views` and read back by `make views-check`, which gives the sign-off's
 figures at every corner (integration notes). Every figure on this page
-comes from the release run r110 unless the row
+comes from the release run r110 on commit 662b1e8 unless the row
 names another run.
 
 The mutant check draws the same four survivors from the RTL of release 1.2
