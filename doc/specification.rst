@@ -552,7 +552,7 @@ patch field counts the metal-only releases.
 
 The change is made the way a taped-out block is changed. The RTL changes,
 and the layout of release 1.2 changes in metal alone by wiring its spare
-cells. Synthesis of the new RTL gives 36,784 cells, but that netlist is not
+cells. Synthesis of the new RTL gives 36,795 cells, but that netlist is not
 laid out. It serves as the reference of the equivalence checks, and the
 layout keeps release 1.2's cells. Compared register by register with
 release 1.2's netlist, the new RTL changes the next state of the 32 read data

@@ -102,7 +102,7 @@ handed off.
 | throughput | 1,024 cycles a block | 1,024 on the RTL and on the final netlist | bench `workload`; `make latency-netlist` (latency page) |
 | header latency | at most 1,000 cycles | 781 sustained, 721 short after full, 959 after a 400-cycle stall, on the RTL and on the final netlist | bench `workload`, `short`, `backpressure`; latency page |
 | packer path | at most 7 cycles | 7 (6 to 7 over seeds 1 to 3) | packer-path unit bench |
-| cells | planned size 36,802 (first estimate about 37,000) | the layout keeps release 1.2's 36,802 cells and 432 spare cells, 23 spare gates and one tie now in use; synthesis of the RTL of release 1.2.1 gives 36,784, the reference of the equivalence checks | r110 |
+| cells | planned size 36,802 (first estimate about 37,000) | the layout keeps release 1.2's 36,802 cells and 432 spare cells, 23 spare gates and one tie now in use; synthesis of the RTL of release 1.2.1 gives 36,795, the reference of the equivalence checks | r110 |
 | outline | 1.6:1, 45% starting utilization, fixed at RTL freeze | 2,197.88 x 1,370.88 um, 3.013 mm2, frozen with the RTL of release 1.0 (45% of its netlist); the netlist of release 1.2 starts at 39.9% in it | commit ef4de68 |
 | routing | signals on met1 to met4, clean | no router markers; routing, DRC, LVS and antenna pass; met5 and via4 as release 1.2 left them | r110 |
 | clock tree | clock-pin slew 150 ps at typical, port registers within 500 ps of the mean | 111.5 ps at the clock pins in the sign-off and in `make clock-tree` (layout margin 135 ps), 141.0 ps at worst inside the trees (150 ps); port skew 0.144 ns at ss | r110, `make clock-tree` |
