@@ -69,7 +69,7 @@ over the cells, with every other route left out.
 | setup and hold | met | +0.417 ns at ss, +0.110 ns at ff | +0.419 ns at ss, +0.110 ns at ff |
 | power on the workload (estimate) | at most 88.4 mW | 86.99 mW | 87.02 mW |
 | latencies | those of release 1.2 | 781, 721, 930, 959 cycles; 1,024 a block | the same, on the RTL and the final netlist |
-| clock rule's spacing (R11-3) | every net with the rule | not measured | 0 pairs under the rule on 9 rule nets |
+| clock rule's spacing (R11-3) | every net with the rule | not measured in r106; 0 pairs when `make rule-spacing` measured its layout | 0 pairs under the rule on 9 rule nets |
 | abstract | equal to release 1.2's | | equal (`make abstract-check`) |
 | mutants of seed 2 (R11-2) | every survivor answered | 7 survivors without a test | 3 caught by new bench blocks, 1 proved, 3 argued (record r108) |
 
