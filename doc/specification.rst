@@ -573,6 +573,7 @@ pins, holds one pin low on a spare tie and adds 23 spare gates:
 
 A later metal-only release can change bit 1 or bit 6 of the patch field by
 moving its mux's input to the high output of the same tie cell, with no
-spare gate. The other patch bits, and the major and minor fields, take the
-bits of ``ID`` and need spare gates to change.
+spare gate, which reaches the patch values 0x01, 0x03, 0x41 and 0x43. The
+other patch bits, and the major and minor fields, take the bits of ``ID``
+and need spare gates to change.
 
