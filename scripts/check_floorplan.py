@@ -186,15 +186,15 @@ def box_of(component, sizes):
     return component["x"], component["y"], component["x"] + width, component["y"] + height
 
 
-def read_used_spares(checks, path, planned, placed):
-    """Rows of the ECO's table of used spares, each naming a spare cell as planned and placed."""
+def parse_used_spares(path, planned, placed):
+    """Rows of the ECO's table of used spares, and the faults of rows that name no spare as planned and placed.
+
+    The rows are None when the table is missing or lacks its header."""
     if not path.is_file():
-        checks.item(False, "used spares", f"{path} is missing")
-        return {}
+        return None, [f"{path} is missing"]
     lines = path.read_text().splitlines()
     if not lines or lines[0].split("\t") != USED_HEADER:
-        checks.item(False, "used spares", f"{path} does not begin with the header {' '.join(USED_HEADER)}")
-        return {}
+        return None, [f"{path} does not begin with the header {' '.join(USED_HEADER)}"]
     used = {}
     faults = []
     for number, line in enumerate(lines[1:], 2):
@@ -213,6 +213,15 @@ def read_used_spares(checks, path, planned, placed):
             faults.append(f"{cell} is a {placed[cell]['master']}, not {master}")
         else:
             used[cell] = {"cluster": cluster, "master": planned[cell]["master"], "function": function.strip()}
+    return used, faults
+
+
+def read_used_spares(checks, path, planned, placed):
+    """Rows of the ECO's table of used spares, each naming a spare cell as planned and placed."""
+    used, faults = parse_used_spares(path, planned, placed)
+    if used is None:
+        checks.item(False, "used spares", faults[0])
+        return {}
     checks.item(not faults, "used spares table",
                 f"{len(used)} rows of {path} name spare cells of the layout, {len(faults)} do not {faults[:3]}")
     return used

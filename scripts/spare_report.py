@@ -6,7 +6,7 @@ import csv
 import sys
 from pathlib import Path
 
-from check_floorplan import SPARE_TIE, USED_HEADER, kind_of_spare, read_def, read_directions
+from check_floorplan import SPARE_TIE, kind_of_spare, parse_used_spares, read_def, read_directions
 
 
 def main():
@@ -33,27 +33,12 @@ def main():
         sys.exit(f"spare report: FAIL, {len(missing)} planned spares not in the layout as planned {missing[:3]}")
     used = {}
     if args.used_spares:
-        if not Path(args.used_spares).is_file():
-            sys.exit(f"spare report: FAIL, {args.used_spares} is missing")
-        lines = Path(args.used_spares).read_text().splitlines()
-        if not lines or lines[0].split("\t") != USED_HEADER:
-            sys.exit(f"spare report: FAIL, {args.used_spares} does not begin with the header {' '.join(USED_HEADER)}")
-        for number, line in enumerate(lines[1:], 2):
-            fields = line.split("\t")
-            if len(fields) != len(USED_HEADER) or not all(field.strip() for field in fields):
-                faults.append(f"line {number} does not parse")
-                continue
-            cell, cluster, master, function = fields
-            row = planned.get(cell)
-            if cell in used:
-                faults.append(f"{cell} listed twice")
-            elif row is None:
-                faults.append(f"{cell} is not a spare cell of the layout")
-            elif (row["cluster"], row["master"]) != (cluster, master):
-                faults.append(f"{cell} is a {row['master']} of {row['cluster']}, not a {master} of {cluster}")
-            else:
-                used[cell] = function.strip()
-        print(f"spare report: {len(lines) - 1} rows in {args.used_spares}")
+        table, table_faults = parse_used_spares(Path(args.used_spares), planned, components)
+        if table is None:
+            sys.exit(f"spare report: FAIL, {table_faults[0]}")
+        faults.extend(table_faults)
+        used = {cell: row["function"] for cell, row in table.items()}
+        print(f"spare report: {len(table) + len(table_faults)} rows in {args.used_spares}")
     else:
         print("spare report: no table of used spares, every spare is left")
 
