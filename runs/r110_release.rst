@@ -390,6 +390,11 @@ in the same cycles: 781, 721, 930 and 959 cycles, and 1,024 a block.
 What was not run
 ----------------
 
-No whole sign-off of the layout against the recorded figures had ended when
-this record was written (the record check is not applicable in a recording
-run). The packer-path latency is measured on the RTL alone.
+The record check is not applicable in a recording run. A second whole
+sign-off of the same layout in the release clone, with the recorded figures
+and without ``--record`` (run r111, 17 minutes), gives::
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF OPEN henc_eco (not signed off): 30 passed; open: electrical; not applicable: rebuilt, levels, faults
+
+The packer-path latency is measured on the RTL alone.

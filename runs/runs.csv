@@ -137,3 +137,4 @@ r108,98a4338,,"mutants, seed 2 and default (signoff --only mutants --seed 2; --o
 r109a,4e56969,release 1.2's layout rebuilt from 815837d (final DEF equal to r106's); REVISION patch on 23 spares by nearest weighted distance,whole sign-off of the ECO without --record (FAIL),-0.497,,0.110,,0,575380,"release 1.2.1 first mapping: setup missed into read data bit 14; 51 pins over the slew limit and 9 over their load at ss (one nor2_2 drove the select to 15 gates); final-check failed on an unlisted tie; every other own check passes"
 r109b,dd2ce8c,the same base; select carried through buffers to each far cluster; far bits return through mux2 or inv,whole sign-off of the ECO without --record (FAIL),0.419,0.0,0.110,,0,575380,"release 1.2.1 third mapping: 31 pins over 0.75 ns at ss and 1 over its load, all on wires from read data o22a_1/a22o_1 cells to spares 220 to 350 um away; record fails until a recording run; power 87.02 mW (estimate); every own check passes"
 r110,662b1e8,release 1.2's layout rebuilt from 815837d (final DEF equal to r106's); ECO of dd2ce8c,release run: make signoff from a clean clone (SIGNOFF OPEN),0.419,0.0,0.110,,0,575383,"release 1.2.1: SIGNOFF OPEN henc_eco 29 passed, electrical open (31 pins over the slew limit at ss, 1 over its load, pending); every own check passes; views pass; cells added, removed, moved, resized 0; 69 nets routed again; power 87.02 mW (estimate)"
+r111,662b1e8,the layout of r110 (commit 662b1e8),whole sign-off without --record against the recorded figures,0.419,0.0,0.110,,0,575383,"SIGNOFF OPEN henc_eco: 30 passed, electrical open as in r110; the record check passes 20 of 20 figures of runs/signoff.csv"

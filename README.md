@@ -30,7 +30,9 @@ spare gates and one spare tie take the change, and no cell is added,
 removed, moved or resized. The release run r110 rebuilt release 1.2's
 layout from a clean checkout, found its final DEF equal to release 1.2's
 byte for byte, applied the ECO and gives `SIGNOFF OPEN henc_eco`: every
-check passes but `electrical`, whose misses stand in `signoff/pending`. Nine
+check passes but `electrical`, whose misses stand in `signoff/pending` (a
+second sign-off of the same layout against the recorded figures, r111,
+gives `SIGNOFF OPEN henc_eco: 30 passed`). Nine
 read data bits need a gate at their register's input, the bus slave's own
 spare cluster has room for two, and the wires from the other seven bits'
 own `o22a_1` and `a22o_1` cells to spares 220 to 350 um away break the
