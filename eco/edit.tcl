@@ -1,8 +1,9 @@
 # Metal-only ECO: netlist edits on spare cells
 
 # The patch names its gates by spare kind. Each gate takes the free spare of
-# that kind nearest to the pins that it joins, so the nearest clusters are
-# used first. No cell is added, removed, moved or resized: a used spare's
+# that kind nearest to the pins and placed gates that it joins, so the
+# nearest clusters are used first. A gate that must stand in a given
+# cluster, such as a repeater of a wire to a far cluster, names it. No cell is added, removed, moved or resized: a used spare's
 # inputs leave its tie net for design nets, its output drives a new net, and
 # pins of the base netlist move between nets. The nets that change lose
 # their wires here and are routed in a session of their own.
@@ -186,10 +187,10 @@ foreach entry $gates {
       if {[llength $point]} { lappend points $point }
     }
   }
-  foreach later $gates {
-    lassign $later later_name later_kind later_pins
-    if {[dict exists $placed $later_name] && "new $name" in [dict values $later_pins]} {
-      lappend points [dict get $placed $later_name]
+  foreach other $gates {
+    lassign $other other_name other_kind other_pins
+    if {[dict exists $placed $other_name] && "new $name" in [dict values $other_pins]} {
+      lappend points [dict get $placed $other_name]
     }
   }
   if {![llength $points]} {
