@@ -577,3 +577,9 @@ spare gate, which reaches the patch values 0x01, 0x03, 0x41 and 0x43. The
 other patch bits, and the major and minor fields, take the bits of ``ID``
 and need spare gates to change.
 
+The slave's own spare cluster holds the decode, the select and two of the
+nine cleared bits. The gates of the other seven stand 220 to 350 um away,
+and the wires to them break the slew limit at the slow corner, so release
+1.2.1 is not signed off (record r109, and the floorplan document, Spares
+used by release 1.2.1).
+
