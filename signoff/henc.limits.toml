@@ -95,3 +95,9 @@ max = 1000
 figure = "die_area_um2"
 min = 3012900
 max = 3013200
+
+# power on the workload, release 1.3: the clock tree's cost recovered
+# (release 1.2: 86.99 mW, clock tree 19.26 mW)
+[[goal]]
+figure = "power_mw"
+max = 85.0
