@@ -43,6 +43,9 @@ read_sdc -read_dir /opt/signoff -read_dir constraints $::env(SDC_FILE)
 # Keep the instantiated clock gates, also those that are always open.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]
 
+# Keep the instantiated tie cells, whose outputs a metal-only release moves.
+set_dont_touch [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__conb_1"]
+
 # Build
 synthesize -effort high -stages $out/stages
 write_netlist -flat -paths $out/henc.v
