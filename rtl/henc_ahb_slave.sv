@@ -29,9 +29,7 @@ module henc_ahb_slave (
 
   localparam logic [31:0] ID_VALUE = 32'h4845_4E43;
   localparam logic [7:0]  REVISION_MAJOR = 8'd1;
-  localparam logic [7:0]  REVISION_MINOR = 8'd2;
-  localparam logic [7:0]  REVISION_PATCH = 8'd1;
-  localparam logic [31:0] REVISION_VALUE = {8'h00, REVISION_MAJOR, REVISION_MINOR, REVISION_PATCH};
+  localparam logic [7:0]  REVISION_MINOR = 8'd3;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -55,6 +53,13 @@ module henc_ahb_slave (
   logic        local_read;
   logic        core_read;
   logic        core_write;
+  // The high outputs wait for a later patch
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [7:0]  patch_high;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [7:0]  patch_low;
+  logic [7:0]  revision_patch;
+  logic [31:0] revision_value;
 
   // Synchronize the acknowledge toggle
   henc_sync u_ack_sync (
@@ -165,12 +170,26 @@ module henc_ahb_slave (
     end
   end
 
+  // Take each patch bit from a tie cell of its own
+  // A metal-only release sets the patch value by moving a bit's connection
+  // between the two outputs of its tie cell, which the layout places beside
+  // the bit's read data register. Patch 0 takes every low output.
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_patch
+    sky130_fd_sc_hd__conb_1 u_tie (
+      .HI (patch_high[bit_index]),
+      .LO (patch_low[bit_index])
+    );
+  end
+
+  assign revision_patch = patch_low;
+  assign revision_value = {8'h00, REVISION_MAJOR, REVISION_MINOR, revision_patch};
+
   // Register the read data
   always_ff @(posedge hclk or negedge rst_n) begin
     if (!rst_n) begin
       ahb_hrdata <= 32'd0;
     end else if (local_read) begin
-      ahb_hrdata <= (index == 4'd3) ? REVISION_VALUE : ID_VALUE;
+      ahb_hrdata <= (index == 4'd3) ? revision_value : ID_VALUE;
     end else if ((state == WAIT) & core_up & answered & ~req_write) begin
       ahb_hrdata <= ack_rdata;
     end

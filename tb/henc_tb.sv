@@ -99,7 +99,8 @@ module henc_tb;
   localparam bit [11:0] AddrPatched = 12'h028;
   localparam bit [11:0] AddrFull = 12'h02C;
   localparam bit [31:0] IdValue = 32'h48454E43;
-  localparam bit [31:0] RevisionValue = 32'h00010201;
+  `include "tb/henc_revision.svh"
+  localparam bit [31:0] RevisionValue = `HENC_REVISION_VALUE;
 
   localparam int RespOkay = 0;
   localparam int RespError = 1;

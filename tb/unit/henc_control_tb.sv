@@ -5,7 +5,8 @@
 module henc_control_tb;
 
   localparam logic [31:0] ID_VALUE = 32'h4845_4E43;
-  localparam logic [31:0] REVISION_VALUE = 32'h0001_0201;
+  `include "tb/henc_revision.svh"
+  localparam logic [31:0] REVISION_VALUE = `HENC_REVISION_VALUE;
 
   // Clock periods, from plusargs
   real CLK_NS = 12.5;

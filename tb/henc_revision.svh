@@ -1,0 +1,2 @@
+// Expected REVISION value
+`define HENC_REVISION_VALUE 32'h0001_0300
