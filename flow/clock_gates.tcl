@@ -144,8 +144,15 @@ proc split_slow_clock_nets {target passes} {
       lassign $entry inst net sinks
 
       # Copy the buffer and give the copy the second half of the loads
-      set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split$pass"]
-      set copy_net [odb::dbNet_create $block "[$net getName]_split$pass"]
+      # A name that an earlier call took gets a count behind it.
+      set suffix "_split$pass"
+      set round 1
+      while {[$block findInst "[$inst getName]$suffix"] ne "NULL" || [$block findNet "[$net getName]$suffix"] ne "NULL"} {
+        incr round
+        set suffix "_split${pass}_$round"
+      }
+      set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]$suffix"]
+      set copy_net [odb::dbNet_create $block "[$net getName]$suffix"]
       $copy_net setSigType CLOCK
       [$copy findITerm A] connect [[$inst findITerm A] getNet]
       [$copy findITerm X] connect $copy_net

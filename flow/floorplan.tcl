@@ -204,6 +204,13 @@ if {[dict size $pin_shapes]} {
 puts "floorplan: $placed pins placed from $::env(PIN_TABLE)"
 
 # Spread the ties next to their loads
+# The REVISION patch ties stay whole, with both outputs, since a later
+# metal-only release moves a bit between the two outputs of its own tie.
+set patch_ties [get_cells u_control.u_slave.g_patch*.u_tie]
+if {[llength $patch_ties] != 8} {
+  error "floorplan: [llength $patch_ties] REVISION patch ties, not 8"
+}
+set_dont_touch $patch_ties
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
 

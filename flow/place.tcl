@@ -26,9 +26,18 @@ write_db $::env(OUT_DIR)/3_1_global.odb
 
 # Place the spare cells by unit while the packer's region still stands
 source flow/spare_cells.tcl
-place_spare_clusters {u_intake u_buffer u_sequencer u_control u_engine.u_hist u_engine.u_cache u_engine.u_scorer
-  u_engine.u_builder.u_presort u_engine.u_builder u_engine.u_expander u_engine.u_header u_engine u_packer} \
-  0.01 4 $::env(OUT_DIR)/spares.tsv
+set spare_units {u_intake u_buffer u_sequencer u_control u_engine.u_hist u_engine.u_cache u_engine.u_scorer
+  u_engine.u_builder.u_presort u_engine.u_builder u_engine.u_expander u_engine.u_header u_engine u_packer}
+place_spare_clusters $spare_units 0.01 4 $::env(OUT_DIR)/spares.tsv
+
+# Put four sets and two strong buffers at the bus slave's read data registers
+# Every change to a register's read value ends at one of them, and all 32
+# stand within about 60 um of each other (floorplan document, Spare cells).
+place_register_cluster bus1 u_control {^u_control\.u_slave\.ahb_hrdata\\?\[\d+\\?\]} 4 {sky130_fd_sc_hd__buf_8 1} \
+  $::env(OUT_DIR)/spares.tsv
+
+# Put each REVISION patch tie beside its read data register
+place_patch_ties {^u_control\.u_slave\.g_patch\\?\[(\d+)\\?\]\.u_tie$} {^u_control\.u_slave\.ahb_hrdata\\?\[([0-7])\\?\]}
 
 # Dissolve the unit regions now that their cells are placed
 # The placer keeps every other cell out of a unit's box, so the repair and
@@ -87,6 +96,11 @@ foreach synchronizer {u_core_reset u_control.u_bus_reset u_control.u_bus_reset_c
 # Repair slew, load and fanout
 repair_design
 detailed_placement
+
+# Give every register that drives an output port, chain ends included, a
+# spare cluster within 120 um, once the registers stand on legal sites. The
+# margin to the floorplan document's 150 um is left to later legalizing.
+place_port_clusters $spare_units 120.0 $::env(OUT_DIR)/spares.tsv
 
 # Strengthen the SRAM input drivers and port buffers that stand far from
 # their pins

@@ -36,6 +36,9 @@ INVERTERS = ("sky130_fd_sc_hd__inv_", "sky130_fd_sc_hd__clkinv_", "sky130_fd_sc_
 SPARE_PREFIX = "spare_"
 SPARE_TIE = "sky130_fd_sc_hd__conb_1"
 USED_HEADER = ["cell", "cluster", "master", "function"]
+# Reach of a cluster placed for a register that drives a port (floorplan
+# document, Spare cells)
+ANCHOR_REACH_UM = 150.0
 # Kinds that every spare cluster must hold, each as one of its cells
 SPARE_KINDS = {
     "nand2": ("nand2",), "nor2": ("nor2",), "inv": ("inv",), "mux2": ("mux2",),
@@ -234,7 +237,7 @@ def check_spares(checks, spare_plan, plan, components, pins, nets, sizes, pin_ce
         return
     with open(spare_plan) as handle:
         rows = list(csv.DictReader(handle, delimiter="\t"))
-    if not rows or list(rows[0]) != ["cell", "cluster", "unit", "master"] or any(None in row.values() for row in rows):
+    if not rows or list(rows[0]) != ["cell", "cluster", "unit", "master", "anchor"] or any(None in row.values() for row in rows):
         checks.item(False, "spare plan", f"{spare_plan} does not parse")
         return
     planned = {row["cell"]: row for row in rows}
@@ -251,7 +254,7 @@ def check_spares(checks, spare_plan, plan, components, pins, nets, sizes, pin_ce
     # A kind that a cluster has used up is reported, not counted as lacking.
     clusters = {}
     for name, row in planned.items():
-        clusters.setdefault(row["cluster"], {"unit": row["unit"], "cells": []})["cells"].append(name)
+        clusters.setdefault(row["cluster"], {"unit": row["unit"], "anchor": row["anchor"], "cells": []})["cells"].append(name)
     kinds = sorted({kind_of_spare(row["master"]) for row in rows})
     tie_kind = kind_of_spare(SPARE_TIE)
     print("check: spare cells left by cluster and kind")
@@ -321,8 +324,24 @@ def check_spares(checks, spare_plan, plan, components, pins, nets, sizes, pin_ce
         ys = sorted(y for _, y in points)
         low, high = len(points) // 10, len(points) - 1 - len(points) // 10
         areas[unit] = ("middle 80% of its cells", [xs[low], ys[low], xs[high], ys[high]])
+    # A row of the strip's edge that lies clear of every macro's height may
+    # hold a spare whose centre is just outside the strip's box.
+    macro_spans = [(c["y"], c["y"] + sizes[c["master"]][1]) for c in components.values()
+                   if c["master"] in sizes and sizes[c["master"]][0] >= 100 and c["y"] is not None]
     for cluster, entry in clusters.items():
         label, box = areas.get(entry["unit"], ("no area", None))
+
+        # A cluster placed for a register that drives a port lies within
+        # ANCHOR_REACH_UM of it instead
+        if entry["anchor"]:
+            anchor = components.get(entry["anchor"])
+            if anchor is None or anchor["x"] is None or anchor["master"] not in sizes:
+                checks.item(False, f"spare cluster {cluster}", f"its register {entry['anchor']} is not placed")
+                continue
+            width, height = sizes[anchor["master"]]
+            ax, ay = anchor["x"] + width / 2, anchor["y"] + height / 2
+            label = f"reach of {ANCHOR_REACH_UM:.0f} um from {entry['anchor']}"
+            box = [ax - ANCHOR_REACH_UM, ay - ANCHOR_REACH_UM, ax + ANCHOR_REACH_UM, ay + ANCHOR_REACH_UM]
         outside = []
         for name in entry["cells"]:
             c = placed.get(name)
@@ -331,8 +350,11 @@ def check_spares(checks, spare_plan, plan, components, pins, nets, sizes, pin_ce
                 continue
             width, height = sizes[c["master"]]
             x, y = c["x"] + width / 2, c["y"] + height / 2
-            if (box is None or not (box[0] <= x <= box[2] and box[1] <= y <= box[3])
-                    or not (strip[0] <= x <= strip[2] and strip[1] <= y <= strip[3]) or name in pin_cells):
+            far = entry["anchor"] and abs(x - ax) + abs(y - ay) > ANCHOR_REACH_UM
+            in_strip = strip[0] <= x <= strip[2] and strip[1] <= y <= strip[3]
+            in_gap = any(c["y"] < top and c["y"] + height > bottom for bottom, top in macro_spans)
+            if (box is None or far or not (box[0] <= x <= box[2] and box[1] <= y <= box[3])
+                    or not (in_strip or (strip[1] - height <= y <= strip[3] + height and not in_gap)) or name in pin_cells):
                 outside.append(name)
         where = f"({box[0]:.1f}, {box[1]:.1f}) to ({box[2]:.1f}, {box[3]:.1f}) um" if box else ""
         checks.item(not outside, f"spare cluster {cluster} in {entry['unit']}",
