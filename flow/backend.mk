@@ -158,6 +158,18 @@ spare-report: $(CHECK_BUILD)/7_final.def
 	$(PYTHON) scripts/spare_report.py --def $(CHECK_BUILD)/7_final.def --spares $(SPARE_PLAN) $(used_spares_option) \
 	  --lef $(CELL_LEF) --out $(CHECK_BUILD)/7_spares.tsv | tee $(CHECK_BUILD)/logs/7_spares.log; test $${PIPESTATUS[0]} -eq 0
 
+# Free spares within reach of the read data registers and of the registers
+# at the output ports, each unit's share of spare gates, and release 1.2.1's
+# patch replayed on them
+# Set SPARE_REACH_DEF to the placed DEF to judge a spare plan before routing.
+SPARE_REACH_DEF ?= $(CHECK_BUILD)/7_final.def
+.PHONY: spare-reach
+spare-reach: $(SPARE_REACH_DEF) $(KIT)/sram/memory_list.txt
+	@mkdir -p $(CHECK_BUILD)/logs
+	$(PYTHON) scripts/spare_reach.py --def $(SPARE_REACH_DEF) --spares $(SPARE_PLAN) $(used_spares_option) \
+	  --lef $(CELL_LEF) $(MACRO_LEFS) --place-script flow/place.tcl --replay flow/patch_replay_1_2_1.tsv \
+	  --out $(CHECK_BUILD)/7_spare_reach.tsv | tee $(CHECK_BUILD)/logs/7_spare_reach.log; test $${PIPESTATUS[0]} -eq 0
+
 # Spacing of every net's wires and vias to the wires of the nets with a
 # non-default rule, in the layout in CHECK_BUILD
 # The router and the sign-off hold those nets to the layer's own spacing
