@@ -142,6 +142,11 @@ def with_unit(length):
     return "none" if length == math.inf else f"{length:.1f} um"
 
 
+def percent(part, whole):
+    # Round down, so that a share just under the target never reads as 1.00
+    return f"{math.floor(10000 * part / whole) / 100:.2f}"
+
+
 def distance(first, second):
     return abs(first[0] - second[0]) + abs(first[1] - second[1])
 
@@ -427,7 +432,7 @@ def main():
             stop(f"unit {unit} has no cells in the layout")
         ok = spare_gates[unit] * 100 >= UNIT_SHARE_PERCENT * cells[unit]
         short_units += not ok
-        share = f"{100 * spare_gates[unit] / cells[unit]:.2f}% of {cells[unit]} cells"
+        share = f"{percent(spare_gates[unit], cells[unit])} % of {cells[unit]} cells"
         rows.append(["unit", unit, share, "gate", "", "", spare_gates[unit],
                      math.ceil(UNIT_SHARE_PERCENT * cells[unit] / 100), ok])
         say(f"unit {unit}: {spare_gates[unit]} free spare gates, {share}{'' if ok else ', SHORT'}")
@@ -489,7 +494,7 @@ def main():
             register, length, _, out = entry["worst"]
             summary.append((f"ports {group}, nearest gate", with_unit(length), register, out))
     for unit in units:
-        summary.append((f"unit {unit}, free gates", f"{100 * spare_gates[unit] / cells[unit]:.2f} %",
+        summary.append((f"unit {unit}, free gates", f"{percent(spare_gates[unit], cells[unit])} %",
                         f"{spare_gates[unit]} of {cells[unit]} cells",
                         int(spare_gates[unit] * 100 < UNIT_SHARE_PERCENT * cells[unit])))
     lengths = [length for _, length in taken.values()]
