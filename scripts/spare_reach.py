@@ -20,6 +20,7 @@ STRONG_BUFFERS = ("buf_8", "buf_12", "buf_16")
 NOT_UNIT_CELLS = ("fill_", "decap_", "tapvpwrvgnd_", "diode_")
 NOT_UNIT_CLASSES = {"BLOCK", "SPACER", "WELLTAP", "ANTENNACELL", "ENDCAP"}
 HORIZONTAL = ("N", "S", "FN", "FS")
+PLAN_COLUMNS = ["cell", "cluster", "unit", "master"]
 
 
 def stop(message):
@@ -281,10 +282,12 @@ def main():
     # Read the plan and check it against the layout
     if not Path(args.spares).is_file():
         stop(f"spare plan {args.spares} is missing")
+    # Columns after the first four (such as a cluster's anchor) are not read
     with open(args.spares) as handle:
         plan = list(csv.DictReader(handle, delimiter="\t"))
-    if not plan or list(plan[0]) != ["cell", "cluster", "unit", "master"] \
-            or any(None in row.values() or "" in row.values() for row in plan):
+    if not plan or list(plan[0])[:4] != PLAN_COLUMNS \
+            or any(None in row or None in row.values() or not all(row[column] for column in PLAN_COLUMNS)
+                   for row in plan):
         stop(f"spare plan {args.spares} does not parse")
     planned = {row["cell"]: row for row in plan}
     if len(planned) != len(plan):
@@ -301,7 +304,7 @@ def main():
     unplanned = sorted(name for name in components if name.startswith("spare_") and name not in planned)
     if unplanned:
         stop(f"{len(unplanned)} spare cells of the layout not in the plan, {unplanned[:3]}")
-    say(f"{len(plan)} spares in {args.spares}")
+    say(f"{len(plan)} spares in {args.spares}" + "".join(f", column {column} not read" for column in list(plan[0])[4:]))
 
     # Take the used spares out
     used = {}
