@@ -166,10 +166,19 @@ def nearest(point, spares):
 def read_units(place_script):
     if not Path(place_script).is_file():
         stop(f"{place_script} is missing")
-    call = re.search(r"^place_spare_clusters\s+\{(.*?)\}", Path(place_script).read_text(), re.S | re.M)
+    text = Path(place_script).read_text()
+    call = re.search(r"^place_spare_clusters\s+(\{.*?\}|\$\w+)", text, re.S | re.M)
     if not call:
         stop(f"no call of place_spare_clusters in {place_script}")
-    units = call.group(1).replace("\\\n", " ").split()
+
+    # Take a list given by name from the last setting before the call
+    units = call.group(1)
+    if units.startswith("$"):
+        settings = re.findall(rf"^set\s+{units[1:]}\s+(\{{.*?\}})", text[:call.start()], re.S | re.M)
+        if not settings:
+            stop(f"{units} of the call of place_spare_clusters is not set in {place_script}")
+        units = settings[-1]
+    units = units[1:-1].replace("\\\n", " ").split()
     if not units:
         stop(f"the call of place_spare_clusters in {place_script} names no unit")
     return units
