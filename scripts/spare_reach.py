@@ -271,7 +271,7 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     rows = []
-    misses = {}
+    misses = []
 
     # Read the views and the layout
     say(f"reading {' '.join(args.lef)}")
@@ -371,7 +371,7 @@ def main():
             f"at least {worst['count'][0]} within {REACH_UM:.0f} um ({worst['count'][1]}), need "
             f"{READ_DATA_NEEDS[kind]}, {worst['short']} registers short")
         if worst["short"]:
-            misses[f"read data {kind}"] = worst["short"]
+            misses.append(f"{worst['short']} read data registers short of {kind}")
 
     # Trace the registers behind each output port
     say("tracing the output ports back to their registers")
@@ -416,7 +416,7 @@ def main():
             f"{with_unit(reach_of[worst][0])} to {reach_of[worst][1]}, {out} beyond {REACH_UM:.0f} um")
     far = sum(reach_of[register][0] > REACH_UM for register in port_registers)
     if far:
-        misses["port registers"] = far
+        misses.append(f"{far} port registers beyond {REACH_UM:.0f} um")
 
     # Share of free spare gates in each unit
     units = read_units(args.place_script)
@@ -449,7 +449,7 @@ def main():
                      math.ceil(UNIT_SHARE_PERCENT * cells[unit] / 100), ok])
         say(f"unit {unit}: {spare_gates[unit]} free spare gates, {share}{'' if ok else ', SHORT'}")
     if short_units:
-        misses["units"] = short_units
+        misses.append(f"{short_units} units under {UNIT_SHARE_PERCENT} %")
 
     # Replay release 1.2.1's patch on this layout
     if not Path(args.replay).is_file():
@@ -485,7 +485,7 @@ def main():
         for gate in unplaced_gates:
             lacking[gate["kind"]] = lacking.get(gate["kind"], 0) + 1
         say("replay lacks " + ", ".join(f"{count} {kind}" for kind, count in sorted(lacking.items())))
-        misses["replay gates"] = len(unplaced_gates)
+        misses.append(f"{len(unplaced_gates)} replay gates without a spare")
 
     # Write the report
     with open(args.out, "w") as out:
@@ -520,8 +520,9 @@ def main():
     print()
 
     if misses:
-        stop(", ".join(f"{label} {count}" for label, count in misses.items()))
+        stop(", ".join(misses))
     print("spare-reach: PASS")
+
 
 if __name__ == "__main__":
     main()
