@@ -236,6 +236,7 @@ step each one runs are listed in [tools/README.rst](tools/README.rst).
 | `make signoff` | the whole sign-off of release 1.2.1 on its layout, then the project's own checks on the same layout |
 | `make final-check` | the final layout against the floorplan and scan targets, fill and decap cells aside |
 | `make spare-report` | the spare cells used and left in the layout in `CHECK_BUILD`, by cluster and kind, with each used cell's function |
+| `make spare-reach` | the free spares within 150 um of the read data registers and of every register at an output port, each unit's share of free spare gates and release 1.2.1's patch replayed on them, in the layout in `CHECK_BUILD` (set `SPARE_REACH_DEF` for a placed DEF) |
 | `make rule-spacing` | every net's wires and vias against the spacing of the clock wire rule in the layout in `CHECK_BUILD` |
 | `make final-equiv` | equivalence of the final netlist, its clock gate copies folded, with the RTL |
 | `make abstract-check` | the abstract LEF against release 1.2's, which equals 1.1.1's (outline, pins and their order, shapes, obstructions) |
