@@ -22,7 +22,7 @@ def main():
     # Read the plan, the layout and the table
     with open(args.spares) as handle:
         rows = list(csv.DictReader(handle, delimiter="\t"))
-    if not rows or list(rows[0]) != ["cell", "cluster", "unit", "master"] or any(None in r.values() for r in rows):
+    if not rows or list(rows[0]) != ["cell", "cluster", "unit", "master", "anchor"] or any(None in r.values() for r in rows):
         sys.exit(f"spare report: FAIL, {args.spares} does not parse")
     planned = {row["cell"]: row for row in rows}
     print(f"spare report: reading {args.def_file}")
