@@ -33,6 +33,31 @@ $(BUILD)/5_cts.odb: $(BUILD)/stamps/cts.sha
 	$(PYTHON) scripts/clock_tree_report.py $(BUILD)/5_cts_arrivals.tsv --clocks clk hclk | tee $(BUILD)/5_cts_clocks.txt; test $${PIPESTATUS[0]} -eq 0
 	$(call region_report,5_cts)
 
+# Clock group's power at the clock tree stage, an estimate at the typical
+# corner on placement wires: every tree net toggles twice a period, and each
+# clock gate and its copies take the gate's enable activity from the
+# workload run of the sign-off in CLOCK_ACTIVITY. CLOCK_POWER_REFERENCE names
+# a sign-off folder to set beside it. clock-power-split gives the same split
+# from a sign-off's own power report and extracted wires.
+CLOCK_POWER_ODB ?= $(BUILD)/5_cts.odb
+CLOCK_ACTIVITY ?= $(CHECK_SIGNOFF_DIR)/activity/activity.tcl
+CLOCK_POWER_REFERENCE ?=
+CLOCK_POWER_SIGNOFF ?= $(CHECK_SIGNOFF_DIR)
+CLOCK_POWER_LIBS = $(PDK_CELLS)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(MACRO_LIBS)
+CLOCK_POWER_TABLE = $(BUILD)/$(notdir $(basename $(CLOCK_POWER_ODB)))_clock_power
+.PHONY: clock-power clock-power-split
+clock-power: $(CLOCK_POWER_ODB) $(KIT)/sram/memory_list.txt
+	@mkdir -p $(LOGS)
+	IN_ODB=$(CLOCK_POWER_ODB) POWER_LIBS="$(CLOCK_POWER_LIBS)" GATE_ACTIVITY=$(CLOCK_ACTIVITY) REPORT=$(CLOCK_POWER_TABLE).tsv \
+	$(PNR_RUN) flow/clock_power.tcl 2>&1 | tee $(LOGS)/$(notdir $(CLOCK_POWER_TABLE)).log; test $${PIPESTATUS[0]} -eq 0
+	$(PYTHON) scripts/clock_power.py --estimate $(CLOCK_POWER_TABLE).tsv $(if $(CLOCK_POWER_REFERENCE),--reference $(CLOCK_POWER_REFERENCE)) \
+	  | tee $(CLOCK_POWER_TABLE).txt; test $${PIPESTATUS[0]} -eq 0
+
+clock-power-split: $(KIT)/sram/memory_list.txt
+	@mkdir -p $(BUILD)
+	$(PYTHON) scripts/clock_power.py $(CLOCK_POWER_SIGNOFF) --spef $(CLOCK_POWER_SIGNOFF)/parasitics/tt_025C_1v80.spef \
+	  --liberty $(CLOCK_POWER_LIBS) | tee $(BUILD)/clock_power_split.txt; test $${PIPESTATUS[0]} -eq 0
+
 # Global route, antenna repair, detailed route and fill
 ROUTE_INPUTS := $(BUILD)/5_cts.odb $(BACKEND_SCRIPTS) $(PNR_STEPS) flow/route.tcl flow/fill.tcl $(call as_text,$(ROUTE_MINUTES))
 $(eval $(call stage_stamp,route,$(ROUTE_INPUTS),$(BUILD)))

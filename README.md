@@ -245,6 +245,8 @@ step each one runs are listed in [tools/README.rst](tools/README.rst).
 | `make account` | the global routes' wire against the tracks offered, by place, unit and kind of net |
 | `make sram-pins` | the slew at every SRAM input, the load on every read data pin and the enable slack of every SRAM port gate on the sign-off's extracted wires |
 | `make clock-tree` | arrivals, skew and the slew at every pin of the clock trees on the sign-off's extracted wires |
+| `make clock-power` | an estimate of the clock group's power on the clock tree stage's database (`CLOCK_POWER_ODB`) by kind, at the typical corner on placement wires, beside a sign-off's split when `CLOCK_POWER_REFERENCE` names its folder |
+| `make clock-power-split` | the clock group's power in a sign-off folder (`CLOCK_POWER_SIGNOFF`) by kind, with the wire's share of the switching power and the trees' sinks |
 | `make reset-trees` | depth, insertion delay and arrival spread of each reset tree at ss and ff |
 | `make reset-sim` | four-state simulation: no control output unknown after either reset |
 | `make scan-sim` | scan shift through all nine chains of a netlist (`SCAN_NETLIST`) |
