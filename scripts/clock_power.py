@@ -314,19 +314,22 @@ def read_signoff(folder, spef, liberty):
         record["wire"] = net["wire"]
         record["pins"] = 0.0
         record["loads"] = Counter()
+        record["load_pins"] = Counter()
         for instance, pin, direction, cell in net["pins"]:
             if instance is None or direction == "O":
                 continue
             if cell is None:
                 raise Fault(f"{net_name}: no cell given for {instance}")
-            record["pins"] += pin_capacitance(capacitance, cell, pin)
+            load = pin_capacitance(capacitance, cell, pin)
+            record["pins"] += load
             record["loads"][load_kind(cell)] += 1
+            record["load_pins"][load_kind(cell)] += load
     # A cell whose output net has no load has no net in the SPEF
     loose = [name for name, record in records.items() if record["loads"] is None]
     if len(loose) == len(records):
         raise Fault(f"{spef}: no net driven by a clock group instance")
     for name in loose:
-        records[name].update(wire=0.0, pins=0.0, loads=Counter())
+        records[name].update(wire=0.0, pins=0.0, loads=Counter(), load_pins=Counter())
     return records, reported
 
 
@@ -450,6 +453,7 @@ def spread(values):
 # Count the sinks of the trees
 def print_sinks(records, kinds, registers_per_gate):
     tree_loads = Counter()
+    tree_switching = Counter()
     sram_pins = 0
     behind = {"original clock gates": [], "gate copies": []}
     families = defaultdict(lambda: [0, 0])
@@ -465,6 +469,12 @@ def print_sinks(records, kinds, registers_per_gate):
             sram_pins += loads["SRAM"]
         else:
             tree_loads.update(loads)
+            load = record["wire"] + record["pins"]
+            if "load_pins" in record and load > 0:
+                switching = record["power"][1]
+                tree_switching["wire"] += switching * record["wire"] / load
+                for kind_of_load, pins in record["load_pins"].items():
+                    tree_switching[kind_of_load] += switching * pins / load
     loose = [name for name, record in records.items() if sum(record["loads"].values()) == 0]
     loose_power = sum(records[name]["power"][3] for name in loose)
     needed = sum(max(1, math.ceil(registers / registers_per_gate)) for _, registers in families.values())
@@ -475,8 +485,16 @@ def print_sinks(records, kinds, registers_per_gate):
     print(f"  SRAM clock pins behind their port gates: {sram_pins}, on tree nets: {tree_loads['SRAM']}")
     print(f"  tree cells on tree nets: {tree_loads['buffer']}, other loads: {tree_loads['other']}")
     print(f"  clock cells that drive no load: {len(loose)}, {loose_power * 1e3:.3f} mW")
+    if tree_switching:
+        labels = (("wire", "wire"), ("gate", "gate and copy clock pins"), ("register", "register clock pins"),
+                  ("buffer", "tree cell inputs"), ("SRAM", "SRAM clock pins"), ("diode", "diodes"), ("other", "other"))
+        print("  switching on tree nets by load (mW): " + ", ".join(
+            f"{label} {tree_switching[key] * 1e3:.3f}" for key, label in labels
+            if key in ("wire", "gate", "register", "buffer") or tree_switching[key]))
     for kind, counts in behind.items():
         print(f"  registers behind each of the {len(counts)} {kind} (min, mean, max): {spread(counts)}")
+        tally = Counter(counts)
+        print("    by registers behind them: " + ", ".join(f"{count}: {tally[count]}" for count in sorted(tally)))
     print(f"  gates with their copies: {len(families)} gates in {cells} cells, where {needed} cells "
           f"of {registers_per_gate} registers would do ({cells - needed} more)")
     print()
