@@ -45,7 +45,6 @@ proc set_activity {pin activity} {
 # it (the SRAM pin buffers) pass that on unchanged. The scan enable of every
 # gate is held low, as in the workload.
 set clock_cells [dict create]
-set sinks [dict create]
 set pending {}
 foreach clock [all_clocks] {
   set sources [get_property $clock sources]
