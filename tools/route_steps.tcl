@@ -6,9 +6,13 @@
 # those nets down to the clock gates and registers, and leaves the nets
 # behind the gates as they are. A diameter, in um, bounds the span of the
 # sinks that one cell drives, and a distance, in um, the way between two
-# cells of the tree.
-proc build_clock_trees {buffers sink_slew skew {nets {}} {diameter {}} {distance {}}} {
+# cells of the tree. A trunk cell, if given, builds the root and every level
+# above the leaf buffers.
+proc build_clock_trees {buffers sink_slew skew {nets {}} {diameter {}} {distance {}} {trunk {}}} {
   set options [list -buf_list $buffers -max_sink_slew $sink_slew -max_skew $skew]
+  if {$trunk ne ""} {
+    lappend options -root_buf $trunk -tree_buf $trunk
+  }
   if {[llength $nets]} {
     lappend options -clk_nets $nets
   }
