@@ -163,7 +163,6 @@ equiv: $(BUILD)/3_place.def
 early: $(BUILD)/3_place.def
 	signoff run signoff/henc.toml --early $(BUILD)/3_place.def
 
-include eco/eco.mk
 include flow/backend.mk
 
 # Function checks
