@@ -10,6 +10,18 @@ BACKEND_SCRIPTS := flow/setup.tcl flow/corners.tcl flow/rc.tcl $(SDC_FILES)
 CTS_MAX_SLEW ?= 0.18
 export CTS_MAX_SLEW
 
+# Registers behind one clock gate copy and their span, and the span of the
+# sinks of one leaf buffer of the trees, in um
+CTS_GATE_SINKS ?= 8
+CTS_GATE_SPAN ?= 60
+CTS_LEAF_SPAN ?= 60
+
+# Longest way between two cells of the trees, in um, and the cell of the
+# levels above the leaf buffers (empty: the builder's choice)
+CTS_BUFFER_DISTANCE ?= 300
+CTS_TRUNK_CELL ?=
+export CTS_GATE_SINKS CTS_GATE_SPAN CTS_LEAF_SPAN CTS_BUFFER_DISTANCE CTS_TRUNK_CELL
+
 # Layout that is handed off
 VIEW_BUILD ?= $(BUILD)
 
@@ -21,7 +33,7 @@ region_report = IN_ODB=$(BUILD)/$(1).odb PLAN=$(BUILD)/plan.tcl STAGE=$(1) REPOR
   $(PNR_RUN) flow/region_report.tcl 2>&1 | tee $(LOGS)/$(1)_regions.log; test $${PIPESTATUS[0]} -eq 0
 
 # Clock trees, then setup and hold repair
-CTS_INPUTS := $(BUILD)/3_place.def $(BACKEND_SCRIPTS) $(PNR_STEPS) $(call as_text,$(CTS_MAX_SLEW)) flow/cts.tcl flow/sram_clock.tcl flow/clock_gates.tcl flow/pin_drivers.tcl flow/clock_report.tcl scripts/clock_tree_report.py flow/region_report.tcl
+CTS_INPUTS := $(BUILD)/3_place.def $(BACKEND_SCRIPTS) $(PNR_STEPS) $(call as_text,$(CTS_MAX_SLEW) $(CTS_GATE_SINKS) $(CTS_GATE_SPAN) $(CTS_LEAF_SPAN) $(CTS_BUFFER_DISTANCE) $(CTS_TRUNK_CELL)) flow/cts.tcl flow/sram_clock.tcl flow/clock_gates.tcl flow/pin_drivers.tcl flow/clock_report.tcl scripts/clock_tree_report.py flow/region_report.tcl
 $(eval $(call stage_stamp,cts,$(CTS_INPUTS),$(BUILD)))
 cts: $(BUILD)/5_cts.odb
 $(BUILD)/5_cts.odb: $(BUILD)/stamps/cts.sha
@@ -215,15 +227,15 @@ final-equiv: $(CHECK_BUILD)/7_final.def $(BUILD)/1_synth.v
 	MACRO_MODELS="$(MACRO_MODELS)" MACROS="$(SRAM)" LIBS="$(SLOW_LIBS)" STAGES=$(BUILD)/synth/stages \
 	PARAMETERS="$(SYNTH_PARAMETERS)" $(EQUIV_RUN)
 
-# Whole sign-off of the layout that is handed off, release 1.2.1 (the ECO
-# on release 1.2), then the project's own checks on it: the floorplan and
-# scan check, the scan shift through every chain of the final netlist, the
-# four-state reset simulation of the RTL, the reset trees, the slew on the
-# clock trees, the slew at the SRAM inputs and load on their read pins, the
-# equivalence of the final netlist with the RTL, the spares used and left,
-# the clock rule's spacing, the refusals of the ECO's edit and of the base's
-# identity check, and the abstract against release 1.2's. All of them run
+# Whole sign-off of the layout that is handed off, release 1.3, then the
+# project's own checks on it: the floorplan and scan check, the scan shift
+# through every chain of the final netlist, the four-state reset simulation
+# of the RTL, the reset trees, the slew on the clock trees, the slew at the
+# SRAM inputs and load on their read pins, the equivalence of the final
+# netlist with the RTL, the spares left, the reach of the spares, the clock
+# rule's spacing, and the abstract against the frozen one. All of them run
 # whatever the sign-off says, and any failure fails the target.
+RELEASE_CONFIG ?= signoff/henc.toml
 SIGNOFF_JOBS ?= 4
 # --record renews runs/signoff.csv from this run
 SIGNOFF_FLAGS ?=
@@ -239,7 +251,7 @@ signoff: $(CHECK_BUILD)/7_final.gds $(BUILD)/1_synth.v
 	$(MAKE) final-equiv || status=1; \
 	$(MAKE) spare-report || status=1; \
 	$(MAKE) rule-spacing || status=1; \
-	$(MAKE) eco-refusals || status=1; \
+	$(MAKE) spare-reach || status=1; \
 	$(MAKE) abstract-check || status=1; \
 	exit $$status
 

@@ -11,15 +11,43 @@ proc halve_sinks {sinks} {
 }
 
 # Cut a group of sinks into clusters that one gate can drive on one net
+# Each cluster starts from the westmost sink left and takes, one at a time,
+# the sink that widens its box least, while the box's half perimeter stays
+# within the span. Halving the group instead left release 1.2 with 1,462
+# copies of 3.6 registers on average where 8 fit, each copy a clock pin of
+# 4 fF on the tree and 2.3 uW of its own (record r113).
 proc cluster_sinks {sinks max_sinks max_span} {
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $sinks] <= $max_sinks && $span <= $max_span} {
-    return [list $sinks]
+  set left [lsort -real -index 1 $sinks]
+  set clusters {}
+  while {[llength $left]} {
+    set seed [lindex $left 0]
+    set left [lrange $left 1 end]
+    set cluster [list $seed]
+    lassign [list [lindex $seed 1] [lindex $seed 2]] x1 y1
+    lassign [list $x1 $y1] x2 y2
+    while {[llength $cluster] < $max_sinks} {
+      set best -1
+      set best_span 1e30
+      set index 0
+      foreach sink $left {
+        lassign $sink iterm x y
+        if {$x - $x1 > $max_span} break
+        set span [expr {max($x2, $x) - min($x1, $x) + max($y2, $y) - min($y1, $y)}]
+        if {$span <= $max_span && $span < $best_span} {
+          set best $index
+          set best_span $span
+        }
+        incr index
+      }
+      if {$best < 0} break
+      lassign [lindex $left $best] iterm x y
+      lappend cluster [lindex $left $best]
+      set left [lreplace $left $best $best]
+      lassign [list [expr {min($x1, $x)}] [expr {min($y1, $y)}] [expr {max($x2, $x)}] [expr {max($y2, $y)}]] x1 y1 x2 y2
+    }
+    lappend clusters $cluster
   }
-  lassign [halve_sinks $sinks] first second
-  concat [cluster_sinks $first $max_sinks $max_span] [cluster_sinks $second $max_sinks $max_span]
+  return $clusters
 }
 
 # Give each cluster of a gate's registers a copy of the gate, placed among them

@@ -33,7 +33,7 @@ set sram_pins [detach_sram_clocks]
 # Give each clock gate's registers gates of their own, in clusters
 # A cluster of at most 8 registers within 60 um is what one gate drives on
 # one net within the slew limit at the slow corner (record r77).
-split_clock_gates 8 60 sky130_fd_sc_hd__sdlclkp_4
+split_clock_gates $::env(CTS_GATE_SINKS) $::env(CTS_GATE_SPAN) sky130_fd_sc_hd__sdlclkp_4
 detailed_placement
 
 # Limit the slew at the registers to 0.18 ns at the slow corner, and the span
@@ -46,7 +46,7 @@ detailed_placement
 # No two cells of the trees stand more than 300 um apart. Unbounded, the root
 # and trunk wires reached 182 ps at tt on release 1.2's placement; at 150 um
 # the trees grew to 18 levels and 6 ns of insertion delay at ss.
-build_clock_trees {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} 0.18 0.4 {clk hclk} 60 300
+build_clock_trees {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} 0.18 0.4 {clk hclk} $::env(CTS_LEAF_SPAN) $::env(CTS_BUFFER_DISTANCE) $::env(CTS_TRUNK_CELL)
 
 # Split the tree nets whose loads see edges over CTS_MAX_SLEW at ss
 # The tree builder holds the registers alone to its slew limit. Inside the
