@@ -757,3 +757,27 @@ table of open items.
        The floorplan document states what the next layout release's plan
        should change.
      - release record of release 1.2.1 (r110), ``make spare-report``
+   * - R12-1
+     - The spares were out of reach. Release 1.2.1's electrical check
+       (release run r110) found 31 pins over 0.75 ns at ss, worst
+       1.699 ns, because seven read data bits were wired to spares 220 to
+       350 um from their registers.
+     - high
+     - Release 1.3 puts a cluster of four sets and two strong buffers at
+       the read data registers, three mux2 in every set, a flop and a
+       buf_8 in every cluster, and a cluster within 150 um of every
+       register that drives an output port. ``make spare-reach`` measures
+       the reach and replays release 1.2.1's patch on the new spares.
+     - ``make spare-reach`` in the release run of release 1.3, seen to fail
+       on release 1.2's layout
+   * - R12-2
+     - Only two patch bits can change by a tie move. The specification
+       allowed patch values 0x01, 0x03, 0x41 and 0x43 alone, so a release
+       1.2.2 could not be made by metal alone.
+     - medium
+     - Each patch bit of ``REVISION`` comes from a tie cell of its own,
+       kept through synthesis, placement and repair, and placed beside its
+       read data register. Any patch value is a move between the two
+       outputs of those ties.
+     - bench and gate-level bench of release 1.3 (REVISION reads
+       0x00010300), floorplan check and the tie table of the release record

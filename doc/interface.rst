@@ -413,9 +413,10 @@ so such a transfer gets wait states until the core has answered.
    * - 0x00C
      - ``REVISION``
      - read
-     - 0x00010201
+     - 0x00010300
      - release of the block: bits 23:16 major, 15:8 minor, 7:0 patch, bits
-       31:24 read 0
+       31:24 read 0 (release 1.3; a metal-only release changes the patch
+       field)
    * - 0x010
      - ``BLOCKS``
      - read

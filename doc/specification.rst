@@ -583,3 +583,30 @@ and the wires to them break the slew limit at the slow corner, so release
 1.2.1 is not signed off (record r109, and the floorplan document, Spares
 used by release 1.2.1).
 
+
+Release 1.3
+-----------
+
+Release 1.3 is a new layout of the whole block that carries ``REVISION``
+and answers the two findings that metal alone could not reach: the spare
+plan and the cost of the clock tree (design review rows R12-1 and R12-2,
+R11-1). The outline, the pins and their order, the supply grid, the ten
+SRAMs, ``PRESORT_WIDTH`` of 16 and the latencies are those of release 1.2,
+and the abstract equals release 1.2's.
+
+``REVISION`` reads 0x00010300 (major 1, minor 3, patch 0) and answers as in
+release 1.2.1. Each of the eight patch bits comes from a tie cell of its
+own, ``u_control.u_slave.g_patch[N].u_tie`` (``sky130_fd_sc_hd__conb_1``),
+which feeds bit N of the read data register's input from its low output.
+Synthesis, the floorplan's tie repair and the layout's repair keep the
+eight cells and their nets, and the placement stage puts each beside the
+read data register of its bit. A later metal-only release sets any patch
+value by moving a bit's connection from the low output of its tie to the
+high output of the same cell, with no spare gate. The major and minor
+fields stay constants of the RTL.
+
+Synthesis of the RTL of release 1.3 gives 37,545 standard cells, 9,265 of
+them registers. That is 743 more than release 1.2. Thirty-six registers of
+``u_canon.next_code`` that release 1.2's synthesis removed as constant are
+kept this time, and the logic behind them with them, although the unit's
+RTL did not change.
