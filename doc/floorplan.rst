@@ -1179,11 +1179,14 @@ fast corners and the load on each read data pin at the slow corner, on the
 sign-off's extracted wires. It writes them to
 ``build/henc/7_sram_inputs.tsv`` and ``build/henc/7_sram_read_pins.tsv``, and
 fails on any input over ``SRAM_INPUT_SLEW`` or any read pin over 24.8 fF
-(``READ_PIN_LOAD``). It also lists the setup slack at ss and the hold slack
-at ff at the enable of each SRAM port gate (``build/henc/7_sram_gates.tsv``),
-and fails when a used SRAM clock pin is not behind a port gate or a slack
-cannot be read. It needs the parasitics of a sign-off run of the final
-layout.
+(``READ_PIN_LOAD``). It also lists the setup and hold slack at the enable
+of each SRAM port gate at ss and at ff in the functional mode
+(``build/henc/7_sram_gates.tsv``), and fails when a used SRAM clock pin is
+not behind a port gate or a slack cannot be read. Each corner is timed in a
+session of its own, set up as the sign-off sets up a corner, and the
+sign-off's slack at the enables is the one that is judged. The router's
+timer gives it within 4 ps on release 1.2 (record r112). The report needs
+the parasitics of a sign-off run of the final layout.
 
 Scan
 ----

@@ -232,13 +232,20 @@ clock-tree:
 	REPORT=$(CHECK_BUILD)/7_clock_slew.tsv $(PNR_RUN) flow/clock_slew.tcl 2>&1 | tee $(CHECK_BUILD)/logs/7_clock_slew.log; test $${PIPESTATUS[0]} -eq 0
 
 # Slew at the SRAM inputs, load on the read pins and slack at the port gates'
-# enables on the sign-off's extracted wires
+# enables on the sign-off's extracted wires in the functional mode, each
+# corner in a session of its own, the loads at ss
 .PHONY: sram-pins
 sram-pins:
-	IN_ODB=$(CHECK_BUILD)/7_final.odb SPEF_slow=$(CHECK_SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef \
-	SPEF_fast=$(CHECK_SIGNOFF_DIR)/parasitics/ff_n40C_1v95.spef SRAM_INPUT_SLEW=$(SRAM_INPUT_SLEW) \
-	READ_PIN_LOAD=$(READ_PIN_LOAD) REPORT=$(CHECK_BUILD)/7_sram_inputs.tsv LOAD_REPORT=$(CHECK_BUILD)/7_sram_read_pins.tsv GATE_REPORT=$(CHECK_BUILD)/7_sram_gates.tsv \
-	$(PNR_RUN) flow/sram_pins.tcl 2>&1 | tee $(CHECK_BUILD)/logs/7_sram_pins.log; test $${PIPESTATUS[0]} -eq 0
+	@mkdir -p $(CHECK_BUILD)/logs
+	rm -f $(CHECK_BUILD)/7_sram_inputs.tsv $(CHECK_BUILD)/7_sram_read_pins.tsv $(CHECK_BUILD)/7_sram_gates.tsv $(CHECK_BUILD)/logs/7_sram_pins.log
+	for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  loads=; [[ $$corner == ss_100C_1v60 ]] && loads=LOAD_REPORT=$(CHECK_BUILD)/7_sram_read_pins.tsv; \
+	  env $$loads IN_ODB=$(CHECK_BUILD)/7_final.odb CORNER=$$corner CORNER_LIBS="$(call CORNER_LIBS,$$corner)" \
+	  SPEF=$(CHECK_SIGNOFF_DIR)/parasitics/$$corner.spef SDC=constraints/henc_func.sdc SRAM_INPUT_SLEW=$(SRAM_INPUT_SLEW) \
+	  READ_PIN_LOAD=$(READ_PIN_LOAD) REPORT=$(CHECK_BUILD)/7_sram_inputs.tsv GATE_REPORT=$(CHECK_BUILD)/7_sram_gates.tsv \
+	  $(PNR_RUN) flow/sram_pins.tcl 2>&1 | tee -a $(CHECK_BUILD)/logs/7_sram_pins.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
 
 # Hand-off views: GDS, abstract, netlist, constraints by mode and corner, and
 # a Liberty view and SPEF for each corner, each corner in a session of its own
