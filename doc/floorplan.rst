@@ -1060,16 +1060,18 @@ placement. Their tops lie within 60 um of their nodes and get no relays.
 Results
 ~~~~~~~
 
-``make reset-trees`` extracts the final layout with the slow corner's
-maximum RC rules for ss and the minimum rules for ff, and measures each tree
-from the output of its synchronizer's mux to every load, on the rising edge
-of the reset net (the release) and without the constraints' on-chip
-variation. ``make gds`` runs it after the final stage. It writes a summary
-and the delay of every load to the build folder, and it fails when a
-synchronizer, its mux, a load, an RC rule file or an arrival is missing.
+``make reset-trees`` reads the final layout with the parasitics of its
+sign-off at ss and at ff, each corner in a timer session of its own that is
+set up as the sign-off sets up a corner. It measures each tree from the
+output of its synchronizer's mux to every load, on the rising edge of the
+reset net (the release) and without the constraints' on-chip variation,
+and gives the worst recovery and removal slack through the mux with the
+constraints' derates. These slacks are the router's, and the sign-off's
+are the ones that are judged (record r112). The report writes a summary and
+the delay of every load to the build folder, and it fails when a
+synchronizer, its mux, a load, the parasitics or an arrival is missing.
 With ``WIRES=placement`` the same report reads a placed database instead,
-on the placement stage's wire estimates with ideal clocks. The estimates
-then take the same wire values at both corners.
+on the placement stage's wire estimates with ideal clocks.
 
 .. list-table:: Core reset tree on the final layout, extracted wires (release run r106)
    :header-rows: 1
@@ -1114,7 +1116,10 @@ On one placement of release 1.2, the placement estimates gave the planned
 tree a spread of 0.383 ns at ss against 1.578 ns for release 1.1's tree on
 the same global placement, and 0.646 ns with a slew target of 0.4 ns
 (record r105). The estimates understate the final layout at ss, by about
-12% on release 1.1's tree.
+12% on release 1.1's tree. The table's figures come from the report's own
+extraction, which release run r106 still used. On the parasitics of the
+sign-off the core tree of release 1.2 spans 2.849 to 3.314 ns at ss (spread
+0.465 ns) and 0.977 to 1.158 ns at ff (record r112).
 
 The deeper tree delays every load. The earliest core reset pins see the
 release later than with release 1.1's tree, which is what the removal checks
@@ -1901,8 +1906,8 @@ Building and checking
      - the final netlist against the RTL, with the clock gate copies folded
        into their gates
    * - ``make reset-trees``
-     - depth, insertion delay and spread of each reset tree on the final
-       layout's extracted wires at ss and ff
+     - depth, insertion delay, spread, recovery and removal of each reset
+       tree on the sign-off's extracted wires at ss and ff
    * - ``make sram-pins``
      - slew at the SRAM inputs, load on the read data pins and slack at the
        port gates' enables on the sign-off's extracted wires

@@ -89,8 +89,8 @@ $(BUILD)/7_final.gds: $(BUILD)/7_final.def scripts/merge_gds.py
 	$(PYTHON) scripts/merge_gds.py --def $(BUILD)/7_final.def --tech $(PLATFORM_DIR)/sky130hd.lyt \
 	  --lef $(abspath $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)) --gds $(abspath $(CELL_GDS) $(MACRO_GDS)) --top $(TOP) --out $@
 
-# Reset trees of the final layout on extracted wires at ss and ff, with the
-# ECO stage's slow rules and the kit's minimum rules
+# Reset trees of the final layout on the sign-off's parasitics at ss and ff,
+# each corner in a session of its own
 # The reset, clock tree and SRAM pin reports read the layout in CHECK_BUILD
 # and the parasitics of its sign-off in CHECK_SIGNOFF_DIR.
 # The floorplan and scan check and the spare report also read the placement
@@ -102,16 +102,28 @@ RESET_SYNCHRONIZERS := u_core_reset u_control.u_bus_reset u_control.u_bus_reset_
 .PHONY: reset-trees
 reset-trees: $(CHECK_BUILD)/7_final.def
 	@mkdir -p $(CHECK_BUILD)/logs
-	IN_ODB=$(CHECK_BUILD)/7_final.odb RC_RULES_slow=$(RC_RULES_SLOW) RC_RULES_fast=$(RC_RULES_ff_n40C_1v95) \
-	SYNCHRONIZERS="$(RESET_SYNCHRONIZERS)" SPEF_DIR=$(CHECK_BUILD)/resets TABLE=$(CHECK_BUILD)/7_final_resets.tsv \
-	REPORT=$(CHECK_BUILD)/7_final_resets.txt $(PNR_RUN) flow/reset_report.tcl 2>&1 | tee $(CHECK_BUILD)/logs/7_final_resets.log; test $${PIPESTATUS[0]} -eq 0
+	rm -f $(CHECK_BUILD)/7_final_resets.tsv $(CHECK_BUILD)/7_final_resets.txt $(CHECK_BUILD)/logs/7_final_resets.log
+	for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  IN_ODB=$(CHECK_BUILD)/7_final.odb CORNER=$$corner CORNER_LIBS="$(call CORNER_LIBS,$$corner)" \
+	  SPEF=$(CHECK_SIGNOFF_DIR)/parasitics/$$corner.spef SDC=constraints/henc_func.sdc SYNCHRONIZERS="$(RESET_SYNCHRONIZERS)" \
+	  TABLE=$(CHECK_BUILD)/7_final_resets.tsv REPORT=$(CHECK_BUILD)/7_final_resets.txt \
+	  $(PNR_RUN) flow/reset_report.tcl 2>&1 | tee -a $(CHECK_BUILD)/logs/7_final_resets.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
 
-# Reset trees of the placed design on the placement stage's estimates
+# Reset trees of the placed design on the placement stage's estimates, each
+# corner in a session of its own
 .PHONY: reset-trees-placed
 reset-trees-placed: $(BUILD)/3_place.def
 	@mkdir -p $(LOGS)
-	IN_ODB=$(BUILD)/3_place.odb WIRES=placement SYNCHRONIZERS="$(RESET_SYNCHRONIZERS)" TABLE=$(BUILD)/3_place_resets.tsv \
-	REPORT=$(BUILD)/3_place_resets.txt $(PNR_RUN) flow/reset_report.tcl 2>&1 | tee $(LOGS)/3_place_resets.log; test $${PIPESTATUS[0]} -eq 0
+	rm -f $(BUILD)/3_place_resets.tsv $(BUILD)/3_place_resets.txt $(LOGS)/3_place_resets.log
+	for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  IN_ODB=$(BUILD)/3_place.odb WIRES=placement CORNER=$$corner CORNER_LIBS="$(call CORNER_LIBS,$$corner)" \
+	  SDC=constraints/henc_func.sdc SYNCHRONIZERS="$(RESET_SYNCHRONIZERS)" \
+	  TABLE=$(BUILD)/3_place_resets.tsv REPORT=$(BUILD)/3_place_resets.txt \
+	  $(PNR_RUN) flow/reset_report.tcl 2>&1 | tee -a $(LOGS)/3_place_resets.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
 
 # Pictures of the routed layout that is handed off: the whole die, and a
 # close-up of the gap east of buf_bank2 in the south row

@@ -1,10 +1,7 @@
 # Reset tree report
 
-# Drop the last report, so that a failed run leaves none
-file delete -force $::env(REPORT)
-
-# Routed layouts are measured on extracted wires, placed ones on estimates
-# (WIRES=placement)
+# Routed layouts are measured on the sign-off's parasitics, placed ones on
+# estimates (WIRES=placement)
 set wires extracted
 if {[info exists ::env(WIRES)]} {
   set wires $::env(WIRES)
@@ -12,57 +9,52 @@ if {[info exists ::env(WIRES)]} {
 if {$wires ni {extracted placement}} {
   error "reset trees: WIRES is $wires, not extracted or placement"
 }
-
-source flow/corners.tcl
-read_db $::env(IN_ODB)
-if {$wires eq "extracted"} {
-  set ::clock_tree_built 1
-}
-read_sdc constraints/henc_func.sdc
-if {$wires eq "extracted"} {
-  set_propagated_clock [all_clocks]
+if {($wires eq "extracted") != [info exists ::env(SPEF)]} {
+  error "reset trees: $wires wires [expr {$wires eq "extracted" ? "need" : "take no"}] SPEF"
 }
 
-# Time the trees without the constraints' on-chip variation
-unset_timing_derate
-
-set corner_names {slow ss_100C_1v60 fast ff_n40C_1v95}
+source flow/corner_session.tcl
 if {$wires eq "placement"} {
   # Estimate the placed wires
-  # The estimates take the same wire values at both corners.
   source flow/rc.tcl
   estimate_parasitics -placement
-} else {
-  # Extract the routed wires of each corner with its own rules
-  file mkdir $::env(SPEF_DIR)
-  dict for {corner name} $corner_names {
-    set rules $::env(RC_RULES_$corner)
-    if {![file exists $rules]} {
-      error "reset trees: no RC rules for $name at $rules"
+}
+puts "reset trees: recovery and removal with the SDC's derates and the trees' delays without them, $session_setup"
+
+# Read the worst slack of a check on the paths through a pin, or none
+proc worst_check {check pin} {
+  with_output_to_variable text {report_checks -through $pin -path_delay $check -path_group asynchronous -format end -digits 4}
+  if {[regexp {No paths found} $text]} {
+    return none
+  }
+  set worst ""
+  foreach line [split $text \n] {
+    if {[regexp {(-?[\d.]+)\s+\((VIOLATED|MET)\)\s*$} $line -> slack]} {
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
     }
-    puts "reset trees: extracting $name with [file tail $rules]"
-    extract_parasitics -ext_model_file $rules
-    write_spef $::env(SPEF_DIR)/$name.spef
   }
-  dict for {corner name} $corner_names {
-    read_spef -corner $corner $::env(SPEF_DIR)/$name.spef
+  if {$worst eq ""} {
+    error "reset trees: no slack read through [get_full_name $pin]"
   }
+  return $worst
 }
 
 # Read the late arrival of one edge at a pin
-proc edge_arrival {corner pin edge} {
-  with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+proc edge_arrival {pin edge} {
+  with_output_to_variable text {report_arrival -digits 4 $pin}
   if {![regexp {\(\S+ \^\) r [-\d.]+:([-\d.]+) f [-\d.]+:([-\d.]+)} $text -> rise fall]} {
-    error "reset trees: no arrival at [get_full_name $pin] at the $corner corner"
+    error "reset trees: no arrival at [get_full_name $pin]"
   }
   expr {$edge eq "rise" ? $rise : $fall}
 }
 
 # Read the worst slew at a pin
-proc worst_slew {corner pin} {
-  with_output_to_variable text {report_slews -corner $corner $pin}
+proc worst_slew {pin} {
+  with_output_to_variable text {report_slews $pin}
   if {![regexp {\^ [\d.]+:([\d.]+) v [\d.]+:([\d.]+)} $text -> rise fall]} {
-    error "reset trees: no slew at [get_full_name $pin] at the $corner corner"
+    error "reset trees: no slew at [get_full_name $pin]"
   }
   expr {max($rise, $fall)}
 }
@@ -122,13 +114,22 @@ proc tree_loads {root} {
   return $loads
 }
 
-# Measure each tree at each corner
+# Read the worst recovery and removal through each tree's root, with the
+# SDC's derates
+foreach synchronizer $::env(SYNCHRONIZERS) {
+  set root [synchronizer_output $synchronizer]
+  dict set recovery $synchronizer [worst_check max $root]
+  dict set removal $synchronizer [worst_check min $root]
+}
+
+# Time the trees' delays without the constraints' on-chip variation
+unset_timing_derate
+
+# Measure each tree
 # The insertion delay runs from the synchronizer's output, the mux, to each
 # load, on the release edge (the rise of the reset net).
-set table [open $::env(TABLE) w]
-puts $table "tree\tcorner\tpin\tdepth\tinsertion_ns"
+set table [open_table $::env(TABLE) "tree\tcorner\tpin\tdepth\tinsertion_ns"]
 set lines {}
-lappend lines [format "%-28s %-13s %6s %6s %6s %5s %8s %8s %8s %9s %8s" tree corner loads resets cells depth "min ns" "mean ns" "max ns" "spread ns" "slew ns"]
 foreach synchronizer $::env(SYNCHRONIZERS) {
   set root [synchronizer_output $synchronizer]
   set loads [tree_loads $root]
@@ -138,35 +139,34 @@ foreach synchronizer $::env(SYNCHRONIZERS) {
   set depths [lmap load $loads {lindex $load 1}]
   set resets [llength [lsearch -all -regexp [lmap load $loads {get_name [lindex $load 0]}] {^(RESET_B|SET_B)$}]]
   puts "reset trees: $synchronizer drives [llength $loads] loads from [get_full_name $root], $resets of them reset pins"
-  dict for {corner name} $corner_names {
-    set start [edge_arrival $corner $root rise]
-    set delays {}
-    foreach load $loads {
-      lassign $load pin depth edge
-      set delay [expr {[edge_arrival $corner $pin $edge] - $start}]
-      lappend delays $delay
-      puts $table [format "%s\t%s\t%s\t%d\t%.4f" $synchronizer $name [get_full_name $pin] $depth $delay]
-    }
-    set slew [tcl::mathfunc::max {*}[lmap pin $::tree_pins {worst_slew $corner $pin}]]
-    set low [tcl::mathfunc::min {*}$delays]
-    set high [tcl::mathfunc::max {*}$delays]
-    set mean [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
-    set depth_text [tcl::mathfunc::min {*}$depths]
-    if {[tcl::mathfunc::max {*}$depths] != $depth_text} {
-      append depth_text "-[tcl::mathfunc::max {*}$depths]"
-    }
-    lappend lines [format "%-28s %-13s %6d %6d %6d %5s %8.3f %8.3f %8.3f %9.3f %8.3f" \
-      $synchronizer $name [llength $loads] $resets $::tree_cells $depth_text $low $mean $high [expr {$high - $low}] $slew]
+  set start [edge_arrival $root rise]
+  set delays {}
+  foreach load $loads {
+    lassign $load pin depth edge
+    set delay [expr {[edge_arrival $pin $edge] - $start}]
+    lappend delays $delay
+    puts $table [format "%s\t%s\t%s\t%d\t%.4f" $synchronizer $corner [get_full_name $pin] $depth $delay]
   }
+  set slew [tcl::mathfunc::max {*}[lmap pin $::tree_pins {worst_slew $pin}]]
+  set low [tcl::mathfunc::min {*}$delays]
+  set high [tcl::mathfunc::max {*}$delays]
+  set mean [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+  set depth_text [tcl::mathfunc::min {*}$depths]
+  if {[tcl::mathfunc::max {*}$depths] != $depth_text} {
+    append depth_text "-[tcl::mathfunc::max {*}$depths]"
+  }
+  lappend lines [format "%-28s %-13s %6d %6d %6d %5s %8.3f %8.3f %8.3f %9.3f %8.3f %9s %9s" \
+    $synchronizer $corner [llength $loads] $resets $::tree_cells $depth_text $low $mean $high [expr {$high - $low}] $slew \
+    [dict get $recovery $synchronizer] [dict get $removal $synchronizer]]
 }
 close $table
 
-# Write the summary
-set out [open $::env(REPORT).part w]
-puts $out "Reset trees of $::env(IN_ODB), release edge, no derating, [expr {$wires eq "extracted" ? "extracted wires" : "placement estimates"}]"
+# Add this corner's lines to the summary
+set title "Reset trees of $::env(IN_ODB), release edge, delays without derating, recovery and removal (ns) with the SDC's derates"
+set out [open_table $::env(REPORT) $title\n[format "%-28s %-13s %6s %6s %6s %5s %8s %8s %8s %9s %8s %9s %9s" \
+  tree corner loads resets cells depth "min ns" "mean ns" "max ns" "spread ns" "slew ns" "recovery" "removal"]]
 foreach line $lines {
   puts $out $line
   puts $line
 }
 close $out
-file rename -force $::env(REPORT).part $::env(REPORT)

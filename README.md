@@ -245,7 +245,7 @@ step each one runs are listed in [tools/README.rst](tools/README.rst).
 | `make account` | the global routes' wire against the tracks offered, by place, unit and kind of net |
 | `make sram-pins` | the slew at every SRAM input, the load on every read data pin and the enable slack of every SRAM port gate on the sign-off's extracted wires |
 | `make clock-tree` | arrivals, skew and the slew at every pin of the clock trees on the sign-off's extracted wires |
-| `make reset-trees` | depth, insertion delay and arrival spread of each reset tree at ss and ff |
+| `make reset-trees` | depth, insertion delay, arrival spread, recovery and removal of each reset tree on the sign-off's extracted wires at ss and ff |
 | `make reset-sim` | four-state simulation: no control output unknown after either reset |
 | `make scan-sim` | scan shift through all nine chains of a netlist (`SCAN_NETLIST`) |
 | `make latency-netlist` | the latency runs of the testbench on the RTL and on a gate-level netlist |
