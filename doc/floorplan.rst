@@ -820,7 +820,8 @@ transition is set by the driver that the constraints assume outside the
 block.
 
 ``make clock-tree`` reads the final layout on the sign-off's extracted wires
-of each corner. It writes the arrival at each sink at ss and ff
+of each corner, each corner in a timer session of its own that is set up as
+the sign-off sets up a corner. It writes the arrival at each sink at ss and ff
 (``build/henc/7_signoff_clocks.txt``) and the slew at every pin of the trees
 (the ports, buffers, relays, gates and clock pins) at ss, tt and ff
 (``build/henc/7_clock_slew.tsv``). It fails when a clock pin is over 135 ps

@@ -230,18 +230,25 @@ CORNER_LIBS = $(PDK_CELLS)/lib/sky130_fd_sc_hd__$(1).lib $(MACRO_LIBS)
 
 # Clock tree report on the sign-off's extracted wires: arrivals and skew of
 # each clock at ss and ff, and the slew at every pin of the trees at each
-# corner
+# corner, each corner in a session of its own
 .PHONY: clock-tree
 clock-tree:
-	IN_ODB=$(CHECK_BUILD)/7_final.odb ARRIVALS=$(CHECK_BUILD)/7_signoff_arrivals.tsv \
-	SPEF_slow=$(CHECK_SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef SPEF_fast=$(CHECK_SIGNOFF_DIR)/parasitics/ff_n40C_1v95.spef \
-	$(PNR_RUN) flow/clock_report.tcl 2>&1 | tee $(CHECK_BUILD)/logs/7_signoff_clocks.log; test $${PIPESTATUS[0]} -eq 0
+	@mkdir -p $(CHECK_BUILD)/logs
+	rm -f $(CHECK_BUILD)/7_signoff_arrivals.tsv $(CHECK_BUILD)/7_clock_slew.tsv $(CHECK_BUILD)/logs/7_signoff_clocks.log $(CHECK_BUILD)/logs/7_clock_slew.log
+	for corner in slow:ss_100C_1v60 fast:ff_n40C_1v95; do \
+	  IN_ODB=$(CHECK_BUILD)/7_final.odb ARRIVALS=$(CHECK_BUILD)/7_signoff_arrivals.tsv ARRIVAL_CORNER=$${corner%%:*} \
+	  CORNER=$${corner#*:} CORNER_LIBS="$(call CORNER_LIBS,$${corner#*:})" SPEF=$(CHECK_SIGNOFF_DIR)/parasitics/$${corner#*:}.spef \
+	  SDC=constraints/henc_func.sdc $(PNR_RUN) flow/clock_report.tcl 2>&1 | tee -a $(CHECK_BUILD)/logs/7_signoff_clocks.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
 	$(PYTHON) scripts/clock_tree_report.py $(CHECK_BUILD)/7_signoff_arrivals.tsv --clocks clk hclk | tee $(CHECK_BUILD)/7_signoff_clocks.txt; test $${PIPESTATUS[0]} -eq 0
-	IN_ODB=$(CHECK_BUILD)/7_final.odb SDC=constraints/henc_func.sdc \
-	LIBS_ss="$(call CORNER_LIBS,ss_100C_1v60)" LIBS_tt="$(call CORNER_LIBS,tt_025C_1v80)" LIBS_ff="$(call CORNER_LIBS,ff_n40C_1v95)" \
-	SPEF_ss=$(CHECK_SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef SPEF_tt=$(CHECK_SIGNOFF_DIR)/parasitics/tt_025C_1v80.spef \
-	SPEF_ff=$(CHECK_SIGNOFF_DIR)/parasitics/ff_n40C_1v95.spef CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) CLOCK_TREE_SLEW_LIMIT=$(CLOCK_TREE_SLEW_LIMIT) CLOCK_SLEW_CORNER=tt \
-	REPORT=$(CHECK_BUILD)/7_clock_slew.tsv $(PNR_RUN) flow/clock_slew.tcl 2>&1 | tee $(CHECK_BUILD)/logs/7_clock_slew.log; test $${PIPESTATUS[0]} -eq 0
+	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	  IN_ODB=$(CHECK_BUILD)/7_final.odb CORNER=$$corner CORNER_LIBS="$(call CORNER_LIBS,$$corner)" \
+	  SPEF=$(CHECK_SIGNOFF_DIR)/parasitics/$$corner.spef SDC=constraints/henc_func.sdc \
+	  CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) CLOCK_TREE_SLEW_LIMIT=$(CLOCK_TREE_SLEW_LIMIT) CLOCK_SLEW_CORNER=tt_025C_1v80 \
+	  REPORT=$(CHECK_BUILD)/7_clock_slew.tsv $(PNR_RUN) flow/clock_slew.tcl 2>&1 | tee -a $(CHECK_BUILD)/logs/7_clock_slew.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
 
 # Slew at the SRAM inputs, load on the read pins and slack at the port gates'
 # enables on the sign-off's extracted wires in the functional mode, each

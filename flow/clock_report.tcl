@@ -1,19 +1,20 @@
 # Clock arrivals at every sink
 
-source flow/corners.tcl
-read_db $::env(IN_ODB)
-read_sdc $::env(FLOW_SDC)
-source flow/rc.tcl
-set_propagated_clock [all_clocks]
-if {[info exists ::env(SPEF_slow)]} {
-  foreach corner {slow fast} {
-    if {![file exists $::env(SPEF_$corner)]} {
-      error "clock report: no parasitics for the $corner corner at $::env(SPEF_$corner)"
-    }
-    read_spef -corner $corner $::env(SPEF_$corner)
-  }
+# Time one corner on the sign-off's parasitics (CORNER, written under the
+# name ARRIVAL_CORNER), or, in the layout stages, both on placement estimates
+if {[info exists ::env(CORNER)]} {
+  source flow/corner_session.tcl
+  set scenes [dict create $::env(ARRIVAL_CORNER) {}]
+  puts "clock report: $session_setup"
 } else {
+  source flow/corners.tcl
+  read_db $::env(IN_ODB)
+  read_sdc $::env(FLOW_SDC)
+  source flow/rc.tcl
+  set_propagated_clock [all_clocks]
   estimate_parasitics -placement
+  set scenes [dict create slow {-scene slow} fast {-scene fast}]
+  puts "clock report: slow and fast in one session on placement estimates and $::env(FLOW_SDC), a layout stage's figures, and the sign-off's own are the ones judged"
 }
 
 # Find the SRAM clock pins and the clock gates
@@ -46,7 +47,7 @@ proc sink_kind {pin} {
 
 # Read the rising-edge arrival of a clock at one pin, midway between early and late
 proc arrival {clock corner pin} {
-  with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+  with_output_to_variable text {report_arrival {*}[dict get $::scenes $corner] -digits 4 $pin}
   set head "($clock ^) r "
   set at [string first $head $text]
   if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
@@ -58,8 +59,13 @@ proc arrival {clock corner pin} {
 # Write each clock's arrival at each sink and corner
 # Every register of a clock must have an arrival; an SRAM or a gate is listed
 # under the clock that reaches it.
-set out [open $::env(ARRIVALS) w]
-puts $out "clock\tcorner\tpin\tcell\tarrival_ns"
+set header "clock\tcorner\tpin\tcell\tarrival_ns"
+if {[info exists ::env(CORNER)]} {
+  set out [open_table $::env(ARRIVALS) $header]
+} else {
+  set out [open $::env(ARRIVALS) w]
+  puts $out $header
+}
 set clocked {}
 foreach clock {clk hclk} {
   set count 0
@@ -68,7 +74,7 @@ foreach clock {clk hclk} {
     dict set listed [get_full_name $pin] 1
     dict set clocked [get_full_name $pin] 1
     set cell [sink_kind $pin]
-    foreach corner {slow fast} {
+    foreach corner [dict keys $scenes] {
       puts $out "$clock\t$corner\t[get_full_name $pin]\t$cell\t[arrival $clock $corner $pin]"
     }
     incr count
@@ -76,11 +82,11 @@ foreach clock {clk hclk} {
   foreach pin [concat $sram_pins $gate_pins] {
     if {[dict exists $listed [get_full_name $pin]]} continue
     set cell [sink_kind $pin]
-    foreach corner {slow fast} {
+    foreach corner [dict keys $scenes] {
       set time [arrival $clock $corner $pin]
       if {$time ne "none"} {
         puts $out "$clock\t$corner\t[get_full_name $pin]\t$cell\t$time"
-        if {$corner eq "slow"} { incr count }
+        if {$corner eq [lindex [dict keys $scenes] 0]} { incr count }
       }
     }
   }

@@ -1,25 +1,7 @@
 # Slew on the clock trees
 
-source flow/setup.tcl
-set corners {ss tt ff}
-define_corners {*}$corners
-foreach corner $corners {
-  foreach lib $::env(LIBS_$corner) {
-    read_liberty -corner $corner $lib
-  }
-}
-read_db $::env(IN_ODB)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-
-# Read the sign-off's extracted wires of each corner
-foreach corner $corners {
-  if {![file exists $::env(SPEF_$corner)]} {
-    error "clock slew: no parasitics for the $corner corner at $::env(SPEF_$corner)"
-  }
-  read_spef -corner $corner $::env(SPEF_$corner)
-}
+source flow/corner_session.tcl
+puts "clock slew: $session_setup"
 
 # Collect every pin of the trees from the clock ports
 # A buffer, an inverter or a clock gate passes the clock on; every other
@@ -67,8 +49,8 @@ if {[llength $sink_pins] < 1000} {
 puts "clock slew: [llength $tree_pins] tree cell inputs, [llength $sink_pins] clock pins, $diodes antenna diodes left out"
 
 # Read the worst edge at every pin and corner
-proc pin_slew {pin corner} {
-  with_output_to_variable text {report_slews -digits 4 -corner $corner $pin}
+proc pin_slew {pin} {
+  with_output_to_variable text {report_slews -digits 4 $pin}
   if {![regexp {\^ [\d.]+:([\d.]+) v [\d.]+:([\d.]+)} $text -> rise fall]} {
     error "clock slew: no slew read at [get_full_name $pin]"
   }
@@ -81,39 +63,39 @@ proc pin_slew {pin corner} {
 # their transition is the one that the constraints give the driver outside.
 set limits [dict create sink $::env(CLOCK_SLEW_LIMIT) tree $::env(CLOCK_TREE_SLEW_LIMIT)]
 set limit_corner $::env(CLOCK_SLEW_CORNER)
-set port_pins [get_ports {clk hclk}]
-set out [open $::env(REPORT) w]
-puts $out "corner\tkind\tpin\tslew_ns"
+set out [open_table $::env(REPORT) "corner\tkind\tpin\tslew_ns"]
 set over [dict create sink 0 tree 0]
-foreach corner $corners {
-  foreach pin $port_pins {
-    set slew [pin_slew $pin $corner]
-    puts $out "$corner\tport\t[get_full_name $pin]\t$slew"
-    puts [format "clock slew %s port %s: %.1f ps, set by the driver that the constraints give, not judged" $corner [get_full_name $pin] [expr {1000 * $slew}]]
-  }
-  foreach kind {tree sink} pins [list $tree_pins $sink_pins] {
-    set worst 0.0
-    set worst_pin none
-    foreach pin $pins {
-      set slew [pin_slew $pin $corner]
-      puts $out "$corner\t$kind\t[get_full_name $pin]\t$slew"
-      if {$slew > $worst} {
-        set worst $slew
-        set worst_pin [get_full_name $pin]
-      }
-      if {$corner eq $limit_corner && $slew > [dict get $limits $kind]} {
-        dict incr over $kind
-      }
+foreach pin [get_ports {clk hclk}] {
+  set slew [pin_slew $pin]
+  puts $out "$corner\tport\t[get_full_name $pin]\t$slew"
+  puts [format "clock slew %s port %s: %.1f ps, set by the driver that the constraints give, not judged" $corner [get_full_name $pin] [expr {1000 * $slew}]]
+}
+foreach kind {tree sink} pins [list $tree_pins $sink_pins] {
+  set worst 0.0
+  set worst_pin none
+  foreach pin $pins {
+    set slew [pin_slew $pin]
+    puts $out "$corner\t$kind\t[get_full_name $pin]\t$slew"
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
     }
-    puts [format "clock slew %s %s: worst %.1f ps at %s" $corner $kind [expr {1000 * $worst}] $worst_pin]
+    if {$slew > [dict get $limits $kind]} {
+      dict incr over $kind
+    }
   }
+  puts [format "clock slew %s %s: worst %.1f ps at %s" $corner $kind [expr {1000 * $worst}] $worst_pin]
 }
 close $out
 
-# Fail on any pin over its limit
-foreach kind {sink tree} name {"clock pins" "pins inside the trees"} {
-  puts [format "clock slew: %d %s over %.0f ps at %s" [dict get $over $kind] $name [expr {1000 * [dict get $limits $kind]}] $limit_corner]
-}
-if {[dict get $over sink] + [dict get $over tree] > 0} {
-  error "clock slew: pins over the limit"
+# Fail on any pin over its limit at the corner that the limits name
+if {$corner eq $limit_corner} {
+  foreach kind {sink tree} name {"clock pins" "pins inside the trees"} {
+    puts [format "clock slew: %d %s over %.0f ps at %s" [dict get $over $kind] $name [expr {1000 * [dict get $limits $kind]}] $limit_corner]
+  }
+  if {[dict get $over sink] + [dict get $over tree] > 0} {
+    error "clock slew: pins over the limit"
+  }
+} else {
+  puts "clock slew: the limits are judged at $limit_corner, not at $corner"
 }
