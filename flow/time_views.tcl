@@ -66,7 +66,7 @@ read_sdc $views/henc_${mode}_$corner.sdc
 set_propagated_clock [all_clocks]
 
 # Report the worst paths
-puts "views: $mode at $corner"
+puts "views: $mode at $corner alone on the hand-off netlist, henc_$corner.spef and henc_${mode}_$corner.sdc, and the sign-off's own figures are the ones judged"
 report_worst_slack -max -digits 4
 report_worst_slack -min -digits 4
 report_tns -digits 4

@@ -18,6 +18,7 @@ read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
+puts "views: timed at $corner alone on the hand-off parasitics $::env(VIEW_SPEF) read before $::env(VIEW_SDC), as the sign-off sets up a corner, and the sign-off's own figures are the ones judged"
 
 # Print the arrivals that the sign-off's SDC procedures give
 # The timer takes a reference pin's late arrival for maximum delays and its

@@ -10,6 +10,7 @@ read_db $::env(IN_ODB)
 read_spef $::env(VIEW_SPEF)
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
+puts "views: timed by the router at $::env(VIEW_CORNER) alone on the hand-off parasitics $::env(VIEW_SPEF) and the model's constraints $::env(VIEW_SDC), which leave out the port drivers, so these slacks are the model's own, and the sign-off's figures are the ones judged"
 report_worst_slack -max -digits 4
 report_worst_slack -min -digits 4
 
