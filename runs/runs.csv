@@ -138,3 +138,4 @@ r109a,4e56969,release 1.2's layout rebuilt from 815837d (final DEF equal to r106
 r109b,dd2ce8c,the same base; select carried through buffers to each far cluster; far bits return through mux2 or inv,whole sign-off of the ECO without --record (FAIL),0.419,0.0,0.110,,0,575380,"release 1.2.1 third mapping: 31 pins over 0.75 ns at ss and 1 over its load, all on wires from read data o22a_1/a22o_1 cells to spares 220 to 350 um away; record fails until a recording run; power 87.02 mW (estimate); every own check passes"
 r110,662b1e8,release 1.2's layout rebuilt from 815837d (final DEF equal to r106's); ECO of dd2ce8c,release run: make signoff from a clean clone (SIGNOFF OPEN),0.419,0.0,0.110,,0,575383,"release 1.2.1: SIGNOFF OPEN henc_eco 29 passed, electrical open (31 pins over the slew limit at ss, 1 over its load, pending); every own check passes; views pass; cells added, removed, moved, resized 0; 69 nets routed again; power 87.02 mW (estimate)"
 r111,662b1e8,the layout of r110 (commit 662b1e8),whole sign-off without --record against the recorded figures,0.419,0.0,0.110,,0,575383,"SIGNOFF OPEN henc_eco: 30 passed, electrical open as in r110; the record check passes 20 of 20 figures of runs/signoff.csv"
+r112,9698ed4,"the layouts of r110 (release 1.2.1) and r106 (release 1.2), read only, with their sign-offs' parasitics",timer sessions on release 1.2.1; make sram-pins clock-tree reset-trees views views-check on release 1.2 before and after the change,,,0.110,,,,"ECO report's clk hold +0.099 against the sign-off's +0.110: ss and ff in one session with the SDC read before the wires moved the port reference register, 25.7 ps earlier at ff; ff alone with the SPEF before and after the SDC gives +0.1103 as the sign-off; the SRAM pin, reset and clock reports now take one corner a session as the sign-off; on release 1.2 port gate slacks within 4 ps of the sign-off's, recovery +7.311 and removal +0.242 (sign-off +7.312, +0.242); the router's timer differs by up to 0.11 ns on register paths and 0.23 ns on port paths"
