@@ -126,8 +126,8 @@ $(BUILD)/7_final.gds: $(BUILD)/7_final.def scripts/merge_gds.py
 	$(PYTHON) scripts/merge_gds.py --def $(BUILD)/7_final.def --tech $(PLATFORM_DIR)/sky130hd.lyt \
 	  --lef $(abspath $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)) --gds $(abspath $(CELL_GDS) $(MACRO_GDS)) --top $(TOP) --out $@
 
-# Reset trees of the final layout on extracted wires at ss and ff, with the
-# ECO stage's slow rules and the kit's minimum rules
+# Reset trees of the final layout on the sign-off's parasitics at ss and ff,
+# each corner in a session of its own
 # The reset, clock tree and SRAM pin reports read the layout in CHECK_BUILD
 # and the parasitics of its sign-off in CHECK_SIGNOFF_DIR.
 # The floorplan and scan check and the spare report also read the placement
@@ -139,16 +139,28 @@ RESET_SYNCHRONIZERS := u_core_reset u_control.u_bus_reset u_control.u_bus_reset_
 .PHONY: reset-trees
 reset-trees: $(CHECK_BUILD)/7_final.def
 	@mkdir -p $(CHECK_BUILD)/logs
-	IN_ODB=$(CHECK_BUILD)/7_final.odb RC_RULES_slow=$(RC_RULES_SLOW) RC_RULES_fast=$(RC_RULES_ff_n40C_1v95) \
-	SYNCHRONIZERS="$(RESET_SYNCHRONIZERS)" SPEF_DIR=$(CHECK_BUILD)/resets TABLE=$(CHECK_BUILD)/7_final_resets.tsv \
-	REPORT=$(CHECK_BUILD)/7_final_resets.txt $(PNR_RUN) flow/reset_report.tcl 2>&1 | tee $(CHECK_BUILD)/logs/7_final_resets.log; test $${PIPESTATUS[0]} -eq 0
+	rm -f $(CHECK_BUILD)/7_final_resets.tsv $(CHECK_BUILD)/7_final_resets.txt $(CHECK_BUILD)/logs/7_final_resets.log
+	for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  IN_ODB=$(CHECK_BUILD)/7_final.odb CORNER=$$corner CORNER_LIBS="$(call CORNER_LIBS,$$corner)" \
+	  SPEF=$(CHECK_SIGNOFF_DIR)/parasitics/$$corner.spef SDC=constraints/henc_func.sdc SYNCHRONIZERS="$(RESET_SYNCHRONIZERS)" \
+	  TABLE=$(CHECK_BUILD)/7_final_resets.tsv REPORT=$(CHECK_BUILD)/7_final_resets.txt \
+	  $(PNR_RUN) flow/reset_report.tcl 2>&1 | tee -a $(CHECK_BUILD)/logs/7_final_resets.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
 
-# Reset trees of the placed design on the placement stage's estimates
+# Reset trees of the placed design on the placement stage's estimates, each
+# corner in a session of its own
 .PHONY: reset-trees-placed
 reset-trees-placed: $(BUILD)/3_place.def
 	@mkdir -p $(LOGS)
-	IN_ODB=$(BUILD)/3_place.odb WIRES=placement SYNCHRONIZERS="$(RESET_SYNCHRONIZERS)" TABLE=$(BUILD)/3_place_resets.tsv \
-	REPORT=$(BUILD)/3_place_resets.txt $(PNR_RUN) flow/reset_report.tcl 2>&1 | tee $(LOGS)/3_place_resets.log; test $${PIPESTATUS[0]} -eq 0
+	rm -f $(BUILD)/3_place_resets.tsv $(BUILD)/3_place_resets.txt $(LOGS)/3_place_resets.log
+	for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  IN_ODB=$(BUILD)/3_place.odb WIRES=placement CORNER=$$corner CORNER_LIBS="$(call CORNER_LIBS,$$corner)" \
+	  SDC=constraints/henc_func.sdc SYNCHRONIZERS="$(RESET_SYNCHRONIZERS)" \
+	  TABLE=$(BUILD)/3_place_resets.tsv REPORT=$(BUILD)/3_place_resets.txt \
+	  $(PNR_RUN) flow/reset_report.tcl 2>&1 | tee -a $(LOGS)/3_place_resets.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
 
 # Pictures of the routed layout that is handed off: the whole die, and a
 # close-up of the gap east of buf_bank2 in the south row
@@ -267,27 +279,41 @@ CORNER_LIBS = $(PDK_CELLS)/lib/sky130_fd_sc_hd__$(1).lib $(MACRO_LIBS)
 
 # Clock tree report on the sign-off's extracted wires: arrivals and skew of
 # each clock at ss and ff, and the slew at every pin of the trees at each
-# corner
+# corner, each corner in a session of its own
 .PHONY: clock-tree
 clock-tree:
-	IN_ODB=$(CHECK_BUILD)/7_final.odb ARRIVALS=$(CHECK_BUILD)/7_signoff_arrivals.tsv \
-	SPEF_slow=$(CHECK_SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef SPEF_fast=$(CHECK_SIGNOFF_DIR)/parasitics/ff_n40C_1v95.spef \
-	$(PNR_RUN) flow/clock_report.tcl 2>&1 | tee $(CHECK_BUILD)/logs/7_signoff_clocks.log; test $${PIPESTATUS[0]} -eq 0
+	@mkdir -p $(CHECK_BUILD)/logs
+	rm -f $(CHECK_BUILD)/7_signoff_arrivals.tsv $(CHECK_BUILD)/7_clock_slew.tsv $(CHECK_BUILD)/logs/7_signoff_clocks.log $(CHECK_BUILD)/logs/7_clock_slew.log
+	for corner in slow:ss_100C_1v60 fast:ff_n40C_1v95; do \
+	  IN_ODB=$(CHECK_BUILD)/7_final.odb ARRIVALS=$(CHECK_BUILD)/7_signoff_arrivals.tsv ARRIVAL_CORNER=$${corner%%:*} \
+	  CORNER=$${corner#*:} CORNER_LIBS="$(call CORNER_LIBS,$${corner#*:})" SPEF=$(CHECK_SIGNOFF_DIR)/parasitics/$${corner#*:}.spef \
+	  SDC=constraints/henc_func.sdc $(PNR_RUN) flow/clock_report.tcl 2>&1 | tee -a $(CHECK_BUILD)/logs/7_signoff_clocks.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
 	$(PYTHON) scripts/clock_tree_report.py $(CHECK_BUILD)/7_signoff_arrivals.tsv --clocks clk hclk | tee $(CHECK_BUILD)/7_signoff_clocks.txt; test $${PIPESTATUS[0]} -eq 0
-	IN_ODB=$(CHECK_BUILD)/7_final.odb SDC=constraints/henc_func.sdc \
-	LIBS_ss="$(call CORNER_LIBS,ss_100C_1v60)" LIBS_tt="$(call CORNER_LIBS,tt_025C_1v80)" LIBS_ff="$(call CORNER_LIBS,ff_n40C_1v95)" \
-	SPEF_ss=$(CHECK_SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef SPEF_tt=$(CHECK_SIGNOFF_DIR)/parasitics/tt_025C_1v80.spef \
-	SPEF_ff=$(CHECK_SIGNOFF_DIR)/parasitics/ff_n40C_1v95.spef CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) CLOCK_TREE_SLEW_LIMIT=$(CLOCK_TREE_SLEW_LIMIT) CLOCK_SLEW_CORNER=tt \
-	REPORT=$(CHECK_BUILD)/7_clock_slew.tsv $(PNR_RUN) flow/clock_slew.tcl 2>&1 | tee $(CHECK_BUILD)/logs/7_clock_slew.log; test $${PIPESTATUS[0]} -eq 0
+	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	  IN_ODB=$(CHECK_BUILD)/7_final.odb CORNER=$$corner CORNER_LIBS="$(call CORNER_LIBS,$$corner)" \
+	  SPEF=$(CHECK_SIGNOFF_DIR)/parasitics/$$corner.spef SDC=constraints/henc_func.sdc \
+	  CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) CLOCK_TREE_SLEW_LIMIT=$(CLOCK_TREE_SLEW_LIMIT) CLOCK_SLEW_CORNER=tt_025C_1v80 \
+	  REPORT=$(CHECK_BUILD)/7_clock_slew.tsv $(PNR_RUN) flow/clock_slew.tcl 2>&1 | tee -a $(CHECK_BUILD)/logs/7_clock_slew.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
 
 # Slew at the SRAM inputs, load on the read pins and slack at the port gates'
-# enables on the sign-off's extracted wires
+# enables on the sign-off's extracted wires in the functional mode, each
+# corner in a session of its own, the loads at ss
 .PHONY: sram-pins
 sram-pins:
-	IN_ODB=$(CHECK_BUILD)/7_final.odb SPEF_slow=$(CHECK_SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef \
-	SPEF_fast=$(CHECK_SIGNOFF_DIR)/parasitics/ff_n40C_1v95.spef SRAM_INPUT_SLEW=$(SRAM_INPUT_SLEW) \
-	READ_PIN_LOAD=$(READ_PIN_LOAD) REPORT=$(CHECK_BUILD)/7_sram_inputs.tsv LOAD_REPORT=$(CHECK_BUILD)/7_sram_read_pins.tsv GATE_REPORT=$(CHECK_BUILD)/7_sram_gates.tsv \
-	$(PNR_RUN) flow/sram_pins.tcl 2>&1 | tee $(CHECK_BUILD)/logs/7_sram_pins.log; test $${PIPESTATUS[0]} -eq 0
+	@mkdir -p $(CHECK_BUILD)/logs
+	rm -f $(CHECK_BUILD)/7_sram_inputs.tsv $(CHECK_BUILD)/7_sram_read_pins.tsv $(CHECK_BUILD)/7_sram_gates.tsv $(CHECK_BUILD)/logs/7_sram_pins.log
+	for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  loads=; [[ $$corner == ss_100C_1v60 ]] && loads=LOAD_REPORT=$(CHECK_BUILD)/7_sram_read_pins.tsv; \
+	  env $$loads IN_ODB=$(CHECK_BUILD)/7_final.odb CORNER=$$corner CORNER_LIBS="$(call CORNER_LIBS,$$corner)" \
+	  SPEF=$(CHECK_SIGNOFF_DIR)/parasitics/$$corner.spef SDC=constraints/henc_func.sdc SRAM_INPUT_SLEW=$(SRAM_INPUT_SLEW) \
+	  READ_PIN_LOAD=$(READ_PIN_LOAD) REPORT=$(CHECK_BUILD)/7_sram_inputs.tsv GATE_REPORT=$(CHECK_BUILD)/7_sram_gates.tsv \
+	  $(PNR_RUN) flow/sram_pins.tcl 2>&1 | tee -a $(CHECK_BUILD)/logs/7_sram_pins.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
 
 # Hand-off views: GDS, abstract, netlist, constraints by mode and corner, and
 # a Liberty view and SPEF for each corner, each corner in a session of its own

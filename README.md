@@ -248,7 +248,7 @@ step each one runs are listed in [tools/README.rst](tools/README.rst).
 | `make clock-tree` | arrivals, skew and the slew at every pin of the clock trees on the sign-off's extracted wires |
 | `make clock-power` | an estimate of the clock group's power on the clock tree stage's database (`CLOCK_POWER_ODB`) by kind, at the typical corner on placement wires, beside a sign-off's split when `CLOCK_POWER_REFERENCE` names its folder |
 | `make clock-power-split` | the clock group's power in a sign-off folder (`CLOCK_POWER_SIGNOFF`) by kind, with the wire's share of the switching power and the trees' sinks |
-| `make reset-trees` | depth, insertion delay and arrival spread of each reset tree at ss and ff |
+| `make reset-trees` | depth, insertion delay, arrival spread, recovery and removal of each reset tree on the sign-off's extracted wires at ss and ff |
 | `make reset-sim` | four-state simulation: no control output unknown after either reset |
 | `make scan-sim` | scan shift through all nine chains of a netlist (`SCAN_NETLIST`) |
 | `make latency-netlist` | the latency runs of the testbench on the RTL and on a gate-level netlist |
