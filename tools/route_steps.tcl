@@ -7,11 +7,18 @@
 # behind the gates as they are. A diameter, in um, bounds the span of the
 # sinks that one cell drives, and a distance, in um, the way between two
 # cells of the tree. A trunk cell, if given, builds the root and every level
-# above the leaf buffers.
-proc build_clock_trees {buffers sink_slew skew {nets {}} {diameter {}} {distance {}} {trunk {}}} {
+# above the leaf buffers, leaf cells, if given, the leaf buffers, and a
+# count, if given, bounds the sinks of one leaf buffer.
+proc build_clock_trees {buffers sink_slew skew {nets {}} {diameter {}} {distance {}} {trunk {}} {leaf_cells {}} {leaf_sinks {}}} {
   set options [list -buf_list $buffers -max_sink_slew $sink_slew -max_skew $skew]
   if {$trunk ne ""} {
     lappend options -root_buf $trunk -tree_buf $trunk
+  }
+  if {$leaf_cells ne ""} {
+    lappend options -sink_clustering_buffer $leaf_cells
+  }
+  if {$leaf_sinks ne ""} {
+    lappend options -sink_clustering_size $leaf_sinks
   }
   if {[llength $nets]} {
     lappend options -clk_nets $nets
