@@ -161,7 +161,14 @@ proc split_slow_clock_nets {target passes} {
         lassign [$iterm getAvgXY] found x y
         lappend sinks [list $iterm [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
       }
-      if {[llength $sinks] > 0} {
+      # A buffer with one load gains nothing by a copy, which would leave
+      # it driving nothing: it takes the strongest cell instead.
+      if {[llength $sinks] == 1} {
+        set strongest [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+        if {[$inst getMaster] ne $strongest} {
+          $inst swapMaster $strongest
+        }
+      } elseif {[llength $sinks] > 1} {
         lappend slow [list $inst $net $sinks]
       }
     }
