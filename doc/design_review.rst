@@ -781,3 +781,28 @@ table of open items.
        outputs of those ties.
      - bench and gate-level bench of release 1.3 (REVISION reads
        0x00010300), floorplan check and the tie table of the release record
+   * - R12-3
+     - The block handed off is not signed off. The integration notes
+       handed off release 1.2.1 while its electrical check failed.
+     - high
+     - Release 1.3 is built and signed off by ``make signoff`` from a clean
+       checkout, and the integration notes name the signed-off release to
+       integrate.
+     - release run of release 1.3
+   * - R12-4
+     - Two timers, two hold figures. ``make eco-report`` gave the worst
+       hold of ``clk`` at ff on release 1.2.1 as +0.099 ns, the sign-off
+       +0.110 ns on the same layout. The report timed ss and ff in one
+       session and read the constraints before the parasitics, so the
+       constraints' port delays took another reference register, whose
+       clock arrives 25.7 ps earlier at ff, and one scan input path lost
+       as much hold.
+     - medium
+     - ``make sram-pins``, ``make reset-trees`` and ``make clock-tree`` time
+       one corner a session, read the sign-off's parasitics before and
+       after the constraints, and say in one line what they set up and
+       that the sign-off's figures are the ones judged. The router's timer
+       still differs from the sign-off's by up to 0.11 ns on a few register
+       paths, so only the sign-off's slacks are judged.
+     - record r112; the reports on release 1.2's layout within 4 ps of the
+       sign-off at the port gates and 2 ps on recovery and removal
