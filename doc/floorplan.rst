@@ -475,15 +475,15 @@ their wires run up the gap to the centre strip. Pins are placed at least one
 track apart. The floorplan stage stops on a port that no group names.
 
 Up to release 1.1.1 the router's pin placer spread each group over its span.
-The chip top holds the abstract of release 1.1.1, so release 1.2 keeps its
-pins where that abstract has them. ``flow/abstract_reference.txt`` summarizes
-the abstract LEF of release run r103 and is written by
-``scripts/compare_abstracts.py``. The floorplan stage reads the rectangle of
-each signal pin from it and places the pin exactly there, on the same layer.
-The met5 supply shapes in the summary are left to the supply grid. The stage
-stops on a port that has no rectangle or more than one, and on a rectangle
-that names no port. Placed by side instead, the pins of the new netlist
-moved by up to 25 um along their edges.
+The chip top holds the abstract of release 1.1.1, so releases 1.2 and 1.3
+keep their pins where that abstract has them.
+``flow/abstract_reference.txt`` summarizes the abstract LEF of release run
+r103 and is written by ``scripts/compare_abstracts.py``. The floorplan stage
+reads the rectangle of each signal pin from it and places the pin exactly
+there, on the same layer. The met5 supply shapes in the summary are left to
+the supply grid. The stage stops on a port that has no rectangle or more
+than one, and on a rectangle that names no port. Placed by side instead, the
+pins of the new netlist moved by up to 25 um along their edges.
 
 The met3 pins on the west and east edges are 0.8 um deep and 0.3 um wide,
 and the met2 pins on the south edge 0.485 um deep and 0.14 um wide.
@@ -1212,10 +1212,10 @@ The 9,178 ``clk`` flops of release 1.1 give six chains of 1,147 and two of
 Spare cells
 -----------
 
-Release 1.2 carries clusters of spare cells, so that a later functional
+Release 1.3 carries clusters of spare cells, so that a later functional
 change can be made in metal alone. Every spare cell and every tie cell that
 holds its inputs has a name that begins with ``spare_``, and the project's
-checks find them by that prefix. The cells come in sets. A set holds eleven
+checks find them by that prefix. The cells come in sets. A set holds twelve
 gates and the tie cell that holds all their inputs low:
 
 .. list-table:: One spare set
@@ -1234,7 +1234,7 @@ gates and the tie cell that holds all their inputs low:
      - 2
      - ``A``
    * - ``sky130_fd_sc_hd__mux2_2``
-     - 1
+     - 3
      - ``A0``, ``A1``, ``S``
    * - ``sky130_fd_sc_hd__a21oi_2`` (AND-OR)
      - 1
@@ -1245,25 +1245,66 @@ gates and the tie cell that holds all their inputs low:
    * - ``sky130_fd_sc_hd__buf_2``
      - 1
      - ``A``
+   * - ``sky130_fd_sc_hd__conb_1``, the set's tie
+     - 1
+     - none, its ``LO`` drives the 26 inputs above and ``HI`` is open
+
+Each cluster holds two more cells, whose inputs hang on the tie of its first
+set:
+
+.. list-table:: Cells of a cluster beside its sets
+   :header-rows: 1
+
+   * - cell
+     - count
+     - inputs held low
    * - ``sky130_fd_sc_hd__sdfxtp_1``, the scan twin of the design's
        ``dfxtp_1``
      - 1
      - ``CLK``, ``D``, ``SCD``, ``SCE``
-   * - ``sky130_fd_sc_hd__conb_1``, the set's tie
+   * - ``sky130_fd_sc_hd__buf_8``
      - 1
-     - none, its ``LO`` drives the 24 inputs above and ``HI`` is open
+     - ``A``
 
 Every gate output is left open. A spare flop therefore takes no clock, sits
 on no scan chain and is no sink of either clock tree.
 
+The set and the cluster differ from those of release 1.2, whose plan served
+the decode of release 1.2.1's change but not its read data path (Spares used
+by release 1.2.1, design review row R12-1, record r109):
+
+* A set holds three ``mux2`` in place of one. A change to a read data bit
+  took a ``mux2``, or a ``nand2`` and an ``inv``, at the bit's register, and
+  the ``mux2`` is the one gate that can both pass a register's data and put
+  a constant in its place.
+* The flop moves from the set to the cluster, since no change has used one.
+* Each cluster holds a ``buf_8``. It drives a changed net further than a
+  set's gates can within the slew limit, which a gate of release 1.2.1's
+  patch 344 um from its register could not.
+
 Placement
 ~~~~~~~~~
 
-The placement stage places the clusters right after global placement and
-before the packer's region is dissolved (``place_spare_clusters`` in
-``flow/spare_cells.tcl``, called from ``flow/place.tcl``). Each unit that
-synthesis keeps apart gets 1% of its cells as spare gates, in whole sets and
-at least one set. The presort counts as a unit of its own, and the canonical
+The placement stage places the spares in three steps
+(``flow/spare_cells.tcl``, called from ``flow/place.tcl``). Each cell is put
+on the free site nearest its cluster's centre, where only fixed cells and
+the spares already placed count as taken, and each tie keeps one free site
+on either side. The cells are then fixed as ``FIRM`` and marked do not touch
+together with their tie nets. Detailed placement moves the other cells round
+them, the repair and clock tree steps leave them as placed, and the fill and
+decoupling cells of the routing stage take the sites around them. The DEF
+writes ``FIRM`` as ``FIXED``.
+
+The clusters take rows of the centre strip only, clear of every macro's
+height. The gaps are left to the SRAM pins. Beyond their mouths only the
+members of ``pin_cells`` may stand, and the open mouths carry the pins'
+wires.
+
+Unit clusters are placed right after global placement and before the
+packer's region is dissolved (``place_spare_clusters``). Each unit that
+synthesis keeps apart gets the smallest number of whole sets, and at least
+one, whose gates together with the cluster cells make at least 1% of the
+unit's cells. The presort counts as a unit of its own, and the canonical
 code unit and the engine's own cells count as the engine. A unit that needs
 more than four sets is cut from west to east into slices of equal cell
 count, with one cluster for each slice, so that no cluster stands far from
@@ -1272,282 +1313,238 @@ as global placement left them. The packer's cells are the members of the
 floorplan's only unit region, and the stage reads the region's box from the
 database and keeps the packer's clusters inside it.
 
-The clusters take rows of the centre strip only, clear of every macro's
-height. The gaps are left to the SRAM pins. Beyond their mouths only the
-members of ``pin_cells`` may stand, and the open mouths carry the pins'
-wires. Each cell is put on the free site nearest its cluster's centre, where
-only fixed cells (the taps) count as taken, and each tie keeps one free site
-on either side. The cells are then fixed as ``FIRM`` and marked do not touch
-together with their tie nets. Detailed placement moves the other cells round
-them, the repair and clock tree steps leave them as placed, and the fill and
-decoupling cells of the routing stage take the sites around them. The DEF
-writes ``FIRM`` as ``FIXED``. The stage writes each spare cell with its
-cluster and unit to ``spares.tsv`` in the build folder, beside the scan
-chain report.
+The read data cluster ``bus1`` comes next (``place_register_cluster``). A
+change to any value that the bus reads ends at one of the bus slave's 32
+read data registers (``u_control.u_slave.ahb_hrdata``), which stand within
+about 60 um of each other. ``bus1`` holds four sets and a second ``buf_8``,
+51 gates with 12 ``mux2``, 8 ``nand2``, 8 ``nor2``, 8 ``inv`` and 2
+``buf_8`` among them. It is centred on the median of the registers' places,
+and the register nearest that point is its anchor. The eight patch ties of
+``REVISION`` are placed right after it (REVISION patch ties).
 
-.. list-table:: Spare clusters of release 1.2 (placement in ``build/spares``)
+Port clusters are placed after the reset trees, the first repair and
+detailed placement, once the registers stand on legal sites
+(``place_port_clusters``). The stage traces every output port back through
+its fan-in to the registers that drive it, the scan chain ends included. A
+register that has no spare gate within 120 um gets a cluster of one set
+beside it, named ``port1``, ``port2`` and so on and anchored to that
+register, and the registers after it may share that cluster. The floorplan
+check holds such a cluster within 150 um of its register. The 30 um between
+the two are left to later legalizing, which can still move the register but
+not the spares.
+
+The stage writes each spare cell with its cluster, unit, master and anchor
+to ``spares.tsv`` in the build folder, beside the scan chain report. The
+anchor is empty for a unit's cluster. The checks below measure Manhattan
+distances between cell centres.
+
+.. list-table:: Spare clusters of release 1.3, first placement before the release run
    :header-rows: 1
 
    * - cluster
      - unit
      - centre x, y (um)
      - sets
-     - ``nand2``
-     - ``nor2``
-     - ``inv``
-     - ``mux2``
-     - ``a21oi``
-     - ``o21ai``
-     - ``buf``
-     - ``sdfxtp``
-     - ``conb``
+     - gates
+     - anchor
    * - ``intake1``
      - ``u_intake``
-     - 238.8, 749.5
+     - 255.5, 802.5
      - 1
-     - 2
-     - 2
-     - 2
-     - 1
-     - 1
-     - 1
-     - 1
-     - 1
-     - 1
+     - 14
+     -
    * - ``buffer1``
      - ``u_buffer``
-     - 384.1, 748.9
+     - 403.5, 807.0
      - 1
-     - 2
-     - 2
-     - 2
-     - 1
-     - 1
-     - 1
-     - 1
-     - 1
-     - 1
+     - 14
+     -
    * - ``sequencer1``
      - ``u_sequencer``
-     - 559.7, 746.7
+     - 423.5, 851.6
      - 1
-     - 2
-     - 2
-     - 2
-     - 1
-     - 1
-     - 1
-     - 1
-     - 1
-     - 1
+     - 14
+     -
    * - ``control1``
      - ``u_control``
-     - 888.7, 535.4
-     - 1
+     - 754.4, 523.1
      - 2
-     - 2
-     - 2
-     - 1
-     - 1
-     - 1
-     - 1
-     - 1
-     - 1
+     - 26
+     -
    * - ``hist1``
      - ``u_engine.u_hist``
-     - 131.8, 678.7
+     - 116.3, 717.2
      - 3
-     - 6
-     - 6
-     - 6
-     - 3
-     - 3
-     - 3
-     - 3
-     - 3
-     - 3
+     - 38
+     -
    * - ``cache1``
      - ``u_engine.u_cache``
-     - 1,113.2, 854.4
+     - 883.0, 865.2
      - 1
-     - 2
-     - 2
-     - 2
-     - 1
-     - 1
-     - 1
-     - 1
-     - 1
-     - 1
+     - 14
+     -
    * - ``scorer1``
      - ``u_engine.u_scorer``
-     - 861.4, 784.3
+     - 611.2, 781.9
      - 4
-     - 8
-     - 8
-     - 8
-     - 4
-     - 4
-     - 4
-     - 4
-     - 4
-     - 4
+     - 50
+     -
    * - ``presort1``
      - ``u_engine.u_builder.u_presort``
-     - 373.1, 588.9
+     - 327.9, 603.5
      - 3
-     - 6
-     - 6
-     - 6
-     - 3
-     - 3
-     - 3
-     - 3
-     - 3
-     - 3
+     - 38
+     -
    * - ``builder1``
      - ``u_engine.u_builder``
-     - 601.9, 747.3
+     - 1,081.7, 597.4
      - 4
-     - 8
-     - 8
-     - 8
-     - 4
-     - 4
-     - 4
-     - 4
-     - 4
-     - 4
+     - 50
+     -
    * - ``builder2``
      - ``u_engine.u_builder``
-     - 1,433.3, 659.3
+     - 1,495.6, 644.7
      - 3
-     - 6
-     - 6
-     - 6
-     - 3
-     - 3
-     - 3
-     - 3
-     - 3
-     - 3
+     - 38
+     -
    * - ``builder3``
      - ``u_engine.u_builder``
-     - 1,636.1, 644.6
+     - 1,701.6, 670.2
      - 3
-     - 6
-     - 6
-     - 6
-     - 3
-     - 3
-     - 3
-     - 3
-     - 3
-     - 3
+     - 38
+     -
    * - ``expander1``
      - ``u_engine.u_expander``
-     - 1,689.0, 828.9
+     - 1,279.0, 839.9
      - 1
-     - 2
-     - 2
-     - 2
-     - 1
-     - 1
-     - 1
-     - 1
-     - 1
-     - 1
+     - 14
+     -
    * - ``header1``
      - ``u_engine.u_header``
-     - 1,054.4, 613.7
+     - 942.3, 740.1
      - 2
-     - 4
-     - 4
-     - 4
-     - 2
-     - 2
-     - 2
-     - 2
-     - 2
-     - 2
+     - 26
+     -
    * - ``engine1``
      - ``u_engine``
-     - 1,722.2, 798.4
+     - 1,303.4, 796.3
      - 2
-     - 4
-     - 4
-     - 4
-     - 2
-     - 2
-     - 2
-     - 2
-     - 2
-     - 2
+     - 26
+     -
    * - ``packer1``
      - ``u_packer``
-     - 1,921.3, 715.3
+     - 1,916.0, 657.5
      - 3
-     - 6
-     - 6
-     - 6
-     - 3
-     - 3
-     - 3
-     - 3
-     - 3
-     - 3
+     - 38
+     -
    * - ``packer2``
      - ``u_packer``
-     - 2,090.7, 726.0
+     - 2,092.0, 660.9
      - 3
-     - 6
-     - 6
-     - 6
-     - 3
-     - 3
-     - 3
-     - 3
-     - 3
-     - 3
+     - 38
+     -
+   * - ``bus1``
+     - ``u_control``
+     - 870.1, 496.0
+     - 4
+     - 51
+     - ``u_control.u_slave.ahb_hrdata[26]``
+   * - ``port1``
+     - ``u_packer``
+     - 2,154.2, 734.4
+     - 1
+     - 14
+     - ``u_packer.u_output.out_data[0]``
+   * - ``port2``
+     - ``u_engine.u_builder``
+     - 963.2, 554.9
+     - 1
+     - 14
+     - ``u_engine.u_builder.u_tree.pending_weight[4]``
+   * - ``port3``
+     - ``u_packer``
+     - 2,001.9, 573.9
+     - 1
+     - 14
+     - ``u_packer.u_accumulator.count[1][6]``
+   * - ``port4``
+     - ``u_engine.u_header``
+     - 687.2, 647.4
+     - 1
+     - 14
+     - ``u_engine.u_header.map_hold[5][6]``
+   * - ``port5``
+     - ``u_engine.u_builder``
+     - 1,576.9, 701.8
+     - 1
+     - 14
+     - ``u_engine.u_builder.u_merge.g_node[3].u_node.head_entry[5]``
    * - all
      -
      -
-     - 36
-     - 72
-     - 72
-     - 72
-     - 36
-     - 36
-     - 36
-     - 36
-     - 36
-     - 36
+     - 46
+     - 597
+     -
 
-The 396 gates are 1.1% of the 36,802 cells of the synthesized netlist, and
-with the 36 ties they take 3,468 um2, 0.3% of the area clear of the
-macros. Each cluster fills a block of rows 10.6 to 25.3 um wide and 13.6
-to 29.9 um tall.
-The placement of the same netlist with and without the spare cells compares
-as follows (estimates on SRAM paths):
+The anchors are written here without the suffix that synthesis gives a
+register's name (such as ``$_DFFE_PP0P_``). The 22 clusters hold 597 gates
+and 46 ties, and the gates are 1.41% of the 42,374 other cells of that
+placement (``make check``). The release run places them again, and its
+clusters are in the release record of release 1.3. On the netlist of release
+1.2, whose plan placed 396 gates, the spare cells added 0.1% to the
+half-perimeter wire length after legalizing and left the worst setup and
+hold slack unchanged.
 
-.. list-table:: Placement with and without spare cells (release 1.2 netlist)
+REVISION patch ties
+~~~~~~~~~~~~~~~~~~~
+
+``REVISION`` reads 0x00010300 in release 1.3 (Further-HENC specification,
+Release 1.3). Its major and minor fields are constants of the RTL. Each bit
+N of its patch field comes from a tie cell of its own,
+``u_control.u_slave.g_patch[N].u_tie`` (``sky130_fd_sc_hd__conb_1``). The
+tie's low output drives the logic in front of the read data register
+``u_control.u_slave.ahb_hrdata[N]``, and its high output drives a net of its
+own with no load. The ties answer design review row R12-2. Release 1.2.1
+could change only two patch bits without a spare gate, so a further
+metal-only release could reach only four patch values.
+
+The ties are not spares. Their names do not begin with ``spare_``, and the
+spare checks do not count them. Each stage keeps them whole:
+
+.. list-table::
    :header-rows: 1
 
-   * - figure
-     - without
-     - with
-   * - fixed cell area in the core (macros, taps, spares)
-     - 1,933,484 um2
-     - 1,936,953 um2
-   * - core utilization after the last detailed placement, macros included
-     - 81.6%
-     - 81.7%
-   * - half-perimeter wire length after legalizing
-     - 2.165 m
-     - 2.167 m
-   * - worst setup and hold slack
-     - +0.13 ns, +0.39 ns
-     - +0.13 ns, +0.39 ns
+   * - stage
+     - what it does with the patch ties
+   * - synthesis
+     - keeps every ``conb_1`` that the RTL instantiates
+   * - floorplan (``flow/floorplan.tcl``)
+     - marks the eight ties do not touch before the tie repair, so that
+       the repair leaves them whole with both outputs, and stops unless it
+       finds exactly eight
+   * - placement (``place_patch_ties``)
+     - puts each tie on the free site nearest the centre of its bit's
+       register, fixes it as ``FIRM``, marks the cell and its output nets do
+       not touch, and prints one ``patch ties:`` line with its place. It
+       stops when a tie has no register or the counts differ.
+   * - repair, clock tree and routing
+     - leave the ties and their nets as placed, since both carry the
+       do-not-touch mark
+
+To set patch bit N to 1, a metal-only release moves the input that tie N's
+low net reaches onto the high net of the same cell, beside the register.
+Clear the do-not-touch mark on the two nets first. No spare gate is needed,
+and no cell is added or moved, so any patch value from 0x00 to 0xFF can be
+made this way. A change to the major or minor field needs spare gates, which
+``bus1`` holds.
+
+The testbench and the bus slave's unit bench read ``REVISION`` against the
+value in ``tb/henc_revision.svh``, and the equivalence checks prove the
+netlists, ties included, against the RTL. No check of the final layout
+measures a tie's distance from its register or confirms that its high net
+is still free. The floorplan check does not look at the ties, and the
+placement log is the only record of their places. Design review row R12-2
+asks the release record of release 1.3 for a table of them.
 
 Checks
 ~~~~~~
@@ -1556,27 +1553,32 @@ Each check finds the spare cells by their prefix:
 
 * ``make check`` reads ``spares.tsv`` beside the chain report and fails when
   the DEF and the plan differ in a spare cell or its master, when a cluster
-  lacks a kind of the set or its tie, when a spare cell is not fixed, lies
-  outside the centre strip, in ``pin_cells`` or outside its unit's area, when
-  an input of a spare cell is not on the low output of a tie of its own
-  cluster, when a spare output or a tie's low net reaches any other cell or
-  pin, and when a spare flop lies on a traced scan chain. A unit with a
-  region of the plan owns the region's box, and any other unit's area is the
-  box of the middle 80% of its own cells in the centre strip along each
-  axis. It prints the counts by cluster and kind. The spare flops are left
-  out of its count of scan flops that must lie on a chain.
+  lacks a kind of the set, its flop or its tie, when a spare cell is not
+  fixed, lies outside the centre strip, in ``pin_cells`` or outside its
+  cluster's area, when an input of a spare cell is not on the low output of
+  a tie of its own cluster, when a spare output or a tie's low net reaches
+  any other cell or pin, and when a spare flop lies on a traced scan chain.
+  A cluster with an anchor must lie within 150 um of its register. A unit's
+  cluster must lie in its unit's area. A unit with a region of the plan owns
+  the region's box, and any other unit's area is the box of the middle 80%
+  of its own cells in the centre strip along each axis. A spare in an edge
+  row of the centre strip may lie just outside the strip's box when the row
+  is clear of every macro's height. The check prints the counts by cluster
+  and kind, and leaves the spare flops out of its count of scan flops that
+  must lie on a chain.
 * Scan stitching leaves every spare flop off the chains and prints their
   count. The placement stage's setup check lists the spare flops' clock
   pins as tied low, where any other register pin without a clock stops the
-  stage.
+  stage. Both run before the port clusters are placed, so they count the 17
+  flops of the unit clusters and ``bus1`` only.
 * ``make scan-sim`` checks, before the shift, that every spare flop of the
   netlist has its four inputs on a spare tie and its output open.
 * The clock tree report (``flow/clock_report.tcl``) lists only the registers
-  that a clock reaches, prints the count of spare flops left out, and fails
-  when a spare flop takes a clock or any other register takes none. The
-  slew report walks the trees from the clock ports, so it never reaches a
-  spare cell. The clock tree stage leaves the spare cells' masters, places
-  and connections unchanged.
+  that a clock reaches, prints the count of spare flops left out (22 in the
+  first build of release 1.3), and fails when a spare flop takes a clock
+  or any other register takes none. The slew report walks the trees from
+  the clock ports, so it never reaches a spare cell. The clock tree stage
+  leaves the spare cells' masters, places and connections unchanged.
 * ``make equiv`` proves the placed netlist with the spare cells equal to the
   RTL. The spare cells feed no output or register, so they lie outside every
   point that the equivalence checker compares.
@@ -1587,6 +1589,61 @@ Each check finds the spare cells by their prefix:
   spare cells included. The sign-off's cell figures of the layout count the
   spare cells.
 
+Reach
+~~~~~
+
+``make spare-reach`` (``scripts/spare_reach.py``) judges whether the free
+spares can take a change where one is likely. It reads the final DEF, or
+the DEF that you name in ``SPARE_REACH_DEF`` (the placed DEF, to judge a
+plan before routing), with the plan and the table of used spares, and fails
+on any miss of these targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - subject
+     - target
+   * - each of the 32 read data registers
+     - within 150 um, at least 12 free ``mux2``, 8 ``nand2``, 8 ``nor2``, 8
+       ``inv`` and 2 strong buffers (``buf_8``, ``buf_12`` or ``buf_16``)
+   * - each register in the fan-in of an output port
+     - a free spare gate within 150 um
+   * - each unit that ``flow/place.tcl`` gives to ``place_spare_clusters``
+     - free spare gates of at least 1% of its cells in the layout
+   * - release 1.2.1's patch (``flow/patch_replay_1_2_1.tsv``)
+     - each of its 23 gates on a distinct free spare of its kind within
+       150 um of the read data register that it served, matched for the
+       least total distance
+
+It writes every measurement to ``7_spare_reach.tsv`` in ``CHECK_BUILD``, and
+its last line names each miss with its count and target. A missing file, an
+unparsed DEF entry, an unknown master or a planned spare missing from the
+layout fails the check. ``make signoff`` runs it on the final layout.
+
+.. list-table:: ``make spare-reach`` on two layouts
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (layout of commit 815837d)
+     - release 1.3, first placement
+   * - read data registers, spares within 150 um
+     - 1 ``mux2`` and no strong buffer at the worst register
+     - every count at its target
+   * - port registers beyond 150 um
+     - 4
+     - none, worst 108.8 um
+   * - units under 1%
+     - 5
+     - none, every unit at 1.05% or more
+   * - release 1.2.1's patch
+     - 14 of the 23 gates without a spare
+     - all 23 on ``bus1`` spares, longest 31.4 um
+   * - result
+     - fail
+     - pass
+
+The figures of the release layout are in the release record of release 1.3.
+
 Used spares
 ~~~~~~~~~~~
 
@@ -1596,8 +1653,9 @@ row for each used cell under the header ``cell``, ``cluster``, ``master``,
 ``function``, where the function is a short text such as ``REVISION read,
 hrdata[1] select``. You give the table to make as ``USED_SPARES``, which
 defaults to ``spares_used.tsv`` in ``CHECK_BUILD``. When the file exists,
-``make final-check``, ``make spare-report`` and ``make scan-sim`` pass it
-to their checks, and without it every spare must still be unused.
+``make final-check``, ``make spare-report``, ``make spare-reach`` and ``make
+scan-sim`` pass it to their checks, and without it every spare must still be
+unused.
 
 The checks treat a listed cell as logic, not as a spare:
 
@@ -1620,6 +1678,7 @@ The checks treat a listed cell as logic, not as a spare:
   ``CHECK_BUILD``. It reads the plan from ``SPARE_PLAN``, which defaults to
   ``spares.tsv`` in the build folder. It fails on a row that does not match
   the layout and on a spare gate that drives a cell without a row.
+* ``make spare-reach`` measures the reach of the spares left only.
 
 A used spare flop still counts as a spare flop for the chain trace, so it
 must not lie on a chain. The clock tree report still fails when any spare
@@ -1629,224 +1688,26 @@ changed as well.
 Spares used by release 1.2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2.1 builds its ``REVISION`` register from 23 spare gates and one
-spare tie (Further-HENC specification, Release 1.2.1). The ECO's edit takes
-each patch gate's spare from the nearest free set, with the vertical
-distance counted twice, because a long vertical run on met4 could not be
-cured of an antenna fault without a layer above it (record r109). The gates
-that carry the select to the far clusters are named to their cluster in
-the patch. The table gives each used gate with the Manhattan distance from
-its centre to the farthest pin of its nets and the slack of the worst path
-through its output, in the functional mode on the sign-off's extracted
-wires (``make eco-report``, record r109). Every path through a used gate
-meets setup and hold. The tie ``spare_control1_tie_0`` holds one input of
-the unmapped decode low.
+Release 1.2.1 was a metal-only ECO on the routed layout of release 1.2 that
+built ``REVISION`` (then 0x00010201) from 23 spare gates and one spare tie
+of release 1.2's plan (Further-HENC specification, Release 1.2.1). The bus
+slave's own cluster took the decode, the select and two of the nine read
+data bits that ``ID`` sets and ``REVISION`` clears. The gates of the other
+seven stood in two far clusters, 220 to 350 um from their registers. Each of
+those bits reached its far gate from the ``o22a_1`` or ``a22o_1`` at its
+register's input, which drives about 49 fF within the 0.75 ns slew limit at
+ss, through 80 to 117 fF of routed wire. The sign-off's electrical check
+found 31 pins over the limit at ss (worst 1.699 ns) and one over its load
+limit, so release 1.2.1 was never signed off (record r109, release run
+r110).
 
-.. list-table:: Used spare gates
-   :header-rows: 1
-
-   * - gate
-     - cluster
-     - kind
-     - function
-     - farthest pin (um)
-     - setup at ss (ns)
-     - hold at ff (ns)
-   * - ``control1_a21oi_0``
-     - control1
-     - a21oi_2
-     - read only, index 3 added, low
-     - 366
-     - 0.758
-     - 0.787
-   * - ``control1_inv_1``
-     - control1
-     - inv_2
-     - read only, index 3 added
-     - 109
-     - 0.758
-     - 0.787
-   * - ``control1_nand2_0``
-     - control1
-     - nand2_2
-     - neither ID nor REVISION
-     - 120
-     - 0.758
-     - 0.573
-   * - ``control1_nand2_1``
-     - control1
-     - nand2_2
-     - transfer taken, not at index 0
-     - 126
-     - 0.758
-     - 0.709
-   * - ``control1_nor2_0``
-     - control1
-     - nor2_2
-     - REVISION read
-     - 120
-     - 0.758
-     - 0.573
-   * - ``control1_buf_0``
-     - control1
-     - buf_2
-     - REVISION read, to header1
-     - 313
-     - 0.758
-     - 0.935
-   * - ``header1_inv_2``
-     - header1
-     - inv_2
-     - REVISION read, low, in header1
-     - 295
-     - 1.657
-     - 0.935
-   * - ``header1_buf_1``
-     - header1
-     - buf_2
-     - REVISION read, to sequencer1
-     - 294
-     - 0.758
-     - 1.045
-   * - ``sequencer1_inv_1``
-     - sequencer1
-     - inv_2
-     - REVISION read, low, in sequencer1
-     - 137
-     - 1.248
-     - 1.045
-   * - ``control1_mux2_0``
-     - control1
-     - mux2_2
-     - REVISION bit 1, patch field
-     - 113
-     - 2.685
-     - 0.521
-   * - ``sequencer1_mux2_0``
-     - sequencer1
-     - mux2_2
-     - REVISION bit 6, patch field
-     - 330
-     - 0.758
-     - 0.965
-   * - ``control1_inv_0``
-     - control1
-     - inv_2
-     - REVISION bit 10, ID data inverted
-     - 63
-     - 3.096
-     - 0.550
-   * - ``control1_nor2_1``
-     - control1
-     - nor2_2
-     - REVISION bit 10, cleared
-     - 81
-     - 3.096
-     - 0.550
-   * - ``header1_mux2_0``
-     - header1
-     - mux2_2
-     - REVISION bit 11, cleared
-     - 331
-     - 1.319
-     - 0.954
-   * - ``header1_mux2_1``
-     - header1
-     - mux2_2
-     - REVISION bit 27, cleared
-     - 351
-     - 1.203
-     - 0.990
-   * - ``header1_nand2_3``
-     - header1
-     - nand2_2
-     - REVISION bit 22, cleared, low
-     - 317
-     - 1.657
-     - 0.822
-   * - ``header1_inv_3``
-     - header1
-     - inv_2
-     - REVISION bit 22, cleared
-     - 326
-     - 1.657
-     - 0.822
-   * - ``header1_nand2_0``
-     - header1
-     - nand2_2
-     - REVISION bit 30, cleared, low
-     - 320
-     - 1.707
-     - 0.821
-   * - ``header1_inv_0``
-     - header1
-     - inv_2
-     - REVISION bit 30, cleared
-     - 329
-     - 1.707
-     - 0.821
-   * - ``sequencer1_nand2_1``
-     - sequencer1
-     - nand2_2
-     - REVISION bit 14, cleared, low
-     - 344
-     - 1.248
-     - 0.884
-   * - ``sequencer1_inv_0``
-     - sequencer1
-     - inv_2
-     - REVISION bit 14, cleared
-     - 350
-     - 1.248
-     - 0.884
-   * - ``header1_nand2_1``
-     - header1
-     - nand2_2
-     - REVISION bit 18, cleared, low
-     - 314
-     - 1.697
-     - 0.821
-   * - ``header1_inv_1``
-     - header1
-     - inv_2
-     - REVISION bit 18, cleared
-     - 324
-     - 1.697
-     - 0.821
-
-.. figure:: images/henc_eco.png
-
-   The area that release 1.2.1 changed at 0.2 um a pixel: used spares red,
-   new nets yellow and the nets routed again cyan, over the cells, with the
-   other routes left out (``make eco-picture``). Control1 stands left of
-   centre, header1 at the top and sequencer1 on the right.
-
-Control1, the bus slave's own cluster, took the decode, the select and two
-bits, and kept only its ``o21ai`` and its flop. Header1 gave 10 gates and
-sequencer1 4, 220 to 350 um from the read data registers. 373 gates and 35
-ties are left in the 16 clusters (``make spare-report``).
-
-The plan of 1% of each unit's cells served the decode but not the read data
-path. Nine read data bits, those that ``ID`` sets and ``REVISION`` clears,
-each need a gate of their own at their register's input, and the slave's
-cluster had room for two. The other seven reach a far cluster through the
-output of their register's own ``o22a_1`` or ``a22o_1``, which drives about
-49 fF within the 0.75 ns slew limit at ss, while the routed wire to header1
-or sequencer1 carries 80 to 117 fF. The sign-off's electrical check fails on
-those wires (record r109): a spare within reach of such a driver must stand
-within about 150 um of the register.
-
-The next layout release's plan should change in three ways:
-
-* Spares go where a metal-only change is likely, at the registers that the
-  bus or the ports can see, and within 150 um of them. This change needed
-  nine gates beside the slave's read data register, which one set for the
-  unit's 1% does not give.
-* Each set holds more ``mux2``, the one gate that can both hold a register's
-  data and put a tie's constant in its place, and fewer flops, which no
-  change has used.
-* Each cluster holds a strong buffer (``buf_8``) to drive a wire to a far
-  cluster, so that a far spare's long wires meet the slew limit.
+The ECO's scripts and reports left the project and stay in commit d2a9601.
+To rebuild release 1.2, run make in commit 815837d. To rebuild release
+1.2.1, run make in its release commit 662b1e8, whose ``eco/eco.mk`` rebuilds
+release 1.2 from commit 815837d and applies the ECO. ``make spare-reach``
+replays the 23 gates of its patch on the free spares of release 1.3, each
+at the read data register that it served. For the result on the release
+layout, see the release record of release 1.3.
 
 Building and checking
 ---------------------
@@ -1865,8 +1726,10 @@ Building and checking
      - survey, plan, outline, macros, rows, taps, region, supply grid, pins
        from the reference abstract, scan swap
    * - ``make place``
-     - global placement, spare cells, scan chains, port buffers, SRAM input
-       drivers, reset trees, repair, detailed placement
+     - global placement, spare clusters by unit and at the read data
+       registers, the ``REVISION`` patch ties, scan chains, port buffers,
+       SRAM input drivers, reset trees, repair, detailed placement, spare
+       clusters at the port registers
    * - ``make reset-trees-placed``
      - the reset trees on the placement's wire estimates
    * - ``make groute``
@@ -1900,6 +1763,10 @@ Building and checking
    * - ``make spare-report``
      - the spare cells used and left in the layout in ``CHECK_BUILD``, by
        cluster and kind (Used spares)
+   * - ``make spare-reach``
+     - the free spares within reach of the read data and port registers,
+       each unit's share, and release 1.2.1's patch replayed on them, in the
+       layout in ``CHECK_BUILD`` or in ``SPARE_REACH_DEF`` (Reach)
    * - ``make rule-spacing``
      - the spacing of every net's wires and vias to the clock rule's wires
        in the layout in ``CHECK_BUILD`` (Clock wire rule)
@@ -1923,7 +1790,8 @@ Building and checking
    * - ``make signoff``
      - the whole sign-off on the final layout, then ``final-check``, the
        scan shift of the final netlist, the four-state reset simulation,
-       ``reset-trees``, ``clock-tree``, ``sram-pins``, ``final-equiv`` and
+       ``reset-trees``, ``clock-tree``, ``sram-pins``, ``final-equiv``,
+       ``spare-report``, ``rule-spacing``, ``spare-reach`` and
        ``abstract-check``
 
 A stage runs again only when the content of one of its inputs changes. Each
