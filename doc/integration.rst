@@ -5,26 +5,31 @@ Further-HENC is delivered as one hard block, ``henc``, of 2,197.88 x
 1,370.88 um on sky130hd, with ten ``sky130_sram_1kbyte_1rw1r_32x256_8``
 macros inside. This page tells you how to place, connect, supply and time it
 at the chip top. The ports, the coded stream and the registers are given in
-the Further-HENC interface document. The block handed off is release 1.2.1,
-a metal-only ECO on the routed layout of release 1.2, and figures from its
-layout are those of its release run r110. Release 1.2.1 is not signed off:
-the sign-off's electrical check fails on the long wires of the change (Open
-items). Release 1.2 (release run r106) is the last signed-off layout.
+the Further-HENC interface document. The block to integrate is release 1.3,
+once its release run signs it off. Until then release 1.2 (release run r106)
+is the last signed-off release (design review row R12-3). Figures of the
+layout are those of the release run of release 1.3 unless they name another
+run.
 
-Release 1.2.1 adds the read-only register ``REVISION`` at 0x00C (0x00010201)
-so that software can tell the releases apart. Only the bus slave's RTL
-changes, and the layout of release 1.2 changes in metal alone: 23 of its
-spare gates take the new logic and one spare tie holds a pin low. No cell
-is added, removed, moved or resized, the base layers are those of release
-1.2, and the outline, the pins and their order, the supply straps, the
-clock trees and the port budgets stay as they are. The abstract is equal to
-that of release 1.2, which is equal to that of release 1.1.1.
+Release 1.3 is a new layout of the whole block (Further-HENC specification,
+Release 1.3). It carries the read-only register ``REVISION`` at 0x00C, which
+reads 0x00010300 (major 1, minor 3, patch 0) so that software can tell the
+releases apart, a new plan of spare cells and a clock tree rebuilt for less
+power (design review row R11-1). The outline, the pins and their order, the
+supply grid, the ten SRAMs and the port budgets are those of release 1.2.
+The abstract is equal to that of release 1.2, which is equal to that of
+release 1.1.1.
 
-Release 1.2 is a new layout of the RTL in which each SRAM port is clocked
-only in the cycles that access it (Further-HENC specification, SRAM port
-clocks). Release 1.1.1 was a metal-only ECO on the layout of release 1.1.
-Its scripts, RTL patch and sign-off configuration are no longer part of the
-project and stay in commit 91c0316.
+Release 1.2.1 was a metal-only ECO on the routed layout of release 1.2 that
+added ``REVISION`` (0x00010201) from spare gates. The sign-off's electrical
+check failed on the long wires from seven read data bits to spares 220 to
+350 um away, so release 1.2.1 was never signed off and is not to be
+integrated (record r109, release run r110). Its scripts are no longer part
+of the project and stay in commit d2a9601. Release 1.2 is a new layout of
+the RTL in which each SRAM port is clocked only in the cycles that access it
+(Further-HENC specification, SRAM port clocks). Release 1.1.1 was a
+metal-only ECO on the layout of release 1.1. Its scripts, RTL patch and
+sign-off configuration stay in commit 91c0316.
 
 Pins
 ----
@@ -95,20 +100,19 @@ domain.
      - value
      - run
    * - static IR drop inside the block, from the straps to the cells
-     - 0.028% per rail with the straps as ideal supplies (estimate,
-       typical-only SRAM model)
-     - release run r110 of release 1.2.1
+     - FIGURE(ir_drop) per rail with the straps as ideal supplies
+       (estimate, typical-only SRAM model)
+     - release run of release 1.3
    * - limit for that drop
      - 3% per rail, each SRAM counted at 4 mW
      - specification
    * - power on the workload
-     - 87.02 mW (estimate; the goal is at most 88.4 mW, 10% below release
-       1.1.1)
-     - release run r110 of release 1.2.1
+     - FIGURE(power) (estimate, against a goal of at most 85.0 mW)
+     - release run of release 1.3
    * - power on the workload, earlier releases
-     - 86.99 mW in release 1.2 (r106), 98.3 mW in release 1.1.1 and
-       104.6 mW in release 1.1 (estimates)
-     - release runs r106 and r103
+     - 87.02 mW in release 1.2.1 (r110), 86.99 mW in release 1.2 (r106),
+       98.3 mW in release 1.1.1 and 104.6 mW in release 1.1 (estimates)
+     - release runs r110, r106 and r103
 
 Budget your grid so that its drop to the straps and the block's own share
 stay within the chip's allowance together. The block's share, measured from
@@ -149,24 +153,24 @@ the top.
    * - ``clk``
      - 80 MHz, 375 ps setup uncertainty
      - 20 MHz
-     - 4.256 ns at ss_100C_1v60 (4.066 to 4.456), 1.560 ns at
-       ff_n40C_1v95 (1.492 to 1.625), with the SRAM clock pins in use
-       within the registers' range at both corners
+     - FIGURE(clk_insertion_delay), mean and range at ss_100C_1v60 and
+       ff_n40C_1v95, with the SRAM clock pins in use against the
+       registers' range at both corners
      - ``make clock-tree`` on the sign-off's extracted wires, release run
    * - ``hclk``
      - 50 MHz, 600 ps setup uncertainty
      - 20 MHz
-     - 0.938 ns at ss_100C_1v60 (0.931 to 0.946), 0.357 ns at
-       ff_n40C_1v95 (0.354 to 0.360)
+     - FIGURE(hclk_insertion_delay), mean and range at ss_100C_1v60 and
+       ff_n40C_1v95
      - ``make clock-tree`` on the sign-off's extracted wires, release run
 
-The slew at every clock pin is at most 111.5 ps at tt_025C_1v80, under the
-block's own margin of 135 ps and the sign-off's 150 ps, and every other pin
-of the trees is held to 150 ps at tt. The transition at the clock ports
-comes from the ``sky130_fd_sc_hd__buf_4`` that the constraints assume as
-their driver, so it is listed but not judged inside the block. The rows beside the trees are filled
-with decoupling cells (Further-HENC floorplan document, Decoupling and
-fill).
+The slew at every clock pin is at most FIGURE(clock_pin_slew) at
+tt_025C_1v80, against the block's own margin of 135 ps and the sign-off's
+150 ps, and every other pin of the trees is held to 150 ps at tt. The
+transition at the clock ports comes from the ``sky130_fd_sc_hd__buf_4`` that
+the constraints assume as their driver, so it is listed but not judged
+inside the block. The rows beside the trees are filled with decoupling cells
+(Further-HENC floorplan document, Decoupling and fill).
 
 The SRAM port gates change no clock and no budget at the ports. They remove
 the SRAMs' clock edges in the cycles without an access. The SRAM's Liberty
@@ -200,9 +204,10 @@ The two resets are independent, and the interface document gives what each
 does alone. Inside the block each synchronized reset reaches its
 flip-flops through a planned tree in which every load lies at the same
 depth (Further-HENC floorplan document, Reset distribution). On the release
-layout the core reset reaches its 1,485 reset pins within 0.473 ns of each
-other at ss (``make reset-trees``, extracted wires, release edge). The
-limit is 0.8 ns, and the tree of release 1.1.1 spread over 1.901 ns (r103).
+layout the core reset reaches its FIGURE(core_reset_pins) reset pins within
+FIGURE(core_reset_spread) of each other at ss (``make reset-trees``,
+extracted wires, release edge). The limit is 0.8 ns. The tree of release 1.2
+spread over 0.473 ns (r106) and that of release 1.1.1 over 1.901 ns (r103).
 Removal and recovery inside the block are timed by the sign-off.
 
 Test
@@ -210,32 +215,43 @@ Test
 
 Scan is full and mux-D, with chains 0 to 7 on ``clk`` and chain 8 on
 ``hclk``. In the final netlist of the release run the ``clk`` chains hold
-1,147 or 1,148 flip-flops each and the ``hclk`` chain 51. ``make scan-sim`` shifts all
-nine chains of that netlist at the 50 ns shift period. Hold ``scan_en`` and
-``test_mode`` low in functional operation. ``scan_en`` forces every SRAM chip select inactive
-and every clock gate of the register groups open. The SRAM port gates stay
-shut in shift, so the SRAMs take no clock edge while the chains shift. With
+FIGURE(clk_chain_lengths) flip-flops each and the ``hclk`` chain
+FIGURE(hclk_chain_length). ``make scan-sim`` shifts all nine chains of that
+netlist at the 50 ns shift period. Hold ``scan_en`` and ``test_mode`` low in
+functional operation. ``scan_en`` forces every SRAM chip select inactive and
+every clock gate of the register groups open. The SRAM port gates stay shut
+in shift, so the SRAMs take no clock edge while the chains shift. With
 ``test_mode`` high both reset pins reach the flip-flops directly, so hold
 them steady while the chains shift.
 
 Spare cells
 -----------
 
-The layout of release 1.2 carries 432 spare cells, so that a later
-functional change can be made in metal alone. Release 1.2.1 uses 23 of the
-gates and one tie (floorplan document, Used spares), and 373 gates and 35
-ties are left. They form 36 sets in 16
-clusters in the centre strip, with at least one cluster in the area of
-every unit and none in the gaps between the macros. Each set holds two
-``nand2_2``, two ``nor2_2``, two ``inv_2``, one ``mux2_2``, one
-``a21oi_2``, one ``o21ai_2``, one ``buf_2`` and one scan flop ``sdfxtp_1``,
-all of the ``sky130_fd_sc_hd`` library. Every input of a set is held low by
-the set's own ``conb_1``, the spare flop's clock included, and every output
-is open. Each name begins with ``spare_`` and the cluster, for example
-``spare_builder2_nand2_3`` and its tie ``spare_builder2_tie_1``. The
-Further-HENC floorplan document lists the clusters by unit, place and kind
-(Spare cells). The cells are fixed in place and marked do not touch in the
-database, and the block's cell counts include them.
+The layout carries clusters of spare cells, so that a later functional
+change can be made in metal alone (Further-HENC floorplan document, Spare
+cells). The release layout holds FIGURE(spare_cells) spare gates and ties.
+The first placement of release 1.3 gave 22 clusters with 597 gates and 46
+ties, all in the centre strip and none in the gaps between the macros. Each
+set holds two ``nand2_2``, two ``nor2_2``, two ``inv_2``, three ``mux2_2``,
+one ``a21oi_2``, one ``o21ai_2`` and one ``buf_2``, all of the
+``sky130_fd_sc_hd`` library, and each cluster adds one scan flop
+``sdfxtp_1`` and one ``buf_8``. The clusters are placed in three ways:
+
+* one or more for each unit, with at least 1% of the unit's cells in whole
+  sets
+* ``bus1`` at the bus slave's 32 read data registers, with four sets and a
+  second ``buf_8`` (12 ``mux2``, 8 ``nand2``, 8 ``nor2``, 8 ``inv`` and 2
+  ``buf_8``)
+* one set beside each register that drives an output port and has no other
+  spare gate within 120 um (``port1`` and on)
+
+Every input of a set is held low by the set's own ``conb_1``, the spare
+flop's clock included, and every output is open. Each name begins with
+``spare_`` and the cluster, for example ``spare_builder2_nand2_3`` and its
+tie ``spare_builder2_tie_1``. The cells are fixed in place and marked do
+not touch in the database, and the block's cell counts include them. ``make
+spare-reach`` judges their reach from the read data and port registers on
+the release layout (FIGURE(spare_reach)).
 
 To use a spare gate in a metal-only ECO, you take it from the cluster
 nearest the logic that changes, clear the do-not-touch mark on the gate and
@@ -245,6 +261,21 @@ cell is added or moved, so the base layers stay as they are. A spare flop
 also needs its ``CLK`` moved from the tie to a leaf net of its clock tree.
 It is on no scan chain, so it stays outside scan test unless the change
 also puts it on a chain.
+
+REVISION patch field
+~~~~~~~~~~~~~~~~~~~~
+
+A metal-only release sets the patch field of ``REVISION`` (bits 7:0)
+without a spare gate. Each patch bit N comes from a tie cell of its own,
+``u_control.u_slave.g_patch[N].u_tie`` (``sky130_fd_sc_hd__conb_1``),
+which stands beside the bit's read data register
+``u_control.u_slave.ahb_hrdata[N]``. Release 1.3 takes the low output of
+every tie, so the field reads 0. To set bit N, clear the do-not-touch mark
+on the two output nets of tie N and move the input that its low net reaches
+onto its high net. Any patch value can be made this way. The major and
+minor fields are constants of the RTL and need spare gates to change. Note
+that no check of the final layout measures a tie's distance from its
+register (Open items).
 
 Port budgets
 ------------
@@ -444,18 +475,19 @@ corner's delays.
 Drivers without parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The timer finds 1,050 drivers without parasitics in each SPEF of the
-release run r110 (1,073 in release 1.2, whose 23 spare gates now used by
-release 1.2.1 had open outputs). Each one drives nothing, and none carries a signal, so no net lacks
-the parasitics that its timing needs. ``make views-check`` sorts them by
-kind at every corner and fails if one of them drives a load. The spare
-cells of release 1.2 add to them, because every spare gate's output and the
-high output of every spare tie have no net. The table gives the counts of
-earlier releases. The views of release 1.0 had 484, the same views
-extracted as now on the layout of release 1.0 had 514, and those of release
-1.1 had 504. Release 1.1.1 used four more tie outputs, which drove
-``clk1``, and left the outputs of the eight clock buffers that had fed those
-pins without a net.
+The timer finds FIGURE(drivers_without_parasitics) drivers without
+parasitics in each SPEF of the release run (1,050 in release 1.2.1, r110,
+and 1,073 in release 1.2, r106). Each one drives nothing, and none carries a
+signal, so no net lacks the parasitics that its timing needs. ``make
+views-check`` sorts them by kind at every corner and fails if one of them
+drives a load. The spare cells add to them, because every spare gate's
+output and the high output of every spare tie have no net. The high output
+of each ``REVISION`` patch tie has a net of its own without a load. The
+table gives the counts of earlier releases. The views of release 1.0 had
+484, the same views extracted as now on the layout of release 1.0 had 514,
+and those of release 1.1 had 504. Release 1.1.1 used four more tie outputs,
+which drove ``clk1``, and left the outputs of the eight clock buffers that
+had fed those pins without a net.
 
 .. list-table:: Drivers without parasitics, by kind
    :header-rows: 1
@@ -467,6 +499,7 @@ pins without a net.
      - release 1.1.1 (r103)
      - release 1.2 (r106)
      - release 1.2.1 (r110)
+     - release 1.3
    * - tie cells: the unused output of each ``conb_1``, which has no net
      - 155
      - 155
@@ -474,6 +507,7 @@ pins without a net.
      - 139
      - 171
      - 171
+     - FIGURE(unused_tie_outputs)
    * - other outputs without a net: load cells (``antload*``), buffers
        on tie cells and the spare gates, whose outputs drive nothing
      - 95
@@ -482,6 +516,7 @@ pins without a net.
      - 101
      - 613
      - 590
+     - FIGURE(open_outputs)
    * - nets without wire or load: SRAM read data that nothing reads,
        adder carries, and the 30 bus inputs that the block does not read
        (``ahb_htrans[0]``, ``ahb_hwdata[31:3]``)
@@ -491,6 +526,7 @@ pins without a net.
      - 268
      - 289
      - 289
+     - FIGURE(nets_without_load)
    * - nets that carry a signal
      - 0
      - 0
@@ -498,6 +534,7 @@ pins without a net.
      - 0
      - 0
      - 0
+     - FIGURE(signal_nets_without_parasitics)
 
 The router's extractor wrote the 30 unread bus inputs with their pin
 capacitance alone, and the sign-off's extractor leaves out a net without
@@ -515,13 +552,16 @@ release run.
 
    * - item
      - state
-   * - slew and load of release 1.2.1
-     - not met: 31 pins over the 0.75 ns slew limit at ss and 14 at tt, and
-       one pin over its load limit (113.7 fF against 99.8), all on the wires
-       of the ``REVISION`` change from seven read data bits to spare gates
-       220 to 350 um away (record r109). Setup and hold pass at every corner
-       with these slews, and the views' setup arcs of the bus inputs carry
-       these paths.
+   * - sign-off of release 1.3
+     - open until its release run gives the verdicts of the sign-off and
+       of the project's checks (FIGURE(signoff_verdict)). Until then
+       release 1.2 (release run r106) is the last signed-off release.
+       Release 1.2.1 failed the electrical check (record r109) and is not
+       to be integrated.
+   * - ``REVISION`` patch ties
+     - the placement puts each tie beside its register and fixes it, but no
+       check of the final layout measures the distance or that the high
+       net is still free (floorplan document, REVISION patch ties)
    * - SRAM timing
      - every SRAM path rests on the macro's typical-only Liberty view and is
        an estimate, and so is the power of the SRAMs
