@@ -52,11 +52,18 @@ netlist of its release run r106 (``build/henc/7_final.v``, SHA-1
 0e0cc42852cf), measured with ``make latency-netlist``, gives the same
 blocks in the same cycles as the RTL.
 
-Release 1.2.1 adds the ``REVISION`` register in the bus slave by a
-metal-only ECO on release 1.2's layout and changes nothing on the coded
-path. Its RTL and the final netlist of its release run r110
-(``build/henc_eco/7_final.v``) give the figures of release 1.2 again, the
-same blocks in the same cycles, with ``make latency-netlist``.
+Release 1.2.1 added the ``REVISION`` register in the bus slave by a
+metal-only ECO on release 1.2's layout and changed nothing on the coded
+path. Its RTL and the final netlist of its release run r110 gave the
+figures of release 1.2 again, the same blocks in the same cycles, with
+``make latency-netlist``.
+
+Release 1.3 is a new layout of the whole block. Against release 1.2 its RTL
+changes only the bus slave, which adds ``REVISION`` with a tie cell for each
+patch bit, so nothing on the coded path changes. Its latencies are measured
+with ``make latency-netlist`` on its RTL and on the final netlist of its
+release run (``build/henc/7_final.v``), and the column of release 1.3 holds
+them.
 
 .. list-table::
    :header-rows: 1
@@ -69,6 +76,8 @@ same blocks in the same cycles, with ``make latency-netlist``.
      - release 1.2, RTL
      - release 1.2, final netlist of the release run, ``make
        latency-netlist``
+     - release 1.3, RTL and final netlist of the release run, ``make
+       latency-netlist``
      - testbench run
    * - last literal to the first header word, sustained full blocks
      - 1,000
@@ -77,6 +86,7 @@ same blocks in the same cycles, with ``make latency-netlist``.
      - 781
      - 781
      - 781
+     - FIGURE(latency)
      - ``workload``, seed 1 (``FIGURE header_latency``)
    * - last literal to the first header word, short blocks behind full ones
      - 1,000
@@ -85,6 +95,7 @@ same blocks in the same cycles, with ``make latency-netlist``.
      - 721
      - 721
      - 721
+     - FIGURE(latency)
      - ``short``, seed 4, largest over its 14 blocks under 2,048 literals,
        read from the bench's block lines by ``scripts/block_latency.py``
    * - last literal to the first header word after an output stall of 200
@@ -95,6 +106,7 @@ same blocks in the same cycles, with ``make latency-netlist``.
      - 930
      - 930
      - 930
+     - FIGURE(latency)
      - ``backpressure``, seed 3 (``FIGURE stall_200_header_latency``)
    * - the same after a stall of 400 cycles
      - 1,000
@@ -103,11 +115,13 @@ same blocks in the same cycles, with ``make latency-netlist``.
      - 959
      - 959
      - 959
+     - FIGURE(latency)
      - ``backpressure``, seed 3 (``FIGURE stall_400_header_latency``)
    * - buffer read to output word (packer path)
      - 7
      - 7 (one word at seed 2), 6 at seeds 1 and 3
      - 7 (one word at seed 2), 6 at seeds 1 and 3
+     - not run
      - not run
      - not run
      - not run
@@ -119,6 +133,7 @@ same blocks in the same cycles, with ``make latency-netlist``.
      - 1,024
      - 1,024
      - 1,024
+     - FIGURE(latency)
      - ``workload``, seed 1 (``FIGURE block_cycles``)
 
 The header comes sooner on the RTL of commit aaf6a77 because the choice
