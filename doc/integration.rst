@@ -407,9 +407,10 @@ Timing of the views
 ~~~~~~~~~~~~~~~~~~~
 
 ``make views-check`` times the netlist on its own SPEF with each mode's SDC
-at each corner, and the views give the sign-off's worst setup and hold
-slack at every corner and in both modes within 0.0001 ns. Every figure on a
-path with an SRAM on it is an estimate.
+at each corner. In the release run the views give the sign-off's worst
+setup and hold slack at every corner and in both modes within
+FIGURE(views_slack_difference). Every figure on a path with an SRAM on it is
+an estimate.
 
 The views of release 1.0 were extracted by the router's own extractor and
 gave +0.075 ns of setup at ss where the sign-off gives +0.275 ns (tt +2.206
@@ -468,9 +469,9 @@ releases. If your clock at the pin differs from that of a ``buf_4``, time
 the block with the netlist, SPEF and SDC at your clock's slew.
 
 Each Liberty view was written in a session of its own corner. The check
-compares the 320 delay arcs of the three files, and every arc is slowest at
-ss_100C_1v60 and fastest at ff_n40C_1v95, so no view carries another
-corner's delays.
+compares the delay arcs of the three files (FIGURE(liberty_arcs) in the
+release run) and fails unless every arc is slowest at ss_100C_1v60 and
+fastest at ff_n40C_1v95, so no view carries another corner's delays.
 
 Drivers without parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
