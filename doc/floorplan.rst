@@ -1315,12 +1315,13 @@ database and keeps the packer's clusters inside it.
 
 The read data cluster ``bus1`` comes next (``place_register_cluster``). A
 change to any value that the bus reads ends at one of the bus slave's 32
-read data registers (``u_control.u_slave.ahb_hrdata``), which stand within
-about 60 um of each other. ``bus1`` holds four sets and a second ``buf_8``,
-51 gates with 12 ``mux2``, 8 ``nand2``, 8 ``nor2``, 8 ``inv`` and 2
-``buf_8`` among them. It is centred on the median of the registers' places,
-and the register nearest that point is its anchor. The eight patch ties of
-``REVISION`` are placed right after it (REVISION patch ties).
+read data registers (``u_control.u_slave.ahb_hrdata``), which stood in a box
+of about 50 by 65 um on the first placement of release 1.3. ``bus1`` holds
+four sets and a second ``buf_8``, 51 gates with 12 ``mux2``, 8 ``nand2``, 8
+``nor2``, 8 ``inv`` and 2 ``buf_8`` among them. It is centred on the median
+of the registers' places, and the register nearest that point is its anchor.
+The eight patch ties of ``REVISION`` are placed right after it (REVISION
+patch ties).
 
 Port clusters are placed after the reset trees, the first repair and
 detailed placement, once the registers stand on legal sites
