@@ -15,6 +15,10 @@ READ_DATA = re.compile(r"^u_control\.u_slave\.ahb_hrdata\[(\d+)\]")
 READ_DATA_BITS = 32
 READ_DATA_NEEDS = {"mux2": 12, "nand2": 8, "nor2": 8, "inv": 8, "strong buffer": 2}
 UNIT_SHARE_PERCENT = 1
+# REVISION patch ties, each within reach of its bit's read data register
+PATCH_TIE = re.compile(r"^u_control\.u_slave\.g_patch\[(\d+)\]\.u_tie$")
+PATCH_BITS = 8
+TIE_REACH_UM = 50.0
 CELL_PREFIX = "sky130_fd_sc_hd__"
 STRONG_BUFFERS = ("buf_8", "buf_12", "buf_16")
 NOT_UNIT_CELLS = ("fill_", "decap_", "tapvpwrvgnd_", "diode_")
@@ -487,6 +491,46 @@ def main():
         say("replay lacks " + ", ".join(f"{count} {kind}" for kind, count in sorted(lacking.items())))
         misses.append(f"{len(unplaced_gates)} replay gates without a spare")
 
+    # REVISION patch ties, each beside the read data register of its bit and
+    # with its high output free for a metal-only move
+    ties = {}
+    for name in components:
+        match = PATCH_TIE.match(name)
+        if match:
+            ties[int(match.group(1))] = name
+    tie_lengths = []
+    for bit in range(PATCH_BITS):
+        name = ties.get(bit)
+        if name is None:
+            rows.append(["patch tie", f"bit {bit}", registers[bit], "", "", "", "", "", False])
+            misses.append(f"no patch tie of bit {bit}")
+            continue
+        part = components[name]
+        faults = []
+        if part["master"] != SPARE_TIE or part["x"] is None:
+            faults.append(f"{part['master']}, placed {part['x'] is not None}")
+            length = ""
+        else:
+            length = distance(centre(part, macros), centre(components[registers[bit]], macros))
+            tie_lengths.append(length)
+            if length > TIE_REACH_UM:
+                faults.append(f"{length:.1f} um from its register")
+        high_loads = [comp for comp, _ in nets.get(net_of.get(name, {}).get("HI"), []) if comp != name]
+        low_loads = [comp for comp, _ in nets.get(net_of.get(name, {}).get("LO"), []) if comp != name]
+        if high_loads:
+            faults.append(f"high output drives {high_loads[0]}")
+        if not low_loads:
+            faults.append("low output drives nothing")
+        rows.append(["patch tie", name, registers[bit], "conb", "", length, "", "", not faults])
+        say(f"patch tie {name} at {with_unit(length) if length != '' else 'no place'} from {registers[bit]}, "
+            f"low output to {len(low_loads)} pins, high output to {len(high_loads)}"
+            + (f": {', '.join(faults)}" if faults else ""))
+        if faults:
+            misses.append(f"patch tie of bit {bit}: {', '.join(faults)}")
+    extra_ties = sorted(bit for bit in ties if bit >= PATCH_BITS)
+    if extra_ties:
+        misses.append(f"patch ties on bits {extra_ties} beyond the patch field")
+
     # Write the report
     with open(args.out, "w") as out:
         out.write("check\tsubject\tdetail\tkind\tspare\tdistance_um\tcount\tneed\tresult\n")
@@ -512,6 +556,9 @@ def main():
     lengths = [length for _, length in taken.values()]
     summary.append(("replay of release 1.2.1, gates placed", f"{len(taken)} of {len(replay)}",
                     f"longest {with_unit(max(lengths))}" if lengths else "", len(replay) - len(taken)))
+    summary.append(("REVISION patch ties beside their registers", f"{len(tie_lengths)} of {PATCH_BITS}",
+                    f"farthest {with_unit(max(tie_lengths))}" if tie_lengths else "",
+                    PATCH_BITS - sum(1 for row in rows if row[0] == "patch tie" and row[8])))
     widths = [max(len(str(line[column])) for line in summary) for column in range(3)]
     print()
     print(f"  {'target':{widths[0]}}  {'worst':>{widths[1]}}  {'at':{widths[2]}}  misses")
