@@ -18,8 +18,8 @@ CTS_LEAF_SPAN ?= 60
 
 # Longest way between two cells of the trees, in um, and the cell of the
 # levels above the leaf buffers (empty: the builder's choice)
-CTS_BUFFER_DISTANCE ?= 300
-CTS_TRUNK_CELL ?=
+CTS_BUFFER_DISTANCE ?= 450
+CTS_TRUNK_CELL ?= sky130_fd_sc_hd__clkbuf_16
 
 # Slew limit at the registers and bound on the skew that the tree builder
 # takes, in ns
@@ -28,8 +28,12 @@ CTS_SKEW ?= 0.4
 
 # Cells of the leaf buffers and their sinks (empty: the builder's choice)
 CTS_LEAF_CELLS ?=
-CTS_LEAF_SINKS ?=
-export CTS_LEAF_CELLS CTS_LEAF_SINKS CTS_GATE_SINKS CTS_GATE_SPAN CTS_LEAF_SPAN CTS_BUFFER_DISTANCE CTS_TRUNK_CELL CTS_SINK_SLEW CTS_SKEW
+CTS_LEAF_SINKS ?= 10
+
+# Share of the registers whose arrival bounds the leaves made smaller to
+# balance the trees (empty: none)
+CTS_BALANCE_QUANTILE ?=
+export CTS_BALANCE_QUANTILE CTS_LEAF_CELLS CTS_LEAF_SINKS CTS_GATE_SINKS CTS_GATE_SPAN CTS_LEAF_SPAN CTS_BUFFER_DISTANCE CTS_TRUNK_CELL CTS_SINK_SLEW CTS_SKEW
 
 # Layout that is handed off
 VIEW_BUILD ?= $(BUILD)
@@ -42,7 +46,7 @@ region_report = IN_ODB=$(BUILD)/$(1).odb PLAN=$(BUILD)/plan.tcl STAGE=$(1) REPOR
   $(PNR_RUN) flow/region_report.tcl 2>&1 | tee $(LOGS)/$(1)_regions.log; test $${PIPESTATUS[0]} -eq 0
 
 # Clock trees, then setup and hold repair
-CTS_INPUTS := $(BUILD)/3_place.def $(BACKEND_SCRIPTS) $(PNR_STEPS) $(call as_text,$(CTS_MAX_SLEW) $(CTS_GATE_SINKS) $(CTS_GATE_SPAN) $(CTS_LEAF_SPAN) $(CTS_BUFFER_DISTANCE) $(CTS_TRUNK_CELL) $(CTS_SINK_SLEW) $(CTS_SKEW) $(CTS_LEAF_CELLS) $(CTS_LEAF_SINKS)) flow/cts.tcl flow/sram_clock.tcl flow/clock_gates.tcl flow/pin_drivers.tcl flow/clock_report.tcl scripts/clock_tree_report.py flow/region_report.tcl
+CTS_INPUTS := $(BUILD)/3_place.def $(BACKEND_SCRIPTS) $(PNR_STEPS) $(call as_text,$(CTS_MAX_SLEW) $(CTS_GATE_SINKS) $(CTS_GATE_SPAN) $(CTS_LEAF_SPAN) $(CTS_BUFFER_DISTANCE) $(CTS_TRUNK_CELL) $(CTS_SINK_SLEW) $(CTS_SKEW) $(CTS_LEAF_CELLS) $(CTS_LEAF_SINKS) $(CTS_BALANCE_QUANTILE)) flow/cts.tcl flow/sram_clock.tcl flow/clock_gates.tcl flow/pin_drivers.tcl flow/clock_report.tcl scripts/clock_tree_report.py flow/region_report.tcl
 $(eval $(call stage_stamp,cts,$(CTS_INPUTS),$(BUILD)))
 cts: $(BUILD)/5_cts.odb
 $(BUILD)/5_cts.odb: $(BUILD)/stamps/cts.sha

@@ -129,27 +129,42 @@ proc move_clock_load {iterm net} {
   }
 }
 
+# Tell whether a net drives registers alone
+proc registers_alone {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {__(s?e?df|dl[xr])} [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Split the clock nets whose loads see slow edges
 # The tree builder holds the slew at the registers alone. Inside the trees,
 # leaf buffers that drive 20 to 30 gate copies and trunk buffers that drive
 # 8 to 10 loads across the strip gave up to 0.29 ns at ss, about 190 ps at
-# tt, on release 1.2's first placement. Each tree buffer whose loads see more
-# than the target at the slow corner takes a copy of itself beside it, fed
-# from the same net, and the two share its loads by halves of their box.
-# Loads kept from change, such as the SRAM port relays, move as the others.
-# Passes repeat, since a copy loads the net above, until no buffer is over or
-# the passes run out. Long trunk wires are left to the tree builder's bound
-# on the distance between its cells, since relays on some branches alone
-# spread the arrivals: 1.07 ns of skew at ss against 0.38 ns.
+# tt, on release 1.2's first placement, and a gate copy of eight registers
+# drove them at 140 ps at tt on release 1.3's first layout. Each tree buffer
+# or gate whose loads see more than the target at the slow corner takes a
+# copy of itself beside it, fed from the same nets, and the two share its
+# loads by halves of their box. Loads kept from change, such as the SRAM
+# port relays, move as the others. Passes repeat, since a copy loads the net
+# above, until no cell is over or the passes run out. Long trunk wires are
+# left to the tree builder's bound on the distance between its cells, since
+# relays on some branches alone spread the arrivals: 1.07 ns of skew at ss
+# against 0.38 ns.
 proc split_slow_clock_nets {target passes} {
   set block [ord::get_db_block]
   for {set pass 1} {$pass <= $passes} {incr pass} {
     estimate_parasitics -placement
     set slow {}
     foreach inst [$block getInsts] {
-      if {![string match sky130_fd_sc_hd__clkbuf* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
-      set net [[$inst findITerm X] getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+      set master_name [[$inst getMaster] getName]
+      set gate [string match sky130_fd_sc_hd__sdlclkp* $master_name]
+      if {(!$gate && ![string match sky130_fd_sc_hd__clkbuf* $master_name]) || [$inst isDoNotTouch]} continue
+      set net [[$inst findITerm [expr {$gate ? "GCLK" : "X"}]] getNet]
+      if {$net eq "NULL" || (!$gate && [$net getSigType] ne "CLOCK")} continue
+      if {$gate && ![registers_alone $net]} continue
       set worst 0.0
       foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction==input"] {
         set worst [expr {max($worst, [get_property $pin slew_max])}]
@@ -161,10 +176,10 @@ proc split_slow_clock_nets {target passes} {
         lassign [$iterm getAvgXY] found x y
         lappend sinks [list $iterm [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
       }
-      # A buffer with one load gains nothing by a copy, which would leave
-      # it driving nothing: it takes the strongest cell instead.
+      # A buffer or gate with one load gains nothing by a copy, which would
+      # leave it driving nothing: it takes the strongest cell instead.
       if {[llength $sinks] == 1} {
-        set strongest [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+        set strongest [[ord::get_db] findMaster [expr {$gate ? "sky130_fd_sc_hd__sdlclkp_4" : "sky130_fd_sc_hd__clkbuf_16"}]]
         if {[$inst getMaster] ne $strongest} {
           $inst swapMaster $strongest
         }
@@ -172,7 +187,7 @@ proc split_slow_clock_nets {target passes} {
         lappend slow [list $inst $net $sinks]
       }
     }
-    puts "clock nets: pass $pass, [llength $slow] tree buffers with loads over $target ns"
+    puts "clock nets: pass $pass, [llength $slow] tree buffers and gates with loads over $target ns"
     if {![llength $slow]} break
 
     foreach entry $slow {
@@ -189,8 +204,12 @@ proc split_slow_clock_nets {target passes} {
       set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]$suffix"]
       set copy_net [odb::dbNet_create $block "[$net getName]$suffix"]
       $copy_net setSigType CLOCK
-      [$copy findITerm A] connect [[$inst findITerm A] getNet]
-      [$copy findITerm X] connect $copy_net
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      [$copy findITerm [expr {[$copy findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]] connect $copy_net
       foreach sink [lindex [halve_sinks $sinks] 1] {
         move_clock_load [lindex $sink 0] $copy_net
       }
@@ -203,4 +222,84 @@ proc split_slow_clock_nets {target passes} {
     }
     detailed_placement
   }
+}
+
+# Register clock pins behind a clock net, through clock gates and buffers
+proc clock_net_registers {net} {
+  set pins {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[string match sky130_fd_sc_hd__sdlclkp* [$master getName]] || [string match sky130_fd_sc_hd__clkbuf* [$master getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+        }
+      } elseif {[$master getType] ne "BLOCK"} {
+        lappend pins [get_pins [$iterm getName]]
+      }
+    }
+  }
+  return $pins
+}
+
+# Give each leaf buffer whose registers arrive early the smallest cell that
+# keeps them within the target arrival and every pin behind it within the
+# slew limit
+# The registers behind heavy gate copies arrive latest, and leaves that
+# drive registers alone or light copies come up to 0.3 ns earlier (record
+# r114). A smaller cell delays the early leaves towards the rest, and costs
+# less power than the cell that the tree builder chose.
+proc balance_clock_leaves {max_slew quantile cells} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && $arrival > 0} { lappend arrivals $arrival }
+  }
+  set arrivals [lsort -real $arrivals]
+  set target [lindex $arrivals [expr {int($quantile * ([llength $arrivals] - 1))}]]
+  puts [format "clock leaves: target arrival %.3f ns, the %.0f%% point of %d registers" $target [expr {100 * $quantile}] [llength $arrivals]]
+
+  set resized 0
+  set leaves 0
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {[lsearch -exact $cells $master_name] < 0 || [$inst isDoNotTouch]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match sky130_fd_sc_hd__clkbuf* [[[$iterm getInst] getMaster] getName]]} { set leaf 0 }
+    }
+    if {!$leaf} continue
+    incr leaves
+    set registers [clock_net_registers $net]
+    if {![llength $registers]} continue
+    set watched [concat $registers [get_pins -of_objects [get_nets [$net getName]] -filter "direction==input"]]
+
+    # Try each smaller cell in turn, and keep the last that holds
+    set index [lsearch -exact $cells $master_name]
+    set kept $master_name
+    for {set smaller [expr {$index - 1}]} {$smaller >= 0} {incr smaller -1} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $cells $smaller]]
+      set latest 0.0
+      set slowest 0.0
+      foreach pin $registers {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+      }
+      foreach pin $watched {
+        set slowest [expr {max($slowest, [get_property $pin slew_max])}]
+      }
+      if {$latest > $target || $slowest > $max_slew} break
+      set kept [lindex $cells $smaller]
+    }
+    $inst swapMaster [[ord::get_db] findMaster $kept]
+    if {$kept ne $master_name} { incr resized }
+  }
+  puts "clock leaves: $resized of $leaves leaf buffers take a smaller cell"
 }

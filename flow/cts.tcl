@@ -55,6 +55,7 @@ build_clock_trees {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd
 # specification's 150 ps.
 split_slow_clock_nets $::env(CTS_MAX_SLEW) 4
 
+
 # Feed every port gate through a relay and a buffer that drives its wire.
 # Hung straight on leaf nets, the gates near the tree arrived 20 to 40 ps
 # after the latest register at ss, and a net one level up came 0.45 ns
@@ -153,6 +154,11 @@ set sram_clock_relays {
   sky130_fd_sc_hd__clkdlybuf4s25_2
 }
 tune_sram_clocks clk $sram_clock_stages $sram_clock_relays 0.05 0.17 0.24
+if {$::env(CTS_BALANCE_QUANTILE) ne ""} {
+  balance_clock_leaves $::env(CTS_MAX_SLEW) $::env(CTS_BALANCE_QUANTILE) \
+    {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s15_2
+     sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+}
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.1
 detailed_placement
