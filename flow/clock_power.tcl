@@ -74,7 +74,7 @@ while {[llength $pending]} {
     set_activity $pin $activity
     set output [get_pins -quiet -of_objects $cell -filter "direction==output"]
     if {[regexp {__s?dlclkp_} $master]} {
-      set name [regsub {_copy\d+$} [plain_name $cell] {}]
+      set name [regsub {(_copy\d+)?(_split\d+(_\d+)?)*$} [plain_name $cell] {}]
       if {![dict exists $gate_activity $name GATE] || ![dict exists $gate_activity $name GCLK]} {
         error "clock power: no enable activity for [plain_name $cell] (gate $name)"
       }

@@ -114,7 +114,7 @@ def kind_of(name, cell, sram_scopes):
     if re.search(r"\.u_macro_clk\d+_buffer_relay_(drive|repeat\d+)$", name):
         return "relay drive buffers and repeaters"
     if "sdlclkp" in cell:
-        if re.search(r"_copy\d+$", name):
+        if re.search(r"(_copy\d+|_split\d+(_\d+)?)$", name):
             return "gate copies"
         port = re.match(r"(.*?)(\.g_read)?\.u_gate\d+\.u_cell$", name)
         if port and port.group(1) in sram_scopes:
@@ -462,7 +462,7 @@ def print_sinks(records, kinds, registers_per_gate):
         loads = record["loads"]
         if kind in behind:
             behind[kind].append(loads["register"])
-            family = families[re.sub(r"_copy\d+$", "", name)]
+            family = families[re.sub(r"(_copy\d+)?(_split\d+(_\d+)?)*$", "", name)]
             family[0] += 1
             family[1] += loads["register"]
         elif kind in ("SRAM port gates", "SRAM pin buffers"):
