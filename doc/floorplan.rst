@@ -599,16 +599,23 @@ The clock tree stage (``flow/cts.tcl``) takes these steps:
    driven by anything other than a port gate or the low output of a tie
    cell stops the stage.
 2. It cuts the registers behind each register group's gate into clusters
-   of at most 8 within 60 um, gives each cluster a copy of the gate placed
-   among its registers, and sizes every such gate to ``sdlclkp_4``. One gate then
-   drives its cluster on one net within the slew limit (record r77).
-3. It builds the trees of ``clk`` and ``hclk`` with ``clkbuf_4``, ``clkbuf_8``
-   and ``clkbuf_16`` down to the gates and the ungated registers only. The
-   slew at the registers is held to 0.18 ns at the slow corner, the span of
-   the sinks of one tree cell to 60 um and the distance between two cells of
-   a tree to 300 um, within a skew bound of 0.4 ns.
-4. It splits every tree net whose loads see more than 0.18 ns at the slow
-   corner (``CTS_MAX_SLEW``).
+   of at most 8 within a span of 60 um (``CTS_GATE_SINKS``,
+   ``CTS_GATE_SPAN``), gives each cluster a copy of the gate placed among
+   its registers, and sizes every such gate to ``sdlclkp_4``. One gate then
+   drives its cluster on one net (record r77). From release 1.3 on, each
+   cluster starts from the westmost register left and takes the register
+   that widens its box least, which leaves 1,087 copies where halving the
+   group left 1,510 (record r114).
+3. It builds the trees of ``clk`` and ``hclk`` down to the gates and the
+   ungated registers only, with ``clkbuf_16`` at the root and every level
+   above the leaves (``CTS_TRUNK_CELL``) and ``clkbuf_4``, ``clkbuf_8`` or
+   ``clkbuf_16`` at the leaves. The slew at the registers is held to
+   0.18 ns at the slow corner, a leaf buffer drives at most 10 sinks within
+   60 um (``CTS_LEAF_SINKS``, ``CTS_LEAF_SPAN``), and two cells of a tree
+   stand at most 450 um apart (``CTS_BUFFER_DISTANCE``), within a skew
+   bound of 0.4 ns.
+4. It splits every tree net and every gate copy whose loads see more than
+   0.18 ns at the slow corner (``CTS_MAX_SLEW``).
 5. It puts each SRAM port gate beside a clock buffer of its own at the
    macro's clock pin, and feeds the gate through a relay and a drive buffer
    from the net above the nearest leaf buffer of the registers, with two
@@ -625,18 +632,28 @@ The clock tree stage (``flow/cts.tcl``) takes these steps:
 Tree
 ~~~~
 
-The bound of 300 um between two cells of a tree keeps the long root and
-trunk wires within the slew limit. On the placement of release 1.2 those
-wires reached 182 ps at the typical corner without a bound, and with a
-bound of 150 um the trees grew to 18 levels and 6 ns of insertion delay at
-the slow corner.
+The clock enters at the west edge, and the farthest registers stand
+2,200 um east of it. At 300 um between two cells of a tree, release 1.2's
+builder took four levels to reach the middle of the strip and eleven in
+all, 4.26 ns of insertion delay at the slow corner. A bound of 450 um with
+a ``clkbuf_16`` at every level above the leaves takes nine levels, and the
+leaf bound of 10 sinks keeps each leaf within what a ``clkbuf_16`` drives
+(record r114). Without a bound the root and trunk wires reached 182 ps at
+the typical corner on release 1.2's placement, and with a bound of 150 um
+the trees grew to 18 levels and 6 ns of insertion delay at the slow corner.
 
 The tree builder holds only the registers to its slew limit. Inside the
 trees the inputs of the clock gates saw up to 166 ps at the typical corner
 in release 1.1.1 and up to 190 ps on the first tree of release 1.2. After
 the tree is built, each tree buffer whose loads see more than 0.18 ns at
 the slow corner on the placement estimates takes a copy beside it, fed from the
-same net, and the copy takes the loads of one half of their box. A copy adds a
+same net, and the copy takes the loads of one half of their box. From
+release 1.3 on a gate copy whose registers see more than 0.18 ns is split
+the same way, since a copy of eight registers drove them at 140 ps at the
+typical corner on the first layout of release 1.3, over the clock pins'
+margin of 135 ps. A buffer or gate with one load takes the strongest cell
+instead of a copy, which would have left it driving nothing (24 such
+buffers in release 1.2, record r113). A copy adds a
 load to the net above, so the passes repeat until no buffer is over the
 limit (at most four passes after the tree and two after the tune). Relays on
 the long trunk wires were tried in place of the bound, but they stood on

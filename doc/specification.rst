@@ -610,3 +610,12 @@ them registers. That is 743 more than release 1.2. Thirty-six registers of
 ``u_canon.next_code`` that release 1.2's synthesis removed as constant are
 kept this time, and the logic behind them with them, although the unit's
 RTL did not change.
+
+The layout carries spare cells where a metal-only change is likely (the
+floorplan document, Spare cells): a cluster of four sets and two ``buf_8``
+at the bus slave's read data registers, three ``mux2`` in every set, one
+flop and one ``buf_8`` in every cluster, and a cluster within reach of
+every register that drives an output port. The clock tree packs the
+registers of each clock gate into fewer copies and steps 450 um between its
+cells with a ``clkbuf_16`` trunk (the floorplan document, Clocks, and
+record r114).

@@ -38,7 +38,7 @@ export CTS_BALANCE_QUANTILE CTS_LEAF_CELLS CTS_LEAF_SINKS CTS_GATE_SINKS CTS_GAT
 # Layout that is handed off
 VIEW_BUILD ?= $(BUILD)
 
-.PHONY: cts route eco finish gds route-picture signoff
+.PHONY: cts route eco finish gds route-picture slave-picture signoff
 
 # Row use of the unit regions, the pin cells' region and the rest of the
 # centre strip, after a stage
@@ -191,6 +191,14 @@ doc/images/henc_route.png: $(PICTURE_INPUTS) flow/route_picture.tcl scripts/pict
 	PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) LABEL_SIZE=64 \
 	$(PICTURE_RUN) flow/route_picture.tcl 2>&1 | tee $(VIEW_BUILD)/logs/route_picture.log; test $${PIPESTATUS[0]} -eq 0
 	$(PYTHON) scripts/picture_palette.py $(VIEW_BUILD)/pictures/henc_route_full.png $@ --colours $(PICTURE_COLOURS)
+
+# Close-up of the bus slave's read data registers with the spares and the
+# REVISION patch ties around them
+slave-picture: doc/images/henc_slave.png
+doc/images/henc_slave.png: $(PICTURE_INPUTS) flow/slave_picture.tcl
+	@mkdir -p doc/images $(VIEW_BUILD)/logs
+	IN_DEF=$(VIEW_BUILD)/7_final.def OUT_PNG=$@ SLAVE_MARGIN=70 SLAVE_RESOLUTION=0.12 LABEL_SIZE=22 \
+	$(PICTURE_RUN) flow/slave_picture.tcl 2>&1 | tee $(VIEW_BUILD)/logs/slave_picture.log; test $${PIPESTATUS[0]} -eq 0
 
 doc/images/henc_gap.png: $(PICTURE_INPUTS) flow/gap_picture.tcl
 	@mkdir -p doc/images $(VIEW_BUILD)/logs
