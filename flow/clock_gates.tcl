@@ -139,6 +139,17 @@ proc registers_alone {net} {
   return 1
 }
 
+# Count the clock buffers that a net drives
+proc tree_cell_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match sky130_fd_sc_hd__clk*buf* [[[$iterm getInst] getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # Split the clock nets whose loads see slow edges
 # The tree builder holds the slew at the registers alone. Inside the trees,
 # leaf buffers that drive 20 to 30 gate copies and trunk buffers that drive
@@ -152,8 +163,12 @@ proc registers_alone {net} {
 # above, until no cell is over or the passes run out. Long trunk wires are
 # left to the tree builder's bound on the distance between its cells, since
 # relays on some branches alone spread the arrivals: 1.07 ns of skew at ss
-# against 0.38 ns.
-proc split_slow_clock_nets {target passes} {
+# against 0.38 ns. A net that drives eight tree cells or more is held to a
+# share of the target, since its routed wire ran longer than the estimate:
+# a clkbuf_16 driving 15 leaf buffers over 681 um of wire gave them 179 ps
+# at tt on a first layout of release 1.3. Held so, every net of the trunk
+# took 1.4 mW more of splits.
+proc split_slow_clock_nets {target passes {trunk_share 0.9}} {
   set block [ord::get_db_block]
   for {set pass 1} {$pass <= $passes} {incr pass} {
     estimate_parasitics -placement
@@ -169,7 +184,7 @@ proc split_slow_clock_nets {target passes} {
       foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction==input"] {
         set worst [expr {max($worst, [get_property $pin slew_max])}]
       }
-      if {$worst <= $target} continue
+      if {$worst <= ([tree_cell_loads $net] >= $::env(CTS_WIDE_NET) ? $target * $trunk_share : $target)} continue
       set sinks {}
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue

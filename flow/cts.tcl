@@ -53,7 +53,7 @@ build_clock_trees {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd
 # trees, the clock gates' inputs saw up to 166 ps at the typical corner in
 # release 1.1.1 and 190 ps on release 1.2's first tree, over the
 # specification's 150 ps.
-split_slow_clock_nets $::env(CTS_MAX_SLEW) 4
+split_slow_clock_nets $::env(CTS_MAX_SLEW) 4 $::env(CTS_WIDE_SHARE)
 
 
 # Feed every port gate through a relay and a buffer that drives its wire.
@@ -162,7 +162,7 @@ if {$::env(CTS_BALANCE_QUANTILE) ne ""} {
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.1
 detailed_placement
-split_slow_clock_nets $::env(CTS_MAX_SLEW) 2
+split_slow_clock_nets $::env(CTS_MAX_SLEW) 2 $::env(CTS_WIDE_SHARE)
 tune_sram_clocks clk $sram_clock_stages $sram_clock_relays 0.05 0.17 0.24
 
 # Legalize the SRAM clock buffers that the second choice made wider

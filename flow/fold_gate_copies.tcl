@@ -44,7 +44,9 @@ proc source_net {net} {
 # Fold each copy into its gate
 set folded 0
 foreach inst [$block getInsts] {
-  if {![regexp {^(.*)_copy[0-9]+$} [$inst getName] -> gate_name]} continue
+  set gate_name [$inst getName]
+  while {[regexp {^(.*)_(copy|split)[0-9]+(_[0-9]+)?$} $gate_name -> gate_name]} {}
+  if {$gate_name eq [$inst getName]} continue
   if {![string match sky130_fd_sc_hd__sdlclkp* [[$inst getMaster] getName]]} continue
   set gate [$block findInst $gate_name]
   if {$gate eq "NULL"} {

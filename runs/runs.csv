@@ -139,3 +139,6 @@ r109b,dd2ce8c,the same base; select carried through buffers to each far cluster;
 r110,662b1e8,release 1.2's layout rebuilt from 815837d (final DEF equal to r106's); ECO of dd2ce8c,release run: make signoff from a clean clone (SIGNOFF OPEN),0.419,0.0,0.110,,0,575383,"release 1.2.1: SIGNOFF OPEN henc_eco 29 passed, electrical open (31 pins over the slew limit at ss, 1 over its load, pending); every own check passes; views pass; cells added, removed, moved, resized 0; 69 nets routed again; power 87.02 mW (estimate)"
 r111,662b1e8,the layout of r110 (commit 662b1e8),whole sign-off without --record against the recorded figures,0.419,0.0,0.110,,0,575383,"SIGNOFF OPEN henc_eco: 30 passed, electrical open as in r110; the record check passes 20 of 20 figures of runs/signoff.csv"
 r112,9698ed4,"the layouts of r110 (release 1.2.1) and r106 (release 1.2), read only, with their sign-offs' parasitics",timer sessions on release 1.2.1; make sram-pins clock-tree reset-trees views views-check on release 1.2 before and after the change,,,0.110,,,,"ECO report's clk hold +0.099 against the sign-off's +0.110: ss and ff in one session with the SDC read before the wires moved the port reference register, 25.7 ps earlier at ff; ff alone with the SPEF before and after the SDC gives +0.1103 as the sign-off; the SRAM pin, reset and clock reports now take one corner a session as the sign-off; on release 1.2 port gate slacks within 4 ps of the sign-off's, recovery +7.311 and removal +0.242 (sign-off +7.312, +0.242); the router's timer differs by up to 0.11 ns on register paths and 0.23 ns on port paths"
+r113,d2a9601,"release 1.2's layout and sign-off (r106), read only",clock power split from the sign-off's power report; estimate at the clock tree stage,,,,,,,"clock group 19.263 mW by kind: leaf buffers and their splits 10.6 mW, gates and copies 3.9 mW, splits of tree nets 5.3 mW in all; estimate at the clock tree stage 19.178 mW (0.9955 of the sign-off)"
+r114a,9fc6ce2,"release 1.3's first placement (spare plan of ac6ab2e); clock tree settings of Y3 (copies packed, 450 um, clkbuf_16 trunk, 10 sinks a leaf)",whole sign-off of the layout in build/henc without --record (FAIL: record),0.468,0.0,0.110,,0,561480,"29 passed, record fails on release 1.2's figures; power 84.47 mW, clock group 16.58 mW, clk insertion 3.182 ns and skew 0.444 ns at ss; make clock-tree fails: 8 clock pins over 135 ps at tt (worst 140.7 ps) behind full gate copies; every other own check passes"
+r114b,9fc6ce2,"release 1.3's first placement; Y3's clock tree with gate copies over the slew target split",whole sign-off of the layout in build/henc without --record (FAIL: record),,,,,0,,"29 passed, record fails on release 1.2's figures; power 84.43 mW, clock group 16.515 mW (sign-off's power report), clk insertion 3.185 ns and skew 0.436 ns at ss; make clock-tree fails: 15 leaf inputs on one fan-out net at 179 ps at tt (681 um of routed wire), no clock pin over 135 ps; make final-equiv gives no answer: 14 split gate copies not folded; every other own check passes"
