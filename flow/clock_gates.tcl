@@ -272,7 +272,9 @@ proc balance_clock_leaves {max_slew quantile cells} {
   set block [ord::get_db_block]
   estimate_parasitics -placement
   set arrivals {}
+  set clocked {}
   foreach pin [all_registers -clock clk -clock_pins] {
+    dict set clocked [get_full_name $pin] 1
     set arrival [get_property $pin arrival_max_rise]
     if {[string is double -strict $arrival] && $arrival > 0} { lappend arrivals $arrival }
   }
@@ -293,8 +295,14 @@ proc balance_clock_leaves {max_slew quantile cells} {
     }
     if {!$leaf} continue
     incr leaves
+    # Leave the leaves of hclk, whose registers the target does not cover
     set registers [clock_net_registers $net]
     if {![llength $registers]} continue
+    set foreign 0
+    foreach pin $registers {
+      if {![dict exists $clocked [get_full_name $pin]]} { set foreign 1 }
+    }
+    if {$foreign} continue
     set watched [concat $registers [get_pins -of_objects [get_nets [$net getName]] -filter "direction==input"]]
 
     # Try each smaller cell in turn, and keep the last that holds

@@ -30,7 +30,8 @@ SIDE_PORTS = {
     "south": ["hclk", "hresetn", "ahb_*", "scan_*", "test_mode"],
 }
 BUFFERS = ("sky130_fd_sc_hd__buf_", "sky130_fd_sc_hd__clkbuf_", "sky130_fd_sc_hd__bufbuf_",
-           "sky130_fd_sc_hd__dlygate", "sky130_fd_sc_hd__dlymetal", "sky130_fd_sc_hd__dlybuf")
+           "sky130_fd_sc_hd__dlygate", "sky130_fd_sc_hd__dlymetal", "sky130_fd_sc_hd__dlybuf",
+           "sky130_fd_sc_hd__clkdlybuf4s")
 FILL_CELLS = ("sky130_fd_sc_hd__fill_", "sky130_fd_sc_hd__decap_")
 INVERTERS = ("sky130_fd_sc_hd__inv_", "sky130_fd_sc_hd__clkinv_", "sky130_fd_sc_hd__bufinv_")
 SPARE_PREFIX = "spare_"
