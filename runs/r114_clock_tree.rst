@@ -126,9 +126,57 @@ specification's 150 ps at tt does not allow. Tighter slews at the registers
 (I, M), the builder's bound on skew (H), a share of each cell's load limit
 and a slew aim for the tree changed nothing or raised the skew. Smaller and
 delay cells on the early leaves (B4) saved 0.18 mW but did not move the
-earliest registers, which sit behind single-register copies. The settings
-of Y3 are the flow's from commit bd8b71a on; the sign-off's figures of the
-layout built with them are in the release record.
+earliest registers, which sit behind single-register copies.
+
+Three whole sign-offs were run on layouts built in ``build/henc`` from the
+first placement, each without ``--record``, so that each failed only on
+release 1.2's recorded figures:
+
+.. list-table:: Sign-offs before the release run (ss unless named)
+   :header-rows: 1
+
+   * - run
+     - clock tree
+     - power mW
+     - clock mW
+     - insertion ns
+     - skew ns
+     - project checks
+   * - r114a
+     - Y3
+     - 84.47
+     - 16.58
+     - 3.182
+     - 0.444
+     - ``make clock-tree`` fails: 8 clock pins over 135 ps at tt, behind
+       full gate copies (140.7 ps at worst)
+   * - r114b
+     - Y3, gate copies over the target split
+     - 84.43
+     - 16.515
+     - 3.185
+     - 0.436
+     - ``make clock-tree`` fails: 15 leaf inputs on one fan-out net at
+       179 ps at tt, its routed wire 681 um; ``make final-equiv`` gives no
+       answer, the split copies not folded
+   * - r114c
+     - r114b, wide nets held to 95% of the target, early leaves smaller
+     - 84.40
+     - 16.499
+     - 3.196
+     - 0.504
+     - ``make final-check`` fails: the chain trace stops at clock delay
+       buffers; the leaf pass had also slowed hclk's leaves (hclk skew
+       0.652 ns)
+
+Each failure was fixed in the flow or the check before the release run: a
+gate copy over the target is split like a tree buffer (r114a), a tree net
+that drives eight tree cells or more is held to 95% of the target and the
+folded equivalence folds split copies (r114b), and the leaf pass leaves
+hclk alone while the floorplan check traces through clock delay buffers
+(r114c). The settings of r114c with those fixes are the flow's from commit
+245f102 on; the sign-off's figures of the layout built with them are in
+the release record.
 
 What was not tried: a tree built region by region from the floorplan, and
 gates that drive a buffered subtree behind a single copy, both of which
