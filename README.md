@@ -11,48 +11,43 @@ new table, or stored, whichever costs least. The cache is cleared at every
 
 ![Routed layout](doc/images/henc_route.png)
 
-The picture is the routed design of release 1.2.1 (release run r110,
-commit 662b1e8) at 0.55 um a pixel, without its routes: the ten SRAMs
-turned a quarter in two rows of five along the north and south edges, the
-logic in the centre strip between them along the data flow, and the cells
-that serve the SRAM pins in the gaps between the macros (input drivers and
-their relays cyan, read buffers yellow, SRAM clock buffers magenta, SRAM
-port gates green, spare cells red, in clusters in the centre strip). Open
-it at full size to read the rows of the centre strip and of each gap.
+The picture is the routed design of release 1.3 (release run r115, commit
+245f102) at 0.55 um a pixel, without its routes: the ten SRAMs turned a
+quarter in two rows of five along the north and south edges, the logic in
+the centre strip between them along the data flow, and the cells that serve
+the SRAM pins in the gaps between the macros (input drivers and their relays
+cyan, read buffers yellow, SRAM clock buffers magenta, SRAM port gates
+green, spare cells red, in clusters in the centre strip). Open it at full
+size to read the rows of the centre strip and of each gap.
 
 ## Status
 
-**Release 1.2.1 is built and handed off, but it is not signed off. Release
-1.2 stays the last signed-off release.** Release 1.2.1 adds the read-only
-register `REVISION` at 0x00C (0x00010201), so that software can tell the
-releases apart, by a metal-only ECO on release 1.2's routed layout: 23
-spare gates and one spare tie take the change, and no cell is added,
-removed, moved or resized. The release run r110 rebuilt release 1.2's
-layout from a clean checkout, found its final DEF equal to release 1.2's
-byte for byte, applied the ECO and gives `SIGNOFF OPEN henc_eco`: every
-check passes but `electrical`, whose misses stand in `signoff/pending` (a
-second sign-off of the same layout against the recorded figures, r111,
-gives `SIGNOFF OPEN henc_eco: 30 passed`). Nine
-read data bits need a gate at their register's input, the bus slave's own
-spare cluster has room for two, and the wires from the other seven bits'
-own `o22a_1` and `a22o_1` cells to spares 220 to 350 um away break the
-0.75 ns slew limit at ss on 31 pins (worst 1.699 ns) and one load limit
-(113.7 fF against 99.8). The change lacks 7 `mux2` (or 7 `nand2` and 7
-`inv`) within 150 um of those registers (record r109). Setup and hold pass
-at every corner, and every project check passes on the changed layout:
-the floorplan and scan check, the scan shift of the final netlist, the
-four-state reset simulation, the reset trees, the clock tree, the SRAM pins,
-the equivalence of the final netlist with the RTL, the spares used and
-left, the clock rule's spacing on every net that carries it, the refusals
-of the ECO's edit and of the base's identity check, and the abstract, equal
-to release 1.2's. `make views` and `make views-check` pass on it.
+**Release 1.3 is signed off and is the block handed off.** It is a new
+layout of the whole block on release 1.2's outline, pins, macro columns and
+supply grid. `REVISION` at 0x00C reads 0x00010300, and each of its eight
+patch bits comes from a tie cell of its own beside its read data register,
+so that a later metal-only release sets any patch value by moving
+connections between the two outputs of those ties. The spares stand where
+a metal-only change is likely: four sets and two `buf_8` at the bus
+slave's read data registers, three `mux2` in every set, a flop and a
+`buf_8` in every cluster, and a cluster within 150 um of every register
+that drives an output port. The clock tree steps 450 um between its cells
+with a `clkbuf_16` trunk and packs the clock gate copies, which takes the
+workload's power from 86.99 to 84.40 mW (estimates on the SRAM's
+typical-only model). The release run r115 builds it from a clean checkout
+and gives `SIGNOFF PASS henc: 29 passed`, and every project check passes on the same layout
+(floorplan and scan check, scan shift of the final netlist, four-state
+reset, reset trees, clock tree, SRAM pins, folded equivalence, spares,
+spare reach with release 1.2.1's patch replayed, the clock rule's spacing,
+and the abstract, equal to release 1.2's). `make views` and
+`make views-check` pass on it.
 
-![Changed area](doc/images/henc_eco.png)
+![Bus slave's area](doc/images/henc_slave.png)
 
-The close-up shows the area that the ECO changed at 0.2 um a pixel: the
-used spares red, in control1 beside the bus slave (left), header1 (top) and
-sequencer1 (right), the new nets yellow and the nets routed again cyan,
-over the cells, with every other route left out.
+The close-up shows the bus slave's 32 read data registers (blue) at
+0.12 um a pixel, with the spare cluster `bus1` between them (red), the
+eight REVISION patch ties beside their registers (dark green), and the
+SRAM pin cells of the gap below.
 
 | release | commit | release run | verdict |
 |---|---|---|---|
@@ -62,69 +57,77 @@ over the cells, with every other route left out.
 | 1.1.1 | 91c0316 | r103 | `SIGNOFF PASS henc_eco: 30 passed` (1.1 rebuilt: `SIGNOFF PASS henc: 29 passed`) |
 | 1.2 | 815837d | r106 | `SIGNOFF PASS henc: 29 passed` |
 | 1.2.1 | 662b1e8 | r110 | `SIGNOFF OPEN henc_eco` (electrical pending; 1.2 rebuilt byte for byte) |
+| 1.3 | 245f102 | r115 | `SIGNOFF PASS henc: 29 passed` |
 
-| target of release 1.2.1, against release 1.2 | aim | release 1.2 (r106) | release 1.2.1 (r110) |
-|---|---|---|---|
-| `REVISION` at 0x00C | reads 0x00010201 with no wait state, also in a core reset; ERROR on a write or a transfer that is not an aligned word | ERROR | as specified, on the RTL and on the final netlist (bench `bus` and `core_reset`) |
-| metal only | no cell added, removed, moved or resized; ports, clock trees, placement, base layers, pins and outline frozen | | 0, 0, 0, 0; the frozen check passes; 69 nets routed again |
-| electrical | Liberty and SDC slew, load and fanout | met | 31 pins over 0.75 ns at ss, 1 over its load (pending) |
-| setup and hold | met | +0.417 ns at ss, +0.110 ns at ff | +0.419 ns at ss, +0.110 ns at ff |
-| power on the workload (estimate) | at most 88.4 mW | 86.99 mW | 87.02 mW |
-| latencies | those of release 1.2 | 781, 721, 930, 959 cycles; 1,024 a block | the same, on the RTL and the final netlist |
-| clock rule's spacing (R11-3) | every net with the rule | not measured in r106; 0 pairs when `make rule-spacing` measured its layout | 0 pairs under the rule on 9 rule nets |
-| abstract | equal to release 1.2's | | equal (`make abstract-check`) |
-| mutants of seed 2 (R11-2) | every survivor answered | 7 survivors without a test | 3 caught by new bench blocks, 1 proved, 3 argued (record r108) |
+Each release is rebuilt from its own commit: `make signoff` in a checkout
+of the commit builds that release and signs it off. The metal-only ECOs
+live in their release commits: release 1.1.1's in 91c0316 and release
+1.2.1's in 662b1e8 (its scripts in `eco/`, last on main at d2a9601), which
+rebuild their base layouts, release 1.1 from e5a0820 and release 1.2 from
+815837d, by themselves.
 
-Release 1.2 clocks each SRAM port only in the cycles that access it, which
-took the workload's power from 98.27 to 86.99 mW (estimates), and is a new
-layout on release 1.1.1's outline, pins, macro columns and supply grid, with
-432 spare cells and a core reset tree planned with one depth (records r105
-and r106). Releases 1.1 and 1.1.1 are rebuilt from their commits, and
-release 1.2 is rebuilt by `make` from its own (eco/eco.mk).
+| target of release 1.3, against releases 1.2 and 1.2.1 | aim | release 1.2 (r106) | release 1.2.1 (r110) | release 1.3 (r115) |
+|---|---|---|---|---|
+| `REVISION` at 0x00C | 0x00010300, answered as in release 1.2.1 | ERROR | 0x00010201 | as specified, on the RTL and the final netlist (bench `bus`, `core_reset`, control unit bench) |
+| patch bits set by a tie move alone (R12-2) | all eight | none | bits 1 and 6 | all eight: a tie of its own beside each read data register, farthest 25.9 um, high outputs free |
+| free spares within 150 um of each read data register (R12-1) | 12 `mux2`, 8 `nand2`, 8 `nor2`, 8 `inv`, 2 strong buffers | 1, 2, 2, 2, 0 | none left beside the slave | 12, 8, 8, 8, 2; nearest 33.8 to 53.9 um |
+| spare cluster within 150 um of every register at an output port | every register | 4 beyond (worst a scan output, 189.8 um) | | worst 111.9 um |
+| free spare gates of each unit | at least 1% | 5 units under 1% | | 1.04% at least |
+| release 1.2.1's patch replayed on the free spares within 150 um | all 23 gates | 9 of 23 | | 23 of 23, longest 31.4 um |
+| clock group power on the workload (R11-1) | at most 16.5 mW | 19.26 mW | 19.27 mW | 16.50 mW |
+| `clk` insertion delay at ss | at most 3.6 ns | 4.256 ns | 4.256 ns | 3.192 ns |
+| `clk` skew at ss | at most 0.33 ns | 0.391 ns | 0.391 ns | **0.499 ns, missed** (record r114) |
+| clock pins and pins inside the trees at tt | 135 ps and 150 ps | 111.5 and 141.0 ps | 111.5 and 141.0 ps | 123.0 and 138.6 ps |
+| power on the workload (estimate) | at most 85.0 mW | 86.99 mW | 87.02 mW | 84.40 mW |
+| setup at ss and hold at ff | met | +0.417 and +0.110 ns | +0.419 and +0.110 ns | +0.295 and +0.110 ns |
+| core reset spread at ss | at most 0.5 ns | 0.473 ns | 0.490 ns | 0.488 ns |
+| abstract | equal to release 1.2's | | equal | equal (`make abstract-check`) |
+| latencies | those of release 1.2 | 781, 721, 930, 959 cycles; 1,024 a block | the same | 781, 721, 930, 959 cycles; 1,024 a block, on the RTL and the final netlist |
 
 The ten SRAMs stand turned a quarter in two rows of five (run r80), which
 gives the logic one centre strip along the data flow. That change closed
 the route after the three-row plan of the specification had stayed at
 14,443 router markers (runs r62 to r76). The clock gates are copied into
-clusters of at most 8 registers (r77), every SRAM input, read data and clock
-pin has a cell of its own beside it (r78, r82, r84, r90), and the rows deep
-in the gaps serve those cells alone. Release 1.1 recovered power and area in
-the builder (records r79, r96 and r98), and release 1.2 gates the SRAM
-ports' clocks (records r105 and r106). The table gives each target of the
-specification against the measured figure of the release run on the layout
-handed off.
+clusters of at most 8 registers (r77, packed from release 1.3 on, r114),
+every SRAM input, read data and clock pin has a cell of its own beside it
+(r78, r82, r84, r90), and the rows deep in the gaps serve those cells alone.
+Release 1.1 recovered power and area in the builder (records r79, r96 and
+r98), release 1.2 gates the SRAM ports' clocks (records r105 and r106), and
+release 1.3 recovers the clock tree's power (records r113 and r114). The
+table gives each target of the specification against the measured figure
+of the release run on the layout handed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 80 MHz at ss, 1.60 V, 100 C, 5% OCV, 375 ps uncertainty | +0.419 ns at ss_100C_1v60, +2.46 ns at tt, +3.03 ns at ff (estimates on SRAM paths, typical-only SRAM model); the REVISION paths from the bus inputs to the read data registers +0.758 ns at ss | r110, `make eco-report` |
-| hold | met at every corner, 50 ps uncertainty | +0.110 ns at ff_n40C_1v95, met in both modes at every corner | r110 |
-| SRAM port gates | enable before the clock at the gate | setup slack +2.926 ns at ss, hold +0.648 ns at ff (worst of 16) | r110, `make sram-pins` |
-| recovery and removal | met in both modes at every corner | removal +0.243 ns at ff, recovery +7.25 ns at ss; reset trees of depth 9 (core) and 3 (bus), core spread 0.490 ns at ss (0.473 in release 1.2: one of its nets lay over a spare's output and was routed again) | r110, `make reset-trees`, `make eco-report` |
-| bus clock | 50 MHz, 600 ps uncertainty | met in both modes | r110 |
+| core clock, setup | 80 MHz at ss, 1.60 V, 100 C, 5% OCV, 375 ps uncertainty | +0.295 ns at ss_100C_1v60, +2.325 ns at tt, +2.963 ns at ff (estimates on SRAM paths, typical-only SRAM model) | r115 |
+| hold | met at every corner, 50 ps uncertainty | +0.110 ns at ff_n40C_1v95, met in both modes at every corner | r115 |
+| SRAM port gates | enable before the clock at the gate | setup slack +3.904 ns at ss, hold +0.703 ns at ff (worst of 16) | r115, `make sram-pins` |
+| recovery and removal | met in both modes at every corner | removal +0.179 ns at ff, recovery +7.394 ns at ss; core reset spread 0.488 ns at ss | r115, `make reset-trees` |
+| bus clock | 50 MHz, 600 ps uncertainty | met in both modes | r115 |
 | throughput | 1,024 cycles a block | 1,024 on the RTL and on the final netlist | bench `workload`; `make latency-netlist` (latency page) |
 | header latency | at most 1,000 cycles | 781 sustained, 721 short after full, 959 after a 400-cycle stall, on the RTL and on the final netlist | bench `workload`, `short`, `backpressure`; latency page |
 | packer path | at most 7 cycles | 7 (6 to 7 over seeds 1 to 3) | packer-path unit bench |
-| cells | planned size 36,802 (first estimate about 37,000) | the layout keeps release 1.2's 36,802 cells and 432 spare cells, 23 spare gates and one tie now in use; synthesis of the RTL of release 1.2.1 gives 36,795, the reference of the equivalence checks | r110 |
-| outline | 1.6:1, 45% starting utilization, fixed at RTL freeze | 2,197.88 x 1,370.88 um, 3.013 mm2, frozen with the RTL of release 1.0 (45% of its netlist); the netlist of release 1.2 starts at 39.9% in it | commit ef4de68 |
-| routing | signals on met1 to met4, clean | no router markers; routing, DRC, LVS and antenna pass; met5 and via4 as release 1.2 left them | r110 |
-| clock tree | clock-pin slew 150 ps at typical, port registers within 500 ps of the mean | 111.5 ps at the clock pins in the sign-off and in `make clock-tree` (layout margin 135 ps), 141.0 ps at worst inside the trees (150 ps); port skew 0.144 ns at ss | r110, `make clock-tree` |
-| electrical | Liberty and SDC slew, load and fanout | **not met**: 31 pins over 0.75 ns at ss (worst 1.699 ns) and 14 at tt, one pin over its load limit (113.7 fF against 99.8), all on the REVISION change's wires to far spares (pending); worst read pin load 9.2 fF of 27.6 (layout margin 24.8 fF) | r110, `make sram-pins` |
-| SRAM inputs | held to 0.3 ns in the layout (the tables stop at 0.04 ns) | all 482 within 0.3 ns at ss, worst 0.15 ns (estimate) | r110, `make sram-pins` |
-| static IR drop | 3% per rail, each SRAM at 4 mW | 0.028% with the straps as ideal supplies (estimate) | r110 |
-| power | | 87.02 mW on the workload (estimate; 86.99 mW in release 1.2) | r110 |
-| equivalence | netlists equal to the RTL | the sign-off proves the final netlist against the RTL of release 1.2.1 and its synthesis; `make final-equiv` proves it, with the clock gate copies folded into their gates | r110 |
-| testbench, coverage, mutants | passes; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs pass on the RTL and netlists; 100% and 99.6%; 27 of 30 and 19 of 20 | r110 |
+| cells | planned size 36,802 (first estimate about 37,000) | synthesis of the RTL of release 1.3 gives 37,535 standard cells (the sign-off's count; 743 more than release 1.2, among them 36 registers of `u_canon.next_code` that release 1.2's synthesis removed as constant), and the layout adds 643 spare cells and ties | r115 |
+| outline | 1.6:1, 45% starting utilization, fixed at RTL freeze | 2,197.88 x 1,370.88 um, 3.013 mm2, frozen with the RTL of release 1.0 (45% of its netlist); the netlist of release 1.3 starts at 40.5% in it | commit ef4de68 |
+| routing | signals on met1 to met4, clean | no router markers; routing, DRC, LVS and antenna pass | r115 |
+| clock tree | clock-pin slew 150 ps at typical, port registers within 500 ps of the mean | 123.0 ps at the clock pins in `make clock-tree` (layout margin 135 ps), 138.6 ps at worst inside the trees (150 ps); port skew 0.134 ns at ss | r115, `make clock-tree` |
+| electrical | Liberty and SDC slew, load and fanout | met; worst read pin load 9.1 fF of 27.6 (layout margin 24.8 fF) | r115, `make sram-pins` |
+| SRAM inputs | held to 0.3 ns in the layout (the tables stop at 0.04 ns) | all 482 within 0.3 ns at ss, worst 0.150 ns (estimate) | r115, `make sram-pins` |
+| static IR drop | 3% per rail, each SRAM at 4 mW | 0.038% with the straps as ideal supplies (estimate) | r115 |
+| power | at most 85.0 mW on the workload (goal of release 1.3) | 84.40 mW (estimate): SRAMs 49.35, clock tree 16.50, flip-flops 10.90, other logic 7.65 | r115 |
+| equivalence | netlists equal to the RTL | the sign-off proves the final netlist against the RTL and its synthesis; `make final-equiv` proves it, with the clock gate copies folded into their gates | r115 |
+| testbench, coverage, mutants | passes; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs pass on the RTL and netlists; 100% and 99.6%; 27 of 30 and 19 of 20 | r115 |
 
 The hand-off views (GDS, abstract LEF, netlist with and without supply
 connections, an SDC for each mode and corner that sources nothing, and a
 Liberty view and SPEF for each corner) are built from the layout by `make
 views` and read back by `make views-check`, which gives the sign-off's
 figures at every corner (integration notes). Every figure on this page
-comes from the release run r110 on commit 662b1e8 unless the row
-names another run.
+comes from the release run r115 on commit 245f102 unless the row names
+another run.
 
-The mutant check draws the same four survivors from the RTL of release 1.2
-as from that of release 1.1, numbered 9, 10, 25 and 106 in this draw (24
+The mutant check draws the same four survivors from the RTL of release 1.3
+as from those of releases 1.1 and 1.2, numbered 9, 10, 25 and 106 in this draw (24
 and 105 before, since the draw now also reaches the SRAM wrapper; design
 review rows R8-1 and R5-5, records r88 and r97). No bench run catches them,
 and none was seen to change an output port. The two mutants that land in
@@ -151,27 +154,32 @@ idle phase.
 
 Open items:
 
-- **Release 1.2.1's electrical check** (`signoff/pending`): 31 pins over the
-  0.75 ns slew limit at ss and 14 at tt, and one over its load limit, on the
-  wires from seven read data bits to their spare gates 220 to 350 um away.
-  Three mappings were tried (record r109). A metal-only change can't move a
-  spare nearer, so the fix is a layout release with spares beside the
-  registers that a change may reach. Release 1.2 stays the last signed-off
-  layout.
-- The clock tree of release 1.2 and 1.2.1 (design review row R11-1) is
-  listed below; a metal-only release can't change it.
+- **The clock tree's skew** (design review row R11-1): `clk` skew at ss is
+  0.499 ns against the aim of 0.33 ns (0.391 in release 1.2). Gate copies
+  of one to eight registers drive their registers at different speeds, and
+  the split of slow tree nets, which holds every pin inside the trees to
+  150 ps at tt, speeds up the branches that it touches. Without the split
+  the skew at the clock tree stage fell to 0.25 ns, but 105 tree nets stood
+  over 0.18 ns at ss. Eleven variants were tried at the clock tree stage
+  (record r114): tighter slews at the registers, the builder's bound on
+  skew, fewer registers a gate copy, fewer sinks a leaf and smaller or
+  delay cells on the early leaves. Each that held the slew limits and the
+  power goal left the skew between 0.41 and 0.47 ns at that stage. Setup
+  and hold pass at every corner.
+- The clock group meets its aim of 16.5 mW by 3 uW (16.497 mW, record r115); the clock tree stage's estimate ran 0.6% under the sign-off's figure, so any change to the tree can cross the aim.
 - Every SRAM path, the power and the IR drop rest on the SRAM's typical-only
   Liberty view and are estimates; the IR drop takes the met5 straps as ideal
   supplies.
-- The clock tree takes 19.26 mW against 14.81 mW in release 1.1.1. The
-  split tree nets, the relays, drive buffers and repeaters of the SRAM port
-  gates, and the bound of 300 um between tree cells (insertion delay 4.26 ns
-  at ss against 3.46 ns) hold every pin inside the trees to 150 ps at tt,
-  and they cost about 4.5 mW of the 15.4 mW that the SRAMs save. The power
-  goal is met with 1.4 mW to spare.
-- The skew of `clk` at ss is 0.391 ns against 0.315 ns in release 1.1.1,
-  since the split speeds up the branches it touches. Setup and hold pass at
-  every corner.
+- The read data registers have exactly the 12 `mux2`, 8 `nand2`, 8 `nor2`,
+  8 `inv` and 2 strong buffers within 150 um that the plan asks for, with
+  none to spare (`make spare-reach`); a metal-only change that uses one of
+  them leaves the next change one short.
+- No check of the sign-off sees the REVISION patch ties; `make spare-reach`
+  holds each within 50 um of its register with its high output free, and
+  the benches read 0x00010300 on the RTL and the final netlist.
+- Synthesis of the RTL of release 1.3 keeps 36 registers of
+  `u_canon.next_code` that release 1.2's synthesis removed as constant
+  (37,545 cells against 36,812), although that unit's RTL did not change.
 - The project's equivalence checker gives no answer on a routed netlist:
   it pairs no register behind the clock gate copies of the clock tree stage
   (three attempts, record r101, on the routed netlist of release 1.1.1).
@@ -196,17 +204,14 @@ Open items:
   clock period in test mode, which the interface does not allow.
 - The outline stays the one fixed at the freeze of release 1.0. The
   specification's 45% starting utilization held for that netlist. The
-  netlist of release 1.2 starts at 39.9% in the same die.
-- Release 1.2 is laid out and signed off at `PRESORT_WIDTH` 16 only. At
+  netlist of release 1.3 starts at 40.5% in the same die.
+- Release 1.3 is laid out and signed off at `PRESORT_WIDTH` 16 only. At
   width 32 the presort's insert misses setup on placement estimates (design
   review row R8-3).
-- The global route after placement overflows by 1,007 tracks on 731 gcell
-  edges against 882 on 611 in release 1.1; the detailed route ends clean.
-- The spare clusters' check holds a unit without a region to the middle 80%
-  of its cells' box, which for the widely spread histogram, sequencer and
-  builder only catches a cluster placed far from its unit. The spare plan
-  of 1% of each unit's cells did not serve release 1.2.1's change (design
-  review row R11-4; floorplan document, Spares used by release 1.2.1).
+- The router's timer differs from the sign-off's by up to 0.11 ns on a few
+  register paths and 0.23 ns on port paths even with the same set-up, so
+  the project's reports that give a slack state their set-up and only the
+  sign-off's figures are judged (design review row R12-4, record r112).
 
 ## Using it
 
@@ -222,25 +227,19 @@ step each one runs are listed in [tools/README.rst](tools/README.rst).
 | `make units` | the unit benches, the SRAM wrapper's among them |
 | `make sram-reads` | checks bound into the units that every SRAM read is taken only in the cycle after its access, on every testbench run |
 | `make sram-access` | the accesses of each SRAM port over the workload run |
-| `make place` | synthesis, floorplan, scan, spare cells and placement of the RTL in `rtl/` into `build/henc` (a new layout, not the one handed off) |
+| `make place` | synthesis, floorplan, scan, spare cells, REVISION patch ties and placement of the RTL in `rtl/` into `build/henc` |
 | `make groute` | global route and the congestion map |
 | `make check` | the placed design against the floorplan and scan targets |
 | `make reset-trees-placed` | the reset trees of the placed design on the placement estimates |
-| `make gds` | clock trees, routing, routed ECO, final views and the GDS of that new layout |
-| `make base` | release 1.2's layout rebuilt from its commit into `build/base` (`make base-identity` stops unless its final DEF is release 1.2's) |
-| `make eco-layout` | release 1.2.1: the REVISION patch wired into release 1.2's spares and routed, into `build/henc_eco` |
-| `make eco-changes` | the bus slave's registers whose next state differs between release 1.2's synthesized netlist and the new one |
-| `make eco-refusals` | the inputs on which the ECO's edit and the base's identity check must stop |
-| `make eco-report` | each used spare's reach and slack, the changed paths and the five worst paths of each check, in both modes |
-| `make eco-picture` | the close-up of the changed area in `doc/images` |
-| `make signoff` | the whole sign-off of release 1.2.1 on its layout, then the project's own checks on the same layout |
+| `make gds` | clock trees, routing, routed ECO, final views and the GDS of the layout in `build/henc` |
+| `make signoff` | the whole sign-off of release 1.3 on its layout, then the project's own checks on the same layout |
 | `make final-check` | the final layout against the floorplan and scan targets, fill and decap cells aside |
 | `make spare-report` | the spare cells used and left in the layout in `CHECK_BUILD`, by cluster and kind, with each used cell's function |
 | `make spare-reach` | the free spares within 150 um of the read data registers and of every register at an output port, each unit's share of free spare gates and release 1.2.1's patch replayed on them, in the layout in `CHECK_BUILD` (set `SPARE_REACH_DEF` for a placed DEF) |
 | `make rule-spacing` | every net's wires and vias against the spacing of the clock wire rule in the layout in `CHECK_BUILD` |
 | `make final-equiv` | equivalence of the final netlist, its clock gate copies folded, with the RTL |
 | `make abstract-check` | the abstract LEF against release 1.2's, which equals 1.1.1's (outline, pins and their order, shapes, obstructions) |
-| `make views` | hand-off views of release 1.2.1 into `build/henc_eco/views` (see the integration notes) |
+| `make views` | hand-off views of release 1.3 into `build/henc/views` (see the integration notes) |
 | `make views-check` | every view read back in a clean session of the timer |
 | `make route-picture` | the pictures of the routed layout in `doc/images` |
 | `make account` | the global routes' wire against the tracks offered, by place, unit and kind of net |
