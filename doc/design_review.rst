@@ -23,7 +23,9 @@ specification and the change, working an access in each cycle, a select
 that arrives late, scan shift and capture, and a read whose data is taken
 one cycle late (row R10-4). A review of release 1.2's reports, records and
 README gave rows R11-1 to R11-4, which release 1.2.1, a metal-only ECO that
-adds the ``REVISION`` register, answers where metal alone can. Each row
+adds the ``REVISION`` register, answers where metal alone can. Rows R12-1
+to R12-4 come from a review of release 1.2.1's records and reports, and
+release 1.3, a new layout, answers them. Each row
 gives the failing case found, its severity, the fix now in the design and the test or
 run that covers it. The state of each covering test is kept in the README's
 table of open items.
@@ -722,11 +724,12 @@ table of open items.
        hold the pins inside the trees to 150 ps cost about 4.5 mW of the
        15.4 mW that the SRAM port gates save.
      - medium
-     - Open. A metal-only release cannot change the tree. A later layout
-       release should try fewer gate copies where a gate's registers sit
-       together, stronger trunk drivers in place of split nets, and a tree
-       built from the floorplan's regions.
-     - power and clock report of the next layout release
+     - Release 1.3 packs the gate copies (1,102 against 1,462), steps
+       450 um between tree cells with a ``clkbuf_16`` trunk, bounds a leaf
+       to 10 sinks and gives early leaves smaller cells: 16.50 mW and
+       3.19 ns of insertion delay at ss. The skew stays open at 0.499 ns
+       against an aim of 0.33 ns (records r114 and r115).
+     - records r113 and r114, release run r115
    * - R11-2
      - A second mutant draw (seed 2) passes its bars but leaves seven
        survivors outside the SRAM wrapper (7, 12, 26, 32, 108, 110 and 111
@@ -768,8 +771,8 @@ table of open items.
        buf_8 in every cluster, and a cluster within 150 um of every
        register that drives an output port. ``make spare-reach`` measures
        the reach and replays release 1.2.1's patch on the new spares.
-     - ``make spare-reach`` in the release run of release 1.3, seen to fail
-       on release 1.2's layout
+     - ``make spare-reach`` in release run r115, seen to fail on release
+       1.2's layout
    * - R12-2
      - Only two patch bits can change by a tie move. The specification
        allowed patch values 0x01, 0x03, 0x41 and 0x43 alone, so a release
@@ -780,7 +783,8 @@ table of open items.
        read data register. Any patch value is a move between the two
        outputs of those ties.
      - bench and gate-level bench of release 1.3 (REVISION reads
-       0x00010300), floorplan check and the tie table of the release record
+       0x00010300), ``make spare-reach`` (each tie within 50 um of its
+       register, high output free) and the tie table of record r115
    * - R12-3
      - The block handed off is not signed off. The integration notes
        handed off release 1.2.1 while its electrical check failed.
@@ -788,7 +792,8 @@ table of open items.
      - Release 1.3 is built and signed off by ``make signoff`` from a clean
        checkout, and the integration notes name the signed-off release to
        integrate.
-     - release run of release 1.3
+     - release run r115 (``SIGNOFF PASS henc: 29 passed``, every project
+       check passes)
    * - R12-4
      - Two timers, two hold figures. ``make eco-report`` gave the worst
        hold of ``clk`` at ff on release 1.2.1 as +0.099 ns, the sign-off

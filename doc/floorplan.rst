@@ -1558,11 +1558,13 @@ made this way. A change to the major or minor field needs spare gates, which
 
 The testbench and the bus slave's unit bench read ``REVISION`` against the
 value in ``tb/henc_revision.svh``, and the equivalence checks prove the
-netlists, ties included, against the RTL. No check of the final layout
-measures a tie's distance from its register or confirms that its high net
-is still free. The floorplan check does not look at the ties, and the
-placement log is the only record of their places. Design review row R12-2
-asks the release record of release 1.3 for a table of them.
+netlists, ties included, against the RTL. ``make spare-reach`` checks the
+ties on the final layout: one tie for each of bits 0 to 7, each within
+50 um of its register, its low output in use and its high output without a
+load. It fails on release 1.2's layout, which has no ties, and on a copy of
+release 1.3's DEF with one tie moved 200 um. The floorplan check does not
+look at the ties. The release record of release 1.3 (r115) gives their
+places; the farthest stands 25.9 um from its register.
 
 Checks
 ~~~~~~

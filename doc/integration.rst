@@ -6,10 +6,8 @@ Further-HENC is delivered as one hard block, ``henc``, of 2,197.88 x
 macros inside. This page tells you how to place, connect, supply and time it
 at the chip top. The ports, the coded stream and the registers are given in
 the Further-HENC interface document. The block to integrate is release 1.3,
-once its release run signs it off. Until then release 1.2 (release run r106)
-is the last signed-off release (design review row R12-3). Figures of the
-layout are those of the release run of release 1.3 unless they name another
-run.
+which its release run r115 signs off (design review row R12-3). Figures of
+the layout are those of that run unless they name another run.
 
 Release 1.3 is a new layout of the whole block (Further-HENC specification,
 Release 1.3). It carries the read-only register ``REVISION`` at 0x00C, which
@@ -100,14 +98,14 @@ domain.
      - value
      - run
    * - static IR drop inside the block, from the straps to the cells
-     - FIGURE(ir_drop) per rail with the straps as ideal supplies
+     - 0.021% on VDD and 0.038% on VSS with the straps as ideal supplies
        (estimate, typical-only SRAM model)
      - release run of release 1.3
    * - limit for that drop
      - 3% per rail, each SRAM counted at 4 mW
      - specification
    * - power on the workload
-     - FIGURE(power) (estimate, against a goal of at most 85.0 mW)
+     - 84.40 mW (estimate, against a goal of at most 85.0 mW): SRAMs 49.35, clock tree 16.50, flip-flops 10.90, other logic 7.65
      - release run of release 1.3
    * - power on the workload, earlier releases
      - 87.02 mW in release 1.2.1 (r110), 86.99 mW in release 1.2 (r106),
@@ -153,18 +151,18 @@ the top.
    * - ``clk``
      - 80 MHz, 375 ps setup uncertainty
      - 20 MHz
-     - FIGURE(clk_insertion_delay), mean and range at ss_100C_1v60 and
-       ff_n40C_1v95, with the SRAM clock pins in use against the
-       registers' range at both corners
+     - 3.192 ns (2.927 to 3.425 ns) at ss_100C_1v60 and 1.187 ns (1.084 to
+       1.268 ns) at ff_n40C_1v95; the SRAM clock pins in use arrive at
+       3.132 to 3.354 ns and 1.150 to 1.226 ns, within the registers' range
      - ``make clock-tree`` on the sign-off's extracted wires, release run
    * - ``hclk``
      - 50 MHz, 600 ps setup uncertainty
      - 20 MHz
-     - FIGURE(hclk_insertion_delay), mean and range at ss_100C_1v60 and
-       ff_n40C_1v95
+     - 1.206 ns (1.200 to 1.214 ns) at ss_100C_1v60 and 0.457 ns (0.451
+       to 0.460 ns) at ff_n40C_1v95
      - ``make clock-tree`` on the sign-off's extracted wires, release run
 
-The slew at every clock pin is at most FIGURE(clock_pin_slew) at
+The slew at every clock pin is at most 123.0 ps at
 tt_025C_1v80, against the block's own margin of 135 ps and the sign-off's
 150 ps, and every other pin of the trees is held to 150 ps at tt. The
 transition at the clock ports comes from the ``sky130_fd_sc_hd__buf_4`` that
@@ -204,9 +202,9 @@ The two resets are independent, and the interface document gives what each
 does alone. Inside the block each synchronized reset reaches its
 flip-flops through a planned tree in which every load lies at the same
 depth (Further-HENC floorplan document, Reset distribution). On the release
-layout the core reset reaches its FIGURE(core_reset_pins) reset pins within
-FIGURE(core_reset_spread) of each other at ss (``make reset-trees``,
-extracted wires, release edge). The limit is 0.8 ns. The tree of release 1.2
+layout the core reset reaches its 1,485 reset pins within
+0.488 ns of each other at ss (``make reset-trees``,
+extracted wires, release edge). The bar is 0.5 ns. The tree of release 1.2
 spread over 0.473 ns (r106) and that of release 1.1.1 over 1.901 ns (r103).
 Removal and recovery inside the block are timed by the sign-off.
 
@@ -215,8 +213,8 @@ Test
 
 Scan is full and mux-D, with chains 0 to 7 on ``clk`` and chain 8 on
 ``hclk``. In the final netlist of the release run the ``clk`` chains hold
-FIGURE(clk_chain_lengths) flip-flops each and the ``hclk`` chain
-FIGURE(hclk_chain_length). ``make scan-sim`` shifts all nine chains of that
+1,151 or 1,152 flip-flops each and the ``hclk`` chain
+51. ``make scan-sim`` shifts all nine chains of that
 netlist at the 50 ns shift period. Hold ``scan_en`` and ``test_mode`` low in
 functional operation. ``scan_en`` forces every SRAM chip select inactive and
 every clock gate of the register groups open. The SRAM port gates stay shut
@@ -229,7 +227,7 @@ Spare cells
 
 The layout carries clusters of spare cells, so that a later functional
 change can be made in metal alone (Further-HENC floorplan document, Spare
-cells). The release layout holds FIGURE(spare_cells) spare gates and ties.
+cells). The release layout holds 643 spare cells: 597 gates and 46 ties in 22 clusters, the figures of the first placement spare gates and ties.
 The first placement of release 1.3 gave 22 clusters with 597 gates and 46
 ties, all in the centre strip and none in the gaps between the macros. Each
 set holds two ``nand2_2``, two ``nor2_2``, two ``inv_2``, three ``mux2_2``,
@@ -251,7 +249,7 @@ flop's clock included, and every output is open. Each name begins with
 tie ``spare_builder2_tie_1``. The cells are fixed in place and marked do
 not touch in the database, and the block's cell counts include them. ``make
 spare-reach`` judges their reach from the read data and port registers on
-the release layout (FIGURE(spare_reach)).
+the release layout (release run r115: 12, 8, 8, 8 and 2 free spares of the asked kinds within 150 um of every read data register, every port register within 111.9 um of a cluster, every unit at 1.04% or more, and release 1.2.1's 23 patch gates on distinct free spares within 31.4 um).
 
 To use a spare gate in a metal-only ECO, you take it from the cluster
 nearest the logic that changes, clear the do-not-touch mark on the gate and
@@ -553,16 +551,14 @@ release run.
 
    * - item
      - state
-   * - sign-off of release 1.3
-     - open until its release run gives the verdicts of the sign-off and
-       of the project's checks (FIGURE(signoff_verdict)). Until then
-       release 1.2 (release run r106) is the last signed-off release.
-       Release 1.2.1 failed the electrical check (record r109) and is not
-       to be integrated.
+   * - clock skew
+     - ``clk`` skew at ss is 0.499 ns against the release's aim of 0.33 ns
+       (record r114); setup and hold pass at every corner, and the port
+       registers lie within 0.134 ns of the mean arrival
    * - ``REVISION`` patch ties
-     - the placement puts each tie beside its register and fixes it, but no
-       check of the final layout measures the distance or that the high
-       net is still free (floorplan document, REVISION patch ties)
+     - no check of the sign-off sees them; ``make spare-reach`` holds each
+       within 50 um of its register with its high output free (farthest
+       25.9 um in release run r115)
    * - SRAM timing
      - every SRAM path rests on the macro's typical-only Liberty view and is
        an estimate, and so is the power of the SRAMs
