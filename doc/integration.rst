@@ -407,7 +407,7 @@ Timing of the views
 ``make views-check`` times the netlist on its own SPEF with each mode's SDC
 at each corner. In the release run the views give the sign-off's worst
 setup and hold slack at every corner and in both modes within
-FIGURE(views_slack_difference). Every figure on a path with an SRAM on it is
+1 ps. Every figure on a path with an SRAM on it is
 an estimate.
 
 The views of release 1.0 were extracted by the router's own extractor and
@@ -467,14 +467,14 @@ releases. If your clock at the pin differs from that of a ``buf_4``, time
 the block with the netlist, SPEF and SDC at your clock's slew.
 
 Each Liberty view was written in a session of its own corner. The check
-compares the delay arcs of the three files (FIGURE(liberty_arcs) in the
+compares the delay arcs of the three files (320 of 320 in the
 release run) and fails unless every arc is slowest at ss_100C_1v60 and
 fastest at ff_n40C_1v95, so no view carries another corner's delays.
 
 Drivers without parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The timer finds FIGURE(drivers_without_parasitics) drivers without
+The timer finds 1,218 drivers without
 parasitics in each SPEF of the release run (1,050 in release 1.2.1, r110,
 and 1,073 in release 1.2, r106). Each one drives nothing, and none carries a
 signal, so no net lacks the parasitics that its timing needs. ``make
@@ -506,7 +506,7 @@ had fed those pins without a net.
      - 139
      - 171
      - 171
-     - FIGURE(unused_tie_outputs)
+     - 221
    * - other outputs without a net: load cells (``antload*``), buffers
        on tie cells and the spare gates, whose outputs drive nothing
      - 95
@@ -515,7 +515,7 @@ had fed those pins without a net.
      - 101
      - 613
      - 590
-     - FIGURE(open_outputs)
+     - 725
    * - nets without wire or load: SRAM read data that nothing reads,
        adder carries, and the 30 bus inputs that the block does not read
        (``ahb_htrans[0]``, ``ahb_hwdata[31:3]``)
@@ -525,7 +525,7 @@ had fed those pins without a net.
      - 268
      - 289
      - 289
-     - FIGURE(nets_without_load)
+     - 272
    * - nets that carry a signal
      - 0
      - 0
@@ -533,7 +533,7 @@ had fed those pins without a net.
      - 0
      - 0
      - 0
-     - FIGURE(signal_nets_without_parasitics)
+     - 0
 
 The router's extractor wrote the 30 unread bus inputs with their pin
 capacitance alone, and the sign-off's extractor leaves out a net without

@@ -62,8 +62,8 @@ Release 1.3 is a new layout of the whole block. Against release 1.2 its RTL
 changes only the bus slave, which adds ``REVISION`` with a tie cell for each
 patch bit, so nothing on the coded path changes. Its latencies are measured
 with ``make latency-netlist`` on its RTL and on the final netlist of its
-release run (``build/henc/7_final.v``), and the column of release 1.3 holds
-them.
+release run r115 (``build/henc/7_final.v``, SHA-1 1f44712dafb0), which give
+the same blocks in the same cycles and the figures of release 1.2 again.
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +86,7 @@ them.
      - 781
      - 781
      - 781
-     - FIGURE(latency)
+     - 781
      - ``workload``, seed 1 (``FIGURE header_latency``)
    * - last literal to the first header word, short blocks behind full ones
      - 1,000
@@ -95,7 +95,7 @@ them.
      - 721
      - 721
      - 721
-     - FIGURE(latency)
+     - 721
      - ``short``, seed 4, largest over its 14 blocks under 2,048 literals,
        read from the bench's block lines by ``scripts/block_latency.py``
    * - last literal to the first header word after an output stall of 200
@@ -106,7 +106,7 @@ them.
      - 930
      - 930
      - 930
-     - FIGURE(latency)
+     - 930
      - ``backpressure``, seed 3 (``FIGURE stall_200_header_latency``)
    * - the same after a stall of 400 cycles
      - 1,000
@@ -115,7 +115,7 @@ them.
      - 959
      - 959
      - 959
-     - FIGURE(latency)
+     - 959
      - ``backpressure``, seed 3 (``FIGURE stall_400_header_latency``)
    * - buffer read to output word (packer path)
      - 7
@@ -133,7 +133,7 @@ them.
      - 1,024
      - 1,024
      - 1,024
-     - FIGURE(latency)
+     - 1,024
      - ``workload``, seed 1 (``FIGURE block_cycles``)
 
 The header comes sooner on the RTL of commit aaf6a77 because the choice

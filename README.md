@@ -242,6 +242,7 @@ step each one runs are listed in [tools/README.rst](tools/README.rst).
 | `make views` | hand-off views of release 1.3 into `build/henc/views` (see the integration notes) |
 | `make views-check` | every view read back in a clean session of the timer |
 | `make route-picture` | the pictures of the routed layout in `doc/images` |
+| `make slave-picture` | the close-up of the bus slave's read data registers with their spares and the REVISION patch ties in `doc/images` |
 | `make account` | the global routes' wire against the tracks offered, by place, unit and kind of net |
 | `make sram-pins` | the slew at every SRAM input, the load on every read data pin and the enable slack of every SRAM port gate on the sign-off's extracted wires |
 | `make clock-tree` | arrivals, skew and the slew at every pin of the clock trees on the sign-off's extracted wires |
