@@ -605,8 +605,9 @@ value by moving a bit's connection from the low output of its tie to the
 high output of the same cell, with no spare gate. The major and minor
 fields stay constants of the RTL.
 
-Synthesis of the RTL of release 1.3 gives 37,545 standard cells, 9,265 of
-them registers. That is 743 more than release 1.2. Thirty-six registers of
+Synthesis of the RTL of release 1.3 gives 37,535 standard cells, 9,265 of
+them registers, in the sign-off's count that gives release 1.2 its 36,802.
+That is 733 more than release 1.2. Thirty-six registers of
 ``u_canon.next_code`` that release 1.2's synthesis removed as constant are
 kept this time, and the logic behind them with them, although the unit's
 RTL did not change.

@@ -35,12 +35,15 @@ that drives an output port. The clock tree steps 450 um between its cells
 with a `clkbuf_16` trunk and packs the clock gate copies, which takes the
 workload's power from 86.99 to 84.40 mW (estimates on the SRAM's
 typical-only model). The release run r115 builds it from a clean checkout
-and gives `SIGNOFF PASS henc: 29 passed`, and every project check passes on the same layout
-(floorplan and scan check, scan shift of the final netlist, four-state
+and gives `SIGNOFF PASS henc: 29 passed`, and every project check passes on
+the same layout (floorplan and scan check, scan shift of the final netlist, four-state
 reset, reset trees, clock tree, SRAM pins, folded equivalence, spares,
 spare reach with release 1.2.1's patch replayed, the clock rule's spacing,
 and the abstract, equal to release 1.2's). `make views` and
-`make views-check` pass on it.
+`make views-check` pass on it. One aim of the release is missed: the skew
+of `clk` at ss is 0.499 ns against 0.33 ns (0.391 ns in release 1.2), while
+its insertion delay falls from 4.26 to 3.19 ns and the clock group from
+19.26 to 16.50 mW (records r114 and r115, open items below).
 
 ![Bus slave's area](doc/images/henc_slave.png)
 
@@ -74,7 +77,7 @@ rebuild their base layouts, release 1.1 from e5a0820 and release 1.2 from
 | spare cluster within 150 um of every register at an output port | every register | 4 beyond (worst a scan output, 189.8 um) | | worst 111.9 um |
 | free spare gates of each unit | at least 1% | 5 units under 1% | | 1.04% at least |
 | release 1.2.1's patch replayed on the free spares within 150 um | all 23 gates | 9 of 23 | | 23 of 23, longest 31.4 um |
-| clock group power on the workload (R11-1) | at most 16.5 mW | 19.26 mW | 19.27 mW | 16.50 mW |
+| clock group power on the workload (R11-1) | at most 16.5 mW | 19.26 mW | 19.27 mW | 16.497 mW |
 | `clk` insertion delay at ss | at most 3.6 ns | 4.256 ns | 4.256 ns | 3.192 ns |
 | `clk` skew at ss | at most 0.33 ns | 0.391 ns | 0.391 ns | **0.499 ns, missed** (record r114) |
 | clock pins and pins inside the trees at tt | 135 ps and 150 ps | 111.5 and 141.0 ps | 111.5 and 141.0 ps | 123.0 and 138.6 ps |
@@ -107,7 +110,7 @@ of the release run on the layout handed off.
 | throughput | 1,024 cycles a block | 1,024 on the RTL and on the final netlist | bench `workload`; `make latency-netlist` (latency page) |
 | header latency | at most 1,000 cycles | 781 sustained, 721 short after full, 959 after a 400-cycle stall, on the RTL and on the final netlist | bench `workload`, `short`, `backpressure`; latency page |
 | packer path | at most 7 cycles | 7 (6 to 7 over seeds 1 to 3) | packer-path unit bench |
-| cells | planned size 36,802 (first estimate about 37,000) | synthesis of the RTL of release 1.3 gives 37,535 standard cells (the sign-off's count; 743 more than release 1.2, among them 36 registers of `u_canon.next_code` that release 1.2's synthesis removed as constant), and the layout adds 643 spare cells and ties | r115 |
+| cells | planned size 36,802 (first estimate about 37,000) | synthesis of the RTL of release 1.3 gives 37,535 standard cells (the sign-off's count; 733 more than release 1.2, among them 36 registers of `u_canon.next_code` that release 1.2's synthesis removed as constant), and the layout adds 643 spare cells and ties | r115 |
 | outline | 1.6:1, 45% starting utilization, fixed at RTL freeze | 2,197.88 x 1,370.88 um, 3.013 mm2, frozen with the RTL of release 1.0 (45% of its netlist); the netlist of release 1.3 starts at 40.5% in it | commit ef4de68 |
 | routing | signals on met1 to met4, clean | no router markers; routing, DRC, LVS and antenna pass | r115 |
 | clock tree | clock-pin slew 150 ps at typical, port registers within 500 ps of the mean | 123.0 ps at the clock pins in `make clock-tree` (layout margin 135 ps), 138.6 ps at worst inside the trees (150 ps); port skew 0.134 ns at ss | r115, `make clock-tree` |
@@ -179,7 +182,8 @@ Open items:
   the benches read 0x00010300 on the RTL and the final netlist.
 - Synthesis of the RTL of release 1.3 keeps 36 registers of
   `u_canon.next_code` that release 1.2's synthesis removed as constant
-  (37,545 cells against 36,812), although that unit's RTL did not change.
+  (37,535 cells against 36,802 in the sign-off's count), although that
+  unit's RTL did not change.
 - The project's equivalence checker gives no answer on a routed netlist:
   it pairs no register behind the clock gate copies of the clock tree stage
   (three attempts, record r101, on the routed netlist of release 1.1.1).
