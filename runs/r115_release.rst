@@ -369,5 +369,7 @@ Not checked
 -----------
 
 Power, SRAM paths and IR drop are estimates on the SRAM's typical-only
-model. The packer-path latency is measured on the RTL only. No second
-sign-off of this layout against the recorded figures was run.
+model. The packer-path latency is measured on the RTL only. A second
+sign-off of the same layout against the recorded figures (r116, ``signoff
+run signoff/henc.toml -j 10`` in the same clone, 19 min 25 s) gives
+``SIGNOFF PASS henc: 30 passed``, the record check passing 20 of 20.

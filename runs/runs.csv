@@ -144,3 +144,4 @@ r114a,9fc6ce2,"release 1.3's first placement (spare plan of ac6ab2e); clock tree
 r114b,9fc6ce2,"release 1.3's first placement; Y3's clock tree with gate copies over the slew target split",whole sign-off of the layout in build/henc without --record (FAIL: record),,,,,0,,"29 passed, record fails on release 1.2's figures; power 84.43 mW, clock group 16.515 mW (sign-off's power report), clk insertion 3.185 ns and skew 0.436 ns at ss; make clock-tree fails: 15 leaf inputs on one fan-out net at 179 ps at tt (681 um of routed wire), no clock pin over 135 ps; make final-equiv gives no answer: 14 split gate copies not folded; every other own check passes"
 r114c,9fc6ce2,"release 1.3's first placement; clock tree of 8fc43a5 (wide tree nets at 95% of the slew target, early leaves given smaller or delay cells)",whole sign-off of the layout in build/henc without --record (FAIL: record),0.240,0.0,0.110,,0,565494,"29 passed, record fails on release 1.2's figures; power 84.40 mW, clock group 16.499 mW, clk insertion 3.196 ns and skew 0.504 ns at ss; the leaf pass also slowed hclk's leaves (hclk skew 0.652 ns, port skew 0.569 ns against 0.6); make final-check fails: the chain trace stops at the clock delay buffers; make clock-tree passes (0 pins over 135 and 150 ps at tt); every other own check passes"
 r115,245f102,"release 1.3: first placement of the RTL of 9fc6ce2 with the spare plan and patch ties; clock trees of 245f102",release run: make signoff from a clean clone (SIGNOFF PASS),0.295,0.0,0.110,,0,565345,"release 1.3: SIGNOFF PASS henc 29 passed; every own check passes; power 84.40 mW (goal 85.0), clock group 16.497 mW, clk insertion 3.192 ns at ss (aim 3.6), skew 0.499 ns (aim 0.33, missed); spare reach and the 1.2.1 replay pass; latencies 781, 721, 930, 959"
+r116,245f102,the layout of r115 (commit 245f102),whole sign-off without --record against the recorded figures,0.295,0.0,0.110,,0,565345,"SIGNOFF PASS henc: 30 passed; the record check passes 20 of 20 figures of runs/signoff.csv"

@@ -40,7 +40,9 @@ the same layout (floorplan and scan check, scan shift of the final netlist, four
 reset, reset trees, clock tree, SRAM pins, folded equivalence, spares,
 spare reach with release 1.2.1's patch replayed, the clock rule's spacing,
 and the abstract, equal to release 1.2's). `make views` and
-`make views-check` pass on it. One aim of the release is missed: the skew
+`make views-check` pass on it, and a second sign-off of the same layout
+against the recorded figures (r116) gives `SIGNOFF PASS henc: 30 passed`.
+One aim of the release is missed: the skew
 of `clk` at ss is 0.499 ns against 0.33 ns (0.391 ns in release 1.2), while
 its insertion delay falls from 4.26 to 3.19 ns and the clock group from
 19.26 to 16.50 mW (records r114 and r115, open items below).
