@@ -30,10 +30,10 @@ set spare_units {u_intake u_buffer u_sequencer u_control u_engine.u_hist u_engin
   u_engine.u_builder.u_presort u_engine.u_builder u_engine.u_expander u_engine.u_header u_engine u_packer}
 place_spare_clusters $spare_units 0.01 4 $::env(OUT_DIR)/spares.tsv
 
-# Put four sets and two strong buffers at the bus slave's read data registers
+# Put five sets and three strong buffers at the bus slave's read data registers
 # Every change to a register's read value ends at one of them, and all 32
 # stand within about 60 um of each other (floorplan document, Spare cells).
-place_register_cluster bus1 u_control {^u_control\.u_slave\.ahb_hrdata\\?\[\d+\\?\]} 4 {sky130_fd_sc_hd__buf_8 1} \
+place_register_cluster bus1 u_control {^u_control\.u_slave\.ahb_hrdata\\?\[\d+\\?\]} 5 {sky130_fd_sc_hd__buf_8 2} \
   $::env(OUT_DIR)/spares.tsv
 
 # Put each REVISION patch tie beside its read data register

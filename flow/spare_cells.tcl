@@ -106,15 +106,19 @@ proc spare_rows {} {
   }
 
   # A row cut around a pin region or a macro's halo has several pieces at
-  # one height, so each cell marks the piece under it.
+  # one height, so each cell marks the piece under it. A tie placed earlier
+  # keeps its padding, so that a new tie's padding can't meet it.
+  global spare_tie
+  set site_width [lindex $rows 0 4]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
     if {![$inst isFixed] && ![string match spare_* [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} continue
     set box [$inst getBBox]
     if {![dict exists $row_of [$box yMin]]} continue
+    set pad [expr {[[$inst getMaster] getName] eq $spare_tie ? $site_width : 0}]
     foreach index [dict get $row_of [$box yMin]] {
       if {[$box xMax] > [lindex $rows $index 2] && [$box xMin] < [lindex $rows $index 3]} {
-        lappend spare_taken($index) [list [$box xMin] [$box xMax]]
+        lappend spare_taken($index) [list [expr {[$box xMin] - $pad}] [expr {[$box xMax] + $pad}]]
       }
     }
   }

@@ -13,7 +13,7 @@ from check_floorplan import SPARE_TIE, parse_used_spares
 REACH_UM = 150.0
 READ_DATA = re.compile(r"^u_control\.u_slave\.ahb_hrdata\[(\d+)\]")
 READ_DATA_BITS = 32
-READ_DATA_NEEDS = {"mux2": 12, "nand2": 8, "nor2": 8, "inv": 8, "strong buffer": 2}
+READ_DATA_NEEDS = {"mux2": 15, "nand2": 10, "nor2": 10, "inv": 10, "strong buffer": 3}
 UNIT_SHARE_PERCENT = 1
 # REVISION patch ties, each within reach of its bit's read data register
 PATCH_TIE = re.compile(r"^u_control\.u_slave\.g_patch\[(\d+)\]\.u_tie$")

@@ -1,12 +1,4 @@
-# Further-HENC sign-off settings shared by both configurations
-
-[[mode]]
-name = "func"
-sdc = ["constraints/henc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/henc_shift.sdc"]
+# Further-HENC sign-off settings shared by both grades
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
