@@ -38,7 +38,7 @@ set_keep_hierarchy {*}$::env(SYNTH_KEEP)
 link_design
 
 # Constrain
-read_sdc -read_dir /opt/signoff -read_dir constraints $::env(SDC_FILE)
+read_sdc -read_dir /opt/signoff -read_dir constraints -read_dir constraints90 $::env(SDC_FILE)
 
 # Keep the instantiated clock gates, also those that are always open.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]
