@@ -29,7 +29,7 @@ module henc_ahb_slave (
 
   localparam logic [31:0] ID_VALUE = 32'h4845_4E43;
   localparam logic [7:0]  REVISION_MAJOR = 8'd1;
-  localparam logic [7:0]  REVISION_MINOR = 8'd3;
+  localparam logic [7:0]  REVISION_MINOR = 8'd4;
 
   typedef enum logic [2:0] {
     IDLE,
