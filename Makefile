@@ -34,8 +34,18 @@ DONT_USE := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* \
   sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__dlclkp*
 
 # Constraints
-FLOW_SDC := constraints/henc_flow.sdc
-SDC_FILES := $(wildcard constraints/*.sdc)
+# The layout is built against the 90 MHz grade's constraints, which
+# scripts/grade_constraints.py writes from the product's by the period, and
+# both grades sign off that one layout.
+GRADE_PERIOD := 11.111
+GRADE_LITERAL_BUDGET := 8.1
+FLOW_SDC := constraints90/henc90_flow.sdc
+SDC_FILES := $(wildcard constraints/*.sdc constraints90/*.sdc)
+
+# Grade of the project's timing reports: henc (80 MHz) or henc90
+GRADE ?= henc
+GRADE_SDC = $(if $(filter henc90,$(GRADE)),constraints90/henc90_func.sdc,constraints/henc_func.sdc)
+GRADE_TAG = $(if $(filter henc90,$(GRADE)),_henc90,)
 
 # Layout settings
 FLOORPLAN_SETTINGS ?= flow/floorplan.toml
@@ -159,9 +169,20 @@ equiv: $(BUILD)/3_place.def
 	MACRO_MODELS="$(MACRO_MODELS)" MACROS="$(SRAM)" LIBS="$(SLOW_LIBS)" STAGES=$(BUILD)/synth/stages \
 	PARAMETERS="$(SYNTH_PARAMETERS)" $(EQUIV_RUN)
 
-# Early sign-off on the placed design
+# Early sign-off on the placed design, at each grade
 early: $(BUILD)/3_place.def
-	signoff run signoff/henc.toml --early $(BUILD)/3_place.def
+	signoff run signoff/henc.toml --early $(BUILD)/3_place.def --out build/signoff/early_henc
+	signoff run signoff/henc90.toml --early $(BUILD)/3_place.def --out build/signoff/early_henc90
+
+# Grade constraints, written from the product's and compared with them
+.PHONY: grade-constraints grade-constraints-check
+grade-constraints:
+	$(PYTHON) scripts/grade_constraints.py --out constraints90 --grade henc90 --period $(GRADE_PERIOD) \
+	  --literal-budget $(GRADE_LITERAL_BUDGET)
+
+grade-constraints-check:
+	$(PYTHON) scripts/grade_constraints.py --out constraints90 --grade henc90 --period $(GRADE_PERIOD) \
+	  --literal-budget $(GRADE_LITERAL_BUDGET) --check
 
 include flow/backend.mk
 
@@ -195,9 +216,11 @@ sram-access:
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+	signoff run signoff/henc90.toml --only design,bench -j $(SIGNOFF_JOBS) --out build/signoff/function_henc90
 
 signoff-early: $(BUILD)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def -j $(SIGNOFF_JOBS) --out build/signoff/early
+	signoff run signoff/henc90.toml --early $(BUILD)/3_place.def -j $(SIGNOFF_JOBS) --out build/signoff/early_henc90
 
 # Latency runs of the testbench on the RTL and a gate-level netlist, each
 # with the kit's cell and SRAM models
@@ -232,7 +255,7 @@ memory-case: $(BUILD)/1_synth.v
 	@echo "memory case: PASS, the design synthesizes and the case stops on $(WITHDRAWN_SRAM)"
 
 # Landing checks, in the order of their cost
-ci: model units signoff-function memory-case check equiv signoff-early
+ci: grade-constraints-check model units signoff-function memory-case check equiv signoff-early
 
 # Four-state reset of the RTL and scan shift of the placed netlist
 .PHONY: reset-sim scan-sim

@@ -158,12 +158,12 @@ RESET_SYNCHRONIZERS := u_core_reset u_control.u_bus_reset u_control.u_bus_reset_
 .PHONY: reset-trees
 reset-trees: $(CHECK_BUILD)/7_final.def
 	@mkdir -p $(CHECK_BUILD)/logs
-	rm -f $(CHECK_BUILD)/7_final_resets.tsv $(CHECK_BUILD)/7_final_resets.txt $(CHECK_BUILD)/logs/7_final_resets.log
+	rm -f $(CHECK_BUILD)/7_final_resets$(GRADE_TAG).tsv $(CHECK_BUILD)/7_final_resets$(GRADE_TAG).txt $(CHECK_BUILD)/logs/7_final_resets$(GRADE_TAG).log
 	for corner in ss_100C_1v60 ff_n40C_1v95; do \
 	  IN_ODB=$(CHECK_BUILD)/7_final.odb CORNER=$$corner CORNER_LIBS="$(call CORNER_LIBS,$$corner)" \
-	  SPEF=$(CHECK_SIGNOFF_DIR)/parasitics/$$corner.spef SDC=constraints/henc_func.sdc SYNCHRONIZERS="$(RESET_SYNCHRONIZERS)" \
-	  TABLE=$(CHECK_BUILD)/7_final_resets.tsv REPORT=$(CHECK_BUILD)/7_final_resets.txt \
-	  $(PNR_RUN) flow/reset_report.tcl 2>&1 | tee -a $(CHECK_BUILD)/logs/7_final_resets.log; \
+	  SPEF=$(CHECK_SIGNOFF_DIR)/parasitics/$$corner.spef SDC=$(GRADE_SDC) SYNCHRONIZERS="$(RESET_SYNCHRONIZERS)" \
+	  TABLE=$(CHECK_BUILD)/7_final_resets$(GRADE_TAG).tsv REPORT=$(CHECK_BUILD)/7_final_resets$(GRADE_TAG).txt \
+	  $(PNR_RUN) flow/reset_report.tcl 2>&1 | tee -a $(CHECK_BUILD)/logs/7_final_resets$(GRADE_TAG).log; \
 	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done
 
@@ -266,7 +266,8 @@ final-equiv: $(CHECK_BUILD)/7_final.def $(BUILD)/1_synth.v
 	MACRO_MODELS="$(MACRO_MODELS)" MACROS="$(SRAM)" LIBS="$(SLOW_LIBS)" STAGES=$(BUILD)/synth/stages \
 	PARAMETERS="$(SYNTH_PARAMETERS)" $(EQUIV_RUN)
 
-# Whole sign-off of the layout that is handed off, release 1.3, then the
+# Whole sign-off of the layout that is handed off, release 1.4, in both
+# grades (80 MHz product and 90 MHz grade), one after the other, then the
 # project's own checks on it: the floorplan and scan check, the scan shift
 # through every chain of the final netlist, the four-state reset simulation
 # of the RTL, the reset trees, the slew on the clock trees, the slew at the
@@ -274,19 +275,23 @@ final-equiv: $(CHECK_BUILD)/7_final.def $(BUILD)/1_synth.v
 # netlist with the RTL, the spares left, the reach of the spares, the clock
 # rule's spacing, and the abstract against the frozen one. All of them run
 # whatever the sign-off says, and any failure fails the target.
-RELEASE_CONFIG ?= signoff/henc.toml
+RELEASE_CONFIGS ?= signoff/henc.toml signoff/henc90.toml
 SIGNOFF_JOBS ?= 4
 # --record renews runs/signoff.csv from this run
 SIGNOFF_FLAGS ?=
 signoff: $(CHECK_BUILD)/7_final.gds $(BUILD)/1_synth.v
 	status=0; \
-	signoff run $(RELEASE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	for config in $(RELEASE_CONFIGS); do \
+	  signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	done; \
 	$(MAKE) final-check || status=1; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(CHECK_BUILD)/7_final.v SCAN_CHAINS=$(PLAN_BUILD)/chains.tsv || status=1; \
 	$(MAKE) reset-sim || status=1; \
-	$(MAKE) reset-trees || status=1; \
+	$(MAKE) reset-trees GRADE=henc || status=1; \
+	$(MAKE) reset-trees GRADE=henc90 || status=1; \
 	$(MAKE) clock-tree || status=1; \
-	$(MAKE) sram-pins || status=1; \
+	$(MAKE) sram-pins GRADE=henc || status=1; \
+	$(MAKE) sram-pins GRADE=henc90 || status=1; \
 	$(MAKE) final-equiv || status=1; \
 	$(MAKE) spare-report || status=1; \
 	$(MAKE) rule-spacing || status=1; \
@@ -332,13 +337,13 @@ clock-tree:
 .PHONY: sram-pins
 sram-pins:
 	@mkdir -p $(CHECK_BUILD)/logs
-	rm -f $(CHECK_BUILD)/7_sram_inputs.tsv $(CHECK_BUILD)/7_sram_read_pins.tsv $(CHECK_BUILD)/7_sram_gates.tsv $(CHECK_BUILD)/logs/7_sram_pins.log
+	rm -f $(CHECK_BUILD)/7_sram_inputs$(GRADE_TAG).tsv $(CHECK_BUILD)/7_sram_read_pins$(GRADE_TAG).tsv $(CHECK_BUILD)/7_sram_gates$(GRADE_TAG).tsv $(CHECK_BUILD)/logs/7_sram_pins$(GRADE_TAG).log
 	for corner in ss_100C_1v60 ff_n40C_1v95; do \
-	  loads=; [[ $$corner == ss_100C_1v60 ]] && loads=LOAD_REPORT=$(CHECK_BUILD)/7_sram_read_pins.tsv; \
+	  loads=; [[ $$corner == ss_100C_1v60 ]] && loads=LOAD_REPORT=$(CHECK_BUILD)/7_sram_read_pins$(GRADE_TAG).tsv; \
 	  env $$loads IN_ODB=$(CHECK_BUILD)/7_final.odb CORNER=$$corner CORNER_LIBS="$(call CORNER_LIBS,$$corner)" \
-	  SPEF=$(CHECK_SIGNOFF_DIR)/parasitics/$$corner.spef SDC=constraints/henc_func.sdc SRAM_INPUT_SLEW=$(SRAM_INPUT_SLEW) \
-	  READ_PIN_LOAD=$(READ_PIN_LOAD) REPORT=$(CHECK_BUILD)/7_sram_inputs.tsv GATE_REPORT=$(CHECK_BUILD)/7_sram_gates.tsv \
-	  $(PNR_RUN) flow/sram_pins.tcl 2>&1 | tee -a $(CHECK_BUILD)/logs/7_sram_pins.log; \
+	  SPEF=$(CHECK_SIGNOFF_DIR)/parasitics/$$corner.spef SDC=$(GRADE_SDC) SRAM_INPUT_SLEW=$(SRAM_INPUT_SLEW) \
+	  READ_PIN_LOAD=$(READ_PIN_LOAD) REPORT=$(CHECK_BUILD)/7_sram_inputs$(GRADE_TAG).tsv GATE_REPORT=$(CHECK_BUILD)/7_sram_gates$(GRADE_TAG).tsv \
+	  $(PNR_RUN) flow/sram_pins.tcl 2>&1 | tee -a $(CHECK_BUILD)/logs/7_sram_pins$(GRADE_TAG).log; \
 	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done
 
