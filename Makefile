@@ -204,6 +204,7 @@ units:
 
 bench:
 	bash scripts/run_bench.sh
+	BENCH_PERIOD=$(GRADE_PERIOD) bash scripts/run_bench.sh
 
 # Read data of every SRAM port taken only in the cycle after its access, on
 # every run of the testbench, and the accesses of each port in the workload

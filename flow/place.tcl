@@ -81,6 +81,16 @@ drive_sram_outputs sky130_sram_1kbyte_1rw1r_32x256_8 sky130_fd_sc_hd__buf_8 3.0
 set_dont_touch [get_cells *_reader]
 set_dont_touch [get_nets *_reader_net]
 
+# Legalize the read data buffers now, while the gaps hold little else, and
+# fix them there. Left to the legalizing after repair, one stood 90 um from
+# its pin and loaded it with 30.4 fF (record r117).
+detailed_placement
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match *_reader [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 # Build the trees of the synchronized resets
 # Repair would otherwise buffer the reset nets for slew alone, which left a
 # chain of 17 buffers behind the core synchronizer in release 1.0. The levels

@@ -39,7 +39,7 @@ module henc_buffer (
   logic [31:0] idle_rdata [4];
   /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]  read_select;
-  logic [31:0] read_chain [3];
+  logic [31:0] read_north;
   logic        write_go;
 
   assign queue_push = wr_valid;
@@ -163,35 +163,27 @@ module henc_buffer (
     end
   end
 
-  // Chain the read select along the north row, west to east: buf_bank1,
-  // buf_bank2, buf_bank0, buf_bank3. Keep the stages in the row's order, so
-  // that one 32-bit bus runs east past the banks.
-  henc_buffer_select_stage select_bank1 (
-    .select    (read_select[1]),
-    .bank_data (bank_rdata[1]),
-    .bus_in    (32'h0000_0000),
-    .bus_out   (read_chain[0])
+  // Select the read word in two stages, one for each gap where two banks
+  // turn their read data: buf_bank1 and buf_bank0 in the north row's gap,
+  // then buf_bank2 and buf_bank3 in the south row's. The word leaves the
+  // bank after the falling edge and must reach the code tables' address by
+  // the next rising edge, so two cells of select replace a chain of four.
+  henc_buffer_select_stage select_north (
+    .select_a (read_select[1]),
+    .bank_a   (bank_rdata[1]),
+    .select_b (read_select[0]),
+    .bank_b   (bank_rdata[0]),
+    .bus_in   (32'h0000_0000),
+    .bus_out  (read_north)
   );
 
-  henc_buffer_select_stage select_bank2 (
-    .select    (read_select[2]),
-    .bank_data (bank_rdata[2]),
-    .bus_in    (read_chain[0]),
-    .bus_out   (read_chain[1])
-  );
-
-  henc_buffer_select_stage select_bank0 (
-    .select    (read_select[0]),
-    .bank_data (bank_rdata[0]),
-    .bus_in    (read_chain[1]),
-    .bus_out   (read_chain[2])
-  );
-
-  henc_buffer_select_stage select_bank3 (
-    .select    (read_select[3]),
-    .bank_data (bank_rdata[3]),
-    .bus_in    (read_chain[2]),
-    .bus_out   (rd_data)
+  henc_buffer_select_stage select_south (
+    .select_a (read_select[2]),
+    .bank_a   (bank_rdata[2]),
+    .select_b (read_select[3]),
+    .bank_b   (bank_rdata[3]),
+    .bus_in   (read_north),
+    .bus_out  (rd_data)
   );
 
 endmodule

@@ -3,7 +3,10 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
-out=build/tb
+
+# Core clock period of the grade under test: 12.5 ns (80 MHz) or 11.111 ns
+period=${BENCH_PERIOD:-12.5}
+out=build/tb_${period}
 mkdir -p "$out/logs"
 
 # Take the sources from design.json once it exists
@@ -37,7 +40,7 @@ runs=(
 )
 
 # Build
-echo "building the bench (${#rtl[@]} design files)"
+echo "building the bench (${#rtl[@]} design files), core clock at $period ns"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
   --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY=#1 -j 4 \
   --top-module henc_tb -Mdir "$out/obj" -o henc_tb \
@@ -58,7 +61,7 @@ for run in "${runs[@]}"; do
   log="$out/logs/$name.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$out/obj/henc_tb" $run +period_ns=12.5 > "$log" 2>&1 || true
+  "$out/obj/henc_tb" $run +period_ns=$period > "$log" 2>&1 || true
   seconds=$(awk -v a="$start" -v b="$(date +%s.%N)" 'BEGIN { printf "%.2f", b - a }')
   if [[ "$(grep -v '^- ' "$log" | tail -n 1)" == "BENCH PASS" ]] && ! grep -qE 'BENCH FAIL|%Error' "$log"; then
     printf '%-14s PASS %6.2f s  %s\n' "$name" "$seconds" "$(grep -h '^FIGURE' "$log" | tr '\n' ' ')"
