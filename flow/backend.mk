@@ -347,16 +347,27 @@ sram-pins:
 	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done
 
-# Hand-off views: GDS, abstract, netlist, constraints by mode and corner, and
-# a Liberty view and SPEF for each corner, each corner in a session of its own
+# Hand-off views: GDS, abstract, netlist and SPEF of the one layout, and for
+# each grade its constraints by mode and corner and a Liberty view of each
+# corner, each corner in a session of its own
 VIEW_DIR := $(VIEW_BUILD)/views
 VIEW_WORK := $(VIEW_BUILD)/views_work
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES := func shift
-VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/henc_$(mode)_$(corner).sdc))
-VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/henc_$(corner).lib)
-VIEW_MODEL_SDCS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/henc_model_$(corner).sdc)
-.SECONDARY: $(VIEW_MODEL_SDCS)
+
+# Grades and their constraints folders
+# A grade's constraints and views are named after the grade, so the
+# product's (henc) keep the names of earlier releases.
+VIEW_GRADES := henc henc90
+VIEW_CONSTRAINTS_henc := constraints
+VIEW_CONSTRAINTS_henc90 := constraints90
+$(foreach grade,$(VIEW_GRADES),$(if $(VIEW_CONSTRAINTS_$(grade)),,$(error views: no constraints folder for grade $(grade))))
+view_source = $(VIEW_CONSTRAINTS_$(1))/$(1)_$(2).sdc
+view_sdcs = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(1)_$(mode)_$(corner).sdc))
+view_libs = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(1)_$(corner).lib)
+VIEW_SHARED := $(VIEW_DIR)/henc.gds $(VIEW_DIR)/henc.lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/henc_$(corner).spef)
+VIEW_SDCS := $(foreach grade,$(VIEW_GRADES),$(call view_sdcs,$(grade)))
+VIEW_LIBS := $(foreach grade,$(VIEW_GRADES),$(call view_libs,$(grade)))
 
 # Extraction and timing as in the sign-off
 # The router's own extraction gave 0.2 ns less setup at ss than the sign-off
@@ -377,7 +388,7 @@ view_cell_lib = $(PDK_CELLS)/lib/sky130_fd_sc_hd__$(1).lib
 # Remove the mode constraints of earlier builds, which sourced the sign-off's
 # procedures and must not be handed off
 .PHONY: views
-views: $(VIEW_DIR)/henc.gds $(VIEW_DIR)/henc.lef $(VIEW_SDCS) $(VIEW_LIBS)
+views: $(VIEW_SHARED) $(VIEW_SDCS) $(VIEW_LIBS)
 	rm -f $(VIEW_DIR)/henc_func.sdc $(VIEW_DIR)/henc_shift.sdc $(VIEW_DIR)/henc_model.sdc
 
 $(VIEW_DIR)/henc.gds: $(VIEW_BUILD)/7_final.gds
@@ -404,51 +415,64 @@ $(VIEW_DIR)/henc_%.spef: $(VIEW_BUILD)/7_final.def flow/views_extract.tcl
 	$(VIEW_TIMER) flow/views_extract.tcl 2>&1 | tee $(VIEW_BUILD)/logs/views_extract_$*.log; test $${PIPESTATUS[0]} -eq 0
 	$(LOG_CHECK) $(VIEW_BUILD)/logs/views_extract_$*.log
 
-# Constraints for the chip top, by mode and corner
-# The clock arrivals that constraints/ takes from the sign-off's SDC
-# procedures are printed in a timer session on the final layout and its
+# Constraints for the chip top, by grade, mode and corner
+# The clock arrivals that the grade's constraints take from the sign-off's
+# SDC procedures are printed in a timer session on the final layout and its
 # parasitics, and written into each SDC as numbers.
 define view_constraints
-$(VIEW_WORK)/henc_$(1)_$(2).arrivals: $(VIEW_BUILD)/7_final.def $(VIEW_DIR)/henc_$(2).spef constraints/henc_$(1).sdc flow/view_arrivals.tcl
+$(VIEW_WORK)/$(1)_$(2)_$(3).arrivals: $(VIEW_BUILD)/7_final.def $(VIEW_DIR)/henc_$(3).spef $(call view_source,$(1),$(2)) flow/view_arrivals.tcl
 	@mkdir -p $(VIEW_WORK)
-	IN_DEF=$(VIEW_BUILD)/7_final.def VIEW_CORNER=$(2) VIEW_SPEF=$(VIEW_DIR)/henc_$(2).spef VIEW_SDC=constraints/henc_$(1).sdc \
-	VIEW_LIBS="$(call view_cell_lib,$(2)) $(VIEW_MACRO_LIBS)" VIEW_ARRIVALS=$$@ \
-	$(VIEW_TIMER) flow/view_arrivals.tcl 2>&1 | tee $(VIEW_BUILD)/logs/views_arrivals_$(1)_$(2).log; test $$$${PIPESTATUS[0]} -eq 0
-	$(LOG_CHECK) $(VIEW_BUILD)/logs/views_arrivals_$(1)_$(2).log
+	IN_DEF=$(VIEW_BUILD)/7_final.def VIEW_CORNER=$(3) VIEW_SPEF=$(VIEW_DIR)/henc_$(3).spef VIEW_SDC=$(call view_source,$(1),$(2)) \
+	VIEW_LIBS="$(call view_cell_lib,$(3)) $(VIEW_MACRO_LIBS)" VIEW_ARRIVALS=$$@ \
+	$(VIEW_TIMER) flow/view_arrivals.tcl 2>&1 | tee $(VIEW_BUILD)/logs/views_arrivals_$(1)_$(2)_$(3).log; test $$$${PIPESTATUS[0]} -eq 0
+	$(LOG_CHECK) $(VIEW_BUILD)/logs/views_arrivals_$(1)_$(2)_$(3).log
 
-$(VIEW_DIR)/henc_$(1)_$(2).sdc: $(VIEW_WORK)/henc_$(1)_$(2).arrivals constraints/henc_$(1).sdc scripts/view_sdc.py
-	$(PYTHON) scripts/view_sdc.py constraints/henc_$(1).sdc $$< $(2) $$@
+$(VIEW_DIR)/$(1)_$(2)_$(3).sdc: $(VIEW_WORK)/$(1)_$(2)_$(3).arrivals $(call view_source,$(1),$(2)) scripts/view_sdc.py
+	$(PYTHON) scripts/view_sdc.py $(call view_source,$(1),$(2)) $$< $(3) $$@
 endef
-$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_constraints,$(mode),$(corner)))))
+$(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_constraints,$(grade),$(mode),$(corner))))))
 
+# Timing views by grade and corner
 # The timing views are written without the port drivers, which the chip top
 # supplies, so that no arc carries a driver's delay twice.
-$(VIEW_WORK)/henc_model_%.sdc: $(VIEW_DIR)/henc_func_%.sdc
+define view_timing
+$(VIEW_WORK)/$(1)_model_$(2).sdc: $(VIEW_DIR)/$(1)_func_$(2).sdc
 	@mkdir -p $(VIEW_WORK)
-	sed '/set_driving_cell/d' $< > $@
+	sed '/set_driving_cell/d' $$< > $$@
 
-$(VIEW_DIR)/henc_%.lib: $(VIEW_BUILD)/7_final.def $(VIEW_DIR)/henc_%.spef $(VIEW_WORK)/henc_model_%.sdc flow/views.tcl
-	IN_ODB=$(VIEW_BUILD)/7_final.odb VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$* VIEW_SPEF=$(VIEW_DIR)/henc_$*.spef \
-	VIEW_SDC=$(VIEW_WORK)/henc_model_$*.sdc VIEW_LIBS="$(call view_cell_lib,$*) $(VIEW_MACRO_LIBS)" \
-	$(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEW_BUILD)/logs/views_$*.log; test $${PIPESTATUS[0]} -eq 0
-	$(LOG_CHECK) $(VIEW_BUILD)/logs/views_$*.log
+$(VIEW_DIR)/$(1)_$(2).lib: $(VIEW_BUILD)/7_final.def $(VIEW_DIR)/henc_$(2).spef $(VIEW_WORK)/$(1)_model_$(2).sdc flow/views.tcl
+	IN_ODB=$(VIEW_BUILD)/7_final.odb VIEW_DIR=$(VIEW_DIR) VIEW_GRADE=$(1) VIEW_CORNER=$(2) VIEW_SPEF=$(VIEW_DIR)/henc_$(2).spef \
+	VIEW_SDC=$(VIEW_WORK)/$(1)_model_$(2).sdc VIEW_LIBS="$(call view_cell_lib,$(2)) $(VIEW_MACRO_LIBS)" \
+	$(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEW_BUILD)/logs/views_$(1)_$(2).log; test $$$${PIPESTATUS[0]} -eq 0
+	$(LOG_CHECK) $(VIEW_BUILD)/logs/views_$(1)_$(2).log
+endef
+$(foreach grade,$(VIEW_GRADES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_timing,$(grade),$(corner)))))
 
-# Read each view back in a clean session of the timer: the constraints as
-# text and the Liberty views side by side, the abstract with the kit's
-# technology LEF and the block's Liberty view, then the netlist with the
-# cells' Liberty, the block's SPEF and each mode's SDC, at each corner
-.PHONY: views-check
-views-check: views
-	$(PYTHON) scripts/check_views.py --sdc $(VIEW_SDCS) --libs $(VIEW_LIBS) 2>&1 | tee $(VIEW_DIR)/readback.txt; \
-	test $${PIPESTATUS[0]} -eq 0
+# Read each grade's views back in a clean session of the timer: the
+# constraints as text and the Liberty views side by side, the abstract with
+# the kit's technology LEF and the grade's Liberty view, then the netlist
+# with the cells' Liberty, the block's SPEF and each mode's SDC, at each
+# corner
+define view_check
+.PHONY: views-check-$(1)
+views-check-$(1): $(VIEW_SHARED) $(call view_sdcs,$(1)) $(call view_libs,$(1))
+	$(PYTHON) scripts/check_views.py --sdc $(call view_sdcs,$(1)) --libs $(call view_libs,$(1)) 2>&1 | tee $(VIEW_DIR)/readback_$(1).txt; \
+	test $$$${PIPESTATUS[0]} -eq 0
 	for corner in $(VIEW_CORNERS); do \
-	  VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner TECH_LEF=$(TECH_LEF) \
-	  openroad -exit -no_splash -threads 1 flow/read_views.tcl 2>&1 | tee $(VIEW_DIR)/readback_$$corner.txt; \
-	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	  VIEW_DIR=$(VIEW_DIR) VIEW_GRADE=$(1) VIEW_CORNER=$$$$corner TECH_LEF=$(TECH_LEF) \
+	  openroad -exit -no_splash -threads 1 flow/read_views.tcl 2>&1 | tee $(VIEW_DIR)/readback_$(1)_$$$$corner.txt; \
+	  test $$$${PIPESTATUS[0]} -eq 0 || exit 1; \
 	  for mode in $(VIEW_MODES); do \
-	    VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner VIEW_MODE=$$mode \
-	    VIEW_LIBS="$(PDK_CELLS)/lib/sky130_fd_sc_hd__$$corner.lib $(VIEW_MACRO_LIBS)" \
-	    sta -exit -no_splash flow/time_views.tcl 2>&1 | tee -a $(VIEW_DIR)/readback_$$corner.txt; \
-	    test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	    VIEW_DIR=$(VIEW_DIR) VIEW_GRADE=$(1) VIEW_CORNER=$$$$corner VIEW_MODE=$$$$mode \
+	    VIEW_LIBS="$(PDK_CELLS)/lib/sky130_fd_sc_hd__$$$$corner.lib $(VIEW_MACRO_LIBS)" \
+	    sta -exit -no_splash flow/time_views.tcl 2>&1 | tee -a $(VIEW_DIR)/readback_$(1)_$$$$corner.txt; \
+	    test $$$${PIPESTATUS[0]} -eq 0 || exit 1; \
 	  done; \
 	done
+endef
+$(foreach grade,$(VIEW_GRADES),$(eval $(call view_check,$(grade))))
+
+# Remove the readbacks of earlier builds, which held the product's alone
+.PHONY: views-check
+views-check: views $(VIEW_GRADES:%=views-check-%)
+	rm -f $(VIEW_DIR)/readback.txt $(VIEW_CORNERS:%=$(VIEW_DIR)/readback_%.txt)

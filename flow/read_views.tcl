@@ -2,6 +2,7 @@
 
 set views $::env(VIEW_DIR)
 set corner $::env(VIEW_CORNER)
+set library $::env(VIEW_GRADE)_$corner
 
 # Read the abstract with the kit's technology LEF
 read_lef $::env(TECH_LEF)
@@ -22,11 +23,11 @@ foreach mterm [$master getMTerms] {
 puts [format "views: abstract henc %.2f x %.2f um, %d signal pins, %d supply pins" \
   [expr {[$master getWidth] / 1000.0}] [expr {[$master getHeight] / 1000.0}] $signal_pins $supply_pins]
 
-# Read the block's timing view
-read_liberty $views/henc_$corner.lib
-set cell [get_lib_cells */henc]
+# Read the grade's timing view of the corner
+read_liberty $views/$library.lib
+set cell [get_lib_cells -quiet $library/henc]
 if {[llength $cell] != 1} {
-  error "views: no cell henc in $views/henc_$corner.lib"
+  error "views: no cell henc in a library $library in $views/$library.lib"
 }
 set ports [get_lib_pins -of_objects $cell]
-puts "views: timing view $corner with [llength $ports] pins"
+puts "views: timing view $library with [llength $ports] pins"

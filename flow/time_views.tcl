@@ -3,6 +3,7 @@
 set views $::env(VIEW_DIR)
 set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
+set sdc $::env(VIEW_GRADE)_${mode}_$corner.sdc
 
 # Read the cells, the SRAM and the block's netlist
 foreach lib $::env(VIEW_LIBS) {
@@ -62,11 +63,14 @@ proc source {args} {
 
 # Read the mode's constraints behind the built tree
 set ::clock_tree_built 1
-read_sdc $views/henc_${mode}_$corner.sdc
+read_sdc $views/$sdc
 set_propagated_clock [all_clocks]
+foreach clock {clk hclk} {
+  puts [format "views: %s period %.3f ns in %s" $clock [get_property [get_clocks $clock] period] $sdc]
+}
 
 # Report the worst paths
-puts "views: $mode at $corner alone on the hand-off netlist, henc_$corner.spef and henc_${mode}_$corner.sdc, and the sign-off's own figures are the ones judged"
+puts "views: $mode at $corner alone on the hand-off netlist, henc_$corner.spef and $sdc, and the sign-off's own figures are the ones judged"
 report_worst_slack -max -digits 4
 report_worst_slack -min -digits 4
 report_tns -digits 4

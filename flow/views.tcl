@@ -17,4 +17,5 @@ report_worst_slack -min -digits 4
 # Write the timing model of the block
 # One corner a session, since a session with several corners gives the fast
 # view the slow corner's clock-to-output delays.
-write_timing_model -library_name henc_$::env(VIEW_CORNER) $::env(VIEW_DIR)/henc_$::env(VIEW_CORNER).lib
+set library $::env(VIEW_GRADE)_$::env(VIEW_CORNER)
+write_timing_model -library_name $library $::env(VIEW_DIR)/$library.lib

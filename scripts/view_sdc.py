@@ -56,12 +56,18 @@ def convert(sdc, source, corner, arrivals):
     values = {}
     clocks = {}
     out = []
+    header = True
     for number, line in enumerate(sdc.splitlines(), 1):
         stripped = line.strip()
 
         if number == 1:
             out.append(line)
             out.append(f"# Written by scripts/view_sdc.py from {source} for {corner}")
+            continue
+
+        # Drop the generator line of a written source, which the line above replaces
+        header = header and stripped.startswith("#")
+        if header and stripped.startswith("# Written by"):
             continue
 
         # Drop the sign-off's procedures and keep their value
