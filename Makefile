@@ -40,6 +40,11 @@ DONT_USE := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* \
 GRADE_PERIOD := 11.111
 GRADE_LITERAL_BUDGET := 8.1
 FLOW_SDC := constraints90/henc90_flow.sdc
+# Synthesis maps against the product's layout constraints and the layout
+# repairs to the grade's. Mapped against 11.111 ns, synthesis sped up paths
+# that placement at 90 MHz met anyway, and the workload took 1.04 mW more
+# at 80 MHz (record r118).
+SYNTH_SDC ?= constraints/henc_flow.sdc
 SDC_FILES := $(wildcard constraints/*.sdc constraints90/*.sdc)
 
 # Grade of the project's timing reports: henc (80 MHz) or henc90
@@ -91,13 +96,13 @@ MEMORY_LEFS = $(MEMORIES:%=$(KIT)/sram/lef/%.lef)
 MEMORY_MODELS = $(MEMORIES:%=$(KIT)/sram/verilog/%.v)
 
 # Synthesis
-SYNTH_INPUTS := tools/synth.tcl $(RTL_FILES) $(SDC_FILES) $(KIT)/sram/views.sha256 $(call as_text,$(SYNTH_PARAMETERS)) $(call as_text,$(DONT_USE)) $(call as_text,$(SYNTH_KEEP))
+SYNTH_INPUTS := tools/synth.tcl $(RTL_FILES) $(SDC_FILES) $(call as_text,$(SYNTH_SDC)) $(KIT)/sram/views.sha256 $(call as_text,$(SYNTH_PARAMETERS)) $(call as_text,$(DONT_USE)) $(call as_text,$(SYNTH_KEEP))
 $(eval $(call stage_stamp,synth,$(SYNTH_INPUTS),$(BUILD)))
 synth: $(BUILD)/1_synth.v
 $(KIT)/sram/views.sha256: $(KIT)/sram/memory_list.txt
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth.sha
 	@mkdir -p $(LOGS)
-	SYNTH_OUT=$(BUILD)/synth SDC_FILE=$(FLOW_SDC) RTL_FILES="$(RTL_FILES)" \
+	SYNTH_OUT=$(BUILD)/synth SDC_FILE=$(SYNTH_SDC) RTL_FILES="$(RTL_FILES)" \
 	SYNTH_LIBS="$(SLOW_CELL_LIB) $(MEMORY_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(MEMORY_LEFS)" \
 	SYNTH_MACROS="$(MEMORIES)" SYNTH_MACRO_MODELS="$(MEMORY_MODELS)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
 	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_KEEP="$(SYNTH_KEEP)" \

@@ -25,7 +25,10 @@ one cycle late (row R10-4). A review of release 1.2's reports, records and
 README gave rows R11-1 to R11-4, which release 1.2.1, a metal-only ECO that
 adds the ``REVISION`` register, answers where metal alone can. Rows R12-1
 to R12-4 come from a review of release 1.2.1's records and reports, and
-release 1.3, a new layout, answers them. Each row
+release 1.3, a new layout, answers them. The plan of release 1.4, which
+adds a 90 MHz grade of the same layout, was reviewed on the requirements,
+the plan and the grade's limits (rows DR-13 to DR-17), and a review of
+release 1.3's records gave rows R13-1 to R13-4. Each row
 gives the failing case found, its severity, the fix now in the design and the test or
 run that covers it. The state of each covering test is kept in the README's
 table of open items.
@@ -811,3 +814,88 @@ table of open items.
        paths, so only the sign-off's slacks are judged.
      - record r112; the reports on release 1.2's layout within 4 ps of the
        sign-off at the port gates and 2 ps on recovery and removal
+   * - DR-13
+     - The grade's limits first gave the literal port 65% of the period
+       (7.222 ns at 90 MHz), while the match stage's unregistered select
+       and late sampling of ``lit_ready`` are the same logic in one GDS and
+       keep their 8.1 ns. The block's side would have been granted 3.9 ns
+       where the chip gives it 3.0 ns.
+     - high
+     - The grade holds ``lit_*`` at 8.1 ns each way
+       (``constraints90/henc90_func.sdc``). The literal port is a path class
+       of its own, and the intake takes every pin to its first register
+       through a select between values computed a cycle ahead.
+     - records r117 (literal port -0.819 ns placed at 90 MHz before repair)
+       and r118 (sign-off of both grades)
+   * - DR-14
+     - The half-cycle read from a buffer bank towards the code tables gets
+       5.556 ns at 90 MHz against 6.25 ns and had +0.33 to +0.52 ns at ss in
+       earlier releases. The packer path has no cycle to spare at 7.
+     - high
+     - That class is closed first, with no cycle added: the bank select
+       runs in two stages, one for each gap of two banks, and the read
+       data buffers are fixed beside their pins before repair.
+     - records r117 (+0.013 ns at 90 MHz on release 1.3's RTL laid out at
+       90 MHz) and r118
+   * - DR-15
+     - The locked pending row ``*`` would let the product ``henc`` list any
+       item, so the product's unchanged limits would not be held.
+     - medium
+     - Of ``henc``, ``signoff/pending`` may list only an item that the
+       locked bench makes unanswerable (a new mutant survivor). Every other
+       item of ``henc`` passes.
+     - release run r118 (``signoff/pending``)
+   * - DR-16
+     - With the top-level bench locked, a mutant that survives restructured
+       RTL has no test in the bench that the sign-off counts, and two new
+       survivors would fail the mutant check.
+     - medium
+     - Such a survivor gets a test in a unit bench or an extra bench that
+       catches it, and is listed with that reason.
+     - mutant check of release run r118; the unit benches
+   * - DR-17
+     - The plan kept release 1.3's clock group aim of 16.5 mW, met by 3 uW,
+       while registers were to be added at about 2.5 uW each. It would fail
+       on a change that the locked 85.0 mW goal already judges.
+     - medium
+     - The clock group is reported against r115's 16.50 mW. The locked
+       power goals (85.0 mW at 80 MHz, 95.6 mW at 90 MHz) are the bar.
+     - power of both grades in release run r118
+   * - R13-1
+     - Skew missed. Release run r115 gives ``clk`` skew 0.499 ns at ss
+       against the release's aim of 0.33 ns, after eleven tree variants
+       (record r114). At 11.111 ns the skew costs more.
+     - medium
+     - The release record gives the launch and capture arrivals of the
+       worst 90 MHz setup and hold paths, and the tree changes only where
+       those show the skew costing a path.
+     - release record r118 (arrivals of the worst paths of each grade)
+   * - R13-2
+     - Constant registers left to synthesis. Synthesis of release 1.3 keeps
+       36 registers of ``u_canon.next_code`` that release 1.2's synthesis
+       removed as constant, with that unit's RTL unchanged, and the worst
+       80 MHz setup paths (+0.295 ns) end at them.
+     - medium
+     - Each ``next_code`` entry is sized in the RTL to what a code of its
+       length can reach, with a check bound into the unit on every bench
+       run that the dropped bits stay zero.
+     - bench runs with the bound check; register counts in record r118
+   * - R13-3
+     - A goal met by 3 uW. The clock group is 16.497 mW against the
+       release's aim of 16.5 mW, and the clock tree stage's estimate runs
+       0.5 to 0.6% under the sign-off, so any change to the tree can cross
+       it.
+     - low
+     - The locked power goals are the bar. The clock group is reported
+       beside them, and the stage's estimate is read with its known error.
+     - power by group of both grades in release record r118
+   * - R13-4
+     - No spare beyond the count. The read data registers have exactly 12
+       ``mux2``, 8 ``nand2``, 8 ``nor2``, 8 ``inv`` and 2 strong buffers
+       within 150 um, so a metal-only change that uses one leaves the next
+       short.
+     - medium
+     - Five sets and three strong buffers stand at the read data registers
+       (at least 15, 10, 10, 10 and 3), and ``make spare-reach`` judges those
+       figures.
+     - ``make spare-reach`` in release run r118

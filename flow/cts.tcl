@@ -145,6 +145,10 @@ detailed_placement
 # next. An SRAM clocked earlier launches its read data earlier, so hold is
 # repaired again behind it, the tree nets that the relays slowed are split,
 # and the feeds are chosen once more on the registers' final arrivals.
+# The guard keeps each SRAM pin 0.1 ns inside the registers' range: on the
+# first 90 MHz layout the far read port of code_table1 came 26 ps after the
+# latest register on the sign-off's wires, after 0.05 ns at this stage.
+set sram_clock_guard 0.1
 set sram_clock_stages {
   {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__clkbuf_1} {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__clkbuf_2}
   {sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__clkbuf_4} {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__clkbuf_8}
@@ -153,7 +157,7 @@ set sram_clock_relays {
   sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkdlybuf4s15_2
   sky130_fd_sc_hd__clkdlybuf4s25_2
 }
-tune_sram_clocks clk $sram_clock_stages $sram_clock_relays 0.05 0.17 0.24
+tune_sram_clocks clk $sram_clock_stages $sram_clock_relays $sram_clock_guard 0.17 0.24
 if {$::env(CTS_BALANCE_QUANTILE) ne ""} {
   balance_clock_leaves $::env(CTS_MAX_SLEW) $::env(CTS_BALANCE_QUANTILE) \
     {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s15_2
@@ -163,7 +167,7 @@ estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 split_slow_clock_nets $::env(CTS_MAX_SLEW) 2 $::env(CTS_WIDE_SHARE)
-tune_sram_clocks clk $sram_clock_stages $sram_clock_relays 0.05 0.17 0.24
+tune_sram_clocks clk $sram_clock_stages $sram_clock_relays $sram_clock_guard 0.17 0.24
 
 # Legalize the SRAM clock buffers that the second choice made wider
 detailed_placement

@@ -96,6 +96,7 @@ def main():
     parser.add_argument("--fast-name", default="90 MHz")
     parser.add_argument("--slow-name", default="80 MHz")
     parser.add_argument("--tsv", type=Path, help="every failing endpoint, one a line")
+    parser.add_argument("--title", default="", help="caption of the table")
     args = parser.parse_args()
 
     fast = read_paths(args.fast)
@@ -108,10 +109,10 @@ def main():
     for path in failing.values():
         groups[(path["kind"], unit_of(path["start"]), unit_of(path["end"]))].append(path)
 
-    print(".. list-table::")
+    print(f".. list-table:: {args.title}".rstrip())
     print("   :header-rows: 1\n")
     heads = ["class", "start unit", "end unit", "endpoints", f"worst ns {args.fast_name}",
-             f"worst ns {args.slow_name}", "depth median (max)", "wire share"]
+             f"worst ns {args.slow_name}", "depth median (max)", "net delay share"]
     print("   * - " + "\n     - ".join(heads))
     order = sorted(groups.items(), key=lambda item: min(p["slack"] for p in item[1]))
     for (kind, start, end), paths in order:
