@@ -94,6 +94,11 @@ module henc_intake #(
   logic        allocate;
   logic        write_now;
 
+  // Rebuild the beat count from the registered beat
+  // Take the count from the index and flags of the registered beat, which hold
+  // the count of the cycle before, so that the pins reach no adder.
+  assign beat_count = take_q ? (last_q ? 10'd0 : index_q + 10'd1) : index_q;
+
   assign taken           = lit_valid & lit_ready;
   assign count_full      = beat_count == 10'd1023;
   assign count_near_full = beat_count == 10'd1022;
@@ -103,9 +108,11 @@ module henc_intake #(
   // Register the pins
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      take_q <= 1'b0;
+      take_q  <= 1'b0;
+      index_q <= 10'd0;
     end else begin
-      take_q <= taken;
+      take_q  <= taken;
+      index_q <= beat_count;
     end
   end
 
@@ -116,26 +123,26 @@ module henc_intake #(
     page_q  <= lit_page;
     first_q <= block_empty;
     last_q  <= ending_now;
-    index_q <= beat_count;
   end
 
-  // Count beats of the open block
+  // Hold the announcement of the next beat
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      beat_count    <= 10'd0;
       end_announced <= 1'b0;
     end else if (taken) begin
-      beat_count    <= ending_now ? 10'd0 : beat_count + 10'd1;
       end_announced <= lit_end_next;
     end
   end
 
   // Time since the last ending beat and since the last header
+  // Restart the end timer from the registered beat, at 2 since the beat was
+  // taken a cycle earlier, to keep the pins off the timer. The pacing rule
+  // below blocks the cycle in between, in which the timer is not yet restarted.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       end_timer <= 11'd1024;
-    end else if (taken && ending_now) begin
-      end_timer <= 11'd1;
+    end else if (take_q && last_q) begin
+      end_timer <= 11'd2;
     end else if (!end_timer[10]) begin
       end_timer <= end_timer + 11'd1;
     end
@@ -152,8 +159,7 @@ module henc_intake #(
   end
 
   // Count ended blocks whose header has not been offered. Count from the
-  // registered beat to keep the pins off the counter, since the end timer
-  // already holds the next ending beat in the cycle after this one.
+  // registered beat to keep the pins off the counter.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       headers_owed <= 3'd0;
@@ -167,11 +173,14 @@ module henc_intake #(
   end
 
   // Hold off the next first beat until the engine has seen this one
+  // Load the guard from the registered beat, one count lower, to keep the pins
+  // off it. The bank rule below blocks the cycle in between, so BANK_GUARD
+  // must be at least 1.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_guard <= 2'd0;
-    end else if (taken && block_empty) begin
-      bank_guard <= 2'(BANK_GUARD);
+    end else if (take_q && first_q) begin
+      bank_guard <= 2'(BANK_GUARD - 1);
     end else if (bank_guard != 2'd0) begin
       bank_guard <= bank_guard - 2'd1;
     end
@@ -192,8 +201,9 @@ module henc_intake #(
 
   // Judge the next cycle from registered state alone
   assign space_ok      = eng_ready & (used_words <= 11'(SPACE_LIMIT));
-  assign pace_ok       = (end_timer >= 11'd1023) & (headers_owed == 3'd0) & (header_timer >= 7'd63);
-  assign bank_ok_idle  = eng_next_bank_free & (bank_guard == 2'd0);
+  assign pace_ok       = ~(take_q & last_q) & (end_timer >= 11'd1023) & (headers_owed == 3'd0)
+                         & (header_timer >= 7'd63);
+  assign bank_ok_idle  = eng_next_bank_free & ~(take_q & first_q) & (bank_guard == 2'd0);
   assign bank_ok_taken = bank_ok_idle & ~block_empty;
 
   assign ready_end      = space_ok & bank_ok_taken;
