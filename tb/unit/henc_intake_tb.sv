@@ -120,6 +120,7 @@ module henc_intake_tb;
   int          blocks_started = 0;
   int          blocks_ended = 0;
   int          last_end_cycle = -100000;
+  int          first_beat_cycle = -100;
   logic        previous_announced = 1'b0;
   logic        word_open = 1'b0;
   logic [15:0] word_low;
@@ -175,6 +176,7 @@ module henc_intake_tb;
 
       // A block opens only on a free histogram bank
       if (first) begin
+        first_beat_cycle = cycle;
         if (bank_busy[blocks_started % 2]) begin
           $display("ERROR: block %0d opened on a bank still in use at cycle %0d", blocks_started, cycle);
           errors++;
@@ -241,13 +243,9 @@ module henc_intake_tb;
   end
 
   // Explain every cycle with lit_ready low
-  int first_taken_cycle = -100;
   int bank_busy_cycle [2];
 
   always @(posedge clk) begin
-    if (lit_valid && lit_ready && block_beats == 0) begin
-      first_taken_cycle = cycle;
-    end
     if (rst_n && eng_ready && !lit_ready && cycle > 400) begin
       logic next_first;
       logic next_ending;
@@ -263,8 +261,9 @@ module henc_intake_tb;
           && (cycle - last_end_cycle < 1026 || headers_offered < blocks_ended || cycle - last_header_cycle < 66)) begin
         explained = 1'b1;
       end
+      // A first beat waits for its bank and until 5 cycles after the first beat before it
       if (next_first && (bank_busy[blocks_started % 2] || cycle - bank_free_cycle[blocks_started % 2] < 3
-                         || cycle - first_taken_cycle < 6)) begin
+                         || cycle - first_beat_cycle < 5)) begin
         explained = 1'b1;
       end
       if (!explained) begin
