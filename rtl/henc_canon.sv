@@ -13,7 +13,6 @@ module henc_canon (
   output logic [14:0] field1
 );
 
-  logic [11:0] next_code [1:11];
   logic [3:0]  init_index;
   logic        init_busy;
 
@@ -33,57 +32,84 @@ module henc_canon (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (init) begin
-      next_code[1] <= 12'd0;
-    end else if (init_busy) begin
-      for (int l = 2; l <= 11; l++) begin
-        if (init_index == 4'(l)) begin
-          next_code[l] <= (next_code[l - 1] + 12'(length_count[l - 1])) << 1;
+  // Each entry keeps as many bits as its codes have. A table that meets the
+  // Kraft inequality takes no code of length l at 2^l or above, and the bits
+  // above l reach no field and no later entry, so none are kept.
+  logic [10:0] code [1:11];
+  logic [10:0] pick0 [1:11];
+  logic [10:0] pick1 [1:11];
+
+  for (genvar l = 1; l <= 11; l++) begin : g_length
+    logic [l-1:0] next_code;
+    logic [l-1:0] plus_one;
+    logic [l-1:0] plus_two;
+    logic [l-1:0] reversed;
+    logic [l-1:0] reversed_plus;
+    logic [l-1:0] load_value;
+    logic         load;
+    logic         take0;
+    logic         take1;
+
+    // Start the entry at init, or from the entry below in the walk
+    if (l == 1) begin : g_first
+      assign load       = init;
+      assign load_value = '0;
+    end else begin : g_walk
+      logic [l-2:0] sum;
+
+      assign sum        = code[l-1][l-2:0] + (l-1)'(length_count[l-1]);
+      assign load       = !init && init_busy && (init_index == 4'(l));
+      assign load_value = {sum, 1'b0};
+    end
+
+    // Step by the symbols of this length. Both sums start from the entry
+    // alone, so the late lengths only choose between them.
+    assign take0    = (length0 == 4'(l));
+    assign take1    = (length1 == 4'(l));
+    assign plus_one = next_code + l'(1);
+    assign plus_two = next_code + l'(2);
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        next_code <= load_value;
+      end else if (!init && !init_busy && step) begin
+        if (take0 && take1) begin
+          next_code <= plus_two;
+        end else if (take0 || take1) begin
+          next_code <= plus_one;
         end
       end
-    end else if (step) begin
-      for (int l = 1; l <= 11; l++) begin
-        next_code[l] <= next_code[l]
-                      + 12'((length0 == 4'(l)) ? 1 : 0)
-                      + 12'((length1 == 4'(l)) ? 1 : 0);
+    end
+
+    // Reverse the code into stream order
+    always_comb begin
+      for (int b = 0; b < l; b++) begin
+        reversed[b]      = next_code[l - 1 - b];
+        reversed_plus[b] = plus_one[l - 1 - b];
       end
     end
+
+    assign code[l]  = 11'(next_code);
+    assign pick0[l] = take0 ? 11'(reversed) : 11'd0;
+    assign pick1[l] = !take1 ? 11'd0 : take0 ? 11'(reversed_plus) : 11'(reversed);
   end
 
-  // Reverse each code into stream order
-  function automatic logic [14:0] make_field(input logic [10:0] code, input logic [3:0] length);
-    logic [10:0] aligned;
-    logic [10:0] reversed;
-    aligned = code << (4'd11 - length);
-    for (int b = 0; b < 11; b++) begin
-      reversed[b] = aligned[10 - b];
-    end
-    if (length == 4'd0) begin
-      reversed = 11'd0;
-    end
-    return {length, reversed};
-  endfunction
-
-  logic [10:0] code0;
-  logic [10:0] code1;
+  // Fields of the two symbols
+  logic [10:0] reversed0;
+  logic [10:0] reversed1;
 
   always_comb begin
-    code0 = 11'd0;
-    code1 = 11'd0;
+    reversed0 = 11'd0;
+    reversed1 = 11'd0;
     for (int l = 1; l <= 11; l++) begin
-      if (length0 == 4'(l)) begin
-        code0 = next_code[l][10:0];
-      end
-      if (length1 == 4'(l)) begin
-        code1 = next_code[l][10:0] + 11'((length0 == 4'(l)) ? 1 : 0);
-      end
+      reversed0 = reversed0 | pick0[l];
+      reversed1 = reversed1 | pick1[l];
     end
   end
 
   always_ff @(posedge clk) begin
-    field0 <= make_field(code0, length0);
-    field1 <= make_field(code1, length1);
+    field0 <= {length0, reversed0};
+    field1 <= {length1, reversed1};
   end
 
 endmodule
