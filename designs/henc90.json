@@ -64,7 +64,8 @@
     "top": "henc_tb",
     "files": [
       "tb/henc_tb_pkg.sv",
-      "tb/henc_tb.sv"
+      "tb/henc_tb.sv",
+      "tb/unit/canon_reach_check.sv"
     ],
     "inc": [],
     "data": [

@@ -41,14 +41,17 @@ echo "building the bench (${#rtl[@]} design files)"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
   --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY=#1 -j 4 \
   --top-module henc_tb -Mdir "$out/obj" -o henc_tb \
-  tb/henc_tb_pkg.sv "${rtl[@]}" "${models[@]}" tb/henc_tb.sv > "$out/logs/build.log" 2>&1 || {
+  tb/henc_tb_pkg.sv "${rtl[@]}" "${models[@]}" tb/henc_tb.sv tb/unit/canon_reach_check.sv > "$out/logs/build.log" 2>&1 || {
     grep -E '%Error' "$out/logs/build.log" | head -20
     echo "build failed, see $out/logs/build.log"
     exit 1
   }
 
-# Run every test
+# Run every test at the product clock, or at PERIOD_NS
+period=${PERIOD_NS:-12.5}
+echo "running at a clock period of $period ns"
 failed=0
+code_uses=0
 total_start=$(date +%s.%N)
 for run in "${runs[@]}"; do
   name=$(echo "$run" | sed -e 's/^+test=//' -e 's/ .*//')
@@ -58,17 +61,26 @@ for run in "${runs[@]}"; do
   log="$out/logs/$name.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$out/obj/henc_tb" $run +period_ns=12.5 > "$log" 2>&1 || true
+  "$out/obj/henc_tb" $run +period_ns="$period" > "$log" 2>&1 || true
   seconds=$(awk -v a="$start" -v b="$(date +%s.%N)" 'BEGIN { printf "%.2f", b - a }')
+  # Count the codes that the reach check in the canonical code unit took,
+  # by the last power of ten that it reported
+  reach=$({ grep '^canon reach: [0-9]* codes checked' "$log" || true; } | tail -n 1 | awk '{ print $3 }')
+  code_uses=$((code_uses + ${reach:-0}))
   if [[ "$(grep -v '^- ' "$log" | tail -n 1)" == "BENCH PASS" ]] && ! grep -qE 'BENCH FAIL|%Error' "$log"; then
     printf '%-14s PASS %6.2f s  %s\n' "$name" "$seconds" "$(grep -h '^FIGURE' "$log" | tr '\n' ' ')"
   else
     printf '%-14s FAIL %6.2f s  see %s\n' "$name" "$seconds" "$log"
-    grep -E '^ERROR' "$log" | head -5
+    grep -E '^ERROR|REACH ERROR' "$log" | head -5
     failed=$((failed + 1))
   fi
 done
 echo "$(awk -v a="$total_start" -v b="$(date +%s.%N)" 'BEGIN { printf "%.1f", b - a }') s for the runs"
+echo "at least $code_uses codes checked against their full-width entries"
+if [[ $code_uses -eq 0 ]]; then
+  echo "the code reach check reported no code taken"
+  failed=$((failed + 1))
+fi
 
 if [[ $failed -ne 0 ]]; then
   echo "$failed runs failed"

@@ -57,7 +57,7 @@ run_width() {
     "$kit/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v" \
     "$kit/sky130_fd_sc_hd/verilog/primitives.v" \
     "$kit/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v" \
-    "${engine[@]}" tb/unit/henc_engine_tb.sv > "$out/build.log" 2>&1 || {
+    "${engine[@]}" tb/unit/henc_engine_tb.sv tb/unit/canon_reach_check.sv > "$out/build.log" 2>&1 || {
       tail -30 "$out/build.log"
       echo "run_unit_engine: FAIL build at PRESORT_WIDTH=$width"
       return 1
@@ -106,6 +106,13 @@ run_width() {
       echo "run_unit_engine: FAIL memory read and write collide in $name"
       status=1
     fi
+    # A code above its length, or one that its entry lost, stops the run
+    if grep -q "CANON REACH ERROR" "$out/$name.log"; then
+      grep -m3 "CANON REACH ERROR" "$out/$name.log"
+      echo "run_unit_engine: FAIL code reach in $name"
+      status=1
+    fi
+    grep "^canon reach:" "$out/$name.log" | tail -n 1 || true
     # shellcheck disable=SC2086
     if ! python3 tb/unit/engine_check.py check $source --stimulus "$out/$name.hex" --result "$out/$name.txt" \
         --choice-limit "$choice_limit" > "$out/$name.check" 2>&1; then
