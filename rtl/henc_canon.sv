@@ -50,16 +50,19 @@ module henc_canon (
     logic         take0;
     logic         take1;
 
-    // Start the entry at init, or from the entry below in the walk
+    // Take the count of the length below at init and hold it until the walk
+    // adds the entry below, so that the walk adds two registers of the unit
+    // and the choice between the two count sources stays off its carry
+    // chain. The counts are read in the init cycle alone.
     if (l == 1) begin : g_first
       assign load       = init;
       assign load_value = '0;
     end else begin : g_walk
       logic [l-2:0] sum;
 
-      assign sum        = code[l-1][l-2:0] + (l-1)'(length_count[l-1]);
-      assign load       = !init && init_busy && (init_index == 4'(l));
-      assign load_value = {sum, 1'b0};
+      assign sum        = code[l-1][l-2:0] + next_code[l-2:0];
+      assign load       = init || (init_busy && (init_index == 4'(l)));
+      assign load_value = init ? {1'b0, (l-1)'(length_count[l-1])} : {sum, 1'b0};
     end
 
     // Step by the symbols of this length. Both sums start from the entry

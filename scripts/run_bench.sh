@@ -77,13 +77,12 @@ for run in "${runs[@]}"; do
 done
 echo "$(awk -v a="$total_start" -v b="$(date +%s.%N)" 'BEGIN { printf "%.1f", b - a }') s for the runs"
 echo "at least $code_uses codes checked against their full-width entries"
-if [[ $code_uses -eq 0 ]]; then
-  echo "the code reach check reported no code taken"
-  failed=$((failed + 1))
-fi
-
 if [[ $failed -ne 0 ]]; then
   echo "$failed runs failed"
+  exit 1
+fi
+if [[ $code_uses -eq 0 ]]; then
+  echo "the code reach check reported no code taken"
   exit 1
 fi
 echo "every run passed"

@@ -58,6 +58,24 @@ module canon_reach_check (
     end
   end
 
+  // Hold the counts from init through the walk, since the unit reads them
+  // in the init cycle alone
+  logic [8:0] held_count [1:10];
+
+  always @(posedge clk) begin
+    if (init) begin
+      for (int l = 1; l <= 10; l++) begin
+        held_count[l] <= length_count[l];
+      end
+    end else if (rst_n && init_busy && started[1]) begin
+      for (int l = 1; l <= 10; l++) begin
+        assert (length_count[l] == held_count[l])
+          else $error("CANON REACH ERROR at %0t: count of length %0d moved from %0d to %0d in the walk",
+                      $time, l, held_count[l], length_count[l]);
+      end
+    end
+  end
+
   // Check every code taken: it fits its length, and the unit holds its entry
   function automatic void check_use(input int length, input logic [11:0] wanted, input logic [11:0] entry,
                                     input logic [10:0] kept, input string symbol);
