@@ -42,7 +42,6 @@ module henc_expander (
   phase_t     phase;
   logic [7:0] pair;
   logic [3:0] wait_count;
-  logic [8:0] length_count [1:11];
   logic       data_valid;
   logic       data_code;
   logic [6:0] data_pair;
@@ -130,30 +129,37 @@ module henc_expander (
         end
       end
     endcase
-    // Count the lengths in the own pass, or as the cache update passes by
-    if (count_clear) begin
-      for (int l = 1; l <= 11; l++) begin
-        length_count[l] <= 9'd0;
-      end
-    end else if (data_valid && !data_code) begin
-      for (int l = 1; l <= 11; l++) begin
-        length_count[l] <= length_count[l]
-                         + 9'((length0 == 4'(l)) ? 1 : 0)
-                         + 9'((length1 == 4'(l)) ? 1 : 0);
-      end
-    end else if (count_valid) begin
-      for (int l = 1; l <= 11; l++) begin
-        length_count[l] <= length_count[l] + 9'((count_length == 4'(l)) ? 1 : 0);
+  end
+
+  // Count the lengths in the own pass, or as the cache update passes by.
+  // The canonical code reads the count of length l into entries of l + 1
+  // bits and above, so each count keeps its l low bits (all nine from length
+  // 9 on) and the longest length is not counted.
+  for (genvar l = 1; l <= 10; l++) begin : g_count
+    localparam int WIDTH = (l < 9) ? l : 9;
+
+    logic [WIDTH-1:0] count;
+
+    always_ff @(posedge clk) begin
+      if (count_clear) begin
+        count <= '0;
+      end else if (data_valid && !data_code) begin
+        count <= count + WIDTH'((length0 == 4'(l)) ? 1 : 0) + WIDTH'((length1 == 4'(l)) ? 1 : 0);
+      end else if (count_valid) begin
+        count <= count + WIDTH'((count_length == 4'(l)) ? 1 : 0);
       end
     end
+
+    assign code_count[l] = 9'(count);
   end
+
+  assign code_count[11] = 9'd0;
 
   assign length0 = read_data0[4*entry +: 4];
   assign length1 = read_data1[4*entry +: 4];
 
   // Canonical codes from the shared code generator
   assign code_init    = (phase == SETUP) && (wait_count == 4'd0);
-  assign code_count   = length_count;
   assign code_step    = data_valid && data_code;
   assign code_length0 = length0;
   assign code_length1 = length1;
