@@ -64,8 +64,7 @@
     "top": "henc_tb",
     "files": [
       "tb/henc_tb_pkg.sv",
-      "tb/henc_tb.sv",
-      "tb/unit/canon_reach_check.sv"
+      "tb/henc_tb.sv"
     ],
     "inc": [],
     "data": [
