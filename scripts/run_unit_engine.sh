@@ -112,7 +112,10 @@ run_width() {
       echo "run_unit_engine: FAIL code reach in $name"
       status=1
     fi
-    grep "^canon reach:" "$out/$name.log" | tail -n 1 || true
+    if ! grep "^canon reach:" "$out/$name.log" | tail -n 1; then
+      echo "run_unit_engine: FAIL no code reach check reported in $name"
+      status=1
+    fi
     # shellcheck disable=SC2086
     if ! python3 tb/unit/engine_check.py check $source --stimulus "$out/$name.hex" --result "$out/$name.txt" \
         --choice-limit "$choice_limit" > "$out/$name.check" 2>&1; then
