@@ -57,7 +57,7 @@ run_width() {
     "$kit/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v" \
     "$kit/sky130_fd_sc_hd/verilog/primitives.v" \
     "$kit/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v" \
-    "${engine[@]}" tb/unit/henc_engine_tb.sv > "$out/build.log" 2>&1 || {
+    "${engine[@]}" tb/unit/henc_engine_tb.sv tb/unit/canon_reach_check.sv > "$out/build.log" 2>&1 || {
       tail -30 "$out/build.log"
       echo "run_unit_engine: FAIL build at PRESORT_WIDTH=$width"
       return 1
@@ -104,6 +104,16 @@ run_width() {
     if grep -q "WARNING" "$out/$name.log"; then
       grep -m3 "WARNING" "$out/$name.log"
       echo "run_unit_engine: FAIL memory read and write collide in $name"
+      status=1
+    fi
+    # A code above its length, or one that its entry lost, stops the run
+    if grep -q "CANON REACH ERROR" "$out/$name.log"; then
+      grep -m3 "CANON REACH ERROR" "$out/$name.log"
+      echo "run_unit_engine: FAIL code reach in $name"
+      status=1
+    fi
+    if ! grep "^canon reach:" "$out/$name.log" | tail -n 1; then
+      echo "run_unit_engine: FAIL no code reach check reported in $name"
       status=1
     fi
     # shellcheck disable=SC2086
