@@ -876,10 +876,15 @@ table of open items.
        removed as constant, with that unit's RTL unchanged, and the worst
        80 MHz setup paths (+0.295 ns) end at them.
      - medium
-     - Each ``next_code`` entry is sized in the RTL to what a code of its
-       length can reach, with a check bound into the unit on every bench
-       run that the dropped bits stay zero.
-     - bench runs with the bound check; register counts in record r118
+     - Release 1.2's synthesis had removed the bits as unused, not as
+       constant: bits of an entry at and above its length reach no field,
+       which only a bounded proof shows, and its outcome moved with
+       unrelated edits. Each entry now holds as many bits as its length, and
+       a check bound into the unit on every run of ``make bench`` and of the
+       engine's unit bench keeps a full-width copy of each entry and fails
+       on a code that needs a dropped bit.
+     - ``make bench``, ``make units`` (the check was seen to fail on an
+       entry one bit too narrow); register counts in record r118
    * - R13-3
      - A goal met by 3 uW. The clock group is 16.497 mW against the
        release's aim of 16.5 mW, and the clock tree stage's estimate runs

@@ -29,7 +29,7 @@ that every figure on this page was measured with.
      - in
      - 1
      -
-     - core clock, 80 MHz
+     - core clock, 80 MHz, or 90 MHz in the faster speed grade
    * - ``rst_n``
      - in
      - 1
@@ -413,10 +413,10 @@ so such a transfer gets wait states until the core has answered.
    * - 0x00C
      - ``REVISION``
      - read
-     - 0x00010300
+     - 0x00010400
      - release of the block: bits 23:16 major, 15:8 minor, 7:0 patch, bits
-       31:24 read 0 (release 1.3; a metal-only release changes the patch
-       field)
+       31:24 read 0 (release 1.4, in both speed grades; a metal-only release
+       changes the patch field)
    * - 0x010
      - ``BLOCKS``
      - read

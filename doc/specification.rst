@@ -10,7 +10,8 @@ table already held in an eight-entry table cache, as a patch against the
 closest cached table, with a full new table, or stored. The cache is cleared
 at every 16 KB flash page so that each page decodes on its own.
 
-The block is one flat level, ``henc``, on sky130hd at an 80 MHz core clock,
+The block is one flat level, ``henc``, on sky130hd at an 80 MHz core clock
+(90 MHz in the faster speed grade of release 1.4),
 with a planned 36,397 standard cells and ten 256x32 SRAMs
 (sky130_sram_1kbyte_1rw1r_32x256_8). The ports, the coded stream, the
 registers and every rule that can be seen from outside are given in the
@@ -608,9 +609,12 @@ fields stay constants of the RTL.
 Synthesis of the RTL of release 1.3 gives 37,535 standard cells, 9,265 of
 them registers, in the sign-off's count that gives release 1.2 its 36,802.
 That is 733 more than release 1.2. Thirty-six registers of
-``u_canon.next_code`` that release 1.2's synthesis removed as constant are
-kept this time, and the logic behind them with them, although the unit's
-RTL did not change.
+``u_canon.next_code`` that release 1.2's synthesis removed are kept this
+time, and the logic behind them with them, although the unit's RTL did not
+change. Synthesis had removed them as unused, not as constant: the bits of
+an entry at and above its length reach no field, and only a bounded proof
+shows it, whose outcome moved with unrelated edits (release 1.4 sizes the
+entries in the RTL).
 
 The layout carries spare cells where a metal-only change is likely (the
 floorplan document, Spare cells): a cluster of four sets and two ``buf_8``
@@ -620,3 +624,52 @@ every register that drives an output port. The clock tree packs the
 registers of each clock gate into fewer copies and steps 450 um between its
 cells with a ``clkbuf_16`` trunk (the floorplan document, Clocks, and
 record r114).
+
+Release 1.4
+-----------
+
+Release 1.4 is one layout of the whole block sold in two speed grades: the
+80 MHz product and a 90 MHz grade (11.111 ns). Both grades sign off the same
+GDS, each against its own constraints and limits, and every cycle figure of
+the product holds in both: 1,024 cycles a block, at most 1,000 cycles from
+a block's last literal to its header and at most 7 cycles on the packer
+path. The outline, the pins and their order, the supply grid, the ten SRAMs,
+``PRESORT_WIDTH`` of 16 and the ``REVISION`` patch ties are those of release
+1.3, and the abstract equals release 1.2's. ``REVISION`` reads 0x00010400.
+
+The literal port keeps the match stage's 8.1 ns each way in the faster
+grade, because the match stage's unregistered select and late sampling of
+``lit_ready`` are the same logic in both, so the block's side of that port
+is 3.0 ns at 90 MHz. The framer's ports keep 5.0 ns and the bus 9.0 ns each
+way, ``hclk`` stays at 50 MHz and scan shift at 20 MHz. The grade's
+constraints are written from the product's by the period alone, the
+literal port's fixed budget aside (``scripts/grade_constraints.py``).
+
+Four changes of the RTL take the design to 90 MHz, none of them adding a
+cycle:
+
+- The block buffer selects its read word in two stages, one for each gap
+  where two banks turn their read data (``select_north`` for ``buf_bank1``
+  and ``buf_bank0``, then ``select_south`` for ``buf_bank2`` and
+  ``buf_bank3``), in place of a chain of one stage a bank. The word leaves
+  the bank after the falling edge and must reach the code tables' address
+  by the next rising edge.
+- The packer's lookup joins the held upper half of a word to the buffer's
+  read bus through an OR, where it took a select before. No bank is read in
+  the cycle before a word's second slot, so the bus is zero in that slot. A
+  check bound into the units on every run of ``make sram-reads`` counts the
+  second slots and fails on a bus that is not zero in one.
+- The intake keeps the literal pins off its beat counter, end timer and
+  bank guard. The beat count is rebuilt each cycle from the registered
+  beat, and the end timer and the bank guard load from it one cycle later,
+  with the cycle in between blocked by the same rules as before. The port
+  behaves the same in every cycle, and ``lit_ready`` still comes straight
+  from a flip-flop.
+- Each ``next_code`` entry of the canonical code unit holds exactly as many
+  bits as its length (66 in all), the increments of a step are sums of the
+  entry alone that the late length compare only selects, and the walk at a
+  table's start takes each count into its entry when it starts. The
+  expander keeps only the count bits that the walk reads. A check bound
+  into the unit on every run of ``make bench`` and of the engine's unit
+  bench keeps a full-width copy of each entry and fails on a code that
+  needs a dropped bit, or on a count that moves during the walk.

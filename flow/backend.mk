@@ -13,7 +13,10 @@ CTS_MAX_SLEW ?= 0.18
 # of CTS_MAX_SLEW
 CTS_WIDE_NET ?= 8
 CTS_WIDE_SHARE ?= 0.95
-export CTS_MAX_SLEW CTS_WIDE_NET CTS_WIDE_SHARE
+
+# Each SRAM clock pin is tuned this many ns inside the registers' range
+CTS_SRAM_GUARD ?= 0.05
+export CTS_MAX_SLEW CTS_WIDE_NET CTS_WIDE_SHARE CTS_SRAM_GUARD
 
 # Registers behind one clock gate copy and their span, and the span of the
 # sinks of one leaf buffer of the trees, in um
@@ -52,7 +55,7 @@ region_report = IN_ODB=$(BUILD)/$(1).odb PLAN=$(BUILD)/plan.tcl STAGE=$(1) REPOR
   $(PNR_RUN) flow/region_report.tcl 2>&1 | tee $(LOGS)/$(1)_regions.log; test $${PIPESTATUS[0]} -eq 0
 
 # Clock trees, then setup and hold repair
-CTS_INPUTS := $(BUILD)/3_place.def $(BACKEND_SCRIPTS) $(PNR_STEPS) $(call as_text,$(CTS_MAX_SLEW) $(CTS_WIDE_NET) $(CTS_WIDE_SHARE) $(CTS_GATE_SINKS) $(CTS_GATE_SPAN) $(CTS_LEAF_SPAN) $(CTS_BUFFER_DISTANCE) $(CTS_TRUNK_CELL) $(CTS_SINK_SLEW) $(CTS_SKEW) $(CTS_LEAF_CELLS) $(CTS_LEAF_SINKS) $(CTS_BALANCE_QUANTILE)) flow/cts.tcl flow/sram_clock.tcl flow/clock_gates.tcl flow/pin_drivers.tcl flow/clock_report.tcl scripts/clock_tree_report.py flow/region_report.tcl
+CTS_INPUTS := $(BUILD)/3_place.def $(BACKEND_SCRIPTS) $(PNR_STEPS) $(call as_text,$(CTS_MAX_SLEW) $(CTS_WIDE_NET) $(CTS_WIDE_SHARE) $(CTS_GATE_SINKS) $(CTS_GATE_SPAN) $(CTS_LEAF_SPAN) $(CTS_BUFFER_DISTANCE) $(CTS_TRUNK_CELL) $(CTS_SINK_SLEW) $(CTS_SKEW) $(CTS_LEAF_CELLS) $(CTS_LEAF_SINKS) $(CTS_BALANCE_QUANTILE) $(CTS_SRAM_GUARD)) flow/cts.tcl flow/sram_clock.tcl flow/clock_gates.tcl flow/pin_drivers.tcl flow/clock_report.tcl scripts/clock_tree_report.py flow/region_report.tcl
 $(eval $(call stage_stamp,cts,$(CTS_INPUTS),$(BUILD)))
 cts: $(BUILD)/5_cts.odb
 $(BUILD)/5_cts.odb: $(BUILD)/stamps/cts.sha

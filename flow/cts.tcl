@@ -145,10 +145,8 @@ detailed_placement
 # next. An SRAM clocked earlier launches its read data earlier, so hold is
 # repaired again behind it, the tree nets that the relays slowed are split,
 # and the feeds are chosen once more on the registers' final arrivals.
-# The guard keeps each SRAM pin 0.1 ns inside the registers' range: on the
-# first 90 MHz layout the far read port of code_table1 came 26 ps after the
-# latest register on the sign-off's wires, after 0.05 ns at this stage.
-set sram_clock_guard 0.1
+# The guard keeps each SRAM pin inside the registers' range by that much
+set sram_clock_guard $::env(CTS_SRAM_GUARD)
 set sram_clock_stages {
   {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__clkbuf_1} {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__clkbuf_2}
   {sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__clkbuf_4} {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__clkbuf_8}
@@ -172,6 +170,22 @@ tune_sram_clocks clk $sram_clock_stages $sram_clock_relays $sram_clock_guard 0.1
 # Legalize the SRAM clock buffers that the second choice made wider
 detailed_placement
 check_placement -verbose
+
+# Route the SRAM clock relays' wires at twice the width and spacing
+# Feeds near the root bring the far read ports into the registers' range,
+# and stretch their relays: 717 um between repeaters gave 167 ps at tt at
+# the repeaters on the sign-off's wires, against 150 ps, with the trees' own
+# rule, which doubles only the spacing (record r118). Twice the width halves
+# the wires' resistance.
+create_ndr -name sram_clock_relay -width {met2:met4 *2} -spacing {met2:met4 *2}
+set relay_nets 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match *_relay_drive [$inst getName]] || [string match *_relay_repeat* [$inst getName]]} {
+    assign_ndr -ndr sram_clock_relay -net [[[$inst findITerm X] getNet] getName]
+    incr relay_nets
+  }
+}
+puts "SRAM clock relays: $relay_nets nets with the rule sram_clock_relay"
 
 # Check the scan enable tree
 set scan_enable_nets 0

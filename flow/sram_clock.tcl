@@ -310,7 +310,7 @@ proc tune_sram_clocks {clock stages relays guard max_slew max_feed_slew} {
 # row. A gate farther than the relay reach from the tree is fed through a
 # relay buffer beside the tree, and one farther than the drive reach through
 # a relay and a second buffer that drives the long wire, and that wire is
-# repeated twice where it is longer than the repeat reach. The choice of
+# repeated three times where it is longer than the repeat reach. The choice of
 # feeds below moves relay and drive buffer beside the driver of the feed. The gate, the buffer and the relay are kept
 # from later repair, which shrank a relay to a clkbuf_4 behind a 506 um wire
 # in release 1.1.
@@ -384,16 +384,20 @@ proc buffer_sram_clocks {ports buffer_cell gate_cell clearance relay_cell relay_
         lappend kept $drive
         set feed $drive_net
 
-        # Repeat the clock twice along a wire longer than the repeat reach
+        # Repeat the clock three times along a wire longer than the repeat
+        # reach. The choice of feeds below takes the far read ports' relays
+        # to nets near the root, about 2,100 um from their gates, and two
+        # repeaters 710 um apart gave 168 ps at tt at their inputs on the
+        # sign-off's wires, against 150 (record r118).
         set length [expr {(abs($x - $relay_x) + abs($y - $relay_y)) / 1000.0}]
         if {$length > $repeat_reach} {
-          foreach step {1 2} {
+          foreach step {1 2 3} {
             set repeat [odb::dbInst_create $block [[ord::get_db] findMaster $relay_cell] "${name}_relay_repeat$step"]
             set repeat_net [odb::dbNet_create $block "${name}_relay_repeat${step}_net"]
             $repeat_net setSigType CLOCK
             [$repeat findITerm A] connect $feed
             [$repeat findITerm X] connect $repeat_net
-            lassign [along_path $relay_x $relay_y $x $y [expr {$step / 3.0}]] repeat_x repeat_y
+            lassign [along_path $relay_x $relay_y $x $y [expr {$step / 4.0}]] repeat_x repeat_y
             $repeat setLocation $repeat_x $repeat_y
             $repeat setPlacementStatus PLACED
             set repeat_group [group_at $repeat_x $repeat_y]
@@ -403,7 +407,7 @@ proc buffer_sram_clocks {ports buffer_cell gate_cell clearance relay_cell relay_
             lappend kept $repeat
             set feed $repeat_net
           }
-          puts [format "%s: %.1f um from the relay, repeated twice" $name $length]
+          puts [format "%s: %.1f um from the relay, repeated three times" $name $length]
         }
       }
     }

@@ -48,6 +48,7 @@ module henc_packer_lookup (
   logic [15:0] held_bytes;
 
   // Lookup addresses
+  logic [15:0] second_bytes;
   logic [15:0] slot_bytes;
   logic [7:0]  lookup_addr0;
   logic [7:0]  lookup_addr1;
@@ -120,8 +121,12 @@ module henc_packer_lookup (
   end
 
   // Take the first slot straight from the buffer, since its data is gone
-  // shortly after the next rising edge
-  assign slot_bytes   = drive_second ? held_bytes : rd_data[15:0];
+  // shortly after the next rising edge. No bank is read in the cycle before
+  // a second slot, so the buffer's read bus is zero then, and the held half
+  // joins it through an OR instead of a select: the bus reaches the code
+  // tables' addresses half a cycle after the read, through no mux.
+  assign second_bytes = held_bytes & {16{drive_second}};
+  assign slot_bytes   = rd_data[15:0] | second_bytes;
   assign lookup_addr0 = {drive_half, slot_bytes[7:1]};
   assign lookup_addr1 = {drive_half, slot_bytes[15:9]};
 

@@ -53,6 +53,54 @@ module sram_read_timing #(
 
 endmodule
 
+// Buffer word idle in the second slot
+// The lookup joins the held half of a word to the buffer's read bus through
+// an OR, so the bus must read zero in every cycle of a word's second slot.
+module buffer_word_idle #(
+  parameter string NAME = ""
+) (
+  input logic        clk,
+  input logic        rst_n,
+  input logic        scan_en,
+  input logic        second,
+  input logic [31:0] word
+);
+
+  int takes = 0;
+  int misses = 0;
+  int scan_takes = 0;
+
+  // Count each second slot, and each one in which a bank drove the bus
+  always @(posedge clk or negedge rst_n) begin
+    if (rst_n && second === 1'b1) begin
+      if (scan_en !== 1'b0) begin
+        scan_takes++;
+      end else begin
+        takes++;
+        if (word !== 32'h0000_0000) begin
+          misses++;
+          if (misses <= 10) begin
+            $display("SRAM READ ERROR %s at %0t: read bus 0x%08h in a second slot", NAME, $time, word);
+          end
+        end
+      end
+    end
+  end
+
+  final begin
+    $display("SRAM READ %s %0d %0d %0d 0", NAME, takes, misses, scan_takes);
+  end
+
+endmodule
+
+bind henc buffer_word_idle #(.NAME("buffer.second_slot")) u_word_idle_check (
+  .clk     (clk),
+  .rst_n   (core_rst_n),
+  .scan_en (scan_en),
+  .second  (u_packer.u_lookup.drive_valid && u_packer.u_lookup.drive_second),
+  .word    (u_buffer.rd_data)
+);
+
 // Block buffer words into the packer lookup, in the cycle after the read
 bind henc sram_read_timing #(.NAME("buffer.buf_bank0"), .DELAY(1)) u_read_check_bank0 (
   .clk     (clk),
