@@ -181,10 +181,13 @@ The script finds each instance by the name of its slot and stops if a slot
 matches no instance, or two, or if a macro has no slot.
 
 The buffer banks stand at the west end, next to the literal pins and the
-intake. The read select is a chain of one stage per bank in the order 1, 2,
-0, 3 (``henc_buffer_select_stage``, kept apart in synthesis), and the banks
-are placed so that the chain crosses the centre strip at gap 1-2, where both
-rows turn their banks' port 0 data edges. The histogram banks, the builder's
+intake. The read select runs in two stages (``henc_buffer_select_stage``,
+kept apart in synthesis): ``select_north`` adds the words of ``buf_bank1``
+and ``buf_bank0`` in the north row's gap 1-2, and ``select_south`` adds those
+of ``buf_bank2`` and ``buf_bank3`` in the south row's gap 1-2, where both
+rows turn their banks' port 0 data edges. Up to release 1.3 it was a chain
+of one stage a bank in the order 1, 2, 0, 3, four cells on the half-cycle
+read towards the code tables. The histogram banks, the builder's
 scratch and the table cache stand in the middle, beside the builder and the
 scorer, and the code tables at the east end, beside the packer and the output
 pins. The table cache stands in the north row because its edges carry the
@@ -752,10 +755,16 @@ net then sees one input more and a few microns of wire. Hung straight on
 leaf nets, the gates near the tree arrived 20 to 40 ps after the latest
 register at the slow corner. A gate more than 400 um from its relay, as the
 far read ports of the histogram banks, the cache, the scratch and the code
-tables are, takes two repeaters (``clkbuf_16``) spread evenly along the way
-that its wire runs, first along the strip and then down the gap or margin.
-With one buffer driving the whole wire the code tables' far gates saw 185 ps
-at the typical corner, and 153 to 165 ps with one repeater (record r105).
+tables are, takes three repeaters (``clkbuf_16``) spread evenly along the
+way that its wire runs, first along the strip and then down the gap or
+margin. With one buffer driving the whole wire the code tables' far gates
+saw 185 ps at the typical corner, and 153 to 165 ps with one repeater
+(record r105). On the 90 MHz layouts the tune took the code tables' read
+ports to feeds near the root, about 2,100 um from their gates, and two
+repeaters 710 um apart saw 167 to 171 ps at their inputs. Three repeaters
+bring that under 150 ps (record r118). The drive and repeaters' wires also
+take a rule of twice the width and spacing on met2 to met4
+(``sram_clock_relay``).
 The gate, its pin cell, its relay, drive buffer and repeaters are kept from
 later repair, which shrank a relay behind a 506 um wire to a ``clkbuf_4`` in
 release 1.1.
@@ -782,7 +791,11 @@ For each feed the relay and the drive buffer are moved beside the feed's
 driver, and the repeaters along the way to the gate. The tune reads the
 arrival at the SRAM pin at both corners and keeps the choice that leaves it
 nearest the registers' range of arrivals, narrowed by 0.05 ns at each end
-against later repair, and then nearest the registers' mean. A slew over 0.17
+against later repair (``CTS_SRAM_GUARD``), and then nearest the registers'
+mean. The buffer banks' port 0 clocks aim at the early end of the range and
+the code tables' clocks at the late end instead, since the read from a
+buffer bank after the falling edge reaches the code tables' address by the
+next rising edge, the tightest path at 90 MHz (design review row R13-1). A slew over 0.17
 ns at the SRAM pin at the slow corner counts a tenth as much as time outside
 the range. A slew over 0.17 ns at the gate's clock input or a repeater's, or
 over 0.24 ns at any load of the feed, counts in full, since a far pin's wire
@@ -1182,8 +1195,11 @@ the router had led round the crowded gap, 0.77 ns at ss against the
 sign-off's 0.75 ns (record r105).
 
 Each read data pin in use (408) hangs on a ``buf_8`` beside it in the same
-way. The clock tree stage fixes the drivers, relays and read buffers in
-place. In release 1.0 the read buffers were left movable, and legalizing
+way. The placement stage legalizes the read buffers right after it places
+them, while the gaps hold little else, and fixes them there. Left to the
+legalizing after repair on the first 90 MHz layout, one stood 90 um from
+its pin and loaded it with 30.4 fF (record r117). The clock tree stage fixes
+the drivers and relays in place. In release 1.0 the read buffers were left movable, and legalizing
 pulled them up to 100 um away towards their loads, so the worst read pin
 carried 26.3 fF of its 27.6 fF, of which 23.8 fF was wire and 2.5 fF the
 ``buf_4``'s input. Held beside its pin, a ``buf_8`` (6.9 fF) leaves the
@@ -1334,8 +1350,10 @@ The read data cluster ``bus1`` comes next (``place_register_cluster``). A
 change to any value that the bus reads ends at one of the bus slave's 32
 read data registers (``u_control.u_slave.ahb_hrdata``), which stood in a box
 of about 50 by 65 um on the first placement of release 1.3. ``bus1`` holds
-four sets and a second ``buf_8``, 51 gates with 12 ``mux2``, 8 ``nand2``, 8
-``nor2``, 8 ``inv`` and 2 ``buf_8`` among them. It is centred on the median
+five sets and two more ``buf_8`` from release 1.4 on (design review row
+R13-4), 63 gates with 15 ``mux2``, 10 ``nand2``, 10 ``nor2``, 10 ``inv``
+and 3 ``buf_8`` among them. Release 1.3 held four sets and one more
+``buf_8``, exactly the counts that ``make spare-reach`` asked for. It is centred on the median
 of the registers' places, and the register nearest that point is its anchor.
 The eight patch ties of ``REVISION`` are placed right after it (REVISION
 patch ties).
@@ -1731,6 +1749,15 @@ layout, see the release record of release 1.3.
 
 Building and checking
 ---------------------
+
+From release 1.4 the layout is built against the constraints of the 90 MHz
+grade (``constraints90/henc90_flow.sdc``): placement, the clock trees,
+routing and every repair time the design at 11.111 ns, and both grades sign
+off the one layout. Synthesis alone maps against the product's layout
+constraints (``SYNTH_SDC``). Mapped against 11.111 ns, synthesis sped up
+paths that placement at 90 MHz met anyway, and the workload took 1.04 mW
+more at 80 MHz, with 0.06 ns less setup at 90 MHz on the same layout flow
+(records r117 and r118).
 
 .. list-table::
    :header-rows: 1

@@ -149,7 +149,7 @@ the top.
      - insertion delay, mean at the registers
      - run
    * - ``clk``
-     - 80 MHz, 375 ps setup uncertainty
+     - 80 MHz in the product, 90 MHz (11.111 ns) in the faster grade, 375 ps setup uncertainty
      - 20 MHz
      - 3.192 ns (2.927 to 3.425 ns) at ss_100C_1v60 and 1.187 ns (1.084 to
        1.268 ns) at ff_n40C_1v95; the SRAM clock pins in use arrive at
@@ -288,34 +288,45 @@ and every minimum delay is 0.
    :header-rows: 1
 
    * - ports
-     - functional
+     - functional, 80 MHz product
+     - functional, 90 MHz grade
      - scan shift (50 ns)
    * - ``lit_*`` in and ``lit_ready`` out
      - 8.125 ns of 12.5 ns (65%) each way
+     - 8.1 ns of 11.111 ns each way
      - 20 ns (40%) each way
    * - ``out_*`` in and out
      - 5.0 ns of 12.5 ns each way
+     - 5.0 ns of 11.111 ns each way
      - 20 ns each way
    * - ``ahb_*`` in and out
+     - 9.0 ns of 20 ns each way
      - 9.0 ns of 20 ns each way
      - 20 ns each way
    * - ``scan_in`` and ``scan_out``, chains 0 to 7
      - 5.0 ns of 12.5 ns (40%)
+     - 4.444 ns of 11.111 ns (40%)
      - 20 ns
    * - ``scan_in[8]`` and ``scan_out[8]``
+     - 8.0 ns of 20 ns (40%)
      - 8.0 ns of 20 ns (40%)
      - 20 ns
    * - ``rst_n`` and ``hresetn`` to the synchronizers
      - at most 12.5 ns, no hold
+     - at most 11.111 ns, no hold
      - at most 20 ns, no hold
    * - ``scan_en``, ``test_mode``
      - held low
+     - held low
      - held high
 
-The literal ports give the top 65% of the cycle, because the match stage
-drives the literals from an unregistered select and samples ``lit_ready``
-late. The block keeps about 4.4 ns for its side, and ``lit_ready`` comes
-straight from a flip-flop. The match stage must raise ``lit_end_next`` on
+The literal ports give the top 65% of the product's cycle, because the
+match stage drives the literals from an unregistered select and samples
+``lit_ready`` late. That logic is the same in the 90 MHz grade, so the top
+keeps its 8.1 ns there and the block's side shrinks from about 4.4 ns to
+3.0 ns. ``lit_ready`` comes straight from a flip-flop, and every literal pin
+reaches its first register through a select between values that the intake
+computed a cycle ahead. The match stage must raise ``lit_end_next`` on
 the beat before every ending beat, or the header latency bound is lost for
 that block.
 
@@ -336,7 +347,11 @@ Views
 
 ``make views`` builds every view from the final layout in ``build/henc``
 into ``build/henc/views``, and ``make views-check`` reads each one back in a
-clean session. The figures in this section come from those two targets on
+clean session. The GDS, the abstract, the netlist and the SPEF serve both
+speed grades. Take the SDC and Liberty files of your chip's grade: the
+``henc_*`` files for the 80 MHz product and the ``henc90_*`` files for the
+90 MHz grade. The two sets differ in the core clock's period and the literal
+port's budget alone. The figures in this section come from those two targets on
 the layout of the release run, unless they name an earlier release.
 
 .. list-table::
@@ -364,15 +379,21 @@ the layout of the release run, unless they name an earlier release.
        min), cut resistances of 9.3, 4.5, 3.41, 3.41 and 0.38 ohm for
        ``mcon`` and ``via`` to ``via4``, a merge resistance of 50 ohm and a
        coupling threshold of 0.1 fF
-   * - SDC by mode and corner
+   * - SDC by mode and corner, 80 MHz product
      - ``henc_func_CORNER.sdc``, ``henc_shift_CORNER.sdc``
-     - the block's constraints with every port delay written out as a
-       number for that corner (see below)
-   * - Liberty view at each corner
+     - the product's constraints (``constraints/``) with every port delay
+       written out as a number for that corner (see below)
+   * - SDC by mode and corner, 90 MHz grade
+     - ``henc90_func_CORNER.sdc``, ``henc90_shift_CORNER.sdc``
+     - the grade's constraints (``constraints90/``), written the same way
+   * - Liberty view at each corner, 80 MHz product
      - ``henc_CORNER.lib``
      - the timing model, written by the router from the corner's SPEF and
        functional SDC without the port drivers, which your top supplies,
        one corner to a session
+   * - Liberty view at each corner, 90 MHz grade
+     - ``henc90_CORNER.lib``
+     - the same from the grade's functional SDC
 
 The timing views read the SRAM's Liberty view of the kit, as the sign-off
 does. It has typical figures only, so every figure on an SRAM path is an

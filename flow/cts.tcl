@@ -147,6 +147,18 @@ detailed_placement
 # and the feeds are chosen once more on the registers' final arrivals.
 # The guard keeps each SRAM pin inside the registers' range by that much
 set sram_clock_guard $::env(CTS_SRAM_GUARD)
+
+# Clock the buffer banks early and the code tables' read ports late within
+# the range
+# The read from a buffer bank after the falling edge reaches the code tables'
+# port 1 address by the next rising edge, the tightest path at 90 MHz. On the
+# first layout of release 1.4's RTL, buf_bank0's clock arrived at 3.658 ns at
+# ss and code_table0's at 3.310 ns, which left that path +0.005 ns (record
+# r118). The code tables' own reads and the buffer banks' writes keep more
+# than 1 ns there. Aimed late too, the code tables' port 0 clocks came 5 ps
+# before the earliest register at ff on the routed layout.
+set sram_clock_early {u_buffer.buf_bank*.u_macro/clk0}
+set sram_clock_late {u_packer.u_lookup.code_table*.u_macro/clk1}
 set sram_clock_stages {
   {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__clkbuf_1} {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__clkbuf_2}
   {sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__clkbuf_4} {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__clkbuf_8}
@@ -155,7 +167,8 @@ set sram_clock_relays {
   sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkdlybuf4s15_2
   sky130_fd_sc_hd__clkdlybuf4s25_2
 }
-tune_sram_clocks clk $sram_clock_stages $sram_clock_relays $sram_clock_guard 0.17 0.24
+tune_sram_clocks clk $sram_clock_stages $sram_clock_relays $sram_clock_guard 0.17 0.24 \
+  $sram_clock_early $sram_clock_late
 if {$::env(CTS_BALANCE_QUANTILE) ne ""} {
   balance_clock_leaves $::env(CTS_MAX_SLEW) $::env(CTS_BALANCE_QUANTILE) \
     {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s15_2
@@ -165,7 +178,8 @@ estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 split_slow_clock_nets $::env(CTS_MAX_SLEW) 2 $::env(CTS_WIDE_SHARE)
-tune_sram_clocks clk $sram_clock_stages $sram_clock_relays $sram_clock_guard 0.17 0.24
+tune_sram_clocks clk $sram_clock_stages $sram_clock_relays $sram_clock_guard 0.17 0.24 \
+  $sram_clock_early $sram_clock_late
 
 # Legalize the SRAM clock buffers that the second choice made wider
 detailed_placement

@@ -144,13 +144,15 @@ proc along_path {from_x from_y to_x to_y share} {
 # of sizes {gate buffer} of the pin's gate and buffer. It reads the arrival
 # at the pin at both corners and keeps the choice that leaves it nearest the
 # registers' range, narrowed by the guard in ns against later repair, then
-# nearest their mean. A slew at the pin over the limit at the slow corner
-# counts a tenth as much as time outside the range, since the clock pins of
+# nearest their mean, or nearest the early or the late end of the range for
+# the pins that match the early or the late patterns. A slew at the pin over
+# the limit at the slow corner counts a tenth as much as time outside the
+# range, since the clock pins of
 # the far port lie up to 860 um from any row. A slew over the limit at the
 # gate's clock input or at its repeater's, or over its own limit at any load
 # of the feed, counts in full: a far buffer hung on a net of the tree slowed
 # the leaf buffers beside it (record r84).
-proc tune_sram_clocks {clock stages relays guard max_slew max_feed_slew} {
+proc tune_sram_clocks {clock stages relays guard max_slew max_feed_slew {early_pins {}} {late_pins {}}} {
   lassign [list [lmap stage $stages {lindex $stage 0}] [lmap stage $stages {lindex $stage 1}]] gate_sizes sizes
   set block [ord::get_db_block]
   estimate_parasitics -placement
@@ -269,10 +271,19 @@ proc tune_sram_clocks {clock stages relays guard max_slew max_feed_slew} {
           }
           foreach pin $sram_pins {
             set outside [expr {$outside + 0.1 * max(0.0, [get_property $pin slew_max_rise] - $max_slew)}]
+            set aim mean
+            foreach pattern $early_pins {
+              if {[string match $pattern [get_full_name $pin]]} { set aim early }
+            }
+            foreach pattern $late_pins {
+              if {[string match $pattern [get_full_name $pin]]} { set aim late }
+            }
             foreach corner {slow fast} {
               set time [clock_arrival $corner $pin]
               set outside [expr {$outside + max(0.0, $time - $high($corner) + $guard, $low($corner) + $guard - $time)}]
-              set off [expr {$off + abs($time - $mean($corner))}]
+              set target [dict get [dict create mean $mean($corner) early [expr {$low($corner) + $guard}] \
+                late [expr {$high($corner) - $guard}]] $aim]
+              set off [expr {$off + abs($time - $target)}]
             }
           }
           if {$best eq "" || $outside < $best_outside - 1e-4 || (abs($outside - $best_outside) <= 1e-4 && $off < $best_off)} {
