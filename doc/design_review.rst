@@ -826,7 +826,7 @@ table of open items.
        of its own, and the intake takes every pin to its first register
        through a select between values computed a cycle ahead.
      - records r117 (literal port -0.819 ns placed at 90 MHz before repair)
-       and r118 (sign-off of both grades)
+       and r119 (sign-off of both grades)
    * - DR-14
      - The half-cycle read from a buffer bank towards the code tables gets
        5.556 ns at 90 MHz against 6.25 ns and had +0.33 to +0.52 ns at ss in
@@ -836,7 +836,7 @@ table of open items.
        runs in two stages, one for each gap of two banks, and the read
        data buffers are fixed beside their pins before repair.
      - records r117 (+0.013 ns at 90 MHz on release 1.3's RTL laid out at
-       90 MHz) and r118
+       90 MHz) and r119
    * - DR-15
      - The locked pending row ``*`` would let the product ``henc`` list any
        item, so the product's unchanged limits would not be held.
@@ -844,7 +844,7 @@ table of open items.
      - Of ``henc``, ``signoff/pending`` may list only an item that the
        locked bench makes unanswerable (a new mutant survivor). Every other
        item of ``henc`` passes.
-     - release run r118 (``signoff/pending``)
+     - release run r119 (``signoff/pending``)
    * - DR-16
      - With the top-level bench locked, a mutant that survives restructured
        RTL has no test in the bench that the sign-off counts, and two new
@@ -852,7 +852,7 @@ table of open items.
      - medium
      - Such a survivor gets a test in a unit bench or an extra bench that
        catches it, and is listed with that reason.
-     - mutant check of release run r118; the unit benches
+     - mutant check of release run r119; the unit benches
    * - DR-17
      - The plan kept release 1.3's clock group aim of 16.5 mW, met by 3 uW,
        while registers were to be added at about 2.5 uW each. It would fail
@@ -860,7 +860,7 @@ table of open items.
      - medium
      - The clock group is reported against r115's 16.50 mW. The locked
        power goals (85.0 mW at 80 MHz, 95.6 mW at 90 MHz) are the bar.
-     - power of both grades in release run r118
+     - power of both grades in release run r119
    * - R13-1
      - Skew missed. Release run r115 gives ``clk`` skew 0.499 ns at ss
        against the release's aim of 0.33 ns, after eleven tree variants
@@ -869,7 +869,7 @@ table of open items.
      - The release record gives the launch and capture arrivals of the
        worst 90 MHz setup and hold paths, and the tree changes only where
        those show the skew costing a path.
-     - release record r118 (arrivals of the worst paths of each grade)
+     - release record r119 (arrivals of the worst paths of each grade)
    * - R13-2
      - Constant registers left to synthesis. Synthesis of release 1.3 keeps
        36 registers of ``u_canon.next_code`` that release 1.2's synthesis
@@ -893,7 +893,7 @@ table of open items.
      - low
      - The locked power goals are the bar. The clock group is reported
        beside them, and the stage's estimate is read with its known error.
-     - power by group of both grades in release record r118
+     - power by group of both grades in release record r119
    * - R13-4
      - No spare beyond the count. The read data registers have exactly 12
        ``mux2``, 8 ``nand2``, 8 ``nor2``, 8 ``inv`` and 2 strong buffers
@@ -903,4 +903,4 @@ table of open items.
      - Five sets and three strong buffers stand at the read data registers
        (at least 15, 10, 10, 10 and 3), and ``make spare-reach`` judges those
        figures.
-     - ``make spare-reach`` in release run r118
+     - ``make spare-reach`` in release run r119

@@ -762,9 +762,9 @@ saw 185 ps at the typical corner, and 153 to 165 ps with one repeater
 (record r105). On the 90 MHz layouts the tune took the code tables' read
 ports to feeds near the root, about 2,100 um from their gates, and two
 repeaters 710 um apart saw 167 to 171 ps at their inputs. Three repeaters
-bring that under 150 ps (record r118). The drive and repeaters' wires also
-take a rule of twice the width and spacing on met2 to met4
-(``sram_clock_relay``).
+bring that under 150 ps (record r118). A rule of twice the width and
+spacing on the relays' wires had taken only 4 ps off the two-repeater
+chain, and the router left 8 spacings on met2 under it, so it was dropped.
 The gate, its pin cell, its relay, drive buffer and repeaters are kept from
 later repair, which shrank a relay behind a 506 um wire to a ``clkbuf_4`` in
 release 1.1.

@@ -185,22 +185,6 @@ tune_sram_clocks clk $sram_clock_stages $sram_clock_relays $sram_clock_guard 0.1
 detailed_placement
 check_placement -verbose
 
-# Route the SRAM clock relays' wires at twice the width and spacing
-# Feeds near the root bring the far read ports into the registers' range,
-# and stretch their relays: 717 um between repeaters gave 167 ps at tt at
-# the repeaters on the sign-off's wires, against 150 ps, with the trees' own
-# rule, which doubles only the spacing (record r118). Twice the width halves
-# the wires' resistance.
-create_ndr -name sram_clock_relay -width {met2:met4 *2} -spacing {met2:met4 *2}
-set relay_nets 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match *_relay_drive [$inst getName]] || [string match *_relay_repeat* [$inst getName]]} {
-    assign_ndr -ndr sram_clock_relay -net [[[$inst findITerm X] getNet] getName]
-    incr relay_nets
-  }
-}
-puts "SRAM clock relays: $relay_nets nets with the rule sram_clock_relay"
-
 # Check the scan enable tree
 set scan_enable_nets 0
 set scan_enable_fanout 0

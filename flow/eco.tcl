@@ -25,7 +25,11 @@ if {$mend} {
 }
 
 # Repair timing, slew and load on extracted wires, routing each round again
-repair_on_extracted_wires 3 0.05 0.05 $::env(RC_RULES) $::env(ECO_MINUTES)
+# Setup is repaired to 0.25 ns. The router's timer gave the half-cycle read
+# from the buffer banks into the code tables 0.15 ns more than the sign-off
+# at 90 MHz (+0.16 against +0.007 ns, record r118), and fewer than 40
+# endpoints stand within 0.5 ns at the sign-off.
+repair_on_extracted_wires 3 0.25 0.05 $::env(RC_RULES) $::env(ECO_MINUTES)
 
 # Repair twice more on the slow corner's wires
 # The sign-off reads the slow corner on the maximum RC rules, which put four
@@ -33,7 +37,7 @@ repair_on_extracted_wires 3 0.05 0.05 $::env(RC_RULES) $::env(ECO_MINUTES)
 # had kept under 0.65 ns (record r85). A round's new wires are checked only
 # by the next round: a repeater that legalizing put 400 um from its net left
 # 1,354 um of wire and 0.90 ns of slew at two SRAM input drivers (record r90).
-repair_on_extracted_wires 2 0.05 0.05 $::env(RC_RULES_SLOW) $::env(ECO_MINUTES)
+repair_on_extracted_wires 2 0.25 0.05 $::env(RC_RULES_SLOW) $::env(ECO_MINUTES)
 
 # Strengthen the cells beside the SRAM pins that drive detoured wires
 # Repair leaves these cells alone. The relay of buf_bank3's din012 driver

@@ -291,6 +291,6 @@ Path classes and fixes
        accumulator, queue
      - -1.046 to -0.129 ns (r115), none failing when placed at 90 MHz
      - none in the RTL: the 90 MHz layout repairs them, and each has at
-       least +0.2 ns at ss when laid out at 90 MHz (release record r118).
+       least +0.2 ns at ss when laid out at 90 MHz (release record r119).
 
-The release record r118 gives the same tables after the changes.
+The release record r119 gives the same tables after the changes.
