@@ -1351,7 +1351,7 @@ change to any value that the bus reads ends at one of the bus slave's 32
 read data registers (``u_control.u_slave.ahb_hrdata``), which stood in a box
 of about 50 by 65 um on the first placement of release 1.3. ``bus1`` holds
 five sets and two more ``buf_8`` from release 1.4 on (design review row
-R13-4), 63 gates with 15 ``mux2``, 10 ``nand2``, 10 ``nor2``, 10 ``inv``
+R13-4), 64 gates with 15 ``mux2``, 10 ``nand2``, 10 ``nor2``, 10 ``inv``
 and 3 ``buf_8`` among them. Release 1.3 held four sets and one more
 ``buf_8``, exactly the counts that ``make spare-reach`` asked for. It is centred on the median
 of the registers' places, and the register nearest that point is its anchor.

@@ -5,18 +5,25 @@ Further-HENC is delivered as one hard block, ``henc``, of 2,197.88 x
 1,370.88 um on sky130hd, with ten ``sky130_sram_1kbyte_1rw1r_32x256_8``
 macros inside. This page tells you how to place, connect, supply and time it
 at the chip top. The ports, the coded stream and the registers are given in
-the Further-HENC interface document. The block to integrate is release 1.3,
-which its release run r115 signs off (design review row R12-3). Figures of
-the layout are those of that run unless they name another run.
+the Further-HENC interface document. The block to integrate is release 1.4,
+which its release run r119 signs off in both speed grades on one layout.
+Figures of the layout are those of that run unless they name another run.
 
-Release 1.3 is a new layout of the whole block (Further-HENC specification,
-Release 1.3). It carries the read-only register ``REVISION`` at 0x00C, which
-reads 0x00010300 (major 1, minor 3, patch 0) so that software can tell the
-releases apart, a new plan of spare cells and a clock tree rebuilt for less
-power (design review row R11-1). The outline, the pins and their order, the
-supply grid, the ten SRAMs and the port budgets are those of release 1.2.
-The abstract is equal to that of release 1.2, which is equal to that of
-release 1.1.1.
+Release 1.4 is one layout sold in two speed grades: the 80 MHz product and
+a 90 MHz grade (Further-HENC specification, Release 1.4). The GDS, the
+abstract, the netlist and the parasitics are the same for both, and each
+grade has its own constraints and timing views (Views). ``REVISION`` at
+0x00C reads 0x00010400 (major 1, minor 4, patch 0) in both. The outline,
+the pins and their order, the supply grid, the ten SRAMs and the port
+budgets of the product are those of release 1.3 and 1.2, and the abstract
+is equal to that of release 1.2, which is equal to that of release 1.1.1.
+The 90 MHz grade keeps every budget of the product but the core clock's
+period, and the literal port keeps the match stage's 8.1 ns each way.
+
+Release 1.3 was a new layout of the whole block that added ``REVISION``
+(0x00010300), a new plan of spare cells and a clock tree rebuilt for less
+power (design review row R11-1). It was signed off in release run r115 and
+stays rebuildable from commit 245f102.
 
 Release 1.2.1 was a metal-only ECO on the routed layout of release 1.2 that
 added ``REVISION`` (0x00010201) from spare gates. The sign-off's electrical
@@ -98,19 +105,24 @@ domain.
      - value
      - run
    * - static IR drop inside the block, from the straps to the cells
-     - 0.021% on VDD and 0.038% on VSS with the straps as ideal supplies
-       (estimate, typical-only SRAM model)
-     - release run of release 1.3
+     - 0.019% on VDD and 0.026% on VSS with the straps as ideal supplies
+       (estimate, typical-only SRAM model); 0.030% at 90 MHz with each SRAM
+       at 4.5 mW
+     - release run of release 1.4
    * - limit for that drop
      - 3% per rail, each SRAM counted at 4 mW
      - specification
    * - power on the workload
-     - 84.40 mW (estimate, against a goal of at most 85.0 mW): SRAMs 49.35, clock tree 16.50, flip-flops 10.90, other logic 7.65
-     - release run of release 1.3
+     - 83.42 mW at 80 MHz (estimate, against a goal of at most 85.0 mW):
+       SRAMs 49.35, clock tree 15.95, flip-flops 10.56, other logic 7.56;
+       93.77 mW at 90 MHz (goal 95.6 mW): SRAMs 55.51, clock tree 17.93,
+       flip-flops 11.86, other logic 8.47
+     - release run of release 1.4
    * - power on the workload, earlier releases
-     - 87.02 mW in release 1.2.1 (r110), 86.99 mW in release 1.2 (r106),
+     - 84.40 mW in release 1.3 (r115), 87.02 mW in release 1.2.1 (r110),
+       86.99 mW in release 1.2 (r106),
        98.3 mW in release 1.1.1 and 104.6 mW in release 1.1 (estimates)
-     - release runs r110, r106 and r103
+     - release runs r115, r110, r106 and r103
 
 Budget your grid so that its drop to the straps and the block's own share
 stay within the chip's allowance together. The block's share, measured from
@@ -151,18 +163,18 @@ the top.
    * - ``clk``
      - 80 MHz in the product, 90 MHz (11.111 ns) in the faster grade, 375 ps setup uncertainty
      - 20 MHz
-     - 3.192 ns (2.927 to 3.425 ns) at ss_100C_1v60 and 1.187 ns (1.084 to
-       1.268 ns) at ff_n40C_1v95; the SRAM clock pins in use arrive at
-       3.132 to 3.354 ns and 1.150 to 1.226 ns, within the registers' range
+     - 3.479 ns (3.226 to 3.677 ns) at ss_100C_1v60 and 1.295 ns (1.205 to
+       1.373 ns) at ff_n40C_1v95; the SRAM clock pins in use arrive at
+       3.410 to 3.562 ns and 1.257 to 1.311 ns, within the registers' range
      - ``make clock-tree`` on the sign-off's extracted wires, release run
    * - ``hclk``
      - 50 MHz, 600 ps setup uncertainty
      - 20 MHz
-     - 1.206 ns (1.200 to 1.214 ns) at ss_100C_1v60 and 0.457 ns (0.451
-       to 0.460 ns) at ff_n40C_1v95
+     - 1.217 ns (1.201 to 1.241 ns) at ss_100C_1v60 and 0.458 ns (0.452
+       to 0.467 ns) at ff_n40C_1v95
      - ``make clock-tree`` on the sign-off's extracted wires, release run
 
-The slew at every clock pin is at most 123.0 ps at
+The slew at every clock pin is at most 121.7 ps at
 tt_025C_1v80, against the block's own margin of 135 ps and the sign-off's
 150 ps, and every other pin of the trees is held to 150 ps at tt. The
 transition at the clock ports comes from the ``sky130_fd_sc_hd__buf_4`` that
@@ -227,9 +239,9 @@ Spare cells
 
 The layout carries clusters of spare cells, so that a later functional
 change can be made in metal alone (Further-HENC floorplan document, Spare
-cells). The release layout holds 643 spare cells: 597 gates and 46 ties in 22 clusters, the figures of the first placement spare gates and ties.
-The first placement of release 1.3 gave 22 clusters with 597 gates and 46
-ties, all in the centre strip and none in the gaps between the macros. Each
+cells). The release layout holds 644 spare cells: 598 gates and 46 ties in
+22 clusters, all in the centre strip and none in the gaps between the
+macros. Each
 set holds two ``nand2_2``, two ``nor2_2``, two ``inv_2``, three ``mux2_2``,
 one ``a21oi_2``, one ``o21ai_2`` and one ``buf_2``, all of the
 ``sky130_fd_sc_hd`` library, and each cluster adds one scan flop
@@ -237,9 +249,9 @@ one ``a21oi_2``, one ``o21ai_2`` and one ``buf_2``, all of the
 
 * one or more for each unit, with at least 1% of the unit's cells in whole
   sets
-* ``bus1`` at the bus slave's 32 read data registers, with four sets and a
-  second ``buf_8`` (12 ``mux2``, 8 ``nand2``, 8 ``nor2``, 8 ``inv`` and 2
-  ``buf_8``)
+* ``bus1`` at the bus slave's 32 read data registers, with five sets and
+  two more ``buf_8`` (15 ``mux2``, 10 ``nand2``, 10 ``nor2``, 10 ``inv``
+  and 3 ``buf_8``)
 * one set beside each register that drives an output port and has no other
   spare gate within 120 um (``port1`` and on)
 
@@ -249,7 +261,11 @@ flop's clock included, and every output is open. Each name begins with
 tie ``spare_builder2_tie_1``. The cells are fixed in place and marked do
 not touch in the database, and the block's cell counts include them. ``make
 spare-reach`` judges their reach from the read data and port registers on
-the release layout (release run r115: 12, 8, 8, 8 and 2 free spares of the asked kinds within 150 um of every read data register, every port register within 111.9 um of a cluster, every unit at 1.04% or more, and release 1.2.1's 23 patch gates on distinct free spares within 31.4 um).
+the release layout (release run r119: at least 21, 14, 14, 14 and 4 free
+spares of the asked kinds within 150 um of every read data register, where
+15, 10, 10, 10 and 3 are asked, every port register within 104.6 um of a
+cluster, every unit at 1.08% or more, and release 1.2.1's 23 patch gates
+on distinct free spares within 67.3 um).
 
 To use a spare gate in a metal-only ECO, you take it from the cluster
 nearest the logic that changes, clear the do-not-touch mark on the gate and
@@ -267,7 +283,7 @@ A metal-only release sets the patch field of ``REVISION`` (bits 7:0)
 without a spare gate. Each patch bit N comes from a tie cell of its own,
 ``u_control.u_slave.g_patch[N].u_tie`` (``sky130_fd_sc_hd__conb_1``),
 which stands beside the bit's read data register
-``u_control.u_slave.ahb_hrdata[N]``. Release 1.3 takes the low output of
+``u_control.u_slave.ahb_hrdata[N]``. Release 1.4 takes the low output of
 every tie, so the field reads 0. To set bit N, clear the do-not-touch mark
 on the two output nets of tie N and move the input that its low net reaches
 onto its high net. Any patch value can be made this way. The major and
@@ -520,6 +536,7 @@ had fed those pins without a net.
      - release 1.2 (r106)
      - release 1.2.1 (r110)
      - release 1.3
+     - release 1.4
    * - tie cells: the unused output of each ``conb_1``, which has no net
      - 155
      - 155
@@ -528,6 +545,7 @@ had fed those pins without a net.
      - 171
      - 171
      - 221
+     - 289
    * - other outputs without a net: load cells (``antload*``), buffers
        on tie cells and the spare gates, whose outputs drive nothing
      - 95
@@ -537,6 +555,7 @@ had fed those pins without a net.
      - 613
      - 590
      - 725
+     - 1,013
    * - nets without wire or load: SRAM read data that nothing reads,
        adder carries, and the 30 bus inputs that the block does not read
        (``ahb_htrans[0]``, ``ahb_hwdata[31:3]``)
@@ -547,7 +566,9 @@ had fed those pins without a net.
      - 289
      - 289
      - 272
+     - 273
    * - nets that carry a signal
+     - 0
      - 0
      - 0
      - 0
@@ -573,13 +594,14 @@ release run.
    * - item
      - state
    * - clock skew
-     - ``clk`` skew at ss is 0.499 ns against the release's aim of 0.33 ns
-       (record r114); setup and hold pass at every corner, and the port
-       registers lie within 0.134 ns of the mean arrival
+     - ``clk`` skew at ss is 0.451 ns (0.499 ns in release 1.3, against
+       that release's aim of 0.33 ns); setup and hold pass at every corner
+       in both grades, and the port registers lie within 0.177 ns of the
+       mean arrival
    * - ``REVISION`` patch ties
      - no check of the sign-off sees them; ``make spare-reach`` holds each
        within 50 um of its register with its high output free (farthest
-       25.9 um in release run r115)
+       46.5 um in release run r119)
    * - SRAM timing
      - every SRAM path rests on the macro's typical-only Liberty view and is
        an estimate, and so is the power of the SRAMs

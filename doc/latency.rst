@@ -4,8 +4,7 @@ Latencies after the memory release
 The memory release withdrew the 512x32 SRAM of the plan, two of which were
 to hold the block buffer. The buffer now runs on four 256x32 macros. Word
 ``w`` lies in bank ``w mod 4`` at row ``w / 4``, and the banks' read data
-meet in an AND-OR select, one stage for each bank, so a single 32-bit read
-bus runs to the packer. This page holds the two latencies that the design
+meet in an AND-OR select, so a single 32-bit read bus runs to the packer. This page holds the two latencies that the design
 kept before the release against what the rebanked design gives. Both are
 counted in ``clk`` cycles and defined in the Further-HENC interface
 document.
@@ -65,6 +64,21 @@ with ``make latency-netlist`` on its RTL and on the final netlist of its
 release run r115 (``build/henc/7_final.v``, SHA-1 1f44712dafb0), which give
 the same blocks in the same cycles and the figures of release 1.2 again.
 
+Release 1.4 is one layout in two speed grades, 80 and 90 MHz. Its RTL
+changes four units (Further-HENC specification, Release 1.4) and adds no
+cycle: the buffer's read select runs in two stages within the same half
+cycle, the packer's lookup takes the held half of a word through an OR,
+the intake rebuilds its beat count from the registered beat, and the
+canonical code unit's entries are sized to their lengths. Its latencies are
+measured with ``make latency-netlist`` on its RTL and on the final netlist
+of its release run r119 (``build/henc/7_final.v``, SHA-1 d8cc839aaead),
+which give the same blocks in the same cycles and the figures of release
+1.3 again. The testbench at the grade's 11.111 ns (``designs/henc90.json``,
+the sign-off's bench of ``henc90``) gives 778 cycles sustained and the same
+930, 959 and 1,024 cycles. Why the sustained figure moves by 3 cycles at
+that period was not traced. The packer-path unit bench
+gives 7 cycles at seed 2 and 6 at seeds 1 and 3.
+
 .. list-table::
    :header-rows: 1
 
@@ -78,6 +92,8 @@ the same blocks in the same cycles and the figures of release 1.2 again.
        latency-netlist``
      - release 1.3, RTL and final netlist of the release run, ``make
        latency-netlist``
+     - release 1.4, RTL and final netlist of the release run, ``make
+       latency-netlist``
      - testbench run
    * - last literal to the first header word, sustained full blocks
      - 1,000
@@ -87,11 +103,13 @@ the same blocks in the same cycles and the figures of release 1.2 again.
      - 781
      - 781
      - 781
+     - 781
      - ``workload``, seed 1 (``FIGURE header_latency``)
    * - last literal to the first header word, short blocks behind full ones
      - 1,000
      - 722
      - 727
+     - 721
      - 721
      - 721
      - 721
@@ -107,9 +125,11 @@ the same blocks in the same cycles and the figures of release 1.2 again.
      - 930
      - 930
      - 930
+     - 930
      - ``backpressure``, seed 3 (``FIGURE stall_200_header_latency``)
    * - the same after a stall of 400 cycles
      - 1,000
+     - 959
      - 959
      - 959
      - 959
@@ -125,8 +145,10 @@ the same blocks in the same cycles and the figures of release 1.2 again.
      - not run
      - not run
      - not run
+     - not run
      - packer-path unit bench (``FIGURE packer_path_latency``)
    * - largest number of cycles between the first beats of two full blocks
+     - 1,024
      - 1,024
      - 1,024
      - 1,024

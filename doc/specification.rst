@@ -673,3 +673,11 @@ cycle:
   into the unit on every run of ``make bench`` and of the engine's unit
   bench keeps a full-width copy of each entry and fails on a code that
   needs a dropped bit, or on a count that moves during the walk.
+
+Synthesis of the RTL of release 1.4 gives 36,271 standard cells in the
+sign-off's count, 9,164 of them registers, against 37,535 and 9,265 for
+release 1.3. Synthesis maps against the product's constraints, and the
+layout is built and repaired against the grade's (Further-HENC floorplan
+document, Building and checking). The layout carries five spare sets and
+three ``buf_8`` at the bus slave's read data registers (design review row
+R13-4).

@@ -186,12 +186,12 @@ workload at tt.
      - / 93.73
      - rule spacing: 8 met2 spacings under the relays' wide rule
    * - h
-     - g without the relays' wide rule
-     -
-     -
-     -
-     -
-     -
+     - g without the relays' wide rule, routed repair to 0.25 ns of setup
+     - +0.258
+     - see r119
+     - +0.121
+     - see r119 / 93.77
+     - pass (worst tree pin 131.4 ps at tt, rule spacing 0 pairs)
 
 Synthesis against 11.111 ns (run b) sped up paths that placement at 90 MHz
 met anyway: the workload took 1.04 mW more at 80 MHz than with the same RTL
@@ -259,3 +259,26 @@ path's slack stayed within +0.005 to +0.041 ns over runs e to g. The two
 select stages and the OR took about 0.3 ns of logic off the path, and the
 routed wire from the north row's gap to the code tables, about 1.4 mm with
 its repeaters and the address pins' drivers, takes the rest.
+
+The routed repair aimed at 0.05 ns of setup on the router's own timer, and
+that timer gave the half-cycle read 0.15 ns more than the sign-off (run g:
++0.16 against +0.007 ns), so repair stopped with weak repeaters on the wire
+from the gap to the code tables. Aimed at 0.25 ns (run h), repair
+strengthened them, and the path came to +0.258 ns at the sign-off for
+0.04 mW on the workload at 90 MHz. Fewer than 40 endpoints stood within
+0.5 ns at the sign-off before it. Run h is the layout of the release run
+r119 (the same final DEF, SHA-1 56fbee606095).
+
+.. list-table:: Clock arrivals on the worst 90 MHz setup path of run h
+   :header-rows: 1
+
+   * - slack ns
+     - start
+     - end
+     - clock at start ns
+     - clock at end ns
+   * - +0.258
+     - ``buf_bank0``
+     - ``code_table1``
+     - 3.623
+     - 3.331

@@ -97,12 +97,13 @@ def main():
     parser.add_argument("--slow-name", default="80 MHz")
     parser.add_argument("--tsv", type=Path, help="every failing endpoint, one a line")
     parser.add_argument("--title", default="", help="caption of the table")
+    parser.add_argument("--under", type=float, default=0.0, help="group endpoints under this slack in ns")
     args = parser.parse_args()
 
     fast = read_paths(args.fast)
     slow = read_paths(args.slow) if args.slow else {}
-    failing = {name: path for name, path in fast.items() if path["slack"] < 0}
-    print(f"endpoint table: {len(fast)} endpoints read at {args.fast_name}, {len(failing)} failing",
+    failing = {name: path for name, path in fast.items() if path["slack"] < args.under}
+    print(f"endpoint table: {len(fast)} endpoints read at {args.fast_name}, {len(failing)} under {args.under} ns",
           file=sys.stderr)
 
     groups = defaultdict(list)
