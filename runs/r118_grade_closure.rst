@@ -188,9 +188,9 @@ workload at tt.
    * - h
      - g without the relays' wide rule, routed repair to 0.25 ns of setup
      - +0.258
-     - see r119
+     - +0.952
      - +0.121
-     - see r119 / 93.77
+     - 83.42 / 93.77
      - pass (worst tree pin 131.4 ps at tt, rule spacing 0 pairs)
 
 Synthesis against 11.111 ns (run b) sped up paths that placement at 90 MHz

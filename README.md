@@ -128,9 +128,9 @@ release run on the layout handed off.
 | testbench, coverage, mutants | passes; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs pass on the RTL and netlists at both periods; 100% and 99.6%; 27 of 30 and 18 of 20 | r119 |
 
 The hand-off views (GDS, abstract LEF, netlist with and without supply
-connections, an SDC for each mode and corner that sources nothing, and a
-Liberty view and SPEF for each corner) are built from the layout by `make
-views` and read back by `make views-check`, which gives the sign-off's
+connections, an SDC for each mode, corner and grade that sources nothing,
+a Liberty view for each corner and grade, and a SPEF for each corner) are
+built from the layout by `make views` and read back by `make views-check`, which gives the sign-off's
 figures at every corner (integration notes). Every figure on this page
 comes from the release run r119 on commit d7f2a01 unless the row names
 another run.
