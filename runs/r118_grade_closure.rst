@@ -86,8 +86,10 @@ Checks added with the changes, each seen to fail on a bad input:
 
 Unit bench changes:
 
-- ``tb/unit/henc_intake_tb.sv``: the window that explains a first beat's
-  wait now starts at the first beat before it and allows exactly the
+- ``tb/unit/henc_intake_tb.sv``: the bank guard now loads from the
+  registered first beat, one cycle later and one count lower, a change of
+  the unit's cycle timing by design. The window that explains a first
+  beat's wait now starts at the first beat before it and allows exactly the
   interface's 5 cycles, where it allowed 6 from the last ending beat. A
   change of the new bank guard that loaded one count too many, so that a
   first beat waited 6 cycles, passed every bench before; it now fails at
