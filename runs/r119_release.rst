@@ -675,5 +675,9 @@ Power, SRAM paths and IR drop are estimates on the SRAM's typical-only
 model, and the IR drop takes the met5 straps as ideal supplies. The
 packer-path latency is measured on the RTL only. The bound checks of the
 canonical code unit and of the second slot do not run in the sign-off's
-bench, whose design check refuses a bench file that binds into a unit. No
-second sign-off against the recorded figures was run for this release.
+bench, whose design check refuses a bench file that binds into a unit.
+
+A second sign-off of the same layout against the recorded figures (r120,
+``signoff run signoff/henc.toml -j 10`` and then ``signoff/henc90.toml`` in
+the same clone) gives ``SIGNOFF PASS henc: 30 passed`` and ``SIGNOFF PASS
+henc90: 30 passed``, the record check passing 20 of 20 in each.
