@@ -189,6 +189,7 @@ grade-constraints-check:
 	$(PYTHON) scripts/grade_constraints.py --out constraints90 --grade henc90 --period $(GRADE_PERIOD) \
 	  --literal-budget $(GRADE_LITERAL_BUDGET) --check
 
+include eco/eco.mk
 include flow/backend.mk
 
 # Function checks

@@ -6,7 +6,10 @@ cd "$(dirname "$0")/.."
 
 # Core clock period of the grade under test: 12.5 ns (80 MHz) or 11.111 ns
 period=${BENCH_PERIOD:-12.5}
-out=build/tb_${period}
+out=${BENCH_OUT:-build/tb_${period}}
+
+# Bench sources: tb/, or the patched copy of an ECO in BENCH_DIR
+bench=${BENCH_DIR:-tb}
 mkdir -p "$out/logs"
 
 # Take the sources from design.json once it exists
@@ -40,11 +43,11 @@ runs=(
 )
 
 # Build
-echo "building the bench (${#rtl[@]} design files), core clock at $period ns"
+echo "building the bench from $bench (${#rtl[@]} design files), core clock at $period ns"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
   --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY=#1 -j 4 \
   --top-module henc_tb -Mdir "$out/obj" -o henc_tb \
-  tb/henc_tb_pkg.sv "${rtl[@]}" "${models[@]}" tb/henc_tb.sv tb/unit/canon_reach_check.sv > "$out/logs/build.log" 2>&1 || {
+  "$bench/henc_tb_pkg.sv" "${rtl[@]}" "${models[@]}" "$bench/henc_tb.sv" tb/unit/canon_reach_check.sv > "$out/logs/build.log" 2>&1 || {
     grep -E '%Error' "$out/logs/build.log" | head -20
     echo "build failed, see $out/logs/build.log"
     exit 1

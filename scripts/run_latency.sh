@@ -15,6 +15,11 @@ mkdir -p "$out"
 [[ -f $netlist ]] || { echo "latency: no netlist $netlist"; exit 1; }
 echo "latency: netlist $netlist ($(sha1sum < "$netlist" | cut -c1-12))"
 
+# Bench sources: tb/, or the patched copy of an ECO in BENCH_DIR, and the
+# core clock period
+bench=${BENCH_DIR:-tb}
+period=${BENCH_PERIOD:-12.5}
+
 runs=(
   "workload +seed=1"
   "short +seed=4"
@@ -30,8 +35,8 @@ write_list() {
   echo "$kit/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v"
   echo "$kit/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v"
   printf '%s\n' "$@"
-  echo "tb/henc_tb_pkg.sv"
-  echo "tb/henc_tb.sv"
+  echo "$bench/henc_tb_pkg.sv"
+  echo "$bench/henc_tb.sv"
 }
 # Take the RTL from DESIGN_JSON, the patched copy's description for an ECO
 design=${DESIGN_JSON:-design.json}
@@ -50,7 +55,7 @@ for run in "${runs[@]}"; do
     # Drop the SRAM model's line for every access, which the netlist's macros print.
     set +e
     # shellcheck disable=SC2086
-    tools/simulate.sh henc_tb "$out/$view.f" "$seed" +test=$run +period_ns=12.5 2>&1 \
+    tools/simulate.sh henc_tb "$out/$view.f" "$seed" +test=$run +period_ns=$period 2>&1 \
       | grep -v -e ' Reading ' -e ' Writing ' > "$log"
     status=${PIPESTATUS[0]}
     set -e
