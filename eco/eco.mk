@@ -35,6 +35,103 @@ eco-units: eco-source
 # Synthesis of the patched RTL, the netlist that the ECO's sign-off proves
 # the changed layout against
 ECO_SYNTH_BUILD := build/eco/synth
-eco-synth: $(ECO_SYNTH_BUILD)/1_synth.v
-$(ECO_SYNTH_BUILD)/1_synth.v: $(ECO_SRC)/PATCHED $(KIT)/sram/memory_list.txt FORCE
+eco-synth: eco-source $(KIT)/sram/memory_list.txt
 	$(MAKE) --no-print-directory synth BUILD=$(ECO_SYNTH_BUILD) RTL_FILES="$(ECO_RTL_FILES)"
+
+# Release 1.4's layout, rebuilt from its own commit
+# The layout repeats exactly only at the thread count of its release run
+# (r119), so the rebuild pins it, and its final DEF must be that run's.
+BASE_COMMIT := d7f2a016bdbcd28769950315f4124e75f700a10e
+BASE_DEF_SHA1 := 56fbee606095f1dab698fe946204432f91a935ba
+BASE_THREADS := 8
+BASE_DIR := build/base
+BASE_BUILD := $(BASE_DIR)/build/henc
+
+.PHONY: base-source base base-identity
+
+# Source of release 1.4, taken from the repository's history
+base-source:
+	@if [[ "$$(cat $(BASE_DIR)/source/COMMIT 2>/dev/null)" != "$(BASE_COMMIT)" ]]; then \
+	  git cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null \
+	    || { echo "base: STOP, commit $(BASE_COMMIT) of release 1.4 is not in this checkout's history"; exit 1; }; \
+	  echo "base: release 1.4's source from commit $(BASE_COMMIT)"; \
+	  rm -rf $(BASE_DIR)/source; \
+	  mkdir -p $(BASE_DIR)/source $(BASE_DIR)/build; \
+	  git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/source; \
+	  ln -s ../build $(BASE_DIR)/source/build; \
+	  echo $(BASE_COMMIT) > $(BASE_DIR)/source/COMMIT; \
+	fi
+
+# Release 1.4's layout by its own make, which redoes only the stages whose
+# inputs changed
+base: base-source
+	env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS $(MAKE) -C $(BASE_DIR)/source finish THREADS=$(BASE_THREADS)
+
+# Stop unless the rebuilt final DEF is release 1.4's, byte for byte
+base-identity: base
+	@actual=$$(sha1sum < $(BASE_BUILD)/7_final.def | cut -d' ' -f1); \
+	if [[ "$$actual" != "$(BASE_DEF_SHA1)" ]]; then \
+	  echo "base: STOP, the rebuilt final DEF has SHA-1 $$actual, not $(BASE_DEF_SHA1) of release 1.4 (release run r119)"; \
+	  exit 1; \
+	fi; \
+	echo "base: the rebuilt final DEF is release 1.4's (SHA-1 $(BASE_DEF_SHA1))"
+
+# Registers of the bus slave and its outputs whose logic differs between the
+# synthesized netlists of release 1.4 and of the patched RTL, on the same
+# random values of ports and register outputs, with addresses, sizes and
+# transfers drawn so that most address phases are legal
+ECO_BUILD := build/henc_eco
+CHANGE_BIASES := 'ahb_haddr\[([6-9]|1[01])\]=0.1' 'ahb_haddr\[[01]\]=0.1' 'ahb_hsize\[[02]\]=0.1' \
+  'ahb_hsize\[1\]=0.9' 'ahb_(hsel|hready|htrans\[1\])=0.9' '.*state\[[0-2]\].*=0.3'
+.PHONY: eco-changes
+eco-changes: base eco-synth
+	@mkdir -p $(ECO_BUILD)
+	$(PYTHON) scripts/changed_registers.py --old $(BASE_BUILD)/1_synth.v --new $(ECO_SYNTH_BUILD)/1_synth.v \
+	  --liberty $(PDK_CELLS)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib --scope u_control.u_slave. \
+	  --outputs ahb_hreadyout ahb_hresp --bias $(CHANGE_BIASES) | tee $(ECO_BUILD)/changed_registers.txt; \
+	test $${PIPESTATUS[0]} -eq 0
+
+# Edit, route the changed nets alone, splice them in and write the final
+# database, netlist and constraints
+# A spare may stand at most SPARE_REACH_UM from every pin that it joins;
+# the nearest is weighed with vertical distance counted SPARE_VERTICAL_WEIGHT
+# times (floorplan document, Used spares). The router keeps the changed
+# nets at or below ECO_TOP_LAYER.
+ECO_PATCH := eco/status.tcl
+SPARE_REACH_UM := 150
+SPARE_VERTICAL_WEIGHT := 2
+PIN_MARGIN_UM := 0.05
+ANTENNA_ROUNDS := 3
+ECO_TOP_LAYER := met4
+ECO_LAYOUT_INPUTS := $(BASE_BUILD)/7_final.def $(ECO_PATCH) eco/edit.tcl eco/route.tcl eco/splice_routes.py eco/finish.tcl \
+  flow/setup.tcl $(PNR_STEPS) $(FLOW_SDC) $(KIT)/sram/views.sha256 \
+  $(call as_text,$(SPARE_REACH_UM) $(SPARE_VERTICAL_WEIGHT) $(PIN_MARGIN_UM) $(ANTENNA_ROUNDS) $(ECO_TOP_LAYER))
+$(eval $(call stage_stamp,eco_layout,$(ECO_LAYOUT_INPUTS),$(ECO_BUILD)))
+$(ECO_BUILD)/stamps/eco_layout.sha: | base-identity
+.PHONY: eco-layout
+eco-layout: $(ECO_BUILD)/7_final.def
+$(ECO_BUILD)/7_final.def: $(ECO_BUILD)/stamps/eco_layout.sha
+	@mkdir -p $(ECO_BUILD)/logs
+	IN_ODB=$(BASE_BUILD)/7_final.odb PATCH=$(ECO_PATCH) SPARE_REACH_UM=$(SPARE_REACH_UM) \
+	SPARE_VERTICAL_WEIGHT=$(SPARE_VERTICAL_WEIGHT) ROUTE_NETS=$(ECO_BUILD)/route_nets.txt \
+	USED_SPARES=$(ECO_BUILD)/spares_used.tsv SPARE_MAP=$(ECO_BUILD)/spare_map.tsv REWIRED_NETS=$(ECO_BUILD)/rewired_nets.txt \
+	OUT_DEF=$(ECO_BUILD)/eco_edit.def $(PNR_RUN) eco/edit.tcl 2>&1 | tee $(ECO_BUILD)/logs/8_1_edit.log; test $${PIPESTATUS[0]} -eq 0
+	IN_DEF=$(ECO_BUILD)/eco_edit.def ROUTE_NETS=$(ECO_BUILD)/route_nets.txt ROUTED_NETS=$(ECO_BUILD)/routed_nets.txt \
+	PIN_MARGIN_UM=$(PIN_MARGIN_UM) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) ECO_TOP_LAYER=$(ECO_TOP_LAYER) \
+	DRC_REPORT=$(ECO_BUILD)/eco_route_drc.rpt OUT_DEF=$(ECO_BUILD)/eco_route.def \
+	$(PNR_RUN) eco/route.tcl 2>&1 | tee $(ECO_BUILD)/logs/8_2_route.log; test $${PIPESTATUS[0]} -eq 0
+	: > $(ECO_BUILD)/removed_nets.txt
+	$(PYTHON) eco/splice_routes.py --base $(BASE_BUILD)/7_final.def --edited $(ECO_BUILD)/eco_edit.def \
+	  --routed $(ECO_BUILD)/eco_route.def --nets $(ECO_BUILD)/routed_nets.txt --removed $(ECO_BUILD)/removed_nets.txt \
+	  --rewired $(ECO_BUILD)/rewired_nets.txt --out $(ECO_BUILD)/eco_spliced.def | tee $(ECO_BUILD)/logs/8_3_splice.log; test $${PIPESTATUS[0]} -eq 0
+	IN_DEF=$(ECO_BUILD)/eco_spliced.def OUT_DIR=$(ECO_BUILD) \
+	$(PNR_RUN) eco/finish.tcl 2>&1 | tee $(ECO_BUILD)/logs/8_4_finish.log; test $${PIPESTATUS[0]} -eq 0
+	$(LOG_CHECK) $(ECO_BUILD)/logs/8_1_edit.log $(ECO_BUILD)/logs/8_2_route.log $(ECO_BUILD)/logs/8_4_finish.log
+	cp $(ECO_BUILD)/eco_spliced.def $@
+
+# GDS of the changed layout
+.PHONY: eco-gds
+eco-gds: $(ECO_BUILD)/7_final.gds
+$(ECO_BUILD)/7_final.gds: $(ECO_BUILD)/7_final.def scripts/merge_gds.py
+	$(PYTHON) scripts/merge_gds.py --def $(ECO_BUILD)/7_final.def --tech $(PLATFORM_DIR)/sky130hd.lyt \
+	  --lef $(abspath $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)) --gds $(abspath $(CELL_GDS) $(MACRO_GDS)) --top $(TOP) --out $@
