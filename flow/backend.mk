@@ -238,16 +238,42 @@ spare-report: $(CHECK_BUILD)/7_final.def
 	  --lef $(CELL_LEF) --out $(CHECK_BUILD)/7_spares.tsv | tee $(CHECK_BUILD)/logs/7_spares.log; test $${PIPESTATUS[0]} -eq 0
 
 # Free spares within reach of the read data registers and of the registers
-# at the output ports, each unit's share of spare gates, and release 1.2.1's
-# patch replayed on them
+# at the output ports, each unit's share of spare gates, release 1.2.1's
+# patch replayed on them, and the REVISION patch ties against the value that
+# SPARE_REACH_REVISION defines
 # Set SPARE_REACH_DEF to the placed DEF to judge a spare plan before routing.
 SPARE_REACH_DEF ?= $(CHECK_BUILD)/7_final.def
-.PHONY: spare-reach
-spare-reach: $(SPARE_REACH_DEF) $(KIT)/sram/memory_list.txt
+SPARE_REACH_REVISION ?= tb/henc_revision.svh
+spare_reach = $(PYTHON) scripts/spare_reach.py --def $(1) --spares $(SPARE_PLAN) $(2) --revision $(3) \
+  --lef $(CELL_LEF) $(MACRO_LEFS) --place-script flow/place.tcl --replay flow/patch_replay_1_2_1.tsv --out $(4)
+.PHONY: spare-reach spare-reach-refusal
+spare-reach: $(SPARE_REACH_DEF) $(SPARE_REACH_REVISION) $(KIT)/sram/memory_list.txt
 	@mkdir -p $(CHECK_BUILD)/logs
-	$(PYTHON) scripts/spare_reach.py --def $(SPARE_REACH_DEF) --spares $(SPARE_PLAN) $(used_spares_option) \
-	  --lef $(CELL_LEF) $(MACRO_LEFS) --place-script flow/place.tcl --replay flow/patch_replay_1_2_1.tsv \
-	  --out $(CHECK_BUILD)/7_spare_reach.tsv | tee $(CHECK_BUILD)/logs/7_spare_reach.log; test $${PIPESTATUS[0]} -eq 0
+	$(call spare_reach,$(SPARE_REACH_DEF),$(used_spares_option),$(SPARE_REACH_REVISION),$(CHECK_BUILD)/7_spare_reach.tsv) \
+	  | tee $(CHECK_BUILD)/logs/7_spare_reach.log; test $${PIPESTATUS[0]} -eq 0
+
+# The same check on a layout whose patch ties were never moved (release
+# 1.4's, in PLAN_BUILD) against the patched REVISION must fail on the tie of
+# bit 0 and on nothing else
+# That layout carries no ECO, so it is read without a table of used spares.
+SPARE_REFUSAL_DEF ?= $(PLAN_BUILD)/7_final.def
+SPARE_REFUSAL_REVISION ?= $(SPARE_REACH_REVISION)
+SPARE_REFUSAL_REPORT = $(CHECK_BUILD)/7_spare_reach_refusal.tsv
+SPARE_REFUSAL_LOG = $(CHECK_BUILD)/logs/7_spare_reach_refusal.log
+spare-reach-refusal: $(SPARE_REFUSAL_DEF) $(SPARE_REFUSAL_REVISION) $(KIT)/sram/memory_list.txt
+	@mkdir -p $(CHECK_BUILD)/logs
+	rm -f $(SPARE_REFUSAL_REPORT) $(SPARE_REFUSAL_LOG)
+	status=0; \
+	$(call spare_reach,$(SPARE_REFUSAL_DEF),,$(SPARE_REFUSAL_REVISION),$(SPARE_REFUSAL_REPORT)) > $(SPARE_REFUSAL_LOG) 2>&1 || status=$$?; \
+	cat $(SPARE_REFUSAL_LOG); \
+	refuse() { echo "spare-reach-refusal: FAIL ($$1)"; exit 1; }; \
+	test $$status -eq 1 || refuse "the check exited $$status, not 1"; \
+	test -s $(SPARE_REFUSAL_REPORT) || refuse "the check stopped before it judged the ties"; \
+	last=$$(tail -n 1 $(SPARE_REFUSAL_LOG)); \
+	[[ $$last =~ ^'spare-reach: FAIL (patch tie of bit 0: '(high|low)' output drives '[^,]+(', '(high|low)' output drives '[^,]+)?\)$$ ]] || refuse "the check did not fail on the tie of bit 0 alone: $$last"; \
+	misses=$$(awk -F '\t' 'NR > 1 && $$NF == "MISS" { print $$1 " " $$2 }' $(SPARE_REFUSAL_REPORT)); \
+	test "$$misses" = "patch tie u_control.u_slave.g_patch[0].u_tie" || refuse "the report misses $${misses:-nothing}"; \
+	echo "spare-reach-refusal: PASS (the check refuses $(SPARE_REFUSAL_DEF) against $(SPARE_REFUSAL_REVISION) on the tie of bit 0 alone)"
 
 # Spacing of every net's wires and vias to the wires of the nets with a
 # non-default rule, in the layout in CHECK_BUILD

@@ -19,6 +19,10 @@ UNIT_SHARE_PERCENT = 1
 PATCH_TIE = re.compile(r"^u_control\.u_slave\.g_patch\[(\d+)\]\.u_tie$")
 PATCH_BITS = 8
 TIE_REACH_UM = 50.0
+TIE_OUTPUTS = {"HI": "high", "LO": "low"}
+REVISION_DEFINE = re.compile(r"^[ \t]*`define[ \t]+HENC_REVISION_VALUE\b(.*)$", re.M)
+REVISION_LITERAL = re.compile(r"(?:(\d+)[ \t]*)?'([hdbo])[ \t]*([0-9a-f_]+)|(\d[\d_]*)", re.I)
+LITERAL_BASES = {"h": 16, "d": 10, "b": 2, "o": 8}
 CELL_PREFIX = "sky130_fd_sc_hd__"
 STRONG_BUFFERS = ("buf_8", "buf_12", "buf_16")
 NOT_UNIT_CELLS = ("fill_", "decap_", "tapvpwrvgnd_", "diode_")
@@ -167,6 +171,28 @@ def nearest(point, spares):
     return best[0], best[1], count
 
 
+def read_revision(path):
+    """Expected REVISION value of a bench's define file."""
+    if not Path(path).is_file():
+        stop(f"REVISION file {path} is missing")
+    defines = REVISION_DEFINE.findall(Path(path).read_text())
+    if len(defines) != 1:
+        stop(f"{path} defines HENC_REVISION_VALUE {len(defines)} times, not once")
+    text = re.sub(r"//.*$", "", defines[0]).strip()
+    literal = REVISION_LITERAL.fullmatch(text)
+    if not literal:
+        stop(f"HENC_REVISION_VALUE of {path} does not parse: '{text}'")
+    size, base, digits, plain = literal.groups()
+    try:
+        value = int(digits.replace("_", ""), LITERAL_BASES[base.lower()]) if base else int(plain.replace("_", ""))
+    except ValueError:
+        stop(f"HENC_REVISION_VALUE of {path} does not parse: '{text}'")
+    width = int(size) if size else 32
+    if width > 32 or value >= 1 << width:
+        stop(f"HENC_REVISION_VALUE of {path} is wider than its size or 32 bits: '{text}'")
+    return value
+
+
 def read_units(place_script):
     if not Path(place_script).is_file():
         stop(f"{place_script} is missing")
@@ -272,10 +298,16 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--place-script", default="flow/place.tcl")
     parser.add_argument("--replay", default="flow/patch_replay_1_2_1.tsv")
+    parser.add_argument("--revision", required=True, help="define file of the expected REVISION value")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     rows = []
     misses = []
+
+    # Read the expected REVISION value
+    revision = read_revision(args.revision)
+    patch = revision & (1 << PATCH_BITS) - 1
+    say(f"expected REVISION 0x{revision:08X} from {args.revision}, patch field 0x{patch:02X}")
 
     # Read the views and the layout
     say(f"reading {' '.join(args.lef)}")
@@ -328,6 +360,13 @@ def main():
         say(f"{len(used)} used spares in {args.used_spares}")
     else:
         say("no table of used spares, every spare is free unless it drives a net")
+    used_spares = []
+    for name in sorted(used, key=lambda cell: (used[cell]["cluster"], kind_of(used[cell]["master"]), cell)):
+        spare = {"cell": name, "kind": kind_of(used[name]["master"]), "cluster": used[name]["cluster"],
+                 "unit": planned[name]["unit"], "function": used[name]["function"],
+                 "point": centre(components[name], macros)}
+        used_spares.append(spare)
+        say(f"used {name} ({spare['kind']} of {spare['cluster']}): {spare['function']}")
     free = []
     for name, row in planned.items():
         master = components[name]["master"]
@@ -343,6 +382,9 @@ def main():
     for spare in free:
         by_kind.setdefault(spare["kind"], []).append(spare)
     say(f"{len(free)} free spare gates: " + ", ".join(f"{len(cells)} {kind}" for kind, cells in sorted(by_kind.items())))
+    used_by_kind = {}
+    for spare in used_spares:
+        used_by_kind.setdefault(spare["kind"], []).append(spare)
 
     # Find the read data registers
     registers = {}
@@ -358,22 +400,23 @@ def main():
     registers = {bit: names[0] for bit, names in registers.items()}
     say(f"{len(registers)} read data registers, {registers[0]} to {registers[READ_DATA_BITS - 1]}")
 
-    # Spares of each kind near each read data register
+    # Spares of each kind left and used near each read data register
     read_worst = {}
     for _, register in sorted(registers.items()):
         point = centre(components[register], macros)
         for kind, need in READ_DATA_NEEDS.items():
             length, cell, count = nearest(point, by_kind.get(kind, []))
+            used_count = nearest(point, used_by_kind.get(kind, []))[2]
             ok = count >= need
-            rows.append(["read data", register, "", kind, cell, length, count, need, ok])
-            worst = read_worst.setdefault(kind, {"distance": (-1, ""), "count": (math.inf, ""), "short": 0})
+            rows.append(["read data", register, "", kind, cell, length, count, used_count, need, ok])
+            worst = read_worst.setdefault(kind, {"distance": (-1, ""), "count": (math.inf, "", 0), "short": 0})
             worst["distance"] = max(worst["distance"], (length, register))
-            worst["count"] = min(worst["count"], (count, register))
+            worst["count"] = min(worst["count"], (count, register, used_count))
             worst["short"] += not ok
     for kind, worst in read_worst.items():
         say(f"read data {kind}: nearest at most {with_unit(worst['distance'][0])} ({worst['distance'][1]}), "
-            f"at least {worst['count'][0]} within {REACH_UM:.0f} um ({worst['count'][1]}), need "
-            f"{READ_DATA_NEEDS[kind]}, {worst['short']} registers short")
+            f"at least {worst['count'][0]} left and {worst['count'][2]} used within {REACH_UM:.0f} um "
+            f"({worst['count'][1]}), need {READ_DATA_NEEDS[kind]} left, {worst['short']} registers short")
         if worst["short"]:
             misses.append(f"{worst['short']} read data registers short of {kind}")
 
@@ -402,7 +445,7 @@ def main():
         length, cell, count = nearest(centre(components[register], macros), free)
         reach_of[register] = (length, cell)
         groups = sorted({re.sub(r"\[\d+\]$", "", port) for port in served})
-        rows.append(["port", register, " ".join(groups), "gate", cell, length, count, 1, length <= REACH_UM])
+        rows.append(["port", register, " ".join(groups), "gate", cell, length, count, "", 1, length <= REACH_UM])
     say(f"{len(port_registers)} registers drive the {len(cones)} output ports")
     port_groups = {}
     for port, found in cones.items():
@@ -439,9 +482,16 @@ def main():
             if name.startswith(unit + "."):
                 cells[unit] += 1
                 break
+
+    # Count a used spare as a cell of its cluster's unit, since it now
+    # carries that unit's logic
     spare_gates = dict.fromkeys(units, 0)
+    used_gates = dict.fromkeys(units, 0)
     for spare in free:
         spare_gates[spare["unit"]] += 1
+    for spare in used_spares:
+        cells[spare["unit"]] += 1
+        used_gates[spare["unit"]] += spare["kind"] != kind_of(SPARE_TIE)
     short_units = 0
     for unit in units:
         if not cells[unit]:
@@ -449,9 +499,10 @@ def main():
         ok = spare_gates[unit] * 100 >= UNIT_SHARE_PERCENT * cells[unit]
         short_units += not ok
         share = f"{percent(spare_gates[unit], cells[unit])} % of {cells[unit]} cells"
-        rows.append(["unit", unit, share, "gate", "", "", spare_gates[unit],
+        rows.append(["unit", unit, share, "gate", "", "", spare_gates[unit], used_gates[unit],
                      math.ceil(UNIT_SHARE_PERCENT * cells[unit] / 100), ok])
-        say(f"unit {unit}: {spare_gates[unit]} free spare gates, {share}{'' if ok else ', SHORT'}")
+        say(f"unit {unit}: {spare_gates[unit]} free spare gates, {share}"
+            + (f", {used_gates[unit]} spare gates used" if used_gates[unit] else "") + ("" if ok else ", SHORT"))
     if short_units:
         misses.append(f"{short_units} units under {UNIT_SHARE_PERCENT} %")
 
@@ -480,7 +531,7 @@ def main():
     cluster_of = {spare["cell"]: spare["cluster"] for spare in free}
     for gate in replay:
         cell, length = taken.get(gate["gate"], ("", ""))
-        rows.append(["replay", gate["gate"], gate["register"], gate["kind"], cell, length, "", "", bool(cell)])
+        rows.append(["replay", gate["gate"], gate["register"], gate["kind"], cell, length, "", "", "", bool(cell)])
         where = f"{cell} ({cluster_of[cell]}) at {length:.1f} um" if cell else f"no free {gate['kind']} within reach"
         say(f"replay {gate['gate']:24} {gate['kind']:6} at {gate['register']:34} {where}")
     unplaced_gates = [gate for gate in replay if gate["gate"] not in taken]
@@ -491,39 +542,51 @@ def main():
         say("replay lacks " + ", ".join(f"{count} {kind}" for kind, count in sorted(lacking.items())))
         misses.append(f"{len(unplaced_gates)} replay gates without a spare")
 
-    # REVISION patch ties, each beside the read data register of its bit and
-    # with its high output free for a metal-only move
+    # REVISION patch ties, each beside the read data register of its bit,
+    # with the output of the expected bit value in use and the other free
     ties = {}
     for name in components:
         match = PATCH_TIE.match(name)
         if match:
             ties[int(match.group(1))] = name
     tie_lengths = []
+    tie_misses = {"place": 0, "output": 0}
     for bit in range(PATCH_BITS):
+        value = patch >> bit & 1
+        in_use, spare_pin = ("HI", "LO") if value else ("LO", "HI")
+        expects = f"{registers[bit]}, bit {value} from the {TIE_OUTPUTS[in_use]} output"
         name = ties.get(bit)
         if name is None:
-            rows.append(["patch tie", f"bit {bit}", registers[bit], "", "", "", "", "", False])
+            rows.append(["patch tie", f"bit {bit}", expects, "", "", "", "", "", "", False])
             misses.append(f"no patch tie of bit {bit}")
+            tie_misses["place"] += 1
+            tie_misses["output"] += 1
             continue
         part = components[name]
-        faults = []
+        place_faults = []
         if part["master"] != SPARE_TIE or part["x"] is None:
-            faults.append(f"{part['master']}, placed {part['x'] is not None}")
+            place_faults.append(f"{part['master']}, placed {part['x'] is not None}")
             length = ""
         else:
             length = distance(centre(part, macros), centre(components[registers[bit]], macros))
             tie_lengths.append(length)
             if length > TIE_REACH_UM:
-                faults.append(f"{length:.1f} um from its register")
-        high_loads = [comp for comp, _ in nets.get(net_of.get(name, {}).get("HI"), []) if comp != name]
-        low_loads = [comp for comp, _ in nets.get(net_of.get(name, {}).get("LO"), []) if comp != name]
-        if high_loads:
-            faults.append(f"high output drives {high_loads[0]}")
-        if not low_loads:
-            faults.append("low output drives nothing")
-        rows.append(["patch tie", name, registers[bit], "conb", "", length, "", "", not faults])
+                place_faults.append(f"{length:.1f} um from its register")
+        loads = {pin: [comp for comp, _ in nets.get(net_of.get(name, {}).get(pin), []) if comp != name]
+                 for pin in TIE_OUTPUTS}
+        output_faults = []
+        for pin, label in TIE_OUTPUTS.items():
+            if pin == spare_pin and loads[pin]:
+                output_faults.append(f"{label} output drives {loads[pin][0]}")
+            elif pin == in_use and not loads[pin]:
+                output_faults.append(f"{label} output drives nothing")
+        faults = place_faults + output_faults
+        tie_misses["place"] += bool(place_faults)
+        tie_misses["output"] += bool(output_faults)
+        rows.append(["patch tie", name, expects, "conb", "", length, len(loads[in_use]), "", "", not faults])
         say(f"patch tie {name} at {with_unit(length) if length != '' else 'no place'} from {registers[bit]}, "
-            f"low output to {len(low_loads)} pins, high output to {len(high_loads)}"
+            f"bit {value}: {TIE_OUTPUTS[in_use]} output in use to {len(loads[in_use])} pins, "
+            f"{TIE_OUTPUTS[spare_pin]} output free to {len(loads[spare_pin])}"
             + (f": {', '.join(faults)}" if faults else ""))
         if faults:
             misses.append(f"patch tie of bit {bit}: {', '.join(faults)}")
@@ -531,19 +594,25 @@ def main():
     if extra_ties:
         misses.append(f"patch ties on bits {extra_ties} beyond the patch field")
 
+    # Add the used spares
+    for spare in used_spares:
+        rows.append(["used spare", spare["cell"], spare["function"], spare["kind"], "", "", "", "", "", "used"])
+
     # Write the report
     with open(args.out, "w") as out:
-        out.write("check\tsubject\tdetail\tkind\tspare\tdistance_um\tcount\tneed\tresult\n")
-        for check, subject, detail, kind, cell, length, count, need, ok in rows:
-            out.write(f"{check}\t{subject}\t{detail}\t{kind}\t{cell}\t{as_um(length)}\t{count}\t{need}\t"
-                      f"{'pass' if ok else 'MISS'}\n")
+        out.write("check\tsubject\tdetail\tkind\tspare\tdistance_um\tcount\tused\tneed\tresult\n")
+        for check, subject, detail, kind, cell, length, count, used_count, need, ok in rows:
+            result = ok if isinstance(ok, str) else "pass" if ok else "MISS"
+            out.write(f"{check}\t{subject}\t{detail}\t{kind}\t{cell}\t{as_um(length)}\t{count}\t{used_count}\t"
+                      f"{need}\t{result}\n")
     say(f"report written to {args.out}")
 
     # Print the summary
     summary = []
     for kind, worst in read_worst.items():
-        summary.append((f"read data, {kind} within {REACH_UM:.0f} um", f"{worst['count'][0]} (need {READ_DATA_NEEDS[kind]})",
-                        worst["count"][1], worst["short"]))
+        count, register, used_count = worst["count"]
+        summary.append((f"read data, {kind} within {REACH_UM:.0f} um",
+                        f"{count} left, {used_count} used (need {READ_DATA_NEEDS[kind]})", register, worst["short"]))
         summary.append((f"read data, nearest {kind}", with_unit(worst["distance"][0]), worst["distance"][1], ""))
     for group, entry in sorted(port_groups.items()):
         if "worst" in entry:
@@ -551,14 +620,24 @@ def main():
             summary.append((f"ports {group}, nearest gate", with_unit(length), register, out))
     for unit in units:
         summary.append((f"unit {unit}, free gates", f"{percent(spare_gates[unit], cells[unit])} %",
-                        f"{spare_gates[unit]} of {cells[unit]} cells",
+                        f"{spare_gates[unit]} of {cells[unit]} cells"
+                        + (f", {used_gates[unit]} gates used" if used_gates[unit] else ""),
                         int(spare_gates[unit] * 100 < UNIT_SHARE_PERCENT * cells[unit])))
     lengths = [length for _, length in taken.values()]
     summary.append(("replay of release 1.2.1, gates placed", f"{len(taken)} of {len(replay)}",
                     f"longest {with_unit(max(lengths))}" if lengths else "", len(replay) - len(taken)))
-    summary.append(("REVISION patch ties beside their registers", f"{len(tie_lengths)} of {PATCH_BITS}",
-                    f"farthest {with_unit(max(tie_lengths))}" if tie_lengths else "",
-                    PATCH_BITS - sum(1 for row in rows if row[0] == "patch tie" and row[8])))
+    summary.append(("REVISION patch ties beside their registers", f"{PATCH_BITS - tie_misses['place']} of {PATCH_BITS}",
+                    f"farthest {with_unit(max(tie_lengths))}" if tie_lengths else "", tie_misses["place"]))
+    outputs = {label: [str(bit) for bit in range(PATCH_BITS) if (patch >> bit & 1) == (pin == "HI")]
+               for pin, label in TIE_OUTPUTS.items()}
+    summary.append((f"REVISION patch 0x{patch:02X} on the ties", f"{PATCH_BITS - tie_misses['output']} of {PATCH_BITS}",
+                    ", ".join(f"{label} output on bits {' '.join(bits)}" for label, bits in outputs.items() if bits),
+                    tie_misses["output"]))
+    used_ties = sum(spare["kind"] == kind_of(SPARE_TIE) for spare in used_spares)
+    summary.append(("spares used", f"{len(used_spares) - used_ties} gates, {used_ties} ties",
+                    args.used_spares or "no table", ""))
+    for spare in used_spares:
+        summary.append((f"  {spare['cell']}", spare["kind"], spare["function"], ""))
     widths = [max(len(str(line[column])) for line in summary) for column in range(3)]
     print()
     print(f"  {'target':{widths[0]}}  {'worst':>{widths[1]}}  {'at':{widths[2]}}  misses")
