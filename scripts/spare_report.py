@@ -42,8 +42,9 @@ def main():
     else:
         print("spare report: no table of used spares, every spare is left")
 
-    # Used spares must drive something beyond the spares left of their own
-    # cluster, and the spares left nothing
+    # Used spares must drive something, and the spares left nothing
+    # A tie's low output holds the spares left of its own cluster, so those
+    # loads do not count for a tie.
     directions = read_directions(args.lef, {row["master"] for row in rows})
     net_of = {}
     for net, terms in nets.items():
@@ -55,7 +56,8 @@ def main():
             sys.exit(f"spare report: FAIL, no output pin of {row['master']} in the LEF")
         reached = [comp for pin in outputs for comp, other in nets.get(net_of.get((name, pin)), [])
                    if (comp, other) != (name, pin)
-                   and (comp == "PIN" or comp in used or planned.get(comp, {}).get("cluster") != row["cluster"])]
+                   and (row["master"] != SPARE_TIE or comp == "PIN" or comp in used
+                        or planned.get(comp, {}).get("cluster") != row["cluster"])]
         if name in used and not reached:
             faults.append(f"{name} is listed as used, but its outputs reach no other cell")
         elif name not in used and reached and row["master"] != SPARE_TIE:
