@@ -1577,12 +1577,31 @@ made this way. A change to the major or minor field needs spare gates, which
 The testbench and the bus slave's unit bench read ``REVISION`` against the
 value in ``tb/henc_revision.svh``, and the equivalence checks prove the
 netlists, ties included, against the RTL. ``make spare-reach`` checks the
-ties on the final layout: one tie for each of bits 0 to 7, each within
-50 um of its register, its low output in use and its high output without a
-load. It fails on release 1.2's layout, which has no ties, and on a copy of
-release 1.3's DEF with one tie moved 200 um. The floorplan check does not
-look at the ties. The release record of release 1.3 (r115) gives their
-places; the farthest stands 25.9 um from its register.
+ties on the final layout against the ``HENC_REVISION_VALUE`` define of the
+file that you name in ``SPARE_REACH_REVISION`` (``tb/henc_revision.svh`` by
+default). The low byte of that value is the patch field. There must be one
+tie for each of bits 0 to 7, each within 50 um of its register. The output
+that matches the bit's value must be in use and the other output must have
+no load, so a bit at 1 uses the high output. The check fails when the file
+is missing, when it holds no define or more than one, and when the value
+does not parse or is wider than 32 bits. It fails on release 1.2's layout,
+which has no ties, and on a copy of release 1.3's DEF with one tie moved
+200 um. The floorplan check does not look at the ties. The release record
+of release 1.3 (r115) gives their places; the farthest stands 25.9 um from
+its register.
+
+A metal-only release that moves ties gives ``SPARE_REACH_REVISION`` its
+patched define file, and ``make spare-reach-refusal`` then shows that the
+check can fail. It runs the check without a table of used spares on a
+layout whose ties were not moved (``SPARE_REFUSAL_DEF``, by default the
+final DEF in ``PLAN_BUILD``) against the patched value
+(``SPARE_REFUSAL_REVISION``, by default the same file). The target passes
+only when the check fails on the outputs of the tie of bit 0 and on no
+other target, which fits release 1.4.1, whose patch is 0x01. Given release
+1.4's own value, the check passes and the target fails. On a copy of
+release 1.4's final DEF, ``make spare-reach`` passes with 0x00010400, and
+with 0x00010401 the check fails on bit 0 alone (high output without a load,
+low output in use), so ``make spare-reach-refusal`` passes.
 
 Checks
 ~~~~~~
@@ -1642,8 +1661,8 @@ on any miss of these targets:
    * - subject
      - target
    * - each of the 32 read data registers
-     - within 150 um, at least 12 free ``mux2``, 8 ``nand2``, 8 ``nor2``, 8
-       ``inv`` and 2 strong buffers (``buf_8``, ``buf_12`` or ``buf_16``)
+     - within 150 um, at least 15 free ``mux2``, 10 ``nand2``, 10 ``nor2``,
+       10 ``inv`` and 3 strong buffers (``buf_8``, ``buf_12`` or ``buf_16``)
    * - each register in the fan-in of an output port
      - a free spare gate within 150 um
    * - each unit that ``flow/place.tcl`` gives to ``place_spare_clusters``
@@ -1652,9 +1671,40 @@ on any miss of these targets:
      - each of its 23 gates on a distinct free spare of its kind within
        150 um of the read data register that it served, matched for the
        least total distance
+   * - each ``REVISION`` patch tie
+     - within 50 um of its register, the output of its bit's expected value
+       in use and the other output free (see REVISION patch ties)
 
 It writes every measurement to ``7_spare_reach.tsv`` in ``CHECK_BUILD``, and
-its last line names each miss with its count and target. A missing file, an
+its last line names each miss with its count and target. The report has one
+row for each register and kind, port register, unit, replayed gate, patch
+tie and used spare, with these columns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - content
+   * - ``check``, ``subject``
+     - the target and the register, unit, gate, tie or used spare that it
+       judges
+   * - ``detail``
+     - the port groups of a port register, a unit's share, a replayed
+       gate's register, a tie's register and expected output, or a used
+       spare's function
+   * - ``kind``, ``spare``, ``distance_um``
+     - the kind asked for, and the nearest free spare or the one given to a
+       replayed gate with its distance
+   * - ``count``, ``used``, ``need``
+     - the free spares counted (within 150 um, or in the unit), the used
+       spares counted in the same way, and the target; for a tie, the pins
+       on its expected output
+   * - ``result``
+     - ``pass``, ``MISS``, or ``used`` for a used spare
+
+The printed summary gives the worst case of each target, with the spares
+left and used of each kind at the read data register that has the fewest
+left, and lists each used spare with its kind and function. A missing file, an
 unparsed DEF entry, an unknown master or a planned spare missing from the
 layout fails the check. ``make signoff`` runs it on the final layout.
 
@@ -1716,7 +1766,13 @@ The checks treat a listed cell as logic, not as a spare:
   ``CHECK_BUILD``. It reads the plan from ``SPARE_PLAN``, which defaults to
   ``spares.tsv`` in the build folder. It fails on a row that does not match
   the layout and on a spare gate that drives a cell without a row.
-* ``make spare-reach`` measures the reach of the spares left only.
+* ``make spare-reach`` measures the reach of the spares left only and holds
+  them to the same targets. It lists each used spare with its kind and
+  function, counts the used spares of each kind within 150 um of each read
+  data register beside the spares left, and counts a used spare as a cell
+  of its cluster's unit. Release 1.2.1's patch is replayed on the spares
+  left, so a layout with used spares passes only while that patch still
+  fits.
 
 A used spare flop still counts as a spare flop for the chain trace, so it
 must not lie on a chain. The clock tree report still fails when any spare

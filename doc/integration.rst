@@ -600,8 +600,9 @@ release run.
        mean arrival
    * - ``REVISION`` patch ties
      - no check of the sign-off sees them; ``make spare-reach`` holds each
-       within 50 um of its register with its high output free (farthest
-       46.5 um in release run r119)
+       within 50 um of its register (farthest 46.5 um in release run r119)
+       with the output of its bit's expected value in use and the other
+       free
    * - SRAM timing
      - every SRAM path rests on the macro's typical-only Liberty view and is
        an estimate, and so is the power of the SRAMs

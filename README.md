@@ -192,8 +192,9 @@ Open items:
   rests on identical bench and unit bench logs and on reasoning (record
   r118).
 - No check of the sign-off sees the REVISION patch ties; `make spare-reach`
-  holds each within 50 um of its register with its high output free, and
-  the benches read 0x00010400 on the RTL and the final netlist.
+  holds each within 50 um of its register with the output of its bit's
+  expected value in use and the other free, and the benches read 0x00010400
+  on the RTL and the final netlist.
 - The project's equivalence checker gives no answer on a routed netlist:
   it pairs no register behind the clock gate copies of the clock tree stage
   (three attempts, record r101, on the routed netlist of release 1.1.1).
@@ -251,7 +252,8 @@ step each one runs are listed in [tools/README.rst](tools/README.rst).
 | `make signoff` | the whole sign-off of release 1.4 on its layout in both grades (`signoff/henc.toml`, `signoff/henc90.toml`), then the project's own checks on the same layout, the reset trees and SRAM port gates at each grade |
 | `make final-check` | the final layout against the floorplan and scan targets, fill and decap cells aside |
 | `make spare-report` | the spare cells used and left in the layout in `CHECK_BUILD`, by cluster and kind, with each used cell's function |
-| `make spare-reach` | the free spares within 150 um of the read data registers and of every register at an output port, each unit's share of free spare gates and release 1.2.1's patch replayed on them, in the layout in `CHECK_BUILD` (set `SPARE_REACH_DEF` for a placed DEF) |
+| `make spare-reach` | the free spares within 150 um of the read data registers and of every register at an output port, each unit's share of free spare gates, release 1.2.1's patch replayed on them, the used spares with their function, and the REVISION patch ties against the value in `SPARE_REACH_REVISION` (`tb/henc_revision.svh`), in the layout in `CHECK_BUILD` (set `SPARE_REACH_DEF` for a placed DEF) |
+| `make spare-reach-refusal` | the same check on the layout in `PLAN_BUILD`, whose ties were not moved, against a patched `SPARE_REACH_REVISION`; passes only when the check fails on the tie of bit 0 alone |
 | `make rule-spacing` | every net's wires and vias against the spacing of the clock wire rule in the layout in `CHECK_BUILD` |
 | `make final-equiv` | equivalence of the final netlist, its clock gate copies folded, with the RTL |
 | `make abstract-check` | the abstract LEF against release 1.2's, which equals 1.1.1's (outline, pins and their order, shapes, obstructions) |
