@@ -266,8 +266,9 @@ ci: grade-constraints-check model units signoff-function memory-case check equiv
 
 # Four-state reset of the RTL and scan shift of the placed netlist
 .PHONY: reset-sim scan-sim
+RESET_SIM_RTL ?=
 reset-sim:
-	bash scripts/run_reset_sim.sh
+	RTL_FILES="$(RESET_SIM_RTL)" bash scripts/run_reset_sim.sh
 
 scan-sim:
 	SCAN_NETLIST=$(SCAN_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) $(if $(wildcard $(USED_SPARES)),USED_SPARES=$(USED_SPARES)) bash scripts/run_scan_sim.sh

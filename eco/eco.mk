@@ -135,3 +135,106 @@ eco-gds: $(ECO_BUILD)/7_final.gds
 $(ECO_BUILD)/7_final.gds: $(ECO_BUILD)/7_final.def scripts/merge_gds.py
 	$(PYTHON) scripts/merge_gds.py --def $(ECO_BUILD)/7_final.def --tech $(PLATFORM_DIR)/sky130hd.lyt \
 	  --lef $(abspath $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)) --gds $(abspath $(CELL_GDS) $(MACRO_GDS)) --top $(TOP) --out $@
+
+# Inputs on which the edit must stop, each with the words it must print: a
+# spare that the layout lacks, a spare already used (the edit's own map run
+# again on the changed layout), a kind that no spare has, a design cell
+# named as a spare, a spare beyond SPARE_REACH_UM, and a patch tie moved
+# already. The identity check must stop on a DEF that is not release 1.4's.
+ECO_REFUSAL_DIR := $(ECO_BUILD)/refusals
+ECO_FAR_SPARE := spare_intake1_mux2_6
+ECO_DESIGN_CELL := u_control._2167_
+.PHONY: eco-refusals
+eco-refusals: $(ECO_BUILD)/7_final.def
+	@mkdir -p $(ECO_REFUSAL_DIR)
+	@printf 'gate\tcell\n' > $(ECO_REFUSAL_DIR)/missing.tsv
+	@tail -n +2 $(ECO_BUILD)/spare_map.tsv | sed '1s/\tspare_[a-z]*[0-9]*_/\tspare_control9_/' >> $(ECO_REFUSAL_DIR)/missing.tsv
+	@printf 'gate\tcell\n' > $(ECO_REFUSAL_DIR)/design_cell.tsv
+	@tail -n +2 $(ECO_BUILD)/spare_map.tsv | sed '1s/\t.*/\t$(ECO_DESIGN_CELL)/' >> $(ECO_REFUSAL_DIR)/design_cell.tsv
+	@printf 'gate\tcell\n' > $(ECO_REFUSAL_DIR)/far.tsv
+	@tail -n +2 $(ECO_BUILD)/spare_map.tsv | sed '1s/\t.*/\t$(ECO_FAR_SPARE)/' >> $(ECO_REFUSAL_DIR)/far.tsv
+	@sed '0,/ nor2 /s// and2 /' $(ECO_PATCH) > $(ECO_REFUSAL_DIR)/new_kind.tcl
+	@grep -v '^tie_move' $(ECO_PATCH) > $(ECO_REFUSAL_DIR)/no_tie_move.tcl
+	@grep '^tie_move' $(ECO_PATCH) > $(ECO_REFUSAL_DIR)/tie_move.tcl
+	@status=0; for refusal in \
+	  "missing:$(BASE_BUILD)/7_final.odb:$(ECO_PATCH):$(ECO_REFUSAL_DIR)/missing.tsv:is missing from the layout" \
+	  "used:$(ECO_BUILD)/7_final.odb:$(ECO_REFUSAL_DIR)/no_tie_move.tcl:$(ECO_BUILD)/spare_map.tsv:is already used" \
+	  "new_kind:$(BASE_BUILD)/7_final.odb:$(ECO_REFUSAL_DIR)/new_kind.tcl::a cell would be added" \
+	  "design_cell:$(BASE_BUILD)/7_final.odb:$(ECO_PATCH):$(ECO_REFUSAL_DIR)/design_cell.tsv:the cell would change" \
+	  "far:$(BASE_BUILD)/7_final.odb:$(ECO_PATCH):$(ECO_REFUSAL_DIR)/far.tsv:beyond $(SPARE_REACH_UM) um" \
+	  "tie_moved:$(ECO_BUILD)/7_final.odb:$(ECO_REFUSAL_DIR)/tie_move.tcl::it was moved already"; do \
+	  IFS=: read -r name odb patch map expected <<< "$$refusal"; \
+	  log=$(ECO_REFUSAL_DIR)/$$name.log; \
+	  echo "eco refusal: $$name must stop with '$$expected'"; \
+	  if IN_ODB=$$odb PATCH=$$patch PINNED_MAP=$$map SPARE_REACH_UM=$(SPARE_REACH_UM) SPARE_VERTICAL_WEIGHT=$(SPARE_VERTICAL_WEIGHT) \
+	    ROUTE_NETS=$(ECO_REFUSAL_DIR)/nets.txt USED_SPARES=$(ECO_REFUSAL_DIR)/used.tsv SPARE_MAP=$(ECO_REFUSAL_DIR)/map.tsv \
+	    REWIRED_NETS=$(ECO_REFUSAL_DIR)/rewired.txt OUT_DEF=$(ECO_REFUSAL_DIR)/edit.def $(PNR_RUN) eco/edit.tcl > $$log 2>&1; then \
+	    echo "eco refusal: FAIL, the edit went on, see $$log"; status=1; \
+	  elif ! grep "eco: STOP" $$log | grep -qF "$$expected"; then \
+	    echo "eco refusal: FAIL, the edit stopped without the message, see $$log"; status=1; \
+	  else \
+	    grep "eco: STOP" $$log; \
+	  fi; \
+	done; \
+	log=$(ECO_REFUSAL_DIR)/identity.log; \
+	echo "eco refusal: a base whose final DEF is not release 1.4's must stop with 'base: STOP'"; \
+	if $(MAKE) --no-print-directory base-identity BASE_DEF_SHA1=0000000000000000000000000000000000000000 > $$log 2>&1; then \
+	  echo "eco refusal: FAIL, the identity check passed, see $$log"; status=1; \
+	elif ! grep -q "base: STOP" $$log; then \
+	  echo "eco refusal: FAIL, the identity check stopped without the message, see $$log"; status=1; \
+	else \
+	  grep "base: STOP" $$log; \
+	fi; \
+	test $$status -eq 0 && echo "eco refusal: PASS, every bad input stopped the edit with its message"; \
+	exit $$status
+
+# The layout that is handed off, release 1.4.1: its sign-off in both
+# grades, its project checks, views and pictures, with the placement
+# stage's plan, chains and spares of release 1.4, the patched RTL, and the
+# patched REVISION for the patch ties
+RELEASE_CONFIGS := signoff/henc_eco.toml signoff/henc90_eco.toml
+CHECK_BUILD := $(ECO_BUILD)
+CHECK_SIGNOFF_DIR := build/signoff/henc_eco
+PLAN_BUILD := $(BASE_BUILD)
+VIEW_BUILD := $(ECO_BUILD)
+RELEASE_RTL := $(ECO_RTL_FILES)
+RELEASE_SYNTH_BUILD := $(ECO_SYNTH_BUILD)
+SPARE_REACH_REVISION := $(ECO_SRC)/tb/henc_revision.svh
+RELEASE_REFUSALS := spare-reach-refusal eco-refusals
+$(ECO_SRC)/tb/henc_revision.svh: $(ECO_SRC)/PATCHED ;
+ifneq ($(BUILD),$(ECO_SYNTH_BUILD))
+$(ECO_SYNTH_BUILD)/1_synth.v: eco-synth ;
+endif
+
+# Timing of each used spare, of the changed paths of the bus slave, of each
+# net routed again and the five worst paths of each check, on the sign-off's
+# extracted wires, at each grade, mode and corner, each in a session of its
+# own
+ECO_REPORT := $(ECO_BUILD)/eco_report.tsv
+.PHONY: eco-report
+eco-report: $(ECO_BUILD)/7_final.def
+	@mkdir -p $(ECO_BUILD)/logs
+	printf 'grade\tmode\tcorner\tkind\tsubject\tdetail\tsetup_ns\thold_ns\n' > $(ECO_REPORT)
+	for grade in henc henc90; do \
+	  for mode in func shift; do \
+	    sdc=constraints/henc_$$mode.sdc; [[ $$grade == henc90 ]] && sdc=constraints90/henc90_$$mode.sdc; \
+	    for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	      IN_ODB=$(ECO_BUILD)/7_final.odb SDC=$$sdc GRADE=$$grade MODE=$$mode CORNER=$$corner \
+	      CORNER_LIBS="$(call CORNER_LIBS,$$corner)" SPEF=$(CHECK_SIGNOFF_DIR)/parasitics/$$corner.spef \
+	      USED_SPARES=$(ECO_BUILD)/spares_used.tsv ROUTED_NETS=$(ECO_BUILD)/routed_nets.txt REPORT=$(ECO_REPORT) \
+	      $(PNR_RUN) flow/eco_report.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_report_$${grade}_$${mode}_$$corner.log; \
+	      test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	    done; \
+	  done; \
+	done
+
+# Close-up of the changed area: used spares, new nets and the nets routed
+# again, in a palette of 64 colours
+.PHONY: eco-picture
+eco-picture: doc/images/henc_eco.png
+doc/images/henc_eco.png: $(ECO_BUILD)/7_final.def flow/eco_picture.tcl flow/picture_marks.tcl scripts/picture_palette.py
+	@mkdir -p doc/images $(ECO_BUILD)/pictures
+	IN_DEF=$(ECO_BUILD)/7_final.def USED_SPARES=$(ECO_BUILD)/spares_used.tsv ROUTED_NETS=$(ECO_BUILD)/routed_nets.txt \
+	ECO_MARGIN=8 ECO_RESOLUTION=0.1 ECO_WIDTH_PX=1800 LABEL_SIZE=14 OUT_PNG=$(ECO_BUILD)/pictures/henc_eco_full.png \
+	$(PICTURE_RUN) flow/eco_picture.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_picture.log; test $${PIPESTATUS[0]} -eq 0
+	$(PYTHON) scripts/picture_palette.py $(ECO_BUILD)/pictures/henc_eco_full.png $@ --colours 64

@@ -287,15 +287,19 @@ rule-spacing: $(CHECK_BUILD)/7_final.def
 
 # Equivalence of the final netlist with the RTL, with the clock gate copies
 # of the clock tree stage folded into their gates
-final-equiv: $(CHECK_BUILD)/7_final.def $(BUILD)/1_synth.v
+# RELEASE_RTL and RELEASE_SYNTH_BUILD name the RTL that the layout must
+# equal and its synthesis, the patched copy for an ECO.
+RELEASE_RTL ?= $(RTL_FILES)
+RELEASE_SYNTH_BUILD ?= $(BUILD)
+final-equiv: $(CHECK_BUILD)/7_final.def $(RELEASE_SYNTH_BUILD)/1_synth.v
 	IN_ODB=$(CHECK_BUILD)/7_final.odb OUT_NETLIST=$(CHECK_BUILD)/7_final_folded.v \
 	$(PNR_RUN) flow/fold_gate_copies.tcl 2>&1 | tee $(CHECK_BUILD)/logs/7_fold.log; test $${PIPESTATUS[0]} -eq 0
 	$(PYTHON) scripts/drop_ports.py $(CHECK_BUILD)/7_final_folded.v $(CHECK_BUILD)/equiv_final_netlist.v scan_out
-	EQUIV_DIR=$(CHECK_BUILD)/equiv_final NETLIST=$(CHECK_BUILD)/equiv_final_netlist.v RTL_FILES="$(RTL_FILES)" \
-	MACRO_MODELS="$(MACRO_MODELS)" MACROS="$(SRAM)" LIBS="$(SLOW_LIBS)" STAGES=$(BUILD)/synth/stages \
+	EQUIV_DIR=$(CHECK_BUILD)/equiv_final NETLIST=$(CHECK_BUILD)/equiv_final_netlist.v RTL_FILES="$(RELEASE_RTL)" \
+	MACRO_MODELS="$(MACRO_MODELS)" MACROS="$(SRAM)" LIBS="$(SLOW_LIBS)" STAGES=$(RELEASE_SYNTH_BUILD)/synth/stages \
 	PARAMETERS="$(SYNTH_PARAMETERS)" $(EQUIV_RUN)
 
-# Whole sign-off of the layout that is handed off, release 1.4, in both
+# Whole sign-off of the layout that is handed off (eco/eco.mk), in both
 # grades (80 MHz product and 90 MHz grade), one after the other, then the
 # project's own checks on it: the floorplan and scan check, the scan shift
 # through every chain of the final netlist, the four-state reset simulation
@@ -308,14 +312,14 @@ RELEASE_CONFIGS ?= signoff/henc.toml signoff/henc90.toml
 SIGNOFF_JOBS ?= 4
 # --record renews runs/signoff.csv from this run
 SIGNOFF_FLAGS ?=
-signoff: $(CHECK_BUILD)/7_final.gds $(BUILD)/1_synth.v
+signoff: $(CHECK_BUILD)/7_final.gds $(RELEASE_SYNTH_BUILD)/1_synth.v
 	status=0; \
 	for config in $(RELEASE_CONFIGS); do \
 	  signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) final-check || status=1; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(CHECK_BUILD)/7_final.v SCAN_CHAINS=$(PLAN_BUILD)/chains.tsv || status=1; \
-	$(MAKE) reset-sim || status=1; \
+	$(MAKE) reset-sim RESET_SIM_RTL="$(RELEASE_RTL)" || status=1; \
 	$(MAKE) reset-trees GRADE=henc || status=1; \
 	$(MAKE) reset-trees GRADE=henc90 || status=1; \
 	$(MAKE) clock-tree || status=1; \
@@ -325,6 +329,7 @@ signoff: $(CHECK_BUILD)/7_final.gds $(BUILD)/1_synth.v
 	$(MAKE) spare-report || status=1; \
 	$(MAKE) rule-spacing || status=1; \
 	$(MAKE) spare-reach || status=1; \
+	$(if $(RELEASE_REFUSALS),$(MAKE) $(RELEASE_REFUSALS) || status=1; \)
 	$(MAKE) abstract-check || status=1; \
 	exit $$status
 

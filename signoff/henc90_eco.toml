@@ -29,7 +29,7 @@ gds = "build/henc_eco/7_final.gds"
 start = "build/base/build/henc/7_final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["met5", "via4"]
-reason = "a metal-only change: the supply straps on met5 and their vias stay as they are"
+reason = "a metal-only change routed on met1 to met4, the layers that the release's masks change (li1, mcon, met1, via, met2, via2, met3, via3, met4; record r123): the supply straps on met5 and their vias stay as they are"
 
 # Metal only
 [[goal]]
