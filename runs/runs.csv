@@ -149,3 +149,4 @@ r117,de9c981,"release 1.3's RTL and floorplan, synthesized, placed and laid out 
 r118,d7f2a01,"release 1.4's RTL (select in two stages, intake, canonical code, OR in the lookup); layout runs a to h","whole layouts, sign-off timing and power of both grades (--only timing,power)",0.258,0.0,0.121,,,,synthesis against the product's constraints saves 1.04 mW; three repeaters on the far SRAM clock relays (worst tree pin 131.4 ps at tt); buffer banks early and code tables' read ports late; routed repair to 0.25 ns on the router's timer: half-cycle read +0.007 to +0.258 ns at 90 MHz; power 93.77 mW at 90 MHz
 r119,d7f2a01,"release 1.4: the layout of run h of r118 (same final DEF, SHA-1 56fbee606095)",release run: make signoff from a clean clone (SIGNOFF PASS in both grades),0.258,0.0,0.121,,0,564954,"release 1.4: SIGNOFF PASS henc 29 passed and SIGNOFF PASS henc90 29 passed on one layout; every own check passes; setup +0.952 ns at 80 MHz and +0.258 ns at 90 MHz (half-cycle read); power 83.42 mW (goal 85.0) and 93.77 mW (goal 95.6); clock group 15.951 mW, clk insertion 3.479 ns, skew 0.451 ns at ss; spare reach 21/14/14/14/4 at the read data registers; latencies 781, 721, 930, 959, 1,024"
 r120,d7f2a01,the layout of r119 (commit d7f2a01),whole sign-off of both grades without --record against the recorded figures,0.258,0.0,0.121,,0,564954,SIGNOFF PASS henc: 30 passed and SIGNOFF PASS henc90: 30 passed; the record check passes 20 of 20 figures of runs/signoff.csv in each
+r122,535d7b4,,"testbench only: workload traced at 11.111, 12.0, 12.5 and 13.0 ns (scripts/trace_period.py)",,,,,,,"sustained header latency 778 at 11.111 ns against 781 at 12.5 ns: the bench draws its blocks from one random stream after resets timed in ns (1,305 against 1,332 draws), so each period codes other literals; with the same literals every port is the same in every cycle at all four periods (775 reseeded, 781 on the 12.5 ns draws); the limit of 1,000 is not affected"
