@@ -904,3 +904,18 @@ table of open items.
        (at least 15, 10, 10, 10 and 3), and ``make spare-reach`` judges those
        figures.
      - ``make spare-reach`` in release run r119
+   * - R14-3
+     - A cycle figure that moves with the period. The bench gives a
+       sustained header latency of 781 cycles at 12.5 ns and 778 at
+       11.111 ns, on a synchronous core whose limits are counted in
+       cycles, and the cause was not known.
+     - low
+     - None in the design. The bench draws its blocks from one random
+       stream after resets timed in ns, so each period codes other
+       literals under the same seed. With the same literals every port is
+       the same in every cycle at 11.111, 12.0, 12.5 and 13.0 ns. The
+       latency page gives the cause, and a figure is compared only with
+       one of the same period or on replayed draws
+       (``scripts/trace_period.py``).
+     - record r122 (775 at all four periods with the bench reseeded
+       before its blocks, 781 at all four on the draws of the 12.5 ns run)

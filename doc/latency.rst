@@ -75,8 +75,10 @@ of its release run r119 (``build/henc/7_final.v``, SHA-1 d8cc839aaead),
 which give the same blocks in the same cycles and the figures of release
 1.3 again. The testbench at the grade's 11.111 ns (``designs/henc90.json``,
 the sign-off's bench of ``henc90``) gives 778 cycles sustained and the same
-930, 959 and 1,024 cycles. Why the sustained figure moves by 3 cycles at
-that period was not traced. The packer-path unit bench
+930, 959 and 1,024 cycles. The sustained figure moves because the
+testbench codes other literals at that period, not because the design
+takes other cycles (see The sustained figure and the clock period, below).
+The packer-path unit bench
 gives 7 cycles at seed 2 and 6 at seeds 1 and 3.
 
 .. list-table::
@@ -188,6 +190,31 @@ way, with 791, 726 (728), 939 and 959 cycles. The packer path has not been
 measured on a netlist. Its bench counts from the buffer's read strobe, which
 it reaches only in the RTL of the buffer and packer units, and the netlist
 is flat.
+
+The sustained figure and the clock period
+-----------------------------------------
+
+The testbench makes the workload's blocks from Verilator's single random
+stream after start resets that are timed in ns, while the idle literal,
+sink and bus pins draw from the same stream on every ``clk`` and ``hclk``
+edge. Before the blocks are made it has drawn 1,332 numbers at 12.5 ns and
+1,305 at 11.111 ns, so each period codes other literals under the same
+seed. With the same literals the design gives the same cycles at every
+period. You can see this with ``scripts/trace_period.py 12.5 11.111 12.0
+13.0 --replay 12.5`` (record r122), which runs a traced copy of the bench
+through ``scripts/run_bench.sh``. The bench as it is gives 781, 778, 782
+and 784 cycles at 12.5, 11.111, 12.0 and 13.0 ns, each time in its last
+block (block 23). Reseeded just before its blocks are made it gives 775 at
+all four periods, and with the draws of the 12.5 ns run it gives 781 at all
+four, with every port the same in every cycle. The reset release and the
+bus crossing add no cycle, and ``lit_ready`` rises 132 cycles after
+``rst_n`` at each period. The specification's limit of 1,000 cycles from a
+block's last literal to the first word of its header is therefore not
+affected, and every block stays under it at each period. Note that the two
+periods of ``make bench`` run different blocks, so you can compare a figure
+only with one of the same period, or replay the draws with the trace
+script. The simulator of ``make latency-netlist`` makes the same blocks at
+both periods and gives 781 at each.
 
 What changed with the rebanked buffer
 -------------------------------------
