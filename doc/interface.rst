@@ -381,9 +381,9 @@ Registers
 
 The slave answers ``ahb_haddr[11:0]`` as below. Every register is 32 bits
 wide and is reached only by word transfers (``ahb_hsize`` of 2, address bits
-1:0 zero). ``ID`` and ``REVISION`` lie in the bus clock domain. The other
-registers lie in the core domain and are reached through a clock crossing,
-so such a transfer gets wait states until the core has answered.
+1:0 zero). ``ID``, ``REVISION`` and ``STATUS`` lie in the bus clock domain.
+The other registers lie in the core domain and are reached through a clock
+crossing, so such a transfer gets wait states until the core has answered.
 
 .. list-table::
    :header-rows: 1
@@ -413,10 +413,10 @@ so such a transfer gets wait states until the core has answered.
    * - 0x00C
      - ``REVISION``
      - read
-     - 0x00010400
+     - 0x00010401
      - release of the block: bits 23:16 major, 15:8 minor, 7:0 patch, bits
-       31:24 read 0 (release 1.4, in both speed grades; a metal-only release
-       changes the patch field)
+       31:24 read 0 (release 1.4.1, in both speed grades; release 1.4 reads
+       0x00010400, and a metal-only release changes the patch field)
    * - 0x010
      - ``BLOCKS``
      - read
@@ -458,10 +458,27 @@ so such a transfer gets wait states until the core has answered.
      - read
      - 0
      - blocks chosen as full
+   * - 0x030
+     - ``STATUS``
+     - read
+     - 1 during ``rst_n``
+     - bit 0 (``CORE_RESET``) is 1 while the bus slave sees the core in
+       reset; bits 31:1 read 0 (from release 1.4.1)
 
-Addresses 0x030 to 0xFFF hold no register. ``MODE`` and the
+Addresses 0x034 to 0xFFF hold no register. ``MODE`` and the
 counters are reset by ``rst_n`` alone, and ``hresetn`` leaves them as they
 are.
+
+``CORE_RESET`` is the bus slave's own copy of the core reset, taken through
+two ``hclk`` stages, and it is the same signal that refuses core register
+transfers. A ``STATUS`` read therefore returns 1 exactly when a core register
+transfer with the same address phase would be refused at once, with the
+two-cycle ERROR, for the core reset. You can poll it before you reach the core
+registers. The bit shows the core reset as it stood at the ``hclk`` rising
+edge one cycle before the address phase starts. The core reset here is the one
+that the core logic sees: it is asserted with ``rst_n`` and released at the
+second ``clk`` rising edge after ``rst_n`` rises, or with ``rst_n`` itself
+when ``test_mode`` is high. Resets gives the cycles.
 
 The bus side and the core can reach the same register at once. The outcome
 is then as follows:
@@ -490,10 +507,10 @@ a zero-wait OKAY, and an address phase without ``ahb_hsel`` or
 address is not in the table, when its size or alignment is not a word, when
 it writes a read-only register, or when it reaches a core register while the
 core is in reset (a transfer already waiting when ``rst_n`` falls included).
-``ID`` and ``REVISION`` answer with no wait state, also while the core is in
-reset. A core register answers after wait states, at most 4 ``clk`` and 6
-``hclk`` cycles (12 ``hclk`` cycles at the functional clocks), and a write
-always has at least one. Read data is valid in the
+``ID``, ``REVISION`` and ``STATUS`` answer with no wait state, also while the
+core is in reset. A core register answers after wait states, at most 4
+``clk`` and 6 ``hclk`` cycles (12 ``hclk`` cycles at the functional clocks),
+and a write always has at least one. Read data is valid in the
 cycle that ends the transfer. ``ahb_hreadyout`` is low for the whole of a
 transfer's wait states, so the next address phase is taken only in the
 cycle that ends the transfer before it. Transfers are therefore answered
@@ -521,7 +538,8 @@ are bypassed.
        ``out_valid`` fall
      - core register transfers get ERROR from the cycle after the reset is
        seen in ``hclk`` until it has been released there, a waiting one
-       included; ``ID`` and ``REVISION`` still answer
+       included; ``ID``, ``REVISION`` and ``STATUS`` still answer, and
+       ``STATUS`` reads 1
    * - ``hresetn`` alone
      - the bus slave returns to idle and a waiting transfer is dropped;
        a write that was waiting may or may not have taken effect
@@ -545,12 +563,41 @@ rises, like a master whose reset passes through an equal synchronizer.
      - address phase at the second ``hclk`` rising edge after the rise
      - must not be started, since the slave is still in reset
    * - ``rst_n`` rises
-     - ``ID`` and ``REVISION`` at once; core registers with an address phase
-       at least 2 ``clk`` and 3 ``hclk`` rising edges after the rise
+     - ``ID``, ``REVISION`` and ``STATUS`` at once; core registers with an
+       address phase at least 2 ``clk`` and 3 ``hclk`` rising edges after the
+       rise
      - core registers get ERROR
 
 The bench starts a transfer in the first cycle after each reset ends, as
 defined here.
+
+``STATUS`` follows the resets as in the table below. An edge count names the
+``hclk`` rising edge at which the address phase starts. A core register
+transfer whose address phase starts after ``rst_n`` falls but before
+``STATUS`` reads 1 is still taken, and it gets ERROR after its wait states
+like a transfer that is waiting when ``rst_n`` falls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - ``STATUS`` reads
+   * - ``rst_n`` falls
+     - 1 from the address phase at the second ``hclk`` rising edge after
+       the fall, and for as long as ``rst_n`` is low
+   * - ``rst_n`` rises
+     - 1 until the core logic leaves reset at the second ``clk`` rising edge
+       after the rise, and 0 from the address phase at the second ``hclk``
+       rising edge after that, the first address phase in which a core
+       register transfer is answered
+   * - ``hresetn`` alone
+     - the core's state from the first transfer after the bus slave leaves
+       reset, because the two stages behind ``CORE_RESET`` have no reset:
+       0 with the core running, 1 while ``rst_n`` is held low
+   * - ``test_mode`` high
+     - as with ``test_mode`` low while ``rst_n`` falls; after ``rst_n``
+       rises, 0 from the address phase at the second ``hclk`` rising edge
+       after the rise, since the core reset then bypasses its synchronizer
 
 Latencies
 ---------

@@ -681,3 +681,44 @@ layout is built and repaired against the grade's (Further-HENC floorplan
 document, Building and checking). The layout carries five spare sets and
 three ``buf_8`` at the bus slave's read data registers (design review row
 R13-4).
+
+Release 1.4.1
+-------------
+
+Release 1.4.1 adds the read-only register ``STATUS`` at address 0x030
+(Further-HENC interface document, Registers). Its bit 0, ``CORE_RESET``,
+reads 1 while the bus slave sees the core in reset, and bits 31:1 read 0.
+Before it, software could tell that the core was in reset only from the
+ERROR of a core register transfer. ``REVISION`` reads 0x00010401. Nothing
+else changes: the other registers, the bus timing, the latencies and the
+coded stream are those of release 1.4, in both speed grades.
+
+``STATUS`` lies in the bus clock domain and answers like ``ID`` and
+``REVISION``: with no wait state, also while the core is in reset, and with
+the two-cycle ERROR on a write or on a transfer that is not an aligned word.
+Addresses 0x034 to 0xFFF still hold no register. Bit 0 is ``core_up`` of
+the bus slave inverted, the output of the two-stage synchronizer that
+already carries the core reset into ``hclk`` and refuses core register
+transfers. A ``STATUS`` read of 1 therefore comes exactly in the address
+phases in which a core register transfer is refused at once for the core
+reset, and the release makes no new clock-domain crossing.
+
+Only ``henc_ahb_slave`` changes. Index 12 joins the mapped, read-only and
+bus-domain decodes, and a ``STATUS`` read loads the read data register in
+place of ``ID`` or ``REVISION``. Patch bit 0 of ``REVISION`` moves from the
+low to the high output of its own tie cell (Release 1.3), and the other
+seven patch bits keep their low outputs.
+
+The change is made as a metal-only ECO on the routed layout of release 1.4,
+which keeps its cells, their places, the clock trees, the pins and the
+outline. The RTL of release 1.4 stays as it is, and the changes to the slave
+and to the benches are patches that the build applies to a copy of the RTL
+and the benches (``make eco-source``). Synthesis of the patched RTL is the
+reference of the equivalence checks and is not laid out. The testbench
+reads ``STATUS`` in a core reset, across its release alternating with core
+register transfers, after ``hresetn`` alone, with ``test_mode`` high and
+back to back with the other registers, and checks its refusals (``make
+eco-bench``). The control unit bench does the same (``make eco-units``).
+
+Release 1.4.1 is not signed off yet. Its layout and sign-off figures are
+given when they have been made.
