@@ -103,9 +103,10 @@ SPARE_VERTICAL_WEIGHT := 2
 PIN_MARGIN_UM := 0.05
 ANTENNA_ROUNDS := 3
 ECO_TOP_LAYER := met4
+FREE_MARGIN_UM := 3
 ECO_LAYOUT_INPUTS := $(BASE_BUILD)/7_final.def $(ECO_PATCH) eco/edit.tcl eco/route.tcl eco/splice_routes.py eco/finish.tcl \
   flow/setup.tcl $(PNR_STEPS) $(FLOW_SDC) $(KIT)/sram/views.sha256 \
-  $(call as_text,$(SPARE_REACH_UM) $(SPARE_VERTICAL_WEIGHT) $(PIN_MARGIN_UM) $(ANTENNA_ROUNDS) $(ECO_TOP_LAYER))
+  $(call as_text,$(SPARE_REACH_UM) $(SPARE_VERTICAL_WEIGHT) $(PIN_MARGIN_UM) $(ANTENNA_ROUNDS) $(ECO_TOP_LAYER) $(FREE_MARGIN_UM))
 $(eval $(call stage_stamp,eco_layout,$(ECO_LAYOUT_INPUTS),$(ECO_BUILD)))
 $(ECO_BUILD)/stamps/eco_layout.sha: | base-identity
 .PHONY: eco-layout
@@ -116,17 +117,29 @@ $(ECO_BUILD)/7_final.def: $(ECO_BUILD)/stamps/eco_layout.sha
 	SPARE_VERTICAL_WEIGHT=$(SPARE_VERTICAL_WEIGHT) ROUTE_NETS=$(ECO_BUILD)/route_nets.txt \
 	USED_SPARES=$(ECO_BUILD)/spares_used.tsv SPARE_MAP=$(ECO_BUILD)/spare_map.tsv REWIRED_NETS=$(ECO_BUILD)/rewired_nets.txt \
 	OUT_DEF=$(ECO_BUILD)/eco_edit.def $(PNR_RUN) eco/edit.tcl 2>&1 | tee $(ECO_BUILD)/logs/8_1_edit.log; test $${PIPESTATUS[0]} -eq 0
+	rm -f $(ECO_BUILD)/eco_route_drc.rpt $(ECO_BUILD)/eco_route_drc_first.rpt $(ECO_BUILD)/logs/8_2_route_again.log
 	IN_DEF=$(ECO_BUILD)/eco_edit.def ROUTE_NETS=$(ECO_BUILD)/route_nets.txt ROUTED_NETS=$(ECO_BUILD)/routed_nets.txt \
 	PIN_MARGIN_UM=$(PIN_MARGIN_UM) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) ECO_TOP_LAYER=$(ECO_TOP_LAYER) \
 	DRC_REPORT=$(ECO_BUILD)/eco_route_drc.rpt OUT_DEF=$(ECO_BUILD)/eco_route.def \
-	$(PNR_RUN) eco/route.tcl 2>&1 | tee $(ECO_BUILD)/logs/8_2_route.log; test $${PIPESTATUS[0]} -eq 0
+	$(PNR_RUN) eco/route.tcl 2>&1 | tee $(ECO_BUILD)/logs/8_2_route.log; status=$${PIPESTATUS[0]}; \
+	if [[ $$status -ne 0 ]] && grep -q 'route markers left' $(ECO_BUILD)/logs/8_2_route.log; then \
+	  echo "eco: a second attempt frees the nets round the first attempt's markers"; \
+	  mv $(ECO_BUILD)/eco_route_drc.rpt $(ECO_BUILD)/eco_route_drc_first.rpt; \
+	  IN_DEF=$(ECO_BUILD)/eco_edit.def ROUTE_NETS=$(ECO_BUILD)/route_nets.txt ROUTED_NETS=$(ECO_BUILD)/routed_nets.txt \
+	  PIN_MARGIN_UM=$(PIN_MARGIN_UM) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) ECO_TOP_LAYER=$(ECO_TOP_LAYER) \
+	  FREE_AROUND=$(ECO_BUILD)/eco_route_drc_first.rpt FREE_MARGIN_UM=$(FREE_MARGIN_UM) \
+	  DRC_REPORT=$(ECO_BUILD)/eco_route_drc.rpt OUT_DEF=$(ECO_BUILD)/eco_route.def \
+	  $(PNR_RUN) eco/route.tcl 2>&1 | tee $(ECO_BUILD)/logs/8_2_route_again.log; status=$${PIPESTATUS[0]}; \
+	fi; \
+	test $$status -eq 0
 	: > $(ECO_BUILD)/removed_nets.txt
 	$(PYTHON) eco/splice_routes.py --base $(BASE_BUILD)/7_final.def --edited $(ECO_BUILD)/eco_edit.def \
 	  --routed $(ECO_BUILD)/eco_route.def --nets $(ECO_BUILD)/routed_nets.txt --removed $(ECO_BUILD)/removed_nets.txt \
 	  --rewired $(ECO_BUILD)/rewired_nets.txt --out $(ECO_BUILD)/eco_spliced.def | tee $(ECO_BUILD)/logs/8_3_splice.log; test $${PIPESTATUS[0]} -eq 0
 	IN_DEF=$(ECO_BUILD)/eco_spliced.def OUT_DIR=$(ECO_BUILD) \
 	$(PNR_RUN) eco/finish.tcl 2>&1 | tee $(ECO_BUILD)/logs/8_4_finish.log; test $${PIPESTATUS[0]} -eq 0
-	$(LOG_CHECK) $(ECO_BUILD)/logs/8_1_edit.log $(ECO_BUILD)/logs/8_2_route.log $(ECO_BUILD)/logs/8_4_finish.log
+	$(LOG_CHECK) $(ECO_BUILD)/logs/8_1_edit.log $(ECO_BUILD)/logs/8_4_finish.log \
+	  $$(ls $(ECO_BUILD)/logs/8_2_route_again.log 2>/dev/null || echo $(ECO_BUILD)/logs/8_2_route.log)
 	cp $(ECO_BUILD)/eco_spliced.def $@
 
 # GDS of the changed layout
@@ -162,7 +175,7 @@ eco-refusals: $(ECO_BUILD)/7_final.def
 	  "new_kind:$(BASE_BUILD)/7_final.odb:$(ECO_REFUSAL_DIR)/new_kind.tcl::a cell would be added" \
 	  "design_cell:$(BASE_BUILD)/7_final.odb:$(ECO_PATCH):$(ECO_REFUSAL_DIR)/design_cell.tsv:the cell would change" \
 	  "far:$(BASE_BUILD)/7_final.odb:$(ECO_PATCH):$(ECO_REFUSAL_DIR)/far.tsv:beyond $(SPARE_REACH_UM) um" \
-	  "tie_moved:$(ECO_BUILD)/7_final.odb:$(ECO_REFUSAL_DIR)/tie_move.tcl::it was moved already"; do \
+	  "tie_moved:$(ECO_BUILD)/7_final.odb:$(ECO_REFUSAL_DIR)/tie_move.tcl::already drives"; do \
 	  IFS=: read -r name odb patch map expected <<< "$$refusal"; \
 	  log=$(ECO_REFUSAL_DIR)/$$name.log; \
 	  echo "eco refusal: $$name must stop with '$$expected'"; \
@@ -238,3 +251,9 @@ doc/images/henc_eco.png: $(ECO_BUILD)/7_final.def flow/eco_picture.tcl flow/pict
 	ECO_MARGIN=8 ECO_RESOLUTION=0.1 ECO_WIDTH_PX=1800 LABEL_SIZE=14 OUT_PNG=$(ECO_BUILD)/pictures/henc_eco_full.png \
 	$(PICTURE_RUN) flow/eco_picture.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_picture.log; test $${PIPESTATUS[0]} -eq 0
 	$(PYTHON) scripts/picture_palette.py $(ECO_BUILD)/pictures/henc_eco_full.png $@ --colours 64
+
+# Patched bench on the patched RTL in the sign-off's own runs, at each grade
+.PHONY: eco-function
+eco-function: eco-source
+	signoff run signoff/henc_eco.toml --only design,bench -j $(SIGNOFF_JOBS) --out build/signoff/function_eco
+	signoff run signoff/henc90_eco.toml --only design,bench -j $(SIGNOFF_JOBS) --out build/signoff/function_henc90_eco

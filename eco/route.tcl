@@ -76,6 +76,55 @@ dict for {name pins} $freed {
   puts "eco: net $name freed from [lsort -unique $pins]"
 }
 puts "eco: [dict size $freed] nets freed from [llength $pin_boxes] pins of the changed nets"
+
+# Free the nets round an earlier attempt's markers
+# Where a first attempt left markers between the changed nets, the held
+# wires left them no room. A second attempt gives the router every net
+# that has a wire or via within FREE_MARGIN_UM of such a marker, clock nets
+# aside.
+if {[info exists ::env(FREE_AROUND)] && $::env(FREE_AROUND) ne ""} {
+  if {![file exists $::env(FREE_AROUND)]} {
+    stop "no marker report $::env(FREE_AROUND) to free nets around"
+  }
+  set grow [expr {round($::env(FREE_MARGIN_UM) * [$block getDbUnitsPerMicron])}]
+  set marker_boxes {}
+  set handle [open $::env(FREE_AROUND)]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\)} $line -> x1 y1 x2 y2]} {
+      set units [$block getDbUnitsPerMicron]
+      lappend marker_boxes [list [expr {round($x1 * $units) - $grow}] [expr {round($y1 * $units) - $grow}] \
+        [expr {round($x2 * $units) + $grow}] [expr {round($y2 * $units) + $grow}]]
+    }
+  }
+  close $handle
+  if {![llength $marker_boxes]} {
+    stop "no marker read from $::env(FREE_AROUND)"
+  }
+  set around 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getName] in $route_nets} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set hit 0
+    $shapes begin $wire
+    while {!$hit && [$shapes next $shape]} {
+      foreach box $marker_boxes {
+        lassign $box x1 y1 x2 y2
+        if {[$shape xMax] > $x1 && [$shape xMin] < $x2 && [$shape yMax] > $y1 && [$shape yMin] < $y2} {
+          set hit 1
+          break
+        }
+      }
+    }
+    if {$hit} {
+      odb::dbWire_destroy $wire
+      lappend route_nets [$net getName]
+      incr around
+      puts "eco: net [$net getName] freed round a marker"
+    }
+  }
+  puts "eco: $around nets freed round [llength $marker_boxes] markers of the earlier attempt"
+}
 set handle [open $::env(ROUTED_NETS) w]
 puts $handle [join [lsort $route_nets] \n]
 close $handle
@@ -150,7 +199,10 @@ proc antenna_nets {route_nets} {
 set top_layer $::env(ECO_TOP_LAYER)
 # No clock net is routed again, so its layers only bound the setting
 set_routing_layers -signal met1-$top_layer -clock met2-$top_layer
-global_route -verbose
+# The held wires fill the spare cluster's met1 to one track short, so the
+# global route may end with that overflow; the detailed route must still end
+# with no marker, which the stage checks below.
+global_route -allow_congestion -verbose
 detailed_route -bottom_routing_layer met1 -top_routing_layer $top_layer -skip_antennas -verbose 1
 set violating [antenna_nets $route_nets]
 puts "eco: antenna violations on [llength $violating] nets: $violating"

@@ -9,8 +9,11 @@
 
 # Map index 12
 # Synthesis decodes indexes 12 to 15 as unmapped from address bits 5 and 4
-# alone; bit 5 now counts only where bits 3 and 2 are not both low.
-gate mapped_high mux2 {A0 {pin u_control._1177_/A1} A1 {tie low} S {pin u_control._1182_/A}} "address bit 5 of indexes 13 to 15"
+# alone; bit 5 now counts only where bits 3 and 2 are not both low. The
+# select is decoded again from the address buffers, because the decode's
+# own o21ai_1 gave 1.01 ns of slew at ss on the wire to the spare.
+gate low_bits_clear nor2 {A {pin u_control._1181_/A1} B {pin u_control._1181_/A2}} "address bits 3 and 2 low"
+gate mapped_high mux2 {A0 {pin u_control._1177_/A1} A1 {tie low} S {new low_bits_clear}} "address bit 5 of indexes 13 to 15"
 move {u_control._1177_/A1} {new mapped_high}
 
 # Make index 12 a local register
