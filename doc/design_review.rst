@@ -28,7 +28,12 @@ to R12-4 come from a review of release 1.2.1's records and reports, and
 release 1.3, a new layout, answers them. The plan of release 1.4, which
 adds a 90 MHz grade of the same layout, was reviewed on the requirements,
 the plan and the grade's limits (rows DR-13 to DR-17), and a review of
-release 1.3's records gave rows R13-1 to R13-4. Each row
+release 1.3's records gave rows R13-1 to R13-4. The plan of release
+1.4.1, which adds the ``STATUS`` register by a metal-only ECO on release
+1.4's layout, was reviewed on the requirements, the bus slave's RTL, the
+spare reach check and the records of releases 1.2.1 and 1.4 (rows DR-18 to
+DR-21), and a review of release 1.4's records gave rows R14-1 to R14-3.
+Each row
 gives the failing case found, its severity, the fix now in the design and the test or
 run that covers it. The state of each covering test is kept in the README's
 table of open items.
@@ -904,6 +909,76 @@ table of open items.
        (at least 15, 10, 10, 10 and 3), and ``make spare-reach`` judges those
        figures.
      - ``make spare-reach`` in release run r119
+   * - DR-18
+     - The patch-tie rule of ``make spare-reach`` held every ``REVISION``
+       patch tie to its low output in use and its high output free, so
+       moving bit 0 for 0x00010401 would make it fail on the release
+       layout, and ``make signoff`` with it.
+     - high
+     - The rule takes the expected patch value from the patched
+       ``REVISION`` (the bench's ``HENC_REVISION_VALUE``): for each bit the
+       output of its value is in use and the other is free. ``make
+       spare-reach-refusal`` runs the rule on release 1.4's layout, whose
+       tie was not moved, and passes only when it fails on bit 0 alone.
+     - ``make spare-reach`` and ``make spare-reach-refusal`` in the
+       release run of release 1.4.1
+   * - DR-19
+     - Nets routed again. Release 1.2.1 routed 69 nets for 43 changed ones
+       (r110), 26 of them unchanged nets whose met1 lay over a used
+       spare's output, and its ECO report timed only the product's
+       constraints.
+     - medium
+     - The ECO routes the changed and new nets, the nets whose met1 or
+       vias cover a used spare's output or the moved tie output, and, on
+       a second attempt where the first leaves markers, the nets within
+       3 um of those markers. It lists every net routed again
+       (``routed_nets.txt``), and ``make eco-report`` times each one, each
+       used spare and the changed paths at 12.5 and 11.111 ns, at ss and
+       ff, in each mode.
+     - records r123 and the release record of release 1.4.1
+   * - DR-20
+     - Spare figures. The plan gave ``bus1`` 21 ``mux2``, 14 ``nand2``,
+       14 ``nor2``, 14 ``inv`` and 4 strong buffers, which are the free
+       spares within 150 um of the worst read data register in two
+       clusters; ``bus1`` alone holds 15, 10, 10, 10 and 3. With
+       ``STATUS`` on the ``ID`` side of the local select, eleven more bits
+       would need clearing.
+     - medium
+     - The gates were counted on release 1.4's netlist before the patch
+       was written. Synthesis builds the local select from two nets (the
+       decode of index 3 for patch bits 0, 1 and 6, and a ``REVISION``
+       read for the other bits), and both are steered to the ``REVISION``
+       side for index 12, so only bits 0, 10 and 16 change. The change
+       takes nine ``bus1`` gates (five ``mux2``, two ``nor2``, one
+       ``inv``, one ``a21oi``), each within 75.4 um of its pins, and
+       ``make spare-reach`` replays release 1.2.1's 23 gates on the
+       spares left.
+     - ``eco/status.tcl``; ``make spare-reach`` on the release 1.4.1
+       layout
+   * - DR-21
+     - Bench copies' paths. ``tb/henc_tb.sv`` and the control unit bench
+       include ``tb/henc_revision.svh`` from the project root, so a
+       patched copy would still read 0x00010400; the control unit bench's
+       runner names ``rtl/``, and its error loop starts at 0x030.
+     - low
+     - The bench patch points the copies' include and the runner at the
+       patched copies under ``build/eco/src`` and moves 0x030 out of every
+       unmapped list (0x038 takes its place in the top-level list, which
+       keeps eight addresses with 0x034).
+     - ``eco/status_bench.patch``; ``make eco-bench``, ``make eco-units``
+   * - R14-1
+     - A margin set by a repair target. The half-cycle read at 90 MHz came
+       out at +0.005 to +0.041 ns on layouts that differed only in the
+       tree's choices, and reaches +0.258 ns in r119 because the routed
+       repair aims at 0.25 ns. A reroute beside it can take that back.
+     - medium
+     - The ECO routes again only the nets that it lists, and the release
+       record gives the half-cycle read's slack on the ECO layout beside
+       r119's. The floorplan document says what a later layout release
+       would change so that the margin comes from the floorplan or the
+       tree rather than from the repair.
+     - release record of release 1.4.1 (half-cycle read at 90 MHz);
+       floorplan document, Half-cycle read margin
    * - R14-3
      - A cycle figure that moves with the period. The bench gives a
        sustained header latency of 781 cycles at 12.5 ns and 778 at

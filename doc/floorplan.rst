@@ -1803,6 +1803,90 @@ replays the 23 gates of its patch on the free spares of release 1.3, each
 at the read data register that it served. For the result on the release
 layout, see the release record of release 1.3.
 
+Spares used by release 1.4.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4.1 is a metal-only ECO on the routed layout of release 1.4 that
+adds the ``STATUS`` register (Further-HENC specification, Release 1.4.1).
+``eco/eco.mk`` rebuilds release 1.4 from its commit d7f2a01 in
+``build/base``, stops unless the final DEF is byte for byte that of release
+run r119, and applies the gate-level patch ``eco/status.tcl`` with
+``eco/edit.tcl``. The patch takes nine gates of ``bus1``, each on the free
+spare of its kind nearest to the pins that it joins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 44 12
+
+   * - spare
+     - kind
+     - function
+     - farthest pin
+   * - ``spare_bus1_nor2_54``
+     - ``nor2``
+     - address bits 3 and 2 low
+     - 54.0 um
+   * - ``spare_bus1_mux2_59``
+     - ``mux2``
+     - address bit 5 of indexes 13 to 15 (the mapped decode)
+     - 66.6 um
+   * - ``spare_bus1_mux2_7``
+     - ``mux2``
+     - address bits 5 and 4 equal (the local decode)
+     - 75.0 um
+   * - ``spare_bus1_nor2_42``
+     - ``nor2``
+     - ``ID`` side of the local select
+     - 66.3 um
+   * - ``spare_bus1_inv_21``
+     - ``inv``
+     - ``REVISION`` side of the local select
+     - 42.7 um
+   * - ``spare_bus1_mux2_24``
+     - ``mux2``
+     - bit 10, cleared on a ``STATUS`` read
+     - 68.3 um
+   * - ``spare_bus1_mux2_8``
+     - ``mux2``
+     - bit 16, cleared on a ``STATUS`` read
+     - 73.7 um
+   * - ``spare_bus1_a21oi_9``
+     - ``a21oi``
+     - bit 0 of a local read (core reset or patch bit 0)
+     - 75.4 um
+   * - ``spare_bus1_mux2_36``
+     - ``mux2``
+     - bit 0, the core reset on a ``STATUS`` read
+     - 48.4 um
+
+Patch bit 0 moves from the low to the high output of
+``u_control.u_slave.g_patch[0].u_tie``; the open net of the high output
+moves to the low one. The edit stops on a spare that the layout lacks, a
+spare already used, a kind that no spare has, a design cell named as a
+spare, a spare more than 150 um from a pin that it joins, and a patch tie
+moved already (``make eco-refusals``, which also sees the identity check
+stop on another DEF).
+
+``bus1`` keeps 10 ``mux2``, 10 ``nand2``, 8 ``nor2``, 9 ``inv`` and 3
+``buf_8`` free. With the next cluster, the worst read data register
+(``ahb_hrdata[0]``) has 16 ``mux2``, 14 ``nand2``, 12 ``nor2``, 13 ``inv``
+and 4 strong buffers left within 150 um, above the targets of 15, 10, 10, 10
+and 3, and ``make spare-reach`` places the 23 gates of release 1.2.1's patch
+on the spares left, the longest 67.3 um from its register (ECO layout of
+record r123). A second change of that size still fits, but the ``mux2``
+margin is one.
+
+The changed nets are routed in a session of their own on met1 to met4 with
+every other net held as special wiring, and spliced into the base DEF
+(``eco/route.tcl``, ``eco/splice_routes.py``). A first attempt routes the
+changed and new nets and those whose met1 or vias cover a used spare's
+output or the moved tie output. Where it leaves markers, a second attempt
+also frees every net with a wire within 3 um of them
+(``FREE_MARGIN_UM``). Routed on met1 to met3 alone, the first patch left an
+antenna fault that no bridge on those layers cures and two shorts on met2
+where more nets crossed than tracks (record r123), so the release changes
+the masks of li1 to met4 and their vias, and keeps met5 and via4.
+
 Building and checking
 ---------------------
 

@@ -150,3 +150,4 @@ r118,d7f2a01,"release 1.4's RTL (select in two stages, intake, canonical code, O
 r119,d7f2a01,"release 1.4: the layout of run h of r118 (same final DEF, SHA-1 56fbee606095)",release run: make signoff from a clean clone (SIGNOFF PASS in both grades),0.258,0.0,0.121,,0,564954,"release 1.4: SIGNOFF PASS henc 29 passed and SIGNOFF PASS henc90 29 passed on one layout; every own check passes; setup +0.952 ns at 80 MHz and +0.258 ns at 90 MHz (half-cycle read); power 83.42 mW (goal 85.0) and 93.77 mW (goal 95.6); clock group 15.951 mW, clk insertion 3.479 ns, skew 0.451 ns at ss; spare reach 21/14/14/14/4 at the read data registers; latencies 781, 721, 930, 959, 1,024"
 r120,d7f2a01,the layout of r119 (commit d7f2a01),whole sign-off of both grades without --record against the recorded figures,0.258,0.0,0.121,,0,564954,SIGNOFF PASS henc: 30 passed and SIGNOFF PASS henc90: 30 passed; the record check passes 20 of 20 figures of runs/signoff.csv in each
 r122,535d7b4,,"testbench only: workload traced at 11.111, 12.0, 12.5 and 13.0 ns (scripts/trace_period.py)",,,,,,,"sustained header latency 778 at 11.111 ns against 781 at 12.5 ns: the bench draws its blocks from one random stream after resets timed in ns (1,305 against 1,332 draws), so each period codes other literals; with the same literals every port is the same in every cycle at all four periods (775 reseeded, 781 on the 12.5 ns draws); the limit of 1,000 is not affected"
+r123,58ed1a5,"release 1.4's layout (rebuilt from d7f2a01, final DEF SHA-1 56fbee606095) with the STATUS patch on nine bus1 spares","metal-only ECO, four attempts; sign-off timing of the 80 MHz grade (--only timing) on each routed one",0.922,0.0,0.121,,0,,"a: met1 to met3 left an antenna fault and two met2 shorts; b: met1 to met4 clean but 1.009 ns of slew at ss from the decode's o21ai_1; c: the select decoded from the address buffers, 14 markers; d: nets within 3 um of those markers freed, 145 nets routed (136 of them again), clean; li1 to met4 change, met5 and via4 kept"
