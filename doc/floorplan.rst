@@ -876,6 +876,40 @@ Release 1.1.1 held the buffer banks' ``clk1`` pins low by a metal-only ECO
 on the routed database of release 1.1, whose scripts stay in commit 91c0316.
 Release 1.2 holds them low in the RTL, so no tree reaches them.
 
+Half-cycle read margin
+~~~~~~~~~~~~~~~~~~~~~~
+
+At 90 MHz the read from a buffer bank, launched after the falling edge, must
+reach the code tables' address pins by the next rising edge, 5.556 ns
+later, and it is the grade's worst setup path. In release run r119 it meets
+by +0.258 ns from ``buf_bank0`` to ``code_table1``'s port 1 address. That
+margin comes from the routed repair, which aims at 0.25 ns on the router's
+timer: layouts that differed only in the tree's choices gave +0.005 to
++0.041 ns before the repair aimed so high (record r118). The tree works
+against it. ``buf_bank0``'s port 0 clock arrives at 3.623 ns at ss and
+``code_table1``'s port 1 clock at 3.331 ns, the launch 0.29 ns after the
+capture, although the tune aims the buffer banks early and the code tables
+late within the registers' range of 3.226 to 3.677 ns (Clocks).
+
+The read bus also crosses the spare cluster ``bus1``. One of its segments
+(``net47385``, after the ``inv_12`` that drives the bus east) lay over the
+outputs of two ``bus1`` spares that release 1.4.1 uses, so the ECO routed
+it again, 38 fF longer, and the read lost 31 ps (+0.227 ns in the ECO
+layout, record r123).
+
+A later layout release would make the margin come from the floorplan and
+the tree:
+
+* Give the far relays of the buffer banks' port 0 clocks and of the code
+  tables' port 1 clocks targets of their own at the clock tree stage, the
+  buffer banks at least 0.2 ns before the code tables, and judge them by the
+  half-cycle read's slack rather than by the registers' range alone.
+* Keep the read bus out of the spare clusters (a routing blockage on met1
+  over each spare's output, or the clusters placed off the bus's corridor),
+  so that a metal-only change does not route the bus again.
+* Repair to the 0.05 ns margin of earlier releases, so that the slack shows
+  what the floorplan and the tree give.
+
 Reset distribution
 ------------------
 

@@ -115,7 +115,7 @@ $(ECO_BUILD)/7_final.def: $(ECO_BUILD)/stamps/eco_layout.sha
 	@mkdir -p $(ECO_BUILD)/logs
 	IN_ODB=$(BASE_BUILD)/7_final.odb PATCH=$(ECO_PATCH) SPARE_REACH_UM=$(SPARE_REACH_UM) \
 	SPARE_VERTICAL_WEIGHT=$(SPARE_VERTICAL_WEIGHT) ROUTE_NETS=$(ECO_BUILD)/route_nets.txt \
-	USED_SPARES=$(ECO_BUILD)/spares_used.tsv SPARE_MAP=$(ECO_BUILD)/spare_map.tsv REWIRED_NETS=$(ECO_BUILD)/rewired_nets.txt \
+	USED_SPARES=$(ECO_BUILD)/spares_used.tsv SPARE_MAP=$(ECO_BUILD)/spare_map.tsv REWIRED_NETS=$(ECO_BUILD)/rewired_nets.txt PIN_MARGIN_UM=$(PIN_MARGIN_UM) \
 	OUT_DEF=$(ECO_BUILD)/eco_edit.def $(PNR_RUN) eco/edit.tcl 2>&1 | tee $(ECO_BUILD)/logs/8_1_edit.log; test $${PIPESTATUS[0]} -eq 0
 	rm -f $(ECO_BUILD)/eco_route_drc.rpt $(ECO_BUILD)/eco_route_drc_first.rpt $(ECO_BUILD)/logs/8_2_route_again.log
 	IN_DEF=$(ECO_BUILD)/eco_edit.def ROUTE_NETS=$(ECO_BUILD)/route_nets.txt ROUTED_NETS=$(ECO_BUILD)/routed_nets.txt \
@@ -181,7 +181,7 @@ eco-refusals: $(ECO_BUILD)/7_final.def
 	  echo "eco refusal: $$name must stop with '$$expected'"; \
 	  if IN_ODB=$$odb PATCH=$$patch PINNED_MAP=$$map SPARE_REACH_UM=$(SPARE_REACH_UM) SPARE_VERTICAL_WEIGHT=$(SPARE_VERTICAL_WEIGHT) \
 	    ROUTE_NETS=$(ECO_REFUSAL_DIR)/nets.txt USED_SPARES=$(ECO_REFUSAL_DIR)/used.tsv SPARE_MAP=$(ECO_REFUSAL_DIR)/map.tsv \
-	    REWIRED_NETS=$(ECO_REFUSAL_DIR)/rewired.txt OUT_DEF=$(ECO_REFUSAL_DIR)/edit.def $(PNR_RUN) eco/edit.tcl > $$log 2>&1; then \
+	    REWIRED_NETS=$(ECO_REFUSAL_DIR)/rewired.txt PIN_MARGIN_UM=$(PIN_MARGIN_UM) OUT_DEF=$(ECO_REFUSAL_DIR)/edit.def $(PNR_RUN) eco/edit.tcl > $$log 2>&1; then \
 	    echo "eco refusal: FAIL, the edit went on, see $$log"; status=1; \
 	  elif ! grep "eco: STOP" $$log | grep -qF "$$expected"; then \
 	    echo "eco refusal: FAIL, the edit stopped without the message, see $$log"; status=1; \

@@ -164,6 +164,44 @@ foreach entry $gates {
   }
 }
 
+# Find the nets whose wires lie over each free spare's output
+# Such a net must be routed again once the output is used (route.tcl), so
+# the edit lists them beside each choice; the spare ties' own nets, routed
+# again in any case, are left out. In release 1.4's layout one of them was
+# a segment of the buffer's read bus (record r123).
+set pin_margin [expr {round($::env(PIN_MARGIN_UM) * $units)}]
+set output_boxes {}
+dict for {kind insts} $free {
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set box [$iterm getBBox]
+      lappend output_boxes [list [expr {[$box xMin] - $pin_margin}] [expr {[$box yMin] - $pin_margin}] \
+        [expr {[$box xMax] + $pin_margin}] [expr {[$box yMax] + $pin_margin}] [$inst getName]]
+    }
+  }
+}
+set covered {}
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {![$shape isVia] && [[$shape getTechLayer] getName] ne "met1"} continue
+    foreach box $output_boxes {
+      lassign $box x1 y1 x2 y2 name
+      if {[$shape xMax] > $x1 && [$shape xMin] < $x2 && [$shape yMax] > $y1 && [$shape yMin] < $y2
+          && ![string match spare_*_tie_* [$net getName]]} {
+        dict lappend covered $name [$net getName]
+      }
+    }
+  }
+}
+puts "eco: [dict size $covered] of [llength $output_boxes] free spares have another net's wires over their output"
+
 # Choose a spare for each gate
 # Its place is weighed from the pins that it joins; a pinned map, as a
 # second run over a changed layout would give, names the spares instead.
@@ -265,9 +303,10 @@ foreach entry $gates {
   dict set chosen $name [list $inst $tie]
   dict set placed $name [center $inst]
   lassign [center $inst] cx cy
-  puts [format "eco: %-20s %-6s on %-26s %.1f um east, %.1f um north of its pins, farthest pin %.1f um" $name $kind \
+  puts [format "eco: %-20s %-6s on %-26s %.1f um east, %.1f um north of its pins, farthest pin %.1f um%s" $name $kind \
     [$inst getName] [expr {double($cx - $x) / $units}] [expr {double($cy - $y) / $units}] \
-    [expr {double([farthest_pin $inst $points]) / $units}]]
+    [expr {double([farthest_pin $inst $points]) / $units}] \
+    [expr {[dict exists $covered [$inst getName]] ? ", output under [lsort -unique [dict get $covered [$inst getName]]]" : ""}]]
 }
 if {[dict size $missing]} {
   stop "no free spare within $::env(SPARE_REACH_UM) um for [join [lmap {kind count} $missing {list $count $kind}] {, }]"

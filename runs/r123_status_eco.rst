@@ -98,6 +98,29 @@ met5 and via4 stay as they are, which the sign-off configurations hold.
 The used spares and the spares left are in the floorplan document (Spares
 used by release 1.4.1).
 
+Half-cycle read at 90 MHz
+-------------------------
+
+On attempt d's layout the 90 MHz grade's worst path is still the half-cycle
+read from ``buf_bank0`` to ``code_table1``'s port 1 address, at +0.227 ns
+against r119's +0.258 ns. Stage by stage the two reports differ on one net,
+``net47385``, the read bus after the ``inv_12`` ``rebuffer47394``, which
+the first attempt freed because its met1 lay over the outputs of
+``spare_bus1_mux2_59`` and ``spare_bus1_mux2_36``. Routed again it carries
+193.6 fF against 155.3 fF, and its driver and the next buffer take 31 ps
+more::
+
+  rebuffer47394/Y   r119: cap 155.3139  delay 0.1590   ECO: cap 193.6116  delay 0.1779
+  rebuffer50544/X   r119: cap 159.8251  delay 0.4138   ECO: cap 160.5008  delay 0.4254
+  slack             r119: 0.2579                       ECO: 0.2271
+
+A choice of spares that avoided outputs under other nets' wires was tried
+and dropped: it moved the mapped select to ``spare_control1_mux2_8``, 148.7
+um from its farthest pin, where the patch asks for the nearest spares at
+the read data registers. The edit now lists, for each spare that it takes,
+the nets over its output. The floorplan document (Half-cycle read margin)
+says what a later layout would change.
+
 What was not done
 -----------------
 
