@@ -291,3 +291,12 @@ MERGE_NODE_PROOF_DIR ?= build/formal/merge_node
 .PHONY: merge-node-proof
 merge-node-proof:
 	MERGE_NODE_PROOF_DIR=$(MERGE_NODE_PROOF_DIR) bash formal/merge_node_proof.sh
+
+# Proof that release 1.4's intake equals release 1.3's, read from its
+# commit, also run on a copy with one planted change that must fail
+# (formal/), kept out of make ci
+INTAKE_PROOF_DIR ?= build/formal/intake
+
+.PHONY: intake-proof
+intake-proof:
+	INTAKE_PROOF_DIR=$(INTAKE_PROOF_DIR) bash formal/intake_proof.sh
