@@ -292,11 +292,15 @@ MERGE_NODE_PROOF_DIR ?= build/formal/merge_node
 merge-node-proof:
 	MERGE_NODE_PROOF_DIR=$(MERGE_NODE_PROOF_DIR) bash formal/merge_node_proof.sh
 
-# Proof that release 1.4's intake equals release 1.3's, read from its
-# commit, also run on a copy with one planted change that must fail
-# (formal/), kept out of make ci
+# Proofs that release 1.4's intake and canonical code unit equal release
+# 1.3's, read from its commit, each also run on a copy with one planted
+# change that must fail (formal/), kept out of make ci
 INTAKE_PROOF_DIR ?= build/formal/intake
+CANON_PROOF_DIR ?= build/formal/canon
 
-.PHONY: intake-proof
+.PHONY: intake-proof canon-proof
 intake-proof:
 	INTAKE_PROOF_DIR=$(INTAKE_PROOF_DIR) bash formal/intake_proof.sh
+
+canon-proof:
+	CANON_PROOF_DIR=$(CANON_PROOF_DIR) bash formal/canon_proof.sh

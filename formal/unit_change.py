@@ -9,6 +9,9 @@ CHANGES = {
     "bank-guard": (
         "      bank_guard <= 2'(BANK_GUARD - 1);\n",
         "      bank_guard <= 2'(BANK_GUARD);\n"),
+    "double-step": (
+        "        if (take0 && take1) begin\n          next_code <= plus_two;\n",
+        "        if (take0 && take1) begin\n          next_code <= plus_one;\n"),
 }
 
 parser = argparse.ArgumentParser()
