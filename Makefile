@@ -304,3 +304,12 @@ intake-proof:
 
 canon-proof:
 	CANON_PROOF_DIR=$(CANON_PROOF_DIR) bash formal/canon_proof.sh
+
+# Proof that the canonical code unit's walk index is never 3 outside the
+# walk, which leaves mutant 106 equivalent, with a copy that breaks it
+# (formal/), kept out of make ci
+CANON_INDEX_PROOF_DIR ?= build/formal/canon_index
+
+.PHONY: canon-index-proof
+canon-index-proof:
+	CANON_INDEX_PROOF_DIR=$(CANON_INDEX_PROOF_DIR) bash formal/canon_index_proof.sh

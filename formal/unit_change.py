@@ -12,6 +12,12 @@ CHANGES = {
     "double-step": (
         "        if (take0 && take1) begin\n          next_code <= plus_two;\n",
         "        if (take0 && take1) begin\n          next_code <= plus_one;\n"),
+    "index-reset": (
+        "    if (!rst_n) begin\n      init_index <= 4'd2;\n",
+        "    if (!rst_n) begin\n      init_index <= 4'd3;\n"),
+    "entry3-busy": (
+        "      assign load       = init || (init_busy && (init_index == 4'(l)));\n",
+        "      assign load       = init || (((l == 3) ? 1'b1 : init_busy) && (init_index == 4'(l)));\n"),
 }
 
 parser = argparse.ArgumentParser()
