@@ -22,3 +22,6 @@ export PNR_STEPS
 
 # Message of synthesis for a module that no file or library defines
 SYNTH_UNKNOWN_MODULE = there is no module, interface, program or primitive
+
+# Intake equivalence with release 1.3 at every output but smp_count
+UNIT_EQUIV_RUN = tools/unit_equiv.sh
