@@ -305,6 +305,17 @@ intake-proof:
 canon-proof:
 	CANON_PROOF_DIR=$(CANON_PROOF_DIR) bash formal/canon_proof.sh
 
+# Equivalence of release 1.4's intake with release 1.3's from reset at every
+# output but smp_count, under resets of any length, by the equivalence
+# checker on the intake synthesized alone, kept out of make ci
+INTAKE_EQUIV_DIR ?= build/formal/intake_equiv
+INTAKE_EQUIV_THREADS ?= 4
+
+.PHONY: intake-equiv
+intake-equiv:
+	UNIT_EQUIV_DIR=$(INTAKE_EQUIV_DIR) LIBS="$(SLOW_CELL_LIB)" TECH_LEF=$(TECH_LEF) \
+	THREADS=$(INTAKE_EQUIV_THREADS) $(UNIT_EQUIV_RUN)
+
 # Proof that the canonical code unit's walk index is never 3 outside the
 # walk, which leaves mutant 106 equivalent, with a copy that breaks it
 # (formal/), kept out of make ci
