@@ -29,4 +29,4 @@ run_task intake.sby cover PASS
 run_task intake.sby changed FAIL 'bank_guard_lag|lit_ready_same'
 run_task intake.sby changed_outputs FAIL 'lit_ready_same'
 
-finish "release 1.4's intake equals release 1.3's (commit $release) at every output"
+finish "release 1.4's intake equals release 1.3's (commit $release) at every output from reset, smp_count outside reset"
