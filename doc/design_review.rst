@@ -904,3 +904,30 @@ table of open items.
        (at least 15, 10, 10, 10 and 3), and ``make spare-reach`` judges those
        figures.
      - ``make spare-reach`` in release run r119
+   * - R14-2
+     - Restructured units without a committed proof. Release 1.4 rebuilt
+       the intake (the literal pins kept off the beat counter, end timer and
+       bank guard, 10 registers fewer) and the canonical code unit (entries
+       of their own length, sums selected late, counts taken at the walk's
+       start) for timing alone, and only identical bench logs and reasoning
+       showed them equal to release 1.3's units. A change that the benches
+       do not reach passes unseen: a bank guard one count too long passed
+       every bench until the intake unit bench's window was tightened
+       (record r118). Mutant 106 (``init_busy``
+       held at 1 in the load of entry 3) rested on the argument that
+       ``init_index`` is never 3 outside the walk.
+     - medium
+     - Committed proofs against release 1.3's units, read from commit
+       245f102. ``make intake-proof`` proves every output of the intake
+       equal from reset, unbounded, with resets of two edges or more
+       (``smp_count`` outside reset), and ``make intake-equiv`` proves every
+       output but ``smp_count`` under resets of any length by the
+       equivalence checker. ``make canon-proof`` proves every field of the
+       canonical code unit taken outside a walk equal, unbounded, with the
+       counts held through the walk. ``make canon-index-proof`` proves by
+       k-induction that ``init_index`` is never 3 outside the walk and that
+       mutant 106 changes no field. Each fails on a planted change. That
+       the engine holds the counts through the walk is checked in the bench
+       only.
+     - ``make intake-proof canon-proof canon-index-proof intake-equiv`` in
+       run r121

@@ -149,3 +149,4 @@ r117,de9c981,"release 1.3's RTL and floorplan, synthesized, placed and laid out 
 r118,d7f2a01,"release 1.4's RTL (select in two stages, intake, canonical code, OR in the lookup); layout runs a to h","whole layouts, sign-off timing and power of both grades (--only timing,power)",0.258,0.0,0.121,,,,synthesis against the product's constraints saves 1.04 mW; three repeaters on the far SRAM clock relays (worst tree pin 131.4 ps at tt); buffer banks early and code tables' read ports late; routed repair to 0.25 ns on the router's timer: half-cycle read +0.007 to +0.258 ns at 90 MHz; power 93.77 mW at 90 MHz
 r119,d7f2a01,"release 1.4: the layout of run h of r118 (same final DEF, SHA-1 56fbee606095)",release run: make signoff from a clean clone (SIGNOFF PASS in both grades),0.258,0.0,0.121,,0,564954,"release 1.4: SIGNOFF PASS henc 29 passed and SIGNOFF PASS henc90 29 passed on one layout; every own check passes; setup +0.952 ns at 80 MHz and +0.258 ns at 90 MHz (half-cycle read); power 83.42 mW (goal 85.0) and 93.77 mW (goal 95.6); clock group 15.951 mW, clk insertion 3.479 ns, skew 0.451 ns at ss; spare reach 21/14/14/14/4 at the read data registers; latencies 781, 721, 930, 959, 1,024"
 r120,d7f2a01,the layout of r119 (commit d7f2a01),whole sign-off of both grades without --record against the recorded figures,0.258,0.0,0.121,,0,564954,SIGNOFF PASS henc: 30 passed and SIGNOFF PASS henc90: 30 passed; the record check passes 20 of 20 figures of runs/signoff.csv in each
+r121,d7f2a01,,"unit proofs (make intake-proof, canon-proof, canon-index-proof, intake-equiv)",,,,,,,"release 1.4's intake proved equal to release 1.3's (245f102) at every output from reset, unbounded, resets of two edges or more (smp_count outside reset), 8.4 s; every output but smp_count under any reset by the equivalence checker, 4.6 s; canonical code unit equal in every field taken outside a walk, unbounded, counts held through the walk, 16.8 s; init_index never 3 outside the walk and mutant 106 equivalent by k-induction (k = 2), 3.1 s; each fails on its planted change"

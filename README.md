@@ -158,8 +158,9 @@ loads `choice_method` in every `BASE` cycle, so that it differs from `BASE`
 through `PICK` but never while `choice_ready` is high, and 108 changes the
 rank limits only during `PREP`, which ends before the final pass reads
 them. 9 differs in no bench run. Mutant 106 holds `init_busy` at 1 in the
-load of entry 3 of `next_code`. Outside the walk `init_index` is 2 after a
-reset and 12 after a walk, never 3, so no test can tell it apart.
+load of entry 3 of `next_code`. `make canon-index-proof` proves by
+k-induction that `init_index` is never 3 outside the walk and that the
+mutant changes no field (record r121), so no test can tell it apart.
 
 Open items:
 
@@ -184,13 +185,14 @@ Open items:
 - The checks bound into the canonical code unit (the reach of each entry)
   and into the packer (the read bus idle in every second slot) run in `make
   bench`, `make units` and `make sram-reads`, not in the sign-off's bench,
-  whose design check refuses a bench file that binds into a unit. No proof
-  in the project shows the restructured canonical code unit or intake equal
-  to release 1.3's. A proof of the intake, from cleared registers with a
-  reset at the start only, was run outside the project and not committed,
-  and one of the canonical code unit did not finish, so their equality
-  rests on identical bench and unit bench logs and on reasoning (record
-  r118).
+  whose design check refuses a bench file that binds into a unit.
+  `make intake-proof` and `make canon-proof` prove the restructured intake
+  and canonical code unit equal to release 1.3's (record r121): the intake
+  at every output from reset with resets of two edges or more (`smp_count`
+  outside reset), the canonical code unit in every field taken outside a
+  walk with the counts held through the walk. That the engine holds the
+  counts through the walk is checked by the reach check in the benches, not
+  proved.
 - No check of the sign-off sees the REVISION patch ties; `make spare-reach`
   holds each within 50 um of its register with its high output free, and
   the benches read 0x00010400 on the RTL and the final netlist.
@@ -271,6 +273,10 @@ step each one runs are listed in [tools/README.rst](tools/README.rst).
 | `make memory-case` | synthesis must stop on an instance of the withdrawn 512x32 shape |
 | `make merge-proof` | the proof on the run merge behind mutant 25 (outside CI, about 3 minutes) |
 | `make merge-node-proof` | the proof on the run merge behind mutant 8 of the seed-2 draw (outside CI, about 4 minutes) |
+| `make intake-proof` | the proof that the intake equals release 1.3's, with a planted change that must fail (outside CI, under 10 s) |
+| `make intake-equiv` | the equivalence checker's proof of the intake against release 1.3's at every output but `smp_count` (outside CI, under 10 s) |
+| `make canon-proof` | the proof that the canonical code unit equals release 1.3's outside the walk, with a planted change that must fail (outside CI, under 20 s) |
+| `make canon-index-proof` | the proof behind mutant 106: `init_index` is never 3 outside the walk (outside CI, under 5 s) |
 
 The test command is `make ci`. `build/` is a scratch folder and can be a link
 to a cache; every result is rebuilt from the committed files.
