@@ -81,9 +81,9 @@ module canon_miter (
   end
 
   // Compare the fields once a walk has ended since the reset
-  // A field taken in a cycle of init or of the walk is left out, since the
-  // entries still to be walked hold the counts in release 1.4 and the last
-  // table's codes in release 1.3.
+  // A field taken in a cycle of the walk is left out, since the entries
+  // still to be walked hold the counts in release 1.4 and the last table's
+  // codes in release 1.3.
   logic initialized;
   logic compare;
 
