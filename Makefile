@@ -231,10 +231,15 @@ signoff-early: $(BUILD)/3_place.def
 
 # Latency runs of the testbench on the RTL and a gate-level netlist, each
 # with the kit's cell and SRAM models
+# LATENCY_DESIGN and LATENCY_BENCH name the RTL's description and the bench
+# folder, the patched copies for an ECO.
 LATENCY_NETLIST ?= $(CHECK_BUILD)/7_final.v
+LATENCY_DESIGN ?= design.json
+LATENCY_BENCH ?= tb
 
 .PHONY: latency-netlist
 latency-netlist:
+	DESIGN_JSON=$(LATENCY_DESIGN) BENCH_DIR=$(LATENCY_BENCH) \
 	bash scripts/run_latency.sh $(LATENCY_NETLIST) build/latency/$(basename $(notdir $(LATENCY_NETLIST)))
 
 # Withdrawn memory in the design

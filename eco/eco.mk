@@ -155,7 +155,7 @@ $(ECO_BUILD)/7_final.gds: $(ECO_BUILD)/7_final.def scripts/merge_gds.py
 # named as a spare, a spare beyond SPARE_REACH_UM, and a patch tie moved
 # already. The identity check must stop on a DEF that is not release 1.4's.
 ECO_REFUSAL_DIR := $(ECO_BUILD)/refusals
-ECO_FAR_SPARE := spare_intake1_mux2_6
+ECO_FAR_CLUSTER := intake1
 ECO_DESIGN_CELL := u_control._2167_
 .PHONY: eco-refusals
 eco-refusals: $(ECO_BUILD)/7_final.def
@@ -164,8 +164,11 @@ eco-refusals: $(ECO_BUILD)/7_final.def
 	@tail -n +2 $(ECO_BUILD)/spare_map.tsv | sed '1s/\tspare_[a-z]*[0-9]*_/\tspare_control9_/' >> $(ECO_REFUSAL_DIR)/missing.tsv
 	@printf 'gate\tcell\n' > $(ECO_REFUSAL_DIR)/design_cell.tsv
 	@tail -n +2 $(ECO_BUILD)/spare_map.tsv | sed '1s/\t.*/\t$(ECO_DESIGN_CELL)/' >> $(ECO_REFUSAL_DIR)/design_cell.tsv
-	@printf 'gate\tcell\n' > $(ECO_REFUSAL_DIR)/far.tsv
-	@tail -n +2 $(ECO_BUILD)/spare_map.tsv | sed '1s/\t.*/\t$(ECO_FAR_SPARE)/' >> $(ECO_REFUSAL_DIR)/far.tsv
+	@kind=$$(tail -n +2 $(ECO_BUILD)/spare_map.tsv | head -n 1 | sed 's/.*\tspare_[a-z]*[0-9]*_\([a-z0-9]*\)_.*/\1/'); \
+	far=$$(awk -F '\t' -v kind="$$kind" '$$2 == "$(ECO_FAR_CLUSTER)" && $$1 ~ "_" kind "_" { print $$1; exit }' $(SPARE_PLAN)); \
+	test -n "$$far" || { echo "eco refusal: no $$kind in cluster $(ECO_FAR_CLUSTER)"; exit 1; }; \
+	printf 'gate\tcell\n' > $(ECO_REFUSAL_DIR)/far.tsv; \
+	tail -n +2 $(ECO_BUILD)/spare_map.tsv | sed "1s/\t.*/\t$$far/" >> $(ECO_REFUSAL_DIR)/far.tsv
 	@sed '0,/ nor2 /s// and2 /' $(ECO_PATCH) > $(ECO_REFUSAL_DIR)/new_kind.tcl
 	@grep -v '^tie_move' $(ECO_PATCH) > $(ECO_REFUSAL_DIR)/no_tie_move.tcl
 	@grep '^tie_move' $(ECO_PATCH) > $(ECO_REFUSAL_DIR)/tie_move.tcl
@@ -214,6 +217,8 @@ RELEASE_RTL := $(ECO_RTL_FILES)
 RELEASE_SYNTH_BUILD := $(ECO_SYNTH_BUILD)
 SPARE_REACH_REVISION := $(ECO_SRC)/tb/henc_revision.svh
 RELEASE_REFUSALS := spare-reach-refusal eco-refusals
+LATENCY_DESIGN := designs/henc_eco.json
+LATENCY_BENCH := $(ECO_SRC)/tb
 $(ECO_SRC)/tb/henc_revision.svh: $(ECO_SRC)/PATCHED ;
 ifneq ($(BUILD),$(ECO_SYNTH_BUILD))
 $(ECO_SYNTH_BUILD)/1_synth.v: eco-synth ;

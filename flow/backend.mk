@@ -329,7 +329,7 @@ signoff: $(CHECK_BUILD)/7_final.gds $(RELEASE_SYNTH_BUILD)/1_synth.v
 	$(MAKE) spare-report || status=1; \
 	$(MAKE) rule-spacing || status=1; \
 	$(MAKE) spare-reach || status=1; \
-	$(if $(RELEASE_REFUSALS),$(MAKE) $(RELEASE_REFUSALS) || status=1; \)
+	if [[ -n "$(RELEASE_REFUSALS)" ]]; then $(MAKE) $(RELEASE_REFUSALS) || status=1; fi; \
 	$(MAKE) abstract-check || status=1; \
 	exit $$status
 
