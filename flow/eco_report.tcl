@@ -42,7 +42,9 @@ proc both_checks {args} {
   return "[worst_slack {*}$args -path_delay max]\t[worst_slack {*}$args -path_delay min]"
 }
 
-# Manhattan distance from a cell's centre to the farthest pin of its nets
+# Manhattan distance from a spare's centre to the farthest pin that its new
+# wires reach: each load of its output, and for each input the nearest
+# other pin of that input's net, where its branch can join
 proc farthest_pin {inst} {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -51,9 +53,19 @@ proc farthest_pin {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set near ""
     foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} continue
       set pin [$other getBBox]
-      set far [expr {max($far, abs(([$pin xMin] + [$pin xMax]) / 2 - $x) + abs(([$pin yMin] + [$pin yMax]) / 2 - $y))}]
+      set length [expr {abs(([$pin xMin] + [$pin xMax]) / 2 - $x) + abs(([$pin yMin] + [$pin yMax]) / 2 - $y)}]
+      if {[$iterm isOutputSignal]} {
+        set far [expr {max($far, $length)}]
+      } elseif {$near eq "" || $length < $near} {
+        set near $length
+      }
+    }
+    if {$near ne ""} {
+      set far [expr {max($far, $near)}]
     }
   }
   return [expr {double($far) / $::units}]
@@ -120,7 +132,7 @@ foreach check {max min} {
   with_output_to_variable text {report_checks -path_delay $check -group_path_count 5 -endpoint_path_count 1 -format end -digits 3}
   set count 0
   foreach line [split $text \n] {
-    if {[regexp {^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+\((VIOLATED|MET)\)} $line -> endpoint required arrival slack]} {
+    if {[regexp {^(\S+).*\s(-?[\d.]+)\s+\((VIOLATED|MET)\)\s*$} $line -> endpoint slack]} {
       puts $out "$tag\tworst $check\t$endpoint\t\t$slack"
       incr count
     }
