@@ -5,15 +5,28 @@ Further-HENC is delivered as one hard block, ``henc``, of 2,197.88 x
 1,370.88 um on sky130hd, with ten ``sky130_sram_1kbyte_1rw1r_32x256_8``
 macros inside. This page tells you how to place, connect, supply and time it
 at the chip top. The ports, the coded stream and the registers are given in
-the Further-HENC interface document. The block to integrate is release 1.4,
-which its release run r119 signs off in both speed grades on one layout.
-Figures of the layout are those of that run unless they name another run.
+the Further-HENC interface document. The block to integrate is release 1.4.1,
+which its release run r124 signs off in both speed grades on one layout, a
+metal-only ECO on the routed layout of release 1.4. Figures of the layout
+are those of release 1.4's release run r119 unless they name another run,
+and r124 repeats them on the ECO layout unless this page gives its own.
+
+Release 1.4.1 adds the read-only register ``STATUS`` at 0x030, whose bit 0
+reads 1 while the bus slave sees the core in reset, and ``REVISION`` reads
+0x00010401 (Further-HENC specification, Release 1.4.1). It keeps every cell
+of release 1.4 in its place, with its clock trees, pins, outline and supply
+grid, and changes the masks of li1 to met4 and their vias. met5 and via4
+are those of release 1.4. You integrate it exactly as release 1.4: the
+abstract is the same (``make abstract-check``), and the views of both grades
+are rebuilt from the ECO layout (Views). The bus slave's new paths are
+``hclk`` paths inside the block and change no port budget.
 
 Release 1.4 is one layout sold in two speed grades: the 80 MHz product and
 a 90 MHz grade (Further-HENC specification, Release 1.4). The GDS, the
 abstract, the netlist and the parasitics are the same for both, and each
-grade has its own constraints and timing views (Views). ``REVISION`` at
-0x00C reads 0x00010400 (major 1, minor 4, patch 0) in both. The outline,
+grade has its own constraints and timing views (Views). In release 1.4
+``REVISION`` at 0x00C reads 0x00010400 (major 1, minor 4, patch 0) in both.
+Release 1.4 stays rebuildable from commit d7f2a01. The outline,
 the pins and their order, the supply grid, the ten SRAMs and the port
 budgets of the product are those of release 1.3 and 1.2, and the abstract
 is equal to that of release 1.2, which is equal to that of release 1.1.1.
@@ -267,6 +280,14 @@ spares of the asked kinds within 150 um of every read data register, where
 cluster, every unit at 1.08% or more, and release 1.2.1's 23 patch gates
 on distinct free spares within 67.3 um).
 
+Release 1.4.1 uses nine gates of ``bus1``: five ``mux2``, two ``nor2``,
+one ``inv`` and one ``a21oi``, each within 75.4 um of the pins that it
+joins (Further-HENC floorplan document, Spares used by release 1.4.1). On
+its layout the worst read data register keeps 16 ``mux2``, 14 ``nand2``, 12
+``nor2``, 13 ``inv`` and 4 strong buffers free within 150 um, and release
+1.2.1's 23-gate patch still fits on the spares left (``make spare-reach``,
+release run r124).
+
 To use a spare gate in a metal-only ECO, you take it from the cluster
 nearest the logic that changes, clear the do-not-touch mark on the gate and
 on its set's tie net, move the inputs that you need from the tie net to
@@ -284,7 +305,8 @@ without a spare gate. Each patch bit N comes from a tie cell of its own,
 ``u_control.u_slave.g_patch[N].u_tie`` (``sky130_fd_sc_hd__conb_1``),
 which stands beside the bit's read data register
 ``u_control.u_slave.ahb_hrdata[N]``. Release 1.4 takes the low output of
-every tie, so the field reads 0. To set bit N, clear the do-not-touch mark
+every tie, so the field reads 0. Release 1.4.1 takes the high output of bit
+0 and the low output of the other seven, so the field reads 1. To set bit N, clear the do-not-touch mark
 on the two output nets of tie N and move the input that its low net reaches
 onto its high net. Any patch value can be made this way. The major and
 minor fields are constants of the RTL and need spare gates to change. Note

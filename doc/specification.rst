@@ -720,5 +720,9 @@ register transfers, after ``hresetn`` alone, with ``test_mode`` high and
 back to back with the other registers, and checks its refusals (``make
 eco-bench``). The control unit bench does the same (``make eco-units``).
 
-Release 1.4.1 is not signed off yet. Its layout and sign-off figures are
-given when they have been made.
+The ECO maps the change onto nine spare gates of ``bus1`` at the read data
+registers and moves the patch tie of bit 0, with no cell added, removed,
+moved or resized (Further-HENC floorplan document, Spares used by release
+1.4.1). Release run r124 signs the ECO layout off in both speed grades,
+``henc_eco`` at 80 MHz and ``henc90_eco`` at 90 MHz, each with its grade's
+limits and a frozen check against the rebuilt release 1.4.

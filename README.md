@@ -12,8 +12,8 @@ sold in two speed grades: the 80 MHz product and a 90 MHz grade.
 
 ![Routed layout](doc/images/henc_route.png)
 
-The picture is the routed design of release 1.4 (release run r119, commit
-d7f2a01) at 0.55 um a pixel, without its routes: the ten SRAMs turned a
+The picture is the routed design of release 1.4.1 (release run r124, commit
+a0696de) at 0.55 um a pixel, without its routes: the ten SRAMs turned a
 quarter in two rows of five along the north and south edges, the logic in
 the centre strip between them along the data flow, and the cells that serve
 the SRAM pins in the gaps between the macros (input drivers and their relays
@@ -23,8 +23,25 @@ size to read the rows of the centre strip and of each gap.
 
 ## Status
 
-**Release 1.4 is signed off in both speed grades and is the block handed
-off.** It is one new layout of the whole block on release 1.2's outline,
+**Release 1.4.1 is signed off in both speed grades and is the block handed
+off.** It adds the read-only register `STATUS` at 0x030, whose bit 0 reads 1
+while the bus slave sees the core in reset, and `REVISION` reads 0x00010401.
+It is made as a metal-only ECO on release 1.4's routed layout, in the way a
+taped-out block is changed: release 1.4's RTL, bench and scripts stay as they
+are, the changes to the slave and to the benches are patches in `eco/` that
+make applies to copies under the build folder, and `make signoff` rebuilds
+release 1.4 from its commit d7f2a01, stops unless its final DEF is byte for
+byte that of release run r119, and maps the change onto nine spare gates of
+the cluster `bus1` at the read data registers, each within 75.4 um of the
+pins that it joins (`eco/status.tcl`, record r123). No cell is added,
+removed, moved or resized, the clock trees, pins and outline stay, and the
+change reroutes 145 nets on li1 to met4, so met5 and via4 keep release
+1.4's masks. The release run r124 gives `SIGNOFF PASS henc_eco: 30 passed`
+(80 MHz) and `SIGNOFF PASS henc90_eco: 30 passed` (90 MHz) on that one
+layout, with the frozen check holding ports, clock trees, placement, base
+layers, pins, pin order and outline, and every project check passes on it.
+
+Release 1.4 is one new layout of the whole block on release 1.2's outline,
 pins, macro columns and supply grid, built against the constraints of the
 90 MHz grade and signed off by two configurations: `henc`, the 80 MHz
 product with the specification's limits, and `henc90`, the 90 MHz grade
@@ -68,13 +85,29 @@ SRAM pin cells of the gap below.
 | 1.2.1 | 662b1e8 | r110 | `SIGNOFF OPEN henc_eco` (electrical pending; 1.2 rebuilt byte for byte) |
 | 1.3 | 245f102 | r115 | `SIGNOFF PASS henc: 29 passed` |
 | 1.4 | d7f2a01 | r119 | `SIGNOFF PASS henc: 29 passed` and `SIGNOFF PASS henc90: 29 passed` on one layout |
+| 1.4.1 | a0696de | r124 | `SIGNOFF PASS henc_eco: 30 passed` and `SIGNOFF PASS henc90_eco: 30 passed` on one ECO layout (1.4 rebuilt byte for byte) |
 
 Each release is rebuilt from its own commit: `make signoff` in a checkout
 of the commit builds that release and signs it off. The metal-only ECOs
-live in their release commits: release 1.1.1's in 91c0316 and release
-1.2.1's in 662b1e8 (its scripts in `eco/`, last on main at d2a9601), which
-rebuild their base layouts, release 1.1 from e5a0820 and release 1.2 from
-815837d, by themselves.
+live in their release commits: release 1.1.1's in 91c0316, release 1.2.1's
+in 662b1e8 (its scripts in `eco/`, last on main at d2a9601) and release
+1.4.1's in `eco/` of a0696de, which rebuild their base layouts, release 1.1
+from e5a0820, release 1.2 from 815837d and release 1.4 from d7f2a01, by
+themselves.
+
+| target of release 1.4.1, against release 1.4 | aim | release 1.4 (r119) | release 1.4.1, 80 MHz (r124) | release 1.4.1, 90 MHz (r124) |
+|---|---|---|---|---|
+| sign-off | `SIGNOFF PASS` in both grades on the ECO layout | `SIGNOFF PASS henc` and `henc90`: 29 passed | `SIGNOFF PASS henc_eco: 30 passed` | `SIGNOFF PASS henc90_eco: 30 passed` |
+| frozen layout | no cell added, removed, moved or resized; ports, clock trees, placement, base layers, pins, pin order, outline kept | | 0, 0, 0, 0; all seven kept; 145 nets routed, met5 and via4 unchanged | the same layout |
+| spares for the change | within 150 um of their pins, at the read data registers | | 9 of `bus1` (5 `mux2`, 2 `nor2`, 1 `inv`, 1 `a21oi`), farthest 75.4 um | the same |
+| `STATUS` and `REVISION` | `STATUS` at 0x030, `REVISION` 0x00010401 | no `STATUS`, 0x00010400 | patched bench passes its 12 runs on the patched RTL and the final netlist | the same at 11.111 ns |
+| setup at ss (tt, ff) | met | +0.952 ns (+2.790, +3.259); +0.258 ns at 90 MHz | +0.922 ns (+2.790, +3.259) | +0.227 ns (+1.426, +1.895), half-cycle read |
+| hold at ff | met | +0.121 ns | +0.121 ns | +0.121 ns |
+| bus slave paths at ss, setup and hold | met | | worst +2.714 ns (`ahb_haddr` to the read data), hold +1.107 ns at ss, +0.367 ns at ff on a used spare | the same (`hclk` paths) |
+| power on the workload (estimate) | at most 85.0 mW at 80 MHz, 95.6 mW at 90 MHz | 83.42 and 93.77 mW | 83.47 mW | 93.82 mW |
+| free spares within 150 um of the worst read data register | 15 `mux2`, 10 `nand2`, 10 `nor2`, 10 `inv`, 3 strong buffers; release 1.2.1's 23-gate patch still fits | 21, 14, 14, 14, 4 | 16, 14, 12, 13, 4; the 23 gates placed within 67.3 um | the same layout |
+| abstract | equal to release 1.2's | equal | equal (`make abstract-check`) | the same |
+| latencies | 1,024 a block, at most 1,000 to a header, at most 7 on the packer path | 781, 721, 930, 959; 1,024; 7 | 781, 930, 959; 1,024 (patched bench) | 778, 930, 959; 1,024 |
 
 | target of release 1.4, against release 1.3 | aim | release 1.3 (r115) | release 1.4, 80 MHz (r119) | release 1.4, 90 MHz (r119) |
 |---|---|---|---|---|
@@ -104,41 +137,46 @@ every SRAM input, read data and clock pin has a cell of its own beside it
 Release 1.1 recovered power and area in the builder (records r79, r96 and
 r98), release 1.2 gates the SRAM ports' clocks (records r105 and r106), and
 release 1.3 recovers the clock tree's power (records r113 and r114), and
-release 1.4 adds the 90 MHz grade (records r117 to r119). The table gives
+release 1.4 adds the 90 MHz grade (records r117 to r119), and release
+1.4.1 adds `STATUS` by a metal-only ECO (records r123 and r124). The table gives
 each target of the specification against the measured figure of the
 release run on the layout handed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 80 MHz at ss, 1.60 V, 100 C, 5% OCV, 375 ps uncertainty; 90 MHz in the faster grade | 80 MHz: +0.952 ns at ss_100C_1v60, +2.790 ns at tt, +3.259 ns at ff; 90 MHz: +0.258, +1.426 and +1.895 ns (estimates on SRAM paths, typical-only SRAM model) | r119 |
-| hold | met at every corner, 50 ps uncertainty | +0.121 ns at ff_n40C_1v95, met in both modes at every corner in both grades | r119 |
-| SRAM port gates | enable before the clock at the gate | setup slack +3.396 ns at ss (+2.007 ns at 90 MHz), hold +0.605 ns at ff (worst of 16) | r119, `make sram-pins` |
-| recovery and removal | met in both modes at every corner | removal +0.886 ns at ff, recovery +7.532 ns at ss (+6.143 ns at 90 MHz); core reset spread 0.223 ns at ss | r119, `make reset-trees` |
-| bus clock | 50 MHz, 600 ps uncertainty | met in both modes and both grades | r119 |
+| core clock, setup | 80 MHz at ss, 1.60 V, 100 C, 5% OCV, 375 ps uncertainty; 90 MHz in the faster grade | 80 MHz: +0.922 ns at ss_100C_1v60, +2.790 ns at tt, +3.259 ns at ff; 90 MHz: +0.227, +1.426 and +1.895 ns (estimates on SRAM paths, typical-only SRAM model) | r124 |
+| hold | met at every corner, 50 ps uncertainty | +0.121 ns at ff_n40C_1v95, met in both modes at every corner in both grades | r124 |
+| SRAM port gates | enable before the clock at the gate | setup slack +3.396 ns at ss (+2.007 ns at 90 MHz), hold +0.607 ns at ff (worst of 16) | r124, `make sram-pins` |
+| recovery and removal | met in both modes at every corner | removal +0.886 ns at ff, recovery +7.549 ns at ss (+6.160 ns at 90 MHz); core reset spread 0.223 ns at ss | r124, `make reset-trees` |
+| bus clock | 50 MHz, 600 ps uncertainty | met in both modes and both grades; the bus slave's changed paths at +2.714 ns setup at ss and +0.302 ns hold at ff | r124, `make eco-report` |
 | throughput | 1,024 cycles a block | 1,024 on the RTL and on the final netlist, at both periods | bench `workload`; `make latency-netlist` (latency page) |
 | header latency | at most 1,000 cycles | 781 sustained (778 at 11.111 ns), 721 short after full, 959 after a 400-cycle stall, on the RTL and on the final netlist | bench `workload`, `short`, `backpressure`; latency page |
 | packer path | at most 7 cycles | 7 (6 to 7 over seeds 1 to 3) | packer-path unit bench |
-| cells | planned size 36,802 (first estimate about 37,000) | synthesis of the RTL of release 1.4 gives 36,271 standard cells (the sign-off's count; 1,264 fewer than release 1.3), and the layout adds 644 spare cells and ties | r119 |
+| cells | planned size 36,802 (first estimate about 37,000) | synthesis of the patched RTL of release 1.4.1 gives 36,270 standard cells (the sign-off's count; 36,271 for release 1.4, 1,264 fewer than release 1.3); the ECO layout keeps release 1.4's cells, and release 1.4's layout adds 644 spare cells and ties | r124 |
 | outline | 1.6:1, 45% starting utilization, fixed at RTL freeze | 2,197.88 x 1,370.88 um, 3.013 mm2, frozen with the RTL of release 1.0 (45% of its netlist) | commit ef4de68 |
-| routing | signals on met1 to met4, clean | no router markers; routing, DRC, LVS and antenna pass | r119 |
-| clock tree | clock-pin slew 150 ps at typical, port registers within 500 ps of the mean | 121.7 ps at the clock pins in `make clock-tree` (layout margin 135 ps), 131.4 ps at worst inside the trees (150 ps); port skew 0.177 ns at ss | r119, `make clock-tree` |
-| electrical | Liberty and SDC slew, load and fanout | met in both grades; worst read pin load 10.18 fF of 27.6 (layout margin 24.8 fF) | r119, `make sram-pins` |
-| SRAM inputs | held to 0.3 ns in the layout (the tables stop at 0.04 ns) | all 482 within 0.3 ns at ss, worst 0.180 ns (estimate) | r119, `make sram-pins` |
-| static IR drop | 3% per rail, each SRAM at 4 mW (4.5 mW at 90 MHz) | 0.026% (0.030% at 90 MHz) with the straps as ideal supplies (estimate) | r119 |
-| power | at most 85.0 mW on the workload (95.6 mW at 90 MHz) | 83.42 mW (estimate): SRAMs 49.35, clock tree 15.95, flip-flops 10.56, other logic 7.56; 93.77 mW at 90 MHz | r119 |
-| equivalence | netlists equal to the RTL | the sign-off proves the final netlist against the RTL and its synthesis; `make final-equiv` proves it, with the clock gate copies folded into their gates | r119 |
-| testbench, coverage, mutants | passes; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs pass on the RTL and netlists at both periods; 100% and 99.6%; 27 of 30 and 18 of 20 | r119 |
+| routing | signals on met1 to met4, clean | no router markers; routing, DRC, LVS and antenna pass; the ECO routes 145 nets on li1 to met4 | r124 |
+| clock tree | clock-pin slew 150 ps at typical, port registers within 500 ps of the mean | 121.7 ps at the clock pins in `make clock-tree` (layout margin 135 ps), 131.4 ps at worst inside the trees (150 ps); port skew 0.177 ns at ss | r124, `make clock-tree` |
+| electrical | Liberty and SDC slew, load and fanout | met in both grades; worst read pin load 10.18 fF of 27.6 (layout margin 24.8 fF) | r124, `make sram-pins` |
+| SRAM inputs | held to 0.3 ns in the layout (the tables stop at 0.04 ns) | all 482 within 0.3 ns at ss, worst 0.180 ns (estimate) | r124, `make sram-pins` |
+| static IR drop | 3% per rail, each SRAM at 4 mW (4.5 mW at 90 MHz) | 0.026% (0.030% at 90 MHz) with the straps as ideal supplies (estimate) | r124 |
+| power | at most 85.0 mW on the workload (95.6 mW at 90 MHz) | 83.47 mW (estimate): SRAMs 49.35, clock tree 15.96, flip-flops 10.56, other logic 7.60; 93.82 mW at 90 MHz | r124 |
+| equivalence | netlists equal to the RTL | the sign-off proves the ECO's final netlist against the patched RTL and its synthesis; `make final-equiv` proves it, with the clock gate copies folded into their gates | r124 |
+| testbench, coverage, mutants | passes; 90% lines and branches; 26 of 30 and 14 of 20 | the patched bench's 12 runs pass on the patched RTL and netlists at both periods; 100% and 99.6%; 27 of 30 and 18 of 20 | r124 |
 
 The hand-off views (GDS, abstract LEF, netlist with and without supply
 connections, an SDC for each mode, corner and grade that sources nothing,
 a Liberty view for each corner and grade, and a SPEF for each corner) are
 built from the layout by `make views` and read back by `make views-check`, which gives the sign-off's
-figures at every corner (integration notes). Every figure on this page
-comes from the release run r119 on commit d7f2a01 unless the row names
-another run.
+figures at every corner (integration notes). Every figure in the table
+comes from the release run r124 on commit a0696de where the row names it,
+and from release 1.4's release run r119 on commit d7f2a01, on the same
+cells and clock trees, where it names r119.
 
+In release 1.4.1's draw (r124) the survivors are 10, 11, 26, 106 and 108,
+release 1.4's 9 and 10 renumbered 10 and 11 by the changed slave; the
+numbers below are release 1.4's. No mutant of the changed slave survives.
 The mutant check draws release 1.3's four survivors again, numbered 9, 10,
-26 and 108 in this draw (9, 10, 25 and 106 in release 1.3's; design review
+26 and 108 in release 1.4's draw (9, 10, 25 and 106 in release 1.3's; design review
 rows R8-1 and R5-5, records r88 and r97), and one new one, 106, in the
 restructured canonical code unit (record r118). No bench run catches them,
 and none was seen to change an output port.
@@ -175,10 +213,21 @@ Open items:
   tree stage steer only to within about 0.2 ns (record r118). Setup and hold
   pass at every corner in both grades.
 - The half-cycle read from the buffer banks into the code tables has
-  +0.258 ns at 90 MHz, and that figure rests on the SRAM's typical-only
-  model. Before the routed repair was aimed at 0.25 ns it came out between
-  +0.005 and +0.041 ns on layouts that differed only in the tree's choices
-  (record r118).
+  +0.227 ns at 90 MHz in release 1.4.1 (+0.258 ns in release 1.4), and that
+  figure rests on the SRAM's typical-only model. Before the routed repair
+  was aimed at 0.25 ns it came out between +0.005 and +0.041 ns on layouts
+  that differed only in the tree's choices (record r118), and the ECO took
+  31 ps of it by routing again a read bus net that lay over two used
+  spares' outputs (record r123). The floorplan document says what a later
+  layout would change (design review row R14-1).
+- The ECO routes 145 nets, 136 of them nets of release 1.4: 17 changed, 19
+  whose wires lay over a used spare's or the moved tie's output, and 100
+  within 3 um of the 14 markers that a first route attempt left. A route on
+  met1 to met3 alone failed (record r123), so release 1.4.1 changes the
+  masks of li1 to met4 and their vias; met5 and via4 stay. `make
+  eco-report` times every used spare, the changed paths and every net
+  routed again on the router's timer, whose figures lie within 1 ps of the
+  sign-off's on the half-cycle read here.
 - Every SRAM path, the power and the IR drop rest on the SRAM's typical-only
   Liberty view and are estimates; the IR drop takes the met5 straps as ideal
   supplies.
@@ -195,8 +244,9 @@ Open items:
   proved.
 - No check of the sign-off sees the REVISION patch ties; `make spare-reach`
   holds each within 50 um of its register with the output of its bit's
-  expected value in use and the other free, and the benches read 0x00010400
-  on the RTL and the final netlist.
+  expected value in use and the other free (0x01 in release 1.4.1, read
+  from the patched bench's `REVISION`), and the benches read 0x00010401 on
+  the patched RTL and the ECO's final netlist.
 - The project's equivalence checker gives no answer on a routed netlist:
   it pairs no register behind the clock gate copies of the clock tree stage
   (three attempts, record r101, on the routed netlist of release 1.1.1).
@@ -220,6 +270,15 @@ Open items:
   merge-node-proof` proves that 8 changes no output of the merge. 13, 26
   and 108 rest on reasoning and by-hand runs. That draw was not repeated on
   release 1.4's RTL.
+- The patched bench's tests of a write, a wrong size and a wrong alignment
+  of `STATUS` fail on release 1.4's RTL only through the legal `STATUS`
+  read that follows each, since 0x030 already took ERROR there. Its
+  `bus_reset` test of `STATUS` at 1 holds `rst_n` low through the bus
+  reset, so it is a bus reset inside a core reset. The top-level bench
+  times `STATUS` from the interface page's two `clk` and two `hclk` stages;
+  the control unit bench reads the slave's `core_up` itself. `make
+  sram-access` and the packer-path bench run release 1.4's RTL, which the
+  change does not reach.
 - The outline stays the one fixed at the freeze of release 1.0. The
   specification's 45% starting utilization held for that netlist.
 - Release 1.4 is laid out and signed off at `PRESORT_WIDTH` 16 only. At
@@ -240,7 +299,7 @@ step each one runs are listed in [tools/README.rst](tools/README.rst).
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks: the grade's constraints against the product's, model tests, unit benches, sign-off of the function group (and the grade's bench at 11.111 ns), the withdrawn memory case, the flow through placement with its checks, equivalence of the placed netlist, the early sign-off of both grades |
+| `make ci` | the landing checks: the grade's constraints against the product's, model tests, unit benches, sign-off of the function group (and the grade's bench at 11.111 ns), the patched bench of release 1.4.1 on the patched RTL in both grades and its control unit bench, the withdrawn memory case, the flow through placement with its checks, equivalence of the placed netlist, the early sign-off of both grades |
 | `make bench` | the top-level testbench, every run, at 12.5 ns and at 11.111 ns, with the canonical code unit's reach check bound in |
 | `make grade-constraints` | writes the 90 MHz grade's constraints in `constraints90/` from the product's (`make grade-constraints-check` compares them) |
 | `make units` | the unit benches, the SRAM wrapper's among them |
@@ -251,7 +310,15 @@ step each one runs are listed in [tools/README.rst](tools/README.rst).
 | `make check` | the placed design against the floorplan and scan targets |
 | `make reset-trees-placed` | the reset trees of the placed design on the placement estimates |
 | `make gds` | clock trees, routing, routed ECO, final views and the GDS of the layout in `build/henc` |
-| `make signoff` | the whole sign-off of release 1.4 on its layout in both grades (`signoff/henc.toml`, `signoff/henc90.toml`), then the project's own checks on the same layout, the reset trees and SRAM port gates at each grade |
+| `make signoff` | release 1.4.1: rebuilds release 1.4 from commit d7f2a01 in `build/base`, stops unless its final DEF is r119's, applies the ECO, runs the whole sign-off of the ECO layout in both grades (`signoff/henc_eco.toml`, `signoff/henc90_eco.toml`), then the project's own checks on it, the reset trees and SRAM port gates at each grade, the patch-tie refusal and the ECO's refusals |
+| `make eco-source` | copies of `rtl/` and `tb/` under `build/eco/src` with `eco/status_rtl.patch` and `eco/status_bench.patch` applied |
+| `make eco-bench`, `make eco-units` | the patched bench on the patched RTL at 12.5 and 11.111 ns, and the patched control unit bench |
+| `make eco-synth` | synthesis of the patched RTL into `build/eco/synth`, the sign-off's reference for the ECO |
+| `make base-identity` | release 1.4 rebuilt from its commit, and its final DEF checked against r119's SHA-1 |
+| `make eco-changes` | the slave's registers and outputs whose logic differs between the syntheses of release 1.4 and of the patched RTL |
+| `make eco-layout`, `make eco-gds` | the ECO on the rebuilt release 1.4: edit (`eco/status.tcl` on spares), route of the listed nets, splice, final database, netlist and GDS in `build/henc_eco` |
+| `make eco-refusals` | the edit run on bad inputs (a missing, used, far or wrong spare, a kind no spare has, a moved tie) and the identity check on another SHA-1; passes only when each stops with its message |
+| `make eco-report`, `make eco-picture` | timing of each used spare, the changed paths, every net routed again and the five worst paths at both grades, modes and corners; the close-up of the change in `doc/images` |
 | `make final-check` | the final layout against the floorplan and scan targets, fill and decap cells aside |
 | `make spare-report` | the spare cells used and left in the layout in `CHECK_BUILD`, by cluster and kind, with each used cell's function |
 | `make spare-reach` | the free spares within 150 um of the read data registers and of every register at an output port, each unit's share of free spare gates, release 1.2.1's patch replayed on them, the used spares with their function, and the REVISION patch ties against the value in `SPARE_REACH_REVISION` (`tb/henc_revision.svh`), in the layout in `CHECK_BUILD` (set `SPARE_REACH_DEF` for a placed DEF) |
@@ -259,7 +326,7 @@ step each one runs are listed in [tools/README.rst](tools/README.rst).
 | `make rule-spacing` | every net's wires and vias against the spacing of the clock wire rule in the layout in `CHECK_BUILD` |
 | `make final-equiv` | equivalence of the final netlist, its clock gate copies folded, with the RTL |
 | `make abstract-check` | the abstract LEF against release 1.2's, which equals 1.1.1's (outline, pins and their order, shapes, obstructions) |
-| `make views` | hand-off views of release 1.4 into `build/henc/views`, with an SDC and Liberty view of each grade (see the integration notes) |
+| `make views` | hand-off views of release 1.4.1 into `build/henc_eco/views`, with an SDC and Liberty view of each grade (see the integration notes) |
 | `make views-check` | every view read back in a clean session of the timer |
 | `make route-picture` | the pictures of the routed layout in `doc/images` |
 | `make slave-picture` | the close-up of the bus slave's read data registers with their spares and the REVISION patch ties in `doc/images` |
