@@ -920,8 +920,8 @@ table of open items.
        output of its value is in use and the other is free. ``make
        spare-reach-refusal`` runs the rule on release 1.4's layout, whose
        tie was not moved, and passes only when it fails on bit 0 alone.
-     - ``make spare-reach`` and ``make spare-reach-refusal`` in the
-       release run of release 1.4.1
+     - ``make spare-reach`` and ``make spare-reach-refusal`` in release
+       run r124
    * - DR-19
      - Nets routed again. Release 1.2.1 routed 69 nets for 43 changed ones
        (r110), 26 of them unchanged nets whose met1 lay over a used
@@ -935,7 +935,7 @@ table of open items.
        (``routed_nets.txt``), and ``make eco-report`` times each one, each
        used spare and the changed paths at 12.5 and 11.111 ns, at ss and
        ff, in each mode.
-     - records r123 and the release record of release 1.4.1
+     - records r123 and r124
    * - DR-20
      - Spare figures. The plan gave ``bus1`` 21 ``mux2``, 14 ``nand2``,
        14 ``nor2``, 14 ``inv`` and 4 strong buffers, which are the free
@@ -953,8 +953,7 @@ table of open items.
        ``inv``, one ``a21oi``), each within 75.4 um of its pins, and
        ``make spare-reach`` replays release 1.2.1's 23 gates on the
        spares left.
-     - ``eco/status.tcl``; ``make spare-reach`` on the release 1.4.1
-       layout
+     - ``eco/status.tcl``; ``make spare-reach`` in release run r124
    * - DR-21
      - Bench copies' paths. ``tb/henc_tb.sv`` and the control unit bench
        include ``tb/henc_revision.svh`` from the project root, so a
@@ -974,11 +973,13 @@ table of open items.
      - medium
      - The ECO routes again only the nets that it lists, and the release
        record gives the half-cycle read's slack on the ECO layout beside
-       r119's. The floorplan document says what a later layout release
+       r119's. The edit lists the nets over each chosen spare's output, so
+       that such a net is seen before the route. The floorplan document says what a later layout release
        would change so that the margin comes from the floorplan or the
        tree rather than from the repair.
-     - release record of release 1.4.1 (half-cycle read at 90 MHz);
-       floorplan document, Half-cycle read margin
+     - record r124 (+0.227 ns at 90 MHz against r119's +0.258 ns, the 31 ps
+       lost to one read bus net routed again); floorplan document,
+       Half-cycle read margin
    * - R14-2
      - Restructured units without a committed proof. Release 1.4 rebuilt
        the intake (the literal pins kept off the beat counter, end timer and
