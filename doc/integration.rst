@@ -383,8 +383,9 @@ shows this (run r75). The block holds only 256x32 instances.
 Views
 -----
 
-``make views`` builds every view from the final layout in ``build/henc``
-into ``build/henc/views``, and ``make views-check`` reads each one back in a
+``make views`` builds every view from the final layout of the release,
+the ECO layout in ``build/henc_eco`` for release 1.4.1, into its ``views``
+folder, and ``make views-check`` reads each one back in a
 clean session. The GDS, the abstract, the netlist and the SPEF serve both
 speed grades. Take the SDC and Liberty files of your chip's grade: the
 ``henc_*`` files for the 80 MHz product and the ``henc90_*`` files for the
@@ -464,9 +465,9 @@ Timing of the views
 ~~~~~~~~~~~~~~~~~~~
 
 ``make views-check`` times the netlist on its own SPEF with each mode's SDC
-at each corner. In the release run the views give the sign-off's worst
-setup and hold slack at every corner and in both modes within
-1 ps. Every figure on a path with an SRAM on it is
+at each corner. In release run r124 the views of both grades give the
+sign-off's worst setup and hold slack at every corner and in both modes
+within 1 ps (+0.922 and +0.227 ns of setup at ss, +0.121 ns of hold at ff). Every figure on a path with an SRAM on it is
 an estimate.
 
 The views of release 1.0 were extracted by the router's own extractor and
@@ -526,16 +527,16 @@ releases. If your clock at the pin differs from that of a ``buf_4``, time
 the block with the netlist, SPEF and SDC at your clock's slew.
 
 Each Liberty view was written in a session of its own corner. The check
-compares the delay arcs of the three files (320 of 320 in the
-release run) and fails unless every arc is slowest at ss_100C_1v60 and
+compares the delay arcs of the three files (320 of 320 in each grade in
+release run r124) and fails unless every arc is slowest at ss_100C_1v60 and
 fastest at ff_n40C_1v95, so no view carries another corner's delays.
 
 Drivers without parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The timer finds 1,218 drivers without
-parasitics in each SPEF of the release run (1,050 in release 1.2.1, r110,
-and 1,073 in release 1.2, r106). Each one drives nothing, and none carries a
+The timer finds 1,566 drivers without
+parasitics in each SPEF of release run r124 (1,575 in release 1.4, whose
+nine spare gates now drive the ECO's nets). Each one drives nothing, and none carries a
 signal, so no net lacks the parasitics that its timing needs. ``make
 views-check`` sorts them by kind at every corner and fails if one of them
 drives a load. The spare cells add to them, because every spare gate's
@@ -559,6 +560,7 @@ had fed those pins without a net.
      - release 1.2.1 (r110)
      - release 1.3
      - release 1.4
+     - release 1.4.1 (r124)
    * - tie cells: the unused output of each ``conb_1``, which has no net
      - 155
      - 155
@@ -567,6 +569,7 @@ had fed those pins without a net.
      - 171
      - 171
      - 221
+     - 289
      - 289
    * - other outputs without a net: load cells (``antload*``), buffers
        on tie cells and the spare gates, whose outputs drive nothing
@@ -578,6 +581,7 @@ had fed those pins without a net.
      - 590
      - 725
      - 1,013
+     - 1,004
    * - nets without wire or load: SRAM read data that nothing reads,
        adder carries, and the 30 bus inputs that the block does not read
        (``ahb_htrans[0]``, ``ahb_hwdata[31:3]``)
@@ -589,7 +593,9 @@ had fed those pins without a net.
      - 289
      - 272
      - 273
+     - 273
    * - nets that carry a signal
+     - 0
      - 0
      - 0
      - 0
@@ -622,7 +628,7 @@ release run.
        mean arrival
    * - ``REVISION`` patch ties
      - no check of the sign-off sees them; ``make spare-reach`` holds each
-       within 50 um of its register (farthest 46.5 um in release run r119)
+       within 50 um of its register (farthest 46.5 um in release run r124)
        with the output of its bit's expected value in use and the other
        free
    * - SRAM timing
