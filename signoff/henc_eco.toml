@@ -47,3 +47,7 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# Nets that the ECO routed, recorded with no bound
+[[goal]]
+figure = "nets_rerouted"
