@@ -35,21 +35,39 @@ henc90,setup_slack_ns,0.257887
 henc90,synth_cells,36271
 henc90,timed_endpoints,42709
 henc90,wire_length_um,2.54342e+06
+henc90_eco,bench_block_cycles,1024
+henc90_eco,bench_cycles,26650
+henc90_eco,bench_header_latency,778
+henc90_eco,bench_stall_200_header_latency,930
+henc90_eco,bench_stall_400_header_latency,959
+henc90_eco,cell_area_um2,564954
+henc90_eco,core_area_um2,2.99856e+06
+henc90_eco,die_area_um2,3.01303e+06
+henc90_eco,excepted_endpoints,4604
+henc90_eco,exceptions,16
+henc90_eco,hold_slack_ns,0.120607
+henc90_eco,max_delays_ns,31.111
+henc90_eco,period_ns,11.111
+henc90_eco,power_mw,93.8219
+henc90_eco,setup_slack_ns,0.227126
+henc90_eco,synth_cells,36270
+henc90_eco,timed_endpoints,42709
+henc90_eco,wire_length_um,2.54471e+06
 henc_eco,bench_block_cycles,1024
 henc_eco,bench_cycles,26636
 henc_eco,bench_header_latency,781
 henc_eco,bench_stall_200_header_latency,930
 henc_eco,bench_stall_400_header_latency,959
-henc_eco,cell_area_um2,575383
+henc_eco,cell_area_um2,564954
 henc_eco,core_area_um2,2.99856e+06
 henc_eco,die_area_um2,3.01303e+06
-henc_eco,excepted_endpoints,4660
+henc_eco,excepted_endpoints,4604
 henc_eco,exceptions,16
-henc_eco,hold_slack_ns,0.110305
+henc_eco,hold_slack_ns,0.120607
 henc_eco,max_delays_ns,32.5
 henc_eco,period_ns,12.5
-henc_eco,power_mw,87.0222
-henc_eco,setup_slack_ns,0.419465
-henc_eco,synth_cells,36795
-henc_eco,timed_endpoints,43867
-henc_eco,wire_length_um,2.5716e+06
+henc_eco,power_mw,83.4742
+henc_eco,setup_slack_ns,0.921625
+henc_eco,synth_cells,36270
+henc_eco,timed_endpoints,42709
+henc_eco,wire_length_um,2.54471e+06
