@@ -11,7 +11,10 @@ The run was ``make signoff THREADS=8 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record``
 in a clean clone of commit a0696de, with the build folder empty, then
 ``make views views-check eco-report eco-picture route-picture
 slave-picture latency-netlist sram-access clock-power-split`` in the same
-clone. ``make signoff`` took 40 min 22 s and exited 0. It rebuilt release
+clone (``make eco-report`` with the report script of commit fd89dd0,
+since that of a0696de stopped on the timer's format of the worst paths;
+the layout's inputs did not change). ``make signoff`` took 40 min 22 s and
+exited 0. It rebuilt release
 1.4 from commit d7f2a01 and found its final DEF byte for byte that of
 r119 (SHA-1 56fbee606095), applied the ECO, and gives ``SIGNOFF PASS
 henc_eco: 30 passed`` and ``SIGNOFF PASS henc90_eco: 30 passed`` (rebuilt,
@@ -246,6 +249,320 @@ the floorplan document (Half-cycle read margin) says what a later layout
 would change so that the margin comes from the floorplan and the tree
 (design review row R14-1).
 
+Worst paths
+-----------
+
+From the sign-off's timing reports (``scripts/path_summary.py`` on each
+configuration's timing folder), the five worst paths of each mode and check.
+The clock columns give the clock's arrival at the launching and the
+capturing pin, from their edges.
+
+80 MHz product (``henc_eco``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner, check
+     - slack ns
+     - start
+     - end
+     - SRAM model on the path
+     - clock at start ns
+     - clock at end ns
+   * - func, ss_100C_1v60, setup (clk)
+     - +0.922
+     - ``u_buffer.buf_bank0.u_macro``
+     - ``u_packer.u_lookup.code_table1.u_macro``
+     - yes
+     - 3.623
+     - 3.331
+   * - func, ss_100C_1v60, setup (clk)
+     - +0.947
+     - ``u_buffer.buf_bank1.u_macro``
+     - ``u_packer.u_lookup.code_table1.u_macro``
+     - yes
+     - 3.661
+     - 3.331
+   * - func, ss_100C_1v60, setup (clk)
+     - +0.952
+     - ``u_buffer.buf_bank0.u_macro``
+     - ``u_packer.u_lookup.code_table0.u_macro``
+     - yes
+     - 3.623
+     - 3.356
+   * - func, ss_100C_1v60, setup (clk)
+     - +0.961
+     - ``u_buffer.buf_bank1.u_macro``
+     - ``u_packer.u_lookup.code_table0.u_macro``
+     - yes
+     - 3.661
+     - 3.356
+   * - func, ss_100C_1v60, setup (clk)
+     - +0.961
+     - ``u_buffer.buf_bank1.u_macro``
+     - ``u_packer.u_lookup.code_table0.u_macro``
+     - yes
+     - 3.661
+     - 3.356
+   * - func, ff_n40C_1v95, hold (clk)
+     - +0.121
+     - ``u_engine.u_header.g_map[9].bits1[5]$_DFF_P_``
+     - ``u_engine.u_header.map_hold[5][19]$_DFF_P_``
+     - no
+     - 1.161
+     - 1.327
+   * - func, ff_n40C_1v95, hold (clk)
+     - +0.121
+     - ``u_engine.u_header.g_map[9].bits1[5]$_DFF_P_``
+     - ``u_engine.u_header.map_hold[5][0]$_DFF_P_``
+     - no
+     - 1.161
+     - 1.335
+   * - func, ff_n40C_1v95, hold (clk)
+     - +0.121
+     - ``u_engine.u_header.g_map[8].bits0[0]$_DFF_P_``
+     - ``u_engine.u_header.map_hold[0][14]$_DFF_P_``
+     - no
+     - 1.171
+     - 1.337
+   * - func, ff_n40C_1v95, hold (clk)
+     - +0.122
+     - ``u_engine.u_header.g_map[1].bits1[6]$_DFF_P_``
+     - ``u_engine.u_header.map_hold[6][3]$_DFF_P_``
+     - no
+     - 1.185
+     - 1.333
+   * - func, ff_n40C_1v95, hold (clk)
+     - +0.122
+     - ``u_engine.u_header.g_map[10].bits1[6]$_DFF_P_``
+     - ``u_engine.u_header.map_hold[6][21]$_DFF_P_``
+     - no
+     - 1.190
+     - 1.332
+   * - shift, ss_100C_1v60, setup (path)
+     - +13.182
+     - ``u_control.u_slave.req_index[2]$_DFFE_PP_``
+     - ``u_control.u_regs.ack_rdata[9]$_DFFE_PP_``
+     - no
+     - -
+     - -
+   * - shift, ss_100C_1v60, setup (path)
+     - +13.436
+     - ``u_control.u_slave.req_index[1]$_DFFE_PP_``
+     - ``u_control.u_regs.u_stored.count[19]$_DFF_PN0_``
+     - no
+     - -
+     - -
+   * - shift, ss_100C_1v60, setup (path)
+     - +13.446
+     - ``u_control.u_slave.req_index[1]$_DFFE_PP_``
+     - ``u_control.u_regs.u_blocks.count[21]$_DFF_PN0_``
+     - no
+     - -
+     - -
+   * - shift, ss_100C_1v60, setup (path)
+     - +13.447
+     - ``u_control.u_slave.req_index[1]$_DFFE_PP_``
+     - ``u_control.u_regs.u_full.count[21]$_DFF_PN0_``
+     - no
+     - -
+     - -
+   * - shift, ss_100C_1v60, setup (path)
+     - +13.449
+     - ``u_control.u_slave.req_index[1]$_DFFE_PP_``
+     - ``u_control.u_regs.u_stored.count[21]$_DFF_PN0_``
+     - no
+     - -
+     - -
+   * - shift, ff_n40C_1v95, hold (clk)
+     - +0.121
+     - ``u_engine.u_header.g_map[9].bits1[5]$_DFF_P_``
+     - ``u_engine.u_header.map_hold[5][19]$_DFF_P_``
+     - no
+     - 1.161
+     - 1.327
+   * - shift, ff_n40C_1v95, hold (clk)
+     - +0.121
+     - ``u_engine.u_header.g_map[9].bits1[5]$_DFF_P_``
+     - ``u_engine.u_header.map_hold[5][0]$_DFF_P_``
+     - no
+     - 1.161
+     - 1.335
+   * - shift, ff_n40C_1v95, hold (clk)
+     - +0.121
+     - ``u_engine.u_header.g_map[8].bits0[0]$_DFF_P_``
+     - ``u_engine.u_header.map_hold[0][14]$_DFF_P_``
+     - no
+     - 1.171
+     - 1.337
+   * - shift, ff_n40C_1v95, hold (clk)
+     - +0.122
+     - ``u_engine.u_header.g_map[1].bits1[6]$_DFF_P_``
+     - ``u_engine.u_header.map_hold[6][3]$_DFF_P_``
+     - no
+     - 1.185
+     - 1.333
+   * - shift, ff_n40C_1v95, hold (clk)
+     - +0.122
+     - ``u_engine.u_header.g_map[10].bits1[6]$_DFF_P_``
+     - ``u_engine.u_header.map_hold[6][21]$_DFF_P_``
+     - no
+     - 1.190
+     - 1.332
+
+90 MHz grade (``henc90_eco``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner, check
+     - slack ns
+     - start
+     - end
+     - SRAM model on the path
+     - clock at start ns
+     - clock at end ns
+   * - func, ss_100C_1v60, setup (clk)
+     - +0.227
+     - ``u_buffer.buf_bank0.u_macro``
+     - ``u_packer.u_lookup.code_table1.u_macro``
+     - yes
+     - 3.623
+     - 3.331
+   * - func, ss_100C_1v60, setup (clk)
+     - +0.253
+     - ``u_buffer.buf_bank1.u_macro``
+     - ``u_packer.u_lookup.code_table1.u_macro``
+     - yes
+     - 3.661
+     - 3.331
+   * - func, ss_100C_1v60, setup (clk)
+     - +0.257
+     - ``u_buffer.buf_bank0.u_macro``
+     - ``u_packer.u_lookup.code_table0.u_macro``
+     - yes
+     - 3.623
+     - 3.356
+   * - func, ss_100C_1v60, setup (clk)
+     - +0.266
+     - ``u_buffer.buf_bank1.u_macro``
+     - ``u_packer.u_lookup.code_table0.u_macro``
+     - yes
+     - 3.661
+     - 3.356
+   * - func, ss_100C_1v60, setup (clk)
+     - +0.267
+     - ``u_buffer.buf_bank1.u_macro``
+     - ``u_packer.u_lookup.code_table0.u_macro``
+     - yes
+     - 3.661
+     - 3.356
+   * - func, ff_n40C_1v95, hold (clk)
+     - +0.121
+     - ``u_engine.u_header.g_map[9].bits1[5]$_DFF_P_``
+     - ``u_engine.u_header.map_hold[5][19]$_DFF_P_``
+     - no
+     - 1.161
+     - 1.327
+   * - func, ff_n40C_1v95, hold (clk)
+     - +0.121
+     - ``u_engine.u_header.g_map[9].bits1[5]$_DFF_P_``
+     - ``u_engine.u_header.map_hold[5][0]$_DFF_P_``
+     - no
+     - 1.161
+     - 1.335
+   * - func, ff_n40C_1v95, hold (clk)
+     - +0.121
+     - ``u_engine.u_header.g_map[8].bits0[0]$_DFF_P_``
+     - ``u_engine.u_header.map_hold[0][14]$_DFF_P_``
+     - no
+     - 1.171
+     - 1.337
+   * - func, ff_n40C_1v95, hold (clk)
+     - +0.122
+     - ``u_engine.u_header.g_map[1].bits1[6]$_DFF_P_``
+     - ``u_engine.u_header.map_hold[6][3]$_DFF_P_``
+     - no
+     - 1.185
+     - 1.333
+   * - func, ff_n40C_1v95, hold (clk)
+     - +0.122
+     - ``u_engine.u_header.g_map[10].bits1[6]$_DFF_P_``
+     - ``u_engine.u_header.map_hold[6][21]$_DFF_P_``
+     - no
+     - 1.190
+     - 1.332
+   * - shift, ss_100C_1v60, setup (path)
+     - +13.182
+     - ``u_control.u_slave.req_index[2]$_DFFE_PP_``
+     - ``u_control.u_regs.ack_rdata[9]$_DFFE_PP_``
+     - no
+     - -
+     - -
+   * - shift, ss_100C_1v60, setup (path)
+     - +13.436
+     - ``u_control.u_slave.req_index[1]$_DFFE_PP_``
+     - ``u_control.u_regs.u_stored.count[19]$_DFF_PN0_``
+     - no
+     - -
+     - -
+   * - shift, ss_100C_1v60, setup (path)
+     - +13.446
+     - ``u_control.u_slave.req_index[1]$_DFFE_PP_``
+     - ``u_control.u_regs.u_blocks.count[21]$_DFF_PN0_``
+     - no
+     - -
+     - -
+   * - shift, ss_100C_1v60, setup (path)
+     - +13.447
+     - ``u_control.u_slave.req_index[1]$_DFFE_PP_``
+     - ``u_control.u_regs.u_full.count[21]$_DFF_PN0_``
+     - no
+     - -
+     - -
+   * - shift, ss_100C_1v60, setup (path)
+     - +13.449
+     - ``u_control.u_slave.req_index[1]$_DFFE_PP_``
+     - ``u_control.u_regs.u_stored.count[21]$_DFF_PN0_``
+     - no
+     - -
+     - -
+   * - shift, ff_n40C_1v95, hold (clk)
+     - +0.121
+     - ``u_engine.u_header.g_map[9].bits1[5]$_DFF_P_``
+     - ``u_engine.u_header.map_hold[5][19]$_DFF_P_``
+     - no
+     - 1.161
+     - 1.327
+   * - shift, ff_n40C_1v95, hold (clk)
+     - +0.121
+     - ``u_engine.u_header.g_map[9].bits1[5]$_DFF_P_``
+     - ``u_engine.u_header.map_hold[5][0]$_DFF_P_``
+     - no
+     - 1.161
+     - 1.335
+   * - shift, ff_n40C_1v95, hold (clk)
+     - +0.121
+     - ``u_engine.u_header.g_map[8].bits0[0]$_DFF_P_``
+     - ``u_engine.u_header.map_hold[0][14]$_DFF_P_``
+     - no
+     - 1.171
+     - 1.337
+   * - shift, ff_n40C_1v95, hold (clk)
+     - +0.122
+     - ``u_engine.u_header.g_map[1].bits1[6]$_DFF_P_``
+     - ``u_engine.u_header.map_hold[6][3]$_DFF_P_``
+     - no
+     - 1.185
+     - 1.333
+   * - shift, ff_n40C_1v95, hold (clk)
+     - +0.122
+     - ``u_engine.u_header.g_map[10].bits1[6]$_DFF_P_``
+     - ``u_engine.u_header.map_hold[6][21]$_DFF_P_``
+     - no
+     - 1.190
+     - 1.332
+
 Power by group
 --------------
 
@@ -316,6 +633,25 @@ numbers. No mutant of the changed slave survives.
 The ``equiv`` and ``rtl`` checks prove the ECO's final netlist against the
 synthesis of the patched RTL and against the patched RTL, and ``make
 final-equiv`` proves the folded final netlist against the patched RTL.
+
+Views and latencies
+-------------------
+
+``make views`` and ``make views-check`` build and read back the views of
+both grades from the ECO layout. The views give the sign-off's worst setup
+and hold slack at every corner and in both modes within 1 ps (+0.922,
++2.790 and +3.259 ns of setup at 80 MHz and +0.227, +1.426 and +1.895 ns
+at 90 MHz at ss, tt and ff; +0.121 ns of hold at ff), 320 of 320 delay
+arcs are slowest at ss and fastest at ff in each grade, and the abstract
+equals release 1.2's. The timer finds 1,566 drivers without parasitics in
+each SPEF, none of which carries a signal (1,575 in release 1.4).
+
+``make latency-netlist`` runs the patched bench on the patched RTL and on
+the ECO's final netlist (SHA-1 ea99a63a0a5a) at 12.5 ns with the same
+blocks in the same cycles: 781 cycles sustained, 721 for short blocks after
+full ones, 930 and 959 after output stalls of 200 and 400 cycles, and 1,024
+cycles a block, release 1.4's figures. ``make clock-power-split`` gives the
+clock group as 15.957 mW, its split within 0.1% of the report.
 
 What was not run
 ----------------
