@@ -107,7 +107,7 @@ themselves.
 | power on the workload (estimate) | at most 85.0 mW at 80 MHz, 95.6 mW at 90 MHz | 83.42 and 93.77 mW | 83.47 mW | 93.82 mW |
 | free spares within 150 um of the worst read data register | 15 `mux2`, 10 `nand2`, 10 `nor2`, 10 `inv`, 3 strong buffers; release 1.2.1's 23-gate patch still fits | 21, 14, 14, 14, 4 | 16, 14, 12, 13, 4; the 23 gates placed within 67.3 um | the same layout |
 | abstract | equal to release 1.2's | equal | equal (`make abstract-check`) | the same |
-| latencies | 1,024 a block, at most 1,000 to a header, at most 7 on the packer path | 781, 721, 930, 959; 1,024; 7 | 781, 930, 959; 1,024 (patched bench) | 778, 930, 959; 1,024 |
+| latencies | 1,024 a block, at most 1,000 to a header, at most 7 on the packer path | 781, 721, 930, 959; 1,024; 7 | 781, 721, 930, 959; 1,024 (patched bench on the patched RTL and the final netlist) | 778, 930, 959; 1,024 (bench at 11.111 ns, other literals: latency page) |
 
 | target of release 1.4, against release 1.3 | aim | release 1.3 (r115) | release 1.4, 80 MHz (r119) | release 1.4, 90 MHz (r119) |
 |---|---|---|---|---|
