@@ -81,6 +81,13 @@ takes other cycles (see The sustained figure and the clock period, below).
 The packer-path unit bench
 gives 7 cycles at seed 2 and 6 at seeds 1 and 3.
 
+Release 1.4.1 changes the bus slave alone, by a metal-only ECO on release
+1.4's layout, so nothing on the coded path changes. ``make
+latency-netlist`` runs the patched bench on the patched RTL and on the final
+netlist of its release run r124 (``build/henc_eco/7_final.v``, SHA-1
+ea99a63a0a5a), which give the same blocks in the same cycles and the
+figures of release 1.4 again.
+
 .. list-table::
    :header-rows: 1
 
@@ -96,6 +103,8 @@ gives 7 cycles at seed 2 and 6 at seeds 1 and 3.
        latency-netlist``
      - release 1.4, RTL and final netlist of the release run, ``make
        latency-netlist``
+     - release 1.4.1, patched RTL and bench, final netlist of the release
+       run, ``make latency-netlist``
      - testbench run
    * - last literal to the first header word, sustained full blocks
      - 1,000
@@ -106,11 +115,13 @@ gives 7 cycles at seed 2 and 6 at seeds 1 and 3.
      - 781
      - 781
      - 781
+     - 781
      - ``workload``, seed 1 (``FIGURE header_latency``)
    * - last literal to the first header word, short blocks behind full ones
      - 1,000
      - 722
      - 727
+     - 721
      - 721
      - 721
      - 721
@@ -128,9 +139,11 @@ gives 7 cycles at seed 2 and 6 at seeds 1 and 3.
      - 930
      - 930
      - 930
+     - 930
      - ``backpressure``, seed 3 (``FIGURE stall_200_header_latency``)
    * - the same after a stall of 400 cycles
      - 1,000
+     - 959
      - 959
      - 959
      - 959
@@ -148,8 +161,10 @@ gives 7 cycles at seed 2 and 6 at seeds 1 and 3.
      - not run
      - not run
      - not run
+     - not run
      - packer-path unit bench (``FIGURE packer_path_latency``)
    * - largest number of cycles between the first beats of two full blocks
+     - 1,024
      - 1,024
      - 1,024
      - 1,024

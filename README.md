@@ -55,7 +55,7 @@ the clock rule's spacing, and the abstract, equal to release 1.2's).
 `make views` and `make views-check` give and read back the views of both
 grades, and a second sign-off of the same layout against the recorded
 figures (r120) gives `SIGNOFF PASS henc: 30 passed` and `SIGNOFF PASS
-henc90: 30 passed`. `REVISION` reads 0x00010400. Every cycle figure of the product
+henc90: 30 passed`. In release 1.4 `REVISION` reads 0x00010400. Every cycle figure of the product
 holds in both grades: 1,024 cycles a block, at most 959 cycles to a header
 and 7 on the packer path.
 
