@@ -247,7 +247,8 @@ eco-report: $(ECO_BUILD)/7_final.def
 	done
 
 # Close-up of the changed area: used spares, new nets and the nets routed
-# again, in a palette of 64 colours
+# again, in a palette of 128 colours, which keeps the used spares red under
+# the many routes
 .PHONY: eco-picture
 eco-picture: doc/images/henc_eco.png
 doc/images/henc_eco.png: $(ECO_BUILD)/7_final.def flow/eco_picture.tcl flow/picture_marks.tcl scripts/picture_palette.py
@@ -255,7 +256,7 @@ doc/images/henc_eco.png: $(ECO_BUILD)/7_final.def flow/eco_picture.tcl flow/pict
 	IN_DEF=$(ECO_BUILD)/7_final.def USED_SPARES=$(ECO_BUILD)/spares_used.tsv ROUTED_NETS=$(ECO_BUILD)/routed_nets.txt \
 	ECO_MARGIN=8 ECO_RESOLUTION=0.1 ECO_WIDTH_PX=1800 LABEL_SIZE=14 OUT_PNG=$(ECO_BUILD)/pictures/henc_eco_full.png \
 	$(PICTURE_RUN) flow/eco_picture.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_picture.log; test $${PIPESTATUS[0]} -eq 0
-	$(PYTHON) scripts/picture_palette.py $(ECO_BUILD)/pictures/henc_eco_full.png $@ --colours 64
+	$(PYTHON) scripts/picture_palette.py $(ECO_BUILD)/pictures/henc_eco_full.png $@ --colours 128
 
 # Patched bench on the patched RTL in the sign-off's own runs, at each grade
 .PHONY: eco-function

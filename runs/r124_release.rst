@@ -606,6 +606,12 @@ From the sign-off's power check on the workload at the typical corner
 Routing
 -------
 
+.. image:: ../doc/images/henc_eco.png
+
+The close-up (``make eco-picture``, 0.1 um a pixel) shows the nine used
+spares of ``bus1`` in red, the nets that the change adds in yellow and the
+nets of release 1.4 routed again in cyan.
+
 The ECO's first route attempt left 14 markers, the second none, and the
 whole layout has no router marker and no antenna fault (the ECO's final
 stage and the sign-off's routing and antenna checks). The sign-off's DRC

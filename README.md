@@ -41,6 +41,13 @@ change reroutes 145 nets on li1 to met4, so met5 and via4 keep release
 layout, with the frozen check holding ports, clock trees, placement, base
 layers, pins, pin order and outline, and every project check passes on it.
 
+![The change](doc/images/henc_eco.png)
+
+The close-up shows the area of the change in the ECO layout of release run
+r124 at 0.1 um a pixel: the nine used spares of `bus1` (red), the nets that
+the change adds (yellow) and the nets of release 1.4 that it routes again
+(cyan).
+
 Release 1.4 is one new layout of the whole block on release 1.2's outline,
 pins, macro columns and supply grid, built against the constraints of the
 90 MHz grade and signed off by two configurations: `henc`, the 80 MHz
