@@ -2013,7 +2013,24 @@ more at 80 MHz, with 0.06 ns less setup at 90 MHz on the same layout flow
        scan shift of the final netlist, the four-state reset simulation,
        ``reset-trees``, ``clock-tree``, ``sram-pins``, ``final-equiv``,
        ``spare-report``, ``rule-spacing``, ``spare-reach`` and
-       ``abstract-check``
+       ``abstract-check``; for release 1.4.1 on the ECO layout, with the
+       release 1.4 rebuild and its identity check before it and
+       ``spare-reach-refusal`` and ``eco-refusals`` after it
+   * - ``make base-identity``
+     - release 1.4 rebuilt from commit d7f2a01 in ``build/base`` and its
+       final DEF checked against release run r119's SHA-1
+   * - ``make eco-layout``
+     - the ECO of release 1.4.1 on that layout: the edit on spares
+       (``eco/status.tcl``), the route of the listed nets in a session of
+       their own, the splice into the base DEF and the final database in
+       ``build/henc_eco`` (Spares used by release 1.4.1)
+   * - ``make eco-refusals``
+     - the edit on each bad input it must refuse, and the identity check on
+       another SHA-1
+   * - ``make eco-report``
+     - each used spare, the changed paths, every net routed again and the
+       five worst paths, at both grades, modes and corners, one corner in a
+       session
 
 A stage runs again only when the content of one of its inputs changes. Each
 layout stage stops on a constraint that matches nothing, a delay without a
