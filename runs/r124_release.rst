@@ -22,7 +22,11 @@ levels, faults and record not applicable in a recording run) on the one
 ECO layout. Every project check passes on it. The ECO's final DEF has
 SHA-1 8ac93d4eeb24, the same as the development build's, and its final
 netlist ea99a63a0a5a. The report excerpt is in ``r124_release.txt``, and
-``signoff/pending`` is empty.
+``signoff/pending`` is empty. A second whole sign-off of the same layout
+in the same clone against the renewed ``runs/signoff.csv`` (r125, ``make
+signoff THREADS=8 SIGNOFF_JOBS=10``, 36 min 30 s) gives ``SIGNOFF PASS
+henc_eco: 31 passed`` and ``SIGNOFF PASS henc90_eco: 31 passed`` (record
+20 of 20 in each), and every project check passes again.
 
 .. list-table:: Verdicts of the release run
    :header-rows: 1

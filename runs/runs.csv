@@ -153,3 +153,4 @@ r121,d7f2a01,,"unit proofs (make intake-proof, canon-proof, canon-index-proof, i
 r122,535d7b4,,"testbench only: workload traced at 11.111, 12.0, 12.5 and 13.0 ns (scripts/trace_period.py)",,,,,,,"sustained header latency 778 at 11.111 ns against 781 at 12.5 ns: the bench draws its blocks from one random stream after resets timed in ns (1,305 against 1,332 draws), so each period codes other literals; with the same literals every port is the same in every cycle at all four periods (775 reseeded, 781 on the 12.5 ns draws); the limit of 1,000 is not affected"
 r123,58ed1a5,"release 1.4's layout (rebuilt from d7f2a01, final DEF SHA-1 56fbee606095) with the STATUS patch on nine bus1 spares","metal-only ECO, four attempts; sign-off timing of the 80 MHz grade (--only timing) on each routed one",0.922,0.0,0.121,,0,,"a: met1 to met3 left an antenna fault and two met2 shorts; b: met1 to met4 clean but 1.009 ns of slew at ss from the decode's o21ai_1; c: the select decoded from the address buffers, 14 markers; d: nets within 3 um of those markers freed, 145 nets routed (136 of them again), clean; li1 to met4 change, met5 and via4 kept"
 r124,a0696de,release 1.4.1: release 1.4 rebuilt from d7f2a01 (final DEF SHA-1 56fbee606095) with the STATUS ECO (final DEF SHA-1 8ac93d4eeb24),release run: make signoff from a clean clone (SIGNOFF PASS in both grades),0.227,0.0,0.121,,0,564954,"release 1.4.1: SIGNOFF PASS henc_eco 30 passed and SIGNOFF PASS henc90_eco 30 passed on one ECO layout; frozen passes (0 cells added, removed, moved, resized; 145 nets routed; met5 and via4 unchanged); every own check passes; setup +0.922 ns at 80 MHz and +0.227 ns at 90 MHz (half-cycle read, r119 +0.258); hold +0.121 ns; power 83.47 and 93.82 mW; nine bus1 spares within 75.4 um; 16/14/12/13/4 spares left at the worst read data register"
+r125,9fb7d36,"the layout of r124 (final DEF SHA-1 8ac93d4eeb24), runs/signoff.csv of r124","whole sign-off of both grades without --record against the recorded figures, then every project check",0.227,0.0,0.121,,0,564954,SIGNOFF PASS henc_eco: 31 passed and SIGNOFF PASS henc90_eco: 31 passed; the record check passes 20 of 20 figures of runs/signoff.csv in each; nets_rerouted = 145 printed by its goal; every own check passes (36 min 30 s)

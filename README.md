@@ -40,6 +40,11 @@ change reroutes 145 nets on li1 to met4, so met5 and via4 keep release
 (80 MHz) and `SIGNOFF PASS henc90_eco: 30 passed` (90 MHz) on that one
 layout, with the frozen check holding ports, clock trees, placement, base
 layers, pins, pin order and outline, and every project check passes on it.
+A second whole sign-off of the same layout against the recorded figures
+(r125) gives `SIGNOFF PASS henc_eco: 31 passed` and `SIGNOFF PASS
+henc90_eco: 31 passed` (record 20 of 20 each), and every project check
+passes again. `make views` and `make views-check` give and read back the
+views of both grades from the ECO layout.
 
 ![The change](doc/images/henc_eco.png)
 
