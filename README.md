@@ -35,8 +35,8 @@ byte that of release run r119, and maps the change onto nine spare gates of
 the cluster `bus1` at the read data registers, each within 75.4 um of the
 pins that it joins (`eco/status.tcl`, record r123). No cell is added,
 removed, moved or resized, the clock trees, pins and outline stay, and the
-change reroutes 145 nets on li1 to met4, so met5 and via4 keep release
-1.4's masks. The release run r124 gives `SIGNOFF PASS henc_eco: 30 passed`
+change routes 145 nets (9 new, 136 of release 1.4) on li1 to met4, so met5
+and via4 keep release 1.4's masks. The release run r124 gives `SIGNOFF PASS henc_eco: 30 passed`
 (80 MHz) and `SIGNOFF PASS henc90_eco: 30 passed` (90 MHz) on that one
 layout, with the frozen check holding ports, clock trees, placement, base
 layers, pins, pin order and outline, and every project check passes on it.
