@@ -1,7 +1,7 @@
 # Further-HENC limits
 kind = "block"
 kit = "sky130hd"
-cells = 74000
+cells = 37000
 
 [limits]
 ir_drop_pct = 3

@@ -4,7 +4,7 @@
 # 9.0 ns each way, and scan shift stays at 20 MHz.
 kind = "block"
 kit = "sky130hd"
-cells = 74000
+cells = 37000
 
 [limits]
 ir_drop_pct = 3
