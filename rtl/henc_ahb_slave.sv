@@ -29,7 +29,9 @@ module henc_ahb_slave (
 
   localparam logic [31:0] ID_VALUE = 32'h4845_4E43;
   localparam logic [7:0]  REVISION_MAJOR = 8'd1;
-  localparam logic [7:0]  REVISION_MINOR = 8'd4;
+  localparam logic [7:0]  REVISION_MINOR = 8'd5;
+  localparam logic [3:0]  REVISION_INDEX = 4'd3;
+  localparam logic [3:0]  STATUS_INDEX = 4'd12;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -60,6 +62,7 @@ module henc_ahb_slave (
   logic [7:0]  patch_low;
   logic [7:0]  revision_patch;
   logic [31:0] revision_value;
+  logic [31:0] status_value;
 
   // Synchronize the acknowledge toggle
   henc_sync u_ack_sync (
@@ -89,11 +92,11 @@ module henc_ahb_slave (
   always_comb begin
     mapped = 1'b0;
     if (ahb_haddr[11:6] == 6'd0) begin
-      mapped = (index < 4'd12);
+      mapped = (index <= STATUS_INDEX);
     end
   end
 
-  assign local_register = (index == 4'd0) | (index == 4'd3);
+  assign local_register = (index == 4'd0) | (index == REVISION_INDEX) | (index == STATUS_INDEX);
   assign read_only = local_register | (index >= 4'd4);
   assign refused = ~mapped | (ahb_hsize != 3'b010) | (ahb_haddr[1:0] != 2'b00) | (ahb_hwrite & read_only) | (~local_register & ~core_up);
   assign local_read = start & ~refused & local_register;
@@ -184,12 +187,21 @@ module henc_ahb_slave (
   assign revision_patch = patch_low;
   assign revision_value = {8'h00, REVISION_MAJOR, REVISION_MINOR, revision_patch};
 
+  // Report the core reset as the slave sees it
+  assign status_value = {31'd0, ~core_up};
+
   // Register the read data
   always_ff @(posedge hclk or negedge rst_n) begin
     if (!rst_n) begin
       ahb_hrdata <= 32'd0;
     end else if (local_read) begin
-      ahb_hrdata <= (index == 4'd3) ? revision_value : ID_VALUE;
+      if (index == 4'd0) begin
+        ahb_hrdata <= ID_VALUE;
+      end else if (index == REVISION_INDEX) begin
+        ahb_hrdata <= revision_value;
+      end else begin
+        ahb_hrdata <= status_value;
+      end
     end else if ((state == WAIT) & core_up & answered & ~req_write) begin
       ahb_hrdata <= ack_rdata;
     end

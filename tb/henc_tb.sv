@@ -98,6 +98,7 @@ module henc_tb;
   localparam bit [11:0] AddrCached = 12'h024;
   localparam bit [11:0] AddrPatched = 12'h028;
   localparam bit [11:0] AddrFull = 12'h02C;
+  localparam bit [11:0] AddrStatus = 12'h030;
   localparam bit [31:0] IdValue = 32'h48454E43;
   `include "tb/henc_revision.svh"
   localparam bit [31:0] RevisionValue = `HENC_REVISION_VALUE;
@@ -766,6 +767,39 @@ module henc_tb;
   int bus_reset_errors = 0;
   int revision_reads = 0;
   int revision_in_reset = 0;
+  int status_reads = 0;
+  int status_set = 0;
+  int status_at_edge = 0;
+
+  // Core reset as the slave's synchronizer takes it
+  // STATUS answers from the synchronizer's output, which shows the core
+  // reset as it stood two hclk edges before the edge that takes the address
+  // phase. A core reset or clk edge at the same instant as that hclk edge
+  // leaves the value open.
+  bit        result_core_down [Slots];
+  bit        result_core_edge [Slots];
+  bit        result_test_mode [Slots];
+  bit        core_down_one = 1'b1;
+  bit        core_down_two = 1'b1;
+  realtime   hclk_time_one = 0.0;
+  realtime   hclk_time_two = 0.0;
+  realtime   clk_rise_ring [8];
+  int        clk_rise_next = 0;
+
+  always @(posedge clk) begin
+    clk_rise_ring[clk_rise_next % 8] = $realtime;
+    clk_rise_next++;
+  end
+
+  function automatic bit core_edge_at(input realtime edge_time);
+    bit near;
+    near = core_fall_time > edge_time - 0.0005 && core_fall_time < edge_time + 0.0005;
+    near |= core_rise_time > edge_time - 0.0005 && core_rise_time < edge_time + 0.0005;
+    for (int i = 0; i < 8; i++) begin
+      near |= clk_rise_ring[i] > edge_time - 0.0005 && clk_rise_ring[i] < edge_time + 0.0005;
+    end
+    return near;
+  endfunction
 
   // Statistics bases after CLEAR
   longint clear_low_base [16];
@@ -792,7 +826,7 @@ module henc_tb;
     if (request_size[id] != 3'd2 || addr[1:0] != 2'b00) begin
       return 0;
     end
-    if (addr == AddrId || addr == AddrRevision) begin
+    if (addr == AddrId || addr == AddrRevision || addr == AddrStatus) begin
       return !request_write[id];
     end
     if (addr == AddrMode || addr == AddrClear) begin
@@ -878,7 +912,31 @@ module henc_tb;
     end
 
     // core reset at the address phase, or just released
-    early = result_address_hclk[id] < 3 || result_address_clk[id] < 2;
+    // In test mode the core reset bypasses its synchronizer, so only the
+    // slave's two stages hold it back.
+    if (result_test_mode[id]) begin
+      early = result_address_hclk[id] < 2;
+    end else begin
+      early = result_address_hclk[id] < 3 || result_address_clk[id] < 2;
+    end
+
+    // STATUS
+    if (addr == AddrStatus) begin
+      status_reads++;
+      status_at_edge += int'(result_core_edge[id]);
+      if (result_core_edge[id]) begin
+        what = {what, " at an edge of the core reset, bit 0 either way"};
+      end
+      if (result_resp[id] != RespOkay || result_waits[id] != 0 || result_data[id][31:1] != 0
+          || (!result_core_edge[id] && result_data[id][0] != result_core_down[id])) begin
+        failed_here = 1;
+        fail($sformatf("%s: expected zero-wait OKAY %08x, seen resp %0d data %08x after %0d waits", what,
+                       {31'h0, result_core_down[id]}, result_resp[id], result_data[id], result_waits[id]));
+      end else begin
+        status_set += int'(result_data[id][0]);
+      end
+      return !failed_here;
+    end
 
     // ID and REVISION
     if (addr == AddrId || addr == AddrRevision) begin
@@ -1091,6 +1149,9 @@ module henc_tb;
           result_address_time[address_id] = previous_hclk_time;
           result_address_hclk[address_id] = previous_hclk_after_core;
           result_address_clk[address_id] = previous_clk_after_core;
+          result_core_down[address_id] = core_down_two;
+          result_core_edge[address_id] = core_edge_at(hclk_time_two);
+          result_test_mode[address_id] = test_mode;
           data_active = 1;
           data_id = address_id;
           data_ours = request_sel[address_id];
@@ -1143,6 +1204,12 @@ module henc_tb;
     end
     previous_hclk_time = $realtime;
     previous_clk_after_core = clk_after_core;
+
+    // keep the core reset of the last two edges
+    core_down_two = core_down_one;
+    core_down_one = test_mode ? !rst_n : !(rst_n && clk_after_core >= 2);
+    hclk_time_two = hclk_time_one;
+    hclk_time_one = $realtime;
   end
 
   // Queue a transfer and return its slot
@@ -1891,7 +1958,7 @@ module henc_tb;
   task automatic check_errors();
     int resp;
     bit [31:0] data;
-    bit [11:0] unmapped [8] = '{12'h040, 12'h030, 12'h034, 12'h03C, 12'h100, 12'h804, 12'hFFC, 12'h200};
+    bit [11:0] unmapped [8] = '{12'h040, 12'h038, 12'h034, 12'h03C, 12'h100, 12'h804, 12'hFFC, 12'h200};
     int id;
 
     for (int i = 0; i < 8; i++) begin
@@ -1926,12 +1993,49 @@ module henc_tb;
     bus_idle();
   endtask
 
+  // STATUS refusals, each followed by a read that must answer
+  task automatic check_status_errors();
+    bit [31:0] data;
+    int resp;
+    int id;
+    bit [31:0] status_writes [4] = '{32'h00000001, 32'h00000000, 32'hFFFFFFFF, 32'h00000002};
+
+    // writes leave it as it was
+    $display("bus: writes to STATUS, each followed by a read expecting 00000000");
+    for (int w = 0; w < 4; w++) begin
+      bus_write(AddrStatus, status_writes[w], resp);
+      read_okay(AddrStatus, data);
+    end
+
+    // every other size, read and write
+    for (int size = 0; size < 8; size++) begin
+      if (size != 2) begin
+        id = bus_queue(1, 2'b10, 0, 3'(size), AddrStatus, 0);
+        id = bus_queue(1, 2'b10, 0, 3'd2, AddrStatus, 0);
+        id = bus_queue(1, 2'b10, 1, 3'(size), AddrStatus, 32'h1);
+        id = bus_queue(1, 2'b10, 0, 3'd2, AddrStatus, 0);
+      end
+    end
+
+    // every unaligned address, as a word and as a fitting byte or half-word
+    for (int offset = 1; offset < 4; offset++) begin
+      id = bus_queue(1, 2'b10, 0, 3'd2, AddrStatus + 12'(offset), 0);
+      id = bus_queue(1, 2'b10, 0, 3'd2, AddrStatus, 0);
+      id = bus_queue(1, 2'b11, 0, offset == 2 ? 3'd1 : 3'd0, AddrStatus + 12'(offset), 0);
+      id = bus_queue(1, 2'b10, 0, 3'd2, AddrStatus, 0);
+      id = bus_queue(1, 2'b10, 1, 3'd2, AddrStatus + 12'(offset), 32'h1);
+      id = bus_queue(1, 2'b10, 0, 3'd2, AddrStatus, 0);
+    end
+    bus_idle();
+  endtask
+
   // Bus protocol, errors and statistics
   task automatic run_bus();
     bit [31:0] data;
     int resp;
     int id;
     bit [31:0] revision_writes [4] = '{32'h00000002, 32'h00010202, 32'h0, 32'hFFFFFFFF};
+    int first;
 
     // reset values
     read_okay(AddrId, data);
@@ -1969,6 +2073,39 @@ module henc_tb;
     id = bus_queue(1, 2'b10, 0, 3'd2, AddrMode, 0);
     bus_idle();
     expect_mode(3'd3);
+    set_mode(3'd5);
+
+    // STATUS back to back with every other register
+    $display("bus: STATUS back to back with ID, REVISION, MODE, CLEAR and the counters");
+    first = status_reads;
+    id = bus_queue(1, 2'b10, 0, 3'd2, AddrStatus, 0);
+    id = bus_queue(1, 2'b10, 0, 3'd2, AddrStatus, 0);
+    id = bus_queue(1, 2'b10, 0, 3'd2, AddrId, 0);
+    id = bus_queue(1, 2'b10, 0, 3'd2, AddrStatus, 0);
+    id = bus_queue(1, 2'b10, 0, 3'd2, AddrRevision, 0);
+    id = bus_queue(1, 2'b10, 0, 3'd2, AddrStatus, 0);
+    id = bus_queue(1, 2'b10, 0, 3'd2, AddrId, 0);
+    id = bus_queue(1, 2'b10, 1, 3'd2, AddrMode, 32'h6);
+    id = bus_queue(1, 2'b10, 0, 3'd2, AddrStatus, 0);
+    id = bus_queue(1, 2'b10, 0, 3'd2, AddrMode, 0);
+    id = bus_queue(1, 2'b10, 0, 3'd2, AddrStatus, 0);
+    id = bus_queue(1, 2'b10, 1, 3'd2, AddrClear, 32'h0);
+    id = bus_queue(1, 2'b10, 0, 3'd2, AddrStatus, 0);
+    id = bus_queue(1, 2'b10, 0, 3'd2, AddrClear, 0);
+    for (int c = 4; c < 12; c++) begin
+      id = bus_queue(1, 2'b10, 0, 3'd2, AddrStatus, 0);
+      id = bus_queue(1, 2'b10, 0, 3'd2, {4'h0, 4'(c), 2'b00}, 0);
+    end
+    id = bus_queue(1, 2'b10, 0, 3'd2, AddrStatus, 0);
+    id = bus_queue(1, 2'b10, 0, 3'd2, AddrRevision, 0);
+    bus_idle();
+    expect_mode(3'd6);
+    check_status_errors();
+    expect_mode(3'd6);
+    if (status_reads - first != 43 || status_set != 0) begin
+      fail($sformatf("bus: %0d STATUS reads judged with the core running, %0d of them 1, expected 43 and none",
+                     status_reads - first, status_set));
+    end
     set_mode(3'd5);
 
     // idle, busy and unselected transfers
@@ -2207,6 +2344,117 @@ module henc_tb;
     id = bus_queue(1, 2'b10, 0, 3'd2, addr, 0);
   endtask
 
+  // Order of the answers around the release of a core reset
+  // Every core register transfer queued before a STATUS read of 1 must have
+  // had ERROR, and every one after a read of 0 OKAY. The reads must also
+  // cross the release, from 1 to 0 and once.
+  function automatic bit check_status_order(input int first, input int count, input string what);
+    int last_set;
+    int first_clear;
+    int id;
+    bit crossed;
+
+    last_set = -1;
+    first_clear = count;
+    for (int i = 0; i < count; i++) begin
+      id = (first + i) % Slots;
+      if (request_addr[id] == AddrStatus && result_resp[id] == RespOkay) begin
+        if (result_data[id][0]) begin
+          last_set = i;
+        end else if (first_clear == count) begin
+          first_clear = i;
+        end
+      end
+    end
+    crossed = last_set >= 0 && first_clear < count && last_set < first_clear;
+    if (!crossed) begin
+      fail($sformatf("%s: STATUS reads do not go from 1 to 0 once (last 1 at transfer %0d, first 0 at %0d of %0d)",
+                     what, last_set, first_clear, count));
+    end
+    for (int i = 0; i < count; i++) begin
+      id = (first + i) % Slots;
+      if (is_core_register(request_addr[id])) begin
+        if (i < last_set && result_resp[id] != RespError) begin
+          fail($sformatf("%s: transfer %0d to %03x answered resp %0d before a STATUS read of 1 (transfer %0d)",
+                         what, i, request_addr[id], result_resp[id], last_set));
+        end
+        if (i > first_clear && result_resp[id] != RespOkay) begin
+          fail($sformatf("%s: transfer %0d to %03x answered resp %0d after a STATUS read of 0 (transfer %0d)",
+                         what, i, request_addr[id], result_resp[id], first_clear));
+        end
+      end
+    end
+    return crossed;
+  endfunction
+
+  // STATUS in a core reset, then alternating with MODE reads across its
+  // release, which comes at a falling hclk edge a few cycles after the
+  // first of them is queued
+  task automatic status_across_release(input int rounds, input string what);
+    int id;
+    int first;
+    int crossed;
+    int held;
+    realtime fall;
+
+    crossed = 0;
+    held = 0;
+    for (int k = 0; k < rounds; k++) begin
+      wait_clk(50 + $urandom_range(200));
+      @(negedge hclk);
+      #(1.1 + $urandom_range(80) / 10.0);
+      rst_n = 1'b0;
+      fall = $realtime;
+
+      // held in reset, every local register answers
+      wait_hclk(3);
+      first = request_tail;
+      id = bus_queue(1, 2'b10, 0, 3'd2, AddrStatus, 0);
+      id = bus_queue(1, 2'b10, 0, 3'd2, AddrStatus, 0);
+      id = bus_queue(1, 2'b10, 0, 3'd2, AddrId, 0);
+      id = bus_queue(1, 2'b10, 0, 3'd2, AddrStatus, 0);
+      id = bus_queue(1, 2'b10, 0, 3'd2, AddrMode, 0);
+      id = bus_queue(1, 2'b10, 0, 3'd2, AddrStatus, 0);
+      id = bus_queue(1, 2'b10, 0, 3'd2, AddrRevision, 0);
+      id = bus_queue(1, 2'b10, 0, 3'd2, AddrStatus, 0);
+      id = bus_queue(1, 2'b10, 1, 3'd2, AddrStatus, 32'h0);
+      id = bus_queue(1, 2'b10, 0, 3'd2, AddrStatus, 0);
+      bus_idle();
+      for (int i = 0; i < 10; i++) begin
+        id = (first + i) % Slots;
+        if (request_addr[id] == AddrStatus && !request_write[id]) begin
+          if (result_resp[id] == RespOkay && result_data[id] == 32'h1) begin
+            held++;
+          end else begin
+            fail($sformatf("%s: STATUS read in a core reset gave resp %0d data %08x, expected OKAY 00000001",
+                           what, result_resp[id], result_data[id]));
+          end
+        end
+      end
+
+      // release k % 6 cycles after the reads start
+      do begin
+        @(negedge hclk);
+      end while ($realtime < fall + min_reset_ns);
+      first = request_tail;
+      for (int i = 0; i < 10; i++) begin
+        id = bus_queue(1, 2'b10, 0, 3'd2, AddrStatus, 0);
+        id = bus_queue(1, 2'b10, 0, 3'd2, i % 3 == 2 ? AddrLiterals : AddrMode, 0);
+      end
+      repeat (k % 6) @(negedge hclk);
+      rst_n = 1'b1;
+      bus_idle();
+      crossed += int'(check_status_order(first, 20, what));
+      wait_hclk(10);
+    end
+    $display("%s: %0d of %0d STATUS reads in a core reset gave 1, %0d of %0d releases crossed in order", what,
+             held, 6 * rounds, crossed, rounds);
+    if (held != 6 * rounds || crossed != rounds) begin
+      fail($sformatf("%s: %0d STATUS reads of 1 in a core reset and %0d releases crossed, expected %0d and %0d",
+                     what, held, crossed, 6 * rounds, rounds));
+    end
+  endtask
+
   // rst_n alone, in traffic and in every cycle of a bus access
   task automatic run_core_reset();
     int id;
@@ -2307,6 +2555,15 @@ module henc_tb;
       fail($sformatf("REVISION read %0d times in a core reset and %0d times behind a refused transfer, expected 8 and 4 or more",
                      revision_in_reset, behind_refusal));
     end
+
+    // STATUS across core resets, then again with the synchronizers bypassed
+    status_across_release(6, "core_reset");
+    wait_hclk(20);
+    test_mode = 1'b1;
+    status_across_release(6, "core_reset in test mode");
+    wait_hclk(20);
+    test_mode = 1'b0;
+    wait_ready();
   endtask
 
   // hresetn alone, in traffic and in every cycle of a bus access
@@ -2316,6 +2573,7 @@ module henc_tb;
     int resp;
     bit [31:0] data;
     bit [31:0] value;
+    string core_state;
 
     traffic_on = 1;
     sink_stall_pct = 20;
@@ -2355,6 +2613,41 @@ module henc_tb;
     traffic_on = 0;
     drain();
     check_statistics();
+
+    // STATUS in the first transfer after hresetn alone, with the core
+    // running and with the core held in its own reset throughout
+    for (int k = 0; k < 8; k++) begin
+      core_state = "running";
+      if (k % 2) begin
+        core_state = "in reset";
+      end
+      wait_clk(100 + $urandom_range(300));
+      @(negedge hclk);
+      if (k % 2) begin
+        rst_n = 1'b0;
+        wait_hclk(3);
+      end
+      #(0.7 + 2.3 * k);
+      hresetn = 1'b0;
+      #(min_reset_ns);
+      release_and_read(0, 1, 2, AddrStatus, check_id);
+      id = bus_queue(1, 2'b10, 0, 3'd2, AddrMode, 0);
+      bus_wait(id);
+      if (result_resp[check_id] != RespOkay || result_data[check_id] != 32'(k % 2)) begin
+        fail($sformatf("STATUS at the second edge after hresetn rose, core %s: resp %0d data %08x, expected OKAY %08x",
+                       core_state, result_resp[check_id], result_data[check_id], k % 2));
+      end
+      if (result_resp[id] != (k % 2 ? RespError : RespOkay)) begin
+        fail($sformatf("MODE read behind STATUS after hresetn rose, core %s: resp %0d", core_state, result_resp[id]));
+      end
+      if (k % 2) begin
+        @(negedge hclk);
+        rst_n = 1'b1;
+        wait_ready();
+      end
+      wait_hclk(10);
+      read_okay(AddrStatus, data);
+    end
   endtask
 
   // Both resets together at the minimum length
@@ -2558,6 +2851,10 @@ module henc_tb;
              bus_responses[RespDropped]);
     if (revision_reads > 0) begin
       $display("%0d REVISION reads judged, %0d of them in a core reset", revision_reads, revision_in_reset);
+    end
+    if (status_reads > 0) begin
+      $display("%0d STATUS reads judged, %0d of them 1, %0d at an edge of the core reset", status_reads,
+               status_set, status_at_edge);
     end
     if (blocks_decoded == 0 && test_name != "bus_reset_only") begin
       fail("no block was checked");

@@ -51,6 +51,7 @@ module henc_control_tb;
   logic hresetn;
   logic core_rst_n;
   logic master_rst_n;
+  logic test_mode;
 
   // Bus
   logic        ahb_hsel;
@@ -83,6 +84,8 @@ module henc_control_tb;
   int waiting_errors;
   int first_accesses;
   int revision_reads;
+  int status_reads;
+  int status_set;
 
   // Start the clocks at a random phase
   initial begin
@@ -124,7 +127,7 @@ module henc_control_tb;
   henc_reset_sync u_core_reset (
     .clk       (clk),
     .arst_n    (rst_n),
-    .test_mode (1'b0),
+    .test_mode (test_mode),
     .rst_n     (core_rst_n)
   );
 
@@ -150,7 +153,7 @@ module henc_control_tb;
     .ahb_hrdata    (ahb_hrdata),
     .clk           (clk),
     .core_rst_n    (core_rst_n),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_en       (1'b0),
     .mode          (mode),
     .ev_literals   (ev_literals),
@@ -169,6 +172,16 @@ module henc_control_tb;
   // Core reset history
   real core_fall[$];
   real core_rise[$];
+  bit  core_rise_test[$];
+
+  // With the synchronizers bypassed the slave's two stages alone hold the
+  // release back, which can be sooner than one clk and one hclk cycle.
+  function automatic real early_up(input int index);
+    if ((index < core_rise_test.size()) && core_rise_test[index] && (2.0 * HCLK_NS < EARLY_UP_NS)) begin
+      return 2.0 * HCLK_NS;
+    end
+    return EARLY_UP_NS;
+  endfunction
 
   function automatic bit core_reset_low_at(input real t);
     for (int i = 0; i < core_fall.size(); i++) begin
@@ -198,7 +211,7 @@ module henc_control_tb;
     real rise;
     for (int i = 0; i < core_fall.size(); i++) begin
       rise = (i < core_rise.size()) ? core_rise[i] : 1.0e12;
-      if ((core_fall[i] + SEEN_NS < t_end) && (t_addr < rise + EARLY_UP_NS)) begin
+      if ((core_fall[i] + SEEN_NS < t_end) && (t_addr < rise + early_up(i))) begin
         return 1'b1;
       end
     end
@@ -220,7 +233,7 @@ module henc_control_tb;
     real rise;
     for (int i = 0; i < core_fall.size(); i++) begin
       rise = (i < core_rise.size()) ? core_rise[i] : 1.0e12;
-      if ((core_fall[i] + SEEN_NS < t_addr) && (t_addr < rise + EARLY_UP_NS)) begin
+      if ((core_fall[i] + SEEN_NS < t_addr) && (t_addr < rise + early_up(i))) begin
         return 1'b1;
       end
     end
@@ -255,6 +268,7 @@ module henc_control_tb;
   always @(posedge rst_n) begin
     if (core_rise.size() < core_fall.size()) begin
       core_rise.push_back($realtime);
+      core_rise_test.push_back(test_mode);
     end
   end
 
@@ -348,12 +362,19 @@ module henc_control_tb;
     if (addr[11:6] != 6'd0) begin
       return 1'b0;
     end
-    return addr[5:2] < 4'd12;
+    return addr[5:2] <= 4'd12;
   endfunction
 
   function automatic bit read_only(input bit [11:0] addr);
     return (addr[5:2] == 4'd0) || (addr[5:2] == 4'd3) || (addr[5:2] >= 4'd4);
   endfunction
+
+  // Answers kept for the order checks
+  bit          log_on;
+  bit [11:0]   log_addr[$];
+  bit          log_write[$];
+  bit          log_resp[$];
+  logic [31:0] log_data[$];
 
   // AHB-Lite master
   xfer_t queue[$];
@@ -366,6 +387,7 @@ module henc_control_tb;
   int    foreign_left;
   bit    data_foreign;
   longint data_low[8];
+  logic  data_core_up;
 
   assign ahb_hready = data_foreign ? (foreign_left == 0) : ahb_hreadyout;
 
@@ -386,7 +408,8 @@ module henc_control_tb;
   endtask
 
   // Judge a finished transfer
-  task automatic finish(input xfer_t x, input real t_addr, input int waits, input bit resp, input logic [31:0] rdata);
+  task automatic finish(input xfer_t x, input real t_addr, input int waits, input bit resp, input logic [31:0] rdata,
+                        input logic core_up);
     real   t_end;
     bit    core_register;
     bit    near;
@@ -402,6 +425,12 @@ module henc_control_tb;
     name = $sformatf("%s 0x%03h size %0d trans %0d sel %0d", x.write ? "write" : "read", x.addr, x.size, x.trans, x.sel);
     if (trace) begin
       $display("[tb] %0.2f to %0.2f ns: %s, %0d waits, %s, data %08h", t_addr, t_end, name, waits, resp ? "ERROR" : "OKAY", rdata);
+    end
+    if (log_on && x.sel && x.trans[1]) begin
+      log_addr.push_back(x.addr);
+      log_write.push_back(x.write);
+      log_resp.push_back(resp);
+      log_data.push_back(rdata);
     end
     if (!x.sel || !x.trans[1]) begin
       if (x.sel && ((waits != 0) || resp)) begin
@@ -425,6 +454,24 @@ module henc_control_tb;
       revision_reads++;
       if (resp || (waits != 0) || (rdata !== REVISION_VALUE)) begin
         fail($sformatf("%s: REVISION gave resp %0d, %0d waits, data %08h", name, resp, waits, rdata));
+      end
+      return;
+    end
+
+    // STATUS: the core reset as the slave's synchronizer showed it at the
+    // address phase, and outside test mode also within the reset windows
+    if (x.addr[5:2] == 4'd12) begin
+      status_reads++;
+      if (resp || (waits != 0) || (rdata !== {31'd0, ~core_up})) begin
+        fail($sformatf("%s: STATUS gave resp %0d, %0d waits, data %08h with core_up %0d", name, resp, waits, rdata, core_up));
+      end else begin
+        status_set += int'(rdata[0]);
+      end
+      if (!test_mode && core_down_at(t_addr) && (rdata !== 32'd1)) begin
+        fail($sformatf("%s: STATUS read %08h with the core reset seen (address phase %0.2f)", name, rdata, t_addr));
+      end
+      if (!test_mode && !core_reset_near(t_addr, t_end) && (rdata !== 32'd0)) begin
+        fail($sformatf("%s: STATUS read %08h with the core running (address phase %0.2f)", name, rdata, t_addr));
       end
       return;
     end
@@ -561,11 +608,12 @@ module henc_control_tb;
 
       if (ready) begin
         if (data_valid) begin
-          finish(data_item, data_start, data_waits, data_foreign ? 1'b0 : resp, rdata);
+          finish(data_item, data_start, data_waits, data_foreign ? 1'b0 : resp, rdata, data_core_up);
         end
         data_item = address_item;
         data_valid = address_valid;
         data_start = $realtime;
+        data_core_up = dut.core_up;
         data_waits = 0;
         data_foreign = address_valid && !address_item.sel && address_item.trans[1];
         foreign_left = data_foreign ? address_item.foreign_waits : 0;
@@ -759,6 +807,197 @@ module henc_control_tb;
     end
   endtask
 
+  // STATUS refusals: every write, every other size and every unaligned
+  // address, each followed by a word read that must answer
+  task automatic check_status_refusals();
+    xfer_t x;
+    write_word(12'h030, 32'd1);
+    read_word(12'h030);
+    write_word(12'h030, 32'hFFFF_FFFF);
+    read_word(12'h030);
+    for (int size = 0; size < 8; size++) begin
+      if (size != 2) begin
+        x = make(1'b0, 12'h030, 32'd0);
+        x.size = 3'(size);
+        push(x);
+        read_word(12'h030);
+        x = make(1'b1, 12'h030, 32'd1);
+        x.size = 3'(size);
+        push(x);
+        read_word(12'h030);
+      end
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      read_word(12'h030 + 12'(offset));
+      read_word(12'h030);
+      x = make(1'b0, 12'h030 + 12'(offset), 32'd0);
+      x.size = (offset == 2) ? 3'd1 : 3'd0;
+      push(x);
+      read_word(12'h030);
+      write_word(12'h030 + 12'(offset), 32'd1);
+      read_word(12'h030);
+    end
+    wait_done();
+  endtask
+
+  // Check the answers logged around one release of the core reset
+  // Every core register transfer before a STATUS read of 1 must have had
+  // ERROR and every one after a read of 0 OKAY, and the reads must go from
+  // 1 to 0 once.
+  task automatic check_status_order(input string what, output bit crossed);
+    int last_set;
+    int first_clear;
+    last_set = -1;
+    first_clear = log_addr.size();
+    for (int i = 0; i < log_addr.size(); i++) begin
+      if ((log_addr[i] == 12'h030) && !log_write[i] && !log_resp[i]) begin
+        if (log_data[i][0] === 1'b1) begin
+          last_set = i;
+        end else if (first_clear == log_addr.size()) begin
+          first_clear = i;
+        end
+      end
+    end
+    crossed = (last_set >= 0) && (first_clear < log_addr.size()) && (last_set < first_clear);
+    if (!crossed) begin
+      fail($sformatf("%s: STATUS reads do not go from 1 to 0 once (last 1 at %0d, first 0 at %0d of %0d)", what, last_set, first_clear, log_addr.size()));
+    end
+    for (int i = 0; i < log_addr.size(); i++) begin
+      if ((log_addr[i][5:2] == 4'd1) || (log_addr[i][5:2] == 4'd2) || ((log_addr[i][5:2] >= 4'd4) && (log_addr[i][5:2] < 4'd12))) begin
+        if ((i < last_set) && !log_resp[i]) begin
+          fail($sformatf("%s: transfer %0d to 0x%03h answered OKAY before a STATUS read of 1 (%0d)", what, i, log_addr[i], last_set));
+        end
+        if ((i > first_clear) && log_resp[i]) begin
+          fail($sformatf("%s: transfer %0d to 0x%03h answered ERROR after a STATUS read of 0 (%0d)", what, i, log_addr[i], first_clear));
+        end
+      end
+    end
+  endtask
+
+  // Hold the core in reset, read STATUS and the bus-domain registers, then
+  // release it at a random phase while STATUS alternates with core register
+  // reads
+  task automatic status_across_release(input int rounds);
+    int  held;
+    int  crossed;
+    bit  in_order;
+    real fall;
+    string what;
+    held = 0;
+    crossed = 0;
+    for (int k = 0; k < rounds; k++) begin
+      repeat ($urandom_range(5, 40)) @(posedge clk);
+      #(real'($urandom_range(0, 99)) / 100.0 * HCLK_NS);
+      rst_n = 1'b0;
+      fall = $realtime;
+
+      // held in reset
+      repeat (4) @(posedge hclk);
+      log_addr.delete();
+      log_write.delete();
+      log_resp.delete();
+      log_data.delete();
+      log_on = 1'b1;
+      read_word(12'h030);
+      read_word(12'h000);
+      read_word(12'h030);
+      read_word(12'h004);
+      read_word(12'h030);
+      read_word(12'h00C);
+      write_word(12'h030, 32'd0);
+      read_word(12'h030);
+      wait_done();
+      log_on = 1'b0;
+      foreach (log_addr[i]) begin
+        if ((log_addr[i] == 12'h030) && !log_write[i]) begin
+          if (!log_resp[i] && (log_data[i] === 32'd1)) begin
+            held++;
+          end else begin
+            fail($sformatf("STATUS in a core reset gave resp %0d data %08h", log_resp[i], log_data[i]));
+          end
+        end
+      end
+
+      // alternate across the release
+      while ($realtime < fall + RESET_NS) begin
+        @(posedge hclk);
+      end
+      log_addr.delete();
+      log_write.delete();
+      log_resp.delete();
+      log_data.delete();
+      log_on = 1'b1;
+      for (int i = 0; i < 10; i++) begin
+        read_word(12'h030);
+        read_word((i % 3 == 2) ? 12'h014 : 12'h004);
+      end
+      #(real'($urandom_range(0, 600)) / 100.0 * HCLK_NS);
+      rst_n = 1'b1;
+      wait_done();
+      log_on = 1'b0;
+      what = "core release";
+      if (test_mode) begin
+        what = "core release in test mode";
+      end
+      check_status_order(what, in_order);
+      crossed += int'(in_order);
+      wait_core_up();
+    end
+    $display("[tb] %0d of %0d STATUS reads in a core reset gave 1, %0d of %0d releases crossed in order", held, 4 * rounds, crossed, rounds);
+    if ((held != 4 * rounds) || (crossed != rounds)) begin
+      fail($sformatf("%0d STATUS reads of 1 in a core reset and %0d releases crossed, expected %0d and %0d", held, crossed, 4 * rounds, rounds));
+    end
+  endtask
+
+  // Pulse hresetn alone, with the core running or held in its own reset,
+  // and read STATUS in the first transfer after it
+  task automatic status_after_bus_reset(input int rounds);
+    int    first_reads;
+    string core_state;
+    first_reads = 0;
+    for (int k = 0; k < rounds; k++) begin
+      core_state = "running";
+      if (k % 2 == 1) begin
+        core_state = "in reset";
+      end
+      repeat ($urandom_range(5, 40)) @(posedge hclk);
+      if (k % 2 == 1) begin
+        rst_n = 1'b0;
+        repeat (4) @(posedge hclk);
+      end
+      #(real'($urandom_range(0, 99)) / 100.0 * HCLK_NS);
+      pulse_resets(1'b0, 1'b1, RESET_NS);
+      log_addr.delete();
+      log_write.delete();
+      log_resp.delete();
+      log_data.delete();
+      log_on = 1'b1;
+      read_word(12'h030);
+      read_word(12'h004);
+      while (master_rst_n !== 1'b1) begin
+        @(posedge hclk);
+      end
+      wait_done();
+      log_on = 1'b0;
+      if (log_addr.size() != 2) begin
+        fail($sformatf("%0d answers to the first two reads after a bus reset", log_addr.size()));
+      end else if (!log_resp[0] && (log_data[0] === 32'(k % 2)) && (log_resp[1] == (k % 2 == 1))) begin
+        first_reads++;
+      end else begin
+        fail($sformatf("first STATUS and MODE reads after a bus reset with the core %s: STATUS resp %0d data %08h, MODE resp %0d",
+                       core_state, log_resp[0], log_data[0], log_resp[1]));
+      end
+      if (k % 2 == 1) begin
+        rst_n = 1'b1;
+        wait_core_up();
+      end
+    end
+    $display("[tb] %0d of %0d first reads after a bus reset as expected", first_reads, rounds);
+    if (first_reads != rounds) begin
+      fail($sformatf("%0d of %0d first reads after a bus reset as expected", first_reads, rounds));
+    end
+  endtask
+
   // Sequence
   initial begin
     int   random_count;
@@ -771,6 +1010,10 @@ module henc_control_tb;
     waiting_errors = 0;
     first_accesses = 0;
     revision_reads = 0;
+    status_reads = 0;
+    status_set = 0;
+    test_mode = 1'b0;
+    log_on = 1'b0;
     mode_model = 3'b111;
     mode_pending = 1'b0;
     clear_pending = 1'b0;
@@ -810,6 +1053,7 @@ module henc_control_tb;
     for (int i = 0; i < 8; i++) begin
       read_word(12'h010 + 12'(i * 4));
     end
+    read_word(12'h030);
     write_word(12'h004, 32'hFFFF_FFF2);
     read_word(12'h004);
     write_word(12'h004, 32'h0000_0005);
@@ -843,8 +1087,8 @@ module henc_control_tb;
 
     // Answer every error case
     $display("[tb] error cases");
-    for (int addr = 'h030; addr < 'h1000; addr += 4) begin
-      if ((addr < 'h080) || (addr % 'h100 == 'h40) || (addr >= 'hFF0)) begin
+    for (int addr = 'h034; addr < 'h1000; addr += 4) begin
+      if ((addr < 'h084) || (addr % 'h100 == 'h40) || (addr >= 'hFF0)) begin
         read_word(12'(addr));
         write_word(12'(addr), $urandom);
       end
@@ -889,6 +1133,23 @@ module henc_control_tb;
       write_word(12'h010 + 12'(i * 4), 32'd0);
     end
     read_word(12'h004);
+    wait_done();
+
+    // STATUS refusals, each followed by a read, and STATUS back to back
+    // with the other registers
+    $display("[tb] STATUS with the core running");
+    check_status_refusals();
+    for (int i = 0; i < 12; i++) begin
+      read_word(12'h030);
+      read_word(12'(i * 4));
+    end
+    read_word(12'h030);
+    write_word(12'h004, 32'd6);
+    read_word(12'h030);
+    write_word(12'h008, 32'd1);
+    read_word(12'h030);
+    read_word(12'h030);
+    read_word(12'h00C);
     wait_done();
 
     // Idle and busy transfers around real ones
@@ -952,6 +1213,14 @@ module henc_control_tb;
     end
     wait_done();
 
+    // STATUS in core resets and across their release
+    $display("[tb] STATUS in and across core resets");
+    status_across_release(16);
+
+    // STATUS in the first transfer after a bus reset alone
+    $display("[tb] STATUS after a bus reset alone");
+    status_after_bus_reset(8);
+
     // Reset in each cycle of a transfer
     for (int kind = 0; kind < 3; kind++) begin
       $display("[tb] %s reset in each cycle of a transfer", kind == 0 ? "core" : (kind == 1 ? "bus" : "both"));
@@ -986,8 +1255,20 @@ module henc_control_tb;
       wait_done();
     end
 
+    // STATUS with the synchronizers bypassed
+    $display("[tb] STATUS in and across core resets in test mode");
+    repeat (4) @(posedge hclk);
+    test_mode = 1'b1;
+    status_across_release(8);
+    repeat (4) @(posedge clk);
+    test_mode = 1'b0;
+    read_word(12'h030);
+    read_word(12'h004);
+    wait_done();
+
     // Report
     $display("[tb] %0d transfers (%0d REVISION reads), %0d OKAY, %0d ERROR", transfers, revision_reads, okay_count, error_count);
+    $display("[tb] %0d STATUS reads, %0d of them 1", status_reads, status_set);
     $display("[tb] %0d waiting transfers ended by a core reset, %0d writes in the first cycle after a reset", waiting_errors, first_accesses);
     $display("FIGURE max_core_waits %0d", max_core_waits);
     if (errors != 0) begin

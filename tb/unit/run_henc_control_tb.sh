@@ -32,7 +32,7 @@ for run in $runs; do
   echo "[run] seed $seed$args from a random start state"
   if "$build/henc_control_tb" +seed=$seed +verilator+seed+$seed +verilator+rand+reset+2 $args > "$log" 2>&1 \
     && grep -q "^BENCH PASS" "$log" && ! grep -q "BENCH FAIL" "$log"; then
-    grep -E "^\[tb\] [0-9]+ (transfers|waiting)|^FIGURE" "$log"
+    grep -E "^\[tb\] [0-9]+ (transfers|waiting|STATUS)|^FIGURE" "$log"
     echo "[run] seed $seed passed"
   else
     grep -E "ERROR|FAIL" "$log" | head -20
