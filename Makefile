@@ -189,7 +189,6 @@ grade-constraints-check:
 	$(PYTHON) scripts/grade_constraints.py --out constraints90 --grade henc90 --period $(GRADE_PERIOD) \
 	  --literal-budget $(GRADE_LITERAL_BUDGET) --check
 
-include eco/eco.mk
 include flow/backend.mk
 
 # Function checks
@@ -267,7 +266,7 @@ memory-case: $(BUILD)/1_synth.v
 	@echo "memory case: PASS, the design synthesizes and the case stops on $(WITHDRAWN_SRAM)"
 
 # Landing checks, in the order of their cost
-ci: grade-constraints-check model units signoff-function eco-function eco-units memory-case check equiv signoff-early
+ci: grade-constraints-check model units signoff-function memory-case check equiv signoff-early
 
 # Four-state reset of the RTL and scan shift of the placed netlist
 .PHONY: reset-sim scan-sim

@@ -1,4 +1,6 @@
 # Release 1.4.1: STATUS register by a metal-only ECO on release 1.4
+# The Makefile of commit 83ee020 includes this file. Release 1.5 is laid out
+# anew from RTL that holds STATUS, and no longer builds the ECO.
 
 # Patched copies of the RTL and the benches
 # Release 1.4's rtl/ and tb/ stay as they are. Each patch applies with
