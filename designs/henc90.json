@@ -5,6 +5,7 @@
     "rtl/henc_clock_gate.sv",
     "rtl/henc_sync.sv",
     "rtl/henc_reset_sync.sv",
+    "rtl/henc_sync_reset.sv",
     "rtl/henc_ahb_slave.sv",
     "rtl/henc_buffer.sv",
     "rtl/henc_buffer_select_stage.sv",

@@ -157,7 +157,7 @@ $(BUILD)/7_final.gds: $(BUILD)/7_final.def scripts/merge_gds.py
 CHECK_BUILD ?= $(BUILD)
 PLAN_BUILD ?= $(BUILD)
 SPARE_PLAN ?= $(PLAN_BUILD)/spares.tsv
-RESET_SYNCHRONIZERS := u_core_reset u_control.u_bus_reset u_control.u_bus_reset_core
+RESET_SYNCHRONIZERS := u_core_reset u_control.u_bus_reset
 .PHONY: reset-trees
 reset-trees: $(CHECK_BUILD)/7_final.def
 	@mkdir -p $(CHECK_BUILD)/logs

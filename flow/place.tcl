@@ -98,7 +98,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 # floorplan document (Reset distribution), and the trees are kept from later
 # repair.
 source flow/reset_tree.tcl
-foreach synchronizer {u_core_reset u_control.u_bus_reset u_control.u_bus_reset_core} {
+foreach synchronizer {u_core_reset u_control.u_bus_reset} {
   build_reset_tree $synchronizer {{16 200} {8 400} {4 800} {2 1400}} \
     {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16} 0.3 600.0
 }

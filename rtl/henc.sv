@@ -45,6 +45,7 @@ module henc #(
 );
 
   logic        core_rst_n;
+  logic        core_hold_n;
 
   // Sampling
   logic        smp_valid;
@@ -117,6 +118,17 @@ module henc #(
     .arst_n    (rst_n),
     .test_mode (test_mode),
     .rst_n     (core_rst_n)
+  );
+
+  // Clear the core end of the register handshake in step with clk
+  // The asynchronous core reset would clear its two toggles at different
+  // instants, and the pulse on their compare could load the held read data
+  // that the bus side may still take.
+  henc_sync_reset u_core_hold (
+    .clk       (clk),
+    .pin_n     (rst_n),
+    .test_mode (test_mode),
+    .rst_n     (core_hold_n)
   );
 
   henc_intake u_intake (
@@ -272,6 +284,7 @@ module henc #(
     .ahb_hrdata    (ahb_hrdata),
     .clk           (clk),
     .core_rst_n    (core_rst_n),
+    .core_hold_n   (core_hold_n),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .mode          (mode),

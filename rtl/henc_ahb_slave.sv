@@ -65,9 +65,11 @@ module henc_ahb_slave (
   logic [31:0] status_value;
 
   // Synchronize the acknowledge toggle
+  // The acknowledge stages have no reset and follow the core through a bus
+  // reset, while a request launched before it is answered.
   henc_sync u_ack_sync (
     .clk   (hclk),
-    .rst_n (rst_n),
+    .clear (1'b0),
     .d     (ack),
     .q     (ack_sync)
   );
@@ -75,12 +77,8 @@ module henc_ahb_slave (
   // A third stage holds the acknowledge back one cycle behind core_up, so
   // that an acknowledge cleared by a core reset is never taken as an answer
   // before the reset itself is seen.
-  always_ff @(posedge hclk or negedge rst_n) begin
-    if (!rst_n) begin
-      ack_seen <= 1'b0;
-    end else begin
-      ack_seen <= ack_sync;
-    end
+  always_ff @(posedge hclk) begin
+    ack_seen <= ack_sync;
   end
 
   assign answered = (ack_seen == req);
@@ -148,11 +146,10 @@ module henc_ahb_slave (
   // Launch the request toggle
   // A read is launched from its address phase and a write once its data
   // phase has the write data. The toggle is cleared while the core is in
-  // reset, since the core end is then cleared too.
-  always_ff @(posedge hclk or negedge rst_n) begin
-    if (!rst_n) begin
-      req <= 1'b0;
-    end else if (!core_up) begin
+  // reset, since the core end is then cleared too. A bus reset leaves it,
+  // so that the core never sees a toggle that was not launched.
+  always_ff @(posedge hclk) begin
+    if (!core_up) begin
       req <= 1'b0;
     end else if (core_read | (state == WDATA)) begin
       req <= ~req;
@@ -167,8 +164,12 @@ module henc_ahb_slave (
     end
   end
 
+  // Take the write data in every cycle without an open request
+  // A bus reset can stop a write's launch as it clears the state. The data
+  // is then already held, so the request toggle alone decides, and the
+  // write is launched whole or not at all.
   always_ff @(posedge hclk) begin
-    if (state == WDATA) begin
+    if (answered) begin
       req_wdata <= ahb_hwdata[2:0];
     end
   end

@@ -19,6 +19,7 @@ module henc_control (
   /* verilator lint_off SYNCASYNCNET */
   input  logic        core_rst_n,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic        core_hold_n,
 
   input  logic        test_mode,
   input  logic        scan_en,
@@ -34,8 +35,6 @@ module henc_control (
 );
 
   logic        bus_rst_n;
-  logic        bus_rst_core_n;
-  logic        link_rst_n;
   logic        core_up;
   logic        req;
   logic [3:0]  req_index;
@@ -52,17 +51,6 @@ module henc_control (
     .rst_n     (bus_rst_n)
   );
 
-  // Carry the bus reset into the core clock
-  henc_reset_sync u_bus_reset_core (
-    .clk       (clk),
-    .arst_n    (bus_rst_n),
-    .test_mode (test_mode),
-    .rst_n     (bus_rst_core_n)
-  );
-
-  // Clear the core end of the handshake on either reset
-  assign link_rst_n = core_rst_n & bus_rst_core_n;
-
   // Carry the core reset into the bus clock
   // Synchronize both edges, not only the release, because the bus state
   // machine uses the level to answer a waiting transfer with ERROR. The
@@ -70,7 +58,7 @@ module henc_control (
   // reset and the first transfer after it sees the true state.
   henc_sync u_core_state (
     .clk   (hclk),
-    .rst_n (1'b1),
+    .clear (1'b0),
     .d     (core_rst_n),
     .q     (core_up)
   );
@@ -102,7 +90,7 @@ module henc_control (
   henc_regs u_regs (
     .clk         (clk),
     .rst_n       (core_rst_n),
-    .link_rst_n  (link_rst_n),
+    .hold_n      (core_hold_n),
     .scan_en     (scan_en),
     .req         (req),
     .req_index   (req_index),

@@ -3,7 +3,7 @@
 module henc_regs (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        link_rst_n,
+  input  logic        hold_n,
   input  logic        scan_en,
 
   input  logic        req,
@@ -48,7 +48,7 @@ module henc_regs (
   // Synchronize the request toggle
   henc_sync u_req_sync (
     .clk   (clk),
-    .rst_n (link_rst_n),
+    .clear (~hold_n),
     .d     (req),
     .q     (req_sync)
   );
@@ -56,8 +56,8 @@ module henc_regs (
   assign access = req_sync ^ ack;
 
   // Answer each request once
-  always_ff @(posedge clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!hold_n) begin
       ack <= 1'b0;
     end else begin
       ack <= req_sync;

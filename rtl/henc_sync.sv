@@ -2,15 +2,15 @@
 
 module henc_sync (
   input  logic clk,
-  input  logic rst_n,
+  input  logic clear,
   input  logic d,
   output logic q
 );
 
   logic stage1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (clear) begin
       stage1 <= 1'b0;
       q      <= 1'b0;
     end else begin

@@ -87,7 +87,8 @@ reason = "NONSEQ and SEQ are answered alike, and the writable register bits are 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_control.u_slave.req"]
-reason = "toggle request from the bus side, held until acknowledged"
+gated_by = ["u_core_hold.stage2"]
+reason = "toggle request from the bus side, held until acknowledged; the synchronizer is cleared in step with clk while the core is in reset"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -108,21 +109,21 @@ reason = "read data is held from the acknowledge toggle until the next request, 
 # resets
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "hresetn"]
+from = ["rst_n"]
 modes = ["func"]
-reason = "each pin is asserted asynchronously and released through its own reset synchronizer"
+reason = "asserted asynchronously and released through the core reset synchronizer; a plain two-flop synchronizer in clk follows both edges of the pin and clears the core end of the register handshake in step with clk, so that the held read data is not disturbed as the reset falls"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the bus reset synchronizer, which clears only the bus slave's transfer state and read data register in hclk; the bus reset reaches nothing in clk, and the request toggle, its held fields and the acknowledge synchronizer keep their state through it"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core_reset.stage2"]
 modes = ["func"]
-reason = "the bus side sees the core reset through a plain synchronizer and clears its end of the handshake in step with hclk"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_control.u_bus_reset.stage2"]
-modes = ["func"]
-reason = "the synchronized bus reset is synchronized again into clk as a reset, so that it clears the core end of the handshake"
+reason = "the bus side sees the core reset through a plain synchronizer and clears its request toggle in step with hclk"
 
 # test mode takes the reset pins straight to the flip-flops
 [[crossing]]

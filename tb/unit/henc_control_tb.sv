@@ -50,6 +50,7 @@ module henc_control_tb;
   logic rst_n;
   logic hresetn;
   logic core_rst_n;
+  logic core_hold_n;
   logic master_rst_n;
   logic test_mode;
 
@@ -131,6 +132,13 @@ module henc_control_tb;
     .rst_n     (core_rst_n)
   );
 
+  henc_sync_reset u_core_hold (
+    .clk       (clk),
+    .pin_n     (rst_n),
+    .test_mode (test_mode),
+    .rst_n     (core_hold_n)
+  );
+
   henc_reset_sync u_master_reset (
     .clk       (hclk),
     .arst_n    (hresetn),
@@ -153,6 +161,7 @@ module henc_control_tb;
     .ahb_hrdata    (ahb_hrdata),
     .clk           (clk),
     .core_rst_n    (core_rst_n),
+    .core_hold_n   (core_hold_n),
     .test_mode     (test_mode),
     .scan_en       (1'b0),
     .mode          (mode),
@@ -273,10 +282,10 @@ module henc_control_tb;
   end
 
   // Settle a write dropped by a bus reset on whatever the core shows
-  // The core end is cleared as the reset falls, so a dropped write has taken
-  // effect by then or never will.
-
-  always @(negedge hresetn) begin
+  // The core finishes a request launched before the reset, and the minimum
+  // reset length covers its round trip, so a dropped write has taken effect
+  // by the time the slave leaves reset or never will.
+  always @(posedge master_rst_n) begin
     #(0.01);
     if (mode_pending) begin
       if ((mode != mode_model) && (mode != mode_pending_value)) begin
