@@ -26,6 +26,7 @@ module henc_control_skew_tb;
   logic rst_n;
   logic hresetn;
   logic core_rst_n;
+  logic core_hold_n;
   logic master_rst_n;
 
   logic        ahb_hsel;
@@ -79,6 +80,13 @@ module henc_control_skew_tb;
     .rst_n     (core_rst_n)
   );
 
+  henc_sync_reset u_core_hold (
+    .clk       (clk),
+    .pin_n     (rst_n),
+    .test_mode (1'b0),
+    .rst_n     (core_hold_n)
+  );
+
   henc_reset_sync u_master_reset (
     .clk       (hclk),
     .arst_n    (hresetn),
@@ -101,6 +109,7 @@ module henc_control_skew_tb;
     .ahb_hrdata    (ahb_hrdata),
     .clk           (clk),
     .core_rst_n    (core_rst_n),
+    .core_hold_n   (core_hold_n),
     .test_mode     (1'b0),
     .scan_en       (1'b0),
     .mode          (mode),
@@ -184,7 +193,7 @@ module henc_control_skew_tb;
     end
   endtask
 
-  // Wait for the bus master to leave its reset, then poll STATUS
+  // Poll STATUS until the core is seen running
   task automatic wait_core_up();
     bit          resp;
     logic [31:0] rdata;
@@ -197,6 +206,17 @@ module henc_control_skew_tb;
       end
     end
     fail("STATUS still shows the core in reset");
+  endtask
+
+  // Pulse the core reset alone
+  // Both ends of the register handshake start from 0 after it, whether or
+  // not a bus reset clears them.
+  task automatic core_reset();
+    rst_n = 1'b0;
+    #(RESET_NS);
+    rst_n = 1'b1;
+    wait_core_up();
+    core_transfers = 0;
   endtask
 
   // One bus reset, falling a given time before a clk rising edge
@@ -221,18 +241,19 @@ module henc_control_skew_tb;
     int          row_errors;
     row_errors = errors;
 
-    // Leave an odd number of core register transfers, the last a CLEAR
+    core_reset();
+
+    // Leave three core register transfers, the last a CLEAR
     // The request toggle, its synchronized copy and the acknowledge then all
     // hold 1, and the CLEAR's request fields stay in place.
     write_okay(MODE_ADDR, {29'd0, mode_value}, start_edges, end_edges);
-    if (core_transfers % 2 == 1) begin
-      read_okay(BLOCKS_ADDR, rdata, start_edges, end_edges);
-    end
+    read_okay(BLOCKS_ADDR, rdata, start_edges, end_edges);
     write_okay(CLEAR_ADDR, 32'd1, clear_start, clear_end);
-    $display("[tb] %0d ps: CLEAR ended OKAY as core register transfer %0d since the bus reset", lead_ps,
+    $display("[tb] %0d ps: CLEAR ended OKAY as core register transfer %0d since the core reset", lead_ps,
              core_transfers);
     if (core_transfers % 2 != 1) begin
-      fail($sformatf("%0d core register transfers before the bus reset, expected an odd number", core_transfers));
+      fail($sformatf("%0d core register transfers before the bus reset, expected an odd number",
+                     core_transfers));
     end
 
     // Count, then drop hresetn alone just ahead of a clk rising edge
@@ -254,7 +275,6 @@ module henc_control_skew_tb;
     // Hold the bus reset for the interface minimum
     #(RESET_NS - lead / 1000.0);
     hresetn = 1'b1;
-    core_transfers = 0;
 
     // Read back in the first cycle after the master leaves reset
     read_okay(LITERALS_ADDR, literals, read_start, read_end);
