@@ -68,8 +68,10 @@ the clock rule's spacing, and the abstract, equal to release 1.2's).
 grades, and a second sign-off of the same layout against the recorded
 figures (r120) gives `SIGNOFF PASS henc: 30 passed` and `SIGNOFF PASS
 henc90: 30 passed`. In release 1.4 `REVISION` reads 0x00010400. Every cycle figure of the product
-holds in both grades: 1,024 cycles a block, at most 959 cycles to a header
-and 7 on the packer path.
+holds in both grades: 1,024 cycles a block, at most 1,000 cycles to a header
+and at most 7 on the packer path. The latency runs of r119 measured at most
+959 cycles to a header, after a 400-cycle stall in the bench's
+`backpressure` run.
 
 Four RTL changes, none of which adds a cycle, take the design to 90 MHz
 (record r118): the buffer's read select in two stages, an OR in place of
