@@ -271,7 +271,10 @@ Block header
 
 The literals follow the header straight away. A stored block sends each
 literal as an 8-bit field. The other methods send the code of each literal.
-A full header takes 1,038 bits, so at most 33 words hold header bits.
+A full header takes 1,038 bits (33 words). A patch header with ``c``
+changed symbols takes ``273 + 4c`` bits, up to 1,297 bits (41 words) when
+``MODE`` does not allow full coding. While it does, the costs below choose a
+patch only with ``c`` up to 191 (33 words).
 
 Code lengths and canonical codes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -343,9 +343,21 @@ and output word (5), against a limit of 7. The figure is a pipeline depth,
 measured from the read strobe of the buffer word whose code completes an
 output word (or whose block-end flush does) to that word's ``out_valid``.
 
-Header words and coded words share the output queue. A header of up to 33
-words goes out while the next block's lookups go on, so the coded words wait
-behind it in the queue (at most 23 at 22 bits a cycle), which has 32 entries.
+Header words and coded words leave through the same output register, but only
+the coded words pass the output queue, which has 32 entries. While a header of
+up to 41 words goes out the queue is not read, and the block's lookups go on
+behind it at up to 22 bits a cycle. A patch header does not go out at a word a
+cycle: the header unit reads one word of the histogram bank a cycle, and a
+patch header takes up to 48 reads (8 map words, each read again before its
+four groups of lengths, and 32 groups), so the coded words can wait 47 cycles
+with ``out_ready`` high, in which the lookups would make more than 32 words.
+The packer therefore reads the block buffer only while the queue holds at most
+20 words. When it stops, the reads still on the path (at most four, one every
+second cycle, at most 154 bits), the bits in the accumulators (at most 53) and
+the room left there for the header's last bits (at most 31) make at most 7
+full words, and the short last words of at most two blocks two more. The queue
+therefore holds at most 29 words, whatever the header's length and however
+long ``out_ready`` stays low.
 
 Clocks, resets and test
 -----------------------
