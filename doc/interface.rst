@@ -213,7 +213,10 @@ been cleared after it (at most 300 cycles after ``rst_n`` rises). Afterwards
   was taken and 64 cycles have passed since the first header word of the
   previous block was offered on ``out_valid``,
 * before the first beat of a block, while the histogram bank that the block
-  will use still holds the block two ahead of it,
+  will use still holds the block two ahead of it. That bank is freed, and
+  ``lit_ready`` can rise for it, at most 130 cycles after the cycle in which
+  the last word that holds header bits of the block two ahead was taken, so
+  an output stall also holds back the first beat of a new block,
 * before the first beat of a block, until 5 cycles have passed since the
   first beat of the block before it was taken.
 
