@@ -494,8 +494,11 @@ is then as follows:
   new value, and every choice made after the transfer ends uses the new
   one. A choice already made is never changed.
 * A counter takes in an event at the ports (a beat taken, a word sent)
-  within 3 ``clk`` cycles of it. A read returns the count as it stood at
-  some ``clk`` cycle between the start and the end of the transfer.
+  within 3 ``clk`` cycles of it. ``PAGES``, ``STORED``, ``CACHED``,
+  ``PATCHED`` and ``FULL`` take in a block after its ending beat is taken
+  and before its first header word is offered. A read returns the count as
+  it stood at some ``clk`` cycle between the start and the end of the
+  transfer.
 * A ``CLEAR`` write sets every counter to 0 at some ``clk`` cycle between
   the start and the end of its transfer. An event that a counter takes in
   during that same cycle is lost, and every later one is counted. Events
@@ -512,16 +515,19 @@ a zero-wait OKAY, and an address phase without ``ahb_hsel`` or
 (``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high) when its
 address is not in the table, when its size or alignment is not a word, when
 it writes a read-only register, or when it reaches a core register while the
-core is in reset (a transfer already waiting when ``rst_n`` falls included).
-``ID``, ``REVISION`` and ``STATUS`` answer with no wait state, also while the
-core is in reset. A core register answers after wait states, at most 4
-``clk`` and 6 ``hclk`` cycles (12 ``hclk`` cycles at the functional clocks),
-and a write always has at least one. Read data is valid in the
-cycle that ends the transfer. ``ahb_hreadyout`` is low for the whole of a
-transfer's wait states, so the next address phase is taken only in the
-cycle that ends the transfer before it. Transfers are therefore answered
-one at a time and in order, and a read of ``MODE`` after a write returns the
-value written.
+core is in reset (a core register transfer still waiting after the second
+``hclk`` rising edge after ``rst_n`` falls included; one that the core
+answered before the fall can end OKAY). A transfer refused for its address,
+size, alignment or a write to a read-only register gets the ERROR response
+with no wait state. ``ID``, ``REVISION`` and ``STATUS`` answer with no wait
+state, also while the core is in reset. A core register answers after wait
+states, at most 4 ``clk`` and 6 ``hclk`` cycles (at most 6 ``hclk`` cycles
+at the functional clocks), and a write always has at least one. Read data
+is valid in the cycle that ends the transfer. ``ahb_hreadyout`` is low for
+the whole of a transfer's wait states, so the next address phase is taken
+only in the cycle that ends the transfer before it. Transfers are therefore
+answered one at a time and in order, and a read of ``MODE`` after a write
+returns the value written.
 
 Resets
 ------
@@ -569,9 +575,10 @@ rises, like a master whose reset passes through an equal synchronizer.
      - address phase at the second ``hclk`` rising edge after the rise
      - must not be started, since the slave is still in reset
    * - ``rst_n`` rises
-     - ``ID``, ``REVISION`` and ``STATUS`` at once; core registers with an
-       address phase at least 2 ``clk`` and 3 ``hclk`` rising edges after the
-       rise
+     - ``ID``, ``REVISION`` and ``STATUS`` at once; core registers from the
+       address phase at the second ``hclk`` rising edge after the core
+       leaves reset (the second ``clk`` rising edge after the rise), when
+       ``STATUS`` reads 0
      - core registers get ERROR
 
 The bench starts a transfer in the first cycle after each reset ends, as
@@ -581,7 +588,8 @@ defined here.
 ``hclk`` rising edge at which the address phase starts. A core register
 transfer whose address phase starts after ``rst_n`` falls but before
 ``STATUS`` reads 1 is still taken, and it gets ERROR after its wait states
-like a transfer that is waiting when ``rst_n`` falls.
+like a core register transfer still waiting after the second ``hclk`` rising
+edge after ``rst_n`` falls.
 
 .. list-table::
    :header-rows: 1
