@@ -216,7 +216,8 @@ Resets
      - minimum length
    * - ``rst_n``
      - asynchronous, active low
-     - through a two-flop synchronizer in each clock
+     - through a two-flop synchronizer in ``clk``; the bus side samples the
+       core reset through two ``hclk`` stages that have no reset
      - 16 ``clk`` and 10 ``hclk`` cycles
    * - ``hresetn``
      - asynchronous, active low
@@ -228,7 +229,7 @@ does alone. Inside the block each synchronized reset reaches its
 flip-flops through a planned tree in which every load lies at the same
 depth (Further-HENC floorplan document, Reset distribution). On the release
 layout the core reset reaches its 1,485 reset pins within
-0.488 ns of each other at ss (``make reset-trees``,
+0.223 ns of each other at ss (release run r124, ``make reset-trees``,
 extracted wires, release edge). The bar is 0.5 ns. The tree of release 1.2
 spread over 0.473 ns (r106) and that of release 1.1.1 over 1.901 ns (r103).
 Removal and recovery inside the block are timed by the sign-off.

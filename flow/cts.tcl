@@ -43,9 +43,10 @@ detailed_placement
 # that the time behind every gate is the same. With 0.2 ns and no bound on
 # the span, leaf buffers drove sinks across the whole packer region (285 um),
 # and registers saw 149 ps at the typical corner (floorplan document, clocks).
-# No two cells of the trees stand more than 300 um apart. Unbounded, the root
-# and trunk wires reached 182 ps at tt on release 1.2's placement; at 150 um
-# the trees grew to 18 levels and 6 ns of insertion delay at ss.
+# Two cells of a tree stand at most CTS_BUFFER_DISTANCE apart (450 um, set in
+# flow/backend.mk). Unbounded, the root and trunk wires reached 182 ps at tt
+# on release 1.2's placement; at 150 um the trees grew to 18 levels and 6 ns
+# of insertion delay at ss.
 build_clock_trees {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} $::env(CTS_SINK_SLEW) $::env(CTS_SKEW) {clk hclk} $::env(CTS_LEAF_SPAN) $::env(CTS_BUFFER_DISTANCE) $::env(CTS_TRUNK_CELL) $::env(CTS_LEAF_CELLS) $::env(CTS_LEAF_SINKS)
 
 # Split the tree nets whose loads see edges over CTS_MAX_SLEW at ss
