@@ -213,7 +213,10 @@ been cleared after it (at most 300 cycles after ``rst_n`` rises). Afterwards
   was taken and 64 cycles have passed since the first header word of the
   previous block was offered on ``out_valid``,
 * before the first beat of a block, while the histogram bank that the block
-  will use still holds the block two ahead of it,
+  will use still holds the block two ahead of it. That bank is freed, and
+  ``lit_ready`` can rise for it, at most 130 cycles after the cycle in which
+  the last word that holds header bits of the block two ahead was taken, so
+  an output stall also holds back the first beat of a new block,
 * before the first beat of a block, until 5 cycles have passed since the
   first beat of the block before it was taken.
 
@@ -271,7 +274,10 @@ Block header
 
 The literals follow the header straight away. A stored block sends each
 literal as an 8-bit field. The other methods send the code of each literal.
-A full header takes 1,038 bits, so at most 33 words hold header bits.
+A full header takes 1,038 bits (33 words). A patch header with ``c``
+changed symbols takes ``273 + 4c`` bits, up to 1,297 bits (41 words) when
+``MODE`` does not allow full coding. While it does, the costs below choose a
+patch only with ``c`` up to 191 (33 words).
 
 Code lengths and canonical codes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -488,8 +494,11 @@ is then as follows:
   new value, and every choice made after the transfer ends uses the new
   one. A choice already made is never changed.
 * A counter takes in an event at the ports (a beat taken, a word sent)
-  within 3 ``clk`` cycles of it. A read returns the count as it stood at
-  some ``clk`` cycle between the start and the end of the transfer.
+  within 3 ``clk`` cycles of it. ``PAGES``, ``STORED``, ``CACHED``,
+  ``PATCHED`` and ``FULL`` take in a block after its ending beat is taken
+  and before its first header word is offered. A read returns the count as
+  it stood at some ``clk`` cycle between the start and the end of the
+  transfer.
 * A ``CLEAR`` write sets every counter to 0 at some ``clk`` cycle between
   the start and the end of its transfer. An event that a counter takes in
   during that same cycle is lost, and every later one is counted. Events
@@ -506,16 +515,19 @@ a zero-wait OKAY, and an address phase without ``ahb_hsel`` or
 (``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high) when its
 address is not in the table, when its size or alignment is not a word, when
 it writes a read-only register, or when it reaches a core register while the
-core is in reset (a transfer already waiting when ``rst_n`` falls included).
-``ID``, ``REVISION`` and ``STATUS`` answer with no wait state, also while the
-core is in reset. A core register answers after wait states, at most 4
-``clk`` and 6 ``hclk`` cycles (12 ``hclk`` cycles at the functional clocks),
-and a write always has at least one. Read data is valid in the
-cycle that ends the transfer. ``ahb_hreadyout`` is low for the whole of a
-transfer's wait states, so the next address phase is taken only in the
-cycle that ends the transfer before it. Transfers are therefore answered
-one at a time and in order, and a read of ``MODE`` after a write returns the
-value written.
+core is in reset (a core register transfer still waiting after the second
+``hclk`` rising edge after ``rst_n`` falls included; one that the core
+answered before the fall can end OKAY). A transfer refused for its address,
+size, alignment or a write to a read-only register gets the ERROR response
+with no wait state. ``ID``, ``REVISION`` and ``STATUS`` answer with no wait
+state, also while the core is in reset. A core register answers after wait
+states, at most 4 ``clk`` and 6 ``hclk`` cycles (at most 6 ``hclk`` cycles
+at the functional clocks), and a write always has at least one. Read data
+is valid in the cycle that ends the transfer. ``ahb_hreadyout`` is low for
+the whole of a transfer's wait states, so the next address phase is taken
+only in the cycle that ends the transfer before it. Transfers are therefore
+answered one at a time and in order, and a read of ``MODE`` after a write
+returns the value written.
 
 Resets
 ------
@@ -563,9 +575,10 @@ rises, like a master whose reset passes through an equal synchronizer.
      - address phase at the second ``hclk`` rising edge after the rise
      - must not be started, since the slave is still in reset
    * - ``rst_n`` rises
-     - ``ID``, ``REVISION`` and ``STATUS`` at once; core registers with an
-       address phase at least 2 ``clk`` and 3 ``hclk`` rising edges after the
-       rise
+     - ``ID``, ``REVISION`` and ``STATUS`` at once; core registers from the
+       address phase at the second ``hclk`` rising edge after the core
+       leaves reset (the second ``clk`` rising edge after the rise), when
+       ``STATUS`` reads 0
      - core registers get ERROR
 
 The bench starts a transfer in the first cycle after each reset ends, as
@@ -575,7 +588,8 @@ defined here.
 ``hclk`` rising edge at which the address phase starts. A core register
 transfer whose address phase starts after ``rst_n`` falls but before
 ``STATUS`` reads 1 is still taken, and it gets ERROR after its wait states
-like a transfer that is waiting when ``rst_n`` falls.
+like a core register transfer still waiting after the second ``hclk`` rising
+edge after ``rst_n`` falls.
 
 .. list-table::
    :header-rows: 1
