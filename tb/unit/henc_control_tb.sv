@@ -281,6 +281,19 @@ module henc_control_tb;
     end
   end
 
+  // Check that a core reset clears the core end of the handshake
+  // By the fourth clk edge after rst_n falls both toggles of the core end
+  // read 0, before the bus side's clear of the request can reach them.
+  always @(negedge rst_n) begin
+    if (checking) begin
+      repeat (4) @(posedge clk);
+      #(0.01);
+      if ((rst_n === 1'b0) && ((dut.u_regs.req_sync !== 1'b0) || (dut.u_regs.ack !== 1'b0))) begin
+        fail($sformatf("core end of the handshake not cleared by the core reset (req_sync %b, ack %b)", dut.u_regs.req_sync, dut.u_regs.ack));
+      end
+    end
+  end
+
   // Settle a write dropped by a bus reset on whatever the core shows
   // The core finishes a request launched before the reset, and the minimum
   // reset length covers its round trip, so a dropped write has taken effect
