@@ -33,7 +33,11 @@ release 1.3's records gave rows R13-1 to R13-4. The plan of release
 1.4's layout, was reviewed on the requirements, the bus slave's RTL, the
 spare reach check and the records of releases 1.2.1 and 1.4 (rows DR-18 to
 DR-21), and a review of release 1.4's records gave rows R14-1 to R14-3.
-Each row
+The change of release 1.5, which keeps the register handshake through a bus
+reset alone and clears its core end in step with ``clk``, was reviewed on
+the requirements, the plan and the change, working each reset's assertion
+and release at every phase of the two clocks with a transfer in flight
+(rows DR-22 to DR-25). Each row
 gives the failing case found, its severity, the fix now in the design and the test or
 run that covers it. The state of each covering test is kept in the README's
 table of open items.
@@ -1022,3 +1026,57 @@ table of open items.
        (``scripts/trace_period.py``).
      - record r122 (775 at all four periods with the bench reseeded
        before its blocks, 781 at all four on the draws of the 12.5 ns run)
+   * - DR-22
+     - A write that the master never sent. In the reviewed change the bus
+       slave's state was cleared two ``hclk`` edges after ``hresetn`` fell,
+       by a plain synchronizer, so a write whose data phase the reset cut
+       was still launched at the end of that phase, with the data that a
+       master in reset drives (undefined in AHB-Lite), and ``MODE`` could
+       take a value that software never wrote.
+     - high
+     - The slave's state keeps its asynchronous bus reset, so a write whose
+       data phase the reset cuts is dropped. The write data is taken in
+       every cycle without an open request, so only the request toggle
+       samples the state's clear, and a write racing the clear goes out
+       whole or not at all.
+     - ``make units`` (control unit bench, bus reset in each cycle of a
+       transfer)
+   * - DR-23
+     - The first transfer after ``hresetn``. A master whose own flops leave
+       reset at the first ``hclk`` edge after the rise can start a transfer
+       that the slave, released at the second edge, does not take.
+     - low
+     - None in the design. The interface's Resets section has required
+       since release 1.0 that the first address phase starts at the second
+       ``hclk`` rising edge after the rise, like a master whose reset
+       passes through an equal synchronizer, and release 1.5 keeps every
+       rule of that section.
+     - bench runs ``bus_reset`` and ``both_reset``, control unit bench
+       (first access after each reset)
+   * - DR-24
+     - An answer near the fall of ``rst_n``. With the core end cleared two
+       ``clk`` edges after the fall, the core can answer a waiting request
+       with the values that the reset has set, and the acknowledge could
+       meet the bus side's copy of the core reset in the same ``hclk``
+       cycle.
+     - low
+     - The acknowledge passes three ``hclk`` stages and the core reset two,
+       so without metastability the acknowledge arrives at least one edge
+       later, and in the slave's state machine the core reset wins when
+       both are seen at once, so the transfer gets ERROR. The specification
+       (Release 1.5) states it. Only metastability in both first stages,
+       resolving opposite ways, could bring them into one cycle, and the
+       priority still gives ERROR.
+     - bench run ``core_reset``, control unit bench (core reset in each
+       cycle of a transfer)
+   * - DR-25
+     - ``hresetn`` alone from an unknown state. The request toggle and its
+       fields no longer take the bus reset, so before the first ``rst_n``
+       a bus reset alone can leave an open request of unknown content that
+       the core then applies.
+     - low
+     - The interface states that ``MODE``, the counters and the handshake
+       hold known values only once ``rst_n`` has been asserted, and that
+       ``hresetn`` alone does not set them. Every run of the testbench starts in both
+       resets.
+     - bench run ``random_start``

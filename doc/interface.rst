@@ -419,10 +419,10 @@ crossing, so such a transfer gets wait states until the core has answered.
    * - 0x00C
      - ``REVISION``
      - read
-     - 0x00010401
+     - 0x00010500
      - release of the block: bits 23:16 major, 15:8 minor, 7:0 patch, bits
-       31:24 read 0 (release 1.4.1, in both speed grades; release 1.4 reads
-       0x00010400, and a metal-only release changes the patch field)
+       31:24 read 0 (release 1.5, in both speed grades; a metal-only
+       release changes the patch field)
    * - 0x010
      - ``BLOCKS``
      - read
@@ -536,7 +536,9 @@ Resets
 synchronizers. Each must stay low for at least 16 cycles of ``clk`` and 10
 cycles of ``hclk``, which covers the other side's synchronizer and one round
 trip of the register handshake. With ``test_mode`` high the synchronizers
-are bypassed.
+are bypassed. ``MODE``, the counters and the register handshake hold known
+values only once ``rst_n`` has been asserted, and ``hresetn`` alone does not
+set them.
 
 .. list-table::
    :header-rows: 1
@@ -549,13 +551,15 @@ are bypassed.
        counters return to their reset values, ``lit_ready`` and
        ``out_valid`` fall
      - core register transfers get ERROR from the cycle after the reset is
-       seen in ``hclk`` until it has been released there, a waiting one
-       included; ``ID``, ``REVISION`` and ``STATUS`` still answer, and
+       seen in ``hclk`` until it has been released there, one still waiting
+       then included; ``ID``, ``REVISION`` and ``STATUS`` still answer, and
        ``STATUS`` reads 1
    * - ``hresetn`` alone
-     - the bus slave returns to idle and a waiting transfer is dropped;
-       a write that was waiting may or may not have taken effect
-     - coding goes on without a break; no register write is repeated
+     - the bus slave returns to idle at once and a waiting transfer is
+       dropped; a write that was waiting takes effect whole or not at all,
+       and one whose data phase the reset cuts is dropped
+     - coding goes on without a break; ``MODE`` and the counters keep their
+       values, and no register write is repeated or applied in part
    * - both
      - both of the above
      -

@@ -389,8 +389,10 @@ The buffer banks read and write on port 0 alone, and from release 1.1.1 on
 their ``clk1`` pins are held low (Release 1.1.1 below). The
 only crossing is the register access of the bus slave: a toggle request and
 acknowledge through two-flop synchronizers, with the address and data held
-while the toggle crosses. Each reset is synchronized into the other clock,
-and either reset clears both ends of the handshake.
+while the toggle crosses. The core reset clears the core end of the
+handshake in step with ``clk`` and the bus side's request toggle in step
+with ``hclk``. The bus reset clears only the bus slave's transfer state and
+read data, and the handshake keeps its state through it (Release 1.5).
 
 Scan is full and mux-D, with eight chains on ``clk`` and one on ``hclk``. No
 chain mixes clocks or ends on a synchronizer's first stage. ``test_mode``
@@ -737,4 +739,60 @@ registers and moves the patch tie of bit 0, with no cell added, removed,
 moved or resized (Further-HENC floorplan document, Spares used by release
 1.4.1). Release run r124 signs the ECO layout off in both speed grades,
 ``henc_eco`` at 80 MHz and ``henc90_eco`` at 90 MHz, each with its grade's
-limits and a frozen check against the rebuilt release 1.4.
+limits and a frozen check against the rebuilt release 1.4. Its scripts,
+patches and configurations stay in ``eco/`` and ``signoff/``, and the
+Makefile of commit 83ee020 runs them.
+
+Release 1.5
+-----------
+
+Release 1.5 is a new layout of the whole block from RTL that holds
+``STATUS`` and mends the resets of the register handshake. ``REVISION``
+reads 0x00010500. The register map, the bus timing, the minimum reset
+lengths, the first transfer after each reset, the latencies and the coded
+stream are those of release 1.4.1, in both speed grades.
+
+In earlier releases the bus reset, carried into ``clk`` by a reset
+synchronizer, cleared the core end of the handshake (the request's
+synchronizer and the acknowledge flop) asynchronously. ``MODE`` and the
+counters keep their values through ``hresetn``, and their writes are
+enabled by the difference of those two flops. When the two cleared at
+different instants close to a ``clk`` edge, the last ``CLEAR`` write was
+applied again, or ``MODE`` and the counters could take part of a write.
+Release 1.5 follows one rule: an asynchronously asserted reset clears no
+flop whose output reaches the enable or the data of a register that the
+same reset leaves as it is.
+
+* The bus reset no longer reaches ``clk``. The request toggle, its held
+  address, write flag and data, and the acknowledge synchronizer with its
+  third stage keep their state through ``hresetn``. A request launched
+  before the reset is finished by the core once and answered while the
+  reset lasts, since the minimum reset length covers the round trip, so
+  the handshake is idle when the slave leaves reset.
+* The bus reset still clears the slave's transfer state and read data
+  asynchronously, so ``ahb_hreadyout`` is high from the moment
+  ``hresetn`` falls. A write is launched by the request toggle alone at the
+  end of its data phase. The write data is taken in every ``hclk`` cycle in
+  which no request is open, so when the reset clears the state just as a
+  write is launched, the toggle alone decides and the write goes out whole
+  or not at all.
+* The core end of the handshake is cleared in step with ``clk`` by a plain
+  two-flop synchronizer of ``rst_n`` (``u_core_hold``), released at the
+  same edge as the core reset synchronizer and bypassed by ``test_mode``.
+  The held read data has no reset, and no pulse of the access enable can
+  reach it as ``rst_n`` falls, so a read that the core answered before the
+  fall can still end OKAY with its value. The core can answer a request in
+  the two ``clk`` cycles before that clear, with the values that the reset
+  has set. That acknowledge reaches the bus side at least one ``hclk`` edge
+  after ``core_up`` has fallen, and a waiting transfer then gets ERROR,
+  which wins over the acknowledge in the slave's state machine.
+* The acknowledge stages take the core reset's clear through ``ack`` and
+  have no reset of their own. The request toggle is cleared only while the
+  slave sees the core in reset, as before.
+
+The control unit bench checks that a core reset clears the core end before
+the bus side's clear can reach it, and a bench of its own drops ``hresetn``
+500, 30, 20 and 10 ps before a ``clk`` edge after a ``CLEAR`` write, with
+the acknowledge flop's reset made to arrive 40 ps late where it has one,
+and reads the counters and ``MODE`` after the reset (``make units``). On
+release 1.4.1's RTL the counters read as cleared in the three later rows.
