@@ -1596,7 +1596,9 @@ spare checks do not count them. Each stage keeps them whole:
      - puts each tie on the free site nearest the centre of its bit's
        register, fixes it as ``FIRM``, marks the cell and its output nets do
        not touch, and prints one ``patch ties:`` line with its place. It
-       stops when a tie has no register or the counts differ.
+       stops when a tie has no register or the counts differ. It runs after
+       global placement and again after the stage's setup repair, since
+       repair and legalizing can move a register 45 um or more.
    * - repair, clock tree and routing
      - leave the ties and their nets as placed, since both carry the
        do-not-touch mark
@@ -2013,24 +2015,12 @@ more at 80 MHz, with 0.06 ns less setup at 90 MHz on the same layout flow
        scan shift of the final netlist, the four-state reset simulation,
        ``reset-trees``, ``clock-tree``, ``sram-pins``, ``final-equiv``,
        ``spare-report``, ``rule-spacing``, ``spare-reach`` and
-       ``abstract-check``; for release 1.4.1 on the ECO layout, with the
-       release 1.4 rebuild and its identity check before it and
-       ``spare-reach-refusal`` and ``eco-refusals`` after it
-   * - ``make base-identity``
-     - release 1.4 rebuilt from commit d7f2a01 in ``build/base`` and its
-       final DEF checked against release run r119's SHA-1
-   * - ``make eco-layout``
-     - the ECO of release 1.4.1 on that layout: the edit on spares
-       (``eco/status.tcl``), the route of the listed nets in a session of
-       their own, the splice into the base DEF and the final database in
-       ``build/henc_eco`` (Spares used by release 1.4.1)
-   * - ``make eco-refusals``
-     - the edit on each bad input it must refuse, and the identity check on
-       another SHA-1
-   * - ``make eco-report``
-     - each used spare, the changed paths, every net routed again and the
-       five worst paths, at both grades, modes and corners, one corner in a
-       session
+       ``abstract-check``
+
+Release 1.4.1's ECO targets (``base-identity``, ``eco-layout``,
+``eco-refusals``, ``eco-report`` and the ECO's ``signoff``) run from the
+Makefile of commit 83ee020, which includes ``eco/eco.mk`` (Spares used by
+release 1.4.1).
 
 A stage runs again only when the content of one of its inputs changes. Each
 layout stage stops on a constraint that matches nothing, a delay without a

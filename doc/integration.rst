@@ -221,7 +221,8 @@ Resets
      - 16 ``clk`` and 10 ``hclk`` cycles
    * - ``hresetn``
      - asynchronous, active low
-     - through a two-flop synchronizer in each clock
+     - through a two-flop synchronizer in ``hclk``; the bus reset reaches
+       nothing in ``clk``
      - 16 ``clk`` and 10 ``hclk`` cycles
 
 The two resets are independent, and the interface document gives what each

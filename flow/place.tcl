@@ -124,6 +124,13 @@ estimate_parasitics -placement
 report_worst_slack -max
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,clone,split"
 detailed_placement
+
+# Put the patch ties beside their registers again
+# Repair and legalizing can move a read data register 45 um or more from
+# its place at global placement, past the 50 um that the floorplan document
+# allows between a tie and its register.
+place_patch_ties {^u_control\.u_slave\.g_patch\\?\[(\d+)\\?\]\.u_tie$} {^u_control\.u_slave\.ahb_hrdata\\?\[([0-7])\\?\]}
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

@@ -384,6 +384,7 @@ proc place_patch_ties {tie_pattern register_pattern} {
       error "spare cells: no register for tie [$inst getName]"
     }
     set box [[dict get $registers $index] getBBox]
+    $inst setPlacementStatus PLACED
     place_near $inst $rows [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 1 }
