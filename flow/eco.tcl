@@ -47,6 +47,38 @@ repair_on_extracted_wires 2 0.25 0.05 $::env(RC_RULES_SLOW) $::env(ECO_MINUTES)
 # the nets of the cells that it and legalizing moved are routed again. Left
 # to the repair's own round, two such nets stayed open.
 set block [ord::get_db_block]
+
+# Note where every cell stands
+proc note_places {block} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  return $places
+}
+
+# Route again the nets of the given cells and of every cell that moved
+proc route_moved_nets {block places changed minutes} {
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    if {[dict exists $places [$inst getName]] && [dict get $places [$inst getName]] eq [$inst getLocation]
+        && [lsearch -exact $changed $inst] < 0} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  route_in_detail $minutes -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+  return [dict size $touched]
+}
+
 set strong [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
 set strengthened {}
 foreach cell [get_cells {*_driver *_driver_feed}] {
@@ -60,12 +92,7 @@ foreach cell [get_cells {*_driver *_driver_feed}] {
 }
 puts "pin cells strengthened: [llength $strengthened]"
 if {[llength $strengthened]} {
-  # Note where every cell stands, so that the nets of the cells that
-  # legalizing moves can be routed again
-  set places [dict create]
-  foreach inst [$block getInsts] {
-    dict set places [$inst getName] [$inst getLocation]
-  }
+  set places [note_places $block]
   global_route -start_incremental
   foreach entry $strengthened {
     lassign $entry inst worst
@@ -80,24 +107,55 @@ if {[llength $strengthened]} {
     [lindex $entry 0] setPlacementStatus FIRM
   }
   global_route -end_incremental
-  set touched [dict create]
-  foreach inst [$block getInsts] {
-    if {[dict exists $places [$inst getName]] && [dict get $places [$inst getName]] eq [$inst getLocation]
-        && [lsearch -exact -index 0 $strengthened $inst] < 0} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
+  set changed [lmap entry $strengthened {lindex $entry 0}]
+  puts "pin cells: [route_moved_nets $block $places $changed $::env(ECO_MINUTES)] nets routed again"
+}
+
+# Split the long wires whose loads still see over 0.70 ns at the slow corner
+# A round of repair that loses setup is undone with its slew fixes, and a
+# wire that the router led round a macro row can then stay over the
+# sign-off's 0.75 ns: a delay cell fed over 1.5 mm of wire that went along
+# the die's south edge saw 0.84 ns in release run r127. Each such load gets a
+# buf_8 halfway between its driver and itself.
+set split_limit 0.70
+set split_length_um 400
+extract_parasitics -ext_model_file $::env(RC_RULES_SLOW)
+set splits {}
+foreach net [get_nets *] {
+  set db_net [$block findNet [get_full_name $net]]
+  if {$db_net eq "NULL" || [$db_net isSpecial] || [$db_net getSigType] ne "SIGNAL" || [$db_net getWire] eq "NULL"} continue
+  if {[[$db_net getWire] getLength] < $split_length_um * 1000} continue
+  set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $drivers] != 1} continue
+  foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    set slew [get_property $load slew_max]
+    if {$slew > $split_limit} {
+      lappend splits [list $load [lindex $drivers 0] $slew]
     }
   }
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+}
+puts "long wires split: [llength $splits]"
+if {[llength $splits]} {
+  set places [note_places $block]
+  set changed {}
+  global_route -start_incremental
+  set index 0
+  foreach entry $splits {
+    lassign $entry load driver slew
+    set load_box [[$block findInst [get_full_name [get_cells -of_objects $load]]] getBBox]
+    set driver_box [[$block findInst [get_full_name [get_cells -of_objects $driver]]] getBBox]
+    set x [expr {([$load_box xMin] + [$driver_box xMin]) / 2000.0}]
+    set y [expr {([$load_box yMin] + [$driver_box yMin]) / 2000.0}]
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [get_full_name $load] \
+      -location [list $x $y] -buffer_name slew_split_$index -net_name slew_split_net_$index]
+    set inst [$block findInst [get_full_name $buffer]]
+    lappend changed $inst
+    puts [format "slew split: %s at %.3f ns takes %s at (%.1f, %.1f) um" [get_full_name $load] $slew [$inst getName] $x $y]
+    incr index
   }
-  puts "pin cells: [dict size $touched] nets routed again"
-  route_in_detail $::env(ECO_MINUTES) -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+  detailed_placement
+  global_route -end_incremental
+  puts "slew split: [route_moved_nets $block $places $changed $::env(ECO_MINUTES)] nets routed again"
 }
 
 # Repair antennas that the new wires broke
