@@ -897,6 +897,13 @@ outputs of two ``bus1`` spares that release 1.4.1 uses, so the ECO routed
 it again, 38 fF longer, and the read lost 31 ps (+0.227 ns in the ECO
 layout, record r123).
 
+In release 1.5 (release run r128) the read meets by +0.113 ns from
+``buf_bank1`` to ``code_table1``. The routed repair's aim of 0.25 ns no
+longer reaches it, because on this layout the router's timer reads the
+path about 0.35 ns better than the sign-off (+0.48 ns from ``buf_bank1``
+to ``code_table0``, record r127). Release 1.5 takes none of the changes
+below.
+
 A later layout release would make the margin come from the floorplan and
 the tree:
 
@@ -914,7 +921,7 @@ Reset distribution
 ------------------
 
 The core reset ``rst_n`` and the bus reset ``hresetn`` are asserted
-asynchronously and released through three synchronizers (Further-HENC
+asynchronously and released through two reset synchronizers (Further-HENC
 specification, Clocks, resets and test). The output mux of each synchronizer
 drives one reset net, which carries the synchronized reset in functional
 mode and the pin's reset in shift mode. The placement stage builds a planned
@@ -949,6 +956,14 @@ muxes are left to repair.
      - 0
      - the same gate, whose output resets three flops of the handshake on a
        net of its own
+
+Release 1.5 has no ``u_control.u_bus_reset_core`` and no gate that joins
+the two resets: the bus reset reaches nothing in ``clk``, and the core end
+of the register handshake is cleared in step with ``clk`` by a plain
+synchronizer of ``rst_n`` (Further-HENC specification, Release 1.5). In
+release run r128 the core reset's tree has 1,486 loads, 1,485 of them
+reset pins, in 203 cells at depth 8, and the bus reset's tree 35 loads, all
+reset pins, in 6 cells at depth 3.
 
 Synthesis drives the core reset's loads through inverter pairs. In record
 r100 all 1,487 loads hang behind one pair and 1,030 of them behind a

@@ -5,24 +5,25 @@ Further-HENC is delivered as one hard block, ``henc``, of 2,197.88 x
 1,370.88 um on sky130hd, with ten ``sky130_sram_1kbyte_1rw1r_32x256_8``
 macros inside. This page tells you how to place, connect, supply and time it
 at the chip top. The ports, the coded stream and the registers are given in
-the Further-HENC interface document. The block to integrate is release 1.4.1,
-which its release run r124 signs off in both speed grades on one layout, a
-metal-only ECO on the routed layout of release 1.4. Figures of the layout
-are those of release 1.4's release run r119 unless they name another run,
-and r124 repeats them on the ECO layout unless this page gives its own.
+the Further-HENC interface document. The block to integrate is release 1.5,
+a new layout of the whole block that its release run r128 signs off in both
+speed grades. Figures of the layout are those of r128 unless they name
+another run.
 
-Release 1.4.1 adds the read-only register ``STATUS`` at 0x030, whose bit 0
-reads 1 while the bus slave sees the core in reset, and ``REVISION`` reads
-0x00010401 (Further-HENC specification, Release 1.4.1). It keeps every cell
-of release 1.4 in its place, with its clock trees, pins, outline and supply
-grid, and changes the masks of li1 to met4 and their vias. met5 and via4
-are those of release 1.4. You integrate it exactly as release 1.4: the
-abstract is the same (``make abstract-check``), and the views of both grades
-are rebuilt from the ECO layout (Views). The bus slave's new paths are
-``hclk`` paths inside the block and change no port budget.
+Release 1.5 keeps the register map of release 1.4.1, ``STATUS`` at 0x030
+included, and ``REVISION`` reads 0x00010500 (Further-HENC specification,
+Release 1.5). It mends the resets of the register handshake: a bus reset
+alone keeps ``MODE``, the counters and the handshake, and the core reset
+clears the core end of the handshake in step with ``clk``. The ports, the
+port budgets, the minimum reset lengths, the outline, the pins and their
+order, the supply grid and the abstract are those of release 1.4 and 1.4.1
+(``make abstract-check``), so you integrate it exactly as those releases.
+Release 1.4.1, a metal-only ECO on release 1.4's layout, stays rebuildable
+from commit a0696de, whose release run r124 signed it off.
 
-Release 1.4 is one layout sold in two speed grades: the 80 MHz product and
-a 90 MHz grade (Further-HENC specification, Release 1.4). The GDS, the
+From release 1.4 on, the block is one layout sold in two speed grades: the
+80 MHz product and a 90 MHz grade (Further-HENC specification, Release
+1.4). The GDS, the
 abstract, the netlist and the parasitics are the same for both, and each
 grade has its own constraints and timing views (Views). In release 1.4
 ``REVISION`` at 0x00C reads 0x00010400 (major 1, minor 4, patch 0) in both.
@@ -230,7 +231,7 @@ does alone. Inside the block each synchronized reset reaches its
 flip-flops through a planned tree in which every load lies at the same
 depth (Further-HENC floorplan document, Reset distribution). On the release
 layout the core reset reaches its 1,485 reset pins within
-0.223 ns of each other at ss (release run r124, ``make reset-trees``,
+0.453 ns of each other at ss (release run r128, ``make reset-trees``,
 extracted wires, release edge). The bar is 0.5 ns. The tree of release 1.2
 spread over 0.473 ns (r106) and that of release 1.1.1 over 1.901 ns (r103).
 Removal and recovery inside the block are timed by the sign-off.
@@ -276,19 +277,11 @@ flop's clock included, and every output is open. Each name begins with
 tie ``spare_builder2_tie_1``. The cells are fixed in place and marked do
 not touch in the database, and the block's cell counts include them. ``make
 spare-reach`` judges their reach from the read data and port registers on
-the release layout (release run r119: at least 21, 14, 14, 14 and 4 free
+the release layout (release run r128: at least 21, 14, 14, 14 and 4 free
 spares of the asked kinds within 150 um of every read data register, where
-15, 10, 10, 10 and 3 are asked, every port register within 104.6 um of a
-cluster, every unit at 1.08% or more, and release 1.2.1's 23 patch gates
-on distinct free spares within 67.3 um).
-
-Release 1.4.1 uses nine gates of ``bus1``: five ``mux2``, two ``nor2``,
-one ``inv`` and one ``a21oi``, each within 75.4 um of the pins that it
-joins (Further-HENC floorplan document, Spares used by release 1.4.1). On
-its layout the worst read data register keeps 16 ``mux2``, 14 ``nand2``, 12
-``nor2``, 13 ``inv`` and 4 strong buffers free within 150 um, and release
-1.2.1's 23-gate patch still fits on the spares left (``make spare-reach``,
-release run r124).
+15, 10, 10, 10 and 3 are asked, every port register within 116.1 um of a
+cluster, every unit at 1.05% or more, and release 1.2.1's 23 patch gates
+on distinct free spares within 42.5 um). Release 1.5 uses no spare.
 
 To use a spare gate in a metal-only ECO, you take it from the cluster
 nearest the logic that changes, clear the do-not-touch mark on the gate and
@@ -306,14 +299,13 @@ A metal-only release sets the patch field of ``REVISION`` (bits 7:0)
 without a spare gate. Each patch bit N comes from a tie cell of its own,
 ``u_control.u_slave.g_patch[N].u_tie`` (``sky130_fd_sc_hd__conb_1``),
 which stands beside the bit's read data register
-``u_control.u_slave.ahb_hrdata[N]``. Release 1.4 takes the low output of
-every tie, so the field reads 0. Release 1.4.1 takes the high output of bit
-0 and the low output of the other seven, so the field reads 1. To set bit N, clear the do-not-touch mark
+``u_control.u_slave.ahb_hrdata[N]``. Release 1.5 takes the low output of
+every tie, so the field reads 0. To set bit N, clear the do-not-touch mark
 on the two output nets of tie N and move the input that its low net reaches
 onto its high net. Any patch value can be made this way. The major and
-minor fields are constants of the RTL and need spare gates to change. Note
-that no check of the final layout measures a tie's distance from its
-register (Open items).
+minor fields are constants of the RTL and need spare gates to change. No
+check of the sign-off sees the ties; ``make spare-reach`` measures their
+distance from their registers (Open items).
 
 Port budgets
 ------------
@@ -385,9 +377,8 @@ shows this (run r75). The block holds only 256x32 instances.
 Views
 -----
 
-``make views`` builds every view from the final layout of the release,
-the ECO layout in ``build/henc_eco`` for release 1.4.1, into its ``views``
-folder, and ``make views-check`` reads each one back in a
+``make views`` builds every view from the final layout of the release in
+``build/henc`` into ``build/henc/views``, and ``make views-check`` reads each one back in a
 clean session. The GDS, the abstract, the netlist and the SPEF serve both
 speed grades. Take the SDC and Liberty files of your chip's grade: the
 ``henc_*`` files for the 80 MHz product and the ``henc90_*`` files for the
@@ -467,9 +458,9 @@ Timing of the views
 ~~~~~~~~~~~~~~~~~~~
 
 ``make views-check`` times the netlist on its own SPEF with each mode's SDC
-at each corner. In release run r124 the views of both grades give the
+at each corner. In release run r128 the views of both grades give the
 sign-off's worst setup and hold slack at every corner and in both modes
-within 1 ps (+0.922 and +0.227 ns of setup at ss, +0.121 ns of hold at ff). Every figure on a path with an SRAM on it is
+within 1 ps (+0.831 and +0.113 ns of setup at ss, +0.082 ns of hold at ff). Every figure on a path with an SRAM on it is
 an estimate.
 
 The views of release 1.0 were extracted by the router's own extractor and
@@ -530,15 +521,14 @@ the block with the netlist, SPEF and SDC at your clock's slew.
 
 Each Liberty view was written in a session of its own corner. The check
 compares the delay arcs of the three files (320 of 320 in each grade in
-release run r124) and fails unless every arc is slowest at ss_100C_1v60 and
+release run r128) and fails unless every arc is slowest at ss_100C_1v60 and
 fastest at ff_n40C_1v95, so no view carries another corner's delays.
 
 Drivers without parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The timer finds 1,566 drivers without
-parasitics in each SPEF of release run r124 (1,575 in release 1.4, whose
-nine spare gates now drive the ECO's nets). Each one drives nothing, and none carries a
+The timer finds 1,452 drivers without
+parasitics in each SPEF of release run r128 (1,566 in release 1.4.1). Each one drives nothing, and none carries a
 signal, so no net lacks the parasitics that its timing needs. ``make
 views-check`` sorts them by kind at every corner and fails if one of them
 drives a load. The spare cells add to them, because every spare gate's
@@ -563,6 +553,7 @@ had fed those pins without a net.
      - release 1.3
      - release 1.4
      - release 1.4.1 (r124)
+     - release 1.5 (r128)
    * - tie cells: the unused output of each ``conb_1``, which has no net
      - 155
      - 155
@@ -573,6 +564,7 @@ had fed those pins without a net.
      - 221
      - 289
      - 289
+     - 210
    * - other outputs without a net: load cells (``antload*``), buffers
        on tie cells and the spare gates, whose outputs drive nothing
      - 95
@@ -584,6 +576,7 @@ had fed those pins without a net.
      - 725
      - 1,013
      - 1,004
+     - 968
    * - nets without wire or load: SRAM read data that nothing reads,
        adder carries, and the 30 bus inputs that the block does not read
        (``ahb_htrans[0]``, ``ahb_hwdata[31:3]``)
@@ -596,7 +589,9 @@ had fed those pins without a net.
      - 272
      - 273
      - 273
+     - 274
    * - nets that carry a signal
+     - 0
      - 0
      - 0
      - 0
@@ -624,13 +619,13 @@ release run.
    * - item
      - state
    * - clock skew
-     - ``clk`` skew at ss is 0.451 ns (0.499 ns in release 1.3, against
-       that release's aim of 0.33 ns); setup and hold pass at every corner
-       in both grades, and the port registers lie within 0.177 ns of the
-       mean arrival
+     - ``clk`` skew at ss is 0.519 ns (0.450 ns in release 1.4.1, 0.499 ns
+       in release 1.3, against that release's aim of 0.33 ns); setup and
+       hold pass at every corner in both grades, and the port registers lie
+       within 0.198 ns of the mean arrival
    * - ``REVISION`` patch ties
      - no check of the sign-off sees them; ``make spare-reach`` holds each
-       within 50 um of its register (farthest 46.5 um in release run r124)
+       within 50 um of its register (farthest 48.1 um in release run r128)
        with the output of its bit's expected value in use and the other
        free
    * - SRAM timing

@@ -88,6 +88,13 @@ netlist of its release run r124 (``build/henc_eco/7_final.v``, SHA-1
 ea99a63a0a5a), which give the same blocks in the same cycles and the
 figures of release 1.4 again.
 
+Release 1.5 is a new layout whose RTL changes only the bus slave's register
+handshake under the resets (Further-HENC specification, Release 1.5), so
+nothing on the coded path changes. ``make latency-netlist`` on its RTL and
+on the final netlist of its release run r128 (``build/henc/7_final.v``,
+SHA-1 f4c21d7b9bd2) gives the same blocks in the same cycles and the
+figures of release 1.4 again.
+
 .. list-table::
    :header-rows: 1
 
@@ -105,6 +112,8 @@ figures of release 1.4 again.
        latency-netlist``
      - release 1.4.1, patched RTL and bench, final netlist of the release
        run, ``make latency-netlist``
+     - release 1.5, RTL and final netlist of the release run, ``make
+       latency-netlist``
      - testbench run
    * - last literal to the first header word, sustained full blocks
      - 1,000
@@ -116,11 +125,13 @@ figures of release 1.4 again.
      - 781
      - 781
      - 781
+     - 781
      - ``workload``, seed 1 (``FIGURE header_latency``)
    * - last literal to the first header word, short blocks behind full ones
      - 1,000
      - 722
      - 727
+     - 721
      - 721
      - 721
      - 721
@@ -140,9 +151,11 @@ figures of release 1.4 again.
      - 930
      - 930
      - 930
+     - 930
      - ``backpressure``, seed 3 (``FIGURE stall_200_header_latency``)
    * - the same after a stall of 400 cycles
      - 1,000
+     - 959
      - 959
      - 959
      - 959
@@ -162,8 +175,10 @@ figures of release 1.4 again.
      - not run
      - not run
      - not run
+     - not run
      - packer-path unit bench (``FIGURE packer_path_latency``)
    * - largest number of cycles between the first beats of two full blocks
+     - 1,024
      - 1,024
      - 1,024
      - 1,024

@@ -154,3 +154,6 @@ r122,535d7b4,,"testbench only: workload traced at 11.111, 12.0, 12.5 and 13.0 ns
 r123,58ed1a5,"release 1.4's layout (rebuilt from d7f2a01, final DEF SHA-1 56fbee606095) with the STATUS patch on nine bus1 spares","metal-only ECO, four attempts; sign-off timing of the 80 MHz grade (--only timing) on each routed one",0.922,0.0,0.121,,0,,"a: met1 to met3 left an antenna fault and two met2 shorts; b: met1 to met4 clean but 1.009 ns of slew at ss from the decode's o21ai_1; c: the select decoded from the address buffers, 14 markers; d: nets within 3 um of those markers freed, 145 nets routed (136 of them again), clean; li1 to met4 change, met5 and via4 kept"
 r124,a0696de,release 1.4.1: release 1.4 rebuilt from d7f2a01 (final DEF SHA-1 56fbee606095) with the STATUS ECO (final DEF SHA-1 8ac93d4eeb24),release run: make signoff from a clean clone (SIGNOFF PASS in both grades),0.227,0.0,0.121,,0,564954,"release 1.4.1: SIGNOFF PASS henc_eco 30 passed and SIGNOFF PASS henc90_eco 30 passed on one ECO layout; frozen passes (0 cells added, removed, moved, resized; 145 nets routed; met5 and via4 unchanged); every own check passes; setup +0.922 ns at 80 MHz and +0.227 ns at 90 MHz (half-cycle read, r119 +0.258); hold +0.121 ns; power 83.47 and 93.82 mW; nine bus1 spares within 75.4 um; 16/14/12/13/4 spares left at the worst read data register"
 r125,9fb7d36,"the layout of r124 (final DEF SHA-1 8ac93d4eeb24), runs/signoff.csv of r124","whole sign-off of both grades without --record against the recorded figures, then every project check",0.227,0.0,0.121,,0,564954,SIGNOFF PASS henc_eco: 31 passed and SIGNOFF PASS henc90_eco: 31 passed; the record check passes 20 of 20 figures of runs/signoff.csv in each; nets_rerouted = 145 printed by its goal; every own check passes (36 min 30 s)
+r126,8a9aaf6,"release 1.4's outline, pins, macro columns and grid; RTL with STATUS and the handshake kept through hresetn",release run: make signoff from a clean clone (failed one project check),0.063,0.0,0.042,,0,567740,"SIGNOFF PASS henc 29 passed and SIGNOFF PASS henc90 29 passed; spare-reach FAIL: REVISION patch tie of bit 7 55.9 um from its register (50 um), the register moved by repair after the ties were placed; setup +0.757 ns at 80 MHz, +0.063 ns at 90 MHz (half-cycle read); power 83.79 and 94.18 mW; 36,137 cells in synthesis"
+r127,fc1594a,"the same, patch ties placed again after the placement stage's setup repair",release run: make signoff from a clean clone (stopped after the 80 MHz sign-off failed),,,,,0,,"electrical FAIL in both modes at ss: hold60814/A 0.841 ns of slew (0.75) on a 1.5 mm wire led along the die's south edge; the slow corner's repair had undone its rounds for lost setup; the development build gave +0.092 ns setup and +0.082 ns hold at 90 MHz"
+r128,4097e69,"the same, long wires over 0.70 ns split by the routed ECO (7 buffers)",release run: make signoff from a clean clone (SIGNOFF PASS in both grades),0.113,0.0,0.082,,0,568293,"release 1.5: SIGNOFF PASS henc 29 passed and SIGNOFF PASS henc90 29 passed on one layout; every own check passes; setup +0.831 ns at 80 MHz and +0.113 ns at 90 MHz (half-cycle read); hold +0.082 ns; power 83.45 and 93.80 mW; clk skew 0.519 ns, core reset spread 0.453 ns; patch ties within 48.1 um; 36,137 cells in synthesis (size bound 55,500)"

@@ -12,8 +12,8 @@ sold in two speed grades: the 80 MHz product and a 90 MHz grade.
 
 ![Routed layout](doc/images/henc_route.png)
 
-The picture is the routed design of release 1.4.1 (release run r124, commit
-a0696de) at 0.55 um a pixel, without its routes: the ten SRAMs turned a
+The picture is the routed design of release 1.5 (release run r128, commit
+4097e69) at 0.55 um a pixel, without its routes: the ten SRAMs turned a
 quarter in two rows of five along the north and south edges, the logic in
 the centre strip between them along the data flow, and the cells that serve
 the SRAM pins in the gaps between the macros (input drivers and their relays
@@ -23,64 +23,41 @@ size to read the rows of the centre strip and of each gap.
 
 ## Status
 
-**Release 1.4.1 is signed off in both speed grades and is the block handed
-off.** It adds the read-only register `STATUS` at 0x030, whose bit 0 reads 1
-while the bus slave sees the core in reset, and `REVISION` reads 0x00010401.
-It is made as a metal-only ECO on release 1.4's routed layout, in the way a
-taped-out block is changed: release 1.4's RTL, bench and scripts stay as they
-are, the changes to the slave and to the benches are patches in `eco/` that
-make applies to copies under the build folder, and `make signoff` rebuilds
-release 1.4 from its commit d7f2a01, stops unless its final DEF is byte for
-byte that of release run r119, and maps the change onto nine spare gates of
-the cluster `bus1` at the read data registers, each within 75.4 um of the
-pins that it joins (`eco/status.tcl`, record r123). No cell is added,
-removed, moved or resized, the clock trees, pins and outline stay, and the
-change routes 145 nets (9 new, 136 of release 1.4) on li1 to met4, so met5
-and via4 keep release 1.4's masks. The release run r124 gives `SIGNOFF PASS henc_eco: 30 passed`
-(80 MHz) and `SIGNOFF PASS henc90_eco: 30 passed` (90 MHz) on that one
-layout, with the frozen check holding ports, clock trees, placement, base
-layers, pins, pin order and outline, and every project check passes on it.
-A second whole sign-off of the same layout against the recorded figures
-(r125) gives `SIGNOFF PASS henc_eco: 31 passed` and `SIGNOFF PASS
-henc90_eco: 31 passed` (record 20 of 20 each), and every project check
-passes again. `make views` and `make views-check` give and read back the
-views of both grades from the ECO layout.
+**Release 1.5 is signed off in both speed grades and is the block handed
+off.** It is a new layout of the whole block, built by the same scripts on
+release 1.4's outline, pins, macro columns and supply grid, from RTL that
+holds release 1.4.1's `STATUS` register and mends the resets of the
+register handshake. A bus reset alone no longer clears the core end of the
+handshake, which could apply the last `CLEAR` write again or half-write
+`MODE` and the counters when its two flops cleared at different instants.
+The handshake now keeps its state through `hresetn`, a write cut by the
+bus reset goes out whole or not at all, and the core reset clears the
+core end in step with `clk` (specification, Release 1.5; design review rows
+DR-22 to DR-25). `REVISION` reads 0x00010500.
 
-![The change](doc/images/henc_eco.png)
+The release run r128 (`make signoff THREADS=8 SIGNOFF_JOBS=10
+SIGNOFF_FLAGS=--record` in a clean clone of commit 4097e69) gives `SIGNOFF
+PASS henc: 29 passed` (80 MHz) and `SIGNOFF PASS henc90: 29 passed` (90 MHz)
+on one layout, the size check at 36,137 cells against the bound of 55,500
+among them, and every project check passes on it (floorplan and scan check,
+scan shift of the final netlist, four-state reset, reset trees and SRAM port
+gates at each grade, clock tree, SRAM pins, folded equivalence, spares,
+spare reach with the REVISION patch ties, the clock rule's spacing, and the
+abstract, equal to release 1.2's). `make views` and `make views-check` give
+and read back the views of both grades, whose timing gives the sign-off's
+worst slacks again. Every cycle figure holds in both grades: 1,024 cycles a
+block, at most 1,000 cycles to a header and at most 7 on the packer path.
+The latency runs of r128 measured at most 959 cycles to a header, after a
+400-cycle stall in the bench's `backpressure` run. Two earlier release runs
+of release 1.5 failed one project check each and were mended in the flow: a
+patch tie 55.9 um from its register (r126) and one pin at 0.841 ns of slew
+on a detoured wire (r127).
 
-The close-up shows the area of the change in the ECO layout of release run
-r124 at 0.1 um a pixel: the nine used spares of `bus1` (red), the nets that
-the change adds (yellow) and the nets of release 1.4 that it routes again
-(cyan).
-
-Release 1.4 is one new layout of the whole block on release 1.2's outline,
-pins, macro columns and supply grid, built against the constraints of the
-90 MHz grade and signed off by two configurations: `henc`, the 80 MHz
-product with the specification's limits, and `henc90`, the 90 MHz grade
-(11.111 ns, the literal port at the match stage's 8.1 ns each way). The
-release run r119 builds it from a clean checkout and gives `SIGNOFF PASS
-henc: 29 passed` and `SIGNOFF PASS henc90: 29 passed` on that one layout,
-and every project check passes on it (floorplan and scan check, scan shift
-of the final netlist, four-state reset, reset trees and SRAM port gates at
-each grade, clock tree, SRAM pins, folded equivalence, spares, spare reach,
-the clock rule's spacing, and the abstract, equal to release 1.2's).
-`make views` and `make views-check` give and read back the views of both
-grades, and a second sign-off of the same layout against the recorded
-figures (r120) gives `SIGNOFF PASS henc: 30 passed` and `SIGNOFF PASS
-henc90: 30 passed`. In release 1.4 `REVISION` reads 0x00010400. Every cycle figure of the product
-holds in both grades: 1,024 cycles a block, at most 1,000 cycles to a header
-and at most 7 on the packer path. The latency runs of r119 measured at most
-959 cycles to a header, after a 400-cycle stall in the bench's
-`backpressure` run.
-
-Four RTL changes, none of which adds a cycle, take the design to 90 MHz
-(record r118): the buffer's read select in two stages, an OR in place of
-the packer lookup's select, an intake that keeps the literal pins off its
-counters, and canonical code entries of their own length (design review
-row R13-2). The half-cycle read from the buffer banks into the code tables
-is the tightest path of the grade, at +0.258 ns at ss (estimate on the
-SRAM's typical-only model). Power on the workload is 83.42 mW at 80 MHz
-and 93.77 mW at 90 MHz against goals of 85.0 and 95.6 mW (estimates).
+The half-cycle read from the buffer banks into the code tables is the
+tightest path of the 90 MHz grade, at +0.113 ns at ss (estimate on the
+SRAM's typical-only model), against +0.258 ns in release 1.4. Power on the
+workload is 83.45 mW at 80 MHz and 93.80 mW at 90 MHz against goals of 85.0
+and 95.6 mW (estimates).
 
 ![Bus slave's area](doc/images/henc_slave.png)
 
@@ -100,6 +77,7 @@ SRAM pin cells of the gap below.
 | 1.3 | 245f102 | r115 | `SIGNOFF PASS henc: 29 passed` |
 | 1.4 | d7f2a01 | r119 | `SIGNOFF PASS henc: 29 passed` and `SIGNOFF PASS henc90: 29 passed` on one layout |
 | 1.4.1 | a0696de | r124 | `SIGNOFF PASS henc_eco: 30 passed` and `SIGNOFF PASS henc90_eco: 30 passed` on one ECO layout (1.4 rebuilt byte for byte) |
+| 1.5 | 4097e69 | r128 | `SIGNOFF PASS henc: 29 passed` and `SIGNOFF PASS henc90: 29 passed` on one layout |
 
 Each release is rebuilt from its own commit: `make signoff` in a checkout
 of the commit builds that release and signs it off. The metal-only ECOs
@@ -107,39 +85,23 @@ live in their release commits: release 1.1.1's in 91c0316, release 1.2.1's
 in 662b1e8 (its scripts in `eco/`, last on main at d2a9601) and release
 1.4.1's in `eco/` of a0696de, which rebuild their base layouts, release 1.1
 from e5a0820, release 1.2 from 815837d and release 1.4 from d7f2a01, by
-themselves.
+themselves. Release 1.4.1's scripts, patches and configurations stay in
+`eco/` and `signoff/`, outside the build and CI, and run from the Makefile
+of commit 83ee020.
 
-| target of release 1.4.1, against release 1.4 | aim | release 1.4 (r119) | release 1.4.1, 80 MHz (r124) | release 1.4.1, 90 MHz (r124) |
+| target of release 1.5, against release 1.4.1 | aim | release 1.4.1 (r124) | release 1.5, 80 MHz (r128) | release 1.5, 90 MHz (r128) |
 |---|---|---|---|---|
-| sign-off | `SIGNOFF PASS` in both grades on the ECO layout | `SIGNOFF PASS henc` and `henc90`: 29 passed | `SIGNOFF PASS henc_eco: 30 passed` | `SIGNOFF PASS henc90_eco: 30 passed` |
-| frozen layout | no cell added, removed, moved or resized; ports, clock trees, placement, base layers, pins, pin order, outline kept | | 0, 0, 0, 0; all seven kept; 145 nets routed, met5 and via4 unchanged | the same layout |
-| spares for the change | within 150 um of their pins, at the read data registers | | 9 of `bus1` (5 `mux2`, 2 `nor2`, 1 `inv`, 1 `a21oi`), farthest 75.4 um | the same |
-| `STATUS` and `REVISION` | `STATUS` at 0x030, `REVISION` 0x00010401 | no `STATUS`, 0x00010400 | patched bench passes its 12 runs on the patched RTL and the final netlist | the same at 11.111 ns |
-| setup at ss (tt, ff) | met | +0.952 ns (+2.790, +3.259); +0.258 ns at 90 MHz | +0.922 ns (+2.790, +3.259) | +0.227 ns (+1.426, +1.895), half-cycle read |
-| hold at ff | met | +0.121 ns | +0.121 ns | +0.121 ns |
-| bus slave paths at ss, setup and hold | met | | worst +2.714 ns (`ahb_haddr` to the read data), hold +1.107 ns at ss, +0.367 ns at ff on a used spare | the same (`hclk` paths) |
-| power on the workload (estimate) | at most 85.0 mW at 80 MHz, 95.6 mW at 90 MHz | 83.42 and 93.77 mW | 83.47 mW | 93.82 mW |
-| free spares within 150 um of the worst read data register | 15 `mux2`, 10 `nand2`, 10 `nor2`, 10 `inv`, 3 strong buffers; release 1.2.1's 23-gate patch still fits | 21, 14, 14, 14, 4 | 16, 14, 12, 13, 4; the 23 gates placed within 67.3 um | the same layout |
-| abstract | equal to release 1.2's | equal | equal (`make abstract-check`) | the same |
-| latencies | 1,024 a block, at most 1,000 to a header, at most 7 on the packer path | 781, 721, 930, 959; 1,024; 7 | 781, 721, 930, 959; 1,024 (patched bench on the patched RTL and the final netlist) | 778, 930, 959; 1,024 (bench at 11.111 ns, other literals: latency page) |
-
-| target of release 1.4, against release 1.3 | aim | release 1.3 (r115) | release 1.4, 80 MHz (r119) | release 1.4, 90 MHz (r119) |
-|---|---|---|---|---|
-| sign-off | `SIGNOFF PASS` in both grades on one layout | `SIGNOFF PASS henc: 29 passed` | `SIGNOFF PASS henc: 29 passed` | `SIGNOFF PASS henc90: 29 passed` |
-| setup at ss (tt, ff) | met | +0.295 ns (+2.325, +2.963) | +0.952 ns (+2.790, +3.259) | +0.258 ns (+1.426, +1.895) |
-| hold at ff, both modes | met | +0.110 ns | +0.121 ns | +0.121 ns |
-| power on the workload (estimate) | at most 85.0 mW at 80 MHz, 95.6 mW at 90 MHz | 84.40 mW | 83.42 mW | 93.77 mW |
-| clock group on the workload | reported against 16.50 mW | 16.497 mW | 15.951 mW | 17.931 mW |
-| `clk` insertion delay and skew at ss | insertion at most 3.6 ns | 3.192 ns, skew 0.499 ns | 3.479 ns, skew 0.451 ns | the same tree |
-| clock pins and pins inside the trees at tt | 135 ps and 150 ps | 123.0 and 138.6 ps | 121.7 and 131.4 ps | the same tree |
-| port skew at ss | at most 0.5 ns | 0.134 ns | 0.177 ns | 0.177 ns |
-| core reset spread at ss | at most 0.5 ns | 0.488 ns | 0.223 ns | 0.223 ns (recovery +6.143 ns) |
-| SRAM port gate enables, setup at ss and hold at ff | met | +3.904 and +0.703 ns | +3.396 and +0.605 ns | +2.007 and +0.605 ns |
-| free spares within 150 um of each read data register (R13-4) | 15 `mux2`, 10 `nand2`, 10 `nor2`, 10 `inv`, 3 strong buffers | 12, 8, 8, 8, 2 | 21, 14, 14, 14, 4 | the same layout |
-| `u_canon.next_code` registers (R13-2) | sized in the RTL | 121 kept by synthesis | 66, each entry its length | the same RTL |
-| `REVISION` | 0x00010400 | 0x00010300 | 0x00010400 on the RTL and the final netlist | the same |
-| abstract | equal to release 1.2's | equal | equal (`make abstract-check`) | the same layout |
-| latencies | 1,024 a block, at most 1,000 to a header, at most 7 on the packer path | 781, 721, 930, 959; 1,024; 7 | 781, 721, 930, 959; 1,024; 7 (RTL and final netlist) | 778 sustained, 930, 959; 1,024 (bench at 11.111 ns) |
+| sign-off | `SIGNOFF PASS` in both grades on one layout | `SIGNOFF PASS henc_eco: 30 passed`, `SIGNOFF PASS henc90_eco: 30 passed` | `SIGNOFF PASS henc: 29 passed` | `SIGNOFF PASS henc90: 29 passed` |
+| `hresetn` alone 500, 30, 20 and 10 ps before a `clk` edge after a `CLEAR` write, the acknowledge's reset 40 ps late where it has one | the counters and `MODE` kept | counters cleared in the 30, 20 and 10 ps rows (1.4.1's RTL) | kept in all four rows (`make units`) | the same RTL |
+| size check | at most 55,500 cells (1.5 times the specification's 37,000) | 36,270 cells (then against 111,000) | 36,137 cells | 36,137 cells |
+| setup at ss (tt, ff) | met | +0.922 ns (+2.790, +3.259); +0.227 ns at 90 MHz | +0.831 ns (+2.861, +3.297) | +0.113 ns (+1.497, +1.933), half-cycle read |
+| hold at ff | met | +0.121 ns | +0.082 ns | +0.082 ns |
+| power on the workload (estimate) | at most 85.0 mW at 80 MHz, 95.6 mW at 90 MHz | 83.47 and 93.82 mW | 83.45 mW | 93.80 mW |
+| `clk` skew and core reset spread at ss | spread at most 0.5 ns | 0.450 ns, 0.223 ns | 0.519 ns, 0.453 ns | the same trees |
+| `REVISION` patch ties | within 50 um of their registers | within 50 um (release 1.4's layout) | farthest 48.1 um (bit 7) | the same layout |
+| free spares within 150 um of the worst read data register | 15 `mux2`, 10 `nand2`, 10 `nor2`, 10 `inv`, 3 strong buffers; release 1.2.1's 23-gate patch fits | 16, 14, 12, 13, 4 | 21, 14, 14, 14, 4; the 23 gates within 42.5 um | the same layout |
+| `STATUS` and `REVISION` | `STATUS` at 0x030, `REVISION` 0x00010500 | 0x00010401 (patched RTL) | the bench's 12 runs pass on the RTL and the final netlist | the same at 11.111 ns |
+| latencies | 1,024 a block, at most 1,000 to a header, at most 7 on the packer path | 781, 721, 930, 959; 1,024 | 781, 721, 930, 959; 1,024 (RTL and final netlist) | 778 sustained, 930, 959; 1,024 (bench at 11.111 ns) |
 
 The ten SRAMs stand turned a quarter in two rows of five (run r80), which
 gives the logic one centre strip along the data flow. That change closed
@@ -151,45 +113,51 @@ every SRAM input, read data and clock pin has a cell of its own beside it
 Release 1.1 recovered power and area in the builder (records r79, r96 and
 r98), release 1.2 gates the SRAM ports' clocks (records r105 and r106), and
 release 1.3 recovers the clock tree's power (records r113 and r114), and
-release 1.4 adds the 90 MHz grade (records r117 to r119), and release
-1.4.1 adds `STATUS` by a metal-only ECO (records r123 and r124). The table gives
+release 1.4 adds the 90 MHz grade (records r117 to r119), release
+1.4.1 adds `STATUS` by a metal-only ECO (records r123 and r124), and
+release 1.5 lays the block out anew with the handshake's resets mended
+(records r126 to r128). The table gives
 each target of the specification against the measured figure of the
 release run on the layout handed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 80 MHz at ss, 1.60 V, 100 C, 5% OCV, 375 ps uncertainty; 90 MHz in the faster grade | 80 MHz: +0.922 ns at ss_100C_1v60, +2.790 ns at tt, +3.259 ns at ff; 90 MHz: +0.227, +1.426 and +1.895 ns (estimates on SRAM paths, typical-only SRAM model) | r124 |
-| hold | met at every corner, 50 ps uncertainty | +0.121 ns at ff_n40C_1v95, met in both modes at every corner in both grades | r124 |
-| SRAM port gates | enable before the clock at the gate | setup slack +3.396 ns at ss (+2.007 ns at 90 MHz), hold +0.607 ns at ff (worst of 16) | r124, `make sram-pins` |
-| recovery and removal | met in both modes at every corner | removal +0.886 ns at ff, recovery +7.549 ns at ss (+6.160 ns at 90 MHz); core reset spread 0.223 ns at ss | r124, `make reset-trees` |
-| bus clock | 50 MHz, 600 ps uncertainty | met in both modes and both grades; the bus slave's changed paths at +2.714 ns setup at ss and +0.302 ns hold at ff | r124, `make eco-report` |
+| core clock, setup | 80 MHz at ss, 1.60 V, 100 C, 5% OCV, 375 ps uncertainty; 90 MHz in the faster grade | 80 MHz: +0.831 ns at ss_100C_1v60, +2.861 ns at tt, +3.297 ns at ff; 90 MHz: +0.113, +1.497 and +1.933 ns (estimates on SRAM paths, typical-only SRAM model) | r128 |
+| hold | met at every corner, 50 ps uncertainty | +0.082 ns at ff_n40C_1v95, met in both modes at every corner in both grades | r128 |
+| SRAM port gates | enable before the clock at the gate | setup slack +3.276 ns at ss (+1.887 ns at 90 MHz), hold +0.751 ns at ff (worst of 16) | r128, `make sram-pins` |
+| recovery and removal | met in both modes at every corner | removal +0.289 ns at ff (bus reset tree), recovery +8.174 ns at ss (+6.785 ns at 90 MHz); core reset spread 0.453 ns at ss | r128, `make reset-trees` |
+| bus clock | 50 MHz, 600 ps uncertainty | met in both modes and both grades | r128 |
 | throughput | 1,024 cycles a block | 1,024 on the RTL and on the final netlist, at both periods | bench `workload`; `make latency-netlist` (latency page) |
 | header latency | at most 1,000 cycles | 781 sustained (778 at 11.111 ns), 721 short after full, 959 after a 400-cycle stall, on the RTL and on the final netlist | bench `workload`, `short`, `backpressure`; latency page |
 | packer path | at most 7 cycles | 7 (6 to 7 over seeds 1 to 3) | packer-path unit bench |
-| cells | planned size 36,802 (first estimate about 37,000) | synthesis of the patched RTL of release 1.4.1 gives 36,270 standard cells (the sign-off's count; 36,271 for release 1.4, 1,264 fewer than release 1.3); the ECO layout keeps release 1.4's cells, and release 1.4's layout adds 644 spare cells and ties | r124 |
+| cells | planned size 36,802 (first estimate about 37,000); the size check's bound is 1.5 times 37,000 | synthesis gives 36,137 standard cells (the sign-off's count, 133 fewer than release 1.4.1's patched RTL); the layout adds 644 spare cells and ties | r128 |
 | outline | 1.6:1, 45% starting utilization, fixed at RTL freeze | 2,197.88 x 1,370.88 um, 3.013 mm2, frozen with the RTL of release 1.0 (45% of its netlist) | commit ef4de68 |
-| routing | signals on met1 to met4, clean | no router markers; routing, DRC, LVS and antenna pass; the ECO routes 145 nets on li1 to met4 | r124 |
-| clock tree | clock-pin slew 150 ps at typical, port registers within 500 ps of the mean | 121.7 ps at the clock pins in `make clock-tree` (layout margin 135 ps), 131.4 ps at worst inside the trees (150 ps); port skew 0.177 ns at ss | r124, `make clock-tree` |
-| electrical | Liberty and SDC slew, load and fanout | met in both grades; worst read pin load 10.18 fF of 27.6 (layout margin 24.8 fF) | r124, `make sram-pins` |
-| SRAM inputs | held to 0.3 ns in the layout (the tables stop at 0.04 ns) | all 482 within 0.3 ns at ss, worst 0.180 ns (estimate) | r124, `make sram-pins` |
-| static IR drop | 3% per rail, each SRAM at 4 mW (4.5 mW at 90 MHz) | 0.026% (0.030% at 90 MHz) with the straps as ideal supplies (estimate) | r124 |
-| power | at most 85.0 mW on the workload (95.6 mW at 90 MHz) | 83.47 mW (estimate): SRAMs 49.35, clock tree 15.96, flip-flops 10.56, other logic 7.60; 93.82 mW at 90 MHz | r124 |
-| equivalence | netlists equal to the RTL | the sign-off proves the ECO's final netlist against the patched RTL and its synthesis; `make final-equiv` proves it, with the clock gate copies folded into their gates | r124 |
-| testbench, coverage, mutants | passes; 90% lines and branches; 26 of 30 and 14 of 20 | the patched bench's 12 runs pass on the patched RTL and netlists at both periods; 100% and 99.6%; 27 of 30 and 18 of 20 | r124 |
+| routing | signals on met1 to met4, clean | no router markers; routing, DRC, LVS and antenna pass | r128 |
+| clock tree | clock-pin slew 150 ps at typical, port registers within 500 ps of the mean | 116.6 ps at the clock pins in `make clock-tree` (layout margin 135 ps), 134.9 ps at worst inside the trees (150 ps); port skew 0.198 ns at ss | r128, `make clock-tree` |
+| electrical | Liberty and SDC slew, load and fanout | met in both grades; worst read pin load 10.07 fF of 27.6 (layout margin 24.8 fF) | r128, `make sram-pins` |
+| SRAM inputs | held to 0.3 ns in the layout (the tables stop at 0.04 ns) | all 482 within 0.3 ns at ss, worst 0.180 ns (estimate) | r128, `make sram-pins` |
+| static IR drop | 3% per rail, each SRAM at 4 mW (4.5 mW at 90 MHz) | 0.032% (0.036% at 90 MHz) with the straps as ideal supplies (estimate) | r128 |
+| power | at most 85.0 mW on the workload (95.6 mW at 90 MHz) | 83.45 mW (estimate): SRAMs 49.35, clock tree 15.95, flip-flops 10.55, other logic 7.60; 93.80 mW at 90 MHz | r128 |
+| equivalence | netlists equal to the RTL | the sign-off proves the final netlist against the RTL and its synthesis; `make final-equiv` proves it, with the clock gate copies folded into their gates | r128 |
+| testbench, coverage, mutants | passes; 90% lines and branches; 26 of 30 and 14 of 20 | the bench's 12 runs pass on the RTL and the netlists at both periods; 100% and 99.6% (99.8% at 90 MHz); 26 of 30 and 18 of 20 | r128 |
 
 The hand-off views (GDS, abstract LEF, netlist with and without supply
 connections, an SDC for each mode, corner and grade that sources nothing,
 a Liberty view for each corner and grade, and a SPEF for each corner) are
 built from the layout by `make views` and read back by `make views-check`, which gives the sign-off's
 figures at every corner (integration notes). Every figure in the table
-comes from the release run r124 on commit a0696de where the row names it,
-and from release 1.4's release run r119 on commit d7f2a01, on the same
-cells and clock trees, where it names r119.
+comes from the release run r128 on commit 4097e69 and the runs that followed
+it in the same clone.
 
-In release 1.4.1's draw (r124) the survivors are 10, 11, 26, 106 and 108,
-release 1.4's 9 and 10 renumbered 10 and 11 by the changed slave; the
-numbers below are release 1.4's. No mutant of the changed slave survives.
-The mutant check draws release 1.3's four survivors again, numbered 9, 10,
+In release 1.5's draw (r128) the survivors are 10, 11, 25, 30, 106 and
+108. 10, 11, 25, 106 and 108 are release 1.4's 9, 10, 26, 106 and 108,
+renumbered by the changed slave, and the numbers below are release 1.4's.
+Mutant 30 holds the output of the new synchronizer that clears the core
+end of the handshake (`u_core_hold`) at 1. With the minimum reset lengths
+the core end then follows the request toggle, which the bus side clears
+while the core is in reset, so no port differs. The control unit bench
+checks that a core reset clears the core end before the bus side's clear
+can reach it, and fails on this mutant (`make units`). The mutant check draws release 1.3's four survivors again, numbered 9, 10,
 26 and 108 in release 1.4's draw (9, 10, 25 and 106 in release 1.3's; design review
 rows R8-1 and R5-5, records r88 and r97), and one new one, 106, in the
 restructured canonical code unit (record r118). No bench run catches them,
@@ -216,8 +184,8 @@ mutant changes no field (record r121), so no test can tell it apart.
 
 Open items:
 
-- **The clock tree's skew**: `clk` skew at ss is 0.451 ns (0.499 in release
-  1.3, against release 1.3's aim of 0.33 ns). Gate copies of one to eight
+- **The clock tree's skew**: `clk` skew at ss is 0.519 ns (0.450 in release
+  1.4.1, 0.499 in release 1.3, against release 1.3's aim of 0.33 ns). Gate copies of one to eight
   registers drive their registers at different speeds, and the split of
   slow tree nets, which holds every pin inside the trees to 150 ps at tt,
   speeds up the branches that it touches (records r114 and r119). At
@@ -226,22 +194,24 @@ Open items:
   at the two ends of the registers' range, which its estimates at the clock
   tree stage steer only to within about 0.2 ns (record r118). Setup and hold
   pass at every corner in both grades.
-- The half-cycle read from the buffer banks into the code tables has
-  +0.227 ns at 90 MHz in release 1.4.1 (+0.258 ns in release 1.4), and that
-  figure rests on the SRAM's typical-only model. Before the routed repair
-  was aimed at 0.25 ns it came out between +0.005 and +0.041 ns on layouts
-  that differed only in the tree's choices (record r118), and the ECO took
-  31 ps of it by routing again a read bus net that lay over two used
-  spares' outputs (record r123). The floorplan document says what a later
-  layout would change (design review row R14-1).
-- The ECO routes 145 nets, 136 of them nets of release 1.4: 17 changed, 19
-  whose wires lay over a used spare's or the moved tie's output, and 100
-  within 3 um of the 14 markers that a first route attempt left. A route on
-  met1 to met3 alone failed (record r123), so release 1.4.1 changes the
-  masks of li1 to met4 and their vias; met5 and via4 stay. `make
-  eco-report` times every used spare, the changed paths and every net
-  routed again on the router's timer, whose figures lie within 1 ps of the
-  sign-off's on the half-cycle read here.
+- **The half-cycle read's margin**: the read from the buffer banks into
+  the code tables has +0.113 ns at 90 MHz (+0.258 ns in release 1.4), and
+  that figure rests on the SRAM's typical-only model. The routed repair
+  aims at 0.25 ns on the router's timer, which on this layout reads the path
+  about 0.35 ns better than the sign-off (+0.48 ns on `buf_bank1` to
+  `code_table0`, records r126 and r127), so the aim no longer reaches it.
+  Release 1.5 takes none of the floorplan document's changes for this
+  margin (Half-cycle read margin, design review row R14-1).
+- Margins that release 1.5 gave up against release 1.4, each still within
+  its bar: hold +0.082 ns at ff (+0.121 ns), the core reset's spread
+  0.453 ns at ss against the bar of 0.5 ns (0.223 ns), and the `REVISION`
+  patch tie of bit 7 at 48.1 um from its register against 50 um, since the
+  register stands south of the rows that take the ties (record r126).
+- The routed ECO's split of long wires acts on loads over 0.70 ns on the
+  router's extraction of the slow corner, which read 0.749 ns where the
+  sign-off read 0.841 ns (record r127). It holds the sign-off's 0.75 ns only
+  while the two differ by less than about 7%; the repair's own 0.65 ns
+  limit keeps the other pins clear.
 - Every SRAM path, the power and the IR drop rest on the SRAM's typical-only
   Liberty view and are estimates; the IR drop takes the met5 straps as ideal
   supplies.
@@ -258,9 +228,9 @@ Open items:
   proved.
 - No check of the sign-off sees the REVISION patch ties; `make spare-reach`
   holds each within 50 um of its register with the output of its bit's
-  expected value in use and the other free (0x01 in release 1.4.1, read
-  from the patched bench's `REVISION`), and the benches read 0x00010401 on
-  the patched RTL and the ECO's final netlist.
+  expected value in use and the other free (0x00 in release 1.5, read
+  from the bench's `REVISION`), and the benches read 0x00010500 on the RTL
+  and the final netlist.
 - The project's equivalence checker gives no answer on a routed netlist:
   it pairs no register behind the clock gate copies of the clock tree stage
   (three attempts, record r101, on the routed netlist of release 1.1.1).
@@ -284,22 +254,26 @@ Open items:
   merge-node-proof` proves that 8 changes no output of the merge. 13, 26
   and 108 rest on reasoning and by-hand runs. That draw was not repeated on
   release 1.4's RTL.
-- The patched bench's tests of a write, a wrong size and a wrong alignment
-  of `STATUS` fail on release 1.4's RTL only through the legal `STATUS`
-  read that follows each, since 0x030 already took ERROR there. Its
-  `bus_reset` test of `STATUS` at 1 holds `rst_n` low through the bus
-  reset, so it is a bus reset inside a core reset. The top-level bench
-  times `STATUS` from the interface page's two `clk` and two `hclk` stages;
-  the control unit bench reads the slave's `core_up` itself. `make
-  sram-access` and the packer-path bench run release 1.4's RTL, which the
-  change does not reach.
+- The bus reset bench shows the handshake fault only on the RTL of
+  release 1.4.1, whose acknowledge flop it gives a reset 40 ps late. On
+  release 1.5 no asynchronous reset is left on the handshake to skew, so it
+  shows that a bus reset close to a `clk` edge leaves the counters and
+  `MODE` as they were, not that the design is free of other reset skew. It
+  runs one direction of skew at the functional clocks, with no transfer in
+  flight (the control unit bench resets the bus in each cycle of a
+  transfer). Zero-delay simulation shows no metastability.
+- A master whose own flops leave reset at the first `hclk` edge after
+  `hresetn` rises must not start a transfer before the second edge, as the
+  interface's Resets section has required since release 1.0 (design review
+  row DR-23).
 - The outline stays the one fixed at the freeze of release 1.0. The
   specification's 45% starting utilization held for that netlist.
-- Release 1.4 is laid out and signed off at `PRESORT_WIDTH` 16 only. At
+- Release 1.5 is laid out and signed off at `PRESORT_WIDTH` 16 only. At
   width 32 the presort's insert misses setup on placement estimates (design
   review row R8-3).
 - The router's timer differs from the sign-off's by up to 0.11 ns on a few
-  register paths, 0.23 ns on port paths and 0.15 ns on the half-cycle read,
+  register paths, 0.23 ns on port paths and about 0.35 ns on the half-cycle
+  read,
   so the project's reports that give a slack state their set-up and only
   the sign-off's figures are judged (design review row R12-4, records r112
   and r118).
@@ -313,7 +287,7 @@ step each one runs are listed in [tools/README.rst](tools/README.rst).
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks: the grade's constraints against the product's, model tests, unit benches, sign-off of the function group (and the grade's bench at 11.111 ns), the patched bench of release 1.4.1 on the patched RTL in both grades and its control unit bench, the withdrawn memory case, the flow through placement with its checks, equivalence of the placed netlist, the early sign-off of both grades |
+| `make ci` | the landing checks: the grade's constraints against the product's, model tests, unit benches (the bus reset bench among them), sign-off of the function group (and the grade's bench at 11.111 ns), the withdrawn memory case, the flow through placement with its checks, equivalence of the placed netlist, the early sign-off of both grades |
 | `make bench` | the top-level testbench, every run, at 12.5 ns and at 11.111 ns, with the canonical code unit's reach check bound in |
 | `make grade-constraints` | writes the 90 MHz grade's constraints in `constraints90/` from the product's (`make grade-constraints-check` compares them) |
 | `make units` | the unit benches, the SRAM wrapper's among them |
@@ -323,24 +297,15 @@ step each one runs are listed in [tools/README.rst](tools/README.rst).
 | `make groute` | global route and the congestion map |
 | `make check` | the placed design against the floorplan and scan targets |
 | `make reset-trees-placed` | the reset trees of the placed design on the placement estimates |
-| `make gds` | clock trees, routing, routed ECO, final views and the GDS of the layout in `build/henc` |
-| `make signoff` | release 1.4.1: rebuilds release 1.4 from commit d7f2a01 in `build/base`, stops unless its final DEF is r119's, applies the ECO, runs the whole sign-off of the ECO layout in both grades (`signoff/henc_eco.toml`, `signoff/henc90_eco.toml`), then the project's own checks on it, the reset trees and SRAM port gates at each grade, the patch-tie refusal and the ECO's refusals |
-| `make eco-source` | copies of `rtl/` and `tb/` under `build/eco/src` with `eco/status_rtl.patch` and `eco/status_bench.patch` applied |
-| `make eco-bench`, `make eco-units` | the patched bench on the patched RTL at 12.5 and 11.111 ns, and the patched control unit bench |
-| `make eco-synth` | synthesis of the patched RTL into `build/eco/synth`, the sign-off's reference for the ECO |
-| `make base-identity` | release 1.4 rebuilt from its commit, and its final DEF checked against r119's SHA-1 |
-| `make eco-changes` | the slave's registers and outputs whose logic differs between the syntheses of release 1.4 and of the patched RTL |
-| `make eco-layout`, `make eco-gds` | the ECO on the rebuilt release 1.4: edit (`eco/status.tcl` on spares), route of the listed nets, splice, final database, netlist and GDS in `build/henc_eco` |
-| `make eco-refusals` | the edit run on bad inputs (a missing, used, far or wrong spare, a kind no spare has, a moved tie) and the identity check on another SHA-1; passes only when each stops with its message |
-| `make eco-report`, `make eco-picture` | timing of each used spare, the changed paths, every net routed again and the five worst paths at both grades, modes and corners; the close-up of the change in `doc/images` |
+| `make gds` | clock trees, routing, routed ECO (repair, SRAM pin cells, split of long wires over the slew limit, antennas), final views and the GDS of the layout in `build/henc` |
+| `make signoff` | release 1.5: builds the layout in `build/henc` from the RTL, runs the whole sign-off of it in both grades (`signoff/henc.toml`, `signoff/henc90.toml`), then the project's own checks on it, the reset trees and SRAM port gates at each grade |
 | `make final-check` | the final layout against the floorplan and scan targets, fill and decap cells aside |
 | `make spare-report` | the spare cells used and left in the layout in `CHECK_BUILD`, by cluster and kind, with each used cell's function |
-| `make spare-reach` | the free spares within 150 um of the read data registers and of every register at an output port, each unit's share of free spare gates, release 1.2.1's patch replayed on them, the used spares with their function, and the REVISION patch ties against the value in `SPARE_REACH_REVISION` (`tb/henc_revision.svh`), in the layout in `CHECK_BUILD` (set `SPARE_REACH_DEF` for a placed DEF) |
-| `make spare-reach-refusal` | the same check on the layout in `PLAN_BUILD`, whose ties were not moved, against a patched `SPARE_REACH_REVISION`; passes only when the check fails on the tie of bit 0 alone |
+| `make spare-reach` | the free spares within 150 um of the read data registers and of every register at an output port, each unit's share of free spare gates, release 1.2.1's patch replayed on them, and the REVISION patch ties against the value in `SPARE_REACH_REVISION` (`tb/henc_revision.svh`), in the layout in `CHECK_BUILD` (set `SPARE_REACH_DEF` for a placed DEF) |
 | `make rule-spacing` | every net's wires and vias against the spacing of the clock wire rule in the layout in `CHECK_BUILD` |
 | `make final-equiv` | equivalence of the final netlist, its clock gate copies folded, with the RTL |
 | `make abstract-check` | the abstract LEF against release 1.2's, which equals 1.1.1's (outline, pins and their order, shapes, obstructions) |
-| `make views` | hand-off views of release 1.4.1 into `build/henc_eco/views`, with an SDC and Liberty view of each grade (see the integration notes) |
+| `make views` | hand-off views of release 1.5 into `build/henc/views`, with an SDC and Liberty view of each grade (see the integration notes) |
 | `make views-check` | every view read back in a clean session of the timer |
 | `make route-picture` | the pictures of the routed layout in `doc/images` |
 | `make slave-picture` | the close-up of the bus slave's read data registers with their spares and the REVISION patch ties in `doc/images` |
