@@ -96,9 +96,11 @@ table of open items.
      - ``rst_n`` alone left the bus side's request set, so an old write was
        replayed after reset; ``hresetn`` alone made a false toggle.
      - high
-     - Each reset is synchronized into the other clock and clears both ends
-       of the handshake. Core register transfers get ERROR during a core
-       reset.
+     - The core reset is seen in ``hclk`` and clears both ends of the
+       handshake. Core register transfers get ERROR during a core reset.
+       From release 1.5 the bus reset leaves the handshake as it is, and a
+       request launched before it is finished during the reset (row
+       DR-22, Further-HENC specification, Release 1.5).
      - bench reset runs; control unit bench
    * - DR-07
      - Under long back-pressure a short block loaded and rewrote the code
