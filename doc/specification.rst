@@ -761,7 +761,14 @@ different instants close to a ``clk`` edge, the last ``CLEAR`` write was
 applied again, or ``MODE`` and the counters could take part of a write.
 Release 1.5 follows one rule: an asynchronously asserted reset clears no
 flop whose output reaches the enable or the data of a register that the
-same reset leaves as it is.
+same reset leaves as it is and whose value counts after the reset. Two
+paths keep such a reach, each decided by one flop. The bus reset clears
+the slave's transfer state, which enables the request toggle's launch of a
+write, and the toggle alone then decides whether the write goes out (see
+below). The core reset clears ``MODE`` and the counters, which are the data
+of the held read data. That register loads only in a cycle of access, and
+an access taken as the core reset falls answers after the bus side has
+seen the reset, so its transfer gets ERROR and the value is never read.
 
 * The bus reset no longer reaches ``clk``. The request toggle, its held
   address, write flag and data, and the acknowledge synchronizer with its
