@@ -157,3 +157,4 @@ r125,9fb7d36,"the layout of r124 (final DEF SHA-1 8ac93d4eeb24), runs/signoff.cs
 r126,8a9aaf6,"release 1.4's outline, pins, macro columns and grid; RTL with STATUS and the handshake kept through hresetn",release run: make signoff from a clean clone (failed one project check),0.063,0.0,0.042,,0,567740,"SIGNOFF PASS henc 29 passed and SIGNOFF PASS henc90 29 passed; spare-reach FAIL: REVISION patch tie of bit 7 55.9 um from its register (50 um), the register moved by repair after the ties were placed; setup +0.757 ns at 80 MHz, +0.063 ns at 90 MHz (half-cycle read); power 83.79 and 94.18 mW; 36,137 cells in synthesis"
 r127,fc1594a,"the same, patch ties placed again after the placement stage's setup repair",release run: make signoff from a clean clone (stopped after the 80 MHz sign-off failed),,,,,0,,"electrical FAIL in both modes at ss: hold60814/A 0.841 ns of slew (0.75) on a 1.5 mm wire led along the die's south edge; the slow corner's repair had undone its rounds for lost setup; the development build gave +0.092 ns setup and +0.082 ns hold at 90 MHz"
 r128,4097e69,"the same, long wires over 0.70 ns split by the routed ECO (7 buffers)",release run: make signoff from a clean clone (SIGNOFF PASS in both grades),0.113,0.0,0.082,,0,568293,"release 1.5: SIGNOFF PASS henc 29 passed and SIGNOFF PASS henc90 29 passed on one layout; every own check passes; setup +0.831 ns at 80 MHz and +0.113 ns at 90 MHz (half-cycle read); hold +0.082 ns; power 83.45 and 93.80 mW; clk skew 0.519 ns, core reset spread 0.453 ns; patch ties within 48.1 um; 36,137 cells in synthesis (size bound 55,500)"
+r129,4097e69,"the layout of r128, runs/signoff.csv of r128","whole sign-off of both grades without --record against the recorded figures, then every project check",0.113,0.0,0.082,,0,568293,SIGNOFF PASS henc: 30 passed and SIGNOFF PASS henc90: 30 passed; the record check passes 20 of 20 figures in each; every own check passes (38 min 36 s)
