@@ -48,8 +48,11 @@ and read back the views of both grades, whose timing gives the sign-off's
 worst slacks again. Every cycle figure holds in both grades: 1,024 cycles a
 block, at most 1,000 cycles to a header and at most 7 on the packer path.
 The latency runs of r128 measured at most 959 cycles to a header, after a
-400-cycle stall in the bench's `backpressure` run. Two earlier release runs
-of release 1.5 failed one project check each and were mended in the flow: a
+400-cycle stall in the bench's `backpressure` run. A second whole sign-off
+of the same layout against the recorded figures (r129) gives `SIGNOFF PASS
+henc: 30 passed` and `SIGNOFF PASS henc90: 30 passed` (record 20 of 20
+each), and every project check passes again. Two earlier release runs of
+release 1.5 failed one project check each and were mended in the flow: a
 patch tie 55.9 um from its register (r126) and one pin at 0.841 ns of slew
 on a detoured wire (r127).
 
