@@ -29,7 +29,7 @@ module henc_ahb_slave (
 
   localparam logic [31:0] ID_VALUE = 32'h4845_4E43;
   localparam logic [7:0]  REVISION_MAJOR = 8'd1;
-  localparam logic [7:0]  REVISION_MINOR = 8'd5;
+  localparam logic [7:0]  REVISION_MINOR = 8'd6;
   localparam logic [3:0]  REVISION_INDEX = 4'd3;
   localparam logic [3:0]  STATUS_INDEX = 4'd12;
 
@@ -55,6 +55,7 @@ module henc_ahb_slave (
   logic        local_read;
   logic        core_read;
   logic        core_write;
+  logic        launch_write;
   // The high outputs wait for a later patch
   /* verilator lint_off UNUSEDSIGNAL */
   logic [7:0]  patch_high;
@@ -84,7 +85,11 @@ module henc_ahb_slave (
   assign answered = (ack_seen == req);
 
   // Decode the address phase
-  assign start = ahb_hsel & ahb_hready & ahb_htrans[1] & ((state == IDLE) | (state == ERR2));
+  // The reset level itself holds the decode off. The state's asynchronous
+  // clear to IDLE would otherwise take an address phase that the master still
+  // holds as its reset falls, and load the fields of a request still open.
+  // The reset tree feeds this gate ahead of every flop that it clears.
+  assign start = rst_n & ahb_hsel & ahb_hready & ahb_htrans[1] & ((state == IDLE) | (state == ERR2));
   assign index = ahb_haddr[5:2];
 
   always_comb begin
@@ -147,11 +152,14 @@ module henc_ahb_slave (
   // A read is launched from its address phase and a write once its data
   // phase has the write data. The toggle is cleared while the core is in
   // reset, since the core end is then cleared too. A bus reset leaves it,
-  // so that the core never sees a toggle that was not launched.
+  // so that the core never sees a toggle that was not launched, and its
+  // level holds off a write's launch like the decode.
+  assign launch_write = rst_n & (state == WDATA);
+
   always_ff @(posedge hclk) begin
     if (!core_up) begin
       req <= 1'b0;
-    end else if (core_read | (state == WDATA)) begin
+    end else if (core_read | launch_write) begin
       req <= ~req;
     end
   end
@@ -165,9 +173,10 @@ module henc_ahb_slave (
   end
 
   // Take the write data in every cycle without an open request
-  // A bus reset can stop a write's launch as it clears the state. The data
-  // is then already held, so the request toggle alone decides, and the
-  // write is launched whole or not at all.
+  // A bus reset can stop a write's launch at the edge that ends its first
+  // data cycle. The data is taken at that edge whether or not the write goes
+  // out, so the request toggle alone decides, and the write is launched
+  // whole or not at all.
   always_ff @(posedge hclk) begin
     if (answered) begin
       req_wdata <= ahb_hwdata[2:0];
