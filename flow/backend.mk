@@ -158,13 +158,14 @@ CHECK_BUILD ?= $(BUILD)
 PLAN_BUILD ?= $(BUILD)
 SPARE_PLAN ?= $(PLAN_BUILD)/spares.tsv
 RESET_SYNCHRONIZERS := u_core_reset u_control.u_bus_reset
+HOLD_SYNCHRONIZERS := u_control.u_bus_reset
 .PHONY: reset-trees
 reset-trees: $(CHECK_BUILD)/7_final.def
 	@mkdir -p $(CHECK_BUILD)/logs
-	rm -f $(CHECK_BUILD)/7_final_resets$(GRADE_TAG).tsv $(CHECK_BUILD)/7_final_resets$(GRADE_TAG).txt $(CHECK_BUILD)/logs/7_final_resets$(GRADE_TAG).log
+	rm -f $(CHECK_BUILD)/7_final_resets$(GRADE_TAG).tsv $(CHECK_BUILD)/7_final_resets$(GRADE_TAG).txt $(CHECK_BUILD)/7_final_resets$(GRADE_TAG)_hold.txt $(CHECK_BUILD)/logs/7_final_resets$(GRADE_TAG).log
 	for corner in ss_100C_1v60 ff_n40C_1v95; do \
 	  IN_ODB=$(CHECK_BUILD)/7_final.odb CORNER=$$corner CORNER_LIBS="$(call CORNER_LIBS,$$corner)" \
-	  SPEF=$(CHECK_SIGNOFF_DIR)/parasitics/$$corner.spef SDC=$(GRADE_SDC) SYNCHRONIZERS="$(RESET_SYNCHRONIZERS)" \
+	  SPEF=$(CHECK_SIGNOFF_DIR)/parasitics/$$corner.spef SDC=$(GRADE_SDC) SYNCHRONIZERS="$(RESET_SYNCHRONIZERS)" HOLD_SYNCHRONIZERS="$(HOLD_SYNCHRONIZERS)" \
 	  TABLE=$(CHECK_BUILD)/7_final_resets$(GRADE_TAG).tsv REPORT=$(CHECK_BUILD)/7_final_resets$(GRADE_TAG).txt \
 	  $(PNR_RUN) flow/reset_report.tcl 2>&1 | tee -a $(CHECK_BUILD)/logs/7_final_resets$(GRADE_TAG).log; \
 	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
@@ -175,14 +176,34 @@ reset-trees: $(CHECK_BUILD)/7_final.def
 .PHONY: reset-trees-placed
 reset-trees-placed: $(BUILD)/3_place.def
 	@mkdir -p $(LOGS)
-	rm -f $(BUILD)/3_place_resets.tsv $(BUILD)/3_place_resets.txt $(LOGS)/3_place_resets.log
+	rm -f $(BUILD)/3_place_resets.tsv $(BUILD)/3_place_resets.txt $(BUILD)/3_place_resets_hold.txt $(LOGS)/3_place_resets.log
 	for corner in ss_100C_1v60 ff_n40C_1v95; do \
 	  IN_ODB=$(BUILD)/3_place.odb WIRES=placement CORNER=$$corner CORNER_LIBS="$(call CORNER_LIBS,$$corner)" \
-	  SDC=constraints/henc_func.sdc SYNCHRONIZERS="$(RESET_SYNCHRONIZERS)" \
+	  SDC=constraints/henc_func.sdc SYNCHRONIZERS="$(RESET_SYNCHRONIZERS)" HOLD_SYNCHRONIZERS="$(HOLD_SYNCHRONIZERS)" \
 	  TABLE=$(BUILD)/3_place_resets.tsv REPORT=$(BUILD)/3_place_resets.txt \
 	  $(PNR_RUN) flow/reset_report.tcl 2>&1 | tee -a $(LOGS)/3_place_resets.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done
+
+# The reset tree report on a copy of the placed design whose held-off gates
+# hang on a last-level buffer of the bus reset tree, which it must refuse
+HOLD_REFUSAL_DIR := $(BUILD)/hold_refusal
+.PHONY: reset-hold-refusal
+reset-hold-refusal: $(BUILD)/3_place.def
+	@mkdir -p $(HOLD_REFUSAL_DIR)
+	rm -f $(HOLD_REFUSAL_DIR)/*
+	IN_ODB=$(BUILD)/3_place.odb OUT_ODB=$(HOLD_REFUSAL_DIR)/3_place.odb SYNCHRONIZER=u_control.u_bus_reset \
+	  $(PNR_RUN) flow/reset_hold_refusal.tcl
+	IN_ODB=$(HOLD_REFUSAL_DIR)/3_place.odb WIRES=placement CORNER=ff_n40C_1v95 \
+	  CORNER_LIBS="$(call CORNER_LIBS,ff_n40C_1v95)" SDC=constraints/henc_func.sdc \
+	  SYNCHRONIZERS="$(RESET_SYNCHRONIZERS)" HOLD_SYNCHRONIZERS="$(HOLD_SYNCHRONIZERS)" \
+	  TABLE=$(HOLD_REFUSAL_DIR)/resets.tsv REPORT=$(HOLD_REFUSAL_DIR)/resets.txt \
+	  $(PNR_RUN) flow/reset_report.tcl > $(HOLD_REFUSAL_DIR)/report.log 2>&1 \
+	  && { echo "reset hold refusal: the report passed a leaf-hung gate"; exit 1; } || true
+	grep -q "LATE" $(HOLD_REFUSAL_DIR)/resets_hold.txt \
+	  || { echo "reset hold refusal: the report failed for another reason"; tail -5 $(HOLD_REFUSAL_DIR)/report.log; exit 1; }
+	grep "u_control.u_bus_reset" $(HOLD_REFUSAL_DIR)/resets_hold.txt
+	@echo "reset hold refusal: the report refuses the leaf-hung gates"
 
 # Pictures of the routed layout that is handed off: the whole die, and a
 # close-up of the gap east of buf_bank2 in the south row

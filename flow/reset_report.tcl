@@ -50,6 +50,15 @@ proc edge_arrival {pin edge} {
   expr {$edge eq "rise" ? $rise : $fall}
 }
 
+# Read the early and late arrival of one edge at a pin
+proc edge_window {pin edge} {
+  with_output_to_variable text {report_arrival -digits 4 $pin}
+  if {![regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+) f ([-\d.]+):([-\d.]+)} $text -> rise_early rise_late fall_early fall_late]} {
+    error "reset trees: no arrival at [get_full_name $pin]"
+  }
+  expr {$edge eq "rise" ? [list $rise_early $rise_late] : [list $fall_early $fall_late]}
+}
+
 # Read the worst slew at a pin
 proc worst_slew {pin} {
   with_output_to_variable text {report_slews $pin}
@@ -130,23 +139,84 @@ unset_timing_derate
 # load, on the release edge (the rise of the reset net).
 set table [open_table $::env(TABLE) "tree\tcorner\tpin\tdepth\tinsertion_ns"]
 set lines {}
+set hold_lines {}
+set hold_late 0
+set hold_synchronizers {}
+if {[info exists ::env(HOLD_SYNCHRONIZERS)]} {
+  set hold_synchronizers $::env(HOLD_SYNCHRONIZERS)
+}
 foreach synchronizer $::env(SYNCHRONIZERS) {
   set root [synchronizer_output $synchronizer]
   set loads [tree_loads $root]
   if {[llength $loads] == 0} {
     error "reset trees: $synchronizer drives no loads"
   }
-  set depths [lmap load $loads {lindex $load 1}]
   set resets [llength [lsearch -all -regexp [lmap load $loads {get_name [lindex $load 0]}] {^(RESET_B|SET_B)$}]]
   puts "reset trees: $synchronizer drives [llength $loads] loads from [get_full_name $root], $resets of them reset pins"
+
+  # Take the insertion delays of the flops alone
+  # Gates that take the level hang on the root and are judged below.
   set start [edge_arrival $root rise]
   set delays {}
+  set depths {}
   foreach load $loads {
     lassign $load pin depth edge
     set delay [expr {[edge_arrival $pin $edge] - $start}]
-    lappend delays $delay
     puts $table [format "%s\t%s\t%s\t%d\t%.4f" $synchronizer $corner [get_full_name $pin] $depth $delay]
+    if {[get_property [lindex [get_lib_cells -of_objects [get_cells -of_objects $pin]] 0] is_sequential]} {
+      lappend delays $delay
+      lappend depths $depth
+    }
   }
+  if {[llength $delays] == 0} {
+    error "reset trees: $synchronizer reaches no flop"
+  }
+
+  # Check that the logic held off by the reset sees its fall first
+  # A gate that takes the level as data must be reached no later than the
+  # earliest reset pin of its tree, or a flop cleared by the reset can open
+  # the gate's path before the level closes it. The fall is the assertion
+  # edge, so its latest arrival at the gates is held to its earliest at the
+  # reset pins.
+  set assert_start [lindex [edge_window $root fall] 1]
+  set hold_latest ""
+  set reset_earliest ""
+  set hold_pins 0
+  foreach load $loads {
+    lassign $load pin depth edge
+    set fall_edge [expr {$edge eq "rise" ? "fall" : "rise"}]
+    lassign [edge_window $pin $fall_edge] early late
+    set library_cell [lindex [get_lib_cells -of_objects [get_cells -of_objects $pin]] 0]
+    if {[get_name $pin] in {RESET_B SET_B}} {
+      set delay [expr {$early - $assert_start}]
+      if {$reset_earliest eq "" || $delay < $reset_earliest} {
+        set reset_earliest $delay
+      }
+    } elseif {![get_property $library_cell is_sequential]} {
+      incr hold_pins
+      set delay [expr {$late - $assert_start}]
+      if {$hold_latest eq "" || $delay > $hold_latest} {
+        set hold_latest $delay
+        set hold_worst [get_full_name $pin]
+      }
+    }
+  }
+  if {$synchronizer in $hold_synchronizers && $hold_pins == 0} {
+    error "reset trees: $synchronizer holds off no logic, expected gates that take its level"
+  }
+  if {$hold_pins} {
+    if {$reset_earliest eq ""} {
+      error "reset trees: $synchronizer holds off logic but clears no flop"
+    }
+    set margin [expr {$reset_earliest - $hold_latest}]
+    set verdict [expr {$margin >= 0.0 ? "ok" : "LATE"}]
+    lappend hold_lines [format "%-28s %-13s %6d %10.3f %10.3f %8.3f  %s %s" $synchronizer $corner $hold_pins \
+      $hold_latest $reset_earliest $margin $verdict $hold_worst]
+    if {$margin < 0.0} {
+      incr hold_late
+    }
+  }
+
   set slew [tcl::mathfunc::max {*}[lmap pin $::tree_pins {worst_slew $pin}]]
   set low [tcl::mathfunc::min {*}$delays]
   set high [tcl::mathfunc::max {*}$delays]
@@ -162,7 +232,7 @@ foreach synchronizer $::env(SYNCHRONIZERS) {
 close $table
 
 # Add this corner's lines to the summary
-set title "Reset trees of $::env(IN_ODB), release edge, delays without derating, recovery and removal (ns) with the SDC's derates"
+set title "Reset trees of $::env(IN_ODB), release edge, delays to the flops without derating, recovery and removal (ns) with the SDC's derates"
 set out [open_table $::env(REPORT) $title\n[format "%-28s %-13s %6s %6s %6s %5s %8s %8s %8s %9s %8s %9s %9s" \
   tree corner loads resets cells depth "min ns" "mean ns" "max ns" "spread ns" "slew ns" "recovery" "removal"]]
 foreach line $lines {
@@ -170,3 +240,16 @@ foreach line $lines {
   puts $line
 }
 close $out
+
+# Add this corner's held-off logic to a table of its own
+set title "Logic held off by a reset in $::env(IN_ODB), assertion edge from the synchronizer's output (ns)"
+set header [format "%-28s %-13s %6s %10s %10s %8s  %s" tree corner pins "gates max" "resets min" margin "verdict, latest gate pin"]
+set out [open_table "[file rootname $::env(REPORT)]_hold.txt" $title\n$header]
+foreach line $hold_lines {
+  puts $out $line
+  puts $line
+}
+close $out
+if {$hold_late} {
+  error "reset trees: $hold_late trees reach a held-off gate after a reset pin"
+}

@@ -165,17 +165,35 @@ proc longest_wire {buffer} {
 # repeats until one node, the top, is left. A root buffer beside the
 # synchronizer's mux drives a trunk to the top in wires of at most max_wire
 # um, so that the mux, a mux2_1 on the bus side, drives a few microns only.
-# Every load lies behind the root, the trunk, the top with its relays and
-# one buffer of each level below it. Every buffer takes the smallest of the
+# Every flop lies behind the root, the trunk, the top with its relays and
+# one buffer of each level below it, and logic that takes the reset level
+# hangs on the root itself. Every buffer takes the smallest of the
 # given cells that keeps the slew at its loads within the target at the slow
 # corner. Every buffer starts as the largest cell and they are sized from
 # the root down, so that a buffer's load can only fall after it is sized.
 proc build_reset_tree {synchronizer levels cells slew max_wire} {
   set mux [reset_mux $synchronizer]
   set root_net [[$mux findITerm X] getNet]
-  set loads [flatten_reset_net $root_net]
-  if {[llength $loads] == 0} {
+  set all_loads [flatten_reset_net $root_net]
+  if {[llength $all_loads] == 0} {
     error "reset tree: $synchronizer drives no loads"
+  }
+
+  # Set aside the gates that take the reset level
+  # A gate that takes the reset level as data must see its fall no later
+  # than any flop that the reset clears, so it hangs on the root buffer's
+  # output ahead of the tree. Flops that sample the level stay in the tree.
+  set loads {}
+  set hold_loads {}
+  foreach iterm $all_loads {
+    if {[[[$iterm getInst] getMaster] isSequential]} {
+      lappend loads $iterm
+    } else {
+      lappend hold_loads $iterm
+    }
+  }
+  if {[llength $loads] == 0} {
+    error "reset tree: $synchronizer drives no flops"
   }
   lassign [$mux getLocation] mux_x mux_y
   set largest [[ord::get_db] findMaster [lindex $cells end]]
@@ -251,8 +269,11 @@ proc build_reset_tree {synchronizer levels cells slew max_wire} {
     set stages [linsert $stages 0 [list $relay]]
     set pins [list [$relay findITerm A]]
   }
-  set root [place_tree_buffer $largest "${synchronizer}.reset_tree_root" $mux_x $mux_y $pins]
+  set root [place_tree_buffer $largest "${synchronizer}.reset_tree_root" $mux_x $mux_y [concat $pins $hold_loads]]
   [$root findITerm A] connect $root_net
+  if {[llength $hold_loads]} {
+    puts "reset tree: $synchronizer feeds [llength $hold_loads] logic pins from its root"
+  }
   if {[$mux getGroup] ne "NULL"} {
     [$mux getGroup] addInst $root
   }
@@ -300,6 +321,6 @@ proc build_reset_tree {synchronizer levels cells slew max_wire} {
   foreach buffer $tree_cells {
     dict incr sizes [[$buffer getMaster] getName]
   }
-  puts [format "reset tree: %s has %d buffers, depth %d, for %d loads, longest wire %.0f um, %d over the slew target (%s)" \
-    $synchronizer [llength $tree_cells] [llength $stages] [llength $loads] $longest $over $sizes]
+  puts [format "reset tree: %s has %d buffers, depth %d, for %d loads and %d logic pins, longest wire %.0f um, %d over the slew target (%s)" \
+    $synchronizer [llength $tree_cells] [llength $stages] [llength $loads] [llength $hold_loads] $longest $over $sizes]
 }
