@@ -56,6 +56,7 @@ module henc_ahb_slave (
   logic        core_read;
   logic        core_write;
   logic        launch_write;
+  logic        write_held;
   // The high outputs wait for a later patch
   /* verilator lint_off UNUSEDSIGNAL */
   logic [7:0]  patch_high;
@@ -164,9 +165,18 @@ module henc_ahb_slave (
     end
   end
 
-  // Hold the request fields
+  // Note a write in the first cycle of its data phase
   always_ff @(posedge hclk) begin
-    if (core_read | core_write) begin
+    write_held <= core_write;
+  end
+
+  // Take the request fields from every address phase without an open request
+  // They hold through a write's first data cycle and while a request is
+  // open. The decode then reaches the request toggle alone, so a reset
+  // falling at the edge that takes a core read cannot launch it with the
+  // fields of an earlier transfer.
+  always_ff @(posedge hclk) begin
+    if (answered & ~write_held) begin
       req_index <= index;
       req_write <= ahb_hwrite;
     end
