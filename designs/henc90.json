@@ -6,6 +6,7 @@
     "rtl/henc_sync.sv",
     "rtl/henc_reset_sync.sv",
     "rtl/henc_sync_reset.sv",
+    "rtl/henc_reset_gate.sv",
     "rtl/henc_ahb_slave.sv",
     "rtl/henc_buffer.sv",
     "rtl/henc_buffer_select_stage.sv",

@@ -46,6 +46,7 @@ module henc_ahb_slave (
   logic        ack_sync;
   logic        ack_seen;
   logic        answered;
+  logic        address_phase;
   logic        start;
   logic [3:0]  index;
   logic        mapped;
@@ -55,6 +56,7 @@ module henc_ahb_slave (
   logic        local_read;
   logic        core_read;
   logic        core_write;
+  logic        write_data;
   logic        launch_write;
   logic        write_held;
   // The high outputs wait for a later patch
@@ -86,11 +88,17 @@ module henc_ahb_slave (
   assign answered = (ack_seen == req);
 
   // Decode the address phase
-  // The reset level itself holds the decode off. The state's asynchronous
-  // clear to IDLE would otherwise take an address phase that the master still
-  // holds as its reset falls, and load the fields of a request still open.
-  // The reset tree feeds this gate ahead of every flop that it clears.
-  assign start = rst_n & ahb_hsel & ahb_hready & ahb_htrans[1] & ((state == IDLE) | (state == ERR2));
+  // The reset level itself holds the decode off, through a gate of its own
+  // that the reset tree feeds ahead of every flop that it clears. The
+  // state's asynchronous clear to IDLE would otherwise take an address phase
+  // that the master still holds as its reset falls.
+  assign address_phase = ahb_hsel & ahb_hready & ahb_htrans[1] & ((state == IDLE) | (state == ERR2));
+
+  henc_reset_gate u_start_gate (
+    .rst_n  (rst_n),
+    .enable (address_phase),
+    .gated  (start)
+  );
   assign index = ahb_haddr[5:2];
 
   always_comb begin
@@ -155,7 +163,13 @@ module henc_ahb_slave (
   // reset, since the core end is then cleared too. A bus reset leaves it,
   // so that the core never sees a toggle that was not launched, and its
   // level holds off a write's launch like the decode.
-  assign launch_write = rst_n & (state == WDATA);
+  assign write_data = (state == WDATA);
+
+  henc_reset_gate u_launch_gate (
+    .rst_n  (rst_n),
+    .enable (write_data),
+    .gated  (launch_write)
+  );
 
   always_ff @(posedge hclk) begin
     if (!core_up) begin

@@ -15,7 +15,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   -DFUNCTIONAL -DUNIT_DELAY= \
   --top-module henc_control_tb --Mdir "$build" -o henc_control_tb \
   -v "$cells/primitives.v" -v "$cells/sky130_fd_sc_hd.v" \
-  rtl/henc_sync.sv rtl/henc_reset_sync.sv rtl/henc_sync_reset.sv rtl/henc_clock_gate.sv \
+  rtl/henc_sync.sv rtl/henc_reset_sync.sv rtl/henc_sync_reset.sv rtl/henc_reset_gate.sv rtl/henc_clock_gate.sv \
   rtl/henc_control_counter.sv rtl/henc_regs.sv rtl/henc_ahb_slave.sv \
   rtl/henc_control.sv tb/unit/henc_control_tb.sv > "$build/build.log" 2>&1 \
   || { tail -30 "$build/build.log"; exit 1; }
