@@ -159,13 +159,15 @@ PLAN_BUILD ?= $(BUILD)
 SPARE_PLAN ?= $(PLAN_BUILD)/spares.tsv
 RESET_SYNCHRONIZERS := u_core_reset u_control.u_bus_reset
 HOLD_SYNCHRONIZERS := u_control.u_bus_reset
+HOLD_GATES := u_control.u_slave.u_start_gate.u_cell u_control.u_slave.u_launch_gate.u_cell
 .PHONY: reset-trees
 reset-trees: $(CHECK_BUILD)/7_final.def
 	@mkdir -p $(CHECK_BUILD)/logs
 	rm -f $(CHECK_BUILD)/7_final_resets$(GRADE_TAG).tsv $(CHECK_BUILD)/7_final_resets$(GRADE_TAG).txt $(CHECK_BUILD)/7_final_resets$(GRADE_TAG)_hold.txt $(CHECK_BUILD)/logs/7_final_resets$(GRADE_TAG).log
 	for corner in ss_100C_1v60 ff_n40C_1v95; do \
 	  IN_ODB=$(CHECK_BUILD)/7_final.odb CORNER=$$corner CORNER_LIBS="$(call CORNER_LIBS,$$corner)" \
-	  SPEF=$(CHECK_SIGNOFF_DIR)/parasitics/$$corner.spef SDC=$(GRADE_SDC) SYNCHRONIZERS="$(RESET_SYNCHRONIZERS)" HOLD_SYNCHRONIZERS="$(HOLD_SYNCHRONIZERS)" \
+	  SPEF=$(CHECK_SIGNOFF_DIR)/parasitics/$$corner.spef SDC=$(GRADE_SDC) SYNCHRONIZERS="$(RESET_SYNCHRONIZERS)" \
+	  HOLD_SYNCHRONIZERS="$(HOLD_SYNCHRONIZERS)" HOLD_GATES="$(HOLD_GATES)" \
 	  TABLE=$(CHECK_BUILD)/7_final_resets$(GRADE_TAG).tsv REPORT=$(CHECK_BUILD)/7_final_resets$(GRADE_TAG).txt \
 	  $(PNR_RUN) flow/reset_report.tcl 2>&1 | tee -a $(CHECK_BUILD)/logs/7_final_resets$(GRADE_TAG).log; \
 	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
@@ -179,7 +181,8 @@ reset-trees-placed: $(BUILD)/3_place.def
 	rm -f $(BUILD)/3_place_resets.tsv $(BUILD)/3_place_resets.txt $(BUILD)/3_place_resets_hold.txt $(LOGS)/3_place_resets.log
 	for corner in ss_100C_1v60 ff_n40C_1v95; do \
 	  IN_ODB=$(BUILD)/3_place.odb WIRES=placement CORNER=$$corner CORNER_LIBS="$(call CORNER_LIBS,$$corner)" \
-	  SDC=constraints/henc_func.sdc SYNCHRONIZERS="$(RESET_SYNCHRONIZERS)" HOLD_SYNCHRONIZERS="$(HOLD_SYNCHRONIZERS)" \
+	  SDC=constraints/henc_func.sdc SYNCHRONIZERS="$(RESET_SYNCHRONIZERS)" \
+	  HOLD_SYNCHRONIZERS="$(HOLD_SYNCHRONIZERS)" HOLD_GATES="$(HOLD_GATES)" \
 	  TABLE=$(BUILD)/3_place_resets.tsv REPORT=$(BUILD)/3_place_resets.txt \
 	  $(PNR_RUN) flow/reset_report.tcl 2>&1 | tee -a $(LOGS)/3_place_resets.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
@@ -196,7 +199,7 @@ reset-hold-refusal: $(BUILD)/3_place.def
 	  $(PNR_RUN) flow/reset_hold_refusal.tcl
 	IN_ODB=$(HOLD_REFUSAL_DIR)/3_place.odb WIRES=placement CORNER=ff_n40C_1v95 \
 	  CORNER_LIBS="$(call CORNER_LIBS,ff_n40C_1v95)" SDC=constraints/henc_func.sdc \
-	  SYNCHRONIZERS="$(RESET_SYNCHRONIZERS)" HOLD_SYNCHRONIZERS="$(HOLD_SYNCHRONIZERS)" \
+	  SYNCHRONIZERS="$(RESET_SYNCHRONIZERS)" HOLD_SYNCHRONIZERS="$(HOLD_SYNCHRONIZERS)" HOLD_GATES="$(HOLD_GATES)" \
 	  TABLE=$(HOLD_REFUSAL_DIR)/resets.tsv REPORT=$(HOLD_REFUSAL_DIR)/resets.txt \
 	  $(PNR_RUN) flow/reset_report.tcl > $(HOLD_REFUSAL_DIR)/report.log 2>&1 \
 	  && { echo "reset hold refusal: the report passed a leaf-hung gate"; exit 1; } || true

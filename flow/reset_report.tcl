@@ -131,6 +131,60 @@ foreach synchronizer $::env(SYNCHRONIZERS) {
   dict set removal $synchronizer [worst_check min $root]
 }
 
+# Check that the gates held off by a reset see its fall first
+# A gate that takes the level as data must be reached no later than the
+# earliest reset pin of its tree, or a flop cleared by the reset can open
+# the gate's path before the level closes it. The fall is the assertion
+# edge, so its latest arrival at the gates is held to its earliest at the
+# reset pins, with the SDC's derates. The gates of each synchronizer named
+# in HOLD_SYNCHRONIZERS must be exactly the cells in HOLD_GATES.
+set hold_lines {}
+set hold_late 0
+set hold_synchronizers [expr {[info exists ::env(HOLD_SYNCHRONIZERS)] ? $::env(HOLD_SYNCHRONIZERS) : {}}]
+set hold_gates [lsort [expr {[info exists ::env(HOLD_GATES)] ? $::env(HOLD_GATES) : {}}]]
+foreach synchronizer $::env(SYNCHRONIZERS) {
+  set root [synchronizer_output $synchronizer]
+  set assert_start [lindex [edge_window $root fall] 1]
+  set hold_latest ""
+  set reset_earliest ""
+  set gates {}
+  foreach load [tree_loads $root] {
+    lassign $load pin depth edge
+    set fall_edge [expr {$edge eq "rise" ? "fall" : "rise"}]
+    lassign [edge_window $pin $fall_edge] early late
+    set cell [get_cells -of_objects $pin]
+    if {[get_name $pin] in {RESET_B SET_B}} {
+      set delay [expr {$early - $assert_start}]
+      if {$reset_earliest eq "" || $delay < $reset_earliest} {
+        set reset_earliest $delay
+      }
+    } elseif {![get_property [lindex [get_lib_cells -of_objects $cell] 0] is_sequential]} {
+      lappend gates [get_full_name $cell]
+      set delay [expr {$late - $assert_start}]
+      if {$hold_latest eq "" || $delay > $hold_latest} {
+        set hold_latest $delay
+        set hold_worst [get_full_name $pin]
+      }
+    }
+  }
+  if {$synchronizer in $hold_synchronizers && [lsort $gates] ne $hold_gates} {
+    error "reset trees: $synchronizer holds off gates {[lsort $gates]}, expected {$hold_gates}"
+  }
+  if {[llength $gates] == 0} {
+    continue
+  }
+  if {$reset_earliest eq ""} {
+    error "reset trees: $synchronizer holds off gates but clears no flop"
+  }
+  set margin [expr {$reset_earliest - $hold_latest}]
+  set verdict [expr {$margin >= 0.0 ? "ok" : "LATE"}]
+  lappend hold_lines [format "%-28s %-13s %6d %10.3f %10.3f %8.3f  %s %s" $synchronizer $corner [llength $gates] \
+    $hold_latest $reset_earliest $margin $verdict $hold_worst]
+  if {$margin < 0.0} {
+    incr hold_late
+  }
+}
+
 # Time the trees' delays without the constraints' on-chip variation
 unset_timing_derate
 
@@ -139,12 +193,6 @@ unset_timing_derate
 # load, on the release edge (the rise of the reset net).
 set table [open_table $::env(TABLE) "tree\tcorner\tpin\tdepth\tinsertion_ns"]
 set lines {}
-set hold_lines {}
-set hold_late 0
-set hold_synchronizers {}
-if {[info exists ::env(HOLD_SYNCHRONIZERS)]} {
-  set hold_synchronizers $::env(HOLD_SYNCHRONIZERS)
-}
 foreach synchronizer $::env(SYNCHRONIZERS) {
   set root [synchronizer_output $synchronizer]
   set loads [tree_loads $root]
@@ -155,7 +203,7 @@ foreach synchronizer $::env(SYNCHRONIZERS) {
   puts "reset trees: $synchronizer drives [llength $loads] loads from [get_full_name $root], $resets of them reset pins"
 
   # Take the insertion delays of the flops alone
-  # Gates that take the level hang on the root and are judged below.
+  # Gates that take the level hang on the root and are judged above.
   set start [edge_arrival $root rise]
   set delays {}
   set depths {}
@@ -170,51 +218,6 @@ foreach synchronizer $::env(SYNCHRONIZERS) {
   }
   if {[llength $delays] == 0} {
     error "reset trees: $synchronizer reaches no flop"
-  }
-
-  # Check that the logic held off by the reset sees its fall first
-  # A gate that takes the level as data must be reached no later than the
-  # earliest reset pin of its tree, or a flop cleared by the reset can open
-  # the gate's path before the level closes it. The fall is the assertion
-  # edge, so its latest arrival at the gates is held to its earliest at the
-  # reset pins.
-  set assert_start [lindex [edge_window $root fall] 1]
-  set hold_latest ""
-  set reset_earliest ""
-  set hold_pins 0
-  foreach load $loads {
-    lassign $load pin depth edge
-    set fall_edge [expr {$edge eq "rise" ? "fall" : "rise"}]
-    lassign [edge_window $pin $fall_edge] early late
-    set library_cell [lindex [get_lib_cells -of_objects [get_cells -of_objects $pin]] 0]
-    if {[get_name $pin] in {RESET_B SET_B}} {
-      set delay [expr {$early - $assert_start}]
-      if {$reset_earliest eq "" || $delay < $reset_earliest} {
-        set reset_earliest $delay
-      }
-    } elseif {![get_property $library_cell is_sequential]} {
-      incr hold_pins
-      set delay [expr {$late - $assert_start}]
-      if {$hold_latest eq "" || $delay > $hold_latest} {
-        set hold_latest $delay
-        set hold_worst [get_full_name $pin]
-      }
-    }
-  }
-  if {$synchronizer in $hold_synchronizers && $hold_pins == 0} {
-    error "reset trees: $synchronizer holds off no logic, expected gates that take its level"
-  }
-  if {$hold_pins} {
-    if {$reset_earliest eq ""} {
-      error "reset trees: $synchronizer holds off logic but clears no flop"
-    }
-    set margin [expr {$reset_earliest - $hold_latest}]
-    set verdict [expr {$margin >= 0.0 ? "ok" : "LATE"}]
-    lappend hold_lines [format "%-28s %-13s %6d %10.3f %10.3f %8.3f  %s %s" $synchronizer $corner $hold_pins \
-      $hold_latest $reset_earliest $margin $verdict $hold_worst]
-    if {$margin < 0.0} {
-      incr hold_late
-    }
   }
 
   set slew [tcl::mathfunc::max {*}[lmap pin $::tree_pins {worst_slew $pin}]]
@@ -242,7 +245,7 @@ foreach line $lines {
 close $out
 
 # Add this corner's held-off logic to a table of its own
-set title "Logic held off by a reset in $::env(IN_ODB), assertion edge from the synchronizer's output (ns)"
+set title "Gates held off by a reset in $::env(IN_ODB), assertion edge from the synchronizer's output (ns) with the SDC's derates"
 set header [format "%-28s %-13s %6s %10s %10s %8s  %s" tree corner pins "gates max" "resets min" margin "verdict, latest gate pin"]
 set out [open_table "[file rootname $::env(REPORT)]_hold.txt" $title\n$header]
 foreach line $hold_lines {
