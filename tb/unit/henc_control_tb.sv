@@ -1235,6 +1235,13 @@ module henc_control_tb;
     end
     wait_done();
 
+    // Let the core reset above end before the next section drives rst_n
+    // With a slow clk the transfers can finish inside the pulse.
+    while (rst_n !== 1'b1) begin
+      @(posedge hclk);
+    end
+    wait_core_up();
+
     // STATUS in core resets and across their release
     $display("[tb] STATUS in and across core resets");
     status_across_release(16);
