@@ -205,6 +205,7 @@ units:
 	bash tb/unit/run_henc_control_tb.sh
 	bash tb/unit/run_henc_control_skew.sh
 	bash tb/unit/run_henc_control_held.sh
+	bash tb/unit/run_henc_control_tear.sh
 	bash tb/unit/run_presort_compare.sh
 	bash tb/unit/run_henc_tree_reset.sh
 	bash tb/unit/run_henc_sram_tb.sh
