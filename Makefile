@@ -269,7 +269,7 @@ memory-case: $(BUILD)/1_synth.v
 	@echo "memory case: PASS, the design synthesizes and the case stops on $(WITHDRAWN_SRAM)"
 
 # Landing checks, in the order of their cost
-ci: grade-constraints-check model units signoff-function memory-case check equiv signoff-early
+ci: grade-constraints-check model units signoff-function memory-case check reset-trees-placed reset-hold-refusal equiv signoff-early
 
 # Four-state reset of the RTL and scan shift of the placed netlist
 .PHONY: reset-sim scan-sim

@@ -160,6 +160,7 @@ SPARE_PLAN ?= $(PLAN_BUILD)/spares.tsv
 RESET_SYNCHRONIZERS := u_core_reset u_control.u_bus_reset
 HOLD_SYNCHRONIZERS := u_control.u_bus_reset
 HOLD_GATES := u_control.u_slave.u_start_gate.u_cell u_control.u_slave.u_launch_gate.u_cell
+SAMPLE_FLOPS := u_control.u_core_state.stage1*
 .PHONY: reset-trees
 reset-trees: $(CHECK_BUILD)/7_final.def
 	@mkdir -p $(CHECK_BUILD)/logs
@@ -167,7 +168,7 @@ reset-trees: $(CHECK_BUILD)/7_final.def
 	for corner in ss_100C_1v60 ff_n40C_1v95; do \
 	  IN_ODB=$(CHECK_BUILD)/7_final.odb CORNER=$$corner CORNER_LIBS="$(call CORNER_LIBS,$$corner)" \
 	  SPEF=$(CHECK_SIGNOFF_DIR)/parasitics/$$corner.spef SDC=$(GRADE_SDC) SYNCHRONIZERS="$(RESET_SYNCHRONIZERS)" \
-	  HOLD_SYNCHRONIZERS="$(HOLD_SYNCHRONIZERS)" HOLD_GATES="$(HOLD_GATES)" \
+	  HOLD_SYNCHRONIZERS="$(HOLD_SYNCHRONIZERS)" HOLD_GATES="$(HOLD_GATES)" SAMPLE_FLOPS="$(SAMPLE_FLOPS)" \
 	  TABLE=$(CHECK_BUILD)/7_final_resets$(GRADE_TAG).tsv REPORT=$(CHECK_BUILD)/7_final_resets$(GRADE_TAG).txt \
 	  $(PNR_RUN) flow/reset_report.tcl 2>&1 | tee -a $(CHECK_BUILD)/logs/7_final_resets$(GRADE_TAG).log; \
 	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
@@ -182,31 +183,43 @@ reset-trees-placed: $(BUILD)/3_place.def
 	for corner in ss_100C_1v60 ff_n40C_1v95; do \
 	  IN_ODB=$(BUILD)/3_place.odb WIRES=placement CORNER=$$corner CORNER_LIBS="$(call CORNER_LIBS,$$corner)" \
 	  SDC=constraints/henc_func.sdc SYNCHRONIZERS="$(RESET_SYNCHRONIZERS)" \
-	  HOLD_SYNCHRONIZERS="$(HOLD_SYNCHRONIZERS)" HOLD_GATES="$(HOLD_GATES)" \
+	  HOLD_SYNCHRONIZERS="$(HOLD_SYNCHRONIZERS)" HOLD_GATES="$(HOLD_GATES)" SAMPLE_FLOPS="$(SAMPLE_FLOPS)" \
 	  TABLE=$(BUILD)/3_place_resets.tsv REPORT=$(BUILD)/3_place_resets.txt \
 	  $(PNR_RUN) flow/reset_report.tcl 2>&1 | tee -a $(LOGS)/3_place_resets.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done
 
-# The reset tree report on a copy of the placed design whose held-off gates
-# hang on a last-level buffer of the bus reset tree, which it must refuse
+# The reset tree report on three bad inputs, each of which it must refuse:
+# a copy of the placed design whose held-off gates hang on a last-level
+# buffer of the bus reset tree, the placed design with one of the two gates
+# missing from the expected list, and the placed design with no flop named
+# to sample a reset level
 HOLD_REFUSAL_DIR := $(BUILD)/hold_refusal
+HOLD_REFUSAL_REPORT = IN_ODB=$(1) WIRES=placement CORNER=ff_n40C_1v95 \
+	  CORNER_LIBS="$(call CORNER_LIBS,ff_n40C_1v95)" SDC=constraints/henc_func.sdc \
+	  SYNCHRONIZERS="$(RESET_SYNCHRONIZERS)" HOLD_SYNCHRONIZERS="$(HOLD_SYNCHRONIZERS)" \
+	  TABLE=$(HOLD_REFUSAL_DIR)/$(2).tsv REPORT=$(HOLD_REFUSAL_DIR)/$(2).txt \
+	  $(PNR_RUN) flow/reset_report.tcl > $(HOLD_REFUSAL_DIR)/$(2).log 2>&1 \
+	  && { echo "reset hold refusal: the report passed the $(2) case"; exit 1; } || true
 .PHONY: reset-hold-refusal
 reset-hold-refusal: $(BUILD)/3_place.def
 	@mkdir -p $(HOLD_REFUSAL_DIR)
 	rm -f $(HOLD_REFUSAL_DIR)/*
 	IN_ODB=$(BUILD)/3_place.odb OUT_ODB=$(HOLD_REFUSAL_DIR)/3_place.odb SYNCHRONIZER=u_control.u_bus_reset \
 	  $(PNR_RUN) flow/reset_hold_refusal.tcl
-	IN_ODB=$(HOLD_REFUSAL_DIR)/3_place.odb WIRES=placement CORNER=ff_n40C_1v95 \
-	  CORNER_LIBS="$(call CORNER_LIBS,ff_n40C_1v95)" SDC=constraints/henc_func.sdc \
-	  SYNCHRONIZERS="$(RESET_SYNCHRONIZERS)" HOLD_SYNCHRONIZERS="$(HOLD_SYNCHRONIZERS)" HOLD_GATES="$(HOLD_GATES)" \
-	  TABLE=$(HOLD_REFUSAL_DIR)/resets.tsv REPORT=$(HOLD_REFUSAL_DIR)/resets.txt \
-	  $(PNR_RUN) flow/reset_report.tcl > $(HOLD_REFUSAL_DIR)/report.log 2>&1 \
-	  && { echo "reset hold refusal: the report passed a leaf-hung gate"; exit 1; } || true
-	grep -q "LATE" $(HOLD_REFUSAL_DIR)/resets_hold.txt \
-	  || { echo "reset hold refusal: the report failed for another reason"; tail -5 $(HOLD_REFUSAL_DIR)/report.log; exit 1; }
-	grep "u_control.u_bus_reset" $(HOLD_REFUSAL_DIR)/resets_hold.txt
-	@echo "reset hold refusal: the report refuses the leaf-hung gates"
+	HOLD_GATES="$(HOLD_GATES)" SAMPLE_FLOPS="$(SAMPLE_FLOPS)" \
+	  $(call HOLD_REFUSAL_REPORT,$(HOLD_REFUSAL_DIR)/3_place.odb,leaf)
+	grep "LATE" $(HOLD_REFUSAL_DIR)/leaf_hold.txt \
+	  || { echo "reset hold refusal: the leaf case failed for another reason"; tail -3 $(HOLD_REFUSAL_DIR)/leaf.log; exit 1; }
+	HOLD_GATES="$(firstword $(HOLD_GATES))" SAMPLE_FLOPS="$(SAMPLE_FLOPS)" \
+	  $(call HOLD_REFUSAL_REPORT,$(BUILD)/3_place.odb,gates)
+	grep "holds off gates" $(HOLD_REFUSAL_DIR)/gates.log \
+	  || { echo "reset hold refusal: the gates case failed for another reason"; tail -3 $(HOLD_REFUSAL_DIR)/gates.log; exit 1; }
+	HOLD_GATES="$(HOLD_GATES)" SAMPLE_FLOPS="" \
+	  $(call HOLD_REFUSAL_REPORT,$(BUILD)/3_place.odb,sample)
+	grep "not named to sample" $(HOLD_REFUSAL_DIR)/sample.log \
+	  || { echo "reset hold refusal: the sample case failed for another reason"; tail -3 $(HOLD_REFUSAL_DIR)/sample.log; exit 1; }
+	@echo "reset hold refusal: the report refuses all three bad inputs"
 
 # Pictures of the routed layout that is handed off: the whole die, and a
 # close-up of the gap east of buf_bank2 in the south row

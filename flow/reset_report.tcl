@@ -68,31 +68,13 @@ proc worst_slew {pin} {
   expr {max($rise, $fall)}
 }
 
-# Find the output mux of a synchronizer from its second stage
-# Repair may have put buffers between the two, which are followed.
+# Find the output select of a synchronizer by its instance name
 proc synchronizer_output {synchronizer} {
-  set stages [get_cells -quiet "${synchronizer}.stage2*"]
-  if {[llength $stages] != 1} {
-    error "reset trees: $synchronizer has [llength $stages] second stages"
+  set mux [get_cells -quiet "${synchronizer}.u_mux"]
+  if {[llength $mux] != 1 || ![string match *mux2* [get_property $mux ref_name]]} {
+    error "reset trees: $synchronizer has no select ${synchronizer}.u_mux"
   }
-  set muxes {}
-  set pending [list [get_pins -of_objects [lindex $stages 0] -filter "name==Q"]]
-  while {[llength $pending]} {
-    set driver [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach pin [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"] {
-      set cell [get_cells -of_objects $pin]
-      if {[string match *mux2* [get_property $cell ref_name]] && [get_name $pin] eq "A0"} {
-        lappend muxes $cell
-      } elseif {[get_property [lindex [get_lib_cells -of_objects $cell] 0] is_buffer]} {
-        lappend pending [get_pins -of_objects $cell -filter "direction==output"]
-      }
-    }
-  }
-  if {[llength $muxes] != 1} {
-    error "reset trees: $synchronizer feeds [llength $muxes] output muxes"
-  }
-  get_pins -of_objects [lindex $muxes 0] -filter "direction==output"
+  get_pins -of_objects $mux -filter "direction==output"
 }
 
 # Walk a tree through its buffers and inverters down to its loads {pin depth edge}
@@ -135,16 +117,19 @@ foreach synchronizer $::env(SYNCHRONIZERS) {
 # A gate that takes the level as data must be reached no later than the
 # earliest reset pin of its tree, or a flop cleared by the reset can open
 # the gate's path before the level closes it. The fall is the assertion
-# edge, so its latest arrival at the gates is held to its earliest at the
-# reset pins, with the SDC's derates. The gates of each synchronizer named
-# in HOLD_SYNCHRONIZERS must be exactly the cells in HOLD_GATES.
+# edge, so its latest delay from the select to the gates is held to its
+# earliest to the reset pins, with the SDC's derates. The gates of each
+# synchronizer named in HOLD_SYNCHRONIZERS must be exactly the cells in
+# HOLD_GATES, and a flop may take a reset level as data only when
+# SAMPLE_FLOPS names it (glob patterns).
 set hold_lines {}
 set hold_late 0
 set hold_synchronizers [expr {[info exists ::env(HOLD_SYNCHRONIZERS)] ? $::env(HOLD_SYNCHRONIZERS) : {}}]
 set hold_gates [lsort [expr {[info exists ::env(HOLD_GATES)] ? $::env(HOLD_GATES) : {}}]]
+set sample_flops [expr {[info exists ::env(SAMPLE_FLOPS)] ? $::env(SAMPLE_FLOPS) : {}}]
 foreach synchronizer $::env(SYNCHRONIZERS) {
   set root [synchronizer_output $synchronizer]
-  set assert_start [lindex [edge_window $root fall] 1]
+  lassign [edge_window $root fall] root_early root_late
   set hold_latest ""
   set reset_earliest ""
   set gates {}
@@ -154,13 +139,19 @@ foreach synchronizer $::env(SYNCHRONIZERS) {
     lassign [edge_window $pin $fall_edge] early late
     set cell [get_cells -of_objects $pin]
     if {[get_name $pin] in {RESET_B SET_B}} {
-      set delay [expr {$early - $assert_start}]
+      set delay [expr {$early - $root_early}]
       if {$reset_earliest eq "" || $delay < $reset_earliest} {
         set reset_earliest $delay
       }
-    } elseif {![get_property [lindex [get_lib_cells -of_objects $cell] 0] is_sequential]} {
+    } elseif {[get_property [lindex [get_lib_cells -of_objects $cell] 0] is_sequential]} {
+      # A flop that takes the level as data must be one named to sample it
+      set flop [get_full_name $cell]
+      if {![llength [lmap pattern $sample_flops {if {[string match $pattern $flop]} {set pattern} else continue}]]} {
+        error "reset trees: $synchronizer reaches [get_full_name $pin], a flop not named to sample the reset level"
+      }
+    } else {
       lappend gates [get_full_name $cell]
-      set delay [expr {$late - $assert_start}]
+      set delay [expr {$late - $root_late}]
       if {$hold_latest eq "" || $delay > $hold_latest} {
         set hold_latest $delay
         set hold_worst [get_full_name $pin]
@@ -202,8 +193,8 @@ foreach synchronizer $::env(SYNCHRONIZERS) {
   set resets [llength [lsearch -all -regexp [lmap load $loads {get_name [lindex $load 0]}] {^(RESET_B|SET_B)$}]]
   puts "reset trees: $synchronizer drives [llength $loads] loads from [get_full_name $root], $resets of them reset pins"
 
-  # Take the insertion delays of the flops alone
-  # Gates that take the level hang on the root and are judged above.
+  # Take the insertion delays of the reset pins alone
+  # Gates and flops that take the level as data are judged above.
   set start [edge_arrival $root rise]
   set delays {}
   set depths {}
@@ -211,13 +202,13 @@ foreach synchronizer $::env(SYNCHRONIZERS) {
     lassign $load pin depth edge
     set delay [expr {[edge_arrival $pin $edge] - $start}]
     puts $table [format "%s\t%s\t%s\t%d\t%.4f" $synchronizer $corner [get_full_name $pin] $depth $delay]
-    if {[get_property [lindex [get_lib_cells -of_objects [get_cells -of_objects $pin]] 0] is_sequential]} {
+    if {[get_name $pin] in {RESET_B SET_B}} {
       lappend delays $delay
       lappend depths $depth
     }
   }
   if {[llength $delays] == 0} {
-    error "reset trees: $synchronizer reaches no flop"
+    error "reset trees: $synchronizer reaches no reset pin"
   }
 
   set slew [tcl::mathfunc::max {*}[lmap pin $::tree_pins {worst_slew $pin}]]
@@ -235,7 +226,7 @@ foreach synchronizer $::env(SYNCHRONIZERS) {
 close $table
 
 # Add this corner's lines to the summary
-set title "Reset trees of $::env(IN_ODB), release edge, delays to the flops without derating, recovery and removal (ns) with the SDC's derates"
+set title "Reset trees of $::env(IN_ODB), release edge, delays to the reset pins without derating, recovery and removal (ns) with the SDC's derates"
 set out [open_table $::env(REPORT) $title\n[format "%-28s %-13s %6s %6s %6s %5s %8s %8s %8s %9s %8s %9s %9s" \
   tree corner loads resets cells depth "min ns" "mean ns" "max ns" "spread ns" "slew ns" "recovery" "removal"]]
 foreach line $lines {
@@ -245,7 +236,7 @@ foreach line $lines {
 close $out
 
 # Add this corner's held-off logic to a table of its own
-set title "Gates held off by a reset in $::env(IN_ODB), assertion edge from the synchronizer's output (ns) with the SDC's derates"
+set title "Gates held off by a reset in $::env(IN_ODB), assertion edge from the synchronizer's select (ns) with the SDC's derates"
 set header [format "%-28s %-13s %6s %10s %10s %8s  %s" tree corner pins "gates max" "resets min" margin "verdict, latest gate pin"]
 set out [open_table "[file rootname $::env(REPORT)]_hold.txt" $title\n$header]
 foreach line $hold_lines {

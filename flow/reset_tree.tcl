@@ -1,30 +1,17 @@
 # Reset trees
 
-# Find the output mux of a reset synchronizer by the name of its second stage
-# Synthesis leaves the mux outside the synchronizer's name, so it is found as
-# the mux that the second stage feeds.
+# Find the output select of a reset synchronizer by its instance name
+# The select is an instantiated mux2 that takes the second stage on A0.
 proc reset_mux {synchronizer} {
-  set block [ord::get_db_block]
-  set stages {}
-  foreach inst [$block getInsts] {
-    if {[string match "${synchronizer}.stage2*" [$inst getName]]} {
-      lappend stages $inst
-    }
+  set mux [[ord::get_db_block] findInst "${synchronizer}.u_mux"]
+  if {$mux eq "NULL"} {
+    error "reset tree: $synchronizer has no select ${synchronizer}.u_mux"
   }
-  if {[llength $stages] != 1} {
-    error "reset tree: $synchronizer has [llength $stages] second stages"
+  set input [[[$mux findITerm A0] getNet] getName]
+  if {![string match sky130_fd_sc_hd__mux2* [[$mux getMaster] getName]] || ![string match "${synchronizer}.stage2*" $input]} {
+    error "reset tree: ${synchronizer}.u_mux is a [[$mux getMaster] getName] whose A0 takes $input, not the second stage"
   }
-  set muxes {}
-  foreach iterm [[[[lindex $stages 0] findITerm Q] getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[string match sky130_fd_sc_hd__mux2* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A0"} {
-      lappend muxes $inst
-    }
-  }
-  if {[llength $muxes] != 1} {
-    error "reset tree: $synchronizer feeds [llength $muxes] output muxes"
-  }
-  return [lindex $muxes 0]
+  return $mux
 }
 
 # Tell a buffer or inverter by its master
