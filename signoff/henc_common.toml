@@ -99,7 +99,7 @@ reason = "toggle acknowledge from the core side; the third stage keeps an acknow
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.u_slave.req_index", "u_control.u_slave.req_wdata", "u_control.u_slave.req_write"]
-reason = "address, write flag and data are held from the request toggle until its acknowledge, and taken under the synchronized toggle"
+reason = "address, write flag and data are held from the launch of the request toggle until its acknowledge, and taken under the synchronized toggle; while no request is open they follow the bus, and the core end takes them only on a toggle"
 
 [[crossing]]
 scheme = "qualified"
@@ -117,7 +117,7 @@ reason = "asserted asynchronously and released through the core reset synchroniz
 scheme = "reset"
 from = ["hresetn"]
 modes = ["func"]
-reason = "asserted asynchronously and released through the bus reset synchronizer, which clears only the bus slave's transfer state and read data register in hclk; the bus reset reaches nothing in clk, and the request toggle, its held fields and the acknowledge synchronizer keep their state through it"
+reason = "asserted asynchronously and released through the bus reset synchronizer, which clears only the bus slave's transfer state and read data register in hclk; its level also gates the slave's address decode and write launch in two named gates fed from the root of its tree, ahead of those clears, and reaches the request toggle and write_held as data through them, each deciding alone; an open request's toggle, fields and write data and the acknowledge synchronizer keep their state through the reset, and the bus reset reaches nothing in clk"
 
 [[crossing]]
 scheme = "synchroniser"
