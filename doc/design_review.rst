@@ -37,7 +37,11 @@ The change of release 1.5, which keeps the register handshake through a bus
 reset alone and clears its core end in step with ``clk``, was reviewed on
 the requirements, the plan and the change, working each reset's assertion
 and release at every phase of the two clocks with a transfer in flight
-(rows DR-22 to DR-25). Each row
+(rows DR-22 to DR-25). Release 1.6 mends a fault that release 1.5's bus
+slave kept under a bus reset alone (row DR-26), and its change was reviewed
+the same way, working each phase of the bus reset's fall against ``hclk``
+with every kind of transfer in flight and held behind another, in two
+rounds (rows DR-27 to DR-32). Each row
 gives the failing case found, its severity, the fix now in the design and the test or
 run that covers it. The state of each covering test is kept in the README's
 table of open items.
@@ -99,8 +103,9 @@ table of open items.
      - The core reset is seen in ``hclk`` and clears both ends of the
        handshake. Core register transfers get ERROR during a core reset.
        From release 1.5 the bus reset leaves the handshake as it is, and a
-       request launched before it is finished during the reset (row
-       DR-22, Further-HENC specification, Release 1.5).
+       request launched before it is finished during the reset (rows DR-22
+       and DR-26, Further-HENC specification, Resets of the register
+       handshake).
      - bench reset runs; control unit bench
    * - DR-07
      - Under long back-pressure a short block loaded and rewrote the code
@@ -1036,11 +1041,12 @@ table of open items.
        master in reset drives (undefined in AHB-Lite), and ``MODE`` could
        take a value that software never wrote.
      - high
-     - The slave's state keeps its asynchronous bus reset, so a write whose
-       data phase the reset cuts is dropped. The write data is taken in
-       every cycle without an open request, so only the request toggle
-       samples the state's clear, and a write racing the clear goes out
-       whole or not at all.
+     - The slave's state keeps its asynchronous bus reset, and from release
+       1.6 the reset level gates the write launch ahead of that clear, so a
+       write whose first data cycle the reset cuts is dropped. The write
+       data is taken in every cycle without an open request, so the request
+       toggle alone decides at the launch edge, and a write whose launch
+       meets the fall goes out whole or not at all.
      - ``make units`` (control unit bench, bus reset in each cycle of a
        transfer)
    * - DR-23
@@ -1066,7 +1072,7 @@ table of open items.
        so without metastability the acknowledge arrives at least one edge
        later, and in the slave's state machine the core reset wins when
        both are seen at once, so the transfer gets ERROR. The specification
-       (Release 1.5) states it. Only metastability in both first stages,
+       (Resets of the register handshake) states it. Only metastability in both first stages,
        resolving opposite ways, could bring them into one cycle, and the
        priority still gives ERROR.
      - bench run ``core_reset``, control unit bench (core reset in each
@@ -1082,3 +1088,100 @@ table of open items.
        ``hresetn`` alone does not set them. Every run of the testbench starts in both
        resets.
      - bench run ``random_start``
+   * - DR-26
+     - A held address phase taken in a bus reset. Release 1.5 cleared the
+       slave's state to IDLE asynchronously and decoded an address phase
+       whenever the state read IDLE. A master held a ``CLEAR`` write's
+       address phase behind a waiting ``MODE`` write, ``hresetn`` fell
+       50 ps before the second ``hclk`` edge after the ``MODE`` address
+       phase, and the master's ``HTRANS`` went IDLE 50 ps after that edge.
+       The slave took the ``CLEAR`` in reset, its request fields loaded it
+       while the ``MODE`` request was open, and the core cleared the
+       counters with the ``MODE`` write's data.
+     - high
+     - The synchronized bus reset gates the address decode and the write
+       launch through two named gates (``u_start_gate``,
+       ``u_launch_gate``) that the reset tree feeds from its root, ahead of
+       every flop that it clears. ``make reset-trees`` checks the order at
+       ss and ff with the SDC's derates.
+     - ``make units`` (held address phase bench, which reads the counters
+       cleared on release 1.5's slave); ``make reset-trees``; ``make
+       reset-hold-refusal``
+   * - DR-27
+     - A core read launched with an earlier transfer's fields. With the
+       decode gated by the reset level, a level falling at the ``hclk`` edge
+       that takes a core read's address phase reaches the request toggle
+       and the fields' enables at different instants. The toggle could
+       launch the read while the fields kept the previous write's index and
+       write flag, so the core cleared the counters again after a
+       ``CLEAR``, or wrote ``MODE`` with the ``HWDATA`` then on the bus.
+     - high
+     - The fields follow every address phase while no request is open and
+       hold through a write's first data cycle (``write_held``), so the
+       request toggle is the only flop whose capture the reset level
+       decides.
+     - ``make units`` (tear bench on a copy of the slave whose toggle sees
+       the decode 80 ps late)
+   * - DR-28
+     - The order that the change relies on was left to synthesis and the
+       router. The reset level entered the decode through whatever gates
+       synthesis built, the reset tree balanced those gates with the reset
+       pins, and the report read only the release edge without derates, so
+       a gate reached after the state's clear, or one that synthesis
+       merged away, would not be seen.
+     - medium
+     - The level meets each path in an instantiated and2 cell
+       (``henc_reset_gate``) kept through synthesis. The tree hangs every
+       load that is not a flop on its root buffer. The report finds the
+       gates by name, fails on any other set, and holds their latest
+       assertion-edge arrival to the earliest at the tree's reset pins
+       with the SDC's derates.
+     - ``make reset-trees`` at each grade; ``make reset-hold-refusal``
+       (gates hung on a last-level buffer, refused)
+   * - DR-29
+     - The interface's Resets table said that a waiting write takes effect
+       whole or not at all and that one whose data phase the reset cuts is
+       dropped. A core register write always has a wait state, so its whole
+       wait is part of its data phase, and the two statements disagree.
+     - low
+     - The table names the cycle: a write cut in the first cycle of its
+       data phase is dropped, one cut in a later wait state takes effect,
+       and a fall at the edge between lets the request toggle alone decide.
+     - held address phase bench (``MODE`` old in the A+1 row, new in the
+       A+2 to A+4 rows)
+   * - DR-30
+     - The layout could not build the bus reset tree. The placement stage
+       finds a tree's root as the mux2 that the synchronizer's second stage
+       feeds, and synthesis of the changed slave built the bus
+       synchronizer's test mode select as an ``a222oi`` and an inverter, so
+       the stage stopped.
+     - medium
+     - Each reset synchronizer instantiates its select as a ``mux2``
+       (``u_mux``), kept through synthesis, and the tree builder and the
+       report find it by name and check that it takes the second stage.
+     - placement stage of every layout run; ``make reset-trees``
+   * - DR-31
+     - ``u_launch_gate`` changes no outcome in zero-delay simulation. The
+       state's clear already stops a write's launch, and a copy without the
+       gate passes every bench, so a mutant of it would survive.
+     - low
+     - Kept. It makes the write launch follow the reset level itself, which
+       reaches it ahead of every reset pin, where without it the launch
+       would wait for the state's clear-to-output and decode. The rule then
+       holds for the launch as for the decode. A surviving mutant of it is
+       listed with this reason.
+     - ``make reset-trees`` (its arrival is checked with the start gate's)
+   * - DR-32
+     - Gaps in the reset tree report. A flop that took a reset level as
+       data was counted neither as a gate nor as a reset pin, and was
+       averaged into the insertion delays. Only the late verdict had been
+       seen to fail, and the refusal ran in no target. The margin charged
+       the shared path to the select twice.
+     - low
+     - A flop may take a reset level as data only when named
+       (``u_control.u_core_state.stage1``); insertion figures cover reset
+       pins alone. ``make reset-hold-refusal`` runs three bad inputs (gates
+       on a leaf, a gate missing from the list, no flop named) in ``make
+       ci``. The gates' delay is taken from the select's late arrival and
+       the reset pins' from its early arrival.
+     - ``make ci`` (``reset-trees-placed``, ``reset-hold-refusal``)

@@ -419,9 +419,9 @@ crossing, so such a transfer gets wait states until the core has answered.
    * - 0x00C
      - ``REVISION``
      - read
-     - 0x00010500
+     - 0x00010600
      - release of the block: bits 23:16 major, 15:8 minor, 7:0 patch, bits
-       31:24 read 0 (release 1.5, in both speed grades; a metal-only
+       31:24 read 0 (release 1.6, in both speed grades; a metal-only
        release changes the patch field)
    * - 0x010
      - ``BLOCKS``
@@ -555,9 +555,12 @@ set them.
        then included; ``ID``, ``REVISION`` and ``STATUS`` still answer, and
        ``STATUS`` reads 1
    * - ``hresetn`` alone
-     - the bus slave returns to idle at once and a waiting transfer is
-       dropped; a write that was waiting takes effect whole or not at all,
-       and one whose data phase the reset cuts is dropped
+     - the bus slave returns to idle at once, takes no address phase while
+       the reset lasts, also one that the master still drives, and drops a
+       waiting transfer. A core register write that the reset cuts in the
+       first cycle of its data phase is dropped, and one that it cuts in a
+       later wait state takes effect. A fall at the edge between the two
+       lets the write take effect whole or not at all.
      - coding goes on without a break; ``MODE`` and the counters keep their
        values, and no register write is repeated or applied in part
    * - both

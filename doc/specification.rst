@@ -392,7 +392,9 @@ acknowledge through two-flop synchronizers, with the address and data held
 while the toggle crosses. The core reset clears the core end of the
 handshake in step with ``clk`` and the bus side's request toggle in step
 with ``hclk``. The bus reset clears only the bus slave's transfer state and
-read data, and the handshake keeps its state through it (Release 1.5).
+read data, its level holds off the slave's address decode and write launch,
+and the handshake keeps its state through it (Resets of the register
+handshake below).
 
 Scan is full and mux-D, with eight chains on ``clk`` and one on ``hclk``. No
 chain mixes clocks or ends on a synchronizer's first stage. ``test_mode``
@@ -400,6 +402,108 @@ bypasses the reset synchronizers, and ``scan_en`` forces every SRAM chip
 select inactive and every clock gate of the registers open (the SRAM port
 gates stay shut, see SRAM port clocks). Clock gates
 (``sky130_fd_sc_hd__sdlclkp``) cover each unit's register groups.
+
+Resets of the register handshake
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An asynchronously asserted reset clears no flip-flop whose output can
+reach the enable or the data of a register that the same reset leaves as it
+is and whose value counts after the reset, unless the reset's own level
+closes that path first. One path is kept by design and named below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bus reset (``hresetn``)
+     - core reset (``rst_n``)
+   * - slave's transfer state and read data (``ahb_hrdata``)
+     - cleared asynchronously, so ``ahb_hreadyout`` is high from the fall
+     - no effect
+   * - request toggle (``req``)
+     - kept, launch held off by the reset level
+     - cleared in step with ``hclk`` while ``core_up`` is low
+   * - request fields (``req_index``, ``req_write``)
+     - follow every address phase while no request is open, held while one
+       is open
+     - the same
+   * - write data (``req_wdata``)
+     - loads in every cycle without an open request, held while one is open
+     - the same
+   * - acknowledge stages (``u_ack_sync``, ``ack_seen``) and ``u_core_state``
+     - no reset, follow the core
+     - no reset, follow the core
+   * - core end (``u_req_sync``, ``ack``)
+     - not reached
+     - cleared in step with ``clk`` by ``u_core_hold``
+   * - ``MODE``, counters
+     - not reached
+     - cleared asynchronously
+
+The bus reset reaches nothing in ``clk``. A request launched before the
+bus reset is finished by the core once and answered while the reset lasts,
+since the minimum reset length covers the round trip, so the handshake is
+idle when the slave leaves reset.
+
+The synchronized bus reset gates the slave's address decode and its write
+launch, each in a gate of its own (``u_start_gate`` and ``u_launch_gate``,
+wrapper ``henc_reset_gate``). From the fall of the reset no address phase
+is taken, also one that the master still drives after the fall, no request
+is launched and no field of an open request changes. These gates must see
+the fall no later than the transfer state's clear, which alone would open
+the decode to an address phase that is still on the bus. The layout
+therefore hangs them on the root buffer of the bus reset tree, ahead of
+every flip-flop that the tree clears, and ``make reset-trees`` checks at
+ss and ff on the routed layout, with the SDC's derates, that the fall's
+latest arrival at the two gates is no later than its earliest arrival at a
+reset pin of that tree.
+
+The request fields do not take the decode. They follow every address phase
+while no request is open and hold through a write's first data cycle
+(``write_held``) and while a request is open, so a request always carries
+the fields of its own address phase, also when the reset falls at the edge
+that takes it. Two flops take the reset level as data through the gates:
+the request toggle, at a read's or a write's launch edge, and
+``write_held``, at a write's address phase. Each decides alone. The toggle
+launches the transfer whole or not at all, and ``write_held`` can only hold
+the fields one cycle longer while no request is open.
+
+A write is launched at the ``hclk`` edge that ends the first cycle of its
+data phase, and its data is taken at that edge. A bus reset that falls
+before that edge drops the write, and one that falls after it leaves the
+write to take effect while the reset lasts. When the fall meets that edge,
+the request toggle alone decides, so the write goes out whole or not at
+all.
+
+The core end of the handshake is cleared in step with ``clk`` by a plain
+two-flop synchronizer of ``rst_n`` (``u_core_hold``), released at the same
+edge as the core reset synchronizer and bypassed by ``test_mode``. The held
+read data has no reset, and no pulse of the access enable can reach it as
+``rst_n`` falls, so a read that the core answered before the fall can still
+end OKAY with its value. The core can answer a request in the two ``clk``
+cycles before that clear, with the values that the reset has set. That
+acknowledge reaches the bus side at least one ``hclk`` edge after
+``core_up`` has fallen, and a waiting transfer then gets ERROR, which wins
+over the acknowledge in the slave's state machine.
+
+The path kept by design is the core reset's clear of ``MODE`` and the
+counters, which are the data of the held read data. That register loads
+only in a cycle of access, and an access taken as the core reset falls
+answers after the bus side has seen the reset, so its transfer gets ERROR
+and the value is never read.
+
+The control unit bench checks that a core reset clears the core end before
+the bus side's clear can reach it. Three benches of their own drop
+``hresetn`` alone near a clock edge and read the counters and ``MODE``
+after the reset (``make units``). One drops it 500, 30, 20 and 10 ps
+before a ``clk`` edge after a ``CLEAR`` write, with the acknowledge flop's
+reset made to arrive 40 ps late where it has one. One drops it 50 ps
+before each ``hclk`` edge of a ``MODE`` write while the master still drives
+a ``CLEAR`` or a read behind it, and checks that the request toggle does
+not move while the reset is asserted. One drops it 100 to 5 ps before the
+edge that takes a core read behind a ``CLEAR`` write or behind a ``MODE``
+write and an ``ID`` read, on a copy of the slave whose request toggle sees
+the decode 80 ps late.
 
 Release 1.1 also gates registers that hold their value through an enable and
 were clocked in every cycle. The tree's step registers run from the start to
@@ -747,59 +851,34 @@ Release 1.5
 -----------
 
 Release 1.5 is a new layout of the whole block from RTL that holds
-``STATUS`` and mends the resets of the register handshake. ``REVISION``
-reads 0x00010500. The register map, the bus timing, the minimum reset
+``STATUS`` and gives the register handshake the resets described in Resets
+of the register handshake, but for the bus reset's hold on the decode and
+the write launch, which release 1.6 adds. The bus reset no longer reaches
+``clk``, and the core end of the handshake is cleared in step with
+``clk``. ``REVISION`` reads 0x00010500. The register map, the bus timing,
+the minimum reset lengths, the first transfer after each reset, the
+latencies and the coded stream are those of release 1.4.1, in both speed
+grades.
+
+Release 1.6
+-----------
+
+Release 1.6 is a new layout of the whole block from RTL that keeps the bus
+slave from taking, launching or changing a transfer from the fall of the
+bus reset (Resets of the register handshake). ``REVISION`` reads
+0x00010600. The RTL changes in three places:
+
+* The synchronized bus reset gates the slave's address decode and its write
+  launch in two instances of ``henc_reset_gate``, a wrapper around one
+  ``and2`` cell, which synthesis keeps and the bus reset tree feeds from
+  its root.
+* The request fields follow every address phase while no request is open
+  and hold through a write's first data cycle (``write_held``), in place of
+  loading on the decode of a core register transfer.
+* The test mode select of each reset synchronizer is an instantiated
+  ``mux2`` (``u_mux``), so that the layout finds the root of each reset tree
+  by name.
+
+The register map, the bus timing, the wait states, the minimum reset
 lengths, the first transfer after each reset, the latencies and the coded
-stream are those of release 1.4.1, in both speed grades.
-
-In earlier releases the bus reset, carried into ``clk`` by a reset
-synchronizer, cleared the core end of the handshake (the request's
-synchronizer and the acknowledge flop) asynchronously. ``MODE`` and the
-counters keep their values through ``hresetn``, and their writes are
-enabled by the difference of those two flops. When the two cleared at
-different instants close to a ``clk`` edge, the last ``CLEAR`` write was
-applied again, or ``MODE`` and the counters could take part of a write.
-Release 1.5 follows one rule: an asynchronously asserted reset clears no
-flop whose output reaches the enable or the data of a register that the
-same reset leaves as it is and whose value counts after the reset. Two
-paths keep such a reach, each decided by one flop. The bus reset clears
-the slave's transfer state, which enables the request toggle's launch of a
-write, and the toggle alone then decides whether the write goes out (see
-below). The core reset clears ``MODE`` and the counters, which are the data
-of the held read data. That register loads only in a cycle of access, and
-an access taken as the core reset falls answers after the bus side has
-seen the reset, so its transfer gets ERROR and the value is never read.
-
-* The bus reset no longer reaches ``clk``. The request toggle, its held
-  address, write flag and data, and the acknowledge synchronizer with its
-  third stage keep their state through ``hresetn``. A request launched
-  before the reset is finished by the core once and answered while the
-  reset lasts, since the minimum reset length covers the round trip, so
-  the handshake is idle when the slave leaves reset.
-* The bus reset still clears the slave's transfer state and read data
-  asynchronously, so ``ahb_hreadyout`` is high from the moment
-  ``hresetn`` falls. A write is launched by the request toggle alone at the
-  end of its data phase. The write data is taken in every ``hclk`` cycle in
-  which no request is open, so when the reset clears the state just as a
-  write is launched, the toggle alone decides and the write goes out whole
-  or not at all.
-* The core end of the handshake is cleared in step with ``clk`` by a plain
-  two-flop synchronizer of ``rst_n`` (``u_core_hold``), released at the
-  same edge as the core reset synchronizer and bypassed by ``test_mode``.
-  The held read data has no reset, and no pulse of the access enable can
-  reach it as ``rst_n`` falls, so a read that the core answered before the
-  fall can still end OKAY with its value. The core can answer a request in
-  the two ``clk`` cycles before that clear, with the values that the reset
-  has set. That acknowledge reaches the bus side at least one ``hclk`` edge
-  after ``core_up`` has fallen, and a waiting transfer then gets ERROR,
-  which wins over the acknowledge in the slave's state machine.
-* The acknowledge stages take the core reset's clear through ``ack`` and
-  have no reset of their own. The request toggle is cleared only while the
-  slave sees the core in reset, as before.
-
-The control unit bench checks that a core reset clears the core end before
-the bus side's clear can reach it, and a bench of its own drops ``hresetn``
-500, 30, 20 and 10 ps before a ``clk`` edge after a ``CLEAR`` write, with
-the acknowledge flop's reset made to arrive 40 ps late where it has one,
-and reads the counters and ``MODE`` after the reset (``make units``). On
-release 1.4.1's RTL the counters read as cleared in the three later rows.
+stream are those of release 1.5, in both speed grades.
