@@ -16,7 +16,8 @@ PRESORT_WIDTH ?=
 SYNTH_PARAMETERS := $(if $(PRESORT_WIDTH),PRESORT_WIDTH=$(PRESORT_WIDTH))
 SYNTH_KEEP := henc_intake henc_buffer henc_sequencer henc_engine henc_packer henc_control \
   henc_hist henc_cache henc_scorer henc_builder henc_expander henc_header \
-  henc_presence henc_presort henc_buffer_select_stage henc_packer_table_select
+  henc_presence henc_presort henc_buffer_select_stage henc_packer_table_select \
+  henc_reset_sync henc_reset_gate
 
 # Kit views
 SRAM := sky130_sram_1kbyte_1rw1r_32x256_8

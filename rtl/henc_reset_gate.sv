@@ -6,10 +6,6 @@ module henc_reset_gate (
   output logic gated
 );
 
-  sky130_fd_sc_hd__and2_2 u_cell (
-    .A (rst_n),
-    .B (enable),
-    .X (gated)
-  );
+  assign gated = rst_n & enable;
 
 endmodule

@@ -21,13 +21,6 @@ module henc_reset_sync (
   end
 
   // Take the pin directly in test mode so that scan controls the reset.
-  // The select is a cell of its own, so that the layout finds the root of
-  // the reset tree at its output.
-  sky130_fd_sc_hd__mux2_2 u_mux (
-    .A0 (stage2),
-    .A1 (arst_n),
-    .S  (test_mode),
-    .X  (rst_n)
-  );
+  assign rst_n = test_mode ? arst_n : stage2;
 
 endmodule
