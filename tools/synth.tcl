@@ -46,13 +46,6 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sd
 # Keep the instantiated tie cells, whose outputs a metal-only release moves.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__conb_1"]
 
-# Keep the instantiated reset level gates, which the reset tree feeds from its
-# root and the reset tree report finds by name.
-set_dont_touch [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__and2_2"]
-
-# Keep the reset synchronizers' output selects, the roots of the reset trees.
-set_dont_touch [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__mux2_2"]
-
 # Build
 synthesize -effort high -stages $out/stages
 write_netlist -flat -paths $out/henc.v
