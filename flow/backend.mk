@@ -159,7 +159,7 @@ PLAN_BUILD ?= $(BUILD)
 SPARE_PLAN ?= $(PLAN_BUILD)/spares.tsv
 RESET_SYNCHRONIZERS := u_core_reset u_control.u_bus_reset
 HOLD_SYNCHRONIZERS := u_control.u_bus_reset
-HOLD_GATES := u_control.u_slave.u_start_gate.u_cell u_control.u_slave.u_launch_gate.u_cell
+HOLD_GATES := u_control.u_slave.u_start_gate.* u_control.u_slave.u_launch_gate.*
 SAMPLE_FLOPS := u_control.u_core_state.stage1*
 .PHONY: reset-trees
 reset-trees: $(CHECK_BUILD)/7_final.def
@@ -192,7 +192,7 @@ reset-trees-placed: $(BUILD)/3_place.def
 # The reset tree report on three bad inputs, each of which it must refuse:
 # a copy of the placed design whose held-off gates hang on a last-level
 # buffer of the bus reset tree, the placed design with one of the two gates
-# missing from the expected list, and the placed design with no flop named
+# missing from the expected patterns, and the placed design with no flop named
 # to sample a reset level
 HOLD_REFUSAL_DIR := $(BUILD)/hold_refusal
 HOLD_REFUSAL_REPORT = IN_ODB=$(1) WIRES=placement CORNER=ff_n40C_1v95 \
@@ -213,7 +213,7 @@ reset-hold-refusal: $(BUILD)/3_place.def
 	  || { echo "reset hold refusal: the leaf case failed for another reason"; tail -3 $(HOLD_REFUSAL_DIR)/leaf.log; exit 1; }
 	HOLD_GATES="$(firstword $(HOLD_GATES))" SAMPLE_FLOPS="$(SAMPLE_FLOPS)" \
 	  $(call HOLD_REFUSAL_REPORT,$(BUILD)/3_place.odb,gates)
-	grep "holds off gates" $(HOLD_REFUSAL_DIR)/gates.log \
+	grep "which matches 0 of the gates" $(HOLD_REFUSAL_DIR)/gates.log \
 	  || { echo "reset hold refusal: the gates case failed for another reason"; tail -3 $(HOLD_REFUSAL_DIR)/gates.log; exit 1; }
 	HOLD_GATES="$(HOLD_GATES)" SAMPLE_FLOPS="" \
 	  $(call HOLD_REFUSAL_REPORT,$(BUILD)/3_place.odb,sample)

@@ -68,13 +68,28 @@ proc worst_slew {pin} {
   expr {max($rise, $fall)}
 }
 
-# Find the output select of a synchronizer by its instance name
+# Find the output select of a synchronizer, the one cell inside it, not a
+# flop or a buffer of its tree, whose output leaves it
 proc synchronizer_output {synchronizer} {
-  set mux [get_cells -quiet "${synchronizer}.u_mux"]
-  if {[llength $mux] != 1 || ![string match *mux2* [get_property $mux ref_name]]} {
-    error "reset trees: $synchronizer has no select ${synchronizer}.u_mux"
+  set outputs {}
+  foreach cell [get_cells -quiet "${synchronizer}.*"] {
+    if {[string match "${synchronizer}.reset_tree*" [get_full_name $cell]]} continue
+    if {[get_property [lindex [get_lib_cells -of_objects $cell] 0] is_sequential]} continue
+    foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+      foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==input"] {
+        set name [get_full_name [get_cells -of_objects $load]]
+        if {![string match "${synchronizer}.*" $name] || [string match "${synchronizer}.reset_tree*" $name]} {
+          lappend outputs [get_full_name $pin]
+          break
+        }
+      }
+    }
   }
-  get_pins -of_objects $mux -filter "direction==output"
+  set outputs [lsort -unique $outputs]
+  if {[llength $outputs] != 1} {
+    error "reset trees: $synchronizer has [llength $outputs] outputs that leave it, expected one select"
+  }
+  get_pins [lindex $outputs 0]
 }
 
 # Walk a tree through its buffers and inverters down to its loads {pin depth edge}
@@ -158,8 +173,18 @@ foreach synchronizer $::env(SYNCHRONIZERS) {
       }
     }
   }
-  if {$synchronizer in $hold_synchronizers && [lsort $gates] ne $hold_gates} {
-    error "reset trees: $synchronizer holds off gates {[lsort $gates]}, expected {$hold_gates}"
+  if {$synchronizer in $hold_synchronizers} {
+    foreach gate $gates {
+      set matches [llength [lmap pattern $hold_gates {if {[string match $pattern $gate]} {set pattern} else continue}]]
+      if {$matches != 1} {
+        error "reset trees: $synchronizer holds off $gate, which matches $matches of the gates {$hold_gates}"
+      }
+    }
+    foreach pattern $hold_gates {
+      if {![llength [lmap gate $gates {if {[string match $pattern $gate]} {set gate} else continue}]]} {
+        error "reset trees: $synchronizer holds off no gate $pattern of {$hold_gates}"
+      }
+    }
   }
   if {[llength $gates] == 0} {
     continue

@@ -1,17 +1,27 @@
 # Reset trees
 
-# Find the output select of a reset synchronizer by its instance name
-# The select is an instantiated mux2 that takes the second stage on A0.
+# Find the output select of a reset synchronizer
+# Synthesis keeps the synchronizer's hierarchy, so the select is the one
+# cell inside it, not a flop, whose output leaves it.
 proc reset_mux {synchronizer} {
-  set mux [[ord::get_db_block] findInst "${synchronizer}.u_mux"]
-  if {$mux eq "NULL"} {
-    error "reset tree: $synchronizer has no select ${synchronizer}.u_mux"
+  set selects {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match "${synchronizer}.*" [$inst getName]] || [[$inst getMaster] isSequential]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal] && ![string match "${synchronizer}.*" [[$load getInst] getName]]} {
+          lappend selects $inst
+          break
+        }
+      }
+    }
   }
-  set input [[[$mux findITerm A0] getNet] getName]
-  if {![string match sky130_fd_sc_hd__mux2* [[$mux getMaster] getName]] || ![string match "${synchronizer}.stage2*" $input]} {
-    error "reset tree: ${synchronizer}.u_mux is a [[$mux getMaster] getName] whose A0 takes $input, not the second stage"
+  set selects [lsort -unique $selects]
+  if {[llength $selects] != 1} {
+    error "reset tree: $synchronizer has [llength $selects] cells whose outputs leave it, expected one select"
   }
-  return $mux
+  return [lindex $selects 0]
 }
 
 # Tell a buffer or inverter by its master
