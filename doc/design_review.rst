@@ -1130,8 +1130,9 @@ table of open items.
        a gate reached after the state's clear, or one that synthesis
        merged away, would not be seen.
      - medium
-     - The level meets each path in an instantiated and2 cell
-       (``henc_reset_gate``) kept through synthesis. The tree hangs every
+     - The level meets each path in a gate of its own
+       (``henc_reset_gate``), whose hierarchy synthesis keeps, so that it
+       stays one cell that no other logic is merged into. The tree hangs every
        load that is not a flop on its root buffer. The report finds the
        gates by name, fails on any other set, and holds their latest
        assertion-edge arrival to the earliest at the tree's reset pins
@@ -1151,14 +1152,17 @@ table of open items.
        A+2 to A+4 rows)
    * - DR-30
      - The layout could not build the bus reset tree. The placement stage
-       finds a tree's root as the mux2 that the synchronizer's second stage
+       found a tree's root as the mux2 that the synchronizer's second stage
        feeds, and synthesis of the changed slave built the bus
        synchronizer's test mode select as an ``a222oi`` and an inverter, so
-       the stage stopped.
+       the stage stopped. An instantiated mux2 cell would have fixed the
+       select, but the sign-off's mutant proofs cut instantiated cells out,
+       which turns the core reset into a free input of every proof and left
+       an equivalent mutant of the merge undecided.
      - medium
-     - Each reset synchronizer instantiates its select as a ``mux2``
-       (``u_mux``), kept through synthesis, and the tree builder and the
-       report find it by name and check that it takes the second stage.
+     - Synthesis keeps the hierarchy of the reset synchronizers, and the
+       tree builder and the report take as the root the one cell inside a
+       synchronizer, not a flop, whose output leaves it, whatever its kind.
      - placement stage of every layout run; ``make reset-trees``
    * - DR-31
      - ``u_launch_gate`` changes no outcome in zero-delay simulation. The

@@ -866,18 +866,19 @@ Release 1.6
 Release 1.6 is a new layout of the whole block from RTL that keeps the bus
 slave from taking, launching or changing a transfer from the fall of the
 bus reset (Resets of the register handshake). ``REVISION`` reads
-0x00010600. The RTL changes in three places:
+0x00010600. The RTL changes in two places:
 
 * The synchronized bus reset gates the slave's address decode and its write
-  launch in two instances of ``henc_reset_gate``, a wrapper around one
-  ``and2`` cell, which synthesis keeps and the bus reset tree feeds from
-  its root.
+  launch in two instances of ``henc_reset_gate``, an AND of the reset level
+  and the path's enable, which the bus reset tree feeds from its root.
 * The request fields follow every address phase while no request is open
   and hold through a write's first data cycle (``write_held``), in place of
   loading on the decode of a core register transfer.
-* The test mode select of each reset synchronizer is an instantiated
-  ``mux2`` (``u_mux``), so that the layout finds the root of each reset tree
-  by name.
+
+Synthesis keeps the hierarchy of ``henc_reset_gate`` and of the reset
+synchronizers, so that each gate stays one cell of its own and each
+synchronizer's test mode select is the one cell whose output leaves it,
+where the layout roots the reset tree.
 
 The register map, the bus timing, the wait states, the minimum reset
 lengths, the first transfer after each reset, the latencies and the coded
