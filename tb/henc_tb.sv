@@ -771,6 +771,9 @@ module henc_tb;
   int status_set = 0;
   int status_at_edge = 0;
 
+  // Address pins driven by the run itself, for a phase held into a bus reset
+  bit direct_address = 1'b0;
+
   // Core reset as the slave's synchronizer takes it
   // STATUS answers from the synchronizer's output, which shows the core
   // reset as it stood two hclk edges before the edge that takes the address
@@ -1101,8 +1104,10 @@ module henc_tb;
       address_active = 0;
       phase_ours <= 1'b0;
       other_ready <= 1'b1;
-      ahb_hsel <= 1'b0;
-      ahb_htrans <= 2'b00;
+      if (!direct_address) begin
+        ahb_hsel <= 1'b0;
+        ahb_htrans <= 2'b00;
+      end
     end else begin
       ready = ahb_hready;
 
@@ -1144,7 +1149,7 @@ module henc_tb;
       end
 
       // address phase
-      if (ready) begin
+      if (ready && !direct_address) begin
         if (address_active) begin
           result_address_time[address_id] = previous_hclk_time;
           result_address_hclk[address_id] = previous_hclk_after_core;
@@ -2566,6 +2571,123 @@ module henc_tb;
     wait_ready();
   endtask
 
+  // MODE write cut by hresetn with the next address phase still held
+  // The master holds a CLEAR write or a BLOCKS read behind the MODE write and
+  // drops it only 50 ps after the first hclk edge of the reset, as a master
+  // whose own reset passes through a synchronizer would. The data on the bus
+  // is the new MODE value with bit 0 set, so a CLEAR launched with it also
+  // clears the counters.
+  task automatic held_phase_reset(input int fall_edge, input bit held_read, input bit [2:0] old_mode,
+                                  input bit [2:0] new_mode);
+    int id;
+    int index;
+    bit [31:0] literals_before;
+    bit [31:0] literals_after;
+    bit [31:0] mode_read;
+    bit [2:0] expected;
+    longint low;
+    longint high;
+    realtime edge_a;
+    realtime fall;
+    realtime lead;
+    string held;
+    string row;
+    int row_errors;
+
+    held = "CLEAR";
+    if (held_read) begin
+      held = "BLOCKS read";
+    end
+    row = $sformatf("bus_reset, %s held, hresetn 50 ps before edge A+%0d", held, fall_edge);
+    row_errors = errors;
+
+    // start a long block on an empty encoder, with exact counters and the old MODE
+    // The intake stalls inside a block only once its buffer is full, so beats
+    // are taken throughout the reset and LITERALS must have grown across it.
+    drain();
+    push_block(KindSkew, fall_edge + 2 * held_read, 2048, 0);
+    write_okay(AddrClear, 32'h1);
+    set_mode(old_mode);
+    wait_clk(100);
+    read_okay(AddrLiterals, literals_before);
+
+    // MODE write through the master, address phase taken at edge A
+    @(negedge hclk);
+    id = bus_queue(1, 2'b10, 1, 3'd2, AddrMode, {29'h0, new_mode});
+    do begin
+      @(negedge hclk);
+    end while (!(data_active && data_id == id) && !request_done[id]);
+    if (!(data_active && data_id == id)) begin
+      fail($sformatf("%s: MODE write ended before its data phase could be held", row));
+      return;
+    end
+    edge_a = $realtime - hclk_ns / 2.0;
+
+    // hold the next address phase behind it
+    direct_address = 1'b1;
+    ahb_hsel = 1'b1;
+    ahb_haddr = held_read ? AddrBlocks : AddrClear;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = !held_read;
+    ahb_hsize = 3'd2;
+
+    // drop hresetn just ahead of edge A+fall_edge, with the write still waiting
+    for (int step = 1; step < fall_edge; step++) begin
+      @(negedge hclk);
+    end
+    if (ahb_hreadyout !== 1'b0) begin
+      fail($sformatf("%s: MODE write no longer waits before edge A+%0d", row, fall_edge));
+    end
+    #(hclk_ns / 2.0 - 0.05);
+    hresetn = 1'b0;
+    fall = $realtime;
+    @(posedge hclk);
+    lead = $realtime - fall;
+    if (lead < 0.0495 || lead > 0.0505) begin
+      fail($sformatf("%s: hresetn fell %0.1f ps before the edge", row, lead * 1000.0));
+    end
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+      fail($sformatf("%s: slave not idle at the first edge of the reset (hreadyout %b, hresp %b)", row,
+                     ahb_hreadyout, ahb_hresp));
+    end
+
+    // leave the held phase 50 ps after the edge
+    #(0.05);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    direct_address = 1'b0;
+    $display("%s: edge A at %0.3f ns, hresetn fell at %0.3f ns, phase held until %0.3f ns", row, edge_a, fall,
+             $realtime);
+
+    // release after the minimum and read back from the second edge
+    #(min_reset_ns - ($realtime - fall));
+    release_and_read(0, 1, 2, AddrLiterals, id);
+    bus_wait(id);
+    literals_after = result_data[id];
+    read_okay(AddrMode, mode_read);
+
+    // judge MODE and LITERALS
+    // A write cut in its first data cycle is dropped, and one cut in a wait state takes effect.
+    expected = fall_edge == 1 ? old_mode : new_mode;
+    index = counter_index(AddrLiterals);
+    low = result_low[id] - clear_high_base[index];
+    high = result_high[id] - clear_low_base[index];
+    $display("%s: MODE %0d, expected %0d; LITERALS %0d before the reset and %0d after, expected %0d to %0d", row,
+             mode_read, expected, literals_before, literals_after, low, high);
+    if (result_resp[id] != RespOkay) begin
+      fail($sformatf("%s: LITERALS read after the reset gave resp %0d", row, result_resp[id]));
+    end else if (literals_after <= literals_before || longint'(literals_after) < low
+                 || longint'(literals_after) > high) begin
+      fail($sformatf("%s: LITERALS %0d after the reset, %0d before it, expected %0d to %0d", row, literals_after,
+                     literals_before, low, high));
+    end
+    if (mode_read != {29'h0, expected}) begin
+      fail($sformatf("%s: MODE reads %0d, expected %0d (old %0d, written %0d)", row, mode_read, expected, old_mode,
+                     new_mode));
+    end
+    $display("%s: %s", row, errors == row_errors ? "pass" : "FAIL");
+  endtask
+
   // hresetn alone, in traffic and in every cycle of a bus access
   task automatic run_bus_reset();
     int id;
@@ -2648,6 +2770,15 @@ module henc_tb;
       wait_hclk(10);
       read_okay(AddrStatus, data);
     end
+
+    // MODE write cut in a wait state, then in its first data cycle
+    // Each is also run with a read held, because a read taken inside the
+    // reset would be launched by its address phase alone.
+    held_phase_reset(2, 0, 3'd6, 3'd5);
+    held_phase_reset(1, 0, 3'd6, 3'd3);
+    held_phase_reset(2, 1, 3'd2, 3'd5);
+    held_phase_reset(1, 1, 3'd2, 3'd3);
+    drain();
   endtask
 
   // Both resets together at the minimum length
