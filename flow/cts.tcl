@@ -164,9 +164,13 @@ set sram_clock_stages {
   {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__clkbuf_1} {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__clkbuf_2}
   {sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__clkbuf_4} {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__clkbuf_8}
 }
+# The delay buffers come in steps of their own. Without the 18, the weaker 25
+# and the 50 steps, build_scratch's read port arrived 1 ps before the
+# earliest register at ff on release 1.6's first layout.
 set sram_clock_relays {
   sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkdlybuf4s15_2
-  sky130_fd_sc_hd__clkdlybuf4s25_2
+  sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s25_2
+  sky130_fd_sc_hd__clkdlybuf4s50_2
 }
 tune_sram_clocks clk $sram_clock_stages $sram_clock_relays $sram_clock_guard 0.17 0.24 \
   $sram_clock_early $sram_clock_late
