@@ -58,11 +58,11 @@ FLOORPLAN_SETTINGS ?= flow/floorplan.toml
 PLACE_DENSITY ?= 0.70
 PLACE_PAD_SITES := 1
 SCAN_CHAIN_CLOCKS := clk 8 hclk 1
-SCAN_FIRST_STAGES := *stage1*
+SCAN_INNER_STAGES := *stage1* u_control.u_slave.u_ack_sync.q*
 SCAN_BAND_UM := 40
 
 export THREADS TOP PLATFORM_DIR TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS DONT_USE FLOW_SDC
-export PLACE_DENSITY PLACE_PAD_SITES SCAN_CHAIN_CLOCKS SCAN_FIRST_STAGES SCAN_BAND_UM
+export PLACE_DENSITY PLACE_PAD_SITES SCAN_CHAIN_CLOCKS SCAN_INNER_STAGES SCAN_BAND_UM
 
 STAMP := $(PYTHON) scripts/stamp.py
 empty :=
@@ -129,7 +129,7 @@ $(BUILD)/2_scan.odb: $(BUILD)/stamps/floorplan.sha
 	$(LOG_CHECK) $(LOGS)/2_1_floorplan.log $(LOGS)/2_2_scan.log
 
 # Global placement, scan chains, repair and detailed placement
-PLACE_INPUTS := $(BUILD)/2_scan.odb flow/setup.tcl flow/place.tcl flow/spare_cells.tcl flow/pin_drivers.tcl flow/reset_tree.tcl flow/scan_stitch.tcl flow/rc.tcl flow/check_setup.tcl $(SDC_FILES) $(call as_text,$(PLACE_DENSITY) $(PLACE_PAD_SITES) $(SCAN_CHAIN_CLOCKS) $(SCAN_BAND_UM))
+PLACE_INPUTS := $(BUILD)/2_scan.odb flow/setup.tcl flow/place.tcl flow/spare_cells.tcl flow/pin_drivers.tcl flow/reset_tree.tcl flow/scan_stitch.tcl flow/rc.tcl flow/check_setup.tcl $(SDC_FILES) $(call as_text,$(PLACE_DENSITY) $(PLACE_PAD_SITES) $(SCAN_CHAIN_CLOCKS) $(SCAN_BAND_UM) $(SCAN_INNER_STAGES))
 $(eval $(call stage_stamp,place,$(PLACE_INPUTS),$(BUILD)))
 place: $(BUILD)/3_place.def
 $(BUILD)/3_place.def: $(BUILD)/stamps/place.sha
@@ -166,7 +166,7 @@ $(BUILD)/henc_place.png: $(BUILD)/3_place.def flow/picture.tcl
 check: $(BUILD)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --plan $(BUILD)/plan.json --settings $(FLOORPLAN_SETTINGS) \
 	  --def $(BUILD)/3_place.def --chains $(BUILD)/chains.tsv --limits signoff/henc.limits.toml --pdn flow/pdn.tcl \
-	  --lef $(CELL_LEF) $(MACRO_LEFS) --flow-scripts flow/place.tcl flow/groute.tcl
+	  --lef $(CELL_LEF) $(MACRO_LEFS) --flow-scripts flow/place.tcl flow/groute.tcl --inner-stages $(foreach pattern,$(SCAN_INNER_STAGES),'$(pattern)')
 
 # Equivalence of the placed netlist with the RTL
 equiv: $(BUILD)/3_place.def

@@ -264,7 +264,8 @@ final-check: $(CHECK_BUILD)/7_final.def $(PLAN_BUILD)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --final --plan $(PLAN_BUILD)/plan.json --settings $(FLOORPLAN_SETTINGS) \
 	  --def $(CHECK_BUILD)/7_final.def --chains $(PLAN_BUILD)/chains.tsv --spares $(SPARE_PLAN) \
 	  --limits signoff/henc.limits.toml --pdn flow/pdn.tcl \
-	  --lef $(CELL_LEF) $(MACRO_LEFS) --flow-scripts flow/place.tcl flow/groute.tcl $(used_spares_option)
+	  --lef $(CELL_LEF) $(MACRO_LEFS) --flow-scripts flow/place.tcl flow/groute.tcl $(used_spares_option) \
+	  --inner-stages $(foreach pattern,$(SCAN_INNER_STAGES),'$(pattern)')
 
 # Spare cells used and left in the layout in CHECK_BUILD, against the plan
 # of the placement stage

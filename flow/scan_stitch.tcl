@@ -29,7 +29,7 @@ proc clock_source {iterm} {
 # Sort the scan flops by clock
 # Spare flops have their clock tied low and join no chain.
 set chain_clocks $::env(SCAN_CHAIN_CLOCKS)
-set first_stage_pattern $::env(SCAN_FIRST_STAGES)
+set inner_stage_patterns $::env(SCAN_INNER_STAGES)
 set domains [dict create]
 set spare_flops 0
 foreach inst [$block getInsts] {
@@ -83,13 +83,20 @@ foreach {clock count} $chain_clocks {
     set last [expr {($part + 1) * $total / $count - 1}]
     set members [lrange $ordered $first $last]
 
-    # End no chain on a synchronizer's first stage, which would then be read by the tester.
-    set tail [lindex $members end]
-    if {[string match $first_stage_pattern [$tail getName]]} {
-      set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
-      if {[string match $first_stage_pattern [[lindex $members end] getName]]} {
-        error "scan: chain $chain ends on two first stages"
-      }
+    # End no chain on a synchronizer stage ahead of its last
+    # Its output would also reach scan_out, where it must feed its next stage
+    # alone. The last flop that is no such stage moves to the end.
+    set index [expr {[llength $members] - 1}]
+    while {$index >= 0 && [llength [lmap pattern $inner_stage_patterns {
+      if {[string match $pattern [[lindex $members $index] getName]]} {set pattern} else continue
+    }]]} {
+      incr index -1
+    }
+    if {$index < 0} {
+      error "scan: chain $chain holds only synchronizer stages"
+    }
+    if {$index != [llength $members] - 1} {
+      set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
     }
 
     # Stitch scan_in, the flops and scan_out

@@ -455,6 +455,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--flow-scripts", nargs="+", required=True)
     parser.add_argument("--pdn", required=True)
+    parser.add_argument("--inner-stages", nargs="+", required=True,
+                        help="name patterns of synchronizer stages ahead of the last, on which no chain may end")
     parser.add_argument("--final", action="store_true", help="the DEF is a filled final layout")
     parser.add_argument("--spares", help="spare cell plan of the placement stage (default: spares.tsv beside the chains)")
     parser.add_argument("--used-spares", help="table of the spares that an ECO wired into the design")
@@ -682,7 +684,6 @@ def main():
     visited = set()
     lengths = {}
     mixed = []
-    first_stage = settings.get("scan", {}).get("first_stages", "*stage1*")
     for row in planned:
         chain = int(row["chain"])
         current = f"scan_in[{chain}]"
@@ -708,7 +709,8 @@ def main():
                     f"{'scan_out' if ended else 'a break'}, {row['length']} stitched")
         if last is not None:
             clean = last.replace("\\", "")
-            checks.item(not fnmatch.fnmatchcase(clean, first_stage), f"chain {chain} end", f"{clean}")
+            inner = any(fnmatch.fnmatchcase(clean, pattern) for pattern in args.inner_stages)
+            checks.item(not inner, f"chain {chain} end", f"{clean}")
     checks.item(not mixed, "one clock a chain", f"{len(mixed)} flops on another clock than their chain's {mixed[:2]}")
     counts = {}
     for chain, (clock, length) in lengths.items():
