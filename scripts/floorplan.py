@@ -340,8 +340,14 @@ def main():
                     box = [x1, 0.0, x2, round(snap(strip_bottom - mouth, ROW_HEIGHT), 3)]
                 rowless.append({"reason": f"{row} row, gap {gap}", "box": box})
 
+    # Span of a gap of the south row, in x
+    def gap_span(gap):
+        index = GAPS.index(gap)
+        return column_x["south"][index - 1] + macro_width, column_x["south"][index]
+
     # Unit regions
-    # A region fills the centre strip from its west or east end, each box
+    # A region fills the centre strip from its west or east end, or stands as
+    # a square on the strip's south edge centred over the bus pins, each box
     # sized at the given density for the unit's cells as global placement sees
     # them, each with its padding. The padding is free again once the cells
     # are legalized, and it takes the cells that join the region later (port
@@ -359,17 +365,25 @@ def main():
         if cells == 0:
             sys.exit(f"floorplan: region {unit['name']} has no cells in the survey")
         area = cell_area + cells * pad_area
-        side = {"centre west": "west", "centre east": "east"}.get(unit["place"])
+        side = {"centre west": "west", "centre east": "east", "over bus pins": "bus"}.get(unit["place"])
         if side is None:
             sys.exit(f"floorplan: unknown place {unit['place']}")
         span = area / region_settings["density"] / (centre[3] - centre[1])
         if side == "west":
             box = [reach["west"], centre[1], reach["west"] + span, centre[3]]
             reach["west"] += span
-        else:
+        elif side == "east":
             box = [reach["east"] - span, centre[1], reach["east"], centre[3]]
             reach["east"] -= span
-        if reach["west"] > reach["east"]:
+        else:
+            side_um = math.sqrt(area / region_settings["density"])
+            bus_x1, bus_x2 = gap_span(pins["bus_gap"])
+            middle_x = (bus_x1 + bus_x2) / 2
+            box = [middle_x - side_um / 2, centre[1], middle_x + side_um / 2, centre[1] + side_um]
+            if box[2] - box[0] > centre[3] - centre[1] or box[0] < 0 or box[2] > width:
+                sys.exit(f"floorplan: region {unit['name']} does not fit over the bus pins")
+        if reach["west"] > reach["east"] or any(other["boxes"][0][0] < box[2] and box[0] < other["boxes"][0][2]
+                                                for other in regions):
             sys.exit(f"floorplan: region {unit['name']} does not fit the centre strip")
         regions.append({"name": unit["name"], "prefixes": unit["prefixes"], "type": region_settings["type"],
                         "boxes": [[round(v, 3) for v in box]], "cell_area_um2": round(cell_area, 1),
@@ -381,10 +395,6 @@ def main():
     # Pin sides
     # The bus and test pins take the span of their south-row gap.
     middle = (strip_bottom + row_bottom["north"]) / 2
-
-    def gap_span(gap):
-        index = GAPS.index(gap)
-        return column_x["south"][index - 1] + macro_width, column_x["south"][index]
 
     pin_groups = [
         {"group": "literal", "side": "west", "from": middle - pins["literal_span_um"] / 2,
