@@ -172,7 +172,13 @@ set sram_clock_relays {
   sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s25_2
   sky130_fd_sc_hd__clkdlybuf4s50_2
 }
-tune_sram_clocks clk $sram_clock_stages $sram_clock_relays $sram_clock_guard 0.17 0.24 \
+# The feeds' slew is held to the tree's own target on placement estimates.
+# At 0.24 ns one tree net that fed five SRAM relays and two tree buffers 400
+# um away read 0.203 ns at ss on the estimates and 0.249 ns at ss and
+# 153.6 ps at tt on the sign-off's extraction of release 1.6's third layout,
+# over the 150 ps limit inside the trees (record r132).
+set sram_clock_feed_slew $::env(CTS_MAX_SLEW)
+tune_sram_clocks clk $sram_clock_stages $sram_clock_relays $sram_clock_guard 0.17 $sram_clock_feed_slew \
   $sram_clock_early $sram_clock_late
 if {$::env(CTS_BALANCE_QUANTILE) ne ""} {
   balance_clock_leaves $::env(CTS_MAX_SLEW) $::env(CTS_BALANCE_QUANTILE) \
@@ -183,7 +189,7 @@ estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 split_slow_clock_nets $::env(CTS_MAX_SLEW) 2 $::env(CTS_WIDE_SHARE)
-tune_sram_clocks clk $sram_clock_stages $sram_clock_relays $sram_clock_guard 0.17 0.24 \
+tune_sram_clocks clk $sram_clock_stages $sram_clock_relays $sram_clock_guard 0.17 $sram_clock_feed_slew \
   $sram_clock_early $sram_clock_late
 
 # Legalize the SRAM clock buffers that the second choice made wider
