@@ -410,7 +410,7 @@ row, where the buffer banks' pin cells now stand up to the mouth, against
 760 tracks for release 1.0.1 (record r100). The detailed route of r100 ends
 with no markers.
 
-The packer has the only unit region. It fills the centre strip from its
+Two units have a region. The packer's fills the centre strip from its
 east end and is sized for the packer's cells as global placement sees them.
 In release run r100 the survey of the scan netlist gives the packer 6,798
 cells and 81,502 um2, and the placer pads each cell by one site on either
@@ -433,6 +433,19 @@ from 250 um away, and the worst clock pin saw 149 ps at the typical corner
 engine's other units west of it, and their wires to the expander and the
 packer crossed the box. At a density of 0.72 and of 0.6 alike the box only
 concentrated the congestion (record r80).
+
+From release 1.6 the control unit (``u_control``: the bus slave, the
+register handshake and the statistics) has a region of its own, a square
+on the strip's south edge centred over the bus pins (gap 2-3 of the south
+row, x from 852.44 to 907.12 um), sized at the same density. Its read data
+registers are pulled by their pins and by the registers that feed them, and
+the unit by the sources of its statistics events all over the strip.
+Without a region the placer put the unit's cells about 370 um west of the
+bus pins on the first layout of release 1.6, and the 32 read data registers
+spread over x = 541 to 862 um, beyond the reach of one spare cluster
+(record r131). In release 1.5 they stood within x = 804 to 893 um. The
+control unit's region is dissolved with the packer's once the spare
+clusters and the patch ties stand.
 
 A region needs the cells of its unit to carry the unit's name. Synthesis
 therefore keeps the units apart and writes a flat netlist in which each cell
@@ -901,8 +914,10 @@ In release 1.5 (release run r128) the read meets by +0.113 ns from
 ``buf_bank1`` to ``code_table1``. The routed repair's aim of 0.25 ns no
 longer reaches it, because on this layout the router's timer reads the
 path about 0.35 ns better than the sign-off (+0.48 ns from ``buf_bank1``
-to ``code_table0``, record r127). Release 1.5 takes none of the changes
-below.
+to ``code_table0``, record r127). In release 1.6 (release run r133) it
+meets by +0.277 ns from ``buf_bank1`` to ``code_table0``, and the literal
+port is the grade's worst path at +0.206 ns. Releases 1.5 and 1.6 take none
+of the changes below.
 
 A later layout release would make the margin come from the floorplan and
 the tree:
@@ -957,13 +972,23 @@ muxes are left to repair.
      - the same gate, whose output resets three flops of the handshake on a
        net of its own
 
-Release 1.5 has no ``u_control.u_bus_reset_core`` and no gate that joins
-the two resets: the bus reset reaches nothing in ``clk``, and the core end
-of the register handshake is cleared in step with ``clk`` by a plain
-synchronizer of ``rst_n`` (Further-HENC specification, Release 1.5). In
-release run r128 the core reset's tree has 1,486 loads, 1,485 of them
-reset pins, in 203 cells at depth 8, and the bus reset's tree 35 loads, all
-reset pins, in 6 cells at depth 3.
+From release 1.5 there is no ``u_control.u_bus_reset_core`` and no gate
+that joins the two resets. The bus reset reaches nothing in ``clk``, and the
+core end of the register handshake is cleared in step with ``clk`` by a
+plain synchronizer of ``rst_n`` (Further-HENC specification, Resets of the
+register handshake). From release 1.6 the bus reset's level also gates the
+bus slave's address decode and write launch, and these gates must see the
+reset's fall no later than any flop that it clears. The build therefore
+sets aside every load of a reset net that is not a flop and hangs it on the
+root buffer, ahead of the trunk and the levels. ``make reset-trees``
+measures the fall at those gates and at the tree's reset pins at ss and ff
+and fails when a gate is reached after the earliest reset pin, and ``make
+reset-hold-refusal`` shows it failing on a copy of the placed design whose
+gates hang on a last-level buffer. In release run r133 the core reset's
+tree has 1,486 loads, 1,485 of them reset pins, in 245 cells at depth 9,
+and the bus reset's tree 35 reset pins in 6 cells at depth 3, with 2 gate
+pins on its root that the fall reaches 0.502 ns before the first reset pin
+at ss and 0.181 ns at ff (with the SDC's derates).
 
 Synthesis drives the core reset's loads through inverter pairs. In record
 r100 all 1,487 loads hang behind one pair and 1,030 of them behind a
@@ -993,9 +1018,9 @@ of slew at 0.1 pF at ss. When a wire from the top to one of its nodes is
 longer than 300 um, half that limit, every wire of the top gets a relay at
 its midpoint.
 
-Every load therefore lies behind the root, each relay of the trunk, the top,
-one relay of the top where it has them, and one buffer of each level below
-the top. The depth is the same for every load of a tree, and no buffer
+Every flop therefore lies behind the root, each relay of the trunk, the
+top, one relay of the top where it has them, and one buffer of each level
+below the top. The depth is the same for every flop of a tree, and no buffer
 stands on some branches only. The trunk and the top are shared by all
 loads, so they add the same delay to each. In release 1.1 a relay went on
 every wire longer than 600 um after the levels were built. Only the branches
@@ -1391,9 +1416,9 @@ code unit and the engine's own cells count as the engine. A unit that needs
 more than four sets is cut from west to east into slices of equal cell
 count, with one cluster for each slice, so that no cluster stands far from
 the logic it serves. A cluster is centred on the median of its slice's cells
-as global placement left them. The packer's cells are the members of the
-floorplan's only unit region, and the stage reads the region's box from the
-database and keeps the packer's clusters inside it.
+as global placement left them. The packer's and the control unit's cells
+are the members of the floorplan's unit regions, and the stage reads each
+region's box from the database and keeps that unit's clusters inside it.
 
 The read data cluster ``bus1`` comes next (``place_register_cluster``). A
 change to any value that the bus reads ends at one of the bus slave's 32

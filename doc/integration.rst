@@ -5,21 +5,23 @@ Further-HENC is delivered as one hard block, ``henc``, of 2,197.88 x
 1,370.88 um on sky130hd, with ten ``sky130_sram_1kbyte_1rw1r_32x256_8``
 macros inside. This page tells you how to place, connect, supply and time it
 at the chip top. The ports, the coded stream and the registers are given in
-the Further-HENC interface document. The block to integrate is release 1.5,
-a new layout of the whole block that its release run r128 signs off in both
-speed grades. Figures of the layout are those of r128 unless they name
+the Further-HENC interface document. The block to integrate is release 1.6,
+a new layout of the whole block that its release run r131 signs off in both
+speed grades. Figures of the layout are those of r131 unless they name
 another run.
 
-Release 1.5 keeps the register map of release 1.4.1, ``STATUS`` at 0x030
-included, and ``REVISION`` reads 0x00010500 (Further-HENC specification,
-Release 1.5). It mends the resets of the register handshake: a bus reset
-alone keeps ``MODE``, the counters and the handshake, and the core reset
-clears the core end of the handshake in step with ``clk``. The ports, the
-port budgets, the minimum reset lengths, the outline, the pins and their
-order, the supply grid and the abstract are those of release 1.4 and 1.4.1
-(``make abstract-check``), so you integrate it exactly as those releases.
-Release 1.4.1, a metal-only ECO on release 1.4's layout, stays rebuildable
-from commit a0696de, whose release run r124 signed it off.
+Release 1.6 keeps the register map of release 1.4.1, ``STATUS`` at 0x030
+included, and ``REVISION`` reads 0x00010600 (Further-HENC specification,
+Release 1.6). Like release 1.5 it keeps ``MODE``, the counters and the
+register handshake through a bus reset alone, and it also takes no address
+phase from the moment ``hresetn`` falls, one that your master still drives
+after the fall included (Further-HENC specification, Resets of the register
+handshake). The ports, the port budgets, the minimum reset lengths, the
+outline, the pins and their order, the supply grid and the abstract are
+those of release 1.4 to 1.5 (``make abstract-check``), so you integrate it
+exactly as those releases. Release 1.5 stays rebuildable from commit
+4097e69, whose release run r128 signed it off, and release 1.4.1, a
+metal-only ECO on release 1.4's layout, from commit a0696de (r124).
 
 From release 1.4 on, the block is one layout sold in two speed grades: the
 80 MHz product and a 90 MHz grade (Further-HENC specification, Release
@@ -231,8 +233,10 @@ does alone. Inside the block each synchronized reset reaches its
 flip-flops through a planned tree in which every load lies at the same
 depth (Further-HENC floorplan document, Reset distribution). On the release
 layout the core reset reaches its 1,485 reset pins within
-0.453 ns of each other at ss (release run r128, ``make reset-trees``,
-extracted wires, release edge). The bar is 0.5 ns. The tree of release 1.2
+0.457 ns of each other at ss (release run r133, ``make reset-trees``,
+extracted wires, release edge). The bar is 0.5 ns. The bus reset reaches
+the two gates with which it holds off the bus slave's decode and write
+launch 0.502 ns at ss and 0.181 ns at ff before its first reset pin. The tree of release 1.2
 spread over 0.473 ns (r106) and that of release 1.1.1 over 1.901 ns (r103).
 Removal and recovery inside the block are timed by the sign-off.
 
@@ -255,8 +259,8 @@ Spare cells
 
 The layout carries clusters of spare cells, so that a later functional
 change can be made in metal alone (Further-HENC floorplan document, Spare
-cells). The release layout holds 644 spare cells: 598 gates and 46 ties in
-22 clusters, all in the centre strip and none in the gaps between the
+cells). The release layout holds 614 spare cells: 570 gates and 44 ties in
+20 clusters, all in the centre strip and none in the gaps between the
 macros. Each
 set holds two ``nand2_2``, two ``nor2_2``, two ``inv_2``, three ``mux2_2``,
 one ``a21oi_2``, one ``o21ai_2`` and one ``buf_2``, all of the
@@ -277,11 +281,11 @@ flop's clock included, and every output is open. Each name begins with
 tie ``spare_builder2_tie_1``. The cells are fixed in place and marked do
 not touch in the database, and the block's cell counts include them. ``make
 spare-reach`` judges their reach from the read data and port registers on
-the release layout (release run r128: at least 21, 14, 14, 14 and 4 free
-spares of the asked kinds within 150 um of every read data register, where
-15, 10, 10, 10 and 3 are asked, every port register within 116.1 um of a
-cluster, every unit at 1.05% or more, and release 1.2.1's 23 patch gates
-on distinct free spares within 42.5 um). Release 1.5 uses no spare.
+the release layout (release run r133: at least 15, 10, 10, 10 and 3 free
+spares of the asked kinds within 150 um of every read data register, the
+asked figures, every port register within 109.1 um of a cluster, every unit at
+1.16% or more, and release 1.2.1's 23 patch gates on distinct free spares
+within 60.7 um). Release 1.6 uses no spare.
 
 To use a spare gate in a metal-only ECO, you take it from the cluster
 nearest the logic that changes, clear the do-not-touch mark on the gate and
@@ -299,7 +303,7 @@ A metal-only release sets the patch field of ``REVISION`` (bits 7:0)
 without a spare gate. Each patch bit N comes from a tie cell of its own,
 ``u_control.u_slave.g_patch[N].u_tie`` (``sky130_fd_sc_hd__conb_1``),
 which stands beside the bit's read data register
-``u_control.u_slave.ahb_hrdata[N]``. Release 1.5 takes the low output of
+``u_control.u_slave.ahb_hrdata[N]``. Release 1.6 takes the low output of
 every tie, so the field reads 0. To set bit N, clear the do-not-touch mark
 on the two output nets of tie N and move the input that its low net reaches
 onto its high net. Any patch value can be made this way. The major and
@@ -458,9 +462,9 @@ Timing of the views
 ~~~~~~~~~~~~~~~~~~~
 
 ``make views-check`` times the netlist on its own SPEF with each mode's SDC
-at each corner. In release run r128 the views of both grades give the
+at each corner. In release run r133 the views of both grades give the
 sign-off's worst setup and hold slack at every corner and in both modes
-within 1 ps (+0.831 and +0.113 ns of setup at ss, +0.082 ns of hold at ff). Every figure on a path with an SRAM on it is
+within 1 ps (+0.971 and +0.206 ns of setup at ss, +0.100 ns of hold at ff). Every figure on a path with an SRAM on it is
 an estimate.
 
 The views of release 1.0 were extracted by the router's own extractor and
@@ -521,14 +525,14 @@ the block with the netlist, SPEF and SDC at your clock's slew.
 
 Each Liberty view was written in a session of its own corner. The check
 compares the delay arcs of the three files (320 of 320 in each grade in
-release run r128) and fails unless every arc is slowest at ss_100C_1v60 and
+release run r133) and fails unless every arc is slowest at ss_100C_1v60 and
 fastest at ff_n40C_1v95, so no view carries another corner's delays.
 
 Drivers without parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The timer finds 1,452 drivers without
-parasitics in each SPEF of release run r128 (1,566 in release 1.4.1). Each one drives nothing, and none carries a
+The timer finds 1,479 drivers without
+parasitics in each SPEF of release run r133 (1,452 in release 1.5). Each one drives nothing, and none carries a
 signal, so no net lacks the parasitics that its timing needs. ``make
 views-check`` sorts them by kind at every corner and fails if one of them
 drives a load. The spare cells add to them, because every spare gate's
@@ -554,6 +558,7 @@ had fed those pins without a net.
      - release 1.4
      - release 1.4.1 (r124)
      - release 1.5 (r128)
+     - release 1.6 (r133)
    * - tie cells: the unused output of each ``conb_1``, which has no net
      - 155
      - 155
@@ -565,6 +570,7 @@ had fed those pins without a net.
      - 289
      - 289
      - 210
+     - 273
    * - other outputs without a net: load cells (``antload*``), buffers
        on tie cells and the spare gates, whose outputs drive nothing
      - 95
@@ -577,6 +583,7 @@ had fed those pins without a net.
      - 1,013
      - 1,004
      - 968
+     - 935
    * - nets without wire or load: SRAM read data that nothing reads,
        adder carries, and the 30 bus inputs that the block does not read
        (``ahb_htrans[0]``, ``ahb_hwdata[31:3]``)
@@ -590,7 +597,9 @@ had fed those pins without a net.
      - 273
      - 273
      - 274
+     - 271
    * - nets that carry a signal
+     - 0
      - 0
      - 0
      - 0
@@ -619,13 +628,13 @@ release run.
    * - item
      - state
    * - clock skew
-     - ``clk`` skew at ss is 0.519 ns (0.450 ns in release 1.4.1, 0.499 ns
+     - ``clk`` skew at ss is 0.428 ns (0.519 ns in release 1.5, 0.499 ns
        in release 1.3, against that release's aim of 0.33 ns); setup and
        hold pass at every corner in both grades, and the port registers lie
-       within 0.198 ns of the mean arrival
+       within 0.144 ns of the mean arrival
    * - ``REVISION`` patch ties
      - no check of the sign-off sees them; ``make spare-reach`` holds each
-       within 50 um of its register (farthest 48.1 um in release run r128)
+       within 50 um of its register (farthest 8.2 um in release run r133)
        with the output of its bit's expected value in use and the other
        free
    * - SRAM timing

@@ -89,11 +89,13 @@ ea99a63a0a5a), which give the same blocks in the same cycles and the
 figures of release 1.4 again.
 
 Release 1.5 is a new layout whose RTL changes only the bus slave's register
-handshake under the resets (Further-HENC specification, Release 1.5), so
-nothing on the coded path changes. ``make latency-netlist`` on its RTL and
-on the final netlist of its release run r128 (``build/henc/7_final.v``,
-SHA-1 f4c21d7b9bd2) gives the same blocks in the same cycles and the
-figures of release 1.4 again.
+handshake under the resets, so nothing on the coded path changes. ``make
+latency-netlist`` on its RTL and on the final netlist of its release run
+r128 (``build/henc/7_final.v``, SHA-1 f4c21d7b9bd2) gives the same blocks
+in the same cycles and the figures of release 1.4 again. Release 1.6 changes
+the bus slave alone again (Further-HENC specification, Release 1.6), and
+``make latency-netlist`` on its RTL and on the final netlist of its release
+run r133 (SHA-1 c7135b5dbd5e) gives the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -114,6 +116,8 @@ figures of release 1.4 again.
        run, ``make latency-netlist``
      - release 1.5, RTL and final netlist of the release run, ``make
        latency-netlist``
+     - release 1.6, RTL and final netlist of the release run, ``make
+       latency-netlist``
      - testbench run
    * - last literal to the first header word, sustained full blocks
      - 1,000
@@ -126,11 +130,13 @@ figures of release 1.4 again.
      - 781
      - 781
      - 781
+     - 781
      - ``workload``, seed 1 (``FIGURE header_latency``)
    * - last literal to the first header word, short blocks behind full ones
      - 1,000
      - 722
      - 727
+     - 721
      - 721
      - 721
      - 721
@@ -152,9 +158,11 @@ figures of release 1.4 again.
      - 930
      - 930
      - 930
+     - 930
      - ``backpressure``, seed 3 (``FIGURE stall_200_header_latency``)
    * - the same after a stall of 400 cycles
      - 1,000
+     - 959
      - 959
      - 959
      - 959
@@ -176,8 +184,10 @@ figures of release 1.4 again.
      - not run
      - not run
      - not run
+     - not run
      - packer-path unit bench (``FIGURE packer_path_latency``)
    * - largest number of cycles between the first beats of two full blocks
+     - 1,024
      - 1,024
      - 1,024
      - 1,024

@@ -503,7 +503,8 @@ a ``CLEAR`` or a read behind it, and checks that the request toggle does
 not move while the reset is asserted. One drops it 100 to 5 ps before the
 edge that takes a core read behind a ``CLEAR`` write or behind a ``MODE``
 write and an ``ID`` read, on a copy of the slave whose request toggle sees
-the decode 80 ps late.
+the decode 80 ps late. The testbench's ``bus_reset`` run ends with four
+rows of the held address phase case at the ports of the block.
 
 Release 1.1 also gates registers that hold their value through an enable and
 were clocked in every cycle. The tree's step registers run from the start to

@@ -158,3 +158,7 @@ r126,8a9aaf6,"release 1.4's outline, pins, macro columns and grid; RTL with STAT
 r127,fc1594a,"the same, patch ties placed again after the placement stage's setup repair",release run: make signoff from a clean clone (stopped after the 80 MHz sign-off failed),,,,,0,,"electrical FAIL in both modes at ss: hold60814/A 0.841 ns of slew (0.75) on a 1.5 mm wire led along the die's south edge; the slow corner's repair had undone its rounds for lost setup; the development build gave +0.092 ns setup and +0.082 ns hold at 90 MHz"
 r128,4097e69,"the same, long wires over 0.70 ns split by the routed ECO (7 buffers)",release run: make signoff from a clean clone (SIGNOFF PASS in both grades),0.113,0.0,0.082,,0,568293,"release 1.5: SIGNOFF PASS henc 29 passed and SIGNOFF PASS henc90 29 passed on one layout; every own check passes; setup +0.831 ns at 80 MHz and +0.113 ns at 90 MHz (half-cycle read); hold +0.082 ns; power 83.45 and 93.80 mW; clk skew 0.519 ns, core reset spread 0.453 ns; patch ties within 48.1 um; 36,137 cells in synthesis (size bound 55,500)"
 r129,4097e69,"the layout of r128, runs/signoff.csv of r128","whole sign-off of both grades without --record against the recorded figures, then every project check",0.113,0.0,0.082,,0,568293,SIGNOFF PASS henc: 30 passed and SIGNOFF PASS henc90: 30 passed; the record check passes 20 of 20 figures in each; every own check passes (38 min 36 s)
+r130,491b5d3,"release 1.5's floorplan; RTL with the bus reset level gating the slave's decode and write launch through instantiated and2 cells, instantiated reset synchronizer selects",release run: make signoff from a clean clone (stopped after the 80 MHz sign-off failed),,,,,0,,"mutants FAIL: 24 of 30 caught (at least 26); survivor 23, an equivalent mutant of the merge node, left undecided because the instantiated select made the core reset a free input of the proofs, and 29, the decode gate's reset held at 1, which no top-level bench run reached; every other group passed"
+r131,d75b776,"the same, reset gates and selects kept by hierarchy, the top-level bench's held address phase rows, finer SRAM clock relays",release run: make signoff from a clean clone (failed one sign-off item and one project check),,,,,0,,"crossings FAIL in both grades: the hclk chain ended on u_ack_sync.q, stage 2 of 3, which then also drove scan_out[8]; spare-reach FAIL: the control unit placed 370 um west and the read data registers spread over 320 um (11 registers short of spares); mutants 26 of 30 and 18 of 20; every other check passed"
+r132,b63d532,"the same, no chain ending on an inner synchronizer stage, the control unit's region over the bus pins",release run: make signoff from a clean clone (failed one project check),0.339,0.0,0.083,,0,561896,"SIGNOFF PASS henc 29 passed and SIGNOFF PASS henc90 29 passed; clock-tree FAIL: 7 pins of one tree net over 150 ps at tt (worst 153.6 ps), the net feeding five SRAM relays and two tree buffers 400 um away; setup +1.034 ns at 80 MHz and +0.339 ns at 90 MHz; power 83.60 and 93.96 mW; spare-reach passes"
+r133,e34ac7e,"the same, SRAM relay feeds held to the tree's own slew target",release run: make signoff from a clean clone (SIGNOFF PASS in both grades),0.206,0.0,0.100,,0,562043,"release 1.6: SIGNOFF PASS henc 29 passed and SIGNOFF PASS henc90 29 passed on one layout; every own check passes; setup +0.971 ns at 80 MHz and +0.206 ns at 90 MHz (literal port; half-cycle read +0.277 ns); hold +0.100 ns; power 83.59 and 93.95 mW; clk skew 0.428 ns, core reset spread 0.457 ns; held-off gates ahead of the bus reset pins by 0.502 ns at ss and 0.181 ns at ff; patch ties within 8.2 um; 36,204 cells in synthesis (size bound 55,500)"

@@ -4,37 +4,37 @@ henc,bench_cycles,26636
 henc,bench_header_latency,781
 henc,bench_stall_200_header_latency,930
 henc,bench_stall_400_header_latency,959
-henc,cell_area_um2,568293
+henc,cell_area_um2,562043
 henc,core_area_um2,2.99856e+06
 henc,die_area_um2,3.01303e+06
-henc,excepted_endpoints,4604
+henc,excepted_endpoints,4686
 henc,exceptions,16
-henc,hold_slack_ns,0.081748
+henc,hold_slack_ns,0.099747
 henc,max_delays_ns,32.5
 henc,period_ns,12.5
-henc,power_mw,83.4548
-henc,setup_slack_ns,0.831361
-henc,synth_cells,36137
-henc,timed_endpoints,42803
-henc,wire_length_um,2.54791e+06
+henc,power_mw,83.5925
+henc,setup_slack_ns,0.971045
+henc,synth_cells,36204
+henc,timed_endpoints,42732
+henc,wire_length_um,2.51359e+06
 henc90,bench_block_cycles,1024
 henc90,bench_cycles,26650
 henc90,bench_header_latency,778
 henc90,bench_stall_200_header_latency,930
 henc90,bench_stall_400_header_latency,959
-henc90,cell_area_um2,568293
+henc90,cell_area_um2,562043
 henc90,core_area_um2,2.99856e+06
 henc90,die_area_um2,3.01303e+06
-henc90,excepted_endpoints,4604
+henc90,excepted_endpoints,4686
 henc90,exceptions,16
-henc90,hold_slack_ns,0.081748
+henc90,hold_slack_ns,0.099747
 henc90,max_delays_ns,31.111
 henc90,period_ns,11.111
-henc90,power_mw,93.8038
-henc90,setup_slack_ns,0.113457
-henc90,synth_cells,36137
-henc90,timed_endpoints,42803
-henc90,wire_length_um,2.54791e+06
+henc90,power_mw,93.9506
+henc90,setup_slack_ns,0.20635
+henc90,synth_cells,36204
+henc90,timed_endpoints,42732
+henc90,wire_length_um,2.51359e+06
 henc90_eco,bench_block_cycles,1024
 henc90_eco,bench_cycles,26650
 henc90_eco,bench_header_latency,778
