@@ -134,5 +134,11 @@ sram-access`` passes, and ``make clock-power-split`` splits the clock
 group's 16.108 mW within 0.1%. ``make route-picture slave-picture`` drew
 the pictures in ``doc/images``.
 
+The landing checks (``.ci/run`` with an empty HOME in a clean clone of
+e34ac7e, beside the lock) passed in 18 min 32 s, the placed reset trees
+with the held-off gates 0.492 ns (ss) and 0.183 ns (ff) ahead of the bus
+reset pins on placement estimates, and the refusal of the three bad inputs
+among them.
+
 Not run on this layout: a second sign-off against the recorded figures,
 which release 1.5 had (r129), and any gate-level simulation with delays.

@@ -49,7 +49,9 @@ to release 1.2's). `make views` and `make views-check` give and read back
 the views of both grades. Every cycle figure holds in both grades: 1,024
 cycles a block, at most 1,000 cycles to a header and at most 7 on the
 packer path. The runs of release 1.6 are recorded in records r130 to
-r133. The commits after e34ac7e hold documents and records alone.
+r133. The landing checks (`.ci/run` with an empty HOME in a clean clone of
+e34ac7e) passed in 18 min 32 s. The commits after e34ac7e hold documents
+and records alone.
 
 The worst path of the 90 MHz grade is the literal port, at +0.206 ns at ss,
 and the half-cycle read from the buffer banks into the code tables has
